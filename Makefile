@@ -6,11 +6,19 @@ VARIANTS := label overlay
 SEEDS ?= 1 2 3 4
 PYTHON ?= python3
 
-.PHONY: test lint model-test unit tb synth pack pins mutants pnr crossings budgets rates model ooc coverage fourstate smoke formal release clean
+.PHONY: test lint model-test unit tb $(addprefix tb-,$(VARIANTS)) synth pack pins mutants pnr crossings budgets rates scenarios model ooc coverage fourstate smoke formal release clean
 
 # CI entry point
-test: lint model-test unit tb synth pack pins mutants
+# The stages run four at a time, so CI stays near twenty minutes. Each stage
+# writes its own build folder, and the planted faults need the synthesized
+# netlist for their pin check.
+CI_STAGES := lint model-test unit tb synth pack pins mutants
+
+test:
+	$(MAKE) --no-print-directory -j4 --output-sync=line $(CI_STAGES)
 	@echo "make test: all stages passed"
+
+mutants: | synth
 
 # Lint every RTL file
 lint:
@@ -25,9 +33,10 @@ unit:
 	bash flow/unit.sh $(BUILD)/unit
 
 # Top-level testbench, short run of each variant
-tb:
-	bash tb/top/run.sh --variant label --scenario ci --build $(BUILD)/tb/label
-	bash tb/top/run.sh --variant overlay --scenario ci --build $(BUILD)/tb/overlay
+tb: $(addprefix tb-,$(VARIANTS))
+
+$(addprefix tb-,$(VARIANTS)): tb-%:
+	bash tb/top/run.sh --variant $* --scenario ci --build $(BUILD)/tb/$*
 
 # Synthesis of both variants
 synth:
@@ -67,6 +76,13 @@ budgets:
 # Long top-level rate runs of both variants, outside CI
 rates:
 	bash tb/top/run_rates.sh $(BUILD)/rates
+
+# Every top-level scenario of both variants on three testbench seeds, outside CI
+TB_SEEDS ?= 1 2 3
+scenarios:
+	status=0; for s in $(TB_SEEDS); do \
+	  SEED=$$s JOBS=3 bash tb/top/run_all.sh $(BUILD)/scenarios/seed$$s || status=1; \
+	done; exit $$status
 
 # Protocol models, outside CI
 model:

@@ -4,27 +4,34 @@ set -uo pipefail
 
 log=${1:-build/release}
 mkdir -p "$log"
-stages=(synth pnr crossings budgets rates coverage smoke fourstate formal model)
+rm -f "$log"/*.result
 
-# Run each stage, keep going after a failure, and time it
-declare -A result seconds
-for stage in "${stages[@]}"; do
-  echo "release: $stage"
+# Run one stage, keep going after a failure, and time it
+stage() {
+  local name=$1 start status
+  echo "release: $name started"
   start=$(date +%s)
-  if make "$stage" > "$log/$stage.log" 2>&1; then
-    result[$stage]=PASS
-  else
-    result[$stage]=FAIL
-  fi
-  seconds[$stage]=$(( $(date +%s) - start ))
-  echo "release: $stage ${result[$stage]} in ${seconds[$stage]} s, log $log/$stage.log"
-done
+  if make "$name" > "$log/$name.log" 2>&1; then status=PASS; else status=FAIL; fi
+  echo "$status $(( $(date +%s) - start ))" > "$log/$name.result"
+  echo "release: $name $status in $(( $(date +%s) - start )) s, log $log/$name.log"
+}
+
+# Synthesize first, so that no later stage starts its own synthesis beside another
+stage synth
+
+# Run the routing chain, the simulations and the proofs side by side
+# Place and route takes eight cores, the rate runs three, and the proofs and then the scenarios three.
+( stage pnr; stage crossings; stage budgets ) &
+( stage rates; stage coverage; stage smoke; stage fourstate; stage model ) &
+( stage formal; stage scenarios ) &
+wait
 
 # Summarize
 failed=0
 echo "release: commit $(git rev-parse --short HEAD)"
-for stage in "${stages[@]}"; do
-  printf 'release: %-10s %s %6d s\n' "$stage" "${result[$stage]}" "${seconds[$stage]}"
-  [ "${result[$stage]}" = PASS ] || failed=1
+for name in synth pnr crossings budgets rates coverage smoke fourstate model formal scenarios; do
+  read -r status seconds < "$log/$name.result" 2>/dev/null || { status=MISSING; seconds=0; }
+  printf 'release: %-10s %s %6d s\n' "$name" "$status" "$seconds"
+  [ "$status" = PASS ] || failed=1
 done
 exit $failed
