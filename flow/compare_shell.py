@@ -4,7 +4,7 @@ import argparse
 import json
 import sys
 
-from shell_regions import FABRIC, SHELL_REGIONS, region_of
+from shell_regions import FABRIC, SHELL_REGIONS, glue_cells, region_of
 
 
 def shell_module(path):
@@ -34,14 +34,38 @@ def flat_cells(path, shell):
     return len(found), problems
 
 
-def outside_regions(run):
+def netlist_glue(path):
+    """LUTs of the flattened netlist that carry a unit's name but drive only other logic"""
+    with open(path) as handle:
+        design = json.load(handle)
+    top = next(module for module in design["modules"].values() if module.get("attributes", {}).get("top"))
+    logic = {"LUT4", "TRELLIS_FF", "CCU2C", "TRELLIS_DPR16X4"}
+    users = {}
+    for name, cell in top["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) == "input":
+                for bit in bits:
+                    users.setdefault(bit, set()).add((name, cell["type"] in logic))
+    loads = {}
+    for name, cell in top["cells"].items():
+        if cell["type"] != "LUT4" or region_of(name) is None:
+            continue
+        loads[name] = set()
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "output":
+                for bit in bits:
+                    loads[name] |= users.get(bit, set())
+    return glue_cells(loads)
+
+
+def outside_regions(run, glue):
     """Shell cells of the run's placement dump that lie outside their region"""
     counts = {region: 0 for region in SHELL_REGIONS}
     outside = []
     with open(f"{run}/placement.csv") as handle:
         for line in handle:
             x, y, kind, name = line.rstrip("\n").split(",", 3)
-            region = region_of(name) if kind in FABRIC else None
+            region = region_of(name) if kind in FABRIC and name not in glue else None
             if region is None:
                 continue
             counts[region] += 1
@@ -74,9 +98,27 @@ def main():
         failed |= bool(problems)
         print(f"compare_shell: {folder}: {count} shell cells in the flattened netlist, {len(problems)} problems")
 
+    # Find the LUTs that the floorplan leaves free, the same in both variants
+    glue = [netlist_glue(f"{folder}/encap.json") for folder in arguments.synth]
+    if glue[0] != glue[1]:
+        print(f"compare_shell: ERROR the variants leave different LUTs free: {sorted(glue[0] ^ glue[1])[:4]}")
+        failed = True
+    print(f"compare_shell: {len(glue[0])} LUTs named in a shell unit drive only logic outside it and stay free")
+
     # Check every run's shell cells against their regions
     for run in arguments.runs:
-        counts, outside = outside_regions(run)
+        try:
+            with open(f"{run}/shell_glue.csv") as handle:
+                run_glue = {line.strip() for line in handle if line.strip()}
+        except OSError as error:
+            print(f"compare_shell: ERROR {run}: no list of free LUTs from the floorplan ({error})")
+            failed = True
+            continue
+        if run_glue != glue[0]:
+            print(f"compare_shell: ERROR {run}: the floorplan left other LUTs free than the netlist gives: "
+                  f"{sorted(run_glue ^ glue[0])[:4]}")
+            failed = True
+        counts, outside = outside_regions(run, glue[0])
         empty = [region for region, count in counts.items() if count == 0]
         for problem in outside[:5]:
             print(f"compare_shell: ERROR {run}: {problem}")

@@ -5,7 +5,7 @@ import re
 import sys
 
 sys.path.insert(0, "flow")
-from shell_regions import FABRIC, SHELL_REGIONS, region_of  # noqa: E402
+from shell_regions import FABRIC, SHELL_REGIONS, glue_cells, region_of  # noqa: E402
 
 MIDDLE_ROWS = (46, 70)
 
@@ -180,11 +180,36 @@ if SCOPE != "table":
     # cells, which the legaliser of nextpnr 0.11 completes. SHELL_REGIONS=0
     # leaves them out.
     if os.environ.get("SHELL_REGIONS", "1") == "1":
+        # Find the LUTs that carry a unit's name but drive only other logic
+        loads = {}
+        for name, cell in ctx.cells:
+            if cell.type != "TRELLIS_COMB" or region_of(name) is None:
+                continue
+            try:
+                mode = str(cell.params["MODE"])
+            except KeyError:
+                mode = "LOGIC"
+            if mode != "LOGIC":
+                continue
+            driven = set()
+            for _, port in cell.ports:
+                net = port.net
+                if net is not None and net.driver.cell is not None and net.driver.cell.name == name:
+                    driven.update((user.cell.name, user.cell.type in FABRIC)
+                                  for user in list(net.users) if user.cell is not None)
+            loads[name] = driven
+        glue = glue_cells(loads)
+        glue_path = os.environ.get("SHELL_GLUE_OUT")
+        if glue_path:
+            with open(glue_path, "w") as handle:
+                handle.writelines(f"{name}\n" for name in sorted(glue))
+        print(f"floorplan: {len(glue)} LUTs named in a shell unit drive only logic outside it and stay free")
+
         held = {region: 0 for region in SHELL_REGIONS}
         for region, (box, _) in SHELL_REGIONS.items():
             ctx.createRectangularRegion(f"shell_{region}", *box)
         for name, cell in ctx.cells:
-            region = region_of(name) if cell.type in FABRIC else None
+            region = region_of(name) if cell.type in FABRIC and name not in glue else None
             if region is not None:
                 ctx.constrainCellToRegion(name, f"shell_{region}")
                 held[region] += 1

@@ -22,6 +22,7 @@ fi
 # which flow/analyze_placement.py reads with --congestion.
 export PLACEMENT_CSV=$out/placement.csv
 export SHELL_BELS_OUT=$out/shell_bels.csv
+export SHELL_GLUE_OUT=$out/shell_glue.csv
 router=${ROUTER:-router2}
 heatmap=()
 [ "$router" = router2 ] && heatmap=(--router2-heatmap "$out/heat")

@@ -21,3 +21,24 @@ def region_of(name):
         if name.startswith(prefixes):
             return region
     return None
+
+
+def glue_cells(loads):
+    """Logic LUTs named in a region unit whose every load is logic outside that unit
+
+    loads maps the name of each plain LUT to its loads, as pairs of a cell
+    name and whether that cell is a logic cell. Synthesis names a LUT after
+    one of the nets around it, so a LUT that only drives shell glue or
+    another unit can carry a unit's name. Such a LUT is left free, because
+    the placer pulls it to its loads and nextpnr 0.11 then legalises it just
+    outside the region. A LUT that drives an I/O cell or a block RAM stays
+    with its unit.
+    """
+    glue = set()
+    for name, driven in loads.items():
+        region = region_of(name)
+        if region is None or not driven:
+            continue
+        if all(logic and region_of(load) != region for load, logic in driven):
+            glue.add(name)
+    return glue
