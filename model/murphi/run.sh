@@ -7,6 +7,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 work=${1:-${MODEL_BUILD:-$root/build/murphi}}
 limit=${MODEL_TIMEOUT:-300}
+design_threads=${MODEL_THREADS:-}
 
 # Check the tools
 for tool in rumur cc timeout; do
@@ -57,6 +58,8 @@ check() {
   # Generate and compile the verifier, one thread for a repeatable first error
   if [ "$variant" != 0 ]; then
     threads="--threads 1"
+  elif [ -n "$design_threads" ]; then
+    threads="--threads $design_threads"
   fi
   if ! rumur --quiet $threads --deadlock-detection off --output "$work/$name.c" "$source"; then
     echo "FAIL $name: rumur could not generate the verifier"
@@ -124,6 +127,15 @@ check counters 1 'read of a set whose write-back is pending'
 check counters 2 'invariant "idle counters equal the sum of their updates" failed'
 check counters 3 'invariant "idle counters equal the sum of their updates" failed'
 check counters 4 'read of a set whose write-back is pending'
+
+# Credit ledger
+check credit 0 ""
+check credit 1 'frame begun on a counted credit dropped as uncharged'
+check credit 2 'invariant "owed count covers the words to send and the idle charges" failed'
+check credit 3 'invariant "owed count covers the words to send and the idle charges" failed'
+check credit 4 'invariant "credit counts agree" failed'
+check credit 5 'invariant "credit counts agree" failed'
+check credit 6 'invariant "owed count covers the words to send and the idle charges" failed'
 
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
