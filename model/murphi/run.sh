@@ -137,5 +137,11 @@ check credit 4 'invariant "credit counts agree" failed'
 check credit 5 'invariant "credit counts agree" failed'
 check credit 6 'invariant "owed count covers the words to send and the idle charges" failed'
 
+# Admission limit, cycle by cycle
+check admission 0 ""
+check admission 1 'words ahead of a SOF exceed L plus the allowance'
+check admission 2 'words ahead of a SOF exceed L plus the allowance'
+check admission 3 'invariant "owed count covers the words counted and not sent" failed'
+
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
