@@ -23,6 +23,7 @@ const
   -- 4 a link loss keeps the credits outstanding at the dispatcher
   -- 5 a frame dropped at the dispatcher spends its credit twice
   -- 6 a write-off frees the charges but keeps the credits outstanding
+  -- 7 pulses never resume after a link loss, egress reset or withdraw
   VARIANT : 0;
 
 type
@@ -470,7 +471,9 @@ begin
       writeoff_count := writeoff_count + unused;
       unused := 0;
     end;
-    need_conclusive := false;
+    if VARIANT != 7 | events = 0 then
+      need_conclusive := false;
+    end;
     withdrawn := false;
   end;
   link_pop();
@@ -506,9 +509,13 @@ rule "dispatch a frame"
   receiving = 0 & live_count < LIVE_DEPTH
 ==>
 begin
-  -- the frame takes over the charge of the credit it spends
-  assert outstanding > 0 "frame dispatched with no credit outstanding";
-  outstanding := outstanding - 1;
+  -- take over the charge of the credit spent, or charge a frame that
+  -- finds none
+  if outstanding > 0 then
+    outstanding := outstanding - 1;
+  else
+    owed_add(CHARGE);
+  end;
   live[live_count].header := fifo[0].header;
   live[live_count].payload := fifo[0].payload;
   live[live_count].arrived := 0;
@@ -527,9 +534,10 @@ rule "drop a frame whole"
   !link_down & fifo_count > 0 & fifo[0].kind = ENTRY_FRAME & receiving = 0
 ==>
 begin
-  assert outstanding > 0 "frame dropped with no credit outstanding";
-  outstanding := outstanding - 1;
-  owed_take(CHARGE);
+  if outstanding > 0 then
+    outstanding := outstanding - 1;
+    owed_take(CHARGE);
+  end;
   if VARIANT = 5 & outstanding > 0 then
     outstanding := outstanding - 1;
     owed_take(CHARGE);

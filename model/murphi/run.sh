@@ -55,8 +55,10 @@ check() {
     fi
   fi
 
-  # Generate and compile the verifier, one thread for a repeatable first error
-  if [ "$variant" != 0 ]; then
+  # Generate and compile the verifier, one thread for a repeatable first error.
+  # A liveness failure is only reported once every state is explored, so
+  # those variants take the design's threads.
+  if [ "$variant" != 0 ] && [ "${expect#liveness}" = "$expect" ]; then
     threads="--threads 1"
   elif [ -n "$design_threads" ]; then
     threads="--threads $design_threads"
@@ -136,6 +138,7 @@ check credit 3 'invariant "owed count covers the words to send and the idle char
 check credit 4 'invariant "credit counts agree" failed'
 check credit 5 'invariant "credit counts agree" failed'
 check credit 6 'invariant "owed count covers the words to send and the idle charges" failed'
+check credit 7 'liveness property "sender holds a counted credit" violated'
 
 # Admission limit, cycle by cycle
 check admission 0 ""
