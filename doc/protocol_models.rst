@@ -1,13 +1,17 @@
 Protocol models
 ===============
 
-Two protocols of the engine are model-checked with Murphi: the
-order-keeping dispatch and merge, and the counter read-modify-write
-pipeline. Both were modelled before their RTL was written, and the
-dispatch model has since been brought in line with the RTL. Each model is small enough to explore in
-full, at the smallest size at which requests collide. The models are in
-``model/murphi`` and ``make model`` runs them with ``rumur`` (Debian
-package ``rumur``). The run is outside CI.
+Four Murphi models check the engine's protocols: the order-keeping
+dispatch and merge, the counter read-modify-write pipeline, the credit
+ledger, and the admission limit cycle by cycle. The first two were
+modelled before their RTL was written, and the dispatch model has since
+been brought in line with the RTL. The two credit models were written
+from the RTL of the dispatcher, the credit driver and the link receiver.
+Each model is small enough to explore in full, at the smallest size at
+which requests collide. The models are in ``model/murphi`` and
+``make model`` runs them with ``rumur`` (Debian package ``rumur``). The
+run is outside CI. Set ``MODEL_THREADS`` to limit the threads of the
+design runs, which otherwise use every core.
 
 Each model has a ``VARIANT`` constant. Zero is the design, and every
 other value plants one known wrong rule. The run script builds each
@@ -132,9 +136,9 @@ reset released                reopen the crossings
 Every merger rule is optional, so egress can stall at any point. Credit
 is one unit a packet and is returned, down to zero, when the packet
 leaves, is dropped or is discarded. It is cleared at every loss and
-reset, because the dispatcher clears its owed-word count while a flush
-lasts. A packet is admitted only while fewer than ``CREDIT_LIMIT`` are
-owed.
+reset to keep the count small. The RTL keeps its owed-word count through
+a flush, which the credit ledger model checks. A packet is admitted only
+while fewer than ``CREDIT_LIMIT`` are owed.
 
 Properties
 ~~~~~~~~~~
@@ -219,7 +223,8 @@ What it leaves out
   ordinary frame with an error flag on its last beat, so its order is
   that of a sent frame.
 * Words as credit units, the correction of the header charge after the
-  walk, and the assert and release points. Credit here is a packet count.
+  walk, and the assert and release points. Credit here is a packet count,
+  and the credit ledger model checks the words.
 * The crossings' synchronizer delays. A reset empties both sides at once
   and the release opens them at once, so the cycles in which only one
   side of a crossing is held are not explored.
@@ -251,9 +256,9 @@ with them.
   (section Flush and resets) has every ingress loss write FLUSH. The crossing reset has
   already cleared everything that the fence would close.
 * The model keeps a packet count in place of the owed-word count and
-  does not model the frame-start credits, their write-offs or the reset
-  of the count to the charges of the idle credits once the engine is
-  empty. It checks only that credit never exceeds the packets in flight.
+  checks only that credit never exceeds the packets in flight. The
+  frame-start credits, their write-offs and the reset of the count to
+  the charges of the idle credits are in the credit ledger model.
 * Dispatch also waits for the link to return and the flush timer to run
   out, besides the FLUSH entry and both markers.
 
@@ -471,31 +476,400 @@ Variant     Wrong rule                   Counterexample                     Test
                                                                             checked
 ==========  ===========================  =================================  ================================
 
+Credit ledger
+-------------
+
+This is a message model of the ledger that admits frames, written from
+the RTL of the dispatcher, the credit driver and the link receiver. It
+holds the sender, the pair that carries pulses and withdraws to it, the
+link back, the credit driver and receiver, the ingress FIFO, the
+dispatcher's owed count and credits outstanding, and one queue of
+dispatched frames in front of egress. Every unit is a set of rules that
+fire in any order, so every interleaving with a lost pulse, an invented
+pulse, a link loss, an egress reset and a withdraw is explored. Counts
+are in egress words.
+
+The 32-word quiet time of a conclusive IDLE_EMPTY is modelled by what it
+assures. The sender marks an IDLE_EMPTY fresh when it shows it with no
+pulse or withdraw left on the pair, and a pulse or withdraw that the
+driver sends later makes every IDLE_EMPTY still on the link stale. Only a
+fresh IDLE_EMPTY is conclusive.
+
+State
+~~~~~
+
+==================  =========================================================
+State               Contents
+==================  =========================================================
+Sender              credits held
+Pair to the sender  pulses, withdraws and link-loss withdraws in order
+Link to the engine  frames (header and payload words) and IDLE_EMPTY words
+                    with their fresh flag
+Credit driver       grants not yet pulsed, unused credits, waiting for a
+                    conclusive IDLE_EMPTY, withdrawn, write-off pending (its
+                    count and withdraw flag), link down
+Ingress FIFO        frames and write-off entries in order
+Dispatcher          owed count, credits outstanding, payload words still to
+                    read of the frame being received, egress crossings held
+Frames              header, payload, payload received, walk ended, words
+                    sent, and the words the count holds for the frame
+Egress              sent words that the count has not yet learned
+Bookkeeping         lost and invented pulses, events, frames begun while a
+                    link-loss withdraw was unread, frames dropped as
+                    uncharged
+==================  =========================================================
+
+Idle slots of the pair, the link, the FIFO and the frame queue are
+undefined, so equal states are stored once.
+
+Rules
+~~~~~
+
+==============================  =============================================
+Rule                            Action
+==============================  =============================================
+sender reads a pulse            one more credit held
+pulse lost on the pair          the pulse never reaches the sender (once a run)
+pulse invented on the pair      one more credit held (once a run)
+sender reads a withdraw         clear the credits held
+sender begins a frame           spend a credit, put the frame on the link
+sender shows IDLE_EMPTY         with no credit held
+driver sends a pulse            one grant becomes an unused credit, unless a
+                                conclusive IDLE_EMPTY is awaited or a
+                                write-off is pending
+receiver decodes a SOF          spend an unused credit and write the frame
+                                into the FIFO, or drop it as uncharged when
+                                none is left
+receiver decodes IDLE_EMPTY     if fresh, move the unused credits into a
+                                write-off and stop waiting for it
+receiver writes the write-off   put the write-off entry into the FIFO, behind
+                                every earlier frame
+grant a credit                  while the count plus Q is at most L and fewer
+                                than C_max are outstanding, add Q
+dispatch a frame                the frame takes over the charge of the credit
+                                it spends, or is charged Q if none is
+                                outstanding
+drop a frame whole              runt and length drops, and every frame read
+                                while the egress crossings are held, free the
+                                charge of their credit
+apply a write-off               free n times Q and n credits, no more than are
+                                outstanding
+payload word                    charge one word, and true the frame up at its
+                                end, at the largest header until its walk
+                                ends
+walk ends                       correct the charge to the real header
+walk drops the frame            take every word the frame holds off the count
+egress sends a word             header once the walk has ended, then payload
+                                received
+count learns the sent words     take the sent words off the count, stopping at
+                                zero
+engine found empty              with no frame dispatched, none received, no
+                                crossing held and no sent word still to learn,
+                                set the count to Q times the credits
+                                outstanding
+ingress loss                    clear the link, the driver and the FIFO, free
+                                the charges of every credit outstanding, send
+                                a link-loss withdraw, keep a whole frame at the
+                                front of the queue or discard from any point,
+                                keep the count
+egress reset                    discard every dispatched frame, forget the
+                                sent words still crossing, send a withdraw
+pause becomes a withdraw        send a withdraw
+==============================  =============================================
+
+A frame that the dispatcher receives is charged with Q (the credit's
+charge), then one word for each payload word. When the walk ends first
+the charge becomes the header plus one plus the payload so far, and the
+frame's end takes the one word back. When the frame ends first the
+charge becomes the largest header plus the payload, and the walk takes
+the difference back. Whole frames in front of the fence are sent after a
+link loss, because they are ahead of the lane markers, so a count that
+the loss cleared would credit their words against new frames.
+
+Properties
+~~~~~~~~~~
+
+=================================  ==========================================
+Property                           Check
+=================================  ==========================================
+Owed count                         the count is at least the words that the
+                                   dispatched frames still have to send
+                                   (header and payload received, less words
+                                   sent), plus the sent words still
+                                   crossing, plus Q times the credits
+                                   outstanding
+Credit counts                      the credits outstanding at the dispatcher
+                                   equal the grants not yet pulsed, the
+                                   driver's unused credits, the write-offs
+                                   pending and in the FIFO, and the frames
+                                   in the FIFO, so no frame spends two
+                                   credits and no credit is freed twice
+No frame lost to the ledger        a frame is dropped as uncharged only
+                                   while fewer have been dropped so than
+                                   credits were invented plus frames begun
+                                   on a credit from before a link loss
+Ledger settles (liveness)          from every state the ledger can reach a
+                                   state with nothing in flight, the sender,
+                                   the driver and the dispatcher holding
+                                   the same number of credits, and the count
+                                   at Q times that number
+Credit granted again (liveness)    from every state a state can be reached
+                                   in which the sender holds a credit that
+                                   the engine counts, so the ledger never
+                                   deadlocks
+=================================  ==========================================
+
+Covers show a frame begun during a withdraw and charged, a lost credit
+written off at a conclusive IDLE_EMPTY, an invented credit dropped as
+uncharged, a frame begun on an old credit after a link loss, a whole
+frame sent after a link loss, and the count set to the idle charges
+after an event. A cover that is never hit fails the run.
+
+Sizes
+~~~~~
+
+=================  =====  ===================================================
+Constant           Value  Reason
+=================  =====  ===================================================
+``HEADER_MAX``     2      a walk can lower the charge
+``CHARGE`` (Q)     3      largest header plus one, as in the RTL
+``PAYLOAD_MAX``    2      a frame's end can meet its walk in either order
+``LIMIT`` (L)      7      two credits fill it, so the limit and C_max both
+                          stop grants
+``CREDITS_MAX``    2      two credits outstanding collide at the sender
+``LIVE_DEPTH``     2      a whole frame can stand in front of a fence with
+                          another behind it
+``FIFO_DEPTH``     3      two frames and a write-off entry
+``LINK_DEPTH``     3      frames and IDLE_EMPTY words can pass pulses
+``LOSSES``         1      one lost pulse a run
+``INVENTIONS``     1      one invented pulse a run
+``EVENTS``         1      one link loss, egress reset or withdraw a run
+=================  =====  ===================================================
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* All timing. The pulse and run widths, the 32-word quiet times, the
+  five-cycle grant wait and the crossing delays are replaced by the
+  order of events. The admission limit's step, which rests on the link
+  rates, is in the cycle model below.
+* More than one link loss, egress reset or withdraw in a run. A copy
+  with two events explores 23.9 million states without error in 409 s on
+  three threads, which is too long for ``make model`` (run record Credit
+  ledger and admission models).
+* A reset of the core domain, or of one side of the ingress FIFO alone.
+* A frame refused whole by a full ingress FIFO and the credit it gives
+  back, because the pause keeps the FIFO below its threshold.
+* The two lanes. Frames leave egress from one queue in dispatch order,
+  which the dispatch model checks.
+* Liveness is a state that can be reached. A sender that always holds a
+  credit never shows IDLE_EMPTY, so a lost credit stays charged as long
+  as traffic lasts, and an invented credit stays unspent while the
+  sender has no frame.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+The design finds none. Each planted rule fails as the table shows, and
+its trace is a test case for the top-level testbench.
+
+==========  ==============================  ===============================  ================================
+Variant     Wrong rule                      Counterexample                   Test case to add
+==========  ==============================  ===============================  ================================
+1           every IDLE_EMPTY outside a      grant, pulse sent while an       ``credit_empty_race``: sender
+            frame is conclusive             IDLE_EMPTY shown before it is    at zero credits showing
+                                            still on the link. The driver    IDLE_EMPTY, one credit granted,
+                                            writes the credit off, and the   frame begun within 32 words of
+                                            frame sent on it is dropped as   the pulse, frame checked on
+                                            uncharged (9 steps)              egress and CREDITS_LOST 0
+2           a link loss clears the count    a whole frame in front of the    ``loss_with_whole_frame``: link
+                                            fence, link loss. The count      loss with a frame whole in the
+                                            reads 0 while the frame's words  lane output FIFO, owed count
+                                            are still to be sent (11 steps)  checked against words still sent
+3           the count is set to the idle    the last frame's words sent but  ``idle_resync_sent``: owed count
+            charges with sent words still   not yet learned, engine found    sampled from the frame's last
+            crossing                        empty. The count reads below     word to 2 µs after it, never
+                                            the words still crossing (13     below Q times the credits
+                                            steps)                           outstanding
+4           a link loss keeps the credits   grant, link loss. The            ``reset_ingress`` with the idle
+            outstanding                     dispatcher still counts a        credit check (already in every
+                                            credit the driver has cleared    scenario)
+                                            (2 steps)
+5           a frame dropped at the          two credits, a runt frame is     ``credit_runt``: runt frames
+            dispatcher spends two credits   dropped. Two credits leave the   with two credits outstanding,
+                                            count for one frame (9 steps)    ledgers compared at idle
+6           a write-off frees the charges   lost pulse written off. The      ``credit_lost`` with the idle
+            and keeps the credits           count drops Q below Q times the  owed count check (already in
+                                            credits outstanding (9 steps)    every scenario)
+7           pulses never resume after a     after any event the driver       ``credit_withdraw`` and
+            link loss, egress reset or      keeps waiting for a conclusive   ``reset_ingress``, which already
+            withdraw                        IDLE_EMPTY, so grants pile up    check that frames flow after
+                                            unpulsed and the sender never    the withdraw
+                                            holds a credit again (43 steps)
+==========  ==============================  ===============================  ================================
+
+Admission limit
+---------------
+
+This is a cycle model of the step in the specification's admission limit
+(D10) that is otherwise argued: the words owed ahead of a frame at its
+SOF stay within L plus the allowance for words that the dispatcher has
+not yet read. The step rests on the rates of the two links, so the model
+counts time. One rule fires per tick, with a free choice of what the
+sender does in that tick: wait, end its frame, or begin a frame with the
+largest or the smallest header on a credit it holds, sent to either
+lane.
+
+Scale
+~~~~~
+
+A tick is 8 word times and a model word is 8 egress words, so both
+links keep their rates. Egress sends one word a tick and ingress brings
+payload in three ticks of four. The figures are those of the overlay
+variant at depth 6 divided by 8, where the charge is largest against the
+unloaded latency.
+
+=================  =============  =====  ====================================
+Constant           Full size      Model  Use
+=================  =============  =====  ====================================
+``LATENCY``        T_u = 96       12     SOF at the pins to the first egress
+                                         word of an idle engine
+``HEADER_MAX``     56 words       7      largest header
+``CHARGE`` (Q)     57             7      charge of a credit
+``LIMIT`` (L)      189            23     admission limit, 300 / 8 less T_u,
+                                         the allowance and no margin
+``ALLOWANCE``      12             2      words not yet read, checked with L
+``PIPELINE``       about 34       4      ticks from a payload word at the
+                                         pins until the count holds it and
+                                         egress may send it
+``WALK``           about 68       9      ticks from SOF to the header
+                                         correction
+``WALK_BUSY``      25 core        5      ticks that a walk holds its lane,
+                   cycles                so a third frame waits for a lane
+``PATH``           8 and more     1      ticks from a grant until the sender
+                                         may spend the credit
+=================  =============  =====  ====================================
+
+Rules
+~~~~~
+
+In each tick the model, in this order:
+
+* begins the sender's frame, after checking the words owed ahead of its
+  SOF,
+* sends one egress word from the oldest frame once that frame has left
+  its pipeline, header first and then payload the count holds, and
+  otherwise idles (HOLD),
+* moves a payload word out of the pipeline into the count,
+* takes a payload word from the sender in three ticks of four,
+* ages every frame whose walk has started, and corrects the charge from
+  Q to the real header when the walk ends,
+* retires a frame that has sent every word,
+* gives the sender the credit granted a path ago, and grants a credit
+  on the room flag registered in the tick before, adding Q.
+
+The room flag is set while the count plus Q is at most L and fewer than
+8 credits are held or on their way. The count learns of sent words in
+the tick they are sent, which is earlier than the RTL and so grants no
+later. A frame may be one tick long, shorter than the smallest real
+frame, and the sender may begin it in the tick after its credit arrives.
+
+Properties
+~~~~~~~~~~
+
+=====================  ======================================================
+Property               Check
+=====================  ======================================================
+Admission              at every SOF the header and payload words of every
+                       frame ahead that are not yet sent, counted or still in
+                       the pipeline, are at most L plus the allowance
+Owed count             the count is at least the header and counted payload
+                       words not yet sent
+=====================  ======================================================
+
+Covers show three frames ahead of a waiting credit, and egress waiting
+on a frame in its pipeline with payload of the next frame already
+counted.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* Every other build. The label variant lets up to 8 credits of 8 words
+  fill its limit, which at this scale is too many frames to explore, and
+  depth 7 is left to the argument. The step is therefore argued at full
+  size and in the other builds.
+* Timing inside a tick, and the byte rounding of the charge, which gives
+  the real Q one word more than the largest header.
+* ``eg_fc`` and the pause, whose time is excluded, and faults, which the
+  credit ledger model covers. A lost pulse only keeps its charge in the
+  count longer, and a frame sent on an invented credit is dropped.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+The design finds none. The largest number of words ahead of a SOF is
+23, which is L and 2 words below the bound. Each planted rule fails as
+the table shows.
+
+==========  ==============================  ===============================  ================================
+Variant     Wrong rule                      Counterexample                   Test case to add
+==========  ==============================  ===============================  ================================
+1           the grant ignores the charge    four credits granted into an     ``burst`` in the overlay
+            and admits while the count is   idle engine, 28 words owed,      variant, whose latency check
+            within L                        four frames with the largest     fails on such a limit
+                                            header begun back to back. The
+                                            fourth SOF finds more than L
+                                            plus the allowance ahead (10
+                                            steps)
+2           the credit is charged when its  five credits granted while the   ``credit_grant_burst``: every
+            frame reaches the engine, not   count holds only the frames      credit spent at once on frames
+            at the grant                    already begun, four frames with  with the largest header, latency
+                                            the largest header begun back    of each frame checked
+                                            to back (10 steps)
+3           the charge is taken from a      three frames with the largest    the owed count check at idle
+            header half the largest         header hold 21 header words      (already in every scenario)
+                                            against a count of 21 that also
+                                            holds payload (7 steps)
+==========  ==============================  ===============================  ================================
+
 Run results
 -----------
 
 The run below is the model run script (``bash model/murphi/run.sh``, the
-command behind ``make model``) on the development machine, with the
-verifier using all cores for the design variants and one thread for the
-planted ones. Times are the verifiers' own. The whole script, with
-generation and compilation, took 173 s.
+command behind ``make model``) at commit 3f7eafd, run as
+``MODEL_THREADS=3 make model``, so the design runs and the planted
+liveness failures (dispatch 1, credit 7) used three threads and the
+other planted ones one. Times are the verifiers' own. The whole script,
+with generation and compilation, took 424 s.
 
-==================  ===========  =============  ====  ==========================
-Run                 States       Rules fired    Time  Result
-==================  ===========  =============  ====  ==========================
-dispatch 0          818,232      2,851,619      12 s  no error, covers hit
-dispatch 1          665,616      2,247,167      19 s  drain violated
-dispatch 2          1,036        2,362          0 s   unexpected head beat
-dispatch 3          800          1,749          0 s   FLUSH with no fence
-dispatch 4          2,642        5,833          0 s   flushed packet sent
-dispatch 6          83,820       248,653        1 s   packet left behind
-dispatch 7          185,290      543,366        2 s   marker with no fence
-dispatch 8          281,807      830,712        3 s   loss outside a flush
-dispatch counted 0  1,101,408    4,178,210      22 s  no error, covers hit
-dispatch counted 5  339,789      1,045,035      4 s   marker with no fence
-counters 0          417,056      1,057,120      13 s  no error, covers hit
-counters 1          1,241        2,239          0 s   stale read
-counters 2          121,819      203,406        1 s   data check failed
-counters 3          33,573       55,524         0 s   data check failed
-counters 4          2,623        4,875          0 s   stale read
-==================  ===========  =============  ====  ==========================
+==================  ===========  =============  =====  ==========================
+Run                 States       Rules fired    Time   Result
+==================  ===========  =============  =====  ==========================
+dispatch 0          818,232      2,851,619      11 s   no error, covers hit
+dispatch 1          665,616      2,247,167      12 s   drain violated
+dispatch 2          1,036        2,362          0 s    unexpected head beat
+dispatch 3          800          1,749          0 s    FLUSH with no fence
+dispatch 4          2,642        5,833          1 s    flushed packet sent
+dispatch 6          83,820       248,653        1 s    packet left behind
+dispatch 7          185,290      543,366        2 s    marker with no fence
+dispatch 8          281,807      830,712        3 s    loss outside a flush
+dispatch counted 0  1,101,408    4,178,210      19 s   no error, covers hit
+dispatch counted 5  339,789      1,045,035      3 s    marker with no fence
+counters 0          417,056      1,057,120      10 s   no error, covers hit
+counters 1          1,241        2,239          0 s    stale read
+counters 2          121,819      203,406        1 s    data check failed
+counters 3          33,573       55,524         0 s    data check failed
+counters 4          2,623        4,875          0 s    stale read
+credit 0            5,780,145    27,813,844     88 s   no error, covers hit
+credit 1            2,507        6,498          0 s    uncharged drop
+credit 2            4,803        12,832         0 s    count below words to send
+credit 3            14,312       41,906         0 s    count below words to send
+credit 4            21           24             0 s    credit counts differ
+credit 5            1,538        4,103          0 s    credit counts differ
+credit 6            2,177        5,779          0 s    count below idle charges
+credit 7            3,243,836    16,438,606     181 s  no counted credit again
+admission 0         1,288,970    2,165,104      6 s    no error, covers hit
+admission 1         6,516        7,012          0 s    words ahead over the bound
+admission 2         6,952        7,231          0 s    words ahead over the bound
+admission 3         340          340            0 s    count below words counted
+==================  ===========  =============  =====  ==========================

@@ -437,9 +437,13 @@ The payload of frames ahead that arrives after X's grant adds only
 while egress waits for one of those frames to leave its pipeline,
 because egress otherwise sends a word in every word time against at
 most 0.75 arriving. X's own charge Q, which is in the count but not
-ahead of X, is the slack for that payload. This last step is argued,
-not proven, for every arrival order, so every top-level scenario checks
-the latency of every frame. The limit keeps 3 words of margin:
+ahead of X, is the slack for that payload. The cycle model in Protocol models
+(section Admission limit) checks this step for every arrival order at
+the overlay figures of depth 6 divided by 8, with two lanes and the
+payload's path to the count, and finds at most L words ahead of any SOF.
+At full size and in the other builds the step is argued, not proven, so
+every top-level scenario checks the latency of every frame. The limit
+keeps 3 words of margin:
 
     L = 300 - T_u - 12 - 3
 

@@ -160,5 +160,6 @@ state, with the merger waiting for the tail of packet 3 behind a marker.
 
 Word-level credit, HOLD words, error-ended frames, the synchronizer delays of
 the crossings, the 8-cycle flush timer and more than two events are outside
-the model. None of the test cases named in the counterexample table is in the
+the model. The word-level ledger has its own model since (run record Credit
+ledger and admission models). None of the test cases named in the counterexample table is in the
 top-level testbench under that name yet.
