@@ -368,14 +368,14 @@ T_u, which leaves a margin of 6.2 ns in both variants. The depth 7
 figure adds the 4 core cycles of one more entry (44.4 ns) until it is
 measured.
 
-=========  =========  ==================  =====================
-Variant    MAX_DEPTH  T_u                 Source
-=========  =========  ==================  =====================
-label      6          93 words, 620.0 ns  measured 613.8 ns
-label      7          99 words, 660.0 ns  measured + 44.4 ns
-overlay    6          96 words, 640.0 ns  measured 633.8 ns
-overlay    7          102 words, 680.0 ns measured + 44.4 ns
-=========  =========  ==================  =====================
+=========  =========  ===================  =====================
+Variant    MAX_DEPTH  T_u                  Source
+=========  =========  ===================  =====================
+label      6          93 words, 620.0 ns   measured 613.8 ns
+label      7          99 words, 660.0 ns   measured + 44.4 ns
+overlay    6          96 words, 640.0 ns   measured 633.8 ns
+overlay    7          102 words, 680.0 ns  measured + 44.4 ns
+=========  =========  ===================  =====================
 
 A testbench must measure the unloaded latency at or below T_u in every
 build it runs. A lower measured figure leaves the limits below safe, and
