@@ -574,7 +574,7 @@ RULES = [
     ("Resets, including the CONTROL reset bits", "level", "D", r"@", flop("u_quiesce_sync.stages")),
     ("QSPI reset", "reset", "LSR", r"@rtl/lib/reset_sync$", r"@rtl/shell/qspi_slave$"),
     ("Gearing resets", "reset", "LSR", r"@", r"^(ing|eg)_\w+(\[\d+\])?\$tr_io\$IOL@"),
-    ("Crossing resets into a running domain", "level", "D", r"@rtl/lib/crossing_reset$", r"\.(req|ack)_sync_TRELLIS_FF_Q(_\d+)?@rtl/lib/crossing_reset$"),
+    ("Crossing resets into a running domain", "level", "D", r"@rtl/lib/crossing_reset$", r"\.(req|ack|pending)_sync_TRELLIS_FF_Q(_\d+)?@rtl/lib/crossing_reset$"),
     ("Credit grant count", "pointer", "D", inside(r"u_grant_sync", "count_sync"), each(r"u_grant_sync\.", "gray_meta")),
     ("Frame starts written into the ingress FIFO", "pointer", "D", inside(r"u_ingress_sofs_sync", "count_sync"), each(r"u_ingress_sofs_sync\.", "gray_meta")),
     ("Ingress event counts", "pointer", "D", inside(r"u_(credits_lost|uncharged)_sync", "count_sync"), each(r"u_(credits_lost|uncharged)_sync\.", "gray_meta")),

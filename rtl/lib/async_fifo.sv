@@ -35,17 +35,17 @@ module async_fifo #(
   endfunction
 
   // Reset handshake between the sides
-  logic wr_req, wr_ack, wr_clear, unused_wr_pending;
-  logic rd_req, rd_ack, rd_clear, unused_rd_pending;
+  logic wr_req, wr_ack, wr_clear, wr_pending;
+  logic rd_req, rd_ack, rd_clear, rd_pending;
 
   crossing_reset write_reset (
-    .clk(wr_clk), .rst(wr_rst), .peer_req(rd_req), .peer_ack(rd_ack),
-    .req(wr_req), .ack(wr_ack), .pending(unused_wr_pending), .held(wr_held), .clear(wr_clear)
+    .clk(wr_clk), .rst(wr_rst), .peer_req(rd_req), .peer_ack(rd_ack), .peer_pending(rd_pending),
+    .req(wr_req), .ack(wr_ack), .pending(wr_pending), .held(wr_held), .clear(wr_clear)
   );
 
   crossing_reset read_reset (
-    .clk(rd_clk), .rst(rd_rst), .peer_req(wr_req), .peer_ack(wr_ack),
-    .req(rd_req), .ack(rd_ack), .pending(unused_rd_pending), .held(rd_held), .clear(rd_clear)
+    .clk(rd_clk), .rst(rd_rst), .peer_req(wr_req), .peer_ack(wr_ack), .peer_pending(wr_pending),
+    .req(rd_req), .ack(rd_ack), .pending(rd_pending), .held(rd_held), .clear(rd_clear)
   );
 
   logic [WIDTH-1:0] memory [0:(1<<ADDR_BITS)-1];

@@ -13,16 +13,16 @@ module count_sync #(
 
   // Reset handshake between the sides
   logic src_req, src_ack, src_pending, src_clear, unused_src_held;
-  logic dst_req, dst_ack, dst_held, unused_dst_pending, unused_dst_clear;
+  logic dst_req, dst_ack, dst_held, dst_pending, unused_dst_clear;
 
   crossing_reset source_reset (
-    .clk(src_clk), .rst(src_rst), .peer_req(dst_req), .peer_ack(dst_ack),
+    .clk(src_clk), .rst(src_rst), .peer_req(dst_req), .peer_ack(dst_ack), .peer_pending(dst_pending),
     .req(src_req), .ack(src_ack), .pending(src_pending), .held(unused_src_held), .clear(src_clear)
   );
 
   crossing_reset destination_reset (
-    .clk(dst_clk), .rst(dst_rst), .peer_req(src_req), .peer_ack(src_ack),
-    .req(dst_req), .ack(dst_ack), .pending(unused_dst_pending), .held(dst_held), .clear(unused_dst_clear)
+    .clk(dst_clk), .rst(dst_rst), .peer_req(src_req), .peer_ack(src_ack), .peer_pending(src_pending),
+    .req(dst_req), .ack(dst_ack), .pending(dst_pending), .held(dst_held), .clear(unused_dst_clear)
   );
 
   // Follow the count in gray code. Freeze it through the own reset, when the

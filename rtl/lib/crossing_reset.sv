@@ -5,6 +5,7 @@ module crossing_reset (
   input  logic rst,
   input  logic peer_req,
   input  logic peer_ack,
+  input  logic peer_pending,
   output logic req,
   output logic ack,
   output logic pending,
@@ -14,6 +15,7 @@ module crossing_reset (
 
   logic [1:0] req_sync;
   logic [1:0] ack_sync;
+  logic       pending_sync;
   logic       ack_seen;
   logic       tail;
   logic       complete;
@@ -22,15 +24,17 @@ module crossing_reset (
   // Start the handshake flops at zero at configuration. They take no reset,
   // because the own reset must not cut a handshake short.
   initial begin
-    req_sync = 2'b00;
-    ack_sync = 2'b00;
-    tail     = 1'b0;
+    req_sync     = 2'b00;
+    ack_sync     = 2'b00;
+    pending_sync = 1'b0;
+    tail         = 1'b0;
   end
 
-  // Synchronize the other side's request and acknowledge
+  // Synchronize the other side's request, acknowledge and pending reset
   always_ff @(posedge clk) begin
-    req_sync <= {req_sync[0], peer_req};
-    ack_sync <= {ack_sync[0], peer_ack};
+    req_sync     <= {req_sync[0], peer_req};
+    ack_sync     <= {ack_sync[0], peer_ack};
+    pending_sync <= peer_pending;
   end
 
   assign ack      = req_sync[1];
@@ -62,11 +66,15 @@ module crossing_reset (
   // The hold is kept in its own register, loaded with the next state of the
   // four flops it stands for, so that it is exactly their OR without a LUT
   // in front of the readers that fan out from it.
+  // The other side's pending flag enters through one flop, with the hold as
+  // its second stage. A reset there that lands in the tail of the last
+  // handshake cannot raise its request until the tail ends, and this side
+  // must not run on meanwhile, or the late request clears its new words.
   always_ff @(posedge clk or posedge rst)
     if (rst) held <= 1'b1;
     else     held <= (pending && !(req && ack_seen))
                      || (!complete && (req || (pending && !tail)))
-                     || ack_sync[0] || req_sync[0];
+                     || ack_sync[0] || req_sync[0] || pending_sync;
 
   assign clear = ack || (req && ack_seen);
 

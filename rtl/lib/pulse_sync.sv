@@ -10,17 +10,17 @@ module pulse_sync (
 );
 
   // Reset handshake between the sides
-  logic src_req, src_ack, src_held, src_clear, unused_src_pending;
-  logic dst_req, dst_ack, dst_held, unused_dst_clear, unused_dst_pending;
+  logic src_req, src_ack, src_held, src_clear, src_pending;
+  logic dst_req, dst_ack, dst_held, unused_dst_clear, dst_pending;
 
   crossing_reset source_reset (
-    .clk(src_clk), .rst(src_rst), .peer_req(dst_req), .peer_ack(dst_ack),
-    .req(src_req), .ack(src_ack), .pending(unused_src_pending), .held(src_held), .clear(src_clear)
+    .clk(src_clk), .rst(src_rst), .peer_req(dst_req), .peer_ack(dst_ack), .peer_pending(dst_pending),
+    .req(src_req), .ack(src_ack), .pending(src_pending), .held(src_held), .clear(src_clear)
   );
 
   crossing_reset destination_reset (
-    .clk(dst_clk), .rst(dst_rst), .peer_req(src_req), .peer_ack(src_ack),
-    .req(dst_req), .ack(dst_ack), .pending(unused_dst_pending), .held(dst_held), .clear(unused_dst_clear)
+    .clk(dst_clk), .rst(dst_rst), .peer_req(src_req), .peer_ack(src_ack), .peer_pending(src_pending),
+    .req(dst_req), .ack(dst_ack), .pending(dst_pending), .held(dst_held), .clear(unused_dst_clear)
   );
 
   // Toggle on every accepted pulse

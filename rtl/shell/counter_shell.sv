@@ -200,17 +200,17 @@ module counter_shell #(
   end
 
   // Reset handshake of the command toggles
-  logic ref_req, ref_ack, ref_clear, unused_ref_pending;
-  logic sram_req, sram_ack, sram_held, sram_clear, unused_sram_pending;
+  logic ref_req, ref_ack, ref_clear, ref_pending;
+  logic sram_req, sram_ack, sram_held, sram_clear, sram_pending;
 
   crossing_reset ref_reset (
-    .clk(clk_ref), .rst(rst_ref), .peer_req(sram_req), .peer_ack(sram_ack),
-    .req(ref_req), .ack(ref_ack), .pending(unused_ref_pending), .held(command_held), .clear(ref_clear)
+    .clk(clk_ref), .rst(rst_ref), .peer_req(sram_req), .peer_ack(sram_ack), .peer_pending(sram_pending),
+    .req(ref_req), .ack(ref_ack), .pending(ref_pending), .held(command_held), .clear(ref_clear)
   );
 
   crossing_reset sram_reset (
-    .clk(clk_sram), .rst(rst_sram), .peer_req(ref_req), .peer_ack(ref_ack),
-    .req(sram_req), .ack(sram_ack), .pending(unused_sram_pending), .held(sram_held), .clear(sram_clear)
+    .clk(clk_sram), .rst(rst_sram), .peer_req(ref_req), .peer_ack(ref_ack), .peer_pending(ref_pending),
+    .req(sram_req), .ack(sram_ack), .pending(sram_pending), .held(sram_held), .clear(sram_clear)
   );
 
   // Toggle the request, reference side

@@ -44,17 +44,17 @@ module host_bridge #(
   localparam int COUNT_UNCORRECTABLE = 0;
 
   // Reset handshake, shared by every toggle pair below
-  logic ref_req, ref_ack, ref_clear, unused_ref_pending;
-  logic core_req, core_ack, core_held_local, core_clear, unused_core_pending;
+  logic ref_req, ref_ack, ref_clear, ref_pending;
+  logic core_req, core_ack, core_held_local, core_clear, core_pending;
 
   crossing_reset ref_reset (
-    .clk(clk_ref), .rst(rst_ref), .peer_req(core_req), .peer_ack(core_ack),
-    .req(ref_req), .ack(ref_ack), .pending(unused_ref_pending), .held(core_held), .clear(ref_clear)
+    .clk(clk_ref), .rst(rst_ref), .peer_req(core_req), .peer_ack(core_ack), .peer_pending(core_pending),
+    .req(ref_req), .ack(ref_ack), .pending(ref_pending), .held(core_held), .clear(ref_clear)
   );
 
   crossing_reset core_reset (
-    .clk(clk_core), .rst(rst_core), .peer_req(ref_req), .peer_ack(ref_ack),
-    .req(core_req), .ack(core_ack), .pending(unused_core_pending), .held(core_held_local), .clear(core_clear)
+    .clk(clk_core), .rst(rst_core), .peer_req(ref_req), .peer_ack(ref_ack), .peer_pending(ref_pending),
+    .req(core_req), .ack(core_ack), .pending(core_pending), .held(core_held_local), .clear(core_clear)
   );
 
   // Table write request toggle, reference side

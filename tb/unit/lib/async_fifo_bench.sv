@@ -64,6 +64,15 @@ module async_fifo_bench #(
     if (errors <= 10) $display("  %s: FAIL at %0t: %s", NAME, $time, what);
   endtask
 
+  // Count each side's cycles since a reset of either side was last asserted
+  int w_since_reset = 0, r_since_reset = 0;
+  bit tail_check = 1'b0;
+
+  always @(posedge wr_rst or posedge rd_rst) begin
+    w_since_reset = 0;
+    r_since_reset = 0;
+  end
+
   // Writer, words carry {epoch, sequence}
   int  w_epoch = 0, w_seq = 0, w_words = 0, first_tries = 0, first_writes = 0;
   bit  w_bumped = 1'b0, w_prev_rst = 1'b1, w_prev_held = 1'b1;
@@ -79,6 +88,9 @@ module async_fifo_bench #(
     if (checking && wr_held && wr_ready) fail("wr_ready high while held");
     if (checking && wr_rst && !wr_held) fail("writer in reset but not held");
     if (checking && ^{wr_ready, wr_held, wr_used} === 1'bx) fail($sformatf("unknown on write side %b %b %b", wr_ready, wr_held, wr_used));
+    if (tail_check && wr_held && !w_prev_held && w_since_reset > 3)
+      fail($sformatf("writer held again %0d cycles after the last reset began", w_since_reset));
+    w_since_reset++;
     if (wr_held) begin
       if (!w_bumped) begin
         w_epoch++;
@@ -118,6 +130,9 @@ module async_fifo_bench #(
       r_seq   = rd_data[15:0];
       if (r_epoch > r_last_epoch_seen) r_last_epoch_seen = r_epoch;
     end
+    if (tail_check && rd_held && !r_prev_held && r_since_reset > 3)
+      fail($sformatf("reader held again %0d cycles after the last reset began", r_since_reset));
+    r_since_reset++;
     if (rd_held) r_fresh = 1'b1;
     if (r_prev_held && !rd_held && rd_ready) first_reads++;
     r_prev_held = rd_held;
@@ -187,8 +202,25 @@ module async_fifo_bench #(
     end
   endtask
 
+  // Assert a side's reset again in the tail of the handshake that its last
+  // reset started, after the request has fallen
+  task automatic reset_in_tail(input bit write_side);
+    int width;
+    width = $urandom_range(2);
+    if (write_side) begin
+      wait (dut.write_reset.tail);
+      #(WR_NS * (0.3 + $urandom_range(10) / 10.0));
+      wr_rst_async = 1'b1; #(WR_NS * (width + 0.2)); wr_rst_async = 1'b0;
+    end else begin
+      wait (dut.read_reset.tail);
+      #(RD_NS * (0.3 + $urandom_range(10) / 10.0));
+      rd_rst_async = 1'b1; #(RD_NS * (width + 0.2)); rd_rst_async = 1'b0;
+    end
+  endtask
+
   initial begin
     int words_before;
+    bit side;
     done = 1'b0;
     passed = 0;
     failed = 0;
@@ -237,6 +269,19 @@ module async_fifo_bench #(
     end
     drain_check();
     end_scenario("overlapping and back-to-back resets");
+
+    begin_scenario("reset asserted again in the tail of its handshake, 16 times");
+    tail_check = 1'b1;
+    repeat (16) begin
+      side = 1'($urandom_range(1));
+      wait_wr($urandom_range(30, 5));
+      pulse_reset(side);
+      reset_in_tail(side);
+      wait (!wr_held && !rd_held);
+    end
+    tail_check = 1'b0;
+    drain_check();
+    end_scenario("reset asserted again in the tail of its handshake, 16 times");
 
     begin_scenario("writer clock stopped with writer reset, then restarted");
     repeat (3) begin
