@@ -17,36 +17,45 @@ ROOT = HERE.parent
 SOURCES = ["async_fifo.sv", "crossing_reset.sv", "reset_sync.sv", "pulse_sync.sv",
            "count_sync.sv", "sync_bit.sv"]
 
-FIFO = dict(harness="fifo", tops=["async_fifo", "reset_sync"])
+FIFO_PROBES = ["wr_clear", "rd_clear", "wr_pending", "rd_pending", "write_bin", "write_gray",
+               "write_gray_meta", "write_gray_rd", "read_bin_ahead", "read_gray", "read_gray_ahead",
+               "read_gray_meta", "read_gray_wr", "read_bin_wr"]
+HANDSHAKE_PROBES = ["req", "tail", "pending_sync", "req_sync", "ack_sync"]
+STAGE_PROBES = ["fetch_bin_ahead", "fetch_gray", "fetch_gray_ahead", "behind", "land_used", "hold_used",
+                "stage_valid", "primed", "land_word", "hold_word", "memory_data"]
+
+
+def fifo(stage):
+    """FIFO proof with the registers that its invariants read."""
+    keep = ["async_fifo/w:%s" % name for name in FIFO_PROBES]
+    probes = [(name, "dut." + name) for name in FIFO_PROBES]
+    probes += [("memory%d" % i, "dut.memory[%d]" % i) for i in range(4)]
+    for side, long in (("wr", "write"), ("rd", "read")):
+        keep += ["async_fifo/w:%s_reset.%s" % (long, name) for name in HANDSHAKE_PROBES]
+        probes += [("%s_%s" % (side, name), "dut.%s_reset.%s" % (long, name)) for name in HANDSHAKE_PROBES]
+    if stage:
+        keep += ["async_fifo/w:g_stage.%s" % name for name in STAGE_PROBES + ["taken"]]
+        probes += [(name, "dut.g_stage." + name) for name in STAGE_PROBES]
+        probes += [("stage_taken", "dut.g_stage.taken")]
+    return dict(harness="fifo", tops=["async_fifo", "reset_sync"], keep=keep, probes=probes,
+                params={"WIDTH": 2, "ADDR_BITS": 2, "READ_STAGE": int(stage)},
+                settings={"READ_STAGE": int(stage), "VISIBLE_EDGES": 5 if stage else 3})
+
+
 PULSE = dict(harness="pulse", tops=["pulse_sync", "reset_sync"],
-             keep=["pulse_sync/w:src_held", "pulse_sync/w:dst_held"],
-             probes=[("src_held", "dut.src_held"), ("dst_held", "dut.dst_held")])
+             keep=["pulse_sync/w:%s" % name for name in ("src_held", "dst_held", "src_clear", "dst_pending")],
+             probes=[(name, "dut." + name) for name in ("src_held", "dst_held", "src_clear", "dst_pending")])
 COUNT = dict(harness="count", tops=["count_sync", "reset_sync"], params={"WIDTH": 3},
-             keep=["count_sync/w:dst_held", "count_sync/w:unused_src_held"],
-             probes=[("dst_held", "dut.dst_held"), ("src_held", "dut.unused_src_held")])
+             keep=["count_sync/w:dst_held"], probes=[("dst_held", "dut.dst_held")])
 RESET = dict(harness="reset", tops=["crossing_reset", "reset_sync", "sync_bit"],
              params={"RESET_VALUE": 1})
 
 PROOFS = {
-    "fifo_direct": dict(FIFO, params={"WIDTH": 2, "ADDR_BITS": 2, "READ_STAGE": 0},
-                        settings={"READ_STAGE": 0, "VISIBLE_EDGES": 3}),
-    "fifo_stage": dict(FIFO, params={"WIDTH": 2, "ADDR_BITS": 2, "READ_STAGE": 1},
-                       settings={"READ_STAGE": 1, "VISIBLE_EDGES": 5}),
+    "fifo_direct": fifo(False),
+    "fifo_stage": fifo(True),
     "pulse": PULSE,
     "count": COUNT,
     "reset": RESET,
-}
-
-# Properties that fail on the committed RTL, each with its cause
-LISTED = {
-    "fifo_free_reset": (dict(FIFO, params={"WIDTH": 2, "ADDR_BITS": 2, "READ_STAGE": 0},
-                             settings={"READ_STAGE": 0, "VISIBLE_EDGES": 3, "REARM": 0}),
-                        "a reset in the tail of the previous handshake is served after "
-                        "the other side resumed, and words written after both resets "
-                        "ended are cleared"),
-    "reset_free_reset": (dict(RESET, settings={"REARM": 0}),
-                         "a reset that lands in the tail of the previous handshake "
-                         "holds the running side later than three of its edges"),
 }
 
 # Planted faults: file, replacements, proofs to run
@@ -71,6 +80,9 @@ FAULTS = [
     ("F5", "Crossing cleared without the acknowledge", "crossing_reset.sv",
      [("assign clear = ack || (req && ack_seen);", "assign clear = ack || req;")],
      ["fifo_direct", "fifo_stage", "pulse", "count", "reset"]),
+    ("F6", "Running side not held by the other side's pending reset", "crossing_reset.sv",
+     [("|| ack_sync[0] || req_sync[0] || pending_sync;", "|| ack_sync[0] || req_sync[0];")],
+     ["fifo_direct", "fifo_stage", "pulse", "count", "reset"]),
 ]
 
 
@@ -87,9 +99,9 @@ def yosys_front(rtl, proof):
         "hierarchy -check -top %s_harness %s" % (proof["harness"], settings),
     ]
     lines += ["setattr -set keep 1 %s" % wire for wire in proof.get("keep", [])]
-    lines += ["proc", "flatten", "opt_clean"]
+    lines += ["proc", "flatten", "opt_clean", "memory_collect", "memory_map"]
     lines += ["connect -set %s %s" % probe for probe in proof.get("probes", [])]
-    lines += ["memory_collect", "memory_map", "opt_clean"]
+    lines += ["opt_clean"]
     return lines
 
 
@@ -128,7 +140,11 @@ def run_sby(work, proof, task, timeout):
     shutil.rmtree(work / ("%s_%s" % (name, task)), ignore_errors=True)
     start = time.time()
     with open(work / ("%s_%s.log" % (name, task)), "w") as handle:
-        process = subprocess.Popen(["sby", "-f", "%s.sby" % name, task], cwd=work,
+        # Give each task its own folder and status database, because sby
+        # otherwise shares one between the tasks of a file and a task that
+        # starts can delete it under one that is still running
+        process = subprocess.Popen(["sby", "-f", "-d", "%s_%s" % (name, task), "%s.sby" % name, task],
+                                   cwd=work,
                                    stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
         try:
             process.wait(timeout=timeout)
@@ -175,9 +191,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--only", nargs="*", help="proofs to run, all when omitted")
-    parser.add_argument("--no-proofs", action="store_true", help="run only the listed and fault runs")
+    parser.add_argument("--no-proofs", action="store_true", help="run only the fault runs")
     parser.add_argument("--no-faults", action="store_true")
-    parser.add_argument("--no-listed", action="store_true")
     parser.add_argument("--no-metastability", action="store_true",
                         help="let every first flop take its input as sampled, for comparison")
     args = parser.parse_args()
@@ -201,11 +216,6 @@ def main():
         if not args.no_proofs:
             runs.append(("proof", name, PROOFS[name], rtl, "prove", None))
             runs.append(("cover", name, PROOFS[name], rtl, "cover", None))
-    if not args.no_listed:
-        for name, (proof, reason) in LISTED.items():
-            if args.only and proof["harness"] not in {PROOFS[n]["harness"] for n in names}:
-                continue
-            runs.append(("listed", name, proof, rtl, "prove", reason))
     if not args.no_faults:
         for fault in FAULTS:
             copy, problem = plant(build, fault)
@@ -265,10 +275,6 @@ def main():
         elif kind == "cover":
             verdict = {"PASS": "all covers reached", "FAIL": "COVER UNREACHED"}.get(status, "UNDECIDED")
             ok = status == "PASS"
-        elif kind == "listed":
-            verdict = {"PASS": "PASSES, remove it from the list", "FAIL": "fails as listed"}.get(status, "UNDECIDED")
-            ok = status == "FAIL"
-            detail = "%s (%s)" % (detail, extra) if ok else detail
         else:
             fault = extra[0] if kind == "fault" else extra[0][0]
             verdict = {"PASS": "not caught", "FAIL": "caught"}.get(status, "UNDECIDED")

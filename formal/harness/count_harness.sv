@@ -1,8 +1,7 @@
 // Gray count crossing properties
 
 module count_harness #(
-  parameter SETTLE_EDGES = 4,
-  parameter REARM = 1
+  parameter SETTLE_EDGES = 4
 ) (
   input       src_clk,
   input       dst_clk,
@@ -34,7 +33,7 @@ module count_harness #(
   );
 
   // Hold state of each side, tied to the crossing's own held outputs
-  wire src_held, dst_held;
+  wire dst_held;
 
   // Count global steps from configuration
   reg [2:0] step = 0;
@@ -44,7 +43,7 @@ module count_harness #(
 
   // Sample the previous global step
   reg             src_clk_q = 0, dst_clk_q = 0, src_clk_qq = 0, dst_clk_qq = 0;
-  reg             src_rst_q, dst_rst_q, src_held_q, dst_held_q;
+  reg             src_rst_q, dst_rst_q, dst_held_q;
   reg [WIDTH-1:0] dst_count_q, src_count_q;
 
   always @($global_clock) begin
@@ -54,7 +53,6 @@ module count_harness #(
     dst_clk_qq  <= dst_clk_q;
     src_rst_q   <= src_rst;
     dst_rst_q   <= dst_rst;
-    src_held_q  <= src_held;
     dst_held_q  <= dst_held;
     dst_count_q <= dst_count;
     src_count_q <= src_count;
@@ -73,20 +71,6 @@ module count_harness #(
   always @(*) begin
     if (src_clk_q && !src_clk_qq) assume (src_clk);
     if (dst_clk_q && !dst_clk_qq) assume (dst_clk);
-  end
-
-  // Assert a domain reset again only after its side has been released for
-  // one own edge
-  reg src_rearmed = 0, dst_rearmed = 0;
-
-  always @($global_clock) begin
-    src_rearmed <= src_rst ? 1'b0 : src_rearmed || (src_edge && !src_held_q);
-    dst_rearmed <= dst_rst ? 1'b0 : dst_rearmed || (dst_edge && !dst_held_q);
-  end
-
-  always @(*) if (REARM && step > 0) begin
-    if (!src_rst_q && !src_rearmed) assume (!src_rst_in);
-    if (!dst_rst_q && !dst_rearmed) assume (!dst_rst_in);
   end
 
   // Lowest and highest value the destination may show next. The top stops

@@ -2,7 +2,6 @@
 
 module fifo_harness #(
   parameter READ_STAGE = 0,
-  parameter REARM = 1,
   parameter DOOM_EDGES = 3,
   parameter VISIBLE_EDGES = 3
 ) (
@@ -49,6 +48,20 @@ module fifo_harness #(
     .rd_data(rd_data), .wr_held(wr_held), .rd_held(rd_held)
   );
 
+  // Registers inside the FIFO, tied to these wires by formal/run.py. Only
+  // the clears and pending flags enter the port-level bookkeeping, the rest
+  // serve the strengthening invariants at the end.
+  wire                 wr_clear, rd_clear, wr_pending, rd_pending;
+  wire                 wr_req, rd_req, wr_tail, rd_tail, wr_pending_sync, rd_pending_sync;
+  wire [1:0]           wr_req_sync, rd_req_sync, wr_ack_sync, rd_ack_sync;
+  wire [ADDR_BITS:0]   write_bin, write_gray, write_gray_meta, write_gray_rd;
+  wire [ADDR_BITS:0]   read_bin_ahead, read_gray, read_gray_ahead;
+  wire [ADDR_BITS:0]   read_gray_meta, read_gray_wr, read_bin_wr;
+  wire [WIDTH-1:0]     memory0, memory1, memory2, memory3;
+  wire [ADDR_BITS:0]   fetch_bin_ahead, fetch_gray, fetch_gray_ahead;
+  wire                 behind, land_used, hold_used, stage_valid, primed, stage_taken;
+  wire [WIDTH-1:0]     land_word, hold_word, memory_data;
+
   // Count global steps from configuration
   reg [2:0] step = 0;
 
@@ -56,28 +69,32 @@ module fifo_harness #(
     if (step != 3'd7) step <= step + 3'd1;
 
   // Sample the previous global step
-  reg             wr_clk_q = 0, rd_clk_q = 0, wr_clk_qq = 0, rd_clk_qq = 0;
-  reg             wr_valid_q, wr_ready_q, rd_valid_q, rd_ready_q, wr_rst_q, rd_rst_q;
-  reg             wr_held_q, rd_held_q;
-  reg [WIDTH-1:0] wr_data_q, rd_data_q;
+  reg               wr_clk_q = 0, rd_clk_q = 0, wr_clk_qq = 0, rd_clk_qq = 0;
+  reg               wr_valid_q, wr_ready_q, rd_valid_q, rd_ready_q, wr_rst_q, rd_rst_q;
+  reg               wr_held_q, rd_held_q, wr_clear_q, rd_clear_q, wr_pending_q, rd_pending_q;
+  reg [WIDTH-1:0]   wr_data_q, rd_data_q;
   reg [ADDR_BITS:0] wr_used_q;
 
   always @($global_clock) begin
-    wr_clk_q   <= wr_clk;
-    rd_clk_q   <= rd_clk;
-    wr_clk_qq  <= wr_clk_q;
-    rd_clk_qq  <= rd_clk_q;
-    wr_valid_q <= wr_valid;
-    wr_ready_q <= wr_ready;
-    wr_data_q  <= wr_data;
-    wr_used_q  <= wr_used;
-    rd_valid_q <= rd_valid;
-    rd_ready_q <= rd_ready;
-    rd_data_q  <= rd_data;
-    wr_held_q  <= wr_held;
-    rd_held_q  <= rd_held;
-    wr_rst_q   <= wr_rst;
-    rd_rst_q   <= rd_rst;
+    wr_clk_q     <= wr_clk;
+    rd_clk_q     <= rd_clk;
+    wr_clk_qq    <= wr_clk_q;
+    rd_clk_qq    <= rd_clk_q;
+    wr_valid_q   <= wr_valid;
+    wr_ready_q   <= wr_ready;
+    wr_data_q    <= wr_data;
+    wr_used_q    <= wr_used;
+    rd_valid_q   <= rd_valid;
+    rd_ready_q   <= rd_ready;
+    rd_data_q    <= rd_data;
+    wr_held_q    <= wr_held;
+    rd_held_q    <= rd_held;
+    wr_clear_q   <= wr_clear;
+    rd_clear_q   <= rd_clear;
+    wr_pending_q <= wr_pending;
+    rd_pending_q <= rd_pending;
+    wr_rst_q     <= wr_rst;
+    rd_rst_q     <= rd_rst;
   end
 
   wire wr_edge = wr_clk && !wr_clk_q;
@@ -89,22 +106,6 @@ module fifo_harness #(
     if (step < 3) assume (!wr_clk && !rd_clk);
   end
 
-  // Assert a domain reset again only after its side has been released for
-  // one own edge. With REARM clear the reset is free, and a reset that lands
-  // in the tail of the previous handshake is served after the other side
-  // has resumed, which loses words written after both resets ended.
-  reg wr_rearmed = 0, rd_rearmed = 0;
-
-  always @($global_clock) begin
-    wr_rearmed <= wr_rst ? 1'b0 : wr_rearmed || (wr_edge && !wr_held_q);
-    rd_rearmed <= rd_rst ? 1'b0 : rd_rearmed || (rd_edge && !rd_held_q);
-  end
-
-  always @(*) if (REARM && step > 0) begin
-    if (!wr_rst_q && !wr_rearmed) assume (!wr_rst_in);
-    if (!rd_rst_q && !rd_rearmed) assume (!rd_rst_in);
-  end
-
   // Keep each clock high for two steps, so a period spans three or more
   always @(*) begin
     if (wr_clk_q && !wr_clk_qq) assume (wr_clk);
@@ -114,16 +115,30 @@ module fifo_harness #(
   wire write = wr_edge && wr_valid_q && wr_ready_q;
   wire read  = rd_edge && rd_valid_q && rd_ready_q;
   wire reset_active = wr_rst || rd_rst;
-  wire reset_rise = (wr_rst && !wr_rst_q) || (rd_rst && !rd_rst_q);
+  wire wr_cleared = wr_edge && wr_clear_q;
+  wire rd_cleared = rd_edge && rd_clear_q;
+
+  // Mark each side stale from a reset until its pointers are cleared for it.
+  // A clear serves the other side's reset only once that side's handshake is
+  // no longer pending, because a clear from the previous handshake can still
+  // arrive in the first edges after a new reset.
+  reg  wr_stale_own = 0, wr_stale_peer = 0, rd_stale_own = 0, rd_stale_peer = 0;
+  wire wr_stale = wr_stale_own || wr_stale_peer;
+  wire rd_stale = rd_stale_own || rd_stale_peer;
+
+  always @($global_clock) begin
+    wr_stale_own  <= wr_rst || (wr_stale_own && !wr_cleared);
+    wr_stale_peer <= rd_rst || (wr_stale_peer && !(wr_cleared && !rd_pending_q));
+    rd_stale_own  <= rd_rst || (rd_stale_own && !rd_cleared);
+    rd_stale_peer <= wr_rst || (rd_stale_peer && !(rd_cleared && !wr_pending_q));
+  end
 
   // Words the reader may still take: doomed ones from before a reset, then
-  // clean ones. A write is clean once the writer has been held past its
-  // second edge after the last reset began, by which the request has
-  // reached its first synchronizer flop.
+  // clean ones written by a writer that is not stale. Doomed words may be
+  // read until the reader's hold rises, its own reset is asserted, it is
+  // cleared, DOOM_EDGES of its edges have passed, or the writer is cleared.
   reg [3:0] doomed = 0, queued = 0;
   reg [2:0] doom_age = 0;
-  reg       wr_stale = 0;
-  reg [2:0] wr_edges_since_reset = 0;
   reg       phantom = 0, mixed = 0;
 
   wire       dead_write = write && (wr_stale || step < 3);
@@ -133,18 +148,14 @@ module fifo_harness #(
   wire [3:0] doomed_reset = reset_active ? doomed_read + queued_write : doomed_read;
   wire [3:0] queued_reset = reset_active ? 4'd0 : queued_write;
   wire       cut_off = doomed_reset != 0 &&
-                       ((rd_held && !rd_held_q) || rd_rst || doom_age >= DOOM_EDGES);
+                       ((rd_held && !rd_held_q) || rd_rst || doom_age >= DOOM_EDGES ||
+                        wr_cleared || rd_cleared);
 
   always @($global_clock) begin
-    phantom  <= read && doomed == 0 && queued == 0;
-    mixed    <= write && !dead_write && doomed_read != 0;
-    wr_stale <= reset_active || (wr_stale && !(wr_held && wr_edges_since_reset >= 2));
-    if (reset_rise)
-      wr_edges_since_reset <= 0;
-    else if (wr_edge && wr_edges_since_reset != 3'd7)
-      wr_edges_since_reset <= wr_edges_since_reset + 3'd1;
-    doomed   <= cut_off ? 4'd0 : doomed_reset;
-    queued   <= queued_reset;
+    phantom <= read && doomed == 0 && queued == 0;
+    mixed   <= write && !dead_write && doomed_read != 0;
+    doomed  <= cut_off ? 4'd0 : doomed_reset;
+    queued  <= queued_reset;
     if (doomed_reset == 0)
       doom_age <= 0;
     else if (rd_edge && doom_age != 3'd7)
@@ -163,13 +174,17 @@ module fifo_harness #(
 
   wire [3:0] position_read = position - (read && position != 0);
   wire       taken = track == QUEUED && read && position == 0;
+  wire       track_start = track == IDLE && write && !dead_write && !reset_active && !cut_off && pick;
+  wire [3:0] position_next = track_start ? doomed_read + queued_read :
+                             cut_off ? position_read - doomed_reset : position_read;
 
   always @($global_clock) begin
     wrong_data <= taken && rd_data_q != track_data;
-    if (track == IDLE && write && !dead_write && !reset_active && !cut_off && pick) begin
+    if (track_start || track == QUEUED)
+      position <= position_next;
+    if (track_start) begin
       track        <= QUEUED;
       track_data   <= wr_data_q;
-      position     <= doomed_read + queued_read;
       track_doomed <= reset_active;
       track_age    <= 0;
     end else if (track == QUEUED) begin
@@ -177,10 +192,6 @@ module fifo_harness #(
         track <= DONE;
       else if (cut_off && (track_doomed || reset_active))
         track <= DONE;
-      if (cut_off)
-        position <= position_read - doomed_reset;
-      else
-        position <= position_read;
       if (reset_active)
         track_doomed <= 1'b1;
       if (rd_edge && !rd_held_q && track_age != 3'd7)
@@ -213,9 +224,155 @@ module fifo_harness #(
       assert (rd_valid == rd_valid_q && rd_data == rd_data_q && rd_held == rd_held_q);
   end
 
+  // Strengthening invariants. They are proved with the properties above and
+  // let the proof close, and they state nothing at the ports.
+  function [ADDR_BITS:0] gray(input [ADDR_BITS:0] value);
+    gray = value ^ (value >> 1);
+  endfunction
+
+  function [ADDR_BITS:0] binary(input [ADDR_BITS:0] value);
+    binary = {value[2], ^value[2:1], ^value[2:0]};
+  endfunction
+
+  function [WIDTH-1:0] slot(input [ADDR_BITS-1:0] index);
+    slot = index == 0 ? memory0 : index == 1 ? memory1 : index == 2 ? memory2 : memory3;
+  endfunction
+
+  function hold_next(input rst, input pending, input req, input tail, input [1:0] ack_sync,
+                     input [1:0] req_sync, input pending_sync);
+    hold_next = rst || (pending && !(req && ack_sync[1])) ||
+                (!(req && ack_sync[1]) && (req || (pending && !tail))) ||
+                ack_sync[0] || req_sync[0] || pending_sync;
+  endfunction
+
+  // Judge the pointers once each side has been cleared after configuration
+  reg write_started = 0, read_started = 0;
+
+  always @($global_clock) begin
+    write_started <= write_started || wr_cleared;
+    read_started  <= read_started || rd_cleared;
+  end
+
+  // Mark a held side fresh once it has been cleared, and find the step
+  // before its hold falls
+  reg  wr_fresh_q = 0, rd_fresh_q = 0;
+  wire wr_fresh = wr_fresh_q || wr_cleared;
+  wire rd_fresh = rd_fresh_q || rd_cleared;
+  wire wr_release = wr_held && !hold_next(wr_rst, wr_pending, wr_req, wr_tail, wr_ack_sync,
+                                          wr_req_sync, wr_pending_sync);
+  wire rd_release = rd_held && !hold_next(rd_rst, rd_pending, rd_req, rd_tail, rd_ack_sync,
+                                          rd_req_sync, rd_pending_sync);
+
+  always @($global_clock) begin
+    wr_fresh_q <= wr_held && wr_fresh;
+    rd_fresh_q <= rd_held && rd_fresh;
+  end
+
+  // Pointers. The read pointer counts the words taken, a cycle late through
+  // the read stage, and the writer's count runs from it.
+  wire [ADDR_BITS:0] read_pointer = read_bin_ahead - 1'b1;
+  wire [ADDR_BITS:0] taken_pointer = READ_STAGE ? read_pointer + stage_taken : read_pointer;
+  wire [ADDR_BITS:0] fetch_pointer = READ_STAGE ? fetch_bin_ahead - 1'b1 : taken_pointer;
+  wire [ADDR_BITS:0] write_seen = binary(write_gray_rd);
+  wire [ADDR_BITS:0] write_meta = binary(write_gray_meta);
+  wire [ADDR_BITS:0] read_meta = binary(read_gray_meta);
+  wire [ADDR_BITS:0] read_seen = binary(read_gray_wr);
+  wire [ADDR_BITS:0] stored = write_bin - read_pointer;
+  wire [ADDR_BITS:0] owed = write_bin - taken_pointer;
+  wire [ADDR_BITS:0] taken_ahead = taken_pointer - read_pointer;
+  wire [ADDR_BITS:0] fetch_ahead = fetch_pointer - read_pointer;
+  wire [ADDR_BITS:0] seen_ahead = write_seen - read_pointer;
+  wire [ADDR_BITS:0] meta_ahead = write_meta - read_pointer;
+  wire [ADDR_BITS:0] meta_behind = read_pointer - read_meta;
+  wire [ADDR_BITS:0] seen_behind = read_pointer - read_seen;
+  wire [ADDR_BITS:0] decoded_behind = read_pointer - read_bin_wr;
+
+  // Compare the bookkeeping with the pointers of a step earlier, when the
+  // events that it has counted had reached them
+  reg  [ADDR_BITS:0] owed_q, seen_owed_q, meta_owed_q;
+  reg  [WIDTH-1:0]   track_slot_q;
+  reg                reset_active_q = 1;
+
+  always @($global_clock) begin
+    owed_q         <= owed;
+    seen_owed_q    <= write_seen - taken_pointer;
+    meta_owed_q    <= write_meta - taken_pointer;
+    track_slot_q   <= slot(taken_pointer + position_next);
+    reset_active_q <= reset_active;
+  end
+
+  always @(*) if (step > 3) begin
+    // Clear a side only while the other is held, and release it only once cleared
+    if (wr_clear) assert (rd_held);
+    if (rd_clear) assert (wr_held);
+    if (wr_release) assert (wr_fresh);
+    if (rd_release) assert (rd_fresh);
+
+    // Keep a cleared side at zero while it is held
+    if (write_started && wr_held && wr_fresh) assert (write_bin == 0);
+    if (read_started && rd_held && rd_fresh) assert (read_pointer == 0 && taken_ahead == 0);
+    if (read_started && wr_held && wr_fresh && (!rd_held || wr_release))
+      assert (read_pointer == 0 && taken_ahead == 0);
+
+    // Keep each gray pointer equal to its binary twin
+    if (write_started)
+      assert (write_gray == gray(write_bin));
+    if (read_started)
+      assert (read_gray == gray(read_pointer) && read_gray_ahead == gray(read_bin_ahead));
+
+    // Order the pointer copies of a running reader and writer
+    if (write_started && read_started) begin
+      if (!rd_held || rd_release)
+        assert (stored <= DEPTH);
+      if (!rd_held)
+        assert (taken_ahead <= fetch_ahead && fetch_ahead <= seen_ahead &&
+                seen_ahead <= meta_ahead && meta_ahead <= stored);
+      if (!wr_held)
+        assert (meta_behind <= seen_behind && seen_behind <= decoded_behind &&
+                {1'b0, stored} + decoded_behind <= DEPTH);
+    end
+
+    // Tie the counts of the harness to the pointers
+    if (wr_stale || rd_stale)
+      assert (queued == 0);
+    if (!wr_stale && !rd_stale && !reset_active_q)
+      assert (doomed == 0 && queued == owed_q);
+    if (write_started && read_started && !rd_held_q)
+      assert (seen_owed_q <= doomed + queued);
+    if (track == QUEUED && !track_doomed) begin
+      assert (position < queued && track_slot_q == track_data);
+      if (track_age >= 2 && !rd_held_q)
+        assert (meta_owed_q > position);
+      if (track_age >= 3 && !rd_held_q)
+        assert (seen_owed_q > position);
+    end
+  end
+
+  // Tie the read registers to the memory
+  generate if (!READ_STAGE) begin : g_direct
+    always @(*) if (step > 3 && write_started && read_started && !rd_held && seen_ahead != 0)
+      assert (rd_data == slot(read_pointer));
+  end else begin : g_stage
+    wire [ADDR_BITS:0] staged = fetch_pointer - taken_pointer;
+    wire               early = stage_valid && !land_used && !hold_used;
+
+    always @(*) if (step > 3 && write_started && read_started) begin
+      if (!rd_held) begin
+        assert (staged == land_used + hold_used);
+        assert (fetch_gray == gray(fetch_pointer) && fetch_gray_ahead == gray(fetch_bin_ahead));
+        if (land_used || hold_used) assert (stage_valid);
+        if (behind) assert (write_seen != fetch_pointer);
+        if (write_seen != fetch_pointer) assert (memory_data == slot(fetch_pointer));
+        if (hold_used) assert (hold_word == slot(taken_pointer));
+        if (land_used) assert (land_word == slot(taken_pointer + hold_used));
+        if (early) assert (behind && primed && land_word == slot(fetch_pointer));
+      end
+    end
+  end endgenerate
+
   // Reach the cases that the properties are about
   always @(*) if (step > 3) begin
-    cover (taken && track_age >= 2 && wr_stale == 0 && doomed == 0);
+    cover (taken && track_age >= 2 && !wr_stale && doomed == 0);
     cover (read && doomed != 0 && !rd_rst);
     cover (read && rd_held_q == 0 && wr_used_q == DEPTH);
   end

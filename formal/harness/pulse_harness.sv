@@ -3,8 +3,7 @@
 module pulse_harness #(
   parameter SPACING = 3,
   parameter DOOM_EDGES = 4,
-  parameter DELIVER_EDGES = 4,
-  parameter REARM = 1
+  parameter DELIVER_EDGES = 4
 ) (
   input src_clk,
   input dst_clk,
@@ -32,8 +31,9 @@ module pulse_harness #(
     .dst_clk(dst_clk), .dst_rst(dst_rst), .dst_pulse(dst_pulse)
   );
 
-  // Hold state of each side, tied to the crossing's own held outputs
-  wire src_held, dst_held;
+  // Hold state of each side, the source clear and the destination's pending
+  // reset, tied to the crossing's own signals
+  wire src_held, dst_held, src_clear, dst_pending;
 
   // Count global steps from configuration
   reg [2:0] step = 0;
@@ -44,6 +44,7 @@ module pulse_harness #(
   // Sample the previous global step
   reg src_clk_q = 0, dst_clk_q = 0, src_clk_qq = 0, dst_clk_qq = 0;
   reg src_pulse_q, dst_pulse_q, src_held_q, dst_held_q, src_rst_q, dst_rst_q;
+  reg src_clear_q, dst_pending_q;
 
   always @($global_clock) begin
     src_clk_q   <= src_clk;
@@ -56,6 +57,8 @@ module pulse_harness #(
     dst_held_q  <= dst_held;
     src_rst_q   <= src_rst;
     dst_rst_q   <= dst_rst;
+    src_clear_q   <= src_clear;
+    dst_pending_q <= dst_pending;
   end
 
   wire src_edge = src_clk && !src_clk_q;
@@ -79,25 +82,10 @@ module pulse_harness #(
     if (dst_clk_q && !dst_clk_qq) assume (dst_clk);
   end
 
-  // Assert a domain reset again only after its side has been released for
-  // one own edge
-  reg src_rearmed = 0, dst_rearmed = 0;
-
-  always @($global_clock) begin
-    src_rearmed <= src_rst ? 1'b0 : src_rearmed || (src_edge && !src_held_q);
-    dst_rearmed <= dst_rst ? 1'b0 : dst_rearmed || (dst_edge && !dst_held_q);
-  end
-
-  always @(*) if (REARM && step > 0) begin
-    if (!src_rst_q && !src_rearmed) assume (!src_rst_in);
-    if (!dst_rst_q && !dst_rearmed) assume (!dst_rst_in);
-  end
-
   // Count a pulse as delivered where the destination samples it out of reset
   wire accept  = src_edge && src_pulse_q && !src_held_q;
   wire deliver = dst_edge && dst_pulse_q && dst_started && !dst_rst && !dst_rst_q;
   wire reset_active = src_rst || dst_rst;
-  wire reset_rise = (src_rst && !src_rst_q) || (dst_rst && !dst_rst_q);
 
   // Space the pulses by SPACING destination edges
   reg [2:0] since_accept = 3'd7;
@@ -110,10 +98,17 @@ module pulse_harness #(
 
   always @(*) if (accept) assume (since_accept >= SPACING);
 
-  // Pulses still owed: doomed ones from before a reset, then clean ones
+  // Pulses still owed: doomed ones from before a reset, then clean ones.
+  // A pulse is clean once the toggle has been cleared after the last reset.
+  // A clear serves a destination reset only once that side's handshake is no
+  // longer pending, because a clear from the previous handshake can still
+  // arrive in the first edges after a new reset.
+  reg [2:0] doom_age = 0;
   reg [2:0] doomed = 0, pending = 0;
-  reg [2:0] doom_age = 0, src_edges_since_reset = 0;
-  reg       src_stale = 0, replayed = 0;
+  reg       src_stale_own = 0, src_stale_peer = 0, replayed = 0;
+
+  wire src_cleared = src_edge && src_clear_q;
+  wire src_stale = src_stale_own || src_stale_peer;
 
   wire       dead_accept = accept && (src_stale || step < 3);
   wire [2:0] doomed_deliver = doomed - (deliver && doomed != 0);
@@ -126,11 +121,8 @@ module pulse_harness #(
 
   always @($global_clock) begin
     replayed  <= deliver && doomed == 0 && pending == 0;
-    src_stale <= reset_active || (src_stale && !(src_held && src_edges_since_reset >= 3));
-    if (reset_rise)
-      src_edges_since_reset <= 0;
-    else if (src_edge && src_edges_since_reset != 3'd7)
-      src_edges_since_reset <= src_edges_since_reset + 3'd1;
+    src_stale_own  <= src_rst || (src_stale_own && !src_cleared);
+    src_stale_peer <= dst_rst || (src_stale_peer && !(src_cleared && !dst_pending_q));
     doomed  <= cut_off ? 3'd0 : doomed_reset;
     pending <= pending_reset;
     if (doomed_reset == 0)

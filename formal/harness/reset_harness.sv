@@ -1,9 +1,7 @@
 // Crossing reset properties
 
 module reset_harness #(
-  parameter HOLD_EDGES = 3,
-  parameter QUIET = 0,
-  parameter REARM = 1
+  parameter HOLD_EDGES = 3
 ) (
   input a_clk,
   input b_clk,
@@ -25,12 +23,12 @@ module reset_harness #(
   wire b_req, b_ack, b_pending, b_held, b_clear;
 
   crossing_reset a_side (
-    .clk(a_clk), .rst(a_rst), .peer_req(b_req), .peer_ack(b_ack),
+    .clk(a_clk), .rst(a_rst), .peer_req(b_req), .peer_ack(b_ack), .peer_pending(b_pending),
     .req(a_req), .ack(a_ack), .pending(a_pending), .held(a_held), .clear(a_clear)
   );
 
   crossing_reset b_side (
-    .clk(b_clk), .rst(b_rst), .peer_req(a_req), .peer_ack(a_ack),
+    .clk(b_clk), .rst(b_rst), .peer_req(a_req), .peer_ack(a_ack), .peer_pending(a_pending),
     .req(b_req), .ack(b_ack), .pending(b_pending), .held(b_held), .clear(b_clear)
   );
 
@@ -82,38 +80,13 @@ module reset_harness #(
     if (b_clk_q && !b_clk_qq) assume (b_clk);
   end
 
-  // Assert a domain reset again only after its side has been released for
-  // one own edge
-  reg a_rearmed = 0, b_rearmed = 0;
-
-  always @($global_clock) begin
-    a_rearmed <= a_rst ? 1'b0 : a_rearmed || (a_edge && !a_held_q);
-    b_rearmed <= b_rst ? 1'b0 : b_rearmed || (b_edge && !b_held_q);
-  end
-
-  always @(*) if (REARM && step > 0) begin
-    if (!a_rst_q && !a_rearmed) assume (!a_rst_in);
-    if (!b_rst_q && !b_rearmed) assume (!b_rst_in);
-  end
-
-  // Count each side's edges since the other side's reset and its request
-  reg [1:0] quiet_a = 0, quiet_b = 0;
-  reg       a_reset_quiet = 0, b_reset_quiet = 0;
+  // Count each side's edges since the other side's reset, its pending
+  // handshake and its request
   reg [2:0] b_edges_in_a_reset = 0, a_edges_in_b_reset = 0;
+  reg [2:0] b_edges_in_a_pending = 0, a_edges_in_b_pending = 0;
   reg [2:0] b_edges_since_a_req = 0, a_edges_since_b_req = 0;
 
-  wire quiet = quiet_a == 2'd2 && quiet_b == 2'd2;
-
   always @($global_clock) begin
-    if (a_held || b_held)
-      quiet_a <= 0;
-    else if (a_edge && quiet_a != 2'd2)
-      quiet_a <= quiet_a + 2'd1;
-    if (a_held || b_held)
-      quiet_b <= 0;
-    else if (b_edge && quiet_b != 2'd2)
-      quiet_b <= quiet_b + 2'd1;
-
     if (!a_rst)
       b_edges_in_a_reset <= 0;
     else if (b_edge && b_edges_in_a_reset != 3'd7)
@@ -123,20 +96,20 @@ module reset_harness #(
     else if (a_edge && a_edges_in_b_reset != 3'd7)
       a_edges_in_b_reset <= a_edges_in_b_reset + 3'd1;
 
-    if (!a_rst)
-      a_reset_quiet <= 0;
-    else if (!a_rst_q)
-      a_reset_quiet <= quiet;
-    if (!b_rst)
-      b_reset_quiet <= 0;
-    else if (!b_rst_q)
-      b_reset_quiet <= quiet;
+    if (!a_pending)
+      b_edges_in_a_pending <= 0;
+    else if (b_edge && b_edges_in_a_pending != 3'd7)
+      b_edges_in_a_pending <= b_edges_in_a_pending + 3'd1;
+    if (!b_pending)
+      a_edges_in_b_pending <= 0;
+    else if (a_edge && a_edges_in_b_pending != 3'd7)
+      a_edges_in_b_pending <= a_edges_in_b_pending + 3'd1;
 
-    if (!a_req)
+    if (!a_req && !a_pending)
       b_edges_since_a_req <= 0;
     else if (b_edge && b_edges_since_a_req != 3'd7)
       b_edges_since_a_req <= b_edges_since_a_req + 3'd1;
-    if (!b_req)
+    if (!b_req && !b_pending)
       a_edges_since_b_req <= 0;
     else if (a_edge && a_edges_since_b_req != 3'd7)
       a_edges_since_b_req <= a_edges_since_b_req + 3'd1;
@@ -155,18 +128,21 @@ module reset_harness #(
       assert (b_req == b_req_q && b_ack == b_ack_q && b_pending == b_pending_q &&
               b_held == b_held_q && b_clear == b_clear_q && a_rst_at_b == a_rst_at_b_q);
 
-    // Take the other side's request through two own flops or more, so the
-    // hold rises on the second own edge after the request at the earliest
+    // Take the other side's request and pending flag through two own flops
+    // or more, so the hold rises on the second own edge after them at the
+    // earliest
     if (b_held && !b_held_q && !b_rst && !b_pending)
       assert (b_edge && b_edges_since_a_req >= 1);
     if (a_held && !a_held_q && !a_rst && !a_pending)
       assert (a_edge && a_edges_since_b_req >= 1);
 
-    // Hold the running side within HOLD_EDGES of the other side's reset.
-    // With QUIET set the bound is claimed only for a reset that finds both
-    // sides released for two edges of each clock.
-    if (b_edges_in_a_reset >= HOLD_EDGES && (a_reset_quiet || !QUIET)) assert (b_held);
-    if (a_edges_in_b_reset >= HOLD_EDGES && (b_reset_quiet || !QUIET)) assert (a_held);
+    // Hold the running side within HOLD_EDGES of the other side's reset
+    if (b_edges_in_a_reset >= HOLD_EDGES) assert (b_held);
+    if (a_edges_in_b_reset >= HOLD_EDGES) assert (a_held);
+
+    // Keep the running side held until the other side's handshake is done
+    if (b_edges_in_a_pending >= HOLD_EDGES) assert (b_held);
+    if (a_edges_in_b_pending >= HOLD_EDGES) assert (a_held);
 
     // Report the other side's reset within three own edges
     if (b_edges_in_a_reset >= 3 && !b_rst) assert (a_rst_at_b);
