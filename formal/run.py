@@ -25,7 +25,7 @@ STAGE_PROBES = ["fetch_bin_ahead", "fetch_gray", "fetch_gray_ahead", "behind", "
                 "stage_valid", "primed", "land_word", "hold_word", "memory_data"]
 
 
-def fifo(stage):
+def fifo(stage, lemmas):
     """FIFO proof with the registers that its invariants read."""
     keep = ["async_fifo/w:%s" % name for name in FIFO_PROBES]
     probes = [(name, "dut." + name) for name in FIFO_PROBES]
@@ -39,7 +39,8 @@ def fifo(stage):
         probes += [("stage_taken", "dut.g_stage.taken")]
     return dict(harness="fifo", tops=["async_fifo", "reset_sync"], keep=keep, probes=probes,
                 params={"WIDTH": 2, "ADDR_BITS": 2, "READ_STAGE": int(stage)},
-                settings={"READ_STAGE": int(stage), "VISIBLE_EDGES": 5 if stage else 3})
+                settings={"READ_STAGE": int(stage), "VISIBLE_EDGES": 5 if stage else 3,
+                          "LEMMAS": int(lemmas)})
 
 
 PULSE = dict(harness="pulse", tops=["pulse_sync", "reset_sync"],
@@ -48,11 +49,16 @@ PULSE = dict(harness="pulse", tops=["pulse_sync", "reset_sync"],
 COUNT = dict(harness="count", tops=["count_sync", "reset_sync"], params={"WIDTH": 3},
              keep=["count_sync/w:dst_held"], probes=[("dst_held", "dut.dst_held")])
 RESET = dict(harness="reset", tops=["crossing_reset", "reset_sync", "sync_bit"],
-             params={"RESET_VALUE": 1})
+             params={"RESET_VALUE": 1},
+             keep=["crossing_reset/w:%s" % name for name in HANDSHAKE_PROBES],
+             probes=[("%s_%s" % (side, name), "%s_side.%s" % (side, name))
+                     for side in ("a", "b") for name in ("tail", "pending_sync", "req_sync", "ack_sync")])
 
 PROOFS = {
-    "fifo_direct": fifo(False),
-    "fifo_stage": fifo(True),
+    "fifo_direct_lemmas": fifo(False, True),
+    "fifo_direct": fifo(False, False),
+    "fifo_stage_lemmas": fifo(True, True),
+    "fifo_stage": fifo(True, False),
     "pulse": PULSE,
     "count": COUNT,
     "reset": RESET,
@@ -92,7 +98,8 @@ def yosys_front(rtl, proof):
     tops = " ".join("--top %s" % top for top in proof["tops"])
     params = " ".join("-G %s=%s" % item for item in proof.get("params", {}).items())
     settings = " ".join("-chparam %s %s" % item for item in proof.get("settings", {}).items())
-    harness = HERE / "harness" / ("%s_harness.sv" % proof["harness"])
+    harness = "%s %s" % (HERE / "harness" / ("%s_harness.sv" % proof["harness"]),
+                         HERE / "harness" / "handshake_invariants.sv")
     lines = [
         "read_slang %s %s %s" % (files, tops, params),
         "read_verilog -formal -sv %s" % harness,

@@ -1,9 +1,14 @@
 // Dual-clock FIFO properties
 
+// Prove the pointer invariants alone with LEMMAS set, and take them as given
+// in the proof of the properties at the ports
+`define LEMMA(condition) if (LEMMAS) assert (condition); else assume (condition);
+
 module fifo_harness #(
   parameter READ_STAGE = 0,
   parameter DOOM_EDGES = 3,
-  parameter VISIBLE_EDGES = 3
+  parameter VISIBLE_EDGES = 3,
+  parameter LEMMAS = 0
 ) (
   input       wr_clk,
   input       rd_clk,
@@ -199,7 +204,7 @@ module fifo_harness #(
     end
   end
 
-  always @(*) if (step > 3) begin
+  always @(*) if (step > 3 && !LEMMAS) begin
     // Order, loss and duplication
     assert (!phantom);
     assert (!wrong_data);
@@ -217,7 +222,7 @@ module fifo_harness #(
   end
 
   // Change the outputs of a running side only on its own clock edge
-  always @(*) if (step > 3) begin
+  always @(*) if (step > 3 && !LEMMAS) begin
     if (!wr_edge && !wr_rst)
       assert (wr_ready == wr_ready_q && wr_used == wr_used_q && wr_held == wr_held_q);
     if (!rd_edge && !rd_rst)
@@ -291,7 +296,7 @@ module fifo_harness #(
   // events that it has counted had reached them
   reg  [ADDR_BITS:0] owed_q, seen_owed_q, meta_owed_q;
   reg  [WIDTH-1:0]   track_slot_q;
-  reg                reset_active_q = 1;
+  reg                reset_active_q = 1, rd_release_q = 0;
 
   always @($global_clock) begin
     owed_q         <= owed;
@@ -299,48 +304,85 @@ module fifo_harness #(
     meta_owed_q    <= write_meta - taken_pointer;
     track_slot_q   <= slot(taken_pointer + position_next);
     reset_active_q <= reset_active;
+    rd_release_q   <= rd_release;
   end
 
   always @(*) if (step > 3) begin
     // Clear a side only while the other is held, and release it only once cleared
-    if (wr_clear) assert (rd_held);
-    if (rd_clear) assert (wr_held);
-    if (wr_release) assert (wr_fresh);
-    if (rd_release) assert (rd_fresh);
+    if (wr_clear) `LEMMA(rd_held)
+    if (rd_clear) `LEMMA(wr_held)
+    if (wr_release) `LEMMA(wr_fresh && read_started && (!rd_stale_peer || rd_cleared))
+    if (rd_release) `LEMMA(rd_fresh && write_started && (!wr_stale_peer || wr_cleared))
 
     // Keep a cleared side at zero while it is held
-    if (write_started && wr_held && wr_fresh) assert (write_bin == 0);
-    if (read_started && rd_held && rd_fresh) assert (read_pointer == 0 && taken_ahead == 0);
+    if (write_started && wr_held && wr_fresh) `LEMMA(write_bin == 0)
+    if (read_started && rd_held && rd_fresh) `LEMMA(read_pointer == 0 && taken_ahead == 0)
     if (read_started && wr_held && wr_fresh && (!rd_held || wr_release))
-      assert (read_pointer == 0 && taken_ahead == 0);
+      `LEMMA(read_pointer == 0 && taken_ahead == 0)
 
     // Keep each gray pointer equal to its binary twin
     if (write_started)
-      assert (write_gray == gray(write_bin));
+      `LEMMA(write_gray == gray(write_bin))
     if (read_started)
-      assert (read_gray == gray(read_pointer) && read_gray_ahead == gray(read_bin_ahead));
+      `LEMMA(read_gray == gray(read_pointer) && read_gray_ahead == gray(read_bin_ahead))
 
     // Order the pointer copies of a running reader and writer
     if (write_started && read_started) begin
       if (!rd_held || rd_release)
-        assert (stored <= DEPTH);
+        `LEMMA(stored <= DEPTH)
       if (!rd_held)
-        assert (taken_ahead <= fetch_ahead && fetch_ahead <= seen_ahead &&
-                seen_ahead <= meta_ahead && meta_ahead <= stored);
+        `LEMMA(taken_ahead <= fetch_ahead && fetch_ahead <= seen_ahead &&
+                seen_ahead <= meta_ahead && meta_ahead <= stored)
       if (!wr_held)
-        assert (meta_behind <= seen_behind && seen_behind <= decoded_behind &&
-                {1'b0, stored} + decoded_behind <= DEPTH);
+        `LEMMA(meta_behind <= seen_behind && seen_behind <= decoded_behind &&
+                {1'b0, stored} + decoded_behind <= DEPTH)
     end
+  end
 
-    // Tie the counts of the harness to the pointers
-    if (wr_stale || rd_stale)
+  // Tie the counts of the harness to the pointers
+  always @(*) if (step <= 3 && !LEMMAS)
+    assert (wr_rst && rd_rst && wr_held && rd_held && !write_started && !read_started &&
+            track == IDLE && doomed == 0 && queued == 0);
+
+  always @(*) if (step > 3 && !LEMMAS) begin
+    if (!write_started) assert (wr_held && !wr_fresh_q);
+    if (!read_started) assert (rd_held && !rd_fresh_q);
+    if (!write_started || !read_started) assert (wr_held && rd_held);
+    if (rd_stale) assert (wr_held || wr_stale);
+    if (wr_stale && !rd_stale) assert (rd_held && read_pointer == 0 && taken_ahead == 0);
+    if (rd_stale && !wr_stale) assert (wr_held && write_bin == 0);
+    if (wr_stale_own && !wr_cleared) assert (wr_pending);
+    if (rd_stale_own && !rd_cleared) assert (rd_pending);
+    if (rd_pending && rd_pending_q) assert (wr_stale_peer);
+    if (wr_pending && wr_pending_q) assert (rd_stale_peer);
+    if (wr_held && !wr_stale && !reset_active) assert (write_bin == 0);
+    if (rd_held && !rd_stale && !reset_active) assert (read_pointer == 0 && taken_ahead == 0);
+    if (wr_stale_own && !wr_cleared) assert (wr_held);
+    if (rd_stale_own && !rd_cleared) assert (rd_held);
+    if (wr_stale_peer && !wr_cleared) assert (wr_held || rd_pending);
+    if (rd_stale_peer && !rd_cleared) assert (rd_held || wr_pending);
+    if (wr_stale || rd_stale || wr_clear || rd_clear || (wr_held && !reset_active))
       assert (queued == 0);
     if (!wr_stale && !rd_stale && !reset_active_q)
       assert (doomed == 0 && queued == owed_q);
+    if (write_started && read_started)
+      assert (doomed + queued <= owed_q);
     if (write_started && read_started && !rd_held_q)
       assert (seen_owed_q <= doomed + queued);
+    if (write_started && read_started && owed_q != doomed + queued)
+      assert (rd_held_q);
+    if (write_started && read_started && rd_release_q)
+      assert (owed_q == doomed + queued);
+    if (doomed != 0 && !rd_rst && !rd_held && doom_age >= 2)
+      assert (rd_pending_sync || rd_req_sync[0]);
+    if (track == QUEUED)
+      assert (position < doomed + queued && track_slot_q == track_data);
+    if (track == QUEUED && track_doomed)
+      assert (position < doomed && queued == 0);
     if (track == QUEUED && !track_doomed) begin
-      assert (position < queued && track_slot_q == track_data);
+      assert (position < queued && doomed == 0);
+      if (rd_held && !reset_active)
+        assert (track_age == 0);
       if (track_age >= 2 && !rd_held_q)
         assert (meta_owed_q > position);
       if (track_age >= 3 && !rd_held_q)
@@ -348,24 +390,33 @@ module fifo_harness #(
     end
   end
 
+  // Take the handshake invariants that the reset proof has proved
+  handshake_invariants #(.ASSUME(1)) invariants (
+    .checking(step > 3), .a_edge(wr_edge), .b_edge(rd_edge), .a_rst(wr_rst), .b_rst(rd_rst),
+    .a_pending(wr_pending), .b_pending(rd_pending), .a_req(wr_req), .b_req(rd_req),
+    .a_tail(wr_tail), .b_tail(rd_tail), .a_held(wr_held), .b_held(rd_held),
+    .a_req_sync(wr_req_sync), .b_req_sync(rd_req_sync), .a_ack_sync(wr_ack_sync), .b_ack_sync(rd_ack_sync),
+    .a_pending_sync(wr_pending_sync), .b_pending_sync(rd_pending_sync)
+  );
+
   // Tie the read registers to the memory
   generate if (!READ_STAGE) begin : g_direct
     always @(*) if (step > 3 && write_started && read_started && !rd_held && seen_ahead != 0)
-      assert (rd_data == slot(read_pointer));
+      `LEMMA(rd_data == slot(read_pointer))
   end else begin : g_stage
     wire [ADDR_BITS:0] staged = fetch_pointer - taken_pointer;
     wire               early = stage_valid && !land_used && !hold_used;
 
     always @(*) if (step > 3 && write_started && read_started) begin
       if (!rd_held) begin
-        assert (staged == land_used + hold_used);
-        assert (fetch_gray == gray(fetch_pointer) && fetch_gray_ahead == gray(fetch_bin_ahead));
-        if (land_used || hold_used) assert (stage_valid);
-        if (behind) assert (write_seen != fetch_pointer);
-        if (write_seen != fetch_pointer) assert (memory_data == slot(fetch_pointer));
-        if (hold_used) assert (hold_word == slot(taken_pointer));
-        if (land_used) assert (land_word == slot(taken_pointer + hold_used));
-        if (early) assert (behind && primed && land_word == slot(fetch_pointer));
+        `LEMMA(staged == land_used + hold_used)
+        `LEMMA(fetch_gray == gray(fetch_pointer) && fetch_gray_ahead == gray(fetch_bin_ahead))
+        if (land_used || hold_used) `LEMMA(stage_valid)
+        if (behind) `LEMMA(write_seen != fetch_pointer)
+        if (write_seen != fetch_pointer) `LEMMA(memory_data == slot(fetch_pointer))
+        if (hold_used) `LEMMA(hold_word == slot(taken_pointer))
+        if (land_used) `LEMMA(land_word == slot(taken_pointer + hold_used))
+        if (early) `LEMMA(behind && primed && land_word == slot(fetch_pointer))
       end
     end
   end endgenerate

@@ -32,6 +32,10 @@ module reset_harness #(
     .req(b_req), .ack(b_ack), .pending(b_pending), .held(b_held), .clear(b_clear)
   );
 
+  // Internal state of both sides, tied to these wires by formal/run.py
+  wire       a_tail, b_tail, a_pending_sync, b_pending_sync;
+  wire [1:0] a_req_sync, b_req_sync, a_ack_sync, b_ack_sync;
+
   // Count global steps from configuration
   reg [2:0] step = 0;
 
@@ -148,6 +152,15 @@ module reset_harness #(
     if (b_edges_in_a_reset >= 3 && !b_rst) assert (a_rst_at_b);
     if (a_edges_in_b_reset >= 3 && !a_rst) assert (b_rst_at_a);
   end
+
+  // Invariants of the handshake, which the FIFO proof takes as given
+  handshake_invariants invariants (
+    .checking(step > 3), .a_edge(a_edge), .b_edge(b_edge), .a_rst(a_rst), .b_rst(b_rst),
+    .a_pending(a_pending), .b_pending(b_pending), .a_req(a_req), .b_req(b_req),
+    .a_tail(a_tail), .b_tail(b_tail), .a_held(a_held), .b_held(b_held),
+    .a_req_sync(a_req_sync), .b_req_sync(b_req_sync), .a_ack_sync(a_ack_sync), .b_ack_sync(b_ack_sync),
+    .a_pending_sync(a_pending_sync), .b_pending_sync(b_pending_sync)
+  );
 
   // Reach the cases that the properties are about
   always @(*) if (step > 3) begin
