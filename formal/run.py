@@ -69,13 +69,13 @@ FAULTS = [
     ("F1", "FIFO write pointer cleared by its own reset", "async_fifo.sv",
      [("    if (wr_clear) begin\n      write_bin  <= '0;",
        "    if (wr_clear || wr_rst) begin\n      write_bin  <= '0;")],
-     ["fifo_direct", "fifo_stage"]),
+     ["fifo_direct_lemmas", "fifo_direct", "fifo_stage_lemmas", "fifo_stage"]),
     ("F2", "FIFO pointer synchronizers never cleared", "async_fifo.sv",
      [("    if (wr_held) begin\n      read_gray_meta <= '0;",
        "    if (1'b0) begin\n      read_gray_meta <= '0;"),
       ("    if (rd_held) begin\n      write_gray_meta <= '0;",
        "    if (1'b0) begin\n      write_gray_meta <= '0;")],
-     ["fifo_direct", "fifo_stage"]),
+     ["fifo_direct_lemmas", "fifo_direct", "fifo_stage_lemmas", "fifo_stage"]),
     ("F3", "Pulse toggle cleared by its own reset", "pulse_sync.sv",
      [("if (src_clear)                  toggle <= 1'b0;",
        "if (src_clear || src_rst)       toggle <= 1'b0;")],
@@ -85,10 +85,10 @@ FAULTS = [
      ["count"]),
     ("F5", "Crossing cleared without the acknowledge", "crossing_reset.sv",
      [("assign clear = ack || (req && ack_seen);", "assign clear = ack || req;")],
-     ["fifo_direct", "fifo_stage", "pulse", "count", "reset"]),
+     ["fifo_direct_lemmas", "fifo_direct", "fifo_stage_lemmas", "fifo_stage", "pulse", "count", "reset"]),
     ("F6", "Running side not held by the other side's pending reset", "crossing_reset.sv",
      [("|| ack_sync[0] || req_sync[0] || pending_sync;", "|| ack_sync[0] || req_sync[0];")],
-     ["fifo_direct", "fifo_stage", "pulse", "count", "reset"]),
+     ["fifo_direct_lemmas", "fifo_direct", "fifo_stage_lemmas", "fifo_stage", "pulse", "count", "reset"]),
 ]
 
 

@@ -8,6 +8,7 @@ module fifo_harness #(
   parameter READ_STAGE = 0,
   parameter DOOM_EDGES = 3,
   parameter VISIBLE_EDGES = 3,
+  parameter PENDING_EDGES = 3,
   parameter LEMMAS = 0
 ) (
   input       wr_clk,
@@ -167,6 +168,20 @@ module fifo_harness #(
       doom_age <= doom_age + 3'd1;
   end
 
+  // Count each side's edges while the other side's reset is pending
+  reg [1:0] wr_edges_in_rd_pending = 0, rd_edges_in_wr_pending = 0;
+
+  always @($global_clock) begin
+    if (!rd_pending)
+      wr_edges_in_rd_pending <= 0;
+    else if (wr_edge && wr_edges_in_rd_pending != 2'd3)
+      wr_edges_in_rd_pending <= wr_edges_in_rd_pending + 2'd1;
+    if (!wr_pending)
+      rd_edges_in_wr_pending <= 0;
+    else if (rd_edge && rd_edges_in_wr_pending != 2'd3)
+      rd_edges_in_wr_pending <= rd_edges_in_wr_pending + 2'd1;
+  end
+
   // Follow one clean word chosen by the solver
   localparam IDLE = 2'd0, QUEUED = 2'd1, DONE = 2'd2;
 
@@ -216,9 +231,11 @@ module fifo_harness #(
         !rd_edge && !reset_active)
       assert (rd_valid);
 
-    // Full and empty in reset and while held
-    if (wr_rst || wr_held) assert (!wr_ready);
-    if (rd_rst || rd_held) assert (!rd_valid);
+    // Full and empty in reset, while held, and after PENDING_EDGES edges of
+    // the other side's pending reset, so only words taken on those edges can
+    // be lost to it
+    if (wr_rst || wr_held || wr_edges_in_rd_pending >= PENDING_EDGES) assert (!wr_ready);
+    if (rd_rst || rd_held || rd_edges_in_wr_pending >= PENDING_EDGES) assert (!rd_valid);
   end
 
   // Change the outputs of a running side only on its own clock edge
