@@ -4,18 +4,18 @@ The clock-crossing modules of `rtl/lib` are proved with SymbiYosys on small
 property harnesses in `formal/harness`. Each harness reads the library
 modules from `rtl/lib` unchanged and drives them from two unrelated clocks
 whose edges the solver places (`multiclock on`). You run every proof, its
-cover run, the listed failures and the planted faults with
+cover run and the planted faults with
 
 ```
-make formal                 # or: python3 formal/run.py --build build/formal
+make formal                 # or: python3 formal/run.py --build build/formal --jobs 4
 ```
 
 The script prints one line per run and a summary, and it exits non-zero on
-any failed or undecided proof, unreached cover, uncaught fault, or listed
-failure that starts to pass. Tools: Yosys 0.69+post with `read_slang`,
-SymbiYosys 0.68, `abc pdr` for the proofs and Yices 2.7.0 for the cover runs.
-Every run below used `rtl/lib` as it stands at commit 88c4dad. The harness
-commit is named in each table. The engines take no seed.
+any failed or undecided proof, unreached cover or uncaught fault. Tools:
+Yosys 0.69+post with `read_slang`, SymbiYosys 0.68, `abc pdr` for the
+proofs and Yices 2.7.0 for the cover runs. Every figure below comes from
+`rtl/lib` at commit 21f7795 and the harnesses at commit f615216. The
+engines take no seed.
 
 ## Model
 
@@ -23,7 +23,8 @@ Each clock is a free input of the global clock. A rising edge may fall on
 any global step from the third on, and a clock stays high for two steps, so a
 period spans three steps or more. Domain resets are free inputs, asserted at
 configuration, that pass through `reset_sync` as in the shell, so they are
-asserted asynchronously and released on an own edge.
+asserted asynchronously and released on an own edge. No rule limits when a
+reset is asserted again.
 
 `formal/metastable.py` walks the flattened netlist and lists every flop whose
 data input is reached from a flop on the other clock. `formal/metastable.v`
@@ -36,25 +37,29 @@ it. The list found is checked against the design in every run:
 
 | Harness | First flops made metastable |
 |---|---|
-| FIFO, direct read | `rd_data`, `read_gray_meta`, `write_gray_meta`, `req_sync` and `ack_sync` of both sides (7) |
-| FIFO, read stage | as above with `g_stage.memory_data` in place of `rd_data` (7) |
-| Toggle | `toggle_sync`, `req_sync` and `ack_sync` of both sides (5) |
-| Gray count | `gray_meta`, `req_sync` and `ack_sync` of both sides (5) |
-| Reset handshake | `req_sync` and `ack_sync` of both sides, both `sync_bit` status flops (6) |
+| FIFO, direct read | `rd_data`, `read_gray_meta`, `write_gray_meta`, and `req_sync`, `ack_sync` and `pending_sync` of both sides (9) |
+| FIFO, read stage | as above with `g_stage.memory_data` in place of `rd_data` (9) |
+| Toggle | `toggle_sync`, and `req_sync`, `ack_sync` and `pending_sync` of both sides (7) |
+| Gray count | `gray_meta`, `req_sync` and `ack_sync` of both sides, `pending_sync` of the destination (6) |
+| Reset handshake | `req_sync`, `ack_sync` and `pending_sync` of both sides, both `sync_bit` status flops (8) |
 
-The harnesses use the smallest sizes at which requests collide: a FIFO of
-depth 4 with 2-bit data in both read modes, a 3-bit count, and one
-crossing pair.
+The source side of `count_sync` leaves its hold unused, so synthesis and the
+model both drop its `pending_sync`. The harnesses use the smallest sizes at
+which requests collide: a FIFO of depth 4 with 2-bit data in both read
+modes, a 3-bit count, and one crossing pair.
 
 ## Properties
 
 Every FIFO property is stated at the ports. The harness counts the words the
 reader may still take. A reset of either side turns the words then in the
 FIFO into doomed words, which the reader may take only until its hold rises,
-its own reset is asserted or three of its edges have passed. A write is
-clean once the writer has been held past its second own edge after the last
-reset began, by which the request has reached its first synchronizer flop. One
-clean word, chosen by the solver, is followed to the read port.
+its own reset is asserted, it or the writer is cleared, or three of its
+edges have passed. A write is clean once the writer's pointers have been
+cleared for the last reset. For the writer's own reset any later clear
+counts. For a reader reset only a clear made after the reader's handshake is
+no longer pending counts, because a clear left over from the previous
+handshake can still arrive in the first edges after a new reset. One clean
+word, chosen by the solver, is followed to the read port.
 
 | Harness | Property |
 |---|---|
@@ -62,158 +67,173 @@ clean word, chosen by the solver, is followed to the read port.
 | FIFO | the followed word is read with its own data when every word ahead of it has gone (no loss or reordering) |
 | FIFO | no clean write while doomed words can still be read, and never more than 4 words |
 | FIFO | a clean word at the head is shown within 3 released read edges (5 with the read stage) |
-| FIFO | `wr_ready` low and `rd_valid` low while the own side is in reset or held |
+| FIFO | `wr_ready` low and `rd_valid` low while the own side is in reset or held, and from the third own edge of the other side's pending reset |
 | FIFO | the outputs of a side change only on its own edge unless its own reset is asserted |
-| Toggle | no pulse delivered that is not owed; doomed pulses only within 4 destination edges of the reset |
-| Toggle | a clean pulse is delivered within 4 released destination edges |
-| Gray count | each value lies between the last value shown and the source's registered count; the top stops at a source reset |
-| Gray count | the output equals the source count 4 destination edges after the source has registered it |
+| Toggle | no pulse delivered that is not owed, doomed pulses only within 4 destination edges of the reset, and a clean pulse delivered within 4 released destination edges |
+| Gray count | each value lies between the last value shown and the source's registered count, and equals the source count 4 destination edges after the source registered it |
 | Reset | a side is cleared only while the other side is held |
 | Reset | nothing in a running side changes between its own edges, including the `sync_bit` reporting the other side's reset |
-| Reset | the hold of a running side rises on its second own edge after the other side's request at the earliest |
-| Reset | the running side is held within 3 own edges of the other side's reset, and the `sync_bit` reports it within 3 |
+| Reset | the hold of a running side rises on its second own edge after the other side's request or pending flag at the earliest |
+| Reset | the running side is held within 3 own edges of the other side's reset, and stays held while that side's handshake is pending |
+| Reset | the `sync_bit` reports the other side's reset within 3 own edges |
 
-Two environment rules apply. Pulses are spaced by 3 destination edges, and
-the count may not lap the destination. A domain reset is asserted again only
-after its side has been released for one own edge (`REARM`). The runs
-without that rule are listed below as failures.
+Pulses are spaced by 3 destination edges, and the count may not lap the
+destination. These are the only environment rules.
+
+## How the FIFO proofs decide
+
+The FIFO proofs were undecided with `abc pdr` because ABC proved each of
+their properties on its own and had to rediscover the pointer relations for
+every one. Three changes make them close.
+
+1. The reset harness proves a set of handshake invariants
+   (`formal/harness/handshake_invariants.sv`). Each request travels to the
+   other side and back as one wave through the five flops of its path, the
+   tail and request flags agree with that wave, and each hold register
+   equals the OR of the flops it stands for. The FIFO harness assumes them,
+   since its two `crossing_reset` halves are the same modules driven the
+   same way.
+2. Each read mode is proved in two parts. The lemma part (`LEMMAS` set)
+   proves the pointer invariants alone: gray and binary pointers agree, the
+   copies of each pointer on the other side lie between the reader and the
+   writer in order, a side is released only once it has been cleared, and
+   the read registers hold the memory word at the head. The property part
+   assumes those lemmas and proves the port properties together with the
+   invariants that tie the harness counts to the pointers (words owed,
+   words seen, the position and data of the followed word).
+3. `formal/fifo.sby` runs `abc orpos; pdr`, so each part is one output, the
+   AND of all its assertions, and the invariants serve as each other's
+   induction hypothesis.
+
+The invariants were found by k-induction runs (`smtbmc yices`, depth 8),
+each of whose counterexamples showed an unreachable start state that a new
+invariant then excluded. Those runs are not part of `make formal`.
 
 ## Results
 
-The proofs and cover runs were started with
-`python3 formal/run.py --only NAMES --jobs N` as listed, on a machine shared
-with other runs. The bounded FIFO runs are `sby` bmc runs of depth 45 on the
-models that `run.py` builds.
+`python3 formal/run.py --build build/formal --jobs 4` on a machine shared
+with other runs, 581 s in total with the planted faults.
 
-| Run | Harness commit | Engine | Result | Time |
+| Run | Engine | Method | Result | Time |
 |---|---|---|---|---|
-| reset, prove | cb5eccb | abc pdr | proved | 31 s |
-| reset, cover | cb5eccb | smtbmc yices, 40 steps | 3 of 3 reached | 3 s |
-| pulse, prove | cb5eccb | abc pdr | proved | 172 s |
-| pulse, cover | cb5eccb | smtbmc yices, 40 steps | 3 of 3 reached | 6 s |
-| count, prove | 5acad86 | abc pdr | proved | 196 s |
-| count, cover | 5acad86 | smtbmc yices, 40 steps | 3 of 3 reached | 7 s |
-| fifo_direct, prove | cb5eccb | abc pdr | undecided, cut off | 3,600 s |
-| fifo_stage, prove | cb5eccb | abc pdr | undecided, cut off | 3,600 s |
-| fifo_direct, cover | cb5eccb | smtbmc yices, 40 steps | 3 of 3 reached | 8 s |
-| fifo_stage, cover | cb5eccb | smtbmc yices, 40 steps | 3 of 3 reached | 6 s |
-| fifo_direct, bounded | 6947f7e | smtbmc yices, 45 steps | no failure | 319 s |
-| fifo_stage, bounded | 6947f7e | smtbmc yices, 45 steps | no failure | 224 s |
-| reset_free_reset (listed) | cb5eccb | abc pdr | fails at the hold bound | 7 s |
-| fifo_free_reset (listed) | cb5eccb | abc pdr | fails, read with no word owed | 79 s |
+| reset, prove | abc pdr | properties and handshake invariants | proved | 9 s |
+| reset, cover | smtbmc yices, 40 steps | | 3 of 3 reached | 2 s |
+| pulse, prove | abc pdr | | proved | 65 s |
+| pulse, cover | smtbmc yices, 40 steps | | 3 of 3 reached | 3 s |
+| count, prove | abc pdr | | proved | 65 s |
+| count, cover | smtbmc yices, 40 steps | | 3 of 3 reached | 4 s |
+| fifo_direct_lemmas, prove | abc orpos; pdr | pointer lemmas, handshake invariants assumed | proved | 74 s |
+| fifo_direct, prove | abc orpos; pdr | properties, lemmas and handshake invariants assumed | proved | 119 s |
+| fifo_stage_lemmas, prove | abc orpos; pdr | pointer and read stage lemmas | proved | 93 s |
+| fifo_stage, prove | abc orpos; pdr | properties, lemmas and handshake invariants assumed | proved | 267 s |
+| each FIFO part, cover | smtbmc yices, 40 steps | | 3 of 3 reached | 5 to 6 s |
 
-The reset, toggle and count proofs close without a bound. The two FIFO
-proofs did not close in an hour each, so they count as failures and `make
-formal` exits non-zero on them. At the end `abc pdr` had proved 5 of the 9
-FIFO properties in both read modes and was still working on the rest:
+Every proof closes without a bound. Before, each FIFO proof was cut off
+undecided, on the FIFO of commit 88c4dad:
+
+| FIFO proof | Before (harness cb5eccb) | Now (harness f615216) |
+|---|---|---|
+| direct read | undecided at 3,600 s, 5 of 9 properties proved | lemmas 74 s and properties 119 s, proved |
+| read stage | undecided at 3,600 s, 5 of 9 properties proved | lemmas 93 s and properties 267 s, proved |
 
 ```
-SBY 19:44:35 [fifo_prove] engine_0: 69 : ... 133 186 791 7406 ~3018  12  203  1474.28 sec  T/O =  1  PRV =  5
-formal: proof    fifo_direct   prove  UNDECIDED   3600.1 s  timed out after 3600 s
+formal: proof    fifo_direct              prove  proved                             118.8 s
+formal: proof    fifo_stage               prove  proved                             267.0 s
+formal: 38 runs, 0 problems
 ```
 
-The bounded runs are no proof. Forty-five global steps hold at most 15
-edges of each clock, which covers one reset handshake with a full FIFO on
-either side but not every sequence of two resets in mid-traffic.
+## Reset asserted again in the tail of a handshake
 
-`make formal` takes about 70 minutes with three jobs, of which the FIFO
-proofs take the full hour before they are cut off.
+Before commit 21f7795 a domain reset asserted again in the tail of its
+previous handshake was served late. The side had dropped its request and
+could not raise it again until it saw the other side's acknowledge fall, so
+the other side saw the request low, was released and ran for three or more
+of its edges while this side was in reset. In a FIFO the writer could then
+write a word after both resets had ended and lose it to the late request.
+Every proof assumed a rule (`REARM`) that kept resets out of the tail.
+
+Each side now passes its `pending` flag to the other side, which takes it
+through one flop into its hold register, the second synchronizer stage. A
+reset holds the other side within 3 of its edges even when the request
+waits for the tail, and the hold stays until the pending handshake is done.
+The request protocol and every other case at the ports are unchanged, and
+so are the cycle counts of the specification's crossings section. The
+instances in `host_bridge.sv` and `counter_shell.sv` connect the new port,
+and `flow/crossings.py` accepts `pending_sync` as a crossing-reset flop.
+
+The lib unit testbench gained the scenario "reset asserted again in the
+tail of its handshake". It asserts a side's reset again within about one
+cycle after `tail` of that side rises, 16 times in each FIFO bench, and
+fails when a hold rises more than 3 own cycles after the last reset began.
+
+| Check | Old handshake (9b74d71) | Fixed (21f7795) |
+|---|---|---|
+| reset prove without `REARM` | fails in 7 s at the hold bound (harness cb5eccb) | proved in 9 s |
+| `bash tb/unit/lib/run.sh` | 60 passed, 5 failed (every FIFO bench fails the new scenario, for example `writer held again 5 cycles after the last reset began`) | 65 passed, 0 failed |
+
+Top-level scenarios at 21f7795, seed 1, one run each:
+
+| Scenario | label | overlay |
+|---|---|---|
+| ci | 30 passed, 0 failed | 30 passed, 0 failed |
+| reset_core | 30 passed, 0 failed | 30 passed, 0 failed |
+| reset_egress | 29 passed, 0 failed | 29 passed, 0 failed |
+| reset_ingress | 27 passed, 0 failed | 27 passed, 0 failed |
+| reset_sram | 28 passed, 0 failed | 28 passed, 0 failed |
+| reset_egress_loaded | 25 passed, 0 failed | 25 passed, 0 failed |
 
 ## Planted faults
 
-Each fault was planted by `run.py` in a copy of `rtl/lib` under the build
-folder, never in the committed RTL, and the proofs that use the changed file
-were run on the copy (harness commits cb5eccb for the FIFO, toggle and reset
-runs and 5acad86 for the count runs).
+Each fault is planted by `run.py` in a copy of `rtl/lib` under the build
+folder, never in the committed RTL, and every proof that uses the changed
+file is run on the copy. A fault counts as caught when any of its runs fails.
+A FIFO property part assumes its lemmas and the handshake invariants, so on a
+copy where those fail it proves nothing, and the lemma part or the reset
+proof is the run that catches the fault.
 
-| Fault | Change | Proofs run | Caught by | Failing property |
+| Fault | Change | Caught by | Not caught by | Failing property |
 |---|---|---|---|---|
-| F1 FIFO write pointer cleared by its own reset | `wr_clear \|\| wr_rst` clears `write_bin` | fifo_direct | fifo_direct, 148 s | read with no word owed |
-| F2 FIFO pointer synchronizers never cleared | both `*_gray_meta` resets removed | fifo_direct | fifo_direct, 184 s | read with no word owed |
-| F3 Pulse toggle cleared by its own reset | `src_clear \|\| src_rst` clears `toggle` | pulse | pulse, 106 s | pulse delivered that is not owed |
-| F4 Counter gray code not frozen in reset | `count_gray` loads on every source edge | count | count, 111 s | count outside its interval |
-| F5 Crossing cleared without the acknowledge | `clear = ack \|\| req` | fifo_direct, pulse, count, reset | all four, 8 to 82 s | `clear` without the other side held (reset), and the three above |
+| F1 FIFO write pointer cleared by its own reset | `wr_clear \|\| wr_rst` clears `write_bin` | fifo_direct_lemmas 5 s, fifo_direct 7 s, fifo_stage_lemmas 7 s, fifo_stage 8 s | | pointer copies out of order (lemmas), more words seen than owed (properties) |
+| F2 FIFO pointer synchronizers never cleared | both `*_gray_meta` resets removed | fifo_direct_lemmas 4 s, fifo_stage_lemmas 4 s | fifo_direct 105 s, fifo_stage 243 s | writer's pointer copies out of order |
+| F3 Pulse toggle cleared by its own reset | `src_clear \|\| src_rst` clears `toggle` | pulse 10 s | | pulse delivered that is not owed |
+| F4 Counter gray code not frozen in reset | `count_gray` loads on every source edge | count 15 s | | count outside its interval |
+| F5 Crossing cleared without the acknowledge | `clear = ack \|\| req` | all seven runs, 2 to 34 s | | `clear` without the other side held (reset, FIFO lemmas), and the port properties |
+| F6 Running side not held by the other side's pending reset | `pending_sync` left out of the hold | reset 2 s, count 5 s | the four FIFO parts, 62 to 251 s, pulse 37 s | hold and pending bounds and handshake invariants (reset), count not equal to the source (count) |
 
-The FIFO faults were not run against `fifo_stage`, whose proof did not close
-on the good RTL either. In simulation the same five faults were missed
-because both synchronizers of a crossing resolve in the same cycle there.
-With the metastability rewrite switched off
-(`run.py --only pulse --no-proofs --no-listed --no-metastability`, harness
-commit 6947f7e) F3 and F5 are still caught by the toggle proof, in 18 s
-each, so for those two the free placement of the edges is enough. The other
-faults were not run without the rewrite.
-
-The count proof first passed with F4 planted. The harness then cleared its
-source count only on a source edge, so a jump needed two source edges to
-reach the gray register, and it froze the top of the interval one step
-early. With the count cleared asynchronously, as the egress word count is,
-and the value loaded in the cycle the hold rises judged as well, F4 fails:
-
-| Count harness | Good RTL | F4 | F5 |
-|---|---|---|---|
-| before | proved, 277 s | not caught, 202 s | not caught, 151 s |
-| after (5acad86) | proved, 196 s | caught, 111 s | caught, 39 s |
-
-## Deferred reset handshake loses words
-
-Without the `REARM` rule the reset harness fails its hold bound in 7 s. A
-bounded run of the same model shows the sequence:
-
-```
-failed assertion ... reset_harness.sv:169.72-169.87 step 23
-```
-
-Side B leaves reset, completes its handshake and drops `req`, and its reset
-is asserted again in that cycle. While `tail` is set, `request_set` stays
-low, so the new request waits until B has seen A's acknowledge fall. Side A
-sees `req` low, is released and runs for three of its edges while B is in
-reset, and only then is held again. The specification gives three cycles of
-the running domain for this crossing.
-
-In a FIFO the delayed request does more harm. A development run of the FIFO
-harness (before commit cb5eccb) showed a reader reset asserted during the
-reader's tail and released again before the request went out. The writer
-was released after both resets had ended, wrote a word, and was then held
-and cleared by the delayed request, so the word was lost although neither
-side was in reset when it was written. No committed run reproduces that
-trace. The listed run `fifo_free_reset` fails first on a case that the
-harness cannot judge from the ports: a reset pulse absorbed into a
-handshake that was still running while the writer's clock stood still, after
-which the writer's later words are legal.
-
-The RTL was not changed. The request and acknowledge wires carry no way to
-tell a new request from the end of the old one, so a fix needs a change of
-the handshake protocol rather than a small change. Every other proof of the
-library assumes that a domain reset is asserted again only after its side
-has been released for one own edge.
+F6 is the handshake before the fix, less its deferred request. In simulation
+the FIFO faults were missed before because both synchronizers of a crossing
+resolve in the same cycle there. At commit 6947f7e F3 and F5 were also
+caught with the metastability rewrite switched off, which was not run again.
 
 ## Checks seen to fail
 
 | Check | Bad input | Result |
 |---|---|---|
-| Every proof | the five planted faults | each caught, table above |
-| Undecided proof | FIFO proofs cut off at 3,600 s | `UNDECIDED`, `formal: 4 runs, 2 problems`, exit 1 |
-| Model build | `rtl/lib` copy with a missing semicolon in `crossing_reset.sv` (`--rtl /tmp/badrtl`) | `yosys could not read the design`, both runs `UNDECIDED`, exit 1 |
-| Crossing finder | a one-clock design | `metastable: no clock crossing found`, exit 1 |
-| Cover run | the reset cover task cut to 4 steps | `unreached cover statements`, `DONE (FAIL, rc=2)` |
-| Listed failure | `reset_hold_any`, the hold bound without its quiet condition, passed under `REARM` | reported as `PASSES, remove it from the list`, exit 1; replaced by `reset_free_reset` |
+| Every proof | the six planted faults | each caught, table above |
+| FIFO pending bound | `PENDING_EDGES` set to 2 | fifo_direct fails in 4 s, a word taken on the third writer edge of a pending reader reset |
+| Handshake invariants | F6 | reset fails at the hold invariant |
+| New lib scenario | the old handshake of 9b74d71 | 5 of 65 fail, table above |
+| Old write rule without `REARM` | a reader reset absorbed into its running handshake | fifo_direct bounded run fails at step 39 on a word the old rule called dead, which the reader then read, so the rule now follows the writer's clear |
+| Shared sby status database | reset prove and cover run side by side on F6 | `sqlite3.OperationalError: no such table`, `UNDECIDED`, so each task now gets its own folder |
+| Undecided proof, model build, crossing finder, cover run | as recorded at commit 6947f7e | `UNDECIDED` and exit 1, not run again |
 
 ## Not checked
 
-- The two FIFO proofs are open. Only bounded runs of 45 steps pass on the
-  final FIFO harness.
-- The FIFO faults were run against the direct read mode only.
-- Every proof assumes that a domain reset is asserted again only after its
-  side has been released for one own edge. That also leaves out a reset
-  pulse inside a handshake that is still running, which the RTL handles.
+- The FIFO property parts depend on the lemma parts and on the reset proof,
+  and are only as good as those are on the same RTL.
+- A write counts as clean through the internal clear and pending signals.
+  Words taken on the first three writer edges of a pending reader reset may
+  be lost, and the FIFO proof bounds only that count, not which of them.
+- F6 is caught by the reset and count proofs only. The toggle and FIFO
+  harnesses judge pulses and words under a pending reset as lost, and their
+  proofs assume the handshake invariants that F6 breaks.
 - The toggle proof assumes pulses spaced by 3 destination edges. The count
   proof assumes that the source never laps the destination, and it does not
   judge the first five destination edges after a hold.
-- The toggle and count harnesses read the `held` outputs of the two
-  `crossing_reset` instances inside `pulse_sync` and `count_sync`, since
-  neither module has a port that says when a pulse is taken.
-- Routing delay beyond the metastability window is not modelled. The
-  window is shorter than every clock period.
+- The toggle and count harnesses read the `held` outputs and the toggle
+  harness also `src_clear` and `dst_pending` inside `pulse_sync`, since the
+  module has no port that says when a pulse is taken.
+- Routing delay beyond the metastability window is not modelled.
 - Release of the handshake after both resets end is covered by the cover
   runs, not proved as a bound.
 - Only the smallest sizes were run: depth 4, 2-bit data, 3-bit count.
