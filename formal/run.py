@@ -17,36 +17,51 @@ ROOT = HERE.parent
 SOURCES = ["async_fifo.sv", "crossing_reset.sv", "reset_sync.sv", "pulse_sync.sv",
            "count_sync.sv", "sync_bit.sv"]
 
-FIFO = dict(harness="fifo", tops=["async_fifo", "reset_sync"])
+FIFO_PROBES = ["wr_clear", "rd_clear", "wr_pending", "rd_pending", "write_bin", "write_gray",
+               "write_gray_meta", "write_gray_rd", "read_bin_ahead", "read_gray", "read_gray_ahead",
+               "read_gray_meta", "read_gray_wr", "read_bin_wr"]
+HANDSHAKE_PROBES = ["req", "tail", "pending_sync", "req_sync", "ack_sync"]
+STAGE_PROBES = ["fetch_bin_ahead", "fetch_gray", "fetch_gray_ahead", "behind", "land_used", "hold_used",
+                "stage_valid", "primed", "land_word", "hold_word", "memory_data"]
+
+
+def fifo(stage, lemmas):
+    """FIFO proof with the registers that its invariants read."""
+    keep = ["async_fifo/w:%s" % name for name in FIFO_PROBES]
+    probes = [(name, "dut." + name) for name in FIFO_PROBES]
+    probes += [("memory%d" % i, "dut.memory[%d]" % i) for i in range(4)]
+    for side, long in (("wr", "write"), ("rd", "read")):
+        keep += ["async_fifo/w:%s_reset.%s" % (long, name) for name in HANDSHAKE_PROBES]
+        probes += [("%s_%s" % (side, name), "dut.%s_reset.%s" % (long, name)) for name in HANDSHAKE_PROBES]
+    if stage:
+        keep += ["async_fifo/w:g_stage.%s" % name for name in STAGE_PROBES + ["taken"]]
+        probes += [(name, "dut.g_stage." + name) for name in STAGE_PROBES]
+        probes += [("stage_taken", "dut.g_stage.taken")]
+    return dict(harness="fifo", tops=["async_fifo", "reset_sync"], keep=keep, probes=probes,
+                params={"WIDTH": 2, "ADDR_BITS": 2, "READ_STAGE": int(stage)},
+                settings={"READ_STAGE": int(stage), "VISIBLE_EDGES": 5 if stage else 3,
+                          "LEMMAS": int(lemmas)})
+
+
 PULSE = dict(harness="pulse", tops=["pulse_sync", "reset_sync"],
-             keep=["pulse_sync/w:src_held", "pulse_sync/w:dst_held"],
-             probes=[("src_held", "dut.src_held"), ("dst_held", "dut.dst_held")])
+             keep=["pulse_sync/w:%s" % name for name in ("src_held", "dst_held", "src_clear", "dst_pending")],
+             probes=[(name, "dut." + name) for name in ("src_held", "dst_held", "src_clear", "dst_pending")])
 COUNT = dict(harness="count", tops=["count_sync", "reset_sync"], params={"WIDTH": 3},
-             keep=["count_sync/w:dst_held", "count_sync/w:unused_src_held"],
-             probes=[("dst_held", "dut.dst_held"), ("src_held", "dut.unused_src_held")])
+             keep=["count_sync/w:dst_held"], probes=[("dst_held", "dut.dst_held")])
 RESET = dict(harness="reset", tops=["crossing_reset", "reset_sync", "sync_bit"],
-             params={"RESET_VALUE": 1})
+             params={"RESET_VALUE": 1},
+             keep=["crossing_reset/w:%s" % name for name in HANDSHAKE_PROBES],
+             probes=[("%s_%s" % (side, name), "%s_side.%s" % (side, name))
+                     for side in ("a", "b") for name in ("tail", "pending_sync", "req_sync", "ack_sync")])
 
 PROOFS = {
-    "fifo_direct": dict(FIFO, params={"WIDTH": 2, "ADDR_BITS": 2, "READ_STAGE": 0},
-                        settings={"READ_STAGE": 0, "VISIBLE_EDGES": 3}),
-    "fifo_stage": dict(FIFO, params={"WIDTH": 2, "ADDR_BITS": 2, "READ_STAGE": 1},
-                       settings={"READ_STAGE": 1, "VISIBLE_EDGES": 5}),
+    "fifo_direct_lemmas": fifo(False, True),
+    "fifo_direct": fifo(False, False),
+    "fifo_stage_lemmas": fifo(True, True),
+    "fifo_stage": fifo(True, False),
     "pulse": PULSE,
     "count": COUNT,
     "reset": RESET,
-}
-
-# Properties that fail on the committed RTL, each with its cause
-LISTED = {
-    "fifo_free_reset": (dict(FIFO, params={"WIDTH": 2, "ADDR_BITS": 2, "READ_STAGE": 0},
-                             settings={"READ_STAGE": 0, "VISIBLE_EDGES": 3, "REARM": 0}),
-                        "a reset in the tail of the previous handshake is served after "
-                        "the other side resumed, and words written after both resets "
-                        "ended are cleared"),
-    "reset_free_reset": (dict(RESET, settings={"REARM": 0}),
-                         "a reset that lands in the tail of the previous handshake "
-                         "holds the running side later than three of its edges"),
 }
 
 # Planted faults: file, replacements, proofs to run
@@ -54,13 +69,13 @@ FAULTS = [
     ("F1", "FIFO write pointer cleared by its own reset", "async_fifo.sv",
      [("    if (wr_clear) begin\n      write_bin  <= '0;",
        "    if (wr_clear || wr_rst) begin\n      write_bin  <= '0;")],
-     ["fifo_direct", "fifo_stage"]),
+     ["fifo_direct_lemmas", "fifo_direct", "fifo_stage_lemmas", "fifo_stage"]),
     ("F2", "FIFO pointer synchronizers never cleared", "async_fifo.sv",
      [("    if (wr_held) begin\n      read_gray_meta <= '0;",
        "    if (1'b0) begin\n      read_gray_meta <= '0;"),
       ("    if (rd_held) begin\n      write_gray_meta <= '0;",
        "    if (1'b0) begin\n      write_gray_meta <= '0;")],
-     ["fifo_direct", "fifo_stage"]),
+     ["fifo_direct_lemmas", "fifo_direct", "fifo_stage_lemmas", "fifo_stage"]),
     ("F3", "Pulse toggle cleared by its own reset", "pulse_sync.sv",
      [("if (src_clear)                  toggle <= 1'b0;",
        "if (src_clear || src_rst)       toggle <= 1'b0;")],
@@ -70,7 +85,10 @@ FAULTS = [
      ["count"]),
     ("F5", "Crossing cleared without the acknowledge", "crossing_reset.sv",
      [("assign clear = ack || (req && ack_seen);", "assign clear = ack || req;")],
-     ["fifo_direct", "fifo_stage", "pulse", "count", "reset"]),
+     ["fifo_direct_lemmas", "fifo_direct", "fifo_stage_lemmas", "fifo_stage", "pulse", "count", "reset"]),
+    ("F6", "Running side not held by the other side's pending reset", "crossing_reset.sv",
+     [("|| ack_sync[0] || req_sync[0] || pending_sync;", "|| ack_sync[0] || req_sync[0];")],
+     ["fifo_direct_lemmas", "fifo_direct", "fifo_stage_lemmas", "fifo_stage", "pulse", "count", "reset"]),
 ]
 
 
@@ -80,16 +98,17 @@ def yosys_front(rtl, proof):
     tops = " ".join("--top %s" % top for top in proof["tops"])
     params = " ".join("-G %s=%s" % item for item in proof.get("params", {}).items())
     settings = " ".join("-chparam %s %s" % item for item in proof.get("settings", {}).items())
-    harness = HERE / "harness" / ("%s_harness.sv" % proof["harness"])
+    harness = "%s %s" % (HERE / "harness" / ("%s_harness.sv" % proof["harness"]),
+                         HERE / "harness" / "handshake_invariants.sv")
     lines = [
         "read_slang %s %s %s" % (files, tops, params),
         "read_verilog -formal -sv %s" % harness,
         "hierarchy -check -top %s_harness %s" % (proof["harness"], settings),
     ]
     lines += ["setattr -set keep 1 %s" % wire for wire in proof.get("keep", [])]
-    lines += ["proc", "flatten", "opt_clean"]
+    lines += ["proc", "flatten", "opt_clean", "memory_collect", "memory_map"]
     lines += ["connect -set %s %s" % probe for probe in proof.get("probes", [])]
-    lines += ["memory_collect", "memory_map", "opt_clean"]
+    lines += ["opt_clean"]
     return lines
 
 
@@ -128,7 +147,11 @@ def run_sby(work, proof, task, timeout):
     shutil.rmtree(work / ("%s_%s" % (name, task)), ignore_errors=True)
     start = time.time()
     with open(work / ("%s_%s.log" % (name, task)), "w") as handle:
-        process = subprocess.Popen(["sby", "-f", "%s.sby" % name, task], cwd=work,
+        # Give each task its own folder and status database, because sby
+        # otherwise shares one between the tasks of a file and a task that
+        # starts can delete it under one that is still running
+        process = subprocess.Popen(["sby", "-f", "-d", "%s_%s" % (name, task), "%s.sby" % name, task],
+                                   cwd=work,
                                    stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
         try:
             process.wait(timeout=timeout)
@@ -175,9 +198,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--only", nargs="*", help="proofs to run, all when omitted")
-    parser.add_argument("--no-proofs", action="store_true", help="run only the listed and fault runs")
+    parser.add_argument("--no-proofs", action="store_true", help="run only the fault runs")
     parser.add_argument("--no-faults", action="store_true")
-    parser.add_argument("--no-listed", action="store_true")
     parser.add_argument("--no-metastability", action="store_true",
                         help="let every first flop take its input as sampled, for comparison")
     args = parser.parse_args()
@@ -201,11 +223,6 @@ def main():
         if not args.no_proofs:
             runs.append(("proof", name, PROOFS[name], rtl, "prove", None))
             runs.append(("cover", name, PROOFS[name], rtl, "cover", None))
-    if not args.no_listed:
-        for name, (proof, reason) in LISTED.items():
-            if args.only and proof["harness"] not in {PROOFS[n]["harness"] for n in names}:
-                continue
-            runs.append(("listed", name, proof, rtl, "prove", reason))
     if not args.no_faults:
         for fault in FAULTS:
             copy, problem = plant(build, fault)
@@ -265,10 +282,6 @@ def main():
         elif kind == "cover":
             verdict = {"PASS": "all covers reached", "FAIL": "COVER UNREACHED"}.get(status, "UNDECIDED")
             ok = status == "PASS"
-        elif kind == "listed":
-            verdict = {"PASS": "PASSES, remove it from the list", "FAIL": "fails as listed"}.get(status, "UNDECIDED")
-            ok = status == "FAIL"
-            detail = "%s (%s)" % (detail, extra) if ok else detail
         else:
             fault = extra[0] if kind == "fault" else extra[0][0]
             verdict = {"PASS": "not caught", "FAIL": "caught"}.get(status, "UNDECIDED")
