@@ -453,13 +453,18 @@ module link_rx
     s_data <= r_data;
 
   // Settle the cause of a frame's end
+  // A slip inside a frame can turn a HOLD or DATA code into a valid EOF, and
+  // the framing error that costs lock then comes a word or two later. So a
+  // frame that ends in error is counted as flushed when lock is lost on
+  // either of the two words after its last one, which is when locked reads
+  // low with that last word in this stage.
   drop_cause_t end_cause;
 
   always_comb
     case (s_kind)
       KIND_FLUSH:    end_cause = DROP_FLUSH;
-      KIND_MISMATCH: end_cause = DROP_MISMATCH;
-      default:       end_cause = drop_cause_t'(s_good ? DROP_NONE : DROP_CRC);
+      KIND_MISMATCH: end_cause = drop_cause_t'(locked ? DROP_MISMATCH : DROP_FLUSH);
+      default:       end_cause = drop_cause_t'(s_good ? DROP_NONE : locked ? DROP_CRC : DROP_FLUSH);
     endcase
 
   // Pair words into entries

@@ -83,10 +83,15 @@ module tb_rx_align;
   // Bit lag of every pair on the wire, the frame pair with data pair 0
   int lag [PAIRS+1];
 
+  // Slip of the whole link from one sent bit on, late positive
+  int slip_from = 1 << 30;
+  int slip_bits = 0;
+
   // Bit of a pair at a bit time on the receiver's side of the wire
   function automatic logic wire_bit(input int pair, input int bit_time);
     int sent, index;
     sent  = bit_time - lag[pair];
+    if (sent >= slip_from) sent -= slip_bits;
     index = sent >= 0 ? sent / 4 : -1;
     if (index < 0 || index >= words.size())
       return pair == PAIRS ? CODE_IDLE[sent & 3] : TRAIN_NIBBLE[sent & 3];
@@ -214,13 +219,26 @@ module tb_rx_align;
   int           received = 0;
   bit           strays_allowed = 1'b0;
 
+  // Frame ends kept for the slip trials
+  bit           keep_ends = 1'b0;
+  bit           end_error [$];
+  logic [2:0]   end_cause [$];
+  int           end_length [$];
+
   always @(posedge clk)
     if (!rst && out_valid && out_ready) begin
       if (out_sof)
         collected.delete();
       for (int index = 0; index < int'(out_bytes); index++)
         collected.push_back(out_data[8*index +: 8]);
-      if (out_eof) begin
+      if (out_eof && keep_ends) begin
+        end_error.push_back(out_error);
+        end_cause.push_back(out_cause);
+        end_length.push_back(collected.size());
+        if (!out_error && expected.size() > 0)
+          check(collected == expected[0], $sformatf("slip trial: frame passed whole with %0d bytes against %0d",
+                                                    collected.size(), expected[0].size()));
+      end else if (out_eof) begin
         if (expected.size() == 0) begin
           check(strays_allowed && out_error && out_cause == DROP_FLUSH, "frame received that was never sent");
         end else begin
@@ -279,6 +297,143 @@ module tb_rx_align;
     for (int pair = 0; pair < PAIRS; pair++)
       lag[pair] = 2 + base + skew[pair];
     lag[PAIRS] = lag[0];
+  endtask
+
+  // Read the frame grammar from the words at the held offsets
+  // Returns the word that ended the first frame and the first word that
+  // costs lock, each -1 if none, counted from the first word given.
+  int held [PAIRS];
+
+  task automatic grammar(input int first, input int last, output int frame_end, output bit aborted,
+                         output int loss);
+    int         state;
+    logic [3:0] code;
+    bit         train, violation;
+    state     = 0;
+    frame_end = -1;
+    aborted   = 1'b0;
+    loss      = -1;
+    for (int at = first; at <= last && loss < 0; at++) begin
+      code  = read_at(at, PAIRS, held[0]);
+      train = 1'b1;
+      for (int pair = 0; pair < PAIRS; pair++)
+        if (read_at(at, pair, held[pair]) != TRAIN_NIBBLE) train = 1'b0;
+      violation = 1'b0;
+      if (code[3]) begin
+        violation = code[2:0] >= 3'(WORD_BYTES) || state == 1;
+        if (!violation && state == 2) begin
+          state = 1;
+          if (frame_end < 0) frame_end = at - first;
+        end
+      end else if (code == CODE_IDLE || code == CODE_IDLE_EMPTY) begin
+        violation = !train || state == 2;
+      end else if (code == CODE_HOLD) begin
+        violation = !train || state == 1;
+      end else if (code == CODE_SOF) begin
+        violation = state == 2;
+        state     = 2;
+      end else if (code == CODE_DATA) begin
+        violation = state == 1;
+      end else if (code == CODE_ABORT) begin
+        violation = state == 1;
+        if (!violation && state == 2) begin
+          state = 1;
+          if (frame_end < 0) begin
+            frame_end = at - first;
+            aborted   = 1'b1;
+          end
+        end
+      end else begin
+        violation = 1'b1;
+      end
+      if (violation) loss = at - first;
+    end
+  endtask
+
+  // One slip of the link at a bit of a frame with HOLD words
+  // A frame that ends in error must count as flushed when lock is lost on
+  // either of the two words after its last one, and as a mismatch or CRC
+  // error when lock is lost later. Frames that the slipped words open are
+  // flushed.
+  int slip_trials = 0, slip_cut = 0, slip_early = 0, slip_early_flushed = 0, slip_phantoms = 0;
+  int slip_far = 0;
+
+  task automatic slip_trial(input int bits, input int offset, output bit beyond);
+    int frame_start, frame_words, first, frame_end, loss, distance;
+    bit aborted;
+
+    // Lay out the stream, the slip and the frame
+    slip_from = 1 << 30;
+    slip_bits = 0;
+    start_trial(1'b1);
+    for (int index = 0; index < 160; index++)
+      words.push_back(training(CODE_IDLE));
+    frame_start = words.size();
+    add_frame(120, 40);
+    frame_words = words.size() - frame_start;
+    beyond      = offset >= 4 * (frame_words + 2);
+    for (int index = 0; index < 40; index++)
+      words.push_back(training(CODE_IDLE));
+    slip_from = 4 * frame_start + offset;
+    slip_bits = bits;
+
+    // Lock before the frame and keep the offsets the receiver holds
+    expect_lock($sformatf("slip of %0d at bit %0d", bits, offset), 150);
+    check(stream_cycle < frame_start, $sformatf("slip of %0d at bit %0d: lock before the frame", bits, offset));
+    for (int pair = 0; pair < PAIRS; pair++)
+      held[pair] = position_of(pair);
+    first = frame_start + cycle - stream_cycle;
+
+    // Run the frame through and read the grammar at the held offsets
+    keep_ends = 1'b1;
+    end_error.delete();
+    end_cause.delete();
+    end_length.delete();
+    while (stream_cycle < words.size()) @(negedge clk);
+    repeat (10) @(negedge clk);
+    keep_ends = 1'b0;
+    grammar(first, cycle - 1, frame_end, aborted, loss);
+    slip_trials++;
+
+    // Judge the frame the slip met
+    if (end_error.size() == 0) begin
+      check(1'b0, $sformatf("slip of %0d at bit %0d: the frame never ended", bits, offset));
+    end else if (!end_error[0]) begin
+      check(frame_end >= 0 && (loss < 0 || loss > frame_end),
+            $sformatf("slip of %0d at bit %0d: frame passed although lock was lost inside it", bits, offset));
+    end else begin
+      distance = loss - frame_end;
+      if (frame_end < 0 || aborted || (loss >= 0 && distance <= 2))
+        check(end_cause[0] == DROP_FLUSH,
+              $sformatf("slip of %0d at bit %0d: frame ended at word %0d, lock lost at word %0d, cause %0d, expected DROP_FLUSH",
+                        bits, offset, frame_end, loss, end_cause[0]));
+      else
+        check(end_cause[0] == DROP_CRC || end_cause[0] == DROP_MISMATCH,
+              $sformatf("slip of %0d at bit %0d: frame ended at word %0d, lock lost at word %0d, cause %0d, expected DROP_CRC or DROP_MISMATCH",
+                        bits, offset, frame_end, loss, end_cause[0]));
+      if (frame_end < 0) begin
+        slip_cut++;
+      end else if (!aborted) begin
+        slip_early++;
+        if (end_cause[0] == DROP_FLUSH) slip_early_flushed++;
+        if (loss < 0 || distance > 2) slip_far++;
+      end
+    end
+
+    // Check the frames that the slipped words opened
+    for (int index = 1; index < end_error.size(); index++) begin
+      slip_phantoms++;
+      check(end_error[index] && end_cause[index] == DROP_FLUSH,
+            $sformatf("slip of %0d at bit %0d: a frame opened by the slip ended with cause %0d", bits, offset,
+                      end_cause[index]));
+    end
+    expected.delete();
+
+    // Relock on the slipped stream and pass a frame
+    expect_lock($sformatf("relock after a slip of %0d at bit %0d", bits, offset), 300);
+    while (words.size() < stream_cycle + 4)
+      words.push_back(training(CODE_IDLE));
+    frames_after_lock($sformatf("after a slip of %0d at bit %0d", bits, offset), 1, 100);
   endtask
 
   initial begin
@@ -362,6 +517,19 @@ module tb_rx_align;
     end
     $display("[%0t] random trials done, %0d trials, %0d locks, %0d passed, %0d failed", $time, trials, locks,
              passed, failed);
+
+    // Slip the whole link by one or two bits at every bit of a frame
+    foreach (skew[pair]) skew[pair] = 0;
+    set_lags(1);
+    for (int slip = 0; slip < 4; slip++) begin
+      bit beyond;
+      beyond = 1'b0;
+      for (int offset = 4; !beyond; offset++)
+        slip_trial(slip < 2 ? slip - 2 : slip - 1, offset, beyond);
+    end
+    $display("[%0t] slips done, %0d trials, %0d cut, %0d ended early by an EOF, %0d of those flushed and %0d far from the lock loss, %0d frames opened by a slip",
+             $time, slip_trials, slip_cut, slip_early, slip_early_flushed, slip_far, slip_phantoms);
+    check(slip_early_flushed > 0, "slips end frames on a false EOF next to the lock loss");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
