@@ -313,7 +313,9 @@ sof             1      first entry of a frame (starts with the descriptor)
 eof             1      last entry of a frame
 error           1      with eof: the frame is bad
 cause           3      with error: ``DROP_CRC`` or ``DROP_MISMATCH``, or
-                       ``DROP_FLUSH`` for a frame cut by ABORT or lock loss
+                       ``DROP_FLUSH`` for a frame cut by ABORT or lock loss,
+                       or ended in error on one of the two words before a
+                       lock loss
 writeoff        1      a write-off entry: n in data bits 3:0, the withdraw
                        flag in bit 4, bytes 0 and sof, eof and error clear
 ==============  =====  =======================================================

@@ -201,6 +201,17 @@ Alignment and lock
   word is lost with the lock, before the receiver passes it on, never
   reaches the engine and is not counted.
 
+  A bit slip can make a HOLD or DATA word read as a valid EOF, which ends
+  the frame early, and the framing error that costs lock follows one or
+  two words later. The receiver cannot tell such an end from a bad frame
+  until those words are decoded. A frame that ends in error (``DROP_CRC``
+  or ``DROP_MISMATCH``) is therefore counted under ``DROP_FLUSH`` when
+  lock is lost on either of the two words after its last word. When
+  lock is lost later, the frame keeps its own cause. Words that a slip
+  turns into a SOF can also open a frame, which the lock loss ends and
+  which is counted under ``DROP_FLUSH``. Every frame lost to a link loss
+  is thus counted in ``DROP_COUNT5`` to ``DROP_COUNT7``.
+
 CRC coverage
   The ingress CRC covers the descriptor and every packet byte before
   the CRC field. Because the engine cuts through, a header built from a

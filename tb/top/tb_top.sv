@@ -18,6 +18,8 @@ module tb_top #(
   localparam logic [15:0] INGRESS_DELAY   = 16'h0005;
   localparam logic [15:0] TABLE_DATA0     = 16'h0010;
   localparam logic [15:0] TABLE_COMMIT    = 16'h0020;
+  localparam logic [15:0] DROP_COUNT5     = 16'h0035;
+  localparam logic [15:0] DROP_COUNT6     = 16'h0036;
   localparam logic [15:0] DROP_COUNT7     = 16'h0037;
   localparam logic [15:0] RETRAINS        = 16'h0039;
   localparam logic [15:0] COUNTER_LOST    = 16'h003A;
@@ -314,7 +316,9 @@ module tb_top #(
         end
         default: begin
           reg_read(address[15:0], read_value);
-          if (address == DROP_COUNT7) value = value + flushed_frames - link_lost_frames();
+          if (address == DROP_COUNT7) value = value + flushed_frames - link_lost_frames() - slip_crc - slip_mismatch;
+          if (address == DROP_COUNT5) value = value + slip_crc;
+          if (address == DROP_COUNT6) value = value + slip_mismatch;
           if (address == 16'h0038 && scenario == "scrub_race") value = walk_corrections;
           if (capture_loose && address >= COUNTER_DATA0 && address < COUNTER_DATA0 + 6) begin
             set_words[address - COUNTER_DATA0] = read_value;
@@ -1231,6 +1235,62 @@ module tb_top #(
     reg_read(EVENTS, value);
     check(value[0], "link loss event", $sformatf("EVENTS %h", value));
     sender.start_delay = sender.START_DELAY;
+    if (stops > 1) check_loss_rule();
+  endtask
+
+  // Judge every frame end of the receiver against the lock loss after it
+  // A frame that ends on an EOF word in error counts as flushed when lock is
+  // lost on either of the two words after that word, and under its own CRC
+  // or length cause otherwise. The frame's last word and a lock loss both
+  // show one ingress clock after their word is decoded.
+  int  ingress_cycle = 0;
+  int  eof_cycle = -100;
+  int  loss_cycle = -100;
+  int  slip_crc = 0, slip_mismatch = 0;
+  int  rule_ends = 0, rule_near = 0, rule_errors = 0;
+  bit  slip_open = 1'b0;
+  bit  end_pending = 1'b0;
+  int  pending_cycle;
+  logic [2:0] pending_cause;
+
+  always @(posedge dut.u_shell.clk_ingress) begin
+    ingress_cycle++;
+    if (dut.u_shell.u_link_rx.b_valid && dut.u_shell.u_link_rx.b_eof) eof_cycle = ingress_cycle;
+    if (dut.u_shell.event_lock_loss) loss_cycle = ingress_cycle;
+
+    // Take an errored EOF end as it leaves the receiver
+    if (dut.u_shell.rx_valid && dut.u_shell.rx_ready && dut.u_shell.rx_eof && dut.u_shell.rx_error
+        && !dut.u_shell.rx_writeoff && ingress_cycle - eof_cycle <= 8) begin
+      end_pending   = 1'b1;
+      pending_cycle = eof_cycle;
+      pending_cause = dut.u_shell.rx_cause;
+      eof_cycle     = -100;
+    end
+
+    // Judge it once the two words after its last word are decided
+    if (end_pending && ingress_cycle >= pending_cycle + 2) begin
+      bit near;
+      near        = loss_cycle - pending_cycle >= 1 && loss_cycle - pending_cycle <= 2;
+      end_pending = 1'b0;
+      rule_ends++;
+      if (near) rule_near++;
+      if (near ? pending_cause != encap_pkg::DROP_FLUSH
+               : pending_cause != encap_pkg::DROP_CRC && pending_cause != encap_pkg::DROP_MISMATCH) begin
+        rule_errors++;
+        note($sformatf("frame ended in error with cause %0d, lock lost %0d words after its last word",
+                       pending_cause, loss_cycle - pending_cycle));
+      end else if (!near && slip_open) begin
+        if (pending_cause == encap_pkg::DROP_CRC) slip_crc++;
+        else slip_mismatch++;
+        note("frame cut by the slip counted under its own cause, lock lost later than two words after its end");
+      end
+    end
+  end
+
+  task automatic check_loss_rule();
+    check(rule_errors == 0, "frames ended in error count as flushed only next to a lock loss",
+          $sformatf("%0d errored EOF ends, %0d of them next to a lock loss, %0d wrong, %0d cut by a slip under their own cause",
+                    rule_ends, rule_near, rule_errors, slip_crc + slip_mismatch));
   endtask
 
   // Slip the whole ingress link by one bit inside a long frame
@@ -1246,11 +1306,13 @@ module tb_top #(
     #3000;
     cut[phase_a] = 1'b1;
     quiet = 1'b0;
+    slip_open = 1'b1;
     sender.slip_request = 1'b1;
     slipped = $realtime;
     wait (ing_fc || $realtime - slipped > 20000.0);
     rise = $realtime;
     wait_fc_low(RETRAIN_LIMIT_NS * 2.0, ok, fall);
+    slip_open = 1'b0;
     check(ok && fall - slipped < RETRAIN_LIMIT_NS, "retrain after a framing slip",
           $sformatf("ing_fc high %0.2f us after the slip, low again after %0.2f us",
                     (rise - slipped) / 1000.0, (fall - slipped) / 1000.0));
@@ -1260,6 +1322,7 @@ module tb_top #(
     reg_read(RETRAINS, retrains_after);
     check(retrains_after == retrains_before + 1, "RETRAINS counts the lock loss",
           $sformatf("%0d before, %0d after", retrains_before, retrains_after));
+    check_loss_rule();
   endtask
 
   // Egress stopped with both lanes loaded, then the link is lost
