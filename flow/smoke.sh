@@ -24,6 +24,15 @@ for file in common_sim.vh ccu2c_sim.vh; do
   [ -f "$cells/$file" ] || { echo "smoke: FAILED, missing $cells/$file"; exit 1; }
 done
 
+# Take TRELLIS_IO from sim/ecp5 in place of the Yosys model
+# The Yosys model compares T with 1'bz, and Verilator then rejects T of
+# every SRAM data pad as a tristate in the flattened netlist.
+sed '/^module TRELLIS_IO(/,/^endmodule/d' "$cells/common_sim.vh" > "$build/common_sim.vh"
+if grep -q 'module TRELLIS_IO' "$build/common_sim.vh" || ! grep -q '^module TRELLIS_IO' sim/ecp5/TRELLIS_IO.sv; then
+  echo "smoke: FAILED, TRELLIS_IO not taken out of $cells/common_sim.vh"
+  exit 1
+fi
+
 status=0
 for variant in $variants; do
   case "$variant" in
@@ -57,7 +66,7 @@ cells = json.load(open(sys.argv[1]))["modules"]["encap_top"]["cells"].values()
 print(", ".join(f"{count} {kind}" for kind, count in collections.Counter(c["type"] for c in cells).most_common()))
 EOF
 )"
-  models=("$cells/common_sim.vh" "$cells/ccu2c_sim.vh" sim/ecp5/*.sv sim/ecp5/*.v)
+  models=("$build/common_sim.vh" "$cells/ccu2c_sim.vh" sim/ecp5/*.sv sim/ecp5/*.v)
   missing=$(python3 - "$netlist" "${models[@]}" <<'EOF'
 import json, re, sys
 cells = json.load(open(sys.argv[1]))["modules"]["encap_top"]["cells"].values()
