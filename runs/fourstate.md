@@ -6,7 +6,7 @@ The whole top level now elaborates in Icarus Verilog 13, and `make fourstate` ru
 
 ## What is watched
 
-The reset window closes when `rst_ref`, `rst_core`, `rst_sram`, `rst_egress` and `rst_ingress` are all low for the first time (8.51 µs in both variants). From then on every change of the watched signals is tested for X or Z, and a value counts only if it is still unknown 1 ps later (see Causes and fixes).
+The reset window closes when `rst_ref`, `rst_core`, `rst_sram`, `rst_egress` and `rst_ingress` are all low for the first time (8.63 µs in both variants at 133da32, 8.51 µs at the first run). From then on every change of the watched signals is tested for X or Z, and a value counts only if it is still unknown 1 ps later (see Causes and fixes).
 
 | Group | Signals |
 |---|---|
@@ -19,24 +19,38 @@ The data buses `eg_data`, `sram_dq` and `qspi_io` are not watched, but the count
 
 ## Results
 
-The figures come from `make fourstate BUILD=build/final` on a checkout equal to commit 6ae452e (Icarus Verilog 13.0, `few` scenario, seed 1), and separate runs of each variant gave the same lines. Each variant takes about 2 minutes of CPU time, most of it in `vvp`, for 52.66 µs (label) and 54.70 µs (overlay) of simulated time. The whole target took 6 min 37 s of CPU and 11 min 30 s of wall time on a machine loaded by other runs.
+The figures come from `bash tb/top/run_icarus.sh --variant label|overlay` (Icarus Verilog 13.0, `few` scenario, seed 1), run on the RTL of main at 9b74d71 and again at commit 133da32, which changes only the end cause in `link_rx`. Nothing needed rewriting for Icarus at either commit. Each variant compiles and runs in about 2 minutes of CPU time.
 
 | Check | Label | Overlay |
 |---|---|---|
 | ID, PLL lock, table load, links trained | pass | pass |
 | Frames against the model | 4 of 4 | 4 of 4 |
-| Drop counts and counter sets | fail, `ECC_CORRECTED` (0x0038) reads `xxxxxxxx` | fail, the same |
-| No unknown control after the reset window | fail, `sram_addr` unknown from 8.510 to 19.784 µs | fail, `sram_addr` unknown from 8.510 to 19.844 µs |
+| Drop counts and counter sets | 42 accesses, 0 errors | 42 accesses, 0 errors |
+| No unknown control after the reset window | 0 events from 8.630 µs | 0 events from 8.630 µs |
+| Total | 7 passed, 0 failed | 7 passed, 0 failed |
 
-Both failures stay in `make fourstate` as listed misses, with their causes below. Lines from the label run:
+Both commits gave the same lines. Icarus prints 59 (label) or 145 (overlay) notes that a process is sensitive to a whole vector, the warning on the variable loop bound in `link_tx` and two notes that `unique` is ignored in `header_asm`. Lines from the label run at 133da32:
 
 ```
-[    8.51 us] every domain out of reset, watching the controls
-[    8.51 us] unknown control: sram_addr
+[    8.63 us] every domain out of reset, watching the controls
 [   23.06 us] PASS: frames against the model, 4 of 4 received, 0 wrong
-[   28.98 us] readback.txt line 8: 0038 reads xxxxxxxx, expected 00000000 under ffffffff
-[   52.66 us] FAIL: no unknown control after the reset window, window closed at 8.510 us, 14809 events, first at 8.510 us: sram_addr, last at 19.784 us: sram_addr
+[   54.20 us] PASS: drop counts and counter sets, 42 accesses, 0 errors
+[   54.20 us] PASS: no unknown control after the reset window, window closed at 8.630 us, 0 events, none seen
+7 passed, 0 failed
 ```
+
+The two misses of the first run below, `sram_addr` unknown until the first SRAM access and `ECC_CORRECTED` reading X, were cleared in commit 0b8db9b. The address register now loads only on an access and starts at zero, and the event increments are dropped while the core is in reset.
+
+The check was seen to fail again at 133da32. With `out_valid <= 1'b0` taken out of the merger's reset in a copy of the tree, the label run reported the `tx` handshake and frame flags unknown for 7 ns after the window closed:
+
+```
+[   54.20 us] FAIL: no unknown control after the reset window, window closed at 8.630 us, 2 events, first at 8.630 us: tx valid/ready sof/eof/error/abort, last at 8.637 us: tx valid/ready sof/eof/error/abort
+6 passed, 1 failed
+```
+
+## First run
+
+The first run was made on a checkout equal to commit 6ae452e. Both variants passed their frames, and both failed the readback (`ECC_CORRECTED` read `xxxxxxxx`) and the control watch (`sram_addr` unknown from 8.510 µs to about 19.8 µs). The causes and the elaboration rewrites that the whole top level needed are kept below.
 
 ## Causes and fixes
 
@@ -84,7 +98,7 @@ No planted fault sits on a rewritten line, so `flow/mutants.py` needed no change
 
 **`ECC_CORRECTED`.** The event counters in `host_bridge` take no reset and start from `initial` values. `ecc_corrected` in `chain_core` has a synchronous reset and no initial value, so the counter adds X at the first core clock edge and keeps it. On the device the flip-flop starts at zero after configuration, so only simulation is affected. An `initial` value for `ecc_corrected` and `ecc_uncorrectable`, or an asynchronous reset, removes it.
 
-## The check seen to fail and to pass
+## The check seen to fail and to pass at 6ae452e
 
 The label run was repeated on copies of the tree:
 
