@@ -47,12 +47,13 @@ module tb_netlist #(
   qspi_host host (.qspi_sck, .qspi_cs_n, .qspi_io);
 
   // Put the SRAM behind the board delays of the interface timing budget
-  // The board model takes the data bus drive from inside the top, and both
-  // nets keep their names in the netlist.
+  // The board model takes the written data from the pins and the release
+  // from the net of the top that drives every pad's T, which keeps its name
+  // in the netlist.
   logic [35:0] pin_read;
 
   sram_board board (
-    .sram_clk, .sram_addr, .dq_out(dut.sram_dq_out), .dq_release(dut.sram_dq_release), .pin_read,
+    .sram_clk, .sram_addr, .dq_out(sram_dq), .dq_release(dut.sram_dq_release), .pin_read,
     .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_adv_n, .sram_bw_n
   );
 
