@@ -37,6 +37,17 @@ FAIL  slip of -2 at bit 4: frame ended at word 2, lock lost at word 3, cause 6, 
 
 The first line is from the new receiver and the other three from the old one. On the new receiver the label `retrain` seed 1 frame was the only errored EOF end, next to its lock loss, and it counted under `DROP_FLUSH`. No other run of the table met an errored EOF end near a lock loss.
 
+## Timing of the receiver alone
+
+`link_rx` at 12 pairs was synthesized and placed alone with the commands of `flow/ooc_link.sh` (`--out-of-context --placer static --freq 200`), seeds 1 to 3 side by side, for the receiver of 9b74d71 and the one of 133da32. The new receiver misses 200 MHz on seeds 2 and 3. Its worst path runs from the frame stage through the write-off and entry select into `out_data`, a path the change does not touch, while the old receiver's worst path lies in the data CRC.
+
+| Receiver | LUT4 | FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| 9b74d71 | 1,630 | 1,040 | 215.01 MHz | 215.84 MHz | 219.68 MHz |
+| 133da32 | 1,622 | 1,040 | 211.77 MHz | 197.51 MHz | 197.43 MHz |
+
+A variant that registers the lost-lock condition for the output stage (`!locked || violation` a clock earlier, the same two words) gave 211.19, 209.60 and 194.14 MHz, so it was not taken.
+
 ## Not checked
 
-No slip trial ended a frame in error more than two words before the lock loss, so the branch of the rule in which a frame keeps its own cause has not been seen in simulation. It needs slipped words that first read as a SOF. The trials used one frame length and zero skew between pairs, and no slip fell inside the SOF word. The netlists were synthesized again but not placed and routed after the change.
+No slip trial ended a frame in error more than two words before the lock loss, so the branch of the rule in which a frame keeps its own cause has not been seen in simulation. It needs slipped words that first read as a SOF. The trials used one frame length and zero skew between pairs, and no slip fell inside the SOF word. The full netlists were synthesized again but not placed and routed after the change, so the ingress clock in the device was not measured.
