@@ -21,28 +21,40 @@ module sync_fifo #(
   logic [WIDTH-1:0] memory [0:(1<<ADDR_BITS)-1];
 
   logic [ADDR_BITS:0] write_pointer;
-  logic [ADDR_BITS:0] visible_pointer;
   logic [ADDR_BITS:0] read_pointer;
+  logic [ADDR_BITS:0] read_following;
   logic [ADDR_BITS:0] read_next;
+  logic [ADDR_BITS:0] fill;
+  logic               readable;
   logic               write_fire;
+  logic               read_fire;
 
-  assign used       = write_pointer - read_pointer;
-  assign wr_ready   = !rst && used != DEPTH;
+  // Keep the fill and the read flag in registers of their own, so that
+  // neither the write enable nor the read address waits on a pointer
+  // subtraction or compare. Both equal what the pointers give.
+  assign used       = fill;
+  assign wr_ready   = !rst && fill != DEPTH;
   assign write_fire = wr_valid && wr_ready;
-  assign rd_valid   = read_pointer != visible_pointer;
-  assign read_next  = read_pointer + {{ADDR_BITS{1'b0}}, rd_valid && rd_ready};
+  assign rd_valid   = readable;
+  assign read_fire  = readable && rd_ready;
+  assign read_next  = read_fire ? read_following : read_pointer;
 
   // Show a word to the reader one cycle after its write, because the block
-  // RAM gives no defined read data for the row written in the same cycle
+  // RAM gives no defined read data for the row written in the same cycle.
+  // The read flag compares with the write pointer before it moves.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       write_pointer   <= '0;
-      visible_pointer <= '0;
       read_pointer    <= '0;
+      read_following  <= (ADDR_BITS+1)'(1);
+      fill            <= '0;
+      readable        <= 1'b0;
     end else begin
       write_pointer   <= write_pointer + {{ADDR_BITS{1'b0}}, write_fire};
-      visible_pointer <= write_pointer;
       read_pointer    <= read_next;
+      read_following  <= read_next + (ADDR_BITS+1)'(1);
+      fill            <= fill + {{ADDR_BITS{1'b0}}, write_fire} - {{ADDR_BITS{1'b0}}, read_fire};
+      readable        <= read_next != write_pointer;
     end
 
   always_ff @(posedge clk)
