@@ -178,6 +178,10 @@ module insert_shift
   logic         end_step;
   logic         end_error;
   logic [2:0]   end_cause;
+  logic         send_header;
+  logic         send_payload;
+  logic         send_tail;
+  logic         send_marker;
 
   assign out_free = !out_valid || out_ready;
 
@@ -215,6 +219,34 @@ module insert_shift
   assign end_step  = payload_end || tail_step;
   assign end_error = tail_step ? tail_error : fifo_error;
   assign end_cause = tail_step ? tail_cause : fifo_cause;
+
+  // Select the next output beat by state alone. The output registers load
+  // whenever the last beat has gone, so only out_valid waits for the step
+  // decisions and the far ready of the lane output FIFO.
+  assign send_header  = !flush && state == HEADER;
+  assign send_payload = !flush && state == PAYLOAD;
+  assign send_tail    = !flush && state == TAIL;
+  assign send_marker  = flush || state == IDLE;
+
+  always_ff @(posedge clk)
+    if (out_free) begin
+      out_kind  <= send_marker ? KIND_FLUSH : state == DROP_MARK ? KIND_DROP : KIND_DATA;
+      out_data  <= send_header ? hdr_data : send_payload ? combined[127:0] : send_tail ? carry : '0;
+      out_bytes <= send_header ? hdr_bytes
+                   : send_payload ? (payload_total <= 6'd16 && fifo_last ? 5'(payload_total) : 5'd16)
+                   : send_tail ? carry_bytes : '0;
+      out_sof   <= (send_header || send_payload) && first;
+      out_eof   <= send_payload ? fifo_last && payload_total <= 6'd16 : send_tail;
+      out_error <= send_payload ? fifo_last && payload_total <= 6'd16 && fifo_error
+                   : send_tail && tail_error;
+    end
+
+  // Load the counter update every cycle, it only counts with cnt_valid
+  always_ff @(posedge clk) begin
+    cnt_set       <= packet_set;
+    cnt_in_bytes  <= packet_length;
+    cnt_out_bytes <= 16'(header_length) + 16'(packet_length);
+  end
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -263,12 +295,6 @@ module insert_shift
       // Send header beats, keeping a partial last beat for the payload
       if (header_direct) begin
         out_valid <= 1'b1;
-        out_kind  <= KIND_DATA;
-        out_data  <= hdr_data;
-        out_bytes <= hdr_bytes;
-        out_sof   <= first;
-        out_eof   <= 1'b0;
-        out_error <= 1'b0;
         first     <= 1'b0;
         if (hdr_last)
           state <= PAYLOAD;
@@ -283,12 +309,6 @@ module insert_shift
       // Send payload beats behind the header
       if (payload_step) begin
         out_valid   <= 1'b1;
-        out_kind    <= KIND_DATA;
-        out_data    <= combined[127:0];
-        out_bytes   <= payload_end ? 5'(payload_total) : 5'd16;
-        out_sof     <= first;
-        out_eof     <= payload_end;
-        out_error   <= payload_end && fifo_error;
         first       <= 1'b0;
         carry       <= combined[255:128];
         carry_bytes <= 5'(payload_total - 6'd16);
@@ -303,12 +323,6 @@ module insert_shift
 
       if (tail_step) begin
         out_valid <= 1'b1;
-        out_kind  <= KIND_DATA;
-        out_data  <= carry;
-        out_bytes <= carry_bytes;
-        out_sof   <= 1'b0;
-        out_eof   <= 1'b1;
-        out_error <= tail_error;
         state     <= IDLE;
       end
 
@@ -318,22 +332,13 @@ module insert_shift
           drop_valid <= 1'b1;
           drop_cause <= end_cause;
         end else begin
-          cnt_valid     <= 1'b1;
-          cnt_set       <= packet_set;
-          cnt_in_bytes  <= packet_length;
-          cnt_out_bytes <= 16'(header_length) + 16'(packet_length);
+          cnt_valid <= 1'b1;
         end
       end
 
       // Replace a dropped packet by its marker and discard its payload
       if (mark_step) begin
         out_valid  <= 1'b1;
-        out_kind   <= KIND_DROP;
-        out_data   <= '0;
-        out_bytes  <= '0;
-        out_sof    <= 1'b0;
-        out_eof    <= 1'b0;
-        out_error  <= 1'b0;
         drop_valid <= 1'b1;
         drop_cause <= packet_cause;
         state      <= DROP_PAYLOAD;
@@ -344,12 +349,6 @@ module insert_shift
 
       if (marker_step) begin
         out_valid      <= 1'b1;
-        out_kind       <= KIND_FLUSH;
-        out_data       <= '0;
-        out_bytes      <= '0;
-        out_sof        <= 1'b0;
-        out_eof        <= 1'b0;
-        out_error      <= 1'b0;
         marker_pending <= 1'b0;
       end
 
