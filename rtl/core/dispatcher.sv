@@ -227,8 +227,10 @@ module dispatcher
   assign take_entry    = in_valid && in_ready && !in_writeoff;
   assign take_writeoff = in_valid && in_ready && in_writeoff;
 
+  // Write the free slot whether or not an entry is taken, which keeps the
+  // write-off flag from the FIFO's block RAM off the enable
   always_ff @(posedge clk)
-    if (take_entry)
+    if (!slots_full)
       slot[write_slot] <= incoming;
 
   // Keep the slot fill as two flags, so that no decision compares a count
@@ -294,6 +296,7 @@ module dispatcher
 
   logic         out_free;
   logic         emit_full;
+  logic         full_ready;
   logic         emit_final;
   logic         accept;
   logic         count_beat;
@@ -304,6 +307,10 @@ module dispatcher
   logic [3:0]   avail;
   logic [13:0]  remaining_now;
   logic [3:0]   take;
+  logic [5:0]   count_base;
+  logic [5:0]   count_rest;
+  logic [5:0]   count_avail;
+  logic [5:0]   count_taken;
   logic [5:0]   count_after;
   logic [95:0]  aligned;
   logic [127:0] final_data;
@@ -363,9 +370,10 @@ module dispatcher
 
   // Dispatch once the chosen lane's descriptor register and the order
   // register are free and no flush is in progress, including the lanes' own
-  // flush one cycle later. The descriptor register must be empty rather than
-  // being taken, to keep the prefetch engine's ready off this decision, so
-  // each lane has its own.
+  // flush one cycle later. Both registers must be empty rather than being
+  // taken, to keep the prefetch engine's ready and the far order slice off
+  // this decision, so each lane has its own descriptor register. Frames
+  // are at least six entries apart, so the wait costs no rate.
   logic [1:0] lane_open;
   logic       fence_quiet;
 
@@ -378,7 +386,7 @@ module dispatcher
   always_ff @(posedge clk)
     fence_quiet <= flush == 2'b00 && marker_pending == 2'b00 && !order_flush_pending && !reset_owed;
 
-  assign can_dispatch = fence_quiet && !flush_now && lane_open[choice] && (!order_valid || order_ready);
+  assign can_dispatch = fence_quiet && !flush_now && lane_open[choice] && !order_valid;
 
   assign drop_runt   = state == WAIT_SOF && entry_valid && entry.sof && !flush_now && entry.runt;
   assign drop_length = state == WAIT_SOF && entry_valid && entry.sof && !flush_now && !entry.runt && entry.length_bad;
@@ -405,7 +413,8 @@ module dispatcher
   // compare would take a carry chain
   assign count_beat   = UP_TO_16[count];
   assign final_ready  = state == PASS && out_free && eof_seen && count_beat;
-  assign emit_full    = state == PASS && !flush_now && out_free && !count_beat;
+  assign full_ready   = state == PASS && out_free && !count_beat;
+  assign emit_full    = full_ready && !flush_now;
   assign emit_final   = final_ready && !flush_now;
 
   // Take the payload part of the entry, after the descriptor and up to S - 4
@@ -417,7 +426,16 @@ module dispatcher
   assign remaining_now = continuing ? remaining : entry_desc.length - 14'd4;
   assign remaining_fits = remaining[13:4] == '0 && remaining[3:0] <= avail;
   assign take          = continuing && remaining_fits ? remaining[3:0] : avail;
-  assign count_after   = (continuing ? count : 6'd0) - (emit_full ? 6'd16 : 6'd0);
+
+  // Add both possible takes before the take and the beat are known, and
+  // pick the result last. A flush clears the count, and the buffer is
+  // loaded again before it is next used, so the flush stays out of their
+  // selects.
+  assign count_base    = continuing ? count : 6'd0;
+  assign count_rest    = count_base + 6'(remaining[3:0]);
+  assign count_avail   = count_base + 6'(avail);
+  assign count_taken   = continuing && remaining_fits ? count_rest : count_avail;
+  assign count_after   = full_ready ? count_taken - 6'd16 : count_taken;
 
   // Place the entry behind the bytes held, with the shift taken from
   // registers only and the emitted beat removed after it. Every byte from
@@ -428,7 +446,7 @@ module dispatcher
 
   always_comb
     for (int b = 0; b < 32; b++)
-      keep[b] = emit_full ? count > 6'(b + 16) : count > 6'(b);
+      keep[b] = full_ready ? count > 6'(b + 16) : count > 6'(b);
 
   always_comb
     for (int b = 0; b < 16; b++)
@@ -437,7 +455,7 @@ module dispatcher
   // Take an entry while 20 bytes or fewer stay, which leaves room for 12
   // more without waiting for the payload length compare. A new SOF inside
   // a frame ends the open frame as bad and stays unread.
-  assign room   = emit_full ? UP_TO_36[count] : UP_TO_20[count];
+  assign room   = full_ready ? UP_TO_36[count] : UP_TO_20[count];
   assign accept_more = continuing && entry_valid && !entry.sof && !flush_now && room;
   assign accept      = accept_more || dispatch;
 
@@ -497,7 +515,7 @@ module dispatcher
 
       // Count the bytes held and emit beats
       if (accept) begin
-        count       <= count_after + 6'(take);
+        count       <= count_after;
         remaining   <= remaining_now - 14'(take);
         padded_good <= padded_good_after;
         padded_bad  <= padded_bad_after;
@@ -509,7 +527,7 @@ module dispatcher
           frame_error <= entry.error || mismatch;
           frame_cause <= entry.error ? entry.cause : DROP_MISMATCH;
         end
-      end else if (emit_full) begin
+      end else if (full_ready) begin
         count <= count - 6'd16;
       end
 
@@ -520,15 +538,9 @@ module dispatcher
         frame_cause <= DROP_MISMATCH;
       end
 
-      if (emit_full || emit_final) begin
+      pay_lane <= lane;
+      if (emit_full || emit_final)
         pay_pending <= 1'b1;
-        pay_lane    <= lane;
-        pay_data    <= emit_full ? buffer[127:0] : final_data;
-        pay_bytes   <= emit_full ? 5'd16 : (count == 6'd0 ? 5'd1 : count[4:0]);
-        pay_last    <= emit_final;
-        pay_error   <= emit_final && frame_error;
-        pay_cause   <= emit_final && frame_error ? frame_cause : DROP_NONE;
-      end
 
       // Start a frame
       if (dispatch) begin
@@ -537,7 +549,6 @@ module dispatcher
         last_lane    <= choice;
         eof_seen     <= entry.eof;
         desc_pending[choice] <= 1'b1;
-        desc[choice]         <= entry_desc;
         order_valid  <= 1'b1;
         order_data   <= {1'b0, choice};
       end
@@ -585,6 +596,20 @@ module dispatcher
       end
     end
 
+  // Load the beat and descriptor registers without waiting for the
+  // decisions. A beat is final exactly when the count test passes, and a
+  // lane's descriptor register loads only while it is free.
+  always_ff @(posedge clk) begin
+    pay_data  <= count_beat ? final_data : buffer[127:0];
+    pay_bytes <= count_beat ? (count == 6'd0 ? 5'd1 : count[4:0]) : 5'd16;
+    pay_last  <= count_beat;
+    pay_error <= count_beat && frame_error;
+    pay_cause <= count_beat && frame_error ? frame_cause : DROP_NONE;
+    for (int l = 0; l < 2; l++)
+      if (!desc_pending[l])
+        desc[l] <= entry_desc;
+  end
+
   always_comb begin
     desc_valid = desc_pending;
     pay_valid = '0;
@@ -593,16 +618,16 @@ module dispatcher
 
   // Fill the repack buffer. Outside a frame it loads every entry, which
   // counts only if the entry dispatches, so the load waits for no decision.
-  assign kept    = emit_full ? buffer >> 128 : buffer;
-  assign arrived = emit_full ? placed[383:128] : placed[255:0];
+  assign kept    = full_ready ? buffer >> 128 : buffer;
+  assign arrived = full_ready ? placed[383:128] : placed[255:0];
 
   always_ff @(posedge clk)
-    if (state == WAIT_SOF || emit_final)
+    if (state == WAIT_SOF || final_ready)
       buffer <= 256'(aligned);
     else if (accept_more)
       for (int b = 0; b < 32; b++)
         buffer[8*b +: 8] <= keep[b] ? kept[8*b +: 8] : arrived[8*b +: 8];
-    else if (emit_full)
+    else if (full_ready)
       buffer <= kept;
 
   // Grant and spend credits
@@ -737,12 +762,10 @@ module dispatcher
   logic signed [11:0]    head_offset [2];
   logic signed [12:0]    offset_sum  [2];
   logic                  report_current;
+  logic                  report_open;
   logic                  drop_current;
   logic                  charging;
   logic                  uncharge;
-  logic [9:0]            header_now;
-  logic                  known_now;
-  logic                  dropped_now;
   logic signed [15:0]    header_step;
   logic [15:0]           words_reported;
   logic [15:0]           words_known;
@@ -797,12 +820,10 @@ module dispatcher
 
   // Charge the frame being received
   assign report_current = current_active && report[current_lane] && !head_ended[current_lane];
+  assign report_open    = current_active && walk_valid[current_lane] && queue_one[current_lane];
   assign drop_current   = report_current && walk_dropped[current_lane];
   assign charging       = current_active && !current_dropped && !drop_current;
   assign uncharge       = drop_current || (charging && emit_final);
-  assign header_now     = report_current ? walk_length[current_lane] : current_header;
-  assign known_now      = current_known || report_current;
-  assign dropped_now    = current_dropped || drop_current;
 
   // Find the words of a frame ending now for each header it may have, in
   // parallel, to keep the adders off one another's path
@@ -884,20 +905,21 @@ module dispatcher
       end
     end else begin
       // Track the open frame, whose charge is kept as header and payload
-      // parts so that neither waits for the other
+      // parts so that neither waits for the other. These registers load
+      // only outside a flush, so their enables leave the flush out.
       if (current_active) begin
-        current_header  <= header_now;
-        current_known   <= known_now;
-        current_dropped <= dropped_now;
-        if (report_current)
+        current_header  <= report_open ? walk_length[current_lane] : current_header;
+        current_known   <= current_known || report_open;
+        current_dropped <= current_dropped || (report_open && walk_dropped[current_lane]);
+        if (report_open)
           charge_header <= header_words(walk_length[current_lane]);
-        if (emit_full)
+        if (full_ready)
           charge_payload <= charge_payload + 16'd2;
       end
 
-      if (emit_final) begin
+      if (final_ready) begin
         current_active <= 1'b0;
-        if (!known_now) begin
+        if (!current_known && !report_open) begin
           record_words[current_lane][queue_tail[current_lane] - 1'b1]  <= words_max;
           record_offset[current_lane][queue_tail[current_lane] - 1'b1] <= offset_final;
         end
