@@ -288,7 +288,6 @@ module dispatcher
   descriptor_t  entry_desc;
   logic [1:0]   eligible;
   logic         choice;
-  logic         can_dispatch;
   logic         dispatch;
   logic         drop_length;
   logic         drop_runt;
@@ -318,6 +317,9 @@ module dispatcher
   logic [255:0] kept;
   logic [255:0] arrived;
   logic         accept_more;
+  logic         more_ready;
+  logic         start_ready;
+  logic         accept_ready;
   logic [5:0]   place_at;
   logic [383:0] placed;
   logic         remaining_fits;
@@ -386,12 +388,11 @@ module dispatcher
   always_ff @(posedge clk)
     fence_quiet <= flush == 2'b00 && marker_pending == 2'b00 && !order_flush_pending && !reset_owed;
 
-  assign can_dispatch = fence_quiet && !flush_now && lane_open[choice] && !order_valid;
-
   assign drop_runt   = state == WAIT_SOF && entry_valid && entry.sof && !flush_now && entry.runt;
   assign drop_length = state == WAIT_SOF && entry_valid && entry.sof && !flush_now && !entry.runt && entry.length_bad;
-  assign dispatch    = (state == WAIT_SOF || final_ready) && entry_valid && entry.start
-                       && can_dispatch;
+  assign start_ready = (state == WAIT_SOF || final_ready) && entry_valid && entry.start
+                       && fence_quiet && lane_open[choice] && !order_valid;
+  assign dispatch    = start_ready && !flush_now;
 
   // Drop whole every frame that arrives while the egress crossings are
   // held, so that none of them waits out an egress reset
@@ -456,8 +457,10 @@ module dispatcher
   // more without waiting for the payload length compare. A new SOF inside
   // a frame ends the open frame as bad and stays unread.
   assign room   = full_ready ? UP_TO_36[count] : UP_TO_20[count];
-  assign accept_more = continuing && entry_valid && !entry.sof && !flush_now && room;
+  assign more_ready  = continuing && entry_valid && !entry.sof && room;
+  assign accept_more = more_ready && !flush_now;
   assign accept      = accept_more || dispatch;
+  assign accept_ready = more_ready || start_ready;
 
   assign consume = accept || drop_runt || drop_length || drop_held || stray
                    || (state == DISCARD && entry_valid);
@@ -513,8 +516,10 @@ module dispatcher
         eof_seen <= 1'b0;
       end
 
-      // Count the bytes held and emit beats
-      if (accept) begin
+      // Count the bytes held and emit beats. The frame's sums start again
+      // at its dispatch and its end fields are written at its EOF entry, so
+      // they load without the flush as well.
+      if (accept_ready) begin
         count       <= count_after;
         remaining   <= remaining_now - 14'(take);
         padded_good <= padded_good_after;
@@ -523,7 +528,6 @@ module dispatcher
         expected    <= expected_after;
         if (entry.eof) begin
           padded_bytes <= padded_after;
-          eof_seen    <= 1'b1;
           frame_error <= entry.error || mismatch;
           frame_cause <= entry.error ? entry.cause : DROP_MISMATCH;
         end
@@ -541,6 +545,9 @@ module dispatcher
       pay_lane <= lane;
       if (emit_full || emit_final)
         pay_pending <= 1'b1;
+
+      if (accept && entry.eof)
+        eof_seen <= 1'b1;
 
       // Start a frame
       if (dispatch) begin
@@ -624,7 +631,7 @@ module dispatcher
   always_ff @(posedge clk)
     if (state == WAIT_SOF || final_ready)
       buffer <= 256'(aligned);
-    else if (accept_more)
+    else if (more_ready)
       for (int b = 0; b < 32; b++)
         buffer[8*b +: 8] <= keep[b] ? kept[8*b +: 8] : arrived[8*b +: 8];
     else if (full_ready)

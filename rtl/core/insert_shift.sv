@@ -117,9 +117,14 @@ module insert_shift
       fifo_entry <= skid_valid ? skid_entry : ram_entry;
       skid_valid <= 1'b0;
     end else if (ram_valid && ram_ready) begin
-      skid_entry <= ram_entry;
       skid_valid <= 1'b1;
     end
+
+  // Load the second entry while it is free, so that its enable leaves out
+  // the step decision and the output ready
+  always_ff @(posedge clk)
+    if (!skid_valid)
+      skid_entry <= ram_entry;
 
   // Count the staged beats as backlog too
   always_ff @(posedge clk)
