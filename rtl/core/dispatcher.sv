@@ -404,17 +404,26 @@ module dispatcher
   // A beat is offered for one cycle only, and only while the lane's
   // registered room flag is up, so the lane never has to refuse it.
   logic [1:0] pay_room_q;
+  logic       room_kept;
 
   always_ff @(posedge clk)
-    if (rst) pay_room_q <= 2'b00;
-    else     pay_room_q <= pay_room;
+    if (rst) begin
+      pay_room_q <= 2'b00;
+      room_kept  <= 1'b0;
+    end else begin
+      pay_room_q <= pay_room;
+      room_kept  <= pay_room[lane];
+    end
 
   assign out_free   = pay_room_q[lane];
+
   // Compare the count through tables, which map to plain LUTs where a
-  // compare would take a carry chain
+  // compare would take a carry chain. A full beat takes the room of the
+  // lane as it was a cycle earlier, which is the same flag, because a
+  // frame's first cycle never has a full beat to send.
   assign count_beat   = UP_TO_16[count];
   assign final_ready  = state == PASS && out_free && eof_seen && count_beat;
-  assign full_ready   = state == PASS && out_free && !count_beat;
+  assign full_ready   = state == PASS && room_kept && !count_beat;
   assign emit_full    = full_ready && !flush_now;
   assign emit_final   = final_ready && !flush_now;
 
