@@ -187,23 +187,43 @@ module insert_shift
   logic         send_payload;
   logic         send_tail;
   logic         send_marker;
+  logic         beat_room;
+  logic         beat_valid;
+  logic [1:0]   beat_kind;
+  logic [127:0] beat_data;
+  logic [4:0]   beat_bytes;
+  logic         beat_sof;
+  logic         beat_eof;
+  logic         beat_error;
+  logic         spare_valid;
+  logic [1:0]   spare_kind;
+  logic [127:0] spare_data;
+  logic [4:0]   spare_bytes;
+  logic         spare_sof;
+  logic         spare_eof;
+  logic         spare_error;
+  logic         out_open;
 
-  assign out_free = !out_valid || out_ready;
+  // Step on the spare register's own flag rather than on the ready of the
+  // lane output slice, which sits at the far edge of the die. A beat that
+  // finds the output register still full waits in the spare register.
+  assign out_free  = !out_valid || out_ready;
+  assign beat_room = !spare_valid;
 
   assign info_fields = info_desc;
   assign unused_info = ^{info_fields.head, info_fields.entropy, info_fields.tclass, info_fields.reserved};
 
   // Send the lane's flush marker at once, even while the flush lasts, so
   // that the merger can close an open frame during a long link loss
-  assign marker_step = marker_pending && !egress_held && (flush || state == IDLE) && out_free;
+  assign marker_step = marker_pending && !egress_held && (flush || state == IDLE) && beat_room;
 
   assign take_info     = !flush && state == IDLE && !marker_pending && info_valid;
-  assign header_direct = !flush && state == HEADER && hdr_valid && out_free
+  assign header_direct = !flush && state == HEADER && hdr_valid && beat_room
                          && (!hdr_last || hdr_bytes == 5'd16);
   assign header_carry  = !flush && state == HEADER && hdr_valid && hdr_last && hdr_bytes != 5'd16;
-  assign payload_step  = !flush && state == PAYLOAD && fifo_valid && out_free;
-  assign tail_step     = !flush && state == TAIL && out_free;
-  assign mark_step     = !flush && state == DROP_MARK && out_free;
+  assign payload_step  = !flush && state == PAYLOAD && fifo_valid && beat_room;
+  assign tail_step     = !flush && state == TAIL && beat_room;
+  assign mark_step     = !flush && state == DROP_MARK && beat_room;
   assign drop_step     = !flush && state == DROP_PAYLOAD && fifo_valid;
 
   assign info_ready = take_info;
@@ -225,26 +245,38 @@ module insert_shift
   assign end_error = tail_step ? tail_error : fifo_error;
   assign end_cause = tail_step ? tail_cause : fifo_cause;
 
-  // Select the next output beat by state alone. The output registers load
-  // whenever the last beat has gone, so only out_valid waits for the step
-  // decisions and the far ready of the lane output FIFO.
+  // Select the next beat by state alone, so that the output and spare
+  // registers load without waiting for the step decisions
   assign send_header  = !flush && state == HEADER;
   assign send_payload = !flush && state == PAYLOAD;
   assign send_tail    = !flush && state == TAIL;
   assign send_marker  = flush || state == IDLE;
 
-  always_ff @(posedge clk)
-    if (out_free) begin
-      out_kind  <= send_marker ? KIND_FLUSH : state == DROP_MARK ? KIND_DROP : KIND_DATA;
-      out_data  <= send_header ? hdr_data : send_payload ? combined[127:0] : send_tail ? carry : '0;
-      out_bytes <= send_header ? hdr_bytes
-                   : send_payload ? (payload_total <= 6'd16 && fifo_last ? 5'(payload_total) : 5'd16)
-                   : send_tail ? carry_bytes : '0;
-      out_sof   <= (send_header || send_payload) && first;
-      out_eof   <= send_payload ? fifo_last && payload_total <= 6'd16 : send_tail;
-      out_error <= send_payload ? fifo_last && payload_total <= 6'd16 && fifo_error
-                   : send_tail && tail_error;
-    end
+  assign beat_valid = header_direct || payload_step || tail_step || mark_step || marker_step;
+  assign beat_kind  = send_marker ? KIND_FLUSH : state == DROP_MARK ? KIND_DROP : KIND_DATA;
+  assign beat_data  = send_header ? hdr_data : send_payload ? combined[127:0] : send_tail ? carry : '0;
+  assign beat_bytes = send_header ? hdr_bytes
+                      : send_payload ? (payload_total <= 6'd16 && fifo_last ? 5'(payload_total) : 5'd16)
+                      : send_tail ? carry_bytes : '0;
+  assign beat_sof   = (send_header || send_payload) && first;
+  assign beat_eof   = send_payload ? fifo_last && payload_total <= 6'd16 : send_tail;
+  assign beat_error = send_payload ? fifo_last && payload_total <= 6'd16 && fifo_error
+                      : send_tail && tail_error;
+
+  always_ff @(posedge clk) begin
+    if (out_free)
+      {out_kind, out_data, out_bytes, out_sof, out_eof, out_error}
+        <= spare_valid ? {spare_kind, spare_data, spare_bytes, spare_sof, spare_eof, spare_error}
+                       : {beat_kind, beat_data, beat_bytes, beat_sof, beat_eof, beat_error};
+    if (!spare_valid)
+      {spare_kind, spare_data, spare_bytes, spare_sof, spare_eof, spare_error}
+        <= {beat_kind, beat_data, beat_bytes, beat_sof, beat_eof, beat_error};
+  end
+
+  // Withdraw only the youngest beat on a flush, an output beat of a packet
+  // not yet ended with nothing behind it. A beat in the spare register
+  // stays, so no packet loses a beat from its middle.
+  assign out_open = out_valid && !out_ready && !spare_valid && out_kind == KIND_DATA && !out_eof;
 
   // Load the counter update every cycle, it only counts with cnt_valid
   always_ff @(posedge clk) begin
@@ -262,6 +294,7 @@ module insert_shift
       marker_pending    <= 1'b0;
       reported          <= 1'b0;
       out_valid         <= 1'b0;
+      spare_valid       <= 1'b0;
       cnt_valid         <= 1'b0;
       drop_valid        <= 1'b0;
       walk_length_valid <= 1'b0;
@@ -270,8 +303,13 @@ module insert_shift
       drop_valid        <= 1'b0;
       walk_length_valid <= 1'b0;
 
-      if (out_valid && out_ready)
-        out_valid <= 1'b0;
+      // Move beats through the output and spare registers
+      if (out_free) begin
+        out_valid   <= spare_valid || beat_valid;
+        spare_valid <= 1'b0;
+      end else if (!spare_valid) begin
+        spare_valid <= beat_valid;
+      end
 
       // Report the walk length as soon as the packet info shows
       if (!flush && info_valid && !reported) begin
@@ -299,7 +337,6 @@ module insert_shift
 
       // Send header beats, keeping a partial last beat for the payload
       if (header_direct) begin
-        out_valid <= 1'b1;
         first     <= 1'b0;
         if (hdr_last)
           state <= PAYLOAD;
@@ -313,7 +350,6 @@ module insert_shift
 
       // Send payload beats behind the header
       if (payload_step) begin
-        out_valid   <= 1'b1;
         first       <= 1'b0;
         carry       <= combined[255:128];
         carry_bytes <= 5'(payload_total - 6'd16);
@@ -327,7 +363,6 @@ module insert_shift
       end
 
       if (tail_step) begin
-        out_valid <= 1'b1;
         state     <= IDLE;
       end
 
@@ -343,7 +378,6 @@ module insert_shift
 
       // Replace a dropped packet by its marker and discard its payload
       if (mark_step) begin
-        out_valid  <= 1'b1;
         drop_valid <= 1'b1;
         drop_cause <= packet_cause;
         state      <= DROP_PAYLOAD;
@@ -353,7 +387,6 @@ module insert_shift
         state <= IDLE;
 
       if (marker_step) begin
-        out_valid      <= 1'b1;
         marker_pending <= 1'b0;
       end
 
@@ -364,7 +397,7 @@ module insert_shift
         state       <= IDLE;
         carry_bytes <= '0;
         reported    <= 1'b0;
-        if (out_valid && !out_ready && out_kind == KIND_DATA && !out_eof)
+        if (out_open)
           out_valid <= 1'b0;
       end
 
@@ -375,6 +408,7 @@ module insert_shift
       if (egress_held) begin
         marker_pending <= 1'b0;
         out_valid      <= 1'b0;
+        spare_valid    <= 1'b0;
       end
     end
 
