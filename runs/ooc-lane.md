@@ -146,7 +146,7 @@ Full-size runs, `bash flow/pnr.sh build/synth/<variant>-6/encap.json <out> <seed
 | overlay seed 3 | 9b74d71 | 68.76 | 164 | 118 |
 | overlay seed 3 | 1350476 | 81.20 | 18 | 4 launched in the shifters |
 
-At f2c45ef the label run carried the far ingress hold and lane ready into the frame sums, the repack buffer and the payload stage (-1.62 ns from `ingress_held_core`, -0.83 ns from the slice ready into `skid_entry`), which 1350476 took off. At 5fd7585 the slice ready still reached the shifter's `state` (-0.22 ns), which the spare register of 25772dc removed. Overlay seed 2 at 1350476 did not finish routing. Its overuse swung between 2 and 87 wires from iteration 200 to 554, and it was stopped after 36 minutes. At 25772dc the failing core endpoints of both variants are all in the chain table and the chain core, the label core meets 90 MHz with 0.60 ns to spare, and the nearest lane path is the shifters' `drop_cause` into the host bridge's per-cause sum, within 1 ns. That path failed by 0.36 ns on overlay seed 3 at 1350476. It ends in the shell, behind the sum over three drop ports that the bridge forms before its register, and it was not changed.
+At f2c45ef the label run carried the far ingress hold and lane ready into the frame sums, the repack buffer and the payload stage (-1.62 ns from `ingress_held_core`, -0.83 ns from the slice ready into `skid_entry`), which 1350476 took off. At 5fd7585 the slice ready still reached the shifter's `state` (-0.22 ns), which the spare register of 25772dc removed. Overlay seed 2 at 1350476 did not finish routing. Its overuse swung between 2 and 87 wires from iteration 200 to 554, and it was stopped after 36 minutes. At 25772dc the failing core endpoints of both variants are all in the chain table and the chain core, and the label core meets 90 MHz with 0.60 ns to spare. The nearest lane paths are the shifter's payload rotate from `carry_bytes` into `out_data` (0.12 ns of slack, overlay) and the shifters' `drop_cause` into the host bridge's per-cause sum (0.35 ns overlay, 0.60 ns label, where it is the worst core path). The second failed by 0.36 ns on overlay seed 3 at 1350476. It ends in the shell, behind the sum over three drop ports that the bridge forms before its register, and it was not changed.
 
 Out of context, with the yosys and nextpnr commands of `flow/ooc_lane.sh` (the script itself at 9b74d71, the same commands one run at a time at 25772dc), in MHz against 120:
 
@@ -156,7 +156,7 @@ Out of context, with the yosys and nextpnr commands of `flow/ooc_lane.sh` (the s
 | dispatcher-1 | 123.64 | 121.91 | 123.26 | 126.49 | 124.55 | 129.45 |
 | insert_shift | 153.61 | 140.67 | 136.46 | 145.45 | 166.81 | 166.14 |
 
-The label dispatcher misses 120 MHz on seed 1. Its path runs from `entry_valid` through the room test and the accept into the `frame_cause` reset, 6 LUT levels of which 6.4 ns is routing. The figures move by about 10 % between nearly equal netlists: at 1350476 the same runs gave 122.22, 120.76 and 123.27 (label) and 128.68, 110.98 and 125.68 (overlay), with the overlay miss in the repack gearbox. At 25772dc the dispatchers have 3,018 and 3,230 LUT4 (2,951 and 3,149 before) and the shifter 1,706 LUT4 and 864 flops (1,478 and 714). The full netlists grew by 488 LUT4 (label, 21,942) and 654 LUT4 (overlay, 25,323), and both by 301 flops.
+The label dispatcher misses 120 MHz on seed 1. Its path runs from `entry_valid` through the room test and the accept into the `frame_cause` reset, 7 logic steps of 8.69 ns, of which 6.74 ns is routing. The figures move by up to 15 % between nearly equal netlists: at 1350476 the same runs gave 122.22, 120.76 and 123.27 (label) and 128.68, 110.98 and 125.68 (overlay), with the overlay miss in the repack gearbox. At 25772dc the dispatchers have 3,018 and 3,230 LUT4 (2,951 and 3,149 before) and the shifter 1,706 LUT4 and 864 flops (1,478 and 714). The full netlists grew by 488 LUT4 (label, 21,942) and 654 LUT4 (overlay, 25,323), and both by 301 flops.
 
 ### Testbenches
 
