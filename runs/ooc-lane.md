@@ -169,6 +169,7 @@ Every run below is at 25772dc.
 | credit testbench (the credit driver, not changed) | 33 passed |
 | top-level ci, burst, burst_long, stages, errors, flush_marker, reset_core, credit_lost, credit_invented, credit_withdraw, stall_long, both variants, seed 1 | 21 of 22 pass, overlay burst fails as before at 98.45 % egress use against 99 % |
 | `flow/synth.sh`, both variants, then `flow/compare_shell.py` | 0 problems, shell 17,346 cells in both |
+| top-level flush_stopped, reset_egress_loaded, reset_egress, reset_ingress, retrain, clock_loss, both variants, seed 1 | 11 of 12 pass, label retrain fails its drop counts as before (`DROP_COUNT1 to DROP_COUNT7 against the model, 2 wrong`) |
 
 The `stages` scenario gives 612.3 ns (label) and 632.3 ns (overlay) of unloaded latency, the same as main, against the specification's T_u of 620.0 and 640.0 ns. No cycle was added between the first ingress word and the first egress word.
 
