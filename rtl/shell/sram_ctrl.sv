@@ -158,31 +158,49 @@ module sram_ctrl #(
   logic [2:0][MERGE_BITS-1:0] read_merged, write_merged;
   (* syn_useioff *) logic [35:0] capture;
 
-  // Compare the head with both jobs a cycle ahead
-  // Neither job set changes while a head waits, except the write set at the
-  // frame end, so the registered compare is exact whenever it is used. Every
-  // candidate is compared at once, so the compare does not wait on the
-  // round robin. The pick is one-hot and the frame end gates the two
-  // compares inside the same AND-OR, so only that one level follows them.
-  logic [3:0][17:0] candidate_set;
-  logic [3:0]       candidate_in_read, candidate_is_write, candidate_pick;
-  logic             head_in_read, head_in_write;
+  // Compare each waiting request with the job sets in two steps
+  // Every cycle registers the two-bit slices of each staged set and the host
+  // set against the read, write and head sets, and the load joins the slices
+  // of the picked request. A request waits a cycle before it is picked, so
+  // its slices are ready at the load. They are a cycle old, so a start in
+  // that cycle turns the read compare to the old head set, and a frame end
+  // in either cycle turns the write compare to the old read set. No job
+  // starts at a load and the frame ends are 8 cycles apart. A waiting head
+  // keeps its flags, because only its own start changes the read set, and
+  // passes the read flag on at each frame end.
+  localparam int SLICES = 9;
 
-  assign candidate_set = {head_set, host_set, staged_data[1][47:30], staged_data[0][47:30]};
+  logic [2:0][17:0]       waiting_set;
+  logic [2:0][SLICES-1:0] slice_read, slice_write, slice_head;
+  logic [2:0]             waiting_in_read, waiting_in_write;
+  logic [2:0]             waiting_pick;
+  logic                   start_last, frame_end_last;
+  logic                   head_in_read, head_in_write;
 
-  for (genvar index = 0; index < 4; index++) begin : g_compare
-    assign candidate_in_read[index]  = candidate_set[index] == read_set;
-    assign candidate_is_write[index] = candidate_set[index] == write_set;
+  assign waiting_set = {host_set, staged_data[1][47:30], staged_data[0][47:30]};
+
+  always_ff @(posedge clk)
+    for (int source_index = 0; source_index < 3; source_index++)
+      for (int slice = 0; slice < SLICES; slice++) begin
+        slice_read[source_index][slice]  <= waiting_set[source_index][2*slice +: 2] == read_set[2*slice +: 2];
+        slice_write[source_index][slice] <= waiting_set[source_index][2*slice +: 2] == write_set[2*slice +: 2];
+        slice_head[source_index][slice]  <= waiting_set[source_index][2*slice +: 2] == head_set[2*slice +: 2];
+      end
+
+  for (genvar index = 0; index < 3; index++) begin : g_compare
+    assign waiting_in_read[index]  = start_last ? &slice_head[index] : &slice_read[index];
+    assign waiting_in_write[index] = frame_end || frame_end_last ? &slice_read[index] : &slice_write[index];
   end
 
-  always_comb begin
-    candidate_pick = 4'b1000;
-    if (head_load) candidate_pick = 4'b0001 << picked_source;
-  end
+  assign waiting_pick = 3'b001 << picked_source;
 
   always_ff @(posedge clk) begin
-    head_in_read  <= |(candidate_pick & candidate_in_read);
-    head_in_write <= |(candidate_pick & (frame_end ? candidate_in_read : candidate_is_write));
+    if (head_load) begin
+      head_in_read  <= |(waiting_pick & waiting_in_read);
+      head_in_write <= |(waiting_pick & waiting_in_write);
+    end else if (frame_end) begin
+      head_in_write <= head_in_read;
+    end
   end
 
   // Decide what the head does this cycle
@@ -197,6 +215,11 @@ module sram_ctrl #(
   assign start       = head_valid && !merge_read && !merge_write && slot == '0 && !read_valid &&
                        (head_update || !(write_valid && head_in_write));
   assign head_taken  = merge_read || merge_write || start;
+
+  always_ff @(posedge clk) begin
+    start_last     <= start;
+    frame_end_last <= frame_end;
+  end
 
   // Amount that an update adds to each word
   logic [2:0][MERGE_BITS-1:0] amount;
