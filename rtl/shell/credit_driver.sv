@@ -44,16 +44,26 @@ module credit_driver #(
 
   // Drive the pin
   // level is the pin register itself. count holds the words spent at the
-  // present level, including the present one, and saturates. Its compares
-  // are kept as flags loaded with the next count, so that no decision
-  // waits on a compare.
-  logic       level, is_run, forced;
+  // present level and saturates, and its compares are kept as flags loaded
+  // with the next count. The count and flags restart a word late, from a
+  // registered level change, so that they stay off the grant compare and
+  // the requests. Every flag reads as clear in the first word of a level,
+  // as a restarted count would give.
+  logic       level, level_last, level_turned, is_run, forced;
   logic [5:0] count;
-  logic       count_restart;
+  logic       past_gap_kept, past_pause_kept, past_withdraw_start_kept, past_withdraw_kept, pulse_second_kept;
   logic       past_gap, past_pause, past_withdraw_start, past_withdraw, pulse_second;
-  logic       run_request, run_start, pulse_start, pulse_end, run_keep;
+  logic       run_request, run_start, pulse_start, pulse_end, run_keep, pulse_first;
   logic       need_conclusive, writeoff_pending, grants_waiting;
   logic [GRANT_BITS-1:0] pulses;
+
+  assign level_turned        = level != level_last;
+  assign past_gap            = past_gap_kept && !level_turned;
+  assign past_pause          = past_pause_kept && !level_turned;
+  assign past_withdraw_start = past_withdraw_start_kept && !level_turned;
+  assign past_withdraw       = past_withdraw_kept && !level_turned;
+  assign pulse_second        = pulse_second_kept && !level_turned;
+  assign pulse_first         = level && !is_run && level_turned;
 
   assign run_request = pause_request || withdraw_request || clearing;
   assign run_start   = !level && past_gap && run_request;
@@ -64,8 +74,6 @@ module credit_driver #(
   // Hold a run for the pause minimum, and once it reaches the withdraw
   // start, on to the full withdraw
   assign run_keep = run_request || !past_pause || ((forced || past_withdraw_start) && !past_withdraw);
-
-  assign count_restart = run_start || pulse_start || (level && (is_run ? !run_keep : pulse_end));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -86,28 +94,33 @@ module credit_driver #(
       forced <= forced || withdraw_request || clearing;
     end
 
+  // Count from the first word of each level, which counts as word 1
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      count               <= '0;
-      past_gap            <= 1'b0;
-      past_pause          <= 1'b0;
-      past_withdraw_start <= 1'b0;
-      past_withdraw       <= 1'b0;
-      pulse_second        <= 1'b0;
-    end else if (count_restart) begin
-      count               <= 6'd1;
-      past_gap            <= 1'b0;
-      past_pause          <= 1'b0;
-      past_withdraw_start <= 1'b0;
-      past_withdraw       <= 1'b0;
-      pulse_second        <= 1'b0;
+      level_last               <= 1'b1;
+      count                    <= '0;
+      past_gap_kept            <= 1'b0;
+      past_pause_kept          <= 1'b0;
+      past_withdraw_start_kept <= 1'b0;
+      past_withdraw_kept       <= 1'b0;
+      pulse_second_kept        <= 1'b0;
     end else begin
-      if (count != '1) count <= count + 6'd1;
-      past_gap            <= count >= 6'(GAP_WORDS - 1);
-      past_pause          <= count >= 6'(PAUSE_MIN - 1);
-      past_withdraw_start <= count >= 6'(WITHDRAW_START - 1);
-      past_withdraw       <= count >= 6'(WITHDRAW_WORDS - 1);
-      pulse_second        <= count == 6'(PULSE_WORDS - 1);
+      level_last <= level;
+      if (level_turned) begin
+        count                    <= 6'd2;
+        past_gap_kept            <= 1'b1;
+        past_pause_kept          <= 1'b0;
+        past_withdraw_start_kept <= 1'b0;
+        past_withdraw_kept       <= 1'b0;
+        pulse_second_kept        <= 1'b1;
+      end else begin
+        if (count != '1) count <= count + 6'd1;
+        past_gap_kept            <= count >= 6'(GAP_WORDS - 1);
+        past_pause_kept          <= count >= 6'(PAUSE_MIN - 1);
+        past_withdraw_start_kept <= count >= 6'(WITHDRAW_START - 1);
+        past_withdraw_kept       <= count >= 6'(WITHDRAW_WORDS - 1);
+        pulse_second_kept        <= count == 6'(PULSE_WORDS - 1);
+      end
     end
 
   assign grants_waiting = grant_count[GRANT_BITS-1:0] != pulses;
@@ -116,12 +129,14 @@ module credit_driver #(
 
   // Time the conclusive IDLE_EMPTY from the end of the last pulse and from
   // the last withdraw reaching its full length
+  // The pulse timer restarts in the pulse's first word rather than at its
+  // start, so that word is kept from being conclusive here instead.
   logic       withdrawn, withdraw_building, conclusive;
   logic [5:0] since_pulse, since_withdraw;
 
   assign withdraw_building = level && is_run && (forced || past_withdraw_start) && !past_withdraw;
   assign conclusive = empty_outside && !clearing && since_pulse >= 6'(QUIET_WORDS)
-                      && since_withdraw >= 6'(QUIET_WORDS);
+                      && since_withdraw >= 6'(QUIET_WORDS) && !(level && !is_run);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -129,7 +144,7 @@ module credit_driver #(
       since_withdraw <= '0;
       withdrawn      <= 1'b1;
     end else begin
-      if (pulse_start || (level && !is_run))
+      if (level && !is_run)
         since_pulse <= '0;
       else if (since_pulse < 6'(QUIET_WORDS))
         since_pulse <= since_pulse + 6'd1;
@@ -146,10 +161,13 @@ module credit_driver #(
     end
 
   // Keep the ledger: pulses sent, unused credits and the write-off
+  // A pulse is counted in its first word on the pin rather than at its
+  // start. Until then no grant can start another pulse, and the credit is
+  // offered to the receiver from that word as before.
   logic [3:0] unused, unused_kept, lost_backlog;
 
   assign unused_kept = conclusive ? 4'd0 : unused;
-  assign credit_available = unused != 4'd0;
+  assign credit_available = unused != 4'd0 || pulse_first;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -169,11 +187,11 @@ module credit_driver #(
       writeoff_withdraw <= 1'b0;
       if (lost_backlog != '0) lost_backlog <= lost_backlog - 4'd1;
     end else begin
-      if (pulse_start)
+      if (pulse_first)
         pulses <= pulses + 1'b1;
 
-      // A SOF and a pulse start never fall on the conclusive word
-      unused <= unused_kept + 4'(pulse_start) + 4'(credit_return) - 4'(sof_spent && unused != 4'd0);
+      // A SOF and a pulse never fall on the conclusive word
+      unused <= unused_kept + 4'(pulse_first) + 4'(credit_return) - 4'(sof_spent && credit_available);
 
       if (withdraw_building)
         need_conclusive <= 1'b1;
