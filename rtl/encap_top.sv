@@ -75,22 +75,24 @@ module encap_top
 
   // Pins with both directions
   logic [35:0] sram_dq_out, sram_dq_release, sram_dq_in;
-  logic [3:0]  qspi_out;
-  logic        qspi_oe;
+  logic [3:0]  qspi_out, qspi_release, qspi_in;
 
   // Drive each SRAM data pin from its own tristate register
   for (genvar index = 0; index < 36; index++) begin : g_dq_pad
     BB u_pad (.I(sram_dq_out[index]), .T(sram_dq_release[index]), .O(sram_dq_in[index]), .B(sram_dq[index]));
   end
 
-  assign qspi_io = qspi_oe ? qspi_out : 4'bzzzz;
+  // Drive each QSPI data pin from its own tristate register
+  for (genvar index = 0; index < 4; index++) begin : g_qspi_pad
+    BB u_pad (.I(qspi_out[index]), .T(qspi_release[index]), .O(qspi_in[index]), .B(qspi_io[index]));
+  end
 
   // Shell
   encap_shell u_shell (
     .clk_ref, .ing_clk, .ing_frame, .ing_data, .ing_fc, .eg_clk, .eg_frame, .eg_data, .eg_fc,
     .sram_clk, .sram_addr, .sram_dq_out, .sram_dq_release, .sram_dq_in,
     .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_adv_n, .sram_bw_n,
-    .qspi_sck, .qspi_cs_n, .qspi_in(qspi_io), .qspi_out, .qspi_oe, .host_irq_n,
+    .qspi_sck, .qspi_cs_n, .qspi_in, .qspi_out, .qspi_release, .host_irq_n,
     .clk_core, .rst_core,
     .in_valid, .in_ready, .in_data, .in_bytes, .in_sof, .in_eof, .in_error, .in_cause, .in_writeoff,
     .ingress_held_core, .ingress_sofs_core,

@@ -30,7 +30,7 @@ module encap_shell
   input  logic        qspi_cs_n,
   input  logic [3:0]  qspi_in,
   output logic [3:0]  qspi_out,
-  output logic        qspi_oe,
+  output logic [3:0]  qspi_release,
   output logic        host_irq_n,
 
   // core side
@@ -496,7 +496,7 @@ module encap_shell
   logic [31:0] request_data, read_data;
 
   qspi_slave u_qspi (
-    .qspi_sck, .qspi_cs_n, .rst_qspi, .io_in(qspi_in), .io_out(qspi_out), .io_oe(qspi_oe),
+    .qspi_sck, .qspi_cs_n, .rst_qspi, .io_in(qspi_in), .io_out(qspi_out), .io_release(qspi_release),
     .request, .request_write, .request_address, .request_data, .read_data
   );
 

@@ -5,8 +5,9 @@ module qspi_slave (
   input  logic        qspi_cs_n,
   input  logic        rst_qspi,
   input  logic [3:0]  io_in,
+  (* syn_useioff *)
   output logic [3:0]  io_out,
-  output logic        io_oe,
+  output logic [3:0]  io_release,
 
   output logic        request,
   output logic        request_write,
@@ -72,22 +73,44 @@ module qspi_slave (
       end
     end
 
-  // Drive read data on falling edges
-  // The holding register in the reference domain has been stable for at
-  // least 90 ns when it is loaded here, so it needs no synchronizer.
-  logic [31:0] data_out;
+  // Drive read data on falling edges from the pins' I/O cells
+  // A rising-edge launch would leave the host a whole clock of setup, but
+  // its 1 ns hold would then rest on minimum buffer and clock tree delays
+  // that no figure covers. The holding register in the reference domain has
+  // been stable for at least 90 ns when it is loaded here, so it needs no
+  // synchronizer.
+  logic        load, driving;
+  logic [27:0] data_out;
+
+  assign load = clocks == FIRST_DRIVE && opcode == OPCODE_READ && !driving;
 
   always_ff @(negedge qspi_sck or posedge transfer_rst)
     if (transfer_rst) begin
       data_out <= '0;
-      io_oe    <= 1'b0;
-    end else if (clocks == FIRST_DRIVE && opcode == OPCODE_READ && !io_oe) begin
-      data_out <= read_data;
-      io_oe    <= 1'b1;
-    end else if (io_oe) begin
-      data_out <= {data_out[27:0], 4'h0};
+      driving  <= 1'b0;
+      io_out   <= '0;
+    end else begin
+      if (load) begin
+        data_out <= read_data[27:0];
+        driving  <= 1'b1;
+      end else begin
+        data_out <= {data_out[23:0], 4'h0};
+      end
+      io_out <= load ? read_data[31:28] : data_out[27:24];
     end
 
-  assign io_out = data_out[31:28];
+  // Release each data pin from its own tristate register
+  // The output and tristate registers of a pin share its I/O cell's clock
+  // and set or reset, so both take the transfer reset. The replica
+  // attribute keeps Yosys from merging the four copies into one.
+  for (genvar index = 0; index < 4; index++) begin : g_release
+    (* syn_useioff, replica *) logic release_bit;
+
+    always_ff @(negedge qspi_sck or posedge transfer_rst)
+      if (transfer_rst) release_bit <= 1'b1;
+      else              release_bit <= !(load || driving);
+
+    assign io_release[index] = release_bit;
+  end
 
 endmodule

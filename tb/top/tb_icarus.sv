@@ -99,7 +99,7 @@ module tb_icarus #(
   wire [19:0] pin_address   = sram_addr;
   wire [7:0]  pin_strobes   = {sram_ce_n, sram_we_n, sram_oe_n, sram_adv_n, sram_bw_n};
   wire        pin_irq       = host_irq_n;
-  wire [36:0] bus_enables   = {dut.qspi_oe, dut.sram_dq_release};
+  wire [39:0] bus_enables   = {dut.qspi_release, dut.sram_dq_release};
   wire [3:0]  ingress_ready = {dut.u_shell.rx_valid, dut.u_shell.rx_ready, dut.in_valid, dut.in_ready};
   wire [3:0]  order_ready   = {dut.order_valid, dut.order_ready, dut.u_shell.order_slice_valid,
                                dut.u_shell.order_slice_ready};
@@ -137,7 +137,7 @@ module tb_icarus #(
     if (unknown(pin_address))   names = {names, " sram_addr"};
     if (unknown(pin_strobes))   names = {names, " sram_ce_n/we_n/oe_n/adv_n/bw_n"};
     if (unknown(pin_irq))       names = {names, " host_irq_n"};
-    if (unknown(bus_enables))   names = {names, " qspi_oe/sram_dq_release"};
+    if (unknown(bus_enables))   names = {names, " qspi_release/sram_dq_release"};
     if (unknown(ingress_ready)) names = {names, " rx/in valid/ready"};
     if (unknown(order_ready))   names = {names, " order valid/ready"};
     if (unknown(lane_ready))    names = {names, " lane valid/ready"};

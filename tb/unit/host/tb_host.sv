@@ -33,14 +33,16 @@ module tb_host;
   initial #1 qspi_cs_n = 1'b1;
   logic [3:0]  master_io = 4'h0, slave_io, io_in;
   logic        master_oe = 1'b0, slave_oe;
+  logic [3:0]  slave_release;
   logic        request, request_write;
   logic [15:0] request_address;
   logic [31:0] request_data, read_data;
 
-  assign io_in = master_oe ? master_io : slave_oe ? slave_io : 4'hz;
+  assign slave_oe = slave_release != 4'hf;
+  assign io_in    = master_oe ? master_io : slave_oe ? slave_io : 4'hz;
 
   qspi_slave port (
-    .qspi_sck, .qspi_cs_n, .rst_qspi, .io_in, .io_out(slave_io), .io_oe(slave_oe),
+    .qspi_sck, .qspi_cs_n, .rst_qspi, .io_in, .io_out(slave_io), .io_release(slave_release),
     .request, .request_write, .request_address, .request_data, .read_data
   );
 
