@@ -179,15 +179,15 @@ module sram_ctrl #(
 
   assign waiting_set = {host_set, staged_data[1][47:30], staged_data[0][47:30]};
 
-  always_ff @(posedge clk)
-    for (int source_index = 0; source_index < 3; source_index++)
-      for (int slice = 0; slice < SLICES; slice++) begin
-        slice_read[source_index][slice]  <= waiting_set[source_index][2*slice +: 2] == read_set[2*slice +: 2];
-        slice_write[source_index][slice] <= waiting_set[source_index][2*slice +: 2] == write_set[2*slice +: 2];
-        slice_head[source_index][slice]  <= waiting_set[source_index][2*slice +: 2] == head_set[2*slice +: 2];
-      end
-
   for (genvar index = 0; index < 3; index++) begin : g_compare
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      always_ff @(posedge clk) begin
+        slice_read[index][slice]  <= waiting_set[index][2*slice +: 2] == read_set[2*slice +: 2];
+        slice_write[index][slice] <= waiting_set[index][2*slice +: 2] == write_set[2*slice +: 2];
+        slice_head[index][slice]  <= waiting_set[index][2*slice +: 2] == head_set[2*slice +: 2];
+      end
+    end
+
     assign waiting_in_read[index]  = start_last ? &slice_head[index] : &slice_read[index];
     assign waiting_in_write[index] = frame_end || frame_end_last ? &slice_read[index] : &slice_write[index];
   end
