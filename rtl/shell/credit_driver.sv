@@ -63,7 +63,6 @@ module credit_driver #(
   assign past_withdraw_start = past_withdraw_start_kept && !level_turned;
   assign past_withdraw       = past_withdraw_kept && !level_turned;
   assign pulse_second        = pulse_second_kept && !level_turned;
-  assign pulse_first         = level && !is_run && level_turned;
 
   assign run_request = pause_request || withdraw_request || clearing;
   assign run_start   = !level && past_gap && run_request;
@@ -74,6 +73,10 @@ module credit_driver #(
   // Hold a run for the pause minimum, and once it reaches the withdraw
   // start, on to the full withdraw
   assign run_keep = run_request || !past_pause || ((forced || past_withdraw_start) && !past_withdraw);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) pulse_first <= 1'b0;
+    else     pulse_first <= pulse_start;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -130,20 +133,25 @@ module credit_driver #(
   // Time the conclusive IDLE_EMPTY from the end of the last pulse and from
   // the last withdraw reaching its full length
   // The pulse timer restarts in the pulse's first word rather than at its
-  // start, so that word is kept from being conclusive here instead.
-  logic       withdrawn, withdraw_building, conclusive;
+  // start, so the pulse words are kept from being conclusive instead. Both
+  // timer tests and that exclusion are registered a word ahead in quiet,
+  // which leaves the receiver's report and the clear to decide alone.
+  logic       withdrawn, withdraw_building, conclusive, quiet;
   logic [5:0] since_pulse, since_withdraw;
 
   assign withdraw_building = level && is_run && (forced || past_withdraw_start) && !past_withdraw;
-  assign conclusive = empty_outside && !clearing && since_pulse >= 6'(QUIET_WORDS)
-                      && since_withdraw >= 6'(QUIET_WORDS) && !(level && !is_run);
+  assign conclusive        = empty_outside && !clearing && quiet;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       since_pulse    <= 6'(QUIET_WORDS);
       since_withdraw <= '0;
       withdrawn      <= 1'b1;
+      quiet          <= 1'b0;
     end else begin
+      quiet <= !(level && !is_run) && !pulse_start && !withdraw_building
+               && since_pulse >= 6'(QUIET_WORDS - 1) && since_withdraw >= 6'(QUIET_WORDS - 1);
+
       if (level && !is_run)
         since_pulse <= '0;
       else if (since_pulse < 6'(QUIET_WORDS))
@@ -164,10 +172,16 @@ module credit_driver #(
   // A pulse is counted in its first word on the pin rather than at its
   // start. Until then no grant can start another pulse, and the credit is
   // offered to the receiver from that word as before.
-  logic [3:0] unused, unused_kept, lost_backlog;
+  logic [3:0] unused, unused_kept, lost_backlog, writeoff_sum;
+  logic       writeoff_kept;
 
-  assign unused_kept = conclusive ? 4'd0 : unused;
+  assign unused_kept      = conclusive ? 4'd0 : unused;
   assign credit_available = unused != 4'd0 || pulse_first;
+
+  // Add a new write-off to one not yet taken ahead of the take, which comes
+  // late from the receiver
+  assign writeoff_kept = writeoff_pending && !writeoff_taken;
+  assign writeoff_sum  = writeoff_count + unused;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -202,8 +216,8 @@ module credit_driver #(
         writeoff_pending <= 1'b0;
       if (conclusive && unused != 4'd0) begin
         writeoff_pending  <= 1'b1;
-        writeoff_count    <= (writeoff_pending && !writeoff_taken ? writeoff_count : 4'd0) + unused;
-        writeoff_withdraw <= withdrawn || (writeoff_pending && !writeoff_taken && writeoff_withdraw);
+        writeoff_count    <= writeoff_kept ? writeoff_sum : unused;
+        writeoff_withdraw <= withdrawn || (writeoff_kept && writeoff_withdraw);
       end
 
       // Count lost credits one a cycle, so that the event counter steps by one
