@@ -74,6 +74,7 @@ module credit_driver #(
   // start, on to the full withdraw
   assign run_keep = run_request || !past_pause || ((forced || past_withdraw_start) && !past_withdraw);
 
+  // Mark the first word of each pulse
   always_ff @(posedge clk or posedge rst)
     if (rst) pulse_first <= 1'b0;
     else     pulse_first <= pulse_start;
@@ -111,11 +112,11 @@ module credit_driver #(
       level_last <= level;
       if (level_turned) begin
         count                    <= 6'd2;
-        past_gap_kept            <= 1'b1;
-        past_pause_kept          <= 1'b0;
-        past_withdraw_start_kept <= 1'b0;
-        past_withdraw_kept       <= 1'b0;
-        pulse_second_kept        <= 1'b1;
+        past_gap_kept            <= 6'd1 >= 6'(GAP_WORDS - 1);
+        past_pause_kept          <= 6'd1 >= 6'(PAUSE_MIN - 1);
+        past_withdraw_start_kept <= 6'd1 >= 6'(WITHDRAW_START - 1);
+        past_withdraw_kept       <= 6'd1 >= 6'(WITHDRAW_WORDS - 1);
+        pulse_second_kept        <= 6'd1 == 6'(PULSE_WORDS - 1);
       end else begin
         if (count != '1) count <= count + 6'd1;
         past_gap_kept            <= count >= 6'(GAP_WORDS - 1);
