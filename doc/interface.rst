@@ -338,6 +338,8 @@ by an assumed figure in the budget that needs it:
 * the DELAYF tap delay and the setup and hold windows of IDDRX2F and
   ODDRX2F against the edge clock
 * the primary clock tree from a DCCA to the registers (0 ns in the SDF)
+* the clock to output delay of the output and tristate registers in an
+  I/O cell (the SDF has only their setup and hold)
 * the path from a global clock to a PLL input
 
 Ingress link
@@ -472,10 +474,11 @@ Host port
 The host runs the port in mode 0 at 50 MHz (T = 20 ns). It drives
 ``qspi_io`` and ``qspi_cs_n`` after a falling edge of ``qspi_sck`` and
 samples read data on a rising edge. The engine samples on rising edges
-and drives read data on falling edges. Every register of the port is in
-the fabric, held next to the bank 7 pins by the floorplan, and
-``qspi_sck`` enters on a PCLK pin and reaches them through a global
-clock.
+and drives read data on falling edges. Read data and its output enable
+leave from the output and tristate registers in each ``qspi_io`` pin's
+I/O cell. The other registers of the port are in the fabric, held next to
+the bank 7 pins by the floorplan. ``qspi_sck`` enters on a PCLK pin and
+reaches every register through a global clock.
 
 .. list-table::
    :header-rows: 1
@@ -508,14 +511,17 @@ clock.
    * - ECP5 LVCMOS33 output buffer, default slew
      - up to 3.5 ns
      - assumed
+   * - ECP5 I/O cell output and tristate register, clock to output
+     - up to 0.5 ns
+     - assumed, above the 0.40 ns that nextpnr gives a fabric register
 
 The routed figures are measured from the pads. For an input, the routed
 setup is the latest data arrival from its pad through any logic to a
 register input, plus that register's setup, less the earliest clock
 arrival from the ``qspi_sck`` pad to the register, and the routed hold
 is the converse. For read data it is the clock path from the
-``qspi_sck`` pad to the launching register, its clock to output and the
-route to the output pad, or to the pad's output enable.
+``qspi_sck`` pad to the I/O cell register that launches it and the wire
+from that register to the pad, or to the pad's output enable.
 
 .. list-table::
    :header-rows: 1
@@ -534,19 +540,41 @@ route to the output pad, or to the pad's output enable.
      - 10.0 - 0.2
      - 9.80
    * - Read data, and the output enable of the first nibble
-     - T/2 - 2.0 - 0.5 - 1.0 - 1.5 - 3.5 - 0.5
-     - 1.00
+     - T/2 - 2.0 - 0.5 - 1.0 - 1.5 - 0.5 - 3.5 - 0.5
+     - 0.50
 
-The inputs keep at least 1.2 ns of their limits in every run. The read
-data does not meet its limit with these figures in any run, by 1.07 to
-1.53 ns, and its output enable by 1.51 to 2.37 ns, because the
-unreported clock and buffer figures take 6.0 ns of the 8.0 ns that the
-host leaves. The read path is therefore not proven at 50 MHz. You can
-meet it by having the host sample read data half a clock later, which
-gives a limit of 11.0 ns, or by running reads at a lower clock rate.
-Most of the routed figure is the route from the read data registers in
-the fabric to the pads, which registers in the pins' I/O cells would
-remove.
+The inputs keep at least 1.2 ns of their limits in every run. Read data
+and its enable leave from I/O cell registers, so their routed figure is
+only the fixed wire from the ``qspi_sck`` pad to its global
+buffer (0.25 ns) and the wire from the I/O logic to the pad (0.10 ns for
+data, 0.05 ns for the enable). The 0.15 ns left under the limit rests on
+the assumed clock to output of the I/O cell register, so replace that
+figure first when you take the ECP5 figures from the data sheet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run, ``flow/pnr.sh`` seed 2
+     - Read data, ns
+     - Output enable, ns
+   * - label, commit 83bed47
+     - 0.35
+     - 0.30
+   * - overlay, commit 83bed47
+     - 0.35
+     - 0.30
+   * - label, commit 7df73af
+     - 0.35
+     - 0.30
+
+The read data is launched on the falling edge rather than on the rising
+edge before the host samples it. A rising-edge launch would leave 10.5 ns
+for setup, but the next nibble would then reach the host inside its
+1.0 ns hold unless the way back to the host took at least 1.2 ns with
+the board skew. Only the two board flights (0.6 ns) and the routed figure
+(0.35 ns) count towards that, because no buffer, clock tree or register
+figure above has a minimum.
 
 Reference clock
 ~~~~~~~~~~~~~~~
@@ -607,8 +635,8 @@ Figure                      Limit,  label           overlay         overlay     
 ``qspi_input_setup``        3.80    1.86 to 2.15    1.93            2.54            2.14            2.16            2.58
 ``qspi_input_hold``         9.30    -0.31 to -0.08  -0.18           -0.50           -0.24           -0.42           -0.28
 ``qspi_select_setup``       9.80    2.83 to 3.50    3.18            3.23            4.20            3.75            3.67
-``qspi_output_delay``       1.00    2.07 to 2.25    2.18            2.36            2.53            2.17            2.48
-``qspi_enable_delay``       1.00    2.51 to 2.81    2.76            3.12            3.37            2.85            2.85
+``qspi_output_delay``       0.50    2.07 to 2.25    2.18            2.36            2.53            2.17            2.48
+``qspi_enable_delay``       0.50    2.51 to 2.81    2.76            3.12            3.37            2.85            2.85
 ``reference_to_pll``        5.00    3.81            3.81            3.81            3.81            3.81            3.81
 ==========================  ======  ==============  ==============  ==============  ==============  ==============  ==============
 
@@ -625,8 +653,10 @@ the shell in its strip regions. Commit 942bb47 has the RTL of commit
 ad8a20a, and its runs' netlist was not kept, so that commit rests on the
 floorplan that the runs printed. The overlay run of commit a7f86b2 did
 not finish routing. The link figures are 0 in every run for the reason
-given in section What nextpnr reports, and the read data and its output
-enable are over their limits in every run.
+given in section What nextpnr reports. In all of these runs the read data
+and its output enable left from fabric registers, against a limit of
+1.00 ns, and were over it. The figures with the I/O cell registers are in
+section Host port.
 
 Requests that meet
 ------------------

@@ -21,6 +21,7 @@ SECTION = "Routed figures"
 INGRESS_PAIRS = [f"ing_data[{index}]" for index in range(12)] + ["ing_frame"]
 EGRESS_PAIRS = [f"eg_data[{index}]" for index in range(16)] + ["eg_frame"]
 QSPI_DATA = [f"qspi_io[{index}]" for index in range(4)]
+QSPI_PADS = {pin: f"g_qspi_pad[{index}].u_pad" for index, pin in enumerate(QSPI_DATA)}
 
 # Clock cells, each output with the input it passes on
 CLOCK_THROUGH = {
@@ -175,27 +176,6 @@ class Routed:
                     stack.append(((sink[0], output), add(at, arc)))
         return reached
 
-    def backward(self, sink):
-        """Launch span from the flops behind a pad input, clock to output included"""
-        found = self.driver.get(sink)
-        if found is None:
-            raise BudgetError(f"{pin_name(sink)} has no driver")
-        source, delay = found
-        kind = self.cells.get(source[0])
-        if kind in FLOPS:
-            launch = self.arcs_into.get(source)
-            if not launch:
-                raise BudgetError(f"{pin_name(source)} has no clock to output arc")
-            _, clock, _ = self.clock_path((source[0], "CLK"))
-            return [(source[0], add(add(clock, launch[0][1]), delay))]
-        paths = []
-        for into, arc in self.arcs_into.get(source, []):
-            for flop, before in self.backward((source[0], into)):
-                paths.append((flop, add(add(before, arc), delay)))
-        if not paths:
-            raise BudgetError(f"{pin_name(sink)} reaches no flop")
-        return paths
-
 
 def ingress(routed):
     """Capture offsets at the IDDRX2F cells against the forwarded clock"""
@@ -262,7 +242,7 @@ def qspi(routed):
     def inputs(pads):
         setup = hold = None
         for pad in pads:
-            reached = routed.forward((f"{pad}$tr_io", "O"))
+            reached = routed.forward((QSPI_PADS.get(pad, f"{pad}$tr_io"), "O"))
             timed = 0
             for sink, arrival in reached.items():
                 root, clock = clock_of(sink[0])
@@ -281,15 +261,24 @@ def qspi(routed):
                 raise BudgetError(f"{pad} reaches no flop on the QSPI clock")
         return setup, hold
 
-    def outputs(pin):
+    # Read data and its enable leave from the output and tristate registers
+    # of each pin's I/O cell. The SDF gives those registers a setup check but
+    # no clock to output delay, which the budget assumes instead.
+    def outputs(pin, register_input):
         worst = None
         for pad in QSPI_DATA:
-            for flop, launch in routed.backward((f"{pad}$tr_io", pin)):
-                root, _ = clock_of(flop)
-                if root != ("qspi_sck$tr_io", "O"):
-                    raise BudgetError(f"{pad} {pin} is launched by {flop} on {pin_name(root)}")
-                found = (launch[1], f"{flop} to {pad}")
-                worst = max(worst, found) if worst else found
+            cell = QSPI_PADS[pad]
+            logic = f"{cell}$IOL"
+            if routed.cells.get(logic) != "IOLOGIC":
+                raise BudgetError(f"{pad} has no I/O logic cell {logic}")
+            if (logic, register_input) not in routed.checks:
+                raise BudgetError(f"{pad} {pin} does not leave from a register in {logic}")
+            root, clock, _ = routed.clock_path((logic, "CLK"))
+            if root != ("qspi_sck$tr_io", "O"):
+                raise BudgetError(f"{pad} {pin} is launched on {pin_name(root)}, not the qspi_sck pad")
+            launch = add(clock, routed.wire((logic, pin), (cell, pin)))
+            found = (launch[1], f"{logic} to {pad}")
+            worst = max(worst, found) if worst else found
         return worst
 
     data_setup, data_hold = inputs(QSPI_DATA)
@@ -298,8 +287,8 @@ def qspi(routed):
         "qspi_input_setup": data_setup,
         "qspi_input_hold": data_hold,
         "qspi_select_setup": select_setup,
-        "qspi_output_delay": outputs("I"),
-        "qspi_enable_delay": outputs("T"),
+        "qspi_output_delay": outputs("IOLDO", "TXDATA0"),
+        "qspi_enable_delay": outputs("IOLTO", "TSDATA0"),
     }
 
 
