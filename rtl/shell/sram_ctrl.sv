@@ -159,15 +159,13 @@ module sram_ctrl #(
   (* syn_useioff *) logic [35:0] capture;
 
   // Compare each waiting request with the job sets in two steps
-  // Every cycle registers the two-bit slices of each staged set and the host
-  // set against the read, write and head sets, and the load joins the slices
-  // of the picked request. A request waits a cycle before it is picked, so
-  // its slices are ready at the load. They are a cycle old, so a start in
+  // The two-bit slices of each staged set and the host set are registered
+  // against the read, write and head sets every cycle, and the load joins
+  // the picked request's slices. The slices are a cycle old, so a start in
   // that cycle turns the read compare to the old head set, and a frame end
-  // in either cycle turns the write compare to the old read set. No job
-  // starts at a load and the frame ends are 8 cycles apart. A waiting head
-  // keeps its flags, because only its own start changes the read set, and
-  // passes the read flag on at each frame end.
+  // in that cycle or the load cycle turns the write compare to the old read
+  // set. A waiting head keeps its flags, because only its own start changes
+  // the read set, and passes the read flag on at each frame end.
   localparam int SLICES = 9;
 
   logic [2:0][17:0]       waiting_set;
