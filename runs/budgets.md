@@ -83,6 +83,77 @@ a global buffer (`clk_ref$tr_io/O` to `$gbuf$clk_ref$TRELLIS_IO_IN/CLKI`,
 3.218 to 3.807 ns), in every run, although A24 is the dedicated input of
 the upper-right PLL where the SRAM PLL sits.
 
+## Read path from the I/O cells
+
+The release runs of commit 9b74d71 (`build/pnr-base`, label and overlay
+seed 2, checked with that commit's `flow/budgets.py`) were over the read
+path limit of 1.00 ns:
+
+```
+budgets: build/pnr-base/label-seed2: qspi_output_delay        2.222 ns  limit   1.000 ns  OVER  (u_shell.qspi_out_TRELLIS_FF_Q_1 to qspi_io[1])
+budgets: build/pnr-base/label-seed2: qspi_enable_delay        2.629 ns  limit   1.000 ns  OVER  (u_shell.qspi_oe_TRELLIS_FF_Q to qspi_io[1])
+```
+
+The time went into the fabric. Of the 2.22 ns, 0.25 ns is the fixed wire
+from the `qspi_sck` pad to its global buffer and the rest is the read
+register's clock to output and its route across the host region to the
+pad. The enable was one register driving all four pads through the
+inverter LUT that nextpnr puts in front of an inferred tristate.
+
+Commit 83bed47 launches the read data and its enable from the output and
+tristate registers in each pin's I/O cell. Each `qspi_io` pin has its own
+`BB` buffer in `encap_top` and its own release register, as the SRAM data
+pins do, and the output and release registers share the transfer reset,
+which is asynchronous as before. `nextpnr-ecp5` packs all four pairs
+(`IOLOGIC component u_shell.u_qspi.g_release[3].release_bit_TRELLIS_FF_Q
+connected to PIO Bel X0/Y41/PIOD`), with the output register inverted
+onto the falling edge (`CLKOMUX INV`), and a small test design of the
+port alone packed a bitstream with `ecppack`. The launch stays on the
+falling edge. A rising-edge launch gives 10.5 ns of setup, but the
+host's 1.0 ns hold then needs 1.2 ns from its own edge back to its pins,
+and only 0.95 ns of that (two board flights and the routed figure) has a
+figure, because the budget gives the buffers and clock tree no minimum.
+
+The SDF gives the I/O cell registers a setup check but no clock to
+output delay, so the budget now assumes 0.5 ns for it, and the limit
+falls from 1.00 to 0.50 ns. No other assumed figure changed.
+`flow/budgets.py` now requires each read pin's data and enable to leave
+from a register in its I/O logic cell on the `qspi_sck` clock, and takes
+the routed figure as the clock path to that cell and its wire to the pad.
+
+| Run | Read data | Output enable | Limit |
+|---|---|---|---|
+| label 9b74d71, seed 2 | 2.222 | 2.629 | 1.00 |
+| overlay 9b74d71, seed 2 | 2.251 | 2.631 | 1.00 |
+| label 83bed47, seed 2 | 0.350 | 0.300 | 0.50 |
+| overlay 83bed47, seed 2 | 0.350 | 0.300 | 0.50 |
+| label 7df73af, seed 2 | 0.350 | 0.300 | 0.50 |
+
+Figures in ns, `python3 flow/budgets.py RUN` with the script and document
+of each commit. Every other figure of these runs passes, and the QSPI
+input figures moved by less than 0.25 ns.
+
+Bad inputs, each a copy of the label 83bed47 SDF, all exit 1:
+
+| Bad input | Result |
+|---|---|
+| setup checks of `TXDATA0` removed from the I/O logic of `qspi_io[2]` | `qspi_io[2] IOLDO does not leave from a register in g_qspi_pad[2].u_pad$IOL` |
+| I/O logic of `qspi_io[0]` clocked from the reference buffer | `qspi_io[0] IOLDO is launched on clk_ref$tr_io/O, not the qspi_sck pad` |
+| wire from the I/O logic of `qspi_io[2]` to its pad at 700 ps | `qspi_output_delay 0.950 ns limit 0.500 ns OVER` |
+| pad of `qspi_io[1]` named as before the `BB` buffers | `qspi_io[1] reaches no flop on the QSPI clock` |
+
+The new script cannot check the runs recorded above, whose pads carry
+the old names, and fails them in the same way.
+
+The I/O cell registers also became receivers of two crossings.
+`python3 flow/crossings.py --netlist build/synth2/label-6/encap.json
+build/pnr2/label-seed2` failed the label run of 7df73af with four
+problems, one for each pin, such as `unlisted crossing reference to QSPI
+into g_qspi_pad[0].u_pad$IOL: 2 paths, worst 6.15 ns`, one path the read
+data and one the QSPI reset into the cell's LSR. Commit 3eddb67 lists the
+cells under the rows Host read data and QSPI reset, and the run then
+passes with 0 problems, the read data held 3.56 ns against its 80 ns.
+
 ## Cause and fix while writing the check
 
 The first limit reader took every line of the interface document that
@@ -134,9 +205,11 @@ document copies) at the commit of this record. Every one exits 1.
   The two data sheet figures were taken from the worked examples of the
   high-speed I/O technical note at its highest edge clock rate, not read
   from the data sheet for speed grade 8. No tool here reports I/O timing.
-- The read path of the host port misses its budget in every run, with
-  assumed buffer and clock tree figures that make up 6.0 of the 8.0 ns.
-  The read data and output enable registers are in the fabric.
+- The read path meets its limit only by 0.15 ns, and that margin rests
+  on the assumed 0.5 ns clock to output of the I/O cell registers.
+- The hold of read data at the host is not checked. With the falling
+  edge launch it has about half a clock, which no routed figure can use
+  up.
 - The SDF's setup and hold of a fabric register's M input are taken as
   written (setup 0, hold about 0.2 ns).
 - Chip select setup is measured against each register's own clock edge,

@@ -142,10 +142,126 @@ bits of the remaining count was tried and dropped, because the label
 figure fell to 115.86 and 117.34 MHz on seeds 1 and 2. The figures move
 by up to 5 MHz from one seed or small change to the next.
 
+## Run counter and ledger off the late inputs
+
+`SEED=2 bash flow/ooc_lane.sh build/ooc/credit-s2 credit_driver` at commit
+9b74d71 missed 200 MHz at 187.58 MHz. Its worst path ran from the pulse
+count through the grant compare and the pulse start into the restart of
+the run counter, whose restart fanned out through clock enable logic to
+the counter and its five flags, six LUTs in all:
+
+```
+Info:   clk-to-q  0.40  0.40 Source grant_count_LUT4_D_Z_TRELLIS_FF_Q_CE_TRELLIS_FF_CE.Q
+Info:      setup  0.00  5.33 Source run_start_LUT4_C_Z_LUT4_Z_D_TRELLIS_FF_Q_DI_LUT4_Z_B_TRELLIS_FF_Q_CE_TRELLIS_FF_CE_1.CE
+Info: 1.48 ns logic, 3.86 ns routing
+```
+
+Commit e40b7fa restarts the counter and its flags from a registered copy
+of the pin level, one word late. In the first word of a level every flag
+is read as clear, and the counter and flags are loaded with the values a
+restarted count would have a word later, so every decision sees the
+same flags as before. The pulse count and the unused-credit count step
+in the pulse's first word instead of at its start, and the receiver is
+offered that credit in the same word as before. The pulse quiet timer
+restarts in the first word as well, and the pulse words are kept from
+being conclusive. The credit path keeps its one pulse register after the
+crossing.
+
+The full label run of that RTL (commit 83bed47, `bash flow/pnr.sh
+build/synth/label-6/encap.json build/pnr/label-seed2 2`) then failed the
+ingress clock at 141.76 MHz. Its worst path ran from the receiver's
+registers into the driver's write-off ledger, through the conclusive test
+and the receiver's late `writeoff_taken`:
+
+```
+path -0.39 ns into u_shell.u_link_rx.event_uncharged_TRELLIS_FF_Q_DI_..._LUT4_A_Z_LUT4_Z_B_TRELLIS_FF_Q.DI
+    0.40  u_shell.u_link_rx.train_LUT4_B_Z_LUT4_C_D_TRELLIS_FF_CE.Q
+    7.05  (the same register, from rtl/shell/credit_driver.sv line 172)
+```
+
+The register's name comes from the receiver, but its source line is the
+driver's ledger. Commit 7df73af registers the two timer tests and the
+pulse-word exclusion a word ahead (`quiet`), so a conclusive word is
+decided from the receiver's report and the clear alone, registers the
+pulse's first word, and forms the sum of a new and a pending write-off
+before the take selects it.
+
+| Seed | 9b74d71 | e40b7fa | 7df73af |
+|---|---|---|---|
+| 1 | 228.15 | 246.43 | 239.64 |
+| 2 | 187.58 | 227.43 | 248.82 |
+| 3 | 208.81 | 220.17 | 266.24 |
+
+Credit driver Fmax in MHz against 200 MHz, `SEED=N bash flow/ooc_lane.sh
+build/ooc/credit-sN credit_driver`. The driver grows from 104 LUT4, 21
+CCU2C and 46 registers to 108, 27 and 49.
+
+The full label run of 7df73af (`bash flow/synth.sh label 6
+build/synth2/label-6`, then `bash flow/pnr.sh
+build/synth2/label-6/encap.json build/pnr2/label-seed2 2`) has no failing
+path in the driver. Its ingress clock reaches 147.54 MHz against 150 with
+one failing endpoint, a receiver output register fed from the ingress
+FIFO's room flag (`rtl/shell/link_rx.sv` line 504, -0.11 ns), a path
+that this change does not touch.
+
+The overlay netlist of 7df73af did not finish routing. Router2 drifted
+on every seed tried, and each run was stopped by hand: seed 2 after
+2,880 s with overused wires going from 27 at iteration 199 to 711 at
+447, seed 3 from 160 at iteration 64 to 483 at 138, seed 4 from 179 at
+63 to 898 at 127, seed 5 from 109 at 122 to 410 at 171, and seed 1 from
+12 at 528 to 103 at 784. In every one the overuse gathers at x 37 to 48,
+y 28 to 44, between the SRAM region and the table's row 46, on nets of
+the register file and the table write sequencer
+(`u_core.u_chain.write_host`, `u_shell.request_data`). The overlay run
+of 83bed47, whose driver differs, routed in 179 iterations on seed 2.
+Synthesis of 7df73af also names 83 more cells after `u_shell.u_qspi`
+than that of 83bed47, among them register file logic, and the
+floorplan holds every such cell in the host region by its name
+(`floorplan: 196 shell cells held in the host region`, against 100).
+Whether that moved the congestion was not tested.
+
+| Run, seed 2 | Ingress (MHz) | Failing endpoints | In the driver |
+|---|---|---|---|
+| label 9b74d71 (`build/pnr-base`) | 149.99 | 1 | 0 |
+| label 83bed47 | 141.76 | 6 | 1 |
+| label 7df73af | 147.54 | 1 | 0 |
+| overlay 9b74d71 (`build/pnr-base`) | 146.24 | 2 | 0 |
+| overlay 83bed47 | 137.14 | 14 | 0 |
+| overlay 7df73af | not routed | | |
+Endpoints are counted once each, from `flow/sta.py` on the routed SDF.
+The 9b74d71 runs were read from their folders and not rerun.
+
+
+The driver of 7df73af was compared with the one of 9b74d71 in a
+SymbiYosys miter that asserts equal outputs (`ing_fc`,
+`credit_available` and the write-off and loss outputs) every cycle after
+a first reset, with resets free after that. Two rules of the receiver
+were assumed. It never reports a SOF and an IDLE_EMPTY in one word, and
+at most 8 credits are unused, the most that can be outstanding. Without
+them the drivers differ only where the old one already goes wrong (an
+unused count that wraps past 15, or a SOF charged on the conclusive
+word). `abc pdr` proved the outputs equal for every input sequence, with
+the real constants and with the withdraw start, withdraw length and quiet
+time cut to 7, 10 and 5 words. The miter stayed in the build folder and
+is not part of the repository.
+
+| Check | Driver | Result |
+|---|---|---|
+| `abc pdr`, real constants | 7df73af | PASS |
+| `abc pdr`, shortened constants | 7df73af | PASS |
+| the same | e40b7fa with the first-word credit left out of `credit_available` | FAIL at step 18 |
+| the same | 7df73af with the pulse start left out of `quiet` | FAIL at step 20 |
+| credit unit testbench, `bash tb/unit/credit/run.sh` | 7df73af | 33 passed, 0 failed |
+
+The top-level `ci`, `reset_sram`, `reset_qspi`, `reset_ingress`,
+`credit_lost`, `credit_withdraw`, `burst_long` and `errors` scenarios
+of both variants, run with `--commit 83bed47` and `--commit 7df73af` on
+seed 1, all pass. Every log line of both rounds, and every egress frame
+dump of the 7df73af round, equals that of the same run at 9b74d71.
+
 ## Not run or not checked
 
-- The label dispatcher misses 120 MHz on seeds 1 and 2, and the credit
-  driver misses 200 MHz on seed 2.
+- The label dispatcher misses 120 MHz on seeds 1 and 2.
 - `burst`, `burst_stall`, `stall_long`, `reset_egress_loaded`, `retrain`,
   `clock_loss`, the rate runs and the other top-level scenarios of the
   merged testbench were not run, and no scenario ran on another seed.

@@ -55,6 +55,71 @@ and 159.80 MHz on seeds 1 to 3, because the remaining compares were mapped
 as even longer chains behind the frame end. It was taken back before the
 commit. The full design was not placed and routed with either change.
 
+## Set compare in two registered steps
+
+The full-size runs of the release RTL (`build/pnr-base`, commit 9b74d71)
+missed the SRAM clock in every run, each time at `head_in_write`, and
+out of context `flow/ooc_sram.sh` at 9b74d71 gave
+179.12, 170.21 and 173.70 MHz on seeds 1 to 3 with the same endpoint:
+
+```
+path -0.26 ns into u_shell.u_counters.u_ctrl.head_in_write_TRELLIS_FF_Q.DI
+    0.40  u_shell.u_counters.u_ctrl.read_set_TRELLIS_FF_Q_3.Q
+    7.76  u_shell.u_counters.u_ctrl.head_in_write_TRELLIS_FF_Q.DI
+```
+
+The flag was an 18-bit equality of four candidate sets (both staged
+updates, the host set and the waiting head) against the read and write
+sets, picked one-hot and by the frame end in the same cycle. Commit
+ea71a29 splits it at its cause. Every cycle registers the 2-bit slices of
+each staged set and the host set against the read, write and head sets
+(81 flags). A request always waits a cycle between its choice and its
+load, so at the load the picked request's slices are ready and only a
+9-input AND and the pick remain. The slices are a cycle old, so a start
+in that cycle turns the read compare to the old head set, and a frame end
+in that cycle or the load cycle turns the write compare to the old read
+set. A waiting head no longer compares at all. It keeps its read flag,
+because only its own start changes the read set, and passes the read flag
+to the write flag at each frame end. Commit b716768 writes the slice
+registers in a generate loop, which Icarus needs.
+
+The stalls and bypasses are unchanged. The head still loads every other
+cycle, and the merge, start and host-wait decisions read the same flags.
+The sram unit testbench gives the same merges by slot, 13,545 reads and
+13,545 writes on seed 1 before and after, and the 16 top-level runs listed
+in the run record Frame-start credits in the RTL give the same log lines
+and egress frames as at 9b74d71.
+
+| Run | 9b74d71 | ea71a29 | b716768 |
+|---|---|---|---|
+| out of context, seed 1 | 179.12 | 179.79 | 183.08 |
+| out of context, seed 2 | 170.21 | 184.23 | 181.72 |
+| out of context, seed 3 | 173.70 | 181.95 | 184.40 |
+| label, full size, seed 2 | 128.87 | 153.61 (83bed47) | 151.52 |
+| overlay, full size, seed 2 | 130.01 | 137.40 (83bed47) | not routed |
+
+SRAM clock Fmax in MHz against 178 MHz out of context (`bash
+flow/ooc_sram.sh build/ooc/sram-sN N`) and 133.33 MHz in the full design
+(`flow/sta.py` in `flow/pnr.sh`). The 9b74d71 full-size figures are those
+of `build/pnr-base`. The b716768 column is the RTL of commit 7df73af,
+synthesized and routed with `bash flow/pnr.sh
+build/synth2/VARIANT-6/encap.json build/pnr2/VARIANT-seed2 2`. The
+controller takes 1,034 LUT4 and 1,883 registers out of context, against
+1,072 and 1,800 before. The worst out-of-context paths are now the frame
+end into `head_in_write` (seed 1), the update FIFO's written count
+(seed 2) and the round robin (seed 3).
+
+Two formal checks, kept in the build folder only, cover the change. A
+SymbiYosys k-induction proof asserts that whenever the head is valid,
+`head_in_read` and `head_in_write` equal the compare of the head set
+with the read and write sets, assuming only that the host set holds
+while its request waits. It passes on the controllers of 9b74d71 and
+ea71a29, and fails on ea71a29 with the start correction left out (step
+10) or with the earlier frame end left out (step 9). Yosys
+`equiv_simple` then proves the controller of b716768 equal to that of
+83bed47 (1,543 equivalence cells), and finds 3 unproven cells when the
+start correction is left out.
+
 ## Drive enable in the I/O cells
 
 An inferred tristate cannot have its enable register in the I/O cell:
@@ -145,10 +210,11 @@ term that is always zero.
 
 ## Not checked
 
-* No full place and route of either variant with these changes, so the
-  SRAM clock in the full design, the I/O cell timing and the bitstream were
-  not seen.
-* The SRAM controller misses 178 MHz on seed 2 out of context (168.66 MHz).
+* The overlay netlist of 7df73af did not finish routing on seeds 1 to 5
+  (run record Frame-start credits in the RTL), so the overlay SRAM figure
+  of the final RTL comes from the overlay run of 83bed47, whose
+  controller differs only in the slice registers' loop form.
+* No bitstream was packed, because the core and egress clocks still miss.
 * The budget's ECP5 figures remain assumed.
 * A loss of SRAM PLL lock under a write, and a reset shorter than a frame,
   were not simulated.
