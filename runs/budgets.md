@@ -130,8 +130,9 @@ the routed figure as the clock path to that cell and its wire to the pad.
 | label 7df73af, seed 2 | 0.350 | 0.300 | 0.50 |
 
 Figures in ns, `python3 flow/budgets.py RUN` with the script and document
-of each commit. Every other figure of these runs passes, and the QSPI
-input figures moved by less than 0.25 ns.
+of each commit. Every other figure of these runs passes. The QSPI input
+figures moved by up to 0.45 ns from run to run and keep at least 1.3 ns
+of their limits.
 
 Bad inputs, each a copy of the label 83bed47 SDF, all exit 1:
 
