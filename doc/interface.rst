@@ -555,16 +555,19 @@ figure first when you take the ECP5 figures from the data sheet.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Run, ``flow/pnr.sh`` seed 2
+   * - Run of ``flow/pnr.sh``
      - Read data, ns
      - Output enable, ns
-   * - label, commit 83bed47
+   * - label, commit 83bed47, seed 2
      - 0.35
      - 0.30
-   * - overlay, commit 83bed47
+   * - overlay, commit 83bed47, seed 2
      - 0.35
      - 0.30
-   * - label, commit 7df73af
+   * - label, commit 7df73af, seed 2
+     - 0.35
+     - 0.30
+   * - overlay, commit 7df73af, seed 7
      - 0.35
      - 0.30
 

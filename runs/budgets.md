@@ -128,6 +128,7 @@ the routed figure as the clock path to that cell and its wire to the pad.
 | label 83bed47, seed 2 | 0.350 | 0.300 | 0.50 |
 | overlay 83bed47, seed 2 | 0.350 | 0.300 | 0.50 |
 | label 7df73af, seed 2 | 0.350 | 0.300 | 0.50 |
+| overlay 7df73af, seed 7 | 0.350 | 0.300 | 0.50 |
 
 Figures in ns, `python3 flow/budgets.py RUN` with the script and document
 of each commit. Every other figure of these runs passes. The QSPI input
@@ -154,6 +155,7 @@ into g_qspi_pad[0].u_pad$IOL: 2 paths, worst 6.15 ns`, one path the read
 data and one the QSPI reset into the cell's LSR. Commit 3eddb67 lists the
 cells under the rows Host read data and QSPI reset, and the run then
 passes with 0 problems, the read data held 3.56 ns against its 80 ns.
+The overlay run of 7df73af on seed 7 passes as well (3.37 ns).
 
 ## Cause and fix while writing the check
 

@@ -204,8 +204,8 @@ one failing endpoint, a receiver output register fed from the ingress
 FIFO's room flag (`rtl/shell/link_rx.sv` line 504, -0.11 ns), a path
 that this change does not touch.
 
-The overlay netlist of 7df73af did not finish routing. Router2 drifted
-on every seed tried, and each run was stopped by hand: seed 2 after
+The overlay netlist of 7df73af did not finish routing on seeds 1 to 5.
+Router2 drifted on each, and each run was stopped by hand: seed 2 after
 2,880 s with overused wires going from 27 at iteration 199 to 711 at
 447, seed 3 from 160 at iteration 64 to 483 at 138, seed 4 from 179 at
 63 to 898 at 127, seed 5 from 109 at 122 to 410 at 171, and seed 1 from
@@ -218,19 +218,26 @@ Synthesis of 7df73af also names 83 more cells after `u_shell.u_qspi`
 than that of 83bed47, among them register file logic, and the
 floorplan holds every such cell in the host region by its name
 (`floorplan: 196 shell cells held in the host region`, against 100).
-Whether that moved the congestion was not tested.
+Whether that moved the congestion was not tested. Seed 7 routed, and its
+42 failing ingress endpoints are all receiver output registers
+(`rtl/shell/link_rx.sv` line 504, worst -1.18 ns). The LUTs on these
+paths carry names that begin with `u_shell.u_credit_driver`, because
+Yosys names them after nets of the driver, but their inputs are the
+receiver's stage registers and data, and `credit_available` reaches the
+receiver only through registers.
 
-| Run, seed 2 | Ingress (MHz) | Failing endpoints | In the driver |
+| Run | Ingress (MHz) | Failing endpoints | In the driver |
 |---|---|---|---|
-| label 9b74d71 (`build/pnr-base`) | 149.99 | 1 | 0 |
-| label 83bed47 | 141.76 | 6 | 1 |
-| label 7df73af | 147.54 | 1 | 0 |
-| overlay 9b74d71 (`build/pnr-base`) | 146.24 | 2 | 0 |
-| overlay 83bed47 | 137.14 | 14 | 0 |
-| overlay 7df73af | not routed | | |
+| label 9b74d71, seed 2 (`build/pnr-base`) | 149.99 | 1 | 0 |
+| label 83bed47, seed 2 | 141.76 | 6 | 1 |
+| label 7df73af, seed 2 | 147.54 | 1 | 0 |
+| overlay 9b74d71, seed 2 (`build/pnr-base`) | 146.24 | 2 | 0 |
+| overlay 83bed47, seed 2 | 137.14 | 14 | 0 |
+| overlay 7df73af, seeds 1 to 5 | not routed | | |
+| overlay 7df73af, seed 7 | 127.49 | 42 | 0 |
+
 Endpoints are counted once each, from `flow/sta.py` on the routed SDF.
 The 9b74d71 runs were read from their folders and not rerun.
-
 
 The driver of 7df73af was compared with the one of 9b74d71 in a
 SymbiYosys miter that asserts equal outputs (`ing_fc`,

@@ -97,13 +97,14 @@ and egress frames as at 9b74d71.
 | out of context, seed 3 | 173.70 | 181.95 | 184.40 |
 | label, full size, seed 2 | 128.87 | 153.61 (83bed47) | 151.52 |
 | overlay, full size, seed 2 | 130.01 | 137.40 (83bed47) | not routed |
+| overlay, full size, seed 7 | | | 161.08 |
 
 SRAM clock Fmax in MHz against 178 MHz out of context (`bash
 flow/ooc_sram.sh build/ooc/sram-sN N`) and 133.33 MHz in the full design
 (`flow/sta.py` in `flow/pnr.sh`). The 9b74d71 full-size figures are those
 of `build/pnr-base`. The b716768 column is the RTL of commit 7df73af,
 synthesized and routed with `bash flow/pnr.sh
-build/synth2/VARIANT-6/encap.json build/pnr2/VARIANT-seed2 2`. The
+build/synth2/VARIANT-6/encap.json build/pnr2/VARIANT-seedN N`. The
 controller takes 1,034 LUT4 and 1,883 registers out of context, against
 1,072 and 1,800 before. The worst out-of-context paths are now the frame
 end into `head_in_write` (seed 1), the update FIFO's written count
@@ -211,9 +212,9 @@ term that is always zero.
 ## Not checked
 
 * The overlay netlist of 7df73af did not finish routing on seeds 1 to 5
-  (run record Frame-start credits in the RTL), so the overlay SRAM figure
-  of the final RTL comes from the overlay run of 83bed47, whose
-  controller differs only in the slice registers' loop form.
+  (run record Frame-start credits in the RTL). It routed on seed 7, and
+  the overlay run of 83bed47 on seed 2, whose controller differs only in
+  the slice registers' loop form.
 * No bitstream was packed, because the core and egress clocks still miss.
 * The budget's ECP5 figures remain assumed.
 * A loss of SRAM PLL lock under a write, and a reset shorter than a frame,
