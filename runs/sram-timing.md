@@ -216,6 +216,15 @@ term that is always zero.
   the overlay run of 83bed47 on seed 2, whose controller differs only in
   the slice registers' loop form.
 * No bitstream was packed, because the core and egress clocks still miss.
+* `python3 flow/compare_shell.py --synth build/synth2/label-6
+  build/synth2/overlay-6 --runs build/pnr2/label-seed2
+  build/pnr2/overlay-seed7` finds the shell netlists identical but fails
+  both runs on region cells placed outside their regions, 12 and 11 of
+  9,177, against 1 and 0 in the label and overlay seed 2 runs of
+  9b74d71. Most are LUTs named after the controller's new slice
+  registers, one to three tiles below the SRAM region, and LUTs of the
+  register file that synthesis names after `u_shell.u_qspi`, just
+  outside the host region. The cause was not traced.
 * The budget's ECP5 figures remain assumed.
 * A loss of SRAM PLL lock under a write, and a reset shorter than a frame,
   were not simulated.
