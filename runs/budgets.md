@@ -127,6 +127,7 @@ the routed figure as the clock path to that cell and its wire to the pad.
 | overlay 9b74d71, seed 2 | 2.251 | 2.631 | 1.00 |
 | label 83bed47, seed 2 | 0.350 | 0.300 | 0.50 |
 | overlay 83bed47, seed 2 | 0.350 | 0.300 | 0.50 |
+| overlay 83bed47, seed 3 | 0.350 | 0.300 | 0.50 |
 | label 7df73af, seed 2 | 0.350 | 0.300 | 0.50 |
 | overlay 7df73af, seed 7 | 0.350 | 0.300 | 0.50 |
 

@@ -204,27 +204,30 @@ one failing endpoint, a receiver output register fed from the ingress
 FIFO's room flag (`rtl/shell/link_rx.sv` line 504, -0.11 ns), a path
 that this change does not touch.
 
-The overlay netlist of 7df73af did not finish routing on seeds 1 to 5.
+The overlay netlist of 7df73af did not finish routing on seeds 1 to 6.
 Router2 drifted on each, and each run was stopped by hand: seed 2 after
 2,880 s with overused wires going from 27 at iteration 199 to 711 at
 447, seed 3 from 160 at iteration 64 to 483 at 138, seed 4 from 179 at
-63 to 898 at 127, seed 5 from 109 at 122 to 410 at 171, and seed 1 from
-12 at 528 to 103 at 784. In every one the overuse gathers at x 37 to 48,
-y 28 to 44, between the SRAM region and the table's row 46, on nets of
-the register file and the table write sequencer
-(`u_core.u_chain.write_host`, `u_shell.request_data`). The overlay run
-of 83bed47, whose driver differs, routed in 179 iterations on seed 2.
-Synthesis of 7df73af also names 83 more cells after `u_shell.u_qspi`
-than that of 83bed47, among them register file logic, and the
-floorplan holds every such cell in the host region by its name
-(`floorplan: 196 shell cells held in the host region`, against 100).
-Whether that moved the congestion was not tested. Seed 7 routed, and its
-42 failing ingress endpoints are all receiver output registers
-(`rtl/shell/link_rx.sv` line 504, worst -1.18 ns). The LUTs on these
-paths carry names that begin with `u_shell.u_credit_driver`, because
-Yosys names them after nets of the driver, but their inputs are the
-receiver's stage registers and data, and `credit_available` reaches the
-receiver only through registers.
+63 to 898 at 127, seed 5 from 109 at 122 to 410 at 171, seed 1 from 12
+at 528 to 103 at 784, and seed 6 from 55 at 403 to 103 at 527. On seeds
+2 to 4 the overuse gathers at x 37 to 48, y 28 to 44, between the SRAM
+region and the table's row 46, on nets of the register file and the
+table write sequencer (`u_core.u_chain.write_host`,
+`u_shell.request_data`). The overlay netlist of 83bed47, whose driver
+differs, routed on seeds 2 and 3 (179 iterations on seed 2), so the
+netlist of 7df73af routes on fewer seeds, for a cause not traced.
+Synthesis of 7df73af names 83 more cells after `u_shell.u_qspi` than
+that of 83bed47, among them register file logic, and the floorplan holds
+every such cell in the host region by its name (`floorplan: 196 shell
+cells held in the host region`, against 100). Whether that moved the
+congestion was not tested.
+
+Seed 7 routed. Its 42 failing ingress endpoints are all receiver output
+registers (`rtl/shell/link_rx.sv` line 504, worst -1.18 ns). The LUTs on
+these paths carry names that begin with `u_shell.u_credit_driver`,
+because Yosys names them after nets of the driver, but their inputs are
+the receiver's stage registers and data, and `credit_available` reaches
+the receiver only through registers.
 
 | Run | Ingress (MHz) | Failing endpoints | In the driver |
 |---|---|---|---|
@@ -233,7 +236,8 @@ receiver only through registers.
 | label 7df73af, seed 2 | 147.54 | 1 | 0 |
 | overlay 9b74d71, seed 2 (`build/pnr-base`) | 146.24 | 2 | 0 |
 | overlay 83bed47, seed 2 | 137.14 | 14 | 0 |
-| overlay 7df73af, seeds 1 to 5 | not routed | | |
+| overlay 83bed47, seed 3 | 139.26 | 41 | 0 |
+| overlay 7df73af, seeds 1 to 6 | not routed | | |
 | overlay 7df73af, seed 7 | 127.49 | 42 | 0 |
 
 Endpoints are counted once each, from `flow/sta.py` on the routed SDF.

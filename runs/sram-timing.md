@@ -97,6 +97,7 @@ and egress frames as at 9b74d71.
 | out of context, seed 3 | 173.70 | 181.95 | 184.40 |
 | label, full size, seed 2 | 128.87 | 153.61 (83bed47) | 151.52 |
 | overlay, full size, seed 2 | 130.01 | 137.40 (83bed47) | not routed |
+| overlay, full size, seed 3 | | 152.25 (83bed47) | not routed |
 | overlay, full size, seed 7 | | | 161.08 |
 
 SRAM clock Fmax in MHz against 178 MHz out of context (`bash
@@ -211,10 +212,10 @@ term that is always zero.
 
 ## Not checked
 
-* The overlay netlist of 7df73af did not finish routing on seeds 1 to 5
+* The overlay netlist of 7df73af did not finish routing on seeds 1 to 6
   (run record Frame-start credits in the RTL). It routed on seed 7, and
-  the overlay run of 83bed47 on seed 2, whose controller differs only in
-  the slice registers' loop form.
+  the overlay netlist of 83bed47 on seeds 2 and 3, whose controller
+  differs only in the slice registers' loop form.
 * No bitstream was packed, because the core and egress clocks still miss.
 * `python3 flow/compare_shell.py --synth build/synth2/label-6
   build/synth2/overlay-6 --runs build/pnr2/label-seed2
