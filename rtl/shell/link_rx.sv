@@ -190,9 +190,13 @@ module link_rx
   // A frame whose SOF finds no unused credit was never charged, so none of
   // its words go on and its end writes nothing.
   logic                 b_valid, b_sof, b_eof, b_abort;
-  logic                 uncharged;
+  logic                 uncharged, charged_open, front_clear;
   logic [BYTE_BITS-1:0] b_bytes;
   logic [WORD_BITS-1:0] b_data;
+
+  // Each branch also sets front_clear to what the next clock will show, no
+  // charged frame open and no word in this stage, for the output stage.
+  assign charged_open = frame_state == INSIDE && !uncharged;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -202,6 +206,7 @@ module link_rx
       offset          <= {PAIRS{POSITIONS'(1)}};
       frame_state     <= HUNT;
       uncharged       <= 1'b0;
+      front_clear     <= 1'b1;
       event_lock_loss <= 1'b0;
       event_uncharged <= 1'b0;
       sof_spent       <= 1'b0;
@@ -212,6 +217,7 @@ module link_rx
       b_abort         <= 1'b0;
       b_bytes         <= '0;
     end else begin
+      front_clear     <= !charged_open;
       event_lock_loss <= 1'b0;
       event_uncharged <= 1'b0;
       sof_spent       <= 1'b0;
@@ -234,6 +240,7 @@ module link_rx
           if (32'(lock_count) == LOCK_WORDS - 1) begin
             locked      <= 1'b1;
             frame_state <= HUNT;
+            front_clear <= 1'b1;
           end
         end else begin
           lock_count <= '0;
@@ -249,7 +256,8 @@ module link_rx
         lock_count      <= '0;
         event_lock_loss <= 1'b1;
         uncharged       <= 1'b0;
-        if (frame_state == INSIDE && !uncharged) begin
+        front_clear     <= frame_state != INSIDE;
+        if (charged_open) begin
           b_valid <= 1'b1;
           b_abort <= 1'b1;
         end
@@ -260,18 +268,21 @@ module link_rx
           uncharged       <= !credit_available;
           sof_spent       <= credit_available;
           event_uncharged <= !credit_available;
+          front_clear     <= !credit_available;
           b_valid         <= credit_available;
           b_sof           <= 1'b1;
           b_bytes         <= BYTE_BITS'(WORD_BYTES);
         end
         if (carry) begin
-          b_valid <= !uncharged;
-          b_eof   <= code_eof;
-          b_bytes <= code_eof ? eof_bytes : BYTE_BITS'(WORD_BYTES);
+          front_clear <= uncharged;
+          b_valid     <= !uncharged;
+          b_eof       <= code_eof;
+          b_bytes     <= code_eof ? eof_bytes : BYTE_BITS'(WORD_BYTES);
         end
         if (finish) begin
-          b_valid <= !uncharged;
-          b_abort <= 1'b1;
+          front_clear <= uncharged;
+          b_valid     <= !uncharged;
+          b_abort     <= 1'b1;
         end
         if ((carry && code_eof) || finish) begin
           frame_state <= OUTSIDE;
@@ -491,109 +502,144 @@ module link_rx
   // A frame with entries already written gets a closing flush entry as soon
   // as the FIFO takes one. A frame with none is dropped whole.
   logic dropping, started, pending_end;
-  logic frame_dropping, frame_started, slot_free, closing;
-  logic between_frames, inserting;
+  logic frame_dropping, frame_started, slot_free, pushing;
+  logic entry_due, back_clear, between_frames, offered;
+  logic writing, inserting, overflow;
 
   assign frame_dropping = s_sof ? 1'b0 : dropping;
   assign frame_started  = s_sof ? 1'b0 : started;
   assign slot_free      = !out_valid || out_ready;
-  assign closing        = pending_end && slot_free;
+  assign pushing        = s_valid && !frame_dropping && push;
 
-  // Write a write-off entry only with every earlier frame word written, so
-  // that a frame begun on an old credit stays ahead of it
-  assign between_frames = !(frame_state == INSIDE && !uncharged) && !b_valid && !r_valid && !s_valid
-                          && !half && !pending_end;
+  // A write-off entry goes in only with every earlier frame word written,
+  // so that a frame begun on an old credit stays ahead of it. The test and
+  // the entry waiting in the last stage are registered a clock ahead,
+  // because the output registers cannot wait on the pipeline state.
+  assign between_frames = front_clear && back_clear;
+  assign offered        = entry_due || pending_end || (writeoff_valid && between_frames);
+  assign writing        = entry_due && slot_free;
   assign inserting      = writeoff_valid && between_frames && slot_free;
+  assign overflow       = pushing && !(slot_free && !pending_end);
   assign writeoff_taken = inserting;
+
+  // Work out the next entry state
+  logic half_next, dropping_next, started_next, pending_end_next;
+
+  always_comb begin
+    half_next        = half;
+    dropping_next    = dropping;
+    started_next     = started;
+    pending_end_next = pending_end && !slot_free;
+    if (s_valid) begin
+      if (frame_dropping) begin
+        if (s_end)
+          dropping_next = 1'b0;
+      end else if (!push) begin
+        half_next     = 1'b1;
+        started_next  = frame_started;
+        dropping_next = 1'b0;
+      end else if (slot_free && !pending_end) begin
+        half_next     = 1'b0;
+        started_next  = !s_end;
+        dropping_next = 1'b0;
+      end else begin
+        half_next     = 1'b0;
+        started_next  = 1'b0;
+        dropping_next = !s_end;
+        if (frame_started)
+          pending_end_next = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      out_valid      <= 1'b0;
-      out_data       <= '0;
-      out_bytes      <= '0;
-      out_sof        <= 1'b0;
-      out_eof        <= 1'b0;
-      out_error      <= 1'b0;
-      out_cause      <= DROP_NONE;
-      out_writeoff   <= 1'b0;
-      half           <= 1'b0;
-      half_sof       <= 1'b0;
-      half_data      <= '0;
-      dropping       <= 1'b0;
-      started        <= 1'b0;
-      pending_end    <= 1'b0;
+      half        <= 1'b0;
+      half_sof    <= 1'b0;
+      half_data   <= '0;
+      dropping    <= 1'b0;
+      started     <= 1'b0;
+      pending_end <= 1'b0;
+      entry_due   <= 1'b0;
+      back_clear  <= 1'b1;
+    end else begin
+      half        <= half_next;
+      dropping    <= dropping_next;
+      started     <= started_next;
+      pending_end <= pending_end_next;
+      if (s_valid && !frame_dropping && !push) begin
+        half_sof  <= s_sof;
+        half_data <= s_data;
+      end
+
+      // Look ahead to the word that moves into the last stage
+      entry_due  <= r_valid && (half_next || r_end) && (r_sof || !dropping_next) && !pending_end_next;
+      back_clear <= !active && !r_valid && !half_next && !pending_end_next;
+    end
+
+  // Select the output entry
+  // Entry, closing flush and write-off exclude each other, so one enable
+  // loads whichever is offered.
+  drop_cause_t entry_cause;
+
+  assign entry_cause = s_end ? end_cause : DROP_NONE;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      out_valid    <= 1'b0;
+      out_data     <= '0;
+      out_bytes    <= '0;
+      out_sof      <= 1'b0;
+      out_eof      <= 1'b0;
+      out_error    <= 1'b0;
+      out_cause    <= DROP_NONE;
+      out_writeoff <= 1'b0;
+    end else begin
+      out_valid <= !slot_free || offered;
+      if (slot_free && offered) begin
+        if (entry_due) begin
+          out_data     <= entry_data;
+          out_bytes    <= entry_bytes;
+          out_sof      <= entry_sof;
+          out_eof      <= s_end;
+          out_error    <= entry_cause != DROP_NONE;
+          out_cause    <= entry_cause;
+          out_writeoff <= 1'b0;
+        end else if (pending_end) begin
+          out_data     <= '0;
+          out_bytes    <= '0;
+          out_sof      <= 1'b0;
+          out_eof      <= 1'b1;
+          out_error    <= 1'b1;
+          out_cause    <= DROP_FLUSH;
+          out_writeoff <= 1'b0;
+        end else begin
+          // Carry n in the low data bits and the withdraw flag above them
+          out_data     <= (8*PAIRS)'({writeoff_withdraw, writeoff_count});
+          out_bytes    <= '0;
+          out_sof      <= 1'b0;
+          out_eof      <= 1'b0;
+          out_error    <= 1'b0;
+          out_cause    <= DROP_NONE;
+          out_writeoff <= 1'b1;
+        end
+      end
+    end
+
+  // Report frame ends and refusals
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
       event_crc      <= 1'b0;
       event_mismatch <= 1'b0;
       event_overflow <= 1'b0;
       credit_return  <= 1'b0;
     end else begin
-      event_crc      <= 1'b0;
-      event_mismatch <= 1'b0;
-      event_overflow <= 1'b0;
-      credit_return  <= 1'b0;
-      if (out_valid && out_ready)
-        out_valid <= 1'b0;
-
-      // Carry n in the low data bits and the withdraw flag above them
-      if (inserting) begin
-        out_valid    <= 1'b1;
-        out_data     <= (8*PAIRS)'({writeoff_withdraw, writeoff_count});
-        out_bytes    <= '0;
-        out_sof      <= 1'b0;
-        out_eof      <= 1'b0;
-        out_error    <= 1'b0;
-        out_cause    <= DROP_NONE;
-        out_writeoff <= 1'b1;
-      end
-
-      if (closing) begin
-        out_valid   <= 1'b1;
-        out_data    <= '0;
-        out_bytes   <= '0;
-        out_sof     <= 1'b0;
-        out_eof     <= 1'b1;
-        out_error   <= 1'b1;
-        out_cause    <= DROP_FLUSH;
-        out_writeoff <= 1'b0;
-        pending_end  <= 1'b0;
-      end
-
-      if (s_valid) begin
-        if (frame_dropping) begin
-          if (s_end)
-            dropping <= 1'b0;
-        end else if (!push) begin
-          half      <= 1'b1;
-          half_sof  <= s_sof;
-          half_data <= s_data;
-          started   <= frame_started;
-          dropping  <= 1'b0;
-        end else if (slot_free && !closing) begin
-          out_valid      <= 1'b1;
-          out_data       <= entry_data;
-          out_bytes      <= entry_bytes;
-          out_sof        <= entry_sof;
-          out_eof        <= s_end;
-          out_error      <= s_end && end_cause != DROP_NONE;
-          out_cause      <= s_end ? end_cause : DROP_NONE;
-          out_writeoff   <= 1'b0;
-          half           <= 1'b0;
-          started        <= !s_end;
-          dropping       <= 1'b0;
-          event_crc      <= s_end && end_cause == DROP_CRC;
-          event_mismatch <= s_end && end_cause == DROP_MISMATCH;
-        end else begin
-          half           <= 1'b0;
-          started        <= 1'b0;
-          dropping       <= !s_end;
-          event_overflow <= 1'b1;
-          // Give back the credit of a frame refused whole, which the
-          // dispatcher never sees
-          credit_return  <= !frame_started;
-          if (frame_started)
-            pending_end <= 1'b1;
-        end
-      end
+      event_crc      <= writing && entry_cause == DROP_CRC;
+      event_mismatch <= writing && entry_cause == DROP_MISMATCH;
+      event_overflow <= overflow;
+      // Give back the credit of a frame refused whole, which the
+      // dispatcher never sees
+      credit_return  <= overflow && !frame_started;
     end
 
 endmodule
