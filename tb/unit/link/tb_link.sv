@@ -380,6 +380,17 @@ module tb_link;
   always @(posedge rx_clk)
     if (writeoff_taken) writeoff_valid <= 1'b0;
 
+  // Note the edges of the last charged SOF, write-off taken, end entry and
+  // write-off entry
+  realtime spent_time, taken_time, end_time, writeoff_time;
+
+  always @(posedge rx_clk) begin
+    if (sof_spent) spent_time = $realtime;
+    if (writeoff_taken) taken_time = $realtime;
+    if (out_valid && out_ready && out_eof) end_time = $realtime;
+    if (out_valid && out_ready && out_writeoff) writeoff_time = $realtime;
+  end
+
   always @(negedge rx_clk or posedge rx_rst)
     if (rx_rst) begin
       collected.delete();
@@ -534,6 +545,7 @@ module tb_link;
     Frame frame;
     real  distance, worst;
     int   spent_before;
+    int   ahead;
 
     setup_channel();
 
@@ -710,6 +722,33 @@ module tb_link;
     drain();
     check(writeoff_entries == 2, $sformatf("write-off asked for inside a frame follows it, %0d entries",
                                            writeoff_entries));
+
+    // Ask for a write-off at every word from before a frame to after it
+    // A write-off taken after the frame's SOF spent its credit must follow
+    // the frame's end entry. Frames of 22 and 23 words end on either half
+    // of an entry.
+    ahead = 0;
+    for (int step = 0; step < 128; step++) begin
+      int entries_before;
+      entries_before = writeoff_entries;
+      fork
+        send_frame(make_frame(120 + 6 * (step / 64), 120 + 6 * (step / 64), GOOD), 40);
+        begin
+          repeat (step % 64) @(negedge rx_clk);
+          writeoff_count    = 4'(step);
+          writeoff_withdraw = step[0];
+          writeoff_valid    = 1'b1;
+        end
+      join
+      drain();
+      check(writeoff_entries == entries_before + 1,
+            $sformatf("write-off asked for %0d words into a frame, %0d entries", step % 64,
+                      writeoff_entries - entries_before));
+      check(taken_time < spent_time || writeoff_time > end_time,
+            $sformatf("write-off asked for %0d words into a frame overtakes it", step % 64));
+      ahead += int'(taken_time < spent_time);
+    end
+    $display("[%0t] write-off sweep done, %0d of 128 taken ahead of the frame", $time, ahead);
     $display("[%0t] credit reports done, %0d passed, %0d failed", $time, passed, failed);
 
     // Ingress FIFO full inside a frame
