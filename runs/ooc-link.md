@@ -1,12 +1,12 @@
 # Link word-clock runs
 
-The receiver (`link_rx` at 12 pairs) and the transmitter (`link_tx` at 16 pairs) were timed alone with `flow/ooc_link.sh`, which runs Yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11 (`--85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 200`) for both units side by side. The target is 200 MHz, the 150 MHz word clock with a third in hand for the routing of the full device. You run it as:
+The receiver (`link_rx` at 12 pairs) and the transmitter (`link_tx` at 16 pairs) were timed alone with `flow/ooc_link.sh`, which runs Yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11 (`--85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 200`) on each seed asked for. The target is 200 MHz, the 150 MHz word clock with a third in hand for the routing of the full device. You run it as:
 
 ```
-flow/ooc_link.sh [build folder] [seed]
+UNITS="link_rx link_tx" JOBS=2 flow/ooc_link.sh [build folder] [seed ...]
 ```
 
-It prints LUT4, CCU2C, FF and Fmax for each unit and the start and end of each worst path, and it exits non-zero if a unit has no timing result or misses 200 MHz.
+Each unit is synthesized once and placed on every seed, with at most `JOBS` nextpnr processes at a time. The script prints LUT4, CCU2C, FF and Fmax for each unit and seed and the start and end of each worst path, and it exits non-zero if a run has no timing result or misses 200 MHz.
 
 ## Result
 
@@ -127,3 +127,83 @@ The polynomial and bytes-left faults were run on the state of attempt 5, which h
 - Only out-of-context figures exist. Neither unit has been placed in the full design with the shell floorplan.
 - The skip after an offset load is not covered by any check. A word picked at the old offsets only counts if it shows the training nibble there, which the loopback never produces.
 - The port paths (`nibble` into the window, `in_*` into the input register, the output registers to their loads) are not timed out of context.
+
+## Write-off and entry select
+
+The drop count change of commit 4344b87 left the receiver short of 200 MHz on seeds 2 and 3, and the full-size runs failed on the ingress clock in the receiver's output registers. Behaviour at the ports is unchanged cycle for cycle, and no stage was added.
+
+### Cause
+
+Every path into `out_data` went through the decision of the output stage, which was built from registers in the same clock. The write-off test (no charged frame open, no word in the frame, length, CRC or output stage, no half entry, no closing flush pending) took eleven inputs and the entry write eight, `out_ready` among them. Together they gave five LUT levels out of context, the last of them driving the 96 data bits. In the full design the same path took six levels. These are the worst paths before the change (`flow/ooc_link.sh` at b1519d9, seed 2, and the main branch's routed report of overlay seed 2):
+
+```
+Info:   clk-to-q  0.40  0.40 Source s_sof_LUT4_D_2_Z_LUT4_C_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+Info:      setup  0.00  5.06 Source out_data_TRELLIS_FF_Q_38.DI
+Info: 1.29 ns logic, 3.77 ns routing
+  path -0.17 ns into u_shell.u_link_rx.out_data_TRELLIS_FF_Q_57.DI
+```
+
+### Fix
+
+Two flags and the entry that waits in the last stage are now registered a clock ahead from the next state of the stages they describe. `front_clear` is set by each branch of the frame stage to what the next clock will show (no charged frame open, no word in the frame stage). `back_clear` covers the length, CRC and output stages, the half entry and the pending flush. `entry_due` says that the word moving into the last stage will write an entry if the FIFO has room. Entry, closing flush and write-off exclude each other, so one enable (`out_valid` low or `out_ready`, and one of the three offered) loads the output registers and the data select needs only `entry_due` and the half flag. The enable has six register inputs and `out_ready`.
+
+### Results
+
+Out-of-context runs are `UNITS=link_rx JOBS=1 flow/ooc_link.sh BUILD 1 2 3`. The state before is the receiver of b1519d9 in a copy of the tree, timed with the same script. The state after is the RTL of a265001, timed at 8121a28.
+
+| Receiver | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| b1519d9 | 1,622 | 39 | 1,040 | 211.77 MHz | 197.51 MHz | 197.43 MHz |
+| a265001 | 1,528 | 39 | 1,044 | 233.86 MHz | 241.08 MHz | 217.96 MHz |
+
+The worst paths after the change are the CRC fold (`r_sof` into the frame CRC register, seeds 1 and 3) and the data CRC term (`b_data` into `r_term`, seed 2), four LUT levels, which the change does not touch.
+
+```
+Info:   clk-to-q  0.40  0.40 Source r_sof_TRELLIS_FF_Q.Q
+Info:      setup  0.00  4.59 Source r_kind_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_3_D_LUT4_Z_D_LUT4_Z_A_TRELLIS_FF_Q.DI
+Info: 1.12 ns logic, 3.47 ns routing
+```
+
+Full-size runs are `flow/synth.sh VARIANT 6` and `flow/pnr.sh build/synth/VARIANT-6/encap.json build/pnr/VARIANT-seed2 2`, one core each, at a265001. The shell comparison (`flow/compare_shell.py`) reports 0 problems in both variants. The runs before are the main branch's routed reports, whose synthesis stamp matches the RTL of 9b74d71 (before the drop count change), so they show the same output stage.
+
+| Variant, seed 2 | Ingress before | Failing before | Ingress after | Failing after |
+|---|---|---|---|---|
+| label | 149.99 MHz | 2, in `u_link_rx` | 144.49 MHz | 2, in `u_credit_driver` |
+| overlay | 146.24 MHz | 4, in `u_link_rx` | 146.84 MHz | 2, in `u_credit_driver` |
+
+No ingress endpoint in `u_link_rx` fails in either run. The paths that now fail start at the write side of the ingress FIFO's reset handshake (`u_ingress_fifo.write_reset.held`) and run through the credit driver's clear and grant logic into its own registers, seven and eight LUT levels:
+
+```
+  path -0.25 ns into u_shell.u_credit_driver.run_start_LUT4_D_C_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_DI.DI
+      0.40  u_shell.u_ingress_fifo.write_reset.held_TRELLIS_FF_Q.Q
+  path -0.14 ns into u_shell.u_credit_driver.run_start_LUT4_D_Z_LUT4_Z_D_TRELLIS_FF_Q_DI_LUT4_Z_D_TRELLIS_FF_DI.CE
+      0.40  u_shell.u_ingress_fifo.write_reset.held_TRELLIS_FF_Q.Q
+```
+
+Counting only the paths launched by the receiver's registers (`python3 flow/sta.py --skip-from '^(?!u_shell\.u_link_rx\.)' ROUTED.sdf nextpnr.log`), the ingress paths launched in `u_link_rx` have a worst slack of 0.18 ns (154.20 MHz) in label and 0.73 ns (168.32 MHz) in overlay, which is 3 and 12 percent above the word clock.
+
+### Checks
+
+The new receiver was compared with the old one in a scratch miter (both receivers on the same inputs, every output compared in every cycle after eight cycles of reset, `rst` free after that). With `LOCK_WORDS` cut to 2 in both copies, so that frames fit in the bound, SymbiYosys BMC (`smtbmc yices`, depth 40) passed in about 16 minutes. The same miter with `!r_valid` left out of `back_clear` failed at step 15. At full `LOCK_WORDS` an unbounded proof with `abc pdr` was stopped undecided after 30 minutes, so equivalence is shown only up to 40 cycles.
+
+| Run at a265001 or later | Result |
+|---|---|
+| `bash flow/lint.sh build/lint` | clean |
+| `bash tb/unit/link/run.sh` at 44e31a5 | 24,357 passed, 0 failed |
+| Receiver alignment, slip trials | 4,897 passed, 0 failed |
+| Label and overlay `ci`, `retrain`, `clock_loss`, `reset_ingress`, `errors`, `errors_descriptor`, `credit_lost`, seed 1 | 30, 28, 30, 27, 23, 23 and 27 passed, 0 failed, in both variants |
+
+The link loopback now asks for a write-off at each of 64 word clocks from the start of a frame with HOLD words, for frames of 22 and 23 words, so the last word lands on either half of an entry. Every write-off must be taken once, and one taken after the frame's SOF spent its credit must follow the frame's end entry. The sweep took 34 of the 128 write-offs ahead of their frame and the rest after it. Each fault below was planted in a copy of `link_rx.sv` and run in the loopback on seed 1.
+
+| Fault | Result |
+|---|---|
+| `front_clear` set by default instead of following the open frame | 62 failed, write-off entries inside frames |
+| `front_clear` set on a charged SOF | 2 failed, write-offs taken ahead of their frame |
+| `back_clear` ignoring `r_valid` | 94 failed, write-offs lost and taken ahead |
+| the receiver of b1519d9 in `flow/ooc_link.sh` | seeds 2 and 3 miss 200 MHz, exit status 1 |
+| `crc32.sv` left out of the tree in `flow/ooc_link.sh` | synthesis fails, exit status 1 |
+
+### Not run
+
+Only seed 2 of each variant was placed and routed at full size. The top-level scenarios ran on seed 1 only. The unloaded latency was not measured again, because no stage was added. The write-off sweep runs with `out_ready` held high, so a write-off offered against a full FIFO is covered only by the bounded miter.
+
