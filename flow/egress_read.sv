@@ -77,7 +77,7 @@ module egress_read #(
     .lane_data, .lane_bytes, .lane_sof, .lane_eof, .lane_error, .lane_packet, .lane_short,
     .lane_whole, .lane_held(merge_lane_held),
     .out_valid(tx_valid), .out_ready(tx_ready), .out_data(tx_data), .out_bytes(tx_bytes),
-    .out_sof(tx_sof), .out_eof(tx_eof), .out_abort(tx_abort), .frames_fenced
+    .out_sof(tx_sof), .out_eof(tx_eof), .out_abort(tx_abort), .busy(), .frames_fenced
   );
 
   link_tx #(.PAIRS(16)) u_link_tx (

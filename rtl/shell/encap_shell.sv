@@ -405,7 +405,7 @@ module encap_shell
   end
 
   // Merger
-  logic        tx_valid, tx_ready, tx_sof, tx_eof, tx_abort;
+  logic        tx_valid, tx_ready, tx_sof, tx_eof, tx_abort, merge_busy;
   logic [63:0] tx_data;
   logic [3:0]  tx_bytes;
 
@@ -418,7 +418,7 @@ module encap_shell
     .lane_eof(merge_lane_eof), .lane_error(merge_lane_error), .lane_packet(merge_lane_packet),
     .lane_short(merge_lane_short), .lane_whole(merge_lane_whole), .lane_held(merge_lane_held),
     .out_valid(tx_valid), .out_ready(tx_ready), .out_data(tx_data), .out_bytes(tx_bytes),
-    .out_sof(tx_sof), .out_eof(tx_eof), .out_abort(tx_abort),
+    .out_sof(tx_sof), .out_eof(tx_eof), .out_abort(tx_abort), .busy(merge_busy),
     .frames_fenced(frames_fenced_egress)
   );
 
@@ -464,8 +464,8 @@ module encap_shell
   always_ff @(posedge clk_egress or posedge rst_egress)
     if (rst_egress)
       egress_idle_cycles <= '0;
-    else if (merge_order_valid || merge_lane_valid != 2'b00 || tx_valid || egress_frame_open || sent_word
-             || fc_in_egress)
+    else if (merge_order_valid || merge_lane_valid != 2'b00 || merge_busy || tx_valid || egress_frame_open
+             || sent_word || fc_in_egress)
       egress_idle_cycles <= '0;
     else if (!egress_idle_cycles[5])
       egress_idle_cycles <= egress_idle_cycles + 6'd1;

@@ -33,9 +33,90 @@ module merger (
   output logic             out_eof,
   output logic             out_abort,
 
+  // a word waits in the head registers
+  output logic             busy,
+
   // good frames discarded at a fence, never reset
   output logic [15:0]      frames_fenced
 );
+
+  // Order head and spare
+  // The merger decides from head registers alone, and its decision loads
+  // nothing else of the heads. A FIFO word moves into the spare whenever
+  // the spare is empty, so each FIFO's ready comes straight from a flop and
+  // the read stages stay out of the decision.
+  logic       order_head_valid, order_spare_valid, order_take, order_load, order_fire;
+  logic [1:0] order_head, order_spare;
+
+  assign order_ready = !order_spare_valid;
+  assign order_fire  = order_valid && !order_spare_valid;
+  assign order_load  = order_take || !order_head_valid;
+
+  always_ff @(posedge clk)
+    if (rst || order_held) begin
+      order_head_valid  <= 1'b0;
+      order_spare_valid <= 1'b0;
+    end else begin
+      order_head_valid  <= !order_load || order_spare_valid || order_fire;
+      order_spare_valid <= (order_spare_valid || order_fire) && !order_load;
+    end
+
+  always_ff @(posedge clk) begin
+    if (!order_spare_valid) order_spare <= order_data;
+    if (order_load)         order_head  <= order_spare_valid ? order_spare : order_data;
+  end
+
+  // Lane heads
+  // Only the flags that the decision reads move through the head and spare
+  // registers. The data and byte count stay in two slots, one for the head
+  // and one for the spare, and a pointer names the head slot, so the
+  // decision loads a few flag bits and one pointer and never the wide word.
+  // A slot loads whatever the FIFO shows while it holds no word.
+  logic [1:0]        head_valid, spare_valid, lane_take, lane_load, lane_fire, head_slot;
+  logic [1:0][1:0]   head_kind;
+  logic [1:0][127:0] head_data;
+  logic [1:0][4:0]   head_bytes;
+  logic [1:0]        head_sof, head_eof, head_error, head_packet, head_short, head_whole;
+
+  assign lane_ready = ~spare_valid;
+  assign lane_fire  = lane_valid & ~spare_valid;
+  assign lane_load  = lane_take | ~head_valid;
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 2; l++)
+      if (rst || lane_held[l]) begin
+        head_valid[l]  <= 1'b0;
+        spare_valid[l] <= 1'b0;
+        head_slot[l]   <= 1'b0;
+      end else begin
+        head_valid[l]  <= !lane_load[l] || spare_valid[l] || lane_fire[l];
+        spare_valid[l] <= (spare_valid[l] || lane_fire[l]) && !lane_load[l];
+        head_slot[l]   <= head_slot[l] ^ (lane_take[l] && head_valid[l]);
+      end
+
+  for (genvar l = 0; l < 2; l++) begin : g_head
+    logic [6:0]   flags, head, spare;
+    logic [133:0] word, slot0, slot1, chosen;
+
+    assign flags = {lane_kind[l], lane_eof[l], lane_error[l], lane_packet[l], lane_short[l], lane_whole[l]};
+    assign word  = {lane_data[l], lane_bytes[l], lane_sof[l]};
+
+    always_ff @(posedge clk) begin
+      if (!spare_valid[l]) spare <= flags;
+      if (lane_load[l])    head  <= spare_valid[l] ? spare : flags;
+    end
+
+    always_ff @(posedge clk) begin
+      if (head_slot[l] ? !spare_valid[l] : !head_valid[l]) slot0 <= word;
+      if (head_slot[l] ? !head_valid[l] : !spare_valid[l]) slot1 <= word;
+    end
+
+    assign chosen = head_slot[l] ? slot1 : slot0;
+    assign {head_kind[l], head_eof[l], head_error[l], head_packet[l], head_short[l], head_whole[l]} = head;
+    assign {head_data[l], head_bytes[l], head_sof[l]} = chosen;
+  end
+
+  assign busy = order_head_valid || head_valid != 2'b00;
 
   // Mode flags, one set at a time
   logic       waiting;
@@ -51,7 +132,6 @@ module merger (
   logic       fence_clear;
 
   logic       held;
-  logic       out_free;
   logic       order_lane;
 
   // Decoded heads
@@ -90,32 +170,31 @@ module merger (
   // 0 or 1 for a lane and 2 for FLUSH, so one bit tells each case apart.
   // The packet, short and whole flags come precomputed with each word.
   assign held         = order_held || lane_held != 2'b00;
-  assign out_free     = !out_valid || out_ready;
-  assign order_flush  = order_valid && order_data[1];
-  assign order_packet = order_valid && !order_data[1];
-  assign order_lane   = order_data[0];
+  assign order_flush  = order_head_valid && order_head[1];
+  assign order_packet = order_head_valid && !order_head[1];
+  assign order_lane   = order_head[0];
   assign order_for    = {order_packet && order_lane, order_packet && !order_lane};
   assign any_sending  = sending != 2'b00;
 
   // Split the kind bits by lane first, which Icarus needs for a constant select
   logic [1:0] kind_marker, kind_drop;
 
-  assign kind_marker = {lane_kind[1][1], lane_kind[0][1]};
-  assign kind_drop   = {lane_kind[1][0], lane_kind[0][0]};
+  assign kind_marker = {head_kind[1][1], head_kind[0][1]};
+  assign kind_drop   = {head_kind[1][0], head_kind[0][0]};
 
   always_comb
     for (int l = 0; l < 2; l++) begin
-      lane_beat[l]   = lane_valid[l] && !kind_marker[l];
-      lane_next[l]   = lane_valid[l] && lane_packet[l];
-      lane_drop[l]   = lane_valid[l] && kind_drop[l];
-      lane_marker[l] = lane_valid[l] && kind_marker[l];
-      lane_good[l]   = lane_valid[l] && lane_whole[l];
+      lane_beat[l]   = head_valid[l] && !kind_marker[l];
+      lane_next[l]   = head_valid[l] && head_packet[l];
+      lane_drop[l]   = head_valid[l] && kind_drop[l];
+      lane_marker[l] = head_valid[l] && kind_marker[l];
+      lane_good[l]   = head_valid[l] && head_whole[l];
     end
 
   // Decide for each lane from its own head and the mode flags
   // The decisions leave out the crossings' hold, which comes from far
-  // away. It gates only the readies and the last step of each flag.
-  // A lane's ready never waits for the other lane's head, except in a
+  // away. It gates only the takes and the last step of each flag.
+  // A lane's take never waits for the other lane's head, except in a
   // fence, where lane 1 waits a cycle when both heads end a good frame so
   // the fence count steps by one.
   always_comb
@@ -124,12 +203,12 @@ module merger (
       lane_start[l] = waiting && order_for[l] && lane_next[l];
       lane_skip[l]  = waiting && order_for[l] && lane_drop[l];
       lane_fence[l] = fencing && !lane_done[l] && (l == 0 || lane_good != 2'b11);
-      lane_step[l]  = (lane_send[l] || lane_start[l]) && out_free;
-      lane_ready[l] = !held && (lane_skip[l] || lane_fence[l] || (lane_step[l] && (phase || lane_short[l])));
+      lane_step[l]  = (lane_send[l] || lane_start[l]) && out_ready;
+      lane_take[l]  = !held && (lane_skip[l] || lane_fence[l] || (lane_step[l] && (phase || head_short[l])));
     end
 
-  assign start       = lane_start != 2'b00;
-  assign order_ready = !held && (start || lane_skip != 2'b00 || (fencing && !order_done));
+  assign start      = lane_start != 2'b00;
+  assign order_take = !held && (start || lane_skip != 2'b00 || (fencing && !order_done));
 
   // Act on whichever shows first, FLUSH at the order head or a flush marker
   // at the head of the awaited lane. The marker stays until the fence
@@ -149,16 +228,16 @@ module merger (
   // from its own head.
   always_comb
     for (int l = 0; l < 2; l++) begin
-      lane_end[l]       = (phase || lane_short[l]) && lane_eof[l];
-      lane_done_good[l] = lane_step[l] && lane_end[l] && !lane_error[l];
-      lane_done_bad[l]  = lane_step[l] && lane_end[l] && lane_error[l];
-      lane_split[l]     = lane_step[l] && !phase && !lane_short[l];
+      lane_end[l]       = (phase || head_short[l]) && head_eof[l];
+      lane_done_good[l] = lane_step[l] && lane_end[l] && !head_error[l];
+      lane_done_bad[l]  = lane_step[l] && lane_end[l] && head_error[l];
+      lane_split[l]     = lane_step[l] && !phase && !head_short[l];
     end
 
   assign active  = any_sending ? sending[1] : order_lane;
   assign word_go = lane_send != 2'b00 || start;
 
-  // Close an open frame with ABORT, once the word ahead of it has gone
+  // Close an open frame with ABORT
   assign abort_go = open && (held || !any_sending);
 
   // Count the good frames lost at fences for the flush count in the core.
@@ -176,20 +255,20 @@ module merger (
   logic [127:0] active_data;
   logic [4:0]   active_bytes;
 
-  assign active_data  = active ? lane_data[1] : lane_data[0];
-  assign active_bytes = active ? lane_bytes[1] : lane_bytes[0];
+  assign active_data  = active ? head_data[1] : head_data[0];
+  assign active_bytes = active ? head_bytes[1] : head_bytes[0];
 
-  // Load the output word whenever the last one has gone. Only a word or an
-  // ABORT makes it valid, and the data of an ABORT word is left as it falls.
-  always_ff @(posedge clk)
-    if (out_free) begin
-      out_data  <= phase ? active_data[127:64] : active_data[63:0];
-      out_bytes <= abort_go ? 4'd0 : phase ? 4'(active_bytes - 5'd8)
-                   : lane_short[active] ? 4'(active_bytes) : 4'd8;
-      out_sof   <= !abort_go && lane_sof[active] && !phase;
-      out_eof   <= !abort_go && lane_done_good != 2'b00;
-      out_abort <= abort_go;
-    end
+  // Offer the word straight from the heads
+  // The transmitter's input register stands in for an output register here,
+  // which keeps the latency of the first word as it was before the head
+  // registers. The data of an ABORT word is left as it falls.
+  assign out_valid = (word_go && !held) || abort_go;
+  assign out_data  = phase ? active_data[127:64] : active_data[63:0];
+  assign out_bytes = abort_go ? 4'd0 : phase ? 4'(active_bytes - 5'd8)
+                     : head_short[active] ? 4'(active_bytes) : 4'd8;
+  assign out_sof   = !abort_go && head_sof[active] && !phase;
+  assign out_eof   = !abort_go && lane_done_good != 2'b00;
+  assign out_abort = abort_go;
 
   // Step the mode flags
   // Each flag is written out as its own sum of terms, so that no flag waits
@@ -208,37 +287,31 @@ module merger (
       lane_done   <= 2'b00;
       fence_seen  <= 1'b0;
       fence_clear <= 1'b0;
-      out_valid   <= 1'b0;
+    end else if (held) begin
+      waiting     <= !open || out_ready;
+      sending     <= 2'b00;
+      closing     <= open && !out_ready;
+      fencing     <= 1'b0;
+      phase       <= 1'b0;
+      open        <= open && !out_ready;
+      fence_seen  <= 1'b0;
+      fence_clear <= 1'b0;
     end else begin
-      if (out_free)
-        out_valid <= (word_go && !held) || abort_go;
+      waiting <= (waiting && !fence_enter && !start) || lane_done_good != 2'b00
+                 || (fencing && fence_clear) || (closing && out_ready);
+      for (int l = 0; l < 2; l++)
+        sending[l] <= ((sending[l] && !fence_enter) || lane_start[l]) && !(lane_step[l] && lane_end[l]);
+      closing <= (closing && !out_ready) || lane_done_bad != 2'b00;
+      fencing <= fence_enter || (fencing && !fence_clear);
+      phase   <= !fence_enter && ((phase && lane_step == 2'b00) || lane_split != 2'b00);
+      open    <= ((any_sending || lane_step != 2'b00) && lane_done_good == 2'b00)
+                 || ((fencing || closing) && open && !out_ready);
 
-      if (held) begin
-        waiting     <= !open || out_free;
-        sending     <= 2'b00;
-        closing     <= open && !out_free;
-        fencing     <= 1'b0;
-        phase       <= 1'b0;
-        open        <= open && !out_free;
-        fence_seen  <= 1'b0;
-        fence_clear <= 1'b0;
-      end else begin
-        waiting <= (waiting && !fence_enter && !start) || lane_done_good != 2'b00
-                   || (fencing && fence_clear) || (closing && out_free);
-        for (int l = 0; l < 2; l++)
-          sending[l] <= ((sending[l] && !fence_enter) || lane_start[l]) && !(lane_step[l] && lane_end[l]);
-        closing <= (closing && !out_free) || lane_done_bad != 2'b00;
-        fencing <= fence_enter || (fencing && !fence_clear);
-        phase   <= !fence_enter && ((phase && lane_step == 2'b00) || lane_split != 2'b00);
-        open    <= ((any_sending || lane_step != 2'b00) && lane_done_good == 2'b00)
-                   || ((fencing || closing) && open && !out_free);
-
-        // Mark each discard done when it takes its FLUSH or marker
-        fence_seen  <= fence_start;
-        fence_clear <= fencing && order_done && lane_done == 2'b11 && !open;
-        order_done  <= !fence_enter && (order_done || (fencing && order_flush));
-        lane_done   <= fence_enter ? 2'b00 : lane_done | (fencing ? lane_marker : 2'b00);
-      end
+      // Mark each discard done when it takes its FLUSH or marker
+      fence_seen  <= fence_start;
+      fence_clear <= fencing && order_done && lane_done == 2'b11 && !open;
+      order_done  <= !fence_enter && (order_done || (fencing && order_flush));
+      lane_done   <= fence_enter ? 2'b00 : lane_done | (fencing ? lane_marker : 2'b00);
     end
 
 endmodule

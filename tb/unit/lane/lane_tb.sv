@@ -107,6 +107,7 @@ module lane_tb
   logic              out_sof;
   logic              out_eof;
   logic              out_abort;
+  logic              merge_busy;
 
   logic [15:0]       transmit_count;
   logic [15:0]       frames_sent_egress = '0;
@@ -244,7 +245,7 @@ module lane_tb
     .order_held(order_rd_held),
     .lane_valid(lane_rd_valid), .lane_ready(lane_rd_ready), .lane_kind, .lane_data, .lane_bytes,
     .lane_sof, .lane_eof, .lane_error, .lane_packet, .lane_short, .lane_whole, .lane_held(lane_rd_held),
-    .out_valid, .out_ready, .out_data, .out_bytes, .out_sof, .out_eof, .out_abort,
+    .out_valid, .out_ready, .out_data, .out_bytes, .out_sof, .out_eof, .out_abort, .busy(merge_busy),
     .frames_fenced(frames_fenced_egress)
   );
 
@@ -488,7 +489,7 @@ module lane_tb
   logic [1:0] egress_quiet_sync = 2'b00;
 
   always @(posedge egress_clk)
-    if (egress_rst || out_valid || lane_rd_valid != 2'b00 || order_rd_valid || words_pending != 0 || egress_stop
+    if (egress_rst || out_valid || merge_busy || lane_rd_valid != 2'b00 || order_rd_valid || words_pending != 0 || egress_stop
         || gen_lane[0].slice_valid || gen_lane[1].slice_valid || gen_lane[0].out_valid || gen_lane[1].out_valid
         || order_wr_valid)
       egress_idle_cycles <= 0;
@@ -795,7 +796,7 @@ module lane_tb
           && pay_used == '0 && pay_valid == 2'b00 && desc_valid == 2'b00
           && gen_lane[0].walk.count == 0 && gen_lane[1].walk.count == 0
           && !gen_lane[0].out_valid && !gen_lane[1].out_valid
-          && lane_rd_valid == 2'b00 && !order_rd_valid && !out_valid && words_pending == 0
+          && lane_rd_valid == 2'b00 && !order_rd_valid && !out_valid && !merge_busy && words_pending == 0
           && sent_count == transmit_count && !egress_stop)
         quiet++;
       else
