@@ -52,9 +52,11 @@ time_unit() {
     generics="-G VARIANT=$variant"
   fi
 
-  # Keep the dispatcher's replica registers apart, as the full synthesis does
+  # Keep the replica registers of the dispatcher and the merger apart, as the full synthesis does
   local keep=""
-  [ "$unit" = dispatcher ] && keep='proc; setattr -set keep 1 a:replica %ci1 t:$dff t:$adff %u t:$aldff %u %i'
+  case $unit in
+    dispatcher|merger|egress_read) keep='proc; setattr -set keep 1 a:replica %ci1 t:$dff t:$adff %u t:$aldff %u %i' ;;
+  esac
 
   echo "ooc_lane: synthesizing $name"
   yosys -q -l "$out/$name.yosys.log" \

@@ -461,10 +461,17 @@ module encap_shell
     .clk(clk_egress), .rst(rst_egress), .d(fc_in), .q(fc_in_egress)
   );
 
+  // Register the merger's offer, which comes straight from its decision
+  logic tx_offered;
+
+  always_ff @(posedge clk_egress or posedge rst_egress)
+    if (rst_egress) tx_offered <= 1'b0;
+    else            tx_offered <= tx_valid;
+
   always_ff @(posedge clk_egress or posedge rst_egress)
     if (rst_egress)
       egress_idle_cycles <= '0;
-    else if (merge_order_valid || merge_lane_valid != 2'b00 || merge_busy || tx_valid || egress_frame_open
+    else if (merge_order_valid || merge_lane_valid != 2'b00 || merge_busy || tx_offered || egress_frame_open
              || sent_word || fc_in_egress)
       egress_idle_cycles <= '0;
     else if (!egress_idle_cycles[5])

@@ -45,38 +45,57 @@ module merger (
   // nothing else of the heads. A FIFO word moves into the spare whenever
   // the spare is empty, so each FIFO's ready comes straight from a flop and
   // the read stages stay out of the decision.
+  // The head holds the entry decoded and cleared while empty (FLUSH, lane 1,
+  // lane 0), so each decoded flag is a flop and no valid gate lies ahead of
+  // the decision.
   logic       order_head_valid, order_spare_valid, order_take, order_load, order_fire;
-  logic [1:0] order_head, order_spare;
+  logic [2:0] order_head, order_spare, order_entry, order_next;
+
+  // Copies of flags that also steer the word select
+  // The select fans out to every data bit, so it takes its own copies and
+  // leaves the decision's flops with few loads.
+  (* replica *) logic       select_order;
+  (* replica *) logic [1:0] select_sending;
+  (* replica *) logic       select_phase;
 
   assign order_ready = !order_spare_valid;
   assign order_fire  = order_valid && !order_spare_valid;
   assign order_load  = order_take || !order_head_valid;
+  assign order_entry = {order_data[1], !order_data[1] && order_data[0], !order_data[1] && !order_data[0]};
+  assign order_next  = order_spare_valid ? order_spare : order_valid ? order_entry : 3'b000;
 
   always_ff @(posedge clk)
     if (rst || order_held) begin
       order_head_valid  <= 1'b0;
       order_spare_valid <= 1'b0;
+      order_head        <= '0;
+      select_order      <= 1'b0;
     end else begin
       order_head_valid  <= !order_load || order_spare_valid || order_fire;
       order_spare_valid <= (order_spare_valid || order_fire) && !order_load;
+      if (order_load) begin
+        order_head   <= order_next;
+        select_order <= order_next[1];
+      end
     end
 
-  always_ff @(posedge clk) begin
-    if (!order_spare_valid) order_spare <= order_data;
-    if (order_load)         order_head  <= order_spare_valid ? order_spare : order_data;
-  end
+  always_ff @(posedge clk)
+    if (!order_spare_valid) order_spare <= order_entry;
 
   // Lane heads
   // Only the flags that the decision reads move through the head and spare
-  // registers. The data and byte count stay in two slots, one for the head
-  // and one for the spare, and a pointer names the head slot, so the
-  // decision loads a few flag bits and one pointer and never the wide word.
-  // A slot loads whatever the FIFO shows while it holds no word.
-  logic [1:0]        head_valid, spare_valid, lane_take, lane_load, lane_fire, head_slot;
-  logic [1:0][1:0]   head_kind;
-  logic [1:0][127:0] head_data;
-  logic [1:0][4:0]   head_bytes;
-  logic [1:0]        head_sof, head_eof, head_error, head_packet, head_short, head_whole;
+  // registers, held as the order head is. The data, byte count and SOF stay
+  // in two slots, one for the head and one for the spare, and a pointer
+  // names the head slot, so the decision loads a few flag bits and one
+  // pointer and never the wide word. A slot loads whatever the FIFO shows
+  // while it holds no word.
+  logic [1:0] head_valid, spare_valid, lane_take, lane_load, lane_fire, head_slot;
+  logic [1:0] lane_beat, lane_drop, lane_marker, lane_next, lane_good;
+  logic [1:0] head_short, head_eof, head_error;
+
+  logic [1:0][127:0] slot_data;
+  logic [1:0][4:0]   slot_bytes;
+  logic [1:0]        slot_sof;
 
   assign lane_ready = ~spare_valid;
   assign lane_fire  = lane_valid & ~spare_valid;
@@ -95,16 +114,22 @@ module merger (
       end
 
   for (genvar l = 0; l < 2; l++) begin : g_head
-    logic [6:0]   flags, head, spare;
+    logic [7:0]   flags, head, spare;
     logic [133:0] word, slot0, slot1, chosen;
 
-    assign flags = {lane_kind[l], lane_eof[l], lane_error[l], lane_packet[l], lane_short[l], lane_whole[l]};
+    // Decode the kind field, 0 data, 1 drop and 2 flush
+    assign flags = {!lane_kind[l][1], lane_kind[l][0], lane_kind[l][1], lane_packet[l], lane_whole[l],
+                    lane_short[l], lane_eof[l], lane_error[l]};
     assign word  = {lane_data[l], lane_bytes[l], lane_sof[l]};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk)
+      if (rst || lane_held[l])
+        head <= '0;
+      else if (lane_load[l])
+        head <= spare_valid[l] ? spare : lane_valid[l] ? flags : 8'h00;
+
+    always_ff @(posedge clk)
       if (!spare_valid[l]) spare <= flags;
-      if (lane_load[l])    head  <= spare_valid[l] ? spare : flags;
-    end
 
     always_ff @(posedge clk) begin
       if (head_slot[l] ? !spare_valid[l] : !head_valid[l]) slot0 <= word;
@@ -112,8 +137,9 @@ module merger (
     end
 
     assign chosen = head_slot[l] ? slot1 : slot0;
-    assign {head_kind[l], head_eof[l], head_error[l], head_packet[l], head_short[l], head_whole[l]} = head;
-    assign {head_data[l], head_bytes[l], head_sof[l]} = chosen;
+    assign {lane_beat[l], lane_drop[l], lane_marker[l], lane_next[l], lane_good[l],
+            head_short[l], head_eof[l], head_error[l]} = head;
+    assign {slot_data[l], slot_bytes[l], slot_sof[l]} = chosen;
   end
 
   assign busy = order_head_valid || head_valid != 2'b00;
@@ -132,20 +158,8 @@ module merger (
   logic       fence_clear;
 
   logic       held;
-  logic       order_lane;
-
-  // Decoded heads
-  // These are kept as nets so that synthesis builds every decision on top
-  // of them. Left free, it folds them into longer chains of the mode
-  // flags, and the merger alone lost about 40 MHz.
-  (* keep *) logic       order_flush;
-  (* keep *) logic       order_packet;
-  (* keep *) logic [1:0] order_for;
-  (* keep *) logic [1:0] lane_beat;
-  (* keep *) logic [1:0] lane_next;
-  (* keep *) logic [1:0] lane_drop;
-  (* keep *) logic [1:0] lane_marker;
-  (* keep *) logic [1:0] lane_good;
+  logic       order_flush;
+  logic [1:0] order_for;
 
   logic [1:0] lane_send;
   logic [1:0] lane_start;
@@ -165,31 +179,10 @@ module merger (
   logic       abort_go;
   logic       active;
 
-  // Decode the heads
-  // The kind field is 0 data, 1 drop and 2 flush, and the order entry is
-  // 0 or 1 for a lane and 2 for FLUSH, so one bit tells each case apart.
-  // The packet, short and whole flags come precomputed with each word.
-  assign held         = order_held || lane_held != 2'b00;
-  assign order_flush  = order_head_valid && order_head[1];
-  assign order_packet = order_head_valid && !order_head[1];
-  assign order_lane   = order_head[0];
-  assign order_for    = {order_packet && order_lane, order_packet && !order_lane};
-  assign any_sending  = sending != 2'b00;
-
-  // Split the kind bits by lane first, which Icarus needs for a constant select
-  logic [1:0] kind_marker, kind_drop;
-
-  assign kind_marker = {head_kind[1][1], head_kind[0][1]};
-  assign kind_drop   = {head_kind[1][0], head_kind[0][0]};
-
-  always_comb
-    for (int l = 0; l < 2; l++) begin
-      lane_beat[l]   = head_valid[l] && !kind_marker[l];
-      lane_next[l]   = head_valid[l] && head_packet[l];
-      lane_drop[l]   = head_valid[l] && kind_drop[l];
-      lane_marker[l] = head_valid[l] && kind_marker[l];
-      lane_good[l]   = head_valid[l] && head_whole[l];
-    end
+  assign held        = order_held || lane_held != 2'b00;
+  assign order_flush = order_head[2];
+  assign order_for   = order_head[1:0];
+  assign any_sending = sending != 2'b00;
 
   // Decide for each lane from its own head and the mode flags
   // The decisions leave out the crossings' hold, which comes from far
@@ -234,7 +227,7 @@ module merger (
       lane_split[l]     = lane_step[l] && !phase && !head_short[l];
     end
 
-  assign active  = any_sending ? sending[1] : order_lane;
+  assign active  = select_sending != 2'b00 ? select_sending[1] : select_order;
   assign word_go = lane_send != 2'b00 || start;
 
   // Close an open frame with ABORT
@@ -255,18 +248,18 @@ module merger (
   logic [127:0] active_data;
   logic [4:0]   active_bytes;
 
-  assign active_data  = active ? head_data[1] : head_data[0];
-  assign active_bytes = active ? head_bytes[1] : head_bytes[0];
+  assign active_data  = active ? slot_data[1] : slot_data[0];
+  assign active_bytes = active ? slot_bytes[1] : slot_bytes[0];
 
   // Offer the word straight from the heads
   // The transmitter's input register stands in for an output register here,
   // which keeps the latency of the first word as it was before the head
   // registers. The data of an ABORT word is left as it falls.
   assign out_valid = (word_go && !held) || abort_go;
-  assign out_data  = phase ? active_data[127:64] : active_data[63:0];
-  assign out_bytes = abort_go ? 4'd0 : phase ? 4'(active_bytes - 5'd8)
+  assign out_data  = select_phase ? active_data[127:64] : active_data[63:0];
+  assign out_bytes = abort_go ? 4'd0 : select_phase ? 4'(active_bytes - 5'd8)
                      : head_short[active] ? 4'(active_bytes) : 4'd8;
-  assign out_sof   = !abort_go && head_sof[active] && !phase;
+  assign out_sof   = !abort_go && slot_sof[active] && !select_phase;
   assign out_eof   = !abort_go && lane_done_good != 2'b00;
   assign out_abort = abort_go;
 
@@ -275,6 +268,24 @@ module merger (
   // for the decision of another. A frame that ends in error, and a frame
   // left open by a hold, both wait in the closing mode for their ABORT
   // word. A hold drops any fence, because the crossings empty as a unit.
+  logic [1:0] sending_next;
+  logic       phase_next;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++)
+      sending_next[l] = ((sending[l] && !fence_enter) || lane_start[l]) && !(lane_step[l] && lane_end[l]);
+    phase_next = !fence_enter && ((phase && lane_step == 2'b00) || lane_split != 2'b00);
+  end
+
+  always_ff @(posedge clk)
+    if (rst || held) begin
+      select_sending <= 2'b00;
+      select_phase   <= 1'b0;
+    end else begin
+      select_sending <= sending_next;
+      select_phase   <= phase_next;
+    end
+
   always_ff @(posedge clk)
     if (rst) begin
       waiting     <= 1'b1;
@@ -299,11 +310,10 @@ module merger (
     end else begin
       waiting <= (waiting && !fence_enter && !start) || lane_done_good != 2'b00
                  || (fencing && fence_clear) || (closing && out_ready);
-      for (int l = 0; l < 2; l++)
-        sending[l] <= ((sending[l] && !fence_enter) || lane_start[l]) && !(lane_step[l] && lane_end[l]);
+      sending <= sending_next;
       closing <= (closing && !out_ready) || lane_done_bad != 2'b00;
       fencing <= fence_enter || (fencing && !fence_clear);
-      phase   <= !fence_enter && ((phase && lane_step == 2'b00) || lane_split != 2'b00);
+      phase   <= phase_next;
       open    <= ((any_sending || lane_step != 2'b00) && lane_done_good == 2'b00)
                  || ((fencing || closing) && open && !out_ready);
 
