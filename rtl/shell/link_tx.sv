@@ -46,8 +46,12 @@ module link_tx
   logic                 held_valid, held_abort;
   logic                 spill_pending, in_frame;
 
+  // Copy the enable for the ready, which the merger's decision waits on.
+  // The enable itself reaches every pipeline register and arrives late.
+  (* replica *) logic ready_advance;
+
   assign consume  = held_valid && !stop && !spill_pending;
-  assign in_ready = running && (!taken_valid || advance);
+  assign in_ready = running && (!taken_valid || ready_advance);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -376,7 +380,12 @@ module link_tx
   // the next spill and the stop that the synchronizer's first stage already
   // holds.
   always_ff @(posedge clk or posedge rst)
-    if (rst) advance <= 1'b1;
-    else     advance <= (advance && !close_valid) || (!fc_sync[0] && !next_spill);
+    if (rst) begin
+      advance       <= 1'b1;
+      ready_advance <= 1'b1;
+    end else begin
+      advance       <= (advance && !close_valid) || (!fc_sync[0] && !next_spill);
+      ready_advance <= (advance && !close_valid) || (!fc_sync[0] && !next_spill);
+    end
 
 endmodule

@@ -89,6 +89,8 @@ module merger (
   // names the head slot, so the decision loads a few flag bits and one
   // pointer and never the wide word. A slot loads whatever the FIFO shows
   // while it holds no word.
+  // A fence takes from empty heads too. The pointer then flips without
+  // harm, because both slots load the same word while the head is empty.
   logic [1:0] head_valid, spare_valid, lane_take, lane_load, lane_fire, head_slot;
   logic [1:0] lane_beat, lane_drop, lane_marker, lane_next, lane_good;
   logic [1:0] head_short, head_eof, head_error;
@@ -110,7 +112,7 @@ module merger (
       end else begin
         head_valid[l]  <= !lane_load[l] || spare_valid[l] || lane_fire[l];
         spare_valid[l] <= (spare_valid[l] || lane_fire[l]) && !lane_load[l];
-        head_slot[l]   <= head_slot[l] ^ (lane_take[l] && head_valid[l]);
+        head_slot[l]   <= head_slot[l] ^ lane_take[l];
       end
 
   for (genvar l = 0; l < 2; l++) begin : g_head
