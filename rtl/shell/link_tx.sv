@@ -39,30 +39,31 @@ module link_tx
   // Take each word into an input register
   // Every stage behind this one moves on one enable (advance), so a stop
   // holds the whole pipeline and only the held word waits on flow control.
-  logic                 running, consume, advance;
+  logic                 consume, advance, advance_next;
   logic                 taken_valid, taken_sof, taken_eof, taken_abort;
   logic [WORD_BITS-1:0] taken_data;
   logic [3:0]           taken_bytes;
   logic                 held_valid, held_abort;
   logic                 spill_pending, in_frame;
 
-  // Copy the enable for the ready, which the merger's decision waits on.
-  // The enable itself reaches every pipeline register and arrives late.
-  (* replica *) logic ready_advance;
+  assign consume = held_valid && !stop && !spill_pending;
 
-  assign consume  = held_valid && !stop && !spill_pending;
-  assign in_ready = running && (!taken_valid || ready_advance);
+  // Register the ready a cycle ahead
+  // The ready feeds the merger's decision, so it comes from a flop of its
+  // own, loaded with the next value of !taken_valid || advance. It reads
+  // zero in the first cycle after reset.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) in_ready <= 1'b0;
+    else     in_ready <= !((in_valid && in_ready) || (taken_valid && !advance)) || advance_next;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      running     <= 1'b0;
       taken_valid <= 1'b0;
       taken_sof   <= 1'b0;
       taken_eof   <= 1'b0;
       taken_abort <= 1'b0;
       taken_bytes <= '0;
     end else begin
-      running <= 1'b1;
       if (advance)
         taken_valid <= 1'b0;
       if (in_valid && in_ready) begin
@@ -74,8 +75,9 @@ module link_tx
       end
     end
 
+  // Load the data whenever the register is free, which needs no ready
   always_ff @(posedge clk)
-    if (in_ready)
+    if (!taken_valid || advance)
       taken_data <= in_data;
 
   // Split the last word's byte count into steps of four, two and one
@@ -379,13 +381,10 @@ module link_tx
   // flop. It equals !held_valid || consume, built from the next held word,
   // the next spill and the stop that the synchronizer's first stage already
   // holds.
+  assign advance_next = (advance && !close_valid) || (!fc_sync[0] && !next_spill);
+
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      advance       <= 1'b1;
-      ready_advance <= 1'b1;
-    end else begin
-      advance       <= (advance && !close_valid) || (!fc_sync[0] && !next_spill);
-      ready_advance <= (advance && !close_valid) || (!fc_sync[0] && !next_spill);
-    end
+    if (rst) advance <= 1'b1;
+    else     advance <= advance_next;
 
 endmodule
