@@ -54,7 +54,7 @@ module link_tx
   // zero in the first cycle after reset.
   always_ff @(posedge clk or posedge rst)
     if (rst) in_ready <= 1'b0;
-    else     in_ready <= !((in_valid && in_ready) || (taken_valid && !advance)) || advance_next;
+    else     in_ready <= ((!taken_valid || advance) && !(in_valid && in_ready)) || advance_next;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
