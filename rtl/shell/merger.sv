@@ -91,7 +91,8 @@ module merger (
   // while it holds no word.
   // A fence takes from empty heads too. The pointer then flips without
   // harm, because both slots load the same word while the head is empty.
-  logic [1:0] head_valid, spare_valid, lane_take, lane_load, lane_fire, head_slot;
+  logic [1:0] head_valid, spare_valid, lane_load, lane_fire, head_slot;
+  (* keep *) logic [1:0] lane_take;
   logic [1:0] lane_beat, lane_drop, lane_marker, lane_next, lane_good;
   logic [1:0] head_short, head_eof, head_error;
 
@@ -163,11 +164,15 @@ module merger (
   logic       order_flush;
   logic [1:0] order_for;
 
-  logic [1:0] lane_send;
-  logic [1:0] lane_start;
+  // Steps of the take, kept as nets like the take itself
+  // Left free, synthesis shares the take with the offer to the transmitter
+  // and builds it eight LUTs deep, which missed 150 MHz at full size.
+  (* keep *) logic [1:0] lane_send;
+  (* keep *) logic [1:0] lane_start;
+  (* keep *) logic [1:0] lane_step;
+
   logic [1:0] lane_skip;
   logic [1:0] lane_fence;
-  logic [1:0] lane_step;
   logic [1:0] lane_end;
   logic [1:0] lane_done_good;
   logic [1:0] lane_done_bad;
