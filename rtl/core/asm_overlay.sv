@@ -319,10 +319,13 @@ module asm_overlay #(
   // halfwords. When a layer's last chunk cannot fill the beat, the next
   // layer's first chunk tops it up in the same cycle, so that no bubble is left.
   // Whether the chunk is the layer's last, and the halfwords it brings to the
-  // beat, are kept in registers because they steer all 256 funnel bits.
+  // beat, are kept in registers because they steer all 256 funnel bits. For
+  // the same reason the chunk also steers the funnel from a one-hot copy,
+  // loaded from the same next state.
   logic             image_valid;
   logic [79:0][7:0] image;
   logic [2:0]       chunk;
+  logic [4:0]       chunk_pick;
   logic [2:0]       last_chunk;
   logic [3:0]       last_count;
   logic             innermost;
@@ -339,14 +342,16 @@ module asm_overlay #(
   logic             finish;
   logic             step_layer;
 
+  logic [639:0]     image_bits;
+
+  // Select on the flat image, because Icarus cannot slice a packed array
+  // behind a loop index
+  assign image_bits = image;
+
   always_comb begin
-    case (chunk)
-      3'd0:    current = image[15:0];
-      3'd1:    current = image[31:16];
-      3'd2:    current = image[47:32];
-      3'd3:    current = image[63:48];
-      default: current = image[79:64];
-    endcase
+    current = '0;
+    for (int c = 0; c < 5; c++)
+      current |= image_bits[128*c +: 128] & {128{chunk_pick[c]}};
   end
 
   assign use_current = image_valid && !pending;
@@ -412,6 +417,7 @@ module asm_overlay #(
 
   always_ff @(posedge clk) begin
     chunk      <= chunk_after;
+    chunk_pick <= chunk_after > 3'd3 ? 5'b10000 : 5'(1) << chunk_after;
     last_chunk <= last_chunk_after;
     last_count <= last_count_after;
     fill       <= clear ? 3'd0 : fill_after;
