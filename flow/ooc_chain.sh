@@ -14,24 +14,28 @@ mkdir -p "$build"
 
 sources=(
   "$root/rtl/encap_pkg.sv"
+  "$root/rtl/lib/reset_copy.sv"
   "$root/rtl/core/secded.sv"
   "$root/rtl/core/chain_table.sv"
   "$root/rtl/core/prefetch.sv"
   "$root/rtl/core/chain_core.sv"
+  "$root/flow/chain_ooc.sv"
 )
 
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 
 # Synthesize as the full flow does
-# The replica step keeps the table's register copies apart, as flow/synth.sh
-# does for the whole design, so the figure describes the same registers.
+# The wrapper gives the core its reset copy and registers its core clock
+# inputs and control outputs, so that the paths from the reset and the
+# lanes are timed as in the full design. The replica step keeps the
+# register copies apart, as flow/synth.sh does.
 echo "ooc_chain: synthesis into $build"
 yosys -q -l "$build/synth.log" -p "
-  read_slang -v $cells ${sources[*]} --top chain_core
-  hierarchy -check -top chain_core
+  read_slang -v $cells ${sources[*]} --top chain_ooc
+  hierarchy -check -top chain_ooc
   proc
   setattr -set keep 1 a:replica %ci1 t:\$dff t:\$adff %u t:\$aldff %u %i
-  synth_ecp5 -nowidelut -top chain_core -json $build/chain_core.json
+  synth_ecp5 -nowidelut -top chain_ooc -json $build/chain_core.json
   tee -o $build/stat.txt stat
 "
 
@@ -44,14 +48,19 @@ if [ "$ebr" -ne 96 ]; then
 fi
 
 # Count the register copies that the replica step must keep
+# The reset copy must be among them, because the full design drives the
+# core's reset from it.
 copies=$(python3 -c '
 import json, sys
-cells = json.load(open(sys.argv[1]))["modules"]["chain_core"]["cells"].values()
-print(sum(1 for cell in cells if cell["type"] == "TRELLIS_FF" and cell["attributes"].get("keep")))
+cells = json.load(open(sys.argv[1]))["modules"]["chain_ooc"]["cells"]
+kept = [name for name, cell in cells.items() if cell["type"] == "TRELLIS_FF" and cell["attributes"].get("keep")]
+reset = [name for name in kept if name.startswith("u_chain_reset.")]
+print(len(kept), len(reset))
 ' "$build/chain_core.json")
-echo "ooc_chain: register copies kept by the replica step $copies"
-if [ "$copies" -eq 0 ]; then
-  echo "ooc_chain: FAIL, no register copy kept" >&2
+read -r kept reset_kept <<< "$copies"
+echo "ooc_chain: register copies kept by the replica step $kept, reset copies $reset_kept"
+if [ "$kept" -eq 0 ] || [ "$reset_kept" -ne 1 ]; then
+  echo "ooc_chain: FAIL, the register copies or the reset copy were not kept" >&2
   exit 1
 fi
 
