@@ -81,8 +81,9 @@ rates:
 TB_SEEDS ?= 1 2 3
 scenarios:
 	status=0; for s in $(TB_SEEDS); do \
-	  SEED=$$s JOBS=3 bash tb/top/run_all.sh $(BUILD)/scenarios/seed$$s || status=1; \
-	done; exit $$status
+	  SEED=$$s JOBS=2 bash tb/top/run_all.sh $(BUILD)/scenarios/seed$$s > $(BUILD)/scenarios-seed$$s.log 2>&1 & \
+	done; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for s in $(TB_SEEDS); do tail -n 60 $(BUILD)/scenarios-seed$$s.log; done; exit $$status
 
 # Protocol models, outside CI
 model:

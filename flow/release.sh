@@ -20,7 +20,8 @@ stage() {
 stage synth
 
 # Run the routing chain, the simulations and the proofs side by side
-# Place and route takes eight cores, the rate runs three, and the proofs and then the scenarios three.
+# Place and route takes eight cores, the rate runs three, the proofs three and then the
+# scenarios six, two for each testbench seed.
 ( stage pnr; stage crossings; stage budgets ) &
 ( stage rates; stage coverage; stage smoke; stage fourstate; stage model ) &
 ( stage formal; stage scenarios ) &
