@@ -70,7 +70,8 @@ commands.
 The wide head register missed because the decision drove the clock
 enable of 141 flops, and the placer spread them (1.2 ns on each side of
 the enable's LUT). At c45d3df and b907042 the merger alone synthesizes to
-the same netlist as at fc23abb.
+the same netlist as at fc23abb. Commit 0f2ecce differs from b907042
+only in how the ready's sum is written, and its runs were stopped.
 
 | Commit | Run | Egress (MHz) | Failing egress endpoints | Core (MHz) | Ingress (MHz) | SRAM (MHz) |
 |---|---|---|---|---|---|---|
@@ -85,6 +86,7 @@ the same netlist as at fc23abb.
 | c45d3df | label seed 2 | 126.89 | 60 | 82.73 | 150.44 | 129.00 |
 | b907042 | label seed 2 | 149.37 | 2 | 89.73 | 136.89 | 125.82 |
 | b907042 | overlay seed 2 | 150.20 | 0 | 81.18 | 124.01 | 120.53 |
+| fae5c56 | label seed 1 | 141.52 | 2 | 75.14 | 140.75 | 119.01 |
 | fae5c56 | label seed 2 | 146.95 | 2 | 88.88 | 144.93 | 129.89 |
 
 At 489cf3f the remaining failures were the merger's `open`, `closing`
@@ -106,8 +108,9 @@ with the offer to the transmitter.
 ## What still fails
 
 At fae5c56 no merger path is within 0.35 ns of the egress period in
-label seed 2. That run misses 150 MHz on the transmitter's tail alone,
-which its own pipeline computes from the byte count of the last word:
+label seed 2, and in label seed 1 the merger's worst path keeps 0.30
+ns. Both runs miss 150 MHz on the transmitter's tail alone, which its
+own pipeline computes from the byte count of the last word (seed 2):
 
 ```
   path -0.14 ns into u_shell.u_link_tx.held_data_TRELLIS_FF_Q_46.DI
@@ -120,8 +123,15 @@ which its own pipeline computes from the byte count of the last word:
 The same tail and CRC paths (`close_bytes` into `held_data`,
 `taken_data` into `term_crc`) failed by up to 0.88 ns in the runs of
 9b74d71 and by 0.39 ns in label seed 1 at c45d3df. They were not
-changed. Overlay seed 2 at fae5c56 was still routing when this record was
-written.
+changed.
+
+Overlay seeds 2 and 3 at fae5c56 did not finish routing. Router2's
+overuse grew to 1,561 wires at iteration 144 (seed 2) and 863 at
+iteration 200 (seed 3), and both runs were stopped after about 55
+minutes, so the overlay variant has no routed figure at fae5c56. Its
+last routed run, seed 2 at b907042, met 150 MHz on egress with 0.01 ns
+to spare. The overlay variant already failed to route on seed 1 at the
+release.
 
 The egress read path still misses 200 MHz out of context on every seed.
 On each seed its worst path is a block RAM output of a lane FIFO into
@@ -183,10 +193,10 @@ of the quiet counter while both FIFOs read empty.
 
 ## Not checked
 
-Only seed 2 of each variant was routed at fae5c56. The Murphi
-dispatch model was not changed, because the head registers only add two
-places of buffering to each crossing, which the model's queues already
-allow. `make mutants`, the coverage run, the rate runs and the four-state
+At fae5c56 only label seeds 1 and 2 were routed, and the overlay runs
+did not finish. The Murphi dispatch model was not changed, because the
+head registers only add two places of buffering to each crossing, which
+the model's queues already allow. `make mutants`, the coverage run, the rate runs and the four-state
 run of the overlay variant were not run. The four-state run of the label variant passed at fae5c56 (`bash
 tb/top/run_icarus.sh --variant label`, 7 passed, no unknown control
 after the reset window).
