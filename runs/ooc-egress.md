@@ -196,8 +196,9 @@ of the quiet counter while both FIFOs read empty.
 At fae5c56 only label seeds 1 and 2 were routed, and the overlay runs
 did not finish. The Murphi dispatch model was not changed, because the
 head registers only add two places of buffering to each crossing, which
-the model's queues already allow. `make mutants`, the coverage run, the rate runs and the four-state
-run of the overlay variant were not run. The four-state run of the label variant passed at fae5c56 (`bash
+the model's queues already allow. `make mutants`, the coverage run, the
+rate runs and the four-state run of the overlay variant were not run.
+The four-state run of the label variant passed at fae5c56 (`bash
 tb/top/run_icarus.sh --variant label`, 7 passed, no unknown control
 after the reset window).
 
