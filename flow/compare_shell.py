@@ -4,7 +4,7 @@ import argparse
 import json
 import sys
 
-from shell_regions import FABRIC, SHELL_REGIONS, glue_cells, region_of
+from shell_regions import FABRIC, SHELL_REGIONS, foreign, free_cells, region_of
 
 
 def shell_module(path):
@@ -35,7 +35,7 @@ def flat_cells(path, shell):
 
 
 def netlist_glue(path):
-    """LUTs of the flattened netlist that carry a unit's name but drive only other logic"""
+    """Cells of the flattened netlist that carry a unit's name but belong to other logic"""
     with open(path) as handle:
         design = json.load(handle)
     top = next(module for module in design["modules"].values() if module.get("attributes", {}).get("top"))
@@ -55,7 +55,17 @@ def netlist_glue(path):
             if cell["port_directions"].get(port) == "output":
                 for bit in bits:
                     loads[name] |= users.get(bit, set())
-    return glue_cells(loads)
+    foreign_cells = {name for name, cell in top["cells"].items()
+                     if cell["type"] in logic and foreign(name, cell.get("attributes", {}).get("src", ""))}
+
+    # Name each carry cell as nextpnr's packer splits it
+    free = set()
+    for name in free_cells(loads, foreign_cells):
+        if top["cells"][name]["type"] == "CCU2C":
+            free |= {f"{name}$CCU2_COMB0", f"{name}$CCU2_COMB1"}
+        else:
+            free.add(name)
+    return free
 
 
 def outside_regions(run, glue):
@@ -101,9 +111,9 @@ def main():
     # Find the LUTs that the floorplan leaves free, the same in both variants
     glue = [netlist_glue(f"{folder}/encap.json") for folder in arguments.synth]
     if glue[0] != glue[1]:
-        print(f"compare_shell: ERROR the variants leave different LUTs free: {sorted(glue[0] ^ glue[1])[:4]}")
+        print(f"compare_shell: ERROR the variants leave different cells free: {sorted(glue[0] ^ glue[1])[:4]}")
         failed = True
-    print(f"compare_shell: {len(glue[0])} LUTs named in a shell unit drive only logic outside it and stay free")
+    print(f"compare_shell: {len(glue[0])} cells named in a shell unit belong to other logic and stay free")
 
     # Check every run's shell cells against their regions
     for run in arguments.runs:
@@ -111,11 +121,11 @@ def main():
             with open(f"{run}/shell_glue.csv") as handle:
                 run_glue = {line.strip() for line in handle if line.strip()}
         except OSError as error:
-            print(f"compare_shell: ERROR {run}: no list of free LUTs from the floorplan ({error})")
+            print(f"compare_shell: ERROR {run}: no list of free cells from the floorplan ({error})")
             failed = True
             continue
         if run_glue != glue[0]:
-            print(f"compare_shell: ERROR {run}: the floorplan left other LUTs free than the netlist gives: "
+            print(f"compare_shell: ERROR {run}: the floorplan left other cells free than the netlist gives: "
                   f"{sorted(run_glue ^ glue[0])[:4]}")
             failed = True
         counts, outside = outside_regions(run, glue[0])

@@ -5,7 +5,7 @@ import re
 import sys
 
 sys.path.insert(0, "flow")
-from shell_regions import FABRIC, SHELL_REGIONS, glue_cells, region_of  # noqa: E402
+from shell_regions import FABRIC, SHELL_REGIONS, foreign, free_cells, region_of  # noqa: E402
 
 MIDDLE_ROWS = (46, 70)
 
@@ -180,7 +180,7 @@ if SCOPE != "table":
     # cells, which the legaliser of nextpnr 0.11 completes. SHELL_REGIONS=0
     # leaves them out.
     if os.environ.get("SHELL_REGIONS", "1") == "1":
-        # Find the LUTs that carry a unit's name but drive only other logic
+        # Find the cells that carry a unit's name but belong to other logic
         loads = {}
         for name, cell in ctx.cells:
             if cell.type != "TRELLIS_COMB" or region_of(name) is None:
@@ -198,12 +198,16 @@ if SCOPE != "table":
                     driven.update((user.cell.name, user.cell.type in FABRIC)
                                   for user in list(net.users) if user.cell is not None)
             loads[name] = driven
-        glue = glue_cells(loads)
+        foreign_cells = set()
+        for name, cell in ctx.cells:
+            if cell.type in FABRIC and "src" in cell.attrs and foreign(name, cell.attrs["src"]):
+                foreign_cells.add(name)
+        glue = free_cells(loads, foreign_cells)
         glue_path = os.environ.get("SHELL_GLUE_OUT")
         if glue_path:
             with open(glue_path, "w") as handle:
                 handle.writelines(f"{name}\n" for name in sorted(glue))
-        print(f"floorplan: {len(glue)} LUTs named in a shell unit drive only logic outside it and stay free")
+        print(f"floorplan: {len(glue)} cells named in a shell unit belong to other logic and stay free, {len(foreign_cells)} of them registers")
 
         held = {region: 0 for region in SHELL_REGIONS}
         for region, (box, _) in SHELL_REGIONS.items():

@@ -34,7 +34,7 @@ status=0
 timeout "$limit" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" \
   --lpf constraints/encap.lpf --pre-place flow/floorplan.py \
   --placer "${PLACER:-static}" --router "$router" --seed "$seed" "${heatmap[@]}" \
-  --pre-route flow/dump_placement.py \
+  --pre-route flow/pre_route.py \
   --report "$out/report.json" --detailed-timing-report --sdf "$out/routed.sdf" \
   --textcfg "$out/encap.config" --log "$out/nextpnr.log" -q || status=$?
 

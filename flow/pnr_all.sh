@@ -11,7 +11,7 @@ for variant in label overlay; do
   netlist=build/synth/$variant-6/encap.json
   for seed in $seeds; do
     run=$out/$variant-seed$seed
-    stamp=$( (sha256sum "$netlist" constraints/encap.lpf flow/floorplan.py flow/shell_regions.py flow/pnr.sh flow/dump_placement.py | cut -d' ' -f1; nextpnr-ecp5 --version 2>&1; echo "$seed") | sha256sum | cut -d' ' -f1)
+    stamp=$( (sha256sum "$netlist" constraints/encap.lpf flow/floorplan.py flow/shell_regions.py flow/pnr.sh flow/pre_route.py flow/dump_placement.py | cut -d' ' -f1; nextpnr-ecp5 --version 2>&1; echo "$seed") | sha256sum | cut -d' ' -f1)
     if [ -s "$run/routed.sdf" ] && [ "$(cat "$run/inputs.sha" 2>/dev/null)" = "$stamp" ]; then
       echo "pnr: $variant seed $seed unchanged, keeping $run"
       continue

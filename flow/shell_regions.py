@@ -23,22 +23,45 @@ def region_of(name):
     return None
 
 
-def glue_cells(loads):
-    """Logic LUTs named in a region unit whose every load is logic outside that unit
+# Shell sources of each region's units
+# A register whose source is another shell file carries a unit's name only
+# because synthesis named it after a net of that unit.
+UNIT_FILES = {
+    "ingress": {"link_rx.sv", "ingress_io.sv", "crc32.sv"},
+    "egress": {"link_tx.sv", "merger.sv", "egress_io.sv", "crc32.sv"},
+    "sram": {"counter_shell.sv", "sram_ctrl.sv"},
+    "host": {"qspi_slave.sv"},
+}
+
+
+def foreign(name, src):
+    """Whether a cell named in a region unit comes from another shell file"""
+    region = region_of(name)
+    files = {part.split(":")[0].rsplit("/", 1)[-1] for part in str(src).split("|") if part.startswith("rtl/shell/")}
+    return region is not None and bool(files - UNIT_FILES[region])
+
+
+def free_cells(loads, foreign_cells):
+    """Cells named in a region unit that the floorplan leaves free
 
     loads maps the name of each plain LUT to its loads, as pairs of a cell
     name and whether that cell is a logic cell. Synthesis names a LUT after
-    one of the nets around it, so a LUT that only drives shell glue or
-    another unit can carry a unit's name. Such a LUT is left free, because
-    the placer pulls it to its loads and nextpnr 0.11 then legalises it just
-    outside the region. A LUT that drives an I/O cell or a block RAM stays
-    with its unit.
+    one of the nets around it, so a LUT, or a chain of LUTs, that only feeds
+    shell glue or another unit can carry a unit's name, and so can a
+    register of another shell file (foreign_cells). Such cells are left
+    free, because the placer pulls them to their loads and nextpnr 0.11 then
+    legalises them just outside the region. A LUT that drives an I/O cell, a
+    block RAM or a register of its unit stays with its unit.
     """
-    glue = set()
-    for name, driven in loads.items():
-        region = region_of(name)
-        if region is None or not driven:
-            continue
-        if all(logic and region_of(load) != region for load, logic in driven):
-            glue.add(name)
-    return glue
+    free = set(foreign_cells)
+    changed = True
+    while changed:
+        changed = False
+        for name, driven in loads.items():
+            region = region_of(name)
+            if name in free or region is None or not driven:
+                continue
+            if all(logic and (region_of(load) != region or load in free) for load, logic in driven):
+                free.add(name)
+                changed = True
+    return free
