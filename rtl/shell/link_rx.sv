@@ -582,7 +582,7 @@ module link_rx
   // loads whichever is offered.
   drop_cause_t entry_cause;
 
-  assign entry_cause = s_end ? end_cause : DROP_NONE;
+  assign entry_cause = drop_cause_t'(s_end ? end_cause : DROP_NONE);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
