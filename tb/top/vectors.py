@@ -253,16 +253,21 @@ def scrub_race(variant, max_depth, seed):
     return build.scenario
 
 
-def chains_at(build, heads):
-    """One random chain at each given head pointer, its other entries anywhere."""
+def chains_at(build, pick_heads, count):
+    """One random chain at each of count head pointers, its other entries anywhere.
+
+    The heads are picked by pick_heads after the tail entries are written,
+    so that no tail entry takes a head's row.
+    """
     rng = build.rng
     tails = []
-    for _ in heads:
+    for _ in range(count):
         depth = rng.randrange(1, build.scenario.max_depth + 1)
         layers = random_layers(build.scenario.variant, depth, rng)
         tails.append((layers[0], build.chain(layers=layers[1:]) if depth > 1 else None))
 
-    # Write the heads last, so no tail entry takes their rows
+    # Write the heads last, at rows no tail entry took
+    heads = pick_heads()
     for head, (layer, tail) in zip(heads, tails):
         if head in build.table.used():
             raise ValueError(f"head {head:#x} is taken by a tail entry")
@@ -271,6 +276,7 @@ def chains_at(build, heads):
         else:
             link = dict(next=tail, last=False)
         build.table.write(head, dataclasses.replace(layer, **link))
+    return heads
 
 
 def free_head(build, banks, avoid=()):
@@ -284,12 +290,13 @@ def free_head(build, banks, avoid=()):
 
 def twin_chains(build, bit):
     """Two chains whose heads differ in one pointer bit."""
-    while True:
-        head = free_head(build, range(6))
-        twin = head ^ 1 << bit
-        if pointer_valid(twin) and twin not in build.table.used():
-            break
-    chains_at(build, [head, twin])
+    def pick():
+        while True:
+            head = free_head(build, range(6))
+            twin = head ^ 1 << bit
+            if pointer_valid(twin) and twin not in build.table.used():
+                return [head, twin]
+    head, twin = chains_at(build, pick, 2)
     return head, twin
 
 
@@ -318,8 +325,7 @@ def errors_descriptor(variant, max_depth, seed):
 
     # Head into an invalid bank and into rows nothing was written to
     for bank, bit in ((2, 11), (3, 11), (4, 10), (5, 10)):
-        head = free_head(build, [bank])
-        chains_at(build, [head])
+        head, = chains_at(build, lambda: [free_head(build, [bank])], 1)
         build.frame(head, rng.randrange(64, 400), flags=FLAG_POINTER,
                     flip_descriptor_bits=[52 + bit])
         filler()
