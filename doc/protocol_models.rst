@@ -750,6 +750,11 @@ Constant           Full size      Model  Use
                                          may spend the credit
 =================  =============  =====  ====================================
 
+The constants are those of the specification before T_u took in the
+spread of the clock phases (D7), T_u 96 and L 189 in the overlay variant
+at depth 6. At the present T_u 103 and L 182 the scaled constants would
+be 13 and 22.75, and the model was not run again at them.
+
 Rules
 ~~~~~
 

@@ -368,25 +368,30 @@ Total                                                                 537.5 (d=6
                                                                       581.9 (d=7)
 ====================================================  ==============  =========
 
-The top-level testbench measures more than the estimate. The first frame
-of a burst into an idle engine took 613.8 ns (label) and 633.8 ns
-(overlay) at depth 6 in the ``burst`` scenario (seed 1, commit 52c36d3).
-The difference lies mostly in the ingress gearing, alignment and frame
-decode, which take about 73 ns where the table gives 33 ns, and in
-pipeline stages added to the lanes for timing. The derivations below
-therefore use the measured figure, rounded up to whole word times, as
-T_u, which leaves a margin of 6.2 ns in both variants. The depth 7
-figure adds the 4 core cycles of one more entry (44.4 ns) until it is
-measured.
+The top-level testbench measures more than the estimate. A single frame
+into an idle engine took 612.3 ns (label) and 632.3 ns (overlay) at
+depth 6 and 656.7 and 676.7 ns at depth 7 in the ``stages`` scenario
+(testbench seed 1, RTL of 1581d0b). The difference lies mostly in the
+ingress gearing, alignment and frame decode, which take about 73 ns where
+the table gives 33 ns, in the walk, and in the transmitter's pipeline.
 
-=========  =========  ===================  =====================
+The figure also depends on where the frame falls against the clocks. A
+descriptor waits up to three core cycles for its walk slot, the ingress
+FIFO's pointer reaches the core up to one core cycle later, and the lane
+output FIFO's pointer reaches egress up to one word time later, 51.1 ns
+in all. Testbench seeds 2 and 3 place the clocks differently and measured
+up to 26.6 ns more than seed 1 (638.9, 658.9, 677.1 and 703.8 ns in the
+same order). T_u is therefore the seed 1 figure plus the whole 51.1 ns,
+rounded up to whole word times.
+
+=========  =========  ===================  =============================
 Variant    MAX_DEPTH  T_u                  Source
-=========  =========  ===================  =====================
-label      6          93 words, 620.0 ns   measured 613.8 ns
-label      7          99 words, 660.0 ns   measured + 44.4 ns
-overlay    6          96 words, 640.0 ns   measured 633.8 ns
-overlay    7          102 words, 680.0 ns  measured + 44.4 ns
-=========  =========  ===================  =====================
+=========  =========  ===================  =============================
+label      6          100 words, 666.7 ns  612.3 ns measured + 51.1 ns
+label      7          107 words, 713.3 ns  656.7 ns measured + 51.1 ns
+overlay    6          103 words, 686.7 ns  632.3 ns measured + 51.1 ns
+overlay    7          110 words, 733.3 ns  676.7 ns measured + 51.1 ns
+=========  =========  ===================  =============================
 
 A testbench must measure the unloaded latency at or below T_u in every
 build it runs. A lower measured figure leaves the limits below safe, and
@@ -463,10 +468,10 @@ in word times, where 300 words are the 2 µs.
 =========  =========  =====  ====  ==========================
 Variant    MAX_DEPTH  T_u    L     Latency bound T_u + L + 12
 =========  =========  =====  ====  ==========================
-label      6          93     192   297 words, 1.98 µs
-label      7          99     186   297 words, 1.98 µs
-overlay    6          96     189   297 words, 1.98 µs
-overlay    7          102    183   297 words, 1.98 µs
+label      6          100    185   297 words, 1.98 µs
+label      7          107    178   297 words, 1.98 µs
+overlay    6          103    182   297 words, 1.98 µs
+overlay    7          110    175   297 words, 1.98 µs
 =========  =========  =====  ====  ==========================
 
 Because every frame is charged before it can arrive, the sender's
@@ -508,8 +513,7 @@ times late, which holds a grant back by as much. Grants are at least 5
 core cycles apart. The sender's reaction time ρ runs from the end of a
 pulse at the engine's pin to the SOF of the frame it allows at the
 engine's pin, for a sender with a frame waiting and no frame under way.
-ρ = 20 words (133 ns) is an assumed figure, the bound below at depth 6
-rounded down. Egress stays busy with back-to-back frames only if a frame
+ρ = 20 words (133 ns) is an assumed figure of the sender. Egress stays busy with back-to-back frames only if a frame
 granted when the count falls to L - Q reaches the egress pins before the
 words already owed run out, which needs
 
@@ -518,18 +522,18 @@ words already owed run out, which needs
 =========  =========  ==================  ===============
 Variant    MAX_DEPTH  ρ bound             ρ = 20 words
 =========  =========  ==================  ===============
-label      6          270 - 186 - 8       = 76, met
-label      7          270 - 198 - 8       = 64, met
-overlay    6          270 - 192 - 57      = 21, met
-overlay    7          270 - 204 - 66      = 0, not met
+label      6          270 - 200 - 8       = 62, met
+label      7          270 - 214 - 8       = 48, met
+overlay    6          270 - 206 - 57      = 7, not met
+overlay    7          270 - 220 - 66      = -16, not met
 =========  =========  ==================  ===============
 
-At depth 7 in the overlay variant the assumed reaction exceeds the bound
-by 20 words, so back-to-back 64-byte packets at the largest header leave
-egress idle for part of every 73-word frame until the unloaded latency
-falls by 10 word times (67 ns), because T_u enters the bound twice. At
-depth 6 the overlay variant keeps 1 word of margin. Latency is not
-affected. A slower sender costs egress use only, never latency.
+In the overlay variant the assumed reaction exceeds the bound by 13 words
+at depth 6 and by 36 words at depth 7, so back-to-back 64-byte packets at
+the largest header leave egress idle for part of every frame, until the
+unloaded latency falls by 7 and 18 word times (47 and 120 ns), because
+T_u enters the bound twice. Latency is not affected. A slower sender
+costs egress use only, never latency.
 
 C_max = 8 credits cover the whole credit loop at the smallest frame.
 The loop is the credit path (8), the reaction (20) and the return from
@@ -545,9 +549,9 @@ never wraps even after invented pulses.
 * S = 1,600 with a 22-byte header is ingress-bound (203 egress words
   for 268 ingress words). Per frame the count holds the credit charge
   (8), the payload that arrives between the charge and the first egress
-  word ((93 - 16) x 6 / 8 = 58 words), the tail of the previous frame
+  word ((100 - 16) x 6 / 8 = 63 words), the tail of the previous frame
   still in the pipeline (about 23 words) and the charges of outstanding
-  credits (at most 8 x 8), about 153 words, below L - Q = 184. A credit
+  credits (at most 8 x 8), about 158 words, below L - Q = 177. A credit
   is therefore always granted before the sender needs it, and ingress
   runs at the full 7.2 Gb/s.
 
@@ -555,15 +559,16 @@ never wraps even after invented pulses.
 
 * Back-to-back 64-byte packets at H = 444 (depth 6) are egress-bound
   (64 egress words for 12 ingress words). A credit is granted each time
-  the count falls to L - Q = 132, and the frame reaches egress within
-  8 + 2 + 5 + 20 + 96 = 131 word times, before the 132 owed words are
-  sent, so egress stays busy. At depth 7 see D11.
+  the count falls to L - Q = 125, and the frame reaches egress within
+  8 + 2 + 5 + 20 + 103 = 138 word times, after the 125 owed words are
+  sent, so egress idles for up to 13 word times of every frame with the
+  sender at its assumed reaction (D11).
 * Long frames at H = 444. S = 1,600 takes 268 ingress words and 256
   egress words, and S = 9,216 takes 1,538 and 1,208, so both are
   ingress-bound. The count holds the frame's charge (57), the payload
-  that arrives before its header leaves ((96 - 16) x 6 / 8 = 60 words)
+  that arrives before its header leaves ((103 - 16) x 6 / 8 = 66 words)
   less what egress has sent, and the charge of the credit for the next
-  frame, at most about 57 + 60 + 57 = 174 words, below L = 189. The next
+  frame, at most about 57 + 66 + 57 = 180 words, below L = 182. The next
   credit is therefore granted while the frame is still arriving, and
   ingress runs at the full 7.2 Gb/s wherever egress is not the limit.
 
@@ -633,7 +638,7 @@ arrives.
 FIFO                     Size                   Bound
 =======================  =====================  ===============================
 Lane descriptor queue    32 descriptors a lane  frames in the engine at most
-                                                (192 + 12) / 11 = 19 in the
+                                                (185 + 12) / 11 = 18 in the
                                                 label variant, 11 being the
                                                 smallest frame's egress words
 Lane output FIFO         512 x 144 bits a lane  covers the egress stop (8

@@ -34,8 +34,8 @@ module encap_top
 );
 
   // Admission limit L in owed egress words, from the specification (D10)
-  localparam int ADMISSION_LIMIT = VARIANT == VARIANT_LABEL ? (MAX_DEPTH > 6 ? 186 : 192)
-                                                            : (MAX_DEPTH > 6 ? 183 : 189);
+  localparam int ADMISSION_LIMIT = VARIANT == VARIANT_LABEL ? (MAX_DEPTH > 6 ? 178 : 185)
+                                                            : (MAX_DEPTH > 6 ? 175 : 182);
 
   // Shell to core
   logic                  clk_core, rst_core;

@@ -462,9 +462,9 @@ module tb_top #(
 
   // Ledger figures of the build
   localparam int CHARGE = VARIANT == 0 ? 8 : (MAX_DEPTH > 6 ? 66 : 57);
-  localparam int LIMIT  = VARIANT == 0 ? (MAX_DEPTH > 6 ? 186 : 192) : (MAX_DEPTH > 6 ? 183 : 189);
-  localparam real UNLOADED_NS = VARIANT == 0 ? (MAX_DEPTH > 6 ? 660.0 : 620.0)
-                                             : (MAX_DEPTH > 6 ? 680.0 : 640.0);
+  localparam int LIMIT  = VARIANT == 0 ? (MAX_DEPTH > 6 ? 178 : 185) : (MAX_DEPTH > 6 ? 175 : 182);
+  localparam real UNLOADED_NS = VARIANT == 0 ? (MAX_DEPTH > 6 ? 713.3 : 666.7)
+                                             : (MAX_DEPTH > 6 ? 733.3 : 686.7);
 
   // Receiver entries offered while the ingress FIFO refuses them, which the
   // FIFO would drop unseen. Sample mid-cycle, where the handshake is settled.
