@@ -233,51 +233,74 @@ module link_tx
     end
 
   // Fold the last byte
-  logic                 close_valid, close_sof, close_eof, close_abort;
+  logic                 close_valid, close_abort, close_spill;
   logic [WORD_BITS-1:0] close_data;
-  logic [3:0]           close_bytes;
   logic [31:0]          close_crc;
+  logic [3:0]           close_code;
+  logic [2:0]           close_last;
 
   crc32 #(.BYTES(1)) one_state (
     .crc_in (trim_crc), .data ('0), .count (1'd1), .crc_out (one_step)
   );
 
+  // Decode the word code and FCS placement from the trim stage
+  // The tail mux into the held word then sees only registered selects. A
+  // word that is not the last, or a count above the word, keeps its data
+  // and places no FCS byte.
+  logic [4:0]                      trim_total;
+  logic [WORD_BYTES-1:0]           trim_keep, close_keep;
+  logic [WORD_BYTES+3:0][3:0]      trim_place, close_place;
+
+  assign trim_total = 5'(trim_bytes) + 5'd4;
+
+  always_comb begin
+    trim_keep  = '0;
+    trim_place = '0;
+    for (int position = 0; position < WORD_BYTES + 4; position++) begin
+      if (position < WORD_BYTES)
+        trim_keep[position] = !(trim_eof && trim_bytes <= 4'(position));
+      for (int fcs = 0; fcs < 4; fcs++)
+        if (position >= fcs && position - fcs <= WORD_BYTES)
+          trim_place[position][fcs] = trim_eof && trim_bytes == 4'(position - fcs);
+    end
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       close_valid <= 1'b0;
-      close_sof   <= 1'b0;
-      close_eof   <= 1'b0;
       close_abort <= 1'b0;
+      close_spill <= 1'b0;
+      close_code  <= CODE_DATA;
     end else if (advance) begin
       close_valid <= trim_valid;
-      close_sof   <= trim_sof;
-      close_eof   <= trim_eof;
       close_abort <= trim_abort;
+      close_spill <= trim_eof && 32'(trim_total) > WORD_BYTES;
+      if (trim_eof && 32'(trim_total) <= WORD_BYTES)
+        close_code <= CODE_EOF | {1'b0, 3'(trim_total - 5'd1)};
+      else
+        close_code <= trim_sof ? CODE_SOF : CODE_DATA;
     end
 
   always_ff @(posedge clk)
     if (advance) begin
       close_data  <= trim_data;
-      close_bytes <= trim_bytes;
+      close_keep  <= trim_keep;
+      close_place <= trim_place;
+      close_last  <= 3'(trim_total - 5'(WORD_BYTES) - 5'd1);
       close_crc   <= trim_one ? one_step ^ trim_one_crc : trim_crc;
     end
 
   // Append the inverted CRC after the last byte, least significant byte first
   logic [8*WORD_BYTES+31:0] tail;
-  logic [4:0]               total;
-
-  assign total = 5'(close_bytes) + 5'd4;
 
   always_comb begin
-    tail = {32'h0, close_data};
-    if (close_eof)
-      for (int bytes = 0; bytes <= WORD_BYTES; bytes++)
-        if (close_bytes == 4'(bytes)) begin
-          tail = '0;
-          for (int index = 0; index < bytes; index++)
-            tail[8*index +: 8] = close_data[8*index +: 8];
-          tail[8*bytes +: 32] = ~close_crc;
-        end
+    tail = '0;
+    for (int position = 0; position < WORD_BYTES + 4; position++) begin
+      if (position < WORD_BYTES)
+        tail[8*position +: 8] = {8{close_keep[position]}} & close_data[8*position +: 8];
+      for (int fcs = 0; fcs < 4; fcs++)
+        tail[8*position +: 8] |= {8{close_place[position][fcs]}} & ~close_crc[8*fcs +: 8];
+    end
   end
 
   // Hold the word for the link with its code worked out
@@ -300,12 +323,9 @@ module link_tx
     if (advance) begin
       held_data  <= tail[WORD_BITS-1:0];
       held_rest  <= tail[WORD_BITS +: 32];
-      held_spill <= close_eof && 32'(total) > WORD_BYTES;
-      held_last  <= 3'(total - 5'(WORD_BYTES) - 5'd1);
-      if (close_eof && 32'(total) <= WORD_BYTES)
-        held_code <= CODE_EOF | {1'b0, 3'(total - 5'd1)};
-      else
-        held_code <= close_sof ? CODE_SOF : CODE_DATA;
+      held_spill <= close_spill;
+      held_last  <= close_last;
+      held_code  <= close_code;
     end
 
   // Choose the next word on the link
