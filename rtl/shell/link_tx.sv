@@ -243,27 +243,23 @@ module link_tx
     .crc_in (trim_crc), .data ('0), .count (1'd1), .crc_out (one_step)
   );
 
-  // Decode the word code and FCS placement from the trim stage
-  // The tail mux into the held word then sees only registered selects. A
-  // word that is not the last, or a count above the word, keeps its data
-  // and places no FCS byte.
-  logic [4:0]                      trim_total;
-  logic [WORD_BYTES-1:0]           trim_keep, close_keep;
-  logic [WORD_BYTES+3:0][3:0]      trim_place, close_place;
+  // Decode the word code and FCS position from the trim stage
+  // The tail mux into the held word then has only registered selects. A
+  // word that is not the last, or a count above the word, keeps every data
+  // byte and sets no end bit.
+  logic [4:0]            trim_total;
+  logic [WORD_BYTES-1:0] trim_keep, close_keep;
+  logic [WORD_BYTES:0]   trim_end, close_end;
 
   assign trim_total = 5'(trim_bytes) + 5'd4;
 
-  always_comb begin
-    trim_keep  = '0;
-    trim_place = '0;
-    for (int position = 0; position < WORD_BYTES + 4; position++) begin
-      if (position < WORD_BYTES)
-        trim_keep[position] = !(trim_eof && trim_bytes <= 4'(position));
-      for (int fcs = 0; fcs < 4; fcs++)
-        if (position >= fcs && position - fcs <= WORD_BYTES)
-          trim_place[position][fcs] = trim_eof && trim_bytes == 4'(position - fcs);
-    end
-  end
+  always_comb
+    for (int position = 0; position < WORD_BYTES; position++)
+      trim_keep[position] = !(trim_eof && trim_bytes <= 4'(position));
+
+  always_comb
+    for (int bytes = 0; bytes <= WORD_BYTES; bytes++)
+      trim_end[bytes] = trim_eof && trim_bytes == 4'(bytes);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -285,7 +281,7 @@ module link_tx
     if (advance) begin
       close_data  <= trim_data;
       close_keep  <= trim_keep;
-      close_place <= trim_place;
+      close_end   <= trim_end;
       close_last  <= 3'(trim_total - 5'(WORD_BYTES) - 5'd1);
       close_crc   <= trim_one ? one_step ^ trim_one_crc : trim_crc;
     end
@@ -299,7 +295,8 @@ module link_tx
       if (position < WORD_BYTES)
         tail[8*position +: 8] = {8{close_keep[position]}} & close_data[8*position +: 8];
       for (int fcs = 0; fcs < 4; fcs++)
-        tail[8*position +: 8] |= {8{close_place[position][fcs]}} & ~close_crc[8*fcs +: 8];
+        if (position >= fcs && position - fcs <= WORD_BYTES)
+          tail[8*position +: 8] |= {8{close_end[position - fcs]}} & ~close_crc[8*fcs +: 8];
     end
   end
 
