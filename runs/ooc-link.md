@@ -207,3 +207,78 @@ The link loopback now asks for a write-off at each of 64 word clocks from the st
 
 Only seed 2 of each variant was placed and routed at full size. The top-level scenarios ran on seed 1 only. The unloaded latency was not measured again, because no stage was added. The write-off sweep runs with `out_ready` held high, so a write-off offered against a full FIFO is covered only by the bounded miter.
 
+
+## Transmitter tail select
+
+In the full-size runs of 206728e (`make release`, seeds 1 to 4, the same transmitter RTL as e90167a), the transmitter missed the egress clock on label seeds 1 and 4 and overlay seeds 1 and 3, by 0.18 to 0.58 ns. Every failing endpoint in `u_link_tx` was a bit of `held_data` or `held_rest`, launched by `close_bytes`. The fix takes the byte count off that path without adding a stage, and the ports behave as before cycle for cycle.
+
+### Cause
+
+The close stage held the last word's byte count, and the tail was built from it in the same clock. Each of the 12 tail bytes compared the count with every value from 0 to 8 and then chose between a data byte, one of the four FCS bytes and zero. The word code, spill flag and spill count were worked out from the same count into `held_code`, `held_spill` and `held_last`, and the synthesized logic shared its compares between the two. These are the routed lines of label seed 4:
+
+```
+Clock $glbnet$u_shell.clk_egress: period 6.67 ns, 10038 endpoints, 10 failing, worst slack -0.58 ns (138.08 MHz), total -2.9 ns
+  path -0.58 ns into u_shell.u_link_tx.held_data_TRELLIS_FF_Q_43.DI
+      0.40  u_shell.u_link_tx.close_bytes_TRELLIS_FF_Q_2.Q
+      1.49  u_shell.u_link_tx.tail_LUT4_Z_9_D_LUT4_Z_1_C_LUT4_Z.F
+      4.42  u_shell.u_link_tx.tail_LUT4_Z_57_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
+      7.12  u_shell.u_link_tx.tail_LUT4_Z_57.F
+      7.24  u_shell.u_link_tx.held_data_TRELLIS_FF_Q_43.DI
+```
+
+### Fix
+
+The count is decoded from `trim_bytes` and `trim_eof`, which are registers, and the decode is loaded into the close stage on the same enable as the word. The registers below replace `close_bytes`, `close_sof` and `close_eof`.
+
+| Register | Bits | Content |
+|---|---|---|
+| `close_keep` | 8 | data byte kept in the tail, set for every byte of a word that is not the last |
+| `close_end` | 9 | one-hot count of a last word of 0 to 8 bytes, so FCS byte k goes to byte count + k |
+| `close_code` | 4 | word code that `held_code` used to compute |
+| `close_spill`, `close_last` | 1, 3 | spill flag and spill count that `held_spill` and `held_last` used to compute |
+
+Each tail byte is now an AND-OR of registers, with at most one data term and four FCS terms. A last word with a count above 8 sets no end bit and keeps its data, as before.
+
+### Results
+
+Out-of-context runs are `UNITS=link_tx JOBS=2 flow/ooc_link.sh BUILD 1 2 3`.
+
+| Transmitter | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| e90167a | 1,563 | 0 | 868 | 234.08 MHz | 220.60 MHz | 223.81 MHz |
+| 7b955d4 | 1,429 | 0 | 887 | 241.96 MHz | 228.62 MHz | 235.24 MHz |
+
+The unit already passed 200 MHz out of context, so nextpnr's critical path did not show the tail in either state. To measure the tail itself, the same netlists were placed again on seed 1 with `--sdf` and every register input was timed against 5 ns from the SDF. This was a scratch script built on the SDF reader of `flow/sta.py`, because `flow/sta.py` finds clocks through global buffers and an out-of-context run has none. The seed 1 Fmax of those runs was 206.83 MHz before and 241.96 MHz after. Note that the first figure differs from the 234.08 MHz above for the same netlist and seed.
+
+| Worst path, seed 1 | e90167a | 7b955d4 |
+|---|---|---|
+| into `held_data`, `held_rest` or `held_code` | slack 0.79 ns, from `close_bytes`, 4 LUT levels | slack 2.02 ns, from `close_end`, 2 LUT levels |
+| into `close_keep` or `close_end` | | slack 1.56 ns, from `trim_eof`, 4 LUT levels |
+
+The worst paths after the change are outside the tail: the frame CRC register's enable on seed 1, `fold_crc` into `trim_crc` on seed 2 and `taken_data` into `term_crc` on seed 3, all four LUT levels. The new decode has four levels because ABC builds `close_end` on the chain of compares it made for `close_keep`.
+
+Synthesis of the full design at 7b955d4 (`flow/synth.sh VARIANT 6`) gave 21,821 LUT4 and 18,891 FF for label (21,932 and 18,872 in the release build of 206728e) and 25,140 LUT4 and 24,086 FF for overlay (25,251 and 24,067). `flow/compare_shell.py` reports identical shell netlists of 17,908 cells and 0 problems in both variants.
+
+### Checks
+
+The old and new transmitters were compared in a scratch miter on the same inputs, with reset asserted in the first cycle and `in_ready`, `sent_word` and `nibble` compared in every later cycle. With `crc32` replaced in both copies by the same XOR stub, SymbiYosys (`abc pdr`) proved the miter in a few seconds, unbounded. With the real `crc32`, BMC with `smtbmc yices` was stopped at step 10 after about four minutes and `abc pdr` kept timing out at frame 9, so equivalence including the real CRC trees is not proven. Each fault below was planted in a copy of the new `link_tx.sv` and run in the stubbed miter.
+
+| Fault | Result |
+|---|---|
+| `close_keep` compare `<` in place of `<=` | fails at step 9 |
+| `close_end` set for one byte more | fails at step 9 |
+| EOF code count one high in `close_code` | fails at step 9 |
+
+| Run at 7b955d4 | Result |
+|---|---|
+| `bash flow/lint.sh build/lint` | clean |
+| `bash tb/unit/link/run.sh` | 24,357 passed, 0 failed |
+| Label `ci`, `burst`, `errors`, `reset_egress`, seed 1 | 30, 25, 23 and 29 passed, 0 failed |
+| Overlay `ci`, `errors`, `reset_egress`, seed 1 | 30, 23 and 29 passed, 0 failed |
+| Overlay `burst`, seed 1 | 24 passed, 1 failed, egress busy 98.45 % against 99 % |
+
+The overlay `burst` failure is the known shortfall of egress use. The run of e90167a gave the same PASS and FAIL lines with the same times.
+
+### Not run
+
+No full-size place and route was run, so the egress figures of the full design after this change are not known. The new decode into `close_end` is the path to look at first there. The top-level scenarios ran on seed 1 only.
