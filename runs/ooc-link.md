@@ -255,13 +255,13 @@ The unit already passed 200 MHz out of context, so nextpnr's critical path did n
 | into `held_data`, `held_rest` or `held_code` | slack 0.79 ns, from `close_bytes`, 4 LUT levels | slack 2.02 ns, from `close_end`, 2 LUT levels |
 | into `close_keep` or `close_end` | | slack 1.56 ns, from `trim_eof`, 4 LUT levels |
 
-The worst paths after the change are outside the tail: the frame CRC register's enable on seed 1, `fold_crc` into `trim_crc` on seed 2 and `taken_data` into `term_crc` on seed 3, all four LUT levels. The new decode has four levels because ABC builds `close_end` on the chain of compares it made for `close_keep`.
+The worst paths after the change are outside the tail: `frame_crc` back to itself on seed 1, `fold_crc` into `trim_crc` on seed 2 and `taken_data` into `term_crc` on seed 3, all four LUT levels. The new decode has four levels because ABC builds `close_end` on the chain of compares it made for `close_keep`.
 
 Synthesis of the full design at 7b955d4 (`flow/synth.sh VARIANT 6`) gave 21,821 LUT4 and 18,891 FF for label (21,932 and 18,872 in the release build of 206728e) and 25,140 LUT4 and 24,086 FF for overlay (25,251 and 24,067). `flow/compare_shell.py` reports identical shell netlists of 17,908 cells and 0 problems in both variants.
 
 ### Checks
 
-The old and new transmitters were compared in a scratch miter on the same inputs, with reset asserted in the first cycle and `in_ready`, `sent_word` and `nibble` compared in every later cycle. With `crc32` replaced in both copies by the same XOR stub, SymbiYosys (`abc pdr`) proved the miter in a few seconds, unbounded. With the real `crc32`, BMC with `smtbmc yices` was stopped at step 10 after about four minutes and `abc pdr` kept timing out at frame 9, so equivalence including the real CRC trees is not proven. Each fault below was planted in a copy of the new `link_tx.sv` and run in the stubbed miter.
+The old and new transmitters were compared in a scratch miter on the same inputs, with reset asserted in the first cycle and `in_ready`, `sent_word` and `nibble` compared in every later cycle. With `crc32` replaced in both copies by the same XOR stub, SymbiYosys (`abc pdr`) proved the miter in a few seconds, unbounded. With the real `crc32`, on the RTL of c2e359b, BMC with `smtbmc yices` was stopped at step 10 after about four minutes and `abc pdr` kept timing out at frame 9, so equivalence including the real CRC trees is not proven. Each fault below was planted in a copy of the new `link_tx.sv` and run in the stubbed miter.
 
 | Fault | Result |
 |---|---|
