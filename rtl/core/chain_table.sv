@@ -181,12 +181,16 @@ module chain_table (
   end
 
   // Bank selects, the read enables two cycles on to meet the output registers
-  logic [WORDS-1:0][BANKS-1:0] select_early;
-  logic [WORDS-1:0][BANKS-1:0] select;
+  // Each half word gets its own copy, so a select sits beside the 36 merge
+  // LUTs of its slice instead of driving all 72 across the row.
+  logic [WORDS-1:0][BANKS-1:0]                     select_early;
+  (* replica *) logic [WORDS-1:0][1:0][BANKS-1:0] select;
 
   always_ff @(posedge clk) begin
     select_early <= row_enable;
-    select <= select_early;
+    for (int w = 0; w < WORDS; w++)
+      for (int h = 0; h < 2; h++)
+        select[w][h] <= select_early[w];
   end
 
   // Select the bank of every word from the output registers
@@ -198,12 +202,14 @@ module chain_table (
     for (int w = 0; w < WORDS; w++) begin
       logic [71:0]       word;
       logic [BANKS-1:0]  pick;
-      pick = select[w];
       word = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        logic [WORDS-1:0][71:0] bank_words;
-        bank_words = block_data[b];
-        word |= bank_words[w] & {72{pick[b]}};
+      for (int h = 0; h < 2; h++) begin
+        pick = select[w][h];
+        for (int b = 0; b < BANKS; b++) begin
+          logic [WORDS-1:0][71:0] bank_words;
+          bank_words = block_data[b];
+          word[36*h +: 36] |= bank_words[w][36*h +: 36] & {36{pick[b]}};
+        end
       end
       selected[w] = word;
     end
