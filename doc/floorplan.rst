@@ -52,6 +52,18 @@ other shell cells (the register file, the host bridge, the crossing
 FIFOs between the strips and the core, the clock and reset sequencer and
 the reset copies) are placed freely.
 
+A region holds a unit's cells by their names, but synthesis flattens the
+shell and names some cells after a net of a neighbouring unit. The
+floorplan therefore leaves free every register whose source is another
+shell file (for example register file registers named after counter
+nets) and every LUT whose whole fan-out leaves the unit without reaching
+one of its registers, an I/O cell or a block RAM. The same list is derived
+from the synthesized netlist by ``flow/compare_shell.py``, which fails if
+the floorplan left other cells free or if the two variants differ. The
+static placer of nextpnr 0.11 can still leave a held cell a tile or two
+outside its region, so ``flow/pre_route.py`` moves any such cell to the
+nearest legal free site inside its region before routing.
+
 The ingress and egress strips cross the middle block RAM rows, but they
 hold logic cells only, and every shell block RAM is fixed to an outer
 row, so the table keeps the middle rows.
