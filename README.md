@@ -52,11 +52,12 @@ test command, which CI runs through `.ci/run`, is:
 It lints both variants, runs the reference model's tests and every unit
 testbench, runs a short top-level simulation of each variant, synthesizes
 both variants, packs them for the device, checks the pin plan and checks
-that each planted fault is caught. Outside CI:
+that each planted fault is caught, four stages at a time (about 6 minutes
+on 15 cores). Outside CI:
 
 | Command | Does |
 |---|---|
-| `make release` | every full-size stage below in turn, from synthesis to the formal proofs, with each stage's result and time |
+| `make release` | every full-size stage below, in three chains side by side (place and route with its checks, the simulations, the proofs and scenarios), with each stage's result and time; about 35 minutes on 15 cores |
 | `make pnr` | place and route both variants on seeds 1 to 4, shell in its regions, packing a bitstream from each run that meets timing, then check that both variants hold the same shell in the same regions |
 | `make crossings` | check every clock domain crossing of each routed run in `build/pnr` against the specification's crossings table |
 | `make budgets` | check the routed figures of every external interface against the engine interface document's timing budgets |
@@ -67,7 +68,7 @@ that each planted fault is caught. Outside CI:
 | `make formal` | the SymbiYosys proofs of the crossing library and their planted faults |
 | `make model` | the Murphi models (needs the Debian package rumur) |
 | `make ooc` | the chain loop and the header assembler timed alone |
-| `bash tb/top/run_all.sh` | every top-level scenario of both variants |
+| `make scenarios` | every top-level scenario of both variants on testbench seeds 1, 2 and 3 (`bash tb/top/run_all.sh` runs one seed) |
 
 Stages skip work whose inputs' content has not changed, so `build/` can
 be kept between runs.

@@ -1,0 +1,75 @@
+# Release 1.0 runs
+
+`make release` runs every full-size stage from a clean clone: synthesis,
+place and route of both variants on seeds 1 to 4 with the crossing and
+budget checks, the long rate runs, line coverage, the netlist smoke test,
+the four-state run, the Murphi models, the crossing proofs and every
+top-level scenario on testbench seeds 1, 2 and 3. It was run twice, each
+time from a fresh clone under `/var/cache` with an empty build folder.
+
+## First run, commit 206728e
+
+| Stage | Result | Seconds |
+|---|---|---|
+| synth | pass | 125 |
+| pnr | fail, no run meets every clock; shell cells outside their regions | 815 |
+| crossings | pass, 8 of 8 runs, 0 problems | 65 |
+| budgets | pass, 0 of 8 runs failed | 26 |
+| rates | fail, overlay `rate_small` 98.47 % egress against 99 % | 211 |
+| coverage | fail on the top level, which has no line points since its QSPI pads became buffers (97.7 % of 2,792 lines otherwise) | 710 |
+| smoke | pass, 48 of 48 frames in both variants | 668 |
+| fourstate | fail, Icarus 13 needs a cast in the receiver's entry cause | 1 |
+| model | pass, 27 of 27 | 391 |
+| formal | pass, 38 runs, 0 problems | 696 |
+| scenarios | fail, see below | 298 |
+
+Routed figures from `flow/sta.py`, in MHz:
+
+| Run | Core (90) | Egress (150) | Ingress (150) | SRAM (133.33) |
+|---|---|---|---|---|
+| label seed 1 | **92.28** | 137.49 | **160.72** | **144.30** |
+| label seed 2 | 84.99 | **156.47** | **169.52** | **135.30** |
+| label seed 3 | 79.01 | 148.79 | **164.37** | **144.86** |
+| label seed 4 | **90.38** | 138.08 | **159.24** | **136.04** |
+| overlay seed 1 | 78.35 | 144.55 | 137.68 | **140.33** |
+| overlay seed 2 | 76.69 | **150.26** | **159.90** | 123.82 |
+| overlay seed 3 | 88.25 | 138.08 | **163.32** | **136.65** |
+| overlay seed 4 | 83.28 | **151.81** | **168.32** | **147.84** |
+
+The reference and QSPI clocks pass in every run and no run has a hold
+violation. All eight runs routed, where the earlier release candidate
+routed seven and met no egress or overlay ingress figure. What is left:
+the table's feed-forward syndrome from a bank select register about 5 ns
+of route away (core, label seeds 2 and 3), the table write strobes into
+a block's enable (overlay seed 4), a dispatcher path (overlay seed 3),
+the transmitter's tail select (egress, label seed 4, overlay seed 3) and
+the lane FIFO read stage's fetch into the block RAM address (egress,
+label seed 1).
+
+The scenarios found two faults and one testbench bug:
+
+- On testbench seeds 2 and 3 the unloaded latency measured up to 26.6 ns
+  above the seed 1 figure (638.9, 658.9, 677.1 and 703.8 ns against
+  T_u of 620, 640, 660 and 680 ns), because the clocks fall differently
+  against the walk slots and the two FIFO crossings. T_u had been taken
+  from seed 1 alone, which voids the admission limits derived from it.
+- Overlay `burst` at depth 6 stays at 98.42 to 98.51 % of egress on all
+  three seeds.
+- Overlay `errors_descriptor` on seed 2 failed in its vector generator,
+  where a tail entry took the row chosen for a head.
+
+## Fixes between the runs
+
+| Commit | Change |
+|---|---|
+| 1907a4d | the top level listed among the files without line points |
+| 22d2130 | the receiver's entry cause cast to its enum type for Icarus |
+| 4d7f582 | descriptor-error heads picked after their tail entries are written |
+| 1f05987 | T_u takes the whole phase spread, 51.1 ns, over the seed 1 figure, and L follows (specification, D7 and D10) |
+| 7f0b2f5 | the transmitter's tail selects decoded a stage ahead |
+| c8ebfb7 | a bank select copy for each half word of the table |
+| 8566474 | cells of other shell files or of other logic left out of the regions, held cells left outside moved in before routing |
+
+With the new T_u, `make scenarios` on the working tree of 1f05987 passed
+every run on seeds 1 to 3 except overlay `burst` at depth 6 (93.64 % of
+egress against 99 %, as D11 now predicts).
