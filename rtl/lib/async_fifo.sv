@@ -144,7 +144,9 @@ module async_fifo #(
     logic [ADDR_BITS:0]   fetch_bin_ahead;
     logic [ADDR_BITS:0]   fetch_gray;
     logic [ADDR_BITS:0]   fetch_gray_ahead;
-    logic                 fetch;
+    logic                 fetch, fetch_next;
+    logic [ADDR_BITS-1:0] fetch_bin_next;
+    logic [ADDR_BITS:0]   fetch_bin_ahead_next;
     logic [WIDTH-1:0]     memory_data;
 
     // Two-word stage in fabric registers
@@ -153,7 +155,7 @@ module async_fifo #(
     // holds the older word and each block RAM output drives one register.
     logic [WIDTH-1:0] land_word, hold_word;
     logic             land_used, hold_used, stage_full, stage_valid;
-    logic             behind, behind_now, behind_ahead;
+    logic             behind, behind_now, behind_ahead, behind_next;
     logic             primed;
     logic             land_next, hold_next;
     logic             taken;
@@ -164,27 +166,44 @@ module async_fifo #(
     assign behind_now   = fetch_gray != write_gray_rd;
     assign behind_ahead = fetch_gray_ahead != write_gray_rd;
 
+    assign behind_next = !rd_held && (fetch ? behind_ahead : behind_now);
+
     always_ff @(posedge rd_clk)
-      if (rd_held) behind <= 1'b0;
-      else         behind <= fetch ? behind_ahead : behind_now;
+      behind <= behind_next;
 
     assign stage_full      = land_used && hold_used;
     assign fetch           = behind && !stage_full && !rd_held;
-    assign read_address    = fetch ? fetch_bin_ahead[ADDR_BITS-1:0] : fetch_bin;
     assign unused_read_bin = ^read_bin;
+
+    // Advance the fetch pointer
+    assign fetch_bin_next       = rd_clear ? '0 : fetch ? fetch_bin_ahead[ADDR_BITS-1:0] : fetch_bin;
+    assign fetch_bin_ahead_next = rd_clear ? (ADDR_BITS + 1)'(1) :
+                                  fetch ? fetch_bin_ahead + 1'b1 : fetch_bin_ahead;
 
     always_ff @(posedge rd_clk)
       if (rd_clear) begin
-        fetch_bin        <= '0;
         fetch_gray       <= '0;
-        fetch_bin_ahead  <= (ADDR_BITS + 1)'(1);
         fetch_gray_ahead <= to_gray((ADDR_BITS + 1)'(1));
       end else if (fetch) begin
-        fetch_bin        <= fetch_bin_ahead[ADDR_BITS-1:0];
         fetch_gray       <= fetch_gray_ahead;
-        fetch_bin_ahead  <= fetch_bin_ahead + 1'b1;
         fetch_gray_ahead <= to_gray(fetch_bin_ahead + 1'b1);
       end
+
+    always_ff @(posedge rd_clk) begin
+      fetch_bin       <= fetch_bin_next;
+      fetch_bin_ahead <= fetch_bin_ahead_next;
+    end
+
+    // Decide the fetch and its address a cycle ahead
+    // Only registers then drive the block RAM address, and the stage flags
+    // stay off that path. The decision leaves out rd_held, which gates the
+    // pointers alone, so a hold that starts with a fetch due reads one word
+    // ahead of the pointer. The stage is emptied under the hold, and its
+    // first cycle clears the decision again.
+    assign fetch_next = behind_next && !(land_next && hold_next);
+
+    always_ff @(posedge rd_clk)
+      read_address <= fetch_next ? fetch_bin_ahead_next[ADDR_BITS-1:0] : fetch_bin_next;
 
     // Read the fetch head every cycle, as the direct read does
     always_ff @(posedge rd_clk)
