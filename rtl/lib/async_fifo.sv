@@ -161,8 +161,8 @@ module async_fifo #(
     logic             taken;
 
     // Keep a registered flag of words behind the stage, as seen a cycle ago
-    // The fetch and the block RAM address then follow from registers
-    // through one LUT each, and no gray compare lies ahead of them.
+    // The fetch then follows from registers through one LUT, and no gray
+    // compare lies ahead of it.
     assign behind_now   = fetch_gray != write_gray_rd;
     assign behind_ahead = fetch_gray_ahead != write_gray_rd;
 
@@ -194,12 +194,12 @@ module async_fifo #(
       fetch_bin_ahead <= fetch_bin_ahead_next;
     end
 
-    // Decide the fetch and its address a cycle ahead
-    // Only registers then drive the block RAM address, and the stage flags
-    // stay off that path. The decision leaves out rd_held, which gates the
-    // pointers alone, so a hold that starts with a fetch due reads one word
-    // ahead of the pointer. The stage is emptied under the hold, and its
-    // first cycle clears the decision again.
+    // Register the block RAM address a cycle ahead
+    // The address is loaded from the next state of the flags and pointers,
+    // which keeps the fetch decision off the address pins. The hold of the
+    // next cycle is not known yet, so a hold that rises with a fetch due
+    // reads the word after the fetch head. That word is never used, because
+    // the hold empties the stage and lasts longer than one cycle.
     assign fetch_next = behind_next && !(land_next && hold_next);
 
     always_ff @(posedge rd_clk)
