@@ -89,6 +89,9 @@ FAULTS = [
     ("F6", "Running side not held by the other side's pending reset", "crossing_reset.sv",
      [("|| ack_sync[0] || req_sync[0] || pending_sync;", "|| ack_sync[0] || req_sync[0];")],
      ["fifo_direct_lemmas", "fifo_direct", "fifo_stage_lemmas", "fifo_stage", "pulse", "count", "reset"]),
+    ("F7", "Read stage address ahead while the stage fills", "async_fifo.sv",
+     [("read_address <= fetch_next ? fetch_bin_ahead_next", "read_address <= behind_next ? fetch_bin_ahead_next")],
+     ["fifo_stage_lemmas", "fifo_stage"]),
 ]
 
 
