@@ -8,9 +8,9 @@ failing case, its severity, the fix the design now has and the test or
 run that must cover it. A third group holds faults found while the
 figures of the specification were derived. A row stays open until its
 test or run exists and passes. Test names are scenarios of the top-level
-testbench. The status of the first four groups is that of the runs at
-commit dd39b62, seed 1, and that of the credit admission group is at
-commit 83d9526, seed 1, as each row says.
+testbench. Every status is that of ``make release`` at commit 720e1fc,
+with every top-level scenario run on testbench seeds 1, 2 and 3, unless
+the row says otherwise.
 
 First review
 ------------
@@ -39,7 +39,7 @@ First review
      - ``burst`` in both variants at the largest headers, with the
        latency of every packet measured at the ports and the egress and
        ingress use of each mix
-     - passes for latency in both variants (worst 1.70 µs); egress capacity met in the label variant only, see 3.2
+     - passes for latency in both variants (worst 1,357.5 ns); egress capacity met in the label variant only, see 5.5
    * - 1.2
      - No packet length before EOF. The outer IPv4 total length and
        checksum go out in the first egress beats, but S was known only at
@@ -66,7 +66,7 @@ First review
      - ``reset_core``, ``reset_egress``, ``reset_ingress``,
        ``reset_sram``, ``reset_qspi``, each alone in mid-traffic with an
        access in the first cycle after the reset ends
-     - passes in every reset scenario; the counter words lost to an SRAM reset are not yet visible to the host
+     - passes in every reset scenario, counter updates lost to an SRAM reset counted under ``COUNTER_LOST``
    * - 1.4
      - A flush left order entries for flushed packets. With egress
        stopped, lane 0 holds A and C, lane 1 holds B and D, and the order
@@ -91,7 +91,7 @@ First review
        on either and discards words until the next SOF.
      - ``retrain`` (framing slip inside a long frame, retrain time under
        100 µs against D19)
-     - passes, 0.74 µs
+     - passes
    * - 1.6
      - A table write could race a read or the scrubber. A host commit to
        the row read in the same cycle returns undefined PDPW16KD data, or
@@ -104,7 +104,7 @@ First review
      - ``rewrite`` (host rewrites of walked rows at full rate and a
        scrubber correction racing a commit, with every header checked
        against the old or the new entry)
-     - passes for host rewrites at the top level; the scrubber race passes in the chain unit testbench only
+     - passes for host rewrites and for the scrubber race (``scrub_race``) at the top level
    * - 1.7
      - The pseudowire control word length came from a prefix sum. At
        S = 1,500 the length field was 28 where RFC 4385 requires 0, so a
@@ -128,7 +128,7 @@ First review
        masked while the gearing restarts.
      - ``clock_loss`` (clock stopped and restarted at several ppm
        offsets, detection and retrain times measured)
-     - passes, 1.89 µs at most
+     - passes
    * - 1.9
      - The middle EBR rows left no spare. The device has EBR rows 22,
        46, 70 and 82 of 52 blocks each. The table takes 96 of the 104
@@ -205,7 +205,7 @@ Second review
        and release.
      - ``reset_*`` with drifting clocks, and the list of crossings in the
        routed design showing every crossing reset synchronized
-     - passes in simulation; no metastability model or formal proof
+     - passes in simulation and in the crossing proofs of ``make formal``
    * - 2.5
      - A descriptor bit error sent a packet into another tunnel with a
        valid CRC. With the CRC over the packet alone, a flipped bit of the
@@ -229,7 +229,7 @@ Second review
        the frame on egress stays counted until its last word leaves.
      - ``burst`` with ``eg_fc`` held in the middle of a 9,216-byte frame
        and released, with the latency of the following packets measured
-     - passes, 1.69 µs at most after the held ``eg_fc``
+     - passes
 
 Found while deriving the specification
 --------------------------------------
@@ -253,7 +253,7 @@ Found while deriving the specification
        depth 7, which gives A = 10 (specification, D7 and D10).
      - ``burst`` measuring unloaded latency at ``MAX_DEPTH`` 7 below
        0.6 µs in both variants
-     - fails, 600.5 ns (label) and 620.5 ns (overlay) at depth 6
+     - superseded by the measured T_u of D7; the unloaded latency measures 612.3 to 703.8 ns on seeds 1 to 3 in the four builds, each within its T_u
    * - 3.2
      - In the overlay variant the owed-word admission cannot keep egress
        at capacity within 2 µs. Back-to-back 64-byte packets at
@@ -268,7 +268,7 @@ Found while deriving the specification
        point (specification, D13).
      - ``burst`` overlay mixes measuring egress and ingress use, with the
        shortfall recorded as a known limit
-     - open, recorded as a known limit (71.1 % of egress, 64.6 % of ingress)
+     - superseded by credit admission (group 5); ingress at 100 % for S = 1,600 and 9,216, overlay egress at 93.67 % with 64-byte packets, see 5.5
    * - 3.3
      - A frame that the sender stops in mid-frame strands up to 4 owed
        words that egress cannot send until more of it arrives. With a
@@ -279,7 +279,7 @@ Found while deriving the specification
        (specification, D11).
      - ``burst`` in the overlay variant at depth 7 with the sender
        stopping inside frames
-     - passed at an earlier commit; not run at the last one
+     - superseded by credit admission, which has no release point; ``burst`` at depth 7 passes for latency in both variants
 
 Found by the protocol models and the testbenches
 ------------------------------------------------
@@ -354,6 +354,50 @@ Found by the protocol models and the testbenches
      - The transmitter credits the ABORT word.
      - ``errors_descriptor`` in the overlay variant
      - passes
+   * - 4.8
+     - A domain reset asserted again in the tail of the previous reset
+       handshake was served only after the other side had resumed, so a
+       FIFO word written while neither side was in reset could be cleared
+       by the late request.
+     - high
+     - Each side sends its pending flag to the other side through one flop
+       into the hold, which holds the running side within three of its
+       edges until the handshake is done.
+     - ``make formal`` without the rearm rule, and the lib unit
+       testbench's reset asserted again in its tail
+     - passes
+   * - 4.9
+     - A one-bit slip reads a HOLD after DATA as a valid one-byte EOF, so
+       a frame cut by loss of lock ended short and counted under
+       ``DROP_MISMATCH`` or ``DROP_FLUSH`` depending on where the slip
+       fell.
+     - low
+     - A frame that ends with a CRC or length error counts under
+       ``DROP_FLUSH`` when lock is lost on either of the next two words
+       (specification, Links).
+     - ``retrain`` and ``clock_loss``, the link unit testbench's slip trials
+     - passes
+   * - 4.10
+     - T_u was taken from testbench seed 1 alone. Seeds 2 and 3 place the
+       clocks differently against the walk slots and the two FIFO
+       crossings and measured up to 26.6 ns more, above T_u in all four
+       builds, which voided the admission limits derived from it.
+     - high
+     - T_u is the seed 1 figure plus the whole phase spread of 51.1 ns
+       (three core cycles of walk slot, one core cycle and one egress
+       word at the crossings), and L follows (specification, D7 and D10).
+     - ``stages`` and ``burst`` at depth 6 and 7 on seeds 1 to 3
+     - passes for latency; overlay capacity now below its target, see 5.5
+   * - 4.11
+     - Clearing each unread table bank through its block RAM output reset
+       and merging the banks with XOR removed the bank select registers
+       from the syndrome paths, but left the overlay variant unroutable
+       at full size.
+     - medium
+     - Not taken. Each half word gets its own copy of the bank selects
+       instead.
+     - place and route of both variants, ``runs/pnr-integration.md``
+     - change left out
 
 Review of the credit admission
 ------------------------------
@@ -391,7 +435,7 @@ last column.
        formats document, section Flush and resets).
      - ``credit_lost``, ``credit_invented`` and ``credit_withdraw`` in
        both variants, with every frame's latency and the recovered count
-     - passes in both variants at 83d9526 (CREDITS_LOST equal to the pulses lost, UNCHARGED_FRAMES within the credits invented)
+     - passes in both variants (CREDITS_LOST equal to the pulses lost, UNCHARGED_FRAMES within the credits invented)
    * - 5.2
      - Credits cannot stop a frame under way. The MAC ASIC holds egress
        while a 9,224-byte overlay frame arrives with three credits
@@ -402,7 +446,7 @@ last column.
        ``eg_fc`` (specification, D10 and D15).
      - ``stall_long`` in both variants, 9,216-byte frames with every
        credit outstanding, nothing lost
-     - passes in both variants at 83d9526, three 20 µs holds, nothing lost
+     - passes in both variants, three 20 µs holds, nothing lost
    * - 5.3
      - An egress reset alone desynchronizes order. P1 on lane 0 half
        sent, P2 on lane 1, P3 on lane 0; the reset empties the crossings
@@ -414,7 +458,7 @@ last column.
        reopen behind FLUSH and the discarded words leave the count.
      - ``reset_egress_loaded`` in both variants, one tunnel checked for
        order and the owed count back at zero
-     - passes in both variants at 83d9526, owed count back at the charges of the idle credits
+     - passes in both variants, owed count back at the charges of the idle credits
    * - 5.4
      - The shell cannot be fixed identically. The credit charge and the
        admission limit folded into shell logic give different cell names
@@ -424,7 +468,7 @@ last column.
        and the same netlist goes into both variants.
      - ``cmp`` of the two variants' shell netlists in ``flow/synth.sh``
        output, and the placement of both variants
-     - shell netlists identical and checked by ``make synth``; the shell units in the same regions in every routed run (``runs/shell-placement.md``), the register file and host bridge left free
+     - shell netlists identical and checked by ``make synth``; every held shell cell in its region in all eight runs (``runs/release-1.0.md``), the register file, the host bridge and 73 cells named after other logic left free
    * - 5.5
      - More credits cannot buy egress use. Overlay at depth 7 with
        64-byte packets idles egress unless the credit path and the
@@ -436,7 +480,7 @@ last column.
        falls.
      - ``burst`` at depths 6 and 7 with the sender at its assumed
        reaction, egress use and every frame's latency
-     - label passes at both depths (99.88 %); overlay depth 6 open at 98.45 % against 99 %; overlay depth 7 at 85.89 %, short as D11 says (83d9526)
+     - label passes at both depths (99.88 %); overlay depth 6 open at 93.64 % against 99 % and depth 7 at 82.63 %, both short as D11 now says
    * - 5.6
      - Credits granted before an ``eg_fc`` hold stay valid. A 9,216-byte
        overlay frame held by ``eg_fc`` for 4 µs fits the lane FIFOs, so
@@ -447,7 +491,7 @@ last column.
      - ``eg_fc`` also asserts the pause, and a hold of 32 words becomes a
        withdraw (specification, D10, egress flow control).
      - ``burst_stall`` with every frame's latency checked
-     - passes in both variants at 83d9526
+     - passes in both variants
    * - 5.7
      - Frames that reach the ingress FIFO on old credits during an
        egress reset wait out the reset, about 3.5 µs for a 3 µs reset.
@@ -456,7 +500,7 @@ last column.
        crossings are held for an egress reset (``DROP_FLUSH``).
      - ``reset_egress`` with a reset longer than 1.4 µs and every frame's
        latency checked
-     - ``reset_egress`` passes in both variants at 83d9526
+     - ``reset_egress`` passes in both variants
    * - 5.8
      - No low gap was required before a credit or between two runs, so a
        pulse right after a pause reads as part of it, and two pauses one
@@ -467,7 +511,7 @@ last column.
        formats document, Ingress flow control). The ingress FIFO room is
        recomputed for the 4-word wait (D15).
      - ``ing_fc`` pin monitor in every scenario
-     - passes in all 51 scenario runs at 83d9526
+     - passes in all 153 scenario runs
    * - 5.9
      - The 16 unread ingress words of the admission limit were not a
        checked requirement, and an earlier depth 7 label run held 48
@@ -476,7 +520,7 @@ last column.
      - The level of at most 8 entries at any SOF outside flushes,
        resets and ``eg_fc`` is a requirement (D10) and a testbench flag.
      - ingress FIFO level flag in every scenario, ``burst`` at depth 7
-     - passes in all 51 scenario runs at 83d9526, ``burst`` at depth 7 included
+     - passes in all 153 scenario runs, ``burst`` at depth 7 included
    * - 5.10
      - HOLD (0x4) and IDLE_EMPTY (0x6) differ in one bit, so an error
        inside a paused frame could write off credits the sender holds.
@@ -494,7 +538,7 @@ last column.
      - The argument now takes the frame's own charge as the slack for
        that payload and says it is argued, not proven (D10).
      - latency of every frame in every scenario and rate run
-     - every frame of all 51 runs under 2 µs at 83d9526 (worst 1,357.3 ns); the argument itself is not proven
+     - every frame of all 153 runs under 2 µs (worst 1,357.5 ns); the step is model-checked at a scaled size and argued at full size
    * - 5.12
      - Stale figures: the latency bound left out 12 words (exactly
        2.00 µs), the D8 example used the old T_u, the depth 7 shortfall
@@ -512,4 +556,4 @@ last column.
      - Grants are at least 5 core cycles apart, so each room flag sees
        the charge before it (specification, D11).
      - idle credit check in every scenario
-     - passes in all 51 scenario runs at 83d9526
+     - passes in all 153 scenario runs

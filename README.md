@@ -75,121 +75,100 @@ be kept between runs.
 
 ## Status
 
-This is the state of release 1.0 as far as it was run. The RTL of the
-figures is that of commit 83d9526. The top-level figures come from
-`COMMIT=83d9526 bash tb/top/run_all.sh`, seed 1 (`runs/tb-release.md`),
-the place-and-route figures from `flow/pnr_all.sh build/pnr-r3` on seeds
-1 to 4 at the same RTL (`runs/pnr-release.md`), and the unit, rate,
-coverage and proof figures from the run records in `runs/`, each of which
-names its own commit, seed and command. `make release` was not run end to
-end from a clean clone. Its stages take about four hours together, two
-of them in the FIFO proofs, and they were run one at a time instead, as
-the table says.
+This is the state of release 1.0. Its figures come from `make release`
+run from a clean clone at commit 720e1fc (`runs/release-1.0.md`); the
+commits after it change only documents and run records. An earlier run at
+206728e found the faults fixed in between, and each run record in `runs/`
+names its own commit, seed and command.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Both variants from one source, `VARIANT` and `MAX_DEPTH` parameters | met, `MAX_DEPTH` 7 builds and runs | `make synth`, lint, `burst` and `stages` at depth 7 |
-| Egress frames equal to the reference model, byte for byte, both variants | met in all 51 scenario runs; 49 pass every check, 2 fail on listed issues | `runs/tb-release.md`, known issues 2 and 11 |
+| Egress frames equal to the reference model, byte for byte, both variants | met in all 153 scenario runs (51 on each of testbench seeds 1 to 3); 150 pass every check, the 3 overlay `burst` runs fail on capacity | `make scenarios`, known issue 2 |
 | Reference model checked by an independent packet library | met, 3,120 frames dissected with scapy | `runs/model-independent.md` |
-| Latency under 2 µs at any load, less the time `eg_fc` is high | met in every run (worst 1,357.3 ns); bound derived with frame-start credits, one step argued rather than proven | specification D8 to D10, `runs/tb-release.md` |
-| Full 7.2 Gb/s ingress up to egress capacity | label met (egress 99.88 %, S = 1,600 and 9,216 ingress 100 %); overlay ingress 100 % at S = 1,600 and 9,216, egress 98.45 % against 99 % with 64-byte packets | `runs/tb-release.md`, `runs/credit-tb.md`, known issue 2 |
-| Unloaded latency within the specification's T_u | met in all four builds (613.8, 633.8, 655.5 and 675.5 ns against 620, 640, 660 and 680 ns) | specification D7, `runs/tb-release.md` |
-| Retrain within 100 µs without a reload | met | `runs/tb-top.md`, `clock_loss` and `retrain` |
-| Protocol models of dispatch and merge and of the counter pipeline | met, `make model` passes 15 runs; the credit ledger is not modelled | `runs/model-dispatch.md`, known issue 12 |
-| Crossing library proved | reset handshake, toggle and gray count proved unbounded; the FIFO proofs undecided after an hour; all five planted crossing faults caught | `runs/formal-crossings.md`, known issue 6 |
-| Both variants placed and routed at full size with real I/O, shell in the same regions | 7 of 8 runs route; the shell netlist is identical and its units are held in the same regions, with one or two LUTs outside in 4 runs | `runs/pnr-release.md`, `runs/shell-placement.md`, known issue 4 |
-| Every clock closed at full size, both variants | not met | `runs/pnr-release.md`, known issue 1 |
-| Every crossing bounded in the routed delays | met on label seed 1 and overlay seed 2, every row of the table found and inside its bound | `make crossings`, `runs/pnr-release.md` |
-| Timing budget of every external interface | written with assumed figures marked; the QSPI read path is over its budget | `doc/interface.rst`, `runs/budgets.md`, known issue 7 |
-| Each unit alone a third faster than its clock | met for the chain core, the merger, both assemblers, the shifter and both link units; missed by the egress read path, the label dispatcher, the credit driver and the SRAM controller on some seeds | known issue 9 |
-| Line coverage of the RTL at least 90 % | met, 97.7 % of 2,708 lines | `make coverage`, `runs/coverage.md` |
-| Smoke test of the synthesized netlist | passed at commit 900a206; the current netlist does not build in Verilator | `runs/netlist-smoke.md`, known issue 5 |
-| Four-state run, no unknown control output after reset | met in both variants (7 of 7 each) at the RTL of 958b9d4, before the credit driver's requests were registered | `make fourstate`, `runs/fourstate.md` |
-| Bitstreams packed from routed runs that meet timing | none, because no run meets every clock | known issue 1 |
+| Latency under 2 µs at any load, less the time `eg_fc` is high | met in every run (worst 1,357.5 ns); bound derived with frame-start credits, the admission step model-checked at a scaled size and argued at full size | specification D8 to D10, `runs/model-credit.md` |
+| Full 7.2 Gb/s ingress up to egress capacity | label met (egress 99.98 %, S = 1,600 and 9,216 ingress 100 %); overlay ingress 100 % at S = 1,600 and 9,216, egress 93.67 % against 99 % with 64-byte packets at the largest header | `make rates`, known issue 2 |
+| Unloaded latency within the specification's T_u | met on seeds 1 to 3 in all four builds (at most 638.9, 658.9, 677.1 and 703.8 ns against 666.7, 686.7, 713.3 and 733.3 ns) | specification D7, `make scenarios` |
+| Retrain within 100 µs without a reload | met | `clock_loss` and `retrain` on seeds 1 to 3 |
+| Protocol models of dispatch and merge, the counter pipeline and the credit ledger | met, `make model` passes 27 runs | `runs/model-dispatch.md`, `runs/model-credit.md` |
+| Crossing library proved | met, every proof decided without a bound, the seven planted crossing faults caught | `make formal`, `runs/formal-crossings.md` |
+| Both variants placed and routed at full size with real I/O, shell in the same regions | 6 of 8 runs route; the shell netlist is identical and every held shell cell lies in its region | `make pnr`, `runs/release-1.0.md` |
+| Every clock closed at full size, both variants | label variant on seed 3 only; overlay on no seed | `runs/release-1.0.md`, known issue 1 |
+| Every crossing bounded in the routed delays | met in every routed run | `make crossings` |
+| Timing budget of every external interface | met in every routed run, with the assumed figures marked | `doc/interface.rst`, `make budgets` |
+| Each unit alone a third faster than its clock | met for the chain core, the merger, both assemblers, the shifter, both link units, the credit driver and the SRAM controller; missed by the egress read path (about 187 MHz against 200) and the label dispatcher on one seed (115.13 MHz) | known issue 5 |
+| Line coverage of the RTL at least 90 % | met, 97.8 % of 2,804 lines | `make coverage` |
+| Smoke test of the synthesized netlist | met, 48 of 48 frames in both variants | `make smoke`, `runs/netlist-smoke.md` |
+| Four-state run, no unknown control output after reset | met, 7 of 7 in both variants | `make fourstate` |
+| Bitstreams packed from routed runs that meet timing | label seed 3 only | known issue 1 |
 | Hand-off documents | written: pin and bank plan, clock and reset plan, floorplan | `doc/` |
-| Planted faults caught | 4 of 4 live faults, 3 more listed as equivalent with their reasons | `tests/cases/mutants.csv`, `make mutants` |
+| Planted faults caught | 4 of 4 live faults in CI, 3 more listed as equivalent with their reasons | `tests/cases/mutants.csv`, `make mutants` |
 
 ## Known issues
 
-Each item gives its best figure and its cause. Items 1, 2, 7 and 9 are
+Each item gives its best figure and its cause. Items 1, 2 and 5 are
 targets that are not met.
 
-1. **Timing at full size is not met.** At the RTL of commit 83d9526 (`runs/pnr-release.md`, seeds 1 to
-   4) the core clock reaches 79.38 to 91.12 MHz in the label variant,
-   meeting 90 MHz on seed 2, and 68.76 to 74.90 MHz in the overlay
-   variant; egress 114.61 to 129.75 MHz against 150; ingress 140.33 to
-   151.01 MHz, met on label seed 1; the SRAM clock 115.00 to 136.43 MHz,
-   met on label seed 4; the reference and QSPI clocks pass everywhere, and
-   no run has a hold violation. Overlay seed 1 did not finish routing. The core fails on the
-   table's feed-forward word checks and write strobes, the lane
-   shifters and the dispatcher; egress on the loop from the lane and
-   order FIFO read stages through the merger's decision back into the
-   read stages, 8 to 10 LUT levels at 150 MHz; the SRAM clock on the
-   controller's set compare into `head_in_write` (`runs/pnr-release.md`).
-   The attempts so far are the pointer-word read loop, the registered
-   head flags of the merger and the registered credit driver requests of
-   this release, and the earlier ones in `runs/pnr-timing-work.md`. No
-   bitstream has been packed, because `flow/pnr.sh` packs only a run
-   that meets every clock.
-2. **The overlay variant keeps egress busy 98.45 % of word times with
+1. **Timing at full size is met only by the label variant on seed 3.**
+   At commit 720e1fc (`make release`, seeds 1 to 4) the label variant
+   meets every clock, setup and hold, on seed 3 (core 91.37, egress
+   161.63, ingress 165.51 and SRAM 135.78 MHz), and a bitstream was
+   packed from that run; on seeds 1, 2 and 4 it misses the core (79.96 to
+   87.76 MHz) or egress (141.54 to 143.80 MHz). The overlay variant
+   reaches a core clock of 71.02 and 85.71 MHz on seeds 1 and 4 and did
+   not finish routing on seeds 2 and 3. The remaining core paths are the
+   table's feed-forward syndromes, write data and injection decode, whose
+   routes cross a block RAM row (-0.47 to -2.97 ns), and the dispatcher;
+   egress misses in the merger's head flags and in the next-state logic
+   of the lane FIFOs' registered read address (-0.29 to -1.24 ns). The attempts of this release are recorded in
+   `runs/pnr-integration.md` and `runs/release-1.0.md`: merger head
+   registers, registered dispatcher and shifter enables, the receiver's
+   and transmitter's look-ahead decodes, the SRAM set compare in two
+   steps, registered FIFO read addresses and half-word select copies.
+   Clearing unread table banks through the block RAM output reset
+   removed the select paths but left the overlay variant unroutable, and
+   was left out.
+2. **The overlay variant keeps egress busy 93.67 % of word times with
    back-to-back 64-byte packets at the largest header**, against 99 %
-   (`burst`, commit 83d9526). The derivation of the specification (D11,
-   D13) leaves that build 1 word of margin with the sender at its assumed
-   20-word reaction, which the pipeline's variance takes. At depth 7 the
-   overlay variant reaches 85.89 %, short by design until the unloaded
-   latency falls by 10 word times. The label variant and every long-frame
-   case meet their targets.
-3. **The 2 µs bound rests on one argued step.** The admission limit takes
-   a frame's own charge as the slack for payload of frames ahead that
-   arrives after its credit is granted (specification, D10). Every frame
-   of every run met the bound, but the step is not proven for every
-   arrival order.
-4. **The register file and host bridge are not held in a region.** Held
-   near bank 7 their table staging registers overused the routing where
-   it meets the table (`runs/shell-placement.md`). Every other shell unit
-   is held in the same region in both variants, and the shell netlist is
-   identical by construction, but one or two LUTs whose names join two
-   units' logic land one to four tiles outside their region in four of
-   the seven routed release runs, so `flow/compare_shell.py` fails on
-   them. Fixing the shell cell by cell from one run in another aborted
-   nextpnr 0.11 in annealing.
-5. **The netlist smoke test does not build on the current netlist.** It
-   passed both variants at commit 900a206, but since the SRAM data pins
-   use `BB` buffers driven from tristate registers in their I/O cells,
-   Verilator rejects the tristate of the `TRELLIS_IO` model in the
-   flattened netlist (`make smoke`).
-6. **The FIFO proofs are undecided.** The reset handshake, toggle and gray
-   count proofs close without a bound, but the gray-pointer FIFO proofs
-   stayed undecided after an hour each (bounded runs of 45 steps pass),
-   and they were run on the FIFO of commit 88c4dad, before its read
-   stage was rebuilt. The proofs also show that a domain reset asserted
-   again in the tail of the previous reset handshake is served late,
-   after the other side has resumed (`runs/formal-crossings.md`).
-7. **The QSPI read path is over its budget** with the assumed figures of
-   the I/O buffers and clock tree, which take 6.0 of the 8.0 ns the host
-   leaves at 50 MHz (`runs/budgets.md`). The link skew figures are zero
-   by construction, because nextpnr gives every pair the same wire
-   delays, so those checks catch structural changes only.
-8. **The seven-layer label assembler grows by 10.3 % in placed cells**,
-   just over the tenth allowed (`runs/walk-rate.md`).
-9. **Units that miss their out-of-context aim** of a third above their
-   clock on some seeds: the egress read path (173.73 MHz against 200,
-   `runs/ooc-egress.md`), the label dispatcher (117.25 and 119.86 MHz on
-   seeds 1 and 2 against 120) and the credit driver (187.58 MHz on seed 2
-   against 200, `runs/credit-rtl.md`), and the SRAM controller (168.66 MHz
-   on seed 2 against 178, `runs/sram-timing.md`).
-10. **Counting.** Every frame and counter update that the engine loses is
-    counted (`DROP_FLUSH`, `COUNTER_LOST`), except a frame whose SOF is
-    lost with the link before the receiver, which the engine cannot see.
-11. **A frame cut by loss of lock can count as a mismatch.** Whether it
-    counts under `DROP_FLUSH` or `DROP_MISMATCH` depends on where the slip
-    falls, and label `retrain` fails its drop counts on seed 1 for it.
-12. **Not yet run or modelled:** every scenario on seeds 2 and 3, the
-    rate runs at the 20-word reaction, place and route at `MAX_DEPTH` 7,
-    the credit ledger in the Murphi dispatch model, a frame refused whole
-    by a full ingress FIFO (its credit is returned), write-off entries in
-    the lane testbench, the credit scenarios in the coverage run, and
-    `make release` end to end from a clean clone. A credit invented by a
-    bit error may persist unspent (`runs/credit-tb.md`), and the grant
-    reads a count three core cycles old, which only the argument of
-    known issue 3 covers.
+   (`rate_small` and `burst` on seeds 1 to 3). Since T_u takes in the
+   spread of the clock phases (specification, D7), the capacity bound of
+   D11 at depth 6 is 7 words of sender reaction against the assumed 20,
+   so the shortfall is by design until the unloaded latency falls by 7
+   word times. At depth 7 the bound is below zero. The label variant and
+   every long-frame case meet their targets.
+3. **The 2 µs bound rests on one argued step at full size.** The
+   admission model checks it cycle by cycle at the overlay depth 6
+   figures divided by 8, before T_u took in the phase spread (worst 23
+   words ahead against a bound of 25), and at full size and in the other
+   builds it is argued (specification, D10). Every frame of every run met
+   the bound.
+4. **Overlay routing does not always converge.** Seeds 2 and 3 of the
+   overlay variant were still overusing wires when they were stopped. The
+   overuse sits where the table write path, the register file and lane
+   0's assembler meet, left of the middle of block RAM row 46.
+5. **Units that miss their out-of-context aim:** the egress read path
+   (186 to 188 MHz against 200, limited by a block RAM's clock-to-output
+   into the landing register, `runs/fifo-read-address.md`) and the label
+   dispatcher on seed 1 (115.13 MHz against 120, `runs/ooc-lane.md`).
+6. **The seven-layer label assembler grows by 10.3 % in placed cells**,
+   just over the tenth allowed (`runs/walk-rate.md`), and place and route
+   at `MAX_DEPTH` 7 was not run.
+7. **Counting.** Every frame and counter update that the engine loses is
+   counted (`DROP_FLUSH`, `COUNTER_LOST`), except a frame whose SOF is
+   lost with the link before the receiver. A frame cut by loss of lock
+   more than two words after a slipped EOF keeps its CRC or length cause.
+8. **Checks that rest on assumptions.** The QSPI read path meets its
+   budget by 0.15 ns on an assumed 0.5 ns clock-to-output of the I/O
+   registers. The link skew figures are zero by construction, because
+   nextpnr gives every pair the same wire delays. The crossing proofs
+   run at the smallest sizes, and words taken in the first three writer
+   edges of a pending reader reset may be lost (the proof bounds how
+   many). The transmitter change of 7f0b2f5 was proved equal to the old
+   one only with a simplified CRC.
+9. **Not yet run or modelled:** place and route at `MAX_DEPTH` 7, the
+   credit ledger model with more than one event per run, a flush while
+   the shifter's spare register holds a beat (two planted faults in that
+   rule pass every test), the merger's `busy` output tied low (caught by
+   no testbench), and the admission model at the present T_u. A credit
+   invented by a bit error may persist unspent while the sender always
+   holds a credit.

@@ -72,5 +72,5 @@ label SRAM clock on seed 4.
 
 Overlay seed 2 of the 18c1eb7 round and overlay seeds 1 and 2 of the
 958b9d4 round did not finish routing and were stopped. The placement
-pictures `runs/placement-label.png` and `runs/placement-overlay.png` are
-of label seed 1 and overlay seed 2 of `build/pnr-r3`.
+pictures of these runs have since been replaced by those of the release
+runs (`runs/release-1.0.md`).

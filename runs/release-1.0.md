@@ -72,4 +72,71 @@ The scenarios found two faults and one testbench bug:
 
 With the new T_u, `make scenarios` on the working tree of 1f05987 passed
 every run on seeds 1 to 3 except overlay `burst` at depth 6 (93.64 % of
-egress against 99 %, as D11 now predicts).
+egress against 99 %, as D11 now predicts) and overlay `errors_descriptor`
+on seed 2, whose vector generator failed until 4d7f582.
+
+The registered FIFO read address (daddbbd) was merged after these, at
+720e1fc.
+
+## Second run, commit 720e1fc
+
+| Stage | Result | Seconds |
+|---|---|---|
+| synth | pass | 106 |
+| pnr | fail, 6 of 8 runs routed and the label variant meets every clock on seed 3 only | 1,355 |
+| crossings | pass on the 6 routed runs, fail on the 2 without a routed SDF | 52 |
+| budgets | pass on the 6 routed runs, fail on the 2 without a routed SDF | 21 |
+| rates | fail, overlay `rate_small` 93.67 % egress against 99 % | 244 |
+| coverage | 97.8 % of 2,804 lines; the stage fails because overlay `burst` fails | 650 |
+| formal | pass, 40 runs, 0 problems | 880 |
+| scenarios | fail, overlay `burst` at depth 6 on each seed, every other run of 153 passes | 302 |
+
+Routed figures from `flow/sta.py`, in MHz:
+
+| Run | Core (90) | Egress (150) | Ingress (150) | SRAM (133.33) |
+|---|---|---|---|---|
+| label seed 1 | 84.80 | **153.44** | **177.75** | **152.07** |
+| label seed 2 | 87.76 | 141.54 | 145.20 | **138.18** |
+| label seed 3 | **91.37** | **161.63** | **165.51** | **135.78** |
+| label seed 4 | 79.96 | 143.80 | **167.31** | **147.58** |
+| overlay seed 1 | 71.02 | **152.60** | **164.20** | **151.77** |
+| overlay seed 2 | not routed, 153 overused wires at router iteration 440, stopped | | | |
+| overlay seed 3 | not routed, 574 overused wires at router iteration 106, stopped | | | |
+| overlay seed 4 | 85.71 | 126.42 | **162.02** | **150.31** |
+
+Label seed 3 meets every clock, the reference and QSPI clocks included,
+with no hold violation, and `flow/pnr.sh` packed its bitstream
+(`pnr: bitstream build/pnr/label-seed3/encap.bit`, built and not
+committed). No other run meets every clock. The two overlay runs were
+stopped by hand after 22 minutes, while the release waited on them.
+
+```
+pnr: Clock $glbnet$clk_core: period 11.11 ns, 60776 endpoints, 0 failing, worst slack 0.17 ns (91.37 MHz), total 0.0 ns
+pnr: Clock $glbnet$u_shell.clk_egress: period 6.67 ns, 9938 endpoints, 0 failing, worst slack 0.48 ns (161.63 MHz), total 0.0 ns
+pnr: Clock $glbnet$u_shell.clk_ingress: period 6.67 ns, 5324 endpoints, 0 failing, worst slack 0.62 ns (165.51 MHz), total 0.0 ns
+pnr: Clock $glbnet$u_shell.clk_sram: period 7.50 ns, 4012 endpoints, 0 failing, worst slack 0.14 ns (135.78 MHz), total 0.0 ns
+pnr: bitstream build/pnr/label-seed3/encap.bit
+```
+
+The shell held in its regions in all eight runs, both variants:
+
+```
+compare_shell: shell netlists identical, 17989 cells
+compare_shell: 73 cells named in a shell unit belong to other logic and stay free
+compare_shell: build/pnr/label-seed1: 9519 shell cells in their regions, 0 outside
+compare_shell: build/pnr/overlay-seed4: 9519 shell cells in their regions, 0 outside
+```
+
+What fails in the routed runs:
+
+- Core: the table's feed-forward syndromes (-0.68 and -1.40 ns, label
+  seeds 1 and 4), its write data into a block's data input (-2.97 ns,
+  overlay seed 1), the injection decode (-0.56 ns, overlay seed 4) and a
+  dispatcher stage queue (-0.28 ns, label seed 2).
+- Egress: the merger's head flag (-0.40 ns, label seed 2) and the next
+  state of the lane FIFOs' registered read address (-0.29 and -1.24 ns,
+  label and overlay seed 4).
+- Ingress, label seed 2 only, and no SRAM path.
+
+The placement pictures `runs/placement-label.png` (label seed 3) and
+`runs/placement-overlay.png` (overlay seed 4) are of this run.
