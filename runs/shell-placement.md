@@ -66,3 +66,30 @@ by `flow/compare_shell.py`, which `make pnr` runs on every routed folder.
 
 Block RAMs of the shell are fixed to sites by the floorplan in both
 variants, as before.
+
+## Cells named after other logic, and cells left outside
+
+The release runs at 206728e left 4 to 22 shell cells outside their
+regions in every run (`make release`, seeds 1 to 4). Each was a register
+of `rtl/shell/reg_file.sv` or a LUT of its read path that synthesis had
+named after a counter or QSPI net (`u_counters.u_ctrl.slice_head`,
+`u_qspi.request`), except one `u_ingress_io.taps_meta` register one tile
+outside the ingress strip. Two changes followed (8566474):
+
+- The floorplan leaves free every register whose source is another shell
+  file and every LUT whose whole fan-out leaves its unit without reaching
+  a register, I/O cell or block RAM of it, and `flow/compare_shell.py`
+  derives the same list from the synthesized netlist and fails if the two
+  differ or if the variants differ.
+- `flow/pre_route.py` moves a held cell that the placer left outside its
+  region to the nearest legal free site inside, before routing.
+
+On the placements of the integration netlist at seed 2 (placement only)
+the first change left 1 cell outside in the overlay variant and the
+second moved it in. In the release run at 720e1fc every held cell of all
+eight runs lay in its region (9,519 cells, 73 left free).
+
+| Check | Bad input | Result |
+|---|---|---|
+| Floorplan list against the netlist | a run folder whose free-cell list lacks one name | `the floorplan left other cells free than the netlist gives`, exit 1 |
+| Missing list | a run folder without `shell_glue.csv` | `no list of free cells from the floorplan`, exit 1 |
