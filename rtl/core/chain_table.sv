@@ -181,38 +181,40 @@ module chain_table (
   end
 
   // Bank selects, the read enables two cycles on to meet the output registers
-  // Each half word gets its own copy, so a select sits beside the 36 merge
-  // LUTs of its slice instead of driving all 72 across the row.
-  logic [WORDS-1:0][BANKS-1:0]                     select_early;
-  (* replica *) logic [WORDS-1:0][1:0][BANKS-1:0] select;
+  logic [WORDS-1:0][BANKS-1:0] select_early;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     select_early <= row_enable;
-    for (int w = 0; w < WORDS; w++)
-      for (int h = 0; h < 2; h++)
-        select[w][h] <= select_early[w];
-  end
 
   // Select the bank of every word from the output registers
   // A block that was not read keeps its last word, so each bank is gated by
-  // its own select rather than zeroed by the block's reset.
-  logic [WORDS-1:0][71:0] selected;
+  // its own select rather than zeroed by the block's reset. Each half word
+  // gets its own copy of the selects, so a select sits beside the 36 merge
+  // LUTs of its slice instead of driving all 72 across the row.
+  wire [WORDS-1:0][71:0] selected;
 
-  always_comb
-    for (int w = 0; w < WORDS; w++) begin
-      logic [71:0]       word;
-      logic [BANKS-1:0]  pick;
-      word = '0;
-      for (int h = 0; h < 2; h++) begin
-        pick = select[w][h];
-        for (int b = 0; b < BANKS; b++) begin
-          logic [WORDS-1:0][71:0] bank_words;
-          bank_words = block_data[b];
-          word[36*h +: 36] |= bank_words[w][36*h +: 36] & {36{pick[b]}};
-        end
+  for (genvar w = 0; w < WORDS; w++) begin : g_merge
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      (* replica *) logic [BANKS-1:0] select;
+      logic [BANKS-1:0][35:0] bank_half;
+      logic [35:0] half;
+
+      always_ff @(posedge clk)
+        select <= select_early[w];
+
+      for (genvar b = 0; b < BANKS; b++) begin : g_bank
+        assign bank_half[b] = block_data[b][w][36*h +: 36];
       end
-      selected[w] = word;
+
+      always_comb begin
+        half = '0;
+        for (int b = 0; b < BANKS; b++)
+          half |= bank_half[b] & {36{select[b]}};
+      end
+
+      assign selected[w][36*h +: 36] = half;
     end
+  end
 
   // Take the syndrome of the pointer word
   always_ff @(posedge clk) begin
