@@ -76,10 +76,14 @@ be kept between runs.
 ## Status
 
 This is the state of release 1.0. Its figures come from `make release`
-run from a clean clone at commit 720e1fc (`runs/release-1.0.md`); the
-commits after it change only documents and run records. An earlier run at
-206728e found the faults fixed in between, and each run record in `runs/`
-names its own commit, seed and command.
+run from a clean clone at commit 720e1fc, and from place and route of both
+variants (`make pnr`, `make crossings`, `make budgets`) run again from a
+clean clone at commit 1938f88, which rewrote the table's half-word bank
+merge for Icarus with the same logic (`runs/release-1.0.md`). At 1938f88
+CI, the four-state run and the table's unit testbenches were also run
+again; the commits after it change only documents and run records. An
+earlier run at 206728e found the faults fixed in between, and each run
+record in `runs/` names its own commit, seed and command.
 
 | Requirement | State | Evidence |
 |---|---|---|
@@ -92,15 +96,15 @@ names its own commit, seed and command.
 | Retrain within 100 µs without a reload | met | `clock_loss` and `retrain` on seeds 1 to 3 |
 | Protocol models of dispatch and merge, the counter pipeline and the credit ledger | met, `make model` passes 27 runs | `runs/model-dispatch.md`, `runs/model-credit.md` |
 | Crossing library proved | met, every proof decided without a bound, the seven planted crossing faults caught | `make formal`, `runs/formal-crossings.md` |
-| Both variants placed and routed at full size with real I/O, shell in the same regions | 6 of 8 runs route; the shell netlist is identical and every held shell cell lies in its region | `make pnr`, `runs/release-1.0.md` |
-| Every clock closed at full size, both variants | label variant on seed 3 only; overlay on no seed | `runs/release-1.0.md`, known issue 1 |
-| Every crossing bounded in the routed delays | met in every routed run | `make crossings` |
+| Both variants placed and routed at full size with real I/O, shell in the same regions | the label variant routes on 4 of 4 seeds at 1938f88; the overlay variant routed on seeds 1 and 4 at 720e1fc and on none at 1938f88; the shell netlist is identical and every held shell cell lies in its region | `make pnr`, `runs/release-1.0.md` |
+| Every clock closed at full size, both variants | label variant met, setup and hold, on seeds 1 and 2 of four at 1938f88; overlay on no seed | `runs/release-1.0.md`, known issue 1 |
+| Every crossing bounded in the routed delays | met in every routed run (4 of 4 label runs at 1938f88, 6 routed runs at 720e1fc); the check fails on each run without a routed design | `make crossings` |
 | Timing budget of every external interface | met in every routed run, with the assumed figures marked | `doc/interface.rst`, `make budgets` |
 | Each unit alone a third faster than its clock | met for the chain core, the merger, both assemblers, the shifter, both link units, the credit driver and the SRAM controller; missed by the egress read path (about 187 MHz against 200) and the label dispatcher on one seed (115.13 MHz) | known issue 5 |
 | Line coverage of the RTL at least 90 % | met, 97.8 % of 2,804 lines | `make coverage` |
 | Smoke test of the synthesized netlist | met, 48 of 48 frames in both variants | `make smoke`, `runs/netlist-smoke.md` |
-| Four-state run, no unknown control output after reset | met, 7 of 7 in both variants | `make fourstate` |
-| Bitstreams packed from routed runs that meet timing | label seed 3 only | known issue 1 |
+| Four-state run, no unknown control output after reset | met, 7 of 7 in both variants at 1938f88 (the release run at 720e1fc failed to elaborate the table in Icarus) | `make fourstate` |
+| Bitstreams packed from routed runs that meet timing | label seeds 1 and 2 at 1938f88 (built, not committed) | known issue 1 |
 | Hand-off documents | written: pin and bank plan, clock and reset plan, floorplan | `doc/` |
 | Planted faults caught | 4 of 4 live faults in CI, 3 more listed as equivalent with their reasons | `tests/cases/mutants.csv`, `make mutants` |
 
@@ -109,18 +113,20 @@ names its own commit, seed and command.
 Each item gives its best figure and its cause. Items 1, 2 and 5 are
 targets that are not met.
 
-1. **Timing at full size is met only by the label variant on seed 3.**
-   At commit 720e1fc (`make release`, seeds 1 to 4) the label variant
-   meets every clock, setup and hold, on seed 3 (core 91.37, egress
-   161.63, ingress 165.51 and SRAM 135.78 MHz), and a bitstream was
-   packed from that run; on seeds 1, 2 and 4 it misses the core (79.96 to
-   87.76 MHz) or egress (141.54 to 143.80 MHz). The overlay variant
-   reaches a core clock of 71.02 and 85.71 MHz on seeds 1 and 4 and did
-   not finish routing on seeds 2 and 3. The remaining core paths are the
-   table's feed-forward syndromes, write data and injection decode, whose
-   routes cross a block RAM row (-0.47 to -2.97 ns), and the dispatcher;
-   egress misses in the merger's head flags and in the next-state logic
-   of the lane FIFOs' registered read address (-0.29 to -1.24 ns). The attempts of this release are recorded in
+1. **Timing at full size is met by the label variant only.** At commit
+   1938f88 (`make pnr`, seeds 1 to 4) the label variant meets every
+   clock, setup and hold, on seeds 1 and 2 (core 96.37 and 92.60, egress
+   159.49 and 156.89, ingress 170.39 and 153.16, SRAM 138.87 and 139.24
+   MHz), and bitstreams were packed from both runs; seeds 3 and 4 miss
+   the core (88.54, 86.53 MHz) and egress (149.34, 146.26 MHz).
+   The overlay variant routed on seeds 1 and 4 at 720e1fc (core 71.02
+   and 85.71 MHz, egress 152.60 and 126.42 MHz) and on none of the four
+   seeds at 1938f88, where the runs were stopped with 107 to 812 overused
+   wires after 102 to 562 router iterations. The remaining core paths are the table's feed-forward
+   syndromes, write data and injection decode, whose routes cross a
+   block RAM row, and the dispatcher; egress misses in the merger's head
+   flags and in the next-state logic of the lane FIFOs' registered read
+   address. The attempts of this release are recorded in
    `runs/pnr-integration.md` and `runs/release-1.0.md`: merger head
    registers, registered dispatcher and shifter enables, the receiver's
    and transmitter's look-ahead decodes, the SRAM set compare in two
@@ -142,8 +148,9 @@ targets that are not met.
    words ahead against a bound of 25), and at full size and in the other
    builds it is argued (specification, D10). Every frame of every run met
    the bound.
-4. **Overlay routing does not always converge.** Seeds 2 and 3 of the
-   overlay variant were still overusing wires when they were stopped. The
+4. **Overlay routing does not always converge.** Seeds 2 and 3 at
+   720e1fc and all four seeds at 1938f88 were still overusing wires when
+   they were stopped. The
    overuse sits where the table write path, the register file and lane
    0's assembler meet, left of the middle of block RAM row 46.
 5. **Units that miss their out-of-context aim:** the egress read path

@@ -88,8 +88,13 @@ The registered FIFO read address (daddbbd) was merged after these, at
 | budgets | pass on the 6 routed runs, fail on the 2 without a routed SDF | 21 |
 | rates | fail, overlay `rate_small` 93.67 % egress against 99 % | 244 |
 | coverage | 97.8 % of 2,804 lines; the stage fails because overlay `burst` fails | 650 |
+| smoke | pass, 48 of 48 frames in both variants | 689 |
+| fourstate | fail, Icarus 13 rejects the two variable indexes of the new half-word select array in the table | 1 |
+| model | pass, 27 of 27 | 326 |
 | formal | pass, 40 runs, 0 problems | 880 |
 | scenarios | fail, overlay `burst` at depth 6 on each seed, every other run of 153 passes | 302 |
+
+The run took 2,017 s.
 
 Routed figures from `flow/sta.py`, in MHz:
 
@@ -140,3 +145,42 @@ What fails in the routed runs:
 
 The placement pictures `runs/placement-label.png` (label seed 3) and
 `runs/placement-overlay.png` (overlay seed 4) are of this run.
+
+## Place and route again, commit 1938f88
+
+The four-state run of the release at 720e1fc failed because Icarus 13
+rejects the two variable indexes of the table's half-word select array.
+1938f88 builds the same merge in generate blocks, each with its own
+select register. The chain and walk unit testbenches, the four-state run
+(7 of 7 in both variants) and CI (389 s, on a clean clone with an empty
+HOME) pass at that commit. The synthesized netlist differs, so place and
+route, the crossing check and the budgets were run again from a clean
+clone (`make pnr`, `make crossings`, `python3 flow/budgets.py`):
+
+| Run | Core (90) | Egress (150) | Ingress (150) | SRAM (133.33) | Result |
+|---|---|---|---|---|---|
+| label seed 1 | **96.37** | **159.49** | **170.39** | **138.87** | every clock met, bitstream packed |
+| label seed 2 | **92.60** | **156.89** | **153.16** | **139.24** | every clock met, bitstream packed |
+| label seed 3 | 88.54 | 149.34 | **164.58** | **137.82** | |
+| label seed 4 | 86.53 | 146.26 | **158.13** | **156.42** | |
+| overlay seeds 1 to 4 | not routed, 107 to 812 overused wires after 102 to 562 router iterations, stopped | | | | |
+
+The reference and QSPI clocks pass in every label run, and no label run
+has a hold violation (`flow/pnr_summary.py`). The crossing check and the
+budgets pass on all four label runs, and the crossing check fails on the
+four overlay runs, which have no routed design. Every held shell cell
+lies in its region in all eight placements.
+
+```
+pnr: Clock $glbnet$clk_core: period 11.11 ns, 60776 endpoints, 0 failing, worst slack 0.73 ns (96.37 MHz), total 0.0 ns
+pnr: bitstream build/pnr/label-seed1/encap.bit
+pnr: bitstream build/pnr/label-seed2/encap.bit
+crossings: PASS build/pnr/label-seed1, 0 problems
+budgets: 0 of 4 runs failed
+compare_shell: build/pnr/overlay-seed4: 9519 shell cells in their regions, 0 outside
+```
+
+The overlay variant routed on seeds 1 and 4 of the same design at
+720e1fc, and on none here, so its routing is on the edge of what router2
+can resolve where the table write path, the register file and lane 0's
+assembler meet. It was not run on other seeds.
