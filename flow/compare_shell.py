@@ -4,7 +4,7 @@ import argparse
 import json
 import sys
 
-from shell_regions import FABRIC, SHELL_REGIONS, foreign, free_cells, region_of
+from shell_regions import FABRIC, SHELL_REGIONS, foreign, free_cells, inside, region_of
 
 
 def shell_module(path):
@@ -79,8 +79,7 @@ def outside_regions(run, glue):
             if region is None:
                 continue
             counts[region] += 1
-            x0, y0, x1, y1 = SHELL_REGIONS[region][0]
-            if not (x0 <= int(x) <= x1 and y0 <= int(y) <= y1):
+            if not inside(region, int(x), int(y)):
                 outside.append(f"{name} at x {x}, y {y}, outside {region}")
     return counts, outside
 
@@ -108,7 +107,7 @@ def main():
         failed |= bool(problems)
         print(f"compare_shell: {folder}: {count} shell cells in the flattened netlist, {len(problems)} problems")
 
-    # Find the LUTs that the floorplan leaves free, the same in both variants
+    # Find the cells that the floorplan leaves free, the same in both variants
     glue = [netlist_glue(f"{folder}/encap.json") for folder in arguments.synth]
     if glue[0] != glue[1]:
         print(f"compare_shell: ERROR the variants leave different cells free: {sorted(glue[0] ^ glue[1])[:4]}")

@@ -10,7 +10,7 @@ import os
 import sys
 
 sys.path.insert(0, "flow")
-from shell_regions import FABRIC, SHELL_REGIONS, region_of  # noqa: E402
+from shell_regions import FABRIC, inside, region_of  # noqa: E402
 
 # Read the cells that the floorplan left free
 free = set()
@@ -27,9 +27,8 @@ for name, cell in ctx.cells:
     region = region_of(name)
     if region is None:
         continue
-    x0, y0, x1, y1 = SHELL_REGIONS[region][0]
     location = ctx.getBelLocation(cell.bel)
-    if not (x0 <= location.x <= x1 and y0 <= location.y <= y1):
+    if not inside(region, location.x, location.y):
         strays.append((name, region))
 
 # Move each to the nearest legal free site inside its region
@@ -42,14 +41,13 @@ if strays:
 moved = 0
 for name, region in strays:
     cell = ctx.cells[name]
-    x0, y0, x1, y1 = SHELL_REGIONS[region][0]
     old = cell.bel
     strength = cell.belStrength
     here = ctx.getBelLocation(old)
     candidates = []
     for bel in sites.get(cell.type, []):
         location = ctx.getBelLocation(bel)
-        if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+        if inside(region, location.x, location.y):
             candidates.append((abs(location.x - here.x) + abs(location.y - here.y), bel))
     candidates.sort(key=lambda pair: pair[0])
     for _, bel in candidates:

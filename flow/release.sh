@@ -8,12 +8,13 @@ rm -f "$log"/*.result
 
 # Run one stage, keep going after a failure, and time it
 stage() {
-  local name=$1 start status
+  local name=$1 start status seconds
   echo "release: $name started"
   start=$(date +%s)
   if make "$name" > "$log/$name.log" 2>&1; then status=PASS; else status=FAIL; fi
-  echo "$status $(( $(date +%s) - start ))" > "$log/$name.result"
-  echo "release: $name $status in $(( $(date +%s) - start )) s, log $log/$name.log"
+  seconds=$(( $(date +%s) - start ))
+  echo "$status $seconds" > "$log/$name.result"
+  echo "release: $name $status in $seconds s, log $log/$name.log"
 }
 
 # Synthesize first, so that no later stage starts its own synthesis beside another

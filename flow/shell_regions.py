@@ -23,6 +23,12 @@ def region_of(name):
     return None
 
 
+def inside(region, x, y):
+    """Whether tile x, y lies in a region's box"""
+    x0, y0, x1, y1 = SHELL_REGIONS[region][0]
+    return x0 <= x <= x1 and y0 <= y <= y1
+
+
 # Shell sources of each region's units
 # A register whose source is another shell file carries a unit's name only
 # because synthesis named it after a net of that unit.
