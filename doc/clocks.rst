@@ -102,10 +102,11 @@ part in a reset, so every reset source is a register.
 Release after configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-#. The reference domain counts 16 cycles (640 ns) from the end of
-   configuration and then leaves reset. From here the register file
-   answers the host, and you poll ``ID`` until its upper half reads
-   0xEC47.
+#. The reference domain counts 16 cycles from the end of configuration
+   and leaves reset through its two-flop synchronizer 18 cycles (0.72 µs)
+   after it. The engine does not drive ``qspi_io`` before then, and you
+   start the first transfer no earlier than 0.72 µs after configuration.
+   From here the register file answers the host.
 #. The core and SRAM domains leave reset 2 of their own cycles after
    their PLL's synchronized lock rises.
 #. The egress gearing waits for 8 reference cycles of egress PLL lock
@@ -161,6 +162,13 @@ reset as a unit: both sides see the OR of both domains' resets, each side
 releases through its own synchronizer, and the writer sees full and the
 reader empty until both sides are out of reset (Encapsulation engine
 specification, section Flush and crossing resets).
+
+The library's pulse crossing (``pulse_sync``), which no crossing of the
+engine uses at present, gives one destination pulse of one cycle for
+each source pulse of one cycle, for source pulses at least
+ceil((4 destination periods + 2 source periods) / source period) + 1
+source cycles apart. Its output is low in reset, and a reset of either
+side loses at most the pulse in flight and never makes one.
 
 ``make crossings`` checks every routed run under ``build/pnr`` against
 that table with ``flow/crossings.py``. For each run it reads the SDF, the

@@ -90,7 +90,9 @@ Ingress frame
 Egress frame
   header (H bytes), the packet's first S - 4 bytes, then a CRC-32 of the
   same kind over everything before it. The CRC is therefore the outer
-  Ethernet FCS. The frame takes ``ceil((H + S) / 8)`` words.
+  Ethernet FCS. The frame takes ``ceil((H + S) / 8)`` words. A frame
+  ended with ABORT carries a prefix of this frame, and bytes of its last
+  data word past the bytes received are zero.
 
 Ingress frame checks
   An ingress frame that fails its CRC, or whose EOF disagrees with S, is
@@ -182,7 +184,8 @@ Bits     Field       Use
 13       cw          add the pseudowire control word (read from the head
                      entry only)
 15:14    tags        number of 802.1Q tags, 0 to 2 (read from the last entry
-                     only, 3 is treated as 2)
+                     only, 3 is treated as 2). One tag is taken from bytes
+                     20 to 23
 35:16    label       MPLS label
 38:36    tc          traffic class
 39       tc_class    use the descriptor class as TC instead of ``tc``
@@ -516,7 +519,7 @@ Registers are 32 bits wide and addressed by word.
      - EVENTS
      - W1C
      - 0
-     - 0 link loss, 1 ECC corrected, 2 ECC uncorrectable, 3 drop
+     - 0 link loss (including a soft ingress reset of a locked link), 1 ECC corrected (walks), 2 ECC uncorrectable (walks and scrubber), 3 drop
    * - 0x0004
      - IRQ_MASK
      - RW
@@ -536,12 +539,12 @@ Registers are 32 bits wide and addressed by word.
      - TABLE_COMMIT
      - RW
      - 0
-     - write: 11:0 pointer, 31 go. read: 11:0 pointer, 28 done, 29 not ready, 30 busy
+     - write: 11:0 pointer, 31 go. read: 11:0 pointer, 28 done, 29 not ready, 30 busy. A write without go only stores the pointer and clears done
    * - 0x0021
      - TABLE_INJECT
      - RW
      - 0
-     - 0 enable (next commit only), 3:1 word, 10:4 bit A, 11 bit B enable, 18:12 bit B
+     - 0 enable, 3:1 word, 10:4 bit A, 11 bit B enable, 18:12 bit B. Bit 0 clears after the next performed commit, the other fields keep their value, and a refused commit leaves it armed
    * - 0x0028
      - SCRUB_CORRECTED
      - RO
@@ -551,17 +554,17 @@ Registers are 32 bits wide and addressed by word.
      - DROP_COUNT0-7
      - RO
      - 0
-     - packets dropped or aborted per cause (index 0 unused)
+     - packets dropped or aborted per cause: 1 ECC, 2 pointer, 3 depth, 4 length, 5 CRC, 6 mismatch, 7 flush (index 0 unused)
    * - 0x0038
      - ECC_CORRECTED
      - RO
      - 0
-     - single-bit corrections in walks
+     - walked entries read with at least one corrected word, one count per entry read
    * - 0x0039
      - RETRAINS
      - RO
      - 0
-     - ingress lock losses
+     - ingress lock losses, including a soft ingress reset of a locked link
    * - 0x003A
      - COUNTER_LOST
      - RO

@@ -691,7 +691,9 @@ gives the outcome, or says that the order is free.
      - Not performed. ``TABLE_COMMIT`` shows not ready (bit 29) without
        done. You repeat the commit once ``STATUS`` bit 5 is clear.
    * - ``TABLE_INJECT`` and the following commits
-     - The flip mask applies to the next commit only and is then cleared.
+     - The flip mask applies to the next performed commit only, and then
+       bit 0 clears while the other fields keep their value. A refused
+       commit leaves it armed.
    * - Two packets of one counter set back to back
      - Both are counted. The second update is merged into the
        read-modify-write already in progress.

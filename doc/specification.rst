@@ -331,11 +331,14 @@ Latency and flow control
 The MAC ASIC's egress buffer is sized for 2 µs, so the added latency
 from the first ingress word of a frame at the pins to the first egress
 word of the same frame at the pins must stay under 2 µs at any load.
-Time during which the MAC ASIC holds ``eg_fc`` asserted is the only time
-excluded. The engine meets this with frame-start credits. It grants the
-forwarding ASIC one credit per frame start on ``ing_fc`` and charges each
-credit with the largest header before granting it, so that no frame
-reaches the engine uncharged however slowly the sender reacts. The pulse
+Time during which the MAC ASIC holds ``eg_fc`` asserted, and word times
+in which the sender holds a frame before its descriptor is complete, are
+the only time excluded, because the engine cannot start a header before
+it has the descriptor. The engine meets this with frame-start credits.
+It grants the forwarding ASIC one credit per frame start on ``ing_fc``
+and charges each credit with the largest header before granting it, so
+that no frame reaches the engine uncharged however slowly the sender
+reacts. The pulse
 and pause signalling is in the data formats document, section Links
 (Ingress flow control), and the ledger in section Flush and resets
 (Ingress admission). This section fixes the figures.
@@ -487,7 +490,8 @@ frame under way would otherwise pile up behind it, and that backlog
 would delay later frames after ``eg_fc`` falls, when no time is
 excluded. ``eg_fc`` therefore also asserts the pause on ``ing_fc``,
 through a two-flop synchronizer into the ingress domain, and a hold of
-32 words or more becomes a withdraw. After ``eg_fc`` rises at most about
+32 words or more becomes a withdraw. ``ing_fc`` starts a pause within 10
+ingress words of ``eg_fc`` rising at the engine's pin. After ``eg_fc`` rises at most about
 30 ingress words (23 egress words) of the frame under way still arrive.
 After it falls, egress resumes within 8 word times (D14) while the
 paused sender resumes only after the pause path and its own 24-word
@@ -667,7 +671,9 @@ Errors and drops
 Every dropped or aborted packet is counted once, under the cause of
 ``drop_cause_t``, in ``DROP_COUNT1`` to ``DROP_COUNT7``. A dropped packet
 leaves no trace on egress. An aborted packet has started on egress and
-is ended there with ABORT. Neither updates its counter set.
+is ended there with ABORT. Neither updates its counter set. A frame
+dropped as uncharged is counted only in ``UNCHARGED_FRAMES`` and sets no
+``EVENTS`` bit.
 
 .. list-table::
    :header-rows: 1
@@ -682,7 +688,8 @@ is ended there with ABORT. Neither updates its counter set.
    * - Head or next pointer with bank 6 or 7
      - ``DROP_POINTER``
      - dropped
-   * - ``MAX_DEPTH`` entries read without ``last``
+   * - ``MAX_DEPTH`` entries read without ``last`` (the pointer of the
+       ``MAX_DEPTH``-th entry is not checked)
      - ``DROP_DEPTH``
      - dropped
    * - S outside 64 to 9,216
@@ -746,15 +753,17 @@ Reset of one domain alone
 Domain     Effect
 =========  ====================================================================
 Reference  Only at configuration. Every other domain is held in reset until
-           it ends. QSPI reads return zero and writes are ignored, so the
-           host polls ``ID`` until its upper half reads 0xEC47.
+           it ends. The reference domain leaves reset 0.72 µs after
+           configuration, at a moment unrelated to ``qspi_sck``, and the
+           engine does not drive ``qspi_io`` before then, so you start the
+           first transfer no earlier than 0.72 µs after configuration.
 QSPI       The shift logic is reset while ``qspi_cs_n`` is high, so every
            transfer starts clean. A transfer cut short by ``qspi_cs_n`` has
            no effect.
 Core       Flush (formats document, section Flush and resets). ``ing_fc``
            withdraws every credit, the open egress frame is ended with ABORT, the
-           lanes, order FIFO and lane output FIFOs are emptied. Table and
-           counter commands answer not ready. A table commit in progress
+           lanes, order FIFO and lane output FIFOs are emptied. Table
+           commands answer not ready. A table commit in progress
            is either written whole or not at all, and reads back without
            ``done``.
 SRAM       Traffic goes on. Lanes discard their counter updates while the
@@ -782,8 +791,8 @@ by that plain output register, not through the output gearing, so it is
 high whenever the ingress domain is in reset, even while the gearing
 restarts. The egress link sends no data while the merger or the core is
 in reset. The register file answers table commands with ``TABLE_COMMIT``
-bit 29 and counter commands with ``COUNTER_STATUS`` bit 2 while the core
-or SRAM domain is in reset. The first access after a reset ends is
+bit 29 while the core domain is in reset, and counter commands with
+``COUNTER_STATUS`` bit 2 while the SRAM domain is in reset. The first access after a reset ends is
 accepted normally. A SOF in the first word after a credit pulse ends, a
 table commit in the first reference cycle after the core leaves reset
 and a counter read in the first cycle after the SRAM domain leaves reset
@@ -872,7 +881,7 @@ design.
    * - QSPI reset
      - reference, QSPI
      - asynchronous assertion and release
-     - released only while the QSPI clock is stopped, because the host starts no transfer before the reference domain is up
+     - released 0.72 µs after configuration, before the host's first transfer, so the QSPI clock is stopped at the release
    * - Status levels (locks, in-reset, flow control)
      - all to reference
      - two-flop level
