@@ -6,13 +6,13 @@ VARIANTS := label overlay
 SEEDS ?= 1 2 3 4
 PYTHON ?= python3
 
-.PHONY: test lint model-test unit tb $(addprefix tb-,$(VARIANTS)) synth pack pins mutants pnr crossings budgets rates scenarios model ooc coverage fourstate smoke formal release clean
+.PHONY: test lint model-test unit tb $(addprefix tb-,$(VARIANTS)) synth pack pins resets mutants pnr crossings budgets rates scenarios model ooc coverage fourstate smoke formal release clean
 
 # CI entry point
 # The stages run four at a time, so CI stays near twenty minutes. Each stage
 # writes its own build folder, and the planted faults need the synthesized
 # netlist for their pin check.
-CI_STAGES := lint model-test unit tb synth pack pins mutants
+CI_STAGES := lint model-test unit tb synth pack pins resets mutants
 
 test:
 	$(MAKE) --no-print-directory -j4 --output-sync=line $(CI_STAGES)
@@ -52,6 +52,11 @@ pack: synth
 pins: synth
 	$(PYTHON) flow/check_pins.py --lpf constraints/encap.lpf --netlist $(BUILD)/synth/label-6/encap.json
 	$(PYTHON) flow/check_pins.py --lpf constraints/encap.lpf --netlist $(BUILD)/synth/overlay-6/encap.json
+
+# Asynchronous sets and resets driven by registers only
+resets: synth
+	bash flow/async_resets_cases.sh $(BUILD)/resets
+	$(PYTHON) flow/check_async_resets.py $(BUILD)/synth/label-6/encap.json $(BUILD)/synth/overlay-6/encap.json
 
 # Planted faults must each be caught
 mutants:
