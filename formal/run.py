@@ -92,6 +92,10 @@ FAULTS = [
     ("F7", "Read stage address ahead while the stage fills", "async_fifo.sv",
      [("read_address <= fetch_next ? fetch_bin_ahead_next", "read_address <= behind_next ? fetch_bin_ahead_next")],
      ["fifo_stage_lemmas", "fifo_stage"]),
+    ("F8", "Request raised only while the other side requests", "crossing_reset.sv",
+     [("else if (pending && !tail && !ack_seen) req <= 1'b1;",
+       "else if (pending && !tail && !ack_seen && req_sync[0]) req <= 1'b1;")],
+     ["reset"]),
 ]
 
 

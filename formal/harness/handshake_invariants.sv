@@ -40,6 +40,21 @@ module handshake_invariants #(
     b_pending_seen_q <= b_pending_seen;
   end
 
+  // Mark a pending flag that an own edge has seen outside the tail, after
+  // which the request is up or the tail of its completed handshake runs
+  reg  a_pending_q = 0, b_pending_q = 0, a_tail_q = 0, b_tail_q = 0, a_armed_q = 0, b_armed_q = 0;
+  wire a_armed = a_pending && (a_edge ? a_pending_q && !a_tail_q : a_armed_q);
+  wire b_armed = b_pending && (b_edge ? b_pending_q && !b_tail_q : b_armed_q);
+
+  always @($global_clock) begin
+    a_pending_q <= a_pending;
+    b_pending_q <= b_pending;
+    a_tail_q    <= a_tail;
+    b_tail_q    <= b_tail;
+    a_armed_q   <= a_armed;
+    b_armed_q   <= b_armed;
+  end
+
   // Each request travels to the other side and back as acknowledge, one
   // wave at a time
   wire [4:0] a_wave = {a_req, b_req_sync[0], b_req_sync[1], a_ack_sync[0], a_ack_sync[1]};
@@ -56,7 +71,7 @@ module handshake_invariants #(
               (a_tail || a_req || a_wave == 5'b00000) &&
               (!a_req || a_pending) &&
               (!a_rst || a_pending) &&
-              (!a_rst || a_tail || a_req) &&
+              (!a_armed || a_req || a_tail) &&
               (!a_tail || !a_wave[4]) &&
               a_held == (a_rst || a_pending || a_req || a_ack_sync[1] || a_req_sync[1] || a_pending_seen);
   wire b_ok = one_step(b_wave) &&
@@ -64,7 +79,7 @@ module handshake_invariants #(
               (b_tail || b_req || b_wave == 5'b00000) &&
               (!b_req || b_pending) &&
               (!b_rst || b_pending) &&
-              (!b_rst || b_tail || b_req) &&
+              (!b_armed || b_req || b_tail) &&
               (!b_tail || !b_wave[4]) &&
               b_held == (b_rst || b_pending || b_req || b_ack_sync[1] || b_req_sync[1] || b_pending_seen);
 

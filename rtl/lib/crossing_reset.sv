@@ -19,7 +19,6 @@ module crossing_reset (
   logic       ack_seen;
   logic       tail;
   logic       complete;
-  logic       request_set;
 
   // Start the handshake flops at zero at configuration. They take no reset,
   // because the own reset must not cut a handshake short.
@@ -28,6 +27,7 @@ module crossing_reset (
     ack_sync     = 2'b00;
     pending_sync = 1'b0;
     tail         = 1'b0;
+    req          = 1'b0;
   end
 
   // Synchronize the other side's request, acknowledge and pending reset
@@ -48,19 +48,20 @@ module crossing_reset (
   // Keep the request low after a handshake until the other side has seen it
   // low, then raise it again. Raising it at once could leave the other
   // side's acknowledge high from the old handshake and end the new one early.
-  assign complete    = req && ack_seen && !rst;
-  assign request_set = rst && !tail;
+  assign complete = req && ack_seen && !rst;
 
   always_ff @(posedge clk)
     if (complete)       tail <= 1'b1;
     else if (!ack_seen) tail <= 1'b0;
 
-  // Raise the request asynchronously so that it reaches the other side even
-  // while the own clock is stopped
-  always_ff @(posedge clk or posedge request_set)
-    if (request_set)           req <= 1'b1;
-    else if (complete)         req <= 1'b0;
-    else if (pending && !tail) req <= 1'b1;
+  // Raise the request on the own clock, one edge after the pending flag.
+  // While the own clock is stopped the pending flag alone holds the other
+  // side. A reset asserted at the edge that ends a handshake can reach the
+  // request and the tail differently, so the request also waits for the
+  // acknowledge to fall and never starts on the old one.
+  always_ff @(posedge clk)
+    if (complete)                           req <= 1'b0;
+    else if (pending && !tail && !ack_seen) req <= 1'b1;
 
   // Hold this side, and clear its state only while the other side is held.
   // The hold is kept in its own register, loaded with the next state of the
