@@ -43,14 +43,21 @@ module clock_reset (
   localparam int SOFT_SRAM    = 3;
 
   // Hold the reference domain for 16 cycles after configuration
-  logic [4:0] power_on;
+  logic [3:0] power_on;
+  logic       power_on_hold;
 
-  initial power_on = 5'd0;
+  initial begin
+    power_on      = 4'd0;
+    power_on_hold = 1'b1;
+  end
 
   always_ff @(posedge clk_ref)
-    if (!power_on[4]) power_on <= power_on + 5'd1;
+    if (power_on_hold) begin
+      power_on      <= power_on + 4'd1;
+      power_on_hold <= power_on != 4'd15;
+    end
 
-  reset_sync ref_reset (.clk(clk_ref), .rst_async(!power_on[4]), .rst(rst_ref));
+  reset_sync ref_reset (.clk(clk_ref), .rst_async(power_on_hold), .rst(rst_ref));
 
   // Release the QSPI domain with the reference domain
   // The QSPI clock only runs during a transfer, so it cannot release a
@@ -127,11 +134,21 @@ module clock_reset (
   sync_bit egress_lock_sync (.clk(clk_ref), .rst(rst_ref), .d(egress_pll_lock), .q(egress_lock));
 
   // Core and SRAM resets follow their PLL lock and soft-reset bit
-  // The synchronized lock is used, so that the reset source is a flop.
-  reset_sync core_reset (.clk(clk_core), .rst_async(rst_ref || !core_lock || soft_reset[SOFT_CORE]),
-                         .rst(rst_core));
-  reset_sync sram_reset (.clk(clk_sram), .rst_async(rst_ref || !sram_lock || soft_reset[SOFT_SRAM]),
-                         .rst(rst_sram));
+  // Each synchronizer is set from one register that gathers its causes, so
+  // no gate can pass a glitch into an asynchronous set.
+  logic core_hold, sram_hold;
+
+  always_ff @(posedge clk_ref or posedge rst_ref)
+    if (rst_ref) begin
+      core_hold <= 1'b1;
+      sram_hold <= 1'b1;
+    end else begin
+      core_hold <= !core_lock || soft_reset[SOFT_CORE];
+      sram_hold <= !sram_lock || soft_reset[SOFT_SRAM];
+    end
+
+  reset_sync core_reset (.clk(clk_core), .rst_async(core_hold), .rst(rst_core));
+  reset_sync sram_reset (.clk(clk_sram), .rst_async(sram_hold), .rst(rst_sram));
 
   // Start the egress gearing 8 cycles after lock, then release the domain
   // The dividers and DDR cells leave reset while the edge clock is stopped,
@@ -154,17 +171,26 @@ module clock_reset (
     end
 
   // Delay a soft egress reset so that an open frame can be closed first
-  logic [7:0] egress_soft_delay;
+  logic [6:0] egress_soft_delay;
 
   always_ff @(posedge clk_ref or posedge rst_ref)
     if (rst_ref) egress_soft_delay <= '0;
-    else         egress_soft_delay <= {egress_soft_delay[6:0], soft_reset[SOFT_EGRESS]};
+    else         egress_soft_delay <= {egress_soft_delay[5:0], soft_reset[SOFT_EGRESS]};
 
   assign egress_quiesce = soft_reset[SOFT_EGRESS];
 
-  reset_sync egress_reset (.clk(clk_egress),
-                           .rst_async(egress_gear_rst || (soft_reset[SOFT_EGRESS] && egress_soft_delay[7])),
-                           .rst(rst_egress));
+  // Gather the egress causes in one register
+  // It loads the next state of the gearing reset, and its soft term is the
+  // eighth stage of the delay, so it rises with the gearing reset and 8
+  // cycles after the soft-reset bit. It falls one cycle after that bit.
+  logic egress_hold;
+
+  always_ff @(posedge clk_ref or posedge rst_ref)
+    if (rst_ref) egress_hold <= 1'b1;
+    else         egress_hold <= egress_settle < 4'd8
+                                || (soft_reset[SOFT_EGRESS] && egress_soft_delay[6]);
+
+  reset_sync egress_reset (.clk(clk_egress), .rst_async(egress_hold), .rst(rst_egress));
 
   // Watch the ingress word clock
   logic monitor_mask;
