@@ -69,6 +69,10 @@ Resets
 Every domain reset is asserted asynchronously and released through two
 flops of its own clock. The register file's ``CONTROL`` bits 0 to 3 hold
 the core, egress, ingress and SRAM domains in reset while they are 1.
+Each synchronizer is set by one reference-domain register that gathers
+its domain's causes, so no gate can pass a glitch into an asynchronous
+set. The core and SRAM resets therefore follow their causes by one
+reference cycle.
 
 .. list-table::
    :header-rows: 1
@@ -85,19 +89,28 @@ the core, egress, ingress and SRAM domains in reset while they are 1.
      - with ``rst_ref``, while the QSPI clock is stopped
    * - ``rst_core``
      - ``rst_ref``, core PLL unlocked, or ``CONTROL`` bit 0
-     - 2 core cycles after the cause clears
+     - 1 reference cycle and 2 core cycles after the cause clears
    * - ``rst_sram``
      - ``rst_ref``, SRAM PLL unlocked, or ``CONTROL`` bit 3
-     - 2 SRAM cycles after the cause clears
+     - 1 reference cycle and 2 SRAM cycles after the cause clears
    * - ``rst_egress``
      - egress gearing reset, or ``CONTROL`` bit 1 delayed by 8 reference cycles
-     - 2 egress word cycles after the cause clears
+     - 2 egress word cycles after the gearing reset ends, or 1 reference
+       cycle and 2 word cycles after ``CONTROL`` bit 1 clears
    * - ``rst_ingress``
      - ingress sequencer not up, ingress clock absent, or ``CONTROL`` bit 2
      - 2 ingress word cycles after the cause clears
 
 The PLL lock outputs pass through two reference flops before they take
-part in a reset, so every reset source is a register.
+part in a reset. An asynchronous set or reset must never be driven by a
+gate, because a glitch on it changes a flop between clock edges. Each
+one must come from a flop, a constant or an input pin, and ``make
+resets`` checks this in both synthesized netlists with
+``flow/check_async_resets.py``. The QSPI slave's transfer reset, the OR
+of ``rst_qspi`` and ``qspi_cs_n``, still breaks the rule and fails the
+check (README, section Known issues). A reset that a flop samples on its
+clock edge (an ECP5 LSR in synchronous mode) is timed like its data
+input, so the check lets any logic drive it.
 
 Release after configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -157,10 +170,28 @@ Crossings
 Every path between two domains is one of the crossings listed, with its
 kind and its bound, in the specification's crossings table (Encapsulation
 engine specification, section Clock domain crossings). A crossing is
-reset as a unit: both sides see the OR of both domains' resets, each side
-releases through its own synchronizer, and the writer sees full and the
-reader empty until both sides are out of reset (Encapsulation engine
-specification, section Flush and crossing resets).
+reset as a unit, and the writer sees full and the reader empty until both
+sides are out of reset (Encapsulation engine specification, section Flush
+and crossing resets).
+
+Each side of a FIFO, count or toggle crossing has its own reset
+handshake (``rtl/lib/crossing_reset.sv``). The side's domain reset sets
+its pending flag and its hold register asynchronously, straight from the
+domain reset flop. The request to the other side is a plain flop of the
+own clock. It is raised on the first own edge that sees the pending flag,
+provided that the tail of the previous handshake is over and its
+acknowledge has fallen. The other side takes the request and the pending
+flag through two of its own flops. The pending flag holds it within 3 of
+its cycles, its synchronized request clears its state, and it returns
+the request as the acknowledge. The handshake ends, and the pending flag
+falls, on the first own edge after the reset is released at which that
+acknowledge is seen.
+
+A reset asserted again during the tail of the previous handshake raises
+its request only when the tail ends, and its pending flag holds the
+other side meanwhile. While the own clock is stopped, as it is after an
+ingress clock loss, the pending flag alone holds the other side, and the
+clear follows once the clock runs again.
 
 ``make crossings`` checks every routed run under ``build/pnr`` against
 that table with ``flow/crossings.py``. For each run it reads the SDF, the

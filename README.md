@@ -51,9 +51,10 @@ test command, which CI runs through `.ci/run`, is:
 
 It lints both variants, runs the reference model's tests and every unit
 testbench, runs a short top-level simulation of each variant, synthesizes
-both variants, packs them for the device, checks the pin plan and checks
-that each planted fault is caught, four stages at a time (about 6 minutes
-on 15 cores). Outside CI:
+both variants, packs them for the device, checks the pin plan, checks
+that every asynchronous set and reset in both netlists is driven by a
+register (`make resets`) and checks that each planted fault is caught,
+four stages at a time (about 6 minutes on 15 cores). Outside CI:
 
 | Command | Does |
 |---|---|
@@ -95,7 +96,8 @@ record in `runs/` names its own commit, seed and command.
 | Unloaded latency within the specification's T_u | met on seeds 1 to 3 in all four builds (at most 638.9, 658.9, 677.1 and 703.8 ns against 666.7, 686.7, 713.3 and 733.3 ns) | specification D7, `make scenarios` |
 | Retrain within 100 µs without a reload | met | `clock_loss` and `retrain` on seeds 1 to 3 |
 | Protocol models of dispatch and merge, the counter pipeline and the credit ledger | met, `make model` passes 27 runs | `runs/model-dispatch.md`, `runs/model-credit.md` |
-| Crossing library proved | met, every proof decided without a bound, the seven planted crossing faults caught | `make formal`, `runs/formal-crossings.md` |
+| Crossing library proved | met, every proof decided without a bound, the eight planted crossing faults caught | `make formal`, `runs/formal-crossings.md`, `runs/async-resets.md` |
+| Every asynchronous set and reset driven by a register | missed by the QSPI slave's shift and transfer flops, whose reset comes through a gate, and met by every other one | `make resets`, known issue 10 |
 | Both variants placed and routed at full size with real I/O, shell in the same regions | the label variant routes on 4 of 4 seeds at 1938f88; the overlay variant routed on seeds 1 and 4 at 720e1fc and on none at 1938f88; the shell netlist is identical and every held shell cell lies in its region | `make pnr`, `runs/release-1.0.md` |
 | Every clock closed at full size, both variants | label variant met, setup and hold, on seeds 1 and 2 of four at 1938f88; overlay on no seed | `runs/release-1.0.md`, known issue 1 |
 | Every crossing bounded in the routed delays | met in every routed run (4 of 4 label runs at 1938f88, 6 routed runs at 720e1fc); the check fails on each run without a routed design | `make crossings` |
@@ -110,7 +112,7 @@ record in `runs/` names its own commit, seed and command.
 
 ## Known issues
 
-Each item gives its best figure and its cause. Items 1, 2 and 5 are
+Each item gives its best figure and its cause. Items 1, 2, 5 and 10 are
 targets that are not met.
 
 1. **Timing at full size is met by the label variant only.** At commit
@@ -179,3 +181,8 @@ targets that are not met.
    no testbench), and the admission model at the present T_u. A credit
    invented by a bit error may persist unspent while the sender always
    holds a credit.
+10. **The QSPI slave's asynchronous reset comes through a gate.** Its
+    94 shift and transfer flops are set and reset by `rst_qspi ||
+    qspi_cs_n`, a LUT output, so `make resets`, and with it `make test`,
+    fails in both variants until that reset is driven by a register or
+    the pin alone (`runs/async-resets.md`).

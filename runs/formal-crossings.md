@@ -199,8 +199,12 @@ proof is the run that catches the fault.
 | F4 Counter gray code not frozen in reset | `count_gray` loads on every source edge | count 15 s | | count outside its interval |
 | F5 Crossing cleared without the acknowledge | `clear = ack \|\| req` | all seven runs, 2 to 34 s | | `clear` without the other side held (reset, FIFO lemmas), and the port properties |
 | F6 Running side not held by the other side's pending reset | `pending_sync` left out of the hold | reset 2 s, count 5 s | the four FIFO parts, 62 to 251 s, pulse 37 s | hold and pending bounds and handshake invariants (reset), count not equal to the source (count) |
+| F8 Request raised only while the other side requests | `req_sync[0]` added to the raise of `req` | reset 0.7 s | | handshake invariants (an edge has seen the pending flag outside the tail, and neither the request nor the tail is up) |
 
-F6 is the handshake before the fix, less its deferred request. In simulation
+F8 was added with the request raised on the own clock (run record
+Asynchronous sets and resets driven by gates), where the other faults'
+runs are also listed again. F6 is the handshake before the fix, less its
+deferred request. In simulation
 the FIFO faults were missed before because both synchronizers of a crossing
 resolve in the same cycle there. At commit 6947f7e F3 and F5 were also
 caught with the metastability rewrite switched off, which was not run again.
