@@ -82,6 +82,7 @@ the reset proof catches it in 0.7 s.
 | retrain, clock_loss, flush_stopped, flush_marker | 28, 30, 24, 24 passed | the same |
 | reset_egress_loaded, credit_withdraw | 25, 26 passed | the same |
 | lint, pack, pin check | clean, packed, 0 errors | the same |
+| planted faults (`make mutants`) | 4 of 4 caught | |
 
 The reference-domain status fell 62.7 ns after the core reset ended in
 reset_core and 66.2 ns after the SRAM reset ended in reset_sram, and the
