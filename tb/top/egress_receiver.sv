@@ -61,9 +61,11 @@ module egress_receiver #(
     forever begin
       for (int step = 100 + $urandom_range(2000); step > 0 && !stall_force; step -= 10) #10;
       if (stall_force || (stall_percent > 0 && $urandom_range(99) < stall_percent)) begin
-        eg_fc         = 1'b1;
-        fc_rise       = $realtime;
-        words_in_stop = 0;
+        if (!eg_fc) begin
+          eg_fc         = 1'b1;
+          fc_rise       = $realtime;
+          words_in_stop = 0;
+        end
         #(30.0 + $urandom_range(600));
         wait (!stall_force);
         fc_closed = fc_closed + ($realtime - fc_rise);
@@ -71,6 +73,16 @@ module egress_receiver #(
       end
     end
   end
+
+  // Raise eg_fc at once, held until stall_force is cleared
+  task automatic raise_fc();
+    stall_force = 1'b1;
+    if (!eg_fc) begin
+      eg_fc         = 1'b1;
+      fc_rise       = $realtime;
+      words_in_stop = 0;
+    end
+  endtask
 
   task automatic report(input string message);
     link_errors++;

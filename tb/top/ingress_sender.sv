@@ -48,6 +48,8 @@ module ingress_sender #(
   int  lose_pulses   = 0;
   int  invent_pulses = 0;
   int  late_starts   = 0;
+  int  late_lead     = 3;
+  bit  late_hold     = 1'b0;
   bit  slip_request  = 1'b0;
 
   // Progress, read by the testbench
@@ -104,6 +106,7 @@ module ingress_sender #(
   int          high_run    = 0;
   bit          paused      = 1'b1;
   longint      usable_at [$];
+  bit          held_start  = 1'b0;
   logic [51:0] word;
 
   // Watch ing_fc at the pin
@@ -185,7 +188,7 @@ module ingress_sender #(
         start_at = -1;
         if (late_starts > 0 && !in_frame && credits > 0 && frame_waiting()) begin
           late_starts--;
-          late_at = stop_at - 3;
+          late_at = stop_at - late_lead;
         end
       end
       if (high_run == 36) begin
@@ -220,6 +223,7 @@ module ingress_sender #(
     sof_time[frames_begun]     = $realtime;
     pulse_before[frames_begun] = last_pulse_end;
     started_late[frames_begun] = late;
+    held_start = late && late_hold;
     if (reaction_armed) begin
       reaction_armed = 1'b0;
       reaction_count++;
@@ -259,6 +263,7 @@ module ingress_sender #(
     if (start_at >= 0 && word_number >= start_at) begin
       running  = 1'b1;
       start_at = -1;
+      held_start = 1'b0;
       if (restart_armed) begin
         restart_armed = 1'b0;
         restart_count++;
@@ -291,6 +296,9 @@ module ingress_sender #(
       end
       return frame_start(candidate, late);
     end
+
+    // Hold a late frame right after its SOF until the sender restarts
+    if (held_start) return {CODE_HOLD, TRAINING};
 
     // Inside a frame, pause with HOLD when stopped or at random
     if (!running || (code != CODE_HOLD && $urandom_range(99) < hold_percent))

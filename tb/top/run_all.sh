@@ -10,6 +10,9 @@ seed=${SEED:-1}
 scenarios="ci sizes errors errors_descriptor cw burst burst@7 stages stages@7 burst_long burst_stall rewrite reset_core reset_egress reset_ingress reset_sram reset_qspi retrain clock_loss flush_stopped flush_marker credit_lost credit_invented credit_withdraw stall_long reset_egress_loaded scrub_race"
 mkdir -p "$build"
 
+# Resets that meet traffic
+scenarios="$scenarios reset_core_sweep reset_core_third reset_core_idle reset_core_stalled reset_egress_paused"
+
 # Build each variant once before the runs fan out
 for variant in label overlay; do
   echo "run_all: building $variant"

@@ -1880,6 +1880,427 @@ module tb_top #(
           $sformatf("SCRUB_CORRECTED %0d, %0d write-backs seen", value, scrub_writes));
   endtask
 
+  // Resets that meet traffic
+  // Each trial starts from an idle engine, sends a few frames, lands one
+  // reset against them and is judged once the engine is idle again.
+  localparam int IDLE_CREDITS = LIMIT / CHARGE < 8 ? LIMIT / CHARGE : 8;
+
+  int          trials, trial_frames;
+  int          trial_number = 0;
+  int          trial_first, trial_received;
+  int          entry_of [0:MAX_FRAMES-1];
+  logic [31:0] drops_before [1:7];
+  logic [31:0] drops_after [1:7];
+  realtime     core_rise = -1.0, core_fall = -1.0;
+  realtime     egress_rise = -1.0, egress_fall = -1.0;
+  realtime     fc_rise_at = -1.0;
+  int          sent_at_reset = -1;
+
+  always @(posedge core_reset) begin
+    core_rise     = $realtime;
+    sent_at_reset = int'(dut.u_shell.sent_egress);
+  end
+  always @(negedge core_reset) core_fall = $realtime;
+  always @(posedge egress_reset) egress_rise = $realtime;
+  always @(negedge egress_reset) egress_fall = $realtime;
+  always @(posedge ing_fc) fc_rise_at = $realtime;
+
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime) #(moment - $realtime);
+  endtask
+
+  task automatic read_drops(output logic [31:0] counts [1:7]);
+    for (int cause = 1; cause <= 7; cause++) reg_read(16'h0030 + 16'(cause), counts[cause]);
+  endtask
+
+  // Ingress words of a frame, sent back to back without HOLD
+  function automatic int frame_words(input int index);
+    return (frame_length[index] + 8 + 5) / 6;
+  endfunction
+
+  // Write a register so that its last QSPI clock write_edge falls at a given time
+  localparam real HALF_CLOCK_NS = 10.0;
+
+  task automatic write_at(input logic [15:0] address, input logic [31:0] value, input realtime write_edge);
+    host.gate_open = 1'b0;
+    fork
+      host.write(address, value, 1'b1);
+      begin
+        wait (host.gate_waiting);
+        wait_until(write_edge - HALF_CLOCK_NS);
+        host.gate_open = 1'b1;
+      end
+    join
+  endtask
+
+  // Release frames up to last and write a register so that the SOF of frame
+  // target reaches the ingress pins offset ns after the write's last edge
+  // The sender holds its credits and sends the frames back to back, so the
+  // SOF follows the release_time within one word. The release_time is set half a word
+  // early to centre that.
+  task automatic write_against_sof(input logic [15:0] address, input logic [31:0] value,
+                                   input int last, input int target, input real offset);
+    real     ahead;
+    realtime write_edge, release_time;
+
+    ahead = 0.0;
+    for (int index = sender.frames_begun; index < target; index++) ahead += frame_words(index) * WORD_NS;
+    host.gate_open = 1'b0;
+    fork
+      host.write(address, value, 1'b1);
+      begin
+        wait (host.gate_waiting);
+        write_edge    = $realtime + 50.0 + (ahead + WORD_NS / 2.0 - offset > 0.0 ? ahead + WORD_NS / 2.0 - offset : 0.0);
+        release_time = write_edge + offset - ahead - WORD_NS / 2.0;
+        fork
+          begin
+            wait_until(write_edge - HALF_CLOCK_NS);
+            host.gate_open = 1'b1;
+          end
+          begin
+            wait_until(release_time);
+            release_frames(last);
+          end
+        join
+      end
+    join
+  endtask
+
+  // Start a trial from an idle engine
+  task automatic trial_begin();
+    settle_credits();
+    if (trial_number == 0) begin
+      for (int entry = 0; entry < expected_total; entry++) entry_of[exp_index[entry]] = entry;
+      #1000;
+      read_drops(drops_before);
+      check(sender.credits == IDLE_CREDITS, "idle credits before the first trial",
+            $sformatf("sender holds %0d, min(8, floor(%0d / %0d)) = %0d", sender.credits, LIMIT,
+                      CHARGE, IDLE_CREDITS));
+    end
+    reg_write(EVENTS, 32'h0000_000F);
+    trial_first    = sender.frames_begun;
+    trial_received = receiver.frame_count;
+    core_rise      = -1.0;
+    core_fall      = -1.0;
+    egress_rise    = -1.0;
+    egress_fall    = -1.0;
+    sent_at_reset  = -1;
+  endtask
+
+  // Judge a trial once the engine is idle again
+  // Every frame of the trial leaves egress whole, or is counted once under
+  // DROP_FLUSH, and may then have left cut with ABORT. After a core reset no
+  // frame begun before it may leave egress, because every credit it was
+  // begun on was withdrawn.
+  task automatic trial_end(input string name, input bit core);
+    int          whole [0:15];
+    int          cut_count [0:15];
+    int          lost, doubled, stray, late, after, other, index, found;
+    real         latency, worst;
+    logic [31:0] events;
+    bit          ok;
+    string       fates;
+
+    wait (!core_reset && !egress_reset);
+    drain(60000.0, ok);
+    check(ok, $sformatf("%s trial %0d drained", name, trial_number),
+          $sformatf("%0d of %0d frames sent", sender.frames_sent, sender.release_limit));
+    settle_credits();
+
+    // Read the counts once they are at most 0.5 us old
+    #1000;
+    read_drops(drops_after);
+    reg_read(EVENTS, events);
+
+    // Match each egress frame of the trial to its ingress frame
+    for (int slot = 0; slot < 16; slot++) begin
+      whole[slot]     = 0;
+      cut_count[slot] = 0;
+    end
+    stray = 0;
+    late  = 0;
+    after = 0;
+    worst = 0.0;
+    for (int rx = trial_received; rx < receiver.frame_count; rx++) begin
+      found = -1;
+      for (index = trial_first; index < sender.frames_begun && found < 0; index++)
+        if (same_frame(rx, 1'b0, entry_of[index])) begin
+          found = index;
+          whole[index - trial_first]++;
+        end else if (prefix_of(rx, entry_of[index])) begin
+          found = index;
+          cut_count[index - trial_first]++;
+        end
+      // Time a frame that matches none from the last SOF of the trial before it
+      if (found < 0) begin
+        stray++;
+        for (index = trial_first; index < sender.frames_begun; index++)
+          if (sender.sof_time[index] < receiver.frame_sof[rx]) found = index;
+        note($sformatf("%s trial %0d: egress frame %0d (%0d bytes, ABORT %0d) is no frame of the trial, its SOF %0.1f ns after the SOF of ingress frame %0d",
+                       name, trial_number, rx, receiver.frame_length[rx], receiver.frame_aborted[rx],
+                       found < 0 ? 0.0 : receiver.frame_sof[rx] - sender.sof_time[found], found));
+        if (found < 0) continue;
+      end
+      latency = receiver.frame_sof[rx] - sender.sof_time[found]
+                - (receiver.frame_fc[rx] - fc_at_sof[found]);
+      if (latency > worst) worst = latency;
+      if (latency >= LATENCY_LIMIT_NS) begin
+        late++;
+        note($sformatf("%s trial %0d: ingress frame %0d left egress %0.1f ns after its SOF, ABORT %0d",
+                       name, trial_number, found, latency, receiver.frame_aborted[rx]));
+      end
+      if (core && core_fall > 0.0 && receiver.frame_sof[rx] > core_fall
+          && sender.sof_time[found] < core_fall) begin
+        after++;
+        note($sformatf("%s trial %0d: ingress frame %0d, begun %0.1f ns before the core reset ended, left egress %0.1f ns after it",
+                       name, trial_number, found, core_fall - sender.sof_time[found],
+                       receiver.frame_sof[rx] - core_fall));
+      end
+    end
+
+    lost    = 0;
+    doubled = 0;
+    fates   = sender.frames_begun > trial_first ? "" : " none";
+    for (index = trial_first; index < sender.frames_begun; index++) begin
+      if (whole[index - trial_first] == 0) lost++;
+      if (whole[index - trial_first] + cut_count[index - trial_first] > 1) doubled++;
+      fates = {fates, $sformatf(" %0d whole %0d cut", whole[index - trial_first],
+                                cut_count[index - trial_first])};
+    end
+    other = 0;
+    for (int cause = 1; cause <= 6; cause++) other += int'(drops_after[cause] - drops_before[cause]);
+
+    note($sformatf("%s trial %0d: frames %0d to %0d:%s; DROP_COUNT6 +%0d, DROP_COUNT7 +%0d, other causes +%0d; worst latency %0.1f ns; sender holds %0d credits",
+                   name, trial_number, trial_first, sender.frames_begun - 1, fates,
+                   drops_after[6] - drops_before[6], drops_after[7] - drops_before[7], other, worst,
+                   sender.credits));
+    check(doubled == 0 && stray == 0, $sformatf("%s trial %0d: no frame doubled", name, trial_number),
+          $sformatf("%0d frames left more than once, %0d egress frames of no trial frame", doubled, stray));
+    check(int'(drops_after[7] - drops_before[7]) == lost && other == 0,
+          $sformatf("%s trial %0d: each lost frame counted once under DROP_FLUSH", name, trial_number),
+          $sformatf("%0d of %0d frames did not leave whole, DROP_COUNT7 +%0d, DROP_COUNT1 to 6 +%0d",
+                    lost, sender.frames_begun - trial_first, drops_after[7] - drops_before[7], other));
+    check(late == 0, $sformatf("%s trial %0d: no frame sent late", name, trial_number),
+          $sformatf("worst %0.1f ns less eg_fc time, %0d at or over 2 us", worst, late));
+    if (core)
+      check(after == 0, $sformatf("%s trial %0d: no frame begun before the core reset sent after it",
+                                  name, trial_number),
+            $sformatf("%0d such frames", after));
+    check(sender.credits == IDLE_CREDITS && int'(dut.u_shell.u_credit_driver.unused) == IDLE_CREDITS
+          && int'(dut.u_core.u_dispatcher.outstanding) == IDLE_CREDITS
+          && int'(dut.u_core.owed_words) == CHARGE * IDLE_CREDITS,
+          $sformatf("%s trial %0d: idle engine back at %0d credits", name, trial_number, IDLE_CREDITS),
+          $sformatf("sender holds %0d, credit driver counts %0d unused, dispatcher %0d outstanding, owed_words %0d against %0d",
+                    sender.credits, dut.u_shell.u_credit_driver.unused,
+                    dut.u_core.u_dispatcher.outstanding, dut.u_core.owed_words, CHARGE * IDLE_CREDITS));
+    check(events[3] == (lost + other > 0 || drops_after[7] != drops_before[7]),
+          $sformatf("%s trial %0d: EVENTS bit 3 only with a drop", name, trial_number),
+          $sformatf("EVENTS %h, %0d frames lost", events, lost));
+    drops_before = drops_after;
+    trial_number++;
+  endtask
+
+  // Link checks and the result line, in place of the shared final checks
+  // The shared checks excuse a frame lost before the ingress FIFO as lost on
+  // the link, which no trial here has, so these scenarios end on their own.
+  task automatic trials_finish();
+    check(trial_number == trials, "every trial run", $sformatf("%0d of %0d", trial_number, trials));
+    check(receiver.first_lock > 0.0 && receiver.link_errors == 0, "egress link grammar and training",
+          receiver.first_error == "" ? "no errors" : receiver.first_error);
+    check(fc_violations == 0 && fc_credits > 0, "ing_fc runs at the pin",
+          $sformatf("%0d credits, %0d pauses, %0d withdraws, %0d wrong%s", fc_credits, fc_pauses,
+                    fc_withdraws, fc_violations, fc_violations ? {", first at ", fc_first_violation} : ""));
+    check(receiver.stop_errors == 0, "egress stop distance",
+          $sformatf("at most %0d data words after eg_fc rose", receiver.worst_stop));
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(0);
+    $finish;
+  endtask
+
+  function automatic void trials_start();
+    trials       = plan_value("trials");
+    trial_frames = plan_value("trial_frames");
+    receiver.stall_percent = 0;
+    sender.hold_percent    = 0;
+    quiet                  = 1'b0;
+  endfunction
+
+  // Sweep the end of a core reset write across one frame's arrival
+  // The write's last write_edge moves from 150 ns after the SOF to 250 ns before
+  // it in 25 ns steps. The reset is held 2.3 us.
+  task automatic run_reset_core_sweep();
+    realtime write_edge;
+
+    trials_start();
+    for (int trial = 0; trial < trials; trial++) begin
+      real offset;
+
+      offset = -150.0 + 25.0 * trial;
+      trial_begin();
+      write_against_sof(CONTROL, 32'h0000_0101, trial_first + 1, trial_first, offset);
+      write_edge = host.last_edge;
+      write_at(CONTROL, 32'h0000_0100, write_edge + 2300.0);
+      wait (!core_reset);
+      wait (sender.frames_begun > trial_first);
+      note($sformatf("reset_core_sweep trial %0d: SOF %0.1f ns after the write's last edge (aimed at %0.0f), core reset from %0.1f to %0.1f ns after the SOF, egress words sent %0d at its start",
+                     trial_number, sender.sof_time[trial_first] - write_edge, offset,
+                     core_rise - sender.sof_time[trial_first], core_fall - sender.sof_time[trial_first],
+                     sent_at_reset));
+      trial_end("reset_core_sweep", 1'b1);
+    end
+    trials_finish();
+  endtask
+
+  // Three frames back to back, the core reset write ending shortly before
+  // the third frame's SOF, swept from 0 to 150 ns ahead of it
+  task automatic run_reset_core_third();
+    realtime write_edge;
+
+    trials_start();
+    for (int trial = 0; trial < trials; trial++) begin
+      real offset;
+      int  third;
+
+      offset = 25.0 * trial;
+      trial_begin();
+      third = trial_first + 2;
+      write_against_sof(CONTROL, 32'h0000_0101, trial_first + 3, third, offset);
+      write_edge = host.last_edge;
+      write_at(CONTROL, 32'h0000_0100, write_edge + 2300.0);
+      wait (!core_reset);
+      wait (sender.frames_begun > third);
+      note($sformatf("reset_core_third trial %0d: third SOF %0.1f ns after the write's last edge (aimed at %0.0f), core reset from %0.1f to %0.1f ns after it",
+                     trial_number, sender.sof_time[third] - write_edge, offset, core_rise - sender.sof_time[third],
+                     core_fall - sender.sof_time[third]));
+      trial_end("reset_core_third", 1'b1);
+    end
+    trials_finish();
+  endtask
+
+  // Core resets of an idle engine while the egress word count is below 256
+  task automatic run_reset_core_idle();
+    realtime write_edge;
+    bit      ok;
+    int      low = 0;
+
+    trials_start();
+    for (int trial = 0; trial < trials; trial++) begin
+      trial_begin();
+      release_frames(trial_first + 1);
+      drain(60000.0, ok);
+      settle_credits();
+      #(7.0 * trial);
+      write_at(CONTROL, 32'h0000_0101, $realtime);
+      write_edge = host.last_edge;
+      write_at(CONTROL, 32'h0000_0100, write_edge + 2000.0);
+      wait (!core_reset);
+      if (sent_at_reset > 0 && sent_at_reset < 256) low++;
+      note($sformatf("reset_core_idle trial %0d: core reset with %0d egress words sent since power-up",
+                     trial_number, sent_at_reset));
+      trial_end("reset_core_idle", 1'b1);
+    end
+    check(low > 0, "a core reset met an egress word count from 1 to 255",
+          $sformatf("%0d of %0d resets", low, trials));
+    trials_finish();
+  endtask
+
+  // eg_fc raised 4 to 9 egress words before a frame's EOF, a core reset
+  // 300 ns later, then a second core reset with nothing in flight
+  task automatic run_reset_core_stalled();
+    realtime write_edge, eof_start;
+    int      rx, words;
+    logic [31:0] count_early, count_late;
+
+    trials_start();
+    for (int trial = 0; trial < trials; trial++) begin
+      int stop_ahead;
+
+      stop_ahead = 4 + trial % 6;
+      trial_begin();
+      rx    = receiver.frame_count;
+      words = (exp_length[entry_of[trial_first]] + 7) / 8;
+      host.gate_open = 1'b0;
+      fork
+        host.write(CONTROL, 32'h0000_0101, 1'b1);
+        begin
+          release_frames(trial_first + 1);
+          wait (receiver.in_frame && receiver.frame_count == rx);
+          eof_start = receiver.frame_sof[rx] + (words - 1) * WORD_NS;
+          wait_until(eof_start - stop_ahead * WORD_NS);
+          receiver.raise_fc();
+          note($sformatf("reset_core_stalled trial %0d: eg_fc raised %0.1f words before the EOF of a %0d-word frame would reach the pins",
+                         trial_number, (eof_start - $realtime) / WORD_NS, words));
+          #(300.0 - HALF_CLOCK_NS);
+          host.gate_open = 1'b1;
+        end
+      join
+      write_edge = host.last_edge;
+      write_at(CONTROL, 32'h0000_0100, write_edge + 2000.0);
+      wait (!core_reset);
+      #3000;
+      receiver.stall_force = 1'b0;
+      trial_end("reset_core_stalled", 1'b1);
+
+      // Reset again with nothing in flight, and watch DROP_COUNT7
+      trial_begin();
+      write_at(CONTROL, 32'h0000_0101, $realtime);
+      write_edge = host.last_edge;
+      write_at(CONTROL, 32'h0000_0100, write_edge + 2000.0);
+      wait (!core_reset);
+      wait_until(core_fall + 2000.0);
+      reg_read(DROP_COUNT7, count_early);
+      wait_until(core_fall + 5000.0);
+      reg_read(DROP_COUNT7, count_late);
+      check(count_early == drops_before[7] && count_late == drops_before[7],
+            $sformatf("reset_core_stalled trial %0d: DROP_COUNT7 still after a reset with nothing in flight", trial_number),
+            $sformatf("+%0d 2 us after the release, +%0d 5 us after", count_early - drops_before[7],
+                      count_late - drops_before[7]));
+      trial_end("reset_core_stalled", 1'b1);
+    end
+    trials = 2 * trials;
+    trials_finish();
+  endtask
+
+  // Egress reset whose withdraw meets a frame that the sender pauses right
+  // after its SOF, late in its stop distance, until the withdraw ends
+  task automatic run_reset_egress_paused();
+    realtime write_edge;
+    int      third;
+
+    trials_start();
+    for (int trial = 0; trial < trials; trial++) begin
+      trial_begin();
+      third = trial_first + 2;
+
+      // Two frames back to back ahead of the write, the third held for the withdraw
+      fork
+        write_against_sof(CONTROL, 32'h0000_0102, trial_first + 2, trial_first, 200.0);
+        begin
+          wait (sender.frames_begun == trial_first + 2);
+          sender.late_starts   = 1;
+          sender.late_lead     = 1 + trial;
+          sender.late_hold     = 1'b1;
+          sender.release_limit = third + 1;
+        end
+      join
+      write_edge = host.last_edge;
+      write_at(CONTROL, 32'h0000_0100, write_edge + 2000.0);
+      if (sender.frames_begun <= third) begin
+        sender.late_starts = 0;
+        check(1'b0, $sformatf("reset_egress_paused trial %0d: third frame begun in the stop distance", trial_number),
+              "no late start");
+      end else begin
+        note($sformatf("reset_egress_paused trial %0d: ing_fc rose %0.1f ns after the write's last edge, third SOF %0.1f ns after the edge and %0.1f words after ing_fc rose",
+                       trial_number, fc_rise_at - write_edge, sender.sof_time[third] - write_edge,
+                       (sender.sof_time[third] - fc_rise_at) / WORD_NS));
+      end
+      trial_end("reset_egress_paused", 1'b0);
+      sender.late_hold = 1'b0;
+      sender.late_lead = 3;
+    end
+    trials_finish();
+  endtask
+
   // Scenario selection
   realtime limit_ns = 20.0e6;
 
@@ -1929,6 +2350,11 @@ module tb_top #(
       "credit_withdraw": run_credit_withdraw();
       "stall_long":   run_stall_long();
       "reset_egress_loaded": run_reset_egress_loaded();
+      "reset_core_sweep": run_reset_core_sweep();
+      "reset_core_third": run_reset_core_third();
+      "reset_core_idle": run_reset_core_idle();
+      "reset_core_stalled": run_reset_core_stalled();
+      "reset_egress_paused": run_reset_egress_paused();
       "rate_small":   run_burst(99.0);
       "rate_slow":    run_rate_slow();
       "rate_1600", "rate_9216": run_rate_long();

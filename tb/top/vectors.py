@@ -481,6 +481,42 @@ def reset_egress_loaded(variant, max_depth, seed):
     return build.scenario
 
 
+def reset_trials(name, trials, lengths, chains):
+    """Good frames for resets that meet traffic, one group of len(lengths) a trial.
+
+    chains(build) gives the heads that the trials take in turn, and each
+    length is an S or a (low, high) range. Frames are back to back with no
+    HOLD, so the testbench can time a reset against any SOF.
+    """
+
+    def maker(variant, max_depth, seed):
+        build = Builder(name, variant, max_depth, seed, hold_chance=0, gap_chance=0)
+        rng = build.rng
+        heads = chains(build)
+        for trial in range(trials):
+            for length in lengths:
+                if isinstance(length, tuple):
+                    length = rng.randrange(*length)
+                build.frame(heads[trial % len(heads)], length, counter=build.sets[trial % 4], gap=0)
+        plan["trials"] = trials
+        plan["trial_frames"] = len(lengths)
+        return build.scenario
+
+    return maker
+
+
+def every_depth(build):
+    return typed_chains(build, build.scenario.max_depth)
+
+
+def small_chains(build):
+    return typed_chains(build, min(build.scenario.max_depth, 3))
+
+
+def largest_chain(build):
+    return [build.chain(build.scenario.max_depth, largest=True)]
+
+
 def rate_fixed(name, length, count):
     """Back-to-back frames of one size at the largest header."""
 
@@ -543,6 +579,11 @@ EXTRA = {
     "credit_withdraw": credit_withdraw,
     "stall_long": stall_long,
     "reset_egress_loaded": reset_egress_loaded,
+    "reset_core_sweep": reset_trials("reset_core_sweep", 17, [(64, 201)], every_depth),
+    "reset_core_third": reset_trials("reset_core_third", 7, [64, 64, 64], small_chains),
+    "reset_core_idle": reset_trials("reset_core_idle", 8, [(64, 101)], small_chains),
+    "reset_core_stalled": reset_trials("reset_core_stalled", 6, [100], largest_chain),
+    "reset_egress_paused": reset_trials("reset_egress_paused", 7, [64, 64, 64], small_chains),
     "rate_small": rate_fixed("rate_small", 64, 2000),
     "rate_slow": rate_fixed("rate_slow", 64, 2000),
     "rate_1600": rate_fixed("rate_1600", 1600, 120),
