@@ -2188,7 +2188,8 @@ module tb_top #(
       trial_begin();
       release_frames(trial_first + 1);
       drain(60000.0, ok);
-      check(ok, $sformatf("reset_core_idle trial %0d: frame left before the reset", trial_number),
+      check(ok && receiver.frame_count > trial_received,
+            $sformatf("reset_core_idle trial %0d: frame left before the reset", trial_number),
             $sformatf("%0d egress frames", receiver.frame_count - trial_received));
       settle_credits();
       #(7.0 * trial);
