@@ -2140,7 +2140,7 @@ module tb_top #(
       write_against_sof(CONTROL, 32'h0000_0101, trial_first + 1, trial_first, offset);
       write_edge = host.last_edge;
       write_at(CONTROL, 32'h0000_0100, write_edge + 2300.0);
-      wait (!core_reset);
+      wait (core_fall > 0.0);
       wait (sender.frames_begun > trial_first);
       note($sformatf("reset_core_sweep trial %0d: SOF %0.1f ns after the write's last edge (aimed at %0.0f), core reset from %0.1f to %0.1f ns after the SOF, egress words sent %0d at its start",
                      trial_number, sender.sof_time[trial_first] - write_edge, offset,
@@ -2167,7 +2167,7 @@ module tb_top #(
       write_against_sof(CONTROL, 32'h0000_0101, trial_first + 3, third, offset);
       write_edge = host.last_edge;
       write_at(CONTROL, 32'h0000_0100, write_edge + 2300.0);
-      wait (!core_reset);
+      wait (core_fall > 0.0);
       wait (sender.frames_begun > third);
       note($sformatf("reset_core_third trial %0d: third SOF %0.1f ns after the write's last edge (aimed at %0.0f), core reset from %0.1f to %0.1f ns after it",
                      trial_number, sender.sof_time[third] - write_edge, offset, core_rise - sender.sof_time[third],
@@ -2196,7 +2196,7 @@ module tb_top #(
       write_at(CONTROL, 32'h0000_0101, $realtime);
       write_edge = host.last_edge;
       write_at(CONTROL, 32'h0000_0100, write_edge + 2000.0);
-      wait (!core_reset);
+      wait (core_fall > 0.0);
       if (sent_at_reset > 0 && sent_at_reset < 256) low++;
       note($sformatf("reset_core_idle trial %0d: core reset with %0d egress words sent since power-up",
                      trial_number, sent_at_reset));
@@ -2239,7 +2239,7 @@ module tb_top #(
       join
       write_edge = host.last_edge;
       write_at(CONTROL, 32'h0000_0100, write_edge + 2000.0);
-      wait (!core_reset);
+      wait (core_fall > 0.0);
       #3000;
       receiver.stall_force = 1'b0;
       trial_end("reset_core_stalled", 1'b1);
@@ -2249,7 +2249,7 @@ module tb_top #(
       write_at(CONTROL, 32'h0000_0101, $realtime);
       write_edge = host.last_edge;
       write_at(CONTROL, 32'h0000_0100, write_edge + 2000.0);
-      wait (!core_reset);
+      wait (core_fall > 0.0);
       wait_until(core_fall + 2000.0);
       reg_read(DROP_COUNT7, count_early);
       wait_until(core_fall + 5000.0);
