@@ -1885,14 +1885,13 @@ module tb_top #(
   // reset against them and is judged once the engine is idle again.
   localparam int IDLE_CREDITS = LIMIT / CHARGE < 8 ? LIMIT / CHARGE : 8;
 
-  int          trials, trial_frames;
+  int          trials;
   int          trial_number = 0;
   int          trial_first, trial_received;
   int          entry_of [0:MAX_FRAMES-1];
   logic [31:0] drops_before [1:7];
   logic [31:0] drops_after [1:7];
   realtime     core_rise = -1.0, core_fall = -1.0;
-  realtime     egress_rise = -1.0, egress_fall = -1.0;
   realtime     fc_rise_at = -1.0;
   int          sent_at_reset = -1;
 
@@ -1901,8 +1900,6 @@ module tb_top #(
     sent_at_reset = int'(dut.u_shell.sent_egress);
   end
   always @(negedge core_reset) core_fall = $realtime;
-  always @(posedge egress_reset) egress_rise = $realtime;
-  always @(negedge egress_reset) egress_fall = $realtime;
   always @(posedge ing_fc) fc_rise_at = $realtime;
 
   task automatic wait_until(input realtime moment);
@@ -1918,7 +1915,7 @@ module tb_top #(
     return (frame_length[index] + 8 + 5) / 6;
   endfunction
 
-  // Write a register so that its last QSPI clock write_edge falls at a given time
+  // Write a register so that its last QSPI clock edge falls at a given time
   localparam real HALF_CLOCK_NS = 10.0;
 
   task automatic write_at(input logic [15:0] address, input logic [31:0] value, input realtime write_edge);
@@ -1936,7 +1933,7 @@ module tb_top #(
   // Release frames up to last and write a register so that the SOF of frame
   // target reaches the ingress pins offset ns after the write's last edge
   // The sender holds its credits and sends the frames back to back, so the
-  // SOF follows the release_time within one word. The release_time is set half a word
+  // SOF follows the release within one word. The release is set half a word
   // early to centre that.
   task automatic write_against_sof(input logic [15:0] address, input logic [31:0] value,
                                    input int last, input int target, input real offset);
@@ -1950,7 +1947,7 @@ module tb_top #(
       host.write(address, value, 1'b1);
       begin
         wait (host.gate_waiting);
-        write_edge    = $realtime + 50.0 + (ahead + WORD_NS / 2.0 - offset > 0.0 ? ahead + WORD_NS / 2.0 - offset : 0.0);
+        write_edge   = $realtime + 50.0 + (ahead + WORD_NS / 2.0 - offset > 0.0 ? ahead + WORD_NS / 2.0 - offset : 0.0);
         release_time = write_edge + offset - ahead - WORD_NS / 2.0;
         fork
           begin
@@ -1982,8 +1979,6 @@ module tb_top #(
     trial_received = receiver.frame_count;
     core_rise      = -1.0;
     core_fall      = -1.0;
-    egress_rise    = -1.0;
-    egress_fall    = -1.0;
     sent_at_reset  = -1;
   endtask
 
@@ -2118,8 +2113,7 @@ module tb_top #(
   endtask
 
   function automatic void trials_start();
-    trials       = plan_value("trials");
-    trial_frames = plan_value("trial_frames");
+    trials = plan_value("trials");
     receiver.stall_percent = 0;
     sender.hold_percent    = 0;
     quiet                  = 1'b0;

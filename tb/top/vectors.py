@@ -499,7 +499,6 @@ def reset_trials(name, trials, lengths, chains):
                     length = rng.randrange(*length)
                 build.frame(heads[trial % len(heads)], length, counter=build.sets[trial % 4], gap=0)
         plan["trials"] = trials
-        plan["trial_frames"] = len(lengths)
         return build.scenario
 
     return maker
