@@ -2120,7 +2120,7 @@ module tb_top #(
   endfunction
 
   // Sweep the end of a core reset write across one frame's arrival
-  // The write's last write_edge moves from 150 ns after the SOF to 250 ns before
+  // The write's last edge moves from 250 ns after the SOF to 150 ns before
   // it in 25 ns steps. The reset is held 2.3 us.
   task automatic run_reset_core_sweep();
     realtime write_edge;
@@ -2129,7 +2129,7 @@ module tb_top #(
     for (int trial = 0; trial < trials; trial++) begin
       real offset;
 
-      offset = -150.0 + 25.0 * trial;
+      offset = -250.0 + 25.0 * trial;
       trial_begin();
       write_against_sof(CONTROL, 32'h0000_0101, trial_first + 1, trial_first, offset);
       write_edge = host.last_edge;
