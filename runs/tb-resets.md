@@ -23,7 +23,7 @@ resets):
 
 | Scenario | Trials | Reset and placement |
 |---|---|---|
-| `reset_core_sweep` | 17, one frame (S = 64 to 200, chains of one to six layers) | core reset, the write's last edge from 150 ns after the SOF to 250 ns before it in 25 ns steps, held 2.3 µs |
+| `reset_core_sweep` | 17, one frame (S = 64 to 200, chains of one to six layers) | core reset, the write's last edge from 250 ns after the SOF to 150 ns before it in 25 ns steps, held 2.3 µs |
 | `reset_core_third` | 7, three frames of S = 64 | core reset, last edge 0 to 150 ns before the third SOF in 25 ns steps |
 | `reset_core_idle` | 8, one frame that leaves before the reset | core reset of an idle engine with 19 to 255 egress words sent since power-up |
 | `reset_core_stalled` | 6 pairs, one frame of S = 100 at the largest header | `eg_fc` raised 4 to 9 egress words before the EOF would reach the pins, core reset 300 ns later for 2 µs, `eg_fc` low 3 µs after the release; then a core reset with nothing in flight, `DROP_COUNT7` read 2 and 5 µs after its release |
@@ -36,41 +36,46 @@ which would hide a frame that the receiver refuses whole.
 
 ## Runs at b88b76f
 
-RTL of b88b76f, testbench at e9b67bf for seed 1 and at 38de75f for seeds
-2 and 3 (the later commits change only how two figures are taken and one
-pre-reset check), Verilator 5, `MAX_DEPTH` 6, for example
+RTL of b88b76f, testbench at the commit of this record for seed 1 and at
+38de75f for seeds 2 and 3 (the commits between change how two figures
+are taken, one pre-reset check and the range of the sweep), Verilator 5,
+`MAX_DEPTH` 6, for example
 `bash tb/top/run.sh --variant overlay --scenario reset_core_sweep --build build/tb/overlay`.
 A run takes under a minute including the build.
 
 | Scenario | Overlay, seed 1 | Label, seed 1 | Seeds 2 and 3 |
 |---|---|---|---|
-| `reset_core_sweep` | fail, 14 checks | fail, 11 | fail in both variants |
+| `reset_core_sweep` | fail, 16 checks | fail, 16 | fail in both variants |
 | `reset_core_third` | fail, 20 | fail, 18 | fail in both variants |
 | `reset_core_idle` | fail, 6 | **pass** | overlay fails, label passes |
 | `reset_core_stalled` | fail, 27 | fail, 24 | fail in both variants |
 | `reset_egress_paused` | fail, 7 | fail, 7 | fail in both variants |
 
-Overlay `reset_core_sweep`, the trials that met the frame's arrival (in
-trials 12 to 16 the withdraw stopped the sender before the SOF, and the
-frame went whole after the reset on a new credit):
+Overlay `reset_core_sweep` (113 passed, 16 failed). In trial 16 the
+withdraw stopped the sender before the SOF, and the frame went whole
+after the reset on a new credit.
 
 | Trial | SOF after last edge | Reset start after SOF | Frame | `DROP_COUNT6`, `DROP_COUNT7` | Sender's credits |
 |---|---|---|---|---|---|
-| 0 to 7 | -150.8 to 26.6 ns | 248.8 to 71.7 ns | lost | +0, +1 | 3 |
-| 8 | 51.1 ns | 48.0 ns | three 136-byte frames with ABORT, 2,903 to 3,143 ns after the SOF | +2, +1 | 5 |
-| 9 | 75.2 ns | 24.6 ns | lost | +0, +0 | 4 |
-| 10 | 101.2 ns | -0.2 ns | lost | +0, +0 | 4 |
-| 11 | 123.9 ns | -37.5 ns | lost | +0, +0 | 4 |
+| 0 to 11 | -250.8 to 24.8 ns | 368.8 to 74.8 ns | lost | +0, +1 | 3 |
+| 12 | 49.5 ns | 51.1 ns | three 56-byte frames with ABORT, 2,767 to 2,881 ns after the SOF | +2, +1 | 5 |
+| 13 | 77.8 ns | 28.2 ns | three cut copies with ABORT, 2,795 to 2,969 ns after the SOF | +2, +1 | 5 |
+| 14, 15 | 103.1, 126.3 ns | -2.5, -39.9 ns | lost | +0, +0 | 4 |
+| 16 | 2,714.9 ns | -2,616.1 ns | whole, 589.5 ns | +0, +0 | 3 |
 
-Trial 8 is the doubled write of the held receiver entry: three frames
-opened for one, `DROP_COUNT6` +2, sent after the reset on credits granted
-after it, and two credits too many at the sender. Trials 9 to 11 lose the
-frame uncounted with `EVENTS` bit 3 clear, the receiver having refused
-it whole at the held FIFO. The fourth overlay credit (dispatcher 4
-outstanding, owed count 228 against L = 182) is the sent-words jump
-credited after the reset, with 54 words sent since power-up. The label
-variant shows the same pattern, with 10 credits at the sender after trial
-8.
+Trials 12 and 13 are the held receiver entry written three times: three
+frames opened for one, `DROP_COUNT6` +2, sent after the reset on credits
+granted after it, and two credits too many at the sender. Trials 14 and
+15 lose the frame uncounted with `EVENTS` bit 3 clear, the receiver
+having refused it whole at the held FIFO. The fourth credit there
+(dispatcher 4 outstanding, owed count 228 against L = 182) is the
+sent-words jump credited after the reset, with 63 words sent since
+power-up. The label variant (113 passed, 16 failed) fails in the same
+trials, with 10 credits at the sender after trials 12 and 13. In its
+trial 0 the frame had begun on egress and was ended with ABORT and
+counted, but its egress SOF came 51 ns after the core reset rose, while
+the specification says that the egress link sends no data while the
+core is in reset. No check here judges that, and it was not traced.
 
 `reset_core_third`, overlay: trials 3 and 4 (third SOF 74.2 and 102.0 ns
 after the last edge) lose all three frames and count two, the case of
@@ -128,8 +133,10 @@ in the engine. The check now also needs the frame at the egress pins.
 * `reset_core_stalled` runs its six eg_fc offsets one after another, so
   on this RTL the counts of the later trials carry the earlier trials'
   climb.
-* In no sweep trial had the frame begun on egress before the reset,, so
-  the ABORT of an open egress frame by a core reset is not exercised by
-  these scenarios.
-* Only `MAX_DEPTH` 6 was run. The five scenarios were not run through
-  `run_all.sh` or `make scenarios`, only with `run.sh` one at a time.
+* An egress SOF 51 ns after a core reset began (label sweep, trial 0)
+  is not judged by any check.
+* Only `MAX_DEPTH` 6 was run. `JOBS=3 bash tb/top/run_all.sh` (seed 1)
+  was run once at 0f71bf4, before the sweep's range moved: 50 of the 51
+  existing runs pass (overlay `burst` fails on capacity, README known
+  issue 2) and the ten new runs fail as above. `make scenarios` (seeds 1
+  to 3 of every scenario) was not run.
