@@ -25,7 +25,7 @@ resets):
 |---|---|---|
 | `reset_core_sweep` | 17, one frame (S = 64 to 200, chains of one to six layers) | core reset, the write's last edge from 250 ns after the SOF to 150 ns before it in 25 ns steps, held 2.3 µs |
 | `reset_core_third` | 7, three frames of S = 64 | core reset, last edge 0 to 150 ns before the third SOF in 25 ns steps |
-| `reset_core_idle` | 8, one frame that leaves before the reset | core reset of an idle engine with 19 to 255 egress words sent since power-up |
+| `reset_core_idle` | 8, one frame that leaves before the reset | core reset of an idle engine with fewer than 256 egress words sent since power-up |
 | `reset_core_stalled` | 6 pairs, one frame of S = 100 at the largest header | `eg_fc` raised 4 to 9 egress words before the EOF would reach the pins, core reset 300 ns later for 2 µs, `eg_fc` low 3 µs after the release; then a core reset with nothing in flight, `DROP_COUNT7` read 2 and 5 µs after its release |
 | `reset_egress_paused` | 7, three frames of S = 64 | egress reset; the third frame begins 18 to 24 words after `ing_fc` rose for the withdraw and is held with HOLD right after its SOF until the sender restarts |
 
@@ -86,9 +86,9 @@ frames 2.80 to 3.11 µs after the SOF.
 4 credits outstanding and the owed count at 228. In the label variant the
 same jump is masked, because the credits stop at C_max = 8 and the owed
 count is trued up to 8 Q once the engine is found empty, so no idle
-figure shows it and the scenario passes there. A watch of the owed count in every steady core cycle after the reset
-found no difference from Q per credit in either variant, so it was not
-kept.
+figure shows it and the scenario passes there. A watch of the owed
+count in every steady core cycle after the reset found no difference
+from Q per credit in either variant, so it was not kept.
 
 `reset_core_stalled`: the first frame ends good and `DROP_COUNT7` steps
 by one for it (both variants). After the second reset with nothing in
@@ -99,8 +99,8 @@ stays at 54 against 64 once the engine is idle.
 
 `reset_egress_paused`: in every trial the third frame's SOF came 575.6 to
 619.5 ns after the write's last edge, 18 to 24 words after `ing_fc` rose
-448.9 to 459.5 ns after the edge, and the frame was sent whole 2,141 to 2,292 ns
-(overlay) and 2,108 to 2,272 ns (label) after its SOF. The first two
+448.9 to 459.5 ns after the edge, and the frame was sent whole 2,141 to
+2,292 ns (overlay) and 2,108 to 2,272 ns (label) after its SOF. The first two
 frames were dropped and counted (`DROP_COUNT7` +2).
 
 ## Checks seen to fail on a bad input
