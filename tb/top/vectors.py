@@ -23,7 +23,8 @@ frames.txt
 plan.txt
     ``name value`` lines in decimal that the scenario code in the
     testbench uses (phase boundaries, chain heads, rows to rewrite, pulses
-    that the sender loses or credits that it invents).
+    that the sender loses or credits that it invents, trials of the reset
+    scenarios).
 alt_frames.txt, alt_bytes.hex
     Expected frames with the rewritten table, only for the rewrite
     scenario.
