@@ -26,9 +26,12 @@ module qspi_slave (
   localparam logic [4:0] FIRST_DRIVE  = 5'd18;
 
   // Clear the transfer state whenever chip select is high
+  // Chip select from its pin is the only asynchronous reset here, because an
+  // OR with the domain reset would reset these flops through a LUT that can
+  // glitch. The domain reset instead keeps the pins released until it ends.
   logic transfer_rst;
 
-  assign transfer_rst = rst_qspi || qspi_cs_n;
+  assign transfer_rst = qspi_cs_n;
 
   // Shift in opcode, address and write data on rising edges
   logic [4:0]  clocks;
@@ -82,7 +85,7 @@ module qspi_slave (
   logic        load, driving;
   logic [27:0] data_out;
 
-  assign load = clocks == FIRST_DRIVE && opcode == OPCODE_READ && !driving;
+  assign load = clocks == FIRST_DRIVE && opcode == OPCODE_READ && !driving && !rst_qspi;
 
   always_ff @(negedge qspi_sck or posedge transfer_rst)
     if (transfer_rst) begin
