@@ -16,6 +16,7 @@ module tb_top #(
   localparam logic [15:0] EVENTS          = 16'h0003;
   localparam logic [15:0] IRQ_MASK        = 16'h0004;
   localparam logic [15:0] INGRESS_DELAY   = 16'h0005;
+  localparam logic [15:0] HEADER_LIMIT    = 16'h0006;
   localparam logic [15:0] TABLE_DATA0     = 16'h0010;
   localparam logic [15:0] TABLE_COMMIT    = 16'h0020;
   localparam logic [15:0] DROP_COUNT5     = 16'h0035;
@@ -1477,6 +1478,194 @@ module tb_top #(
                    ($realtime - start) / 1000.0));
   endtask
 
+  // Largest header of the build, the reset value of HEADER_LIMIT
+  localparam int HEADER_MAX = VARIANT == 0 ? 26 + 4 * MAX_DEPTH : 74 * MAX_DEPTH;
+
+  // Write HEADER_LIMIT and wait until bit 31 reads 0
+  // The poll gives up after 200 reads, about 100 us, where an idle engine
+  // is found empty within a microsecond.
+  task automatic set_header_limit(input logic [31:0] written, input string name);
+    logic [31:0] value;
+    bit          ok;
+    int          expected;
+    string       timeout;
+
+    expected = int'(written[9:0]) > HEADER_MAX ? HEADER_MAX : int'(written[9:0]);
+    reg_write(HEADER_LIMIT, written);
+    reg_poll(HEADER_LIMIT, 32'h0, 32'h8000_0000, 200, ok, value);
+    timeout = ok ? "" : ", bit 31 still set after 200 reads";
+    check(ok && int'(value[9:0]) == expected && int'(value[25:16]) == expected, name,
+          $sformatf("wrote %h, reads %h%s, %0d expected in 9:0 and 25:16", written, value, timeout,
+                    expected));
+  endtask
+
+  // Back-to-back frames at the header limit of the loaded table
+  // Frames before phase_a are measured. The limiting link is the one that
+  // needs more words for them (specification D1 and D2), and both are judged
+  // when they need the same. HEADER_LIMIT then goes back to the build's
+  // largest header, and the tail frames spend the credits granted at the
+  // lower charge, so that the ledger is checked at the build's charge.
+  task automatic run_header_rate();
+    longint  ingress_total, egress_total;
+    longint  egress_before, data_before, words_before;
+    longint  egress_mark, data_mark, words_mark;
+    realtime start, stop, mark, held;
+    real     egress_use, ingress_use, latency, worst;
+    int      frames_before, scanned;
+    bit      egress_limits, ingress_limits, ok;
+    string   limiting;
+
+    receiver.stall_percent = 0;
+    sender.hold_percent    = 0;
+    set_header_limit(32'(plan_value("header_limit")), "HEADER_LIMIT set to the largest header of the table");
+
+    // Find the limiting link of the measured frames
+    ingress_total = 0;
+    egress_total  = 0;
+    for (int entry = 0; entry < expected_total; entry++)
+      if (exp_index[entry] < phase_a) begin
+        ingress_total += (frame_length[exp_index[entry]] + 13) / 6;
+        egress_total  += (exp_length[entry] + 7) / 8;
+      end
+    egress_limits  = egress_total >= ingress_total;
+    ingress_limits = ingress_total >= egress_total;
+    limiting = egress_limits && ingress_limits ? "both links limit"
+             : egress_limits ? "egress limits" : "ingress limits";
+    note($sformatf("rate_header: %0d frames need %0d ingress and %0d egress words, %s, at most %0.2f Mpps",
+                   phase_a, ingress_total, egress_total, limiting,
+                   150.0 * phase_a / (egress_limits ? egress_total : ingress_total)));
+
+    // Measure from the fourth frame out to the end of the limiting link's traffic
+    release_frames(phase_a);
+    wait (receiver.frame_count >= 4);
+    start         = $realtime;
+    held          = receiver.fc_total();
+    frames_before = receiver.frame_count;
+    egress_before = receiver.data_words;
+    data_before   = sender.data_words;
+    words_before  = sender.word_number;
+    mark          = start;
+    egress_mark   = egress_before;
+    data_mark     = data_before;
+    words_mark    = words_before;
+    scanned       = 0;
+    worst         = 0.0;
+    while (egress_limits ? receiver.frame_count < phase_a - 4 : sender.frames_sent < phase_a - 2) begin
+      #5;
+
+      // Track the worst latency so far, less any time eg_fc was held
+      for (; scanned < receiver.frame_count && scanned < sender.frames_begun; scanned++) begin
+        latency = receiver.frame_sof[scanned] - sender.sof_time[scanned]
+                  - (receiver.frame_fc[scanned] - fc_at_sof[scanned]);
+        if (latency > worst) worst = latency;
+      end
+
+      // Report each 20 us
+      if ($realtime - mark >= 20000.0) begin
+        note($sformatf("rate_header: %0d of %0d frames in, %0d out, last 20 us egress %0.2f percent, ingress %0.2f percent, worst latency %0.1f ns",
+                       sender.frames_sent, phase_a, receiver.frame_count,
+                       100.0 * (receiver.data_words - egress_mark) * WORD_NS / ($realtime - mark),
+                       100.0 * (sender.data_words - data_mark) / (sender.word_number - words_mark + 1),
+                       worst));
+        mark        = $realtime;
+        egress_mark = receiver.data_words;
+        data_mark   = sender.data_words;
+        words_mark  = sender.word_number;
+      end
+    end
+    stop = $realtime;
+    egress_use  = 100.0 * (receiver.data_words - egress_before) * WORD_NS
+                  / ((stop - start) - (receiver.fc_total() - held));
+    ingress_use = 100.0 * (sender.data_words - data_before) / (sender.word_number - words_before);
+    note($sformatf("rate_header: egress use %0.2f percent, ingress use %0.2f percent over %0.2f us, %0.2f Mpps out, worst latency %0.1f ns",
+                   egress_use, ingress_use, (stop - start) / 1000.0,
+                   1000.0 * (receiver.frame_count - frames_before) / (stop - start), worst));
+    if (egress_limits)
+      check(egress_use >= 99.0, "egress, the limiting link, carries a frame in 99 percent of its word times",
+            $sformatf("%0.2f percent", egress_use));
+    if (ingress_limits)
+      check(ingress_use >= 99.0, "ingress, the limiting link, carries a frame in 99 percent of its word times",
+            $sformatf("%0.2f percent", ingress_use));
+
+    // Restore the build's limit once the measured frames have left
+    drain(200000.0, ok);
+    check(ok, "measured frames drained", $sformatf("%0d of %0d received", receiver.frame_count, phase_a));
+    set_header_limit(32'(HEADER_MAX), "HEADER_LIMIT back to the build's largest header");
+    release_frames(frame_total);
+  endtask
+
+  // HEADER_LIMIT fields and the header-over-limit event
+  task automatic run_header_limit();
+    logic [31:0] value;
+    bit          ok, whole;
+    int          limit, long_head, over;
+
+    receiver.stall_percent = 0;
+
+    // Reset value
+    reg_poll(HEADER_LIMIT, 32'h0, 32'h8000_0000, 200, ok, value);
+    check(ok && int'(value[9:0]) == HEADER_MAX && int'(value[25:16]) == HEADER_MAX, "HEADER_LIMIT reset value",
+          $sformatf("reads %h, %0d expected in 9:0 and 25:16", value, HEADER_MAX));
+
+    // Clamp a value above the build's largest header, ignoring bits outside 9:0
+    set_header_limit(32'hFFFF_FFFF, "HEADER_LIMIT clamped to the build's largest header");
+
+    // Set a limit that only the short chain meets
+    limit = plan_value("limit_below");
+    set_header_limit(32'hFFFF_FC00 | 32'(limit), "HEADER_LIMIT set below the long chain");
+
+    // Send frames within the limit
+    reg_write(EVENTS, 32'h0000_001F);
+    receiver.stall_percent = 20;
+    release_frames(phase_a);
+    drain(200000.0, ok);
+    reg_read(EVENTS, value);
+    check(ok && !value[4], "no header-over-limit event while every header is within the limit",
+          $sformatf("%0d frames, EVENTS %h", phase_a, value));
+
+    // Send frames of the long chain one at a time
+    // A header over the limit voids the latency bound of the frames behind
+    // it, so each frame leaves before the next one starts.
+    long_head = plan_value("long_head");
+    over      = 0;
+    for (int index = phase_a; index < phase_b; index++) begin
+      release_frames(index + 1);
+      drain(100000.0, ok);
+      if (frame_head[index] == long_head) over++;
+    end
+    reg_read(EVENTS, value);
+    check(over > 0 && value[4], "EVENTS bit 4 set by a header over the limit",
+          $sformatf("%0d frames over the limit of %0d bytes, EVENTS %h", over, limit, value));
+    whole = receiver.frame_count >= phase_b;
+    for (int index = phase_a; index < phase_b && whole; index++)
+      if (frame_head[index] == long_head)
+        whole = !receiver.frame_aborted[index] && receiver.frame_length[index] == exp_length[index];
+    check(whole, "frames over the limit sent whole",
+          $sformatf("%0d frames received, %0d expected", receiver.frame_count, phase_b));
+
+    // Clear the event
+    reg_write(EVENTS, 32'h0000_0010);
+    reg_read(EVENTS, value);
+    check(!value[4], "EVENTS bit 4 cleared by writing 1", $sformatf("EVENTS %h", value));
+
+    // Raise the limit while eg_fc keeps the engine from being found empty
+    receiver.stall_percent = 0;
+    receiver.stall_force   = 1'b1;
+    #2000;
+    reg_write(HEADER_LIMIT, 32'(HEADER_MAX));
+    reg_read(HEADER_LIMIT, value);
+    check(value[31] && int'(value[9:0]) == HEADER_MAX && int'(value[25:16]) == limit,
+          "HEADER_LIMIT pending while eg_fc is asserted",
+          $sformatf("reads %h, %0d written and %0d in effect expected", value, HEADER_MAX, limit));
+    receiver.stall_force = 1'b0;
+    reg_poll(HEADER_LIMIT, 32'h0, 32'h8000_0000, 200, ok, value);
+    check(ok && int'(value[25:16]) == HEADER_MAX, "HEADER_LIMIT in effect once the engine is found empty",
+          $sformatf("reads %h", value));
+
+    receiver.stall_percent = 20;
+    release_frames(frame_total);
+  endtask
+
   // Ingress use of long frames back to back
   task automatic run_burst_long();
     longint  words_before, stopped_before;
@@ -1933,6 +2122,9 @@ module tb_top #(
       "rate_slow":    run_rate_slow();
       "rate_1600", "rate_9216": run_rate_long();
       "rate_mix":     run_rate_mix();
+      "burst_header_small", "rate_header_small", "rate_header_74", "rate_header_deep",
+        "rate_header_mix": run_header_rate();
+      "header_limit": run_header_limit();
       "stages":       run_stages();
       "scrub_race":   run_scrub_race();
       default:        release_frames(frame_total);

@@ -48,8 +48,9 @@ sys.path.insert(0, model_dir)
 
 import gen_vectors  # noqa: E402
 from encap import scenarios  # noqa: E402
-from encap.const import VARIANT_LABEL, idle_credits  # noqa: E402
+from encap.const import DROP_NONE, VARIANT_LABEL, idle_credits  # noqa: E402
 from encap.entries import make_pointer, pointer_valid  # noqa: E402
+from encap.headers import header_length  # noqa: E402
 from encap.host import OP_WRITE, TABLE_COMMIT, entry_writes  # noqa: E402
 from encap.link import FLAG_LENGTH, FLAG_POINTER, ingress_word_count  # noqa: E402
 from encap.model import Engine, SenderFaults  # noqa: E402
@@ -513,6 +514,119 @@ def rate_mix(variant, max_depth, seed, count=2000):
     return build.scenario
 
 
+def smallest_layer(build):
+    """One entry of the smallest header, IPv4 with GRE and no key or tag (38 bytes) or one label (18)."""
+    if build.scenario.variant == VARIANT_LABEL:
+        return random_label_entry(build.rng, cw=False, tags=0)
+    return random_overlay_layer(build.rng, ipv6=False, gre=True, keyed=False, tagged=False)
+
+
+def largest_layer(build):
+    """One entry of the largest kind, IPv6 with VXLAN and a tag (74 bytes) or a label with the
+    control word and two tags (30)."""
+    if build.scenario.variant == VARIANT_LABEL:
+        return random_label_entry(build.rng, cw=True, tags=2)
+    return random_overlay_layer(build.rng, ipv6=True, gre=False, tagged=True)
+
+
+def table_header_limit(build):
+    """Largest header that a frame can get from the loaded table, any written row taken as a head."""
+    scenario = build.scenario
+    engine = Engine(scenario.variant, scenario.max_depth, scenario.table)
+    longest = 0
+    for pointer in build.table.used():
+        walk = engine.walk(pointer)
+        if walk.cause == DROP_NONE:
+            longest = max(longest, header_length(scenario.variant, walk.entries))
+    return longest
+
+
+def walked_header(build, head):
+    scenario = build.scenario
+    walk = Engine(scenario.variant, scenario.max_depth, scenario.table).walk(head)
+    return header_length(scenario.variant, walk.entries)
+
+
+def link_words(header, length):
+    """Ingress and egress words of one frame."""
+    return -(-(length + 8) // 6), -(-(header + length) // 8)
+
+
+def rate_tail(build, heads, count=16):
+    """Frames sent after HEADER_LIMIT is set back to the build's largest header."""
+    plan["phase_a"] = len(build.scenario.frames)
+    for index in range(count):
+        build.frame(heads[index % len(heads)], build.rng.randrange(64, 200))
+
+
+def rate_header(name, layers_of, length, count):
+    """Back-to-back frames of one size on two chains of the same layers."""
+
+    def maker(variant, max_depth, seed):
+        build = Builder(name, variant, max_depth, seed, hold_chance=0, gap_chance=0)
+        heads = [build.chain(layers=layers_of(build)) for _ in range(2)]
+        for index in range(count):
+            build.frame(heads[index % 2], length, counter=build.sets[index % 4])
+        plan["header_limit"] = table_header_limit(build)
+        rate_tail(build, heads)
+        return build.scenario
+
+    return maker
+
+
+def rate_header_mix(variant, max_depth, seed, count=2000):
+    """A mix of headers smaller than the largest, with sizes that keep one link the limit in
+    every frame: egress in the overlay variant, ingress in the label variant."""
+    build = Builder("rate_header_mix", variant, max_depth, seed, hold_chance=0, gap_chance=0)
+    rng = build.rng
+    label = build.scenario.variant == VARIANT_LABEL
+    heads = []
+    for index in range(12):
+        depth = 1 + index % (4 if label else 3)
+        if label:
+            layers = [random_label_entry(rng, cw=False) for _ in range(depth)]
+        else:
+            kinds = overlay_kinds()
+            layers = [random_overlay_layer(rng, **kinds[(index + layer) % len(kinds)])
+                      for layer in range(depth)]
+        heads.append(build.chain(layers=layers))
+    headers = {head: walked_header(build, head) for head in heads}
+    for _ in range(count):
+        head = rng.choice(heads)
+        while True:
+            if label:
+                length = rng.randrange(64, 300) if rng.random() < 0.7 else rng.randrange(300, 1601)
+            else:
+                length = rng.randrange(64, max(65, 3 * headers[head] - 32))
+            ingress, egress = link_words(headers[head], length)
+            if (egress < ingress) if label else (egress > ingress):
+                break
+        build.frame(head, length)
+    plan["header_limit"] = table_header_limit(build)
+    rate_tail(build, heads)
+    return build.scenario
+
+
+def header_limit(variant, max_depth, seed):
+    """Frames within a written HEADER_LIMIT, then frames of a chain over it, one at a time."""
+    build = Builder("header_limit", variant, max_depth, seed)
+    rng = build.rng
+    short = build.chain(layers=[smallest_layer(build)])
+    long = build.chain(layers=[largest_layer(build)])
+    plan["header_limit"] = table_header_limit(build)
+    plan["limit_below"] = walked_header(build, short)
+    plan["long_head"] = long
+    for _ in range(12):
+        build.frame(short, rng.randrange(64, 300))
+    plan["phase_a"] = len(build.scenario.frames)
+    for index in range(6):
+        build.frame(long if index % 2 == 0 else short, rng.randrange(64, 300))
+    plan["phase_b"] = len(build.scenario.frames)
+    for _ in range(12):
+        build.frame(rng.choice((short, long)), rng.randrange(64, 300))
+    return build.scenario
+
+
 def stages(variant, max_depth, seed):
     """Frames of the largest header, the first of them timed stage by stage."""
     build = Builder("stages", variant, max_depth, seed, hold_chance=0, gap_chance=0)
@@ -550,6 +664,16 @@ EXTRA = {
     "rate_mix": rate_mix,
     "stages": stages,
     "scrub_race": scrub_race,
+    "burst_header_small": rate_header("burst_header_small", lambda build: [smallest_layer(build)],
+                                      64, 240),
+    "rate_header_small": rate_header("rate_header_small", lambda build: [smallest_layer(build)],
+                                     64, 2000),
+    "rate_header_74": rate_header("rate_header_74", lambda build: [largest_layer(build)], 64, 2000),
+    "rate_header_deep": rate_header("rate_header_deep",
+                                    lambda build: [smallest_layer(build) for _ in range(6)],
+                                    500, 400),
+    "rate_header_mix": rate_header_mix,
+    "header_limit": header_limit,
 }
 
 
