@@ -6,7 +6,9 @@ build=${1:-build/rates}
 jobs=${JOBS:-3}
 commit=${COMMIT:+--commit $COMMIT}
 seed=${SEED:-1}
-scenarios="rate_small rate_1600 rate_9216 rate_mix rate_slow"
+scenarios="rate_small rate_1600 rate_9216 rate_mix rate_slow rate_header_small rate_header_mix"
+# Overlay runs at headers between the smallest and the largest
+overlay_only="rate_header_74 rate_header_deep"
 mkdir -p "$build"
 
 for variant in label overlay; do
@@ -15,8 +17,9 @@ for variant in label overlay; do
     > "$build/$variant-build.log" 2>&1
 done
 
-for scenario in $scenarios; do
+for scenario in $scenarios $overlay_only; do
   for variant in label overlay; do
+    case " $overlay_only " in *" $scenario "*) [ $variant = overlay ] || continue ;; esac
     while [ "$(jobs -r | wc -l)" -ge "$jobs" ]; do sleep 5; done
     echo "run_rates: $variant $scenario"
     bash tb/top/run.sh --variant $variant --scenario $scenario --seed "$seed" --limit-us 40000 \
@@ -27,11 +30,12 @@ wait
 
 # Report each run's figures and result
 failed=0
-for scenario in $scenarios; do
+for scenario in $scenarios $overlay_only; do
   for variant in label overlay; do
+    case " $overlay_only " in *" $scenario "*) [ $variant = overlay ] || continue ;; esac
     log=$build/$variant-$scenario.log
     echo "== $variant $scenario"
-    grep -E "burst: egress use|ingress at full rate|rate_mix: ingress use|latency under 2 us|FAIL:" "$log" | sed 's/^/   /'
+    grep -E "burst: egress use|ingress at full rate|rate_mix: ingress use|rate_header: [0-9]+ frames need|rate_header: egress use|latency under 2 us|FAIL:" "$log" | sed 's/^/   /'
     line=$(grep -E "^run.sh: " "$log" | tail -1)
     [ -n "$line" ] || line="run.sh: no result in $log"
     echo "   $line"
