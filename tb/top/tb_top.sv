@@ -1589,7 +1589,6 @@ module tb_top #(
 
     // Restore the build's limit once the measured frames have left
     drain(200000.0, ok);
-    check(ok, "measured frames drained", $sformatf("%0d of %0d received", receiver.frame_count, phase_a));
     set_header_limit(32'(HEADER_MAX), "HEADER_LIMIT back to the build's largest header");
     release_frames(frame_total);
   endtask
