@@ -56,7 +56,7 @@ at seed 1 (2 min 33 s wall time, 16 runs, 3 at a time):
 The ten older rate runs gave the same results as before (overlay
 `rate_small` fails at 93.67 %). `JOBS=3 bash tb/top/run_all.sh` at seed 1 ran
 57 runs in 3 min 48 s, and 52 passed. The five failures are overlay `burst`
-(known issue 2) and the four new runs. Overlay `burst_header_small` reached
+(the README lists its shortfall at the largest header) and the four new runs. Overlay `burst_header_small` reached
 35.35 % of egress (4.08 Mpps). Label `burst_header_small` reached 100.00 % of
 ingress and failed only on its two HEADER_LIMIT checks. Each `header_limit`
 run failed the six checks that read the register or EVENTS bit 4. Each
