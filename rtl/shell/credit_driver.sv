@@ -16,7 +16,6 @@ module credit_driver #(
 
   // receiver reports
   input  logic                sof_spent,
-  input  logic                credit_return,
   input  logic                empty_outside,
   output logic                credit_available,
 
@@ -206,7 +205,7 @@ module credit_driver #(
         pulses <= pulses + 1'b1;
 
       // A SOF and a pulse never fall on the conclusive word
-      unused <= unused_kept + 4'(pulse_first) + 4'(credit_return) - 4'(sof_spent && credit_available);
+      unused <= unused_kept + 4'(pulse_first) - 4'(sof_spent && credit_available);
 
       if (withdraw_building)
         need_conclusive <= 1'b1;

@@ -134,19 +134,11 @@ module encap_shell
   logic [3:0]  rx_bytes;
   logic [2:0]  rx_cause;
   logic        event_crc, event_mismatch, event_lock_loss, event_overflow, event_uncharged;
-  logic        credit_available, sof_spent, empty_outside, credit_return;
+  logic        credit_available, sof_spent, empty_outside;
   logic        writeoff_valid, writeoff_withdraw, writeoff_taken;
   logic [3:0]  writeoff_count;
-
-  link_rx #(.PAIRS(12)) u_link_rx (
-    .clk(clk_ingress), .rst(rst_ingress), .nibble(ingress_nibble),
-    .out_valid(rx_valid), .out_ready(rx_ready), .out_data(rx_data), .out_bytes(rx_bytes),
-    .out_sof(rx_sof), .out_eof(rx_eof), .out_error(rx_error), .out_cause(rx_cause),
-    .out_writeoff(rx_writeoff),
-    .credit_available, .sof_spent, .empty_outside, .credit_return,
-    .writeoff_valid, .writeoff_count, .writeoff_withdraw, .writeoff_taken,
-    .locked(rx_locked), .event_crc, .event_mismatch, .event_lock_loss, .event_uncharged, .event_overflow
-  );
+  logic [4:0]  rx_discarded;
+  logic        rx_egress_held;
 
   // Ingress to core crossing, with the write-off flag beside each entry
   localparam int INGRESS_WIDTH = 96 + 4 + 3 + 3 + 1;
@@ -154,8 +146,26 @@ module encap_shell
   logic [9:0]               ingress_used, ingress_fill;
   logic                     ingress_room, ingress_full_ingress;
 
+  link_rx #(.PAIRS(12)) u_link_rx (
+    .clk(clk_ingress), .rst(rst_ingress), .nibble(ingress_nibble),
+    .out_valid(rx_valid), .out_ready(rx_ready), .out_data(rx_data), .out_bytes(rx_bytes),
+    .out_sof(rx_sof), .out_eof(rx_eof), .out_error(rx_error), .out_cause(rx_cause),
+    .out_writeoff(rx_writeoff),
+    .write_held(ingress_wr_held), .egress_held(rx_egress_held), .discarded(rx_discarded),
+    .credit_available, .sof_spent, .empty_outside,
+    .writeoff_valid, .writeoff_count, .writeoff_withdraw, .writeoff_taken,
+    .locked(rx_locked), .event_crc, .event_mismatch, .event_lock_loss, .event_uncharged, .event_overflow
+  );
+
+  // Write the FIFO only on a transfer that the receiver sees. The room flag
+  // rises two writes after the FIFO's own ready, at the end of a hold too,
+  // so the receiver's ready is the only one that counts.
+  logic rx_write;
+
+  assign rx_write = rx_valid && rx_ready;
+
   async_fifo #(.WIDTH(INGRESS_WIDTH), .ADDR_BITS(9)) u_ingress_fifo (
-    .wr_clk(clk_ingress), .wr_rst(rst_ingress), .wr_valid(rx_valid),
+    .wr_clk(clk_ingress), .wr_rst(rst_ingress), .wr_valid(rx_write),
     .wr_data({rx_data, rx_bytes, rx_sof, rx_eof, rx_error, rx_cause, rx_writeoff}),
     .wr_ready(ingress_wr_ready), .wr_used(ingress_used),
     .rd_clk(clk_core), .rd_rst(rst_ingress_read), .rd_ready(in_ready), .rd_valid(in_valid),
@@ -163,7 +173,8 @@ module encap_shell
     .wr_held(ingress_wr_held), .rd_held(ingress_held)
   );
 
-  // Count frame starts written, for the frames a crossing reset loses.
+  // Count frame starts written, and the frames that the receiver discards
+  // with a hold of the write side, for the frames a crossing reset loses.
   // The count takes no reset and reads as not valid in the core while
   // the crossing is held.
   logic [15:0] ingress_sofs;
@@ -171,7 +182,7 @@ module encap_shell
   initial ingress_sofs = '0;
 
   always_ff @(posedge clk_ingress)
-    if (rx_valid && rx_ready && rx_sof) ingress_sofs <= ingress_sofs + 16'd1;
+    ingress_sofs <= ingress_sofs + 16'(rx_write && rx_sof) + 16'(rx_discarded);
 
   count_sync #(.WIDTH(17)) u_ingress_sofs_sync (
     .src_clk(clk_ingress), .src_rst(rst_ingress), .src_count({1'b1, ingress_sofs}),
@@ -222,6 +233,12 @@ module encap_shell
     .clk(clk_ingress), .rst(rst_ingress), .d(fc_in), .q(eg_fc_ingress)
   );
 
+  // Mark frames that reach the receiver while the egress crossings are held,
+  // so that the dispatcher drops them whatever time their first entry arrives
+  always_ff @(posedge clk_ingress or posedge rst_ingress)
+    if (rst_ingress) rx_egress_held <= 1'b1;
+    else             rx_egress_held <= egress_reset_ingress || egress_held_ingress;
+
   // Credit driver and its pin register
   logic lost_event, ing_fc_pin;
 
@@ -241,7 +258,7 @@ module encap_shell
     .clk(clk_ingress), .rst(rst_ingress),
     .grant_count(grant_ingress), .clear(ingress_wr_held),
     .withdraw_request, .pause_request,
-    .sof_spent, .credit_return, .empty_outside, .credit_available,
+    .sof_spent, .empty_outside, .credit_available,
     .writeoff_valid, .writeoff_count, .writeoff_withdraw, .writeoff_taken,
     .lost_event, .ing_fc(ing_fc_pin)
   );

@@ -19,11 +19,15 @@ module link_rx
   output logic [2:0]          out_cause,
   output logic                out_writeoff,
 
+  // hold of the FIFO's write side, egress crossings held, frames discarded
+  input  logic                write_held,
+  input  logic                egress_held,
+  output logic [4:0]          discarded,
+
   // credit reports to the driver, and its write-off entries
   input  logic                credit_available,
   output logic                sof_spent,
   output logic                empty_outside,
-  output logic                credit_return,
   input  logic                writeoff_valid,
   input  logic [3:0]          writeoff_count,
   input  logic                writeoff_withdraw,
@@ -188,9 +192,10 @@ module link_rx
 
   // Hand each frame word to the length stage
   // A frame whose SOF finds no unused credit was never charged, so none of
-  // its words go on and its end writes nothing.
-  logic                 b_valid, b_sof, b_eof, b_abort;
-  logic                 uncharged, charged_open, front_clear;
+  // its words go on and its end writes nothing. The same holds for a frame
+  // open at a hold of the FIFO's write side, which belongs to the reset.
+  logic                 b_valid, b_sof, b_eof, b_abort, b_mark;
+  logic                 uncharged, charged_open, front_clear, discard_front;
   logic [BYTE_BITS-1:0] b_bytes;
   logic [WORD_BITS-1:0] b_data;
 
@@ -215,7 +220,9 @@ module link_rx
       b_sof           <= 1'b0;
       b_eof           <= 1'b0;
       b_abort         <= 1'b0;
+      b_mark          <= 1'b0;
       b_bytes         <= '0;
+      discard_front   <= 1'b0;
     end else begin
       front_clear     <= !charged_open;
       event_lock_loss <= 1'b0;
@@ -226,7 +233,9 @@ module link_rx
       b_sof           <= 1'b0;
       b_eof           <= 1'b0;
       b_abort         <= 1'b0;
+      b_mark          <= 1'b0;
       b_bytes         <= '0;
+      discard_front   <= write_held && locked && start;
 
       if (!locked) begin
         // Count filler words at the chosen offsets, restart on anything else
@@ -271,6 +280,7 @@ module link_rx
           front_clear     <= !credit_available;
           b_valid         <= credit_available;
           b_sof           <= 1'b1;
+          b_mark          <= egress_held;
           b_bytes         <= BYTE_BITS'(WORD_BYTES);
         end
         if (carry) begin
@@ -288,6 +298,16 @@ module link_rx
           frame_state <= OUTSIDE;
           uncharged   <= 1'b0;
         end
+      end
+
+      // Stop every word while the write side is held, and cut the open frame
+      // through its end. A SOF seen meanwhile is neither spent nor uncharged.
+      if (write_held) begin
+        b_valid         <= 1'b0;
+        sof_spent       <= 1'b0;
+        event_uncharged <= 1'b0;
+        if (frame_state == INSIDE || start)
+          uncharged <= 1'b1;
       end
     end
 
@@ -328,7 +348,7 @@ module link_rx
   assign short  = b_eof && !cut && !(remaining_small && remaining_low == b_bytes);
   assign active = b_valid && (b_sof || (c_open && !c_discard));
 
-  logic                 r_valid, r_sof, r_end;
+  logic                 r_valid, r_sof, r_end, r_mark;
   logic [1:0]           r_kind;
   logic [BYTE_BITS-1:0] r_take;
   logic [WORD_BITS-1:0] r_data;
@@ -343,6 +363,7 @@ module link_rx
       r_valid         <= 1'b0;
       r_sof           <= 1'b0;
       r_end           <= 1'b0;
+      r_mark          <= 1'b0;
       r_kind          <= KIND_CHECK;
       r_take          <= '0;
     end else begin
@@ -354,6 +375,7 @@ module link_rx
       if (active) begin
         r_valid   <= 1'b1;
         r_sof     <= b_sof;
+        r_mark    <= b_sof && b_mark;
         r_end     <= b_eof || b_abort || cut;
         r_kind    <= b_abort ? KIND_FLUSH : (cut || short) ? KIND_MISMATCH : KIND_CHECK;
         r_take    <= take;
@@ -424,7 +446,7 @@ module link_rx
 
   // Fold full words into the frame CRC, holding it before the last word
   logic [31:0]          frame_crc;
-  logic                 s_valid, s_sof, s_end, s_good;
+  logic                 s_valid, s_sof, s_end, s_good, s_mark;
   logic [1:0]           s_kind;
   logic [BYTE_BITS-1:0] s_take;
   logic [WORD_BITS-1:0] s_data;
@@ -444,6 +466,7 @@ module link_rx
       s_valid   <= 1'b0;
       s_sof     <= 1'b0;
       s_end     <= 1'b0;
+      s_mark    <= 1'b0;
       s_kind    <= KIND_CHECK;
       s_take    <= '0;
       s_good    <= 1'b0;
@@ -455,6 +478,7 @@ module link_rx
           frame_crc <= word_fold ^ r_term;
         s_sof  <= r_sof;
         s_end  <= r_end;
+        s_mark <= r_mark;
         s_kind <= r_kind;
         s_take <= r_take;
       end
@@ -479,57 +503,68 @@ module link_rx
     endcase
 
   // Pair words into entries
-  logic                 half, half_sof;
+  logic                 half, half_sof, half_mark;
   logic [WORD_BITS-1:0] half_data;
   logic [8*PAIRS-1:0]   entry_data;
   logic [3:0]           entry_bytes;
-  logic                 entry_sof, push;
+  logic                 entry_sof, entry_mark, push;
 
   always_comb
     if (half) begin
       entry_data  = {s_data, half_data};
       entry_bytes = 4'(WORD_BYTES) + 4'(s_take);
       entry_sof   = half_sof;
+      entry_mark  = half_mark;
       push        = 1'b1;
     end else begin
       entry_data  = {{WORD_BITS{1'b0}}, s_data};
       entry_bytes = 4'(s_take);
       entry_sof   = s_sof;
+      entry_mark  = s_mark;
       push        = s_end;
     end
 
   // Write entries, dropping a frame that finds the FIFO full
   // A frame with entries already written gets a closing flush entry as soon
-  // as the FIFO takes one. A frame with none is dropped whole.
-  logic dropping, started, pending_end;
-  logic frame_dropping, frame_started, slot_free, pushing;
-  logic entry_due, back_clear, between_frames, offered;
-  logic writing, inserting, overflow;
+  // as the FIFO takes one. A frame with none is refused whole and written
+  // later as a lone SOF entry with a flush end, which the dispatcher drops
+  // and counts. A hold of the write side instead discards every entry not
+  // yet written, with no closing entry, because the FIFO loses the rest.
+  localparam int REFUSED_MAX = 15;
+
+  logic       dropping, started, pending_end, refusal_pending;
+  logic [3:0] refused;
+  logic       frame_dropping, frame_started, slot_free, pushing;
+  logic       entry_due, back_clear, between_frames, offered, closing;
+  logic       writing, inserting, overflow;
 
   assign frame_dropping = s_sof ? 1'b0 : dropping;
   assign frame_started  = s_sof ? 1'b0 : started;
   assign slot_free      = !out_valid || out_ready;
-  assign pushing        = s_valid && !frame_dropping && push;
+  assign pushing        = s_valid && !frame_dropping && push && !write_held;
+  assign closing        = pending_end || refusal_pending;
 
   // A write-off entry goes in only with every earlier frame word written,
   // so that a frame begun on an old credit stays ahead of it. The test and
   // the entry waiting in the last stage are registered a clock ahead,
   // because the output registers cannot wait on the pipeline state.
   assign between_frames = front_clear && back_clear;
-  assign offered        = entry_due || pending_end || (writeoff_valid && between_frames);
-  assign writing        = entry_due && slot_free;
-  assign inserting      = writeoff_valid && between_frames && slot_free;
-  assign overflow       = pushing && !(slot_free && !pending_end);
+  assign offered        = entry_due || closing || (writeoff_valid && between_frames);
+  assign writing        = entry_due && slot_free && !write_held;
+  assign inserting      = writeoff_valid && between_frames && slot_free && !write_held;
+  assign overflow       = pushing && !(slot_free && !closing);
   assign writeoff_taken = inserting;
 
   // Work out the next entry state
-  logic half_next, dropping_next, started_next, pending_end_next;
+  logic       half_next, dropping_next, started_next, pending_end_next, refusal_next;
+  logic [3:0] refused_next;
 
   always_comb begin
     half_next        = half;
     dropping_next    = dropping;
     started_next     = started;
     pending_end_next = pending_end && !slot_free;
+    refused_next     = refused - 4'(refusal_pending && !pending_end && slot_free);
     if (s_valid) begin
       if (frame_dropping) begin
         if (s_end)
@@ -538,7 +573,7 @@ module link_rx
         half_next     = 1'b1;
         started_next  = frame_started;
         dropping_next = 1'b0;
-      end else if (slot_free && !pending_end) begin
+      end else if (slot_free && !closing) begin
         half_next     = 1'b0;
         started_next  = !s_end;
         dropping_next = 1'b0;
@@ -548,41 +583,71 @@ module link_rx
         dropping_next = !s_end;
         if (frame_started)
           pending_end_next = 1'b1;
+        else if (refused_next != 4'(REFUSED_MAX))
+          refused_next = refused_next + 4'd1;
       end
     end
+    if (write_held) begin
+      half_next        = 1'b0;
+      dropping_next    = 1'b0;
+      started_next     = 1'b0;
+      pending_end_next = 1'b0;
+      refused_next     = '0;
+    end
+    refusal_next = refused_next != '0;
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      half        <= 1'b0;
-      half_sof    <= 1'b0;
-      half_data   <= '0;
-      dropping    <= 1'b0;
-      started     <= 1'b0;
-      pending_end <= 1'b0;
-      entry_due   <= 1'b0;
-      back_clear  <= 1'b1;
+      half            <= 1'b0;
+      half_sof        <= 1'b0;
+      half_mark       <= 1'b0;
+      half_data       <= '0;
+      dropping        <= 1'b0;
+      started         <= 1'b0;
+      pending_end     <= 1'b0;
+      refused         <= '0;
+      refusal_pending <= 1'b0;
+      entry_due       <= 1'b0;
+      back_clear      <= 1'b1;
     end else begin
-      half        <= half_next;
-      dropping    <= dropping_next;
-      started     <= started_next;
-      pending_end <= pending_end_next;
+      half            <= half_next;
+      dropping        <= dropping_next;
+      started         <= started_next;
+      pending_end     <= pending_end_next;
+      refused         <= refused_next;
+      refusal_pending <= refusal_next;
       if (s_valid && !frame_dropping && !push) begin
         half_sof  <= s_sof;
+        half_mark <= s_mark;
         half_data <= s_data;
       end
 
       // Look ahead to the word that moves into the last stage
-      entry_due  <= r_valid && (half_next || r_end) && (r_sof || !dropping_next) && !pending_end_next;
-      back_clear <= !active && !r_valid && !half_next && !pending_end_next;
+      entry_due  <= r_valid && (half_next || r_end) && (r_sof || !dropping_next) && !pending_end_next
+                    && !refusal_next && !write_held;
+      back_clear <= !active && !r_valid && !half_next && !pending_end_next && !refusal_next;
     end
+
+  // Count the frames that a hold of the write side discards with no entry
+  // written: a SOF seen during the hold, a first entry or SOF word waiting
+  // here, and the refused frames whose entries were still due
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      discarded <= '0;
+    else
+      discarded <= 5'(discard_front)
+                   + (write_held ? 5'(out_valid && out_sof && !out_writeoff) + 5'(half && half_sof)
+                                   + 5'(s_valid && s_sof) + 5'(refused) : 5'd0);
 
   // Select the output entry
   // Entry, closing flush and write-off exclude each other, so one enable
-  // loads whichever is offered.
+  // loads whichever is offered. A SOF entry of a frame that reached the
+  // receiver while the egress crossings were held carries a flush cause,
+  // which tells the dispatcher to drop the frame.
   drop_cause_t entry_cause;
 
-  assign entry_cause = drop_cause_t'(s_end ? end_cause : DROP_NONE);
+  assign entry_cause = drop_cause_t'(entry_mark ? DROP_FLUSH : s_end ? end_cause : DROP_NONE);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -595,8 +660,8 @@ module link_rx
       out_cause    <= DROP_NONE;
       out_writeoff <= 1'b0;
     end else begin
-      out_valid <= !slot_free || offered;
-      if (slot_free && offered) begin
+      out_valid <= (!slot_free || offered) && !write_held;
+      if (slot_free && offered && !write_held) begin
         if (entry_due) begin
           out_data     <= entry_data;
           out_bytes    <= entry_bytes;
@@ -605,10 +670,10 @@ module link_rx
           out_error    <= entry_cause != DROP_NONE;
           out_cause    <= entry_cause;
           out_writeoff <= 1'b0;
-        end else if (pending_end) begin
+        end else if (closing) begin
           out_data     <= '0;
           out_bytes    <= '0;
-          out_sof      <= 1'b0;
+          out_sof      <= !pending_end;
           out_eof      <= 1'b1;
           out_error    <= 1'b1;
           out_cause    <= DROP_FLUSH;
@@ -632,14 +697,10 @@ module link_rx
       event_crc      <= 1'b0;
       event_mismatch <= 1'b0;
       event_overflow <= 1'b0;
-      credit_return  <= 1'b0;
     end else begin
       event_crc      <= writing && entry_cause == DROP_CRC;
       event_mismatch <= writing && entry_cause == DROP_MISMATCH;
       event_overflow <= overflow;
-      // Give back the credit of a frame refused whole, which the
-      // dispatcher never sees
-      credit_return  <= overflow && !frame_started;
     end
 
 endmodule

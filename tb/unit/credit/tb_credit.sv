@@ -11,7 +11,6 @@ module tb_credit;
   logic       withdraw_request = 1'b1;
   logic       pause_request = 1'b0;
   logic       sof_spent = 1'b0;
-  logic       credit_return = 1'b0;
   logic       empty_outside = 1'b0;
   logic       credit_available;
   logic       writeoff_valid;
@@ -23,7 +22,7 @@ module tb_credit;
 
   credit_driver dut (
     .clk, .rst, .grant_count, .clear, .withdraw_request, .pause_request,
-    .sof_spent, .credit_return, .empty_outside, .credit_available,
+    .sof_spent, .empty_outside, .credit_available,
     .writeoff_valid, .writeoff_count, .writeoff_withdraw, .writeoff_taken,
     .lost_event, .ing_fc
   );

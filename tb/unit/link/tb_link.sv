@@ -19,6 +19,7 @@ module tb_link;
   localparam int FLUSH_PREFIX = 4;
   localparam int MAYBE        = 5;
   localparam int LOST         = 6;
+  localparam int WHOLE_OR_NONE = 7;
 
   int passed = 0;
   int failed = 0;
@@ -146,7 +147,9 @@ module tb_link;
   logic                out_sof, out_eof, out_error;
   logic [2:0]          out_cause;
   logic                locked, event_crc, event_mismatch, event_lock_loss, event_overflow;
-  logic                out_writeoff, event_uncharged, sof_spent, empty_outside, credit_return;
+  logic                out_writeoff, event_uncharged, sof_spent, empty_outside;
+  logic                write_held = 1'b0, egress_held = 1'b0;
+  logic [4:0]          discarded;
   logic                credit_available = 1'b1;
   logic                writeoff_valid = 1'b0;
   logic [3:0]          writeoff_count = '0;
@@ -184,7 +187,9 @@ module tb_link;
     .credit_available,
     .sof_spent,
     .empty_outside,
-    .credit_return,
+    .write_held,
+    .egress_held,
+    .discarded,
     .writeoff_valid,
     .writeoff_count,
     .writeoff_withdraw,
@@ -353,7 +358,8 @@ module tb_link;
     last_id        = id;
     frame.received = 1'b1;
     case (frame.kind)
-      GOOD:     ok = !error && collected == frame.wanted;
+      GOOD, WHOLE_OR_NONE:
+                ok = !error && collected == frame.wanted;
       BAD_CRC:  ok = error && cause == DROP_CRC && collected == frame.wanted;
       MISMATCH: ok = error && cause == DROP_MISMATCH && collected == frame.wanted;
       FLUSH_EXACT:
@@ -373,7 +379,18 @@ module tb_link;
   int uncharged_events = 0;
   int spent_events     = 0;
   int empty_events     = 0;
-  int return_events    = 0;
+  int discard_events   = 0;
+  int refused_entries  = 0;
+  int marked_frames    = 0;
+  int cut_id           = -1;
+  bit cut_sof_written  = 1'b0;
+  bit hold_over        = 1'b0;
+  bit hold_seen        = 1'b0;
+  bit sof_decoded      = 1'b0;
+
+  // Note every SOF that the receiver decodes
+  always @(posedge rx_clk)
+    if (rx.locked && rx.start) sof_decoded <= 1'b1;
   int writeoff_entries = 0;
 
   // Take a write-off as the credit driver does, clearing it on the taken pulse
@@ -391,29 +408,56 @@ module tb_link;
     if (out_valid && out_ready && out_writeoff) writeoff_time = $realtime;
   end
 
+  always @(negedge rx_clk)
+    if (!rx_rst) begin
+      crc_events       += int'(event_crc);
+      mismatch_events  += int'(event_mismatch);
+      loss_events      += int'(event_lock_loss);
+      overflow_events  += int'(event_overflow);
+      uncharged_events += int'(event_uncharged);
+      spent_events     += int'(sof_spent);
+      empty_events     += int'(empty_outside);
+      discard_events   += int'(discarded);
+    end
+
   always @(negedge rx_clk or posedge rx_rst)
     if (rx_rst) begin
       collected.delete();
       collecting = 1'b0;
+    end else if (write_held) begin
+      // A hold of the FIFO's write side loses the entries written so far
+      if (out_valid && out_ready)
+        check(1'b0, "entry written during a hold");
+      collected.delete();
+      collecting = 1'b0;
+      hold_seen  = 1'b1;
     end else begin
-      crc_events      += int'(event_crc);
-      mismatch_events += int'(event_mismatch);
-      loss_events     += int'(event_lock_loss);
-      overflow_events += int'(event_overflow);
-      uncharged_events += int'(event_uncharged);
-      spent_events     += int'(sof_spent);
-      empty_events     += int'(empty_outside);
-      return_events    += int'(credit_return);
       if (out_valid && out_ready && out_writeoff) begin
         writeoff_entries++;
         if (collecting)
           check(1'b0, "write-off entry inside a frame");
         check(out_data[3:0] == writeoff_count && out_data[4] == writeoff_withdraw && !out_sof && !out_eof,
               $sformatf("write-off entry n %0d, withdraw %0b", out_data[3:0], out_data[4]));
+      end else if (out_valid && out_ready && out_sof && out_eof && out_bytes == 0) begin
+        // A frame refused whole comes back as a lone flushed start
+        refused_entries++;
+        if (collecting)
+          check(1'b0, "refused frame entry inside a frame");
+        check(out_error && out_cause == DROP_FLUSH,
+              $sformatf("refused frame entry error %0b cause %0d", out_error, out_cause));
       end else if (out_valid && out_ready) begin
         if (out_sof) begin
+          automatic int sof_id = int'({out_data[29:24], out_data[39:32], out_data[47:44]});
           if (collecting)
             check(1'b0, "entry with sof inside a frame");
+          if (sof_id == cut_id && !hold_seen)
+            cut_sof_written = 1'b1;
+          if (sof_id == cut_id && hold_over)
+            check(1'b0, $sformatf("frame %0d cut by a hold written after it", sof_id));
+          if (!out_eof && out_error) begin
+            marked_frames++;
+            check(out_cause == DROP_FLUSH, $sformatf("marked first entry with cause %0d", out_cause));
+          end
           collected.delete();
           collected_entries = 0;
           collecting        = 1'b1;
@@ -766,7 +810,130 @@ module tb_link;
     send_frame(make_frame(100, 100, GOOD), 0);
     drain();
     check(overflow_events == 1, $sformatf("overflow events %0d, expected 1", overflow_events));
+
+    // Frames refused whole by a full FIFO come back as lone flushed starts
+    // The first frame's start waits in the output register and is closed
+    // with a flush, the frames after it are refused whole.
+    for (int count = 1; count <= 2; count++) begin
+      refused_entries = 0;
+      spent_before    = spent_events;
+      @(negedge rx_clk);
+      out_ready = 1'b0;
+      send_frame(make_frame(100, 100, MAYBE), 0);
+      for (int index = 0; index < count; index++)
+        send_frame(make_frame(100, 100, LOST), 0);
+      idle_words(10);
+      check(refused_entries == 0, "refused frame written while the FIFO is full");
+      @(negedge rx_clk);
+      out_ready = 1'b1;
+      send_frame(make_frame(100, 100, GOOD), 0);
+      drain();
+      check(refused_entries == count && spent_events == spent_before + count + 2,
+            $sformatf("%0d frames refused whole: %0d flushed starts, %0d credits spent", count,
+                      refused_entries, spent_events - spent_before));
+    end
     $display("[%0t] overflow done, %0d passed, %0d failed", $time, passed, failed);
+
+    // Hold the write side at every word from before a frame to after its
+    // start. The sender pauses inside the frame, so its first entry may
+    // complete after the hold. A frame whose first entry the hold keeps out
+    // is discarded whole and counted once, and nothing of it follows the hold.
+    begin
+      automatic int cut_total = 0;
+      for (int step = 0; step < 96; step++) begin
+        automatic int discards_before = discard_events;
+        automatic int lead = step % 48;
+        automatic bit cut;
+        frame = make_frame(120, 120, WHOLE_OR_NONE);
+        cut_id          = frame.id;
+        cut_sof_written = 1'b0;
+        hold_over       = 1'b0;
+        hold_seen       = 1'b0;
+        sof_decoded     = 1'b0;
+        fork
+          send_frame(frame, step < 48 ? 10 : 60);
+          begin
+            repeat (lead) @(negedge rx_clk);
+            write_held = 1'b1;
+            out_ready  = 1'b0;
+            repeat (12 + step % 7) @(negedge rx_clk);
+            write_held = 1'b0;
+            hold_over  = sof_decoded;
+            repeat (2) @(negedge rx_clk);
+            out_ready = 1'b1;
+          end
+        join
+        cut = hold_over;
+        idle_words(12);
+        send_frame(make_frame(100, 100, GOOD), 0);
+        drain();
+        check(discard_events - discards_before == int'(cut && !cut_sof_written),
+              $sformatf("hold %0d words into a frame: %0d discards, SOF before the hold ended %0b, first entry written %0b",
+                        lead, discard_events - discards_before, cut, cut_sof_written));
+        if (!cut)
+          check(frame.received, $sformatf("frame %0d that began after a hold was lost", frame.id));
+        cut_total += discard_events - discards_before;
+      end
+      cut_id = -1;
+      $display("[%0t] write hold sweep done, %0d of 96 frames discarded whole", $time, cut_total);
+    end
+
+    // A SOF seen while the write side is held belongs to the hold, even
+    // when its first entry completes after it, and is neither spent nor
+    // counted as uncharged
+    begin
+      automatic int discards_before = discard_events;
+      automatic int uncharged_before = uncharged_events;
+      spent_before = spent_events;
+      frame = make_frame(200, 200, LOST);
+      cut_id    = frame.id;
+      hold_over = 1'b0;
+      hold_seen = 1'b0;
+      credit_available = 1'b0;
+      @(negedge rx_clk);
+      write_held = 1'b1;
+      out_ready  = 1'b0;
+      fork
+        send_frame(frame, 70);
+        begin
+          @(posedge rx_clk iff (rx.locked && rx.start));
+          idle_words(2);
+          write_held = 1'b0;
+          credit_available = 1'b1;
+          repeat (2) @(negedge rx_clk);
+          out_ready = 1'b1;
+          hold_over = 1'b1;
+        end
+      join
+      drain();
+      check(discard_events == discards_before + 1 && uncharged_events == uncharged_before
+            && spent_events == spent_before,
+            $sformatf("SOF during a hold: %0d discards, %0d uncharged, %0d spent", discard_events - discards_before,
+                      uncharged_events - uncharged_before, spent_events - spent_before));
+      cut_id = -1;
+    end
+    $display("[%0t] write holds done, %0d passed, %0d failed", $time, passed, failed);
+
+    // A frame whose SOF is seen while the egress crossings are held carries
+    // a flush cause on its first entry, however late that entry completes
+    begin
+      automatic int marked_before = marked_frames;
+      fork
+        send_frame(make_frame(150, 150, GOOD), 70);
+        begin
+          egress_held = 1'b1;
+          @(posedge rx_clk iff (rx.locked && rx.start));
+          idle_words(2);
+          egress_held = 1'b0;
+        end
+      join
+      drain();
+      send_frame(make_frame(150, 150, GOOD), 70);
+      drain();
+      check(marked_frames == marked_before + 1,
+            $sformatf("frames marked for the egress hold %0d, expected 1", marked_frames - marked_before));
+    end
+    $display("[%0t] egress marks done, %0d passed, %0d failed", $time, passed, failed);
 
     // Receiver reset inside a frame
     frame = make_frame(400, 400, LOST);
@@ -817,7 +984,7 @@ module tb_link;
 
     // Every frame that had to arrive did
     foreach (expected[id])
-      if (expected[id].kind != MAYBE && expected[id].kind != LOST)
+      if (expected[id].kind != MAYBE && expected[id].kind != WHOLE_OR_NONE && expected[id].kind != LOST)
         check(expected[id].received, $sformatf("frame %0d kind %0d never arrived", id, expected[id].kind));
       else if (expected[id].kind == LOST)
         check(!expected[id].received, $sformatf("frame %0d arrived across a receiver reset", id));
