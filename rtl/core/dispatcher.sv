@@ -27,7 +27,7 @@ module dispatcher
   // crossing state and admission
   input  logic                       ingress_held,
   input  logic                       egress_held,
-  input  logic [15:0]                sent_count,
+  input  logic [15:0]                sent_count,     // valid bit, then 15 bits
   input  logic [16:0]                ingress_sofs,
   input  logic                       egress_quiet,
   output logic [GRANT_BITS-1:0]      grant_next,
@@ -792,7 +792,7 @@ module dispatcher
   logic [15:0]           delta_first;
   logic signed [17:0]    delta_queue [2];
   logic [15:0]           delta_sent;
-  logic [15:0]           sent_step;
+  logic [14:0]           sent_step;
 
   logic signed [17:0]    stage_words;
   logic [15:0]           stage_first;
@@ -802,7 +802,8 @@ module dispatcher
   logic [15:0]           stage_sent;
   logic signed [17:0]    sum_first;
   logic signed [17:0]    sum_second;
-  logic [15:0]           sent_previous;
+  logic [14:0]           sent_previous;
+  logic                  sent_known;
   logic signed [19:0]    owed_next;
 
   // Keep flags for an empty, a single and a full queue beside each count
@@ -860,10 +861,11 @@ module dispatcher
 
   assign delta_first = charging && emit_full ? 16'd2 : 16'd0;
 
-  // Credit nothing for a jump of the sent count, which restarts from zero
-  // after an egress reset and need not move in step with the flush
-  assign sent_step  = sent_count - sent_previous;
-  assign delta_sent = sent_step < 16'd256 ? sent_step : 16'd0;
+  // Take the first sample after the sent count's crossing was held as a new
+  // start. The egress count keeps running through a core reset and restarts
+  // from zero after an egress reset, so neither jump is a step.
+  assign sent_step  = sent_count[14:0] - sent_previous;
+  assign delta_sent = sent_known && sent_count[15] ? 16'(sent_step) : 16'd0;
   assign owed_next  = $signed({4'd0, owed_words}) + $signed({{2{sum_first[17]}}, sum_first})
                       + $signed({{2{sum_second[17]}}, sum_second});
 
@@ -871,7 +873,8 @@ module dispatcher
   // stay counted until the engine is found empty, so the count never
   // reads below the words still to be sent.
   always_ff @(posedge clk) begin
-    sent_previous <= sent_count;
+    sent_previous <= sent_count[14:0];
+    sent_known    <= sent_count[15];
 
     if (rst) begin
       stage_words    <= '0;

@@ -291,16 +291,18 @@ module encap_shell
     .dst_clk(clk_ref), .dst_rst(rst_ref), .dst_count(uncharged_ref)
   );
 
-  // Egress words sent, counted for the owed-word credit
+  // Egress words sent, counted for the owed-word credit. The constant top
+  // bit reads zero in the core while the crossing is held, so that the
+  // first sample after it is taken as a new start.
   logic        sent_word;
-  logic [15:0] sent_egress;
+  logic [14:0] sent_egress;
 
   always_ff @(posedge clk_egress or posedge rst_egress)
     if (rst_egress)     sent_egress <= '0;
-    else if (sent_word) sent_egress <= sent_egress + 16'd1;
+    else if (sent_word) sent_egress <= sent_egress + 15'd1;
 
   count_sync #(.WIDTH(16)) u_sent_sync (
-    .src_clk(clk_egress), .src_rst(rst_egress), .src_count(sent_egress),
+    .src_clk(clk_egress), .src_rst(rst_egress), .src_count({1'b1, sent_egress}),
     .dst_clk(clk_core), .dst_rst(rst_count_read), .dst_count(sent_core)
   );
 

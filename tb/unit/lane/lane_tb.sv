@@ -264,7 +264,7 @@ module lane_tb
   );
 
   count_sync #(.WIDTH(16)) sent_crossing (
-    .src_clk(egress_clk), .src_rst(egress_rst), .src_count(transmit_count),
+    .src_clk(egress_clk), .src_rst(egress_rst), .src_count({1'b1, transmit_count[14:0]}),
     .dst_clk(core_clk), .dst_rst(core_rst), .dst_count(sent_count)
   );
 
@@ -691,7 +691,8 @@ module lane_tb
         end
       end
 
-      delta -= int'(16'(sent_count_q - sent_count_qq));
+      if (sent_count_q[15] && sent_count_qq[15])
+        delta -= int'(15'(sent_count_q[14:0] - sent_count_qq[14:0]));
       model_owed += delta;
     end
 
@@ -797,7 +798,7 @@ module lane_tb
           && gen_lane[0].walk.count == 0 && gen_lane[1].walk.count == 0
           && !gen_lane[0].out_valid && !gen_lane[1].out_valid
           && lane_rd_valid == 2'b00 && !order_rd_valid && !out_valid && !merge_busy && words_pending == 0
-          && sent_count == transmit_count && !egress_stop)
+          && sent_count == {1'b1, transmit_count[14:0]} && !egress_stop)
         quiet++;
       else
         quiet = 0;
