@@ -171,6 +171,7 @@ module dispatcher
     logic        runt;
     logic [3:0]  avail;
     logic        length_bad;
+    logic        cut;
     logic        start;
   } entry_t;
 
@@ -206,7 +207,8 @@ module dispatcher
     incoming.runt       = in_bytes < 4'd8;
     incoming.avail      = in_sof ? in_bytes - 4'd8 : in_bytes;
     incoming.length_bad = incoming_length < 14'(S_MIN) || incoming_length > 14'(S_MAX);
-    incoming.start      = in_sof && in_bytes >= 4'd8 && incoming_length >= 14'(S_MIN)
+    incoming.cut        = in_sof && in_error && !in_eof;
+    incoming.start      = in_sof && !incoming.cut && in_bytes >= 4'd8 && incoming_length >= 14'(S_MIN)
                           && incoming_length <= 14'(S_MAX);
   end
 
@@ -395,8 +397,10 @@ module dispatcher
   assign dispatch    = start_ready && !flush_now;
 
   // Drop whole every frame that arrives while the egress crossings are
-  // held, so that none of them waits out an egress reset
-  assign drop_held   = state == WAIT_SOF && entry_valid && entry.sof && egress_held && !ingress_held;
+  // held, so that none of them waits out an egress reset. The receiver
+  // marks a frame whose SOF it saw during the hold with a flush cause on
+  // its first entry, which may complete only after the hold.
+  assign drop_held   = state == WAIT_SOF && entry_valid && entry.sof && (egress_held || entry.cut) && !ingress_held;
   assign stray       = state == WAIT_SOF && entry_valid && !entry.sof && (!flush_now || egress_held);
 
   // Hold the last 16 bytes or fewer until the EOF entry, so that the final
@@ -993,6 +997,8 @@ module dispatcher
   logic        counts_valid;
   logic        flush_harvest;
   logic        reset_harvest;
+  logic        waiting_cut;
+  logic        waiting_harvest;
   logic [1:0]  slot_starts;
   logic [15:0] sofs_read;
   logic        sofs_stale;
@@ -1007,6 +1013,7 @@ module dispatcher
     flush_add            = '0;
     harvest_lanes        = '0;
     harvest_waiting      = '0;
+    waiting_cut          = 1'b0;
     collected            = '0;
     in_lanes             = '0;
     waiting              = '0;
@@ -1063,9 +1070,20 @@ module dispatcher
   // can still arrive and no frame has been dispatched since
   assign flush_harvest = !rst && flush == 2'b11 && !flush_now;
 
-  // Collect the waiting frames once the crossings are back and the egress
-  // counts have been seen again after the reset
+  // End the reset's fence once the crossings are back and the egress counts
+  // have been seen again after the reset
   assign reset_harvest = reset_owed && counts_restarted && counts_valid && !rst && !egress_held;
+
+  // Count the waiting frames that a crossing reset cut as flushed only once
+  // egress is found quiet. The transmitter, which a core reset does not
+  // clear, may still send a frame whose end it had taken, and that frame
+  // then leaves the count as sent.
+  assign waiting_harvest = waiting_cut && egress_quiet && counts_valid && !reset_owed && !rst && !egress_held
+                           && lane_counted == 2'b00;
+
+  always_ff @(posedge clk)
+    if (rst || egress_held)   waiting_cut <= 1'b1;
+    else if (waiting_harvest) waiting_cut <= 1'b0;
 
   assign flush_report = !rst && flush_owed != 16'd0 && !drop_runt && !drop_length && !drop_held;
 
@@ -1076,10 +1094,10 @@ module dispatcher
     dispatched <= dispatch && !rst;
     flush_add   <= fenced_step + (rst || ingress_held ? 16'(slot_starts) : 16'd0) + 16'(fifo_lost);
     harvest_lanes   <= flush_harvest ? in_lanes_next : 16'd0;
-    harvest_waiting <= reset_harvest ? waiting_next : 16'd0;
+    harvest_waiting <= waiting_harvest ? waiting_next : 16'd0;
     collected       <= flush_add + harvest_lanes + harvest_waiting;
     in_lanes        <= flush_harvest ? 16'd0 : in_lanes_next;
-    waiting         <= reset_harvest ? 16'd0 : waiting_next;
+    waiting         <= waiting_harvest ? 16'd0 : waiting_next;
     flush_owed      <= flush_owed + collected - 16'(flush_report);
     if (frames_sent[16])
       sent_frames_previous <= frames_sent[15:0];

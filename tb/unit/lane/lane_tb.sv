@@ -249,9 +249,8 @@ module lane_tb
     .frames_fenced(frames_fenced_egress)
   );
 
-  // Count the frames that leave egress whole, as the top level does at the pins
-  always @(posedge egress_clk)
-    if (out_valid && out_ready && out_eof) frames_sent_egress <= frames_sent_egress + 16'd1;
+  // Count the frames that leave egress whole as the sink sends their last
+  // word, as the top level does at the pins
 
   count_sync #(.WIDTH(17)) frames_sent_crossing (
     .src_clk(egress_clk), .src_rst(egress_rst), .src_count({1'b1, frames_sent_egress}),
@@ -287,6 +286,11 @@ module lane_tb
         && (dispatch.flush != 2'b00 || dispatch.marker_pending != 2'b00
             || dispatch.order_flush_pending || dispatch.reset_owed))
       fail("dispatch during a fence");
+
+  // Check that the count of frames waiting for egress never wraps
+  always @(posedge core_clk)
+    if (dispatch.waiting > 16'd4096)
+      fail($sformatf("%0d frames counted as waiting for egress", dispatch.waiting));
 
   // Send ingress frames
 
@@ -389,9 +393,11 @@ module lane_tb
             in_bytes <= 4'(left >= 12 ? 12 : left);
             in_sof   <= source_offset == 0;
             in_eof   <= left <= 12;
-            in_error <= left <= 12 && (frames[source_id].kind == KIND_CRC || frames[source_id].kind == KIND_SHORT);
+            in_error <= left <= 12 && (frames[source_id].kind == KIND_CRC || frames[source_id].kind == KIND_SHORT)
+                        || (source_offset == 0 && frames[source_id].kind == KIND_MARKED);
             in_cause <= frames[source_id].kind == KIND_CRC ? DROP_CRC
-                        : frames[source_id].kind == KIND_SHORT ? DROP_MISMATCH : DROP_NONE;
+                        : frames[source_id].kind == KIND_SHORT ? DROP_MISMATCH
+                        : frames[source_id].kind == KIND_MARKED && source_offset == 0 ? DROP_FLUSH : DROP_NONE;
           end else begin
             in_valid <= 1'b0;
           end
@@ -413,11 +419,19 @@ module lane_tb
   longint      sink_activity = 0;
   int          aborted_ids [$];
 
+  int          words_taken = 0;
+  int          words_sent = 0;
+  int          frame_ends [$];
+  bit          stop_at_eof = 1'b0;
+
   always @(posedge egress_clk) begin
     if (egress_rst) begin
       out_ready      <= 1'b0;
       transmit_count <= '0;
       words_pending  = 0;
+      words_taken    = 0;
+      words_sent     = 0;
+      frame_ends.delete();
       if (sink_open) begin
         frames[sink_id].seen = SEEN_ABORT;
         aborted_ids.push_back(sink_id);
@@ -426,15 +440,24 @@ module lane_tb
     end else begin
       out_ready <= !egress_stop && $urandom_range(0, 99) >= stall_percent;
 
-      // Count one link word a cycle, as the transmitter sends them
-      if (words_pending > 0) begin
+      // Count one link word a cycle, as the transmitter sends them. Words
+      // already taken wait while egress is stopped, as in the transmitter,
+      // which a core reset does not clear, and a frame counts as sent with
+      // its last word.
+      if (words_pending > 0 && !egress_stop) begin
         transmit_count <= transmit_count + 16'd1;
         words_pending = words_pending - 1;
+        words_sent++;
+        while (frame_ends.size() != 0 && frame_ends[0] <= words_sent) begin
+          void'(frame_ends.pop_front());
+          frames_sent_egress <= frames_sent_egress + 16'd1;
+        end
       end
 
       if (out_valid && out_ready) begin
         sink_activity <= sink_activity + 1;
         words_pending = words_pending + 1;
+        words_taken++;
         if (out_abort) begin
           if (!sink_open) fail("abort outside a frame");
           else begin
@@ -475,7 +498,16 @@ module lane_tb
                                frames[sink_id].header + frames[sink_id].length - 4));
               frames[sink_id].seen = SEEN_GOOD;
               sink_open = 1'b0;
-              if (out_bytes > 4'd4) words_pending = words_pending + 1;
+              if (out_bytes > 4'd4) begin
+                words_pending = words_pending + 1;
+                words_taken++;
+              end
+              frame_ends.push_back(words_taken);
+              // Stop egress with the frame's last words still to send
+              if (stop_at_eof) begin
+                egress_stop = 1'b1;
+                stop_at_eof = 1'b0;
+              end
             end
           end
         end
@@ -838,7 +870,7 @@ module lane_tb
                        frames[id].header));
       if ((kind == KIND_CRC || kind == KIND_SHORT) && !frames[id].may_lose && frames[id].seen != SEEN_ABORT)
         fail($sformatf("%s: bad frame %0d not aborted", what, id));
-      if ((kind == KIND_WALK || kind == KIND_LENGTH) && frames[id].seen != SEEN_NONE)
+      if ((kind == KIND_WALK || kind == KIND_LENGTH || kind == KIND_MARKED) && frames[id].seen != SEEN_NONE)
         fail($sformatf("%s: dropped frame %0d reached egress", what, id));
       if (kind == KIND_GOOD && !frames[id].may_lose && frames[id].counted != 1)
         fail($sformatf("%s: frame %0d counted %0d times", what, id, frames[id].counted));
@@ -1095,6 +1127,44 @@ module lane_tb
     drain("core reset after");
     check_frames("core reset");
     finish_scenario("core reset in mid-traffic");
+
+    // Frames whose start the receiver marks for an egress hold are dropped
+    // whole and counted, whatever the egress crossings show by then
+    $display("scenario frames marked by the receiver");
+    first_new = frame_total;
+    add_frames(40, 70, 0);
+    for (int i = 0; i < 10; i++) frames[first_new + 4 * i].kind = KIND_MARKED;
+    send_all();
+    drain("marked frames");
+    check_frames("marked frames");
+    finish_scenario("frames marked by the receiver");
+
+    // Stop egress with a frame's last words taken but not sent, and reset
+    // the core meanwhile. The frame still ends good once egress resumes, so
+    // it is no flush, and a second core reset finds nothing to count.
+    $display("scenario core reset with a frame's end waiting at egress");
+    stall_percent = 0;
+    frame_a = frame_total;
+    add_frame(100, HEADER_MAX);
+    stop_at_eof = 1'b1;
+    send_all();
+    wait (egress_stop);
+    core_wait(27);
+    core_rst <= 1'b1;
+    core_wait(180);
+    core_rst <= 1'b0;
+    core_wait(270);
+    egress_stop <= 1'b0;
+    drain("frame end waiting at egress");
+    if (frames[frame_a].seen != SEEN_GOOD) fail("frame A did not end good");
+    core_rst <= 1'b1;
+    core_wait(180);
+    core_rst <= 1'b0;
+    core_wait(450);
+    drain("second core reset");
+    check_frames("frame end waiting at egress");
+    stall_percent = 20;
+    finish_scenario("core reset with a frame's end waiting at egress");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "lane testbench failed");

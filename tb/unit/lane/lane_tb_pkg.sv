@@ -9,7 +9,8 @@ package lane_tb_pkg;
     KIND_CRC,
     KIND_SHORT,
     KIND_WALK,
-    KIND_LENGTH
+    KIND_LENGTH,
+    KIND_MARKED
   } frame_kind_t;
 
   typedef enum int {
