@@ -652,9 +652,11 @@ sent, less SOFs received, less credits written off.
 
 The driver counts a credit as unused from the first word of its pulse,
 and an IDLE_EMPTY decoded while a pulse is high is never conclusive.
-Each SOF that the receiver decodes spends one unused credit, and a frame
-refused whole by a full ingress FIFO gives its credit back. A SOF that
-finds no unused credit was never charged. The receiver drops that frame
+Each SOF that the receiver decodes spends one unused credit. A frame
+refused whole by a full ingress FIFO keeps its credit spent, and the
+dispatcher spends the matching outstanding credit when it drops the
+frame (specification, section Errors and drops). A SOF that finds no
+unused credit was never charged. The receiver drops that frame
 whole, writes nothing of it into the ingress FIFO and counts it in
 ``UNCHARGED_FRAMES``. Each frame written into the ingress FIFO spends
 one outstanding credit at the dispatcher, at its dispatch or at its
@@ -683,8 +685,16 @@ its outstanding credits. ``ing_fc`` withdraws every credit from the
 start of the reset. A frame that the sender began on an old credit then
 arrives either while the receiver or the ingress FIFO is in reset, and
 is discarded with the reset, or after it, when the driver counts no
-unused credit, and is dropped as uncharged. After the reset the driver
-sends no pulse until it sees a conclusive IDLE_EMPTY.
+unused credit, and is dropped as uncharged. A frame whose SOF the
+receiver decodes before or during a hold of the FIFO's write side, and
+whose first entry the hold keeps out, belongs to the reset. The receiver
+discards it through its end, even where that entry would complete after
+the hold, spends no credit on it and counts it with the frame starts
+written, so that the dispatcher counts it with the frames lost in the
+FIFO (specification, section Errors and drops). A frame with entries
+already written is cut at the hold, and the rest of it is discarded
+without a closing entry. After the reset the driver sends no pulse until
+it sees a conclusive IDLE_EMPTY.
 
 The driver sends no pulse while ``ing_fc`` is held for a pause or
 withdraw, and after a withdraw sends none until the conclusive
@@ -694,4 +704,7 @@ outstanding.
 While the egress crossings are held for an egress reset, the dispatcher
 reads every frame that reaches it from the ingress FIFO and drops it
 whole under ``DROP_FLUSH``, freeing its charge, so that no frame waits in
-the engine through the reset.
+the engine through the reset. The receiver marks the first entry of a
+frame whose SOF it decodes while the egress crossings are held or the
+egress domain is in reset with a flush cause and no end, and the
+dispatcher drops that frame in the same way whenever the entry arrives.

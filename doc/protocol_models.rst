@@ -658,8 +658,8 @@ What it leaves out
   three threads, which is too long for ``make model`` (run record Credit
   ledger and admission models).
 * A reset of the core domain, or of one side of the ingress FIFO alone.
-* A frame refused whole by a full ingress FIFO and the credit it gives
-  back, because the pause keeps the FIFO below its threshold.
+* A frame refused whole by a full ingress FIFO, because the pause keeps
+  the FIFO below its threshold.
 * The two lanes. Frames leave egress from one queue in dispatch order,
   which the dispatch model checks.
 * Liveness is a state that can be reached. A sender that always holds a

@@ -497,10 +497,13 @@ before new payload arrives. The ``burst_stall`` scenario checks every
 frame's latency across such a hold.
 
 Egress reset. A reset of the egress domain is not excluded time. Frames
-that reach the ingress FIFO during one, sent on credits granted before
-it, are read and dropped by the dispatcher while the egress crossings
-are held (``DROP_FLUSH``, charges freed), as the lanes drop theirs, so
-that no frame waits out the reset.
+sent on credits granted before it are dropped by the dispatcher
+(``DROP_FLUSH``, charges freed), as the lanes drop theirs, so that no
+frame waits out the reset. The dispatcher drops every frame that reaches
+it while the egress crossings are held, and every frame whose SOF reached
+the receiver while they were held, which the receiver marks with a flush
+cause on its first entry. A sender may pause right after SOF on the
+withdraw, so that first entry can complete after the crossings return.
 
 **D11. Credit path and sender reaction.** The credit path runs from the
 grant in the dispatcher to the end of the pulse at the engine's pin. It
@@ -707,7 +710,19 @@ A packet with S out of range gets no order entry and costs no lane time.
 Frames lost inside the ingress FIFO when either side of it is reset are
 counted under ``DROP_FLUSH``. The dispatcher finds them at the first
 sample after the crossing returns, as the receiver's never-reset count
-of frame starts written less the starts it has read. Counter updates
+of frame starts less the starts it has read. That count takes every
+frame start written into the FIFO, and every frame that the receiver
+discards whole because a hold of the FIFO's write side keeps its first
+entry out (its SOF was seen before or during the hold), so none of it is
+dispatched after the reset (formats document, section Flush and resets).
+A frame that a full FIFO refuses whole is written later as a lone SOF
+entry with a flush end, which the dispatcher drops under ``DROP_FLUSH``
+and which spends the frame's credit. The receiver keeps count of up to
+15 such frames while the FIFO stays full. Frames that had left their lanes when a
+crossing reset between core and egress cut them are counted under
+``DROP_FLUSH`` once egress is found quiet after the reset, because the
+transmitter, which a core reset does not clear, may still send a frame
+whose end it had taken. Counter updates
 lost to a full update FIFO or to a core or SRAM reset are counted in
 ``COUNTER_LOST``. A frame whose SOF is lost with the link, before the
 receiver passes it on, cannot be counted by the engine.
@@ -831,7 +846,7 @@ design.
      - as above
    * - Words sent on egress (credit of the owed count)
      - egress, core
-     - gray count
+     - gray count, 15 bits under a constant valid bit
      - skew under one egress period
    * - Frames sent and frames fenced (flush count)
      - egress, core
