@@ -632,13 +632,27 @@ module link_rx
   // Count the frames that a hold of the write side discards with no entry
   // written: a SOF seen during the hold, a first entry or SOF word waiting
   // here, and the refused frames whose entries were still due
+  // The starts found here are summed over two more registers, off the
+  // output registers' paths. They only occur in the first cycles of a hold,
+  // while a SOF seen at the frame decode may come in its last cycle, so
+  // that one is added last.
+  logic [2:0] purge_starts;
+  logic [3:0] purge_refused;
+  logic [4:0] purge_sum;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      discarded <= '0;
-    else
-      discarded <= 5'(discard_front)
-                   + (write_held ? 5'(out_valid && out_sof && !out_writeoff) + 5'(half && half_sof)
-                                   + 5'(s_valid && s_sof) + 5'(refused) : 5'd0);
+    if (rst) begin
+      purge_starts  <= '0;
+      purge_refused <= '0;
+      purge_sum     <= '0;
+      discarded     <= '0;
+    end else begin
+      purge_starts  <= write_held ? {out_valid && out_sof && !out_writeoff, half && half_sof, s_valid && s_sof}
+                                  : 3'd0;
+      purge_refused <= write_held ? refused : 4'd0;
+      purge_sum     <= 5'(purge_starts[0]) + 5'(purge_starts[1]) + 5'(purge_starts[2]) + 5'(purge_refused);
+      discarded     <= 5'(discard_front) + purge_sum;
+    end
 
   // Select the output entry
   // Entry, closing flush and write-off exclude each other, so one enable
