@@ -311,11 +311,15 @@ data            96     12 bytes, frame bytes in order from the descriptor on
 bytes           4      valid bytes, 1 to 12 (0 only on a bad EOF entry)
 sof             1      first entry of a frame (starts with the descriptor)
 eof             1      last entry of a frame
-error           1      with eof: the frame is bad
+error           1      with eof: the frame is bad. With sof and no eof:
+                       the frame reached the receiver while the egress
+                       crossings were held, and the dispatcher drops it
 cause           3      with error: ``DROP_CRC`` or ``DROP_MISMATCH``, or
                        ``DROP_FLUSH`` for a frame cut by ABORT or lock loss,
-                       or ended in error on one of the two words before a
-                       lock loss
+                       ended in error on one of the two words before a
+                       lock loss, marked for an egress hold, or refused
+                       whole by a full FIFO (a lone entry with sof and eof
+                       and no bytes)
 writeoff        1      a write-off entry: n in data bits 3:0, the withdraw
                        flag in bit 4, bytes 0 and sof, eof and error clear
 ==============  =====  =======================================================
