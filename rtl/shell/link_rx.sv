@@ -195,7 +195,7 @@ module link_rx
   // its words go on and its end writes nothing. The same holds for a frame
   // open at a hold of the FIFO's write side, which belongs to the reset.
   logic                 b_valid, b_sof, b_eof, b_abort, b_mark;
-  logic                 uncharged, charged_open, front_clear, discard_front;
+  logic                 uncharged, charged_open, front_clear;
   logic [BYTE_BITS-1:0] b_bytes;
   logic [WORD_BITS-1:0] b_data;
 
@@ -222,7 +222,6 @@ module link_rx
       b_abort         <= 1'b0;
       b_mark          <= 1'b0;
       b_bytes         <= '0;
-      discard_front   <= 1'b0;
     end else begin
       front_clear     <= !charged_open;
       event_lock_loss <= 1'b0;
@@ -235,7 +234,6 @@ module link_rx
       b_abort         <= 1'b0;
       b_mark          <= 1'b0;
       b_bytes         <= '0;
-      discard_front   <= write_held && locked && start;
 
       if (!locked) begin
         // Count filler words at the chosen offsets, restart on anything else
@@ -633,9 +631,9 @@ module link_rx
   // written: a SOF seen during the hold, a first entry or SOF word waiting
   // here, and the refused frames whose entries were still due
   // The starts found here are summed over two more registers, off the
-  // output registers' paths. They only occur in the first cycles of a hold,
-  // while a SOF seen at the frame decode may come in its last cycle, so
-  // that one is added last.
+  // output registers' paths. They only occur in the first cycles of a hold.
+  // A SOF seen at the frame decode may come in its last cycle, and is added
+  // at once, so that the core's first sample after the hold still counts it.
   logic [2:0] purge_starts;
   logic [3:0] purge_refused;
   logic [4:0] purge_sum;
@@ -651,7 +649,7 @@ module link_rx
                                   : 3'd0;
       purge_refused <= write_held ? refused : 4'd0;
       purge_sum     <= 5'(purge_starts[0]) + 5'(purge_starts[1]) + 5'(purge_starts[2]) + 5'(purge_refused);
-      discarded     <= 5'(discard_front) + purge_sum;
+      discarded     <= 5'(write_held && locked && start) + purge_sum;
     end
 
   // Select the output entry
