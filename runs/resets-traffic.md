@@ -56,14 +56,14 @@ Top-level scenarios, seed 1, at the final receiver (`bash tb/top/run.sh --varian
 
 The same eight overlay scenarios gave the same counts at b88b76f, with `burst` failing the same check. `reset_core`, `reset_egress` and `reset_egress_loaded` also pass on seeds 2 and 3 in both variants (30, 29 and 25 checks), and `make fourstate` passes 7 of 7 in both variants.
 
-The dispatcher timed alone (`flow/ooc_lane.sh`, seed 1, 120 MHz):
+The dispatcher timed alone (`flow/ooc_lane.sh`, 120 MHz). The change adds about 20 LUT4 and 2 FF, and the spread between seeds is larger than any shift it causes:
 
-| Dispatcher | LUT4 | FF | Fmax |
-|---|---|---|---|
-| label, b88b76f | 3,018 | 1,616 | 115.13 MHz |
-| label, after | 3,039 | 1,618 | 125.58 MHz |
-| overlay, b88b76f | 3,230 | 1,676 | 126.49 MHz |
-| overlay, after | 3,233 | 1,678 | 123.09 MHz |
+| Dispatcher | LUT4 | FF | Seed 1 | Seed 2 |
+|---|---|---|---|---|
+| label, b88b76f | 3,018 | 1,616 | 115.13 MHz | 125.00 MHz |
+| label, after | 3,039 | 1,618 | 125.58 MHz | 121.62 MHz |
+| overlay, b88b76f | 3,230 | 1,676 | 126.49 MHz | 124.55 MHz |
+| overlay, after | 3,233 | 1,678 | 123.09 MHz | 121.71 MHz |
 
 The receiver timed alone (`flow/ooc_link.sh`, 200 MHz). The first build summed the purged starts in one adder behind the output registers, with its worst path from `out_sof` into the count. Summing them over two more registers put the worst path back in the word pick. The start seen at the frame decode during a hold was first registered once before the sum, and is now added in the cycle after its decode, so that a SOF in the last cycle of a hold reaches the count crossing's gray register two ingress cycles (13.3 ns) after the write side is released. The core side of the crossing takes its first sample more than two core cycles (22.2 ns) after that release.
 
