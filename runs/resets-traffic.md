@@ -78,4 +78,4 @@ At the final commit both variants synthesize (`make synth`, 18,097 shell cells i
 
 ## Not checked
 
-No top-level scenario sweeps a reset across a frame's arrival, because the top-level testbench is written apart from this change. The shell's write enable and the receiver's discard count meeting the dispatcher's first sample after a core reset were therefore only exercised by the existing reset scenarios. That the last discard of a hold reaches the count before the core's first sample after it is argued from the handshake's cycle counts above, with about 9 ns to spare when the FIFO's handshake and the count's resolve alike and about 2 ns when the count's resolves an ingress cycle early, and was not simulated across phases. A frame that misses the sample would be counted at the next crossing reset. The crossings check was not run, because nothing was placed and routed, so the sent count's new top bit has not been seen in `flow/crossings.py`. The receiver keeps at most 15 frames refused whole, and frames cut at the core-egress crossings are counted only when egress is next quiet, so under traffic with no gap of 32 word times their count is late.
+No top-level scenario sweeps a reset across a frame's arrival, because the top-level testbench is written apart from this change. The shell's write enable and the receiver's discard count meeting the dispatcher's first sample after a core reset were therefore only exercised by the existing reset scenarios. That the last discard of a hold reaches the count before the core's first sample after it rests on the handshake's cycle counts above. A throwaway Verilator harness (not kept in the tree) of the FIFO, the count crossing, the reset copies and the dispatcher's sample condition, with a discard at every held ingress edge, swept the core reset's release over 76 points of the clocks' common period at 6 core clock offsets. With the final latency every one of the 456 first samples held every discard, as it did with one ingress cycle more, while three cycles more missed discards in 305 runs. Simulation has no metastability, so a synchronizer resolving a cycle early on either side is not covered. In 151 runs the first sample also held a write made at the earliest cycle after the hold. In the engine that write cannot be a frame start, because the hold clears the driver's credits and no pulse follows for at least 32 words, so any SOF in that time is uncharged and writes nothing. A frame that missed the sample would be counted at the next crossing reset. The crossings check was not run, because nothing was placed and routed, so the sent count's new top bit has not been seen in `flow/crossings.py`. The receiver keeps at most 15 frames refused whole, and frames cut at the core-egress crossings are counted only when egress is next quiet, so under traffic with no gap of 32 word times their count is late.
