@@ -33,6 +33,9 @@ module dispatcher
   output logic [GRANT_BITS-1:0]      grant_next,
   output logic                       grant_clear,
   output logic [15:0]                owed_words,
+  input  logic [9:0]                 header_limit,
+  output logic [9:0]                 limit_in_effect,
+  output logic                       header_over,
 
   // descriptors to the prefetch engines
   output logic [1:0]                 desc_valid,
@@ -679,16 +682,97 @@ module dispatcher
   logic                  resync_armed;
   logic [15:0]           owed_target;
 
-  // Take a multiple of the charge from a table of constants, so that no
-  // multiplier is built
+  // Charge figures of the header limit, requested and in effect
+  localparam int MULTIPLE_LOW  = -9;
+  localparam int MULTIPLE_HIGH = 2;
+
+  logic [9:0]            limit_requested;
+  logic                  limit_load;
+  logic                  limit_pending;
+  logic [6:0]            charge_requested;
+  logic [10:0]           times_requested [CREDITS_MAX + 2];
+  logic [6:0]            charge;
+  logic signed [11:0]    charge_table [MULTIPLE_HIGH - MULTIPLE_LOW + 1];
+  logic [15:0]           room_limit;
+  logic signed [15:0]    step_offset;
+  logic signed [8:0]     words_down;
+  logic signed [8:0]     words_down_carry;
+
+  // Multiply the charge by a constant from 0 to 9 with one adder
+  function automatic logic [10:0] times(input logic [6:0] value, input int multiple);
+    logic [10:0] result;
+    result = '0;
+    if (multiple == 7)
+      result = (11'(value) << 3) - 11'(value);
+    else
+      for (int b = 0; b < 4; b++)
+        if (multiple[b])
+          result = result + (11'(value) << b);
+    return result;
+  endfunction
+
+  // Take a multiple of the charge in effect from a table of registers, so
+  // that no multiplier is built. Only multiples from -9 to 2 occur.
   function automatic logic signed [17:0] charge_times(input logic signed [5:0] multiple);
     logic signed [17:0] result;
     result = '0;
-    for (int k = -32; k < 32; k++)
+    for (int k = MULTIPLE_LOW; k <= MULTIPLE_HIGH; k++)
       if (multiple == 6'(k))
-        result = 18'(k * FIRST_CHARGE);
+        result = 18'(charge_table[k - MULTIPLE_LOW]);
     return result;
   endfunction
+
+  // Take the charge of every credit outstanding at the requested limit
+  function automatic logic [15:0] target_times(input logic [3:0] credits);
+    logic [15:0] result;
+    result = '0;
+    for (int k = 0; k <= CREDITS_MAX; k++)
+      if (credits == 4'(k))
+        result = 16'(times_requested[k]);
+    return result;
+  endfunction
+
+  // Work out the figures of a requested limit over three cycles
+  assign limit_load    = header_limit != limit_requested;
+  assign limit_pending = limit_requested != limit_in_effect;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      limit_requested  <= 10'(HEADER_MAX);
+      charge_requested <= 7'(FIRST_CHARGE);
+      for (int k = 0; k < CREDITS_MAX + 2; k++)
+        times_requested[k] <= 11'(k * FIRST_CHARGE);
+    end else begin
+      limit_requested  <= header_limit;
+      charge_requested <= 7'(limit_requested[9:3]) + 7'(limit_requested[2:0] != 3'd0) + 7'd1;
+      for (int k = 0; k < CREDITS_MAX + 2; k++)
+        times_requested[k] <= times(charge_requested, k);
+    end
+
+  // Put the requested figures in effect when the count is reset, so that a
+  // new limit takes effect only while the engine is empty and the count is
+  // set to the new charge of every credit outstanding at the same edge.
+  // The count paths then select registers, as they selected constants.
+  always_ff @(posedge clk)
+    if (rst) begin
+      limit_in_effect  <= 10'(HEADER_MAX);
+      charge           <= 7'(FIRST_CHARGE);
+      for (int k = MULTIPLE_LOW; k <= MULTIPLE_HIGH; k++)
+        charge_table[k - MULTIPLE_LOW] <= 12'(k * FIRST_CHARGE);
+      room_limit       <= 16'(ADMISSION_LIMIT - FIRST_CHARGE);
+      step_offset      <= 16'(15 - 8 * FIRST_CHARGE);
+      words_down       <= 9'(-(HEADER_MAX / 8));
+      words_down_carry <= 9'(-(HEADER_MAX / 8) - 1);
+    end else if (resync) begin
+      limit_in_effect  <= limit_requested;
+      charge           <= charge_requested;
+      for (int k = MULTIPLE_LOW; k <= MULTIPLE_HIGH; k++)
+        charge_table[k - MULTIPLE_LOW] <= k < 0 ? 12'sd0 - 12'(times_requested[-k]) : 12'(times_requested[k]);
+      room_limit       <= 16'(ADMISSION_LIMIT) - 16'(charge_requested);
+      step_offset      <= 16'sd15 - 16'({charge_requested, 3'b000});
+      words_down       <= 9'sd0 - 9'(limit_requested[9:3]);
+      words_down_carry <= ~9'(limit_requested[9:3]);
+    end
 
   assign spend      = spend_dispatch || spend_drop;
   assign credited   = outstanding != 4'd0;
@@ -727,7 +811,7 @@ module dispatcher
 
   always_ff @(posedge clk) begin
     grant_count <= grant_next;
-    grant_room  <= owed_words <= 16'(ADMISSION_LIMIT - FIRST_CHARGE);
+    grant_room  <= owed_words <= room_limit;
     if (rst) begin
       spend_dispatch    <= 1'b0;
       spend_drop        <= 1'b0;
@@ -747,7 +831,7 @@ module dispatcher
       writeoff_count    <= in_data[3:0];
       credit_multiple_q <= credit_multiple;
       stage_credit      <= charge_times(credit_multiple_q);
-      owed_target       <= 16'(charge_times($signed({2'd0, outstanding})));
+      owed_target       <= target_times(outstanding);
     end
   end
 
@@ -756,7 +840,7 @@ module dispatcher
   // Frames dispatched to each lane whose walk length is not yet reported.
   // Only the frame being received can be open, so a lane's head is open
   // exactly when it is that frame and the only one queued. Every other
-  // record holds the ended frame's words at the largest header and the
+  // record holds the ended frame's words at the header limit and the
   // offset that turns a walk length into the correction.
   logic [QUEUE_BITS:0]   queue_count [2];
   logic [QUEUE_BITS-1:0] queue_head  [2];
@@ -824,7 +908,7 @@ module dispatcher
     end
 
   // Correct a frame that has ended. The words at walk length L less those
-  // at the largest header come to (L + offset) / 8, rounded down, so one
+  // at the header limit come to (L + offset) / 8, rounded down, so one
   // short sum replaces two frame sums.
   always_comb
     for (int l = 0; l < 2; l++) begin
@@ -845,10 +929,11 @@ module dispatcher
   // parallel, to keep the adders off one another's path
   assign words_reported = frame_words(walk_length[current_lane], padded_bytes);
   assign words_known    = frame_words(current_header, padded_bytes);
-  assign words_max      = frame_words(10'(HEADER_MAX), padded_bytes);
+  assign words_max      = frame_words(limit_in_effect, padded_bytes);
   assign words_final    = report_current ? words_reported : current_known ? words_known : words_max;
-  assign header_step    = ($signed({6'd0, walk_length[current_lane]}) + 16'(15 - 8 * FIRST_CHARGE)) >>> 3;
-  assign offset_final   = 12'(int'(padded_bytes[2:0]) - 8 * ((HEADER_MAX + int'(padded_bytes[2:0])) / 8));
+  assign header_step    = ($signed({6'd0, walk_length[current_lane]}) + step_offset) >>> 3;
+  assign offset_final   = {padded_bytes[2:0] + limit_in_effect[2:0] >= 4'd8 ? words_down_carry : words_down,
+                           padded_bytes[2:0]};
 
   // Split the change into words gained and charges taken back. A dispatch
   // and a full beat never fall in one cycle.
@@ -944,7 +1029,7 @@ module dispatcher
       if (dispatch) begin
         current_active  <= 1'b1;
         current_lane    <= choice;
-        charge_header   <= 16'(FIRST_CHARGE);
+        charge_header   <= 16'(charge);
         charge_payload  <= '0;
         current_known   <= 1'b0;
         current_dropped <= 1'b0;
@@ -1113,10 +1198,10 @@ module dispatcher
                     && state == WAIT_SOF && !entry_valid && !current_active && desc_pending == 2'b00
                     && !pay_pending && delta_sent == 16'd0;
     owed_off_target <= owed_words != owed_target;
-    resync_armed    <= !rst && quiet_cycles == 5'(QUIET_CYCLES) && ledger_steps == '0 && owed_off_target
-                       && stage_credit == '0 && !resync;
+    resync_armed    <= !rst && quiet_cycles == 5'(QUIET_CYCLES) && ledger_steps == '0
+                       && (owed_off_target || limit_pending) && stage_credit == '0 && !resync;
     ledger_steps <= {ledger_steps[4:0], grant || spend || spend_drop || writeoff_apply || free_all
-                                        || credit_multiple_q != 6'sd0};
+                                        || credit_multiple_q != 6'sd0 || limit_load};
     if (rst || !engine_empty)
       quiet_cycles <= '0;
     else if (quiet_cycles != 5'(QUIET_CYCLES))
@@ -1129,5 +1214,15 @@ module dispatcher
   // holds the next grant back as a grant does, until the room flag has
   // seen the new count.
   assign resync = resync_armed && !ledger_steps[0];
+
+  // Flag a walked header longer than the limit in effect
+  always_ff @(posedge clk) begin
+    logic over;
+    over = 1'b0;
+    for (int l = 0; l < 2; l++)
+      if (report[l] && !walk_dropped[l] && walk_length[l] > limit_in_effect)
+        over = 1'b1;
+    header_over <= !rst && over;
+  end
 
 endmodule

@@ -10,6 +10,7 @@ module encap_core
   // build figures for the ID register
   output logic [7:0]             id_variant,
   output logic [7:0]             id_depth,
+  output logic [9:0]             header_max,
 
   input  logic                   clk,
   input  logic                   rst,
@@ -35,6 +36,9 @@ module encap_core
   output logic [3:0]             grant_next,
   output logic                   grant_clear,
   output logic [15:0]            owed_words,
+  input  logic [9:0]             header_limit,
+  output logic [9:0]             limit_in_effect,
+  output logic                   header_over,
 
   // order FIFO, write side
   output logic                   order_valid,
@@ -77,6 +81,7 @@ module encap_core
 
   assign id_variant = 8'(VARIANT);
   assign id_depth   = 8'(MAX_DEPTH);
+  assign header_max = 10'(VARIANT == VARIANT_LABEL ? 26 + 4 * MAX_DEPTH : 74 * MAX_DEPTH);
 
   // Copy the reset for each unit
   logic rst_dispatch, rst_chain;
@@ -110,7 +115,7 @@ module encap_core
     .clk, .rst(rst_dispatch),
     .in_valid, .in_ready, .in_data, .in_bytes, .in_sof, .in_eof, .in_error, .in_cause, .in_writeoff,
     .ingress_held, .egress_held(egress_held[2]), .sent_count, .ingress_sofs, .egress_quiet,
-    .grant_next, .grant_clear, .owed_words,
+    .grant_next, .grant_clear, .owed_words, .header_limit, .limit_in_effect, .header_over,
     .desc_valid, .desc_ready, .desc,
     .pay_valid, .pay_room, .pay_data, .pay_bytes, .pay_last, .pay_error, .pay_cause, .pay_used,
     .walk_valid, .walk_length, .walk_dropped, .marker_pending,

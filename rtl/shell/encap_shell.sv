@@ -58,6 +58,7 @@ module encap_shell
   output logic [511:0]      table_data,
   output logic [18:0]       table_inject,
   output logic              scrub_enable_core,
+  output logic [9:0]        header_limit,
   input  logic              in_ready,
   input  logic [3:0]        grant_next,
   input  logic              grant_clear,
@@ -82,7 +83,10 @@ module encap_shell
   input  logic              ecc_uncorrectable,
   input  logic              scrub_corrected,
   input  logic [7:0]        id_variant,
-  input  logic [7:0]        id_depth
+  input  logic [7:0]        id_depth,
+  input  logic [9:0]        header_max,
+  input  logic [9:0]        limit_in_effect,
+  input  logic              header_over
 );
 
   localparam int INGRESS_THRESHOLD = 480;
@@ -519,6 +523,8 @@ module encap_shell
   logic         counts_valid;
   logic [9:0][31:0] counts;
   logic         scrub_enable;
+  logic         limit_go, limit_done, header_over_ref;
+  logic [9:0]   limit_sent;
 
   // Flow-control levels read by the host, two flops each
   logic fc_in_ref, ing_fc_ref;
@@ -527,7 +533,7 @@ module encap_shell
   sync_bit u_ing_fc_sync (.clk(clk_ref), .rst(rst_ref), .d(ing_fc_pin), .q(ing_fc_ref));
 
   reg_file u_reg_file (
-    .clk_ref, .rst_ref, .id_variant, .id_depth,
+    .clk_ref, .rst_ref, .id_variant, .id_depth, .header_max,
     .request, .request_write, .request_address, .request_data, .read_data,
     .soft_reset, .scrub_enable, .ingress_delay(delay_taps),
     .core_lock, .sram_lock, .egress_lock, .ingress_present, .ingress_locked(ingress_locked_ref),
@@ -536,13 +542,16 @@ module encap_shell
     .credits_lost(credits_lost_ref), .uncharged_frames(uncharged_ref),
     .commit_go, .commit_pointer, .commit_data, .commit_inject, .commit_done, .core_held,
     .counter_go, .counter_set, .counter_clear, .counter_done, .counter_held, .counter_result,
-    .counts_valid, .counts, .counter_lost(lost_updates), .host_irq_n
+    .counts_valid, .counts, .limit_go, .limit_sent, .limit_done, .header_over(header_over_ref),
+    .counter_lost(lost_updates), .host_irq_n
   );
 
   host_bridge #(.DROP_PORTS(3)) u_host_bridge (
     .clk_ref, .rst_ref, .clk_core, .rst_core(rst_host_core),
     .commit_go, .commit_pointer, .commit_data, .commit_inject, .commit_done, .core_held,
     .counts_valid, .counts, .scrub_enable, .scrub_enable_core,
+    .limit_go, .limit_value(limit_sent), .limit_done, .header_over_ref,
+    .header_max, .header_limit, .limit_in_effect, .header_over,
     .table_valid, .table_ready, .table_pointer, .table_data, .table_inject, .table_done,
     .drop_valid, .drop_cause, .ecc_corrected, .ecc_uncorrectable, .scrub_corrected
   );

@@ -23,6 +23,18 @@ module host_bridge #(
   input  logic                          scrub_enable,
   output logic                          scrub_enable_core,
 
+  // Header limit, reference side, value held by the register file until done
+  input  logic                          limit_go,
+  input  logic [9:0]                    limit_value,
+  output logic                          limit_done,
+  output logic                          header_over_ref,
+
+  // Header limit, core side
+  input  logic [9:0]                    header_max,
+  output logic [9:0]                    header_limit,
+  input  logic [9:0]                    limit_in_effect,
+  input  logic                          header_over,
+
   // Table write port, core side
   output logic                          table_valid,
   input  logic                          table_ready,
@@ -196,5 +208,100 @@ module host_bridge #(
 
   // Scrubber enable level
   sync_bit scrub_sync (.clk(clk_core), .rst(rst_core), .d(scrub_enable), .q(scrub_enable_core));
+
+  // Header limit request toggle, reference side
+  logic       limit_request, limit_answer;
+  logic [1:0] limit_answer_sync;
+  logic       limit_answer_last;
+
+  always_ff @(posedge clk_ref)
+    if (ref_clear)                    limit_request <= 1'b0;
+    else if (limit_go && !core_held) limit_request <= !limit_request;
+
+  always_ff @(posedge clk_ref)
+    if (core_held) begin
+      limit_answer_sync <= 2'b00;
+      limit_answer_last <= 1'b0;
+    end else begin
+      limit_answer_sync <= {limit_answer_sync[0], limit_answer};
+      limit_answer_last <= limit_answer_sync[1];
+    end
+
+  assign limit_done = limit_answer_sync[1] != limit_answer_last;
+
+  // Header limit, core side
+  // The value comes straight from the register file, which holds it from
+  // the request until done, so it is taken once the toggle has crossed.
+  // The answer waits until the dispatcher has the value in effect. The
+  // taken value keeps through a core reset, so that the dispatcher puts it
+  // back in effect when it is first found empty after the reset.
+  logic [1:0] limit_request_sync;
+  logic       limit_taken;
+  logic       limit_kept;
+  logic [9:0] limit_core;
+  logic [9:0] limit_effect_core;
+
+  initial limit_kept = 1'b0;
+
+  always_ff @(posedge clk_core)
+    if (core_held_local) limit_request_sync <= 2'b00;
+    else                 limit_request_sync <= {limit_request_sync[0], limit_request};
+
+  always_ff @(posedge clk_core)
+    limit_effect_core <= limit_in_effect;
+
+  always_ff @(posedge clk_core)
+    if (core_clear) begin
+      limit_answer <= 1'b0;
+      limit_taken  <= 1'b0;
+    end else if (core_held_local) begin
+      limit_taken  <= 1'b0;
+    end else if (limit_request_sync[1] != limit_answer) begin
+      if (!limit_taken) begin
+        limit_taken <= 1'b1;
+      end else if (limit_effect_core == limit_core) begin
+        limit_taken  <= 1'b0;
+        limit_answer <= limit_request_sync[1];
+      end
+    end
+
+  always_ff @(posedge clk_core)
+    if (!core_held_local && limit_request_sync[1] != limit_answer && !limit_taken) begin
+      limit_core <= limit_value;
+      limit_kept <= 1'b1;
+    end
+
+  assign header_limit = limit_kept ? limit_core : header_max;
+
+  // Header over limit events, toggled at most once in 16 core cycles so
+  // that the reference side sees every change
+  logic       over_toggle, over_owed;
+  logic [3:0] over_wait;
+  logic [2:0] over_sync;
+
+  always_ff @(posedge clk_core)
+    if (core_clear) begin
+      over_toggle <= 1'b0;
+      over_owed   <= 1'b0;
+      over_wait   <= '0;
+    end else begin
+      if (over_wait != 4'd0)
+        over_wait <= over_wait - 4'd1;
+      if (core_held_local) begin
+        over_owed <= 1'b0;
+      end else if (over_owed && over_wait == 4'd0) begin
+        over_toggle <= !over_toggle;
+        over_owed   <= header_over;
+        over_wait   <= 4'd15;
+      end else begin
+        over_owed <= over_owed || header_over;
+      end
+    end
+
+  always_ff @(posedge clk_ref)
+    if (core_held) over_sync <= 3'b000;
+    else           over_sync <= {over_sync[1:0], over_toggle};
+
+  assign header_over_ref = over_sync[2] != over_sync[1];
 
 endmodule

@@ -7,6 +7,7 @@ module reg_file (
   // Build figures from the core, constant in each variant
   input  logic [7:0]        id_variant,
   input  logic [7:0]        id_depth,
+  input  logic [9:0]        header_max,
 
   // QSPI requests, held by the QSPI port
   input  logic              request,
@@ -52,6 +53,12 @@ module reg_file (
   input  logic              counts_valid,
   input  logic [9:0][31:0]  counts,
 
+  // Header limit through the host bridge
+  output logic              limit_go,
+  output logic [9:0]        limit_sent,
+  input  logic              limit_done,
+  input  logic              header_over,
+
   // Counter command through the counter shell
   output logic              counter_go,
   output logic [17:0]       counter_set,
@@ -70,6 +77,7 @@ module reg_file (
   localparam logic [15:0] ADDRESS_EVENTS          = 16'h0003;
   localparam logic [15:0] ADDRESS_IRQ_MASK        = 16'h0004;
   localparam logic [15:0] ADDRESS_INGRESS_DELAY   = 16'h0005;
+  localparam logic [15:0] ADDRESS_HEADER_LIMIT    = 16'h0006;
   localparam logic [15:0] ADDRESS_TABLE_COMMIT    = 16'h0020;
   localparam logic [15:0] ADDRESS_TABLE_INJECT    = 16'h0021;
   localparam logic [15:0] ADDRESS_SCRUB_CORRECTED = 16'h0028;
@@ -107,13 +115,13 @@ module reg_file (
   sync_bit ingress_fc_sync (.clk(clk_ref), .rst(rst_ref), .d(ingress_fc), .q(ingress_fc_ref));
 
   // Control, interrupt mask and delay taps
-  logic [3:0] irq_mask;
+  logic [4:0] irq_mask;
 
   always_ff @(posedge clk_ref or posedge rst_ref)
     if (rst_ref) begin
       soft_reset    <= 4'h0;
       scrub_enable  <= 1'b1;
-      irq_mask      <= 4'h0;
+      irq_mask      <= 5'h0;
       ingress_delay <= 7'd33;
     end else if (write) begin
       case (request_address)
@@ -121,21 +129,21 @@ module reg_file (
           soft_reset   <= request_data[3:0];
           scrub_enable <= request_data[8];
         end
-        ADDRESS_IRQ_MASK:      irq_mask      <= request_data[3:0];
+        ADDRESS_IRQ_MASK:      irq_mask      <= request_data[4:0];
         ADDRESS_INGRESS_DELAY: ingress_delay <= request_data[6:0];
         default: ;
       endcase
     end
 
   // Latch events, a new event wins over a clear in the same cycle
-  logic [3:0] events, event_set;
+  logic [4:0] events, event_set;
   logic       drop_changed;
   logic       ecc_changed, uncorrectable_changed;
 
   always_ff @(posedge clk_ref or posedge rst_ref)
-    if (rst_ref) events <= 4'h0;
+    if (rst_ref) events <= 5'h0;
     else if (write && request_address == ADDRESS_EVENTS)
-      events <= (events & ~request_data[3:0]) | event_set;
+      events <= (events & ~request_data[4:0]) | event_set;
     else
       events <= events | event_set;
 
@@ -154,7 +162,7 @@ module reg_file (
   assign drop_changed          = counts_valid && counts[7:1] != count_copy[7:1];
   assign ecc_changed           = counts_valid && counts[COUNT_ECC_CORRECTED] != count_copy[COUNT_ECC_CORRECTED];
   assign uncorrectable_changed = counts_valid && counts[COUNT_UNCORRECTABLE] != count_copy[COUNT_UNCORRECTABLE];
-  assign event_set             = {drop_changed, uncorrectable_changed, ecc_changed, link_lost};
+  assign event_set             = {header_over, drop_changed, uncorrectable_changed, ecc_changed, link_lost};
 
   always_ff @(posedge clk_ref or posedge rst_ref)
     if (rst_ref)        retrains <= '0;
@@ -170,6 +178,47 @@ module reg_file (
     end else begin
       if (credits_lost[32])     credits_lost_copy <= credits_lost[31:0];
       if (uncharged_frames[32]) uncharged_copy    <= uncharged_frames[31:0];
+    end
+
+  // Header limit
+  // The written value and the limit in effect reset to all ones and read
+  // through the H_max clamp, because H_max comes from the core and cannot
+  // be a reset value of the shell.
+  logic [9:0] limit_written, limit_effect;
+  logic [9:0] limit_written_value, limit_effect_value;
+  logic       limit_busy, limit_pending;
+
+  assign limit_written_value = limit_written > header_max ? header_max : limit_written;
+  assign limit_effect_value  = limit_effect > header_max ? header_max : limit_effect;
+  assign limit_pending       = limit_written_value != limit_effect_value;
+
+  always_ff @(posedge clk_ref or posedge rst_ref)
+    if (rst_ref) limit_written <= '1;
+    else if (write && request_address == ADDRESS_HEADER_LIMIT) limit_written <= request_data[9:0];
+
+  // Send the written value while it differs from the limit in effect, one
+  // request at a time. A core reset puts H_max back in effect.
+  always_ff @(posedge clk_ref or posedge rst_ref)
+    if (rst_ref) begin
+      limit_effect <= '1;
+      limit_sent   <= '0;
+      limit_busy   <= 1'b0;
+      limit_go     <= 1'b0;
+    end else begin
+      limit_go <= 1'b0;
+      if (!limit_busy && !core_held && limit_pending) begin
+        limit_sent <= limit_written_value;
+        limit_busy <= 1'b1;
+        limit_go   <= 1'b1;
+      end
+      if (limit_busy && limit_done) begin
+        limit_effect <= limit_sent;
+        limit_busy   <= 1'b0;
+      end
+      if (core_held) begin
+        limit_effect <= '1;
+        limit_busy   <= 1'b0;
+      end
     end
 
   // Stage the table entry
@@ -340,9 +389,10 @@ module reg_file (
       ADDRESS_ID:              value = {16'hEC47, id_variant, id_depth};
       ADDRESS_CONTROL:         value = {23'd0, scrub_enable, 4'd0, soft_reset};
       ADDRESS_STATUS:          value = status;
-      ADDRESS_EVENTS:          value = {28'd0, events};
-      ADDRESS_IRQ_MASK:        value = {28'd0, irq_mask};
+      ADDRESS_EVENTS:          value = {27'd0, events};
+      ADDRESS_IRQ_MASK:        value = {27'd0, irq_mask};
       ADDRESS_INGRESS_DELAY:   value = {25'd0, ingress_delay};
+      ADDRESS_HEADER_LIMIT:    value = {limit_pending, 5'd0, limit_effect_value, 6'd0, limit_written_value};
       ADDRESS_TABLE_COMMIT:    value = {1'b0, busy, refused || core_held, done, 16'd0, commit_pointer};
       ADDRESS_TABLE_INJECT:    value = {13'd0, inject};
       ADDRESS_SCRUB_CORRECTED: value = count_copy[COUNT_SCRUB];

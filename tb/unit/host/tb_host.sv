@@ -58,9 +58,12 @@ module tb_host;
   logic [17:0]       counter_set;
   logic [2:0][35:0]  counter_result = '0;
   wire               counter_held = sram_in_reset;
+  logic [9:0]        header_max = 10'd444;
+  logic              limit_go, limit_done, header_over_ref;
+  logic [9:0]        limit_sent;
 
   reg_file registers (
-    .id_variant(8'd1), .id_depth(8'd6),
+    .id_variant(8'd1), .id_depth(8'd6), .header_max,
     .clk_ref, .rst_ref, .request, .request_write, .request_address, .request_data, .read_data,
     .soft_reset, .scrub_enable, .ingress_delay,
     .core_lock, .sram_lock, .egress_lock, .ingress_present, .ingress_locked(ingress_locked_ref),
@@ -68,7 +71,7 @@ module tb_host;
     .egress_fc(1'b0), .ingress_fc(1'b1),
     .commit_go, .commit_pointer, .commit_data, .commit_inject, .commit_done, .core_held,
     .counter_go, .counter_set, .counter_clear, .counter_done, .counter_held, .counter_result,
-    .counts_valid, .counts, .host_irq_n
+    .counts_valid, .counts, .limit_go, .limit_sent, .limit_done, .header_over(header_over_ref), .host_irq_n
   );
 
   // Answer counter commands a few reference cycles after each go
@@ -89,11 +92,22 @@ module tb_host;
   logic [2:0]        drop_valid = '0;
   logic [2:0][2:0]   drop_cause = '0;
   logic              ecc_corrected = 1'b0, ecc_uncorrectable = 1'b0, scrub_corrected = 1'b0;
+  logic [9:0]        header_limit, limit_in_effect;
+  logic              header_over = 1'b0;
+  bit                engine_empty = 1'b0;
+
+  // Dispatcher stand-in, which puts the requested limit in effect only
+  // while the engine is empty and returns to H_max in a core reset
+  always @(posedge clk_core)
+    if (rst_core)          limit_in_effect <= header_max;
+    else if (engine_empty) limit_in_effect <= header_limit;
 
   host_bridge bridge (
     .clk_ref, .rst_ref, .clk_core, .rst_core,
     .commit_go, .commit_pointer, .commit_data, .commit_inject, .commit_done, .core_held,
     .counts_valid, .counts, .scrub_enable, .scrub_enable_core,
+    .limit_go, .limit_value(limit_sent), .limit_done, .header_over_ref,
+    .header_max, .header_limit, .limit_in_effect, .header_over,
     .table_valid, .table_ready, .table_pointer, .table_data, .table_inject, .table_done,
     .drop_valid, .drop_cause, .ecc_corrected, .ecc_uncorrectable, .scrub_corrected
   );
@@ -472,6 +486,54 @@ module tb_host;
     expect_read(16'h0032, 32'hFFFFFFFF, 32'd12, "DROP_COUNT2 across a core reset");
     expect_read(16'h0038, 32'hFFFFFFFF, 32'd7, "ECC_CORRECTED across a core reset");
     end_test("event counters, EVENTS and host_irq_n");
+
+    begin_test("HEADER_LIMIT takes effect when the engine is empty and again after a core reset");
+    expect_read(16'h0006, 32'hFFFFFFFF, {1'b0, 5'd0, 10'd444, 6'd0, 10'd444}, "HEADER_LIMIT after power-up");
+    if (header_limit !== 10'd444) fail($sformatf("core sees limit %0d after power-up, expected 444", header_limit));
+    qspi_write(16'h0006, 32'd38);
+    #3000;
+    if (header_limit !== 10'd38) fail($sformatf("core sees limit %0d after the write, expected 38", header_limit));
+    expect_read(16'h0006, 32'hFFFFFFFF, {1'b1, 5'd0, 10'd444, 6'd0, 10'd38}, "HEADER_LIMIT pending while busy");
+    engine_empty = 1'b1;
+    #1000;
+    expect_read(16'h0006, 32'hFFFFFFFF, {1'b0, 5'd0, 10'd38, 6'd0, 10'd38}, "HEADER_LIMIT in effect once empty");
+    engine_empty = 1'b0;
+    qspi_write(16'h0001, 32'h00000101);
+    #500;
+    expect_read(16'h0006, 32'hFFFFFFFF, {1'b1, 5'd0, 10'd444, 6'd0, 10'd38}, "HEADER_LIMIT in a core reset");
+    qspi_write(16'h0001, 32'h00000100);
+    #3000;
+    if (header_limit !== 10'd38) fail($sformatf("core sees limit %0d after the core reset, expected 38",
+                                                 header_limit));
+    expect_read(16'h0006, 32'hFFFFFFFF, {1'b1, 5'd0, 10'd444, 6'd0, 10'd38}, "HEADER_LIMIT pending after the reset");
+    engine_empty = 1'b1;
+    #1000;
+    expect_read(16'h0006, 32'hFFFFFFFF, {1'b0, 5'd0, 10'd38, 6'd0, 10'd38}, "HEADER_LIMIT in effect after the reset");
+    qspi_write(16'h0006, 32'd444);
+    #1000;
+    expect_read(16'h0006, 32'hFFFFFFFF, {1'b0, 5'd0, 10'd444, 6'd0, 10'd444}, "HEADER_LIMIT back to H_max");
+    engine_empty = 1'b0;
+    end_test("HEADER_LIMIT takes effect when the engine is empty and again after a core reset");
+
+    begin_test("header over limit events close together each set EVENTS bit 4");
+    for (int gap = 1; gap <= 4; gap++) begin
+      qspi_write(16'h0003, 32'h00000010);
+      expect_read(16'h0003, 32'h10, 32'h0, "EVENTS bit 4 clear");
+      @(posedge clk_core) header_over <= 1'b1;
+      @(posedge clk_core) header_over <= 1'b0;
+      repeat (gap) @(posedge clk_core);
+      header_over <= 1'b1;
+      @(posedge clk_core) header_over <= 1'b0;
+      #1000;
+      expect_read(16'h0003, 32'h10, 32'h10, $sformatf("EVENTS bit 4 after two events %0d cycles apart", gap + 1));
+      // A lone event right after the clear
+      qspi_write(16'h0003, 32'h00000010);
+      @(posedge clk_core) header_over <= 1'b1;
+      @(posedge clk_core) header_over <= 1'b0;
+      #1000;
+      expect_read(16'h0003, 32'h10, 32'h10, "EVENTS bit 4 after a lone event");
+    end
+    end_test("header over limit events close together each set EVENTS bit 4");
 
     begin_test("COUNTER_INDEX go completes and returns the six counter words");
     qspi_write(16'h0040, 32'h8000_0123);

@@ -5,6 +5,7 @@ module tb_reg_file;
 
   localparam logic [15:0] EVENTS          = 16'h0003;
   localparam logic [15:0] IRQ_MASK        = 16'h0004;
+  localparam logic [15:0] HEADER_LIMIT    = 16'h0006;
   localparam logic [15:0] TABLE_COMMIT    = 16'h0020;
   localparam logic [15:0] SCRUB_CORRECTED = 16'h0028;
   localparam logic [15:0] RETRAINS        = 16'h0039;
@@ -31,16 +32,19 @@ module tb_reg_file;
   logic [17:0]       counter_set;
   logic [2:0][35:0]  counter_result = '0;
   logic              host_irq_n;
+  logic [9:0]        header_max = 10'd444;
+  logic              limit_go, limit_done = 1'b0, header_over = 1'b0;
+  logic [9:0]        limit_sent;
 
   reg_file dut (
-    .clk_ref, .rst_ref, .id_variant(8'd0), .id_depth(8'd6),
+    .clk_ref, .rst_ref, .id_variant(8'd1), .id_depth(8'd6), .header_max,
     .request, .request_write, .request_address, .request_data, .read_data,
     .soft_reset, .scrub_enable, .ingress_delay,
     .core_lock(1'b1), .sram_lock(1'b1), .egress_lock(1'b1), .ingress_present(1'b1), .ingress_locked(1'b1),
     .core_in_reset(core_held), .egress_in_reset(1'b0), .ingress_in_reset(1'b0), .sram_in_reset, .link_lost,
     .egress_fc(1'b0), .ingress_fc(1'b0),
     .commit_go, .commit_pointer, .commit_data, .commit_inject, .commit_done, .core_held,
-    .counts_valid, .counts,
+    .counts_valid, .counts, .limit_go, .limit_sent, .limit_done, .header_over,
     .counter_go, .counter_set, .counter_clear, .counter_done, .counter_held, .counter_result,
     .host_irq_n
   );
@@ -74,12 +78,43 @@ module tb_reg_file;
   endtask
 
   // Count the strobes towards the core and the SRAM domain
-  int commit_gos = 0, counter_gos = 0;
+  int commit_gos = 0, counter_gos = 0, limit_gos = 0;
 
   always @(posedge clk_ref) begin
     if (commit_go)  commit_gos++;
     if (counter_go) counter_gos++;
+    if (limit_go)   limit_gos++;
   end
+
+  // Check that the value sent to the core holds from each request to its answer
+  logic       limit_open = 1'b0;
+  logic [9:0] limit_held;
+  int         limit_moved = 0;
+
+  always @(posedge clk_ref) begin
+    if (limit_open && limit_sent !== limit_held) limit_moved++;
+    if (limit_go) begin
+      limit_open <= 1'b1;
+      limit_held <= limit_sent;
+    end
+    if (limit_done || core_held) limit_open <= 1'b0;
+  end
+
+  // Answer the pending request as the host bridge does once the core has it in effect
+  task automatic limit_answer();
+    @(posedge clk_ref) limit_done <= 1'b1;
+    @(posedge clk_ref) limit_done <= 1'b0;
+    repeat (2) @(posedge clk_ref);
+  endtask
+
+  // Read HEADER_LIMIT and compare its three fields
+  task automatic limit_expect(input int written, input int effect, input bit pending, input string what);
+    logic [31:0] value;
+    read(HEADER_LIMIT, value);
+    check(value == {pending, 5'd0, 10'(effect), 6'd0, 10'(written)},
+          $sformatf("%s: HEADER_LIMIT reads written %0d, in effect %0d, pending %b (read %h)",
+                    what, value[9:0], value[25:16], value[31], value));
+  endtask
 
   initial begin
     logic [31:0] value;
@@ -181,6 +216,75 @@ module tb_reg_file;
     @(posedge clk_ref) counter_done <= 1'b0;
     read(COUNTER_STATUS, value);
     check(value[2:0] == 3'b010, $sformatf("command after the SRAM reset reads done, read %h", value));
+
+    // Header limit
+    $display("reg_file: HEADER_LIMIT");
+    limit_expect(444, 444, 0, "after reset");
+    check(limit_gos == 0, "no request to the core for the reset value");
+    access(1'b1, HEADER_LIMIT, 32'hFFFF_FC26);
+    limit_expect(38, 444, 1, "38 written, bits above 9 ignored");
+    check(limit_gos == 1 && limit_sent == 10'd38, $sformatf("one request carries 38, %0d requests, value %0d",
+                                                            limit_gos, limit_sent));
+    access(1'b1, HEADER_LIMIT, 32'd74);
+    limit_expect(74, 444, 1, "74 written while 38 is pending");
+    check(limit_gos == 1 && limit_sent == 10'd38, "no second request while the first is unanswered");
+    limit_answer();
+    check(limit_gos == 2 && limit_sent == 10'd74, $sformatf("74 requested once 38 is answered, %0d requests, value %0d",
+                                                            limit_gos, limit_sent));
+    limit_expect(74, 38, 1, "38 in effect, 74 pending");
+    limit_answer();
+    limit_expect(74, 74, 0, "74 in effect");
+    access(1'b1, HEADER_LIMIT, 32'd600);
+    limit_expect(444, 74, 1, "600 written is taken as H_max");
+    check(limit_sent == 10'd444, $sformatf("the request carries H_max, value %0d", limit_sent));
+    limit_answer();
+    limit_expect(444, 444, 0, "H_max in effect again");
+    earlier = limit_gos;
+    access(1'b1, HEADER_LIMIT, 32'd444);
+    limit_expect(444, 444, 0, "the limit in effect written again");
+    check(limit_gos == earlier, "no request for the limit in effect");
+
+    $display("reg_file: HEADER_LIMIT at a core reset");
+    access(1'b1, HEADER_LIMIT, 32'd38);
+    limit_answer();
+    limit_expect(38, 38, 0, "38 in effect before the reset");
+    earlier = limit_gos;
+    core_held <= 1'b1;
+    repeat (4) @(posedge clk_ref);
+    limit_expect(38, 444, 1, "the core returns to H_max in reset");
+    check(limit_gos == earlier, "no request while the core is held");
+    core_held <= 1'b0;
+    repeat (4) @(posedge clk_ref);
+    check(limit_gos == earlier + 1 && limit_sent == 10'd38, "38 requested again after the reset");
+    limit_expect(38, 444, 1, "38 pending after the reset");
+    limit_answer();
+    limit_expect(38, 38, 0, "38 in effect after the reset");
+    access(1'b1, HEADER_LIMIT, 32'd76);
+    earlier = limit_gos;
+    core_held <= 1'b1;
+    repeat (4) @(posedge clk_ref);
+    core_held <= 1'b0;
+    repeat (4) @(posedge clk_ref);
+    check(limit_gos == earlier + 1 && limit_sent == 10'd76, "a request lost to a core reset is sent again");
+    limit_answer();
+    limit_expect(76, 76, 0, "76 in effect");
+    check(limit_moved == 0, $sformatf("the requested value held until answered, moved %0d times", limit_moved));
+
+    $display("reg_file: header over limit event");
+    access(1'b1, IRQ_MASK, 32'h10);
+    read(EVENTS, value);
+    check(value[4] === 1'b0 && host_irq_n === 1'b1, $sformatf("no header event yet, EVENTS %h", value));
+    @(posedge clk_ref) header_over <= 1'b1;
+    @(posedge clk_ref) header_over <= 1'b0;
+    repeat (2) @(posedge clk_ref);
+    read(EVENTS, value);
+    check(value[4] === 1'b1, $sformatf("EVENTS bit 4 set by a header over the limit, read %h", value));
+    check(host_irq_n === 1'b0, "host_irq_n low for the unmasked header event");
+    read(IRQ_MASK, value);
+    check(value == 32'h10, $sformatf("IRQ_MASK bit 4 reads back, read %h", value));
+    access(1'b1, EVENTS, 32'h10);
+    read(EVENTS, value);
+    check(value[4] === 1'b0, $sformatf("EVENTS bit 4 cleared by writing one, read %h", value));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -48,6 +48,9 @@ module lane_tb
   logic [15:0]       sofs_taken = '0;
   logic [15:0]       sofs_lost = '0;
   logic              egress_quiet;
+  logic [9:0]        header_limit = 10'(HEADER_MAX);
+  logic [9:0]        limit_in_effect;
+  logic              header_over;
 
   logic [1:0]        desc_valid;
   logic [1:0]        desc_ready;
@@ -128,7 +131,7 @@ module lane_tb
     .in_valid, .in_ready, .in_data, .in_bytes, .in_sof, .in_eof, .in_error, .in_cause,
     .in_writeoff(1'b0),
     .ingress_held, .egress_held, .sent_count, .ingress_sofs({1'b1, sofs_taken + sofs_lost}),
-    .egress_quiet, .grant_next, .grant_clear, .owed_words,
+    .egress_quiet, .grant_next, .grant_clear, .owed_words, .header_limit, .limit_in_effect, .header_over,
     .desc_valid, .desc_ready, .desc,
     .pay_valid, .pay_room, .pay_data, .pay_bytes, .pay_last, .pay_error, .pay_cause, .pay_used,
     .walk_valid, .walk_length, .walk_dropped, .marker_pending,
@@ -555,6 +558,8 @@ module lane_tb
   } charge_t;
 
   charge_t ledger [MAX_FRAMES];
+  int      limit_model = HEADER_MAX;
+  int      charge_model = FIRST_CHARGE;
   int      lane_queue [2][$];
   int      current_frame = -1;
   int      model_owed = 0;
@@ -595,18 +600,18 @@ module lane_tb
     model_outstanding += grants_seen;
     for (int l = 0; l < 2; l++)
       if (desc_valid[l] && !(desc_valid_q[l] && !desc_ready_q[l])) begin
-        if (model_outstanding == 0) spend_delta += FIRST_CHARGE;
+        if (model_outstanding == 0) spend_delta += charge_model;
         else model_outstanding--;
       end
     if ((dispatch_drop_valid && dispatch_drop_cause == DROP_LENGTH) || dispatch_held_drop_q) begin
       if (model_outstanding > 0) begin
         model_outstanding--;
-        spend_delta -= FIRST_CHARGE;
+        spend_delta -= charge_model;
       end
     end
     if (core_rst || ingress_held) model_outstanding = 0;
     credit_next  = credit_later;
-    credit_later = step * FIRST_CHARGE + spend_delta;
+    credit_later = step * charge_model + spend_delta;
     grants_seen  = step;
 
     desc_valid_q   <= desc_valid;
@@ -630,10 +635,10 @@ module lane_tb
             report_lane_frame = lane_queue[l].pop_front();
             if (ledger[report_lane_frame].ended) begin
               if (walk_dropped_q[l])
-                delta -= words(HEADER_MAX, ledger[report_lane_frame].bytes, ledger[report_lane_frame].error);
+                delta -= words(limit_model, ledger[report_lane_frame].bytes, ledger[report_lane_frame].error);
               else
                 delta += words(int'(walk_length_q[l]), ledger[report_lane_frame].bytes, ledger[report_lane_frame].error)
-                         - words(HEADER_MAX, ledger[report_lane_frame].bytes, ledger[report_lane_frame].error);
+                         - words(limit_model, ledger[report_lane_frame].bytes, ledger[report_lane_frame].error);
               ledger[report_lane_frame].known = 1'b1;
             end else begin
               if (walk_dropped_q[l]) begin
@@ -641,8 +646,8 @@ module lane_tb
                 ledger[report_lane_frame].charge = 0;
                 ledger[report_lane_frame].dropped = 1'b1;
               end else begin
-                delta += (int'(walk_length_q[l]) + 7) / 8 + 1 - FIRST_CHARGE;
-                ledger[report_lane_frame].charge += (int'(walk_length_q[l]) + 7) / 8 + 1 - FIRST_CHARGE;
+                delta += (int'(walk_length_q[l]) + 7) / 8 + 1 - charge_model;
+                ledger[report_lane_frame].charge += (int'(walk_length_q[l]) + 7) / 8 + 1 - charge_model;
               end
               ledger[report_lane_frame].known = 1'b1;
               ledger[report_lane_frame].header = int'(walk_length_q[l]);
@@ -665,10 +670,10 @@ module lane_tb
             automatic int total;
             total = pay_error ? bytes : bytes + 4;
             if (!ledger[current_frame].dropped) begin
-              delta += words(ledger[current_frame].known ? ledger[current_frame].header : HEADER_MAX,
+              delta += words(ledger[current_frame].known ? ledger[current_frame].header : limit_model,
                              total, pay_error) - ledger[current_frame].charge;
               ledger[current_frame].charge = words(ledger[current_frame].known
-                                                   ? ledger[current_frame].header : HEADER_MAX, total, pay_error);
+                                                   ? ledger[current_frame].header : limit_model, total, pay_error);
             end
             ledger[current_frame].ended = 1'b1;
             ledger[current_frame].bytes = total;
@@ -684,7 +689,7 @@ module lane_tb
         if (new_desc) begin
           current_frame = int'(desc[l].counter);
           frames[current_frame].lane = l;
-          ledger[current_frame] = '{charge: FIRST_CHARGE, header: 0, known: 0, dropped: 0, ended: 0,
+          ledger[current_frame] = '{charge: charge_model, header: 0, known: 0, dropped: 0, ended: 0,
                                     bytes: 0, error: 0};
           lane_queue[l].push_back(current_frame);
           payload_seen = 0;
@@ -714,7 +719,7 @@ module lane_tb
     lane_queue[0].delete();
     lane_queue[1].delete();
     current_frame = -1;
-    model_owed = FIRST_CHARGE * model_outstanding;
+    model_owed = charge_model * model_outstanding;
     model_on = 1'b1;
   endtask
 
@@ -814,15 +819,50 @@ module lane_tb
     end
     // The count keeps the words of flushed frames until the engine is found
     // empty outside a flush, so it is checked once the link is back
-    if (!ingress_held && int'(owed_words) != FIRST_CHARGE * model_outstanding)
+    if (!ingress_held && int'(owed_words) != charge_model * model_outstanding)
       fail($sformatf("%s: %0d owed words left after drain, %0d credits of %0d outstanding", what, owed_words,
-                     model_outstanding, FIRST_CHARGE));
-    if (model_on && model_owed != FIRST_CHARGE * model_outstanding)
+                     model_outstanding, charge_model));
+    if (model_on && model_owed != charge_model * model_outstanding)
       fail($sformatf("%s: model left at %0d", what, model_owed));
-    if (FIRST_CHARGE * model_outstanding > ADMISSION_LIMIT)
+    if (charge_model * model_outstanding > ADMISSION_LIMIT)
       fail($sformatf("%s: %0d credits of %0d words outstanding at idle, above the limit of %0d", what,
-                     model_outstanding, FIRST_CHARGE, ADMISSION_LIMIT));
+                     model_outstanding, charge_model, ADMISSION_LIMIT));
     check_aborts();
+    model_restart();
+  endtask
+
+  // Count the walks flagged as longer than the header limit
+  int over_seen = 0;
+
+  always @(posedge core_clk)
+    if (header_over) over_seen++;
+
+  // Request a header limit and wait until it is in effect and the grants
+  // have settled, then restart the model at the new charge
+  task automatic set_limit(input int limit, input string what);
+    automatic longint start = core_cycle;
+    automatic int quiet = 0;
+    automatic logic [3:0] grants_before = grant_next;
+    model_on = 1'b0;
+    header_limit <= 10'(limit);
+    while (int'(limit_in_effect) != limit) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 2000) begin
+        fail($sformatf("%s: limit %0d not in effect after 2,000 core cycles", what, limit));
+        break;
+      end
+    end
+    $display("  limit %0d in effect %0d core cycles after the request", limit, core_cycle - start);
+    while (quiet < 40) begin
+      @(posedge core_clk);
+      quiet = grant_next == grants_before ? quiet + 1 : 0;
+      grants_before = grant_next;
+    end
+    limit_model  = limit;
+    charge_model = (limit + 7) / 8 + 1;
+    if (int'(owed_words) != charge_model * model_outstanding)
+      fail($sformatf("%s: %0d owed words at limit %0d, %0d credits of %0d outstanding", what, owed_words, limit,
+                     model_outstanding, charge_model));
     model_restart();
   endtask
 
@@ -1094,6 +1134,61 @@ module lane_tb
     drain("core reset after");
     check_frames("core reset");
     finish_scenario("core reset in mid-traffic");
+
+    // Header limit below H_max, with a few walks over it, then H_max again
+    $display("scenario header limit");
+    begin
+      automatic int limit = VARIANT == VARIANT_LABEL ? 30 : 76;
+      automatic int over_before;
+      automatic int over_expected = 0;
+      automatic int idle_credits;
+      set_limit(limit, "header limit");
+      idle_credits = ADMISSION_LIMIT / charge_model < 8 ? ADMISSION_LIMIT / charge_model : 8;
+      $display("  %0d credits outstanding at idle with a charge of %0d words", model_outstanding, charge_model);
+      if (model_outstanding != idle_credits)
+        fail($sformatf("%0d credits outstanding at idle, expected %0d at a charge of %0d words",
+                       model_outstanding, idle_credits, charge_model));
+      over_before = over_seen;
+      for (int i = 0; i < 200; i++) begin
+        if (i % 20 == 7) begin
+          add_frame($urandom_range(64, 400), $urandom_range(limit + 1, HEADER_MAX));
+          over_expected++;
+        end else begin
+          add_frame($urandom_range(64, 400), $urandom_range(14, limit));
+        end
+      end
+      send_all();
+      drain("header limit");
+      check_frames("header limit");
+      if (over_seen - over_before != over_expected)
+        fail($sformatf("%0d walks flagged over the limit, expected %0d", over_seen - over_before, over_expected));
+
+      // A core reset returns to H_max, and the limit comes back once the engine is empty
+      core_rst <= 1'b1;
+      core_wait(10);
+      core_rst <= 1'b0;
+      core_wait(1);
+      if (int'(limit_in_effect) != HEADER_MAX)
+        fail($sformatf("limit %0d in effect after a core reset, expected H_max %0d", limit_in_effect, HEADER_MAX));
+      set_limit(limit, "header limit after a core reset");
+      add_frames(100, 70, 0);
+      for (int id = frame_total - 100; id < frame_total; id++)
+        if (frames[id].header > limit) frames[id].header = limit;
+      send_all();
+      drain("header limit after a core reset");
+      check_frames("header limit after a core reset");
+
+      // Back to H_max with every credit still charged at the small limit
+      set_limit(HEADER_MAX, "header limit raised");
+      over_before = over_seen;
+      add_frames(100, 70, 0);
+      send_all();
+      drain("header limit raised");
+      check_frames("header limit raised");
+      if (over_seen != over_before)
+        fail($sformatf("%0d walks flagged over H_max", over_seen - over_before));
+    end
+    finish_scenario("header limit");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "lane testbench failed");
