@@ -516,7 +516,7 @@ Registers are 32 bits wide and addressed by word.
      - EVENTS
      - W1C
      - 0
-     - 0 link loss, 1 ECC corrected, 2 ECC uncorrectable, 3 drop
+     - 0 link loss, 1 ECC corrected, 2 ECC uncorrectable, 3 drop, 4 header over limit
    * - 0x0004
      - IRQ_MASK
      - RW
@@ -527,6 +527,11 @@ Registers are 32 bits wide and addressed by word.
      - RW
      - 33
      - 6:0 DELAYF tap count
+   * - 0x0006
+     - HEADER_LIMIT
+     - RW
+     - H_max
+     - write: 9:0 largest header in bytes that the loaded table can give a frame, above H_max taken as H_max. read: 9:0 value written, 25:16 limit in effect, 31 pending
    * - 0x0010-1F
      - TABLE_DATA0-15
      - RW
@@ -593,6 +598,17 @@ Registers are 32 bits wide and addressed by word.
      - 0
      - packets (35:32 at 0x0042, 31:0 at 0x0043), ingress bytes (0x0044, 0x0045), egress bytes (0x0046, 0x0047)
 
+The reset value of ``HEADER_LIMIT`` is the build's H_max (label 50 at
+depth 6 and 54 at depth 7, overlay 444 and 518). A written value takes
+effect the next time the engine is found empty (specification, D9), and
+bit 31 reads 1 until then, while 25:16 still give the old limit. A core
+reset keeps the written value. The limit in effect returns to H_max
+during the reset, and bit 31 reads 1 until the written value is in
+effect again. A walk whose header is longer than the limit in effect
+sets ``EVENTS`` bit 4. You load the table, write ``HEADER_LIMIT`` with
+the largest header that its chains give, and poll until bit 31 reads 0
+before you send traffic that needs the higher rate.
+
 Flush and resets
 ----------------
 
@@ -645,7 +661,9 @@ owed egress words and the number of credits outstanding. It grants a
 credit when the count plus the credit charge Q stays at or below the
 admission limit L and fewer than 8 credits are outstanding, adds Q to
 the count and steps a gray grant count that crosses into the ingress
-domain. The specification derives Q and L (D9 and D10). The credit
+domain. The specification derives Q and L (D9 and D10). Q follows the
+header limit in effect, which is H_max until you write a smaller one to
+``HEADER_LIMIT``. The credit
 driver in the ingress domain sends one pulse on ``ing_fc`` for each step
 of the grant count, and keeps its own count of unused credits: pulses
 sent, less SOFs received, less credits written off.

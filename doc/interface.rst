@@ -719,6 +719,19 @@ gives the outcome, or says that the order is free.
        specification, section Clocks and resets, gives each case.
    * - ``EVENTS`` write-one-to-clear and a new event in the same cycle
      - The event wins and the bit stays set.
+   * - ``HEADER_LIMIT`` written while an earlier value is pending
+     - Bits 9:0 read the new value at once. The earlier value still
+       takes effect the next time the engine is found empty, and the new
+       one is requested after that and takes effect at the following
+       empty engine. Bit 31 reads 1 until the last value written is in
+       effect.
+   * - ``HEADER_LIMIT`` written while the core is in reset
+     - The value is kept and requested once the core is out of reset.
+       It takes effect when the engine is first found empty.
+   * - Frames arriving while a new ``HEADER_LIMIT`` is pending
+     - Charged at the old limit. The new limit takes effect only in an
+       empty engine, at the edge that sets the count to the new charge of
+       every credit outstanding.
    * - Host read of an event counter while it counts
      - Returns a value at most 0.5 µs old, never a torn value.
    * - ``INGRESS_DELAY`` written while the ingress domain runs

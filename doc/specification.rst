@@ -334,7 +334,7 @@ word of the same frame at the pins must stay under 2 µs at any load.
 Time during which the MAC ASIC holds ``eg_fc`` asserted is the only time
 excluded. The engine meets this with frame-start credits. It grants the
 forwarding ASIC one credit per frame start on ``ing_fc`` and charges each
-credit with the largest header before granting it, so that no frame
+credit with the header limit in effect before granting it, so that no frame
 reaches the engine uncharged however slowly the sender reacts. The pulse
 and pause signalling is in the data formats document, section Links
 (Ingress flow control), and the ledger in section Flush and resets
@@ -414,12 +414,16 @@ before X's, delay X by about (94 - 24 + 128) / f = 1.32 µs at the
 overlay T_u, where the max form would claim 0.85 µs. The sum is therefore used throughout.
 
 **D9. The owed count.** The dispatcher keeps a count of owed egress
-words. Each credit is charged with ``Q = ceil(H_max / 8) + 1`` words
-when it is granted. When the frame that spends the credit is dispatched
-its charge becomes the frame's, and it is corrected to
-``ceil(H / 8) + 1`` when the walk ends. Payload is charged in whole words
-as it is written into the lane payload FIFO, and the frame is trued up
-to ``ceil((H + S) / 8)`` at its end. Words leave the count only as they
+words. Each credit is charged with ``Q = ceil(H_lim / 8) + 1`` words
+when it is granted, where H_lim is the header limit in effect. H_lim is
+the build's H_max unless you set a smaller limit in ``HEADER_LIMIT``
+(Data formats and unit interfaces, section Register map). When the frame
+that spends the credit is dispatched its charge becomes the frame's, and
+it is corrected to ``ceil(H / 8) + 1`` when the walk ends. Payload is
+charged in whole words as it is written into the lane payload FIFO, and
+the frame is trued up to ``ceil((H + S) / 8)`` at its end, or to
+``ceil((H_lim + S) / 8)`` if its walk has not ended yet, which the walk
+then corrects. Words leave the count only as they
 are sent on egress, or as a drop discards them, or when the charge of a
 lost or withdrawn credit is written off. A flush does not take words off
 the count. The words of the frames it discards stay counted until the
@@ -430,14 +434,29 @@ then set to Q times the credits outstanding, so it never reads below the
 words still to be sent. A frame that reaches dispatch with no credit
 outstanding, which only a fault can cause, is charged Q there.
 
-=========  =========  =====  ==============================
-Variant    MAX_DEPTH  H_max  Q
-=========  =========  =====  ==============================
-label      6          50     ceil(50 / 8) + 1 = 8
-label      7          54     ceil(54 / 8) + 1 = 8
-overlay    6          444    ceil(444 / 8) + 1 = 57
-overlay    7          518    ceil(518 / 8) + 1 = 66
-=========  =========  =====  ==============================
+A limit written to ``HEADER_LIMIT`` takes effect only when the engine is
+found empty, at the same clock edge at which the count is set to the new
+Q times the credits outstanding. Every outstanding credit is then
+charged at the new figure, and no frame in the engine carries a charge
+at the old one. Until that edge the old limit stays in effect. A core
+reset returns H_lim to H_max, and the written limit takes effect again
+when the engine is first found empty after the reset.
+
+The table gives the default, H_lim = H_max, and the credits that an
+idle engine holds, ``min(8, floor(L / Q))`` with L from D10.
+
+=========  =========  =====  ==========================  ============
+Variant    MAX_DEPTH  H_max  Q                           Idle credits
+=========  =========  =====  ==========================  ============
+label      6          50     ceil(50 / 8) + 1 = 8        8
+label      7          54     ceil(54 / 8) + 1 = 8        8
+overlay    6          444    ceil(444 / 8) + 1 = 57      3
+overlay    7          518    ceil(518 / 8) + 1 = 66      2
+=========  =========  =====  ==========================  ============
+
+At H_lim = 38 (one overlay layer of IPv4 with GRE and no tag) Q is 6 and
+an idle engine holds 8 credits. An overlay engine holds all 8 credits
+for every H_lim up to 168 bytes at depth 6 and 160 bytes at depth 7.
 
 **D10. Admission limit.** A credit is granted only while the count plus
 Q stays at or below the admission limit L, and while fewer than
@@ -473,6 +492,11 @@ label      7          107    178   297 words, 1.98 µs
 overlay    6          103    182   297 words, 1.98 µs
 overlay    7          110    175   297 words, 1.98 µs
 =========  =========  =====  ====  ==========================
+
+The bound holds for frames whose walked header is at most H_lim. A frame
+whose header is longer is still sent, and its count is corrected to its
+real header when its walk ends, but the frames behind it can then exceed
+the bound. Such a walk sets ``EVENTS`` bit 4.
 
 Because every frame is charged before it can arrive, the sender's
 reaction time does not enter the bound. A frame whose SOF arrives while
@@ -519,17 +543,27 @@ words already owed run out, which needs
 
     8 + 2 + 5 + ρ + T_u <= L - Q,  so  ρ <= 270 - 2 T_u - Q
 
-=========  =========  ==================  ===============
-Variant    MAX_DEPTH  ρ bound             ρ = 20 words
-=========  =========  ==================  ===============
-label      6          270 - 200 - 8       = 62, met
-label      7          270 - 214 - 8       = 48, met
-overlay    6          270 - 206 - 57      = 7, not met
-overlay    7          270 - 220 - 66      = -16, not met
-=========  =========  ==================  ===============
+with Q for the limit in effect. The first row of each build is the
+default, H_lim = H_max.
 
-In the overlay variant the assumed reaction exceeds the bound by 13 words
-at depth 6 and by 36 words at depth 7, so back-to-back 64-byte packets at
+=========  =========  =====  ==  ==================  ===============
+Variant    MAX_DEPTH  H_lim  Q   ρ bound             ρ = 20 words
+=========  =========  =====  ==  ==================  ===============
+label      6          50     8   270 - 200 - 8       = 62, met
+label      7          54     8   270 - 214 - 8       = 48, met
+overlay    6          444    57  270 - 206 - 57      = 7, not met
+overlay    6          228    30  270 - 206 - 30      = 34, met
+overlay    6          38     6   270 - 206 - 6       = 58, met
+overlay    7          518    66  270 - 220 - 66      = -16, not met
+overlay    7          266    35  270 - 220 - 35      = 15, not met
+overlay    7          38     6   270 - 220 - 6       = 44, met
+=========  =========  =====  ==  ==================  ===============
+
+The assumed reaction is within the bound while Q is at most
+250 - 2 T_u, which is every H_lim up to 344 bytes in the overlay variant
+at depth 6 and up to 232 bytes at depth 7, and every limit in the label
+variant. At H_max the overlay reaction exceeds the bound by 13 words at
+depth 6 and by 36 words at depth 7, so back-to-back 64-byte packets at
 the largest header leave egress idle for part of every frame, until the
 unloaded latency falls by 7 and 18 word times (47 and 120 ns), because
 T_u enters the bound twice. Latency is not affected. A slower sender
@@ -555,14 +589,25 @@ never wraps even after invented pulses.
   is therefore always granted before the sender needs it, and ingress
   runs at the full 7.2 Gb/s.
 
+These figures are for H_lim = H_max. A smaller limit only lowers Q and
+raises L - Q, so both results hold for every limit.
+
 **D13. Capacity in the overlay variant.**
 
-* Back-to-back 64-byte packets at H = 444 (depth 6) are egress-bound
-  (64 egress words for 12 ingress words). A credit is granted each time
-  the count falls to L - Q = 125, and the frame reaches egress within
-  8 + 2 + 5 + 20 + 103 = 138 word times, after the 125 owed words are
-  sent, so egress idles for up to 13 word times of every frame with the
-  sender at its assumed reaction (D11).
+* Back-to-back 64-byte packets with headers up to H_lim are
+  egress-bound, ``ceil((H + 64) / 8)`` egress words for 12 ingress words.
+  A credit is granted each time the count falls to L - Q, and the frame
+  reaches egress within 8 + 2 + 5 + 20 + 103 = 138 word times at depth 6.
+  At the default H_lim = 444 that is after the L - Q = 125 owed words
+  are sent, so egress idles for up to 13 word times of every frame with
+  the sender at its assumed reaction (D11). At H_lim = 38, L - Q = 176,
+  so egress sends a data word in every word time, which is
+  150 / 13 = 11.54 Mpps at H = 38 (D5, depth 1). The count then holds
+  the frames inside the engine, at most T_u plus one frame of egress
+  words (about 116), and the charges of at most 8 credits (48), about
+  164 words, below L - Q. At H_lim = 228, L - Q = 152 and egress is
+  busy as well. Whenever the ρ bound of D11 is met for the limit in
+  effect, egress is busy with headers of any size up to that limit.
 * Long frames at H = 444. S = 1,600 takes 268 ingress words and 256
   egress words, and S = 9,216 takes 1,538 and 1,208, so both are
   ingress-bound. The count holds the frame's charge (57), the payload
@@ -571,11 +616,18 @@ never wraps even after invented pulses.
   frame, at most about 57 + 66 + 57 = 180 words, below L = 182. The next
   credit is therefore granted while the frame is still arriving, and
   ingress runs at the full 7.2 Gb/s wherever egress is not the limit.
+  A smaller limit lowers both charges, so this holds for every limit.
 
-Because the charge uses H_max, every overlay credit costs 57 or 66
-words whatever the real header. A largest header set to what the loaded
-table really holds would raise the bound of D11. The testbench measures
-latency of every packet and the egress and ingress use of these mixes.
+Set H_lim to the largest header that the chains you have loaded can give
+a frame. Raise the limit before you load chains with larger headers, and
+lower it only after the last frame that can use them has been sent,
+because a walked header above the limit in effect voids the latency
+bound of the frames behind it (D10). A raised limit sets the count to
+the new Q times the credits outstanding, which can exceed L. No credit
+is granted until spent credits bring the count below L - Q, and the
+frames sent on the old credits still have headers within the old limit,
+so the bound holds for them. The testbench measures the latency of every
+packet and the egress and ingress use of these mixes.
 
 **D14. Egress stop distance.** After ``eg_fc`` is high at the engine's
 pin, at most 16 further words other than IDLE, HOLD and ABORT leave the
@@ -881,6 +933,14 @@ design.
      - reference, core
      - two-flop level
      - 3 core cycles
+   * - ``HEADER_LIMIT`` request and answer
+     - reference, core
+     - toggle with held data (the limit)
+     - request 3 core cycles, answer 3 reference cycles, data stable from request to answer
+   * - Header over limit events (``EVENTS`` bit 4)
+     - core, reference
+     - toggle
+     - 3 reference cycles, toggles at least 16 core cycles apart
    * - ``INGRESS_DELAY``
      - reference, ingress
      - quasi-static
