@@ -1212,8 +1212,10 @@ module dispatcher
   // register, and drop it if the ledger stepped in that cycle. The target
   // compare is a cycle older still, which the quiet ledger allows. A reset
   // holds the next grant back as a grant does, until the room flag has
-  // seen the new count.
-  assign resync = resync_armed && !ledger_steps[0];
+  // seen the new count. A frame dispatched in the cycle before or taking
+  // its entry now also drops it, because its charge is loaded from the
+  // charge in effect, which the reset may change.
+  assign resync = resync_armed && !ledger_steps[0] && !dispatched && !entry_valid;
 
   // Flag a walked header longer than the limit in effect
   always_ff @(posedge clk) begin

@@ -502,7 +502,9 @@ module lane_tb
   always @(posedge core_clk)
     egress_quiet_sync <= {egress_quiet_sync[0], egress_idle_cycles >= 32};
 
-  assign egress_quiet = egress_quiet_sync[1];
+  bit quiet_hold = 1'b0;
+
+  assign egress_quiet = egress_quiet_sync[1] && !quiet_hold;
 
   // Bytes of a frame on egress, a bad frame without payload adds one filler
   function automatic int frame_bytes(input int id);
@@ -1189,6 +1191,37 @@ module lane_tb
         fail($sformatf("%0d walks flagged over H_max", over_seen - over_before));
     end
     finish_scenario("header limit");
+
+    // Limit switched back and forth as single frames arrive. Egress is kept
+    // from reading quiet once a frame has started, so a charge left wrong by
+    // the switch stays in the count until it is checked.
+    $display("scenario header limit switched as frames arrive");
+    begin
+      automatic int limit = VARIANT == VARIANT_LABEL ? 30 : 76;
+      automatic int charge_effect;
+      automatic int id;
+      model_on = 1'b0;
+      honor_fc = 1'b1;
+      for (int round = 0; round < 160; round++) begin
+        header_limit <= 10'(round % 2 == 0 ? limit : HEADER_MAX);
+        core_wait($urandom_range(0, 40));
+        id = frame_total;
+        add_frame(64, 20);
+        send_all();
+        wait (frames[id].started);
+        quiet_hold = 1'b1;
+        wait (frames[id].seen == SEEN_GOOD);
+        core_wait(100);
+        charge_effect = (int'(limit_in_effect) + 7) / 8 + 1;
+        if (int'(owed_words) != charge_effect * model_outstanding)
+          fail($sformatf("round %0d: %0d owed words with %0d credits of %0d outstanding at limit %0d", round,
+                         owed_words, model_outstanding, charge_effect, limit_in_effect));
+        quiet_hold = 1'b0;
+      end
+      set_limit(HEADER_MAX, "header limit switched");
+      check_frames("header limit switched");
+    end
+    finish_scenario("header limit switched as frames arrive");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "lane testbench failed");
