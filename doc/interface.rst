@@ -722,9 +722,8 @@ gives the outcome, or says that the order is free.
    * - ``HEADER_LIMIT`` written while an earlier value is pending
      - Bits 9:0 read the new value at once. The earlier value still
        takes effect the next time the engine is found empty, and the new
-       one is requested after that and takes effect at the following
-       empty engine. Bit 31 reads 1 until the last value written is in
-       effect.
+       one the next time the engine is found empty after that. Bit 31
+       reads 1 until the last value written is in effect.
    * - ``HEADER_LIMIT`` written while the core is in reset
      - The value is kept and requested once the core is out of reset.
        It takes effect when the engine is first found empty.
