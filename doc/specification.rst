@@ -808,7 +808,9 @@ Core       Flush (formats document, section Flush and resets). ``ing_fc``
            lanes, order FIFO and lane output FIFOs are emptied. Table and
            counter commands answer not ready. A table commit in progress
            is either written whole or not at all, and reads back without
-           ``done``.
+           ``done``. The header limit in effect returns to H_max, and the
+           value written to ``HEADER_LIMIT`` takes effect again when the
+           engine is first found empty after the reset (D9).
 SRAM       Traffic goes on. Lanes discard their counter updates while the
            SRAM domain is in reset rather than stall. Counter commands
            answer not ready. The SRAM keeps its data, but updates in the

@@ -38,6 +38,7 @@ No worst path runs through the charge logic, before or after. Both variants now 
 | host | 11 passed, 0 failed (two new tests of the bridge) |
 | top-level ci, burst, credit_lost, credit_withdraw, seed 1, at a589c07 and again at fd68c60 | label 4 of 4 pass, overlay 3 of 4 pass; overlay `burst` fails as before, egress 93.64 % against 99 % at H = 444 with the limit at its default |
 
+| `make mutants` at fd68c60 | 4 of 4 live faults caught, 3 listed as equivalent |
 | four-state run at fd68c60 | label and overlay 7 passed, 0 failed each, no unknown control after the reset window |
 
 The top-level scenarios leave the limit at H_max, so they check that the default behaves as before. The rates with a smaller limit are not measured here.
@@ -73,4 +74,4 @@ On the same run the check fails with the two new table rows removed (3 problems,
 
 ## Not checked
 
-Rate runs with a limit below H_max, place and route of the overlay variant and of other label seeds, and `make mutants` were not run on this change.
+Rate runs with a limit below H_max and place and route of the overlay variant were not run on this change.
