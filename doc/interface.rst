@@ -222,8 +222,8 @@ Flow control
 
 SRAM
   The counter SRAM is a 1M x 36 synchronous SRAM, clocked by
-  ``sram_clk`` at 133.33 MHz and captured with a phase-shifted internal
-  clock. ``sram_adv_n`` is held high and every access carries its own
+  ``sram_clk`` at 133.33 MHz, and read data is captured on the same
+  clock in the data pins' I/O cells. ``sram_adv_n`` is held high and every access carries its own
   address. The four byte writes are held asserted, because every access
   moves one whole 36-bit counter word and the SRAM reads them only in a
   write.

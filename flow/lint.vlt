@@ -3,18 +3,24 @@
 // Domain resets are released through synchronizers, so a flop may use them either way
 lint_off -rule SYNCASYNCNET
 
-// Counter SRAM controller is not built: its clocks, reset and the lanes' counter updates have no load yet
-lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/encap_shell.sv" -match "*'clk_sram*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/encap_shell.sv" -match "*'rst_sram'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/encap_shell.sv" -match "*'cnt_*"
+// The SRAM controller captures read data on clk_sram, so the PLL's phase-shifted output has no load
+lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/encap_shell.sv" -match "*'clk_sram_capture'*"
 
-// Receiver events are counted through the frames they end, the levels below are read by the testbench
-lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/encap_shell.sv" -match "*'event_*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/encap_top.sv" -match "*'owed_words'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/encap_shell.sv" -match "*'ingress_wr_held'*"
+// CRC and mismatch errors are counted from the cause of the entry that ends the frame
+lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/encap_shell.sv" -match "*'event_crc'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/encap_shell.sv" -match "*'event_mismatch'*"
+
+// Lock losses are counted in RETRAINS from the lock level in the reference domain
+lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/encap_shell.sv" -match "*'event_lock_loss'*"
+
+// A frame cut or refused by a full FIFO is counted through the flush entry that the receiver writes for it
+lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/encap_shell.sv" -match "*'event_overflow'*"
+
+// The receiver writes only on its own room flag, which is stricter than the FIFO's ready, and the testbench flags any write the FIFO refuses
 lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/encap_shell.sv" -match "*'ingress_wr_ready'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/encap_shell.sv" -match "*'order_wr_held'[1]*"
 
+// The owed count is brought out for the testbench's ledger checks
+lint_off -rule UNUSEDSIGNAL -file "*rtl/encap_top.sv" -match "*'owed_words'*"
 
 // Primitive models keep every parameter of the device cell, used or not
 lint_off -rule UNUSEDPARAM -file "*sim/ecp5/*"

@@ -336,7 +336,7 @@ module encap_shell
   logic                  order_held_egress;
   logic                  merge_order_valid, merge_order_ready;
   logic [1:0]            merge_order_data;
-  logic [1:0]            order_wr_held;
+  logic                  order_wr_held;
   logic [9:0]            order_used;
   logic [1:0][9:0]       lane_used;
   logic [1:0]            lane_wr_held;
@@ -352,7 +352,7 @@ module encap_shell
 
   // Register the order writes at the crossing, both ways
   reg_slice #(.WIDTH(2)) u_order_slice (
-    .clk(clk_core), .clear(order_wr_held[0]),
+    .clk(clk_core), .clear(order_wr_held),
     .in_valid(order_valid), .in_ready(order_ready), .in_data(order_data),
     .out_valid(order_slice_valid), .out_ready(order_slice_ready), .out_data(order_slice_data)
   );
@@ -362,7 +362,7 @@ module encap_shell
     .wr_ready(order_slice_ready), .wr_used(order_used),
     .rd_clk(clk_egress), .rd_rst(rst_egress), .rd_ready(merge_order_ready),
     .rd_valid(merge_order_valid), .rd_data(merge_order_data),
-    .wr_held(order_wr_held[0]), .rd_held(order_held_egress)
+    .wr_held(order_wr_held), .rd_held(order_held_egress)
   );
 
   logic [1:0] lane_empty;
@@ -406,7 +406,6 @@ module encap_shell
     assign lane_empty[lane] = !lane_valid[lane] && !slice_valid && lane_used[lane] == 10'd0;
   end
 
-  assign order_wr_held[1] = 1'b0;
   // Register the egress hold on the core side, the crossings sit at the far edge
   // The hold passes two flops, one by the crossings and one copy beside each
   // of the dispatcher and the lanes, because one cycle does not cover the
@@ -415,7 +414,7 @@ module encap_shell
   // later reaction of the core.
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) egress_held_edge <= 1'b1;
-    else          egress_held_edge <= order_wr_held[0] || (|lane_wr_held);
+    else          egress_held_edge <= order_wr_held || (|lane_wr_held);
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_egress_held
     (* replica *) logic held;
