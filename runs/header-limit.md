@@ -60,17 +60,26 @@ Each fault was applied to a copy of the tree and the bench named was run.
 
 ## Crossings
 
-The label variant was placed and routed once at a589c07 (`flow/pnr.sh`, seed 1) and checked with `flow/crossings.py`. The core met its clock (91.55 MHz) and egress did not (136.84 MHz, 24 failing endpoints, -0.64 ns), so no bitstream was packed. The egress figure is below the 159.49 MHz of seed 1 at 1938f88, and no other seed was run to tell a seed effect from a change.
+The label variant was placed and routed on seed 1 from the netlist of a589c07 and on seed 2 from that of fd68c60 (`flow/pnr.sh`), and each run was checked with `flow/crossings.py`. Neither run met every clock, so no bitstream was packed. The failing endpoints lie in units that this change does not touch, the same places as the known timing misses: the merger and its head registers on egress, and the table's half-word select into the word check on the core.
+
+| Seed | Core | Egress | Ingress | SRAM | Failing units |
+|---|---|---|---|---|---|
+| 1 | 91.55 MHz | 136.84 MHz (24 endpoints, -0.64 ns) | 169.75 MHz | 152.88 MHz | `u_merger`, `u_merger.g_head[1]`, `u_link_tx` |
+| 2 | 81.45 MHz (10 endpoints, -1.17 ns) | 149.10 MHz (2 endpoints, -0.04 ns) | 159.49 MHz | 140.45 MHz | `u_chain.table_banks`, `u_merger` |
 
 ```
+seed 1
 HEADER_LIMIT request and answer   data reference to core            10 paths  delay 2.34   33.33  pass
 HEADER_LIMIT request and answer   u_host_bridge.limit_answer_sync    1 path   delay 1.14  120.00  pass
 HEADER_LIMIT request and answer   u_host_bridge.limit_request_sync   1 path   delay 1.10   33.33  pass
 Header over limit events          u_host_bridge.over_sync            1 path   delay 1.11  120.00  pass
 crossings: PASS build/pnr/label-seed1, 0 problems
+seed 2
+HEADER_LIMIT request and answer   data reference to core            10 paths  delay 1.87   33.33  pass
+crossings: PASS build/pnr/label-seed2, 0 problems
 ```
 
-On the same run the check fails with the two new table rows removed (3 problems, each new crossing in no row) and with the script's rules as they were before (6 problems, four unlisted crossings and two rows not found).
+On the seed 1 run the check fails with the two new table rows removed (3 problems, each new crossing in no row) and with the script's rules as they were before (6 problems, four unlisted crossings and two rows not found).
 
 ## Not checked
 
