@@ -413,7 +413,7 @@ form max(T_u, W / f) does not hold. If the frames ahead arrived just
 before X, they are still walking when X arrives, egress idles until the
 first of them is ready, and only then sends the W words. For example,
 two overlay frames of 64 words each, whose SOFs came 24 and 12 words
-before X's, delay X by about (94 - 24 + 128) / f = 1.32 µs at the
+before X's, delay X by about (103 - 24 + 128) / f = 1.38 µs at the
 overlay T_u, where the max form would claim 0.85 µs. The sum is therefore used throughout.
 
 **D9. The owed count.** The dispatcher keeps a count of owed egress
