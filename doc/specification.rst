@@ -949,8 +949,8 @@ design.
      - data 4 QSPI cycles, held by the register file to the end of the transfer
    * - QSPI reset
      - reference, QSPI
-     - asynchronous assertion and release
-     - released 0.72 µs after configuration, before the host's first transfer, so the QSPI clock is stopped at the release
+     - asynchronous assertion and release, and a quasi-static level into the read load
+     - released only while the QSPI clock is stopped, 0.72 µs after configuration and before the host's first transfer
    * - Status levels (locks, in-reset, flow control)
      - all to reference
      - two-flop level

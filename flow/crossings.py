@@ -579,6 +579,8 @@ RULES = [
     ("Resets, including the CONTROL reset bits", "level", "D", r"@", flop("u_quiesce_sync.stages")),
     ("QSPI reset", "reset", "LSR", r"@rtl/lib/reset_sync$", r"@rtl/shell/qspi_slave$"),
     ("QSPI reset", "reset", "LSR", r"@rtl/lib/reset_sync$", r"^g_qspi_pad\[\d\]\.u_pad\$IOL@"),
+    ("QSPI reset", "level", "D", r"@rtl/lib/reset_sync$", r"@rtl/shell/qspi_slave$"),
+    ("QSPI reset", "level", "D", r"@rtl/lib/reset_sync$", r"^g_qspi_pad\[\d\]\.u_pad\$IOL@"),
     ("Gearing resets", "reset", "LSR", r"@", r"^(ing|eg)_\w+(\[\d+\])?\$tr_io\$IOL@"),
     ("Crossing resets into a running domain", "level", "D", r"@rtl/lib/crossing_reset$", r"\.(req|ack|pending)_sync_TRELLIS_FF_Q(_\d+)?@rtl/lib/crossing_reset$"),
     ("Credit grant count", "pointer", "D", inside(r"u_grant_sync", "count_sync"), each(r"u_grant_sync\.", "gray_meta")),
