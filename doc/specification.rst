@@ -961,8 +961,8 @@ design.
      - 3 core cycles
    * - ``HEADER_LIMIT`` request and answer
      - reference, core
-     - toggle with held data (the limit)
-     - request 3 core cycles, answer 3 reference cycles, data stable from request to answer
+     - toggle with held data (the limit), and a two-flop level (limit in effect)
+     - request 3 core cycles, answer and level 3 reference cycles, data stable from request to answer
    * - Header over limit events (``EVENTS`` bit 4)
      - core, reference
      - toggle

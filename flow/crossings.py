@@ -571,6 +571,7 @@ RULES = [
     ("Scrubber enable", "level", "D", r"@", flop("u_host_bridge.scrub_sync.stages")),
     ("HEADER_LIMIT request and answer", "toggle", "D", flop("u_host_bridge.limit_request"), flop("u_host_bridge.limit_request_sync")),
     ("HEADER_LIMIT request and answer", "toggle", "D", flop("u_host_bridge.limit_answer"), flop("u_host_bridge.limit_answer_sync")),
+    ("HEADER_LIMIT request and answer", "level", "D", flop("u_host_bridge.limit_settled"), flop("u_host_bridge.limit_settled_sync")),
     ("HEADER_LIMIT request and answer", "data", "D", r"@rtl/shell/reg_file$", r"@rtl/shell/host_bridge$"),
     ("Header over limit events", "toggle", "D", flop("u_host_bridge.over_toggle"), flop("u_host_bridge.over_sync")),
     ("INGRESS_DELAY", "level", "D", r"@", flop("u_ingress_io.taps_meta")),

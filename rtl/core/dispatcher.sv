@@ -1235,8 +1235,9 @@ module dispatcher
   // holds the next grant back as a grant does, until the room flag has
   // seen the new count. A frame dispatched in the cycle before or taking
   // its entry now also drops it, because its charge is loaded from the
-  // charge in effect, which the reset may change.
-  assign resync = resync_armed && !ledger_steps[0] && !dispatched && !entry_valid;
+  // charge in effect, which the reset may change. So does a limit that
+  // changes now, to avoid putting in effect the value it replaces.
+  assign resync = resync_armed && !ledger_steps[0] && !dispatched && !entry_valid && !limit_load;
 
   // Flag a walked header longer than the limit in effect
   always_ff @(posedge clk) begin

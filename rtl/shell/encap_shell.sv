@@ -541,7 +541,7 @@ module encap_shell
   logic         counts_valid;
   logic [9:0][31:0] counts;
   logic         scrub_enable;
-  logic         limit_go, limit_done, header_over_ref;
+  logic         limit_go, limit_done, limit_settled, header_over_ref;
   logic [9:0]   limit_sent;
 
   // Flow-control levels read by the host, two flops each
@@ -560,7 +560,7 @@ module encap_shell
     .credits_lost(credits_lost_ref), .uncharged_frames(uncharged_ref),
     .commit_go, .commit_pointer, .commit_data, .commit_inject, .commit_done, .core_held,
     .counter_go, .counter_set, .counter_clear, .counter_done, .counter_held, .counter_result,
-    .counts_valid, .counts, .limit_go, .limit_sent, .limit_done, .header_over(header_over_ref),
+    .counts_valid, .counts, .limit_go, .limit_sent, .limit_done, .limit_settled, .header_over(header_over_ref),
     .counter_lost(lost_updates), .host_irq_n
   );
 
@@ -568,7 +568,7 @@ module encap_shell
     .clk_ref, .rst_ref, .clk_core, .rst_core(rst_host_core),
     .commit_go, .commit_pointer, .commit_data, .commit_inject, .commit_done, .core_held,
     .counts_valid, .counts, .scrub_enable, .scrub_enable_core,
-    .limit_go, .limit_value(limit_sent), .limit_done, .header_over_ref,
+    .limit_go, .limit_value(limit_sent), .limit_done, .limit_settled_ref(limit_settled), .header_over_ref,
     .header_max, .header_limit, .limit_in_effect, .header_over,
     .table_valid, .table_ready, .table_pointer, .table_data, .table_inject, .table_done,
     .drop_valid, .drop_cause, .ecc_corrected, .ecc_uncorrectable, .scrub_corrected

@@ -27,6 +27,7 @@ module host_bridge #(
   input  logic                          limit_go,
   input  logic [9:0]                    limit_value,
   output logic                          limit_done,
+  output logic                          limit_settled_ref,
   output logic                          header_over_ref,
 
   // Header limit, core side
@@ -213,6 +214,8 @@ module host_bridge #(
   logic       limit_request, limit_answer;
   logic [1:0] limit_answer_sync;
   logic       limit_answer_last;
+  logic       limit_settled;
+  logic [1:0] limit_settled_sync;
 
   always_ff @(posedge clk_ref)
     if (ref_clear)                    limit_request <= 1'b0;
@@ -220,21 +223,26 @@ module host_bridge #(
 
   always_ff @(posedge clk_ref)
     if (core_held) begin
-      limit_answer_sync <= 2'b00;
-      limit_answer_last <= 1'b0;
+      limit_answer_sync  <= 2'b00;
+      limit_answer_last  <= 1'b0;
+      limit_settled_sync <= 2'b00;
     end else begin
-      limit_answer_sync <= {limit_answer_sync[0], limit_answer};
-      limit_answer_last <= limit_answer_sync[1];
+      limit_answer_sync  <= {limit_answer_sync[0], limit_answer};
+      limit_answer_last  <= limit_answer_sync[1];
+      limit_settled_sync <= {limit_settled_sync[0], limit_settled};
     end
 
-  assign limit_done = limit_answer_sync[1] != limit_answer_last;
+  assign limit_done        = limit_answer_sync[1] != limit_answer_last;
+  assign limit_settled_ref = limit_settled_sync[1];
 
   // Header limit, core side
   // The value comes straight from the register file, which holds it from
-  // the request until done, so it is taken once the toggle has crossed.
-  // The answer waits until the dispatcher has the value in effect. The
-  // taken value keeps through a core reset, so that the dispatcher puts it
-  // back in effect when it is first found empty after the reset.
+  // the request until the answer. Each request is answered as soon as its
+  // value is taken, so a newer value replaces one that is not yet in effect.
+  // The settled level is cleared a cycle before the answer and rises only
+  // once the taken value is in effect, so the register file never sees a
+  // settled level left from the value before. The taken value keeps through
+  // a core reset, and the register file sends the written value again after it.
   logic [1:0] limit_request_sync;
   logic       limit_taken;
   logic       limit_kept;
@@ -252,17 +260,22 @@ module host_bridge #(
 
   always_ff @(posedge clk_core)
     if (core_clear) begin
-      limit_answer <= 1'b0;
-      limit_taken  <= 1'b0;
+      limit_answer  <= 1'b0;
+      limit_taken   <= 1'b0;
+      limit_settled <= 1'b0;
     end else if (core_held_local) begin
-      limit_taken  <= 1'b0;
+      limit_taken   <= 1'b0;
+      limit_settled <= 1'b0;
     end else if (limit_request_sync[1] != limit_answer) begin
+      limit_settled <= 1'b0;
       if (!limit_taken) begin
         limit_taken <= 1'b1;
-      end else if (limit_effect_core == limit_core) begin
+      end else begin
         limit_taken  <= 1'b0;
         limit_answer <= limit_request_sync[1];
       end
+    end else begin
+      limit_settled <= limit_effect_core == header_limit;
     end
 
   always_ff @(posedge clk_core)

@@ -57,6 +57,7 @@ module reg_file (
   output logic              limit_go,
   output logic [9:0]        limit_sent,
   input  logic              limit_done,
+  input  logic              limit_settled,
   input  logic              header_over,
 
   // Counter command through the counter shell
@@ -185,39 +186,57 @@ module reg_file (
   // through the H_max clamp, because H_max comes from the core and cannot
   // be a reset value of the shell.
   logic [9:0] limit_written, limit_effect;
-  logic [9:0] limit_written_value, limit_effect_value;
-  logic       limit_busy, limit_pending;
+  logic [9:0] limit_written_value, limit_effect_value, limit_sent_value;
+  logic       limit_busy, limit_check, limit_known, limit_stale, limit_pending;
 
   assign limit_written_value = limit_written > header_max ? header_max : limit_written;
   assign limit_effect_value  = limit_effect > header_max ? header_max : limit_effect;
-  assign limit_pending       = limit_written_value != limit_effect_value;
+  assign limit_sent_value    = limit_sent > header_max ? header_max : limit_sent;
+  assign limit_pending       = !limit_known || limit_written_value != limit_effect_value;
 
   always_ff @(posedge clk_ref or posedge rst_ref)
     if (rst_ref) limit_written <= '1;
     else if (write && request_address == ADDRESS_HEADER_LIMIT) limit_written <= request_data[9:0];
 
-  // Send the written value while it differs from the limit in effect, one
-  // request at a time. A core reset puts H_max back in effect.
+  // Send the latest written value, one request at a time
+  // The settled level is read from the cycle after the answer, because it
+  // crosses on its own synchronizer and may lag the answer by a cycle.
+  // A core reset puts H_max in effect and may leave the core with an older
+  // value, so the written value is sent again after it.
   always_ff @(posedge clk_ref or posedge rst_ref)
     if (rst_ref) begin
       limit_effect <= '1;
-      limit_sent   <= '0;
+      limit_sent   <= '1;
       limit_busy   <= 1'b0;
+      limit_check  <= 1'b0;
+      limit_known  <= 1'b1;
+      limit_stale  <= 1'b0;
       limit_go     <= 1'b0;
     end else begin
       limit_go <= 1'b0;
-      if (!limit_busy && !core_held && limit_pending) begin
-        limit_sent <= limit_written_value;
-        limit_busy <= 1'b1;
-        limit_go   <= 1'b1;
-      end
       if (limit_busy && limit_done) begin
-        limit_effect <= limit_sent;
-        limit_busy   <= 1'b0;
+        limit_busy  <= 1'b0;
+        limit_check <= 1'b1;
+      end
+      if (limit_check && limit_settled) begin
+        limit_effect <= limit_sent_value;
+        limit_known  <= 1'b1;
+        limit_check  <= 1'b0;
+      end
+      if (!limit_busy && !core_held && (limit_stale || limit_written_value != limit_sent_value)) begin
+        limit_sent  <= limit_written_value;
+        limit_busy  <= 1'b1;
+        limit_check <= 1'b0;
+        limit_known <= 1'b0;
+        limit_stale <= 1'b0;
+        limit_go    <= 1'b1;
       end
       if (core_held) begin
         limit_effect <= '1;
         limit_busy   <= 1'b0;
+        limit_check  <= 1'b0;
+        limit_known  <= 1'b0;
+        limit_stale  <= 1'b1;
       end
     end
 

@@ -59,7 +59,7 @@ module tb_host;
   logic [2:0][35:0]  counter_result = '0;
   wire               counter_held = sram_in_reset;
   logic [9:0]        header_max = 10'd444;
-  logic              limit_go, limit_done, header_over_ref;
+  logic              limit_go, limit_done, limit_settled, header_over_ref;
   logic [9:0]        limit_sent;
 
   reg_file registers (
@@ -71,7 +71,7 @@ module tb_host;
     .egress_fc(1'b0), .ingress_fc(1'b1),
     .commit_go, .commit_pointer, .commit_data, .commit_inject, .commit_done, .core_held,
     .counter_go, .counter_set, .counter_clear, .counter_done, .counter_held, .counter_result,
-    .counts_valid, .counts, .limit_go, .limit_sent, .limit_done, .header_over(header_over_ref), .host_irq_n
+    .counts_valid, .counts, .limit_go, .limit_sent, .limit_done, .limit_settled, .header_over(header_over_ref), .host_irq_n
   );
 
   // Answer counter commands a few reference cycles after each go
@@ -102,11 +102,18 @@ module tb_host;
     if (rst_core)          limit_in_effect <= header_max;
     else if (engine_empty) limit_in_effect <= header_limit;
 
+  // Count the core cycles in which a watched limit is in effect
+  logic [9:0] limit_watched = 10'd0;
+  int         limit_watched_seen = 0;
+
+  always @(posedge clk_core)
+    if (limit_watched != 10'd0 && limit_in_effect == limit_watched) limit_watched_seen++;
+
   host_bridge bridge (
     .clk_ref, .rst_ref, .clk_core, .rst_core,
     .commit_go, .commit_pointer, .commit_data, .commit_inject, .commit_done, .core_held,
     .counts_valid, .counts, .scrub_enable, .scrub_enable_core,
-    .limit_go, .limit_value(limit_sent), .limit_done, .header_over_ref,
+    .limit_go, .limit_value(limit_sent), .limit_done, .limit_settled_ref(limit_settled), .header_over_ref,
     .header_max, .header_limit, .limit_in_effect, .header_over,
     .table_valid, .table_ready, .table_pointer, .table_data, .table_inject, .table_done,
     .drop_valid, .drop_cause, .ecc_corrected, .ecc_uncorrectable, .scrub_corrected
@@ -267,6 +274,15 @@ module tb_host;
     for (int b = 0; b < 64; b++) entry[8*b +: 8] = 8'(seed * 7 + b * 13);
     return entry;
   endfunction
+
+  // Bits 25:16 must give the limit in effect whenever bit 31 reads 0
+  task automatic limit_consistent(input string what);
+    logic [31:0] value;
+    qspi_read(16'h0006, value);
+    if (value[31] === 1'b0 && value[25:16] !== limit_in_effect)
+      fail($sformatf("%s: HEADER_LIMIT reads %0d in effect and not pending, the core has %0d", what,
+                     value[25:16], limit_in_effect));
+  endtask
 
   task automatic stage(input logic [511:0] entry);
     for (int n = 0; n < 16; n++)
@@ -514,6 +530,53 @@ module tb_host;
     expect_read(16'h0006, 32'hFFFFFFFF, {1'b0, 5'd0, 10'd444, 6'd0, 10'd444}, "HEADER_LIMIT back to H_max");
     engine_empty = 1'b0;
     end_test("HEADER_LIMIT takes effect when the engine is empty and again after a core reset");
+
+    begin_test("HEADER_LIMIT written in a core reset is the limit put in effect after it");
+    engine_empty = 1'b1;
+    qspi_write(16'h0006, 32'd38);
+    #1000;
+    expect_read(16'h0006, 32'hFFFFFFFF, {1'b0, 5'd0, 10'd38, 6'd0, 10'd38}, "38 in effect before the reset");
+    engine_empty = 1'b0;
+    qspi_write(16'h0001, 32'h00000101);
+    #500;
+    qspi_write(16'h0006, 32'd444);
+    qspi_write(16'h0001, 32'h00000100);
+    #3000;
+    limit_consistent("after the reset, engine busy");
+    engine_empty = 1'b1;
+    #1000;
+    if (limit_in_effect !== 10'd444)
+      fail($sformatf("limit %0d put in effect after the reset, expected the written 444", limit_in_effect));
+    expect_read(16'h0006, 32'hFFFFFFFF, {1'b0, 5'd0, 10'd444, 6'd0, 10'd444}, "444 in effect after the reset");
+    limit_consistent("after the reset, engine empty");
+    end_test("HEADER_LIMIT written in a core reset is the limit put in effect after it");
+
+    begin_test("HEADER_LIMIT written again replaces a pending value, which never takes effect");
+    engine_empty = 1'b1;
+    qspi_write(16'h0006, 32'd74);
+    #3000;
+    qspi_write(16'h0006, 32'd444);
+    #3000;
+    expect_read(16'h0006, 32'hFFFFFFFF, {1'b0, 5'd0, 10'd444, 6'd0, 10'd444}, "444 in effect at the start");
+    if (limit_in_effect !== 10'd444) fail($sformatf("limit %0d in effect at the start, expected 444", limit_in_effect));
+    engine_empty = 1'b0;
+    limit_watched = 10'd38;
+    limit_watched_seen = 0;
+    qspi_write(16'h0006, 32'd38);
+    #3000;
+    if (header_limit !== 10'd38) fail($sformatf("core sees limit %0d after the write, expected 38", header_limit));
+    qspi_write(16'h0006, 32'd444);
+    #3000;
+    if (header_limit !== 10'd444)
+      fail($sformatf("core sees limit %0d after 444 replaced 38, expected 444", header_limit));
+    limit_consistent("38 replaced, engine busy");
+    engine_empty = 1'b1;
+    #1000;
+    if (limit_watched_seen != 0)
+      fail($sformatf("the replaced limit 38 was in effect for %0d core cycles", limit_watched_seen));
+    expect_read(16'h0006, 32'hFFFFFFFF, {1'b0, 5'd0, 10'd444, 6'd0, 10'd444}, "444 in effect, 38 never");
+    limit_watched = 10'd0;
+    end_test("HEADER_LIMIT written again replaces a pending value, which never takes effect");
 
     begin_test("header over limit events close together each set EVENTS bit 4");
     for (int gap = 1; gap <= 4; gap++) begin

@@ -33,7 +33,7 @@ module tb_reg_file;
   logic [2:0][35:0]  counter_result = '0;
   logic              host_irq_n;
   logic [9:0]        header_max = 10'd444;
-  logic              limit_go, limit_done = 1'b0, header_over = 1'b0;
+  logic              limit_go, limit_done = 1'b0, limit_settled = 1'b1, header_over = 1'b0;
   logic [9:0]        limit_sent;
 
   reg_file dut (
@@ -44,7 +44,7 @@ module tb_reg_file;
     .core_in_reset(core_held), .egress_in_reset(1'b0), .ingress_in_reset(1'b0), .sram_in_reset, .link_lost,
     .egress_fc(1'b0), .ingress_fc(1'b0),
     .commit_go, .commit_pointer, .commit_data, .commit_inject, .commit_done, .core_held,
-    .counts_valid, .counts, .limit_go, .limit_sent, .limit_done, .header_over,
+    .counts_valid, .counts, .limit_go, .limit_sent, .limit_done, .limit_settled, .header_over,
     .counter_go, .counter_set, .counter_clear, .counter_done, .counter_held, .counter_result,
     .host_irq_n
   );
@@ -100,11 +100,17 @@ module tb_reg_file;
     if (limit_done || core_held) limit_open <= 1'b0;
   end
 
-  // Answer the pending request as the host bridge does once the core has it in effect
-  task automatic limit_answer();
+  // Answer the request as the host bridge does once the core has taken the
+  // value, and raise the settled level if the core has it in effect
+  task automatic limit_answer(input bit settle);
+    limit_settled <= 1'b0;
     @(posedge clk_ref) limit_done <= 1'b1;
     @(posedge clk_ref) limit_done <= 1'b0;
     repeat (2) @(posedge clk_ref);
+    if (settle) begin
+      limit_settled <= 1'b1;
+      repeat (3) @(posedge clk_ref);
+    end
   endtask
 
   // Read HEADER_LIMIT and compare its three fields
@@ -124,6 +130,8 @@ module tb_reg_file;
     repeat (4) @(posedge clk_ref);
     rst_ref <= 1'b0;
     repeat (4) @(posedge clk_ref);
+    limit_expect(444, 444, 0, "HEADER_LIMIT after power-up");
+    check(limit_gos == 0, "no request to the core for the reset value");
 
     // Events, mask and interrupt
     $display("reg_file: EVENTS, IRQ_MASK and host_irq_n");
@@ -219,54 +227,68 @@ module tb_reg_file;
 
     // Header limit
     $display("reg_file: HEADER_LIMIT");
-    limit_expect(444, 444, 0, "after reset");
-    check(limit_gos == 0, "no request to the core for the reset value");
+    check(limit_gos > 0 && limit_sent == 10'd444, "H_max sent again after the core resets above");
+    limit_expect(444, 444, 1, "H_max pending after the core resets above");
+    limit_answer(1'b1);
+    limit_expect(444, 444, 0, "H_max in effect");
+    earlier = limit_gos;
     access(1'b1, HEADER_LIMIT, 32'hFFFF_FC26);
     limit_expect(38, 444, 1, "38 written, bits above 9 ignored");
-    check(limit_gos == 1 && limit_sent == 10'd38, $sformatf("one request carries 38, %0d requests, value %0d",
-                                                            limit_gos, limit_sent));
+    check(limit_gos == earlier + 1 && limit_sent == 10'd38,
+          $sformatf("one request carries 38, %0d requests, value %0d", limit_gos - earlier, limit_sent));
     access(1'b1, HEADER_LIMIT, 32'd74);
     limit_expect(74, 444, 1, "74 written while 38 is pending");
-    check(limit_gos == 1 && limit_sent == 10'd38, "no second request while the first is unanswered");
-    limit_answer();
-    check(limit_gos == 2 && limit_sent == 10'd74, $sformatf("74 requested once 38 is answered, %0d requests, value %0d",
-                                                            limit_gos, limit_sent));
-    limit_expect(74, 38, 1, "38 in effect, 74 pending");
-    limit_answer();
+    check(limit_gos == earlier + 1 && limit_sent == 10'd38, "no second request until the first is taken");
+    limit_answer(1'b0);
+    check(limit_gos == earlier + 2 && limit_sent == 10'd74,
+          $sformatf("74 requested once 38 is taken, %0d requests, value %0d", limit_gos - earlier, limit_sent));
+    limit_expect(74, 444, 1, "38 replaced by 74 before it took effect");
+    limit_answer(1'b1);
     limit_expect(74, 74, 0, "74 in effect");
     access(1'b1, HEADER_LIMIT, 32'd600);
     limit_expect(444, 74, 1, "600 written is taken as H_max");
     check(limit_sent == 10'd444, $sformatf("the request carries H_max, value %0d", limit_sent));
-    limit_answer();
+    limit_answer(1'b1);
     limit_expect(444, 444, 0, "H_max in effect again");
     earlier = limit_gos;
     access(1'b1, HEADER_LIMIT, 32'd444);
     limit_expect(444, 444, 0, "the limit in effect written again");
     check(limit_gos == earlier, "no request for the limit in effect");
+    access(1'b1, HEADER_LIMIT, 32'd38);
+    limit_answer(1'b0);
+    access(1'b1, HEADER_LIMIT, 32'd444);
+    check(limit_gos == earlier + 2 && limit_sent == 10'd444, "444 sent again to replace a pending 38");
+    limit_expect(444, 444, 1, "444 pending until the core has it in effect again");
+    limit_answer(1'b1);
+    limit_expect(444, 444, 0, "444 in effect, 38 never");
 
     $display("reg_file: HEADER_LIMIT at a core reset");
     access(1'b1, HEADER_LIMIT, 32'd38);
-    limit_answer();
+    limit_answer(1'b1);
     limit_expect(38, 38, 0, "38 in effect before the reset");
     earlier = limit_gos;
-    core_held <= 1'b1;
+    core_held     <= 1'b1;
+    limit_settled <= 1'b0;
     repeat (4) @(posedge clk_ref);
     limit_expect(38, 444, 1, "the core returns to H_max in reset");
     check(limit_gos == earlier, "no request while the core is held");
+    access(1'b1, HEADER_LIMIT, 32'd444);
+    limit_expect(444, 444, 1, "444 written in the reset stays pending");
     core_held <= 1'b0;
     repeat (4) @(posedge clk_ref);
-    check(limit_gos == earlier + 1 && limit_sent == 10'd38, "38 requested again after the reset");
-    limit_expect(38, 444, 1, "38 pending after the reset");
-    limit_answer();
-    limit_expect(38, 38, 0, "38 in effect after the reset");
+    check(limit_gos == earlier + 1 && limit_sent == 10'd444, "444 sent after the reset, which the core may not have");
+    limit_expect(444, 444, 1, "444 pending after the reset");
+    limit_answer(1'b1);
+    limit_expect(444, 444, 0, "444 in effect after the reset");
     access(1'b1, HEADER_LIMIT, 32'd76);
     earlier = limit_gos;
-    core_held <= 1'b1;
+    core_held     <= 1'b1;
+    limit_settled <= 1'b0;
     repeat (4) @(posedge clk_ref);
     core_held <= 1'b0;
     repeat (4) @(posedge clk_ref);
     check(limit_gos == earlier + 1 && limit_sent == 10'd76, "a request lost to a core reset is sent again");
-    limit_answer();
+    limit_answer(1'b1);
     limit_expect(76, 76, 0, "76 in effect");
     check(limit_moved == 0, $sformatf("the requested value held until answered, moved %0d times", limit_moved));
 
