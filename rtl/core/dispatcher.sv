@@ -693,6 +693,7 @@ module dispatcher
   logic [9:0]            limit_requested;
   logic                  limit_load;
   logic                  limit_pending;
+  logic                  limit_hold;
   logic [6:0]            charge_requested;
   logic [10:0]           times_requested [CREDITS_MAX + 2];
   logic [6:0]            charge;
@@ -783,7 +784,7 @@ module dispatcher
   assign drop_spend = spend_drop && credited;
   assign free_all   = ingress_held && credited;
   assign grant      = grant_room && outstanding < 4'(CREDITS_MAX) && grant_wait == 3'd0 && !grant_clear
-                      && !ingress_held && !resync_armed;
+                      && !ingress_held && !resync_armed && !limit_hold;
 
   // Free no more than is outstanding on a write-off
   assign writeoff_free = writeoff_apply ? (writeoff_count > outstanding ? outstanding : writeoff_count) : 4'd0;
@@ -812,6 +813,11 @@ module dispatcher
   always_ff @(posedge clk or posedge rst)
     if (rst) grant_clear <= 1'b1;
     else     grant_clear <= ingress_held;
+
+  // Hold the grants while a new limit waits, so that the engine drains and
+  // is found empty under any traffic
+  always_ff @(posedge clk)
+    limit_hold <= !rst && header_limit != limit_in_effect;
 
   always_ff @(posedge clk) begin
     grant_count <= grant_next;

@@ -1294,6 +1294,45 @@ module lane_tb
     end
     finish_scenario("header limit switched as frames arrive");
 
+    // Limit lowered and raised again while small frames arrive at full rate,
+    // so the engine is found empty only if the pending limit holds the grants
+    $display("scenario header limit changed under sustained traffic");
+    begin
+      automatic int limit = VARIANT == VARIANT_LABEL ? 30 : 76;
+      automatic int first = frame_total;
+      automatic int wanted;
+      automatic longint start;
+      stall_percent = 0;
+      in_duty = 100;
+      honor_fc = 1'b1;
+      model_on = 1'b0;
+      for (int i = 0; i < 4000; i++) add_frame(64, 14 + 4 * (i % 2));
+      send_all();
+      wait (frames[first + 50].started);
+      for (int step = 0; step < 2; step++) begin
+        wanted = step == 0 ? limit : HEADER_MAX;
+        start = core_cycle;
+        header_limit <= 10'(wanted);
+        while (int'(limit_in_effect) != wanted && core_cycle - start < 20000) @(posedge core_clk);
+        if (int'(limit_in_effect) != wanted)
+          fail($sformatf("limit %0d not in effect after 20,000 core cycles of traffic, %0d of %0d frames sent",
+                         wanted, next_send, send_limit));
+        else
+          $display("  limit %0d in effect %0d core cycles after the request, %0d frames still to send", wanted,
+                   core_cycle - start, send_limit - next_send);
+        if (next_send >= send_limit)
+          fail($sformatf("traffic ended before limit %0d was in effect", wanted));
+        core_wait(2000);
+      end
+      limit_model  = HEADER_MAX;
+      charge_model = (HEADER_MAX + 7) / 8 + 1;
+      drain("header limit under traffic");
+      check_frames("header limit under traffic");
+      in_duty = 90;
+      stall_percent = 20;
+    end
+    finish_scenario("header limit changed under sustained traffic");
+
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "lane testbench failed");
     $finish;
