@@ -538,7 +538,7 @@ Registers are 32 bits wide and addressed by word.
      - HEADER_LIMIT
      - RW
      - H_max
-     - write: 9:0 largest header in bytes that the loaded table can give a frame, above H_max taken as H_max. read: 9:0 value written, 25:16 limit in effect, 31 pending
+     - write: 9:0 largest header in bytes that the linked chains can give a frame, above H_max taken as H_max. read: 9:0 value written, 25:16 limit in effect, 31 pending (the value written is not yet in effect)
    * - 0x0010-1F
      - TABLE_DATA0-15
      - RW
@@ -606,15 +606,23 @@ Registers are 32 bits wide and addressed by word.
      - packets (35:32 at 0x0042, 31:0 at 0x0043), ingress bytes (0x0044, 0x0045), egress bytes (0x0046, 0x0047)
 
 The reset value of ``HEADER_LIMIT`` is the build's H_max (label 50 at
-depth 6 and 54 at depth 7, overlay 444 and 518). A written value takes
-effect the next time the engine is found empty (specification, D9), and
-bit 31 reads 1 until then, while 25:16 still give the old limit. A core
-reset keeps the written value. The limit in effect returns to H_max
-during the reset, and bit 31 reads 1 until the written value is in
-effect again. A walk whose header is longer than the limit in effect
-sets ``EVENTS`` bit 4. You load the table, write ``HEADER_LIMIT`` with
-the largest header that its chains give, and poll until bit 31 reads 0
-before you send traffic that needs the higher rate.
+depth 6 and 54 at depth 7, overlay 444 and 518). The core always works
+towards the last value written. Until that value is in effect, bit 31
+reads 1, 25:16 give the limit in effect before it, and no ingress credit
+is granted. The engine therefore drains, and the value takes effect when
+the engine is found empty (specification, D9). A value written while an
+earlier one is pending replaces it, and the earlier one does not take
+effect unless the engine was found empty before the new value reached
+the core (Engine interface, section Requests that meet). A core reset keeps the written value. The limit in effect
+returns to H_max during the reset, and bit 31 reads 1 until the written
+value is in effect again. A walk whose header is longer than the limit
+in effect sets ``EVENTS`` bit 4.
+
+To raise the limit, you write the new value and poll until bit 31 reads
+0, and only then link chains with larger headers. To lower it, you first
+unlink the chains with larger headers, then write the new value. Each
+change holds the ingress credits until the frames already granted have
+left the engine (specification, D9).
 
 Flush and resets
 ----------------

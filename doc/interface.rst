@@ -722,17 +722,22 @@ gives the outcome, or says that the order is free.
    * - ``EVENTS`` write-one-to-clear and a new event in the same cycle
      - The event wins and the bit stays set.
    * - ``HEADER_LIMIT`` written while an earlier value is pending
-     - Bits 9:0 read the new value at once. The earlier value still
-       takes effect the next time the engine is found empty, and the new
-       one the next time the engine is found empty after that. Bit 31
-       reads 1 until the last value written is in effect.
-   * - ``HEADER_LIMIT`` written while the core is in reset
-     - The value is kept and requested once the core is out of reset.
-       It takes effect when the engine is first found empty.
+     - Bits 9:0 read the new value at once. The new value replaces the
+       earlier one in the core at most 0.4 µs after the write, and from
+       then on the earlier one never takes effect. The earlier one takes
+       effect only if the engine is found empty before that. Bit 31 reads
+       1 until the last value written is in effect.
+   * - ``HEADER_LIMIT`` written while the core is in reset, or just before it
+     - The value is kept and sent to the core once it is out of reset,
+       even if it equals the limit that bits 25:16 read. No credit is
+       granted until it is in effect, which it is when the engine is
+       first found empty. Bit 31 reads 1 from the reset until then.
    * - Frames arriving while a new ``HEADER_LIMIT`` is pending
-     - Charged at the old limit. The new limit takes effect only in an
-       empty engine, at the edge that sets the count to the new charge of
-       every credit outstanding.
+     - Charged at the old limit. No credit is granted while the new
+       limit is pending, so the sender stops once its credits are spent
+       and the engine drains. The new limit takes effect when the engine
+       is found empty, at the edge that sets the count to the new charge
+       of every credit outstanding.
    * - Host read of an event counter while it counts
      - Returns a value at most 0.5 µs old, never a torn value.
    * - ``INGRESS_DELAY`` written while the ingress domain runs

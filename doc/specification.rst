@@ -441,9 +441,19 @@ A limit written to ``HEADER_LIMIT`` takes effect only when the engine is
 found empty, at the same clock edge at which the count is set to the new
 Q times the credits outstanding. Every outstanding credit is then
 charged at the new figure, and no frame in the engine carries a charge
-at the old one. Until that edge the old limit stays in effect. A core
-reset returns H_lim to H_max, and the written limit takes effect again
-when the engine is first found empty after the reset.
+at the old one. Until that edge the old limit stays in effect and no
+credit is granted, so the sender stops once its credits are spent and
+the engine drains under any traffic. The change takes effect once the
+frames sent on credits already granted have left, plus 32 egress word
+times (0.21 µs) and 16 core cycles (0.18 µs), while ``eg_fc`` stays low.
+With 64-byte packets that is about 2 µs. With 8 credits held for
+9,216-byte frames, each taking 1,538 ingress words, it is up to about
+8 x 10.3 = 82 µs. The dispatcher always works towards the last value
+written, and a value replaced before it takes effect never takes effect
+(Engine interface, section Requests that meet). A core reset
+returns H_lim to H_max. The written limit is sent to the core again
+after the reset, no credit is granted until it is in effect, and it
+takes effect when the engine is first found empty after the reset.
 
 The table gives the default, H_lim = H_max, and the credits that an
 idle engine holds, ``min(8, floor(L / Q))`` with L from D10.
@@ -625,11 +635,14 @@ raises L - Q, so both results hold for every limit.
   ingress runs at the full 7.2 Gb/s wherever egress is not the limit.
   A smaller limit lowers both charges, so this holds for every limit.
 
-Set H_lim to the largest header that the chains you have loaded can give
-a frame. Raise the limit before you load chains with larger headers, and
-lower it only after the last frame that can use them has been sent,
-because a walked header above the limit in effect voids the latency
-bound of the frames behind it (D10). A raised limit sets the count to
+Set H_lim to the largest header that the chains you have linked can give
+a frame, because a walked header above the limit in effect voids the
+latency bound of the frames behind it (D10). To raise the limit, you
+write it and poll until ``HEADER_LIMIT`` bit 31 reads 0 before you link
+chains with larger headers. To lower it, you unlink the chains with
+larger headers first and then write it. The limit takes effect only in
+an empty engine (D9), so no frame that can use the unlinked chains is
+left inside the engine when it does. A raised limit sets the count to
 the new Q times the credits outstanding, which can exceed L. No credit
 is granted until spent credits bring the count below L - Q, and the
 frames sent on the old credits still have headers within the old limit,
@@ -832,9 +845,10 @@ Core       Flush (formats document, section Flush and resets). ``ing_fc``
            lanes, order FIFO and lane output FIFOs are emptied. Table
            commands answer not ready. A table commit in progress
            is either written whole or not at all, and reads back without
-           ``done``. The header limit in effect returns to H_max, and the
-           value written to ``HEADER_LIMIT`` takes effect again when the
-           engine is first found empty after the reset (D9).
+           ``done``. The header limit in effect returns to H_max. The
+           value written to ``HEADER_LIMIT`` is sent to the core again
+           after the reset, and no credit is granted until it takes
+           effect, when the engine is first found empty (D9).
 SRAM       Traffic goes on. Lanes discard their counter updates while the
            SRAM domain is in reset rather than stall. Counter commands
            answer not ready. The SRAM keeps its data, but updates in the
