@@ -237,12 +237,11 @@ module host_bridge #(
 
   // Header limit, core side
   // The value comes straight from the register file, which holds it from
-  // the request until the answer. Each request is answered as soon as its
-  // value is taken, so a newer value replaces one that is not yet in effect.
-  // The settled level is cleared a cycle before the answer and rises only
-  // once the taken value is in effect, so the register file never sees a
-  // settled level left from the value before. The taken value keeps through
-  // a core reset, and the register file sends the written value again after it.
+  // the request until the answer. Each request is answered once its value
+  // is taken, so a newer value can replace one not yet in effect. The
+  // settled level falls a cycle before the answer, so the register file
+  // never reads a level left from the value before. The taken value keeps
+  // through a core reset.
   logic [1:0] limit_request_sync;
   logic       limit_taken;
   logic       limit_kept;

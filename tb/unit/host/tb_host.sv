@@ -565,6 +565,15 @@ module tb_host;
     qspi_write(16'h0006, 32'd38);
     #3000;
     if (header_limit !== 10'd38) fail($sformatf("core sees limit %0d after the write, expected 38", header_limit));
+    fork
+      begin
+        realtime taken;
+        wait (registers.limit_written == 10'd444);
+        taken = $realtime;
+        wait (header_limit == 10'd444);
+        $display("host:   444 reached the core %0.1f ns after the register file took the write", $realtime - taken);
+      end
+    join_none
     qspi_write(16'h0006, 32'd444);
     #3000;
     if (header_limit !== 10'd444)
