@@ -102,7 +102,7 @@ record in `runs/` names its own commit, seed and command.
 | Every clock closed at full size, both variants | label variant met, setup and hold, on seeds 1 and 2 of four at 1938f88; overlay on no seed | `runs/release-1.0.md`, known issue 1 |
 | Every crossing bounded in the routed delays | met in every routed run (4 of 4 label runs at 1938f88, 6 routed runs at 720e1fc); the check fails on each run without a routed design | `make crossings` |
 | Timing budget of every external interface | met in every routed run, with the assumed figures marked | `doc/interface.rst`, `make budgets` |
-| Each unit alone a third faster than its clock | met for the chain core, the merger, both assemblers, the shifter, both link units, the credit driver and the SRAM controller; missed by the egress read path (about 187 MHz against 200) and the label dispatcher on one seed (115.13 MHz) | known issue 5 |
+| Each unit alone a third faster than its clock | met for the chain core, the merger, both assemblers, the shifter, both link units, the credit driver and the SRAM controller; missed by the egress read path (about 187 MHz against 200) and the dispatcher on one seed of two (118.39 MHz on seed 2) | known issue 5 |
 | Line coverage of the RTL at least 90 % | met, 97.8 % of 2,804 lines | `make coverage` |
 | Smoke test of the synthesized netlist | met, 48 of 48 frames in both variants | `make smoke`, `runs/netlist-smoke.md` |
 | Four-state run, no unknown control output after reset | met, 7 of 7 in both variants at 1938f88 (the release run at 720e1fc failed to elaborate the table in Icarus) | `make fourstate` |
@@ -157,8 +157,10 @@ targets that are not met.
    0's assembler meet, left of the middle of block RAM row 46.
 5. **Units that miss their out-of-context aim:** the egress read path
    (186 to 188 MHz against 200, limited by a block RAM's clock-to-output
-   into the landing register, `runs/fifo-read-address.md`) and the label
-   dispatcher on seed 1 (115.13 MHz against 120, `runs/ooc-lane.md`).
+   into the landing register, `runs/fifo-read-address.md`) and the
+   dispatcher on seed 2 (118.39 MHz against 120, 126.47 MHz on seed 1,
+   both variants, `runs/header-limit.md`), limited by the routing from
+   the dispatch decision into the queue flags.
 6. **The seven-layer label assembler grows by 10.3 % in placed cells**,
    just over the tenth allowed (`runs/walk-rate.md`), and place and route
    at `MAX_DEPTH` 7 was not run.

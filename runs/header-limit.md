@@ -84,3 +84,64 @@ On the seed 1 run the check fails with the two new table rows removed (3 problem
 ## Not checked
 
 Rate runs with a limit below H_max and place and route of the overlay variant were not run on this change.
+
+## Limit changes under traffic and across a core reset
+
+Three faults were found in the mechanism by reading it. After a core reset the register file took H_max as the limit in effect and compared the written value with it, while the host bridge kept the value last taken by the core. With 38 in effect, a write of 444 during the reset was never sent, the dispatcher put 38 back in effect at the first empty moment, and `HEADER_LIMIT` read 444 written, 444 in effect and not pending. A limit change also needed an empty engine, which sustained traffic never gives, so a pending limit could stay pending for good. Finally, the bridge answered a request only once its value was in effect, so a value written by mistake and corrected at once still took effect first.
+
+The bridge now answers each request as soon as the core has taken the value, so a newer write replaces a pending one, and a two-flop level (`limit_settled`) tells the register file when the taken value is in effect. The level is cleared a core cycle before the answer and read from the reference cycle after it, so a level left from the value before is never taken. The register file sends the written value again after every core reset and reads bit 31 as 1 until the level is seen. The dispatcher holds every grant while `header_limit` differs from the limit in effect, through one registered term (`limit_hold`) in the grant condition, and drops the count reset in a cycle in which the limit input changes, to avoid putting the replaced value in effect. No bench checks that last guard (see below).
+
+| Check | Before (a48df2e) | After |
+|---|---|---|
+| host, value written in a core reset | limit 38 put in effect, reads 444 in effect and not pending | 444 in effect, reads match the core |
+| host, pending 38 replaced by 444 | core keeps 38, 38 in effect for 20 core cycles | core has 444 113 ns after the write is taken, 38 never in effect |
+| lane overlay seed 1, 76 then 444 under 64-byte traffic at full rate | 76 not in effect after 20,000 core cycles | in effect after 91 and 116 core cycles, 3,949 and 3,629 frames still to send |
+| lane label seed 5, same with 30 and 50 | not run | 150 and 167 core cycles |
+| host benches | tb_host 11 passed, 2 failed | tb_host 13 passed, tb_reg_file 57 passed |
+
+```
+before  ERROR at core cycle 249806: limit 76 not in effect after 20,000 core cycles of traffic, 3955 of 6513 frames sent
+before  FAIL at 102594.0 ns: limit 38 put in effect after the reset, expected the written 444
+before  FAIL at 120874.0 ns: the replaced limit 38 was in effect for 20 core cycles
+after     limit 76 in effect 91 core cycles after the request, 3949 frames still to send
+after   host:   444 reached the core 113.1 ns after the register file took the write
+```
+
+### Dispatcher alone
+
+`flow/ooc_lane.sh <folder> dispatcher`, 120 MHz, the old dispatcher from a48df2e against the new one.
+
+| Seed | a48df2e | Now | LUT4 | CCU2C | FF |
+|---|---|---|---|---|---|
+| 1 | 110.56 MHz | 126.47 MHz | 3,303 to 3,378 | 390 | 1,944 to 1,945 |
+| 2 | 121.73 MHz | 118.39 MHz | | | |
+
+```
+a48df2e seed 1  entry_valid -> room_kept                      1.84 ns logic, 7.21 ns routing
+a48df2e seed 2  read_slot_data -> buffer                      1.84 ns logic, 6.38 ns routing
+now seed 1      count_beat -> queue_one (dispatch, queue_next) 2.02 ns logic, 5.89 ns routing
+now seed 2      count_beat -> queue_one (dispatch, queue_next) 2.02 ns logic, 6.43 ns routing
+```
+
+Both variants give the same figures, as before. No worst path runs through the grant condition or the limit logic. The old dispatcher misses 120 MHz on seed 1 and the new one on seed 2, each by the routing of a path that the change does not touch, so the runs show a seed spread of about 10 % rather than a cost or a gain.
+
+### Planted faults
+
+Each fault was applied to a copy of the new tree and the bench named was run.
+
+| Fault | Bench | Caught by |
+|---|---|---|
+| written value not sent again after a core reset | tb_reg_file | a request lost to a core reset is not sent again, 53 passed, 4 failed |
+| next value sent only once the previous one is settled | tb_host, tb_reg_file | core sees 38 after 444 replaced it, 38 in effect for 20 core cycles |
+| value reported in effect at the answer, level ignored | tb_host, tb_reg_file | `HEADER_LIMIT` reads 0x00260026 (38 in effect, not pending) while the engine is busy |
+| settled level tied low | tb_host | bit 31 stays 1, 10 passed, 3 failed |
+| taken value never loaded into the core | tb_host | core sees limit x after the write |
+| count reset allowed in the cycle the limit input changes | lane | not caught, 12 passed, 0 failed |
+
+### Top level
+
+Seed 1, both variants, at the new RTL: `header_limit`, `burst_header_small`, `ci` and `reset_core` pass in both (32, 26, 30 and 30 checks), `burst` passes in the label variant (25) and fails in the overlay variant on capacity as before (egress 93.64 % against 99 %, 24 passed, 1 failed). The overlay `burst_header_small` run sends 11.53 Mpps with egress busy 99.96 % of word times. `make synth` finds the shell netlists identical (18,324 cells), and lint is clean in both variants.
+
+### Not checked
+
+The crossings check was not run, because no routed run of the new RTL exists, so the new `limit_settled` row has been read by the table parser only. The top-level testbench does not yet write a limit during traffic or across a core reset. The 0.4 µs bound for a newer value to replace a pending one is derived from the synchronizer depths, and only the case with no request in flight (113 ns) was measured. The check that the register file ignores a settled level left from the value before cannot fail in tb_reg_file, whose stand-in clears the level before each answer. No bench catches the count reset in the cycle in which the limit input changes, which would put a replaced value in effect for a few core cycles. A lane scenario that replaced the limit at each of 16 cycles after its request did not show the replaced value in effect with the guard removed either, and its credit model was left running across the changes, so it was not kept. The lane check that traffic was still arriving when the limit took effect, and the host consistency read after 38 is replaced, were not seen to fail.
