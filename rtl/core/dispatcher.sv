@@ -693,6 +693,7 @@ module dispatcher
   logic [9:0]            limit_requested;
   logic                  limit_load;
   logic                  limit_pending;
+  logic                  limit_hold;
   logic [6:0]            charge_requested;
   logic [10:0]           times_requested [CREDITS_MAX + 2];
   logic [6:0]            charge;
@@ -783,7 +784,7 @@ module dispatcher
   assign drop_spend = spend_drop && credited;
   assign free_all   = ingress_held && credited;
   assign grant      = grant_room && outstanding < 4'(CREDITS_MAX) && grant_wait == 3'd0 && !grant_clear
-                      && !ingress_held && !resync_armed;
+                      && !ingress_held && !resync_armed && !limit_hold;
 
   // Free no more than is outstanding on a write-off
   assign writeoff_free = writeoff_apply ? (writeoff_count > outstanding ? outstanding : writeoff_count) : 4'd0;
@@ -812,6 +813,11 @@ module dispatcher
   always_ff @(posedge clk or posedge rst)
     if (rst) grant_clear <= 1'b1;
     else     grant_clear <= ingress_held;
+
+  // Hold the grants while a new limit waits, so that the engine drains and
+  // is found empty under any traffic
+  always_ff @(posedge clk)
+    limit_hold <= !rst && header_limit != limit_in_effect;
 
   always_ff @(posedge clk) begin
     grant_count <= grant_next;
@@ -1235,8 +1241,9 @@ module dispatcher
   // holds the next grant back as a grant does, until the room flag has
   // seen the new count. A frame dispatched in the cycle before or taking
   // its entry now also drops it, because its charge is loaded from the
-  // charge in effect, which the reset may change.
-  assign resync = resync_armed && !ledger_steps[0] && !dispatched && !entry_valid;
+  // charge in effect, which the reset may change. So does a limit that
+  // changes now, to avoid putting in effect the value it replaces.
+  assign resync = resync_armed && !ledger_steps[0] && !dispatched && !entry_valid && !limit_load;
 
   // Flag a walked header longer than the limit in effect
   always_ff @(posedge clk) begin
