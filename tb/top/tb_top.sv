@@ -1665,6 +1665,228 @@ module tb_top #(
     release_frames(frame_total);
   endtask
 
+  // Limit in effect in the dispatcher, and any other value it takes while watched
+  wire [9:0] limit_now = dut.u_core.u_dispatcher.limit_in_effect;
+  bit        limit_watch   = 1'b0;
+  int        limit_watched = 0;
+  int        limit_strays  = 0;
+  int        limit_stray   = -1;
+  realtime   limit_changed = 0.0;
+  logic [9:0] limit_last   = '0;
+
+  always @(posedge core_clock) begin
+    if (limit_now != limit_last) limit_changed = $realtime;
+    limit_last = limit_now;
+    if (limit_watch && int'(limit_now) != limit_watched) begin
+      if (limit_strays == 0) limit_stray = int'(limit_now);
+      limit_strays++;
+    end
+  end
+
+  // Compare the dispatcher's limit and the sender's idle credits with a limit
+  task automatic check_limit_held(input int limit, input string name);
+    int charge, expected;
+
+    settle_credits();
+    charge   = (limit + 7) / 8 + 1;
+    expected = LIMIT / charge < 8 ? LIMIT / charge : 8;
+    check(int'(limit_now) == limit, {name, ": limit in effect in the dispatcher"},
+          $sformatf("%0d, %0d expected", limit_now, limit));
+    check(sender.credits == expected, {name, ": idle credits at the limit in effect"},
+          $sformatf("sender holds %0d, min(8, floor(%0d / %0d)) = %0d", sender.credits, LIMIT,
+                    charge, expected));
+  endtask
+
+  // Read HEADER_LIMIT once, which must show bit 31 or the limit really in effect
+  task automatic check_limit_read(input string name);
+    logic [31:0] value;
+
+    reg_read(HEADER_LIMIT, value);
+    check(value[31] || (value[25:16] == value[9:0] && value[25:16] == limit_now),
+          {name, ": HEADER_LIMIT reads pending or the limit in effect"},
+          $sformatf("reads %h, %0d in effect in the dispatcher", value, limit_now));
+  endtask
+
+  // Poll HEADER_LIMIT until bit 31 reads 0 or the time is up
+  task automatic poll_limit(input realtime timeout_ns, output bit ok, output logic [31:0] value,
+                            output realtime when);
+    realtime start;
+
+    start = $realtime;
+    ok    = 1'b0;
+    do begin
+      reg_read(HEADER_LIMIT, value);
+      when = $realtime;
+      ok   = !value[31];
+    end while (!ok && $realtime - start < timeout_ns);
+  endtask
+
+  // Latency of frames first to last - 1, which leave egress in order
+  task automatic check_frame_latency(input int first, input int last, input string name);
+    real latency, worst;
+    int  over, worst_index;
+
+    worst       = 0.0;
+    worst_index = -1;
+    over        = 0;
+    for (int index = first; index < last && index < receiver.frame_count; index++) begin
+      latency = receiver.frame_sof[index] - sender.sof_time[index]
+                - (receiver.frame_fc[index] - fc_at_sof[index]);
+      if (latency > worst) begin
+        worst       = latency;
+        worst_index = index;
+      end
+      if (latency >= LATENCY_LIMIT_NS) over++;
+    end
+    check(receiver.frame_count >= last && over == 0, {name, ": latency under 2 us"},
+          $sformatf("frames %0d to %0d, %0d out, worst %0.1f ns (frame %0d), %0d over", first,
+                    last - 1, receiver.frame_count, worst, worst_index, over));
+  endtask
+
+  // Change HEADER_LIMIT across a core reset, under traffic and with a correction
+  // The largest chains stay loaded but carry frames only while their header
+  // is within the limit that should be in effect.
+  task automatic run_header_limit_change();
+    logic [31:0] value;
+    bit          ok;
+    int          small_limit, out_before, sent, phase_c;
+    realtime     written, when;
+
+    receiver.stall_percent = 0;
+    sender.hold_percent    = 0;
+    small_limit = plan_value("limit_small");
+    phase_c     = plan_value("phase_c");
+
+    // Raise written while the core is in reset
+    set_header_limit(32'(small_limit), "HEADER_LIMIT set to the small chains before the core reset");
+    check_limit_held(small_limit, "before the core reset");
+    reg_write(CONTROL, 32'h0000_0001);
+    wait (core_reset);
+    #1000;
+    reg_write(HEADER_LIMIT, 32'h0000_03FF);
+    reg_write(CONTROL, 32'h0000_0000);
+    wait (!core_reset);
+    written = $realtime;
+    poll_limit(100000.0, ok, value, when);
+    check(ok && int'(value[9:0]) == HEADER_MAX && int'(value[25:16]) == HEADER_MAX,
+          "raise written during the core reset: HEADER_LIMIT settles at the raise",
+          $sformatf("reads %h %0.2f us after the reset ended, %0d expected", value,
+                    (when - written) / 1000.0, HEADER_MAX));
+    check_limit_held(HEADER_MAX, "after the core reset");
+    check_limit_read("after the core reset");
+    release_frames(phase_a);
+    drain(100000.0, ok);
+    check_frame_latency(0, phase_a, "largest chains after the core reset");
+
+    // Raise written just before a core reset
+    // A CONTROL write cannot follow a QSPI write by less than about 500 ns,
+    // so the core reset is raised with a force on the soft-reset level.
+    for (int step = 0; step < 5; step++) begin
+      realtime offset;
+      string   name;
+
+      offset = 20.0 + 40.0 * step;
+      name   = $sformatf("raise %0.0f ns before the core reset", offset);
+      set_header_limit(32'(small_limit), $sformatf("HEADER_LIMIT set to the small chains, trial %0d", step));
+      reg_write(HEADER_LIMIT, 32'h0000_03FF);
+      wait_until(host.last_edge + offset);
+      force dut.u_shell.soft_reset = 4'b0001;
+      #2000;
+
+      // Write CONTROL after the release, because the register keeps the forced level until written
+      release dut.u_shell.soft_reset;
+      reg_write(CONTROL, 32'h0000_0000);
+      wait (!core_reset);
+      poll_limit(100000.0, ok, value, when);
+      check(ok && int'(value[9:0]) == HEADER_MAX && int'(value[25:16]) == HEADER_MAX,
+            {name, ": HEADER_LIMIT settles at the raise"}, $sformatf("reads %h", value));
+      check_limit_held(HEADER_MAX, name);
+      check_limit_read(name);
+    end
+
+    // Raise queued behind a pending value when the core reset comes
+    set_header_limit(32'(small_limit), "HEADER_LIMIT set to the small chains before the queued raise");
+    receiver.stall_force = 1'b1;
+    #2000;
+    reg_write(HEADER_LIMIT, 32'((small_limit + HEADER_MAX) / 2));
+    reg_write(HEADER_LIMIT, 32'(HEADER_MAX));
+    reg_write(CONTROL, 32'h0000_0001);
+    wait (core_reset);
+    receiver.stall_force = 1'b0;
+    #1000;
+    reg_write(CONTROL, 32'h0000_0000);
+    wait (!core_reset);
+    poll_limit(100000.0, ok, value, when);
+    check(ok && int'(value[9:0]) == HEADER_MAX && int'(value[25:16]) == HEADER_MAX,
+          "raise queued at the core reset: HEADER_LIMIT settles at the raise", $sformatf("reads %h", value));
+    check_limit_held(HEADER_MAX, "raise queued at the core reset");
+    check_limit_read("raise queued at the core reset");
+
+    // Raise under back-to-back small frames
+    set_header_limit(32'(small_limit), "HEADER_LIMIT lowered to the small chains");
+    check_limit_held(small_limit, "before the raise under traffic");
+    release_frames(phase_b);
+    wait (receiver.frame_count >= phase_a + 40);
+    reg_write(HEADER_LIMIT, 32'(HEADER_MAX));
+    written = $realtime;
+    sent    = sender.frames_sent;
+    poll_limit(20000.0, ok, value, when);
+    check(ok && int'(value[9:0]) == HEADER_MAX && int'(value[25:16]) == HEADER_MAX,
+          "raise under back-to-back traffic in effect within 20 us",
+          $sformatf("reads %h %0.2f us after the write, dispatcher %s, frames %0d to %0d sent meanwhile",
+                    value, (when - written) / 1000.0,
+                    limit_changed > written ? $sformatf("changed %0.2f us after it", (limit_changed - written) / 1000.0)
+                                            : "unchanged",
+                    sent, sender.frames_sent));
+    out_before = receiver.frame_count;
+    #10000;
+    check(receiver.frame_count > out_before, "traffic continues after the raise",
+          $sformatf("%0d frames out in the next 10 us, %0d of %0d sent", receiver.frame_count - out_before,
+                    sender.frames_sent, phase_b));
+    drain(400000.0, ok);
+    check_frame_latency(phase_a, phase_b, "small chains across the raise");
+    check_limit_held(HEADER_MAX, "after the raise under traffic");
+    check_limit_read("after the raise under traffic");
+
+    // Mistaken lower write corrected while eg_fc keeps it pending
+    receiver.stall_force = 1'b1;
+    #2000;
+    limit_watched = HEADER_MAX;
+    limit_strays  = 0;
+    limit_watch   = 1'b1;
+    reg_write(HEADER_LIMIT, 32'(small_limit));
+    reg_read(HEADER_LIMIT, value);
+    check(value[31] && int'(value[9:0]) == small_limit && int'(value[25:16]) == HEADER_MAX,
+          "mistaken lower limit pending while eg_fc is asserted",
+          $sformatf("reads %h, %0d written and %0d in effect expected", value, small_limit,
+                    HEADER_MAX));
+    reg_write(HEADER_LIMIT, 32'(HEADER_MAX));
+    receiver.stall_force = 1'b0;
+    poll_limit(100000.0, ok, value, when);
+    check(ok && int'(value[9:0]) == HEADER_MAX && int'(value[25:16]) == HEADER_MAX,
+          "corrected write: HEADER_LIMIT settles at the correction", $sformatf("reads %h", value));
+    check_limit_held(HEADER_MAX, "after the corrected write");
+    limit_watch = 1'b0;
+    check(limit_strays == 0, "superseded limit never in effect",
+          $sformatf("%0d core cycles with another limit in effect, first %0d", limit_strays,
+                    limit_stray));
+    check_limit_read("after the corrected write");
+    release_frames(phase_c);
+    drain(100000.0, ok);
+    check_frame_latency(phase_b, phase_c, "largest chains after the corrected write");
+
+    // Raise on an idle engine, following the written procedure
+    // The credits granted at the lower limit stay with the sender, charged
+    // afresh at the raise, which can put the count above L.
+    set_header_limit(32'(small_limit), "HEADER_LIMIT lowered to the small chains on an idle engine");
+    check_limit_held(small_limit, "before the raise on an idle engine");
+    set_header_limit(32'(HEADER_MAX), "HEADER_LIMIT raised on an idle engine");
+    check_limit_held(HEADER_MAX, "after the raise on an idle engine");
+    release_frames(frame_total);
+    drain(100000.0, ok);
+    check_frame_latency(phase_c, frame_total, "largest chains after the raise on an idle engine");
+  endtask
+
   // Ingress use of long frames back to back
   task automatic run_burst_long();
     longint  words_before, stopped_before;
@@ -2547,6 +2769,7 @@ module tb_top #(
       "burst_header_small", "rate_header_small", "rate_header_74", "rate_header_deep",
         "rate_header_mix": run_header_rate();
       "header_limit": run_header_limit();
+      "header_limit_change": run_header_limit_change();
       "stages":       run_stages();
       "scrub_race":   run_scrub_race();
       default:        release_frames(frame_total);

@@ -663,6 +663,29 @@ def header_limit(variant, max_depth, seed):
     return build.scenario
 
 
+def header_limit_change(variant, max_depth, seed):
+    """Frames on the largest chains after a core reset, a long run of small frames across a raise
+    of HEADER_LIMIT, then frames on the largest chains after a corrected write and after a raise
+    on an idle engine."""
+    build = Builder("header_limit_change", variant, max_depth, seed, hold_chance=0, gap_chance=0)
+    small = [build.chain(layers=[smallest_layer(build)]) for _ in range(2)]
+    large = [build.chain(max_depth, largest=True) for _ in range(2)]
+    plan["limit_small"] = walked_header(build, small[0])
+    plan["limit_large"] = walked_header(build, large[0])
+    for index in range(8):
+        build.frame(large[index % 2], 64, counter=build.sets[index % 4])
+    plan["phase_a"] = len(build.scenario.frames)
+    for index in range(480):
+        build.frame(small[index % 2], 64, counter=build.sets[index % 4])
+    plan["phase_b"] = len(build.scenario.frames)
+    for index in range(8):
+        build.frame(large[index % 2], 64, counter=build.sets[index % 4])
+    plan["phase_c"] = len(build.scenario.frames)
+    for index in range(8):
+        build.frame(large[index % 2], 64, counter=build.sets[index % 4])
+    return build.scenario
+
+
 def stages(variant, max_depth, seed):
     """Frames of the largest header, the first of them timed stage by stage."""
     build = Builder("stages", variant, max_depth, seed, hold_chance=0, gap_chance=0)
@@ -715,6 +738,7 @@ EXTRA = {
                                     500, 400),
     "rate_header_mix": rate_header_mix,
     "header_limit": header_limit,
+    "header_limit_change": header_limit_change,
 }
 
 
