@@ -108,3 +108,85 @@ HEADER_LIMIT and the IRQ_MASK bit 4 are not tested here. A mix whose two
 links need nearly the same words is left out, because with finite buffers
 neither link need reach 99 % there, so the target would not be well
 founded for it.
+
+## Limit changes across resets, traffic and corrections, at a48df2e
+
+The `header_limit_change` scenario (in `run_all.sh`, both variants)
+changes HEADER_LIMIT through the register port in four cases and judges
+each against the same rule. Once bit 31 reads 0, bits 9:0 and 25:16 must
+equal the dispatcher's limit in effect, and with the engine idle the
+sender must hold min(8, floor(L / Q)) credits for the limit that should
+be in effect. Frames on chains within that limit must leave in under
+2 µs. The overlay chains are one 38-byte layer (Q = 6, 8 credits) and six
+layers of the largest kind (444 bytes, Q = 57, 3 credits). The label
+chains are 18 and 50 bytes, where the idle credits are 8 at either limit,
+so in that variant only the register, the dispatcher's limit and the
+latency can fail.
+
+| Case | Steps |
+|---|---|
+| core reset | 38 in effect, 0x3FF written while the core is in reset, then 8 back-to-back frames on the largest chains |
+| just before a core reset | 38 in effect, 0x3FF written and the core reset raised 20 to 180 ns after the write's last QSPI clock (a force on the soft-reset level, five trials) |
+| queued at a core reset | 38 in effect, `eg_fc` held, a midway limit and then H_max written, then a core reset |
+| raise under traffic | 480 back-to-back 64-byte frames on the small chains, H_max written after the 40th frame out. Bit 31 must read 0 within 20 µs, and frames must still leave in the next 10 µs. |
+| corrected write | H_max in effect, `eg_fc` held, 38 written and read back pending, H_max written, `eg_fc` released, then 8 frames on the largest chains. The dispatcher must never show another limit. |
+| raise on an idle engine | 38 in effect, H_max written and polled until bit 31 reads 0, then 8 frames on the largest chains |
+
+`bash tb/top/run.sh --scenario header_limit_change --seed 1` on a48df2e
+(about 2.5 min per variant, build included) gives overlay 54 passed and
+30 failed, and label 70 passed and 14 failed.
+
+    FAIL: after the core reset: limit in effect in the dispatcher, 38, 444 expected
+    FAIL: after the core reset: idle credits at the limit in effect, sender holds 8, min(8, floor(182 / 57)) = 3
+    FAIL: after the core reset: HEADER_LIMIT reads pending or the limit in effect, reads 01bc01bc, 38 in effect in the dispatcher
+    FAIL: largest chains after the core reset: latency under 2 us, frames 0 to 7, 8 out, worst 3080.2 ns (frame 7), 4 over
+    FAIL: raise under back-to-back traffic in effect within 20 us, reads 802601bc 20.02 us after the write, dispatcher unchanged, frames 60 to 295 sent meanwhile
+    FAIL: superseded limit never in effect, 36 core cycles with another limit in effect, first 38
+
+| Case | Overlay at a48df2e | Label at a48df2e | Scratch stand-in, overlay and label |
+|---|---|---|---|
+| core reset | 38 stays in effect, reads 444 and bit 31 clear, 8 credits, 3,080.2 ns | 18 stays in effect, reads 50 and bit 31 clear | pass, bit 31 clear 0.62 µs after the release |
+| just before a core reset | 38 in effect after all 5 trials, 8 credits | 18 in effect after 4 of 5 (the 180 ns trial passed here and failed in an earlier run of the scenario) | pass, all 5 |
+| queued at a core reset | the midway 241 in effect, 5 credits | the midway 34 in effect | pass |
+| raise under traffic | still pending after 20.02 µs, frames 60 to 295 sent. The raise lands when the stream ends, with 8 credits held. | still pending after 20.02 µs | in effect 1.99 µs (label 1.54 µs) after the write, bit 31 read 0 at 3.08 µs (2.31 µs), 41 (125) frames in the next 10 µs |
+| corrected write | 38 in effect for 36 core cycles, 8 credits, 3,064.6 ns | 18 in effect for 30 core cycles | pass |
+| raise on an idle engine | 8 credits, 3,070.7 ns | pass | overlay fails with 8 credits and 3,071.5 ns, label passes |
+
+The scratch stand-in is a copy of the RTL in the build folder, not a
+mend. The register file passes every written value on at once and reads
+the dispatcher's limit back without a handshake, the bridge hands the
+written value straight to the core, and the dispatcher grants nothing
+while a limit is pending. It crosses clock domains without synchronizers
+and only shows that the scenario can pass.
+
+A raise on an idle engine still fails with it. Credits granted at the
+lower limit stay with the sender, and the edge that puts the raise in
+effect charges each of them at the new Q (8 x 57 = 456 words against
+L = 182). The next 8 frames on the largest chains then meet the 3 µs case,
+though bit 31 read 0 before they were sent. Waiting for bit 31 is
+therefore not enough when the raise comes on an idle engine that holds
+more credits than the new limit allows. Draining the queue under traffic
+or a core reset, which withdraws every credit, avoids it, as the other
+cases show.
+
+## Checks seen to fail, header_limit_change
+
+| Check | Bad input | Result |
+|---|---|---|
+| limit in effect in the dispatcher, reads pending or the limit in effect | a48df2e, both variants | fail, as above |
+| idle credits at the limit in effect | a48df2e, overlay | 8 held, 3 expected |
+| latency under 2 µs on chains within the limit | a48df2e, overlay | 3,080.2 ns |
+| raise in effect within 20 µs | a48df2e, both variants | bit 31 still set after 20.02 µs |
+| superseded limit never in effect | a48df2e, both variants | 36 and 30 core cycles |
+| settles at the raise or correction, mistaken write pending | the stand-in with bit 31 stuck at 1 and 25:16 reading the written value | every settle check times out after 100 µs (reads 81bc01bc), the mistaken write reads 80260026 with 38 in 25:16 |
+| traffic continues after the raise | the same stand-in, which also grants nothing once H_max is back in effect after a lower limit | 0 frames out in the next 10 µs, 69 of 488 sent |
+
+## Not run, header_limit_change
+
+The scenario was not run against the mended RTL, on testbench seeds 2
+and 3, at `MAX_DEPTH` 7, or in `make scenarios`. The core reset that
+comes just before the write is taken is raised by a force, because two
+QSPI writes are at least about 500 ns apart, so that path is exercised
+without the CONTROL register. The checks on the dispatcher's limit read
+an internal signal (`limit_in_effect` of the dispatcher) and must follow
+it if it is renamed.
