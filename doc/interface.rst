@@ -689,7 +689,10 @@ gives the outcome, or says that the order is free.
        ignored, so commits happen in the order the host writes them.
    * - Table commit while the core is in reset
      - Not performed. ``TABLE_COMMIT`` shows not ready (bit 29) without
-       done. You repeat the commit once ``STATUS`` bit 5 is clear.
+       done. You repeat the commit once ``STATUS`` bit 5 is clear. The
+       register file waits up to four reference cycles for the core's
+       crossing before it refuses a commit, so a commit in the first
+       reference cycle after the core leaves reset is performed.
    * - ``TABLE_INJECT`` and the following commits
      - The flip mask applies to the next performed commit only, and then
        bit 0 clears while the other fields keep their value. A refused

@@ -245,11 +245,11 @@ module reg_file (
   // and inject writes are ignored while a commit is busy, because the bridge
   // reads these registers until done.
   logic [15:0][31:0] table_words;
-  logic              busy, done, refused;
+  logic              busy, done, refused, go_waiting;
   logic [18:0]       inject;
   logic              table_write;
 
-  assign table_write = write && !busy;
+  assign table_write = write && !busy && !go_waiting;
 
   always_ff @(posedge clk_ref or posedge rst_ref)
     if (rst_ref) table_words <= '0;
@@ -261,11 +261,17 @@ module reg_file (
   end
 
   // Commit, refused while the core is held or for an invalid bank
-  logic go_written, pointer_valid, commit_take;
+  // A go waits up to COMMIT_WAIT cycles for the core's crossing, which
+  // leaves its hold a few cycles after the core leaves reset, so that a
+  // commit in the first cycle after a core reset completes.
+  localparam int COMMIT_WAIT = 4;
+
+  logic       go_written, pointer_valid, commit_take;
+  logic [2:0] go_wait_count;
 
   assign go_written    = table_write && request_address == ADDRESS_TABLE_COMMIT && request_data[31];
   assign pointer_valid = request_data[11:9] < 3'd6;
-  assign commit_take   = go_written && pointer_valid && !core_held;
+  assign commit_take   = go_waiting && !core_held;
 
   always_ff @(posedge clk_ref or posedge rst_ref)
     if (rst_ref) begin
@@ -273,12 +279,25 @@ module reg_file (
       busy           <= 1'b0;
       done           <= 1'b0;
       refused        <= 1'b0;
+      go_waiting     <= 1'b0;
+      go_wait_count  <= '0;
     end else begin
+      if (commit_take) begin
+        go_waiting <= 1'b0;
+        busy       <= 1'b1;
+      end else if (go_waiting) begin
+        go_wait_count <= go_wait_count + 3'd1;
+        if (go_wait_count == 3'(COMMIT_WAIT - 1)) begin
+          go_waiting <= 1'b0;
+          refused    <= 1'b1;
+        end
+      end
       if (table_write && request_address == ADDRESS_TABLE_COMMIT) begin
         commit_pointer <= request_data[11:0];
         done           <= 1'b0;
-        refused        <= request_data[31] && !commit_take;
-        busy           <= commit_take;
+        refused        <= go_written && !pointer_valid;
+        go_waiting     <= go_written && pointer_valid;
+        go_wait_count  <= '0;
       end
       if (busy && commit_done) begin
         busy <= 1'b0;
