@@ -128,28 +128,37 @@ module link_rx
   end
 
   // Decode the code and gather the training check a word ahead
+  // The code is also judged here against each frame state it can meet, so
+  // that the frame state stage only selects one of three registered flags.
   logic [WORD_BITS-1:0] word;
   logic [BYTE_BITS-1:0] eof_bytes;
   logic [WORD_BYTES:1]  eof_pick, b_pick;
-  logic                 train, filler, code_eof, eof_valid, code_idle, code_empty, code_hold;
-  logic                 code_sof, code_data, code_abort;
+  logic                 filler, code_eof, code_empty, code_sof, code_carry, code_abort;
+  logic                 bad_hunt, bad_outside, bad_inside;
 
   always_ff @(posedge clk) begin
-    word       <= picked;
-    eof_bytes  <= BYTE_BITS'(picked_code[2:0]) + BYTE_BITS'(1);
+    logic train, eof_valid, idle, hold, sof, data, abort;
+    train     = &picked_train;
+    eof_valid = picked_code[3] && (32'(picked_code[2:0]) < WORD_BYTES);
+    idle      = picked_code == CODE_IDLE || picked_code == CODE_IDLE_EMPTY;
+    hold      = picked_code == CODE_HOLD;
+    sof       = picked_code == CODE_SOF;
+    data      = picked_code == CODE_DATA;
+    abort     = picked_code == CODE_ABORT;
+
+    word        <= picked;
+    eof_bytes   <= BYTE_BITS'(picked_code[2:0]) + BYTE_BITS'(1);
     for (int bytes = 1; bytes <= WORD_BYTES; bytes++)
       eof_pick[bytes] <= 32'(picked_code[2:0]) + 1 == bytes;
-    train      <= &picked_train;
-    filler     <= &picked_train && (picked_code == CODE_IDLE || picked_code == CODE_IDLE_EMPTY
-                                    || picked_code == CODE_HOLD);
-    code_eof   <= picked_code[3];
-    eof_valid  <= picked_code[3] && (32'(picked_code[2:0]) < WORD_BYTES);
-    code_idle  <= picked_code == CODE_IDLE;
-    code_empty <= picked_code == CODE_IDLE_EMPTY;
-    code_hold  <= picked_code == CODE_HOLD;
-    code_sof   <= picked_code == CODE_SOF;
-    code_data  <= picked_code == CODE_DATA;
-    code_abort <= picked_code == CODE_ABORT;
+    filler      <= train && (idle || hold);
+    code_eof    <= picked_code[3];
+    code_empty  <= picked_code == CODE_IDLE_EMPTY;
+    code_sof    <= sof;
+    code_carry  <= picked_code[3] || data;
+    code_abort  <= abort;
+    bad_hunt    <= !(eof_valid || (train && (idle || hold)) || sof || data || abort);
+    bad_outside <= !((train && idle) || sof);
+    bad_inside  <= !(eof_valid || (train && hold) || data || abort);
   end
 
   // Check the frame code against the frame state
@@ -165,29 +174,14 @@ module link_rx
   logic                 violation, start, carry, finish;
 
   always_comb begin
-    violation = 1'b0;
-    start     = 1'b0;
-    carry     = 1'b0;
-    finish    = 1'b0;
-    if (code_eof) begin
-      violation = !eof_valid || frame_state == OUTSIDE;
-      carry     = frame_state == INSIDE;
-    end else if (code_idle || code_empty) begin
-      violation = !train || frame_state == INSIDE;
-    end else if (code_hold) begin
-      violation = !train || frame_state == OUTSIDE;
-    end else if (code_sof) begin
-      violation = frame_state == INSIDE;
-      start     = !violation;
-    end else if (code_data) begin
-      violation = frame_state == OUTSIDE;
-      carry     = frame_state == INSIDE;
-    end else if (code_abort) begin
-      violation = frame_state == OUTSIDE;
-      finish    = frame_state == INSIDE;
-    end else begin
-      violation = 1'b1;
-    end
+    case (frame_state)
+      OUTSIDE: violation = bad_outside;
+      INSIDE:  violation = bad_inside;
+      default: violation = bad_hunt;
+    endcase
+    start  = code_sof && frame_state != INSIDE;
+    carry  = code_carry && frame_state == INSIDE;
+    finish = code_abort && frame_state == INSIDE;
   end
 
   // Hand each frame word to the length stage
@@ -554,15 +548,22 @@ module link_rx
   assign writeoff_taken = inserting;
 
   // Work out the next entry state
+  // Whether any refusal stays pending is taken from flags of the count, not
+  // from the count's sum, to keep the adder off the look-ahead paths.
   logic       half_next, dropping_next, started_next, pending_end_next, refusal_next;
+  logic       refused_one, refused_full, refusal_written, refusal_added;
   logic [3:0] refused_next;
+
+  assign refused_one     = refused == 4'd1;
+  assign refused_full    = refused == 4'(REFUSED_MAX);
+  assign refusal_written = refusal_pending && !pending_end && slot_free;
 
   always_comb begin
     half_next        = half;
     dropping_next    = dropping;
     started_next     = started;
     pending_end_next = pending_end && !slot_free;
-    refused_next     = refused - 4'(refusal_pending && !pending_end && slot_free);
+    refusal_added    = 1'b0;
     if (s_valid) begin
       if (frame_dropping) begin
         if (s_end)
@@ -581,18 +582,26 @@ module link_rx
         dropping_next = !s_end;
         if (frame_started)
           pending_end_next = 1'b1;
-        else if (refused_next != 4'(REFUSED_MAX))
-          refused_next = refused_next + 4'd1;
+        else
+          refusal_added = !(refused_full && !refusal_written);
       end
     end
+
+    // Step the refused count by one either way
+    case ({refusal_added, refusal_written})
+      2'b10:   refused_next = refused + 4'd1;
+      2'b01:   refused_next = refused - 4'd1;
+      default: refused_next = refused;
+    endcase
+    refusal_next = refusal_added || (refusal_pending && !(refused_one && refusal_written));
     if (write_held) begin
       half_next        = 1'b0;
       dropping_next    = 1'b0;
       started_next     = 1'b0;
       pending_end_next = 1'b0;
       refused_next     = '0;
+      refusal_next     = 1'b0;
     end
-    refusal_next = refused_next != '0;
   end
 
   always_ff @(posedge clk or posedge rst)
