@@ -79,3 +79,37 @@ At the final commit both variants synthesize (`make synth`, 18,097 shell cells i
 ## Not checked
 
 No top-level scenario sweeps a reset across a frame's arrival, because the top-level testbench is written apart from this change. The shell's write enable and the receiver's discard count meeting the dispatcher's first sample after a core reset were therefore only exercised by the existing reset scenarios. That the last discard of a hold reaches the count before the core's first sample after it rests on the handshake's cycle counts above. A throwaway Verilator harness (not kept in the tree) of the FIFO, the count crossing, the reset copies and the dispatcher's sample condition, with a discard at every held ingress edge, swept the core reset's release over 76 points of the clocks' common period at 6 core clock offsets. With the final latency every one of the 456 first samples held every discard, as it did with one ingress cycle more, while three cycles more missed discards in 305 runs. Simulation has no metastability, so a synchronizer resolving a cycle early on either side is not covered. In 151 runs the first sample also held a write made at the earliest cycle after the hold. In the engine that write cannot be a frame start, because the hold clears the driver's credits and no pulse follows for at least 32 words, so any SOF in that time is uncharged and writes nothing. A frame that missed the sample would be counted at the next crossing reset. The crossings check was not run, because nothing was placed and routed, so the sent count's new top bit has not been seen in `flow/crossings.py`. The receiver keeps at most 15 frames refused whole, and frames cut at the core-egress crossings are counted only when egress is next quiet, so under traffic with no gap of 32 word times their count is late.
+
+## Receiver timing in the full design
+
+Timed alone the receiver still met 200 MHz, but place and route of both variants on seeds 1 to 4 with this receiver missed the 150 MHz ingress clock in all eight runs (123.69 to 148.24 MHz). Almost every failing endpoint was in `u_link_rx`, on two groups of paths of eight to ten LUT levels, here from label and overlay on seed 1:
+
+```
+Clock $glbnet$u_shell.clk_ingress: period 6.67 ns, 5390 endpoints, 16 failing, worst slack -1.42 ns (123.69 MHz), total -5.6 ns
+  path -1.42 ns into u_shell.u_link_rx.dropping_next_LUT4_C_Z_LUT4_C_Z_TRELLIS_FF_DI.DI
+Clock $glbnet$u_shell.clk_ingress: period 6.67 ns, 5390 endpoints, 16 failing, worst slack -1.20 ns (127.19 MHz), total -6.2 ns
+  path -1.20 ns into u_shell.u_link_rx.code_sof_LUT4_C_Z_TRELLIS_FF_Q.DI
+```
+
+The first group ran from the write-side hold through the refused-frame count's decrement, saturation test, increment and zero test into `entry_due` and `back_clear`. The second ran from the decoded code flops through the frame-state check into the frame-state stage, which also takes the lock, credit and hold terms. Each frame code is now judged a stage earlier against each frame state it can meet (`bad_hunt`, `bad_outside`, `bad_inside`, beside the existing look-ahead decode), so the frame-state stage only selects one flag. Whether a refusal stays pending is now taken from the count being one or full, and the count steps by one either way through a mux, so no adder lies ahead of the look-ahead registers. No cycle moved. A Yosys equivalence check of the receiver at 340b5ab against the new one (`equiv_make`, `equiv_simple -seq 4`, `equiv_induct -seq 4`) proves all 3,468 matched signals, so the discard count still reaches the count crossing two ingress cycles after the write side is released, as argued above. The same check reports 4 unproven signals with the saturation bound planted at 14 and 1 with a SOF dropped from the OUTSIDE check.
+
+The deepest LUT4 path into each group of receiver flops was counted in the shell netlist that `flow/synth.sh` maps on its own, from any flop or port of the shell, with each carry chain counted once. A first version that registered the one and full flags from the new count put the entry state at 9 levels, so the flags are decoded from the registered count instead.
+
+| Receiver flops | Before | After |
+|---|---|---|
+| frame state and word hand-off | 10 | 8 |
+| entry state and look-ahead | 8 | 7 |
+| discard count | 6 | 3 |
+| length stage | 6 | 5 |
+| word pick | 6 | 5 |
+
+The receiver timed alone (`UNITS=link_rx flow/ooc_link.sh`, 200 MHz). Its worst path stays in the CRC terms and the length stage, with four or five logic levels on every seed before and after:
+
+| Receiver | LUT4 | FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| 340b5ab | 1,575 | 1,069 | 224.72 MHz, 4 levels | 222.67 MHz, 5 levels | 223.96 MHz, 5 levels |
+| after | 1,558 | 1,068 | 232.50 MHz, 4 levels | 238.27 MHz, 5 levels | 220.65 MHz, 5 levels |
+
+After the change `make lint` is clean, the link unit testbench passes 28,677 checks with 0 failed (the loopback on seeds 1, 6 and 12 and the seven skew patterns, 1,459 to 1,468 checks each), and the loopback on seed 1 fails with the pending refusal planted to outlast its count (1,761 passed, 5 failed, `1 frames refused whole: 154 flushed starts, 3 credits spent`). The top-level scenarios on seed 1 pass in both variants with the same counts: `ci` 30, `reset_core` 30, `reset_ingress` 27, `retrain` 28, `clock_loss` 30, `credit_withdraw` 26, `reset_core_sweep` 129, `reset_core_third` 59 and `reset_egress_paused` 52.
+
+Place and route of the full design was not run after the change, so whether the ingress clock now meets 150 MHz on seeds 1 to 4 is not known. Eight LUT levels remain in the frame-state stage, where the lock, credit and write-hold terms still meet the selected flag, and a credit driver path from the write-side hold failed by 0.66 ns on label seed 3 and is not touched here.
