@@ -110,6 +110,6 @@ The receiver timed alone (`UNITS=link_rx flow/ooc_link.sh`, 200 MHz). Its worst 
 | 340b5ab | 1,575 | 1,069 | 224.72 MHz, 4 levels | 222.67 MHz, 5 levels | 223.96 MHz, 5 levels |
 | after | 1,558 | 1,068 | 232.50 MHz, 4 levels | 238.27 MHz, 5 levels | 220.65 MHz, 5 levels |
 
-After the change `make lint` is clean, the link unit testbench passes 28,677 checks with 0 failed (the loopback on seeds 1, 6 and 12 and the seven skew patterns, 1,459 to 1,468 checks each), and the loopback on seed 1 fails with the pending refusal planted to outlast its count (1,761 passed, 5 failed, `1 frames refused whole: 154 flushed starts, 3 credits spent`). The top-level scenarios on seed 1 pass in both variants with the same counts: `ci` 30, `reset_core` 30, `reset_ingress` 27, `retrain` 28, `clock_loss` 30, `credit_withdraw` 26, `reset_core_sweep` 129, `reset_core_third` 59 and `reset_egress_paused` 52.
+After the change `make lint` is clean, the link unit testbench passes 28,677 checks with 0 failed (the loopback on seeds 1, 6 and 12 and the seven skew patterns, 1,459 to 1,468 checks each), and the loopback on seed 1 fails with the pending refusal planted to outlast its count (1,761 passed, 5 failed, `1 frames refused whole: 154 flushed starts, 3 credits spent`). The top-level scenarios on seed 1 pass in both variants with the same counts: `ci` 30, `reset_core` 30, `reset_ingress` 27, `retrain` 28, `clock_loss` 30, `credit_withdraw` 26, `reset_core_sweep` 129, `reset_core_third` 59 and `reset_egress_paused` 52. The four-state run in Icarus (`tb/top/run_icarus.sh`) passes 7 of 7 in both variants. The new decode flags have no reset, like the code flops they replace, and are loaded on every clock.
 
 Place and route of the full design was not run after the change, so whether the ingress clock now meets 150 MHz on seeds 1 to 4 is not known. Eight LUT levels remain in the frame-state stage, where the lock, credit and write-hold terms still meet the selected flag, and a credit driver path from the write-side hold failed by 0.66 ns on label seed 3 and is not touched here.
