@@ -1013,7 +1013,7 @@ design.
      - egress, core
      - two-flop level
      - 3 core cycles
-   * - ``ing_fc`` hold sources (core reset, egress reset, egress crossings held, ``eg_fc``)
+   * - ``ing_fc`` hold sources (core reset, egress reset, egress crossings held, ``eg_fc``, header limit pending)
      - core, egress, pin to ingress
      - two-flop level
      - 3 ingress cycles, then the credit driver's pin register (set by the ingress reset)

@@ -588,7 +588,7 @@ RULES = [
     ("Frame starts written into the ingress FIFO", "pointer", "D", inside(r"u_ingress_sofs_sync", "count_sync"), each(r"u_ingress_sofs_sync\.", "gray_meta")),
     ("Ingress event counts", "pointer", "D", inside(r"u_(credits_lost|uncharged)_sync", "count_sync"), each(r"u_(credits_lost|uncharged)_sync\.", "gray_meta")),
     ("Egress quiet", "level", "D", r"@", each(r"u_egress_quiet_sync\.", "stages")),
-    ("ing_fc hold sources", "level", "D", r"@", each(r"(u_core_reset_sync|u_egress_reset_sync|u_egress_held_sync|u_eg_fc_sync)\.", "stages")),
+    ("ing_fc hold sources", "level", "D", r"@", each(r"(u_core_reset_sync|u_egress_reset_sync|u_egress_held_sync|u_eg_fc_sync|u_limit_hold_sync)\.", "stages")),
     ("Clock-loss detector", "level", "D", flop("u_clocks.monitor.count"), flop("u_clocks.monitor.sample")),
     ("eg_fc", "level", "D", r"^eg_fc\$tr_io@", flop("u_link_tx.fc_sync")),
     ("eg_fc", "level", "D", r"^eg_fc\$tr_io@", each(r"u_fc_in_egress_sync\.", "stages")),

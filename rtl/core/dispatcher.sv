@@ -36,6 +36,7 @@ module dispatcher
   input  logic [9:0]                 header_limit,
   output logic [9:0]                 limit_in_effect,
   output logic                       header_over,
+  output logic                       limit_hold,
 
   // descriptors to the prefetch engines
   output logic [1:0]                 desc_valid,
@@ -693,7 +694,6 @@ module dispatcher
   logic [9:0]            limit_requested;
   logic                  limit_load;
   logic                  limit_pending;
-  logic                  limit_hold;
   logic [6:0]            charge_requested;
   logic [10:0]           times_requested [CREDITS_MAX + 2];
   logic [6:0]            charge;
