@@ -736,9 +736,10 @@ gives the outcome, or says that the order is free.
        granted until it is in effect, which it is when the engine is
        first found empty. Bit 31 reads 1 from the reset until then.
    * - Frames arriving while a new ``HEADER_LIMIT`` is pending
-     - Charged at the old limit. No credit is granted while the new
-       limit is pending, so the sender stops once its credits are spent
-       and the engine drains. The new limit takes effect when the engine
+     - Charged at the old limit. While the new limit is pending no
+       credit is granted and ``ing_fc`` withdraws every credit the
+       sender holds, so the sender starts no new frame and the engine
+       drains. The new limit takes effect when the engine
        is found empty, at the edge that sets the count to the new charge
        of every credit outstanding.
    * - Host read of an event counter while it counts

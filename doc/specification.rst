@@ -441,14 +441,16 @@ A limit written to ``HEADER_LIMIT`` takes effect only when the engine is
 found empty, at the same clock edge at which the count is set to the new
 Q times the credits outstanding. Every outstanding credit is then
 charged at the new figure, and no frame in the engine carries a charge
-at the old one. Until that edge the old limit stays in effect and no
-credit is granted, so the sender stops once its credits are spent and
-the engine drains under any traffic. The change takes effect once the
-frames sent on credits already granted have left, plus 32 egress word
-times (0.21 µs) and 16 core cycles (0.18 µs), while ``eg_fc`` stays low.
-With 64-byte packets that is about 2 µs. With 8 credits held for
-9,216-byte frames, each taking 1,538 ingress words, it is up to about
-8 x 10.3 = 82 µs. The dispatcher always works towards the last value
+at the old one. Until that edge the old limit stays in effect, no
+credit is granted, and ``ing_fc`` withdraws every credit the sender
+holds, so that no credit granted at the old charge can carry a frame of
+the larger chains after a raise. The sender starts no new frame, the
+engine drains under any traffic, and the credits written off at the
+withdraw's conclusive IDLE_EMPTY free their charges as for any withdraw.
+The change takes effect once the frames already begun have left, plus
+32 egress word times (0.21 µs) and 16 core cycles (0.18 µs), while
+``eg_fc`` stays low. With 64-byte packets that is about 1 µs, and with a
+9,216-byte frame under way (1,538 ingress words) up to about 11 µs. The dispatcher always works towards the last value
 written, and a value replaced before it takes effect never takes effect
 (Engine interface, section Requests that meet). A core reset
 returns H_lim to H_max. The written limit is sent to the core again
