@@ -117,3 +117,22 @@ first access after each reset completed.
   design.
 - The reference model tests were not run (pytest is not installed here),
   and no other testbench seed was run.
+
+## QSPI transfer reset
+
+The last gate-driven reset was `transfer_rst = rst_qspi || qspi_cs_n` in
+the QSPI slave, the asynchronous reset of 94 shift, output and tristate
+flops. The transfer flops are now reset by chip select from its pin
+alone, and the domain reset keeps the pins released by gating the read
+load, which the crossing check lists as a quasi-static level under the
+QSPI reset row.
+
+| Netlist | Flagged inputs | Nets |
+|---|---|---|
+| before the change (both variants) | 94 | 1 |
+| after it (both variants) | 0 | 0 |
+
+`make resets` passed on both netlists after the change, `reset_qspi` and
+the host unit benches (22 checks) passed, and the release run at d62f3ed
+failed its crossing check on the new level paths until they were listed
+(8 problems in each of the 8 runs, `runs/release-1.0.md`).
