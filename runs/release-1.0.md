@@ -184,3 +184,51 @@ The overlay variant routed on seeds 1 and 4 of the same design at
 720e1fc, and on none here, so its routing is on the edge of what router2
 can resolve where the table write path, the register file and lane 0's
 assembler meet. It was not run on other seeds.
+
+## Release run after the reset and admission changes, commit d62f3ed
+
+The changes for resets that meet traffic, the header limit, the
+register-driven asynchronous resets and the lint waivers were merged at
+d62f3ed, and `make release` was run from a clean clone (`PNR_TIMEOUT=3600`).
+
+| Stage | Result | Seconds |
+|---|---|---|
+| synth | pass, shell netlists identical (18,252 cells) | 86 |
+| pnr | fail, no run meets every clock | 549 |
+| crossings | fail, 8 problems in each run, all on the QSPI reset (below) | 67 |
+| budgets | pass | 32 |
+| rates | fail, overlay `rate_small` 93.67 % (H = 444), every header-limit run passes | 212 |
+| coverage | fail on the overlay `burst` run; 97.3 % of 2,992 lines | 653 |
+| smoke | pass | 683 |
+| fourstate | pass | 167 |
+| model | pass | 354 |
+| formal | pass | 1,009 |
+| scenarios | fail, overlay `burst` on seeds 1 to 3 and overlay `ci` on seeds 2 and 3 | 391 |
+
+| Run | Core (90) | Egress (150) | Ingress (150) | SRAM (133.33) |
+|---|---|---|---|---|
+| label seed 1 | **91.20** | 141.30 | 123.69 | 130.74 |
+| label seed 2 | **92.42** | 136.93 | 148.04 | **148.77** |
+| label seed 3 | 82.90 | 148.35 | 136.56 | **133.62** |
+| label seed 4 | **91.67** | **150.20** | 137.65 | **136.17** |
+| overlay seed 1 | 83.38 | 139.39 | 127.19 | **133.46** |
+| overlay seed 2 | **91.35** | **154.08** | 145.31 | 130.07 |
+| overlay seed 3 | 75.91 | 143.29 | 141.92 | 112.37 |
+| overlay seed 4 | 79.30 | **161.16** | 148.24 | 129.18 |
+
+All eight runs routed, with no hold violation, and every held shell cell
+lies in its region. The ingress clock failed in every run, in the
+receiver's new entry logic (up to 10 LUT levels from the frame codes into
+the frame state and the entry state), so the receiver's decode was
+restructured to lose 1 to 2 levels with the same behaviour
+(`runs/resets-traffic.md`). The crossing check found the QSPI reset's
+new level paths into the read load unlisted, and the row's bound no
+longer read as a rule after its text changed; both were mended in
+`flow/crossings.py` and the specification's table. The overlay `ci`
+failures were a table commit whose last clock came 10 ns after the core
+left reset and was refused, because the crossing reset's registered
+request holds the register file's side a cycle longer; the register file
+now waits up to four reference cycles for the crossing before it refuses
+a commit. A design review of the header limit found that a raise could
+leave credits granted at the old charge with the sender, and a pending
+limit now also withdraws every credit.
