@@ -557,3 +557,137 @@ last column.
        the charge before it (specification, D11).
      - idle credit check in every scenario
      - passes in all 153 scenario runs
+
+Resets meeting traffic and the header limit
+-------------------------------------------
+
+Probes of the RTL that placed resets against frame arrivals found rows
+6.1 to 6.8, and the header limit that mends row 6.6 was then reviewed by
+working cases through the specification and the RTL (rows 6.9 to 6.13).
+Each scenario named here failed on the RTL before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Status
+   * - 6.1
+     - A core reset whose write ends about 50 ns before a frame's SOF
+       reaches the pins. When the ingress FIFO's write side is released,
+       the FIFO takes the receiver's held entry on each of the two cycles
+       before the receiver sees ready, and the frame leaves three times
+       with ABORT, 2.8 µs after its SOF, leaving the sender 5 credits.
+     - high
+     - The FIFO is written only on a transfer that the receiver sees.
+     - ``reset_core_sweep``
+     - passes in both variants on seeds 1 to 3 at 942e68b
+   * - 6.2
+     - A frame whose SOF the receiver decodes before or during a hold of
+       the ingress FIFO's write side is carried across the reset and
+       dispatched on a later credit, or refused whole and counted
+       nowhere (three frames lost, two counted).
+     - high
+     - The receiver discards such a frame through its end and counts it
+       with the frames lost in the FIFO, and writes a flush entry for a
+       frame refused whole (specification, Errors and drops).
+     - ``reset_core_sweep``, ``reset_core_third``
+     - both pass in both variants on seeds 1 to 3 at 942e68b
+   * - 6.3
+     - The words-sent count crossed without a valid bit, so after a core
+       reset its jump from zero was taken as words sent, and the idle
+       overlay engine granted a fourth credit.
+     - high
+     - The count crosses with a constant valid bit, and the first sample
+       after the crossing reopens is a new start.
+     - ``reset_core_idle``
+     - passes in both variants on seeds 1 to 3; the label variant cannot show the fault (8 credits at any charge)
+   * - 6.4
+     - A frame whose EOF the transmitter had taken before a core reset
+       still leaves whole after it, but was counted as flushed, and the
+       waiting count then wrapped, so the next core reset counted up to
+       65,535 flushes.
+     - high
+     - Frames that a crossing reset cuts are counted as flushed only
+       once egress is found quiet, after any such frame has been sent.
+     - ``reset_core_stalled``
+     - passes in both variants on seeds 1 to 3 at 942e68b
+   * - 6.5
+     - A frame that the sender pauses right after its SOF on the
+       egress-reset withdraw completes its first entry after the egress
+       crossings reopen, and is sent whole 2.1 to 2.5 µs after its SOF.
+     - high
+     - The receiver marks a frame whose SOF arrives during the egress
+       hold, and the dispatcher drops it under ``DROP_FLUSH``.
+     - ``reset_egress_paused``
+     - passes in both variants on seeds 1 to 3 at 942e68b
+   * - 6.6
+     - Every overlay credit was charged at H_max = 444 bytes, so with
+       one 38-byte layer the idle engine held 3 credits and carried
+       4.3 Mpps, 37 % of egress, at S = 64.
+     - high
+     - Credits are charged at the host's ``HEADER_LIMIT``, the largest
+       header of the loaded table, which takes effect when the engine is
+       found empty (specification, D9 and D13).
+     - ``burst_header_small``, ``header_limit``, ``make rates`` header runs
+     - pass in both variants (rates on seed 1, scenarios on seeds 1 to 3); the overlay variant at H = 444 stays at 93.67 % (README known issue 2)
+   * - 6.7
+     - The crossing reset's request was set through a LUT
+       (``rst && !tail``), which can pass a pulse on the edge that ends a
+       handshake. The reset synchronizers of the core, SRAM and egress
+       domains and the QSPI transfer logic were also reset through
+       gates.
+     - medium
+     - Every asynchronous set and reset is driven by a flop, a constant
+       or a pin, and ``make resets`` checks both netlists for it in CI.
+     - ``make resets``, ``make formal``
+     - ``make resets`` passes both netlists in CI, ``make formal`` 41 runs decided
+   * - 6.8
+     - Lint waivers named signals they did not cover, with reasons that
+       were false (an unbuilt SRAM controller, receiver events counted
+       through frames).
+     - low
+     - Each waiver names its signals and gives a true reason.
+     - ``make lint``
+     - clean
+   * - 6.9
+     - A core reset during which the host writes a higher limit left the
+       old lower limit in effect while ``HEADER_LIMIT`` read the new one,
+       so larger chains could be linked with too small a charge (3.06 µs
+       for the eighth of eight frames at H = 444).
+     - high
+     - The register file sends the written value again after every core reset, and reads a limit as in effect only from a settled level that the core returns.
+     - ``header_limit_change``
+     - passes in both variants on seeds 1 to 3 at 942e68b
+   * - 6.10
+     - A limit written under sustained traffic never took effect,
+       because grants went on and the engine was never found empty.
+     - high
+     - While a limit is pending no credit is granted and ``ing_fc`` withdraws every credit, so the engine drains and no credit granted at the old charge is still held after a raise.
+     - ``header_limit_change``
+     - passes in both variants on seeds 1 to 3 at 942e68b
+   * - 6.11
+     - A value superseded before it took effect still took effect.
+     - medium
+     - The core always works towards the last value written, and a replaced value never takes effect.
+     - ``header_limit_change``
+     - passes in both variants on seeds 1 to 3 at 942e68b
+   * - 6.12
+     - A pulse pattern on ``eg_fc`` with every low phase under 32 words
+       keeps the engine from being found empty, so a count left above
+       L - Q after a flush holds every grant back.
+     - low
+     - None yet. The quiet count restarts at every ``eg_fc`` rise
+       (README, known issue 4).
+     - none
+     - open
+   * - 6.13
+     - The D8 example still used the old overlay T_u.
+     - low
+     - Worked at T_u = 103 words (1.38 µs).
+     - figures of D8
+     - fixed in the specification

@@ -62,7 +62,7 @@ four stages at a time (about 6 minutes on 15 cores). Outside CI:
 | `make pnr` | place and route both variants on seeds 1 to 4, shell in its regions, packing a bitstream from each run that meets timing, then check that both variants hold the same shell in the same regions |
 | `make crossings` | check every clock domain crossing of each routed run in `build/pnr` against the specification's crossings table |
 | `make budgets` | check the routed figures of every external interface against the engine interface document's timing budgets |
-| `make rates` | long top-level rate runs of both variants (64-byte bursts, S = 1,600 and 9,216, a mix, a slow sender) |
+| `make rates` | long top-level rate runs of both variants (64-byte bursts at the largest header, S = 1,600 and 9,216, a mix, a slow sender, and with `HEADER_LIMIT` set to the loaded table's largest header: the smallest header at S = 64, a mix of headers and, in the overlay variant, one 74-byte layer at S = 64 and six 38-byte layers at S = 500) |
 | `make coverage` | line coverage of the RTL from every unit and top-level testbench, per file, against 90 percent |
 | `make smoke` | the synthesized netlist of each variant against the reference model in Verilator |
 | `make fourstate` | a four-state run of each variant in Icarus Verilog, failing on any unknown control output after reset |
@@ -76,85 +76,91 @@ be kept between runs.
 
 ## Status
 
-This is the state of release 1.0. Its figures come from `make release`
-run from a clean clone at commit 720e1fc, and from place and route of both
-variants (`make pnr`, `make crossings`, `make budgets`) run again from a
-clean clone at commit 1938f88, which rewrote the table's half-word bank
-merge for Icarus with the same logic (`runs/release-1.0.md`). At 1938f88
-CI, the four-state run and the table's unit testbenches were also run
-again; the commits after it change only documents and run records. An
-earlier run at 206728e found the faults fixed in between, and each run
-record in `runs/` names its own commit, seed and command.
+The figures below come from `make release` run from a clean clone at commit
+942e68b (`runs/release-1.0.md`, section Release run at 942e68b), after
+the changes for resets that meet traffic, the host's header limit and
+the register-driven asynchronous resets. CI (`bash .ci/run` on a clean
+clone with an empty HOME) passed at 6061a4d, whose RTL is that of
+942e68b. The commits after 942e68b change only documents and run
+records. Each run record in `runs/` names its own commit, seed and
+command.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Both variants from one source, `VARIANT` and `MAX_DEPTH` parameters | met, `MAX_DEPTH` 7 builds and runs | `make synth`, lint, `burst` and `stages` at depth 7 |
-| Egress frames equal to the reference model, byte for byte, both variants | met in all 153 scenario runs (51 on each of testbench seeds 1 to 3); 150 pass every check, the 3 overlay `burst` runs fail on capacity | `make scenarios`, known issue 2 |
+| Egress frames equal to the reference model, byte for byte, both variants | met in all 177 scenario runs (59 on each of testbench seeds 1 to 3); 173 pass every check, the 3 overlay `burst` runs fail on capacity and overlay `burst_stall` on seed 2 found no SOF to judge its FIFO level check by | `make scenarios`, known issues 2 and 9 |
 | Reference model checked by an independent packet library | met, 3,120 frames dissected with scapy | `runs/model-independent.md` |
-| Latency under 2 µs at any load, less the time `eg_fc` is high | met in every run (worst 1,357.5 ns); bound derived with frame-start credits, the admission step model-checked at a scaled size and argued at full size | specification D8 to D10, `runs/model-credit.md` |
-| Full 7.2 Gb/s ingress up to egress capacity | label met (egress 99.98 %, S = 1,600 and 9,216 ingress 100 %); overlay ingress 100 % at S = 1,600 and 9,216, egress 93.67 % against 99 % with 64-byte packets at the largest header | `make rates`, known issue 2 |
-| Unloaded latency within the specification's T_u | met on seeds 1 to 3 in all four builds (at most 638.9, 658.9, 677.1 and 703.8 ns against 666.7, 686.7, 713.3 and 733.3 ns) | specification D7, `make scenarios` |
+| Latency under 2 µs at any load, less the time `eg_fc` is high | met in every run (worst 1,364.0 ns); bound derived with frame-start credits charged at the header limit in effect, the admission step model-checked at a scaled size and argued at full size | specification D8 to D10, `runs/model-credit.md`, known issue 3 |
+| Full 7.2 Gb/s ingress up to egress capacity | met with `HEADER_LIMIT` at the loaded table's largest header in every header-limit run (overlay H = 38 at S = 64: 99.97 % of egress, 11.54 Mpps; one 74-byte layer, six 38-byte layers at S = 500 and a mix of headers: 99.98 % of egress; label smallest header and a mix: 100 % of ingress); label 99.98 % of egress with 64-byte packets at the largest header; ingress 100 % at S = 1,600 and 9,216 in both variants; missed by the overlay variant at the largest header, 93.67 % of egress with 64-byte packets | `make rates`, known issue 2 |
+| Unloaded latency within the specification's T_u | met on seeds 1 to 3 in all four builds (at most 645.6, 670.0, 685.3 and 712.0 ns against 666.7, 686.7, 713.3 and 733.3 ns) | specification D7, `make scenarios` |
+| Resets meeting traffic: every lost frame counted once, none doubled or sent late, idle credits kept | met in both variants on seeds 1 to 3 (`reset_core_sweep`, `reset_core_third`, `reset_core_idle`, `reset_core_stalled`, `reset_egress_paused`, each failing on the RTL before the fix) | `runs/resets-traffic.md`, `runs/tb-resets.md` |
 | Retrain within 100 µs without a reload | met | `clock_loss` and `retrain` on seeds 1 to 3 |
 | Protocol models of dispatch and merge, the counter pipeline and the credit ledger | met, `make model` passes 27 runs | `runs/model-dispatch.md`, `runs/model-credit.md` |
-| Crossing library proved | met, every proof decided without a bound, the eight planted crossing faults caught | `make formal`, `runs/formal-crossings.md`, `runs/async-resets.md` |
-| Every asynchronous set and reset driven by a register | missed by the QSPI slave's shift and transfer flops, whose reset comes through a gate, and met by every other one | `make resets`, known issue 10 |
-| Both variants placed and routed at full size with real I/O, shell in the same regions | the label variant routes on 4 of 4 seeds at 1938f88; the overlay variant routed on seeds 1 and 4 at 720e1fc and on none at 1938f88; the shell netlist is identical and every held shell cell lies in its region | `make pnr`, `runs/release-1.0.md` |
-| Every clock closed at full size, both variants | label variant met, setup and hold, on seeds 1 and 2 of four at 1938f88; overlay on no seed | `runs/release-1.0.md`, known issue 1 |
-| Every crossing bounded in the routed delays | met in every routed run (4 of 4 label runs at 1938f88, 6 routed runs at 720e1fc); the check fails on each run without a routed design | `make crossings` |
-| Timing budget of every external interface | met in every routed run, with the assumed figures marked | `doc/interface.rst`, `make budgets` |
+| Crossing library proved | met, every proof decided without a bound (41 runs), the eight planted crossing faults caught | `make formal`, `runs/formal-crossings.md`, `runs/async-resets.md` |
+| Every asynchronous set and reset driven by a register | met in both netlists, checked in CI | `make resets`, `runs/async-resets.md` |
+| Both variants placed and routed at full size with real I/O, shell in the same regions | met, all eight runs routed at 942e68b; the shell netlist is identical and every held shell cell lies in its region | `make pnr`, `runs/release-1.0.md` |
+| Every clock closed at full size, both variants | not met: no run meets every clock at 942e68b; the closest miss one clock each by 0.15 to 0.45 ns | `runs/release-1.0.md`, known issue 1 |
+| Every crossing bounded in the routed delays | met in all eight runs | `make crossings` |
+| Timing budget of every external interface | met in all eight runs, with the assumed figures marked | `doc/interface.rst`, `make budgets` |
 | Each unit alone a third faster than its clock | met for the chain core, the merger, both assemblers, the shifter, both link units, the credit driver and the SRAM controller; missed by the egress read path (about 187 MHz against 200) and the dispatcher on one seed of two (118.39 MHz on seed 2) | known issue 5 |
-| Line coverage of the RTL at least 90 % | met, 97.8 % of 2,804 lines | `make coverage` |
+| Line coverage of the RTL at least 90 % | met, 97.8 % of 3,023 lines (the stage reports a failure because the overlay `burst` run among its inputs fails) | `make coverage` |
 | Smoke test of the synthesized netlist | met, 48 of 48 frames in both variants | `make smoke`, `runs/netlist-smoke.md` |
-| Four-state run, no unknown control output after reset | met, 7 of 7 in both variants at 1938f88 (the release run at 720e1fc failed to elaborate the table in Icarus) | `make fourstate` |
-| Bitstreams packed from routed runs that meet timing | label seeds 1 and 2 at 1938f88 (built, not committed) | known issue 1 |
+| Four-state run, no unknown control output after reset | met, 7 of 7 in both variants | `make fourstate` |
+| Bitstreams packed from routed runs that meet timing | none at 942e68b, because no run meets every clock; both variants pack in CI | known issue 1 |
 | Hand-off documents | written: pin and bank plan, clock and reset plan, floorplan | `doc/` |
 | Planted faults caught | 4 of 4 live faults in CI, 3 more listed as equivalent with their reasons | `tests/cases/mutants.csv`, `make mutants` |
 
 ## Known issues
 
-Each item gives its best figure and its cause. Items 1, 2, 5 and 10 are
+Each item gives its best figure and its cause. Items 1, 2 and 5 are
 targets that are not met.
 
-1. **Timing at full size is met by the label variant only.** At commit
-   1938f88 (`make pnr`, seeds 1 to 4) the label variant meets every
-   clock, setup and hold, on seeds 1 and 2 (core 96.37 and 92.60, egress
-   159.49 and 156.89, ingress 170.39 and 153.16, SRAM 138.87 and 139.24
-   MHz), and bitstreams were packed from both runs; seeds 3 and 4 miss
-   the core (88.54, 86.53 MHz) and egress (149.34, 146.26 MHz).
-   The overlay variant routed on seeds 1 and 4 at 720e1fc (core 71.02
-   and 85.71 MHz, egress 152.60 and 126.42 MHz) and on none of the four
-   seeds at 1938f88, where the runs were stopped with 107 to 812 overused
-   wires after 102 to 562 router iterations. The remaining core paths are the table's feed-forward
-   syndromes, write data and injection decode, whose routes cross a
-   block RAM row, and the dispatcher; egress misses in the merger's head
-   flags and in the next-state logic of the lane FIFOs' registered read
-   address. The attempts of this release are recorded in
-   `runs/pnr-integration.md` and `runs/release-1.0.md`: merger head
-   registers, registered dispatcher and shifter enables, the receiver's
-   and transmitter's look-ahead decodes, the SRAM set compare in two
-   steps, registered FIFO read addresses and half-word select copies.
-   Clearing unread table banks through the block RAM output reset
-   removed the select paths but left the overlay variant unroutable, and
-   was left out.
+1. **No run meets every clock at full size.** At 942e68b (`make
+   release`, seeds 1 to 4) every run routed, with no hold violation. The
+   closest runs miss one clock each: label seed 1 the egress clock
+   (140.45 MHz, the merger's spare head flag, -0.45 ns), label seed 4
+   the egress clock (146.78 MHz, the transmitter's taken flag, -0.15 ns)
+   and overlay seed 2 the core clock (88.04 MHz, the table's
+   feed-forward syndromes, -0.25 ns). Label seed 3 misses ingress by
+   0.14 ns in the receiver's frame decode and SRAM by 0.01 ns. The other
+   misses are in the same units and in the credit driver and the SRAM
+   update FIFO read, core 80.35 to 94.03 MHz, egress 134.83 to 157.63,
+   ingress 127.19 to 156.74 and SRAM 116.27 to 145.14 MHz. At 1938f88,
+   before the reset and admission changes, the label variant met every
+   clock on seeds 1 and 2 and the overlay variant routed on no seed. The
+   changes added logic in the receiver, the dispatcher, the register
+   file and the crossings, and the receiver's decode was restructured
+   once after the release run at d62f3ed failed the ingress clock in all
+   eight runs. The earlier attempts on the remaining paths are recorded
+   in `runs/pnr-integration.md` and `runs/release-1.0.md`.
 2. **The overlay variant keeps egress busy 93.67 % of word times with
    back-to-back 64-byte packets at the largest header**, against 99 %
-   (`rate_small` and `burst` on seeds 1 to 3). Since T_u takes in the
-   spread of the clock phases (specification, D7), the capacity bound of
-   D11 at depth 6 is 7 words of sender reaction against the assumed 20,
-   so the shortfall is by design until the unloaded latency falls by 7
-   word times. At depth 7 the bound is below zero. The label variant and
-   every long-frame case meet their targets.
+   (`rate_small` at 942e68b, and `burst` on seeds 1 to 3), with the
+   sender reacting in 20.0 words at worst from the end of a credit pulse
+   to its SOF at the engine's pins. At H = 444 the capacity bound of D11
+   at depth 6 is 7 words of sender reaction against the assumed 20, so
+   the shortfall is by design until the unloaded latency falls by 7 word
+   times. At depth 7 the bound is below zero. With `HEADER_LIMIT` set to
+   a smaller largest header the bound rises (specification, D11 and
+   D13), and every such rate run meets its target.
 3. **The 2 µs bound rests on one argued step at full size.** The
    admission model checks it cycle by cycle at the overlay depth 6
-   figures divided by 8, before T_u took in the phase spread (worst 23
-   words ahead against a bound of 25), and at full size and in the other
-   builds it is argued (specification, D10). Every frame of every run met
-   the bound.
-4. **Overlay routing does not always converge.** Seeds 2 and 3 at
-   720e1fc and all four seeds at 1938f88 were still overusing wires when
-   they were stopped. The
-   overuse sits where the table write path, the register file and lane
-   0's assembler meet, left of the middle of block RAM row 46.
+   figures divided by 8, at the H_max charge and before T_u took in the
+   phase spread, and at full size, at other header limits and in the
+   other builds it is argued (specification, D10). Every frame of every
+   run met the bound.
+4. **The header limit is the host's word.** A frame whose walked header
+   is longer than the limit in effect is sent and flagged in `EVENTS`
+   bit 4, but the latency of the frames behind it is then not bounded.
+   A new limit takes effect only when the engine is found empty, so
+   while it is pending no credit is granted and every credit is
+   withdrawn, which stops traffic for about 1 µs with 64-byte packets
+   and up to about 11 µs behind a 9,216-byte frame. A pattern of `eg_fc`
+   pulses whose low phases are all shorter than 32 words keeps the
+   engine from being found empty, and so holds back a pending limit and
+   any grant that waits on the count being set after a flush. The
+   dispatcher's guard against a count reset in a cycle where the limit
+   input changes is caught by no test.
 5. **Units that miss their out-of-context aim:** the egress read path
    (186 to 188 MHz against 200, limited by a block RAM's clock-to-output
    into the landing register, `runs/fifo-read-address.md`) and the
@@ -168,23 +174,36 @@ targets that are not met.
    counted (`DROP_FLUSH`, `COUNTER_LOST`), except a frame whose SOF is
    lost with the link before the receiver. A frame cut by loss of lock
    more than two words after a slipped EOF keeps its CRC or length cause.
+   The receiver counts at most 15 frames refused whole by a full FIFO
+   before it has written their flush entry, and frames that a crossing
+   reset cuts between the core and egress are counted as flushed only
+   when egress is next found quiet, so under unbroken traffic their count
+   comes late.
 8. **Checks that rest on assumptions.** The QSPI read path meets its
    budget by 0.15 ns on an assumed 0.5 ns clock-to-output of the I/O
    registers. The link skew figures are zero by construction, because
    nextpnr gives every pair the same wire delays. The crossing proofs
    run at the smallest sizes, and words taken in the first three writer
    edges of a pending reader reset may be lost (the proof bounds how
-   many). The transmitter change of 7f0b2f5 was proved equal to the old
-   one only with a simplified CRC.
-9. **Not yet run or modelled:** place and route at `MAX_DEPTH` 7, the
-   credit ledger model with more than one event per run, a flush while
-   the shifter's spare register holds a beat (two planted faults in that
-   rule pass every test), the merger's `busy` output tied low (caught by
-   no testbench), and the admission model at the present T_u. A credit
-   invented by a bit error may persist unspent while the sender always
-   holds a credit.
-10. **The QSPI slave's asynchronous reset comes through a gate.** Its
-    94 shift and transfer flops are set and reset by `rst_qspi ||
-    qspi_cs_n`, a LUT output, so `make resets`, and with it `make test`,
-    fails in both variants until that reset is driven by a register or
-    the pin alone (`runs/async-resets.md`).
+   many). A reset asserted at the edge that ends a crossing handshake is
+   outside the proofs, and the crossing reset's wait for the
+   acknowledge is argued. The planted fault F5 is no longer caught by
+   the FIFO property proofs and the count proof, only by the lemma,
+   toggle and reset proofs. The transmitter change of 7f0b2f5 was proved
+   equal to the old one only with a simplified CRC.
+9. **Not yet run, modelled or judged:** place and route at `MAX_DEPTH`
+   7, the credit ledger model with more than one event per run, the
+   admission model at the present T_u and at other header limits, a
+   flush while the shifter's spare register holds a beat (two planted
+   faults in that rule pass every test), and the merger's `busy` output
+   tied low (caught by no testbench). A credit invented by a bit error
+   may persist unspent while the sender always holds a credit. The
+   overlay `burst_stall` run on testbench seed 2 fails its ingress FIFO
+   level check because every SOF of that run fell inside an `eg_fc`,
+   flush or reset window, so the check had nothing to judge. In one
+   label `reset_core_sweep` trial an egress SOF left 51 ns after a core
+   reset began, which no check judges. The dispatcher sends payload
+   beats on a registered room flag without the payload FIFO's ready, and
+   the reference model's register map has no `HEADER_LIMIT`. The
+   floorplan leaves 256 shell cells free because synthesis names them
+   after other units' nets (73 at 1938f88).

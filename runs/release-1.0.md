@@ -143,8 +143,8 @@ What fails in the routed runs:
   label and overlay seed 4).
 - Ingress, label seed 2 only, and no SRAM path.
 
-The placement pictures `runs/placement-label.png` (label seed 3) and
-`runs/placement-overlay.png` (overlay seed 4) are of this run.
+The placement pictures of this run were replaced by those of the run at
+942e68b (below).
 
 ## Place and route again, commit 1938f88
 
@@ -232,3 +232,62 @@ now waits up to four reference cycles for the crossing before it refuses
 a commit. A design review of the header limit found that a raise could
 leave credits granted at the old charge with the sender, and a pending
 limit now also withdraws every credit.
+
+## Release run at 942e68b
+
+After the receiver's decode was restructured, a table commit was let
+wait for the core's crossing, and a pending header limit was made to
+withdraw every credit, `make release` was run again from a clean clone
+(`PNR_TIMEOUT=3600`).
+
+| Stage | Result | Seconds |
+|---|---|---|
+| synth | pass, shell netlists identical (18,306 cells) | 135 |
+| pnr | fail, no run meets every clock | 844 |
+| crossings | pass, 8 of 8 runs, 0 problems | 82 |
+| budgets | pass, 0 of 8 runs failed | 31 |
+| rates | fail, overlay `rate_small` 93.67 % (H = 444); every other run passes | 377 |
+| coverage | fail on the overlay `burst` run; 97.8 % of 3,023 lines | 833 |
+| smoke | pass, 48 of 48 frames in both variants | 715 |
+| fourstate | pass, 7 of 7 in both variants | 125 |
+| model | pass, 27 of 27 | 315 |
+| formal | pass, 41 runs, 0 problems | 1,053 |
+| scenarios | fail, 173 of 177 runs pass: overlay `burst` on seeds 1 to 3, overlay `burst_stall` on seed 2 | 515 |
+
+Routed figures from `flow/sta.py`, in MHz:
+
+| Run | Core (90) | Egress (150) | Ingress (150) | SRAM (133.33) |
+|---|---|---|---|---|
+| label seed 1 | **94.03** | 140.45 | **153.80** | **136.04** |
+| label seed 2 | 88.91 | **151.88** | 147.19 | 131.25 |
+| label seed 3 | **90.98** | **153.99** | 146.95 | 133.17 |
+| label seed 4 | **90.08** | 146.78 | **152.23** | **145.14** |
+| overlay seed 1 | 80.35 | 134.83 | **150.60** | 116.27 |
+| overlay seed 2 | 88.04 | **157.63** | **156.74** | **136.05** |
+| overlay seed 3 | 86.14 | 140.11 | 129.25 | **138.47** |
+| overlay seed 4 | 82.05 | **153.26** | 127.19 | **137.27** |
+
+All eight runs routed, the overlay variant on all four seeds, and no run
+has a hold violation. Every held shell cell lies in its region, with 256
+cells left free. The worst paths of the closest runs:
+
+```
+label-seed1   egress  -0.45 ns into u_shell.u_merger.spare_valid_TRELLIS_FF_Q.DI
+label-seed4   egress  -0.15 ns into u_shell.u_link_tx.taken_valid_TRELLIS_FF_Q.CE
+label-seed3   ingress -0.14 ns into u_shell.u_link_rx.code_sof_...TRELLIS_FF_Q.DI
+label-seed3   SRAM    -0.01 ns into u_shell.u_counters.g_lane[1].u_update_fifo.rd_data_TRELLIS_FF_Q_18.DI
+overlay-seed2 core    -0.25 ns into u_core.u_chain.table_banks.word_check_TRELLIS_FF_Q_35.DI
+```
+
+The ingress clock, which failed in all eight runs at d62f3ed, now passes
+in four. The new crossings (the header limit's settled level and the
+pending flag into the ingress domain) pass within their bounds in every
+run. No bitstream was packed, because no run meets every clock.
+
+The overlay `burst_stall` run on seed 2 drained every frame within 2 µs,
+but every SOF of the run fell inside an `eg_fc`, flush or reset window,
+so its ingress FIFO level check had no SOF to judge and failed (it judged
+2 SOFs on seeds 1 and 3 and at d62f3ed). The sender measured its
+reaction at 20.0 words at worst in every rate run. The placement
+pictures `runs/placement-label.png` (label seed 1) and
+`runs/placement-overlay.png` (overlay seed 2) are of this run.
