@@ -85,7 +85,8 @@ reference cycle.
      - the first 16 reference cycles after configuration
      - 2 reference cycles later
    * - ``rst_qspi``
-     - ``rst_ref``, and for the shift logic also while ``qspi_cs_n`` is high
+     - ``rst_ref`` (the request fields); the shift logic is cleared by
+       ``qspi_cs_n`` high alone
      - with ``rst_ref``, while the QSPI clock is stopped
    * - ``rst_core``
      - ``rst_ref``, core PLL unlocked, or ``CONTROL`` bit 0
@@ -106,9 +107,7 @@ part in a reset. An asynchronous set or reset must never be driven by a
 gate, because a glitch on it changes a flop between clock edges. Each
 one must come from a flop, a constant or an input pin, and ``make
 resets`` checks this in both synthesized netlists with
-``flow/check_async_resets.py``. The QSPI slave's transfer reset, the OR
-of ``rst_qspi`` and ``qspi_cs_n``, still breaks the rule and fails the
-check (README, section Known issues). A reset that a flop samples on its
+``flow/check_async_resets.py``. A reset that a flop samples on its
 clock edge (an ECP5 LSR in synchronous mode) is timed like its data
 input, so the check lets any logic drive it.
 

@@ -91,7 +91,7 @@ command.
 | Egress frames equal to the reference model, byte for byte, both variants | met in all 177 scenario runs (59 on each of testbench seeds 1 to 3); 173 pass every check, the 3 overlay `burst` runs fail on capacity and overlay `burst_stall` on seed 2 found no SOF to judge its FIFO level check by | `make scenarios`, known issues 2 and 9 |
 | Reference model checked by an independent packet library | met, 3,120 frames dissected with scapy | `runs/model-independent.md` |
 | Latency under 2 µs at any load, less the time `eg_fc` is high | met in every run (worst 1,364.0 ns); bound derived with frame-start credits charged at the header limit in effect, the admission step model-checked at a scaled size and argued at full size | specification D8 to D10, `runs/model-credit.md`, known issue 3 |
-| Full 7.2 Gb/s ingress up to egress capacity | met with `HEADER_LIMIT` at the loaded table's largest header in every header-limit run (overlay H = 38 at S = 64: 99.97 % of egress, 11.54 Mpps; one 74-byte layer, six 38-byte layers at S = 500 and a mix of headers: 99.98 % of egress; label smallest header and a mix: 100 % of ingress); label 99.98 % of egress with 64-byte packets at the largest header; ingress 100 % at S = 1,600 and 9,216 in both variants; missed by the overlay variant at the largest header, 93.67 % of egress with 64-byte packets | `make rates`, known issue 2 |
+| Full 7.2 Gb/s ingress up to egress capacity | met with `HEADER_LIMIT` at the loaded table's largest header in every header-limit run (overlay H = 38 at S = 64: 99.97 % of egress, 11.54 Mpps; one 74-byte layer, six 38-byte layers at S = 500 and a mix of headers: 99.98 % of egress; label smallest header and a mix: 100 % of ingress); label 99.98 % of egress with 64-byte packets at the largest header; ingress 100 % at S = 1,600 and 9,216 in both variants; missed by the overlay variant at the largest header, 93.65 % of egress with 64-byte packets | `make rates`, known issue 2 |
 | Unloaded latency within the specification's T_u | met on seeds 1 to 3 in all four builds (at most 645.6, 670.0, 685.3 and 712.0 ns against 666.7, 686.7, 713.3 and 733.3 ns) | specification D7, `make scenarios` |
 | Resets meeting traffic: every lost frame counted once, none doubled or sent late, idle credits kept | met in both variants on seeds 1 to 3 (`reset_core_sweep`, `reset_core_third`, `reset_core_idle`, `reset_core_stalled`, `reset_egress_paused`, each failing on the RTL before the fix) | `runs/resets-traffic.md`, `runs/tb-resets.md` |
 | Retrain within 100 µs without a reload | met | `clock_loss` and `retrain` on seeds 1 to 3 |
@@ -133,7 +133,7 @@ targets that are not met.
    once after the release run at d62f3ed failed the ingress clock in all
    eight runs. The earlier attempts on the remaining paths are recorded
    in `runs/pnr-integration.md` and `runs/release-1.0.md`.
-2. **The overlay variant keeps egress busy 93.67 % of word times with
+2. **The overlay variant keeps egress busy 93.65 % of word times with
    back-to-back 64-byte packets at the largest header**, against 99 %
    (`rate_small` at 942e68b, and `burst` on seeds 1 to 3), with the
    sender reacting in 20.0 words at worst from the end of a credit pulse
