@@ -19,8 +19,8 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/encap_shell.sv" -match "*'event_ov
 // The receiver writes only on its own room flag, which is stricter than the FIFO's ready, and the testbench flags any write the FIFO refuses
 lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/encap_shell.sv" -match "*'ingress_wr_ready'*"
 
-// The owed count is brought out for the testbench's ledger checks
-lint_off -rule UNUSEDSIGNAL -file "*rtl/encap_top.sv" -match "*'owed_words'*"
+// The admission horizon is brought out for the testbench's checks
+lint_off -rule UNUSEDSIGNAL -file "*rtl/encap_top.sv" -match "*'horizon'*"
 
 // Primitive models keep every parameter of the device cell, used or not
 lint_off -rule UNUSEDPARAM -file "*sim/ecp5/*"

@@ -33,9 +33,9 @@ module encap_top
   output logic        host_irq_n
 );
 
-  // Admission limit L in owed egress words, from the specification (D10)
-  localparam int ADMISSION_LIMIT = VARIANT == VARIANT_LABEL ? (MAX_DEPTH > 6 ? 178 : 185)
-                                                            : (MAX_DEPTH > 6 ? 175 : 182);
+  // Unloaded latency T_u in egress word times, from the specification (D7)
+  localparam int UNLOADED_WORDS = VARIANT == VARIANT_LABEL ? (MAX_DEPTH > 6 ? 107 : 100)
+                                                           : (MAX_DEPTH > 6 ? 110 : 103);
 
   // Shell to core
   logic                  clk_core, rst_core;
@@ -46,12 +46,11 @@ module encap_top
   logic                  in_writeoff;
   logic                  ingress_held_core;
   logic [16:0]           ingress_sofs_core;
-  logic [15:0]           sent_core;
   logic [16:0]           frames_sent_core, frames_fenced_core;
-  logic                  egress_quiet_core;
+  logic                  egress_quiet_core, egress_paused_core;
   logic [3:0]            grant_next;
   logic                  grant_clear;
-  logic [15:0]           owed_words;
+  logic [17:0]           horizon;
   logic                  order_valid, order_ready;
   logic [1:0]            order_data;
   logic [2:0]            egress_held_core;
@@ -73,7 +72,7 @@ module encap_top
   logic                  ecc_corrected, ecc_uncorrectable, scrub_corrected;
   logic [7:0]            id_variant, id_depth;
   logic [9:0]            header_max, header_limit, limit_in_effect;
-  logic                  header_over, limit_hold;
+  logic                  header_over;
 
   // Pins with both directions
   logic [35:0] sram_dq_out, sram_dq_release, sram_dq_in;
@@ -98,27 +97,27 @@ module encap_top
     .clk_core, .rst_core,
     .in_valid, .in_ready, .in_data, .in_bytes, .in_sof, .in_eof, .in_error, .in_cause, .in_writeoff,
     .ingress_held_core, .ingress_sofs_core,
-    .sent_core, .frames_sent_core, .frames_fenced_core, .egress_quiet_core, .grant_next, .grant_clear,
+    .frames_sent_core, .frames_fenced_core, .egress_quiet_core, .egress_paused_core, .grant_next, .grant_clear,
     .order_valid, .order_ready, .order_data, .egress_held_core,
     .lane_valid, .lane_ready, .lane_kind, .lane_data, .lane_bytes, .lane_sof, .lane_eof, .lane_error,
     .table_valid, .table_ready, .table_pointer, .table_data, .table_inject, .table_done,
     .scrub_enable_core,
     .cnt_valid, .cnt_set, .cnt_in_bytes, .cnt_out_bytes,
     .drop_valid, .drop_cause, .ecc_corrected, .ecc_uncorrectable, .scrub_corrected,
-    .id_variant, .id_depth, .header_max, .header_limit, .limit_in_effect, .header_over, .limit_hold
+    .id_variant, .id_depth, .header_max, .header_limit, .limit_in_effect, .header_over
   );
 
   // Core
   encap_core #(
-    .VARIANT(VARIANT), .MAX_DEPTH(MAX_DEPTH), .ADMISSION_LIMIT(ADMISSION_LIMIT)
+    .VARIANT(VARIANT), .MAX_DEPTH(MAX_DEPTH), .UNLOADED_WORDS(UNLOADED_WORDS)
   ) u_core (
     .id_variant, .id_depth, .header_max,
     .clk(clk_core), .rst(rst_core),
     .in_valid, .in_ready, .in_data, .in_bytes, .in_sof, .in_eof, .in_error, .in_cause, .in_writeoff,
     .ingress_held(ingress_held_core), .ingress_sofs(ingress_sofs_core),
-    .sent_count(sent_core), .frames_sent(frames_sent_core), .frames_fenced(frames_fenced_core),
-    .egress_quiet(egress_quiet_core), .grant_next, .grant_clear, .owed_words,
-    .header_limit, .limit_in_effect, .header_over, .limit_hold,
+    .frames_sent(frames_sent_core), .frames_fenced(frames_fenced_core),
+    .egress_quiet(egress_quiet_core), .egress_paused(egress_paused_core), .grant_next, .grant_clear, .horizon,
+    .header_limit, .limit_in_effect, .header_over,
     .order_valid, .order_ready, .order_data, .egress_held(egress_held_core),
     .lane_valid, .lane_ready, .lane_kind, .lane_data, .lane_bytes, .lane_sof, .lane_eof, .lane_error,
     .table_valid, .table_ready, .table_pointer, .table_data, .table_inject, .table_done,

@@ -5,7 +5,8 @@ module dispatcher
 #(
   parameter int VARIANT       = VARIANT_OVERLAY,
   parameter int MAX_DEPTH     = 6,
-  parameter int ADMISSION_LIMIT = 191,
+  parameter int UNLOADED_WORDS  = 103,
+  parameter int BUDGET_WORDS    = 285,
   parameter int GRANT_BITS      = 4,
   parameter int USED_BITS       = 10,
   parameter int QUEUE_BITS      = 3
@@ -27,16 +28,15 @@ module dispatcher
   // crossing state and admission
   input  logic                       ingress_held,
   input  logic                       egress_held,
-  input  logic [15:0]                sent_count,     // valid bit, then 15 bits
   input  logic [16:0]                ingress_sofs,
   input  logic                       egress_quiet,
+  input  logic                       egress_paused,
   output logic [GRANT_BITS-1:0]      grant_next,
   output logic                       grant_clear,
-  output logic [15:0]                owed_words,
+  output logic [17:0]                horizon,
   input  logic [9:0]                 header_limit,
   output logic [9:0]                 limit_in_effect,
   output logic                       header_over,
-  output logic                       limit_hold,
 
   // descriptors to the prefetch engines
   output logic [1:0]                 desc_valid,
@@ -93,8 +93,8 @@ module dispatcher
   if (VARIANT != VARIANT_LABEL && VARIANT != VARIANT_OVERLAY) begin : gen_variant_check
     $error("dispatcher: VARIANT must be 0 or 1");
   end
-  if (ADMISSION_LIMIT < FIRST_CHARGE) begin : gen_limit_check
-    $error("dispatcher: ADMISSION_LIMIT must hold at least one credit charge");
+  if (BUDGET_WORDS - UNLOADED_WORDS < FIRST_CHARGE) begin : gen_limit_check
+    $error("dispatcher: the latency budget must hold at least one credit charge");
   end
 
   // Egress words of a frame from its header and padded byte count
@@ -656,55 +656,53 @@ module dispatcher
 
   // Grant and spend credits
 
-  // Each grant adds the credit charge to the count, and the frame that
-  // spends the credit takes the charge over at dispatch. A frame with no
-  // credit left to spend is charged at dispatch instead. Spends are
-  // registered before they meet the ledger, to keep the dispatch decision
-  // off its adders. The multiple of the charge is registered before it is
-  // looked up. A grant's charge reaches the count four cycles after it and
-  // the room flag a cycle later, so the next grant waits five cycles.
-  localparam int WAIT_CYCLES = 5;
+  // A credit is granted while the horizon, or T_u where that is longer,
+  // plus the charge of every credit outstanding stays within the latency
+  // budget. The credits are priced at the charge in effect, so a new header
+  // limit reprices them at once. A frame moves from the credits to the
+  // horizon at dispatch, and it is priced as a credit until its charge has
+  // reached the horizon. A grant reaches the room flag two cycles after it,
+  // and grants stay five cycles apart.
+  localparam int WAIT_CYCLES     = 5;
+  localparam int BUDGET_THIRDS   = 3 * BUDGET_WORDS;
+  localparam int UNLOADED_THIRDS = 3 * UNLOADED_WORDS;
 
   logic [GRANT_BITS-1:0] grant_count;
   logic [3:0]            outstanding;
   logic [3:0]            outstanding_next;
+  logic [3:0]            priced;
   logic                  grant_room;
+  logic                  credits_fit;
   logic [2:0]            grant_wait;
   logic                  grant;
   logic                  spend;
   logic                  spend_dispatch;
   logic                  spend_drop;
   logic                  credited;
-  logic                  drop_spend;
   logic                  free_all;
   logic                  writeoff_apply;
   logic [3:0]            writeoff_count;
   logic [3:0]            writeoff_free;
-  logic signed [5:0]     credit_multiple;
-  logic signed [5:0]     credit_multiple_q;
-  logic signed [17:0]    stage_credit;
-  logic                  resync;
-  logic                  resync_armed;
-  logic [15:0]           owed_target;
+  logic [10:0]           credit_thirds;
+  logic                  start_second;
+  logic                  start_third;
+  logic                  start_fourth;
 
   // Charge figures of the header limit, requested and in effect
-  localparam int MULTIPLE_LOW  = -9;
-  localparam int MULTIPLE_HIGH = 2;
-
   logic [9:0]            limit_requested;
   logic                  limit_load;
-  logic                  limit_pending;
+  logic [1:0]            limit_age;
+  logic                  limit_hold;
+  logic                  limit_apply;
   logic [6:0]            charge_requested;
+  logic [8:0]            charge_thirds_requested;
   logic [10:0]           times_requested [CREDITS_MAX + 2];
   logic [6:0]            charge;
-  logic signed [11:0]    charge_table [MULTIPLE_HIGH - MULTIPLE_LOW + 1];
-  logic [15:0]           room_limit;
+  logic [10:0]           credit_table [CREDITS_MAX + 2];
   logic signed [15:0]    step_offset;
-  logic signed [8:0]     words_down;
-  logic signed [8:0]     words_down_carry;
 
-  // Multiply the charge by a constant from 0 to 9 with one adder
-  function automatic logic [10:0] times(input logic [6:0] value, input int multiple);
+  // Multiply a charge by a constant from 0 to 9 with one adder
+  function automatic logic [10:0] times(input logic [8:0] value, input int multiple);
     logic [10:0] result;
     result = '0;
     if (multiple == 7)
@@ -716,75 +714,50 @@ module dispatcher
     return result;
   endfunction
 
-  // Take a multiple of the charge in effect from a table of registers, so
-  // that no multiplier is built. Only multiples from -9 to 2 occur.
-  function automatic logic signed [17:0] charge_times(input logic signed [5:0] multiple);
-    logic signed [17:0] result;
-    result = '0;
-    for (int k = MULTIPLE_LOW; k <= MULTIPLE_HIGH; k++)
-      if (multiple == 6'(k))
-        result = 18'(charge_table[k - MULTIPLE_LOW]);
-    return result;
-  endfunction
-
-  // Take the charge of every credit outstanding at the requested limit
-  function automatic logic [15:0] target_times(input logic [3:0] credits);
-    logic [15:0] result;
-    result = '0;
-    for (int k = 0; k <= CREDITS_MAX; k++)
-      if (credits == 4'(k))
-        result = 16'(times_requested[k]);
-    return result;
-  endfunction
-
-  // Work out the figures of a requested limit over three cycles
-  assign limit_load    = header_limit != limit_requested;
-  assign limit_pending = limit_requested != limit_in_effect;
+  // Work out the figures of a requested limit over four cycles
+  assign limit_load  = header_limit != limit_requested;
+  assign limit_apply = limit_age == 2'd3 && !limit_load && limit_requested != limit_in_effect;
 
   always_ff @(posedge clk)
     if (rst) begin
-      limit_requested  <= 10'(HEADER_MAX);
-      charge_requested <= 7'(FIRST_CHARGE);
+      limit_requested         <= 10'(HEADER_MAX);
+      charge_requested        <= 7'(FIRST_CHARGE);
+      charge_thirds_requested <= 9'(3 * FIRST_CHARGE);
       for (int k = 0; k < CREDITS_MAX + 2; k++)
-        times_requested[k] <= 11'(k * FIRST_CHARGE);
+        times_requested[k] <= 11'(3 * k * FIRST_CHARGE);
+      limit_age <= 2'd3;
     end else begin
-      limit_requested  <= header_limit;
-      charge_requested <= 7'(limit_requested[9:3]) + 7'(limit_requested[2:0] != 3'd0) + 7'd1;
+      limit_requested         <= header_limit;
+      charge_requested        <= 7'(limit_requested[9:3]) + 7'(limit_requested[2:0] != 3'd0) + 7'd1;
+      charge_thirds_requested <= {1'b0, charge_requested, 1'b0} + 9'(charge_requested);
       for (int k = 0; k < CREDITS_MAX + 2; k++)
-        times_requested[k] <= times(charge_requested, k);
+        times_requested[k] <= times(charge_thirds_requested, k);
+      limit_age <= limit_load ? 2'd0 : limit_age == 2'd3 ? 2'd3 : limit_age + 2'd1;
     end
 
-  // Put the requested figures in effect when the count is reset, so that a
-  // new limit takes effect only while the engine is empty and the count is
-  // set to the new charge of every credit outstanding at the same edge.
-  // The count paths then select registers, as they selected constants.
+  // Put a new limit in effect once its figures are worked out. A frame
+  // keeps the figures of its dispatch, so the limit need not wait for the
+  // engine to empty.
   always_ff @(posedge clk)
     if (rst) begin
-      limit_in_effect  <= 10'(HEADER_MAX);
-      charge           <= 7'(FIRST_CHARGE);
-      for (int k = MULTIPLE_LOW; k <= MULTIPLE_HIGH; k++)
-        charge_table[k - MULTIPLE_LOW] <= 12'(k * FIRST_CHARGE);
-      room_limit       <= 16'(ADMISSION_LIMIT - FIRST_CHARGE);
-      step_offset      <= 16'(15 - 8 * FIRST_CHARGE);
-      words_down       <= 9'(-(HEADER_MAX / 8));
-      words_down_carry <= 9'(-(HEADER_MAX / 8) - 1);
-    end else if (resync) begin
-      limit_in_effect  <= limit_requested;
-      charge           <= charge_requested;
-      for (int k = MULTIPLE_LOW; k <= MULTIPLE_HIGH; k++)
-        charge_table[k - MULTIPLE_LOW] <= k < 0 ? 12'sd0 - 12'(times_requested[-k]) : 12'(times_requested[k]);
-      room_limit       <= 16'(ADMISSION_LIMIT) - 16'(charge_requested);
-      step_offset      <= 16'sd15 - 16'({charge_requested, 3'b000});
-      words_down       <= 9'sd0 - 9'(limit_requested[9:3]);
-      words_down_carry <= ~9'(limit_requested[9:3]);
+      limit_in_effect <= 10'(HEADER_MAX);
+      charge          <= 7'(FIRST_CHARGE);
+      for (int k = 0; k < CREDITS_MAX + 2; k++)
+        credit_table[k] <= 11'(3 * k * FIRST_CHARGE);
+      step_offset     <= 16'(15 - 8 * FIRST_CHARGE);
+    end else if (limit_apply) begin
+      limit_in_effect <= limit_requested;
+      charge          <= charge_requested;
+      for (int k = 0; k < CREDITS_MAX + 2; k++)
+        credit_table[k] <= times_requested[k];
+      step_offset     <= 16'sd15 - 16'({charge_requested, 3'b000});
     end
 
   assign spend      = spend_dispatch || spend_drop;
   assign credited   = outstanding != 4'd0;
-  assign drop_spend = spend_drop && credited;
   assign free_all   = ingress_held && credited;
-  assign grant      = grant_room && outstanding < 4'(CREDITS_MAX) && grant_wait == 3'd0 && !grant_clear
-                      && !ingress_held && !resync_armed && !limit_hold;
+  assign grant      = grant_room && credits_fit && outstanding < 4'(CREDITS_MAX) && grant_wait == 3'd0
+                      && !grant_clear && !ingress_held && !limit_hold;
 
   // Free no more than is outstanding on a write-off
   assign writeoff_free = writeoff_apply ? (writeoff_count > outstanding ? outstanding : writeoff_count) : 4'd0;
@@ -796,16 +769,7 @@ module dispatcher
     outstanding_next = free_all || credits_left < 0 ? 4'd0 : credits_left[3:0];
   end
 
-  always_comb begin
-    credit_multiple = 6'sd0;
-    // A frame dispatched in the cycle before keeps the charge of its credit
-    if (free_all)
-      credit_multiple = $signed(6'(spend_dispatch)) - $signed({2'd0, outstanding});
-    else
-      credit_multiple = $signed(6'(grant)) + $signed(6'(spend_dispatch && !credited)) - $signed(6'(drop_spend))
-                        - $signed({2'd0, writeoff_free});
-  end
-
+  assign priced     = outstanding + 4'(start_second) + 4'(start_third) + 4'(start_fourth);
   assign grant_next = grant_clear ? '0 : grant_count + GRANT_BITS'(grant);
 
   // Hold the grant count while the clear is asserted, so that the count
@@ -814,49 +778,64 @@ module dispatcher
     if (rst) grant_clear <= 1'b1;
     else     grant_clear <= ingress_held;
 
-  // Hold the grants while a new limit waits, so that the engine drains and
-  // is found empty under any traffic
+  // Hold the grants for the few cycles in which a new limit is worked out
   always_ff @(posedge clk)
     limit_hold <= !rst && header_limit != limit_in_effect;
 
   always_ff @(posedge clk) begin
-    grant_count <= grant_next;
-    grant_room  <= owed_words <= room_limit;
+    grant_count   <= grant_next;
+    credit_thirds <= priced > 4'(CREDITS_MAX + 1) ? 11'h7ff : credit_table[priced];
+    grant_room    <= 19'(horizon) + 19'(credit_thirds) <= 19'(BUDGET_THIRDS);
+    credits_fit   <= credit_thirds <= 11'(BUDGET_THIRDS - UNLOADED_THIRDS);
     if (rst) begin
-      spend_dispatch    <= 1'b0;
-      spend_drop        <= 1'b0;
-      outstanding       <= '0;
-      grant_wait        <= '0;
-      writeoff_apply    <= 1'b0;
-      writeoff_count    <= '0;
-      credit_multiple_q <= '0;
-      stage_credit      <= '0;
-      owed_target       <= '0;
+      spend_dispatch <= 1'b0;
+      spend_drop     <= 1'b0;
+      outstanding    <= '0;
+      grant_wait     <= '0;
+      writeoff_apply <= 1'b0;
+      writeoff_count <= '0;
     end else begin
-      spend_dispatch    <= dispatch;
-      spend_drop        <= drop_runt || drop_length || drop_held;
-      outstanding       <= outstanding_next;
-      grant_wait        <= grant || resync ? 3'(WAIT_CYCLES - 1) : grant_wait == 3'd0 ? 3'd0 : grant_wait - 3'd1;
-      writeoff_apply    <= take_writeoff;
-      writeoff_count    <= in_data[3:0];
-      credit_multiple_q <= credit_multiple;
-      stage_credit      <= charge_times(credit_multiple_q);
-      owed_target       <= target_times(outstanding);
+      spend_dispatch <= dispatch;
+      spend_drop     <= drop_runt || drop_length || drop_held;
+      outstanding    <= outstanding_next;
+      grant_wait     <= grant ? 3'(WAIT_CYCLES - 1) : grant_wait == 3'd0 ? 3'd0 : grant_wait - 3'd1;
+      writeoff_apply <= take_writeoff;
+      writeoff_count <= in_data[3:0];
     end
   end
 
-  // Count owed egress words
+  // Keep the horizon of the frames dispatched
+
+  // The horizon bounds, in thirds of an egress word time, how long egress
+  // stays busy with the frames already dispatched. Each frame is ready at
+  // egress no later than T_u after its SOF reached the pins, which was at
+  // least PIN_WORDS word times before its dispatch, and egress then sends
+  // a word in every word time. A dispatch therefore raises the horizon to
+  // at least that start and adds the frame's charge. The horizon falls by
+  // five thirds a core cycle, and stands still while eg_fc is asserted,
+  // because that time is not counted in the latency.
+  //
+  // The open frame is the newest, so each change to its charge is added
+  // as it is. A correction that lowers an ended frame's charge also lowers
+  // what the frames behind it still owe, so the horizon may not fall below
+  // the bound of those frames alone: their latest start plus their charges
+  // since the corrected frame ended, taken from a running sum.
+  localparam int PIN_WORDS      = 8;
+  localparam int START_THIRDS   = 3 * (UNLOADED_WORDS - PIN_WORDS);
+  localparam int HORIZON_TOP    = (1 << 18) - 1;
 
   // Frames dispatched to each lane whose walk length is not yet reported.
   // Only the frame being received can be open, so a lane's head is open
   // exactly when it is that frame and the only one queued. Every other
-  // record holds the ended frame's words at the header limit and the
-  // offset that turns a walk length into the correction.
+  // record holds the ended frame's words at its header limit, the offset
+  // that turns a walk length into the correction, and the running sum at
+  // its end.
   logic [QUEUE_BITS:0]   queue_count [2];
   logic [QUEUE_BITS-1:0] queue_head  [2];
   logic [QUEUE_BITS-1:0] queue_tail  [2];
   logic [15:0]           record_words  [2][QUEUE_DEPTH];
   logic signed [11:0]    record_offset [2][QUEUE_DEPTH];
+  logic [15:0]           record_sum    [2][QUEUE_DEPTH];
 
   logic                  current_active;
   logic                  current_lane;
@@ -865,6 +844,8 @@ module dispatcher
   logic [9:0]            current_header;
   logic                  current_known;
   logic                  current_dropped;
+  logic [9:0]            current_limit;
+  logic signed [15:0]    current_step_offset;
 
   logic [1:0]            report;
   logic [1:0]            head_ended;
@@ -881,24 +862,51 @@ module dispatcher
   logic [15:0]           words_known;
   logic [15:0]           words_max;
   logic [15:0]           words_final;
+  logic signed [8:0]     words_down;
   logic signed [11:0]    offset_final;
   logic signed [17:0]    delta_words;
   logic [15:0]           delta_first;
   logic signed [17:0]    delta_queue [2];
-  logic [15:0]           delta_sent;
-  logic [14:0]           sent_step;
 
+  // First stage: the changes as they happen
   logic signed [17:0]    stage_words;
   logic [15:0]           stage_first;
   logic [15:0]           stage_header;
   logic [15:0]           stage_payload;
   logic signed [17:0]    stage_queue [2];
-  logic [15:0]           stage_sent;
-  logic signed [17:0]    sum_first;
-  logic signed [17:0]    sum_second;
-  logic [14:0]           sent_previous;
-  logic                  sent_known;
-  logic signed [19:0]    owed_next;
+  logic [15:0]           stage_sum   [2];
+  logic                  start_first;
+  logic [6:0]            start_charge;
+
+  // Second stage: the open frame's change, raising corrections and
+  // lowering ones apart
+  logic signed [19:0]    open_second;
+  logic [17:0]           raise_second;
+  logic signed [17:0]    lower_second [2];
+  logic [15:0]           sum_second   [2];
+  logic [6:0]            charge_second;
+
+  // Third stage: the running sum steps, every change but the lowering ones
+  logic signed [19:0]    change_third;
+  logic signed [18:0]    lower_third;
+  logic [1:0]            lower_third_any;
+  logic [15:0]           sum_third [2];
+  logic [6:0]            charge_third;
+  logic [15:0]           running_sum;
+
+  // Fourth stage: the words charged behind each lowered frame
+  logic signed [19:0]    change_fourth;
+  logic [1:0]            lower_fourth_any;
+  logic [15:0]           behind_fourth [2];
+  logic [6:0]            charge_fourth;
+
+  // Fifth stage: thirds, ready for the horizon
+  logic signed [21:0]    change_thirds;
+  logic [18:0]           floor_thirds;
+  logic [18:0]           start_thirds;
+  logic [8:0]            start_left;
+  logic                  paused;
+  logic [2:0]            tick;
 
   // Keep flags for an empty, a single and a full queue beside each count
   logic [1:0] queue_any;
@@ -940,10 +948,11 @@ module dispatcher
   // parallel, to keep the adders off one another's path
   assign words_reported = frame_words(walk_length[current_lane], padded_bytes);
   assign words_known    = frame_words(current_header, padded_bytes);
-  assign words_max      = frame_words(limit_in_effect, padded_bytes);
+  assign words_max      = frame_words(current_limit, padded_bytes);
   assign words_final    = report_current ? words_reported : current_known ? words_known : words_max;
-  assign header_step    = ($signed({6'd0, walk_length[current_lane]}) + step_offset) >>> 3;
-  assign offset_final   = {padded_bytes[2:0] + limit_in_effect[2:0] >= 4'd8 ? words_down_carry : words_down,
+  assign header_step    = ($signed({6'd0, walk_length[current_lane]}) + current_step_offset) >>> 3;
+  assign words_down     = 9'sd0 - 9'(current_limit[9:3]);
+  assign offset_final   = {padded_bytes[2:0] + current_limit[2:0] >= 4'd8 ? words_down - 9'sd1 : words_down,
                            padded_bytes[2:0]};
 
   // Split the change into words gained and charges taken back. A dispatch
@@ -956,55 +965,120 @@ module dispatcher
 
   assign delta_first = charging && emit_full ? 16'd2 : 16'd0;
 
-  // Take the first sample after the sent count's crossing was held as a new
-  // start. The egress count keeps running through a core reset and restarts
-  // from zero after an egress reset, so neither jump is a step.
-  assign sent_step  = sent_count[14:0] - sent_previous;
-  assign delta_sent = sent_known && sent_count[15] ? 16'(sent_step) : 16'd0;
-  assign owed_next  = $signed({4'd0, owed_words}) + $signed({{2{sum_first[17]}}, sum_first})
-                      + $signed({{2{sum_second[17]}}, sum_second});
-
-  // Keep the count through a flush. Words of frames that a flush discards
-  // stay counted until the engine is found empty, so the count never
-  // reads below the words still to be sent.
+  // Take no time off while the MAC ASIC holds egress
   always_ff @(posedge clk) begin
-    sent_previous <= sent_count[14:0];
-    sent_known    <= sent_count[15];
+    paused <= egress_paused;
+    tick   <= egress_paused ? 3'd0 : 3'd5;
+  end
 
+  always_ff @(posedge clk) begin
     if (rst) begin
-      stage_words    <= '0;
-      stage_first    <= '0;
-      stage_header   <= '0;
-      stage_payload  <= '0;
-      stage_queue[0] <= '0;
-      stage_queue[1] <= '0;
-      stage_sent     <= '0;
-      sum_first      <= '0;
-      sum_second     <= '0;
-      owed_words     <= '0;
+      stage_words      <= '0;
+      stage_first      <= '0;
+      stage_header     <= '0;
+      stage_payload    <= '0;
+      stage_queue[0]   <= '0;
+      stage_queue[1]   <= '0;
+      start_first      <= 1'b0;
+      open_second      <= '0;
+      raise_second     <= '0;
+      lower_second[0]  <= '0;
+      lower_second[1]  <= '0;
+      start_second     <= 1'b0;
+      change_third     <= '0;
+      lower_third      <= '0;
+      lower_third_any  <= 2'b00;
+      start_third      <= 1'b0;
+      running_sum      <= '0;
+      change_fourth    <= '0;
+      lower_fourth_any <= 2'b00;
+      start_fourth     <= 1'b0;
+      change_thirds    <= '0;
+      floor_thirds     <= '0;
+      start_thirds     <= '0;
+      start_left       <= '0;
+      horizon          <= '0;
     end else begin
+      // Take the changes of this cycle
       stage_words    <= delta_words;
       stage_first    <= delta_first;
       stage_header   <= uncharge ? charge_header : 16'd0;
       stage_payload  <= uncharge ? charge_payload : 16'd0;
       stage_queue[0] <= delta_queue[0];
       stage_queue[1] <= delta_queue[1];
-      stage_sent     <= delta_sent;
+      for (int l = 0; l < 2; l++)
+        stage_sum[l] <= record_sum[l][queue_head[l]];
+      start_first    <= dispatch;
+      start_charge   <= charge;
 
-      // Sum the charges and credits over two cycles
-      sum_first  <= stage_words + 18'(stage_first) - 18'(stage_header) + stage_credit;
-      sum_second <= stage_queue[0] + stage_queue[1] - 18'(stage_sent) - 18'(stage_payload);
+      // Sort the changes into the open frame's, raising and lowering ones
+      open_second  <= 20'(stage_words) + 20'(stage_first) - 20'(stage_header) - 20'(stage_payload);
+      raise_second <= (stage_queue[0] > 0 ? 18'(stage_queue[0]) : 18'd0)
+                      + (stage_queue[1] > 0 ? 18'(stage_queue[1]) : 18'd0);
+      for (int l = 0; l < 2; l++) begin
+        lower_second[l] <= stage_queue[l] < 0 ? stage_queue[l] : 18'sd0;
+        sum_second[l]   <= stage_sum[l];
+      end
+      start_second  <= start_first;
+      charge_second <= start_charge;
 
-      // Stop at zero, because sent words of frames flushed before their
-      // end can still arrive
-      if (resync)
-        owed_words <= owed_target;
-      else if (owed_next < 0)
-        owed_words <= '0;
-      else if (owed_next > 20'sd65535)
-        owed_words <= 16'hffff;
-      else
-        owed_words <= 16'(owed_next);
+      // Step the running sum by every word added. A fall of the open frame
+      // is left out, because that frame may be one whose end a record has
+      // already taken.
+      running_sum  <= running_sum + (open_second > 0 ? 16'(open_second) : 16'd0) + 16'(raise_second)
+                      + (start_second ? 16'(charge_second) : 16'd0);
+      change_third <= open_second + 20'(raise_second) + (start_second ? 20'(charge_second) : 20'sd0);
+      lower_third  <= 19'(lower_second[0]) + 19'(lower_second[1]);
+      for (int l = 0; l < 2; l++) begin
+        lower_third_any[l] <= lower_second[l] != 18'sd0;
+        sum_third[l]       <= sum_second[l];
+      end
+      start_third  <= start_second;
+      charge_third <= charge_second;
+
+      // Take the words charged behind each lowered frame. The running sum
+      // now holds every change up to the cycle of the lowering.
+      change_fourth <= change_third + 20'(lower_third);
+      for (int l = 0; l < 2; l++) begin
+        lower_fourth_any[l] <= lower_third_any[l];
+        behind_fourth[l]    <= running_sum - sum_third[l];
+      end
+      start_fourth  <= start_third;
+      charge_fourth <= charge_third;
+
+      // Turn the changes into thirds and find the floors
+      begin
+        logic [15:0] behind;
+        logic [18:0] start_add;
+        behind = '0;
+        for (int l = 0; l < 2; l++)
+          if (lower_fourth_any[l] && behind_fourth[l] > behind)
+            behind = behind_fourth[l];
+        start_add     = start_fourth ? 19'({charge_fourth, 1'b0}) + 19'(charge_fourth) : 19'd0;
+        change_thirds <= 22'(change_fourth) + 22'(change_fourth) + 22'(change_fourth);
+        floor_thirds  <= (lower_fourth_any != 2'b00 ? 19'({behind, 1'b0}) + 19'(behind) + 19'(start_left) : 19'd0)
+                         + start_add;
+        start_thirds  <= start_fourth ? 19'(START_THIRDS) + start_add : 19'd0;
+      end
+
+      // Restart the latest start at each dispatch
+      if (dispatch)
+        start_left <= 9'(START_THIRDS);
+      else if (!paused)
+        start_left <= start_left > 9'd5 ? start_left - 9'd5 : 9'd0;
+
+      // Step the horizon
+      begin
+        logic signed [22:0] moved;
+        logic [18:0]        level;
+        moved = $signed({5'd0, horizon}) + 23'(change_thirds) - $signed({20'd0, tick});
+        level = moved < 0 ? 19'd0 : moved > 23'(HORIZON_TOP) ? 19'(HORIZON_TOP) : 19'(moved);
+        if (floor_thirds > level)
+          level = floor_thirds;
+        if (start_thirds > level)
+          level = start_thirds;
+        horizon <= level > 19'(HORIZON_TOP) ? 18'(HORIZON_TOP) : 18'(level);
+      end
     end
 
     if (rst || flush_now) begin
@@ -1036,17 +1110,20 @@ module dispatcher
         if (!current_known && !report_open) begin
           record_words[current_lane][queue_tail[current_lane] - 1'b1]  <= words_max;
           record_offset[current_lane][queue_tail[current_lane] - 1'b1] <= offset_final;
+          record_sum[current_lane][queue_tail[current_lane] - 1'b1]    <= running_sum;
         end
       end
 
       if (dispatch) begin
-        current_active  <= 1'b1;
-        current_lane    <= choice;
-        charge_header   <= 16'(charge);
-        charge_payload  <= '0;
-        current_known   <= 1'b0;
-        current_dropped <= 1'b0;
-        queue_tail[choice] <= queue_tail[choice] + 1'b1;
+        current_active      <= 1'b1;
+        current_lane        <= choice;
+        charge_header       <= 16'(charge);
+        charge_payload      <= '0;
+        current_known       <= 1'b0;
+        current_dropped     <= 1'b0;
+        current_limit       <= limit_in_effect;
+        current_step_offset <= step_offset;
+        queue_tail[choice]  <= queue_tail[choice] + 1'b1;
       end
 
       for (int l = 0; l < 2; l++) begin
@@ -1206,44 +1283,6 @@ module dispatcher
     end else if (reset_owed && !counts_valid) begin
       counts_restarted <= 1'b1;
     end
-
-  // Set the count to the charges of the outstanding credits once the
-  // engine is found empty, with no ledger step in the count's pipeline.
-  // This removes the words of frames that a flush discarded.
-  localparam int QUIET_CYCLES = 16;
-
-  logic       engine_empty;
-  logic       lanes_empty;
-  logic [4:0] quiet_cycles;
-  logic [5:0] ledger_steps;
-  logic       owed_off_target;
-
-  always_ff @(posedge clk) begin
-    lanes_empty  <= in_lanes == 16'd0 && waiting == 16'd0 && queue_any == 2'b00;
-    engine_empty <= lanes_empty && egress_quiet && counts_valid && !reset_owed && !flush_now
-                    && flush == 2'b00 && marker_pending == 2'b00 && !order_valid
-                    && state == WAIT_SOF && !entry_valid && !current_active && desc_pending == 2'b00
-                    && !pay_pending && delta_sent == 16'd0;
-    owed_off_target <= owed_words != owed_target;
-    resync_armed    <= !rst && quiet_cycles == 5'(QUIET_CYCLES) && ledger_steps == '0
-                       && (owed_off_target || limit_pending) && stage_credit == '0 && !resync;
-    ledger_steps <= {ledger_steps[4:0], grant || spend || spend_drop || writeoff_apply || free_all
-                                        || credit_multiple_q != 6'sd0 || limit_load};
-    if (rst || !engine_empty)
-      quiet_cycles <= '0;
-    else if (quiet_cycles != 5'(QUIET_CYCLES))
-      quiet_cycles <= quiet_cycles + 5'd1;
-  end
-
-  // Arm the reset a cycle ahead, so that grants are held back by a
-  // register, and drop it if the ledger stepped in that cycle. The target
-  // compare is a cycle older still, which the quiet ledger allows. A reset
-  // holds the next grant back as a grant does, until the room flag has
-  // seen the new count. A frame dispatched in the cycle before or taking
-  // its entry now also drops it, because its charge is loaded from the
-  // charge in effect, which the reset may change. So does a limit that
-  // changes now, to avoid putting in effect the value it replaces.
-  assign resync = resync_armed && !ledger_steps[0] && !dispatched && !entry_valid && !limit_load;
 
   // Flag a walked header longer than the limit in effect
   always_ff @(posedge clk) begin

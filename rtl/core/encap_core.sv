@@ -5,7 +5,7 @@ module encap_core
 #(
   parameter int VARIANT         = VARIANT_OVERLAY,
   parameter int MAX_DEPTH       = 6,
-  parameter int ADMISSION_LIMIT = 191
+  parameter int UNLOADED_WORDS = 103
 ) (
   // build figures for the ID register
   output logic [7:0]             id_variant,
@@ -29,17 +29,16 @@ module encap_core
   input  logic [16:0]            ingress_sofs,
 
   // admission
-  input  logic [15:0]            sent_count,
   input  logic [16:0]            frames_sent,
   input  logic [16:0]            frames_fenced,
   input  logic                   egress_quiet,
+  input  logic                   egress_paused,
   output logic [3:0]             grant_next,
   output logic                   grant_clear,
-  output logic [15:0]            owed_words,
+  output logic [17:0]            horizon,
   input  logic [9:0]             header_limit,
   output logic [9:0]             limit_in_effect,
   output logic                   header_over,
-  output logic                   limit_hold,
 
   // order FIFO, write side
   output logic                   order_valid,
@@ -110,13 +109,13 @@ module encap_core
   logic                  flush_now, flush_marker;
 
   dispatcher #(
-    .VARIANT(VARIANT), .MAX_DEPTH(MAX_DEPTH), .ADMISSION_LIMIT(ADMISSION_LIMIT),
+    .VARIANT(VARIANT), .MAX_DEPTH(MAX_DEPTH), .UNLOADED_WORDS(UNLOADED_WORDS),
     .GRANT_BITS(4), .USED_BITS(10)
   ) u_dispatcher (
     .clk, .rst(rst_dispatch),
     .in_valid, .in_ready, .in_data, .in_bytes, .in_sof, .in_eof, .in_error, .in_cause, .in_writeoff,
-    .ingress_held, .egress_held(egress_held[2]), .sent_count, .ingress_sofs, .egress_quiet,
-    .grant_next, .grant_clear, .owed_words, .header_limit, .limit_in_effect, .header_over, .limit_hold,
+    .ingress_held, .egress_held(egress_held[2]), .ingress_sofs, .egress_quiet, .egress_paused,
+    .grant_next, .grant_clear, .horizon, .header_limit, .limit_in_effect, .header_over,
     .desc_valid, .desc_ready, .desc,
     .pay_valid, .pay_room, .pay_data, .pay_bytes, .pay_last, .pay_error, .pay_cause, .pay_used,
     .walk_valid, .walk_length, .walk_dropped, .marker_pending,

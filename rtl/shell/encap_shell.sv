@@ -46,10 +46,10 @@ module encap_shell
   output logic              in_writeoff,
   output logic              ingress_held_core,
   output logic [16:0]       ingress_sofs_core,
-  output logic [15:0]       sent_core,
   output logic [16:0]       frames_sent_core,
   output logic [16:0]       frames_fenced_core,
   output logic              egress_quiet_core,
+  output logic              egress_paused_core,
   output logic              order_ready,
   output logic [2:0]        egress_held_core,
   output logic [1:0]        lane_ready,
@@ -86,8 +86,7 @@ module encap_shell
   input  logic [7:0]        id_depth,
   input  logic [9:0]        header_max,
   input  logic [9:0]        limit_in_effect,
-  input  logic              header_over,
-  input  logic              limit_hold
+  input  logic              header_over
 );
 
   localparam int INGRESS_THRESHOLD = 480;
@@ -238,14 +237,6 @@ module encap_shell
     .clk(clk_ingress), .rst(rst_ingress), .d(fc_in), .q(eg_fc_ingress)
   );
 
-  // Withdraw every credit while a new header limit waits, so that no credit
-  // granted at the old charge is still held when the new one takes effect
-  logic limit_hold_ingress;
-
-  sync_bit #(.RESET_VALUE(1'b1)) u_limit_hold_sync (
-    .clk(clk_ingress), .rst(rst_ingress), .d(limit_hold), .q(limit_hold_ingress)
-  );
-
   // Mark frames that reach the receiver while the egress crossings are held,
   // so that the dispatcher drops them whatever time their first entry arrives
   always_ff @(posedge clk_ingress or posedge rst_ingress)
@@ -263,8 +254,7 @@ module encap_shell
       withdraw_request <= 1'b1;
       pause_request    <= 1'b1;
     end else begin
-      withdraw_request <= !rx_locked || core_reset_ingress || egress_reset_ingress || egress_held_ingress
-                          || limit_hold_ingress;
+      withdraw_request <= !rx_locked || core_reset_ingress || egress_reset_ingress || egress_held_ingress;
       pause_request    <= ingress_full_ingress || eg_fc_ingress;
     end
 
@@ -305,20 +295,7 @@ module encap_shell
     .dst_clk(clk_ref), .dst_rst(rst_ref), .dst_count(uncharged_ref)
   );
 
-  // Egress words sent, counted for the owed-word credit. The constant top
-  // bit reads zero in the core while the crossing is held, so that the
-  // first sample after it is taken as a new start.
-  logic        sent_word;
-  logic [14:0] sent_egress;
-
-  always_ff @(posedge clk_egress or posedge rst_egress)
-    if (rst_egress)     sent_egress <= '0;
-    else if (sent_word) sent_egress <= sent_egress + 15'd1;
-
-  count_sync #(.WIDTH(16)) u_sent_sync (
-    .src_clk(clk_egress), .src_rst(rst_egress), .src_count({1'b1, sent_egress}),
-    .dst_clk(clk_core), .dst_rst(rst_count_read), .dst_count(sent_core)
-  );
+  logic sent_word;
 
   // Frames sent whole at the pins and good frames discarded at a fence, for
   // the flush count. Neither count is reset, and the constant top bit reads
@@ -483,15 +460,13 @@ module encap_shell
     else if (egress_pins_nibble[16] == CODE_ABORT ||
              egress_pins_nibble[16][3])              egress_frame_open <= 1'b0;
 
-  // Find egress quiet for the owed count's check, with nothing offered to
-  // the transmitter, no frame open at the pins, no word sent and no MAC
-  // hold for 32 cycles. The core adds its own side of the crossings.
+  // Find egress quiet for the flush count, with nothing offered to the
+  // transmitter, no frame open at the pins and no word sent for 32 cycles.
+  // A MAC hold alone does not break it, because nothing can then be sent
+  // that the other terms would miss. The core adds its own side of the
+  // crossings.
   logic [5:0] egress_idle_cycles;
-  logic       egress_quiet, egress_quiet_sync, fc_in_egress;
-
-  sync_bit #(.RESET_VALUE(1'b1)) u_fc_in_egress_sync (
-    .clk(clk_egress), .rst(rst_egress), .d(fc_in), .q(fc_in_egress)
-  );
+  logic       egress_quiet, egress_quiet_sync;
 
   // Register the merger's offer, which comes straight from its decision
   logic tx_offered;
@@ -504,7 +479,7 @@ module encap_shell
     if (rst_egress)
       egress_idle_cycles <= '0;
     else if (merge_order_valid || merge_lane_valid != 2'b00 || merge_busy || tx_offered || egress_frame_open
-             || sent_word || fc_in_egress)
+             || sent_word)
       egress_idle_cycles <= '0;
     else if (!egress_idle_cycles[5])
       egress_idle_cycles <= egress_idle_cycles + 6'd1;
@@ -512,6 +487,12 @@ module encap_shell
   assign egress_quiet = egress_idle_cycles[5];
 
   sync_bit u_egress_quiet_sync (.clk(clk_core), .rst(rst_core), .d(egress_quiet), .q(egress_quiet_sync));
+
+  // Tell the core while the MAC ASIC holds egress, so that the admission
+  // horizon stands still for that time
+  sync_bit #(.RESET_VALUE(1'b1)) u_eg_fc_core_sync (
+    .clk(clk_core), .rst(rst_core), .d(fc_in), .q(egress_paused_core)
+  );
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) egress_quiet_core <= 1'b0;

@@ -461,9 +461,12 @@ module tb_top #(
   always @(posedge dut.u_shell.clk_ingress)
     if (dut.u_shell.event_overflow) overflow_events++;
 
-  // Ledger figures of the build
-  localparam int CHARGE = VARIANT == 0 ? 8 : (MAX_DEPTH > 6 ? 66 : 57);
-  localparam int LIMIT  = VARIANT == 0 ? (MAX_DEPTH > 6 ? 178 : 185) : (MAX_DEPTH > 6 ? 175 : 182);
+  // Admission figures of the build: the credit charge at H_max, T_u and
+  // the latency budget in egress words, and the credits an idle engine holds
+  localparam int CHARGE   = VARIANT == 0 ? 8 : (MAX_DEPTH > 6 ? 66 : 57);
+  localparam int UNLOADED = VARIANT == 0 ? (MAX_DEPTH > 6 ? 107 : 100) : (MAX_DEPTH > 6 ? 110 : 103);
+  localparam int BUDGET   = 285;
+  localparam int IDLE_CREDITS = (BUDGET - UNLOADED) / CHARGE + 1 < 8 ? (BUDGET - UNLOADED) / CHARGE + 1 : 8;
   localparam real UNLOADED_NS = VARIANT == 0 ? (MAX_DEPTH > 6 ? 713.3 : 666.7)
                                              : (MAX_DEPTH > 6 ? 733.3 : 686.7);
 
@@ -900,25 +903,34 @@ module tb_top #(
     end
   endtask
 
+  // Wait for the admission horizon to run out, as it must with no frame
+  // in the engine; it falls by one word in every word time
+  task automatic wait_horizon(input real limit_ns, output bit ok);
+    real start;
+    start = $realtime;
+    while (dut.u_core.horizon != '0 && $realtime - start < limit_ns) #20;
+    ok = dut.u_core.horizon == '0;
+  endtask
+
   // Credit ledger once the engine is idle
-  // The owed count is dut.u_core.owed_words, and the credits the dispatcher
-  // counts as outstanding are dut.u_core.u_dispatcher.outstanding. With no
-  // frame in the engine the count must hold only the charges of those
-  // credits, and both sides of the link must count the same credits, apart
-  // from invented credits that the sender has not yet spent.
+  // The admission horizon is dut.u_core.horizon, and the credits the
+  // dispatcher counts as outstanding are dut.u_core.u_dispatcher.outstanding.
+  // With no frame in the engine the horizon must run out, and both sides of
+  // the link must count the same credits, apart from invented credits that
+  // the sender has not yet spent.
   task automatic check_ledger();
     logic [31:0] lost_read, uncharged_read;
-    int          owed, outstanding, unused, residual;
+    int          outstanding, unused, residual;
+    bit          ok;
 
     settle_credits();
-    owed        = int'(dut.u_core.owed_words);
+    wait_horizon(20000.0, ok);
     outstanding = int'(dut.u_core.u_dispatcher.outstanding);
     unused      = int'(dut.u_shell.u_credit_driver.unused);
-    check(owed == CHARGE * outstanding, "owed count back at zero with the engine idle",
-          $sformatf("owed_words %0d, %0d credits outstanding at %0d words each", owed, outstanding,
-                    CHARGE));
-    check(CHARGE * outstanding <= LIMIT && outstanding <= 8, "idle credits within the admission limit",
-          $sformatf("%0d credits of %0d words against L = %0d", outstanding, CHARGE, LIMIT));
+    check(ok, "admission horizon runs out with the engine idle",
+          $sformatf("horizon %0d thirds of a word", dut.u_core.horizon));
+    check(outstanding <= IDLE_CREDITS, "idle credits within the latency budget",
+          $sformatf("%0d credits of %0d words, at most %0d", outstanding, CHARGE, IDLE_CREDITS));
     residual = sender.phantom - uncharged_missing;
     check(residual >= 0 && outstanding + residual == sender.credits && unused + residual == sender.credits,
           "credit counts agree across the link",
@@ -1647,40 +1659,32 @@ module tb_top #(
     reg_read(EVENTS, value);
     check(!value[4], "EVENTS bit 4 cleared by writing 1", $sformatf("EVENTS %h", value));
 
-    // Raise the limit while eg_fc keeps the engine from being found empty
+    // Raise the limit while eg_fc holds egress
     receiver.stall_percent = 0;
     receiver.stall_force   = 1'b1;
     #2000;
     reg_write(HEADER_LIMIT, 32'(HEADER_MAX));
-    reg_read(HEADER_LIMIT, value);
-    check(value[31] && int'(value[9:0]) == HEADER_MAX && int'(value[25:16]) == limit,
-          "HEADER_LIMIT pending while eg_fc is asserted",
-          $sformatf("reads %h, %0d written and %0d in effect expected", value, HEADER_MAX, limit));
+    begin
+      realtime written, when;
+      written = $realtime;
+      poll_limit(2000.0, ok, value, when);
+      check(ok && int'(value[25:16]) == HEADER_MAX, "HEADER_LIMIT in effect within 2 us while eg_fc is asserted",
+            $sformatf("reads %h %0.2f us after the write", value, (when - written) / 1000.0));
+    end
     receiver.stall_force = 1'b0;
-    reg_poll(HEADER_LIMIT, 32'h0, 32'h8000_0000, 200, ok, value);
-    check(ok && int'(value[25:16]) == HEADER_MAX, "HEADER_LIMIT in effect once the engine is found empty",
-          $sformatf("reads %h", value));
 
     receiver.stall_percent = 20;
     release_frames(frame_total);
   endtask
 
-  // Limit in effect in the dispatcher, and any other value it takes while watched
+  // Limit in effect in the dispatcher, and the time it last changed
   wire [9:0] limit_now = dut.u_core.u_dispatcher.limit_in_effect;
-  bit        limit_watch   = 1'b0;
-  int        limit_watched = 0;
-  int        limit_strays  = 0;
-  int        limit_stray   = -1;
   realtime   limit_changed = 0.0;
   logic [9:0] limit_last   = '0;
 
   always @(posedge core_clock) begin
     if (limit_now != limit_last) limit_changed = $realtime;
     limit_last = limit_now;
-    if (limit_watch && int'(limit_now) != limit_watched) begin
-      if (limit_strays == 0) limit_stray = int'(limit_now);
-      limit_strays++;
-    end
   end
 
   // Compare the dispatcher's limit and the sender's idle credits with a limit
@@ -1689,12 +1693,12 @@ module tb_top #(
 
     settle_credits();
     charge   = (limit + 7) / 8 + 1;
-    expected = LIMIT / charge < 8 ? LIMIT / charge : 8;
+    expected = (BUDGET - UNLOADED) / charge + 1 < 8 ? (BUDGET - UNLOADED) / charge + 1 : 8;
     check(int'(limit_now) == limit, {name, ": limit in effect in the dispatcher"},
           $sformatf("%0d, %0d expected", limit_now, limit));
     check(sender.credits == expected, {name, ": idle credits at the limit in effect"},
-          $sformatf("sender holds %0d, min(8, floor(%0d / %0d)) = %0d", sender.credits, LIMIT,
-                    charge, expected));
+          $sformatf("sender holds %0d, min(8, floor((%0d - %0d) / %0d) + 1) = %0d", sender.credits, BUDGET,
+                    UNLOADED, charge, expected));
   endtask
 
   // Read HEADER_LIMIT once, which must show bit 31 or the limit really in effect
@@ -1830,9 +1834,9 @@ module tb_top #(
     reg_write(HEADER_LIMIT, 32'(HEADER_MAX));
     written = $realtime;
     sent    = sender.frames_sent;
-    poll_limit(20000.0, ok, value, when);
+    poll_limit(2000.0, ok, value, when);
     check(ok && int'(value[9:0]) == HEADER_MAX && int'(value[25:16]) == HEADER_MAX,
-          "raise under back-to-back traffic in effect within 20 us",
+          "raise under back-to-back traffic in effect within 2 us",
           $sformatf("reads %h %0.2f us after the write, dispatcher %s, frames %0d to %0d sent meanwhile",
                     value, (when - written) / 1000.0,
                     limit_changed > written ? $sformatf("changed %0.2f us after it", (limit_changed - written) / 1000.0)
@@ -1848,28 +1852,20 @@ module tb_top #(
     check_limit_held(HEADER_MAX, "after the raise under traffic");
     check_limit_read("after the raise under traffic");
 
-    // Mistaken lower write corrected while eg_fc keeps it pending
+    // Mistaken lower write corrected while eg_fc is asserted. Each value
+    // takes effect within a few core cycles, so the correction only has to
+    // win in the end.
     receiver.stall_force = 1'b1;
     #2000;
-    limit_watched = HEADER_MAX;
-    limit_strays  = 0;
-    limit_watch   = 1'b1;
     reg_write(HEADER_LIMIT, 32'(small_limit));
-    reg_read(HEADER_LIMIT, value);
-    check(value[31] && int'(value[9:0]) == small_limit && int'(value[25:16]) == HEADER_MAX,
-          "mistaken lower limit pending while eg_fc is asserted",
-          $sformatf("reads %h, %0d written and %0d in effect expected", value, small_limit,
-                    HEADER_MAX));
     reg_write(HEADER_LIMIT, 32'(HEADER_MAX));
+    written = $realtime;
+    poll_limit(2000.0, ok, value, when);
     receiver.stall_force = 1'b0;
-    poll_limit(100000.0, ok, value, when);
     check(ok && int'(value[9:0]) == HEADER_MAX && int'(value[25:16]) == HEADER_MAX,
-          "corrected write: HEADER_LIMIT settles at the correction", $sformatf("reads %h", value));
+          "corrected write: HEADER_LIMIT settles at the correction within 2 us",
+          $sformatf("reads %h %0.2f us after the write", value, (when - written) / 1000.0));
     check_limit_held(HEADER_MAX, "after the corrected write");
-    limit_watch = 1'b0;
-    check(limit_strays == 0, "superseded limit never in effect",
-          $sformatf("%0d core cycles with another limit in effect, first %0d", limit_strays,
-                    limit_stray));
     check_limit_read("after the corrected write");
     release_frames(phase_c);
     drain(100000.0, ok);
@@ -2003,8 +1999,8 @@ module tb_top #(
       while (!(sender.frames_begun == index + 1 && sender.in_frame) && sender.frames_begun <= index) #20;
       #(1500.0 + 900.0 * holds);
       quiet = 1'b0;
-      note($sformatf("stall_long: eg_fc held inside ingress frame %0d, %0d credits outstanding, sender holds %0d, owed count %0d",
-                     index, dut.u_core.u_dispatcher.outstanding, sender.credits, dut.u_core.owed_words));
+      note($sformatf("stall_long: eg_fc held inside ingress frame %0d, %0d credits outstanding, sender holds %0d, horizon %0d thirds",
+                     index, dut.u_core.u_dispatcher.outstanding, sender.credits, dut.u_core.horizon));
       receiver.stall_force = 1'b1;
       #20000;
       note($sformatf("stall_long: releasing eg_fc, ingress FIFO %0d entries (%0d at most), lane FIFOs %0d and %0d",
@@ -2023,7 +2019,6 @@ module tb_top #(
   task automatic run_reset_egress_loaded();
     logic [31:0] value;
     bit          ok;
-    int          owed, outstanding;
 
     receiver.stall_percent = 0;
     quiet = 1'b0;
@@ -2057,12 +2052,11 @@ module tb_top #(
     receiver.stall_force = 1'b0;
     mark_uncertain($realtime);
 
-    // Check the count once the frames begun before the reset have left
+    // Check the horizon once the frames begun before the reset have left
     drain(100000.0, ok);
-    owed        = int'(dut.u_core.owed_words);
-    outstanding = int'(dut.u_core.u_dispatcher.outstanding);
-    check(ok && owed == CHARGE * outstanding, "owed count back at zero after the egress reset",
-          $sformatf("owed_words %0d, %0d credits outstanding at %0d words", owed, outstanding, CHARGE));
+    if (ok) wait_horizon(20000.0, ok);
+    check(ok, "admission horizon runs out after the egress reset",
+          $sformatf("horizon %0d thirds of a word", dut.u_core.horizon));
     quiet = 1'b1;
     release_frames(frame_total);
   endtask
@@ -2293,7 +2287,6 @@ module tb_top #(
   // Resets that meet traffic
   // Each trial starts from an idle engine, sends a few frames, lands one
   // reset against them and is judged once the engine is idle again.
-  localparam int IDLE_CREDITS = LIMIT / CHARGE < 8 ? LIMIT / CHARGE : 8;
 
   int          trials;
   int          trial_number = 0;
@@ -2305,9 +2298,15 @@ module tb_top #(
   realtime     fc_rise_at = -1.0;
   int          sent_at_reset = -1;
 
+  // Count egress words since power-up, modulo 2^15, as the trials report them
+  int egress_words = 0;
+
+  always @(posedge dut.u_shell.clk_egress)
+    if (dut.u_shell.sent_word) egress_words = (egress_words + 1) % 32768;
+
   always @(posedge core_reset) begin
     core_rise     = $realtime;
-    sent_at_reset = int'(dut.u_shell.sent_egress);
+    sent_at_reset = egress_words;
   end
   always @(negedge core_reset) core_fall = $realtime;
   always @(posedge ing_fc) fc_rise_at = $realtime;
@@ -2381,8 +2380,8 @@ module tb_top #(
       #1000;
       read_drops(drops_before);
       check(sender.credits == IDLE_CREDITS, "idle credits before the first trial",
-            $sformatf("sender holds %0d, min(8, floor(%0d / %0d)) = %0d", sender.credits, LIMIT,
-                      CHARGE, IDLE_CREDITS));
+            $sformatf("sender holds %0d, min(8, floor((%0d - %0d) / %0d) + 1) = %0d", sender.credits, BUDGET,
+                      UNLOADED, CHARGE, IDLE_CREDITS));
     end
     reg_write(EVENTS, 32'h0000_000F);
     trial_first    = sender.frames_begun;
@@ -2492,12 +2491,10 @@ module tb_top #(
                                   name, trial_number),
             $sformatf("%0d such frames", after));
     check(sender.credits == IDLE_CREDITS && int'(dut.u_shell.u_credit_driver.unused) == IDLE_CREDITS
-          && int'(dut.u_core.u_dispatcher.outstanding) == IDLE_CREDITS
-          && int'(dut.u_core.owed_words) == CHARGE * IDLE_CREDITS,
+          && int'(dut.u_core.u_dispatcher.outstanding) == IDLE_CREDITS,
           $sformatf("%s trial %0d: idle engine back at %0d credits", name, trial_number, IDLE_CREDITS),
-          $sformatf("sender holds %0d, credit driver counts %0d unused, dispatcher %0d outstanding, owed_words %0d against %0d",
-                    sender.credits, dut.u_shell.u_credit_driver.unused,
-                    dut.u_core.u_dispatcher.outstanding, dut.u_core.owed_words, CHARGE * IDLE_CREDITS));
+          $sformatf("sender holds %0d, credit driver counts %0d unused, dispatcher %0d outstanding",
+                    sender.credits, dut.u_shell.u_credit_driver.unused, dut.u_core.u_dispatcher.outstanding));
     check(events[3] == (lost + other > 0 || drops_after[7] != drops_before[7]),
           $sformatf("%s trial %0d: EVENTS bit 3 only with a drop", name, trial_number),
           $sformatf("EVENTS %h, %0d frames lost", events, lost));
