@@ -72,7 +72,7 @@ module encap_top
   logic                  ecc_corrected, ecc_uncorrectable, scrub_corrected;
   logic [7:0]            id_variant, id_depth;
   logic [9:0]            header_max, header_limit, limit_in_effect;
-  logic                  header_over;
+  logic                  header_over, recall;
 
   // Pins with both directions
   logic [35:0] sram_dq_out, sram_dq_release, sram_dq_in;
@@ -104,7 +104,7 @@ module encap_top
     .scrub_enable_core,
     .cnt_valid, .cnt_set, .cnt_in_bytes, .cnt_out_bytes,
     .drop_valid, .drop_cause, .ecc_corrected, .ecc_uncorrectable, .scrub_corrected,
-    .id_variant, .id_depth, .header_max, .header_limit, .limit_in_effect, .header_over
+    .id_variant, .id_depth, .header_max, .header_limit, .limit_in_effect, .header_over, .recall
   );
 
   // Core
@@ -117,7 +117,7 @@ module encap_top
     .ingress_held(ingress_held_core), .ingress_sofs(ingress_sofs_core),
     .frames_sent(frames_sent_core), .frames_fenced(frames_fenced_core),
     .egress_quiet(egress_quiet_core), .egress_paused(egress_paused_core), .grant_next, .grant_clear, .horizon,
-    .header_limit, .limit_in_effect, .header_over,
+    .header_limit, .limit_in_effect, .header_over, .recall,
     .order_valid, .order_ready, .order_data, .egress_held(egress_held_core),
     .lane_valid, .lane_ready, .lane_kind, .lane_data, .lane_bytes, .lane_sof, .lane_eof, .lane_error,
     .table_valid, .table_ready, .table_pointer, .table_data, .table_inject, .table_done,

@@ -61,8 +61,8 @@ DROP_NAMES = {
 # Ingress admission by frame-start credits (specification, D7, D9 and D10)
 CREDITS_MAX = 8
 LATENCY_WORDS = 300
-UNLOADED_WORDS = {(VARIANT_LABEL, 6): 91, (VARIANT_LABEL, 7): 97,
-                  (VARIANT_OVERLAY, 6): 94, (VARIANT_OVERLAY, 7): 100}
+UNLOADED_WORDS = {(VARIANT_LABEL, 6): 100, (VARIANT_LABEL, 7): 107,
+                  (VARIANT_OVERLAY, 6): 103, (VARIANT_OVERLAY, 7): 110}
 
 # Counter words are 36 bits wide
 COUNTER_MASK = (1 << 36) - 1
@@ -97,11 +97,12 @@ def credit_charge(variant, max_depth):
     return -(-header_max(variant, max_depth) // EGRESS_WORD_BYTES) + 1
 
 
-def admission_limit(variant, max_depth):
-    """Owed words up to which a credit may be granted, 2 us less T_u, 12 unread and 3 spare."""
+def latency_budget(variant, max_depth):
+    """Words of credit charges that may stand on T_u, 2 us less 12 unread and 3 spare."""
     return LATENCY_WORDS - UNLOADED_WORDS[(variant_number(variant), check_max_depth(max_depth))] - 15
 
 
 def idle_credits(variant, max_depth):
-    """Credits outstanding once an engine with nothing owed has granted all it may."""
-    return min(CREDITS_MAX, admission_limit(variant, max_depth) // credit_charge(variant, max_depth))
+    """Credits outstanding once an idle engine has granted all it may: a credit is granted
+    while the charges of those already outstanding fit the budget."""
+    return min(CREDITS_MAX, latency_budget(variant, max_depth) // credit_charge(variant, max_depth) + 1)

@@ -5,7 +5,7 @@ import random
 import pytest
 
 from encap.const import (DROP_CRC, DROP_DEPTH, DROP_ECC, DROP_FLUSH, DROP_LENGTH, DROP_MISMATCH,
-                         DROP_NONE, DROP_POINTER, admission_limit, credit_charge, idle_credits)
+                         DROP_NONE, DROP_POINTER, latency_budget, credit_charge, idle_credits)
 from encap.descriptor import Descriptor
 from encap.entries import LabelEntry, make_pointer
 from encap.headers import build_header
@@ -190,10 +190,10 @@ def test_sender_faults_set_the_credit_registers():
         Engine("label", 6, table).process([frame(head, flags=FLAG_UNCHARGED)], SenderFaults())
 
 
-@pytest.mark.parametrize("variant, max_depth, charge, limit, idle", [
-    ("label", 6, 8, 194, 8), ("label", 7, 8, 188, 8),
-    ("overlay", 6, 57, 191, 3), ("overlay", 7, 66, 185, 2)])
-def test_credit_figures(variant, max_depth, charge, limit, idle):
+@pytest.mark.parametrize("variant, max_depth, charge, budget, idle", [
+    ("label", 6, 8, 185, 8), ("label", 7, 8, 178, 8),
+    ("overlay", 6, 57, 182, 4), ("overlay", 7, 66, 175, 3)])
+def test_credit_figures(variant, max_depth, charge, budget, idle):
     assert credit_charge(variant, max_depth) == charge
-    assert admission_limit(variant, max_depth) == limit
+    assert latency_budget(variant, max_depth) == budget
     assert idle_credits(variant, max_depth) == idle

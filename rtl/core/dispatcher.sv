@@ -37,6 +37,7 @@ module dispatcher
   input  logic [9:0]                 header_limit,
   output logic [9:0]                 limit_in_effect,
   output logic                       header_over,
+  output logic                       recall,
 
   // descriptors to the prefetch engines
   output logic [1:0]                 desc_valid,
@@ -690,7 +691,11 @@ module dispatcher
 
   // Charge figures of the header limit, requested and in effect
   logic [9:0]            limit_requested;
+  logic [9:0]            limit_priced;
   logic                  limit_load;
+  logic                  limit_raise;
+  logic                  recall_wait;
+  logic [4:0]            recall_timer;
   logic [1:0]            limit_age;
   logic                  limit_hold;
   logic                  limit_apply;
@@ -716,7 +721,8 @@ module dispatcher
 
   // Work out the figures of a requested limit over four cycles
   assign limit_load  = header_limit != limit_requested;
-  assign limit_apply = limit_age == 2'd3 && !limit_load && limit_requested != limit_in_effect;
+  assign limit_apply = limit_age == 2'd3 && !limit_load && limit_requested != limit_priced;
+  assign limit_raise = charge_requested > charge;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -735,22 +741,54 @@ module dispatcher
       limit_age <= limit_load ? 2'd0 : limit_age == 2'd3 ? 2'd3 : limit_age + 2'd1;
     end
 
-  // Put a new limit in effect once its figures are worked out. A frame
-  // keeps the figures of its dispatch, so the limit need not wait for the
-  // engine to empty.
+  // Price frames and credits at a new limit once its figures are worked
+  // out. A frame keeps the figures of its dispatch, so the limit need not
+  // wait for the engine to empty.
+  always_ff @(posedge clk)
+    if (rst) begin
+      limit_priced <= 10'(HEADER_MAX);
+      charge       <= 7'(FIRST_CHARGE);
+      for (int k = 0; k < CREDITS_MAX + 2; k++)
+        credit_table[k] <= 11'(3 * k * FIRST_CHARGE);
+      step_offset  <= 16'(15 - 8 * FIRST_CHARGE);
+    end else if (limit_apply) begin
+      limit_priced <= limit_requested;
+      charge       <= charge_requested;
+      for (int k = 0; k < CREDITS_MAX + 2; k++)
+        credit_table[k] <= times_requested[k];
+      step_offset  <= 16'sd15 - 16'({charge_requested, 3'b000});
+    end
+
+  // Recall the credits outstanding at a raise. The sender may spend them
+  // on any chain once the host sees the raise in effect, but they were
+  // granted at the lower charge, so the raise shows in effect only once
+  // every one of them is spent or written off. The recall is a short
+  // withdraw, which the credit driver stretches to its full length, so a
+  // frame that the sender holds on it still ends.
+  localparam int RECALL_CYCLES = 16;
+
   always_ff @(posedge clk)
     if (rst) begin
       limit_in_effect <= 10'(HEADER_MAX);
-      charge          <= 7'(FIRST_CHARGE);
-      for (int k = 0; k < CREDITS_MAX + 2; k++)
-        credit_table[k] <= 11'(3 * k * FIRST_CHARGE);
-      step_offset     <= 16'(15 - 8 * FIRST_CHARGE);
-    end else if (limit_apply) begin
-      limit_in_effect <= limit_requested;
-      charge          <= charge_requested;
-      for (int k = 0; k < CREDITS_MAX + 2; k++)
-        credit_table[k] <= times_requested[k];
-      step_offset     <= 16'sd15 - 16'({charge_requested, 3'b000});
+      recall_wait     <= 1'b0;
+      recall_timer    <= '0;
+      recall          <= 1'b0;
+    end else begin
+      if (limit_apply && limit_raise && (outstanding != 4'd0 || recall_wait)) begin
+        recall_wait  <= 1'b1;
+        recall_timer <= 5'(RECALL_CYCLES);
+      end else if (recall_timer != 5'd0) begin
+        recall_timer <= recall_timer - 5'd1;
+      end
+
+      if (limit_apply && !recall_wait && !(limit_raise && outstanding != 4'd0))
+        limit_in_effect <= limit_requested;
+      else if (recall_wait && recall_timer == 5'd0 && outstanding == 4'd0 && !limit_apply) begin
+        limit_in_effect <= limit_priced;
+        recall_wait     <= 1'b0;
+      end
+
+      recall <= recall_timer != 5'd0;
     end
 
   assign spend      = spend_dispatch || spend_drop;
@@ -1121,7 +1159,7 @@ module dispatcher
         charge_payload      <= '0;
         current_known       <= 1'b0;
         current_dropped     <= 1'b0;
-        current_limit       <= limit_in_effect;
+        current_limit       <= limit_priced;
         current_step_offset <= step_offset;
         queue_tail[choice]  <= queue_tail[choice] + 1'b1;
       end
@@ -1289,7 +1327,7 @@ module dispatcher
     logic over;
     over = 1'b0;
     for (int l = 0; l < 2; l++)
-      if (report[l] && !walk_dropped[l] && walk_length[l] > limit_in_effect)
+      if (report[l] && !walk_dropped[l] && walk_length[l] > limit_priced)
         over = 1'b1;
     header_over <= !rst && over;
   end

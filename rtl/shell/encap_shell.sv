@@ -86,7 +86,8 @@ module encap_shell
   input  logic [7:0]        id_depth,
   input  logic [9:0]        header_max,
   input  logic [9:0]        limit_in_effect,
-  input  logic              header_over
+  input  logic              header_over,
+  input  logic              recall
 );
 
   localparam int INGRESS_THRESHOLD = 480;
@@ -237,6 +238,14 @@ module encap_shell
     .clk(clk_ingress), .rst(rst_ingress), .d(fc_in), .q(eg_fc_ingress)
   );
 
+  // Withdraw every credit when the core recalls them at a raise of the
+  // header limit. The credit driver stretches the request to a full withdraw.
+  logic recall_ingress;
+
+  sync_bit #(.RESET_VALUE(1'b1)) u_recall_sync (
+    .clk(clk_ingress), .rst(rst_ingress), .d(recall), .q(recall_ingress)
+  );
+
   // Mark frames that reach the receiver while the egress crossings are held,
   // so that the dispatcher drops them whatever time their first entry arrives
   always_ff @(posedge clk_ingress or posedge rst_ingress)
@@ -254,7 +263,8 @@ module encap_shell
       withdraw_request <= 1'b1;
       pause_request    <= 1'b1;
     end else begin
-      withdraw_request <= !rx_locked || core_reset_ingress || egress_reset_ingress || egress_held_ingress;
+      withdraw_request <= !rx_locked || core_reset_ingress || egress_reset_ingress || egress_held_ingress
+                          || recall_ingress;
       pause_request    <= ingress_full_ingress || eg_fc_ingress;
     end
 
