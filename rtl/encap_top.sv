@@ -46,6 +46,7 @@ module encap_top
   logic                  in_writeoff;
   logic                  ingress_held_core;
   logic [16:0]           ingress_sofs_core;
+  logic [10:0]           ingress_entries_core;
   logic [16:0]           frames_sent_core, frames_fenced_core;
   logic                  egress_quiet_core, egress_paused_core;
   logic [3:0]            grant_next;
@@ -96,7 +97,7 @@ module encap_top
     .qspi_sck, .qspi_cs_n, .qspi_in, .qspi_out, .qspi_release, .host_irq_n,
     .clk_core, .rst_core,
     .in_valid, .in_ready, .in_data, .in_bytes, .in_sof, .in_eof, .in_error, .in_cause, .in_writeoff,
-    .ingress_held_core, .ingress_sofs_core,
+    .ingress_held_core, .ingress_sofs_core, .ingress_entries_core,
     .frames_sent_core, .frames_fenced_core, .egress_quiet_core, .egress_paused_core, .grant_next, .grant_clear,
     .order_valid, .order_ready, .order_data, .egress_held_core,
     .lane_valid, .lane_ready, .lane_kind, .lane_data, .lane_bytes, .lane_sof, .lane_eof, .lane_error,
@@ -114,7 +115,7 @@ module encap_top
     .id_variant, .id_depth, .header_max,
     .clk(clk_core), .rst(rst_core),
     .in_valid, .in_ready, .in_data, .in_bytes, .in_sof, .in_eof, .in_error, .in_cause, .in_writeoff,
-    .ingress_held(ingress_held_core), .ingress_sofs(ingress_sofs_core),
+    .ingress_held(ingress_held_core), .ingress_sofs(ingress_sofs_core), .ingress_entries(ingress_entries_core),
     .frames_sent(frames_sent_core), .frames_fenced(frames_fenced_core),
     .egress_quiet(egress_quiet_core), .egress_paused(egress_paused_core), .grant_next, .grant_clear, .horizon,
     .header_limit, .limit_in_effect, .header_over, .recall,

@@ -29,6 +29,7 @@ module dispatcher
   input  logic                       ingress_held,
   input  logic                       egress_held,
   input  logic [16:0]                ingress_sofs,
+  input  logic [10:0]                ingress_entries,
   input  logic                       egress_quiet,
   input  logic                       egress_paused,
   output logic [GRANT_BITS-1:0]      grant_next,
@@ -362,7 +363,7 @@ module dispatcher
     used_equal <= pay_used[1] == pay_used[0];
   end
 
-  assign eligible = ~queue_full;
+  assign eligible = ~queue_full & ~desc_pending;
 
   // Register the choice, so that it is ready before the decision. It lags
   // the queue levels and the last lane by a cycle, and the decision checks
@@ -764,21 +765,31 @@ module dispatcher
   // granted at the lower charge, so the raise shows in effect only once
   // every one of them is spent or written off. The recall is a short
   // withdraw, which the credit driver stretches to its full length, so a
-  // frame that the sender holds on it still ends.
+  // frame that the sender holds on it still ends. Grants that the driver
+  // had not yet sent as pulses reach the sender after the withdraw, so the
+  // recall repeats every RECALL_GAP cycles until none is left.
   localparam int RECALL_CYCLES = 16;
+  localparam int RECALL_GAP    = 255;
+
+  logic [7:0] recall_gap;
 
   always_ff @(posedge clk)
     if (rst) begin
       limit_in_effect <= 10'(HEADER_MAX);
       recall_wait     <= 1'b0;
       recall_timer    <= '0;
+      recall_gap      <= '0;
       recall          <= 1'b0;
     end else begin
-      if (limit_apply && limit_raise && (outstanding != 4'd0 || recall_wait)) begin
+      if ((limit_apply && limit_raise && (outstanding != 4'd0 || recall_wait))
+          || (recall_wait && recall_gap == 8'(RECALL_GAP))) begin
         recall_wait  <= 1'b1;
         recall_timer <= 5'(RECALL_CYCLES);
-      end else if (recall_timer != 5'd0) begin
-        recall_timer <= recall_timer - 5'd1;
+        recall_gap   <= '0;
+      end else begin
+        if (recall_timer != 5'd0)
+          recall_timer <= recall_timer - 5'd1;
+        recall_gap <= recall_wait && recall_timer == 5'd0 ? recall_gap + 8'd1 : 8'd0;
       end
 
       if (limit_apply && !recall_wait && !(limit_raise && outstanding != 4'd0))
@@ -820,10 +831,35 @@ module dispatcher
   always_ff @(posedge clk)
     limit_hold <= !rst && header_limit != limit_in_effect;
 
+  // Charge the entries waiting in the ingress FIFO, 12 bytes each, at five
+  // thirds of a word. The count of entries written takes no reset, so its
+  // first sample after a crossing reset sets the count of entries read.
+  logic [9:0]  entries_read;
+  logic        entries_stale;
+  logic [9:0]  entries_waiting;
+  logic [11:0] waiting_thirds;
+
+  assign entries_waiting = ingress_entries[9:0] - entries_read;
+
+  always_ff @(posedge clk) begin
+    if (rst || ingress_held)
+      entries_stale <= 1'b1;
+    else if (ingress_entries[10])
+      entries_stale <= 1'b0;
+
+    if (entries_stale && !rst && !ingress_held && ingress_entries[10])
+      entries_read <= ingress_entries[9:0];
+    else if (take_entry || take_writeoff)
+      entries_read <= entries_read + 10'd1;
+
+    waiting_thirds <= entries_stale ? 12'd0
+                      : entries_waiting > 10'd512 ? 12'd2560 : {entries_waiting, 2'b00} + 12'(entries_waiting);
+  end
+
   always_ff @(posedge clk) begin
     grant_count   <= grant_next;
     credit_thirds <= priced > 4'(CREDITS_MAX + 1) ? 11'h7ff : credit_table[priced];
-    grant_room    <= 19'(horizon) + 19'(credit_thirds) <= 19'(BUDGET_THIRDS);
+    grant_room    <= 19'(horizon) + 19'(credit_thirds) + 19'(waiting_thirds) <= 19'(BUDGET_THIRDS);
     credits_fit   <= credit_thirds <= 11'(BUDGET_THIRDS - UNLOADED_THIRDS);
     if (rst) begin
       spend_dispatch <= 1'b0;

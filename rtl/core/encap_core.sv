@@ -27,6 +27,7 @@ module encap_core
   input  logic                   in_writeoff,
   input  logic                   ingress_held,
   input  logic [16:0]            ingress_sofs,
+  input  logic [10:0]            ingress_entries,
 
   // admission
   input  logic [16:0]            frames_sent,
@@ -115,7 +116,7 @@ module encap_core
   ) u_dispatcher (
     .clk, .rst(rst_dispatch),
     .in_valid, .in_ready, .in_data, .in_bytes, .in_sof, .in_eof, .in_error, .in_cause, .in_writeoff,
-    .ingress_held, .egress_held(egress_held[2]), .ingress_sofs, .egress_quiet, .egress_paused,
+    .ingress_held, .egress_held(egress_held[2]), .ingress_sofs, .ingress_entries, .egress_quiet, .egress_paused,
     .grant_next, .grant_clear, .horizon, .header_limit, .limit_in_effect, .header_over, .recall,
     .desc_valid, .desc_ready, .desc,
     .pay_valid, .pay_room, .pay_data, .pay_bytes, .pay_last, .pay_error, .pay_cause, .pay_used,

@@ -46,6 +46,7 @@ module encap_shell
   output logic              in_writeoff,
   output logic              ingress_held_core,
   output logic [16:0]       ingress_sofs_core,
+  output logic [10:0]       ingress_entries_core,
   output logic [16:0]       frames_sent_core,
   output logic [16:0]       frames_fenced_core,
   output logic              egress_quiet_core,
@@ -192,6 +193,21 @@ module encap_shell
   count_sync #(.WIDTH(17)) u_ingress_sofs_sync (
     .src_clk(clk_ingress), .src_rst(rst_ingress), .src_count({1'b1, ingress_sofs}),
     .dst_clk(clk_core), .dst_rst(rst_count_read), .dst_count(ingress_sofs_core)
+  );
+
+  // Count the entries written, so that the core can charge the payload
+  // still waiting in the FIFO. Like the frame starts, the count takes no
+  // reset and reads as not valid in the core while the crossing is held.
+  logic [9:0] ingress_entries;
+
+  initial ingress_entries = '0;
+
+  always_ff @(posedge clk_ingress)
+    ingress_entries <= ingress_entries + 10'(rx_write);
+
+  count_sync #(.WIDTH(11)) u_ingress_entries_sync (
+    .src_clk(clk_ingress), .src_rst(rst_ingress), .src_count({1'b1, ingress_entries}),
+    .dst_clk(clk_core), .dst_rst(rst_count_read), .dst_count(ingress_entries_core)
   );
 
   // Register the fill, then test it for room and for the threshold
