@@ -138,8 +138,9 @@ Ingress flow control
 
   From the 36th high sample the sender clears its credits. The engine
   withdraws every credit while the receiver is out of lock or the
-  ingress, core or egress domain is in reset, and whenever a pause lasts
-  32 words or more. It pauses while the ingress FIFO is above its
+  ingress, core or egress domain is in reset, whenever a pause lasts
+  32 words or more, and when it recalls credits at a raise of
+  ``HEADER_LIMIT``. It pauses while the ingress FIFO is above its
   threshold and while ``eg_fc`` is high.
 
   Outside a frame the sender sends IDLE while it holds at least one
@@ -421,7 +422,7 @@ ends the open frame with ABORT.
 
 Insertion shifter to dispatcher, per lane (core clock):
 ``walk_length_valid`` with ``walk_length`` (10, H) and ``walk_dropped``
-when the packet's info is taken, for the owed-word correction, and
+when the packet's info is taken, for the admission horizon's correction, and
 ``marker_pending`` while the lane owes a flush marker. The dispatcher
 drives ``flush_marker`` to both lanes when a fence needs their markers.
 
@@ -609,20 +610,19 @@ The reset value of ``HEADER_LIMIT`` is the build's H_max (label 50 at
 depth 6 and 54 at depth 7, overlay 444 and 518). The core always works
 towards the last value written. Until that value is in effect, bit 31
 reads 1, 25:16 give the limit in effect before it, and no ingress credit
-is granted. The engine therefore drains, and the value takes effect when
-the engine is found empty (specification, D9). A value written while an
-earlier one is pending replaces it, and the earlier one does not take
-effect unless the engine was found empty before the new value reached
-the core (Engine interface, section Requests that meet). A core reset keeps the written value. The limit in effect
-returns to H_max during the reset, and bit 31 reads 1 until the written
-value is in effect again. A walk whose header is longer than the limit
-in effect sets ``EVENTS`` bit 4.
+is granted. A lower value is in effect within five core cycles of
+reaching the core. A raise recalls the credits granted at the lower
+limit and is in effect once none of them is left, about 1 µs after the
+write under 64-byte traffic (specification, D9). A value written while
+an earlier one is pending replaces it (Engine interface, section
+Requests that meet). A core reset keeps the written value. The limit in
+effect returns to H_max during the reset, and bit 31 reads 1 until the
+written value is in effect again. A walk whose header is longer than the
+limit in effect sets ``EVENTS`` bit 4.
 
 To raise the limit, you write the new value and poll until bit 31 reads
 0, and only then link chains with larger headers. To lower it, you first
-unlink the chains with larger headers, then write the new value. Each
-change holds the ingress credits until the frames already granted have
-left the engine (specification, D9).
+unlink the chains with larger headers, then write the new value.
 
 Flush and resets
 ----------------
@@ -671,14 +671,16 @@ a two-flop synchronizer (assertion and release both synchronized), so
 that no part of a running domain is reset asynchronously. The writer
 shows full and the reader empty while either side is in reset.
 
-Ingress admission. The dispatcher in the core domain keeps the count of
-owed egress words and the number of credits outstanding. It grants a
-credit when the count plus the credit charge Q stays at or below the
-admission limit L and fewer than 8 credits are outstanding, adds Q to
-the count and steps a gray grant count that crosses into the ingress
-domain. The specification derives Q and L (D9 and D10). Q follows the
-header limit in effect, which is H_max until you write a smaller one to
-``HEADER_LIMIT``. The credit
+Ingress admission. The dispatcher in the core domain keeps the
+admission horizon of the frames it has dispatched, the number of
+credits outstanding and the number of ingress FIFO entries waiting. It
+grants a credit while the horizon, or T_u where that is longer, plus the
+charge Q of every credit outstanding and the words waiting in the FIFO
+stays within the latency budget, and fewer than 8 credits are
+outstanding, and steps a gray grant count that crosses into the ingress
+domain. The specification derives the horizon, Q and the budget (D9 and
+D10). Q follows the header limit in effect, which is H_max until you
+write a smaller one to ``HEADER_LIMIT``. The credit
 driver in the ingress domain sends one pulse on ``ing_fc`` for each step
 of the grant count, and keeps its own count of unused credits: pulses
 sent, less SOFs received, less credits written off.
@@ -693,7 +695,7 @@ unused credit was never charged. The receiver drops that frame
 whole, writes nothing of it into the ingress FIFO and counts it in
 ``UNCHARGED_FRAMES``. Each frame written into the ingress FIFO spends
 one outstanding credit at the dispatcher, at its dispatch or at its
-drop, and its charge becomes the frame's. The dispatcher acts on a
+drop, and a dispatched frame's charge goes into the horizon. The dispatcher acts on a
 write-off entry when it reads it.
 
 An IDLE_EMPTY word is conclusive when it is decoded outside a frame, at
@@ -703,8 +705,8 @@ unused credits at a conclusive IDLE_EMPTY, the sender has lost them (a
 pulse lost on the pair) or cleared them (a withdraw). The driver then
 writes a write-off entry into the ingress FIFO, in order with the frames,
 that carries n and whether a withdraw caused it, and sets its unused
-count to zero. The dispatcher frees n x Q words of the count and
-subtracts n from the credits outstanding. Write-offs that no withdraw
+count to zero. The dispatcher subtracts n from the credits
+outstanding. Write-offs that no withdraw
 caused are counted in ``CREDITS_LOST``. A pulse made on the pair by a bit
 error gives the sender a credit that the engine does not count, so the
 next SOF beyond the engine's count is dropped as uncharged. A frame that
@@ -713,8 +715,8 @@ ingress FIFO ahead of the IDLE_EMPTY that acknowledges the withdraw,
 and so is still charged.
 
 A reset of either side of the ingress FIFO resets the grant count and
-the driver's counts with it, and the dispatcher frees the charges of all
-its outstanding credits. ``ing_fc`` withdraws every credit from the
+the driver's counts with it, and the dispatcher clears its count of
+credits outstanding. ``ing_fc`` withdraws every credit from the
 start of the reset. A frame that the sender began on an old credit then
 arrives either while the receiver or the ingress FIFO is in reset, and
 is discarded with the reset, or after it, when the driver counts no
@@ -736,7 +738,7 @@ outstanding.
 
 While the egress crossings are held for an egress reset, the dispatcher
 reads every frame that reaches it from the ingress FIFO and drops it
-whole under ``DROP_FLUSH``, freeing its charge, so that no frame waits in
+whole under ``DROP_FLUSH``, so that no frame waits in
 the engine through the reset. The receiver marks the first entry of a
 frame whose SOF it decodes while the egress crossings are held or the
 egress domain is in reset with a flush cause and no end, and the

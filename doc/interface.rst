@@ -725,23 +725,26 @@ gives the outcome, or says that the order is free.
    * - ``EVENTS`` write-one-to-clear and a new event in the same cycle
      - The event wins and the bit stays set.
    * - ``HEADER_LIMIT`` written while an earlier value is pending
-     - Bits 9:0 read the new value at once. The new value replaces the
-       earlier one in the core at most 0.4 µs after the write, and from
-       then on the earlier one never takes effect. The earlier one takes
-       effect only if the engine is found empty before that. Bit 31 reads
-       1 until the last value written is in effect.
+     - Bits 9:0 read the new value at once. The core works towards the
+       last value that reaches it, at most 0.4 µs after the write. A value
+       replaced within the five core cycles in which the core prices it
+       never takes effect. A lower value that was priced is in effect at
+       once, and a raise once the credits granted before it are spent or
+       written off. Bit 31 reads 1 until the last value written is in
+       effect.
    * - ``HEADER_LIMIT`` written while the core is in reset, or just before it
      - The value is kept and sent to the core once it is out of reset,
-       even if it equals the limit that bits 25:16 read. No credit is
-       granted until it is in effect, which it is when the engine is
-       first found empty. Bit 31 reads 1 from the reset until then.
-   * - Frames arriving while a new ``HEADER_LIMIT`` is pending
-     - Charged at the old limit. While the new limit is pending no
-       credit is granted and ``ing_fc`` withdraws every credit the
-       sender holds, so the sender starts no new frame and the engine
-       drains. The new limit takes effect when the engine
-       is found empty, at the edge that sets the count to the new charge
-       of every credit outstanding.
+       even if it equals the limit that bits 25:16 read. It is lower than
+       the H_max that the reset puts in effect, so it is in effect within
+       five core cycles of reaching the core. No credit is granted until
+       then. Bit 31 reads 1 from the reset until then.
+   * - Frames arriving while a new ``HEADER_LIMIT`` is priced
+     - A frame is charged at the limit priced at its dispatch and keeps
+       that charge. At a raise no credit is granted and ``ing_fc``
+       withdraws every credit the sender holds, for a full withdraw and
+       again every 2.8 µs while credits granted at the lower limit are
+       outstanding. A frame under way ends after each withdraw. The raise
+       is in effect once none of those credits is left.
    * - Host read of an event counter while it counts
      - Returns a value at most 0.5 µs old, never a torn value.
    * - ``INGRESS_DELAY`` written while the ingress domain runs

@@ -26,10 +26,10 @@ One SystemVerilog source builds both variants. The top module
 Parameter       Values               Effect
 ==============  ===================  ==============================================
 ``VARIANT``     0 label, 1 overlay   layer format built by the assemblers, largest
-                                     header, credit charge and admission limit
+                                     header, credit charge and T_u
 ``MAX_DEPTH``   6, 7                 entries a walk may read (7 after the first
                                      release), largest header, credit charge and
-                                     admission limit
+                                     T_u
 ==============  ===================  ==============================================
 
 The label variant builds Ethernet with up to two 802.1Q tags, one MPLS
@@ -60,7 +60,7 @@ without per-tunnel state.
    * - Ingress FIFO
      - 1
      - ingress to core
-   * - Dispatcher and owed-word counter
+   * - Dispatcher and admission horizon
      - 1
      - core, 90 MHz
    * - Chain prefetch engine
@@ -400,126 +400,138 @@ A testbench must measure the unloaded latency at or below T_u in every
 build it runs. A lower measured figure leaves the limits below safe, and
 a higher one voids them.
 
-**D8. Which latency bound holds.** Let W be the egress words owed ahead
-of frame X when its SOF reaches the pins, charged or not yet charged.
-The bound
+**D8. Which latency bound holds.** Egress sends frames in the order of
+their SOFs. Let t_Y be the time at which the SOF of frame Y reaches the
+ingress pins. Every frame is ready at egress no later than t_Y + T_u,
+and from then on egress sends a word in every word time unless a frame
+ahead of it is not ready yet. With W_Y the egress words of Y and of every
+frame behind Y and ahead of X, the latency of X is therefore bounded by
 
-    latency(X) <= T_u + W / f
+    latency(X) <= max over Y of (t_Y + T_u + W_Y / f) - t_X
 
-holds at any load. Every word time after X's SOF either sends one of
-the W words or waits for a frame ahead that is still in its own
-pipeline, and all of those waits fall inside X's own T_u. The tempting
-form max(T_u, W / f) does not hold. If the frames ahead arrived just
-before X, they are still walking when X arrives, egress idles until the
-first of them is ready, and only then sends the W words. For example,
-two overlay frames of 64 words each, whose SOFs came 24 and 12 words
-before X's, delay X by about (103 - 24 + 128) / f = 1.38 µs at the
-overlay T_u, where the max form would claim 0.85 µs. The sum is therefore used throughout.
+where Y runs over X and every frame ahead of X that has not yet left.
+The term of X itself is T_u. The sum T_u + W / f, with W every word
+owed ahead of X, is a looser bound, because it charges T_u again for
+frames that arrived long before X. The tempting form max(T_u, W / f)
+does not hold. If the frames ahead arrived just before X, they are
+still walking when X arrives, egress idles until the first of them is
+ready, and only then sends their words. For example, two overlay frames
+of 64 words each, whose SOFs came 24 and 12 words before X's, delay X by
+about (103 - 24 + 128) / f = 1.38 µs at the overlay T_u, where the max
+form would claim 0.85 µs.
 
-**D9. The owed count.** The dispatcher keeps a count of owed egress
-words. Each credit is charged with ``Q = ceil(H_lim / 8) + 1`` words
-when it is granted, where H_lim is the header limit in effect. H_lim is
-the build's H_max unless you set a smaller limit in ``HEADER_LIMIT``
-(Data formats and unit interfaces, section Register map). When the frame
-that spends the credit is dispatched its charge becomes the frame's, and
-it is corrected to ``ceil(H / 8) + 1`` when the walk ends. Payload is
-charged in whole words as it is written into the lane payload FIFO, and
-the frame is trued up to ``ceil((H + S) / 8)`` at its end, or to
-``ceil((H_lim + S) / 8)`` if its walk has not ended yet, which the walk
-then corrects. Words leave the count only as they
-are sent on egress, or as a drop discards them, or when the charge of a
-lost or withdrawn credit is written off. A flush does not take words off
-the count. The words of the frames it discards stay counted until the
-engine is found empty (nothing in the dispatcher, the lanes and the lane
-output and order FIFOs, no frame open at the egress pins, and no egress
-word sent and ``eg_fc`` low for 32 egress word times), and the count is
-then set to Q times the credits outstanding, so it never reads below the
-words still to be sent. A frame that reaches dispatch with no credit
-outstanding, which only a fault can cause, is charged Q there.
+**D9. The admission horizon.** The dispatcher keeps the horizon, a bound
+in egress word times on the first term above for the frames it has
+dispatched, measured from now. It holds the horizon in thirds of a word
+time, because a core cycle is 5/3 word times.
 
-A limit written to ``HEADER_LIMIT`` takes effect only when the engine is
-found empty, at the same clock edge at which the count is set to the new
-Q times the credits outstanding. Every outstanding credit is then
-charged at the new figure, and no frame in the engine carries a charge
-at the old one. Until that edge the old limit stays in effect, no
-credit is granted, and ``ing_fc`` withdraws every credit the sender
-holds, so that no credit granted at the old charge can carry a frame of
-the larger chains after a raise. The sender starts no new frame, the
-engine drains under any traffic, and the credits written off at the
-withdraw's conclusive IDLE_EMPTY free their charges as for any withdraw.
-The change takes effect once the frames already begun have left, plus
-32 egress word times (0.21 µs) and 16 core cycles (0.18 µs), while
-``eg_fc`` stays low. With 64-byte packets that is about 1 µs, and with a
-9,216-byte frame under way (1,538 ingress words) up to about 11 µs. The dispatcher always works towards the last value
-written, and a value replaced before it takes effect never takes effect
-(Engine interface, section Requests that meet). A core reset
-returns H_lim to H_max. The written limit is sent to the core again
-after the reset, no credit is granted until it is in effect, and it
-takes effect when the engine is first found empty after the reset.
+* At dispatch a frame raises the horizon to at least T_u - 8, because
+  its SOF reached the pins at least 8 word times before (D7, the
+  gearing, decode and FIFO stages), and then adds the frame's charge
+  ``Q = ceil(H_lim / 8) + 1``, where H_lim is the header limit in
+  effect.
+* Payload is added in whole words as it is written into the lane
+  payload FIFO. At its end the frame is trued up to
+  ``ceil((H + S) / 8)`` if its walk has ended, or to
+  ``ceil((H_lim + S) / 8)``. The frame being received is the newest one
+  in the horizon, so each change to its charge is added as it is.
+* A walk that ends after its frame has ended corrects the frame's charge
+  to ``ceil((H + S) / 8)``. A rise is added. A fall also lowers what the
+  frames behind it owe, so the horizon may fall only down to the bound
+  of those frames alone: the latest dispatch's T_u - 8, less the time
+  since that dispatch, plus every word charged since the corrected frame
+  ended.
+* The horizon falls by one word in every word time, and stands still
+  while ``eg_fc`` is asserted (through a two-flop synchronizer into the
+  core), because that time is not counted in the latency. Frames that a
+  flush or a drop discards keep their words in the horizon, which
+  runs out with time. With no frame in the engine the horizon reaches
+  zero, and a core reset sets it to zero.
 
-The table gives the default, H_lim = H_max, and the credits that an
-idle engine holds, ``min(8, floor(L / Q))`` with L from D10.
+A change reaches the horizon five core cycles after it happens, and a
+dispatched frame stays priced as a credit until then (D10).
 
-=========  =========  =====  ==========================  ============
-Variant    MAX_DEPTH  H_max  Q                           Idle credits
-=========  =========  =====  ==========================  ============
-label      6          50     ceil(50 / 8) + 1 = 8        8
-label      7          54     ceil(54 / 8) + 1 = 8        8
-overlay    6          444    ceil(444 / 8) + 1 = 57      3
-overlay    7          518    ceil(518 / 8) + 1 = 66      2
-=========  =========  =====  ==========================  ============
+H_lim is the build's H_max unless you set a smaller limit in
+``HEADER_LIMIT`` (Data formats and unit interfaces, section Register
+map). A written limit is priced within five core cycles of reaching the
+core. Each frame keeps the charge and the limit of its dispatch, and
+from then on the credits outstanding are priced at the new Q. A lower
+limit is in effect at once. A raise is in effect once every credit
+granted at the lower charge is spent or written off, because the sender
+may spend a credit on any chain once it sees the raise in effect. The
+dispatcher therefore recalls the credits outstanding at a raise. It
+raises a withdraw request for 16 core cycles, which the credit driver
+stretches to a full withdraw of 48 words, and repeats it every 255 core
+cycles while credits are still outstanding, since grants that the
+driver had not yet sent as pulses reach the sender after a withdraw. No
+credit is granted until the raise is in effect. The sender holds a frame
+under way for the withdraw and ends it afterwards, so the raise takes
+effect about 1 µs after the write with 64-byte frames, and within a few
+microseconds after ``eg_fc`` falls when the MAC ASIC holds egress. A
+core reset returns H_lim to H_max and withdraws every credit. The
+written limit is sent to the core again after the reset and, being
+lower, is in effect at once.
 
-At H_lim = 38 (one overlay layer of IPv4 with GRE and no tag) Q is 6 and
-an idle engine holds 8 credits. An overlay engine holds all 8 credits
-for every H_lim up to 168 bytes at depth 6 and 160 bytes at depth 7.
+**D10. Admission.** A credit is granted while
 
-**D10. Admission limit.** A credit is granted only while the count plus
-Q stays at or below the admission limit L, and while fewer than
-C_max = 8 credits are outstanding. When X's credit is granted the count
-is at most L - Q, and it holds the charges of every frame ahead of X
-that has a credit. At X's SOF the words ahead of X are that count, less
-what egress has sent since, plus two parts that were not yet in it. The
-receiver and the ingress FIFO may hold up to 16 ingress words that the
-dispatcher has not read (12 egress words). A testbench must check this
-as a requirement, by flagging an ingress FIFO level above 8 entries at
-any SOF while neither a flush, a reset nor ``eg_fc`` is in progress.
-The payload of frames ahead that arrives after X's grant adds only
-while egress waits for one of those frames to leave its pipeline,
-because egress otherwise sends a word in every word time against at
-most 0.75 arriving. X's own charge Q, which is in the count but not
-ahead of X, is the slack for that payload. The cycle model in Protocol models
-(section Admission limit) checks this step for every arrival order at
-the overlay figures of depth 6 divided by 8, with two lanes and the
-payload's path to the count, and finds at most L words ahead of any SOF.
-At full size and in the other builds the step is argued, not proven, so
-every top-level scenario checks the latency of every frame. The limit
-keeps 3 words of margin:
+    max(horizon, T_u) + n x Q + 1.5 x e <= B,  B = 300 - 12 - 3 = 285
 
-    L = 300 - T_u - 12 - 3
+in egress words, and while fewer than C_max = 8 credits are outstanding.
+n is the number of credits outstanding, and e the number of ingress FIFO
+entries of 12 bytes (1.5 words) written and not yet read, which the
+core learns through a gray count of the entries written. The check is
+made through registers, two core cycles late, and grants are at least 5
+core cycles apart.
 
-in word times, where 300 words are the 2 µs.
-
-=========  =========  =====  ====  ==========================
-Variant    MAX_DEPTH  T_u    L     Latency bound T_u + L + 12
-=========  =========  =====  ====  ==========================
-label      6          100    185   297 words, 1.98 µs
-label      7          107    178   297 words, 1.98 µs
-overlay    6          103    182   297 words, 1.98 µs
-overlay    7          110    175   297 words, 1.98 µs
-=========  =========  =====  ====  ==========================
+When X's credit is granted at time t_g, the frames ahead of X are of
+three kinds. Frames already dispatched have terms in the bound of D8 of
+at most the horizon, plus the words of the later frames ahead of X. The
+frames waiting in the ingress FIFO and the frames still to be sent on
+credits outstanding each have a credit outstanding and a header of at
+most H_lim, so their headers are at most n x Q words, and the payload
+waiting in the FIFO is the 1.5 x e words. Payload that arrives after t_g
+takes at least 4/3 of a word time per egress word, so it is at most
+three quarters of the time from t_g to X's SOF and never lengthens a
+term, which that time shortens by as much. A frame Y that arrives after
+t_g, or waits in the FIFO, has a term of at most T_u plus the headers
+behind it, because its payload and that of the frames behind it arrive
+after t_Y. The 12 words are ingress words received at the pins and not
+yet counted in e (the receiver's stages and the count's crossing), and 3
+words are a margin. A testbench must check the first as a requirement,
+by flagging more than 8 ingress FIFO entries not yet counted by the
+dispatcher at any SOF while neither a flush, a reset nor ``eg_fc`` is in
+progress.
 
 The bound holds for frames whose walked header is at most H_lim. A frame
-whose header is longer is still sent, and its count is corrected to its
-real header when its walk ends, but the frames behind it can then exceed
-the bound. Such a walk sets ``EVENTS`` bit 4.
+whose header is longer is still sent, its correction is added to the
+horizon when its walk ends, but the frames granted before that can
+exceed the bound. Such a walk sets ``EVENTS`` bit 4.
+
+The bound rests on the frame's own pipeline staying within T_u under
+load. Every top-level scenario checks the latency of every frame, and
+the cycle models in Protocol models check the count that the horizon
+replaced, not the horizon itself.
+
+=========  =========  =====  =====  ==============  =====================
+Variant    MAX_DEPTH  T_u    H_max  Q at H_max      Idle credits at H_max
+=========  =========  =====  =====  ==============  =====================
+label      6          100    50     8               8
+label      7          107    54     8               8
+overlay    6          103    444    57              4
+overlay    7          110    518    66              3
+=========  =========  =====  =====  ==============  =====================
+
+An idle engine holds ``min(8, floor((285 - T_u) / Q) + 1)`` credits,
+which is 8 in the overlay variant for every H_lim up to 200 bytes at
+depth 6 and up to 192 bytes at depth 7.
 
 Because every frame is charged before it can arrive, the sender's
 reaction time does not enter the bound. A frame whose SOF arrives while
 the engine counts no unused credit was never charged, so the receiver
 drops it and counts it (``UNCHARGED_FRAMES``), and the bound holds for
-every other frame. Nothing in the ledger stops a frame under way, so the
-count never holds back payload that a paused sender still owes, and the
-admission cannot deadlock.
+every other frame. Nothing in the admission stops a frame under way, so
+it never holds back payload that a paused sender still owes, and it
+cannot deadlock.
 
 Egress flow control. While the MAC ASIC holds ``eg_fc`` the payload of a
 frame under way would otherwise pile up behind it, and that backlog
@@ -527,21 +539,21 @@ would delay later frames after ``eg_fc`` falls, when no time is
 excluded. ``eg_fc`` therefore also asserts the pause on ``ing_fc``,
 through a two-flop synchronizer into the ingress domain, and a hold of
 32 words or more becomes a withdraw. ``ing_fc`` starts a pause within 10
-ingress words of ``eg_fc`` rising at the engine's pin. After ``eg_fc`` rises at most about
-30 ingress words (23 egress words) of the frame under way still arrive.
-After it falls, egress resumes within 8 word times (D14) while the
-paused sender resumes only after the pause path and its own 24-word
-restart, and a new frame needs a conclusive IDLE_EMPTY and a new
-credit first, so egress sends the backlog down by at least as much
-before new payload arrives. The ``burst_stall`` scenario checks every
-frame's latency across such a hold.
+ingress words of ``eg_fc`` rising at the engine's pin. After ``eg_fc``
+rises at most about 30 ingress words (23 egress words) of the frame
+under way still arrive. After it falls, egress resumes within 8 word
+times (D14) while the paused sender resumes only after the pause path
+and its own 24-word restart, and a new frame needs a conclusive
+IDLE_EMPTY and a new credit first, so egress sends the backlog down by
+at least as much before new payload arrives. The ``burst_stall``
+scenario checks every frame's latency across such a hold.
 
 Egress reset. A reset of the egress domain is not excluded time. Frames
 sent on credits granted before it are dropped by the dispatcher
-(``DROP_FLUSH``, charges freed), as the lanes drop theirs, so that no
-frame waits out the reset. The dispatcher drops every frame that reaches
-it while the egress crossings are held, and every frame whose SOF reached
-the receiver while they were held, which the receiver marks with a flush
+(``DROP_FLUSH``), as the lanes drop theirs, so that no frame waits out
+the reset. The dispatcher drops every frame that reaches it while the
+egress crossings are held, and every frame whose SOF reached the
+receiver while they were held, which the receiver marks with a flush
 cause on its first entry. A sender may pause right after SOF on the
 withdraw, so that first entry can complete after the crossings return.
 
@@ -549,107 +561,80 @@ withdraw, so that first entry can complete after the crossings return.
 grant in the dispatcher to the end of the pulse at the engine's pin. It
 is one core register (1.7 word times), the gray count crossing into the
 ingress domain (3 word times), the pulse register (1) and the pulse
-itself (2), 8 word times. The grant also reads the count through a
-registered room flag, one more core cycle (2 word times), and the count
-learns of sent words through the egress to core gray count about 5 word
-times late, which holds a grant back by as much. Grants are at least 5
-core cycles apart. The sender's reaction time ρ runs from the end of a
-pulse at the engine's pin to the SOF of the frame it allows at the
+itself (2), 8 word times. The sender's reaction time ρ runs from the end
+of a pulse at the engine's pin to the SOF of the frame it allows at the
 engine's pin, for a sender with a frame waiting and no frame under way.
-ρ = 20 words (133 ns) is an assumed figure of the sender. Egress stays busy with back-to-back frames only if a frame
-granted when the count falls to L - Q reaches the egress pins before the
-words already owed run out, which needs
+ρ = 20 words (133 ns) is an assumed figure of the sender. The frame's
+SOF then reaches dispatch about 14 words later (D7), and its charge the
+horizon 8 words after that. A credit is therefore out for about
+``R = 3 + 8 + ρ + 14 + 8 = 53`` words with ρ = 20, counting the two
+cycles of the room check.
 
-    8 + 2 + 5 + ρ + T_u <= L - Q,  so  ρ <= 270 - 2 T_u - Q
+Back-to-back frames of E egress words each keep egress busy if the
+credits that may be out at once cover that loop. In the steady state
+the horizon just after a dispatch is about T_u - 8 + E, so at most
+``n = floor((285 - max(T_u, T_u - 8 + E)) / Q) + 1`` credits are out,
+and egress stays busy while ``n x E >= R``.
 
-with Q for the limit in effect. The first row of each build is the
-default, H_lim = H_max.
+=========  =========  =====  ==  ====================  =================
+Variant    MAX_DEPTH  H_lim  Q   S = 64, smallest H    S = 64 at H_lim
+=========  =========  =====  ==  ====================  =================
+label      6          50     8   8 x 11 >= 53, met     8 x 15, met
+label      7          54     8   8 x 11, met           8 x 15, met
+overlay    6          444    57  4 x 13 = 52, short    3 x 64, met
+overlay    6          228    30  6 x 13, met           6 x 37, met
+overlay    6          38     6   8 x 13, met           8 x 13, met
+overlay    7          518    66  3 x 13, short         2 x 73, met
+overlay    7          266    35  5 x 13, met           5 x 42, met
+overlay    7          38     6   8 x 13, met           8 x 13, met
+=========  =========  =====  ==  ====================  =================
 
-=========  =========  =====  ==  ==================  ===============
-Variant    MAX_DEPTH  H_lim  Q   ρ bound             ρ = 20 words
-=========  =========  =====  ==  ==================  ===============
-label      6          50     8   270 - 200 - 8       = 62, met
-label      7          54     8   270 - 214 - 8       = 48, met
-overlay    6          444    57  270 - 206 - 57      = 7, not met
-overlay    6          228    30  270 - 206 - 30      = 34, met
-overlay    6          38     6   270 - 206 - 6       = 58, met
-overlay    7          518    66  270 - 220 - 66      = -16, not met
-overlay    7          266    35  270 - 220 - 35      = 15, not met
-overlay    7          38     6   270 - 220 - 6       = 44, met
-=========  =========  =====  ==  ==================  ===============
+The smallest header is 22 bytes in the label variant (E = 11) and 38
+bytes in the overlay variant (E = 13). At H_lim = H_max the overlay
+variant falls short only for frames whose header is far below the
+limit, and by little at depth 6: the loop needs 53 words against 52.
+Latency is not affected. A slower sender costs egress use only, never
+latency.
 
-The assumed reaction is within the bound while Q is at most
-250 - 2 T_u, which is every H_lim up to 344 bytes in the overlay variant
-at depth 6 and up to 232 bytes at depth 7, and every limit in the label
-variant. At H_max the overlay reaction exceeds the bound by 13 words at
-depth 6 and by 36 words at depth 7, so back-to-back 64-byte packets at
-the largest header leave egress idle for part of every frame, until the
-unloaded latency falls by 7 and 18 word times (47 and 120 ns), because
-T_u enters the bound twice. Latency is not affected. A slower sender
-costs egress use only, never latency.
-
-C_max = 8 credits cover the whole credit loop at the smallest frame.
-The loop is the credit path (8), the reaction (20) and the return from
-the SOF at the pins to the dispatcher's read (16), 44 words or 4 frames
-of 12 words. The sender's credit count must hold at least 15, so that it
-never wraps even after invented pulses.
+C_max = 8 credits cover the whole credit loop at the smallest frame of
+the label variant, 53 words or 5 frames of 11 words. The sender's credit
+count must hold at least 15, so that it never wraps even after invented
+pulses.
 
 **D12. Capacity in the label variant.**
 
 * Back-to-back 64-byte packets at H = 50 or 54 are egress-bound (15
-  egress words for 12 ingress words). With ρ within the bound of D11,
+  egress words for 12 ingress words). With the 8 credits of D11,
   egress sends a data word in every word time once it has first filled.
 * S = 1,600 with a 22-byte header is ingress-bound (203 egress words
-  for 268 ingress words). Per frame the count holds the credit charge
-  (8), the payload that arrives between the charge and the first egress
-  word ((100 - 16) x 6 / 8 = 63 words), the tail of the previous frame
-  still in the pipeline (about 23 words) and the charges of outstanding
-  credits (at most 8 x 8), about 158 words, below L - Q = 177. A credit
-  is therefore always granted before the sender needs it, and ingress
-  runs at the full 7.2 Gb/s.
+  for 268 ingress words). The horizon after a dispatch is at most T_u -
+  8 plus the frame, which egress sends as it arrives, so a credit is
+  granted before the sender needs it and ingress runs at the full 7.2
+  Gb/s.
 
-These figures are for H_lim = H_max. A smaller limit only lowers Q and
-raises L - Q, so both results hold for every limit.
+A smaller limit only lowers Q, so both results hold for every limit.
 
 **D13. Capacity in the overlay variant.**
 
 * Back-to-back 64-byte packets with headers up to H_lim are
-  egress-bound, ``ceil((H + 64) / 8)`` egress words for 12 ingress words.
-  A credit is granted each time the count falls to L - Q, and the frame
-  reaches egress within 8 + 2 + 5 + 20 + 103 = 138 word times at depth 6.
-  At the default H_lim = 444 that is after the L - Q = 125 owed words
-  are sent, so egress idles for up to 13 word times of every frame with
-  the sender at its assumed reaction (D11). At H_lim = 38, L - Q = 176,
-  so egress sends a data word in every word time, which is
-  150 / 13 = 11.54 Mpps at H = 38 (D5, depth 1). The count then holds
-  the frames inside the engine, at most T_u plus one frame of egress
-  words (about 116), and the charges of at most 8 credits (48), about
-  164 words, below L - Q. At H_lim = 228, L - Q = 152 and egress is
-  busy as well. Whenever the ρ bound of D11 is met for the limit in
-  effect, egress is busy with headers of any size up to that limit.
+  egress-bound, ``ceil((H + 64) / 8)`` egress words for 12 ingress words,
+  and egress is busy wherever D11 says met. With H_lim = 228 and frames
+  at H = 38 that is 11.54 Mpps (150 / 13), whatever larger chains the
+  table links within the limit.
 * Long frames at H = 444. S = 1,600 takes 268 ingress words and 256
   egress words, and S = 9,216 takes 1,538 and 1,208, so both are
-  ingress-bound. The count holds the frame's charge (57), the payload
-  that arrives before its header leaves ((103 - 16) x 6 / 8 = 66 words)
-  less what egress has sent, and the charge of the credit for the next
-  frame, at most about 57 + 66 + 57 = 180 words, below L = 182. The next
-  credit is therefore granted while the frame is still arriving, and
-  ingress runs at the full 7.2 Gb/s wherever egress is not the limit.
-  A smaller limit lowers both charges, so this holds for every limit.
+  ingress-bound. Egress sends a long frame as it arrives, so the horizon
+  stays near T_u - 8 plus what egress has not yet sent, and the next
+  credit is granted while the frame is still arriving. Ingress runs at
+  the full 7.2 Gb/s wherever egress is not the limit.
 
 Set H_lim to the largest header that the chains you have linked can give
 a frame, because a walked header above the limit in effect voids the
 latency bound of the frames behind it (D10). To raise the limit, you
 write it and poll until ``HEADER_LIMIT`` bit 31 reads 0 before you link
 chains with larger headers. To lower it, you unlink the chains with
-larger headers first and then write it. The limit takes effect only in
-an empty engine (D9), so no frame that can use the unlinked chains is
-left inside the engine when it does. A raised limit sets the count to
-the new Q times the credits outstanding, which can exceed L. No credit
-is granted until spent credits bring the count below L - Q, and the
-frames sent on the old credits still have headers within the old limit,
-so the bound holds for them. The testbench measures the latency of every
-packet and the egress and ingress use of these mixes.
+larger headers first and then write it. The testbench measures the
+latency of every packet and the egress and ingress use of these mixes.
 
 **D14. Egress stop distance.** After ``eg_fc`` is high at the engine's
 pin, at most 16 further words other than IDLE, HOLD and ABORT leave the
@@ -800,8 +785,8 @@ whose end it had taken. Counter updates
 lost to a full update FIFO or to a core or SRAM reset are counted in
 ``COUNTER_LOST``. A frame whose SOF is lost with the link, before the
 receiver passes it on, cannot be counted by the engine.
-The dropped frame's egress words are credited to the owed count when the
-drop is decided, so drops never hold back admission.
+A dropped frame's words stay in the admission horizon, which runs out
+with time (D9).
 
 Clocks and resets
 -----------------
@@ -849,8 +834,8 @@ Core       Flush (formats document, section Flush and resets). ``ing_fc``
            is either written whole or not at all, and reads back without
            ``done``. The header limit in effect returns to H_max. The
            value written to ``HEADER_LIMIT`` is sent to the core again
-           after the reset, and no credit is granted until it takes
-           effect, when the engine is first found empty (D9).
+           after the reset and is in effect at once (D9). The
+           admission horizon is set to zero.
 SRAM       Traffic goes on. Lanes discard their counter updates while the
            SRAM domain is in reset rather than stall. Counter commands
            answer not ready. The SRAM keeps its data, but updates in the
@@ -923,10 +908,10 @@ design.
      - core, egress
      - gray FIFO
      - as above
-   * - Words sent on egress (credit of the owed count)
-     - egress, core
-     - gray count, 15 bits under a constant valid bit
-     - skew under one egress period
+   * - Egress hold into the core (``eg_fc``, for the admission horizon)
+     - pin, core
+     - two-flop level
+     - 3 core cycles
    * - Frames sent and frames fenced (flush count)
      - egress, core
      - gray count
@@ -1007,15 +992,19 @@ design.
      - ingress, core
      - gray count
      - skew under one ingress period
+   * - Entries written into the ingress FIFO (the payload waiting, D10)
+     - ingress, core
+     - gray count, 10 bits under a constant valid bit
+     - skew under one ingress period
    * - Ingress event counts (``CREDITS_LOST``, ``UNCHARGED_FRAMES``)
      - ingress, reference
      - gray count
      - skew under one ingress period
-   * - Egress quiet (the owed count's check after a flush)
+   * - Egress quiet (the flush count after a crossing reset)
      - egress, core
      - two-flop level
      - 3 core cycles
-   * - ``ing_fc`` hold sources (core reset, egress reset, egress crossings held, ``eg_fc``, header limit pending)
+   * - ``ing_fc`` hold sources (core reset, egress reset, egress crossings held, ``eg_fc``, recall at a raise of the header limit)
      - core, egress, pin to ingress
      - two-flop level
      - 3 ingress cycles, then the credit driver's pin register (set by the ingress reset)

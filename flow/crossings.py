@@ -550,7 +550,6 @@ RULES = [
     ("Counter updates written", "pointer", "D", r"^u_counters\.written_gray", each(r"u_counters\.", "written_meta")),
     ("Counter updates written", "level", "D", r"@", each(r"u_counters\.", "held_meta")),
     ("Counter update FIFOs", "memory", "D", r"^u_counters\.g_lane\[\d\]\.u_update_fifo\.memory\.", each(r"u_counters\.g_lane\[\d\]\.u_update_fifo\.", "rd_data")),
-    ("Words sent on egress", "pointer", "D", inside(r"u_sent_sync", "count_sync"), flop("u_sent_sync.gray_meta")),
     ("Frames sent and frames fenced", "pointer", "D", inside(r"u_frames_(sent|fenced)_sync", "count_sync"), each(r"u_frames_(sent|fenced)_sync\.", "gray_meta")),
     ("Table commit request and done", "toggle", "D", flop("u_host_bridge.write_request"), flop("u_host_bridge.write_request_sync")),
     ("Table commit request and done", "toggle", "D", flop("u_host_bridge.write_answer"), flop("u_host_bridge.write_answer_sync")),
@@ -586,12 +585,13 @@ RULES = [
     ("Crossing resets into a running domain", "level", "D", r"@rtl/lib/crossing_reset$", r"\.(req|ack|pending)_sync_TRELLIS_FF_Q(_\d+)?@rtl/lib/crossing_reset$"),
     ("Credit grant count", "pointer", "D", inside(r"u_grant_sync", "count_sync"), each(r"u_grant_sync\.", "gray_meta")),
     ("Frame starts written into the ingress FIFO", "pointer", "D", inside(r"u_ingress_sofs_sync", "count_sync"), each(r"u_ingress_sofs_sync\.", "gray_meta")),
+    ("Entries written into the ingress FIFO", "pointer", "D", inside(r"u_ingress_entries_sync", "count_sync"), each(r"u_ingress_entries_sync\.", "gray_meta")),
     ("Ingress event counts", "pointer", "D", inside(r"u_(credits_lost|uncharged)_sync", "count_sync"), each(r"u_(credits_lost|uncharged)_sync\.", "gray_meta")),
     ("Egress quiet", "level", "D", r"@", each(r"u_egress_quiet_sync\.", "stages")),
-    ("ing_fc hold sources", "level", "D", r"@", each(r"(u_core_reset_sync|u_egress_reset_sync|u_egress_held_sync|u_eg_fc_sync|u_limit_hold_sync)\.", "stages")),
+    ("ing_fc hold sources", "level", "D", r"@", each(r"(u_core_reset_sync|u_egress_reset_sync|u_egress_held_sync|u_eg_fc_sync|u_recall_sync)\.", "stages")),
     ("Clock-loss detector", "level", "D", flop("u_clocks.monitor.count"), flop("u_clocks.monitor.sample")),
     ("eg_fc", "level", "D", r"^eg_fc\$tr_io@", flop("u_link_tx.fc_sync")),
-    ("eg_fc", "level", "D", r"^eg_fc\$tr_io@", each(r"u_fc_in_egress_sync\.", "stages")),
+    ("Egress hold into the core", "level", "D", r"^eg_fc\$tr_io@", each(r"u_eg_fc_core_sync\.", "stages")),
 ]
 
 # Roles whose every synchronizer input must come from exactly one register
