@@ -3,7 +3,7 @@ Protocol models
 
 Four Murphi models check the engine's protocols: the order-keeping
 dispatch and merge, the counter read-modify-write pipeline, the credit
-ledger, and the admission limit cycle by cycle. The first two were
+ledger, and the former admission limit cycle by cycle. The first two were
 modelled before their RTL was written, and the dispatch model has since
 been brought in line with the RTL. The two credit models were written
 from the RTL of the dispatcher, the credit driver and the link receiver.
@@ -711,8 +711,16 @@ Variant     Wrong rule                      Counterexample                   Tes
 Admission limit
 ---------------
 
-This is a cycle model of the step in the specification's admission limit
-(D10) that is otherwise argued: the words owed ahead of a frame at its
+The dispatcher now admits by the horizon of the specification (D9 and
+D10), which replaced the owed-word count and the admission limit L that
+this model and the credit ledger's owed count describe. Neither model
+has been rewritten for the horizon, so the horizon's bound is argued in
+the specification and checked only by the latency of every frame in the
+top-level scenarios. The rest of this section describes the model as it
+was written and run.
+
+This is a cycle model of the step in the specification's former admission limit
+that is otherwise argued: the words owed ahead of a frame at its
 SOF stay within L plus the allowance for words that the dispatcher has
 not yet read. The step rests on the rates of the two links, so the model
 counts time. One rule fires per tick, with a free choice of what the

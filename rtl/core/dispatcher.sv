@@ -663,8 +663,8 @@ module dispatcher
   // budget. The credits are priced at the charge in effect, so a new header
   // limit reprices them at once. A frame moves from the credits to the
   // horizon at dispatch, and it is priced as a credit until its charge has
-  // reached the horizon. A grant reaches the room flag two cycles after it,
-  // and grants stay five cycles apart.
+  // reached the horizon. A grant reaches the room flag three cycles after
+  // it, and grants stay five cycles apart.
   localparam int WAIT_CYCLES     = 5;
   localparam int BUDGET_THIRDS   = 3 * BUDGET_WORDS;
   localparam int UNLOADED_THIRDS = 3 * UNLOADED_WORDS;
@@ -856,10 +856,17 @@ module dispatcher
                       : entries_waiting > 10'd512 ? 12'd2560 : {entries_waiting, 2'b00} + 12'(entries_waiting);
   end
 
+  // Keep the room left for the horizon a cycle ahead, so that the room flag
+  // is one compare
+  logic signed [13:0] room_left;
+
+  always_ff @(posedge clk)
+    room_left <= 14'(BUDGET_THIRDS) - 14'(credit_thirds) - 14'(waiting_thirds);
+
   always_ff @(posedge clk) begin
     grant_count   <= grant_next;
     credit_thirds <= priced > 4'(CREDITS_MAX + 1) ? 11'h7ff : credit_table[priced];
-    grant_room    <= 19'(horizon) + 19'(credit_thirds) + 19'(waiting_thirds) <= 19'(BUDGET_THIRDS);
+    grant_room    <= $signed({2'd0, horizon}) <= 20'(room_left);
     credits_fit   <= credit_thirds <= 11'(BUDGET_THIRDS - UNLOADED_THIRDS);
     if (rst) begin
       spend_dispatch <= 1'b0;
@@ -896,7 +903,6 @@ module dispatcher
   // since the corrected frame ended, taken from a running sum.
   localparam int PIN_WORDS      = 8;
   localparam int START_THIRDS   = 3 * (UNLOADED_WORDS - PIN_WORDS);
-  localparam int HORIZON_TOP    = (1 << 18) - 1;
 
   // Frames dispatched to each lane whose walk length is not yet reported.
   // Only the frame being received can be open, so a lane's head is open
@@ -981,6 +987,11 @@ module dispatcher
   logic [8:0]            start_left;
   logic                  paused;
   logic [2:0]            tick;
+
+  // Sixth stage: the floor, and the level at which it takes over
+  logic [17:0]           floor_sixth;
+  logic signed [22:0]    cut_sixth;
+  logic signed [21:0]    change_sixth;
 
   // Keep flags for an empty, a single and a full queue beside each count
   logic [1:0] queue_any;
@@ -1070,6 +1081,9 @@ module dispatcher
       change_thirds    <= '0;
       floor_thirds     <= '0;
       start_thirds     <= '0;
+      floor_sixth      <= '0;
+      cut_sixth        <= '0;
+      change_sixth     <= '0;
       start_left       <= '0;
       horizon          <= '0;
     end else begin
@@ -1120,7 +1134,8 @@ module dispatcher
       start_fourth  <= start_third;
       charge_fourth <= charge_third;
 
-      // Turn the changes into thirds and find the floors
+      // Turn the changes into thirds, with the time taken off, and find
+      // the floors
       begin
         logic [15:0] behind;
         logic [18:0] start_add;
@@ -1129,11 +1144,22 @@ module dispatcher
           if (lower_fourth_any[l] && behind_fourth[l] > behind)
             behind = behind_fourth[l];
         start_add     = start_fourth ? 19'({charge_fourth, 1'b0}) + 19'(charge_fourth) : 19'd0;
-        change_thirds <= 22'(change_fourth) + 22'(change_fourth) + 22'(change_fourth);
+        change_thirds <= 22'(change_fourth) + 22'({change_fourth, 1'b0}) - 22'(tick);
         floor_thirds  <= (lower_fourth_any != 2'b00 ? 19'({behind, 1'b0}) + 19'(behind) + 19'(start_left) : 19'd0)
                          + start_add;
         start_thirds  <= start_fourth ? 19'(START_THIRDS) + start_add : 19'd0;
       end
+
+      // Take the higher floor, and the level below which the horizon,
+      // stepped, would fall under it
+      if (floor_thirds >= start_thirds) begin
+        floor_sixth <= 18'(floor_thirds);
+        cut_sixth   <= $signed({4'd0, floor_thirds}) - 23'(change_thirds);
+      end else begin
+        floor_sixth <= 18'(start_thirds);
+        cut_sixth   <= $signed({4'd0, start_thirds}) - 23'(change_thirds);
+      end
+      change_sixth <= change_thirds;
 
       // Restart the latest start at each dispatch
       if (dispatch)
@@ -1141,18 +1167,14 @@ module dispatcher
       else if (!paused)
         start_left <= start_left > 9'd5 ? start_left - 9'd5 : 9'd0;
 
-      // Step the horizon
-      begin
-        logic signed [22:0] moved;
-        logic [18:0]        level;
-        moved = $signed({5'd0, horizon}) + 23'(change_thirds) - $signed({20'd0, tick});
-        level = moved < 0 ? 19'd0 : moved > 23'(HORIZON_TOP) ? 19'(HORIZON_TOP) : 19'(moved);
-        if (floor_thirds > level)
-          level = floor_thirds;
-        if (start_thirds > level)
-          level = start_thirds;
-        horizon <= level > 19'(HORIZON_TOP) ? 18'(HORIZON_TOP) : 18'(level);
-      end
+      // Step the horizon, or lift it to the floor. The compare and the
+      // sum run side by side. The horizon cannot outgrow its 18 bits,
+      // because grants stop long before and at most eight frames of the
+      // largest size arrive on the credits then outstanding.
+      if ($signed({5'd0, horizon}) >= cut_sixth)
+        horizon <= 18'($signed({5'd0, horizon}) + 23'(change_sixth));
+      else
+        horizon <= floor_sixth;
     end
 
     if (rst || flush_now) begin
