@@ -689,6 +689,7 @@ module dispatcher
   logic                  start_second;
   logic                  start_third;
   logic                  start_fourth;
+  logic                  start_fifth;
 
   // Charge figures of the header limit, requested and in effect
   logic [9:0]            limit_requested;
@@ -818,7 +819,7 @@ module dispatcher
     outstanding_next = free_all || credits_left < 0 ? 4'd0 : credits_left[3:0];
   end
 
-  assign priced     = outstanding + 4'(start_second) + 4'(start_third) + 4'(start_fourth);
+  assign priced     = outstanding + 4'(start_second) + 4'(start_third) + 4'(start_fourth) + 4'(start_fifth);
   assign grant_next = grant_clear ? '0 : grant_count + GRANT_BITS'(grant);
 
   // Hold the grant count while the clear is asserted, so that the count
@@ -980,7 +981,13 @@ module dispatcher
   logic [15:0]           behind_fourth [2];
   logic [6:0]            charge_fourth;
 
-  // Fifth stage: thirds, ready for the horizon
+  // Fifth stage: the change in thirds, the words behind the lowered frames
+  logic signed [21:0]    change_fifth;
+  logic                  lower_fifth_any;
+  logic [15:0]           behind_fifth;
+  logic [8:0]            start_add_fifth;
+
+  // Sixth stage: thirds, ready for the horizon
   logic signed [21:0]    change_thirds;
   logic [18:0]           floor_thirds;
   logic [18:0]           start_thirds;
@@ -988,10 +995,10 @@ module dispatcher
   logic                  paused;
   logic [2:0]            tick;
 
-  // Sixth stage: the floor, and the level at which it takes over
-  logic [17:0]           floor_sixth;
-  logic signed [22:0]    cut_sixth;
-  logic signed [21:0]    change_sixth;
+  // Last stage: the floor, and the level at which it takes over
+  logic [17:0]           floor_last;
+  logic signed [22:0]    cut_last;
+  logic signed [21:0]    change_last;
 
   // Keep flags for an empty, a single and a full queue beside each count
   logic [1:0] queue_any;
@@ -1078,12 +1085,17 @@ module dispatcher
       change_fourth    <= '0;
       lower_fourth_any <= 2'b00;
       start_fourth     <= 1'b0;
+      change_fifth     <= '0;
+      lower_fifth_any  <= 1'b0;
+      behind_fifth     <= '0;
+      start_add_fifth  <= '0;
+      start_fifth      <= 1'b0;
       change_thirds    <= '0;
       floor_thirds     <= '0;
       start_thirds     <= '0;
-      floor_sixth      <= '0;
-      cut_sixth        <= '0;
-      change_sixth     <= '0;
+      floor_last      <= '0;
+      cut_last        <= '0;
+      change_last     <= '0;
       start_left       <= '0;
       horizon          <= '0;
     end else begin
@@ -1134,32 +1146,31 @@ module dispatcher
       start_fourth  <= start_third;
       charge_fourth <= charge_third;
 
-      // Turn the changes into thirds, with the time taken off, and find
-      // the floors
-      begin
-        logic [15:0] behind;
-        logic [18:0] start_add;
-        behind = '0;
-        for (int l = 0; l < 2; l++)
-          if (lower_fourth_any[l] && behind_fourth[l] > behind)
-            behind = behind_fourth[l];
-        start_add     = start_fourth ? 19'({charge_fourth, 1'b0}) + 19'(charge_fourth) : 19'd0;
-        change_thirds <= 22'(change_fourth) + 22'({change_fourth, 1'b0}) - 22'(tick);
-        floor_thirds  <= (lower_fourth_any != 2'b00 ? 19'({behind, 1'b0}) + 19'(behind) + 19'(start_left) : 19'd0)
-                         + start_add;
-        start_thirds  <= start_fourth ? 19'(START_THIRDS) + start_add : 19'd0;
-      end
+      // Turn the changes into thirds, with the time taken off, and take
+      // the larger of the words behind the lowered frames
+      change_fifth     <= 22'(change_fourth) + 22'({change_fourth, 1'b0}) - 22'(tick);
+      lower_fifth_any  <= lower_fourth_any != 2'b00;
+      behind_fifth     <= lower_fourth_any[1] && (!lower_fourth_any[0] || behind_fourth[1] > behind_fourth[0])
+                          ? behind_fourth[1] : lower_fourth_any[0] ? behind_fourth[0] : 16'd0;
+      start_add_fifth  <= start_fourth ? 9'({charge_fourth, 1'b0}) + 9'(charge_fourth) : 9'd0;
+      start_fifth      <= start_fourth;
+
+      // Find the floors in thirds
+      change_thirds <= change_fifth;
+      floor_thirds  <= (lower_fifth_any ? 19'({behind_fifth, 1'b0}) + 19'(behind_fifth) + 19'(start_left) : 19'd0)
+                       + 19'(start_add_fifth);
+      start_thirds  <= start_fifth ? 19'(START_THIRDS) + 19'(start_add_fifth) : 19'd0;
 
       // Take the higher floor, and the level below which the horizon,
       // stepped, would fall under it
       if (floor_thirds >= start_thirds) begin
-        floor_sixth <= 18'(floor_thirds);
-        cut_sixth   <= $signed({4'd0, floor_thirds}) - 23'(change_thirds);
+        floor_last <= 18'(floor_thirds);
+        cut_last   <= $signed({4'd0, floor_thirds}) - 23'(change_thirds);
       end else begin
-        floor_sixth <= 18'(start_thirds);
-        cut_sixth   <= $signed({4'd0, start_thirds}) - 23'(change_thirds);
+        floor_last <= 18'(start_thirds);
+        cut_last   <= $signed({4'd0, start_thirds}) - 23'(change_thirds);
       end
-      change_sixth <= change_thirds;
+      change_last <= change_thirds;
 
       // Restart the latest start at each dispatch
       if (dispatch)
@@ -1171,10 +1182,10 @@ module dispatcher
       // sum run side by side. The horizon cannot outgrow its 18 bits,
       // because grants stop long before and at most eight frames of the
       // largest size arrive on the credits then outstanding.
-      if ($signed({5'd0, horizon}) >= cut_sixth)
-        horizon <= 18'($signed({5'd0, horizon}) + 23'(change_sixth));
+      if ($signed({5'd0, horizon}) >= cut_last)
+        horizon <= 18'($signed({5'd0, horizon}) + 23'(change_last));
       else
-        horizon <= floor_sixth;
+        horizon <= floor_last;
     end
 
     if (rst || flush_now) begin
