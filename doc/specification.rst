@@ -448,8 +448,9 @@ time, because a core cycle is 5/3 word times.
   runs out with time. With no frame in the engine the horizon reaches
   zero, and a core reset sets it to zero.
 
-A change reaches the horizon five core cycles after it happens, and a
-dispatched frame stays priced as a credit until then (D10).
+A change reaches the horizon eight core cycles after it happens, through
+a pipeline that keeps every adder and compare off the horizon's own
+loop, and a dispatched frame stays priced as a credit until then (D10).
 
 H_lim is the build's H_max unless you set a smaller limit in
 ``HEADER_LIMIT`` (Data formats and unit interfaces, section Register
@@ -480,8 +481,8 @@ in egress words, and while fewer than C_max = 8 credits are outstanding.
 n is the number of credits outstanding, and e the number of ingress FIFO
 entries of 12 bytes (1.5 words) written and not yet read, which the
 core learns through a gray count of the entries written. The check is
-made through registers, two core cycles late, and grants are at least 5
-core cycles apart.
+made through registers, three core cycles late, and grants are at least
+5 core cycles apart.
 
 When X's credit is granted at time t_g, the frames ahead of X are of
 three kinds. Frames already dispatched have terms in the bound of D8 of
@@ -565,10 +566,11 @@ itself (2), 8 word times. The sender's reaction time ρ runs from the end
 of a pulse at the engine's pin to the SOF of the frame it allows at the
 engine's pin, for a sender with a frame waiting and no frame under way.
 ρ = 20 words (133 ns) is an assumed figure of the sender. The frame's
-SOF then reaches dispatch about 14 words later (D7), and its charge the
-horizon 8 words after that. A credit is therefore out for about
-``R = 3 + 8 + ρ + 14 + 8 = 53`` words with ρ = 20, counting the two
-cycles of the room check.
+SOF then reaches dispatch about 14 words later (D7), and the credit is
+priced until its charge reaches the horizon and the room check has seen
+it, 9 core cycles (15 words) after the dispatch. A credit therefore
+takes up its place for about ``R = 8 + ρ + 14 + 15 = 57`` words with
+ρ = 20.
 
 Back-to-back frames of E egress words each keep egress busy if the
 credits that may be out at once cover that loop. In the steady state
@@ -579,7 +581,7 @@ and egress stays busy while ``n x E >= R``.
 =========  =========  =====  ==  ====================  =================
 Variant    MAX_DEPTH  H_lim  Q   S = 64, smallest H    S = 64 at H_lim
 =========  =========  =====  ==  ====================  =================
-label      6          50     8   8 x 11 >= 53, met     8 x 15, met
+label      6          50     8   8 x 11 >= 57, met     8 x 15, met
 label      7          54     8   8 x 11, met           8 x 15, met
 overlay    6          444    57  4 x 13 = 52, short    3 x 64, met
 overlay    6          228    30  6 x 13, met           6 x 37, met
@@ -592,12 +594,12 @@ overlay    7          38     6   8 x 13, met           8 x 13, met
 The smallest header is 22 bytes in the label variant (E = 11) and 38
 bytes in the overlay variant (E = 13). At H_lim = H_max the overlay
 variant falls short only for frames whose header is far below the
-limit, and by little at depth 6: the loop needs 53 words against 52.
+limit, by 5 words at depth 6 (52 against 57) and by 18 at depth 7.
 Latency is not affected. A slower sender costs egress use only, never
 latency.
 
 C_max = 8 credits cover the whole credit loop at the smallest frame of
-the label variant, 53 words or 5 frames of 11 words. The sender's credit
+the label variant, 57 words or 6 frames of 11 words. The sender's credit
 count must hold at least 15, so that it never wraps even after invented
 pulses.
 
