@@ -734,8 +734,8 @@ gives the outcome, or says that the order is free.
        effect.
    * - ``HEADER_LIMIT`` written while the core is in reset, or just before it
      - The value is kept and sent to the core once it is out of reset,
-       even if it equals the limit that bits 25:16 read. It is lower than
-       the H_max that the reset puts in effect, so it is in effect within
+       even if it equals the limit that bits 25:16 read. It is not higher
+       than the H_max that the reset puts in effect, so it is in effect within
        five core cycles of reaching the core. No credit is granted until
        then. Bit 31 reads 1 from the reset until then.
    * - Frames arriving while a new ``HEADER_LIMIT`` is priced

@@ -439,8 +439,8 @@ time, because a core cycle is 5/3 word times.
   to ``ceil((H + S) / 8)``. A rise is added. A fall also lowers what the
   frames behind it owe, so the horizon may fall only down to the bound
   of those frames alone: the latest dispatch's T_u - 8, less the time
-  since that dispatch, plus every word charged since the corrected frame
-  ended.
+  since that dispatch on the horizon's own clock, plus every word
+  charged since the corrected frame ended.
 * The horizon falls by one word in every word time, and stands still
   while ``eg_fc`` is asserted (through a two-flop synchronizer into the
   core), because that time is not counted in the latency. Frames that a
@@ -475,12 +475,14 @@ lower, is in effect at once.
 
 **D10. Admission.** A credit is granted while
 
-    max(horizon, T_u) + n x Q + 1.5 x e <= B,  B = 300 - 12 - 3 = 285
+    max(horizon, T_u) + n x Q + 1.5 x e <= B,  B = 300 - 22 - 3 = 275
 
 in egress words, and while fewer than C_max = 8 credits are outstanding.
 n is the number of credits outstanding, and e the number of ingress FIFO
-entries of 12 bytes (1.5 words) written and not yet read, which the
-core learns through a gray count of the entries written. The check is
+entries of 12 bytes (1.5 words) written whose payload has not yet had
+the time to reach the horizon. The core learns of the entries written
+through a gray count, and takes an entry off e 12 core cycles after it
+reads it. The check is
 made through registers, three core cycles late, and grants are at least
 5 core cycles apart.
 
@@ -496,12 +498,15 @@ three quarters of the time from t_g to X's SOF and never lengthens a
 term, which that time shortens by as much. A frame Y that arrives after
 t_g, or waits in the FIFO, has a term of at most T_u plus the headers
 behind it, because its payload and that of the frames behind it arrive
-after t_Y. The 12 words are ingress words received at the pins and not
-yet counted in e (the receiver's stages and the count's crossing), and 3
-words are a margin. A testbench must check the first as a requirement,
-by flagging more than 8 ingress FIFO entries not yet counted by the
-dispatcher at any SOF while neither a flush, a reset nor ``eg_fc`` is in
-progress.
+after t_Y. The 22 words are payload that has reached the pins and is
+counted neither in e nor in the horizon: about 23 ingress words (17.3
+egress words) from the pins through the receiver (73 ns measured, D7),
+the FIFO write, the count's crossing and the registered check, and up to
+32 bytes (4 words) held in the dispatcher's repack buffer while a lane
+has no room. 3 words are a margin. A testbench must check the crossing
+part as a requirement, by flagging more than 8 ingress FIFO entries not
+yet counted by the dispatcher at any SOF while neither a flush, a reset
+nor ``eg_fc`` is in progress.
 
 The bound holds for frames whose walked header is at most H_lim. A frame
 whose header is longer is still sent, its correction is added to the
@@ -522,9 +527,9 @@ overlay    6          103    444    57              4
 overlay    7          110    518    66              3
 =========  =========  =====  =====  ==============  =====================
 
-An idle engine holds ``min(8, floor((285 - T_u) / Q) + 1)`` credits,
-which is 8 in the overlay variant for every H_lim up to 200 bytes at
-depth 6 and up to 192 bytes at depth 7.
+An idle engine holds ``min(8, floor((275 - T_u) / Q) + 1)`` credits,
+which is 8 in the overlay variant for every H_lim up to 184 bytes at
+depth 6 and up to 176 bytes at depth 7.
 
 Because every frame is charged before it can arrive, the sender's
 reaction time does not enter the bound. A frame whose SOF arrives while
@@ -574,27 +579,31 @@ takes up its place for about ``R = 8 + ρ + 14 + 15 = 57`` words with
 
 Back-to-back frames of E egress words each keep egress busy if the
 credits that may be out at once cover that loop. In the steady state
-the horizon just after a dispatch is about T_u - 8 + E, so at most
-``n = floor((285 - max(T_u, T_u - 8 + E)) / Q) + 1`` credits are out,
-and egress stays busy while ``n x E >= R``.
+the horizon just after a dispatch is at least T_u - 8 + E, so at most
+``n = floor((275 - max(T_u, T_u - 8 + E)) / Q) + 1`` credits are out,
+and egress stays busy only if ``n x E >= R``. A frame whose walk ends
+after its end is held in the horizon at its charge at H_lim until the
+walk ends, so at a limit far above the frames' headers the horizon is
+higher still and fewer credits are out. The table gives the condition;
+the rate runs give the figures.
 
 =========  =========  =====  ==  ====================  =================
 Variant    MAX_DEPTH  H_lim  Q   S = 64, smallest H    S = 64 at H_lim
 =========  =========  =====  ==  ====================  =================
 label      6          50     8   8 x 11 >= 57, met     8 x 15, met
 label      7          54     8   8 x 11, met           8 x 15, met
-overlay    6          444    57  4 x 13 = 52, short    3 x 64, met
-overlay    6          228    30  6 x 13, met           6 x 37, met
+overlay    6          444    57  3 x 13 = 39, short    3 x 64, met
+overlay    6          228    30  6 x 13, met           5 x 37, met
 overlay    6          38     6   8 x 13, met           8 x 13, met
 overlay    7          518    66  3 x 13, short         2 x 73, met
-overlay    7          266    35  5 x 13, met           5 x 42, met
+overlay    7          266    35  5 x 13, met           4 x 42, met
 overlay    7          38     6   8 x 13, met           8 x 13, met
 =========  =========  =====  ==  ====================  =================
 
 The smallest header is 22 bytes in the label variant (E = 11) and 38
 bytes in the overlay variant (E = 13). At H_lim = H_max the overlay
-variant falls short only for frames whose header is far below the
-limit, by 5 words at depth 6 (52 against 57) and by 18 at depth 7.
+variant falls short for frames whose header is far below the limit
+(39 words against 57 at both depths).
 Latency is not affected. A slower sender costs egress use only, never
 latency.
 

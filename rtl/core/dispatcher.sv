@@ -6,7 +6,7 @@ module dispatcher
   parameter int VARIANT       = VARIANT_OVERLAY,
   parameter int MAX_DEPTH     = 6,
   parameter int UNLOADED_WORDS  = 103,
-  parameter int BUDGET_WORDS    = 285,
+  parameter int BUDGET_WORDS    = 275,
   parameter int GRANT_BITS      = 4,
   parameter int USED_BITS       = 10,
   parameter int QUEUE_BITS      = 3
@@ -833,12 +833,21 @@ module dispatcher
     limit_hold <= !rst && header_limit != limit_in_effect;
 
   // Charge the entries waiting in the ingress FIFO, 12 bytes each, at five
-  // thirds of a word. The count of entries written takes no reset, so its
-  // first sample after a crossing reset sets the count of entries read.
+  // thirds of a word. An entry leaves the count only once its payload has
+  // had the time to reach the horizon, the repacking and the horizon's
+  // pipeline. The count of entries written takes no reset, so its first
+  // sample after a crossing reset sets the count of entries read.
+  localparam int READ_DELAY = 12;
+
   logic [9:0]  entries_read;
   logic        entries_stale;
   logic [9:0]  entries_waiting;
   logic [11:0] waiting_thirds;
+  logic [READ_DELAY-1:0] reads_delayed;
+
+  always_ff @(posedge clk)
+    if (rst || ingress_held) reads_delayed <= '0;
+    else                     reads_delayed <= {reads_delayed[READ_DELAY-2:0], take_entry || take_writeoff};
 
   assign entries_waiting = ingress_entries[9:0] - entries_read;
 
@@ -850,7 +859,7 @@ module dispatcher
 
     if (entries_stale && !rst && !ingress_held && ingress_entries[10])
       entries_read <= ingress_entries[9:0];
-    else if (take_entry || take_writeoff)
+    else if (reads_delayed[READ_DELAY-1])
       entries_read <= entries_read + 10'd1;
 
     waiting_thirds <= entries_stale ? 12'd0
