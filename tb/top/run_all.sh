@@ -12,7 +12,7 @@ scenarios="$scenarios burst_header_small header_limit header_limit_change"
 mkdir -p "$build"
 
 # Resets that meet traffic
-scenarios="$scenarios reset_core_sweep reset_core_third reset_core_idle reset_core_stalled reset_egress_paused"
+scenarios="$scenarios reset_core_sweep reset_core_third reset_core_idle reset_core_stalled reset_egress_paused reset_core_updates"
 
 # Build each variant once before the runs fan out
 for variant in label overlay; do

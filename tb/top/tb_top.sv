@@ -2555,6 +2555,149 @@ module tb_top #(
     trials_finish();
   endtask
 
+  // Counter FIFO writes, updates offered to the counter shell and the SRAM
+  // side's loss total, for the trials that aim a core reset at an update
+  // The modulo-256 total only steps forward. A step back shows that a
+  // FIFO's losses were taken from a write count that had not crossed whole.
+  realtime    update_write_at [2] = '{-1.0e9, -1.0e9};
+  realtime    reset_after_write [2];
+  realtime    trial_writes [$];
+  int         offered_count = 0;
+  int         offered_set_seen [0:MAX_FRAMES-1];
+  logic [7:0] loss_total_before = '0;
+  int         loss_steps_back = 0;
+
+  always @(posedge core_clock)
+    for (int lane = 0; lane < 2; lane++) begin
+      if (dut.u_shell.u_counters.write_fire[lane]) begin
+        update_write_at[lane] = $realtime;
+        trial_writes.push_back($realtime);
+      end
+      if (dut.u_shell.u_counters.cnt_valid[lane] && offered_count < MAX_FRAMES) begin
+        offered_set_seen[offered_count] = int'(dut.u_shell.u_counters.cnt_set[lane]);
+        offered_count++;
+      end
+    end
+
+  always @(posedge dut.u_shell.rst_counter_core)
+    for (int lane = 0; lane < 2; lane++) reset_after_write[lane] = $realtime - update_write_at[lane];
+
+  always @(posedge dut.u_shell.clk_sram) begin
+    logic [7:0] step;
+
+    step = dut.u_shell.u_counters.lost_total - loss_total_before;
+    if (step[7]) begin
+      loss_steps_back++;
+      note($sformatf("SRAM-side loss total stepped back from %0d to %0d", loss_total_before,
+                     dut.u_shell.u_counters.lost_total));
+    end
+    loss_total_before = dut.u_shell.u_counters.lost_total;
+  end
+
+  // Core resets swept across the counter updates of a burst of three
+  // Every trial sends the same burst, and every frame counts into a set of
+  // its own, so the SRAM model shows which updates were added. COUNTER_LOST
+  // must rise by exactly the updates seen on the lanes' ports that are
+  // missing from the SRAM, and is also judged against the updates offered
+  // to the counter shell alone. The first trial resets the engine 3 us
+  // after the burst's first SOF and times its update writes and the reset's
+  // delay from the write's last edge. The others step that edge 25 ns a trial, from
+  // 50 ns before the first update write to 50 ns after the last, three
+  // times over, 8 ns later each time. A CONTROL reset starts on a reference
+  // clock edge, so whether one lands within a core cycle after a write
+  // depends on where the writes fall against that clock in the run.
+  task automatic run_reset_core_updates();
+    realtime     write_edge;
+    real         first_write, reset_delay;
+    logic [31:0] lost_before, lost_after;
+    logic [35:0] packets_before [0:2];
+    int          updates_first, offered_first, steps_back, seen, offered, added, extra, near, steps;
+
+    near  = 0;
+    steps = 0;
+    trials_start();
+    for (int trial = 0; trial < trials; trial++) begin
+      real offset, aim;
+
+      trial_begin();
+      reg_read(COUNTER_LOST, lost_before);
+      for (int number = 0; number < 3; number++)
+        packets_before[number] = board.sram.memory[{18'(frame_set[trial_first + number]), 2'd0}];
+      updates_first = update_count;
+      offered_first = offered_count;
+      steps_back    = loss_steps_back;
+      trial_writes.delete();
+
+      // Aim the reset, or time the burst in the first trial
+      if (trial == 0) begin
+        aim    = 3000.0;
+        offset = -3000.0;
+      end else begin
+        aim    = first_write - 50.0 + 25.0 * ((trial - 1) % steps) + 8.0 * ((trial - 1) / steps);
+        offset = reset_delay - aim;
+      end
+      write_against_sof(CONTROL, 32'h0000_0101, trial_first + 3, trial_first, offset);
+      write_edge = host.last_edge;
+      write_at(CONTROL, 32'h0000_0100, write_edge + 2300.0);
+      wait (core_fall > 0.0);
+      if (trial == 0) begin
+        real last_write;
+
+        reset_delay = core_rise - write_edge;
+        first_write = trial_writes.size() > 0 ? trial_writes[0] - sender.sof_time[trial_first] : 0.0;
+        last_write  = trial_writes.size() > 0 ? trial_writes[$] - sender.sof_time[trial_first] : 0.0;
+        steps       = int'($ceil((last_write - first_write + 100.0) / 25.0)) + 1;
+        if (1 + 3 * steps > trials) steps = (trials - 1) / 3;
+        note($sformatf("reset_core_updates: %0d update writes from %0.1f to %0.1f ns after the first SOF, core reset %0.1f ns after the write's last edge, %0d steps of 25 ns",
+                       trial_writes.size(), first_write, last_write, reset_delay, steps));
+        check(trial_writes.size() == 3, "reset_core_updates: the burst's three updates written before the timing reset",
+              $sformatf("%0d writes", trial_writes.size()));
+        trials = 1 + 3 * steps;
+      end
+      note($sformatf("reset_core_updates trial %0d: first SOF %0.1f ns after the write's last edge, core reset from %0.1f ns (aimed at %0.0f) to %0.1f ns after it, %0.1f ns after lane 0's last update write and %0.1f ns after lane 1's",
+                     trial_number, sender.sof_time[trial_first] - write_edge,
+                     core_rise - sender.sof_time[trial_first], aim, core_fall - sender.sof_time[trial_first],
+                     reset_after_write[0], reset_after_write[1]));
+      if (reset_after_write[0] < CORE_NS || reset_after_write[1] < CORE_NS) near++;
+      trial_end("reset_core_updates", 1'b1);
+
+      // Compare the count with the updates seen and the sets in the SRAM
+      reg_read(COUNTER_LOST, lost_after);
+      seen    = 0;
+      offered = 0;
+      added   = 0;
+      extra   = 0;
+      for (int number = 0; number < 3; number++) begin
+        int set, set_offered, set_added;
+
+        set         = frame_set[trial_first + number];
+        set_offered = 0;
+        for (int update = updates_first; update < update_count; update++)
+          if (update_set_seen[update] == set) seen++;
+        for (int update = offered_first; update < offered_count; update++)
+          if (offered_set_seen[update] == set) set_offered++;
+        set_added = int'(board.sram.memory[{18'(set), 2'd0}] - packets_before[number]);
+        if (set_added > set_offered) extra++;
+        offered += set_offered;
+        added   += set_added;
+      end
+      check(int'(lost_after - lost_before) == offered - added && extra == 0,
+            $sformatf("reset_core_updates trial %0d: COUNTER_LOST rises by the updates the counter shell lost", trial),
+            $sformatf("COUNTER_LOST +%0d, %0d updates offered to the counter shell, %0d added to their sets, %0d sets above their updates",
+                      lost_after - lost_before, offered, added, extra));
+      check(int'(lost_after - lost_before) == seen - added,
+            $sformatf("reset_core_updates trial %0d: COUNTER_LOST counts every update that left a lane", trial),
+            $sformatf("COUNTER_LOST +%0d, %0d updates on the lanes' ports, %0d offered to the counter shell, %0d added",
+                      lost_after - lost_before, seen, offered, added));
+      check(loss_steps_back == steps_back,
+            $sformatf("reset_core_updates trial %0d: SRAM-side loss total never steps back", trial),
+            $sformatf("%0d steps back", loss_steps_back - steps_back));
+    end
+    check(near > 0, "reset_core_updates: a core reset began within a core cycle of an update write",
+          $sformatf("%0d of %0d trials", near, trials));
+    trials_finish();
+  endtask
+
   // Three frames back to back, the core reset write ending shortly before
   // the third frame's SOF, swept from 0 to 150 ns ahead of it
   task automatic run_reset_core_third();
@@ -2759,6 +2902,7 @@ module tb_top #(
       "reset_egress_loaded": run_reset_egress_loaded();
       "reset_core_sweep": run_reset_core_sweep();
       "reset_core_third": run_reset_core_third();
+      "reset_core_updates": run_reset_core_updates();
       "reset_core_idle": run_reset_core_idle();
       "reset_core_stalled": run_reset_core_stalled();
       "reset_egress_paused": run_reset_egress_paused();

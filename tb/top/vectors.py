@@ -506,6 +506,23 @@ def reset_trials(name, trials, lengths, chains):
     return maker
 
 
+def reset_core_updates(variant, max_depth, seed, trials=121):
+    """The same burst of three frames in every trial, each frame counting into a set of its own.
+
+    The testbench times the burst's counter updates in the first trial and
+    sweeps a core reset across them in the others.
+    """
+    build = Builder("reset_core_updates", variant, max_depth, seed, hold_chance=0, gap_chance=0)
+    rng = build.rng
+    heads = rng.sample(typed_chains(build, max_depth), 3)
+    lengths = [rng.randrange(64, 201) for _ in heads]
+    sets = rng.sample(range(1 << 18), trials * len(heads))
+    for index, counter in enumerate(sets):
+        build.frame(heads[index % len(heads)], lengths[index % len(heads)], counter=counter, gap=0)
+    plan["trials"] = trials
+    return build.scenario
+
+
 def every_depth(build):
     return typed_chains(build, build.scenario.max_depth)
 
@@ -718,6 +735,7 @@ EXTRA = {
     "reset_egress_loaded": reset_egress_loaded,
     "reset_core_sweep": reset_trials("reset_core_sweep", 17, [(64, 201)], every_depth),
     "reset_core_third": reset_trials("reset_core_third", 7, [64, 64, 64], small_chains),
+    "reset_core_updates": reset_core_updates,
     "reset_core_idle": reset_trials("reset_core_idle", 8, [(64, 101)], small_chains),
     "reset_core_stalled": reset_trials("reset_core_stalled", 6, [100], largest_chain),
     "reset_egress_paused": reset_trials("reset_egress_paused", 7, [64, 64, 64], small_chains),

@@ -439,6 +439,36 @@ module tb_counter;
     lost_total_mark = lost_seen;
   endtask
 
+  // Packets missing from the loose sets in the SRAM
+  function automatic longint loose_missing();
+    longint missing = 0;
+    for (int index = 0; index < SETS; index++)
+      if (loose[index]) begin
+        longint packets0, in0, out0, packets1, in1, out1;
+        lane_sum(index, 0, update_count[index][0], packets0, in0, out0);
+        lane_sum(index, 1, update_count[index][1], packets1, in1, out1);
+        missing += packets0 + packets1 - longint'(board.sram.memory[{set_number[index], 2'd0}]);
+      end
+    return missing;
+  endfunction
+
+  // Watch the SRAM side's loss total, which may only step forward
+  // A step back of the modulo-256 total shows that a FIFO's losses were
+  // taken from a write count that had not yet crossed whole.
+  logic [7:0] total_before = '0;
+  int         total_steps_back = 0;
+
+  always @(posedge clk_sram) begin
+    logic [7:0] step;
+    step = dut.lost_total - total_before;
+    if (step[7]) begin
+      total_steps_back++;
+      $display("%0.3f us   loss total stepped back from %0d to %0d", $realtime / 1000.0, total_before,
+               dut.lost_total);
+    end
+    total_before = dut.lost_total;
+  end
+
   // Hold a domain in reset
   task automatic pulse_sram_reset(input realtime length);
     sram_hold = 1'b1;
@@ -620,6 +650,50 @@ module tb_counter;
     #20000;
     drain();
     check_memory("core reset");
+
+    // Core resets that begin just after a FIFO write
+    // Each trial waits for a write on one lane and asserts the core reset
+    // 0.5 to 10.4 ns later, inside the core cycle in which the write count
+    // steps. The SRAM clock phase drifts from trial to trial.
+    $display("%0.3f us phase reset at a write: core resets in the cycle after an update is written", $realtime / 1000.0);
+    set_low = SETS - 8; set_high = SETS - 1; same_set = 1'b0;
+    gap_low = 7; gap_high = 12;
+    for (int trial = 0; trial < 24; trial++) begin
+      int      lane, steps_back, refused_delta;
+      longint  missing_mark, missing_delta;
+      real     delay;
+      realtime write_time;
+
+      lane  = trial % 2;
+      delay = 0.5 + 0.9 * (trial / 2);
+      mark_lost();
+      missing_mark = loose_missing();
+      steps_back   = total_steps_back;
+      traffic_on   = 1'b1;
+      #(1000.0 + 37.0 * trial);
+      @(posedge clk_core iff (cnt_valid[lane] && dut.write_ready[lane]));
+      write_time = $realtime;
+      #(delay);
+      core_hold = 1'b1;
+      #1000;
+      core_hold = 1'b0;
+      #2000;
+      drain();
+      missing_delta = loose_missing() - missing_mark;
+      refused_delta = lost_seen - lost_total_mark;
+      check(longint'(int'(lost_updates) - lost_mark) == missing_delta + refused_delta,
+            $sformatf("reset at a write, trial %0d: the count rises by the updates lost", trial),
+            $sformatf("lane %0d, reset %0.1f ns after the write, count +%0d, %0d missing from the SRAM, %0d refused",
+                      lane, delay, int'(lost_updates) - lost_mark, missing_delta,
+                      refused_delta));
+      check(total_steps_back == steps_back,
+            $sformatf("reset at a write, trial %0d: the loss total never steps back", trial),
+            $sformatf("%0d steps back", total_steps_back - steps_back));
+      $display("%0.3f us reset at a write, trial %0d: lane %0d, reset %0.1f ns after the write at %0.3f us, count +%0d, %0d missing, %0d refused",
+               $realtime / 1000.0, trial, lane, delay, write_time / 1000.0, int'(lost_updates) - lost_mark,
+               missing_delta, refused_delta);
+    end
+    check_memory("reset at a write");
 
     // Every word of a set carried past 2^36 by single and merged updates
     $display("%0.3f us phase wrap: hot sets started just below 2^36, both lanes on them", $realtime / 1000.0);
