@@ -107,9 +107,25 @@ module counter_shell #(
     end
   end
 
-  // Bring the written counts and the write-side hold to the SRAM side
-  // Both are sampled by the same edges and decoded a cycle later together,
-  // so a hold seen here means the count beside it is final.
+  // Pass the write-side hold on only once the written count is final
+  // The FIFO's hold rises at once with the reset, while a write in the cycle
+  // before reaches written_gray two core edges later. The hold passed on
+  // therefore rises a core cycle after the count has settled, and falls a
+  // core cycle before a new write can reach it.
+  logic [1:0] held_seen, held_final;
+
+  initial begin
+    held_seen  = '0;
+    held_final = '0;
+  end
+
+  always_ff @(posedge clk_core) begin
+    held_seen  <= write_held;
+    held_final <= write_held & held_seen;
+  end
+
+  // Bring the written counts and the final hold to the SRAM side
+  // Both are sampled by the same edges and decoded a cycle later together.
   logic [1:0][7:0] written_meta, written_sync, written_sram;
   logic [1:0]      held_meta, held_sync, held_sram;
 
@@ -125,7 +141,7 @@ module counter_shell #(
   always_ff @(posedge clk_sram) begin
     written_meta <= written_gray;
     written_sync <= written_meta;
-    held_meta    <= write_held;
+    held_meta    <= held_final;
     held_sync    <= held_meta;
     held_sram    <= held_sync;
     for (int lane = 0; lane < 2; lane++)
@@ -152,11 +168,16 @@ module counter_shell #(
 
   // Step the SRAM-side loss count towards its total
   // The total jumps by up to 43 updates at a reset, 32 in the FIFOs and 11
-  // in the pipeline, so 8 bits tell it apart from the count. The count steps
-  // every other cycle behind a registered compare and crosses in gray code.
-  logic [7:0]  pipeline_lost, lost_total;
+  // in the pipeline, and the count catches up within 86 cycles. It follows
+  // only a total less than 128 ahead of it, because losses never shrink and
+  // a total that seems to fall is a transient, which it must not chase round
+  // 256. The count steps every other cycle behind a registered compare and
+  // crosses in gray code.
+  logic [7:0]  pipeline_lost, lost_total, lost_ahead;
   logic [31:0] lost_sram, lost_sram_gray;
   logic        step, behind;
+
+  assign lost_ahead = lost_total - lost_sram[7:0];
 
   initial begin
     lost_total     = '0;
@@ -169,7 +190,7 @@ module counter_shell #(
   always_ff @(posedge clk_sram) begin
     lost_total <= fifo_lost[0] + fifo_lost[1] + pipeline_lost;
     step       <= !step;
-    behind     <= lost_sram[7:0] != lost_total;
+    behind     <= lost_ahead != 8'd0 && !lost_ahead[7];
     if (step && behind) lost_sram <= lost_sram + 32'd1;
     lost_sram_gray <= to_gray32(lost_sram);
   end
