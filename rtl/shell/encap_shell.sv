@@ -592,13 +592,23 @@ module encap_shell
   );
 
   // Register the counter updates once more, the counter FIFOs sit at the top edge
+  // An update that meets the start of a core reset is passed on, so that the
+  // counter shell counts it as refused. Only the first core cycle after
+  // configuration, before the lanes' reset has reached their outputs, is
+  // cleared.
   logic [1:0]       cnt_valid_shell;
   logic [1:0][17:0] cnt_set_shell;
   logic [1:0][13:0] cnt_in_bytes_shell;
   logic [1:0][15:0] cnt_out_bytes_shell;
+  logic             core_started;
+
+  initial core_started = 1'b0;
+
+  always_ff @(posedge clk_core)
+    core_started <= 1'b1;
 
   always_ff @(posedge clk_core) begin
-    cnt_valid_shell     <= rst_counter_core ? 2'b00 : cnt_valid;
+    cnt_valid_shell     <= core_started ? cnt_valid : 2'b00;
     cnt_set_shell       <= cnt_set;
     cnt_in_bytes_shell  <= cnt_in_bytes;
     cnt_out_bytes_shell <= cnt_out_bytes;
