@@ -19,6 +19,7 @@ module egress_receiver #(
   localparam logic [3:0] CODE_ABORT = 4'h5;
   localparam int         LOCK_WORDS = 64;
   localparam int         STOP_WORDS = 16;
+  localparam real        WORD_NS    = 1000.0 / 150.0;
 
   // Frames seen, read by the testbench
   logic [7:0] frame_bytes [0:MAX_BYTES-1];
@@ -45,9 +46,13 @@ module egress_receiver #(
   realtime first_lock    = 0.0;
   string   first_error   = "";
 
-  // Flow control, driven at random or held by the testbench
+  // Flow control, driven at random, in a fixed pattern or held by the testbench
+  // A pattern holds eg_fc high for pattern_high word times and low for
+  // pattern_low, over and over, while pattern_high is above zero.
   int      stall_percent  = 0;
   bit      stall_force    = 1'b0;
+  int      pattern_high   = 0;
+  int      pattern_low    = 0;
   realtime fc_closed      = 0.0;
   realtime fc_rise        = 0.0;
   int      words_in_stop  = 0;
@@ -59,7 +64,17 @@ module egress_receiver #(
   initial begin
     eg_fc = 1'b0;
     forever begin
-      for (int step = 100 + $urandom_range(2000); step > 0 && !stall_force; step -= 10) #10;
+      for (int step = 100 + $urandom_range(2000); step > 0 && !stall_force && pattern_high == 0;
+           step -= 10) #10;
+      while (pattern_high > 0 && !stall_force) begin
+        eg_fc         = 1'b1;
+        fc_rise       = $realtime;
+        words_in_stop = 0;
+        #(pattern_high * WORD_NS);
+        fc_closed = fc_closed + ($realtime - fc_rise);
+        eg_fc     = 1'b0;
+        #(pattern_low * WORD_NS);
+      end
       if (stall_force || (stall_percent > 0 && $urandom_range(99) < stall_percent)) begin
         if (!eg_fc) begin
           eg_fc         = 1'b1;

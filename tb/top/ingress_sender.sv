@@ -76,6 +76,10 @@ module ingress_sender #(
   int      credits_invented = 0;
   int      withdraws        = 0;
   int      pauses           = 0;
+  int      stops_in_frame   = 0;
+  realtime stop_in_frame_at = -1.0;
+  int      stop_in_frame_words = 0;
+  int      frame_words      = 0;
 
   // Pin figures: reaction, stop distance and restart, in words
   real     reaction_worst  = 0.0;
@@ -236,6 +240,7 @@ module ingress_sender #(
     in_frame = 1'b1;
     position++;
     data_words++;
+    frame_words = 1;
     if (stop_counting) stop_count++;
     return candidate;
   endfunction
@@ -259,6 +264,11 @@ module ingress_sender #(
     if (stop_at >= 0 && word_number >= stop_at) begin
       running = 1'b0;
       stop_at = -1;
+      if (in_frame) begin
+        stops_in_frame++;
+        stop_in_frame_at    = $realtime;
+        stop_in_frame_words = frame_words;
+      end
     end
     if (start_at >= 0 && word_number >= start_at) begin
       running  = 1'b1;
@@ -306,6 +316,7 @@ module ingress_sender #(
     position++;
     if (code == CODE_HOLD) return candidate;
     data_words++;
+    frame_words++;
     if (stop_counting) stop_count++;
     if (code[3] || code == CODE_ABORT) begin
       in_frame = 1'b0;
