@@ -9,6 +9,9 @@ seed=${SEED:-1}
 # A scenario written NAME@7 runs at MAX_DEPTH 7
 scenarios="ci sizes errors errors_descriptor cw burst burst@7 stages stages@7 burst_long burst_stall rewrite reset_core reset_egress reset_ingress reset_sram reset_qspi retrain clock_loss flush_stopped flush_marker credit_lost credit_invented credit_withdraw stall_long reset_egress_loaded scrub_race"
 scenarios="$scenarios burst_header_small header_limit header_limit_change"
+
+# Header limit changes that meet traffic and eg_fc
+scenarios="$scenarios header_limit_raise header_limit_reset_fc"
 mkdir -p "$build"
 
 # Resets that meet traffic

@@ -2708,6 +2708,158 @@ module tb_top #(
     trials_finish();
   endtask
 
+  // Raise HEADER_LIMIT under back-to-back frames on the one-layer chain
+  // A sender may stop anywhere within its stop distance, so this one stops
+  // on the first word of a pause and holds the frame it is in with HOLD
+  // until the run ends. A stop before the descriptor is complete leaves the
+  // frame unseen by the dispatcher, so a raise whose withdraw finds the
+  // sender there or between frames is lowered again on an idle engine and
+  // repeated, up to six times. Every raise is judged.
+  task automatic run_header_limit_raise();
+    logic [31:0] value;
+    bit          ok, past_descriptor;
+    int          small_limit, large_limit, out_before, begun_before, attempts;
+    realtime     written, when;
+    string       stop;
+
+    receiver.stall_percent = 0;
+    sender.hold_percent    = 0;
+    small_limit = plan_value("limit_small");
+    large_limit = plan_value("limit_large");
+    set_header_limit(32'(small_limit), "HEADER_LIMIT set to the one-layer chain");
+    check_limit_held(small_limit, "before the raise");
+    sender.stop_delay = 0;
+
+    // Write the raise once frames run back to back
+    attempts        = 0;
+    past_descriptor = 1'b0;
+    while (attempts < 6) begin
+      attempts++;
+      release_frames(phase_a);
+      out_before = receiver.frame_count;
+      wait (receiver.frame_count >= out_before + 24 || sender.frames_sent >= phase_a);
+      out_before   = receiver.frame_count;
+      begun_before = sender.frames_begun;
+      reg_write(HEADER_LIMIT, 32'(large_limit));
+      written = $realtime;
+      note($sformatf("header_limit_raise attempt %0d: %0d written after %0d frames out, %0d begun",
+                     attempts, large_limit, out_before, begun_before));
+      poll_limit(100000.0, ok, value, when);
+      stop = "never stopped inside a frame";
+      if (sender.stop_in_frame_at > written) begin
+        past_descriptor = sender.stop_in_frame_words >= 2;
+        stop = $sformatf("stopped inside a frame after %0d of its words, %0.2f us after the write",
+                         sender.stop_in_frame_words, (sender.stop_in_frame_at - written) / 1000.0);
+      end
+      note($sformatf("header_limit_raise attempt %0d: HEADER_LIMIT reads %h %0.2f us after the write's end, sender %s, dispatcher limit %0d%s",
+                     attempts, value, (when - written) / 1000.0, stop, limit_now,
+                     limit_changed > written ? $sformatf(", changed %0.2f us after the write", (limit_changed - written) / 1000.0) : ", unchanged"));
+      check(ok && when - written <= 2000.0 && int'(value[9:0]) == large_limit && int'(value[25:16]) == large_limit,
+            $sformatf("raise %0d under back-to-back frames in effect within 2 us of the write", attempts),
+            ok ? $sformatf("bit 31 read 0 %0.2f us after the write's end, reads %h", (when - written) / 1000.0, value)
+               : $sformatf("bit 31 still 1 %0.2f us after the write's end, reads %h, ing_fc %b, %0d frames begun and %0d out since the write",
+                           (when - written) / 1000.0, value, ing_fc, sender.frames_begun - begun_before,
+                           receiver.frame_count - out_before));
+      if (past_descriptor || !ok) break;
+
+      // Lower the limit on an idle engine for the next attempt
+      sender.release_limit = sender.frames_begun;
+      drain(100000.0, ok);
+      set_header_limit(32'(small_limit), $sformatf("HEADER_LIMIT lowered on an idle engine after raise %0d", attempts));
+    end
+    check(past_descriptor, "withdraw of a raise met the sender inside a frame with its descriptor sent",
+          $sformatf("%0d raises, %0d stops inside a frame in all", attempts, sender.stops_in_frame));
+
+    // Check that traffic keeps moving after the raise
+    release_frames(phase_a);
+    out_before   = receiver.frame_count;
+    begun_before = sender.frames_begun;
+    #10000;
+    check(receiver.frame_count > out_before && sender.frames_begun > begun_before, "traffic moves after the raise",
+          $sformatf("%0d frames begun and %0d out in the next 10 us, %0d of %0d one-layer frames sent",
+                    sender.frames_begun - begun_before, receiver.frame_count - out_before, sender.frames_sent,
+                    phase_a));
+    drain(400000.0, ok);
+    check(ok && receiver.frame_count >= phase_a, "every one-layer frame delivered",
+          $sformatf("%0d of %0d out", receiver.frame_count, phase_a));
+    check_frame_latency(0, phase_a, "one-layer chain across the raise");
+
+    // Send frames on the deeper chain, now within the limit
+    sender.stop_delay = sender.STOP_DELAY;
+    release_frames(phase_b);
+    drain(100000.0, ok);
+    check_frame_latency(phase_a, phase_b, "deeper chain after the raise");
+
+    // Restore the build's largest header for the idle ledger
+    set_header_limit(32'(HEADER_MAX), "HEADER_LIMIT back to the build's largest header");
+    release_frames(frame_total);
+  endtask
+
+  // Core reset while eg_fc is high 20 egress words and low 20, with a header limit written
+  // The pattern never leaves egress quiet for 32 word times, and the MAC
+  // ASIC still takes data in every low phase, so admission must resume.
+  task automatic run_header_limit_reset_fc();
+    logic [31:0] value;
+    bit          ok, polled;
+    int          small_limit;
+    realtime     released, when, first_sof, last_out;
+
+    receiver.stall_percent = 0;
+    sender.hold_percent    = 0;
+    small_limit = plan_value("limit_small");
+    set_header_limit(32'(small_limit), "HEADER_LIMIT set to the one-layer chain");
+    check_limit_held(small_limit, "before the core reset");
+
+    // Send frames with egress free
+    release_frames(phase_a);
+    drain(100000.0, ok);
+    check(ok && receiver.frame_count >= phase_a, "frames before the core reset delivered",
+          $sformatf("%0d of %0d out", receiver.frame_count, phase_a));
+
+    // Start the pattern, then hold CONTROL bit 0 for 2 us
+    quiet = 1'b0;
+    receiver.pattern_low  = 20;
+    receiver.pattern_high = 20;
+    #3000;
+    write_at(CONTROL, 32'h0000_0101, $realtime);
+    write_at(CONTROL, 32'h0000_0100, host.last_edge + 2000.0);
+    released = $realtime;
+
+    // Offer ten frames, and watch the first SOF and bit 31 for up to 150 us
+    release_frames(phase_b);
+    fork
+      poll_limit(150000.0, polled, value, when);
+      while (sender.frames_begun == phase_a && $realtime - released < 150000.0) #10;
+    join
+    note($sformatf("header_limit_reset_fc: core reset held %0.2f us, ended %0.2f us after the release write's end",
+                   (core_fall - core_rise) / 1000.0, (core_fall - released) / 1000.0));
+    first_sof = sender.frames_begun > phase_a ? sender.sof_time[phase_a] - released : -1.0;
+    while (receiver.frame_count < phase_b && $realtime - released < 150000.0) #100;
+    last_out = receiver.frame_count >= phase_b ? receiver.frame_sof[phase_b - 1] - released : -1.0;
+    note($sformatf("header_limit_reset_fc: first SOF %s, HEADER_LIMIT reads %h %0.2f us after the release, %0d of 10 frames out",
+                   first_sof < 0.0 ? "none in 150 us" : $sformatf("%0.2f us after the release", first_sof / 1000.0),
+                   value, (when - released) / 1000.0, receiver.frame_count - phase_a));
+    check(first_sof >= 0.0 && first_sof <= 5000.0, "first frame admitted within 5 us of the release",
+          first_sof < 0.0 ? $sformatf("no SOF in 150 us, ing_fc %b, dispatcher limit %0d", ing_fc, limit_now)
+                          : $sformatf("SOF %0.2f us after the release", first_sof / 1000.0));
+    check(polled && when - released <= 5000.0 && int'(value[25:16]) == small_limit,
+          "HEADER_LIMIT bit 31 reads 0 within 5 us of the release",
+          $sformatf("reads %h %0.2f us after the release", value, (when - released) / 1000.0));
+    check(last_out >= 0.0, "all ten frames delivered while the pattern runs",
+          last_out < 0.0 ? $sformatf("%0d of 10 out in 150 us", receiver.frame_count - phase_a)
+                         : $sformatf("last SOF out %0.2f us after the release", last_out / 1000.0));
+
+    // Stop the pattern and let any frame still held go
+    receiver.pattern_high = 0;
+    drain(100000.0, ok);
+    quiet = 1'b1;
+    check_frame_latency(phase_a, phase_b, "frames after the core reset");
+
+    // Restore the build's largest header for the idle ledger
+    set_header_limit(32'(HEADER_MAX), "HEADER_LIMIT back to the build's largest header");
+    release_frames(frame_total);
+  endtask
+
   // Scenario selection
   realtime limit_ns = 20.0e6;
 
@@ -2770,6 +2922,8 @@ module tb_top #(
         "rate_header_mix": run_header_rate();
       "header_limit": run_header_limit();
       "header_limit_change": run_header_limit_change();
+      "header_limit_raise": run_header_limit_raise();
+      "header_limit_reset_fc": run_header_limit_reset_fc();
       "stages":       run_stages();
       "scrub_race":   run_scrub_race();
       default:        release_frames(frame_total);

@@ -686,6 +686,52 @@ def header_limit_change(variant, max_depth, seed):
     return build.scenario
 
 
+def deep_small_layers(build, control_word=False):
+    """Six entries of the smallest kind, overlay 228 bytes, label 38, or 42 with the control word."""
+    layers = [smallest_layer(build) for _ in range(6)]
+    if control_word and build.scenario.variant == VARIANT_LABEL:
+        layers[0] = dataclasses.replace(layers[0], cw=True)
+    return layers
+
+
+def limit_tail(build, head):
+    """Frames sent once HEADER_LIMIT is back at the build's largest header."""
+    plan["phase_b"] = len(build.scenario.frames)
+    for index in range(16):
+        build.frame(head, build.rng.randrange(64, 200), counter=build.sets[index % 4])
+
+
+def header_limit_raise(variant, max_depth, seed):
+    """Back-to-back 64-byte frames on a one-layer chain across a raise to a deeper chain's header,
+    then frames on the deeper chain."""
+    build = Builder("header_limit_raise", variant, max_depth, seed, hold_chance=0, gap_chance=0)
+    small = build.chain(layers=[smallest_layer(build)])
+    deep = build.chain(layers=deep_small_layers(build, control_word=True))
+    plan["limit_small"] = walked_header(build, small)
+    plan["limit_large"] = walked_header(build, deep)
+    for index in range(600):
+        build.frame(small, 64, counter=build.sets[index % 4])
+    plan["phase_a"] = len(build.scenario.frames)
+    for index in range(8):
+        build.frame(deep, 64, counter=build.sets[index % 4])
+    limit_tail(build, small)
+    return build.scenario
+
+
+def header_limit_reset_fc(variant, max_depth, seed):
+    """Frames before a core reset, ten 64-byte frames after it under a steady eg_fc pattern."""
+    build = Builder("header_limit_reset_fc", variant, max_depth, seed, hold_chance=0, gap_chance=0)
+    small = build.chain(layers=[smallest_layer(build)])
+    plan["limit_small"] = walked_header(build, small)
+    for index in range(8):
+        build.frame(small, 64, counter=build.sets[index % 4])
+    plan["phase_a"] = len(build.scenario.frames)
+    for index in range(10):
+        build.frame(small, 64, counter=build.sets[index % 4])
+    limit_tail(build, small)
+    return build.scenario
+
+
 def stages(variant, max_depth, seed):
     """Frames of the largest header, the first of them timed stage by stage."""
     build = Builder("stages", variant, max_depth, seed, hold_chance=0, gap_chance=0)
@@ -739,6 +785,8 @@ EXTRA = {
     "rate_header_mix": rate_header_mix,
     "header_limit": header_limit,
     "header_limit_change": header_limit_change,
+    "header_limit_raise": header_limit_raise,
+    "header_limit_reset_fc": header_limit_reset_fc,
 }
 
 
