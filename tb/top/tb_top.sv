@@ -1505,19 +1505,43 @@ module tb_top #(
   // when they need the same. HEADER_LIMIT then goes back to the build's
   // largest header, and the tail frames spend the credits granted at the
   // lower charge, so that the ledger is checked at the build's charge.
+  // The plan can give the sender's reaction at the pins, keep the reset
+  // value of HEADER_LIMIT, or ask for ingress in every word time.
   task automatic run_header_rate();
-    longint  ingress_total, egress_total;
-    longint  egress_before, data_before, words_before;
-    longint  egress_mark, data_mark, words_mark;
-    realtime start, stop, mark, held;
-    real     egress_use, ingress_use, latency, worst;
-    int      frames_before, scanned;
-    bit      egress_limits, ingress_limits, ok;
-    string   limiting;
+    longint      ingress_total, egress_total, spaced_words;
+    longint      egress_before, data_before, words_before;
+    longint      egress_mark, data_mark, words_mark;
+    realtime     start, stop, mark, held, spacing;
+    real         egress_use, ingress_use, latency, worst, ingress_target;
+    int          frames_before, scanned, reaction, last_sof;
+    bit          egress_limits, ingress_limits, ok, kept;
+    string       limiting;
+    logic [31:0] value;
 
     receiver.stall_percent = 0;
     sender.hold_percent    = 0;
-    set_header_limit(32'(plan_value("header_limit")), "HEADER_LIMIT set to the largest header of the table");
+
+    // Set the sender's reaction, from the end of a credit pulse to the SOF at the pins
+    // The sender's synchronizer and sampling phase add two words to its own delay.
+    reaction = plan_value("sender_reaction");
+    if (reaction > 0) begin
+      sender.reaction       = reaction - 2;
+      sender.reaction_worst = 0.0;
+      sender.reaction_count = 0;
+      note($sformatf("rate_header: sender set to react %0d words after a credit pulse ends at the pins",
+                     reaction));
+    end
+
+    // Set the limit, or check that the reset value is the table's largest header
+    kept = plan_value("limit_kept") == 1;
+    if (kept) begin
+      reg_read(HEADER_LIMIT, value);
+      check(!value[31] && int'(value[9:0]) == HEADER_MAX && int'(value[25:16]) == HEADER_MAX,
+            "HEADER_LIMIT left at its reset value, the largest header of the table",
+            $sformatf("reads %h, %0d expected in 9:0 and 25:16", value, HEADER_MAX));
+    end else begin
+      set_header_limit(32'(plan_value("header_limit")), "HEADER_LIMIT set to the largest header of the table");
+    end
 
     // Find the limiting link of the measured frames
     ingress_total = 0;
@@ -1580,16 +1604,38 @@ module tb_top #(
     note($sformatf("rate_header: egress use %0.2f percent, ingress use %0.2f percent over %0.2f us, %0.2f Mpps out, worst latency %0.1f ns",
                    egress_use, ingress_use, (stop - start) / 1000.0,
                    1000.0 * (receiver.frame_count - frames_before) / (stop - start), worst));
+
+    // Report the spacing of the egress SOFs over the same frames
+    last_sof     = receiver.frame_count - 1;
+    spaced_words = 0;
+    for (int rx = frames_before; rx < last_sof; rx++) spaced_words += (receiver.frame_length[rx] + 7) / 8;
+    spacing = receiver.frame_sof[last_sof] - receiver.frame_sof[frames_before]
+              - (receiver.frame_fc[last_sof] - receiver.frame_fc[frames_before]);
+    if (last_sof > frames_before)
+      note($sformatf("rate_header: egress SOFs %0d to %0d, %0.2f word times apart for %0.2f words a frame, %0.2f percent of egress word times, %0.2f Mpps",
+                     frames_before, last_sof, spacing / WORD_NS / (last_sof - frames_before),
+                     real'(spaced_words) / (last_sof - frames_before),
+                     100.0 * spaced_words * WORD_NS / spacing,
+                     1000.0 * (last_sof - frames_before) / spacing));
+
+    if (reaction > 0)
+      note($sformatf("rate_header: sender reaction at the pins %0.1f words at worst over %0d frames begun on a fresh credit",
+                     sender.reaction_worst, sender.reaction_count));
+
     if (egress_limits)
       check(egress_use >= 99.0, "egress, the limiting link, carries a frame in 99 percent of its word times",
             $sformatf("%0.2f percent", egress_use));
+    ingress_target = plan_value("ingress_full") == 1 ? 99.99 : 99.0;
     if (ingress_limits)
-      check(ingress_use >= 99.0, "ingress, the limiting link, carries a frame in 99 percent of its word times",
+      check(ingress_use >= ingress_target,
+            $sformatf("ingress, the limiting link, carries a frame in %0.2f percent of its word times",
+                      ingress_target),
             $sformatf("%0.2f percent", ingress_use));
 
-    // Restore the build's limit once the measured frames have left
+    // Restore the sender and the build's limit once the measured frames have left
     drain(200000.0, ok);
-    set_header_limit(32'(HEADER_MAX), "HEADER_LIMIT back to the build's largest header");
+    sender.reaction = sender.REACTION;
+    if (!kept) set_header_limit(32'(HEADER_MAX), "HEADER_LIMIT back to the build's largest header");
     release_frames(frame_total);
   endtask
 
@@ -2919,7 +2965,8 @@ module tb_top #(
       "rate_1600", "rate_9216": run_rate_long();
       "rate_mix":     run_rate_mix();
       "burst_header_small", "rate_header_small", "rate_header_74", "rate_header_deep",
-        "rate_header_mix": run_header_rate();
+        "rate_header_mix", "rate_table_mixed", "rate_table_max",
+        "rate_table_mixed_traffic": run_header_rate();
       "header_limit": run_header_limit();
       "header_limit_change": run_header_limit_change();
       "header_limit_raise": run_header_limit_raise();

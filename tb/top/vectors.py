@@ -51,7 +51,7 @@ import gen_vectors  # noqa: E402
 from encap import scenarios  # noqa: E402
 from encap.const import DROP_NONE, VARIANT_LABEL, idle_credits  # noqa: E402
 from encap.entries import make_pointer, pointer_valid  # noqa: E402
-from encap.headers import header_length  # noqa: E402
+from encap.headers import header_length, max_header_length  # noqa: E402
 from encap.host import OP_WRITE, TABLE_COMMIT, entry_writes  # noqa: E402
 from encap.link import FLAG_LENGTH, FLAG_POINTER, ingress_word_count  # noqa: E402
 from encap.model import Engine, SenderFaults  # noqa: E402
@@ -732,6 +732,36 @@ def header_limit_reset_fc(variant, max_depth, seed):
     return build.scenario
 
 
+def rate_table(name, large_layers, mixed):
+    """Frames on a one-layer chain, or a mix of it and a larger chain, with both linked.
+
+    The sender reacts in about 14 words at the pins unless the mix is sent.
+    """
+
+    def maker(variant, max_depth, seed, count=2000):
+        build = Builder(name, variant, max_depth, seed, hold_chance=0, gap_chance=0)
+        rng = build.rng
+        small = build.chain(layers=[smallest_layer(build)])
+        large = build.chain(layers=large_layers(build))
+        for index in range(count):
+            if mixed:
+                build.frame(rng.choice((small, large)), rng.randrange(64, 201),
+                            counter=build.sets[index % 4])
+            else:
+                build.frame(small, 64, counter=build.sets[index % 4])
+        plan["header_limit"] = table_header_limit(build)
+        if not mixed:
+            plan["sender_reaction"] = 14
+        if plan["header_limit"] == max_header_length(build.scenario.variant, max_depth):
+            plan["limit_kept"] = 1
+        if build.scenario.variant == VARIANT_LABEL:
+            plan["ingress_full"] = 1
+        rate_tail(build, [small])
+        return build.scenario
+
+    return maker
+
+
 def stages(variant, max_depth, seed):
     """Frames of the largest header, the first of them timed stage by stage."""
     build = Builder("stages", variant, max_depth, seed, hold_chance=0, gap_chance=0)
@@ -787,6 +817,14 @@ EXTRA = {
     "header_limit_change": header_limit_change,
     "header_limit_raise": header_limit_raise,
     "header_limit_reset_fc": header_limit_reset_fc,
+    "rate_table_mixed": rate_table("rate_table_mixed", deep_small_layers, mixed=False),
+    "rate_table_max": rate_table("rate_table_max",
+                                 lambda build: random_layers(build.scenario.variant,
+                                                             build.scenario.max_depth, build.rng,
+                                                             largest=True),
+                                 mixed=False),
+    "rate_table_mixed_traffic": rate_table("rate_table_mixed_traffic", deep_small_layers,
+                                           mixed=True),
 }
 
 
