@@ -62,7 +62,7 @@ four stages at a time (about 6 minutes on 15 cores). Outside CI:
 | `make pnr` | place and route both variants on seeds 1 to 4, shell in its regions, packing a bitstream from each run that meets timing, then check that both variants hold the same shell in the same regions |
 | `make crossings` | check every clock domain crossing of each routed run in `build/pnr` against the specification's crossings table |
 | `make budgets` | check the routed figures of every external interface against the engine interface document's timing budgets |
-| `make rates` | long top-level rate runs of both variants (64-byte bursts at the largest header, S = 1,600 and 9,216, a mix, a slow sender, and with `HEADER_LIMIT` set to the loaded table's largest header: the smallest header at S = 64, a mix of headers and, in the overlay variant, one 74-byte layer at S = 64 and six 38-byte layers at S = 500) |
+| `make rates` | long top-level rate runs of both variants (64-byte bursts at the largest header, S = 1,600 and 9,216, a mix, a slow sender, and with `HEADER_LIMIT` set to the loaded table's largest header: the smallest header at S = 64, a mix of headers and, in the overlay variant, one 74-byte layer at S = 64 and six 38-byte layers at S = 500; and with a one-layer chain linked beside a larger one: 64-byte packets on the one-layer chain in both variants and, in the overlay variant, the same beside the largest chain at the reset limit and a mix of the two chains) |
 | `make coverage` | line coverage of the RTL from every unit and top-level testbench, per file, against 90 percent |
 | `make smoke` | the synthesized netlist of each variant against the reference model in Verilator |
 | `make fourstate` | a four-state run of each variant in Icarus Verilog, failing on any unknown control output after reset |
@@ -91,7 +91,7 @@ command.
 | Egress frames equal to the reference model, byte for byte, both variants | met in all 177 scenario runs (59 on each of testbench seeds 1 to 3); 173 pass every check, the 3 overlay `burst` runs fail on capacity and overlay `burst_stall` on seed 2 found no SOF to judge its FIFO level check by | `make scenarios`, known issues 2 and 9 |
 | Reference model checked by an independent packet library | met, 3,120 frames dissected with scapy | `runs/model-independent.md` |
 | Latency under 2 µs at any load, less the time `eg_fc` is high | met in every run (worst 1,364.0 ns); bound derived with frame-start credits charged at the header limit in effect, the admission step model-checked at a scaled size and argued at full size | specification D8 to D10, `runs/model-credit.md`, known issue 3 |
-| Full 7.2 Gb/s ingress up to egress capacity | met with `HEADER_LIMIT` at the loaded table's largest header in every header-limit run (overlay H = 38 at S = 64: 99.97 % of egress, 11.54 Mpps; one 74-byte layer, six 38-byte layers at S = 500 and a mix of headers: 99.98 % of egress; label smallest header and a mix: 100 % of ingress); label 99.98 % of egress with 64-byte packets at the largest header; ingress 100 % at S = 1,600 and 9,216 in both variants; missed by the overlay variant at the largest header, 93.67 % of egress with 64-byte packets | `make rates`, known issue 2 |
+| Full 7.2 Gb/s ingress up to egress capacity | met with `HEADER_LIMIT` at the loaded table's largest header in every header-limit run (overlay H = 38 at S = 64: 99.97 % of egress, 11.54 Mpps; one 74-byte layer, six 38-byte layers at S = 500 and a mix of headers: 99.98 % of egress; label smallest header and a mix: 100 % of ingress); label 99.98 % of egress with 64-byte packets at the largest header; ingress 100 % at S = 1,600 and 9,216 in both variants; missed by the overlay variant at the largest header, 93.67 % of egress with 64-byte packets, and when a larger chain than the traffic uses is linked, 79.20 % of egress at a limit of 228 and 37.20 % at 444 with 64-byte packets on a 38-byte chain | `make rates`, `runs/tb-limit-traffic.md`, known issue 2 |
 | Unloaded latency within the specification's T_u | met on seeds 1 to 3 in all four builds (at most 645.6, 670.0, 685.3 and 712.0 ns against 666.7, 686.7, 713.3 and 733.3 ns) | specification D7, `make scenarios` |
 | Resets meeting traffic: every lost frame counted once, none doubled or sent late, idle credits kept | met in both variants on seeds 1 to 3 (`reset_core_sweep`, `reset_core_third`, `reset_core_idle`, `reset_core_stalled`, `reset_egress_paused`, each failing on the RTL before the fix) | `runs/resets-traffic.md`, `runs/tb-resets.md` |
 | Retrain within 100 µs without a reload | met | `clock_loss` and `retrain` on seeds 1 to 3 |
@@ -113,7 +113,7 @@ command.
 ## Known issues
 
 Each item gives its best figure and its cause. Items 1, 2 and 5 are
-targets that are not met.
+targets that are not met, and item 4 holds two failing scenarios.
 
 1. **No run meets every clock at full size.** At 942e68b (`make
    release`, seeds 1 to 4) every run routed, with no hold violation. The
@@ -142,7 +142,17 @@ targets that are not met.
    the shortfall is by design until the unloaded latency falls by 7 word
    times. At depth 7 the bound is below zero. With `HEADER_LIMIT` set to
    a smaller largest header the bound rises (specification, D11 and
-   D13), and every such rate run meets its target.
+   D13), and every such rate run meets its target while the table links
+   no larger chain than the traffic uses. With a 38-byte chain and a
+   larger one linked, 64-byte packets on the 38-byte chain only and a
+   sender reacting in 14 words, egress is busy 79.20 % of word times
+   (9.14 Mpps) at a limit of 228 and 37.20 % (4.29 Mpps) at 444,
+   against 11.54 Mpps (`rate_table_mixed`, `rate_table_max`), and a
+   random mix of both chains at S = 64 to 200 reaches 96.01 %
+   (`rate_table_mixed_traffic`). Each credit outstanding is charged at
+   the limit (30 or 57 words) while its frame needs 13, which is the
+   likely cause. At 228 the D11 bound is met, so the figure contradicts
+   D13.
 3. **The 2 µs bound rests on one argued step at full size.** The
    admission model checks it cycle by cycle at the overlay depth 6
    figures divided by 8, at the H_max charge and before T_u took in the
@@ -155,10 +165,17 @@ targets that are not met.
    A new limit takes effect only when the engine is found empty, so
    while it is pending no credit is granted and every credit is
    withdrawn, which stops traffic for about 1 µs with 64-byte packets
-   and up to about 11 µs behind a 9,216-byte frame. A pattern of `eg_fc`
-   pulses whose low phases are all shorter than 32 words keeps the
-   engine from being found empty, and so holds back a pending limit and
-   any grant that waits on the count being set after a flush. The
+   and up to about 11 µs behind a 9,216-byte frame. A sender that holds
+   a frame with HOLD while the withdraw lasts, as it may, keeps the
+   engine from being found empty for good (`header_limit_raise` fails,
+   `HEADER_LIMIT` still reads 802600e4 100 µs after a raise under
+   64-byte traffic and no frame moves). A pattern of `eg_fc` pulses whose
+   low phases are all too short also keeps the engine from being found
+   empty, and so holds back a pending limit and any grant that waits on
+   the count being set after a flush. With 20-word high phases, low
+   phases of up to 54 words held a limit written before a core reset
+   pending for 150 µs, and 58 words or more let it take effect
+   (`header_limit_reset_fc` fails with 20 words low). The
    dispatcher's guard against a count reset in a cycle where the limit
    input changes is caught by no test.
 5. **Units that miss their out-of-context aim:** the egress read path
