@@ -134,7 +134,8 @@ does not predict 99 % there, and the target comes from the requirement.
 The scenarios were not run at `MAX_DEPTH` 7, the rate runs not on
 testbench seeds 2 and 3, and nothing here was run on a mended RTL. The
 label figures differ from a depth 7 build (`HEADER_LIMIT` reads 80320012
-at depth 6, where H_max is 50). Coverage, the netlist smoke test and the
-four-state run were not repeated. The raise scenario reaches the deadlock
+at depth 6, where H_max is 50). With the changed sender and receiver,
+`make fourstate` passes 7 of 7 checks and `make smoke` 7 of 7 (48 of 48
+frames) in both variants. Coverage was not repeated. The raise scenario reaches the deadlock
 by chance placement of the withdraw in the frame, with six raises at most,
 and every seed run here reached it in the first or second raise.
