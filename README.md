@@ -62,7 +62,7 @@ four stages at a time (about 6 minutes on 15 cores). Outside CI:
 | `make pnr` | place and route both variants on seeds 1 to 4, shell in its regions, packing a bitstream from each run that meets timing, then check that both variants hold the same shell in the same regions |
 | `make crossings` | check every clock domain crossing of each routed run in `build/pnr` against the specification's crossings table |
 | `make budgets` | check the routed figures of every external interface against the engine interface document's timing budgets |
-| `make rates` | long top-level rate runs of both variants (64-byte bursts at the largest header, S = 1,600 and 9,216, a mix, a slow sender, and with `HEADER_LIMIT` set to the loaded table's largest header: the smallest header at S = 64, a mix of headers and, in the overlay variant, one 74-byte layer at S = 64 and six 38-byte layers at S = 500) |
+| `make rates` | long top-level rate runs of both variants (64-byte bursts at the largest header, S = 1,600 and 9,216, a mix, a slow sender, and with `HEADER_LIMIT` set to the loaded table's largest header: the smallest header at S = 64, a mix of headers and, in the overlay variant, one 74-byte layer at S = 64 and six 38-byte layers at S = 500; and with a one-layer chain linked beside a larger one: 64-byte packets on the one-layer chain in both variants and, in the overlay variant, the same beside the largest chain at the reset limit and a mix of the two chains) |
 | `make coverage` | line coverage of the RTL from every unit and top-level testbench, per file, against 90 percent |
 | `make smoke` | the synthesized netlist of each variant against the reference model in Verilator |
 | `make fourstate` | a four-state run of each variant in Icarus Verilog, failing on any unknown control output after reset |
