@@ -837,7 +837,7 @@ module dispatcher
   // had the time to reach the horizon, the repacking and the horizon's
   // pipeline. The count of entries written takes no reset, so its first
   // sample after a crossing reset sets the count of entries read.
-  localparam int READ_DELAY = 12;
+  localparam int READ_DELAY = 10;
 
   logic [9:0]  entries_read;
   logic        entries_stale;
@@ -911,7 +911,7 @@ module dispatcher
   // what the frames behind it still owe, so the horizon may not fall below
   // the bound of those frames alone: their latest start plus their charges
   // since the corrected frame ended, taken from a running sum.
-  localparam int PIN_WORDS      = 8;
+  localparam int PIN_WORDS      = 11;
   localparam int START_THIRDS   = 3 * (UNLOADED_WORDS - PIN_WORDS);
 
   // Frames dispatched to each lane whose walk length is not yet reported.
