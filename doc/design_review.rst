@@ -669,25 +669,180 @@ Each scenario named here failed on the RTL before its fix.
      - high
      - While a limit is pending no credit is granted and ``ing_fc`` withdraws every credit, so the engine drains and no credit granted at the old charge is still held after a raise.
      - ``header_limit_change``
-     - passes in both variants on seeds 1 to 3 at 942e68b
+     - superseded by rows 7.1 and 7.3
    * - 6.11
      - A value superseded before it took effect still took effect.
      - medium
      - The core always works towards the last value written, and a replaced value never takes effect.
      - ``header_limit_change``
-     - passes in both variants on seeds 1 to 3 at 942e68b
+     - superseded by row 7.3: a value is priced within five core cycles, so only a value replaced within them never takes effect
    * - 6.12
      - A pulse pattern on ``eg_fc`` with every low phase under 32 words
        keeps the engine from being found empty, so a count left above
        L - Q after a flush holds every grant back.
      - low
-     - None yet. The quiet count restarts at every ``eg_fc`` rise
-       (README, known issue 4).
-     - none
-     - open
+     - The count and its found-empty reset are gone (row 7.3).
+     - ``header_limit_reset_fc``
+     - superseded by row 7.2
    * - 6.13
      - The D8 example still used the old overlay T_u.
      - low
      - Worked at T_u = 103 words (1.38 µs).
      - figures of D8
      - fixed in the specification
+
+Admission horizon
+-----------------
+
+Scenarios written from the failing cases found rows 7.1 to 7.4, and
+each failed on the RTL before its fix. The admission that mends them
+was then reviewed by working cases through the specification alone
+(rows 7.5 to 7.9), and rows 7.10 to 7.12 came from the runs of the new
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Status
+   * - 7.1
+     - A raise of ``HEADER_LIMIT`` under back-to-back 64-byte frames
+       withdrew every credit until the engine was found empty, while the
+       sender held its open frame for the withdraw, so the engine was
+       never found empty. ``HEADER_LIMIT`` still read pending 100 µs
+       after the write and no frame moved again.
+     - high
+     - A limit is priced within five core cycles. A raise recalls the
+       credits granted at the lower limit with a withdraw of 16 core
+       cycles, which the credit driver stretches to its full length,
+       repeated every 255 core cycles while such credits are
+       outstanding, and is in effect once none is left.
+     - ``header_limit_raise``
+     - see the release record
+   * - 7.2
+     - After a core reset under an ``eg_fc`` pattern of 20 words high
+       and 20 low, the resent limit waited for the engine to be found
+       empty, which needs ``eg_fc`` low for 32 words, so no frame was
+       admitted in 150 µs.
+     - high
+     - The limit no longer waits for the engine to empty, and egress
+       quiet no longer needs ``eg_fc`` low, only nothing offered, open or
+       sent.
+     - ``header_limit_reset_fc``
+     - see the release record
+   * - 7.3
+     - With a 38-byte chain and a 228-byte chain linked and
+       ``HEADER_LIMIT`` at 228, 64-byte frames on the 38-byte chain kept
+       egress busy 79.20 % of word times (9.14 Mpps against 11.54),
+       because every credit and every frame in the engine was charged at
+       the limit against a bound that counted T_u again for every word
+       owed.
+     - medium
+     - The admission horizon (specification, D8 to D10) bounds the busy
+       time of egress from the frames' own starts, so words owed by
+       frames that arrived long ago no longer count T_u again. It raises
+       the figure to 91.02 % (10.50 Mpps). The rest is lost because each
+       frame stays charged at the limit until the header assembler
+       reports its walk length, about 15 core cycles after dispatch.
+     - ``rate_table_mixed``
+     - open (README, known issue 2)
+   * - 7.4
+     - A core reset that began as a lane wrote a counter update raised
+       ``COUNTER_LOST`` by 257 where one update was lost, because the
+       SRAM side took the written count before it was final and the loss
+       count chased the dip round 256. A second update, registered in
+       the shell as the reset began, was cleared and never counted.
+     - medium
+     - The written count is taken only once a second core register shows
+       the hold, the loss count follows only a total less than 128
+       ahead of it, and the shell's register passes an update that meets
+       a reset on to the counter shell, which counts it as refused.
+     - ``reset_core_updates``, the counter unit bench
+     - see the release record
+   * - 7.5
+     - Payload that had reached the pins was counted neither in the
+       waiting entries nor in the horizon: the receiver and the count's
+       crossing, and entries read but not yet charged, about 25 to 30
+       words against the 12 allowed.
+     - high
+     - An entry leaves the waiting count 10 core cycles after it is read,
+       when its payload has reached the horizon, and the budget allows
+       22 words for the receiver, the crossing, the check and the repack
+       buffer (B = 275).
+     - latency of every frame in every scenario
+     - see the release record
+   * - 7.6
+     - The credit loop of D11 left out the time a frame stays charged at
+       the limit before its walk is reported, so the figures at a limit
+       far above the frames' headers were too high.
+     - medium
+     - D11 gives the condition and says that the horizon is higher at
+       such limits; the rate runs give the figures.
+     - ``rate_table_max``, ``rate_table_mixed``
+     - open (README, known issue 2)
+   * - 7.7
+     - A train of ``eg_fc`` holds of 28 words with 3-word gaps never
+       becomes a withdraw, so a sender holding credits goes on sending a
+       9,216-byte frame while egress drains 3 words in 31. The backlog
+       grows by 1.5 words a period, and a frame sent on a credit held
+       from before can wait 2.23 µs after the train ends. The former
+       count had the same gap.
+     - high
+     - None in this change. Counting the ``eg_fc`` time since the last
+       conclusive IDLE_EMPTY and withdrawing at 32 words would close it.
+     - none
+     - open (README, known issue 4)
+   * - 7.8
+     - Text: the 12 words were called ingress words, the floor's time
+       was not said to stand still with the horizon, and a limit written
+       during a core reset was said to be lower than H_max where it can
+       equal it.
+     - low
+     - Corrected.
+     - specification D9 and D10, Engine interface
+     - fixed
+   * - 7.9
+     - Invented credits let the sender start frames sooner than the
+       credits the engine counts. With a tight bound the frame before the
+       one dropped as uncharged took 2,044.9 ns (overlay
+       ``credit_invented``, seed 1).
+     - medium
+     - None. The bound holds only while the sender holds no credit that
+       the engine does not count, and D10 says so.
+     - ``credit_invented``
+     - open (README, known issue 4)
+   * - 7.10
+     - The ingress FIFO level check (more than 8 entries at a SOF) failed
+       in label ``burst`` at depth 7 (17 entries), because the horizon
+       admits more frames than the walks of depth 7 take in a burst.
+     - medium
+     - The waiting entries are charged, the check counts the entries
+       not yet charged, and the dispatcher no longer waits on a lane
+       whose descriptor register is full while the other is free.
+     - ``burst`` at depth 7
+     - see the release record
+   * - 7.11
+     - A mistaken lower limit, corrected while ``eg_fc`` was held, was
+       priced at once, its grants waited in the credit driver and reached
+       the sender after the recall's withdraw, and frames on the largest
+       chains then took 3.07 µs.
+     - high
+     - The recall repeats every 255 core cycles until no credit granted
+       at the lower limit is left, and the limit is in effect only then.
+     - ``header_limit_change``
+     - see the release record
+   * - 7.12
+     - The horizon's first pipeline put an adder and three compares in
+       its own loop, 73.6 MHz alone against 120.
+     - medium
+     - The floor and the step are worked out in eight registered stages,
+       so the loop is one add and one compare side by side.
+     - ``make ooc`` (dispatcher alone, 121.91 and 125.49 MHz on seeds 1
+       and 2)
+     - met
+

@@ -534,8 +534,10 @@ depth 6 and up to 176 bytes at depth 7.
 Because every frame is charged before it can arrive, the sender's
 reaction time does not enter the bound. A frame whose SOF arrives while
 the engine counts no unused credit was never charged, so the receiver
-drops it and counts it (``UNCHARGED_FRAMES``), and the bound holds for
-every other frame. Nothing in the admission stops a frame under way, so
+drops it and counts it (``UNCHARGED_FRAMES``). A credit invented on the
+pair by a bit error also lets the sender start the frames before that
+one sooner than the engine counts, so until the drop those frames can
+exceed the bound by up to Q words for each invented credit. Nothing in the admission stops a frame under way, so
 it never holds back payload that a paused sender still owes, and it
 cannot deadlock.
 
