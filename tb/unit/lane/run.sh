@@ -6,6 +6,8 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${1:-$root/build/lane/unit}
 seed=${SEED:-1}
 variant=${VARIANT:-1}
+# A planted fault is run from a copy of the dispatcher named by DISPATCHER
+dispatcher=${DISPATCHER:-$root/rtl/core/dispatcher.sv}
 mkdir -p "$build"
 
 sources=(
@@ -15,7 +17,7 @@ sources=(
   "$root/rtl/lib/async_fifo.sv"
   "$root/rtl/lib/count_sync.sv"
   "$root/rtl/lib/reg_slice.sv"
-  "$root/rtl/core/dispatcher.sv"
+  "$dispatcher"
   "$root/rtl/core/insert_shift.sv"
   "$root/rtl/shell/merger.sv"
   "$root/tb/unit/lane/lane_tb_pkg.sv"
@@ -40,7 +42,7 @@ if [ "${COVERAGE:-0}" = 1 ]; then
   echo "line coverage into $coverage_file"
 fi
 
-echo "building lane testbench in $build"
+echo "building lane testbench in $build from $dispatcher"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style "${coverage_build[@]}" \
   --top-module lane_tb -GSEED="$seed" -GVARIANT="$variant" \
   --Mdir "$build/obj" -o lane_tb -j 4 "${sources[@]}" > "$build/build.log" 2>&1 \
