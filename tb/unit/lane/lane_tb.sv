@@ -12,9 +12,10 @@ module lane_tb
 );
 
   localparam int HEADER_MAX   = (VARIANT == VARIANT_LABEL) ? 26 + 4 * MAX_DEPTH : 74 * MAX_DEPTH;
-  localparam int FIRST_CHARGE = (HEADER_MAX + 7) / 8 + 1;
-  localparam int ADMISSION_LIMIT = VARIANT == VARIANT_LABEL ? (MAX_DEPTH > 6 ? 188 : 194)
-                                                            : (MAX_DEPTH > 6 ? 185 : 191);
+  localparam int UNLOADED_WORDS = VARIANT == VARIANT_LABEL ? (MAX_DEPTH > 6 ? 107 : 100)
+                                                           : (MAX_DEPTH > 6 ? 110 : 103);
+  localparam int BUDGET_WORDS   = 285;
+  localparam int CREDITS_MAX    = 8;
 
   // Drive clocks and resets
 
@@ -39,10 +40,13 @@ module lane_tb
   logic              in_eof;
   logic              in_error;
   logic [2:0]        in_cause;
+  logic              in_writeoff;
   logic              ingress_held;
   logic              egress_held;
-  logic [15:0]       sent_count;
-  logic [15:0]       owed_words;
+  logic [10:0]       ingress_entries = '0;
+  logic              egress_paused;
+  logic [17:0]       horizon;
+  logic              recall;
   logic [3:0]        grant_next;
   logic              grant_clear;
   logic [15:0]       sofs_taken = '0;
@@ -125,13 +129,14 @@ module lane_tb
   dispatcher #(
     .VARIANT(VARIANT),
     .MAX_DEPTH(MAX_DEPTH),
-    .ADMISSION_LIMIT(ADMISSION_LIMIT)
+    .UNLOADED_WORDS(UNLOADED_WORDS),
+    .BUDGET_WORDS(BUDGET_WORDS)
   ) dispatch (
     .clk(core_clk), .rst(core_rst),
-    .in_valid, .in_ready, .in_data, .in_bytes, .in_sof, .in_eof, .in_error, .in_cause,
-    .in_writeoff(1'b0),
-    .ingress_held, .egress_held, .sent_count, .ingress_sofs({1'b1, sofs_taken + sofs_lost}),
-    .egress_quiet, .grant_next, .grant_clear, .owed_words, .header_limit, .limit_in_effect, .header_over,
+    .in_valid, .in_ready, .in_data, .in_bytes, .in_sof, .in_eof, .in_error, .in_cause, .in_writeoff,
+    .ingress_held, .egress_held, .ingress_sofs({1'b1, sofs_taken + sofs_lost}), .ingress_entries,
+    .egress_quiet, .egress_paused, .grant_next, .grant_clear, .horizon, .header_limit, .limit_in_effect,
+    .header_over, .recall,
     .desc_valid, .desc_ready, .desc,
     .pay_valid, .pay_room, .pay_data, .pay_bytes, .pay_last, .pay_error, .pay_cause, .pay_used,
     .walk_valid, .walk_length, .walk_dropped, .marker_pending,
@@ -265,11 +270,6 @@ module lane_tb
     .dst_clk(core_clk), .dst_rst(core_rst), .dst_count(frames_fenced_core)
   );
 
-  count_sync #(.WIDTH(16)) sent_crossing (
-    .src_clk(egress_clk), .src_rst(egress_rst), .src_count({1'b1, transmit_count[14:0]}),
-    .dst_clk(core_clk), .dst_rst(core_rst), .dst_count(sent_count)
-  );
-
   // Count errors
 
   int errors = 0;
@@ -324,89 +324,186 @@ module lane_tb
     endcase
   endfunction
 
-  // Follow the grant count as the sender would, and begin a frame only on
-  // a credit while honor_fc is set
+  // Deliver grants as credit pulses and withdraw them on a recall
+  // The driver sends no pulse from a recall until its write-off, so a grant
+  // made just before a raise stays outstanding and the recall must repeat.
+  localparam int PULSE_CYCLES    = 5;
+  localparam int CLEAR_CYCLES    = 22;
+  localparam int WRITEOFF_CYCLES = 50;
+
   bit         honor_fc = 1'b1;
-  bit         dispatch_held_drop_q = 1'b0;
   int         source_credits = 0;
   logic [3:0] grant_previous = '0;
   int         grants_total = 0;
+  longint     pulse_due [$];
+  bit         withdrawing = 1'b0;
+  longint     withdraw_start;
+  int         withdraw_credits = 0;
+  int         writeoffs_sent = 0;
+  logic       recall_previous = 1'b0;
 
   always @(posedge core_clk) begin
-    dispatch_held_drop_q <= dispatch.drop_held;
-    if (grant_clear) begin
-      source_credits = 0;
-    end else if (grant_next != grant_previous) begin
-      source_credits += int'(4'(grant_next - grant_previous));
-      grants_total += int'(4'(grant_next - grant_previous));
-    end
+    automatic int step = int'(4'(grant_next - grant_previous));
     grant_previous <= grant_clear ? 4'd0 : grant_next;
+    recall_previous <= recall;
+    if (grant_clear || core_rst) begin
+      source_credits = 0;
+      pulse_due.delete();
+      withdrawing = 1'b0;
+      withdraw_credits = 0;
+    end else begin
+      if (step != 0) begin
+        grants_total += step;
+        repeat (step) pulse_due.push_back(core_cycle + PULSE_CYCLES);
+      end
+
+      // Start a withdraw at each request
+      if (recall && !recall_previous) begin
+        withdrawing = 1'b1;
+        withdraw_start = core_cycle;
+      end
+      // Clear the sender's credits once the withdraw is long enough
+      if (withdrawing && core_cycle == withdraw_start + CLEAR_CYCLES) begin
+        withdraw_credits += source_credits;
+        source_credits = 0;
+      end
+
+      // Deliver the pulses due
+      while (!withdrawing && pulse_due.size() != 0 && pulse_due[0] <= core_cycle) begin
+        void'(pulse_due.pop_front());
+        source_credits++;
+      end
+    end
   end
 
-  int entropy_of [MAX_FRAMES];
-  bit entered [MAX_FRAMES];
+  // Ingress FIFO and its count of entries written
+  localparam int FIFO_LIMIT = 480;
+
+  typedef struct {
+    logic [95:0] data;
+    logic [3:0]  bytes;
+    logic        sof;
+    logic        eof;
+    logic        error;
+    logic [2:0]  cause;
+    logic        writeoff;
+    int          id;
+  } entry_t;
+
+  entry_t fifo_entries [$];
+  entry_t presented;
+  int     entries_written = 0;
+  int     fifo_peak = 0;
+  int     valid_run = 0;
+  int     entropy_of [MAX_FRAMES];
+  bit     entered [MAX_FRAMES];
+
+  // Empty the FIFO at a reset or link loss
+  // The frame whose start the dispatcher took is lost, and every frame whose
+  // start was still in the FIFO is sent again from the start.
+  task automatic empty_fifo();
+    automatic int resend = -1;
+    if (in_valid) fifo_entries.push_front(presented);
+    foreach (fifo_entries[i])
+      if (!fifo_entries[i].writeoff) begin
+        if (fifo_entries[i].sof && resend < 0) resend = fifo_entries[i].id;
+        else if (!fifo_entries[i].sof && entered[fifo_entries[i].id]) frames[fifo_entries[i].id].may_lose = 1'b1;
+      end
+    if (source_busy) begin
+      if (entered[source_id]) frames[source_id].may_lose = 1'b1;
+      else if (resend < 0) resend = source_id;
+    end
+    if (resend >= 0) next_send = resend;
+    fifo_entries.delete();
+    source_busy = 1'b0;
+  endtask
 
   always @(posedge core_clk) begin
-    if (core_rst) begin
+    automatic bit fire = in_valid && in_ready && !core_rst;
+    if (core_rst || ingress_held) begin
+      empty_fifo();
       in_valid <= 1'b0;
-      if (source_busy) begin
-        frames[source_id].may_lose = 1'b1;
-        frames[source_id].started = 1'b1;
-      end
-      source_busy = 1'b0;
+      valid_run = 0;
     end else begin
-      automatic bit fire = in_valid && in_ready;
-      if (fire && in_sof) begin
-        frames[source_id].started = 1'b1;
-        entered[source_id] = 1'b1;
+      if (fire && !in_writeoff && in_sof) begin
+        frames[presented.id].started = 1'b1;
+        entered[presented.id] = 1'b1;
         // A frame that arrives while the egress crossings are held is dropped
-        if (egress_held) frames[source_id].may_lose = 1'b1;
+        if (egress_held) frames[presented.id].may_lose = 1'b1;
         sofs_taken <= sofs_taken + 16'd1;
       end
-      if (fire) source_offset = source_offset + 12;
-      if (fire && in_eof) source_busy = 1'b0;
+      valid_run++;
 
-      // Give up the frame on link loss, its remaining entries never arrive
-      if (ingress_held) begin
-        in_valid <= 1'b0;
-        if (source_busy) begin
-          frames[source_id].may_lose = 1'b1;
-          frames[source_id].started = 1'b1;
+      // Write off withdrawn credits between frames
+      if (withdrawing && !source_busy && core_cycle >= withdraw_start + WRITEOFF_CYCLES && valid_run > 4) begin
+        if (withdraw_credits > 0) begin
+          fifo_entries.push_back('{data: 96'(withdraw_credits), bytes: 4'd0, sof: 1'b0, eof: 1'b0, error: 1'b0,
+                                   cause: DROP_NONE, writeoff: 1'b1, id: -1});
+          entries_written++;
+          writeoffs_sent++;
         end
-        source_busy = 1'b0;
-      end else begin
-        if (!source_busy && next_send < send_limit && (!in_valid || fire)
-            && (!honor_fc || source_credits > 0)) begin
-          if (source_credits > 0) source_credits--;
-          source_id     = next_send;
-          source_offset = 0;
-          source_size   = ingress_size(next_send);
-          source_busy   = 1'b1;
-          next_send     = next_send + 1;
-        end
+        withdrawing = 1'b0;
+        withdraw_credits = 0;
+      end
 
-        // Present the next entry, with random gaps
-        if (!in_valid || fire) begin
-          automatic int left = source_size - source_offset;
-          if (source_busy && left > 0 && $urandom_range(0, 99) < in_duty) begin
-            in_valid <= 1'b1;
-            for (int b = 0; b < 12; b++)
-              in_data[8*b +: 8] <= b < left ? ingress_byte(source_id, source_offset + b, entropy_of[source_id])
-                                            : 8'd0;
-            in_bytes <= 4'(left >= 12 ? 12 : left);
-            in_sof   <= source_offset == 0;
-            in_eof   <= left <= 12;
-            in_error <= left <= 12 && (frames[source_id].kind == KIND_CRC || frames[source_id].kind == KIND_SHORT)
-                        || (source_offset == 0 && frames[source_id].kind == KIND_MARKED);
-            in_cause <= frames[source_id].kind == KIND_CRC ? DROP_CRC
-                        : frames[source_id].kind == KIND_SHORT ? DROP_MISMATCH
-                        : frames[source_id].kind == KIND_MARKED && source_offset == 0 ? DROP_FLUSH : DROP_NONE;
-          end else begin
-            in_valid <= 1'b0;
-          end
+      // Begin a frame on a credit
+      if (!source_busy && next_send < send_limit && valid_run > 4
+          && (!honor_fc || (source_credits > 0 && !withdrawing))) begin
+        if (source_credits > 0) source_credits--;
+        source_id     = next_send;
+        source_offset = 0;
+        source_size   = ingress_size(next_send);
+        source_busy   = 1'b1;
+        next_send     = next_send + 1;
+      end
+
+      // Write the next entry, with random gaps
+      if (source_busy && fifo_entries.size() < FIFO_LIMIT && $urandom_range(0, 99) < in_duty) begin
+        automatic int left = source_size - source_offset;
+        automatic entry_t entry;
+        for (int b = 0; b < 12; b++)
+          entry.data[8*b +: 8] = b < left ? ingress_byte(source_id, source_offset + b, entropy_of[source_id]) : 8'd0;
+        entry.bytes    = 4'(left >= 12 ? 12 : left);
+        entry.sof      = source_offset == 0;
+        entry.eof      = left <= 12;
+        entry.error    = left <= 12 && (frames[source_id].kind == KIND_CRC || frames[source_id].kind == KIND_SHORT)
+                         || (source_offset == 0 && frames[source_id].kind == KIND_MARKED);
+        entry.cause    = frames[source_id].kind == KIND_CRC ? DROP_CRC
+                         : frames[source_id].kind == KIND_SHORT ? DROP_MISMATCH
+                         : frames[source_id].kind == KIND_MARKED && source_offset == 0 ? DROP_FLUSH : DROP_NONE;
+        entry.writeoff = 1'b0;
+        entry.id       = source_id;
+        fifo_entries.push_back(entry);
+        entries_written++;
+        source_offset = source_offset + 12;
+        if (left <= 12) source_busy = 1'b0;
+      end
+
+      // Present the FIFO head
+      if (!in_valid || fire) begin
+        if (fifo_entries.size() != 0) begin
+          presented = fifo_entries.pop_front();
+          in_valid    <= 1'b1;
+          in_data     <= presented.data;
+          in_bytes    <= presented.bytes;
+          in_sof      <= presented.sof;
+          in_eof      <= presented.eof;
+          in_error    <= presented.error;
+          in_cause    <= presented.cause;
+          in_writeoff <= presented.writeoff;
+        end else begin
+          in_valid <= 1'b0;
         end
       end
+      // Track the FIFO fill
+      if (fifo_entries.size() + int'(in_valid && !fire) > fifo_peak)
+        fifo_peak = fifo_entries.size() + int'(in_valid && !fire);
     end
+    // Show the count, invalid while either side is in reset
+    // The source writes nothing for four cycles after a reset, because the
+    // dispatcher restarts its count of entries read from the first valid
+    // count and an entry counted before then would read as 1,023 waiting.
+    ingress_entries <= {valid_run > 0, 10'(entries_written)};
   end
 
   // Receive egress words
@@ -427,6 +524,11 @@ module lane_tb
   int          frame_ends [$];
   bit          stop_at_eof = 1'b0;
 
+  // Frame of each word taken, as id * 2 plus 1 on its last word
+  int          word_frames [$];
+  int          sent_words [MAX_FRAMES];
+  bit          frame_left [MAX_FRAMES];
+
   always @(posedge egress_clk) begin
     if (egress_rst) begin
       out_ready      <= 1'b0;
@@ -435,6 +537,7 @@ module lane_tb
       words_taken    = 0;
       words_sent     = 0;
       frame_ends.delete();
+      word_frames.delete();
       if (sink_open) begin
         frames[sink_id].seen = SEEN_ABORT;
         aborted_ids.push_back(sink_id);
@@ -448,9 +551,14 @@ module lane_tb
       // which a core reset does not clear, and a frame counts as sent with
       // its last word.
       if (words_pending > 0 && !egress_stop) begin
+        automatic int word = word_frames.pop_front();
         transmit_count <= transmit_count + 16'd1;
         words_pending = words_pending - 1;
         words_sent++;
+        if (word >= 0 && word / 2 < MAX_FRAMES) begin
+          sent_words[word / 2]++;
+          if (word % 2 == 1) frame_left[word / 2] = 1'b1;
+        end
         while (frame_ends.size() != 0 && frame_ends[0] <= words_sent) begin
           void'(frame_ends.pop_front());
           frames_sent_egress <= frames_sent_egress + 16'd1;
@@ -461,6 +569,9 @@ module lane_tb
         sink_activity <= sink_activity + 1;
         words_pending = words_pending + 1;
         words_taken++;
+        word_frames.push_back(!sink_open && !out_sof ? -1
+                              : 2 * (out_sof ? int'(out_data[15:0]) : sink_id)
+                                + int'(out_abort || (out_eof && out_bytes <= 4'd4)));
         if (out_abort) begin
           if (!sink_open) fail("abort outside a frame");
           else begin
@@ -504,6 +615,7 @@ module lane_tb
               if (out_bytes > 4'd4) begin
                 words_pending = words_pending + 1;
                 words_taken++;
+                word_frames.push_back(2 * sink_id + 1);
               end
               frame_ends.push_back(words_taken);
               // Stop egress with the frame's last words still to send
@@ -534,9 +646,15 @@ module lane_tb
   always @(posedge core_clk)
     egress_quiet_sync <= {egress_quiet_sync[0], egress_idle_cycles >= 32};
 
-  bit quiet_hold = 1'b0;
+  assign egress_quiet = egress_quiet_sync[1];
 
-  assign egress_quiet = egress_quiet_sync[1] && !quiet_hold;
+  // Synchronize the egress stop as eg_fc
+  logic [1:0] paused_sync = 2'b00;
+
+  always @(posedge core_clk)
+    paused_sync <= {paused_sync[0], egress_stop};
+
+  assign egress_paused = paused_sync[1];
 
   // Bytes of a frame on egress, a bad frame without payload adds one filler
   function automatic int frame_bytes(input int id);
@@ -575,188 +693,363 @@ module lane_tb
       if (dispatch_drop_valid) drop_events[dispatch_drop_cause]++;
     end
 
-  // Model the owed words
+  // Check the admission horizon, the grants and the recalls
 
-  // The model follows the dispatcher's ports. A descriptor or payload beat
-  // shows on its port one cycle after the dispatcher charges it, and the
-  // count shows three cycles after the charge. A credit's charge reaches
-  // the count a cycle later than that, four cycles after its grant.
-  typedef struct {
-    int  charge;
-    int  header;
-    bit  known;
-    bit  dropped;
-    bit  ended;
-    int  bytes;
-    bit  error;
-  } charge_t;
+  // A change reaches the horizon five cycles after it shows on a port, or
+  // six for a walk length, which is an input. Each cycle's values are kept
+  // in a ring for the checks that look back.
+  localparam int START_THIRDS  = 3 * (UNLOADED_WORDS - 8);
+  localparam int BUDGET_THIRDS = 3 * BUDGET_WORDS;
+  localparam int RING          = 16;
 
-  charge_t ledger [MAX_FRAMES];
-  int      limit_model = HEADER_MAX;
-  int      charge_model = FIRST_CHARGE;
-  int      lane_queue [2][$];
-  int      current_frame = -1;
-  int      model_owed = 0;
-  bit      model_on = 1'b0;
-  int      model_history [4];
-  bit      history_on [4];
-  int      model_checks = 0;
-  int      model_outstanding = 0;
-  int      grants_seen = 0;
-  int      credit_next = 0;
-  int      credit_later = 0;
-
-  logic [1:0]      desc_valid_q, desc_ready_q, pay_valid_q, pay_ready_q;
-  logic [1:0]      walk_valid_q;
-  logic [1:0][9:0] walk_length_q;
-  logic [1:0]      walk_dropped_q;
-  logic [15:0]     sent_count_q, sent_count_qq;
-  int              payload_seen;
-
-  function automatic int words(input int header, input int bytes, input bit error);
-    return (header + bytes + 7) / 8 + int'(error);
+  function automatic int charge_of(input int limit);
+    return (limit + 7) / 8 + 1;
   endfunction
 
-  // Keep the credits outstanding as the dispatcher should: a grant adds
-  // one, a frame that reaches the dispatch decision spends one if any is
-  // left, and a crossing reset or a core reset frees them all. A grant is
-  // seen on its port in its own cycle and a dispatch or drop a cycle later,
-  // and the dispatcher meets each spend with the grants up to its own cycle.
-  logic [3:0] model_grant_previous = '0;
+  function automatic int idle_credits(input int limit);
+    automatic int count = (BUDGET_WORDS - UNLOADED_WORDS) / charge_of(limit) + 1;
+    return count < CREDITS_MAX ? count : CREDITS_MAX;
+  endfunction
+
+  // Frames dispatched and not yet sent
+  // Each keeps the live time from which egress may send it and the fewest
+  // egress words it can take. Walk drops are left out.
+  typedef struct {
+    int     id;
+    longint ready;
+    int     header;
+    int     beats;
+    int     words;
+  } bound_t;
+
+  bound_t bound_frames [$];
+  int     open_id = -1;
+
+  function automatic int least_words(input bound_t frame);
+    return frame.words >= 0 ? frame.words : (frame.header + 16 * frame.beats) / 8;
+  endfunction
+
+  longint live = 0;
+  int     credits_out = 0;
+  int     reads_counted = 0;
+
+  int     horizon_at     [RING];
+  int     outstanding_at [RING];
+  int     dispatched_at  [RING];
+  int     waiting_at     [RING];
+  int     charge_at      [RING];
+  bit     pending_at     [RING];
+  bit     paused_at      [RING];
+  bit     changed_at     [RING];
+  bit     walked_at      [RING];
+  bit     ended_at       [RING];
+  bit     reset_at       [RING];
+  longint live_at        [RING];
+  longint bound_at       [RING];
+  bit     bound_on_at    [RING];
+
+  logic [1:0] desc_valid_q = 2'b00;
+  logic [1:0] desc_ready_q = 2'b00;
+  bit         held_drop_seen = 1'b0;
+  int         writeoff_seen = 0;
+  logic [3:0] grant_seen = '0;
+  logic [9:0] limit_written_value = 10'(HEADER_MAX);
+  logic [9:0] limit_effect_seen = 10'(HEADER_MAX);
+  logic       recall_seen = 1'b0;
+
+  longint last_grant = -100;
+  int     room_run = 0;
+  longint limit_written = -100;
+  int     limit_before = HEADER_MAX;
+  bit     write_clean = 1'b0;
+  bit     recalled_since_write = 1'b0;
+  int     recall_high = 0;
+  int     recall_gap = -1;
+  int     gap_least_out = 0;
+
+  int     bound_checks = 0;
+  int     still_checks = 0;
+  int     pause_checks = 0;
+  int     grants_checked = 0;
+  int     waiting_peak = 0;
+  int     lowerings_checked = 0;
+  int     raises_checked = 0;
+  int     raises_effective = 0;
+  int     recall_requests = 0;
+  int     recall_repeats = 0;
+
+  function automatic int ring(input longint cycle);
+    return int'(cycle % RING);
+  endfunction
+
+  // Find a flag in a span of past cycles
+  function automatic bit any_in(input bit flags [RING], input longint now, input int first, input int last);
+    for (int back = first; back <= last; back++)
+      if (flags[ring(now - back)]) return 1'b1;
+    return 1'b0;
+  endfunction
 
   always @(posedge core_clk) begin
-    automatic int delta = credit_next;
-    automatic bit new_desc;
-    automatic int spend_delta = 0;
-    automatic int step = grant_clear ? 0 : int'(4'(grant_next - model_grant_previous));
-    automatic int report_lane_frame;
-    model_grant_previous <= grant_clear ? 4'd0 : grant_next;
-    model_outstanding += grants_seen;
+    automatic longint k = core_cycle;
+    automatic int     step = grant_clear ? 0 : int'(4'(grant_next - grant_seen));
+    automatic int     dispatched = 0;
+    automatic int     spends;
+    automatic bit     changed = pay_valid != 2'b00;
+    automatic bit     ended = pay_valid != 2'b00 && pay_last;
+    automatic int     waiting;
+    automatic longint bound = 0;
+    automatic bit     bound_on = 1'b0;
+    automatic bit     warm = k > 2 * RING;
+
+    // Count the entries waiting
+    if (core_rst || ingress_held || !ingress_entries[10]) begin
+      reads_counted = int'(ingress_entries[9:0]);
+      waiting = 0;
+    end else begin
+      waiting = int'(10'(ingress_entries[9:0] - 10'(reads_counted)));
+    end
+    if (in_valid && in_ready && !core_rst && !ingress_held)
+      reads_counted = (reads_counted + 1) % 1024;
+    if (waiting > waiting_peak) waiting_peak = waiting;
+
+    // Count the credits outstanding after this cycle
+    // A frame sent without a credit spends none and is priced only while
+    // the dispatcher prices it, because the receiver drops such a frame.
     for (int l = 0; l < 2; l++)
       if (desc_valid[l] && !(desc_valid_q[l] && !desc_ready_q[l])) begin
-        if (model_outstanding == 0) spend_delta += charge_model;
-        else model_outstanding--;
+        dispatched++;
+        changed = 1'b1;
       end
-    if ((dispatch_drop_valid && dispatch_drop_cause == DROP_LENGTH) || dispatch_held_drop_q) begin
-      if (model_outstanding > 0) begin
-        model_outstanding--;
-        spend_delta -= charge_model;
-      end
+    spends = dispatched + int'(dispatch_drop_valid && dispatch_drop_cause != DROP_FLUSH) + int'(held_drop_seen);
+    begin
+      automatic int freed = writeoff_seen < credits_out ? writeoff_seen : credits_out;
+      automatic int left = credits_out + step - int'(spends != 0 && credits_out != 0) - freed;
+      credits_out = core_rst || ingress_held || left < 0 ? 0 : left;
     end
-    if (core_rst || ingress_held) model_outstanding = 0;
-    credit_next  = credit_later;
-    credit_later = step * charge_model + spend_delta;
-    grants_seen  = step;
+    if (credits_out > CREDITS_MAX)
+      fail($sformatf("%0d credits outstanding, more than %0d", credits_out, CREDITS_MAX));
 
-    desc_valid_q   <= desc_valid;
-    desc_ready_q   <= desc_ready;
-    pay_valid_q    <= pay_valid;
-    pay_ready_q    <= pay_ready;
-    walk_valid_q   <= walk_valid;
-    walk_length_q  <= walk_length;
-    walk_dropped_q <= walk_dropped;
-    sent_count_q   <= sent_count;
-    sent_count_qq  <= sent_count_q;
+    // Count live time
+    if (warm) live = live_at[ring(k - 1)] + (paused_at[ring(k - 2)] ? 0 : 5);
 
-    if (core_rst || flush != 2'b00 || dispatch.flush_now) begin
-      model_on = 1'b0;
-    end else if (model_on) begin
-      // Walk reports of the previous cycle
+    // Follow the frames dispatched
+    // A last beat shown with a descriptor belongs to the frame before it.
+    if (core_rst || ingress_held || egress_held || flush != 2'b00) begin
+      bound_frames.delete();
+      open_id = -1;
+    end else begin
+      if (pay_valid != 2'b00 && bound_frames.size() != 0 && bound_frames[$].id == open_id
+          && bound_frames[$].words < 0) begin
+        if (!pay_last)
+          bound_frames[$].beats++;
+        else if (!pay_error)
+          bound_frames[$].words = (bound_frames[$].header + frames[open_id].length + 7) / 8;
+        else
+          bound_frames[$].words = least_words(bound_frames[$]);
+      end
       for (int l = 0; l < 2; l++)
-        if (walk_valid_q[l]) begin
-          if (lane_queue[l].size() == 0) fail($sformatf("walk report on empty lane %0d", l));
-          else begin
-            report_lane_frame = lane_queue[l].pop_front();
-            if (ledger[report_lane_frame].ended) begin
-              if (walk_dropped_q[l])
-                delta -= words(limit_model, ledger[report_lane_frame].bytes, ledger[report_lane_frame].error);
-              else
-                delta += words(int'(walk_length_q[l]), ledger[report_lane_frame].bytes, ledger[report_lane_frame].error)
-                         - words(limit_model, ledger[report_lane_frame].bytes, ledger[report_lane_frame].error);
-              ledger[report_lane_frame].known = 1'b1;
-            end else begin
-              if (walk_dropped_q[l]) begin
-                delta -= ledger[report_lane_frame].charge;
-                ledger[report_lane_frame].charge = 0;
-                ledger[report_lane_frame].dropped = 1'b1;
-              end else begin
-                delta += (int'(walk_length_q[l]) + 7) / 8 + 1 - charge_model;
-                ledger[report_lane_frame].charge += (int'(walk_length_q[l]) + 7) / 8 + 1 - charge_model;
-              end
-              ledger[report_lane_frame].known = 1'b1;
-              ledger[report_lane_frame].header = int'(walk_length_q[l]);
-            end
-          end
+        if (desc_valid[l] && !(desc_valid_q[l] && !desc_ready_q[l])) begin
+          open_id = int'(desc[l].counter);
+          if (open_id < frame_total) frames[open_id].lane = l;
+          if (open_id < frame_total && frames[open_id].kind != KIND_WALK)
+            bound_frames.push_back('{id: open_id, ready: live_at[ring(k - 1)] + START_THIRDS,
+                                     header: frames[open_id].header < int'(limit_in_effect)
+                                             ? frames[open_id].header : int'(limit_in_effect),
+                                     beats: 0, words: -1});
         end
+      for (int i = bound_frames.size() - 1; i >= 0; i--)
+        if (frame_left[bound_frames[i].id]) bound_frames.delete(i);
+    end
 
-      // Payload beats presented this cycle, charged the cycle before
-      for (int l = 0; l < 2; l++)
-        if (pay_valid[l] && !(pay_valid_q[l] && !pay_ready_q[l])) begin
-          if (current_frame < 0) fail("payload beat without a frame");
-          else if (!pay_last) begin
-            payload_seen += 16;
-            if (!ledger[current_frame].dropped) begin
-              delta += 2;
-              ledger[current_frame].charge += 2;
-            end
-          end else begin
-            automatic int bytes = payload_seen + int'(pay_bytes);
-            automatic int total;
-            total = pay_error ? bytes : bytes + 4;
-            if (!ledger[current_frame].dropped) begin
-              delta += words(ledger[current_frame].known ? ledger[current_frame].header : limit_model,
-                             total, pay_error) - ledger[current_frame].charge;
-              ledger[current_frame].charge = words(ledger[current_frame].known
-                                                   ? ledger[current_frame].header : limit_model, total, pay_error);
-            end
-            ledger[current_frame].ended = 1'b1;
-            ledger[current_frame].bytes = total;
-            ledger[current_frame].error = pay_error;
-            if (ledger[current_frame].known)
-              ledger[current_frame].ended = 1'b1;
-          end
-        end
+    // Find the bound of the frames dispatched
+    begin
+      automatic longint behind = 0;
+      for (int i = bound_frames.size() - 1; i >= 0; i--) begin
+        automatic int owed = least_words(bound_frames[i]) - sent_words[bound_frames[i].id];
+        behind += 3 * (owed > 0 ? owed : 0);
+        if (!bound_on || bound_frames[i].ready + behind > bound) bound = bound_frames[i].ready + behind;
+        bound_on = 1'b1;
+      end
+    end
 
-      // Descriptors presented this cycle
-      for (int l = 0; l < 2; l++) begin
-        new_desc = desc_valid[l] && !(desc_valid_q[l] && !desc_ready_q[l]);
-        if (new_desc) begin
-          current_frame = int'(desc[l].counter);
-          frames[current_frame].lane = l;
-          ledger[current_frame] = '{charge: charge_model, header: 0, known: 0, dropped: 0, ended: 0,
-                                    bytes: 0, error: 0};
-          lane_queue[l].push_back(current_frame);
-          payload_seen = 0;
-        end
+    if (warm && !core_rst && !any_in(reset_at, k, 1, 6)) begin
+      // Compare with the bound five cycles back
+      if (bound_on_at[ring(k - 5)]) begin
+        automatic longint least = bound_at[ring(k - 5)] - live;
+        bound_checks++;
+        if (longint'(horizon) < least)
+          fail($sformatf("horizon %0d thirds, below the %0d that the frames dispatched need", horizon, least));
       end
 
-      if (sent_count_q[15] && sent_count_qq[15])
-        delta -= int'(15'(sent_count_q[14:0] - sent_count_qq[14:0]));
-      model_owed += delta;
+      // Check the fall with nothing new
+      if (!any_in(changed_at, k, 3, 7) && !any_in(walked_at, k, 4, 8)) begin
+        automatic int previous = horizon_at[ring(k - 1)];
+        automatic int fall = paused_at[ring(k - 2)] ? 0 : 5;
+        automatic bit steady = paused_at[ring(k - 1)] == paused_at[ring(k - 2)]
+                               && paused_at[ring(k - 2)] == paused_at[ring(k - 3)];
+        automatic int expected = previous > fall ? previous - fall : 0;
+        automatic int other = previous > 5 - fall ? previous - (5 - fall) : 0;
+        still_checks++;
+        if (int'(horizon) != expected && (steady || int'(horizon) != other))
+          fail($sformatf("horizon went from %0d to %0d thirds with no change pending, egress %s", previous, horizon,
+                         paused_at[ring(k - 2)] ? "paused" : "running"));
+      end
+
+      // Check the horizon while paused
+      if (egress_paused && paused_at[ring(k - 1)] && paused_at[ring(k - 2)] && paused_at[ring(k - 3)]) begin
+        pause_checks++;
+        if (int'(horizon) < horizon_at[ring(k - 1)] && !any_in(walked_at, k, 5, 8) && !any_in(ended_at, k, 4, 7))
+          fail($sformatf("horizon fell from %0d to %0d thirds while egress was paused", horizon_at[ring(k - 1)],
+                         horizon));
+      end
     end
 
-    // Compare the count with the model three cycles on
-    for (int i = 3; i > 0; i--) begin
-      model_history[i] = model_history[i-1];
-      history_on[i] = history_on[i-1];
+    // Check each grant against the room two cycles before
+    // The count kept for a cycle is the one in force in the next, and a
+    // dispatched frame stays priced until its charge reaches the horizon.
+    if (warm) begin
+      automatic int priced = outstanding_at[ring(k - 3)] + dispatched_at[ring(k - 5)] + dispatched_at[ring(k - 4)]
+                             + dispatched_at[ring(k - 3)];
+      automatic int seen = horizon_at[ring(k - 1)];
+      automatic int need = (seen > 3 * UNLOADED_WORDS ? seen : 3 * UNLOADED_WORDS)
+                           + 3 * charge_at[ring(k - 2)] * priced + 5 * waiting_at[ring(k - 2)];
+      automatic bit room = !core_rst && !grant_clear && !ingress_held && !pending_at[ring(k - 1)]
+                           && !pending_at[ring(k - 2)] && outstanding_at[ring(k - 1)] < CREDITS_MAX
+                           && need + 3 <= BUDGET_THIRDS && !any_in(reset_at, k, 1, 6);
+      if (step != 0) begin
+        grants_checked++;
+        if (need > BUDGET_THIRDS)
+          fail($sformatf("grant with max(horizon, T_u) + n x Q + 1.5 x e at %0d thirds, above %0d (horizon %0d, n %0d, Q %0d, e %0d)",
+                         need, BUDGET_THIRDS, seen, priced, charge_at[ring(k - 2)], waiting_at[ring(k - 2)]));
+        if (outstanding_at[ring(k - 1)] >= CREDITS_MAX)
+          fail($sformatf("grant with %0d credits outstanding", outstanding_at[ring(k - 1)]));
+        if (pending_at[ring(k - 1)])
+          fail("grant while a new header limit waits");
+        if (k - last_grant < 5)
+          fail($sformatf("grants %0d cycles apart", k - last_grant));
+        last_grant = k;
+      end
+
+      // Check that room is used
+      room_run = step != 0 || !room ? 0 : room_run + 1;
+      if (room_run == 12)
+        fail($sformatf("no grant for 12 cycles with room (%0d of %0d thirds, n %0d, e %0d)", need, BUDGET_THIRDS,
+                       priced, waiting_at[ring(k - 2)]));
     end
-    model_history[0] = model_owed;
-    history_on[0] = model_on;
-    if (history_on[3] && history_on[2] && history_on[1] && history_on[0]) begin
-      model_checks++;
-      if (int'(owed_words) != model_history[2])
-        fail($sformatf("owed words %0d, model %0d", owed_words, model_history[2]));
+
+    // Check limit changes and recalls
+    if (core_rst) begin
+      recall_high   = 0;
+      recall_gap    = -1;
+      limit_written = k + 1;
+      limit_before  = HEADER_MAX;
+      write_clean   = 1'b1;
+      recalled_since_write = 1'b0;
+    end else if (warm) begin
+      automatic bit raise_waits = charge_of(int'(header_limit)) > charge_of(int'(limit_in_effect));
+
+      if (header_limit != limit_written_value) begin
+        limit_written = k;
+        limit_before  = int'(limit_in_effect);
+        write_clean   = !pending_at[ring(k - 1)];
+        recalled_since_write = 1'b0;
+      end
+
+      // Check a lowering in five cycles
+      if (k == limit_written + 5 && write_clean && charge_of(int'(header_limit)) <= charge_of(limit_before)) begin
+        lowerings_checked++;
+        if (limit_in_effect != header_limit)
+          fail($sformatf("limit %0d not in effect 5 cycles after it was written, %0d still in effect", header_limit,
+                         limit_in_effect));
+      end
+
+      // Check the recall at a raise
+      if (k == limit_written + 7 && write_clean && charge_of(int'(header_limit)) > charge_of(limit_before)) begin
+        automatic bit all_out = 1'b1;
+        automatic bit none_out = 1'b1;
+        for (int back = 3; back <= 9; back++) begin
+          if (back <= 7 && outstanding_at[ring(k - back)] == 0) all_out = 1'b0;
+          if (outstanding_at[ring(k - back)] != 0) none_out = 1'b0;
+        end
+        raises_checked++;
+        if (all_out && !recalled_since_write)
+          fail($sformatf("no recall within 7 cycles of a raise to %0d with credits outstanding", header_limit));
+        if (none_out && (recalled_since_write || limit_in_effect != header_limit))
+          fail($sformatf("raise to %0d with no credit outstanding: %0d in effect after 7 cycles%s", header_limit,
+                         limit_in_effect, recalled_since_write ? ", recalled" : ""));
+      end
+
+      // Check the request length and repeat
+      // A request is registered, so a repeat may come 255 or 256 cycles
+      // after the last one ended.
+      if (recall && !recall_seen) begin
+        recall_requests++;
+        if (!raise_waits)
+          fail($sformatf("recall with no raise waiting, limit %0d written and %0d in effect", header_limit,
+                         limit_in_effect));
+        else if (recalled_since_write || k - limit_written > 7) begin
+          if (recall_gap >= 255 && recall_gap <= 256)
+            recall_repeats++;
+          else
+            fail($sformatf("recall repeated after %0d cycles without one", recall_gap));
+        end
+        recalled_since_write = 1'b1;
+        recall_high = 0;
+        recall_gap  = -1;
+      end
+      if (recall) recall_high++;
+      if (!recall && recall_seen) begin
+        if (recall_high != 16)
+          fail($sformatf("recall held for %0d cycles", recall_high));
+        recall_gap = 0;
+        gap_least_out = CREDITS_MAX;
+      end
+      if (!recall && recall_gap >= 0) begin
+        recall_gap++;
+        if (credits_out < gap_least_out) gap_least_out = credits_out;
+        if (recall_gap == 258 && raise_waits && gap_least_out > 0)
+          fail($sformatf("no recall 257 cycles after the last, with a raise to %0d waiting and credits outstanding",
+                         header_limit));
+      end
+
+      // Check a raise in effect
+      if (limit_in_effect != limit_effect_seen && !any_in(reset_at, k, 1, 2)) begin
+        if (charge_of(int'(limit_in_effect)) > charge_of(int'(limit_effect_seen))) begin
+          raises_effective++;
+          if (outstanding_at[ring(k - 2)] != 0)
+            fail($sformatf("raise to %0d in effect with %0d credits outstanding", limit_in_effect,
+                           outstanding_at[ring(k - 2)]));
+        end
+        if (limit_in_effect != header_limit && k - limit_written > 5)
+          fail($sformatf("limit %0d in effect, %0d written", limit_in_effect, header_limit));
+      end
     end
+
+    // Keep this cycle's values
+    horizon_at[ring(k)]     = int'(horizon);
+    outstanding_at[ring(k)] = credits_out;
+    dispatched_at[ring(k)]  = dispatched;
+    waiting_at[ring(k)]     = waiting;
+    charge_at[ring(k)]      = charge_of(int'(limit_in_effect));
+    pending_at[ring(k)]     = header_limit != limit_in_effect;
+    paused_at[ring(k)]      = egress_paused;
+    changed_at[ring(k)]     = changed;
+    walked_at[ring(k)]      = walk_valid != 2'b00;
+    ended_at[ring(k)]       = ended;
+    reset_at[ring(k)]       = core_rst;
+    live_at[ring(k)]        = live;
+    bound_at[ring(k)]       = bound;
+    bound_on_at[ring(k)]    = bound_on && !core_rst;
+
+    desc_valid_q        = desc_valid;
+    desc_ready_q        = desc_ready;
+    held_drop_seen      = dispatch.drop_held;
+    writeoff_seen       = in_valid && in_ready && in_writeoff && !core_rst && !ingress_held ? int'(in_data[3:0]) : 0;
+    grant_seen          = grant_clear ? 4'd0 : grant_next;
+    limit_written_value = header_limit;
+    limit_effect_seen   = limit_in_effect;
+    recall_seen         = recall;
   end
-
-  // Restart the model from an empty, settled design
-  task automatic model_restart();
-    lane_queue[0].delete();
-    lane_queue[1].delete();
-    current_frame = -1;
-    model_owed = charge_model * model_outstanding;
-    model_on = 1'b1;
-  endtask
 
   // Mark frames a flush may lose
 
@@ -832,12 +1125,12 @@ module lane_tb
     automatic int quiet = 0;
     while (quiet < 400) begin
       @(posedge core_clk);
-      if (next_send == send_limit && !source_busy && !in_valid && dispatch.state == 0
-          && pay_used == '0 && pay_valid == 2'b00 && desc_valid == 2'b00
+      if (next_send == send_limit && !source_busy && !in_valid && fifo_entries.size() == 0 && !withdrawing
+          && dispatch.state == 0 && pay_used == '0 && pay_valid == 2'b00 && desc_valid == 2'b00
           && gen_lane[0].walk.count == 0 && gen_lane[1].walk.count == 0
           && !gen_lane[0].out_valid && !gen_lane[1].out_valid
           && lane_rd_valid == 2'b00 && !order_rd_valid && !out_valid && !merge_busy && words_pending == 0
-          && sent_count == {1'b1, transmit_count[14:0]} && !egress_stop)
+          && !egress_stop && !egress_paused)
         quiet++;
       else
         quiet = 0;
@@ -852,18 +1145,46 @@ module lane_tb
         return;
       end
     end
-    // The count keeps the words of flushed frames until the engine is found
-    // empty outside a flush, so it is checked once the link is back
-    if (!ingress_held && int'(owed_words) != charge_model * model_outstanding)
-      fail($sformatf("%s: %0d owed words left after drain, %0d credits of %0d outstanding", what, owed_words,
-                     model_outstanding, charge_model));
-    if (model_on && model_owed != charge_model * model_outstanding)
-      fail($sformatf("%s: model left at %0d", what, model_owed));
-    if (charge_model * model_outstanding > ADMISSION_LIMIT)
-      fail($sformatf("%s: %0d credits of %0d words outstanding at idle, above the limit of %0d", what,
-                     model_outstanding, charge_model, ADMISSION_LIMIT));
     check_aborts();
-    model_restart();
+    horizon_runs_out(what);
+    if (!ingress_held && header_limit == limit_in_effect) idle_credits_held(what);
+  endtask
+
+  // With the engine empty the horizon must reach zero within its value
+  // over five thirds a core cycle
+  task automatic horizon_runs_out(input string what);
+    automatic int start = int'(horizon);
+    automatic int allowed = (start + 4) / 5 + 6;
+    automatic int waited = 0;
+    while (horizon != '0 && waited <= allowed) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (horizon != '0)
+      fail($sformatf("%s: horizon at %0d thirds %0d cycles after the engine emptied at %0d", what, horizon,
+                     waited, start));
+  endtask
+
+  // Let the grants settle, then an idle engine must hold
+  // min(8, floor((285 - T_u) / Q) + 1) credits at the limit in effect
+  task automatic idle_credits_held(input string what);
+    automatic int quiet = 0;
+    automatic int waited = 0;
+    automatic logic [3:0] grants_before;
+    while (int'(horizon) > 3 * UNLOADED_WORDS && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    grants_before = grant_next;
+    while (quiet < 40 && waited < 2000) begin
+      @(posedge core_clk);
+      quiet = grant_next == grants_before ? quiet + 1 : 0;
+      grants_before = grant_next;
+      waited++;
+    end
+    if (credits_out != idle_credits(int'(limit_in_effect)))
+      fail($sformatf("%s: %0d credits outstanding at idle, %0d expected at a charge of %0d words", what,
+                     credits_out, idle_credits(int'(limit_in_effect)), charge_of(int'(limit_in_effect))));
   endtask
 
   // Count the walks flagged as longer than the header limit
@@ -873,13 +1194,12 @@ module lane_tb
     if (header_over) over_seen++;
 
   // Request a header limit and wait until it is in effect and the grants
-  // have settled, then restart the model at the new charge
+  // have settled
   task automatic set_limit(input int limit, input string what);
     automatic longint start = core_cycle;
-    automatic int quiet = 0;
-    automatic logic [3:0] grants_before = grant_next;
-    model_on = 1'b0;
+    automatic int requests = recall_requests;
     header_limit <= 10'(limit);
+    @(posedge core_clk);
     while (int'(limit_in_effect) != limit) begin
       @(posedge core_clk);
       if (core_cycle - start > 2000) begin
@@ -887,18 +1207,9 @@ module lane_tb
         break;
       end
     end
-    $display("  limit %0d in effect %0d core cycles after the request", limit, core_cycle - start);
-    while (quiet < 40) begin
-      @(posedge core_clk);
-      quiet = grant_next == grants_before ? quiet + 1 : 0;
-      grants_before = grant_next;
-    end
-    limit_model  = limit;
-    charge_model = (limit + 7) / 8 + 1;
-    if (int'(owed_words) != charge_model * model_outstanding)
-      fail($sformatf("%s: %0d owed words at limit %0d, %0d credits of %0d outstanding", what, owed_words, limit,
-                     model_outstanding, charge_model));
-    model_restart();
+    $display("  limit %0d in effect %0d core cycles after the request, %0d recall requests", limit,
+             core_cycle - start, recall_requests - requests);
+    idle_credits_held(what);
   endtask
 
   // Check every frame sent so far against what egress showed
@@ -950,35 +1261,7 @@ module lane_tb
     end
   endtask
 
-  // Check that the owed count never reads below the words that egress
-  // still sends after a flush
-  bit     cover_on = 1'b0;
-  int     cover_owed [$];
-  int     cover_sent [$];
-  int     fifo_lost_total = 0;
-
-  always @(posedge core_clk)
-    if (cover_on) begin
-      cover_owed.push_back(int'(owed_words));
-      cover_sent.push_back(int'(transmit_count));
-    end
-
-  task automatic check_cover(input string what);
-    automatic int final_sent = int'(transmit_count);
-    automatic int worst = 1 << 30;
-    automatic int low = 0;
-    foreach (cover_owed[i]) begin
-      automatic int still = int'(16'(final_sent - cover_sent[i]));
-      if (cover_owed[i] - still < worst) worst = cover_owed[i] - still;
-      if (cover_owed[i] < still) low++;
-    end
-    $display("  %s: %0d samples, %0d words sent after the flush, owed count at least %0d above them",
-             what, cover_owed.size(), int'(16'(final_sent - cover_sent[0])), worst);
-    if (low != 0)
-      fail($sformatf("%s: owed count below the words still sent in %0d cycles, by up to %0d", what, low, -worst));
-    cover_owed.delete();
-    cover_sent.delete();
-  endtask
+  int fifo_lost_total = 0;
 
   int passed = 0;
   int failed = 0;
@@ -986,11 +1269,14 @@ module lane_tb
   task automatic finish_scenario(input string name);
     if (scenario_errors == 0) begin
       passed++;
-      $display("PASS %s (core cycle %0d, %0d count checks so far)", name, core_cycle, model_checks);
+      $display("PASS %s (core cycle %0d)", name, core_cycle);
     end else begin
       failed++;
       $display("FAIL %s: %0d errors", name, scenario_errors);
     end
+    $display("  checks so far: %0d horizon bounds, %0d steps with nothing new, %0d paused cycles, %0d grants, %0d lowerings, %0d raises written and %0d in effect, %0d recall requests (%0d repeats), %0d entries waiting at most",
+             bound_checks, still_checks, pause_checks, grants_checked, lowerings_checked, raises_checked,
+             raises_effective, recall_requests, recall_repeats, waiting_peak);
     scenario_errors = 0;
   endtask
 
@@ -1010,7 +1296,6 @@ module lane_tb
     core_rst <= 1'b0;
     egress_rst <= 1'b0;
     core_wait(60);
-    model_restart();
 
     // Random traffic with stalls, drops and bad frames
     $display("scenario random: 600 frames");
@@ -1059,15 +1344,13 @@ module lane_tb
     ingress_held <= 1'b1;
     sofs_lost <= sofs_lost + 16'd2;
     fifo_lost_total += 2;
-    cover_on = 1'b1;
-    core_wait(1);
+    // Stop the source once it has put back the frames still in the FIFO
+    core_wait(2);
     send_limit = next_send;
     core_wait(300);
     egress_stop <= 1'b0;
     core_wait(300);
     drain("link loss held");
-    cover_on = 1'b0;
-    check_cover("link loss held");
     ingress_held <= 1'b0;
     first_new = next_send;
     add_frames(100, 70, 0);
@@ -1214,13 +1497,8 @@ module lane_tb
       automatic int limit = VARIANT == VARIANT_LABEL ? 30 : 76;
       automatic int over_before;
       automatic int over_expected = 0;
-      automatic int idle_credits;
       set_limit(limit, "header limit");
-      idle_credits = ADMISSION_LIMIT / charge_model < 8 ? ADMISSION_LIMIT / charge_model : 8;
-      $display("  %0d credits outstanding at idle with a charge of %0d words", model_outstanding, charge_model);
-      if (model_outstanding != idle_credits)
-        fail($sformatf("%0d credits outstanding at idle, expected %0d at a charge of %0d words",
-                       model_outstanding, idle_credits, charge_model));
+      $display("  %0d credits outstanding at idle with a charge of %0d words", credits_out, charge_of(limit));
       over_before = over_seen;
       for (int i = 0; i < 200; i++) begin
         if (i % 20 == 7) begin
@@ -1236,7 +1514,7 @@ module lane_tb
       if (over_seen - over_before != over_expected)
         fail($sformatf("%0d walks flagged over the limit, expected %0d", over_seen - over_before, over_expected));
 
-      // A core reset returns to H_max, and the limit comes back once the engine is empty
+      // A core reset returns to H_max, and the lower limit written is in effect again at once
       core_rst <= 1'b1;
       core_wait(10);
       core_rst <= 1'b0;
@@ -1263,15 +1541,12 @@ module lane_tb
     end
     finish_scenario("header limit");
 
-    // Limit switched back and forth as single frames arrive. Egress is kept
-    // from reading quiet once a frame has started, so a charge left wrong by
-    // the switch stays in the count until it is checked.
+    // Limit switched back and forth as single frames arrive, so that each
+    // raise recalls the credits that the sender holds
     $display("scenario header limit switched as frames arrive");
     begin
       automatic int limit = VARIANT == VARIANT_LABEL ? 30 : 76;
-      automatic int charge_effect;
       automatic int id;
-      model_on = 1'b0;
       honor_fc = 1'b1;
       for (int round = 0; round < 160; round++) begin
         header_limit <= 10'(round % 2 == 0 ? limit : HEADER_MAX);
@@ -1280,22 +1555,15 @@ module lane_tb
         add_frame(64, 20);
         send_all();
         wait (frames[id].started);
-        quiet_hold = 1'b1;
         wait (frames[id].seen == SEEN_GOOD);
         core_wait(100);
-        charge_effect = (int'(limit_in_effect) + 7) / 8 + 1;
-        if (int'(owed_words) != charge_effect * model_outstanding)
-          fail($sformatf("round %0d: %0d owed words with %0d credits of %0d outstanding at limit %0d", round,
-                         owed_words, model_outstanding, charge_effect, limit_in_effect));
-        quiet_hold = 1'b0;
       end
       set_limit(HEADER_MAX, "header limit switched");
       check_frames("header limit switched");
     end
     finish_scenario("header limit switched as frames arrive");
 
-    // Limit lowered and raised again while small frames arrive at full rate,
-    // so the engine is found empty only if the pending limit holds the grants
+    // Limit lowered and raised again while small frames arrive at full rate
     $display("scenario header limit changed under sustained traffic");
     begin
       automatic int limit = VARIANT == VARIANT_LABEL ? 30 : 76;
@@ -1305,7 +1573,6 @@ module lane_tb
       stall_percent = 0;
       in_duty = 100;
       honor_fc = 1'b1;
-      model_on = 1'b0;
       for (int i = 0; i < 4000; i++) add_frame(64, 14 + 4 * (i % 2));
       send_all();
       wait (frames[first + 50].started);
@@ -1324,14 +1591,89 @@ module lane_tb
           fail($sformatf("traffic ended before limit %0d was in effect", wanted));
         core_wait(2000);
       end
-      limit_model  = HEADER_MAX;
-      charge_model = (HEADER_MAX + 7) / 8 + 1;
       drain("header limit under traffic");
       check_frames("header limit under traffic");
       in_duty = 90;
       stall_percent = 20;
     end
     finish_scenario("header limit changed under sustained traffic");
+
+    // Pause egress again and again under traffic, so that the horizon must
+    // stand still through each pause with frames in flight
+    $display("scenario egress pauses: 300 frames");
+    honor_fc = 1'b1;
+    add_frames(300, 60, 10);
+    send_all();
+    begin
+      automatic int pauses = 0;
+      automatic int checked = pause_checks;
+      while (next_send < send_limit && pauses < 40) begin
+        core_wait($urandom_range(50, 400));
+        egress_stop <= 1'b1;
+        core_wait($urandom_range(20, 300));
+        egress_stop <= 1'b0;
+        pauses++;
+      end
+      $display("  %0d pauses, %0d paused cycles checked", pauses, pause_checks - checked);
+    end
+    drain("egress pauses");
+    check_frames("egress pauses");
+    finish_scenario("egress paused under traffic");
+
+    // Stall egress without a pause while long frames arrive on credits, so
+    // that the ingress FIFO fills and its entries hold back the grants
+    $display("scenario ingress backlog: 40 frames, egress stalled");
+    begin
+      automatic int grants = grants_checked;
+      honor_fc = 1'b1;
+      stall_percent = 100;
+      first_new = frame_total;
+      fifo_peak = 0;
+      for (int i = 0; i < 40; i++) add_frame($urandom_range(1500, 4000), $urandom_range(14, HEADER_MAX));
+      send_all();
+      core_wait(6000);
+      $display("  %0d frames begun, the FIFO holds %0d entries and held %0d at most, %0d grants meanwhile",
+               next_send - first_new, fifo_entries.size(), fifo_peak, grants_checked - grants);
+      if (fifo_peak < 200)
+        fail($sformatf("the ingress FIFO held only %0d entries behind the stall", fifo_peak));
+      stall_percent = 20;
+    end
+    drain("ingress backlog");
+    check_frames("ingress backlog");
+    finish_scenario("ingress backlog behind a stalled egress");
+
+    // Raise the limit while a long frame arrives. The sender writes off its
+    // credits only after that frame, so the recall must repeat.
+    $display("scenario raise behind a long frame");
+    begin
+      automatic int limit = VARIANT == VARIANT_LABEL ? 30 : 76;
+      automatic int id;
+      automatic int requests;
+      automatic longint start;
+      honor_fc = 1'b1;
+      set_limit(limit, "long frame, lowered");
+      id = frame_total;
+      add_frame(9216, 20);
+      add_frames(20, 70, 0);
+      send_all();
+      wait (frames[id].started);
+      core_wait(20);
+      requests = recall_requests;
+      start = core_cycle;
+      header_limit <= 10'(HEADER_MAX);
+      core_wait(1);
+      while (int'(limit_in_effect) != HEADER_MAX && core_cycle - start < 20000) @(posedge core_clk);
+      $display("  limit %0d in effect %0d core cycles after the request, %0d recall requests", limit_in_effect,
+               core_cycle - start, recall_requests - requests);
+      if (int'(limit_in_effect) != HEADER_MAX)
+        fail($sformatf("limit %0d not in effect 20,000 core cycles after the raise", HEADER_MAX));
+      if (recall_requests - requests < 2)
+        fail($sformatf("%0d recall requests behind the long frame, at least 2 expected",
+                       recall_requests - requests));
+    end
+    drain("raise behind a long frame");
+    check_frames("raise behind a long frame");
+    finish_scenario("raise behind a long frame");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "lane testbench failed");
