@@ -891,7 +891,7 @@ module lane_tb
         automatic int other = previous > 5 - fall ? previous - (5 - fall) : 0;
         still_checks++;
         if (int'(horizon) != expected && (steady || int'(horizon) != other))
-          fail($sformatf("horizon went from %0d to %0d thirds with no change pending, egress %s", previous, horizon,
+          fail($sformatf("horizon went from %0d to %0d thirds with no change pending, egress %0s", previous, horizon,
                          paused_at[ring(k - 2)] ? "paused" : "running"));
       end
 
@@ -1020,7 +1020,7 @@ module lane_tb
             fail($sformatf("raise to %0d in effect with %0d credits outstanding", limit_in_effect,
                            outstanding_at[ring(k - 2)]));
         end
-        if (limit_in_effect != header_limit && k - limit_written > 5)
+        if (limit_in_effect != header_limit && k - limit_written >= 5)
           fail($sformatf("limit %0d in effect, %0d written", limit_in_effect, header_limit));
       end
     end
@@ -1528,6 +1528,24 @@ module lane_tb
       send_all();
       drain("header limit after a core reset");
       check_frames("header limit after a core reset");
+
+      // Raise and lower the limit while the link is down, so that no credit
+      // is outstanding and a raise is in effect at once
+      ingress_held <= 1'b1;
+      core_wait(20);
+      header_limit <= 10'(HEADER_MAX);
+      core_wait(20);
+      header_limit <= 10'(limit);
+      core_wait(20);
+      header_limit <= 10'(HEADER_MAX);
+      core_wait(20);
+      if (int'(limit_in_effect) != HEADER_MAX)
+        fail($sformatf("raise to %0d with the link down not in effect after 20 cycles", HEADER_MAX));
+      header_limit <= 10'(limit);
+      core_wait(20);
+      ingress_held <= 1'b0;
+      drain("header limit with the link down");
+      check_frames("header limit with the link down");
 
       // Back to H_max with every credit still charged at the small limit
       set_limit(HEADER_MAX, "header limit raised");
