@@ -764,7 +764,7 @@ module lane_tb
   bit     write_clean = 1'b0;
   bit     recalled_since_write = 1'b0;
   int     recall_high = 0;
-  int     recall_gap = -1;
+  int     recall_period = -1;
   int     gap_least_out = 0;
 
   int     bound_checks = 0;
@@ -940,7 +940,7 @@ module lane_tb
     // Check limit changes and recalls
     if (core_rst) begin
       recall_high   = 0;
-      recall_gap    = -1;
+      recall_period = -1;
       limit_written = k + 1;
       limit_before  = HEADER_MAX;
       write_clean   = 1'b1;
@@ -955,8 +955,8 @@ module lane_tb
         recalled_since_write = 1'b0;
       end
 
-      // Check a lowering in five cycles
-      if (k == limit_written + 5 && write_clean && charge_of(int'(header_limit)) <= charge_of(limit_before)) begin
+      // Check a lowering in five cycles, also one that replaces a raise
+      if (k == limit_written + 5 && charge_of(int'(header_limit)) <= charge_of(limit_before)) begin
         lowerings_checked++;
         if (limit_in_effect != header_limit)
           fail($sformatf("limit %0d not in effect 5 cycles after it was written, %0d still in effect", header_limit,
@@ -980,35 +980,31 @@ module lane_tb
       end
 
       // Check the request length and repeat
-      // A request is registered, so a repeat may come 255 or 256 cycles
-      // after the last one ended.
+      // The interface's 2.8 us between withdraws is the same period of 255
+      // cycles. One more cycle is allowed, because the request is registered.
       if (recall && !recall_seen) begin
         recall_requests++;
         if (!raise_waits)
           fail($sformatf("recall with no raise waiting, limit %0d written and %0d in effect", header_limit,
                          limit_in_effect));
         else if (recalled_since_write || k - limit_written > 7) begin
-          if (recall_gap >= 255 && recall_gap <= 256)
-            recall_repeats++;
-          else
-            fail($sformatf("recall repeated after %0d cycles without one", recall_gap));
+          recall_repeats++;
+          if (recall_period < 255 || recall_period > 256)
+            fail($sformatf("recall repeated %0d cycles after the last one began, 255 expected", recall_period));
         end
         recalled_since_write = 1'b1;
-        recall_high = 0;
-        recall_gap  = -1;
-      end
-      if (recall) recall_high++;
-      if (!recall && recall_seen) begin
-        if (recall_high != 16)
-          fail($sformatf("recall held for %0d cycles", recall_high));
-        recall_gap = 0;
+        recall_high   = 0;
+        recall_period = 0;
         gap_least_out = CREDITS_MAX;
       end
-      if (!recall && recall_gap >= 0) begin
-        recall_gap++;
-        if (credits_out < gap_least_out) gap_least_out = credits_out;
-        if (recall_gap == 258 && raise_waits && gap_least_out > 0)
-          fail($sformatf("no recall 257 cycles after the last, with a raise to %0d waiting and credits outstanding",
+      if (recall) recall_high++;
+      if (!recall && recall_seen && recall_high != 16)
+        fail($sformatf("recall held for %0d cycles", recall_high));
+      if (recall_period >= 0) begin
+        recall_period++;
+        if (!recall && credits_out < gap_least_out) gap_least_out = credits_out;
+        if (recall_period == 258 && !recall && raise_waits && gap_least_out > 0)
+          fail($sformatf("no recall 257 cycles after the last one began, with a raise to %0d waiting and credits outstanding",
                          header_limit));
       end
 
@@ -1692,6 +1688,37 @@ module lane_tb
     drain("raise behind a long frame");
     check_frames("raise behind a long frame");
     finish_scenario("raise behind a long frame");
+
+    // Replace a waiting raise by a value below the limit in effect, which
+    // must be in effect at once
+    $display("scenario lowering while a raise waits");
+    begin
+      automatic int limit = VARIANT == VARIANT_LABEL ? 30 : 76;
+      automatic int lower = VARIANT == VARIANT_LABEL ? 22 : 38;
+      automatic int id;
+      automatic longint start;
+      set_limit(limit, "lowering while a raise waits, first limit");
+      id = frame_total;
+      add_frame(9216, 20);
+      add_frames(10, 70, 0);
+      for (int other = id + 1; other < frame_total; other++)
+        if (frames[other].header > lower) frames[other].header = lower;
+      send_all();
+      wait (frames[id].started);
+      core_wait(20);
+      header_limit <= 10'(HEADER_MAX);
+      core_wait(100);
+      start = core_cycle;
+      header_limit <= 10'(lower);
+      core_wait(1);
+      while (int'(limit_in_effect) != lower && core_cycle - start < 20000) @(posedge core_clk);
+      $display("  limit %0d in effect %0d core cycles after it replaced the raise", limit_in_effect,
+               core_cycle - start);
+    end
+    drain("lowering while a raise waits");
+    check_frames("lowering while a raise waits");
+    set_limit(HEADER_MAX, "lowering while a raise waits, H_max again");
+    finish_scenario("lowering while a raise waits");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "lane testbench failed");
