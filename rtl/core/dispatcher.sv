@@ -724,7 +724,7 @@ module dispatcher
   // Work out the figures of a requested limit over four cycles
   assign limit_load  = header_limit != limit_requested;
   assign limit_apply = limit_age == 2'd3 && !limit_load && limit_requested != limit_priced;
-  assign limit_raise = charge_requested > charge;
+  assign limit_raise = limit_requested > limit_in_effect;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -768,7 +768,9 @@ module dispatcher
   // withdraw, which the credit driver stretches to its full length, so a
   // frame that the sender holds on it still ends. Grants that the driver
   // had not yet sent as pulses reach the sender after the withdraw, so the
-  // recall repeats every RECALL_GAP cycles until none is left.
+  // recall repeats every RECALL_GAP cycles until none is left. A lower
+  // limit ends a recall, because every credit out was granted at a charge
+  // at least as high.
   localparam int RECALL_CYCLES = 16;
   localparam int RECALL_GAP    = 255;
 
@@ -782,22 +784,25 @@ module dispatcher
       recall_gap      <= '0;
       recall          <= 1'b0;
     end else begin
-      if ((limit_apply && limit_raise && (outstanding != 4'd0 || recall_wait))
-          || (recall_wait && recall_gap == 8'(RECALL_GAP))) begin
+      if (limit_apply && (!limit_raise || outstanding == 4'd0)) begin
+        // Put a lowering, or a raise with no credit out, in effect at once
+        limit_in_effect <= limit_requested;
+        recall_wait     <= 1'b0;
+        recall_timer    <= '0;
+        recall_gap      <= '0;
+      end else if (limit_apply || (recall_wait && recall_gap == 8'(RECALL_GAP - 1))) begin
+        // Start or repeat a recall
         recall_wait  <= 1'b1;
         recall_timer <= 5'(RECALL_CYCLES);
         recall_gap   <= '0;
       end else begin
         if (recall_timer != 5'd0)
           recall_timer <= recall_timer - 5'd1;
-        recall_gap <= recall_wait && recall_timer == 5'd0 ? recall_gap + 8'd1 : 8'd0;
-      end
-
-      if (limit_apply && !recall_wait && !(limit_raise && outstanding != 4'd0))
-        limit_in_effect <= limit_requested;
-      else if (recall_wait && recall_timer == 5'd0 && outstanding == 4'd0 && !limit_apply) begin
-        limit_in_effect <= limit_priced;
-        recall_wait     <= 1'b0;
+        recall_gap <= recall_wait ? recall_gap + 8'd1 : 8'd0;
+        if (recall_wait && recall_timer == 5'd0 && outstanding == 4'd0) begin
+          limit_in_effect <= limit_priced;
+          recall_wait     <= 1'b0;
+        end
       end
 
       recall <= recall_timer != 5'd0;
@@ -877,7 +882,7 @@ module dispatcher
     grant_count   <= grant_next;
     credit_thirds <= priced > 4'(CREDITS_MAX + 1) ? 11'h7ff : credit_table[priced];
     grant_room    <= $signed({2'd0, horizon}) <= 20'(room_left);
-    credits_fit   <= credit_thirds <= 11'(BUDGET_THIRDS - UNLOADED_THIRDS);
+    credits_fit   <= room_left >= 14'(UNLOADED_THIRDS);
     if (rst) begin
       spend_dispatch <= 1'b0;
       spend_drop     <= 1'b0;
