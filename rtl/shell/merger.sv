@@ -160,20 +160,24 @@ module merger (
   logic       fence_seen;
   logic       fence_clear;
 
-  logic       held;
   logic       order_flush;
   logic [1:0] order_for;
 
-  // Steps of the take, kept as nets like the take itself
+  // Terms of the take, kept as nets like the take itself
   // Left free, synthesis shares the take with the offer to the transmitter
-  // and builds it eight LUTs deep, which missed 150 MHz at full size.
-  (* keep *) logic [1:0] lane_send;
-  (* keep *) logic [1:0] lane_start;
-  (* keep *) logic [1:0] lane_step;
+  // and builds it eight LUTs deep, which missed 150 MHz at full size. The
+  // take is one LUT of four kept terms, each made from flops alone, so the
+  // transmitter's ready and the crossings' hold enter only at its last LUT.
+  (* keep *) logic [1:0] lane_offer;
+  (* keep *) logic [1:0] lane_finish;
+  (* keep *) logic [1:0] lane_other;
+  (* keep *) logic       held;
 
+  logic [1:0] lane_send;
+  logic [1:0] lane_start;
+  logic [1:0] lane_step;
   logic [1:0] lane_skip;
   logic [1:0] lane_fence;
-  logic [1:0] lane_end;
   logic [1:0] lane_done_good;
   logic [1:0] lane_done_bad;
   logic [1:0] lane_split;
@@ -203,8 +207,11 @@ module merger (
       lane_start[l] = waiting && order_for[l] && lane_next[l];
       lane_skip[l]  = waiting && order_for[l] && lane_drop[l];
       lane_fence[l] = fencing && !lane_done[l] && (l == 0 || lane_good != 2'b11);
-      lane_step[l]  = (lane_send[l] || lane_start[l]) && out_ready;
-      lane_take[l]  = !held && (lane_skip[l] || lane_fence[l] || (lane_step[l] && (phase || head_short[l])));
+      lane_offer[l]  = lane_send[l] || lane_start[l];
+      lane_finish[l] = (lane_send[l] && (phase || head_short[l])) || (lane_start[l] && (phase || head_short[l]));
+      lane_other[l]  = lane_skip[l] || lane_fence[l];
+      lane_step[l]   = lane_offer[l] && out_ready;
+      lane_take[l]   = !held && (lane_other[l] || (lane_finish[l] && out_ready));
     end
 
   assign start      = lane_start != 2'b00;
@@ -228,9 +235,8 @@ module merger (
   // from its own head.
   always_comb
     for (int l = 0; l < 2; l++) begin
-      lane_end[l]       = (phase || head_short[l]) && head_eof[l];
-      lane_done_good[l] = lane_step[l] && lane_end[l] && !head_error[l];
-      lane_done_bad[l]  = lane_step[l] && lane_end[l] && head_error[l];
+      lane_done_good[l] = lane_finish[l] && out_ready && head_eof[l] && !head_error[l];
+      lane_done_bad[l]  = lane_finish[l] && out_ready && head_eof[l] && head_error[l];
       lane_split[l]     = lane_step[l] && !phase && !head_short[l];
     end
 
@@ -280,7 +286,7 @@ module merger (
 
   always_comb begin
     for (int l = 0; l < 2; l++)
-      sending_next[l] = ((sending[l] && !fence_enter) || lane_start[l]) && !(lane_step[l] && lane_end[l]);
+      sending_next[l] = ((sending[l] && !fence_enter) || lane_start[l]) && !(lane_finish[l] && out_ready && head_eof[l]);
     phase_next = !fence_enter && ((phase && lane_step == 2'b00) || lane_split != 2'b00);
   end
 
