@@ -404,13 +404,15 @@ module sram_ctrl #(
     access_address = '0;
   end
 
+  // Load the address on every cycle, because the SRAM ignores it while
+  // its chip enable is high and the start decision would otherwise reach
+  // all twenty clock enables
   always_ff @(posedge clk) begin
     access_ce_n    <= !(issue_read || issue_write);
     access_we_n    <= !issue_write;
     access_oe_n    <= issue_write;
     access_drive   <= issue_write;
-    if (issue_read || issue_write)
-      access_address <= {issue_set, issue_word};
+    access_address <= {issue_set, issue_word};
     access_data    <= ({36{write_pick[0]}} & write_sum[0]) | ({36{write_pick[1]}} & write_sum[1]) |
                       ({36{write_pick[2]}} & write_sum[2]);
   end
