@@ -56,6 +56,9 @@ module link_tx
     if (rst) in_ready <= 1'b0;
     else     in_ready <= ((!taken_valid || advance) && !(in_valid && in_ready)) || advance_next;
 
+  // Load the flags on the ready alone, and the valid from the merger's
+  // offer as the last input. The ready is high exactly when the register
+  // is free or moves on, so the offer never reaches a clock enable.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       taken_valid <= 1'b0;
@@ -64,10 +67,8 @@ module link_tx
       taken_abort <= 1'b0;
       taken_bytes <= '0;
     end else begin
-      if (advance)
-        taken_valid <= 1'b0;
-      if (in_valid && in_ready) begin
-        taken_valid <= 1'b1;
+      taken_valid <= in_ready ? in_valid : taken_valid && !advance;
+      if (in_ready) begin
         taken_sof   <= in_sof;
         taken_eof   <= in_eof;
         taken_abort <= in_abort;
@@ -104,6 +105,8 @@ module link_tx
   logic [WORD_BITS-1:0] term_data;
   logic [3:0]           term_bytes;
   logic [31:0]          term_crc, term_four_crc;
+  logic [15:0]          term_two_bytes;
+  logic [7:0]           term_one_byte;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -128,6 +131,11 @@ module link_tx
       term_one      <= taken_one;
       term_crc      <= full_term;
       term_four_crc <= four_term;
+
+      // Pick the bytes of the later steps here, so that no count flag
+      // steers the data ahead of their CRC trees
+      term_two_bytes <= taken_four ? taken_data[32 +: 16] : taken_data[0 +: 16];
+      term_one_byte  <= taken_data[8 * (4 * int'(taken_four) + 2 * int'(taken_two)) +: 8];
     end
 
   // Fold full words into the frame CRC
@@ -150,20 +158,13 @@ module link_tx
       frame_crc <= frame_step ^ term_crc;
 
   // Fold four bytes of a short last word
-  // The terms of the later steps are taken from the registered word here,
-  // so the byte count never steers the data ahead of a CRC tree.
-  logic [15:0]          two_bytes;
-  logic [7:0]           one_byte;
   logic [31:0]          two_term, one_term;
 
-  assign two_bytes = term_four ? term_data[32 +: 16] : term_data[0 +: 16];
-  assign one_byte  = term_data[8 * (4 * int'(term_four) + 2 * int'(term_two)) +: 8];
-
   crc32 #(.BYTES(2)) two_data (
-    .crc_in ('0), .data (two_bytes), .count (2'd2), .crc_out (two_term)
+    .crc_in ('0), .data (term_two_bytes), .count (2'd2), .crc_out (two_term)
   );
   crc32 #(.BYTES(1)) one_data (
-    .crc_in ('0), .data (one_byte), .count (1'd1), .crc_out (one_term)
+    .crc_in ('0), .data (term_one_byte), .count (1'd1), .crc_out (one_term)
   );
 
   logic                 fold_valid, fold_sof, fold_eof, fold_abort;
@@ -316,6 +317,15 @@ module link_tx
       held_abort <= close_abort;
     end
 
+  // Flag a held data word whose FCS spills into the next word
+  // This is held_valid && !held_abort && held_spill in one flop, so the
+  // next spill and the pipeline enable start from it.
+  logic held_spilling;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)          held_spilling <= 1'b0;
+    else if (advance) held_spilling <= close_valid && !close_abort && close_spill;
+
   always_ff @(posedge clk)
     if (advance) begin
       held_data  <= tail[WORD_BITS-1:0];
@@ -342,12 +352,10 @@ module link_tx
     next_code     = in_frame ? CODE_HOLD : CODE_IDLE;
     next_sent     = 1'b0;
     next_in_frame = in_frame;
-    next_spill    = spill_pending;
     if (send_spill) begin
       next_code     = CODE_EOF | {1'b0, spill_last};
       next_sent     = 1'b1;
       next_in_frame = 1'b0;
-      next_spill    = 1'b0;
     end else if (consume) begin
       if (held_abort) begin
         next_code     = in_frame ? CODE_ABORT : CODE_IDLE;
@@ -357,10 +365,12 @@ module link_tx
         next_code     = held_code;
         next_sent     = 1'b1;
         next_in_frame = !held_code[3];
-        next_spill    = held_spill;
       end
     end
   end
+
+  // Keep a spill while stopped, or take the held word's spill as it leaves
+  assign next_spill = spill_pending ? stop : !stop && held_spilling;
 
   always_comb
     if (send_spill)
