@@ -136,11 +136,15 @@ module credit_driver #(
   // start, so the pulse words are kept from being conclusive instead. Both
   // timer tests and that exclusion are registered a word ahead in quiet,
   // which leaves the receiver's report and the clear to decide alone.
-  logic       withdrawn, withdraw_building, conclusive, quiet;
+  logic       withdrawn, withdraw_building, conclusive, quiet, quiet_report;
   logic [5:0] since_pulse, since_withdraw;
 
+  // The ledger below tests the report without the clear, which it takes
+  // first anyway, so the clear from the crossing's hold reaches its
+  // registers through one LUT instead of through the adders
   assign withdraw_building = level && is_run && (forced || past_withdraw_start) && !past_withdraw;
-  assign conclusive        = empty_outside && !clearing && quiet;
+  assign quiet_report      = empty_outside && quiet;
+  assign conclusive        = quiet_report && !clearing;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -175,7 +179,13 @@ module credit_driver #(
   logic [3:0] unused, unused_kept, lost_backlog, writeoff_sum;
   logic       writeoff_kept;
 
-  assign unused_kept      = conclusive ? 4'd0 : unused;
+  // Keep a copy of the backlog for the event output
+  // The event drives the clock enables of the shell's 32-bit count, and
+  // shared with the backlog's own decrement it pulled that compare away from
+  // the adders. The copy loads the same next value.
+  (* replica *) logic [3:0] lost_copy;
+
+  assign unused_kept      = quiet_report ? 4'd0 : unused;
   assign credit_available = unused != 4'd0 || pulse_first;
 
   // Add a new write-off to one not yet taken ahead of the take, which comes
@@ -191,7 +201,6 @@ module credit_driver #(
       writeoff_pending  <= 1'b0;
       writeoff_count    <= '0;
       writeoff_withdraw <= 1'b0;
-      lost_backlog      <= '0;
     end else if (clearing) begin
       pulses            <= '0;
       unused            <= '0;
@@ -199,7 +208,6 @@ module credit_driver #(
       writeoff_pending  <= 1'b0;
       writeoff_count    <= '0;
       writeoff_withdraw <= 1'b0;
-      if (lost_backlog != '0) lost_backlog <= lost_backlog - 4'd1;
     end else begin
       if (pulse_first)
         pulses <= pulses + 1'b1;
@@ -209,25 +217,39 @@ module credit_driver #(
 
       if (withdraw_building)
         need_conclusive <= 1'b1;
-      else if (conclusive)
+      else if (quiet_report)
         need_conclusive <= 1'b0;
 
       if (writeoff_pending && writeoff_taken)
         writeoff_pending <= 1'b0;
-      if (conclusive && unused != 4'd0) begin
+      if (quiet_report && unused != 4'd0) begin
         writeoff_pending  <= 1'b1;
         writeoff_count    <= writeoff_kept ? writeoff_sum : unused;
         writeoff_withdraw <= withdrawn || (writeoff_kept && writeoff_withdraw);
       end
+    end
 
-      // Count lost credits one a cycle, so that the event counter steps by one
-      if (conclusive && !withdrawn)
-        lost_backlog <= lost_backlog + unused - 4'(lost_backlog != '0);
-      else if (lost_backlog != '0)
-        lost_backlog <= lost_backlog - 4'd1;
+  // Count lost credits one a cycle, so that the event counter steps by one
+  logic [3:0] backlog_next;
+
+  always_comb
+    if (!clearing && quiet_report && !withdrawn)
+      backlog_next = lost_backlog + unused - 4'(lost_backlog != '0);
+    else if (lost_backlog != '0)
+      backlog_next = lost_backlog - 4'd1;
+    else
+      backlog_next = lost_backlog;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      lost_backlog <= '0;
+      lost_copy    <= '0;
+    end else begin
+      lost_backlog <= backlog_next;
+      lost_copy    <= backlog_next;
     end
 
   assign writeoff_valid = writeoff_pending;
-  assign lost_event     = lost_backlog != '0;
+  assign lost_event     = lost_copy != '0;
 
 endmodule
