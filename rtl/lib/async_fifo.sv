@@ -26,11 +26,12 @@ module async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // Decode each bit from its own reduction rather than from the bit above,
+  // which synthesis kept as a chain one LUT a bit
   function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] value);
     logic [ADDR_BITS:0] result;
-    result[ADDR_BITS] = value[ADDR_BITS];
-    for (int i = ADDR_BITS - 1; i >= 0; i--)
-      result[i] = result[i+1] ^ value[i];
+    for (int i = 0; i <= ADDR_BITS; i++)
+      result[i] = ^(value >> i);
     return result;
   endfunction
 
@@ -126,8 +127,22 @@ module async_fifo #(
       read_gray_ahead <= to_gray(read_bin_ahead + 1'b1);
     end
 
+  // Compare the read side's pointers two bits to a LUT
+  // Left whole, synthesis chained each compare one LUT after another in
+  // front of the read address.
+  localparam int PAIRS = (ADDR_BITS + 2) / 2;
+
   if (!READ_STAGE) begin : g_direct
-    assign rd_valid        = !rd_held && read_gray != write_gray_rd;
+    (* keep *) logic [PAIRS-1:0] pair_differs;
+    logic [2*PAIRS-1:0]          gray_differs;
+
+    assign gray_differs = (2*PAIRS)'(read_gray ^ write_gray_rd);
+
+    for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+      assign pair_differs[pair] = gray_differs[2*pair] || gray_differs[2*pair+1];
+    end
+
+    assign rd_valid        = !rd_held && pair_differs != '0;
     assign read_advance    = rd_valid && rd_ready;
     assign read_step       = read_advance;
     assign read_address    = read_advance ? read_bin_ahead[ADDR_BITS-1:0] : read_bin;
@@ -163,8 +178,19 @@ module async_fifo #(
     // Keep a registered flag of words behind the stage, as seen a cycle ago
     // The fetch then follows from registers through one LUT, and no gray
     // compare lies ahead of it.
-    assign behind_now   = fetch_gray != write_gray_rd;
-    assign behind_ahead = fetch_gray_ahead != write_gray_rd;
+    (* keep *) logic [PAIRS-1:0] now_differs, ahead_differs;
+    logic [2*PAIRS-1:0]          now_bits, ahead_bits;
+
+    assign now_bits   = (2*PAIRS)'(fetch_gray ^ write_gray_rd);
+    assign ahead_bits = (2*PAIRS)'(fetch_gray_ahead ^ write_gray_rd);
+
+    for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+      assign now_differs[pair]   = now_bits[2*pair] || now_bits[2*pair+1];
+      assign ahead_differs[pair] = ahead_bits[2*pair] || ahead_bits[2*pair+1];
+    end
+
+    assign behind_now   = now_differs != '0;
+    assign behind_ahead = ahead_differs != '0;
 
     assign behind_next = !rd_held && (fetch ? behind_ahead : behind_now);
 
