@@ -30,13 +30,16 @@ module chain_table (
 
   // Read registers
   // Word 0, the pointer word, is read in the slot's own loop with one row
-  // and enable copy a bank. Words 1 to 7 are read one cycle later with one
-  // row copy a word and one enable a block pair, loaded out of the feed
-  // registers, so only the pointer word's copies take the loop's read
-  // decision and the other words' copies can sit by their blocks anywhere
-  // in the two rows. The copies are kept apart in synthesis by the replica
-  // attribute.
-  (* replica *) logic [BANKS-1:0][8:0]            loop_row;
+  // register and one enable copy a bank. Words 1 to 7 are read one cycle
+  // later with one row copy a word and one enable a block pair, loaded out
+  // of the feed registers, so only the pointer word's registers take the
+  // loop's read decision and the other words' copies can sit by their
+  // blocks anywhere in the two rows. The copies are kept apart in synthesis
+  // by the replica attribute.
+  // A row copy a bank sat by its blocks, up to 4 ns of route from the
+  // loop's row decision, so the pointer word's row is one register that
+  // sits by the decision and reaches its twelve blocks in the next cycle.
+  (* replica *) logic [8:0]                       loop_row;
   (* replica *) logic [WORDS-1:1][8:0]            word_row;
   (* replica *) logic [WORDS-1:0][BANKS-1:0]      row_enable;
   (* replica *) logic [8:0]                       feed_row;
@@ -48,10 +51,9 @@ module chain_table (
   // The enables alone decide which banks read, so the row registers need no
   // clock enable from the loop's late continue decision.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      loop_row[b] <= read_row;
+    loop_row <= read_row;
+    for (int b = 0; b < BANKS; b++)
       row_enable[0][b] <= !rst && read_enable[b];
-    end
     feed_row <= read_row;
     sequencer_row <= read_row;
     for (int b = 0; b < BANKS; b++) begin
@@ -73,7 +75,7 @@ module chain_table (
   // Each word's row is set whole, because Icarus cannot select a bit
   // behind two variable indices
   always_comb begin
-    row_address[0] = loop_row;
+    row_address[0] = {BANKS{loop_row}};
     for (int w = 1; w < WORDS; w++)
       row_address[w] = {BANKS{word_row[w]}};
   end
@@ -108,6 +110,17 @@ module chain_table (
     end
   end
 
+  // Compare the rows of words 1 to 7 a cycle ahead
+  // Both rows follow registers one cycle behind, so the match is taken
+  // from those and the write strobe of each block waits on one register.
+  // The row copies drive every address pin of their word, and their
+  // compare had sat far from them.
+  (* replica *) logic [WORDS-1:1] row_match;
+
+  always_ff @(posedge clk)
+    for (int w = 1; w < WORDS; w++)
+      row_match[w] <= feed_row == write_row[0];
+
   // Take the attempt unless its row is read now
   // The copy beside the sequencer decides as the pointer word's blocks do.
   // A write to bank 6 or 7 enables no bank but is still taken, so that the
@@ -116,17 +129,12 @@ module chain_table (
                      && sequencer_row == write_pointer[8:0];
   assign write_taken = attempt && !write_hit;
 
-  always_comb
-    for (int w = 0; w < WORDS; w++) begin
-      logic [BANKS-1:0]      enable, reading, strobe;
-      logic [BANKS-1:0][8:0] rows;
-      enable  = write_enable[w];
-      reading = row_enable[w];
-      rows    = row_address[w];
-      for (int b = 0; b < BANKS; b++)
-        strobe[b] = enable[b] && !(reading[b] && rows[b] == write_row[w]);
-      write_strobe[w] = strobe;
-    end
+  always_comb begin
+    for (int b = 0; b < BANKS; b++)
+      write_strobe[0][b] = write_enable[0][b] && !(row_enable[0][b] && loop_row == write_row[0]);
+    for (int w = 1; w < WORDS; w++)
+      write_strobe[w] = write_enable[w] & ~(row_enable[w] & {BANKS{row_match[w]}});
+  end
 
   // Blocks, 512 x 36 with the output register
   logic [BANKS-1:0][WORDS-1:0][71:0] block_data;
