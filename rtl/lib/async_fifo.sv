@@ -169,7 +169,15 @@ module async_fifo #(
     // hold register as soon as that is free, so the hold register always
     // holds the older word and each block RAM output drives one register.
     logic [WIDTH-1:0] land_word, hold_word;
-    logic             land_used, hold_used, stage_full, stage_valid;
+    logic             stage_full, stage_valid;
+
+    // Flags of the stage, one pair for the fetch decision and a copy for
+    // the data registers and the output select
+    // A single pair drove over a hundred data loads, which pulled it away
+    // from the fetch decision and left it 2 ns of route ahead of the read
+    // address.
+    (* replica *) logic land_used, hold_used;
+    (* replica *) logic land_word_used, hold_word_used;
     logic             behind, behind_now, behind_ahead, behind_next;
     logic             primed;
     logic             land_next, hold_next;
@@ -241,13 +249,13 @@ module async_fifo #(
     // reloaded unless both hold a word, because a landed word that is not
     // held moves on to the hold register at the same edge.
     always_ff @(posedge rd_clk) begin
-      if (!stage_full) land_word <= memory_data;
-      if (!hold_used)  hold_word <= land_word;
+      if (!(land_word_used && hold_word_used)) land_word <= memory_data;
+      if (!hold_word_used)                     hold_word <= land_word;
     end
 
     // Hand the older word to the reader
     assign rd_valid     = stage_valid && !rd_held;
-    assign rd_data      = hold_used ? hold_word : land_word;
+    assign rd_data      = hold_word_used ? hold_word : land_word;
     assign read_advance = rd_valid && rd_ready;
 
     // Hand a first word over a cycle early
@@ -271,12 +279,16 @@ module async_fifo #(
       if (rd_held) begin
         land_used   <= 1'b0;
         hold_used   <= 1'b0;
+        land_word_used <= 1'b0;
+        hold_word_used <= 1'b0;
         stage_valid <= 1'b0;
         primed      <= 1'b0;
         taken       <= 1'b0;
       end else begin
         land_used   <= land_next;
         hold_used   <= hold_next;
+        land_word_used <= land_next;
+        hold_word_used <= hold_next;
         // Count the word that the next cycle hands over early as valid
         stage_valid <= hold_next || land_next || (!fetch && !stage_full && behind_now);
         primed      <= !fetch && !stage_full;
