@@ -48,9 +48,16 @@ register file and the host bridge are left free, because held by bank 7
 their 512-bit table staging registers crowd the routing where it meets
 the table in row 46. The count region keeps the gray registers of the
 egress to core counts beside the merger, where their counters are. The
-other shell cells (the register file, the host bridge, the crossing
-FIFOs between the strips and the core, the clock and reset sequencer and
-the reset copies) are placed freely.
+two-flop synchronizers of the ``ing_fc`` hold sources (``u_core_reset_sync``,
+``u_egress_reset_sync``, ``u_egress_held_sync``, ``u_eg_fc_sync`` and
+``u_limit_hold_sync``) are held in the ingress strip by name and source
+file. Left free, a first stage sat by its source on the far side of the
+die, and the ingress reset reached its reset input through 6.6 to 7.4 ns
+of route. The level itself may take three ingress cycles (Encapsulation
+engine specification, section Clock domain crossings). The other shell
+cells (the register file, the host bridge, the crossing FIFOs between the
+strips and the core, the clock and reset sequencer and the reset copies)
+are placed freely.
 
 A region holds a unit's cells by their names, but synthesis flattens the
 shell and names some cells after a net of a neighbouring unit. The

@@ -35,6 +35,10 @@ COUNT_REGION = (104, 36, 124, 68)
 COUNT_SOURCE = "rtl/lib/count_sync.sv"
 EGRESS_CLOCK = "clk_egress"
 
+# Synchronizers of the ing_fc hold sources, into the ingress domain
+HOLD_SYNCS = re.compile(r"u_shell\.(u_core_reset_sync|u_egress_reset_sync|u_egress_held_sync|u_eg_fc_sync|u_limit_hold_sync)\.stages")
+HOLD_SYNC_SOURCE = "rtl/lib/sync_bit.sv"
+
 TABLE_BLOCK = re.compile(r"(?:.*\.)?table_banks\.bank\[(\d+)\]\.word\[(\d+)\]\.slice\[(\d+)\]\.block$")
 
 # Words of each middle row from left to right, the pointer word just right
@@ -221,3 +225,18 @@ if SCOPE != "table":
             if count == 0:
                 raise RuntimeError(f"no shell cells for the {region} region")
             print(f"floorplan: {count} shell cells held in the {region} region {SHELL_REGIONS[region][0]}")
+
+        # Hold the synchronizers of the ing_fc hold sources in the ingress strip
+        # Left free, each first stage sat by its source on the far side of the
+        # die, and the ingress reset reached its reset input through 6.6 to
+        # 7.4 ns of route. The level itself may take three ingress cycles.
+        synchronizers = 0
+        for name, cell in ctx.cells:
+            if cell.type != "TRELLIS_FF" or "src" not in cell.attrs or not HOLD_SYNCS.match(cell_path(name)):
+                continue
+            if HOLD_SYNC_SOURCE in str(cell.attrs["src"]):
+                ctx.constrainCellToRegion(name, "shell_ingress")
+                synchronizers += 1
+        if synchronizers == 0:
+            raise RuntimeError("no ing_fc hold source synchronizers for the ingress region")
+        print(f"floorplan: {synchronizers} ing_fc hold source synchronizer registers held in the ingress region")
