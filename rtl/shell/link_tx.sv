@@ -141,21 +141,28 @@ module link_tx
   // Fold full words into the frame CRC
   // Only the full-word step is in the loop. The last word's own count is
   // folded from the register value before it over the next three stages.
-  logic [31:0] frame_crc, frame_step, four_step;
+  // The fold stages take their own copy of the frame CRC, because the loop
+  // register drove both trees and sat over 3 ns of route from the fold.
+  logic [31:0] frame_step, four_step;
+  (* replica *) logic [31:0] frame_crc;
+  (* replica *) logic [31:0] fold_frame_crc;
 
   crc32 #(.BYTES(WORD_BYTES)) full_state (
     .crc_in (term_sof ? 32'h0 : frame_crc), .data ('0),
     .count (BYTE_BITS'(WORD_BYTES)), .crc_out (frame_step)
   );
   crc32 #(.BYTES(4)) four_state (
-    .crc_in (frame_crc), .data ('0), .count (3'd4), .crc_out (four_step)
+    .crc_in (fold_frame_crc), .data ('0), .count (3'd4), .crc_out (four_step)
   );
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      frame_crc <= '1;
-    else if (advance && term_valid && !term_abort)
-      frame_crc <= frame_step ^ term_crc;
+    if (rst) begin
+      frame_crc      <= '1;
+      fold_frame_crc <= '1;
+    end else if (advance && term_valid && !term_abort) begin
+      frame_crc      <= frame_step ^ term_crc;
+      fold_frame_crc <= frame_step ^ term_crc;
+    end
 
   // Fold four bytes of a short last word
   logic [31:0]          two_term, one_term;
@@ -195,7 +202,7 @@ module link_tx
       fold_one     <= term_one;
       fold_two_crc <= two_term;
       fold_one_crc <= one_term;
-      fold_crc     <= term_four ? four_step ^ term_four_crc : frame_crc;
+      fold_crc     <= term_four ? four_step ^ term_four_crc : fold_frame_crc;
     end
 
   // Fold two more bytes, or take the frame CRC after a full last word
@@ -228,7 +235,7 @@ module link_tx
       trim_one     <= fold_one;
       trim_one_crc <= fold_one_crc;
       if (fold_full)
-        trim_crc <= frame_crc;
+        trim_crc <= fold_frame_crc;
       else
         trim_crc <= fold_two ? two_step ^ fold_two_crc : fold_crc;
     end
