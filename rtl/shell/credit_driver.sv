@@ -176,13 +176,15 @@ module credit_driver #(
   // A pulse is counted in its first word on the pin rather than at its
   // start. Until then no grant can start another pulse, and the credit is
   // offered to the receiver from that word as before.
-  logic [3:0] unused, unused_kept, lost_backlog, writeoff_sum;
+  logic [3:0] unused, unused_kept, writeoff_sum;
   logic       writeoff_kept;
 
   // Keep a copy of the backlog for the event output
   // The event drives the clock enables of the shell's 32-bit count, and
   // shared with the backlog's own decrement it pulled that compare away from
-  // the adders. The copy loads the same next value.
+  // the adders. The copy loads the same next value, and both carry the
+  // replica attribute so that synthesis keeps them apart.
+  (* replica *) logic [3:0] lost_backlog;
   (* replica *) logic [3:0] lost_copy;
 
   assign unused_kept      = quiet_report ? 4'd0 : unused;
