@@ -49,11 +49,14 @@ module merger (
   // lane 0), so each decoded flag is a flop and no valid gate lies ahead of
   // the decision.
   logic       order_head_valid, order_spare_valid, order_take, order_load, order_fire;
-  logic [2:0] order_head, order_spare, order_entry, order_next;
+  logic [2:0] order_spare, order_entry, order_next;
+  (* replica *) logic [2:0] order_head;
 
   // Copies of flags that also steer the word select
   // The select fans out to every data bit, so it takes its own copies and
-  // leaves the decision's flops with few loads.
+  // leaves the decision's flops with few loads. The decision's flops carry
+  // the replica attribute too, because synthesis otherwise merged each pair
+  // into one flop that drove both.
   (* replica *) logic       select_order;
   (* replica *) logic [1:0] select_sending;
   (* replica *) logic       select_phase;
@@ -149,12 +152,12 @@ module merger (
 
   // Mode flags, one set at a time
   logic       waiting;
-  logic [1:0] sending;
+  (* replica *) logic [1:0] sending;
   logic       closing;
   logic       fencing;
 
   logic       open;
-  logic       phase;
+  (* replica *) logic       phase;
   logic       order_done;
   logic [1:0] lane_done;
   logic       fence_seen;
