@@ -132,7 +132,18 @@ targets that are not met.
    file and the crossings, and the receiver's decode was restructured
    once after the release run at d62f3ed failed the ingress clock in all
    eight runs. The earlier attempts on the remaining paths are recorded
-   in `runs/pnr-integration.md` and `runs/release-1.0.md`.
+   in `runs/pnr-integration.md` and `runs/release-1.0.md`. The failing
+   paths of the release runs were then taken out of the merger, the
+   transmitter, the credit driver, the SRAM controller, the FIFO library,
+   the table's row registers and the placement of the `ing_fc`
+   synchronizers (`runs/clock-closure.md`). Label seed 1 met every clock
+   in two of the six runs that followed, but in none of the last two,
+   whose changes only kept register copies apart, and no seed met every
+   clock at the committed state. There the core clock (79.33 to 92.39
+   MHz over the eight runs) fails in the table's syndrome registers in
+   four runs, the dispatcher in two and an assembler in one, and the
+   ingress clock in the receiver's entry state behind the ingress FIFO's
+   write hold in two.
 2. **The overlay variant keeps egress busy 93.67 % of word times with
    back-to-back 64-byte packets at the largest header**, against 99 %
    (`rate_small` at 942e68b, and `burst` on seeds 1 to 3), with the
