@@ -26,11 +26,12 @@ module async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // Decode each bit from its own reduction rather than from the bit above,
+  // which synthesis kept as a chain one LUT a bit
   function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] value);
     logic [ADDR_BITS:0] result;
-    result[ADDR_BITS] = value[ADDR_BITS];
-    for (int i = ADDR_BITS - 1; i >= 0; i--)
-      result[i] = result[i+1] ^ value[i];
+    for (int i = 0; i <= ADDR_BITS; i++)
+      result[i] = ^(value >> i);
     return result;
   endfunction
 
@@ -126,8 +127,22 @@ module async_fifo #(
       read_gray_ahead <= to_gray(read_bin_ahead + 1'b1);
     end
 
+  // Compare the read side's pointers two bits to a LUT
+  // Left whole, synthesis chained each compare one LUT after another in
+  // front of the read address.
+  localparam int PAIRS = (ADDR_BITS + 2) / 2;
+
   if (!READ_STAGE) begin : g_direct
-    assign rd_valid        = !rd_held && read_gray != write_gray_rd;
+    (* keep *) logic [PAIRS-1:0] pair_differs;
+    logic [2*PAIRS-1:0]          gray_differs;
+
+    assign gray_differs = (2*PAIRS)'(read_gray ^ write_gray_rd);
+
+    for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+      assign pair_differs[pair] = gray_differs[2*pair] || gray_differs[2*pair+1];
+    end
+
+    assign rd_valid        = !rd_held && pair_differs != '0;
     assign read_advance    = rd_valid && rd_ready;
     assign read_step       = read_advance;
     assign read_address    = read_advance ? read_bin_ahead[ADDR_BITS-1:0] : read_bin;
@@ -154,7 +169,15 @@ module async_fifo #(
     // hold register as soon as that is free, so the hold register always
     // holds the older word and each block RAM output drives one register.
     logic [WIDTH-1:0] land_word, hold_word;
-    logic             land_used, hold_used, stage_full, stage_valid;
+    logic             stage_full, stage_valid;
+
+    // Flags of the stage, one pair for the fetch decision and a copy for
+    // the data registers and the output select
+    // A single pair drove over a hundred data loads, which pulled it away
+    // from the fetch decision and left it 2 ns of route ahead of the read
+    // address.
+    (* replica *) logic land_used, hold_used;
+    (* replica *) logic land_word_used, hold_word_used;
     logic             behind, behind_now, behind_ahead, behind_next;
     logic             primed;
     logic             land_next, hold_next;
@@ -163,8 +186,19 @@ module async_fifo #(
     // Keep a registered flag of words behind the stage, as seen a cycle ago
     // The fetch then follows from registers through one LUT, and no gray
     // compare lies ahead of it.
-    assign behind_now   = fetch_gray != write_gray_rd;
-    assign behind_ahead = fetch_gray_ahead != write_gray_rd;
+    (* keep *) logic [PAIRS-1:0] now_differs, ahead_differs;
+    logic [2*PAIRS-1:0]          now_bits, ahead_bits;
+
+    assign now_bits   = (2*PAIRS)'(fetch_gray ^ write_gray_rd);
+    assign ahead_bits = (2*PAIRS)'(fetch_gray_ahead ^ write_gray_rd);
+
+    for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+      assign now_differs[pair]   = now_bits[2*pair] || now_bits[2*pair+1];
+      assign ahead_differs[pair] = ahead_bits[2*pair] || ahead_bits[2*pair+1];
+    end
+
+    assign behind_now   = now_differs != '0;
+    assign behind_ahead = ahead_differs != '0;
 
     assign behind_next = !rd_held && (fetch ? behind_ahead : behind_now);
 
@@ -215,13 +249,13 @@ module async_fifo #(
     // reloaded unless both hold a word, because a landed word that is not
     // held moves on to the hold register at the same edge.
     always_ff @(posedge rd_clk) begin
-      if (!stage_full) land_word <= memory_data;
-      if (!hold_used)  hold_word <= land_word;
+      if (!(land_word_used && hold_word_used)) land_word <= memory_data;
+      if (!hold_word_used)                     hold_word <= land_word;
     end
 
     // Hand the older word to the reader
     assign rd_valid     = stage_valid && !rd_held;
-    assign rd_data      = hold_used ? hold_word : land_word;
+    assign rd_data      = hold_word_used ? hold_word : land_word;
     assign read_advance = rd_valid && rd_ready;
 
     // Hand a first word over a cycle early
@@ -245,12 +279,16 @@ module async_fifo #(
       if (rd_held) begin
         land_used   <= 1'b0;
         hold_used   <= 1'b0;
+        land_word_used <= 1'b0;
+        hold_word_used <= 1'b0;
         stage_valid <= 1'b0;
         primed      <= 1'b0;
         taken       <= 1'b0;
       end else begin
         land_used   <= land_next;
         hold_used   <= hold_next;
+        land_word_used <= land_next;
+        hold_word_used <= hold_next;
         // Count the word that the next cycle hands over early as valid
         stage_valid <= hold_next || land_next || (!fetch && !stage_full && behind_now);
         primed      <= !fetch && !stage_full;

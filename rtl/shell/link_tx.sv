@@ -56,6 +56,9 @@ module link_tx
     if (rst) in_ready <= 1'b0;
     else     in_ready <= ((!taken_valid || advance) && !(in_valid && in_ready)) || advance_next;
 
+  // Load the flags on the ready alone, and the valid from the merger's
+  // offer as the last input. The ready is high exactly when the register
+  // is free or moves on, so the offer never reaches a clock enable.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       taken_valid <= 1'b0;
@@ -64,10 +67,8 @@ module link_tx
       taken_abort <= 1'b0;
       taken_bytes <= '0;
     end else begin
-      if (advance)
-        taken_valid <= 1'b0;
-      if (in_valid && in_ready) begin
-        taken_valid <= 1'b1;
+      taken_valid <= in_ready ? in_valid : taken_valid && !advance;
+      if (in_ready) begin
         taken_sof   <= in_sof;
         taken_eof   <= in_eof;
         taken_abort <= in_abort;
@@ -104,6 +105,8 @@ module link_tx
   logic [WORD_BITS-1:0] term_data;
   logic [3:0]           term_bytes;
   logic [31:0]          term_crc, term_four_crc;
+  logic [15:0]          term_two_bytes;
+  logic [7:0]           term_one_byte;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -128,42 +131,47 @@ module link_tx
       term_one      <= taken_one;
       term_crc      <= full_term;
       term_four_crc <= four_term;
+
+      // Pick the bytes of the later steps here, so that no count flag
+      // steers the data ahead of their CRC trees
+      term_two_bytes <= taken_four ? taken_data[32 +: 16] : taken_data[0 +: 16];
+      term_one_byte  <= taken_data[8 * (4 * int'(taken_four) + 2 * int'(taken_two)) +: 8];
     end
 
   // Fold full words into the frame CRC
   // Only the full-word step is in the loop. The last word's own count is
   // folded from the register value before it over the next three stages.
-  logic [31:0] frame_crc, frame_step, four_step;
+  // The fold stages take their own copy of the frame CRC, because the loop
+  // register drove both trees and sat over 3 ns of route from the fold.
+  logic [31:0] frame_step, four_step;
+  (* replica *) logic [31:0] frame_crc;
+  (* replica *) logic [31:0] fold_frame_crc;
 
   crc32 #(.BYTES(WORD_BYTES)) full_state (
     .crc_in (term_sof ? 32'h0 : frame_crc), .data ('0),
     .count (BYTE_BITS'(WORD_BYTES)), .crc_out (frame_step)
   );
   crc32 #(.BYTES(4)) four_state (
-    .crc_in (frame_crc), .data ('0), .count (3'd4), .crc_out (four_step)
+    .crc_in (fold_frame_crc), .data ('0), .count (3'd4), .crc_out (four_step)
   );
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      frame_crc <= '1;
-    else if (advance && term_valid && !term_abort)
-      frame_crc <= frame_step ^ term_crc;
+    if (rst) begin
+      frame_crc      <= '1;
+      fold_frame_crc <= '1;
+    end else if (advance && term_valid && !term_abort) begin
+      frame_crc      <= frame_step ^ term_crc;
+      fold_frame_crc <= frame_step ^ term_crc;
+    end
 
   // Fold four bytes of a short last word
-  // The terms of the later steps are taken from the registered word here,
-  // so the byte count never steers the data ahead of a CRC tree.
-  logic [15:0]          two_bytes;
-  logic [7:0]           one_byte;
   logic [31:0]          two_term, one_term;
 
-  assign two_bytes = term_four ? term_data[32 +: 16] : term_data[0 +: 16];
-  assign one_byte  = term_data[8 * (4 * int'(term_four) + 2 * int'(term_two)) +: 8];
-
   crc32 #(.BYTES(2)) two_data (
-    .crc_in ('0), .data (two_bytes), .count (2'd2), .crc_out (two_term)
+    .crc_in ('0), .data (term_two_bytes), .count (2'd2), .crc_out (two_term)
   );
   crc32 #(.BYTES(1)) one_data (
-    .crc_in ('0), .data (one_byte), .count (1'd1), .crc_out (one_term)
+    .crc_in ('0), .data (term_one_byte), .count (1'd1), .crc_out (one_term)
   );
 
   logic                 fold_valid, fold_sof, fold_eof, fold_abort;
@@ -194,7 +202,7 @@ module link_tx
       fold_one     <= term_one;
       fold_two_crc <= two_term;
       fold_one_crc <= one_term;
-      fold_crc     <= term_four ? four_step ^ term_four_crc : frame_crc;
+      fold_crc     <= term_four ? four_step ^ term_four_crc : fold_frame_crc;
     end
 
   // Fold two more bytes, or take the frame CRC after a full last word
@@ -227,7 +235,7 @@ module link_tx
       trim_one     <= fold_one;
       trim_one_crc <= fold_one_crc;
       if (fold_full)
-        trim_crc <= frame_crc;
+        trim_crc <= fold_frame_crc;
       else
         trim_crc <= fold_two ? two_step ^ fold_two_crc : fold_crc;
     end
@@ -316,6 +324,15 @@ module link_tx
       held_abort <= close_abort;
     end
 
+  // Flag a held data word whose FCS spills into the next word
+  // This is held_valid && !held_abort && held_spill in one flop, so the
+  // next spill and the pipeline enable start from it.
+  logic held_spilling;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)          held_spilling <= 1'b0;
+    else if (advance) held_spilling <= close_valid && !close_abort && close_spill;
+
   always_ff @(posedge clk)
     if (advance) begin
       held_data  <= tail[WORD_BITS-1:0];
@@ -342,12 +359,10 @@ module link_tx
     next_code     = in_frame ? CODE_HOLD : CODE_IDLE;
     next_sent     = 1'b0;
     next_in_frame = in_frame;
-    next_spill    = spill_pending;
     if (send_spill) begin
       next_code     = CODE_EOF | {1'b0, spill_last};
       next_sent     = 1'b1;
       next_in_frame = 1'b0;
-      next_spill    = 1'b0;
     end else if (consume) begin
       if (held_abort) begin
         next_code     = in_frame ? CODE_ABORT : CODE_IDLE;
@@ -357,10 +372,12 @@ module link_tx
         next_code     = held_code;
         next_sent     = 1'b1;
         next_in_frame = !held_code[3];
-        next_spill    = held_spill;
       end
     end
   end
+
+  // Keep a spill while stopped, or take the held word's spill as it leaves
+  assign next_spill = spill_pending ? stop : !stop && held_spilling;
 
   always_comb
     if (send_spill)

@@ -49,11 +49,14 @@ module merger (
   // lane 0), so each decoded flag is a flop and no valid gate lies ahead of
   // the decision.
   logic       order_head_valid, order_spare_valid, order_take, order_load, order_fire;
-  logic [2:0] order_head, order_spare, order_entry, order_next;
+  logic [2:0] order_spare, order_entry, order_next;
+  (* replica *) logic [2:0] order_head;
 
   // Copies of flags that also steer the word select
   // The select fans out to every data bit, so it takes its own copies and
-  // leaves the decision's flops with few loads.
+  // leaves the decision's flops with few loads. The decision's flops carry
+  // the replica attribute too, because synthesis otherwise merged each pair
+  // into one flop that drove both.
   (* replica *) logic       select_order;
   (* replica *) logic [1:0] select_sending;
   (* replica *) logic       select_phase;
@@ -149,31 +152,35 @@ module merger (
 
   // Mode flags, one set at a time
   logic       waiting;
-  logic [1:0] sending;
+  (* replica *) logic [1:0] sending;
   logic       closing;
   logic       fencing;
 
   logic       open;
-  logic       phase;
+  (* replica *) logic       phase;
   logic       order_done;
   logic [1:0] lane_done;
   logic       fence_seen;
   logic       fence_clear;
 
-  logic       held;
   logic       order_flush;
   logic [1:0] order_for;
 
-  // Steps of the take, kept as nets like the take itself
+  // Terms of the take, kept as nets like the take itself
   // Left free, synthesis shares the take with the offer to the transmitter
-  // and builds it eight LUTs deep, which missed 150 MHz at full size.
-  (* keep *) logic [1:0] lane_send;
-  (* keep *) logic [1:0] lane_start;
-  (* keep *) logic [1:0] lane_step;
+  // and builds it eight LUTs deep, which missed 150 MHz at full size. The
+  // take is one LUT of four kept terms, each made from flops alone, so the
+  // transmitter's ready and the crossings' hold enter only at its last LUT.
+  (* keep *) logic [1:0] lane_offer;
+  (* keep *) logic [1:0] lane_finish;
+  (* keep *) logic [1:0] lane_other;
+  (* keep *) logic       held;
 
+  logic [1:0] lane_send;
+  logic [1:0] lane_start;
+  logic [1:0] lane_step;
   logic [1:0] lane_skip;
   logic [1:0] lane_fence;
-  logic [1:0] lane_end;
   logic [1:0] lane_done_good;
   logic [1:0] lane_done_bad;
   logic [1:0] lane_split;
@@ -203,8 +210,11 @@ module merger (
       lane_start[l] = waiting && order_for[l] && lane_next[l];
       lane_skip[l]  = waiting && order_for[l] && lane_drop[l];
       lane_fence[l] = fencing && !lane_done[l] && (l == 0 || lane_good != 2'b11);
-      lane_step[l]  = (lane_send[l] || lane_start[l]) && out_ready;
-      lane_take[l]  = !held && (lane_skip[l] || lane_fence[l] || (lane_step[l] && (phase || head_short[l])));
+      lane_offer[l]  = lane_send[l] || lane_start[l];
+      lane_finish[l] = (lane_send[l] && (phase || head_short[l])) || (lane_start[l] && (phase || head_short[l]));
+      lane_other[l]  = lane_skip[l] || lane_fence[l];
+      lane_step[l]   = lane_offer[l] && out_ready;
+      lane_take[l]   = !held && (lane_other[l] || (lane_finish[l] && out_ready));
     end
 
   assign start      = lane_start != 2'b00;
@@ -228,9 +238,8 @@ module merger (
   // from its own head.
   always_comb
     for (int l = 0; l < 2; l++) begin
-      lane_end[l]       = (phase || head_short[l]) && head_eof[l];
-      lane_done_good[l] = lane_step[l] && lane_end[l] && !head_error[l];
-      lane_done_bad[l]  = lane_step[l] && lane_end[l] && head_error[l];
+      lane_done_good[l] = lane_finish[l] && out_ready && head_eof[l] && !head_error[l];
+      lane_done_bad[l]  = lane_finish[l] && out_ready && head_eof[l] && head_error[l];
       lane_split[l]     = lane_step[l] && !phase && !head_short[l];
     end
 
@@ -280,7 +289,7 @@ module merger (
 
   always_comb begin
     for (int l = 0; l < 2; l++)
-      sending_next[l] = ((sending[l] && !fence_enter) || lane_start[l]) && !(lane_step[l] && lane_end[l]);
+      sending_next[l] = ((sending[l] && !fence_enter) || lane_start[l]) && !(lane_finish[l] && out_ready && head_eof[l]);
     phase_next = !fence_enter && ((phase && lane_step == 2'b00) || lane_split != 2'b00);
   end
 
