@@ -941,6 +941,9 @@ module dispatcher
   logic                  current_dropped;
   logic [9:0]            current_limit;
   logic signed [15:0]    current_step_offset;
+  logic [6:0]            charge_kept;
+  logic [9:0]            limit_kept;
+  logic signed [15:0]    step_offset_kept;
 
   logic [1:0]            report;
   logic [1:0]            head_ended;
@@ -1071,6 +1074,13 @@ module dispatcher
 
   assign delta_first = charging && emit_full ? 16'd2 : 16'd0;
 
+  // Keep the charge figures of the last cycle for the frame dispatched in it
+  always_ff @(posedge clk) begin
+    charge_kept      <= charge;
+    limit_kept       <= limit_priced;
+    step_offset_kept <= step_offset;
+  end
+
   // Take no time off while the MAC ASIC holds egress
   always_ff @(posedge clk) begin
     paused <= egress_paused;
@@ -1187,7 +1197,7 @@ module dispatcher
       change_last <= change_thirds;
 
       // Restart the latest start at each dispatch
-      if (dispatch)
+      if (start_first)
         start_left <= 9'(START_THIRDS);
       else if (!paused)
         start_left <= start_left > 9'd5 ? start_left - 9'd5 : 9'd0;
@@ -1204,6 +1214,7 @@ module dispatcher
 
     if (rst || flush_now) begin
       current_active <= 1'b0;
+      charge_payload <= '0;
       queue_any  <= 2'b00;
       queue_one  <= 2'b00;
       queue_full <= 2'b00;
@@ -1228,6 +1239,7 @@ module dispatcher
 
       if (final_ready) begin
         current_active <= 1'b0;
+        charge_payload <= '0;
         if (!current_known && !report_open) begin
           record_words[current_lane][queue_tail[current_lane] - 1'b1]  <= words_max;
           record_offset[current_lane][queue_tail[current_lane] - 1'b1] <= offset_final;
@@ -1236,15 +1248,21 @@ module dispatcher
       end
 
       if (dispatch) begin
-        current_active      <= 1'b1;
-        current_lane        <= choice;
-        charge_header       <= 16'(charge);
-        charge_payload      <= '0;
-        current_known       <= 1'b0;
-        current_dropped     <= 1'b0;
-        current_limit       <= limit_priced;
-        current_step_offset <= step_offset;
-        queue_tail[choice]  <= queue_tail[choice] + 1'b1;
+        current_active     <= 1'b1;
+        current_lane       <= choice;
+        current_known      <= 1'b0;
+        current_dropped    <= 1'b0;
+        queue_tail[choice] <= queue_tail[choice] + 1'b1;
+      end
+
+      // Load the frame's charge and limit a cycle after its dispatch, from
+      // copies of that cycle, to keep the wide loads off the dispatch
+      // decision. Neither is read before the frame's walk or end, which
+      // come later.
+      if (start_first) begin
+        charge_header       <= 16'(charge_kept);
+        current_limit       <= limit_kept;
+        current_step_offset <= step_offset_kept;
       end
 
       for (int l = 0; l < 2; l++) begin
