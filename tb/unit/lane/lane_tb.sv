@@ -14,7 +14,7 @@ module lane_tb
   localparam int HEADER_MAX   = (VARIANT == VARIANT_LABEL) ? 26 + 4 * MAX_DEPTH : 74 * MAX_DEPTH;
   localparam int UNLOADED_WORDS = VARIANT == VARIANT_LABEL ? (MAX_DEPTH > 6 ? 107 : 100)
                                                            : (MAX_DEPTH > 6 ? 110 : 103);
-  localparam int BUDGET_WORDS   = 285;
+  localparam int BUDGET_WORDS   = 275;
   localparam int CREDITS_MAX    = 8;
 
   // Drive clocks and resets
@@ -695,12 +695,18 @@ module lane_tb
 
   // Check the admission horizon, the grants and the recalls
 
-  // A change reaches the horizon five cycles after it shows on a port, or
-  // six for a walk length, which is an input. Each cycle's values are kept
-  // in a ring for the checks that look back.
-  localparam int START_THIRDS  = 3 * (UNLOADED_WORDS - 8);
+  // A change reaches the horizon eight cycles after it happens, which is
+  // seven after it shows on a port and eight for a walk length, an input.
+  // Each cycle's values are kept in a ring for the checks that look back.
+  // Take a frame as ready T_u - 11 words after its dispatch, because the
+  // receiver and the FIFO crossing take at least 73.3 ns from the pins.
+  // At T_u - 8 the check fails during egress pauses.
+  localparam int PIN_WORDS     = 11;
+  localparam int START_THIRDS  = 3 * (UNLOADED_WORDS - PIN_WORDS);
   localparam int BUDGET_THIRDS = 3 * BUDGET_WORDS;
-  localparam int RING          = 16;
+  localparam int PORT_LAG      = 7;
+  localparam int ENTRY_CYCLES  = 12;
+  localparam int RING          = 32;
 
   function automatic int charge_of(input int limit);
     return (limit + 7) / 8 + 1;
@@ -732,6 +738,7 @@ module lane_tb
   longint live = 0;
   int     credits_out = 0;
   int     reads_counted = 0;
+  longint reads_due [$];
 
   int     horizon_at     [RING];
   int     outstanding_at [RING];
@@ -768,6 +775,9 @@ module lane_tb
   int     gap_least_out = 0;
 
   int     bound_checks = 0;
+  longint bound_margin = 1 << 30;
+  longint bound_closest = 0;
+  int     need_peak = 0;
   int     still_checks = 0;
   int     pause_checks = 0;
   int     grants_checked = 0;
@@ -802,14 +812,21 @@ module lane_tb
     automatic bit     warm = k > 2 * RING;
 
     // Count the entries waiting
+    // An entry read leaves e ENTRY_CYCLES after its read, counted to the
+    // room register, which takes this cycle's count in the next.
     if (core_rst || ingress_held || !ingress_entries[10]) begin
       reads_counted = int'(ingress_entries[9:0]);
+      reads_due.delete();
       waiting = 0;
     end else begin
+      while (reads_due.size() != 0 && reads_due[0] <= k - ENTRY_CYCLES + 1) begin
+        void'(reads_due.pop_front());
+        reads_counted = (reads_counted + 1) % 1024;
+      end
       waiting = int'(10'(ingress_entries[9:0] - 10'(reads_counted)));
     end
     if (in_valid && in_ready && !core_rst && !ingress_held)
-      reads_counted = (reads_counted + 1) % 1024;
+      reads_due.push_back(k);
     if (waiting > waiting_peak) waiting_peak = waiting;
 
     // Count the credits outstanding after this cycle
@@ -830,7 +847,8 @@ module lane_tb
       fail($sformatf("%0d credits outstanding, more than %0d", credits_out, CREDITS_MAX));
 
     // Count live time
-    if (warm) live = live_at[ring(k - 1)] + (paused_at[ring(k - 2)] ? 0 : 5);
+    // The horizon's own clock stops five cycles after egress_paused rises
+    if (warm) live = live_at[ring(k - 1)] + (paused_at[ring(k - 5)] ? 0 : 5);
 
     // Follow the frames dispatched
     // A last beat shown with a descriptor belongs to the frame before it.
@@ -872,55 +890,62 @@ module lane_tb
       end
     end
 
-    if (warm && !core_rst && !any_in(reset_at, k, 1, 6)) begin
-      // Compare with the bound five cycles back
-      if (bound_on_at[ring(k - 5)]) begin
-        automatic longint least = bound_at[ring(k - 5)] - live;
+    if (warm && !core_rst && !any_in(reset_at, k, 1, PORT_LAG + 2)) begin
+      // Compare with the bound as the ports showed it seven cycles back
+      if (bound_on_at[ring(k - PORT_LAG)]) begin
+        automatic longint least = bound_at[ring(k - PORT_LAG)] - live;
         bound_checks++;
+        if (longint'(horizon) - least < bound_margin) begin
+          bound_margin  = longint'(horizon) - least;
+          bound_closest = k;
+        end
         if (longint'(horizon) < least)
           fail($sformatf("horizon %0d thirds, below the %0d that the frames dispatched need", horizon, least));
       end
 
       // Check the fall with nothing new
-      if (!any_in(changed_at, k, 3, 7) && !any_in(walked_at, k, 4, 8)) begin
+      if (!any_in(changed_at, k, PORT_LAG - 2, PORT_LAG + 2) && !any_in(walked_at, k, PORT_LAG - 1, PORT_LAG + 3)) begin
         automatic int previous = horizon_at[ring(k - 1)];
-        automatic int fall = paused_at[ring(k - 2)] ? 0 : 5;
-        automatic bit steady = paused_at[ring(k - 1)] == paused_at[ring(k - 2)]
-                               && paused_at[ring(k - 2)] == paused_at[ring(k - 3)];
+        automatic int fall = paused_at[ring(k - 5)] ? 0 : 5;
+        automatic bit steady = paused_at[ring(k - 4)] == paused_at[ring(k - 5)]
+                               && paused_at[ring(k - 5)] == paused_at[ring(k - 6)];
         automatic int expected = previous > fall ? previous - fall : 0;
         automatic int other = previous > 5 - fall ? previous - (5 - fall) : 0;
         still_checks++;
         if (int'(horizon) != expected && (steady || int'(horizon) != other))
           fail($sformatf("horizon went from %0d to %0d thirds with no change pending, egress %0s", previous, horizon,
-                         paused_at[ring(k - 2)] ? "paused" : "running"));
+                         paused_at[ring(k - 5)] ? "paused" : "running"));
       end
 
       // Check the horizon while paused
-      if (egress_paused && paused_at[ring(k - 1)] && paused_at[ring(k - 2)] && paused_at[ring(k - 3)]) begin
+      if (paused_at[ring(k - 4)] && paused_at[ring(k - 5)] && paused_at[ring(k - 6)]) begin
         pause_checks++;
-        if (int'(horizon) < horizon_at[ring(k - 1)] && !any_in(walked_at, k, 5, 8) && !any_in(ended_at, k, 4, 7))
+        if (int'(horizon) < horizon_at[ring(k - 1)] && !any_in(walked_at, k, PORT_LAG, PORT_LAG + 3)
+            && !any_in(ended_at, k, PORT_LAG - 1, PORT_LAG + 2))
           fail($sformatf("horizon fell from %0d to %0d thirds while egress was paused", horizon_at[ring(k - 1)],
                          horizon));
       end
     end
 
-    // Check each grant against the room two cycles before
-    // The count kept for a cycle is the one in force in the next, and a
-    // dispatched frame stays priced until its charge reaches the horizon.
+    // Check each grant against the room three cycles before
+    // The count kept for a cycle is the one in force in the next. A frame
+    // stays priced from its dispatch until its charge reaches the horizon,
+    // which is four cycles of descriptors on the port.
     if (warm) begin
-      automatic int priced = outstanding_at[ring(k - 3)] + dispatched_at[ring(k - 5)] + dispatched_at[ring(k - 4)]
-                             + dispatched_at[ring(k - 3)];
+      automatic int priced = outstanding_at[ring(k - 4)] + dispatched_at[ring(k - 7)] + dispatched_at[ring(k - 6)]
+                             + dispatched_at[ring(k - 5)] + dispatched_at[ring(k - 4)];
       automatic int seen = horizon_at[ring(k - 1)];
       automatic int need = (seen > 3 * UNLOADED_WORDS ? seen : 3 * UNLOADED_WORDS)
-                           + 3 * charge_at[ring(k - 2)] * priced + 5 * waiting_at[ring(k - 2)];
-      automatic bit room = !core_rst && !grant_clear && !ingress_held && !pending_at[ring(k - 1)]
-                           && !pending_at[ring(k - 2)] && outstanding_at[ring(k - 1)] < CREDITS_MAX
-                           && need + 3 <= BUDGET_THIRDS && !any_in(reset_at, k, 1, 6);
+                           + 3 * charge_at[ring(k - 3)] * priced + 5 * waiting_at[ring(k - 3)];
+      automatic bit room = !core_rst && !grant_clear && !ingress_held && !any_in(pending_at, k, 1, 3)
+                           && outstanding_at[ring(k - 1)] < CREDITS_MAX
+                           && need + 3 <= BUDGET_THIRDS && !any_in(reset_at, k, 1, PORT_LAG + 2);
       if (step != 0) begin
         grants_checked++;
+        if (need > need_peak) need_peak = need;
         if (need > BUDGET_THIRDS)
           fail($sformatf("grant with max(horizon, T_u) + n x Q + 1.5 x e at %0d thirds, above %0d (horizon %0d, n %0d, Q %0d, e %0d)",
-                         need, BUDGET_THIRDS, seen, priced, charge_at[ring(k - 2)], waiting_at[ring(k - 2)]));
+                         need, BUDGET_THIRDS, seen, priced, charge_at[ring(k - 3)], waiting_at[ring(k - 3)]));
         if (outstanding_at[ring(k - 1)] >= CREDITS_MAX)
           fail($sformatf("grant with %0d credits outstanding", outstanding_at[ring(k - 1)]));
         if (pending_at[ring(k - 1)])
@@ -934,7 +959,7 @@ module lane_tb
       room_run = step != 0 || !room ? 0 : room_run + 1;
       if (room_run == 12)
         fail($sformatf("no grant for 12 cycles with room (%0d of %0d thirds, n %0d, e %0d)", need, BUDGET_THIRDS,
-                       priced, waiting_at[ring(k - 2)]));
+                       priced, waiting_at[ring(k - 3)]));
     end
 
     // Check limit changes and recalls
@@ -946,7 +971,7 @@ module lane_tb
       write_clean   = 1'b1;
       recalled_since_write = 1'b0;
     end else if (warm) begin
-      automatic bit raise_waits = charge_of(int'(header_limit)) > charge_of(int'(limit_in_effect));
+      automatic bit raise_waits = header_limit > limit_in_effect;
 
       if (header_limit != limit_written_value) begin
         limit_written = k;
@@ -956,7 +981,7 @@ module lane_tb
       end
 
       // Check a lowering in five cycles, also one that replaces a raise
-      if (k == limit_written + 5 && charge_of(int'(header_limit)) <= charge_of(limit_before)) begin
+      if (k == limit_written + 5 && int'(header_limit) <= limit_before) begin
         lowerings_checked++;
         if (limit_in_effect != header_limit)
           fail($sformatf("limit %0d not in effect 5 cycles after it was written, %0d still in effect", header_limit,
@@ -964,7 +989,7 @@ module lane_tb
       end
 
       // Check the recall at a raise
-      if (k == limit_written + 7 && write_clean && charge_of(int'(header_limit)) > charge_of(limit_before)) begin
+      if (k == limit_written + 7 && write_clean && int'(header_limit) > limit_before) begin
         automatic bit all_out = 1'b1;
         automatic bit none_out = 1'b1;
         for (int back = 3; back <= 9; back++) begin
@@ -981,7 +1006,7 @@ module lane_tb
 
       // Check the request length and repeat
       // The interface's 2.8 us between withdraws is the same period of 255
-      // cycles. One more cycle is allowed, because the request is registered.
+      // cycles, counted from the start of one request to the next.
       if (recall && !recall_seen) begin
         recall_requests++;
         if (!raise_waits)
@@ -989,7 +1014,7 @@ module lane_tb
                          limit_in_effect));
         else if (recalled_since_write || k - limit_written > 7) begin
           recall_repeats++;
-          if (recall_period < 255 || recall_period > 256)
+          if (recall_period != 255)
             fail($sformatf("recall repeated %0d cycles after the last one began, 255 expected", recall_period));
         end
         recalled_since_write = 1'b1;
@@ -1003,14 +1028,14 @@ module lane_tb
       if (recall_period >= 0) begin
         recall_period++;
         if (!recall && credits_out < gap_least_out) gap_least_out = credits_out;
-        if (recall_period == 258 && !recall && raise_waits && gap_least_out > 0)
-          fail($sformatf("no recall 257 cycles after the last one began, with a raise to %0d waiting and credits outstanding",
+        if (recall_period == 256 && !recall && raise_waits && gap_least_out > 0)
+          fail($sformatf("no recall 255 cycles after the last one began, with a raise to %0d waiting and credits outstanding",
                          header_limit));
       end
 
       // Check a raise in effect
       if (limit_in_effect != limit_effect_seen && !any_in(reset_at, k, 1, 2)) begin
-        if (charge_of(int'(limit_in_effect)) > charge_of(int'(limit_effect_seen))) begin
+        if (limit_in_effect > limit_effect_seen) begin
           raises_effective++;
           if (outstanding_at[ring(k - 2)] != 0)
             fail($sformatf("raise to %0d in effect with %0d credits outstanding", limit_in_effect,
@@ -1150,7 +1175,7 @@ module lane_tb
   // over five thirds a core cycle
   task automatic horizon_runs_out(input string what);
     automatic int start = int'(horizon);
-    automatic int allowed = (start + 4) / 5 + 6;
+    automatic int allowed = (start + 4) / 5 + PORT_LAG + 1;
     automatic int waited = 0;
     while (horizon != '0 && waited <= allowed) begin
       @(posedge core_clk);
@@ -1162,7 +1187,7 @@ module lane_tb
   endtask
 
   // Let the grants settle, then an idle engine must hold
-  // min(8, floor((285 - T_u) / Q) + 1) credits at the limit in effect
+  // min(8, floor((275 - T_u) / Q) + 1) credits at the limit in effect
   task automatic idle_credits_held(input string what);
     automatic int quiet = 0;
     automatic int waited = 0;
@@ -1273,6 +1298,8 @@ module lane_tb
     $display("  checks so far: %0d horizon bounds, %0d steps with nothing new, %0d paused cycles, %0d grants, %0d lowerings, %0d raises written and %0d in effect, %0d recall requests (%0d repeats), %0d entries waiting at most",
              bound_checks, still_checks, pause_checks, grants_checked, lowerings_checked, raises_checked,
              raises_effective, recall_requests, recall_repeats, waiting_peak);
+    $display("  closest so far: horizon %0d thirds above the bound (core cycle %0d), a grant at %0d of %0d thirds",
+             bound_margin, bound_closest, need_peak, BUDGET_THIRDS);
     scenario_errors = 0;
   endtask
 
