@@ -1,6 +1,6 @@
 # Lane path unit runs
 
-The lane testbench drives the dispatcher, two insertion shifters and the merger through the crossing library's FIFOs, with a stand-in for each lane's prefetch engine and assembler. You run it with `tb/unit/lane/run.sh [build folder]`, and `SEED` and `VARIANT` select the random seed and the variant. It checks every egress byte against the frame it came from, the dispatch order, the counter updates and drop events, and the owed-word count against a model of the admission rule on every core cycle. A run ends with `N passed, M failed` and a non-zero exit status on any failure.
+The lane testbench drives the dispatcher, two insertion shifters and the merger through the crossing library's FIFOs, with a stand-in for each lane's prefetch engine and assembler. You run it with `tb/unit/lane/run.sh [build folder]`, and `SEED` and `VARIANT` select the random seed and the variant. `DISPATCHER` names another copy of the dispatcher, which is how a planted fault is run. The bench checks every egress byte against the frame it came from, the dispatch order, the counter updates and drop events, and the admission horizon, the credit grants and the header limit recalls on every core cycle. A run ends with `N passed, M failed` and a non-zero exit status on any failure or time-out.
 
 ## Scenarios
 
@@ -13,24 +13,97 @@ The lane testbench drives the dispatcher, two insertion shifters and the merger 
 | egress reset with walks in flight | egress reset for 20 egress cycles while both stand-ins hold walks, then 100 new frames |
 | repeated link loss with egress stopped | three link losses while the first flush marker waits behind a full lane output FIFO |
 | core reset in mid-traffic | core reset for 10 cycles during traffic, then 100 new frames |
+| frames marked by the receiver | 40 frames, every fourth marked with a flush cause on its first entry, each must be dropped whole and counted |
+| core reset with a frame's end waiting at egress | egress stopped with a frame's last words taken, two core resets, the frame must still end good |
+| header limit | a lower limit with some walks over it, a core reset, raises and lowerings with the link down, then H_max again |
+| header limit switched as frames arrive | 160 single frames, the limit switched between low and H_max before each |
+| header limit changed under sustained traffic | 4,000 frames of S = 64 at full rate, the limit lowered and raised again while they arrive |
+| egress paused under traffic | 300 frames with up to 40 egress pauses of 20 to 300 cycles |
+| ingress backlog behind a stalled egress | 40 long frames with egress stalled, so that at least 200 entries wait in the ingress FIFO |
+| raise behind a long frame | a raise written while a 9,216-byte frame arrives, so the recall must repeat |
+| lowering while a raise waits | a raise waits behind a long frame and a value below the limit in effect replaces it |
 
-## Results
+## Horizon checks
 
-All runs below are of the committed design at its last change.
+The checks follow Latency and flow control, D9 to D11, at the dispatcher's register timing. A change reaches the horizon eight core cycles after it happens, so the bench compares the horizon with what the ports showed seven cycles earlier, or eight for a walk report, which is an input. The bench keeps its own clock of the horizon, which advances 5 thirds a core cycle and stands still from five cycles after `egress_paused` rises.
 
-| Run | Result |
+| Check | Rule |
 |---|---|
-| overlay, seed 1 | 7 passed, 0 failed, 132,539 owed-count comparisons |
-| overlay, seeds 2, 3, 4 | 7 passed, 0 failed each |
-| label, seeds 5, 6, 7 | 7 passed, 0 failed each |
+| bound | The horizon is at least the largest term ready_Y + 3 x (words of Y and of every later frame not yet sent) - now, over the frames dispatched. A frame is ready T_u - 11 words after its dispatch. Walk-dropped frames are left out, and the model starts again at each flush, reset and egress hold. |
+| step | With no port change within two cycles of the lag, the horizon falls by exactly 5 thirds a cycle, or stands still while egress is paused, and stops at zero. |
+| pause | The horizon never falls while egress stays paused, except at a walk correction or a frame end. |
+| run-out | With the engine drained, the horizon reaches zero within its value / 5 + 8 cycles. |
+| grant | A grant needs max(horizon, T_u) + n x Q + 1.5 x e <= 275 words, with the horizon of one cycle before and n, Q and e of three cycles before. n counts the credits outstanding and every frame dispatched whose charge has not yet reached the horizon. An entry leaves e 12 cycles after its read. Grants are at least 5 cycles apart, never while 8 credits are out and never while a new limit waits. |
+| room used | No 12 cycles pass without a grant while the check holds with 3 thirds to spare. |
+| idle credits | An idle engine holds min(8, floor((275 - T_u) / Q) + 1) credits. |
+| limit | A written value at or below the limit in effect is in effect 5 cycles after the write. A raise with credits out starts a recall within 7 cycles, and one with none out is in effect at once. A recall lasts 16 cycles and repeats exactly 255 cycles after the last one began while the raise waits with credits out. A raise is in effect only with no credit outstanding, and no recall starts without a raise waiting. |
+
+The start of T_u - 11 words follows D7, where the receiver and the ingress FIFO crossing take 73.3 ns (11 word times) from the pins. The specification's D9 still gives T_u - 8. With the bench at T_u - 8 and the dispatcher's sign mended (below), label seed 6 failed in the egress pause scenario, 6 thirds under the bound while egress was paused across a dispatch, and seeds 1 to 5 and 7 passed. Label seed 2 came to 0 thirds above it. While egress runs the RTL meets T_u - 8, because its start reaches the horizon eight cycles after the dispatch without having fallen.
+
+## Results at 5e427ee
+
+The RTL is that of 5e427ee. Each run is `VARIANT=v SEED=s bash tb/unit/lane/run.sh <build>`, about half a minute of wall time for the build and the run.
+
+| Run | Result | Scenarios failed |
+|---|---|---|
+| label, seed 1 | 11 passed, 5 failed | random traffic, egress reset, repeated link loss, core reset, egress paused |
+| label, seed 2 | 11 passed, 5 failed | random traffic, link loss with A, egress reset, core reset, egress paused |
+| label, seed 3 | 12 passed, 4 failed | random traffic, egress reset, core reset, egress paused |
+| overlay, seed 1 | 7 passed, 9 failed | random traffic, small frames, link loss with egress stopped, egress reset, repeated link loss, core reset, header limit, sustained traffic, egress paused |
+| overlay, seed 2 | 7 passed, 9 failed | as seed 1 |
+| overlay, seed 3 | 7 passed, 9 failed | as seed 1, with link loss with A in place of link loss with egress stopped |
+
+The first error of each run is from the bound check, for example
 
 ```
-scenario small: 400 frames of 64 bytes
-  100 frames of 64 bytes entered in 675 core cycles
-PASS small frames at full rate (core cycle 80995, 80929 count checks so far)
-...
-7 passed, 0 failed
+  ERROR at core cycle 1475: horizon 32 thirds, below the 125 that the frames dispatched need
 ```
+
+in overlay seed 1. The fifth stage of the horizon pipeline triples the change as `22'(change_fourth) + 22'({change_fourth, 1'b0})`. The concatenation is unsigned, so a negative change is zero-extended and arrives 2^21 too high. The horizon's own sum still wraps to the right value, but the compare with `cut_last` never lets the floor take over, so a walk that lowers an ended frame's charge drops the horizon below the frames behind it. Where the lowering exceeds the horizon, the 18-bit horizon wraps to about 2^18 thirds and no credit is granted for up to about 52,000 cycles while it runs out. In overlay seed 1 the random scenario then did not drain within 400,000 cycles, and 181 frames were not delivered. Writing the term as `(22'(change_fourth) <<< 1)` mends it. The RTL is not changed here, and the bench fails on the committed RTL until it is.
+
+With that one line changed in a scratch copy, every run passed.
+
+| Run | Before (5e427ee) | After (scratch copy) | Closest to the bound | Grants |
+|---|---|---|---|---|
+| label, seeds 1 to 3 | 11, 11, 12 of 16 | 16 of 16 each | 23, 9, 18 thirds | 7,187 to 7,248 |
+| overlay, seeds 1 to 3 | 7 of 16 each | 16 of 16 each | 20, 20, 18 thirds | 6,891 to 6,896 |
+| both, seeds 4 to 7 | not run | 16 of 16 each | 3 thirds at least (label seed 6) | |
+
+Every run after the change made about 230,000 (label) or 300,000 (overlay) bound comparisons and 62,000 or 104,000 steps with nothing new, and checked about 14,000 paused cycles, 91 lowerings, 87 raises and 87 or 88 recall requests with 3 repeats. The largest figure at a grant was exactly 825 of 825 thirds, and up to 490 entries waited. 100 frames of 64 bytes entered in 604 to 626 core cycles against the 720 allowed, and in 745 to 843 cycles on the overlay runs at 5e427ee.
+
+## Planted faults in the horizon and credit logic
+
+Each fault was planted in a scratch copy of the dispatcher with the sign mended, and run on seed 1 in both variants. None is committed. The table gives the scenarios failed of 16. The R faults put back the three faults that this bench found in the earlier dispatcher, and F14 has no counterpart, because the horizon no longer has the clamp it changed.
+
+| Fault | Label | Overlay | First check to fail |
+|---|---|---|---|
+| F1 no floor on a lowering | 6 | 10 | bound (horizon 32 thirds, 125 needed) |
+| F2 horizon cleared at a flush | 4 | 4 | bound (horizon 0 thirds, 3,250 needed), step and pause |
+| F3 `egress_paused` ignored | 4 | 4 | pause (291 to 286 thirds), bound |
+| F4 waiting entries left out of the room | 10 | 13 | grant (874 of 825 thirds, e = 10) |
+| F5 dispatched frames not priced | 9 | 14 | grant (996 of 825 thirds) |
+| F6 budget 10 words short | 10 | 16 | room used (808 of 825 thirds, no grant for 12 cycles) |
+| F7 recall gap of 200 cycles | 1 | 1 | recall repeated 200 cycles after the last one |
+| F8 raise in effect with credits out | 5 | 4 | limit (raise in effect with 8 credits out) |
+| F9 recall of 12 cycles | 5 | 5 | limit (recall held 12 cycles) |
+| F10 every write taken as a raise | 5 | 5 | limit (lowering not in effect, recall without a raise) |
+| F11 no grant hold while a limit waits | 5 | 3 | grant while a new limit waits |
+| F12 a ninth credit | 16 | 4 | 9 credits outstanding |
+| F13 decay of 4 thirds a cycle | 16 | 16 | step (374 to 370 thirds) |
+| F15 grants 3 cycles apart | 15 | 16 | grants 3 cycles apart |
+| F16 no recall | 5 | 5 | no recall within 7 cycles of a raise |
+| F17 recall with no credit out | 1 | 1 | limit (raise with no credit out recalled) |
+| F18 recall never repeated | 1 | 1 | no recall 255 cycles after the last one |
+| F19 lowering put in effect as another value | 2, timed out | 2, timed out | limit (31 in effect, 30 written) |
+| F20 raise put in effect as another value | 2, timed out | 2, timed out | limit (51 in effect, 50 written) |
+| R1 waiting entries priced against the horizon only | 2 | 16 | grant (1,023 of 825 thirds at horizon 0) |
+| R2 lowering held behind a waiting raise | 1 | 1 | limit (22 not in effect after 5 cycles) |
+| R3 recall gap counted from the end of the recall | 1 | 1 | no recall 255 cycles after the last one |
+| N1 entries leave e 2 cycles early | 10 | 12 | grant (831 of 825 thirds) |
+| N2 frame priced one cycle short | 8 | 14 | grant (828 of 825 thirds) |
+| N3 start at T_u - 14 | 0 | 0 | missed on seed 1, caught on label seed 2 only |
+
+The sign fault of 5e427ee itself is caught by the bound check in all six runs of the results table.
 
 ## Faults found while bringing the design up
 
@@ -40,9 +113,9 @@ The link-loss scenario stalled with egress released during the loss. The shifter
 
 A second link loss while a lane marker still waited behind a full output FIFO was merged into the first marker, which would leave the second FLUSH entry without its markers. Dispatch now waits until the FLUSH entry and both markers have been written, so a loss in that window finds nothing new to fence.
 
-## Planted faults
+## Planted faults in the data path
 
-Each fault was planted in a scratch copy of the design and the testbench was run on it.
+Each fault was planted in a scratch copy of the design and the testbench was run on it. These runs were made while the bench still checked the owed-word count, which the horizon has replaced, and they have not been run again.
 
 | Fault | Caught by |
 |---|---|
@@ -69,8 +142,13 @@ The overlay dispatcher and merger together take 2,936 LUT4s and 237 carry cells 
 
 ## Not checked
 
-- The owed-word model is switched off from each flush until the design has drained. After a drain the count must be exactly zero, which is checked, but the count's floor at zero while sent words of flushed frames arrive late is never compared against the model.
+- The start of a frame is not checked sharply. The RTL's start reaches the horizon eight cycles late and undecayed, which covers about 40 thirds while egress runs, so a start 3 words too low (N3) passed label seed 1 and overlay seeds 1, 2 and 6, and failed only on label seed 2. The specification's T_u - 8 and the RTL's T_u - 11 disagree, as described above.
+- Only a lower bound on the horizon is checked. A horizon that is too high shows only as fewer grants, which the room check cannot see because it takes the horizon as it is. Only the small-frame scenario's entry rate would notice it.
+- The step and pause checks skip two cycles around each change, so the size of a change is checked only through the bound and the grants.
+- The bound model is cleared at every flush, reset and egress hold, and leaves out walk-dropped frames, so the horizon across a flush is checked only by the run-out and step checks.
+- Credits are priced in the bench at the limit in effect. While a raise waits the dispatcher prices them at the new limit, and grants are held, so that difference is never seen.
+- The ingress entry count is driven by the bench a cycle after each write, without the gray crossing. The requirement of D10 to flag more than 8 entries not yet counted at an SOF belongs to the top-level testbench and is not checked here.
 - The prefetch engine and assembler are stand-ins. Their own flush timing, and a real walk report latency, are not exercised.
 - Timing is out of context on one seed, with no input or output delays, so the paths through `pay_ready`, `desc_ready`, `pay_used` and `out_ready` are not bounded here. The label dispatcher misses its 120 MHz target by 2 %.
-- Line coverage was not measured, and no four-state (Icarus) run was made.
-- Ingress flow control is honoured only by pausing the source a few cycles after it rises, and only in three scenarios. The assert and release points are not checked against the specification's derivation.
+- Line coverage of this bench alone was not measured, and no four-state (Icarus) run was made.
+- Ingress flow control is honoured only by pausing the source a few cycles after it rises, and only in some scenarios. The assert and release points are not checked against the specification's derivation.
