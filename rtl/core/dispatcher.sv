@@ -1172,7 +1172,7 @@ module dispatcher
 
       // Turn the changes into thirds, with the time taken off, and take
       // the larger of the words behind the lowered frames
-      change_fifth     <= 22'(change_fourth) + 22'({change_fourth, 1'b0}) - 22'(tick);
+      change_fifth     <= 22'(change_fourth) + (22'(change_fourth) <<< 1) - 22'(tick);
       lower_fifth_any  <= lower_fourth_any != 2'b00;
       behind_fifth     <= lower_fourth_any[1] && (!lower_fourth_any[0] || behind_fourth[1] > behind_fourth[0])
                           ? behind_fourth[1] : lower_fourth_any[0] ? behind_fourth[0] : 16'd0;
