@@ -770,7 +770,7 @@ RTL.
        crossing, and entries read but not yet charged, about 25 to 30
        words against the 12 allowed.
      - high
-     - An entry leaves the waiting count 10 core cycles after it is read,
+     - An entry leaves the waiting count 12 core cycles after it is read,
        when its payload has reached the horizon, and the budget allows
        22 words for the receiver, the crossing, the check and the repack
        buffer (B = 275).

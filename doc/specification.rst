@@ -425,8 +425,8 @@ in egress word times on the first term above for the frames it has
 dispatched, measured from now. It holds the horizon in thirds of a word
 time, because a core cycle is 5/3 word times.
 
-* At dispatch a frame raises the horizon to at least T_u - 8, because
-  its SOF reached the pins at least 8 word times before (D7, the
+* At dispatch a frame raises the horizon to at least T_u - 11, because
+  its SOF reached the pins at least 11 word times before (D7, the
   gearing, decode and FIFO stages), and then adds the frame's charge
   ``Q = ceil(H_lim / 8) + 1``, where H_lim is the header limit in
   effect.
@@ -438,7 +438,7 @@ time, because a core cycle is 5/3 word times.
 * A walk that ends after its frame has ended corrects the frame's charge
   to ``ceil((H + S) / 8)``. A rise is added. A fall also lowers what the
   frames behind it owe, so the horizon may fall only down to the bound
-  of those frames alone: the latest dispatch's T_u - 8, less the time
+  of those frames alone: the latest dispatch's T_u - 11, less the time
   since that dispatch on the horizon's own clock, plus every word
   charged since the corrected frame ended.
 * The horizon falls by one word in every word time, and stands still
@@ -581,8 +581,8 @@ takes up its place for about ``R = 8 + ρ + 14 + 15 = 57`` words with
 
 Back-to-back frames of E egress words each keep egress busy if the
 credits that may be out at once cover that loop. In the steady state
-the horizon just after a dispatch is at least T_u - 8 + E, so at most
-``n = floor((275 - max(T_u, T_u - 8 + E)) / Q) + 1`` credits are out,
+the horizon just after a dispatch is at least T_u - 11 + E, so at most
+``n = floor((275 - max(T_u, T_u - 11 + E)) / Q) + 1`` credits are out,
 and egress stays busy only if ``n x E >= R``. A frame whose walk ends
 after its end is held in the horizon at its charge at H_lim until the
 walk ends, so at a limit far above the frames' headers the horizon is
@@ -637,7 +637,7 @@ A smaller limit only lowers Q, so both results hold for every limit.
 * Long frames at H = 444. S = 1,600 takes 268 ingress words and 256
   egress words, and S = 9,216 takes 1,538 and 1,208, so both are
   ingress-bound. Egress sends a long frame as it arrives, so the horizon
-  stays near T_u - 8 plus what egress has not yet sent, and the next
+  stays near T_u - 11 plus what egress has not yet sent, and the next
   credit is granted while the frame is still arriving. Ingress runs at
   the full 7.2 Gb/s wherever egress is not the limit.
 
