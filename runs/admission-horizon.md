@@ -42,7 +42,7 @@ the final pipeline, the bench then found that the change was doubled
 through an unsigned concatenation, so every fall arrived 2^21 high and
 the floor never took over after a lowering. The horizon could then fall
 below the frames behind a lowered one. The runs of the table below at
-39d9b49 had that fault; the mixed-table runs were repeated at 34a9d5e
+39d9b49 had that fault; the mixed-table runs were repeated at ab073c2
 with it mended.
 
 ## Rate runs, seed 1
@@ -53,10 +53,10 @@ release record at 942e68b); after is the horizon at 39d9b49.
 
 | Run | Before | After |
 |---|---|---|
-| overlay `rate_table_mixed` (38 and 228 linked, limit 228, S = 64 on 38) | 79.20 % of egress, 9.14 Mpps | 91.02 %, 10.50 Mpps; 90.42 %, 10.43 Mpps at 34a9d5e |
-| overlay `rate_table_max` (38 and 444 linked, limit 444) | 37.20 %, 4.29 Mpps | 62.34 %, 7.19 Mpps; 54.60 %, 6.30 Mpps at 34a9d5e |
+| overlay `rate_table_mixed` (38 and 228 linked, limit 228, S = 64 on 38) | 79.20 % of egress, 9.14 Mpps | 91.02 %, 10.50 Mpps; 90.42 %, 10.43 Mpps at ab073c2 |
+| overlay `rate_table_max` (38 and 444 linked, limit 444) | 37.20 %, 4.29 Mpps | 62.34 %, 7.19 Mpps; 54.60 %, 6.30 Mpps at ab073c2 |
 | overlay `rate_table_mixed_traffic` | 96.01 % | 99.98 % |
-| overlay `rate_small` (H = 444, S = 64) | 93.65 % | 99.98 %, also at 34a9d5e |
+| overlay `rate_small` (H = 444, S = 64) | 93.65 % | 99.98 %, also at ab073c2 |
 | overlay `rate_header_small`, `_mix`, `_74`, `_deep` | 99.97 to 99.98 % | 99.98 % each |
 | label `rate_table_mixed` | 100.00 % of ingress | 100.00 % of ingress |
 | S = 1,600 and 9,216, both variants | 100.00 % of ingress | 100.00 % of ingress |
