@@ -723,7 +723,7 @@ RTL.
        repeated every 255 core cycles while such credits are
        outstanding, and is in effect once none is left.
      - ``header_limit_raise``
-     - see the release record
+     - passes in both variants on seeds 1 to 3 at f4fb2c2
    * - 7.2
      - After a core reset under an ``eg_fc`` pattern of 20 words high
        and 20 low, the resent limit waited for the engine to be found
@@ -734,7 +734,7 @@ RTL.
        quiet no longer needs ``eg_fc`` low, only nothing offered, open or
        sent.
      - ``header_limit_reset_fc``
-     - see the release record
+     - passes in both variants on seeds 1 to 3 at f4fb2c2
    * - 7.3
      - With a 38-byte chain and a 228-byte chain linked and
        ``HEADER_LIMIT`` at 228, 64-byte frames on the 38-byte chain kept
@@ -763,7 +763,7 @@ RTL.
        ahead of it, and the shell's register passes an update that meets
        a reset on to the counter shell, which counts it as refused.
      - ``reset_core_updates``, the counter unit bench
-     - see the release record
+     - passes in both variants on seeds 1 to 3 at f4fb2c2 except label seed 3, where no reset met a write and the coverage check fails (README, known issue 9); the unit bench passes
    * - 7.5
      - Payload that had reached the pins was counted neither in the
        waiting entries nor in the horizon: the receiver and the count's
@@ -775,7 +775,7 @@ RTL.
        22 words for the receiver, the crossing, the check and the repack
        buffer (B = 275).
      - latency of every frame in every scenario
-     - see the release record
+     - every frame of the release at f4fb2c2 within 2 µs less ``eg_fc`` time, worst 1,708.5 ns
    * - 7.6
      - The credit loop of D11 left out the time a frame stays charged at
        the limit before its walk is reported, so the figures at a limit
@@ -815,7 +815,7 @@ RTL.
      - None. The bound holds only while the sender holds no credit that
        the engine does not count, and D10 says so.
      - ``credit_invented``
-     - open (README, known issue 4)
+     - open (README, known issue 3); at f4fb2c2 the run passes on seeds 1 to 3
    * - 7.10
      - The ingress FIFO level check (more than 8 entries at a SOF) failed
        in label ``burst`` at depth 7 (17 entries), because the horizon
@@ -825,7 +825,7 @@ RTL.
        not yet charged, and the dispatcher no longer waits on a lane
        whose descriptor register is full while the other is free.
      - ``burst`` at depth 7
-     - see the release record
+     - passes in both variants on seeds 1 to 3 at f4fb2c2
    * - 7.11
      - A mistaken lower limit, corrected while ``eg_fc`` was held, was
        priced at once, its grants waited in the credit driver and reached
@@ -835,7 +835,7 @@ RTL.
      - The recall repeats every 255 core cycles until no credit granted
        at the lower limit is left, and the limit is in effect only then.
      - ``header_limit_change``
-     - see the release record
+     - passes in both variants on seeds 1 to 3 at f4fb2c2
    * - 7.12
      - The horizon's first pipeline put an adder and three compares in
        its own loop, 73.6 MHz alone against 120.

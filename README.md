@@ -77,36 +77,37 @@ be kept between runs.
 ## Status
 
 The figures below come from `make release` run from a clean clone at commit
-942e68b (`runs/release-1.0.md`, section Release run at 942e68b), after
-the changes for resets that meet traffic, the host's header limit and
-the register-driven asynchronous resets. CI (`bash .ci/run` on a clean
-clone with an empty HOME) passed at 6061a4d, whose RTL is that of
-942e68b. The commits after 942e68b change only documents and run
-records. Each run record in `runs/` names its own commit, seed and
+f4fb2c2 (`runs/release-1.0.md`, section Release run at f4fb2c2), after
+the admission horizon, the header limit that takes effect at once, the
+counter loss fix and the timing work on the shell units and the chain
+table. CI (`bash .ci/run` on a clean clone with an empty HOME) passed at
+f4fb2c2 in 488 s. The commits after f4fb2c2 change only documents and
+run records. Each run record in `runs/` names its own commit, seed and
 command.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Both variants from one source, `VARIANT` and `MAX_DEPTH` parameters | met, `MAX_DEPTH` 7 builds and runs | `make synth`, lint, `burst` and `stages` at depth 7 |
-| Egress frames equal to the reference model, byte for byte, both variants | met in all 177 scenario runs (59 on each of testbench seeds 1 to 3); 173 pass every check, the 3 overlay `burst` runs fail on capacity and overlay `burst_stall` on seed 2 found no SOF to judge its FIFO level check by | `make scenarios`, known issues 2 and 9 |
+| Egress frames equal to the reference model, byte for byte, both variants | met in all 225 scenario runs (75 on each of testbench seeds 1 to 3); 222 pass every check, the 2 `burst_stall` runs on seed 2 found no SOF to judge their FIFO check by and label `reset_core_updates` on seed 3 never met its timing | `make scenarios`, known issues 7 and 9 |
 | Reference model checked by an independent packet library | met, 3,120 frames dissected with scapy | `runs/model-independent.md` |
-| Latency under 2 µs at any load, less the time `eg_fc` is high | met in every run (worst 1,364.0 ns); bound derived with frame-start credits charged at the header limit in effect, the admission step model-checked at a scaled size and argued at full size | specification D8 to D10, `runs/model-credit.md`, known issue 3 |
-| Full 7.2 Gb/s ingress up to egress capacity | met with `HEADER_LIMIT` at the loaded table's largest header in every header-limit run (overlay H = 38 at S = 64: 99.97 % of egress, 11.54 Mpps; one 74-byte layer, six 38-byte layers at S = 500 and a mix of headers: 99.98 % of egress; label smallest header and a mix: 100 % of ingress); label 99.98 % of egress with 64-byte packets at the largest header; ingress 100 % at S = 1,600 and 9,216 in both variants; missed by the overlay variant at the largest header, 93.65 % of egress with 64-byte packets | `make rates`, known issue 2 |
-| Unloaded latency within the specification's T_u | met on seeds 1 to 3 in all four builds (at most 645.6, 670.0, 685.3 and 712.0 ns against 666.7, 686.7, 713.3 and 733.3 ns) | specification D7, `make scenarios` |
-| Resets meeting traffic: every lost frame counted once, none doubled or sent late, idle credits kept | met in both variants on seeds 1 to 3 (`reset_core_sweep`, `reset_core_third`, `reset_core_idle`, `reset_core_stalled`, `reset_egress_paused`, each failing on the RTL before the fix) | `runs/resets-traffic.md`, `runs/tb-resets.md` |
+| Latency under 2 µs at any load, less the time `eg_fc` is high | met in every release run (worst 1,708.5 ns); bound derived from the admission horizon, argued, not model-checked; frames started on invented credits and `eg_fc` hold trains lie outside it | specification D8 to D10, known issues 3 and 4 |
+| Full 7.2 Gb/s ingress up to egress capacity | met in 21 of 23 rate runs: 64-byte packets at the largest header 99.98 % of egress in both variants, every header-limit run 99.98 % of egress or 100 % of ingress (overlay H = 38 at S = 64: 11.54 Mpps), a mix of a 38-byte and a 228-byte chain 99.98 %, ingress 100 % at S = 1,600 and 9,216; missed with 64-byte packets on a 38-byte chain while a larger chain is linked: 90.42 % of egress at a limit of 228, 54.60 % at 444 | `make rates`, known issue 2 |
+| Unloaded latency within the specification's T_u | met on seeds 1 to 3 in all four builds (at most 643.4, 674.3, 670.0 and 694.3 ns against 666.7, 713.3, 686.7 and 733.3 ns) | specification D7, `make scenarios` |
+| Resets meeting traffic: every lost frame and counter update counted once, none doubled or sent late, idle credits kept | met in both variants on seeds 1 to 3 (`reset_core_sweep`, `reset_core_third`, `reset_core_idle`, `reset_core_stalled`, `reset_egress_paused`, `reset_core_updates`, each failing on the RTL before its fix), except that `reset_core_updates` found no hit on label seed 3 | `runs/resets-traffic.md`, `runs/counter-lost.md` |
+| A header limit written under traffic or after a core reset takes effect, traffic keeps moving | met in both variants on seeds 1 to 3 (`header_limit_raise`: in effect before the host's read 1.54 µs after the write; `header_limit_reset_fc`: first frame 0.63 µs after the release under a 20-on, 20-off `eg_fc` pattern), each failing on the RTL before the fix | `runs/admission-horizon.md` |
 | Retrain within 100 µs without a reload | met | `clock_loss` and `retrain` on seeds 1 to 3 |
-| Protocol models of dispatch and merge, the counter pipeline and the credit ledger | met, `make model` passes 27 runs | `runs/model-dispatch.md`, `runs/model-credit.md` |
+| Protocol models of dispatch and merge, the counter pipeline and the credit ledger | met, `make model` passes 27 runs; the credit ledger and admission models describe the owed-word count that the horizon replaced | `runs/model-dispatch.md`, `runs/model-credit.md`, known issue 3 |
 | Crossing library proved | met, every proof decided without a bound (41 runs), the eight planted crossing faults caught | `make formal`, `runs/formal-crossings.md`, `runs/async-resets.md` |
 | Every asynchronous set and reset driven by a register | met in both netlists, checked in CI | `make resets`, `runs/async-resets.md` |
-| Both variants placed and routed at full size with real I/O, shell in the same regions | met, all eight runs routed at 942e68b; the shell netlist is identical and every held shell cell lies in its region | `make pnr`, `runs/release-1.0.md` |
-| Every clock closed at full size, both variants | not met: no run meets every clock at 942e68b; the closest miss one clock each by 0.15 to 0.45 ns | `runs/release-1.0.md`, known issue 1 |
+| Both variants placed and routed at full size with real I/O, shell in the same regions | met, all eight runs routed at f4fb2c2; the shell netlist is identical and every held shell cell lies in its region | `make pnr`, `runs/release-1.0.md` |
+| Every clock closed at full size, both variants, on the committed seed and one other | not met: the label variant meets every clock on seeds 1 and 3, the overlay variant on seed 1 only | `runs/release-1.0.md`, known issue 1 |
 | Every crossing bounded in the routed delays | met in all eight runs | `make crossings` |
 | Timing budget of every external interface | met in all eight runs, with the assumed figures marked | `doc/interface.rst`, `make budgets` |
-| Each unit alone a third faster than its clock | met for the chain core, the merger, both assemblers, the shifter, both link units, the credit driver and the SRAM controller; missed by the egress read path (about 187 MHz against 200) and the dispatcher on one seed of two (118.39 MHz on seed 2) | known issue 5 |
-| Line coverage of the RTL at least 90 % | met, 97.8 % of 3,023 lines (the stage reports a failure because the overlay `burst` run among its inputs fails) | `make coverage` |
+| Each unit alone a third faster than its clock | met for the dispatcher (123.84 and 126.15 MHz on seeds 1 and 2 at 78a3b7f), the chain core, the merger, both assemblers, the shifter, both link units, the credit driver and the SRAM controller; missed by the egress read path (about 186 MHz against 200) | `runs/admission-horizon.md`, `runs/clock-closure.md`, known issue 5 |
+| Line coverage of the RTL at least 90 % | met, 98.1 % of 3,118 lines | `make coverage` |
 | Smoke test of the synthesized netlist | met, 48 of 48 frames in both variants | `make smoke`, `runs/netlist-smoke.md` |
 | Four-state run, no unknown control output after reset | met, 7 of 7 in both variants | `make fourstate` |
-| Bitstreams packed from routed runs that meet timing | none at 942e68b, because no run meets every clock; both variants pack in CI | known issue 1 |
+| Bitstreams packed from routed runs that meet timing | label seeds 1 and 3, overlay seed 1; both variants pack in CI | `make pnr` |
 | Hand-off documents | written: pin and bank plan, clock and reset plan, floorplan | `doc/` |
 | Planted faults caught | 4 of 4 live faults in CI, 3 more listed as equivalent with their reasons | `tests/cases/mutants.csv`, `make mutants` |
 
@@ -115,58 +116,55 @@ command.
 Each item gives its best figure and its cause. Items 1, 2 and 5 are
 targets that are not met.
 
-1. **No run meets every clock at full size.** At 942e68b (`make
-   release`, seeds 1 to 4) every run routed, with no hold violation. The
-   closest runs miss one clock each: label seed 1 the egress clock
-   (140.45 MHz, the merger's spare head flag, -0.45 ns), label seed 4
-   the egress clock (146.78 MHz, the transmitter's taken flag, -0.15 ns)
-   and overlay seed 2 the core clock (88.04 MHz, the table's
-   feed-forward syndromes, -0.25 ns). Label seed 3 misses ingress by
-   0.14 ns in the receiver's frame decode and SRAM by 0.01 ns. The other
-   misses are in the same units and in the credit driver and the SRAM
-   update FIFO read, core 80.35 to 94.03 MHz, egress 134.83 to 157.63,
-   ingress 127.19 to 156.74 and SRAM 116.27 to 145.14 MHz. At 1938f88,
-   before the reset and admission changes, the label variant met every
-   clock on seeds 1 and 2 and the overlay variant routed on no seed. The
-   changes added logic in the receiver, the dispatcher, the register
-   file and the crossings, and the receiver's decode was restructured
-   once after the release run at d62f3ed failed the ingress clock in all
-   eight runs. The earlier attempts on the remaining paths are recorded
-   in `runs/pnr-integration.md` and `runs/release-1.0.md`.
-2. **The overlay variant keeps egress busy 93.65 % of word times with
-   back-to-back 64-byte packets at the largest header**, against 99 %
-   (`rate_small` at 942e68b, and `burst` on seeds 1 to 3), with the
-   sender reacting in 20.0 words at worst from the end of a credit pulse
-   to its SOF at the engine's pins. At H = 444 the capacity bound of D11
-   at depth 6 is 7 words of sender reaction against the assumed 20, so
-   the shortfall is by design until the unloaded latency falls by 7 word
-   times. At depth 7 the bound is below zero. With `HEADER_LIMIT` set to
-   a smaller largest header the bound rises (specification, D11 and
-   D13), and every such rate run meets its target.
-3. **The 2 µs bound rests on one argued step at full size.** The
-   admission model checks it cycle by cycle at the overlay depth 6
-   figures divided by 8, at the H_max charge and before T_u took in the
-   phase spread, and at full size, at other header limits and in the
-   other builds it is argued (specification, D10). Every frame of every
-   run met the bound.
-4. **The header limit is the host's word.** A frame whose walked header
-   is longer than the limit in effect is sent and flagged in `EVENTS`
-   bit 4, but the latency of the frames behind it is then not bounded.
-   A new limit takes effect only when the engine is found empty, so
-   while it is pending no credit is granted and every credit is
-   withdrawn, which stops traffic for about 1 µs with 64-byte packets
-   and up to about 11 µs behind a 9,216-byte frame. A pattern of `eg_fc`
-   pulses whose low phases are all shorter than 32 words keeps the
-   engine from being found empty, and so holds back a pending limit and
-   any grant that waits on the count being set after a flush. The
-   dispatcher's guard against a count reset in a cycle where the limit
-   input changes is caught by no test.
+1. **The overlay variant meets every clock on the committed seed only.**
+   At f4fb2c2 (`make release`, seeds 1 to 4) the label variant meets
+   every clock on seeds 1 and 3 and the overlay variant on seed 1, with
+   no hold violation in any run. The overlay variant misses on seeds 2
+   to 4, the core clock at 76.93 to 85.88 MHz, in the chain table's
+   syndrome registers and write strobes (-1.89 to -0.53 ns), the chain
+   core and the overlay assembler, where the bank selects take 5 to 7 ns
+   of route through the congestion beside the table's block RAM rows
+   (`runs/clock-closure.md`). The label misses on seeds 2 and 4 are in
+   the dispatcher's queue flags (-0.58 and -0.44 ns), the transmitter's
+   CRC fold and the reset of the new entry-count crossing's source side.
+   The figures sit within a few tenths of a nanosecond of their targets,
+   and the runs before f4fb2c2 varied by as much from one small change
+   to the next.
+2. **Small headers run below the limiting link while a much larger
+   chain is linked.** With a 38-byte and a 228-byte chain linked,
+   `HEADER_LIMIT` at 228 and 64-byte frames on the 38-byte chain
+   (`rate_table_mixed`, sender reacting in 14 words), egress is busy
+   90.42 % of word times (10.43 Mpps against 11.54); with the 444-byte
+   chain linked and the limit at 444 (`rate_table_max`), 54.60 %
+   (6.30 Mpps). Each frame stays charged at the limit from its dispatch
+   until the header assembler reports its walk length, about 15 core
+   cycles later, and each credit is priced at the limit, so fewer credits
+   fit the latency budget than the credit loop needs (specification,
+   D11). A random mix of both chains at S = 64 to 200 runs at 99.98 %,
+   and every run with the limit at the table's largest header, and every
+   run at the largest header, meets 99 %.
+3. **The 2 µs bound rests on an argued step.** The admission horizon
+   (specification, D8 to D10) is argued, not model-checked. The Murphi
+   models check the owed-word count that the horizon replaced. The bound
+   assumes that a frame's own pipeline stays within T_u under load, and
+   that the sender holds no credit that the engine does not count:
+   `credit_invented` showed a frame at 2,044.9 ns just before the frame
+   dropped as uncharged at 39d9b49, and passes on seeds 1 to 3 at
+   f4fb2c2 (design review row 7.9).
+4. **Latency cases outside the bound.** A train of `eg_fc` holds of 28
+   words with 3-word gaps never becomes a withdraw, so a sender holding
+   credits keeps sending a long frame while egress drains 3 words in 31,
+   and a frame sent on a credit held from before can wait about 2.2 µs
+   after the train (design review row 7.7, worked by hand, no test). A
+   frame whose walked header is longer than the limit in effect is sent
+   and flagged in `EVENTS` bit 4, but the frames behind it are then not
+   bounded. A raise of `HEADER_LIMIT` holds the sender's open frame for
+   a full withdraw every 2.8 µs until every credit granted at the lower
+   limit is spent or written off, and while the MAC ASIC holds `eg_fc`
+   it waits until `eg_fc` falls.
 5. **Units that miss their out-of-context aim:** the egress read path
    (186 to 188 MHz against 200, limited by a block RAM's clock-to-output
-   into the landing register, `runs/fifo-read-address.md`) and the
-   dispatcher on seed 2 (118.39 MHz against 120, 126.47 MHz on seed 1,
-   both variants, `runs/header-limit.md`), limited by the routing from
-   the dispatch decision into the queue flags.
+   into the landing register, `runs/fifo-read-address.md`).
 6. **The seven-layer label assembler grows by 10.3 % in placed cells**,
    just over the tenth allowed (`runs/walk-rate.md`), and place and route
    at `MAX_DEPTH` 7 was not run.
@@ -175,35 +173,46 @@ targets that are not met.
    lost with the link before the receiver. A frame cut by loss of lock
    more than two words after a slipped EOF keeps its CRC or length cause.
    The receiver counts at most 15 frames refused whole by a full FIFO
-   before it has written their flush entry, and frames that a crossing
-   reset cuts between the core and egress are counted as flushed only
-   when egress is next found quiet, so under unbroken traffic their count
-   comes late.
-8. **Checks that rest on assumptions.** The QSPI read path meets its
-   budget by 0.15 ns on an assumed 0.5 ns clock-to-output of the I/O
-   registers. The link skew figures are zero by construction, because
-   nextpnr gives every pair the same wire delays. The crossing proofs
-   run at the smallest sizes, and words taken in the first three writer
-   edges of a pending reader reset may be lost (the proof bounds how
-   many). A reset asserted at the edge that ends a crossing handshake is
-   outside the proofs, and the crossing reset's wait for the
-   acknowledge is argued. The planted fault F5 is no longer caught by
-   the FIFO property proofs and the count proof, only by the lemma,
-   toggle and reset proofs. The transmitter change of 7f0b2f5 was proved
-   equal to the old one only with a simplified CRC.
+   before it has written their flush entry, and a 16th leaves its credit
+   counted as outstanding until the next conclusive IDLE_EMPTY writes it
+   off. Frames that a crossing reset cuts between the core and egress are
+   counted as flushed only when egress is next found quiet, so under
+   unbroken traffic their count comes late.
+8. **Checks that rest on assumptions.** The horizon takes a frame's SOF
+   to have reached the pins at least 11 word times before its dispatch,
+   the sum of the stage minimums of the specification's D7. The QSPI
+   read path meets its budget by 0.15 ns on an assumed 0.5 ns
+   clock-to-output of the I/O registers. The link skew figures are zero
+   by construction, because nextpnr gives every pair the same wire
+   delays. The crossing proofs run at the smallest sizes, and words taken
+   in the first three writer edges of a pending reader reset may be lost
+   (the proof bounds how many). A reset asserted at the edge that ends a
+   crossing handshake is outside the proofs, and the crossing reset's
+   wait for the acknowledge is argued. The counter shell's hold reaches
+   its SRAM side a core cycle after the written count has settled, which
+   assumes that the two routed paths differ by less than a core period.
+   The planted fault F5 is no longer caught by the FIFO property proofs
+   and the count proof, only by the lemma, toggle and reset proofs. The
+   transmitter change of 7f0b2f5 was proved equal to the old one only
+   with a simplified CRC.
 9. **Not yet run, modelled or judged:** place and route at `MAX_DEPTH`
-   7, the credit ledger model with more than one event per run, the
-   admission model at the present T_u and at other header limits, a
-   flush while the shifter's spare register holds a beat (two planted
-   faults in that rule pass every test), and the merger's `busy` output
-   tied low (caught by no testbench). A credit invented by a bit error
-   may persist unspent while the sender always holds a credit. The
-   overlay `burst_stall` run on testbench seed 2 fails its ingress FIFO
-   level check because every SOF of that run fell inside an `eg_fc`,
-   flush or reset window, so the check had nothing to judge. In one
-   label `reset_core_sweep` trial an egress SOF left 51 ns after a core
-   reset began, which no check judges. The dispatcher sends payload
-   beats on a registered room flag without the payload FIFO's ready, and
-   the reference model's register map has no `HEADER_LIMIT`. The
-   floorplan leaves 256 shell cells free because synthesis names them
-   after other units' nets (73 at 1938f88).
+   7, the horizon in any protocol model, the credit ledger model with
+   more than one event per run, a flush while the shifter's spare
+   register holds a beat (two planted faults in that rule pass every
+   test), and the merger's `busy` output tied low (caught by no
+   testbench). A credit invented by a bit error may persist unspent while
+   the sender always holds a credit. The `burst_stall` runs of both
+   variants on testbench seed 2 fail their check of ingress FIFO entries
+   not yet charged because every SOF fell inside an `eg_fc`, flush or
+   reset window, so the check had nothing to judge. Label
+   `reset_core_updates` on seed 3 never lands a core reset within a core
+   cycle of an update write (0 of 70 trials), because there the writes
+   fall 4 to 17 ns after a reference clock edge and a `CONTROL` reset
+   always starts on one, so its coverage check fails. In one label
+   `reset_core_sweep` trial an egress SOF left 51 ns after a core reset
+   began, which no check judges. The lane unit bench checks only a lower
+   bound of the horizon, and a start 3 words low is caught on one seed of
+   the planted runs. The dispatcher sends payload beats on a registered
+   room flag without the payload FIFO's ready, and the reference model's
+   register map has no `HEADER_LIMIT`. The floorplan leaves 195 shell
+   cells free because synthesis names them after other units' nets.

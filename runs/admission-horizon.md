@@ -104,6 +104,10 @@ a scratch branch, run with `run.sh --commit`.
 | first horizon pipeline | 73.57 MHz | not run |
 | six stages | 99.84 MHz | not run |
 | eight stages | 121.91 MHz | 125.49 MHz |
+| loads moved off the dispatch decision (78a3b7f) | 123.84 MHz | 126.15 MHz |
 
-Not run here: the admission and credit ledger models, which describe the
-former count and were not rewritten.
+The sign fix of ab073c2, a few LUTs after 78a3b7f, was not timed alone
+again; the release run at f4fb2c2 routed the dispatcher in every run,
+failing only into its queue flags on label seeds 2 and 4. Not run here:
+the admission and credit ledger models, which describe the former count
+and were not rewritten.

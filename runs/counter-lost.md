@@ -94,7 +94,13 @@ chased were read, and none was changed:
   clears it when the core reset begins in the cycle before. With that
   clear removed in a scratch copy, overlay seed 1 passed 832 of 832. That
   is not a fix, because an unknown lane output would then reach the
-  refused count in a four-state run. This check stays failing.
+  refused count in a four-state run. The shell's register now passes such
+  an update on to the counter shell, which counts it as refused, and is
+  cleared only in the first core cycle after configuration (9ccd67b).
+  With that, `reset_core_updates` passed on label seeds 1 and 2 (472 and
+  772 checks) and overlay seeds 1 and 2 (832 and 1,162 checks), and at
+  the release run of f4fb2c2 on every seed but label seed 3;
+  `make fourstate` passes 7 of 7 in both variants there.
 * In label seed 3 no reset began within a core cycle of a write. The
   writes fell 4 to 17 ns after a reference clock edge, and a `CONTROL`
   reset starts on one, so the coverage check fails there.

@@ -152,3 +152,12 @@ The overlay dispatcher and merger together take 2,936 LUT4s and 237 carry cells 
 - Timing is out of context on one seed, with no input or output delays, so the paths through `pay_ready`, `desc_ready`, `pay_used` and `out_ready` are not bounded here. The label dispatcher misses its 120 MHz target by 2 %.
 - Line coverage of this bench alone was not measured, and no four-state (Icarus) run was made.
 - Ingress flow control is honoured only by pausing the source a few cycles after it rises, and only in some scenarios. The assert and release points are not checked against the specification's derivation.
+
+## At the merged RTL
+
+With the sign fault mended (ab073c2), `VARIANT=0` and `VARIANT=1` on
+seed 1 passed 16 of 16 scenarios each, and CI's `make unit` (overlay,
+seed 1) passed at f4fb2c2. Seeds 2 and 3 were not run again there. The
+dispatcher alone reached 123.84 and 126.15 MHz on seeds 1 and 2 at
+78a3b7f (`runs/admission-horizon.md`), so the timing note above is of
+the earlier RTL.

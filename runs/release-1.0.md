@@ -291,3 +291,77 @@ so its ingress FIFO level check had no SOF to judge and failed (it judged
 reaction at 20.0 words at worst in every rate run. The placement
 pictures `runs/placement-label.png` (label seed 1) and
 `runs/placement-overlay.png` (overlay seed 2) are of this run.
+
+## Release run at f4fb2c2
+
+After the admission horizon replaced the owed-word count, a header limit
+was made to take effect at once (a raise after a recall of the old
+credits), the counter shell's loss count was mended, and the shell
+units, the FIFO library and the chain table were changed for timing,
+`make release` was run from a clean clone (`PNR_TIMEOUT=3600`). A first
+run from another clean clone at the same commit lost its coverage,
+smoke, four-state, model and scenario stages to a full disk; its place
+and route, rates, crossings, budgets and formal stages gave the same
+figures as this one.
+
+| Stage | Result | Seconds |
+|---|---|---|
+| synth | pass, shell netlists identical (18,355 cells) | 114 |
+| pnr | fail: label meets every clock on seeds 1 and 3, overlay on seed 1 only | 685 |
+| crossings | pass, 8 of 8 runs, 0 problems | 73 |
+| budgets | pass, 0 of 8 runs failed | 33 |
+| rates | fail, overlay `rate_table_mixed` 90.42 % and `rate_table_max` 54.60 % of egress against 99 %; 21 other runs pass | 282 |
+| coverage | pass, 98.1 % of 3,118 lines | 789 |
+| smoke | pass, 48 of 48 frames in both variants | 693 |
+| fourstate | pass, 7 of 7 in both variants | 119 |
+| model | pass, 27 of 27 | 306 |
+| formal | pass, 41 runs, 0 problems | 965 |
+| scenarios | fail, 222 of 225 runs pass: `burst_stall` of both variants on seed 2, label `reset_core_updates` on seed 3 | 537 |
+
+Routed figures from `flow/sta.py`, in MHz:
+
+| Run | Core (90) | Egress (150) | Ingress (150) | SRAM (133.33) |
+|---|---|---|---|---|
+| label seed 1 | **90.60** | **152.74** | **160.57** | **152.81** |
+| label seed 2 | 85.51 | 138.54 | **166.20** | **150.49** |
+| label seed 3 | **93.97** | **158.05** | **159.97** | **173.40** |
+| label seed 4 | 86.59 | **164.69** | 140.55 | **159.21** |
+| overlay seed 1 | **90.72** | **151.33** | **158.38** | **140.17** |
+| overlay seed 2 | 76.93 | **151.52** | 148.88 | **160.82** |
+| overlay seed 3 | 83.12 | **152.77** | **162.63** | 132.45 |
+| overlay seed 4 | 85.88 | **159.21** | **156.84** | **141.88** |
+
+No run has a hold violation, and every held shell cell lies in its
+region (195 cells left free). Bitstreams were packed from label seeds 1
+and 3 and overlay seed 1. The worst paths of the runs that miss:
+
+```
+label-seed2   core    -0.58 ns into u_core.u_dispatcher.queue_one_TRELLIS_FF_Q_1.DI
+label-seed2   egress  -0.55 ns into u_shell.u_link_tx.fold_crc_TRELLIS_FF_Q_4.DI
+label-seed4   core    -0.44 ns into u_core.u_dispatcher.queue_one_TRELLIS_FF_Q_1.DI
+label-seed4   ingress -0.45 ns into u_shell.u_ingress_entries_sync.source_reset.req_TRELLIS_FF_Q.LSR
+overlay-seed2 core    -1.89 ns into u_core.u_chain.table_banks.word_check_TRELLIS_FF_Q_40.DI
+overlay-seed3 core    -0.92 ns into u_core.u_chain.table_banks.write_row_TRELLIS_FF_Q_51.M
+overlay-seed4 core    -0.53 ns into u_core.u_chain.table_banks.word_check_TRELLIS_FF_Q_42.DI
+```
+
+The new crossings (the ingress FIFO's entry count and `eg_fc` into the
+core) pass within their bounds in every run. The label seed 4 ingress
+miss is the source-side reset of the entry count's crossing, the same
+far-reset path that the ing_fc hold synchronizers had before they were
+held in the ingress strip.
+
+Every frame of every scenario met 2 µs less `eg_fc` time (worst
+1,708.5 ns). Unloaded latency at depth 6 and 7 was at most 643.4, 674.3,
+670.0 and 694.3 ns against T_u of 666.7, 713.3, 686.7 and 733.3 ns. The
+`header_limit_raise` runs read the raise in effect at 1.54 µs after the
+write's end (the host's read spacing), and `header_limit_reset_fc`
+admitted the first frame 0.63 µs after the release, on all three seeds
+in both variants. The two `burst_stall` runs on seed 2 drained within
+2 µs, but every SOF fell inside an `eg_fc`, flush or reset window, so
+their check of entries not yet charged had no SOF to judge. Label
+`reset_core_updates` on seed 3 never landed a core reset within a core
+cycle of an update write (0 of 70 trials), so its coverage check failed;
+its count checks passed. The placement pictures `runs/placement-label.png`
+(label seed 1) and `runs/placement-overlay.png` (overlay seed 1) are of
+this run.
