@@ -54,7 +54,7 @@ testbench, runs a short top-level simulation of each variant, synthesizes
 both variants, packs them for the device, checks the pin plan, checks
 that every asynchronous set and reset in both netlists is driven by a
 register (`make resets`) and checks that each planted fault is caught,
-four stages at a time (about 6 minutes on 15 cores). Outside CI:
+four stages at a time (about 8 minutes on 15 cores). Outside CI:
 
 | Command | Does |
 |---|---|
@@ -124,7 +124,8 @@ targets that are not met.
    syndrome registers and write strobes (-1.89 to -0.53 ns), the chain
    core and the overlay assembler, where the bank selects take 5 to 7 ns
    of route through the congestion beside the table's block RAM rows
-   (`runs/clock-closure.md`). The label misses on seeds 2 and 4 are in
+   (`runs/clock-closure.md`), and also ingress on seed 2 (148.88 MHz)
+   and SRAM on seed 3 (132.45 MHz). The label misses on seeds 2 and 4 are in
    the dispatcher's queue flags (-0.58 and -0.44 ns), the transmitter's
    CRC fold and the reset of the new entry-count crossing's source side.
    The figures sit within a few tenths of a nanosecond of their targets,
@@ -141,8 +142,8 @@ targets that are not met.
    cycles later, and each credit is priced at the limit, so fewer credits
    fit the latency budget than the credit loop needs (specification,
    D11). A random mix of both chains at S = 64 to 200 runs at 99.98 %,
-   and every run with the limit at the table's largest header, and every
-   run at the largest header, meets 99 %.
+   and every other rate run meets its target, among them 64-byte packets
+   at the largest header in both variants.
 3. **The 2 µs bound rests on an argued step.** The admission horizon
    (specification, D8 to D10) is argued, not model-checked. The Murphi
    models check the owed-word count that the horizon replaced. The bound
