@@ -146,5 +146,13 @@ check admission 1 'words ahead of a SOF exceed L plus the allowance'
 check admission 2 'words ahead of a SOF exceed L plus the allowance'
 check admission 3 'invariant "owed count covers the words counted and not sent" failed'
 
+# Header length cache and table writes
+check length_cache 0 ""
+check length_cache 1 'frame charged from the cache walks a longer header'
+check length_cache 2 'invariant "cache entries in use match the table" failed'
+check length_cache 3 'invariant "cache entries in use match the table" failed'
+check length_cache 4 'frame charged from the cache walks a longer header'
+check length_cache 5 'invariant "cache entries in use match the table" failed'
+
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
