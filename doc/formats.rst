@@ -437,7 +437,9 @@ flips in each word; a bit number of 72 or more flips nothing), then a
 ``done`` pulse when the entry is written. ``pointer``, ``data`` and
 ``inject`` must hold from ``valid`` until ``done``, because
 the write sequencer reads the entry one 64-bit word a cycle after it
-takes it. The register file holds them that long anyway.
+takes it. The register file holds them that long anyway. The core keeps
+``ready`` low while the dispatcher holds the write for its header length
+cache (Encapsulation engine specification, D9).
 
 Top-level ports
 ---------------

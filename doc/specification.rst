@@ -430,6 +430,11 @@ time, because a core cycle is 5/3 word times.
   gearing, decode and FIFO stages), and then adds the frame's charge
   ``Q = ceil(H_lim / 8) + 1``, where H_lim is the header limit in
   effect.
+* Where the header length cache holds the frame's chain head with a
+  length H_c below H_lim, the frame's charge falls to
+  ``ceil(H_c / 8) + 1`` two core cycles after dispatch, and from then on
+  the frame is trued up and corrected against H_c rounded up to whole
+  words in place of H_lim.
 * Payload is added in whole words as it is written into the lane
   payload FIFO. At its end the frame is trued up to
   ``ceil((H + S) / 8)`` if its walk has ended, or to
@@ -451,6 +456,23 @@ time, because a core cycle is 5/3 word times.
 A change reaches the horizon eight core cycles after it happens, through
 a pipeline that keeps every adder and compare off the horizon's own
 loop, and a dispatched frame stays priced as a credit until then (D10).
+
+The header length cache holds one entry for each of the 4,096 head
+pointers, the header length that the last walk from that head reported.
+A frame reads its head's entry at dispatch, and every walk that ends
+without a drop fills its head's entry. The cache is cleared after a core
+reset and after every table write, which takes 1,024 core cycles
+(11.4 µs), and frames are charged at H_lim meanwhile. Any table write can
+change the header of every chain that passes through the written entry,
+so the dispatcher holds a table write until every frame charged from the
+cache has reported its walk, and it stops its lookups from the time the
+write is asked for until the cache has been cleared after it. A walk in
+flight during a write fills no entry. No frame is therefore charged
+below the header that its walk gives, as long as that header is within
+H_lim. The write waits for the walks of the frames in the lanes, under a
+microsecond while egress moves, but while the MAC ASIC holds ``eg_fc``
+with the lanes full it waits until egress moves again, and
+``TABLE_COMMIT`` reads busy meanwhile.
 
 H_lim is the build's H_max unless you set a smaller limit in
 ``HEADER_LIMIT`` (Data formats and unit interfaces, section Register
@@ -583,11 +605,12 @@ Back-to-back frames of E egress words each keep egress busy if the
 credits that may be out at once cover that loop. In the steady state
 the horizon just after a dispatch is at least T_u - 11 + E, so at most
 ``n = floor((275 - max(T_u, T_u - 11 + E)) / Q) + 1`` credits are out,
-and egress stays busy only if ``n x E >= R``. A frame whose walk ends
-after its end is held in the horizon at its charge at H_lim until the
-walk ends, so at a limit far above the frames' headers the horizon is
-higher still and fewer credits are out. The table gives the condition;
-the rate runs give the figures.
+and egress stays busy only if ``n x E >= R``. The horizon holds a
+dispatched frame at its own header through the length cache (D9). A
+frame whose head misses in the cache and whose walk ends after its end
+is held at its charge at H_lim until the walk ends, so while the cache
+is cleared the horizon is higher and fewer credits are out. The table
+gives the condition, and the rate runs give the figures.
 
 =========  =========  =====  ==  ====================  =================
 Variant    MAX_DEPTH  H_lim  Q   S = 64, smallest H    S = 64 at H_lim
@@ -605,7 +628,9 @@ overlay    7          38     6   8 x 13, met           8 x 13, met
 The smallest header is 22 bytes in the label variant (E = 11) and 38
 bytes in the overlay variant (E = 13). At H_lim = H_max the overlay
 variant falls short for frames whose header is far below the limit
-(39 words against 57 at both depths).
+(39 words against 57 at both depths). The shortfall lies in the credits
+outstanding, which are priced at H_lim because the sender may spend
+each of them on any chain.
 Latency is not affected. A slower sender costs egress use only, never
 latency.
 
@@ -633,7 +658,8 @@ A smaller limit only lowers Q, so both results hold for every limit.
   egress-bound, ``ceil((H + 64) / 8)`` egress words for 12 ingress words,
   and egress is busy wherever D11 says met. With H_lim = 228 and frames
   at H = 38 that is 11.54 Mpps (150 / 13), whatever larger chains the
-  table links within the limit.
+  table links within the limit, once the length cache holds the frames'
+  chain heads (D9).
 * Long frames at H = 444. S = 1,600 takes 268 ingress words and 256
   egress words, and S = 9,216 takes 1,538 and 1,208, so both are
   ingress-bound. Egress sends a long frame as it arrives, so the horizon

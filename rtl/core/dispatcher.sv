@@ -40,6 +40,11 @@ module dispatcher
   output logic                       header_over,
   output logic                       recall,
 
+  // table writes, let through once no frame charged from the length cache walks
+  input  logic                       table_request,
+  input  logic                       table_written,
+  output logic                       table_open,
+
   // descriptors to the prefetch engines
   output logic [1:0]                 desc_valid,
   input  logic [1:0]                 desc_ready,
@@ -966,6 +971,26 @@ module dispatcher
   logic [15:0]           delta_first;
   logic signed [17:0]    delta_queue [2];
 
+  // Header length cache, one entry a chain head
+  typedef enum logic [1:0] {
+    CACHE_SWEEP,
+    CACHE_ON,
+    CACHE_DRAIN
+  } cache_state_t;
+
+  localparam int CACHE_ROWS = 1024;
+
+  cache_state_t          cache_state;
+  logic [11:0]           record_head   [2][QUEUE_DEPTH];
+  logic                  record_fill   [2][QUEUE_DEPTH];
+  logic                  record_cached [2][QUEUE_DEPTH];
+  logic [11:0]           head_kept;
+  logic                  fill_kept;
+  logic                  cache_apply;
+  logic [7:0]            cache_charge;
+  logic [6:0]            start_charge_second;
+  logic [6:0]            cache_words_q;
+
   // First stage: the changes as they happen
   logic signed [17:0]    stage_words;
   logic [15:0]           stage_first;
@@ -1079,6 +1104,8 @@ module dispatcher
     charge_kept      <= charge;
     limit_kept       <= limit_priced;
     step_offset_kept <= step_offset;
+    head_kept        <= entry_desc.head;
+    fill_kept        <= cache_state == CACHE_ON;
   end
 
   // Take no time off while the MAC ASIC holds egress
@@ -1150,15 +1177,15 @@ module dispatcher
       // is left out, because that frame may be one whose end a record has
       // already taken.
       running_sum  <= running_sum + (open_second > 0 ? 16'(open_second) : 16'd0) + 16'(raise_second)
-                      + (start_second ? 16'(charge_second) : 16'd0);
-      change_third <= open_second + 20'(raise_second) + (start_second ? 20'(charge_second) : 20'sd0);
+                      + (start_second ? 16'(start_charge_second) : 16'd0);
+      change_third <= open_second + 20'(raise_second) + (start_second ? 20'(start_charge_second) : 20'sd0);
       lower_third  <= 19'(lower_second[0]) + 19'(lower_second[1]);
       for (int l = 0; l < 2; l++) begin
         lower_third_any[l] <= lower_second[l] != 18'sd0;
         sum_third[l]       <= sum_second[l];
       end
       start_third  <= start_second;
-      charge_third <= charge_second;
+      charge_third <= start_charge_second;
 
       // Take the words charged behind each lowered frame. The running sum
       // now holds every change up to the cycle of the lowering.
@@ -1263,7 +1290,24 @@ module dispatcher
         charge_header       <= 16'(charge_kept);
         current_limit       <= limit_kept;
         current_step_offset <= step_offset_kept;
+        record_head[current_lane][queue_tail[current_lane] - 1'b1]   <= head_kept;
+        record_fill[current_lane][queue_tail[current_lane] - 1'b1]   <= fill_kept;
+        record_cached[current_lane][queue_tail[current_lane] - 1'b1] <= 1'b0;
       end
+
+      // Charge the frame at its cached header from here on
+      if (cache_apply) begin
+        charge_header       <= 16'(cache_charge);
+        current_limit       <= {cache_words_q, 3'b000};
+        current_step_offset <= 16'sd15 - 16'({cache_charge, 3'b000});
+        record_cached[current_lane][queue_tail[current_lane] - 1'b1] <= 1'b1;
+      end
+
+      // Let no walk that a table write may have overtaken fill the cache
+      if (table_written)
+        for (int l = 0; l < 2; l++)
+          for (int k = 0; k < QUEUE_DEPTH; k++)
+            record_fill[l][k] <= 1'b0;
 
       for (int l = 0; l < 2; l++) begin
         if (report[l])
@@ -1275,6 +1319,133 @@ module dispatcher
       end
     end
   end
+
+  // Cache the header length of each chain head
+
+  // A frame is charged ceil(H_lim / 8) + 1 at dispatch. Its head's cached
+  // length, read at dispatch, lowers that charge two cycles later. Every
+  // reported walk fills its head's entry. Before a table write the lookups
+  // stop and the write waits until each frame charged from the cache has
+  // reported its walk. After the write every entry is cleared, and no walk
+  // in flight at the write fills its entry.
+  logic [31:0]  cache_ram [CACHE_ROWS];
+  logic [31:0]  cache_word;
+  logic [9:0]   sweep_row;
+  logic         sweep_done;
+  logic         write_busy;
+  logic [4:0]   cached_count;
+  logic         cache_write;
+  logic [9:0]   cache_write_row;
+  logic [3:0]   cache_write_bytes;
+  logic [7:0]   cache_write_entry;
+  logic [1:0]   fill_lane;
+  logic         fill_q;
+  logic [11:0]  fill_head_q;
+  logic [6:0]   fill_words_q;
+  logic [11:0]  lookup_head;
+  logic [1:0]   lookup_byte_q;
+  logic         lookup_ok_q;
+  logic [7:0]   cache_entry;
+  logic         cache_hit_q;
+
+  assign table_open = cache_state != CACHE_ON && cached_count == 5'd0;
+
+  // Step the cache state
+  always_ff @(posedge clk)
+    if (rst) begin
+      cache_state <= CACHE_SWEEP;
+      sweep_row   <= '0;
+      sweep_done  <= 1'b0;
+      write_busy  <= 1'b0;
+    end else begin
+      if (table_request && table_open)
+        write_busy <= 1'b1;
+      if (table_written) begin
+        write_busy  <= 1'b0;
+        cache_state <= CACHE_SWEEP;
+        sweep_row   <= '0;
+        sweep_done  <= 1'b0;
+      end else begin
+        unique case (cache_state)
+          CACHE_SWEEP:
+            if (!sweep_done) begin
+              sweep_row  <= sweep_row + 10'd1;
+              sweep_done <= sweep_row == 10'(CACHE_ROWS - 1);
+            end else if (!table_request && !write_busy) begin
+              cache_state <= CACHE_ON;
+            end
+          CACHE_ON:
+            if (table_request)
+              cache_state <= CACHE_DRAIN;
+          default: ;
+        endcase
+      end
+    end
+
+  // Count the frames charged from the cache whose walk is still to report
+  always_ff @(posedge clk)
+    if (rst || flush_now)
+      cached_count <= '0;
+    else
+      cached_count <= cached_count + 5'(cache_apply)
+                      - 5'(report[0] && record_cached[0][queue_head[0]])
+                      - 5'(report[1] && record_cached[1][queue_head[1]]);
+
+  // Fill the entry of a reported walk, lane 0 first
+  always_comb
+    for (int l = 0; l < 2; l++)
+      fill_lane[l] = report[l] && !walk_dropped[l] && record_fill[l][queue_head[l]];
+
+  always_ff @(posedge clk) begin
+    fill_q       <= !rst && fill_lane != 2'b00 && cache_state == CACHE_ON;
+    fill_head_q  <= fill_lane[0] ? record_head[0][queue_head[0]] : record_head[1][queue_head[1]];
+    fill_words_q <= 7'(((fill_lane[0] ? walk_length[0] : walk_length[1]) + 10'd7) >> 3);
+  end
+
+  // Write four entries a row while sweeping, else one filled entry
+  always_comb begin
+    cache_write       = fill_q && cache_state == CACHE_ON;
+    cache_write_row   = fill_head_q[11:2];
+    cache_write_bytes = 4'b0001 << fill_head_q[1:0];
+    cache_write_entry = {1'b1, fill_words_q};
+    if (cache_state == CACHE_SWEEP && !sweep_done) begin
+      cache_write       = 1'b1;
+      cache_write_row   = sweep_row;
+      cache_write_bytes = 4'b1111;
+      cache_write_entry = 8'd0;
+    end
+  end
+
+  assign lookup_head = entry_desc.head;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++)
+      if (cache_write && cache_write_bytes[b])
+        cache_ram[cache_write_row][8*b +: 8] <= cache_write_entry;
+    cache_word <= cache_ram[lookup_head[11:2]];
+  end
+
+  // Look up the head of the entry at the read slot in every cycle. A read
+  // of the row being written returns no defined data, so it counts as a miss.
+  assign cache_entry = cache_word[8*lookup_byte_q +: 8];
+
+  // A hit counts only below the charge of the frame dispatched with it
+  always_ff @(posedge clk) begin
+    lookup_byte_q <= lookup_head[1:0];
+    lookup_ok_q   <= cache_state == CACHE_ON && !(cache_write && cache_write_row == lookup_head[11:2]);
+    cache_hit_q   <= lookup_ok_q && cache_entry[7] && cache_state == CACHE_ON
+                     && {1'b0, cache_entry[6:0]} + 8'd1 < {1'b0, charge_kept};
+    cache_words_q <= cache_entry[6:0];
+  end
+
+  // Charge the frame dispatched two cycles before at its cached header,
+  // while it is still the open frame and nothing else changes its charge.
+  // The start's charge is replaced on its way to the horizon, which never
+  // holds the frame at H_lim.
+  assign cache_charge = {1'b0, cache_words_q} + 8'd1;
+  assign cache_apply  = start_second && !start_first && cache_hit_q && cache_state == CACHE_ON
+                        && current_active && charging && !final_ready && !report_open && !flush_now;
+  assign start_charge_second = cache_apply ? cache_charge[6:0] : charge_second;
 
   // Count flushed frames
 

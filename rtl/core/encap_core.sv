@@ -109,6 +109,7 @@ module encap_core
   logic [1:0][9:0]       walk_length;
   logic [1:0]            flush;
   logic                  flush_now, flush_marker;
+  logic                  table_open, chain_ready;
 
   dispatcher #(
     .VARIANT(VARIANT), .MAX_DEPTH(MAX_DEPTH), .UNLOADED_WORDS(UNLOADED_WORDS),
@@ -118,6 +119,7 @@ module encap_core
     .in_valid, .in_ready, .in_data, .in_bytes, .in_sof, .in_eof, .in_error, .in_cause, .in_writeoff,
     .ingress_held, .egress_held(egress_held[2]), .ingress_sofs, .ingress_entries, .egress_quiet, .egress_paused,
     .grant_next, .grant_clear, .horizon, .header_limit, .limit_in_effect, .header_over, .recall,
+    .table_request(table_valid), .table_written(table_done), .table_open,
     .desc_valid, .desc_ready, .desc,
     .pay_valid, .pay_room, .pay_data, .pay_bytes, .pay_last, .pay_error, .pay_cause, .pay_used,
     .walk_valid, .walk_length, .walk_dropped, .marker_pending,
@@ -140,10 +142,13 @@ module encap_core
     .entry_valid, .entry_slot, .entry_index, .entry_data,
     .done_valid, .done_slot, .done_cause, .done_depth, .done_desc,
     .flush,
-    .wr_valid(table_valid), .wr_ready(table_ready), .wr_pointer(table_pointer),
+    .wr_valid(table_valid && table_open), .wr_ready(chain_ready), .wr_pointer(table_pointer),
     .wr_data(table_data), .wr_inject(table_inject), .wr_done(table_done),
     .scrub_enable, .ecc_corrected, .ecc_uncorrectable, .scrub_corrected
   );
+
+  // Hold table writes until the dispatcher lets them through
+  assign table_ready = chain_ready && table_open;
 
   // Lanes
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane

@@ -136,7 +136,7 @@ module lane_tb
     .in_valid, .in_ready, .in_data, .in_bytes, .in_sof, .in_eof, .in_error, .in_cause, .in_writeoff,
     .ingress_held, .egress_held, .ingress_sofs({1'b1, sofs_taken + sofs_lost}), .ingress_entries,
     .egress_quiet, .egress_paused, .grant_next, .grant_clear, .horizon, .header_limit, .limit_in_effect,
-    .header_over, .recall,
+    .header_over, .recall, .table_request(1'b0), .table_written(1'b0), .table_open(),
     .desc_valid, .desc_ready, .desc,
     .pay_valid, .pay_room, .pay_data, .pay_bytes, .pay_last, .pay_error, .pay_cause, .pay_used,
     .walk_valid, .walk_length, .walk_dropped, .marker_pending,
