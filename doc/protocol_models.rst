@@ -1,11 +1,12 @@
 Protocol models
 ===============
 
-Four Murphi models check the engine's protocols: the order-keeping
+Five Murphi models check the engine's protocols: the order-keeping
 dispatch and merge, the counter read-modify-write pipeline, the credit
-ledger, and the former admission limit cycle by cycle. The first two were
-modelled before their RTL was written, and the dispatch model has since
-been brought in line with the RTL. The two credit models were written
+ledger, the former admission limit cycle by cycle, and the header length
+cache against table writes. The first two and the last were modelled
+before their RTL was written, and the dispatch model has since been
+brought in line with the RTL. The two credit models were written
 from the RTL of the dispatcher, the credit driver and the link receiver.
 Each model is small enough to explore in full, at the smallest size at
 which requests collide. The models are in ``model/murphi`` and
@@ -844,6 +845,60 @@ Variant     Wrong rule                      Counterexample                   Tes
                                             against a count of 21 that also
                                             holds payload (7 steps)
 ==========  ==============================  ===============================  ================================
+
+Header length cache
+-------------------
+
+This is a message model of the dispatcher's header length cache
+(specification, D9) and the table writes that it holds. It was written
+before the cache's RTL. Two chain heads each lead a chain of their own
+entry and one shared entry, so a write to the shared entry changes the
+header of both heads. Layers are one or two units long and the limit is
+four, so every header is within the limit. Up to two frames are in the
+lanes at once, and one core reset may fall anywhere.
+
+Each rule fires in any order:
+
+* A frame is dispatched on either head. While the cache is on and holds
+  the head, the frame is charged the cached length, otherwise the limit.
+  It may fill the cache only if it was dispatched while the cache was on.
+* A walk reads its head entry and later the shared entry, so a write
+  can fall between its reads, and then reports. A report fills its
+  head's entry if the frame may fill and the cache is on.
+* A flush drops every frame in the lanes.
+* The host asks for a write of any value to any entry. The cache, if
+  on, stops its lookups. The write is taken once the cache is off and no
+  frame charged from the cache is still in the lanes, the entry changes
+  later, and done follows. Done takes the fill right from every frame in
+  the lanes and starts a sweep.
+* The sweep clears one entry a step, and the cache comes on once it has
+  cleared both and no write waits or is under way.
+* A core reset drops the frames and restarts the sweep. A write not yet
+  in the table is asked for again, and one already written is written
+  again, because its done was lost.
+
+=====================================  ====================================
+Property                               Check
+=====================================  ====================================
+No frame charged below its header      a frame charged from the cache walks
+                                       a header no longer than its charge
+                                       (assertion at the report)
+Cache entries match the table          while the cache is on, every valid
+                                       entry equals the header its head
+                                       gives in the table now
+Writes end (liveness)                  from every state a state with no
+                                       write waiting can be reached
+=====================================  ====================================
+
+Three covers show that a frame is charged from the cache, that a write
+is taken while an uncached frame is between its reads, and that a fill
+brings a longer header into the cache.
+
+The planted wrong rules are: (1) a write let through while frames
+charged from the cache are still in the lanes, (2) a walk in flight at a
+write still filling after the write, (3) the cache back on after a write
+without the sweep, (4) lookups kept on while a write waits, (5) the
+sweep ending with a write waiting or under way.
 
 Run results
 -----------

@@ -988,7 +988,9 @@ module dispatcher
   logic                  fill_kept;
   logic                  cache_apply;
   logic [7:0]            cache_charge;
-  logic [6:0]            start_charge_second;
+  logic signed [7:0]     cache_lower_q;
+  logic signed [7:0]     cache_fall;
+  logic signed [8:0]     start_step;
   logic [6:0]            cache_words_q;
 
   // First stage: the changes as they happen
@@ -1177,25 +1179,25 @@ module dispatcher
       // is left out, because that frame may be one whose end a record has
       // already taken.
       running_sum  <= running_sum + (open_second > 0 ? 16'(open_second) : 16'd0) + 16'(raise_second)
-                      + (start_second ? 16'(start_charge_second) : 16'd0);
-      change_third <= open_second + 20'(raise_second) + (start_second ? 20'(start_charge_second) : 20'sd0);
+                      + {{7{start_step[8]}}, start_step};
+      change_third <= open_second + 20'(raise_second) + (start_second ? 20'(charge_second) : 20'sd0);
       lower_third  <= 19'(lower_second[0]) + 19'(lower_second[1]);
       for (int l = 0; l < 2; l++) begin
         lower_third_any[l] <= lower_second[l] != 18'sd0;
         sum_third[l]       <= sum_second[l];
       end
       start_third  <= start_second;
-      charge_third <= start_charge_second;
+      charge_third <= charge_second;
 
       // Take the words charged behind each lowered frame. The running sum
       // now holds every change up to the cycle of the lowering.
-      change_fourth <= change_third + 20'(lower_third);
+      change_fourth <= change_third + 20'(lower_third) + {{12{cache_fall[7]}}, cache_fall};
       for (int l = 0; l < 2; l++) begin
         lower_fourth_any[l] <= lower_third_any[l];
         behind_fourth[l]    <= running_sum - sum_third[l];
       end
       start_fourth  <= start_third;
-      charge_fourth <= charge_third;
+      charge_fourth <= cache_apply ? cache_charge[6:0] : charge_third;
 
       // Turn the changes into thirds, with the time taken off, and take
       // the larger of the words behind the lowered frames
@@ -1344,7 +1346,10 @@ module dispatcher
   logic [6:0]   fill_words_q;
   logic [11:0]  lookup_head;
   logic [1:0]   lookup_byte_q;
+  logic [1:0]   lookup_byte_second;
   logic         lookup_ok_q;
+  logic         lookup_ok_second;
+  logic [31:0]  cache_word_q;
   logic [7:0]   cache_entry;
   logic         cache_hit_q;
 
@@ -1425,27 +1430,38 @@ module dispatcher
     cache_word <= cache_ram[lookup_head[11:2]];
   end
 
-  // Look up the head of the entry at the read slot in every cycle. A read
-  // of the row being written returns no defined data, so it counts as a miss.
-  assign cache_entry = cache_word[8*lookup_byte_q +: 8];
+  // Look up the head of the entry at the read slot in every cycle, and
+  // register the block RAM's output. A read of the row being written
+  // returns no defined data, so it counts as a miss.
+  assign cache_entry = cache_word_q[8*lookup_byte_second +: 8];
 
-  // A hit counts only below the charge of the frame dispatched with it
   always_ff @(posedge clk) begin
-    lookup_byte_q <= lookup_head[1:0];
-    lookup_ok_q   <= cache_state == CACHE_ON && !(cache_write && cache_write_row == lookup_head[11:2]);
-    cache_hit_q   <= lookup_ok_q && cache_entry[7] && cache_state == CACHE_ON
-                     && {1'b0, cache_entry[6:0]} + 8'd1 < {1'b0, charge_kept};
+    lookup_byte_q      <= lookup_head[1:0];
+    lookup_ok_q        <= cache_state == CACHE_ON && !(cache_write && cache_write_row == lookup_head[11:2]);
+    cache_word_q       <= cache_word;
+    lookup_byte_second <= lookup_byte_q;
+    lookup_ok_second   <= lookup_ok_q;
+  end
+
+  // Take a hit only below the charge of the frame dispatched with it, and
+  // keep the fall from that charge
+  always_ff @(posedge clk) begin
+    cache_hit_q   <= lookup_ok_second && cache_entry[7] && cache_state == CACHE_ON
+                     && {1'b0, cache_entry[6:0]} + 8'd1 < {1'b0, charge_second};
+    cache_lower_q <= $signed({1'b0, cache_entry[6:0]} + 8'd1) - $signed({1'b0, charge_second});
     cache_words_q <= cache_entry[6:0];
   end
 
-  // Charge the frame dispatched two cycles before at its cached header,
+  // Charge the frame dispatched three cycles before at its cached header,
   // while it is still the open frame and nothing else changes its charge.
-  // The start's charge is replaced on its way to the horizon, which never
-  // holds the frame at H_lim.
+  // The fall meets the start's charge on its way to the horizon, which
+  // never holds the frame at H_lim. The running sum takes the fall a cycle
+  // after the start's charge, which only raises a floor for that cycle.
   assign cache_charge = {1'b0, cache_words_q} + 8'd1;
-  assign cache_apply  = start_second && !start_first && cache_hit_q && cache_state == CACHE_ON
+  assign cache_apply  = start_third && !start_second && !start_first && cache_hit_q && cache_state == CACHE_ON
                         && current_active && charging && !final_ready && !report_open && !flush_now;
-  assign start_charge_second = cache_apply ? cache_charge[6:0] : charge_second;
+  assign cache_fall   = cache_apply ? cache_lower_q : 8'sd0;
+  assign start_step   = start_second ? $signed({2'b00, charge_second}) : 9'(cache_fall);
 
   // Count flushed frames
 
