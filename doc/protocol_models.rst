@@ -864,7 +864,9 @@ Each rule fires in any order:
   It may fill the cache only if it was dispatched while the cache was on.
 * A walk reads its head entry and later the shared entry, so a write
   can fall between its reads, and then reports. A report fills its
-  head's entry if the frame may fill and the cache is on.
+  head's entry if the frame may fill and the cache is on. The RTL leaves
+  out the fill of a frame charged from the cache, which can only write
+  the value that the entry holds, and the model keeps it.
 * A flush drops every frame in the lanes.
 * The host asks for a write of any value to any entry. The cache, if
   on, stops its lookups. The write is taken once the cache is off and no

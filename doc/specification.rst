@@ -459,10 +459,11 @@ loop, and a dispatched frame stays priced as a credit until then (D10).
 
 The header length cache holds one entry for each of the 4,096 head
 pointers, the header length that the last walk from that head reported.
-A frame reads its head's entry at dispatch, and every walk that ends
-without a drop fills its head's entry. The cache is cleared after a core
-reset and after every table write, which takes 1,024 core cycles
-(11.4 µs), and frames are charged at H_lim meanwhile. Any table write can
+A frame reads its head's entry at dispatch, and the walk of a frame
+that was not charged from the cache fills its head's entry unless it
+ends in a drop. The cache is cleared after a core
+reset and after every table write, which takes 512 core cycles
+(5.7 µs), and frames are charged at H_lim meanwhile. Any table write can
 change the header of every chain that passes through the written entry,
 so the dispatcher holds a table write until every frame charged from the
 cache has reported its walk, and it stops its lookups from the time the

@@ -978,7 +978,7 @@ module dispatcher
     CACHE_DRAIN
   } cache_state_t;
 
-  localparam int CACHE_ROWS = 1024;
+  localparam int CACHE_ROWS = 512;
 
   cache_state_t          cache_state;
   logic [11:0]           record_head   [2][QUEUE_DEPTH];
@@ -1330,26 +1330,26 @@ module dispatcher
   // stop and the write waits until each frame charged from the cache has
   // reported its walk. After the write every entry is cleared, and no walk
   // in flight at the write fills its entry.
-  logic [31:0]  cache_ram [CACHE_ROWS];
-  logic [31:0]  cache_word;
-  logic [9:0]   sweep_row;
+  logic [63:0]  cache_ram [CACHE_ROWS];
+  logic [63:0]  cache_word;
+  logic [8:0]   sweep_row;
   logic         sweep_done;
   logic         write_busy;
   logic [4:0]   cached_count;
   logic         cache_write;
-  logic [9:0]   cache_write_row;
-  logic [3:0]   cache_write_bytes;
+  logic [8:0]   cache_write_row;
+  logic [7:0]   cache_write_bytes;
   logic [7:0]   cache_write_entry;
   logic [1:0]   fill_lane;
   logic         fill_q;
   logic [11:0]  fill_head_q;
   logic [6:0]   fill_words_q;
   logic [11:0]  lookup_head;
-  logic [1:0]   lookup_byte_q;
-  logic [1:0]   lookup_byte_second;
+  logic [2:0]   lookup_byte_q;
+  logic [2:0]   lookup_byte_second;
   logic         lookup_ok_q;
   logic         lookup_ok_second;
-  logic [31:0]  cache_word_q;
+  logic [63:0]  cache_word_q;
   logic [7:0]   cache_entry;
   logic         cache_hit_q;
 
@@ -1374,8 +1374,8 @@ module dispatcher
         unique case (cache_state)
           CACHE_SWEEP:
             if (!sweep_done) begin
-              sweep_row  <= sweep_row + 10'd1;
-              sweep_done <= sweep_row == 10'(CACHE_ROWS - 1);
+              sweep_row  <= sweep_row + 9'd1;
+              sweep_done <= sweep_row == 9'(CACHE_ROWS - 1);
             end else if (!table_request && !write_busy) begin
               cache_state <= CACHE_ON;
             end
@@ -1396,10 +1396,14 @@ module dispatcher
                       - 5'(report[0] && record_cached[0][queue_head[0]])
                       - 5'(report[1] && record_cached[1][queue_head[1]]);
 
-  // Fill the entry of a reported walk, lane 0 first
+  // Fill the entry of a reported walk, lane 0 first. A frame charged from
+  // the cache walked the header its entry holds, because no table write
+  // passes while it walks, so it writes nothing and leaves the block RAM
+  // to the lookups.
   always_comb
     for (int l = 0; l < 2; l++)
-      fill_lane[l] = report[l] && !walk_dropped[l] && record_fill[l][queue_head[l]];
+      fill_lane[l] = report[l] && !walk_dropped[l] && record_fill[l][queue_head[l]]
+                     && !record_cached[l][queue_head[l]];
 
   always_ff @(posedge clk) begin
     fill_q       <= !rst && fill_lane != 2'b00 && cache_state == CACHE_ON;
@@ -1407,16 +1411,16 @@ module dispatcher
     fill_words_q <= 7'(((fill_lane[0] ? walk_length[0] : walk_length[1]) + 10'd7) >> 3);
   end
 
-  // Write four entries a row while sweeping, else one filled entry
+  // Write eight entries a row while sweeping, else one filled entry
   always_comb begin
     cache_write       = fill_q && cache_state == CACHE_ON;
-    cache_write_row   = fill_head_q[11:2];
-    cache_write_bytes = 4'b0001 << fill_head_q[1:0];
+    cache_write_row   = fill_head_q[11:3];
+    cache_write_bytes = 8'b0000_0001 << fill_head_q[2:0];
     cache_write_entry = {1'b1, fill_words_q};
     if (cache_state == CACHE_SWEEP && !sweep_done) begin
       cache_write       = 1'b1;
       cache_write_row   = sweep_row;
-      cache_write_bytes = 4'b1111;
+      cache_write_bytes = 8'hff;
       cache_write_entry = 8'd0;
     end
   end
@@ -1424,10 +1428,10 @@ module dispatcher
   assign lookup_head = entry_desc.head;
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++)
+    for (int b = 0; b < 8; b++)
       if (cache_write && cache_write_bytes[b])
         cache_ram[cache_write_row][8*b +: 8] <= cache_write_entry;
-    cache_word <= cache_ram[lookup_head[11:2]];
+    cache_word <= cache_ram[lookup_head[11:3]];
   end
 
   // Look up the head of the entry at the read slot in every cycle, and
@@ -1436,8 +1440,8 @@ module dispatcher
   assign cache_entry = cache_word_q[8*lookup_byte_second +: 8];
 
   always_ff @(posedge clk) begin
-    lookup_byte_q      <= lookup_head[1:0];
-    lookup_ok_q        <= cache_state == CACHE_ON && !(cache_write && cache_write_row == lookup_head[11:2]);
+    lookup_byte_q      <= lookup_head[2:0];
+    lookup_ok_q        <= cache_state == CACHE_ON && !(cache_write && cache_write_row == lookup_head[11:3]);
     cache_word_q       <= cache_word;
     lookup_byte_second <= lookup_byte_q;
     lookup_ok_second   <= lookup_ok_q;
