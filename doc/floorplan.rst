@@ -106,6 +106,11 @@ and 20 DP16KD), every one fixed to a site by the floorplan.
      - 82
      - 4 to 20
      - x 4 to 8
+   * - Dispatcher, header length cache
+     - 2
+     - 82
+     - 10 to 38
+     - x 10 to 13
    * - Lane 0 output FIFO
      - 4
      - 22
