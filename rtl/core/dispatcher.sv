@@ -1461,9 +1461,14 @@ module dispatcher
   // The fall meets the start's charge on its way to the horizon, which
   // never holds the frame at H_lim. The running sum takes the fall a cycle
   // after the start's charge, which only raises a floor for that cycle.
+  // The terms are taken from registers, so the fall stays off the walk
+  // report and end decisions: a frame with its EOF taken cannot end in
+  // this cycle without it, and a walk of one frame queued in either lane
+  // reported in this cycle skips the fall.
   assign cache_charge = {1'b0, cache_words_q} + 8'd1;
   assign cache_apply  = start_third && !start_second && !start_first && cache_hit_q && cache_state == CACHE_ON
-                        && current_active && charging && !final_ready && !report_open && !flush_now;
+                        && current_active && !current_dropped && !eof_seen && !flush_now
+                        && !(walk_valid[0] && queue_one[0]) && !(walk_valid[1] && queue_one[1]);
   assign cache_fall   = cache_apply ? cache_lower_q : 8'sd0;
   assign start_step   = start_second ? $signed({2'b00, charge_second}) : 9'(cache_fall);
 
