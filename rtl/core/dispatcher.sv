@@ -195,6 +195,8 @@ module dispatcher
   // fans out to the whole entry
   (* replica *) logic       read_slot_entry;
   (* replica *) logic [3:0] read_slot_data;
+  (* replica *) logic       read_slot_head;
+  logic [1:0][11:0] head_slot;
   logic        write_slot;
   logic        slots_full;
   logic        entry_valid;
@@ -246,12 +248,19 @@ module dispatcher
     if (!slots_full)
       slot[write_slot] <= incoming;
 
+  // Keep the chain head of each slot apart for the length cache's read
+  // address, so that the block RAM loads no bit of the entry select
+  always_ff @(posedge clk)
+    if (!slots_full)
+      head_slot[write_slot] <= {in_data[7:0], in_data[15:12]};
+
   // Keep the slot fill as two flags, so that no decision compares a count
   always_ff @(posedge clk)
     if (rst || ingress_held) begin
       read_slot       <= 1'b0;
       read_slot_entry <= 1'b0;
       read_slot_data  <= '0;
+      read_slot_head  <= 1'b0;
       write_slot  <= 1'b0;
       entry_valid <= 1'b0;
       slots_full  <= 1'b0;
@@ -262,6 +271,7 @@ module dispatcher
         read_slot       <= !read_slot;
         read_slot_entry <= !read_slot;
         read_slot_data  <= {4{!read_slot}};
+        read_slot_head  <= !read_slot;
       end
       if (take_entry && !consume) begin
         entry_valid <= 1'b1;
@@ -1330,6 +1340,7 @@ module dispatcher
   // stop and the write waits until each frame charged from the cache has
   // reported its walk. After the write every entry is cleared, and no walk
   // in flight at the write fills its entry.
+  (* no_rw_check *)
   logic [63:0]  cache_ram [CACHE_ROWS];
   logic [63:0]  cache_word;
   logic [8:0]   sweep_row;
@@ -1425,7 +1436,7 @@ module dispatcher
     end
   end
 
-  assign lookup_head = entry_desc.head;
+  assign lookup_head = head_slot[read_slot_head];
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++)
@@ -1459,18 +1470,29 @@ module dispatcher
   // Charge the frame dispatched three cycles before at its cached header,
   // while it is still the open frame and nothing else changes its charge.
   // The fall meets the start's charge on its way to the horizon, which
-  // never holds the frame at H_lim. The running sum takes the fall a cycle
-  // after the start's charge, which only raises a floor for that cycle.
-  // The terms are taken from registers, so the fall stays off the walk
-  // report and end decisions: a frame with its EOF taken cannot end in
-  // this cycle without it, and a walk of one frame queued in either lane
-  // reported in this cycle skips the fall.
+  // never holds the frame at H_lim. The running sum takes the fall two
+  // cycles after the start's charge, which only raises a floor meanwhile.
+  // The terms come from registers, most of them a cycle ahead, so the fall
+  // stays off the walk report and end decisions: a frame with its EOF taken
+  // cannot end in this cycle without it, and a walk of one frame queued in
+  // either lane reported in this cycle skips the fall.
+  logic lone_report;
+  logic cache_armed;
+  logic signed [7:0] cache_fall_q;
+
+  assign lone_report = (walk_valid[0] && queue_one[0]) || (walk_valid[1] && queue_one[1]);
+
+  always_ff @(posedge clk) begin
+    cache_armed  <= start_second && !start_first && current_active && !current_dropped && !eof_seen
+                    && !lone_report && !flush_now;
+    cache_fall_q <= cache_fall;
+  end
+
   assign cache_charge = {1'b0, cache_words_q} + 8'd1;
-  assign cache_apply  = start_third && !start_second && !start_first && cache_hit_q && cache_state == CACHE_ON
-                        && current_active && !current_dropped && !eof_seen && !flush_now
-                        && !(walk_valid[0] && queue_one[0]) && !(walk_valid[1] && queue_one[1]);
+  assign cache_apply  = cache_armed && cache_hit_q && !start_first && cache_state == CACHE_ON
+                        && !eof_seen && !lone_report && !flush_now;
   assign cache_fall   = cache_apply ? cache_lower_q : 8'sd0;
-  assign start_step   = start_second ? $signed({2'b00, charge_second}) : 9'(cache_fall);
+  assign start_step   = start_second ? $signed({2'b00, charge_second}) : 9'(cache_fall_q);
 
   // Count flushed frames
 

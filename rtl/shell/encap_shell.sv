@@ -183,12 +183,23 @@ module encap_shell
   // with a hold of the write side, for the frames a crossing reset loses.
   // The count takes no reset and reads as not valid in the core while
   // the crossing is held.
+  // The steps are registered first, because the write's ready comes from
+  // the FIFO's write reset at the far end of the ingress strip.
   logic [15:0] ingress_sofs;
+  logic        sof_written;
+  logic [4:0]  frame_discarded;
 
-  initial ingress_sofs = '0;
+  initial begin
+    ingress_sofs    = '0;
+    sof_written     = 1'b0;
+    frame_discarded = '0;
+  end
 
-  always_ff @(posedge clk_ingress)
-    ingress_sofs <= ingress_sofs + 16'(rx_write && rx_sof) + 16'(rx_discarded);
+  always_ff @(posedge clk_ingress) begin
+    sof_written     <= rx_write && rx_sof;
+    frame_discarded <= rx_discarded;
+    ingress_sofs    <= ingress_sofs + 16'(sof_written) + 16'(frame_discarded);
+  end
 
   count_sync #(.WIDTH(17)) u_ingress_sofs_sync (
     .src_clk(clk_ingress), .src_rst(rst_ingress), .src_count({1'b1, ingress_sofs}),
