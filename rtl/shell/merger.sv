@@ -246,7 +246,10 @@ module merger (
   assign active  = select_sending != 2'b00 ? select_sending[1] : select_order;
   assign word_go = lane_send != 2'b00 || start;
 
-  // Close an open frame with ABORT
+  // Close an open frame with ABORT. A frame is open from the cycle in
+  // which the transmitter takes its SOF, not from its start, because a
+  // start offered while egress is stopped may meet a hold before its SOF
+  // leaves.
   assign abort_go = open && (held || !any_sending);
 
   // Count the good frames lost at fences for the flush count in the core.
@@ -330,7 +333,7 @@ module merger (
       closing <= (closing && !out_ready) || lane_done_bad != 2'b00;
       fencing <= fence_enter || (fencing && !fence_clear);
       phase   <= phase_next;
-      open    <= ((any_sending || lane_step != 2'b00) && lane_done_good == 2'b00)
+      open    <= (((open && any_sending) || lane_step != 2'b00) && lane_done_good == 2'b00)
                  || ((fencing || closing) && open && !out_ready);
 
       // Mark each discard done when it takes its FLUSH or marker
