@@ -123,6 +123,11 @@ module lane_tb
   logic [16:0]       frames_fenced_core;
   int                walk_min = 8;
   int                walk_spread = 30;
+  int                walk_ids [2];
+  logic              table_request = 1'b0;
+  logic              table_written = 1'b0;
+  logic              table_open;
+  logic              flush_now;
 
   assign egress_held = order_wr_held || lane_wr_held != 2'b00;
 
@@ -136,14 +141,14 @@ module lane_tb
     .in_valid, .in_ready, .in_data, .in_bytes, .in_sof, .in_eof, .in_error, .in_cause, .in_writeoff,
     .ingress_held, .egress_held, .ingress_sofs({1'b1, sofs_taken + sofs_lost}), .ingress_entries,
     .egress_quiet, .egress_paused, .grant_next, .grant_clear, .horizon, .header_limit, .limit_in_effect,
-    .header_over, .recall, .table_request(1'b0), .table_written(1'b0), .table_open(),
+    .header_over, .recall, .table_request, .table_written, .table_open,
     .desc_valid, .desc_ready, .desc,
     .pay_valid, .pay_room, .pay_data, .pay_bytes, .pay_last, .pay_error, .pay_cause, .pay_used,
     .walk_valid, .walk_length, .walk_dropped, .marker_pending,
     .lane_counted(cnt_valid), .lane_dropped(lane_drop_valid), .frames_sent(frames_sent_core),
     .frames_fenced(frames_fenced_core),
     .order_valid(order_wr_valid), .order_ready(order_wr_ready), .order_data(order_wr_data),
-    .flush, .flush_now(), .flush_marker, .drop_valid(dispatch_drop_valid), .drop_cause(dispatch_drop_cause)
+    .flush, .flush_now, .flush_marker, .drop_valid(dispatch_drop_valid), .drop_cause(dispatch_drop_cause)
   );
 
   async_fifo #(.WIDTH(2), .ADDR_BITS(5), .READ_STAGE(1'b1)) order_fifo (
@@ -179,6 +184,8 @@ module lane_tb
       .info_valid, .info_ready, .info_length, .info_cause, .info_desc,
       .hdr_valid, .hdr_ready, .hdr_data, .hdr_bytes, .hdr_last
     );
+
+    assign walk_ids[l] = walk.id;
 
     insert_shift shift (
       .clk(core_clk), .rst(core_rst), .flush(flush[l]), .flush_marker, .egress_held,
@@ -308,7 +315,7 @@ module lane_tb
   // Bytes of an ingress frame: descriptor, packet, CRC field
   function automatic logic [7:0] ingress_byte(input int id, input int index, input int entropy);
     logic [63:0] word;
-    word = {12'(id), 14'(frames[id].length), 18'(id), 16'(entropy), 4'd0};
+    word = {12'(frames[id].head), 14'(frames[id].length), 18'(id), 16'(entropy), 4'd0};
     if (index < 8) return word[63 - 8 * index -: 8];
     if (index < 8 + frames[id].length - 4) return payload_byte(id, index - 8);
     return 8'hc5;
@@ -724,8 +731,10 @@ module lane_tb
     int     id;
     longint ready;
     int     header;
+    int     limit;
     int     beats;
     int     words;
+    bit     errored;
   } bound_t;
 
   bound_t bound_frames [$];
@@ -860,20 +869,36 @@ module lane_tb
           && bound_frames[$].words < 0) begin
         if (!pay_last)
           bound_frames[$].beats++;
-        else if (!pay_error)
-          bound_frames[$].words = (bound_frames[$].header + frames[open_id].length + 7) / 8;
-        else
-          bound_frames[$].words = least_words(bound_frames[$]);
+        else begin
+          bound_frames[$].errored = pay_error;
+          bound_frames[$].words = pay_error ? least_words(bound_frames[$])
+                                  : (bound_frames[$].header + frames[open_id].length + 7) / 8;
+        end
       end
+
+      // Take the header that the walk found, which a table write may have
+      // changed since the dispatch
+      for (int l = 0; l < 2; l++)
+        if (walk_valid[l] && !walk_dropped[l] && !flush_now)
+          foreach (bound_frames[i])
+            if (bound_frames[i].id == walk_ids[l]) begin
+              bound_frames[i].header = int'(walk_length[l]) < bound_frames[i].limit ? int'(walk_length[l])
+                                       : bound_frames[i].limit;
+              if (bound_frames[i].words >= 0)
+                bound_frames[i].words = bound_frames[i].errored
+                                        ? (bound_frames[i].header + 16 * bound_frames[i].beats) / 8
+                                        : (bound_frames[i].header + frames[bound_frames[i].id].length + 7) / 8;
+            end
+
       for (int l = 0; l < 2; l++)
         if (desc_valid[l] && !(desc_valid_q[l] && !desc_ready_q[l])) begin
           open_id = int'(desc[l].counter);
           if (open_id < frame_total) frames[open_id].lane = l;
           if (open_id < frame_total && frames[open_id].kind != KIND_WALK)
             bound_frames.push_back('{id: open_id, ready: live_at[ring(k - 1)] + START_THIRDS,
-                                     header: frames[open_id].header < int'(limit_in_effect)
-                                             ? frames[open_id].header : int'(limit_in_effect),
-                                     beats: 0, words: -1});
+                                     header: head_header[frames[open_id].head] < int'(limit_in_effect)
+                                             ? head_header[frames[open_id].head] : int'(limit_in_effect),
+                                     limit: int'(limit_in_effect), beats: 0, words: -1, errored: 1'b0});
         end
       for (int i = bound_frames.size() - 1; i >= 0; i--)
         if (frame_left[bound_frames[i].id]) bound_frames.delete(i);
@@ -1072,6 +1097,374 @@ module lane_tb
     recall_seen         = recall;
   end
 
+  // Model the header length cache and drive the table write gate
+
+  // The model follows the dispatcher's register timing. A sample k holds
+  // what the ports showed in core cycle k, so a descriptor seen in k was
+  // dispatched in k - 1, and its cache entry is read in that cycle. The
+  // entry lowers the charge two cycles after the dispatch, and only while
+  // the frame is still open there, so a frame's charge is settled three
+  // samples after its descriptor shows. A walk reported in r fills its
+  // entry in r + 1, and a lookup of the row written in that cycle misses.
+  localparam int SWEEP_CYCLES = 1024;
+  localparam int WAIT_SLACK   = 12;
+
+  typedef enum int {
+    MODEL_SWEEP,
+    MODEL_ON,
+    MODEL_DRAIN
+  } model_state_t;
+
+  model_state_t model_state = MODEL_SWEEP;
+  int           model_row = 0;
+  bit           model_swept = 1'b0;
+  bit           model_busy = 1'b0;
+  int           model_words [HEADS];
+  model_state_t state_at [RING];
+
+  longint seen_at     [MAX_FRAMES];
+  int     lookup_of   [MAX_FRAMES];
+  int     limit_of    [MAX_FRAMES];
+  int     charge_of_frame [MAX_FRAMES];
+  bit     cached_of   [MAX_FRAMES];
+  bit     fill_of     [MAX_FRAMES];
+  bit     sure_of     [MAX_FRAMES];
+  longint last_beat_at    [MAX_FRAMES];
+  longint reported_at [MAX_FRAMES];
+  longint cut_at      [MAX_FRAMES];
+
+  int     walking [$];
+  int     unsettled [$];
+  int     charge_queue [$];
+  longint takes_due [$];
+
+  int     model_open = -1;
+  longint last_write_cycle = -10;
+  int     last_write_row = -1;
+  bit     fill_due = 1'b0;
+  int     fill_head;
+  int     fill_words;
+  longint limit_changed = 0;
+  int     limit_last = HEADER_MAX;
+  longint last_quiet = 0;
+
+  logic [1:0] model_valid_q = 2'b00;
+  logic [1:0] model_ready_q = 2'b00;
+  int     horizon_seen [RING];
+  bit     pay_seen     [RING];
+  bit     walk_seen    [RING];
+  int     dispatch_seen [RING];
+  bit     pause_seen   [RING];
+
+  // Table writes asked for, each a head and its new header length
+  typedef struct {
+    int head;
+    int header;
+    int change_least;
+    int change_spread;
+    int done_spread;
+  } table_write_t;
+
+  table_write_t write_queue [$];
+  int           writer_phase = 0;
+  longint       writer_due;
+  int           writer_wait = 0;
+  longint       writer_taken_at = -1;
+
+  int     writes_taken = 0;
+  int     writes_reissued = 0;
+  int     wait_worst = 0;
+  int     wait_horizon = 0;
+  longint writer_asked;
+  int     wait_over_microsecond = 0;
+  int     frames_cached = 0;
+  int     frames_settled = 0;
+  int     charges_checked = 0;
+  int     charges_cached = 0;
+  int     walks_checked = 0;
+  int     takes_checked = 0;
+  int     takes_with_cached_before = 0;
+  int     taken_first_after_reset = 0;
+  longint reset_ended = -10;
+
+  function automatic int header_words(input int bytes);
+    return (bytes + 7) / 8;
+  endfunction
+
+  function automatic bit on_at(input longint cycle);
+    return state_at[ring(cycle)] == MODEL_ON;
+  endfunction
+
+  // Write a table entry through the gate, as the host bridge and write
+  // sequencer do
+  task automatic table_write(input int head, input int header, input int change_least = 2,
+                             input int change_spread = 10, input int done_spread = 3);
+    write_queue.push_back('{head: head, header: header, change_least: change_least,
+                            change_spread: change_spread, done_spread: done_spread});
+  endtask
+
+  task automatic writes_settle(input string what);
+    automatic longint start = core_cycle;
+    while ((write_queue.size() != 0 || writer_phase != 0) && core_cycle - start < 100000) @(posedge core_clk);
+    if (write_queue.size() != 0 || writer_phase != 0)
+      fail($sformatf("%s: %0d table writes not done after 100,000 core cycles", what,
+                     write_queue.size()));
+    repeat (2) @(posedge core_clk);
+  endtask
+
+  // Change an entry, and lower the least words of every frame on that head
+  // whose walk has not yet read it
+  task automatic change_entry(input int head, input int header);
+    head_header[head] = header;
+    foreach (bound_frames[i])
+      if (frames[bound_frames[i].id].head == head && reported_at[bound_frames[i].id] < 0
+          && header < bound_frames[i].header)
+        bound_frames[i].header = header;
+  endtask
+
+  always @(posedge core_clk) begin
+    automatic longint x = core_cycle;
+    automatic bit     quiet = core_rst || flush_now;
+    automatic int     shown = 0;
+
+    state_at[ring(x)] = model_state;
+    if (header_limit != 10'(limit_last)) begin
+      limit_changed = x;
+      limit_last = int'(header_limit);
+    end
+    // Drop every frame that a flush or reset cuts
+    if (quiet) begin
+      last_quiet = x;
+      foreach (walking[i]) cut_at[walking[i]] = x;
+      walking.delete();
+      unsettled.delete();
+      charge_queue.delete();
+      model_open = -1;
+    end
+
+    // Close the open frame on its last beat, also one shown with a descriptor
+    if (!quiet && pay_valid != 2'b00 && pay_last && model_open >= 0)
+      last_beat_at[model_open] = x;
+
+    // Look up the head of each frame dispatched in the last cycle
+    for (int l = 0; l < 2; l++)
+      if (desc_valid[l] && !(model_valid_q[l] && !model_ready_q[l])) begin
+        automatic int id = int'(desc[l].counter);
+        automatic int head = int'(desc[l].head);
+        shown++;
+        if (!quiet && id < frame_total) begin
+          seen_at[id]     = x;
+          lookup_of[id]   = model_words[head] >= 0 && !(last_write_cycle == x - 1 && last_write_row == head / 4)
+                            ? model_words[head] : -1;
+          limit_of[id]    = int'(header_limit);
+          fill_of[id]     = on_at(x - 1);
+          last_beat_at[id]    = -1;
+          reported_at[id] = -1;
+          cut_at[id]      = -1;
+          cached_of[id]   = 1'b0;
+          charge_of_frame[id] = 0;
+          sure_of[id]     = x - limit_changed > 8 && x - last_quiet > 4;
+          model_open      = id;
+          walking.push_back(id);
+          unsettled.push_back(id);
+        end
+      end
+
+    // Settle each charge three samples after its descriptor showed
+    while (unsettled.size() != 0 && seen_at[unsettled[0]] <= x - 3) begin
+      automatic int     id = unsettled.pop_front();
+      automatic longint s = seen_at[id];
+      automatic int     full = charge_of(limit_of[id]);
+      automatic bit     hit = lookup_of[id] >= 0 && lookup_of[id] + 1 < full && on_at(s - 1) && on_at(s) && on_at(s + 1)
+                              && !(last_beat_at[id] >= 0 && last_beat_at[id] <= s + 2);
+      automatic bit     sure = sure_of[id] && dispatch_seen[ring(s + 1)] == 0;
+      frames_settled++;
+      if (sure) begin
+        charge_of_frame[id] = hit ? lookup_of[id] + 1 : full;
+        cached_of[id] = hit;
+        if (hit) frames_cached++;
+        charge_queue.push_back(id);
+      end
+    end
+
+    // Fill the entry of a walk reported in the last cycle
+    if (fill_due && on_at(x)) begin
+      model_words[fill_head] = fill_words;
+      last_write_cycle = x;
+      last_write_row = fill_head / 4;
+    end
+    fill_due = 1'b0;
+
+    // Take each walk report, lane 0 first for the fill
+    for (int l = 0; l < 2; l++)
+      if (walk_valid[l] && !quiet) begin
+        automatic int id = walk_ids[l];
+        if (id >= 0 && id < frame_total && reported_at[id] < 0 && seen_at[id] >= 0) begin
+          reported_at[id] = x;
+          foreach (walking[i])
+            if (walking[i] == id) begin
+              walking.delete(i);
+              break;
+            end
+          if (!walk_dropped[l] && fill_of[id] && on_at(x) && !fill_due) begin
+            fill_due   = 1'b1;
+            fill_head  = frames[id].head;
+            fill_words = header_words(int'(walk_length[l]));
+          end
+
+          // Check that no frame walks above its own charge within its limit
+          if (!walk_dropped[l] && charge_of_frame[id] > 0 && int'(walk_length[l]) <= limit_of[id]) begin
+            walks_checked++;
+            if (header_words(int'(walk_length[l])) + 1 > charge_of_frame[id])
+              fail($sformatf("frame %0d on head %0d walked %0d bytes (charge %0d words) above its charge of %0d words%s",
+                             id, frames[id].head, walk_length[l], header_words(int'(walk_length[l])) + 1,
+                             charge_of_frame[id], cached_of[id] ? " from the cache" : ""));
+          end
+        end
+      end
+
+    // Check each take two samples late, once every charge before it settled.
+    // A frame charged from the cache counts from two cycles after its
+    // dispatch until the cycle of its report.
+    while (takes_due.size() != 0 && takes_due[0] <= x - 2) begin
+      automatic longint c = takes_due.pop_front();
+      takes_checked++;
+      for (int id = frame_total - 1; id >= 0 && id >= frame_total - 2000; id--)
+        if (cached_of[id] && seen_at[id] + 1 <= c - 1 && !(reported_at[id] >= 0 && reported_at[id] <= c - 1)
+            && !(cut_at[id] >= 0 && cut_at[id] <= c - 1)) begin
+          fail($sformatf("table write taken in cycle %0d while frame %0d, charged from the cache, had not reported its walk",
+                         c, id));
+          break;
+        end
+    end
+
+    // Check the charge with which each frame reached the horizon, where
+    // nothing else changed it in that cycle
+    while (charge_queue.size() != 0 && seen_at[charge_queue[0]] <= x - PORT_LAG) begin
+      automatic int     id = charge_queue.pop_front();
+      automatic longint s = seen_at[id];
+      if (s == x - PORT_LAG && !pay_seen[ring(s)] && !walk_seen[ring(s - 1)] && dispatch_seen[ring(s)] == 1
+          && last_quiet < s - 4 && !quiet) begin
+        automatic int previous = horizon_seen[ring(x - 1)];
+        automatic int fall = pause_seen[ring(x - 5)] ? 0 : 5;
+        automatic bit steady = pause_seen[ring(x - 4)] == pause_seen[ring(x - 5)]
+                               && pause_seen[ring(x - 5)] == pause_seen[ring(x - 6)];
+        automatic int base = previous - fall > START_THIRDS ? previous - fall : START_THIRDS;
+        automatic int other = previous - (5 - fall) > START_THIRDS ? previous - (5 - fall) : START_THIRDS;
+        charges_checked++;
+        if (cached_of[id]) charges_cached++;
+        if (int'(horizon) != base + 3 * charge_of_frame[id]
+            && (steady || int'(horizon) != other + 3 * charge_of_frame[id]))
+          fail($sformatf("frame %0d on head %0d reached the horizon at %0d thirds, %0d modelled (%0s, limit %0d)",
+                         id, frames[id].head, int'(horizon) - base, 3 * charge_of_frame[id],
+                         cached_of[id] ? $sformatf("cached %0d words", lookup_of[id]) : "not cached", limit_of[id]));
+      end
+    end
+
+    // Drive the write gate
+    // The bridge holds the request until the sequencer takes it, which it
+    // cannot while in reset. A reset cuts a write not yet done, and the
+    // bridge asks again, so the request is high in the first cycle after
+    // the reset.
+    if (core_rst) begin
+      table_written <= 1'b0;
+      if (writer_phase != 0) begin
+        if (writer_phase != 1) writes_reissued++;
+        writer_wait = 0;
+        writer_asked = x + 1;
+        wait_horizon = 0;
+        writer_phase = 1;
+        table_request <= 1'b1;
+      end
+      reset_ended = x + 1;
+    end else begin
+      table_written <= 1'b0;
+      case (writer_phase)
+        0: if (write_queue.size() != 0) begin
+          table_request <= 1'b1;
+          writer_phase = 1;
+          writer_wait = 0;
+          writer_asked = x + 1;
+          wait_horizon = 0;
+        end
+        1: if (table_request && table_open) begin
+          table_request <= 1'b0;
+          writes_taken++;
+          if (reset_ended == x) taken_first_after_reset++;
+          takes_due.push_back(x);
+          writer_taken_at = x;
+          writer_due = x + write_queue[0].change_least + $urandom_range(0, write_queue[0].change_spread);
+          writer_phase = 2;
+          if (writer_wait > wait_worst) wait_worst = writer_wait;
+          if (writer_wait > 90) wait_over_microsecond++;
+          if (writer_wait > (wait_horizon + 4) / 5 + WAIT_SLACK)
+            fail($sformatf("table write waited %0d cycles with egress moving, more than the %0d that a horizon of %0d thirds allows",
+                           writer_wait, (wait_horizon + 4) / 5 + WAIT_SLACK, wait_horizon));
+        end else if (table_request) begin
+          if (!egress_stop && !egress_paused) writer_wait++;
+          // Every frame charged from the cache was dispatched before the
+          // lookups stopped, and reaches the horizon within 12 cycles of
+          // the request. Its walk is reported before egress can send it.
+          if (x - writer_asked <= WAIT_SLACK && int'(horizon) > wait_horizon) wait_horizon = int'(horizon);
+        end
+        2: if (x >= writer_due) begin
+          change_entry(write_queue[0].head, write_queue[0].header);
+          writer_due = x + 1 + $urandom_range(0, write_queue[0].done_spread);
+          writer_phase = 3;
+        end
+        3: if (x >= writer_due) begin
+          table_written <= 1'b1;
+          void'(write_queue.pop_front());
+          writer_phase = 0;
+        end
+        default: ;
+      endcase
+    end
+
+    // Keep no fill from a walk that a finished write may have overtaken
+    if (table_written && !core_rst)
+      foreach (walking[i]) fill_of[walking[i]] = 1'b0;
+
+    // Step the cache state as the dispatcher does, from the gate's ports
+    if (core_rst) begin
+      model_state = MODEL_SWEEP;
+      model_row   = 0;
+      model_swept = 1'b0;
+      model_busy  = 1'b0;
+    end else begin
+      if (table_request && table_open) model_busy = 1'b1;
+      if (table_written) begin
+        model_busy  = 1'b0;
+        model_state = MODEL_SWEEP;
+        model_row   = 0;
+        model_swept = 1'b0;
+      end else begin
+        case (model_state)
+          MODEL_SWEEP:
+            if (!model_swept) begin
+              model_swept = model_row == SWEEP_CYCLES - 1;
+              model_row++;
+            end else if (!table_request && !model_busy) begin
+              model_state = MODEL_ON;
+            end
+          MODEL_ON:
+            if (table_request) model_state = MODEL_DRAIN;
+          default: ;
+        endcase
+      end
+    end
+    if (model_state == MODEL_SWEEP && model_row == 0)
+      for (int head = 0; head < HEADS; head++) model_words[head] = -1;
+
+    horizon_seen[ring(x)]  = int'(horizon);
+    pay_seen[ring(x)]      = pay_valid != 2'b00;
+    walk_seen[ring(x)]     = walk_valid != 2'b00;
+    dispatch_seen[ring(x)] = shown;
+    pause_seen[ring(x)]    = egress_paused;
+    model_valid_q = desc_valid;
+    model_ready_q = desc_ready;
+  end
+
   // Mark frames a flush may lose
 
   // Any frame that has entered the design and not left it may be lost
@@ -1092,7 +1485,7 @@ module lane_tb
       automatic int id = frame_total;
       automatic int pick = $urandom_range(0, 99);
       automatic int size_pick = $urandom_range(0, 99);
-      frames[id] = '{length: 0, header: 0, kind: KIND_GOOD, walk_cause: 0, payload: 0,
+      frames[id] = '{length: 0, head: 0, header: 0, kind: KIND_GOOD, walk_cause: 0, payload: 0,
                      started: 0, may_lose: 0, seen: SEEN_NONE, lane: -1, counted: 0};
       if (size_pick < small_percent)        frames[id].length = $urandom_range(64, 200);
       else if (size_pick < small_percent + (100 - small_percent) / 2)
@@ -1100,8 +1493,8 @@ module lane_tb
       else if ($urandom_range(0, 9) < 8)    frames[id].length = $urandom_range(1601, 4000);
       else if ($urandom_range(0, 1) == 0)   frames[id].length = 9216;
       else                                  frames[id].length = $urandom_range(4001, 9216);
-      frames[id].header = $urandom_range(0, 3) == 0 ? 16 * $urandom_range(1, HEADER_MAX / 16)
-                          : $urandom_range(14, HEADER_MAX);
+      set_header(id, $urandom_range(0, 3) == 0 ? 16 * $urandom_range(1, HEADER_MAX / 16)
+                               : $urandom_range(14, HEADER_MAX));
       if (pick < error_percent) begin
         case ($urandom_range(0, 3))
           0: frames[id].kind = KIND_CRC;
@@ -1125,11 +1518,23 @@ module lane_tb
   endtask
 
   task automatic add_frame(input int length, input int header);
+    add_frame_on(length, header);
+  endtask
+
+  // Send a frame on a chain head, which gives the header the table holds
+  // when its walk reads it
+  task automatic add_frame_on(input int length, input int head);
     automatic int id = frame_total;
-    frames[id] = '{length: length, header: header, kind: KIND_GOOD, walk_cause: 0, payload: 0,
-                   started: 0, may_lose: 0, seen: SEEN_NONE, lane: -1, counted: 0};
+    frames[id] = '{length: length, head: head, header: head_header[head], kind: KIND_GOOD, walk_cause: 0,
+                   payload: 0, started: 0, may_lose: 0, seen: SEEN_NONE, lane: -1, counted: 0};
     entropy_of[id] = $urandom_range(0, 65535);
     frame_total++;
+  endtask
+
+  // Put a frame on the fixed head that gives the header asked for
+  task automatic set_header(input int id, input int header);
+    frames[id].head   = header;
+    frames[id].header = head_header[header];
   endtask
 
   task automatic send_all();
@@ -1311,6 +1716,9 @@ module lane_tb
 
   initial begin
     void'($urandom(SEED));
+    // Give the fixed heads 0 to H_max their own number as header length
+    for (int head = 0; head < HEADS; head++)
+      head_header[head] = head <= HEADER_MAX ? head : 0;
     ingress_held <= 1'b0;
     frame_total = 0;
     $display("lane testbench: variant %0d, depth %0d, seed %0d", VARIANT, MAX_DEPTH, SEED);
@@ -1547,7 +1955,7 @@ module lane_tb
       set_limit(limit, "header limit after a core reset");
       add_frames(100, 70, 0);
       for (int id = frame_total - 100; id < frame_total; id++)
-        if (frames[id].header > limit) frames[id].header = limit;
+        if (frames[id].header > limit) set_header(id, limit);
       send_all();
       drain("header limit after a core reset");
       check_frames("header limit after a core reset");
@@ -1729,7 +2137,7 @@ module lane_tb
       add_frame(9216, 20);
       add_frames(10, 70, 0);
       for (int other = id + 1; other < frame_total; other++)
-        if (frames[other].header > lower) frames[other].header = lower;
+        if (frames[other].header > lower) set_header(other, lower);
       send_all();
       wait (frames[id].started);
       core_wait(20);
@@ -1746,6 +2154,183 @@ module lane_tb
     check_frames("lowering while a raise waits");
     set_limit(HEADER_MAX, "lowering while a raise waits, H_max again");
     finish_scenario("lowering while a raise waits");
+
+    // Lengthen and shorten the chains of the heads in use while 64-byte
+    // frames arrive at full rate, at the overlay limit of 228 bytes of the
+    // specification's mixed-table example. Every third write is asked for
+    // just before the sweep of the last one ends and takes long to finish,
+    // so that the cache must stay off until it is done.
+    $display("scenario table writes under 64-byte traffic");
+    begin
+      automatic int base = 2048;
+      automatic int heads = 8;
+      automatic int shortest = VARIANT == VARIANT_LABEL ? 22 : 38;
+      automatic int first = frame_total;
+      automatic int round = 0;
+      automatic int taken = writes_taken;
+      automatic int cached = frames_cached;
+      automatic int checked = charges_checked;
+      automatic int walks = walks_checked;
+      automatic int longest = VARIANT == VARIANT_LABEL ? HEADER_MAX : 228;
+      set_limit(longest, "table writes under traffic");
+      stall_percent = 0;
+      in_duty = 100;
+      honor_fc = 1'b1;
+      wait_worst = 0;
+      // Link the heads before any frame uses them, so that no cache entry holds them
+      for (int h = 0; h < heads; h++) head_header[base + h] = shortest + 4 * h;
+      for (int i = 0; i < 4000; i++) add_frame_on(64, base + $urandom_range(0, heads - 1));
+      send_all();
+      wait (frames[first + 300].started);
+      while (next_send < send_limit - 400) begin
+        automatic int head = base + $urandom_range(0, heads - 1);
+        automatic int header = head_header[head] < (shortest + longest) / 2
+                               ? $urandom_range((shortest + longest) / 2, longest)
+                               : $urandom_range(14, shortest + 8);
+        if (round % 3 == 2) begin
+          core_wait($urandom_range(SWEEP_CYCLES - 12, SWEEP_CYCLES));
+          table_write(head, header, 40, 40, 150);
+        end else begin
+          core_wait($urandom_range(200, 2500));
+          table_write(head, header);
+        end
+        writes_settle("table writes under traffic");
+        round++;
+      end
+      $display("  %0d writes taken, the longest wait %0d cycles with egress moving (%0d over 90 cycles), %0d frames charged from the cache",
+               writes_taken - taken, wait_worst, wait_over_microsecond, frames_cached - cached);
+      $display("  %0d charges seen at the horizon, %0d walks checked against their charge",
+               charges_checked - checked, walks_checked - walks);
+      drain("table writes under traffic");
+      check_frames("table writes under traffic");
+      set_limit(HEADER_MAX, "table writes under traffic, H_max again");
+      in_duty = 90;
+      stall_percent = 20;
+    end
+    finish_scenario("table writes under 64-byte traffic");
+
+    // Spread traffic over hundreds of heads, first 64-byte frames with a
+    // few writes, then frames of every size
+    $display("scenario traffic over many heads");
+    begin
+      automatic int base = 1024;
+      automatic int heads = 512;
+      automatic int first = frame_total;
+      automatic int taken = writes_taken;
+      automatic int cached = frames_cached;
+      automatic int checked = charges_checked;
+      stall_percent = 0;
+      in_duty = 100;
+      honor_fc = 1'b1;
+      for (int h = 0; h < heads; h++) head_header[base + h] = $urandom_range(14, HEADER_MAX);
+      for (int i = 0; i < 3000; i++) add_frame_on(64, base + $urandom_range(0, heads - 1));
+      send_all();
+      wait (frames[first + 200].started);
+      while (next_send < send_limit - 300) begin
+        core_wait($urandom_range(1500, 3000));
+        table_write(base + $urandom_range(0, heads - 1), $urandom_range(14, HEADER_MAX));
+        writes_settle("many heads");
+      end
+      drain("many heads, 64 bytes");
+      stall_percent = 20;
+      in_duty = 90;
+      for (int i = 0; i < 400; i++) add_frame_on($urandom_range(64, 1600), base + $urandom_range(0, heads - 1));
+      send_all();
+      drain("many heads");
+      check_frames("many heads");
+      $display("  %0d writes taken, %0d frames charged from the cache, %0d charges seen at the horizon",
+               writes_taken - taken, frames_cached - cached, charges_checked - checked);
+    end
+    finish_scenario("traffic over many heads");
+
+    // Reset the core while a write waits behind frames charged from the
+    // cache, then while one is in flight before and after its entry
+    // changes. The bridge asks again, and the write must be taken in the
+    // first cycle after each reset.
+    $display("scenario core reset while a table write waits or is in flight");
+    begin
+      automatic int base = 2048;
+      automatic int first = frame_total;
+      automatic int after = taken_first_after_reset;
+      automatic bit waited;
+      stall_percent = 0;
+      in_duty = 100;
+      honor_fc = 1'b1;
+      for (int i = 0; i < 1500; i++) add_frame_on(64, base + $urandom_range(0, 7));
+      send_all();
+      wait (model_state == MODEL_ON && next_send > first + 100);
+      core_wait(200);
+      egress_stop <= 1'b1;
+      core_wait(40);
+      table_write(base + 1, head_header[base + 1] > 40 ? 30 : 48);
+      core_wait(60);
+      waited = writer_phase == 1;
+      $display("  first write %0s at the reset", waited ? "waiting" : "already taken");
+      core_rst <= 1'b1;
+      core_wait(10);
+      core_rst <= 1'b0;
+      core_wait(30);
+      egress_stop <= 1'b0;
+      writes_settle("reset while a write waits");
+
+      // In flight before its entry changes, then after
+      for (int step = 0; step < 2; step++) begin
+        core_wait(1500);
+        table_write(base + 2 + step, head_header[base + 2 + step] > 40 ? 24 : 44, step == 0 ? 60 : 2, 0, 80);
+        wait (writer_phase == 2 + step);
+        core_wait(5);
+        core_rst <= 1'b1;
+        core_wait(10);
+        core_rst <= 1'b0;
+        writes_settle("reset while a write is in flight");
+      end
+      drain("core reset with writes");
+      check_frames("core reset with writes");
+      $display("  %0d of 3 writes taken in the first cycle after the reset, %0d reissued", taken_first_after_reset - after,
+               writes_reissued);
+      if (taken_first_after_reset - after != 3)
+        fail($sformatf("%0d of 3 writes taken in the first cycle after a reset", taken_first_after_reset - after));
+      in_duty = 90;
+      stall_percent = 20;
+    end
+    finish_scenario("core reset while a table write waits or is in flight");
+
+    // Hold egress so that walks read the table and wait to be reported,
+    // write their heads, and report them only after the sweep has ended.
+    // None of them may fill its entry.
+    $display("scenario walks reported after a write and its sweep");
+    begin
+      automatic int base = 2100;
+      automatic int heads = 24;
+      automatic int first = frame_total;
+      automatic int stale [$];
+      automatic int checked = charges_checked;
+      honor_fc = 1'b0;
+      stall_percent = 0;
+      for (int h = 0; h < heads; h++) head_header[base + h] = 20 + h;
+      wait (model_state == MODEL_ON);
+      egress_stop <= 1'b1;
+      for (int h = 0; h < heads; h++) add_frame_on(64, base + h);
+      send_all();
+      core_wait(400);
+      for (int h = 0; h < heads; h++) table_write(base + h, HEADER_MAX - h);
+      writes_settle("walks across a write");
+      for (int id = first; id < first + heads; id++)
+        if (frames[id].header != head_header[frames[id].head]) stale.push_back(frames[id].head);
+      $display("  %0d walks read their entry before its write and wait to be reported", stale.size());
+      core_wait(SWEEP_CYCLES + 200);
+      egress_stop <= 1'b0;
+      core_wait(400);
+      honor_fc = 1'b1;
+      foreach (stale[i])
+        for (int n = 0; n < 4; n++) add_frame_on(64, stale[i]);
+      send_all();
+      drain("walks across a write");
+      check_frames("walks across a write");
+      $display("  %0d charges seen at the horizon", charges_checked - checked);
+      stall_percent = 20;
+    end
+    finish_scenario("walks reported after a write and its sweep");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "lane testbench failed");

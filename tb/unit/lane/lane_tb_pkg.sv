@@ -2,7 +2,8 @@
 
 package lane_tb_pkg;
 
-  localparam int MAX_FRAMES = 8192;
+  localparam int MAX_FRAMES = 16384;
+  localparam int HEADS      = 4096;
 
   typedef enum int {
     KIND_GOOD,
@@ -21,6 +22,7 @@ package lane_tb_pkg;
 
   typedef struct {
     int          length;
+    int          head;
     int          header;
     frame_kind_t kind;
     int          walk_cause;
@@ -34,6 +36,9 @@ package lane_tb_pkg;
 
   frame_t frames [MAX_FRAMES];
   int     frame_total;
+
+  // Chain table, the header length each chain head gives a walk
+  int     head_header [HEADS];
 
   // Header and payload bytes carry the frame number, so every byte on
   // egress can be traced back to its frame

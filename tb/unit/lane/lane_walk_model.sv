@@ -30,6 +30,7 @@ module lane_walk_model
 
   descriptor_t queue_desc [DEPTH];
   longint      queue_due  [DEPTH];
+  bit          queue_done [DEPTH];
   int          head;
   int          count;
   longint      cycle;
@@ -64,7 +65,17 @@ module lane_walk_model
       if (desc_valid && desc_ready) begin
         queue_desc[(head + count) % DEPTH] <= desc;
         queue_due[(head + count) % DEPTH]  <= cycle + longint'(walk_min + $urandom_range(0, walk_spread));
+        queue_done[(head + count) % DEPTH] <= 1'b0;
       end
+
+      // Read the chain table as each walk completes, which may be long
+      // before the shifter reports it
+      for (int slot = 0; slot < DEPTH; slot++)
+        if ((slot - head + DEPTH) % DEPTH < count && !queue_done[slot] && cycle >= queue_due[slot]) begin
+          automatic int frame = int'(queue_desc[slot].counter);
+          frames[frame].header = head_header[frames[frame].head];
+          queue_done[slot] <= 1'b1;
+        end
 
       // Present the packet info once the walk is done
       if (!sending && !info_valid && count > 0 && cycle >= queue_due[head]) begin
