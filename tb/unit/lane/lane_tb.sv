@@ -2265,7 +2265,7 @@ module lane_tb
       table_write(base + 1, head_header[base + 1] > 40 ? 30 : 48);
       core_wait(60);
       waited = writer_phase == 1;
-      $display("  first write %0s at the reset", waited ? "waiting" : "already taken");
+      $display("  core reset at cycle %0d with the first write %0s", core_cycle, waited ? "waiting" : "already taken");
       core_rst <= 1'b1;
       core_wait(10);
       core_rst <= 1'b0;
@@ -2279,6 +2279,8 @@ module lane_tb
         table_write(base + 2 + step, head_header[base + 2 + step] > 40 ? 24 : 44, step == 0 ? 60 : 2, 0, 80);
         wait (writer_phase == 2 + step);
         core_wait(5);
+        $display("  core reset at cycle %0d with a write in flight %0s its entry changes", core_cycle,
+                 step == 0 ? "before" : "after");
         core_rst <= 1'b1;
         core_wait(10);
         core_rst <= 1'b0;
