@@ -1357,10 +1357,8 @@ module dispatcher
   logic [6:0]   fill_words_q;
   logic [11:0]  lookup_head;
   logic [2:0]   lookup_byte_q;
-  logic [2:0]   lookup_byte_second;
   logic         lookup_ok_q;
   logic         lookup_ok_second;
-  logic [63:0]  cache_word_q;
   logic [7:0]   cache_entry;
   logic         cache_hit_q;
 
@@ -1446,25 +1444,28 @@ module dispatcher
   end
 
   // Look up the head of the entry at the read slot in every cycle, and
-  // register the block RAM's output. A read of the row being written
-  // returns no defined data, so it counts as a miss.
-  assign cache_entry = cache_word_q[8*lookup_byte_second +: 8];
+  // register the entry picked from the block RAM's row. A read of the row
+  // being written returns no defined data, so it counts as a miss.
+  logic [7:0] cache_entry_q;
+  logic [6:0] charge_bound;
+
+  assign cache_entry = cache_word[8*lookup_byte_q +: 8];
 
   always_ff @(posedge clk) begin
-    lookup_byte_q      <= lookup_head[2:0];
-    lookup_ok_q        <= cache_state == CACHE_ON && !(cache_write && cache_write_row == lookup_head[11:3]);
-    cache_word_q       <= cache_word;
-    lookup_byte_second <= lookup_byte_q;
-    lookup_ok_second   <= lookup_ok_q;
+    lookup_byte_q    <= lookup_head[2:0];
+    lookup_ok_q      <= cache_state == CACHE_ON && !(cache_write && cache_write_row == lookup_head[11:3]);
+    cache_entry_q    <= cache_entry;
+    lookup_ok_second <= lookup_ok_q;
+    charge_bound     <= charge_kept - 7'd1;
   end
 
   // Take a hit only below the charge of the frame dispatched with it, and
   // keep the fall from that charge
   always_ff @(posedge clk) begin
-    cache_hit_q   <= lookup_ok_second && cache_entry[7] && cache_state == CACHE_ON
-                     && {1'b0, cache_entry[6:0]} + 8'd1 < {1'b0, charge_second};
-    cache_lower_q <= $signed({1'b0, cache_entry[6:0]} + 8'd1) - $signed({1'b0, charge_second});
-    cache_words_q <= cache_entry[6:0];
+    cache_hit_q   <= lookup_ok_second && cache_entry_q[7] && cache_state == CACHE_ON
+                     && cache_entry_q[6:0] < charge_bound;
+    cache_lower_q <= $signed({1'b0, cache_entry_q[6:0]}) - $signed({1'b0, charge_bound});
+    cache_words_q <= cache_entry_q[6:0];
   end
 
   // Charge the frame dispatched three cycles before at its cached header,
