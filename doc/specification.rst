@@ -432,9 +432,11 @@ time, because a core cycle is 5/3 word times.
   effect.
 * Where the header length cache holds the frame's chain head with a
   length H_c below H_lim, the frame's charge falls to
-  ``ceil(H_c / 8) + 1`` two core cycles after dispatch, and from then on
-  the frame is trued up and corrected against H_c rounded up to whole
-  words in place of H_lim.
+  ``ceil(H_c / 8) + 1`` three core cycles after dispatch, before the
+  charge reaches the horizon, and from then on the frame is trued up
+  and corrected against H_c rounded up to whole words in place of H_lim.
+  A frame that has taken its EOF by then, or meets a walk report or a
+  flush in those cycles, keeps its charge at H_lim.
 * Payload is added in whole words as it is written into the lane
   payload FIFO. At its end the frame is trued up to
   ``ceil((H + S) / 8)`` if its walk has ended, or to
@@ -458,10 +460,12 @@ a pipeline that keeps every adder and compare off the horizon's own
 loop, and a dispatched frame stays priced as a credit until then (D10).
 
 The header length cache holds one entry for each of the 4,096 head
-pointers, the header length that the last walk from that head reported.
+pointers, the header length that a walk from that head reported.
 A frame reads its head's entry at dispatch, and the walk of a frame
 that was not charged from the cache fills its head's entry unless it
-ends in a drop. The cache is cleared after a core
+ends in a drop. A fill that meets a fill from the other lane in the same
+cycle is left out, and a lookup of the row being written counts as a
+miss, which costs a hit only. The cache is cleared after a core
 reset and after every table write, which takes 512 core cycles
 (5.7 µs), and frames are charged at H_lim meanwhile. Any table write can
 change the header of every chain that passes through the written entry,
@@ -470,10 +474,11 @@ cache has reported its walk, and it stops its lookups from the time the
 write is asked for until the cache has been cleared after it. A walk in
 flight during a write fills no entry. No frame is therefore charged
 below the header that its walk gives, as long as that header is within
-H_lim. The write waits for the walks of the frames in the lanes, under a
-microsecond while egress moves, but while the MAC ASIC holds ``eg_fc``
-with the lanes full it waits until egress moves again, and
-``TABLE_COMMIT`` reads busy meanwhile.
+H_lim. The write waits for the walks of the frames charged from the
+cache, which end as egress takes the frames ahead of them, so the wait
+stays within the horizon's bound of about 2 µs while egress moves. While
+the MAC ASIC holds ``eg_fc`` with the lanes full it waits until egress
+moves again. ``TABLE_COMMIT`` reads busy meanwhile.
 
 H_lim is the build's H_max unless you set a smaller limit in
 ``HEADER_LIMIT`` (Data formats and unit interfaces, section Register
