@@ -459,6 +459,108 @@ module tb_top #(
       if (path < credit_path_best) credit_path_best = path;
     end
 
+  // Header charge of every dispatched frame against its walk
+  // A frame is charged at the limit it is priced at, and two cycles after
+  // its dispatch the charge on its way to the horizon may be replaced by
+  // the one from its head's cached length. Its walk must then fit within
+  // that charge less the one word of margin, unless the walked header is
+  // above the frame's own limit, which the header-over-limit event covers.
+  localparam int CHARGE_SLOTS = 16;
+
+  int    charge_words  [2][CHARGE_SLOTS];
+  int    charge_limit  [2][CHARGE_SLOTS];
+  int    charge_pointer [2][CHARGE_SLOTS];
+  bit    charge_cached [2][CHARGE_SLOTS];
+  int    charge_head [2] = '{0, 0};
+  int    charge_tail [2] = '{0, 0};
+  int    started_lane [2] = '{-1, -1};
+  int    started_slot [2];
+  int    frames_dispatched = 0, cache_charged = 0, cached_walking = 0;
+  int    walks_checked = 0, walks_over_charge = 0, walks_over_limit = 0, charge_strays = 0;
+  string charge_first_miss = "";
+
+  always @(posedge core_clock) begin
+    if (dut.u_core.u_dispatcher.rst || dut.u_core.u_dispatcher.flush_now) begin
+      charge_head    = '{0, 0};
+      charge_tail    = '{0, 0};
+      cached_walking = 0;
+      if (dut.u_core.u_dispatcher.cache_apply) charge_strays++;
+      started_lane   = '{-1, -1};
+    end else begin
+      // Take the charge that reaches the horizon for the frame dispatched two cycles ago
+      if (started_lane[1] >= 0 && started_slot[1] >= charge_head[started_lane[1]]) begin
+        int lane, slot;
+
+        lane = started_lane[1];
+        slot = started_slot[1] % CHARGE_SLOTS;
+        if (!dut.u_core.u_dispatcher.start_second) charge_strays++;
+        charge_words[lane][slot] = int'(dut.u_core.u_dispatcher.start_charge_second);
+        if (dut.u_core.u_dispatcher.cache_apply) begin
+          charge_cached[lane][slot] = 1'b1;
+          cache_charged++;
+          cached_walking++;
+        end
+      end else if (dut.u_core.u_dispatcher.cache_apply) begin
+        charge_strays++;
+      end
+
+      // Judge each walk report against its frame's charge
+      for (int lane = 0; lane < 2; lane++)
+        if (dut.u_core.u_dispatcher.walk_valid[lane] && charge_head[lane] != charge_tail[lane]) begin
+          int slot, length;
+
+          slot   = charge_head[lane] % CHARGE_SLOTS;
+          length = int'(dut.u_core.u_dispatcher.walk_length[lane]);
+          charge_head[lane]++;
+          if (charge_cached[lane][slot]) cached_walking--;
+          if (dut.u_core.u_dispatcher.walk_dropped[lane]) continue;
+          if (length > charge_limit[lane][slot]) begin
+            walks_over_limit++;
+          end else begin
+            walks_checked++;
+            if ((length + 7) / 8 + 1 > charge_words[lane][slot]) begin
+              walks_over_charge++;
+              if (charge_first_miss == "")
+                charge_first_miss = $sformatf("lane %0d walked %0d bytes from head %0d at %t on a charge of %0d words%s",
+                                              lane, length, charge_pointer[lane][slot], $realtime,
+                                              charge_words[lane][slot],
+                                              charge_cached[lane][slot] ? " from the cache" : "");
+            end
+          end
+        end
+
+      // Queue each dispatch with its charge and limit
+      started_lane[1] = started_lane[0];
+      started_slot[1] = started_slot[0];
+      started_lane[0] = -1;
+      if (dut.u_core.u_dispatcher.dispatch) begin
+        int lane, slot;
+
+        lane = int'(dut.u_core.u_dispatcher.choice);
+        slot = charge_tail[lane] % CHARGE_SLOTS;
+        charge_words[lane][slot]  = int'(dut.u_core.u_dispatcher.charge);
+        charge_limit[lane][slot]  = int'(dut.u_core.u_dispatcher.limit_priced);
+        charge_pointer[lane][slot] = int'(dut.u_core.u_dispatcher.entry_desc.head);
+        charge_cached[lane][slot] = 1'b0;
+        started_lane[0] = lane;
+        started_slot[0] = charge_tail[lane];
+        charge_tail[lane]++;
+        frames_dispatched++;
+        if (charge_tail[lane] - charge_head[lane] > CHARGE_SLOTS) charge_strays++;
+      end
+    end
+  end
+
+  task automatic check_charges();
+    check(walks_checked > 0 && walks_over_charge == 0 && charge_strays == 0,
+          "no frame walks a header above its charge within its limit",
+          $sformatf("%0d walks judged, %0d over their charge, %0d over their limit, %0d charges not tracked%s",
+                    walks_checked, walks_over_charge, walks_over_limit, charge_strays,
+                    charge_first_miss == "" ? "" : {", first: ", charge_first_miss}));
+    note($sformatf("length cache: %0d of %0d dispatched frames charged from the cache",
+                   cache_charged, frames_dispatched));
+  endtask
+
   // Receiver overflows, which lose words
   int overflow_events = 0;
 
@@ -996,6 +1098,8 @@ module tb_top #(
                       MAX_DEPTH));
     else
       note($sformatf("first frame latency %0.1f ns", latency_first));
+
+    check_charges();
 
     check_updates(errors, expected);
     check(errors == 0, "counter update ports",
@@ -2567,6 +2671,7 @@ module tb_top #(
                     fc_withdraws, fc_violations, fc_violations ? {", first at ", fc_first_violation} : ""));
     check(receiver.stop_errors == 0, "egress stop distance",
           $sformatf("at most %0d data words after eg_fc rose", receiver.worst_stop));
+    check_charges();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(0);
     $finish;
