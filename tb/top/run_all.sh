@@ -14,6 +14,9 @@ scenarios="$scenarios burst_header_small header_limit header_limit_change"
 scenarios="$scenarios header_limit_raise header_limit_reset_fc"
 mkdir -p "$build"
 
+# Table writes that meet frames charged from the header length cache
+scenarios="$scenarios table_write_traffic"
+
 # Resets that meet traffic
 scenarios="$scenarios reset_core_sweep reset_core_third reset_core_idle reset_core_stalled reset_egress_paused reset_core_updates"
 

@@ -128,6 +128,7 @@ module tb_top #(
   logic [7:0] exp_bytes [0:MAX_BYTES-1];
   int  alt_total = 0;
   int  alt_status [0:MAX_FRAMES-1];
+  int  alt_header [0:MAX_FRAMES-1];
   int  alt_length [0:MAX_FRAMES-1];
   int  alt_offset [0:MAX_FRAMES-1];
   logic [7:0] alt_bytes [0:MAX_BYTES-1];
@@ -180,6 +181,8 @@ module tb_top #(
       if (name == "exp_frames.txt") begin
         exp_index[total]  = index;
         exp_header[total] = header;
+      end else begin
+        alt_header[total] = header;
       end
       status[total] = state;
       length[total] = size;
@@ -321,6 +324,10 @@ module tb_top #(
           if (address == DROP_COUNT5) value = value + slip_crc;
           if (address == DROP_COUNT6) value = value + slip_mismatch;
           if (address == 16'h0038 && scenario == "scrub_race") value = walk_corrections;
+          if (scenario == "table_write_traffic" && address == COUNTER_DATA0 + 4)
+            value = 32'(carried_bytes(int'(current_set)) >> 32);
+          if (scenario == "table_write_traffic" && address == COUNTER_DATA0 + 5)
+            value = 32'(carried_bytes(int'(current_set)));
           if (capture_loose && address >= COUNTER_DATA0 && address < COUNTER_DATA0 + 6) begin
             set_words[address - COUNTER_DATA0] = read_value;
             if (address == COUNTER_DATA0 + 5) begin
@@ -561,6 +568,28 @@ module tb_top #(
                    cache_charged, frames_dispatched));
   endtask
 
+  // Table writes from the host, from the request to the write taken
+  bit      table_asked = 1'b0;
+  int      table_wait = 0, table_cached_at_request = 0;
+  realtime table_asked_at = 0.0;
+
+  always @(posedge core_clock)
+    if (core_reset) begin
+      table_asked = 1'b0;
+    end else if (dut.u_core.table_valid) begin
+      if (!table_asked) begin
+        table_asked             = 1'b1;
+        table_asked_at          = $realtime;
+        table_wait              = 0;
+        table_cached_at_request = cached_walking;
+      end
+      if (dut.u_core.table_ready) begin
+        table_asked = 1'b0;
+      end else begin
+        table_wait++;
+      end
+    end
+
   // Receiver overflows, which lose words
   int overflow_events = 0;
 
@@ -750,6 +779,7 @@ module tb_top #(
   endfunction
 
   int matched_index [0:MAX_FRAMES-1];
+  int matched_entry [0:MAX_FRAMES-1];
   bit carried_new [0:MAX_FRAMES-1];
   bit delivered_good [0:MAX_FRAMES-1];
 
@@ -763,6 +793,7 @@ module tb_top #(
     new_count = 0;
     for (int rx = 0; rx < receiver.frame_count; rx++) begin
       found = 1'b0;
+      matched_entry[rx] = -1;
       while (entry < expected_total && !found) begin
         index = exp_index[entry];
         if ((!cut[index] || receiver.frame_end[rx] < cut_deadline[index])
@@ -821,6 +852,7 @@ module tb_top #(
         continue;
       end
       matched_index[rx] = index;
+      matched_entry[rx] = entry;
 
       // Latency at the pins, less the time eg_fc was held
       // Every held word time is excluded, also one that passes while the frame
@@ -928,6 +960,21 @@ module tb_top #(
     return 1'b0;
   endfunction
 
+  // Header of the table version that a frame carried
+  function automatic int carried_header(input int entry);
+    return carried_new[exp_index[entry]] ? alt_header[entry] : exp_header[entry];
+  endfunction
+
+  // Egress bytes of one counter set from the headers the frames carried
+  function automatic longint carried_bytes(input int set);
+    longint total = 0;
+
+    for (int entry = 0; entry < expected_total; entry++)
+      if (exp_status[entry] == 0 && frame_set[exp_index[entry]] == set)
+        total += frame_length[exp_index[entry]] + carried_header(entry);
+    return total;
+  endfunction
+
   // Every good frame gives exactly one update with its set and sizes
   task automatic check_updates(output int errors, output int expected);
     bit used [0:MAX_FRAMES-1];
@@ -947,7 +994,7 @@ module tb_top #(
       for (int update = 0; update < update_count && !found; update++)
         if (!used[update] && update_set_seen[update] == frame_set[index]
             && update_in_seen[update] == frame_length[index]
-            && update_out_seen[update] == frame_length[index] + exp_header[entry]) begin
+            && update_out_seen[update] == frame_length[index] + carried_header(entry)) begin
           used[update] = 1'b1;
           found        = 1'b1;
         end
@@ -1492,6 +1539,134 @@ module tb_top #(
       if (errors) check(1'b0, "rewrite commits", $sformatf("%0d errors", errors));
     end
     note($sformatf("rewrite: %0d accesses while traffic ran", total));
+  endtask
+
+  // Lengthen and shorten a shared entry in turn while frames run on it
+  // Each entry is staged while the cache is swept after the last write.
+  // Once ten more frames have been charged from the cache, the commit is
+  // held on its last QSPI clock until the SOF of a frame on the deepest
+  // head through the entry reaches the ingress pins, and released 0, 20 or
+  // 40 ns later. The request reaches the core about 230 ns after the
+  // release and the write lands at least 11 core cycles after the request,
+  // so a write that does not wait lands just before that frame's walk
+  // reads the entry.
+  localparam int COMMITS_MAX = 32;
+
+  realtime commit_go [0:COMMITS_MAX-1];
+  realtime commit_done [0:COMMITS_MAX-1];
+  int      commit_wait [0:COMMITS_MAX-1];
+  int      commits_made = 0, commits_done = 0;
+  int      deep_head = -1, deep_sofs = 0;
+
+  always @(sender.sof_sent)
+    if (frame_head[sender.sof_index] == deep_head) deep_sofs++;
+
+  task automatic run_table_write_traffic();
+    int          commits, errors, count, charged, sofs;
+    logic [31:0] value;
+    bit          ok;
+    realtime     start, opened;
+    real         delay;
+    string       change;
+
+    commits   = plan_value("table_commits");
+    deep_head = plan_value("deep_head");
+    if (commits > COMMITS_MAX) $fatal(1, "plan asks for %0d table commits, at most %0d", commits, COMMITS_MAX);
+    sender.hold_percent = 0;
+    set_header_limit(32'(plan_value("header_limit")), "HEADER_LIMIT set to the largest header of either table");
+    release_frames(phase_a);
+
+    // Let the cache fill before the first write
+    start = $realtime;
+    while (cache_charged < 50 && $realtime - start < 100000.0) #100;
+    check(cache_charged >= 50, "length cache charges frames before the first write",
+          $sformatf("%0d frames charged from the cache", cache_charged));
+
+    for (int commit = 0; commit < commits; commit++) begin
+      // Stage the entry, then commit it while a frame charged from the cache walks
+      run_accesses(commit % 2 == 0 ? "stage_new.txt" : "stage_old.txt", errors, count);
+      if (errors) check(1'b0, "table entry staged", $sformatf("commit %0d, %0d errors", commit, errors));
+      start   = $realtime;
+      charged = cache_charged;
+      while (cache_charged < charged + 10 && $realtime - start < 50000.0) @(posedge core_clock);
+
+      // Aim the commit at a frame on the deepest head
+      delay = 20.0 * ((commit / 2) % 3);
+      commit_go[commit] = $realtime;
+      host.gate_open = 1'b0;
+      fork
+        host.write(TABLE_COMMIT, 32'h8000_0000 | 32'(rewrite_row), 1'b1);
+        begin
+          wait (host.gate_waiting);
+          sofs  = deep_sofs;
+          start = $realtime;
+          while (deep_sofs == sofs && $realtime - start < 50000.0) #1;
+          if (deep_sofs == sofs) note("no SOF on the deepest head in 50 us, write released anyway");
+          #(delay);
+          opened = $realtime;
+          host.gate_open = 1'b1;
+        end
+      join
+      reg_poll(TABLE_COMMIT, 32'h1000_0000, 32'h5000_0000, 400, ok, value);
+      commit_done[commit] = $realtime;
+      commit_wait[commit] = table_wait;
+      commits_made++;
+      if (ok) commits_done++;
+      else note($sformatf("table write %0d not done, TABLE_COMMIT %h", commit, value));
+      change = commit % 2 == 0 ? "lengthens" : "shortens";
+      note($sformatf("table write %0d %s the shared entry: released %0.0f ns after a SOF on the deepest head, request %0.1f ns after the release with %0d frames charged from the cache still walking, held %0d core cycles (%0.2f us), %0d of %0d frames sent",
+                     commit, change, delay, table_asked_at - opened, table_cached_at_request,
+                     table_wait, table_wait * CORE_NS / 1000.0, sender.frames_sent, phase_a));
+    end
+    check(sender.frames_sent < phase_a, "traffic ran across every table write",
+          $sformatf("%0d of %0d frames sent once the last write was done", sender.frames_sent, phase_a));
+
+    // Restore the build's largest header once the frames have left, then send the tail
+    drain(200000.0 + 500.0 * (phase_a - sender.frames_sent), ok);
+    set_header_limit(32'(HEADER_MAX), "HEADER_LIMIT back to the build's largest header");
+    release_frames(frame_total);
+  endtask
+
+  // Judge the table version each frame through the shared entry carried
+  // A frame whose SOF reached the ingress pins after a write was seen done
+  // and whose first word left egress before the next write began walked
+  // the version of that write. Every other frame may carry either version.
+  task automatic table_write_checks();
+    int entry, index, version, judged, either, wrong, worst;
+
+    judged = 0;
+    either = 0;
+    wrong  = 0;
+    worst  = 0;
+    for (int rx = 0; rx < receiver.frame_count; rx++) begin
+      entry = matched_entry[rx];
+      if (entry < 0 || exp_length[entry] == alt_length[entry]) continue;
+      index   = exp_index[entry];
+      version = commits_made == 0 || receiver.frame_sof[rx] < commit_go[0] ? 0 : -1;
+      for (int commit = 0; commit < commits_made; commit++)
+        if (sender.sof_time[index] > commit_done[commit]
+            && (commit + 1 == commits_made || receiver.frame_sof[rx] < commit_go[commit + 1]))
+          version = (commit + 1) % 2;
+      if (version < 0) begin
+        either++;
+      end else begin
+        judged++;
+        if (int'(carried_new[index]) != version) begin
+          wrong++;
+          if (wrong <= 5)
+            note($sformatf("ingress frame %0d carried the %s entry", index,
+                           carried_new[index] ? "lengthened" : "original"));
+        end
+      end
+    end
+    check(judged > 0 && wrong == 0, "frames between table writes carry the entry last written",
+          $sformatf("%0d frames judged, %0d wrong, %0d walked during a write and may carry either",
+                    judged, wrong, either));
+    for (int commit = 0; commit < commits_made; commit++)
+      if (commit_wait[commit] > worst) worst = commit_wait[commit];
+    check(commits_done == plan_value("table_commits"), "every table write under traffic done",
+          $sformatf("%0d of %0d, longest hold %0d core cycles (%0.2f us)", commits_done,
+                    plan_value("table_commits"), worst, worst * CORE_NS / 1000.0));
   endtask
 
   // Cut one QSPI transfer short in mid-traffic, then use the port at once
@@ -3226,11 +3401,13 @@ module tb_top #(
       "header_limit_reset_fc": run_header_limit_reset_fc();
       "stages":       run_stages();
       "scrub_race":   run_scrub_race();
+      "table_write_traffic": run_table_write_traffic();
       default:        release_frames(frame_total);
     endcase
 
     finish_checks();
     if (scenario == "scrub_race") scrub_race_checks();
+    if (scenario == "table_write_traffic") table_write_checks();
     if ($value$plusargs("dump=%s", text)) dump_frames(text);
     reg_read(EVENTS, value);
     note($sformatf("EVENTS %h, host_irq_n %b", value, host_irq_n));

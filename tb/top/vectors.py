@@ -35,6 +35,10 @@ race_new.txt, race_old.txt
     Only for the scrub_race scenario: the sixteen TABLE_DATA writes that
     stage the new entry of the rewritten row, without its commit, and the
     accesses that commit the old entry with one correctable bit flipped.
+stage_new.txt, stage_old.txt
+    Only for the table_write_traffic scenario: the sixteen TABLE_DATA
+    writes that stage the lengthened and the original shared entry, without
+    their commit.
 """
 
 import argparse
@@ -582,16 +586,20 @@ def largest_layer(build):
     return random_overlay_layer(build.rng, ipv6=True, gre=False, tagged=True)
 
 
-def table_header_limit(build):
-    """Largest header that a frame can get from the loaded table, any written row taken as a head."""
-    scenario = build.scenario
-    engine = Engine(scenario.variant, scenario.max_depth, scenario.table)
+def longest_header(variant, max_depth, table):
+    """Largest header that a frame can get from a table, any written row taken as a head."""
+    engine = Engine(variant, max_depth, table)
     longest = 0
-    for pointer in build.table.used():
+    for pointer in table.used():
         walk = engine.walk(pointer)
         if walk.cause == DROP_NONE:
-            longest = max(longest, header_length(scenario.variant, walk.entries))
+            longest = max(longest, header_length(variant, walk.entries))
     return longest
+
+
+def table_header_limit(build):
+    """Largest header that a frame can get from the loaded table, any written row taken as a head."""
+    return longest_header(build.scenario.variant, build.scenario.max_depth, build.table)
 
 
 def walked_header(build, head):
@@ -779,6 +787,67 @@ def rate_table(name, large_layers, mixed):
     return maker
 
 
+# Table writes under traffic
+TABLE_COMMITS = 24
+
+
+def table_write_traffic(variant, max_depth, seed, count=3200):
+    """S = 64 to 200 on heads that link through one shared entry and on one-layer heads, while
+    the host lengthens and shortens the shared entry in turn.
+
+    The shared entry is the outermost one of chains two to MAX_DEPTH deep. The testbench aims
+    each commit at the SOF of a frame on the deepest of them, whose walk reads the shared entry
+    last.
+    """
+    build = Builder("table_write_traffic", variant, max_depth, seed, hold_chance=0, gap_chance=0)
+    rng = build.rng
+    table = build.table
+    label = build.scenario.variant == VARIANT_LABEL
+
+    # Shared outermost entry, short in the loaded table and long in the rewritten one
+    if label:
+        short = random_label_entry(rng, cw=False, tags=0)
+        long = dataclasses.replace(short, tags=2)
+    else:
+        short = smallest_layer(build)
+        long = largest_layer(build)
+    shared = build.chain(layers=[short])
+    word = int.from_bytes(table.loads[-1][1][:8], "little")
+    long = dataclasses.replace(long, next=word & 0xFFF, last=bool(word >> 12 & 1))
+
+    # Heads through it at depths 2 to MAX_DEPTH, and one-layer heads beside them
+    heads = []
+    for depth in range(2, max_depth + 1):
+        layers = random_layers(build.scenario.variant, depth - 1, rng)
+        pointers = [table.free_pointer(rng)]
+        while len(pointers) < depth - 1:
+            pointer = table.free_pointer(rng)
+            if pointer not in pointers:
+                pointers.append(pointer)
+        for index, layer in enumerate(layers):
+            link = pointers[index + 1] if index + 1 < len(pointers) else shared
+            table.write(pointers[index], dataclasses.replace(layer, next=link, last=False))
+        heads.append(pointers[0])
+    plan["deep_head"] = heads[-1]
+    heads += [build.chain(layers=[smallest_layer(build)]) for _ in range(2)]
+
+    for _ in range(count):
+        build.frame(rng.choice(heads), rng.randrange(64, 201))
+
+    # Limit at the largest header of either table
+    rewritten = TableImage()
+    rewritten.coded = list(table.coded)
+    rewritten.loads = list(table.loads)
+    rewritten.write(shared, long)
+    plan["header_limit"] = max(table_header_limit(build),
+                               longest_header(build.scenario.variant, max_depth, rewritten))
+    plan["table_commits"] = TABLE_COMMITS
+    plan["rewrite_pointer"] = shared
+    plan["rewrite_entry"] = long
+    rate_tail(build, heads)
+    return build.scenario
+
+
 def stages(variant, max_depth, seed):
     """Frames of the largest header, the first of them timed stage by stage."""
     build = Builder("stages", variant, max_depth, seed, hold_chance=0, gap_chance=0)
@@ -843,6 +912,7 @@ EXTRA = {
                                  mixed=False),
     "rate_table_mixed_traffic": rate_table("rate_table_mixed_traffic", deep_small_layers,
                                            mixed=True),
+    "table_write_traffic": table_write_traffic,
 }
 
 
@@ -925,6 +995,14 @@ def main(argv=None):
             flipped = entry_writes(pointer, old_raw, flip_mask(3, 17))
             gen_vectors.write_lines(os.path.join(args.out, "race_old.txt"),
                                     gen_vectors.access_lines(flipped))
+
+        # Staging of each version of the shared entry, committed by the testbench
+        if args.scenario == "table_write_traffic":
+            for name, raw in (("stage_new.txt", new_raw), ("stage_old.txt", old_raw)):
+                staging = [access for access in entry_writes(pointer, raw)
+                           if access.op == OP_WRITE and access.address != TABLE_COMMIT]
+                gen_vectors.write_lines(os.path.join(args.out, name),
+                                        gen_vectors.access_lines(staging))
 
     plan.setdefault("phase_a", len(scenario.frames))
     plan.setdefault("phase_b", len(scenario.frames))
