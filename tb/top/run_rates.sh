@@ -7,8 +7,8 @@ jobs=${JOBS:-3}
 commit=${COMMIT:+--commit $COMMIT}
 seed=${SEED:-1}
 scenarios="rate_small rate_1600 rate_9216 rate_mix rate_slow rate_header_small rate_header_mix"
-# Small headers with larger chains linked
-scenarios="$scenarios rate_table_mixed"
+# Small headers with larger chains linked, on one head and on a few hundred
+scenarios="$scenarios rate_table_mixed rate_table_many"
 # Overlay runs at headers between the smallest and the largest
 overlay_only="rate_header_74 rate_header_deep"
 # One-layer frames beside the largest chain, and a mix of two linked chains
@@ -39,7 +39,7 @@ for scenario in $scenarios $overlay_only; do
     case " $overlay_only " in *" $scenario "*) [ $variant = overlay ] || continue ;; esac
     log=$build/$variant-$scenario.log
     echo "== $variant $scenario"
-    grep -E "burst: egress use|ingress at full rate|rate_mix: ingress use|rate_header: [0-9]+ frames need|rate_header: egress (use|SOFs)|rate_header: sender|sender at the pins|latency under 2 us|FAIL:" "$log" | sed 's/^/   /'
+    grep -E "length cache:|burst: egress use|ingress at full rate|rate_mix: ingress use|rate_header: [0-9]+ frames need|rate_header: egress (use|SOFs)|rate_header: sender|sender at the pins|latency under 2 us|FAIL:" "$log" | sed 's/^/   /'
     line=$(grep -E "^run.sh: " "$log" | tail -1)
     [ -n "$line" ] || line="run.sh: no result in $log"
     echo "   $line"

@@ -1808,7 +1808,7 @@ module tb_top #(
     longint      egress_mark, data_mark, words_mark;
     realtime     start, stop, mark, held, spacing;
     real         egress_use, ingress_use, latency, worst, ingress_target;
-    int          frames_before, scanned, reaction, last_sof;
+    int          frames_before, scanned, reaction, last_sof, first_measured;
     bit          egress_limits, ingress_limits, ok, kept;
     string       limiting;
     logic [31:0] value;
@@ -1854,9 +1854,14 @@ module tb_top #(
                    phase_a, ingress_total, egress_total, limiting,
                    150.0 * phase_a / (egress_limits ? egress_total : ingress_total)));
 
-    // Measure from the fourth frame out to the end of the limiting link's traffic
+    // Measure from the fourth frame out, or from the plan's first measured frame, to the end of
+    // the limiting link's traffic
+    first_measured = plan_value("measure_from") > 4 ? plan_value("measure_from") : 4;
+    if (plan_value("shared_rows") >= 0)
+      note($sformatf("rate_header: %0d length cache rows hold two or more of the heads",
+                     plan_value("shared_rows")));
     release_frames(phase_a);
-    wait (receiver.frame_count >= 4);
+    wait (receiver.frame_count >= first_measured);
     start         = $realtime;
     held          = receiver.fc_total();
     frames_before = receiver.frame_count;
@@ -3394,7 +3399,7 @@ module tb_top #(
       "rate_mix":     run_rate_mix();
       "burst_header_small", "rate_header_small", "rate_header_74", "rate_header_deep",
         "rate_header_mix", "rate_table_mixed", "rate_table_max",
-        "rate_table_mixed_traffic": run_header_rate();
+        "rate_table_mixed_traffic", "rate_table_many": run_header_rate();
       "header_limit": run_header_limit();
       "header_limit_change": run_header_limit_change();
       "header_limit_raise": run_header_limit_raise();

@@ -848,6 +848,35 @@ def table_write_traffic(variant, max_depth, seed, count=3200):
     return build.scenario
 
 
+def rate_table_many(variant, max_depth, seed, heads_count=300, rounds=8):
+    """Back-to-back S = 64 on a few hundred one-layer heads, each round visiting every head once in
+    a new order, while a six-layer chain of the smallest layers is linked.
+
+    The first round finds every head missing from the length cache and is not measured. The
+    sender reacts in about 14 words at the pins, as in rate_table_mixed.
+    """
+    build = Builder("rate_table_many", variant, max_depth, seed, hold_chance=0, gap_chance=0)
+    rng = build.rng
+    heads = [build.chain(layers=[smallest_layer(build)]) for _ in range(heads_count)]
+    build.chain(layers=deep_small_layers(build))
+    for _ in range(rounds):
+        order = list(heads)
+        rng.shuffle(order)
+        for index, head in enumerate(order):
+            build.frame(head, 64, counter=build.sets[index % 4])
+    rows = {}
+    for head in heads:
+        rows[head >> 2] = rows.get(head >> 2, 0) + 1
+    plan["header_limit"] = table_header_limit(build)
+    plan["measure_from"] = heads_count
+    plan["shared_rows"] = sum(1 for number in rows.values() if number > 1)
+    plan["sender_reaction"] = 14
+    if build.scenario.variant == VARIANT_LABEL:
+        plan["ingress_full"] = 1
+    rate_tail(build, heads)
+    return build.scenario
+
+
 def stages(variant, max_depth, seed):
     """Frames of the largest header, the first of them timed stage by stage."""
     build = Builder("stages", variant, max_depth, seed, hold_chance=0, gap_chance=0)
@@ -912,6 +941,7 @@ EXTRA = {
                                  mixed=False),
     "rate_table_mixed_traffic": rate_table("rate_table_mixed_traffic", deep_small_layers,
                                            mixed=True),
+    "rate_table_many": rate_table_many,
     "table_write_traffic": table_write_traffic,
 }
 
