@@ -467,7 +467,7 @@ module tb_top #(
     end
 
   // Header charge of every dispatched frame against its walk
-  // A frame is charged at the limit it is priced at, and two cycles after
+  // A frame is charged at the limit it is priced at, and three cycles after
   // its dispatch the charge on its way to the horizon may be replaced by
   // the one from its head's cached length. Its walk must then fit within
   // that charge less the one word of margin, unless the walked header is
@@ -480,8 +480,8 @@ module tb_top #(
   bit    charge_cached [2][CHARGE_SLOTS];
   int    charge_head [2] = '{0, 0};
   int    charge_tail [2] = '{0, 0};
-  int    started_lane [2] = '{-1, -1};
-  int    started_slot [2];
+  int    started_lane [3] = '{-1, -1, -1};
+  int    started_slot [3];
   int    frames_dispatched = 0, cache_charged = 0, cached_walking = 0;
   int    walks_checked = 0, walks_over_charge = 0, walks_over_limit = 0, charge_strays = 0;
   string charge_first_miss = "";
@@ -492,16 +492,17 @@ module tb_top #(
       charge_tail    = '{0, 0};
       cached_walking = 0;
       if (dut.u_core.u_dispatcher.cache_apply) charge_strays++;
-      started_lane   = '{-1, -1};
+      started_lane   = '{-1, -1, -1};
     end else begin
-      // Take the charge that reaches the horizon for the frame dispatched two cycles ago
-      if (started_lane[1] >= 0 && started_slot[1] >= charge_head[started_lane[1]]) begin
+      // Take the charge that reaches the horizon for the frame dispatched three cycles ago
+      if (started_lane[2] >= 0 && started_slot[2] >= charge_head[started_lane[2]]) begin
         int lane, slot;
 
-        lane = started_lane[1];
-        slot = started_slot[1] % CHARGE_SLOTS;
-        if (!dut.u_core.u_dispatcher.start_second) charge_strays++;
-        charge_words[lane][slot] = int'(dut.u_core.u_dispatcher.start_charge_second);
+        lane = started_lane[2];
+        slot = started_slot[2] % CHARGE_SLOTS;
+        if (!dut.u_core.u_dispatcher.start_third) charge_strays++;
+        charge_words[lane][slot] = dut.u_core.u_dispatcher.cache_apply ? int'(dut.u_core.u_dispatcher.cache_charge)
+                                   : int'(dut.u_core.u_dispatcher.charge_third);
         if (dut.u_core.u_dispatcher.cache_apply) begin
           charge_cached[lane][slot] = 1'b1;
           cache_charged++;
@@ -537,6 +538,8 @@ module tb_top #(
         end
 
       // Queue each dispatch with its charge and limit
+      started_lane[2] = started_lane[1];
+      started_slot[2] = started_slot[1];
       started_lane[1] = started_lane[0];
       started_slot[1] = started_slot[0];
       started_lane[0] = -1;
