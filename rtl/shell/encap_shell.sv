@@ -209,12 +209,21 @@ module encap_shell
   // Count the entries written, so that the core can charge the payload
   // still waiting in the FIFO. Like the frame starts, the count takes no
   // reset and reads as not valid in the core while the crossing is held.
+  // The step is registered first, as for the frame starts. The count may
+  // then trail the FIFO's write pointer by a cycle, and a count behind the
+  // entries read only prices the entries waiting higher for that cycle.
   logic [9:0] ingress_entries;
+  logic       entry_written;
 
-  initial ingress_entries = '0;
+  initial begin
+    ingress_entries = '0;
+    entry_written   = 1'b0;
+  end
 
-  always_ff @(posedge clk_ingress)
-    ingress_entries <= ingress_entries + 10'(rx_write);
+  always_ff @(posedge clk_ingress) begin
+    entry_written   <= rx_write;
+    ingress_entries <= ingress_entries + 10'(entry_written);
+  end
 
   count_sync #(.WIDTH(11)) u_ingress_entries_sync (
     .src_clk(clk_ingress), .src_rst(rst_ingress), .src_count({1'b1, ingress_entries}),
