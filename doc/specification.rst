@@ -529,9 +529,10 @@ behind it, because its payload and that of the frames behind it arrive
 after t_Y. The 22 words are payload that has reached the pins and is
 counted neither in e nor in the horizon: about 23 ingress words (17.3
 egress words) from the pins through the receiver (73 ns measured, D7),
-the FIFO write, the count's crossing and the registered check, and up to
-32 bytes (4 words) held in the dispatcher's repack buffer while a lane
-has no room. 3 words are a margin. A testbench must check the crossing
+the FIFO write, the count's registered step and crossing and the
+registered check, and up to 32 bytes (4 words) held in the dispatcher's
+repack buffer while a lane has no room. 3 words are a margin, less the
+count's registered step (one ingress word). A testbench must check the crossing
 part as a requirement, by flagging more than 8 ingress FIFO entries not
 yet counted by the dispatcher at any SOF while neither a flush, a reset
 nor ``eg_fc`` is in progress.
