@@ -18,7 +18,7 @@ SCOPE = os.environ.get("FLOORPLAN_SCOPE", "full")
 # the outer rows, nearest the transmitter and its bank 2 and 3 pins, which
 # run down the right edge from row 17 to row 92.
 OUTER_SITES = [
-    ("u_shell.u_ingress_fifo.", 82, 4, 20),
+    ("u_shell.u_ingress_fifo.", 82, 14, 20),
     ("u_core.u_dispatcher.", 82, 24, 38),
     ("u_shell.g_lane_fifo[0].", 22, 111, 118),
     ("u_shell.g_lane_fifo[1].", 82, 114, 120),

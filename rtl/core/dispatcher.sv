@@ -191,10 +191,10 @@ module dispatcher
   entry_t [1:0] slot;
   logic        read_slot;
   // Keep copies of the read slot for the entry select alone, one for the
-  // control fields and one for each quarter of the data, because the select
+  // control fields and one for each eighth of the data, because the select
   // fans out to the whole entry
   (* replica *) logic       read_slot_entry;
-  (* replica *) logic [3:0] read_slot_data;
+  (* replica *) logic [7:0] read_slot_data;
   (* replica *) logic       read_slot_head;
   logic [1:0][11:0] head_slot;
   logic        write_slot;
@@ -226,14 +226,14 @@ module dispatcher
   end
 
   assign in_ready      = !slots_full && !ingress_held;
-  // Gather the data a quarter at a time through plain vectors, which
+  // Gather the data an eighth at a time through plain vectors, which
   // Icarus needs for a part select behind a variable index
   always_comb begin
     logic [95:0] gathered, chosen;
     gathered = '0;
-    for (int part = 0; part < 4; part++) begin
+    for (int part = 0; part < 8; part++) begin
       chosen = slot[read_slot_data[part]].data;
-      gathered[24*part +: 24] = chosen[24*part +: 24];
+      gathered[12*part +: 12] = chosen[12*part +: 12];
     end
     entry = slot[read_slot_entry];
     entry.data = gathered;
@@ -270,7 +270,7 @@ module dispatcher
       if (consume) begin
         read_slot       <= !read_slot;
         read_slot_entry <= !read_slot;
-        read_slot_data  <= {4{!read_slot}};
+        read_slot_data  <= {8{!read_slot}};
         read_slot_head  <= !read_slot;
       end
       if (take_entry && !consume) begin
