@@ -405,6 +405,14 @@ module lane_tb
   int     entropy_of [MAX_FRAMES];
   bit     entered [MAX_FRAMES];
 
+  // Cycles in which each frame's second and third entries were taken, and
+  // the number of its EOF entry, for the length cache model
+  localparam longint NEVER = 64'h7fff_ffff_ffff;
+  int     entries_taken [MAX_FRAMES];
+  int     eof_entry [MAX_FRAMES];
+  longint second_taken_at [MAX_FRAMES];
+  longint third_taken_at [MAX_FRAMES];
+
   // Empty the FIFO at a reset or link loss
   // The frame whose start the dispatcher took is lost, and every frame whose
   // start was still in the FIFO is sent again from the start.
@@ -438,6 +446,21 @@ module lane_tb
         // A frame that arrives while the egress crossings are held is dropped
         if (egress_held) frames[presented.id].may_lose = 1'b1;
         sofs_taken <= sofs_taken + 16'd1;
+      end
+
+      // Note the frame's first entries, which start again on a resend
+      if (fire && !in_writeoff) begin
+        automatic int id = presented.id;
+        if (presented.sof) begin
+          entries_taken[id]   = 0;
+          eof_entry[id]       = 0;
+          second_taken_at[id] = NEVER;
+          third_taken_at[id]  = NEVER;
+        end
+        entries_taken[id]++;
+        if (entries_taken[id] == 2) second_taken_at[id] = core_cycle;
+        if (entries_taken[id] == 3) third_taken_at[id] = core_cycle;
+        if (presented.eof) eof_entry[id] = entries_taken[id];
       end
       valid_run++;
 
@@ -1100,13 +1123,13 @@ module lane_tb
   // Model the header length cache and drive the table write gate
 
   // The model follows the dispatcher's register timing. A sample k holds
-  // what the ports showed in core cycle k, so a descriptor seen in k was
-  // dispatched in k - 1, and its cache entry is read in that cycle. The
-  // entry lowers the charge two cycles after the dispatch, and only while
-  // the frame is still open there, so a frame's charge is settled three
-  // samples after its descriptor shows. A walk reported in r fills its
-  // entry in r + 1, and a lookup of the row written in that cycle misses.
-  localparam int SWEEP_CYCLES = 1024;
+  // what the ports showed in core cycle k, so a descriptor seen in s was
+  // dispatched in d = s - 1, and its cache entry is read in d. A hit lowers
+  // the charge in d + 3, so a frame's charge is settled three samples after
+  // its descriptor shows. A walk reported in r fills its entry in r + 1,
+  // and a lookup of the row written in that cycle misses.
+  localparam int SWEEP_CYCLES = 512;
+  localparam int ROW_ENTRIES  = 8;
   localparam int WAIT_SLACK   = 12;
 
   typedef enum int {
@@ -1124,12 +1147,13 @@ module lane_tb
 
   longint seen_at     [MAX_FRAMES];
   int     lookup_of   [MAX_FRAMES];
+  int     lane_of     [MAX_FRAMES];
   int     limit_of    [MAX_FRAMES];
   int     charge_of_frame [MAX_FRAMES];
   bit     cached_of   [MAX_FRAMES];
   bit     fill_of     [MAX_FRAMES];
   bit     sure_of     [MAX_FRAMES];
-  longint last_beat_at    [MAX_FRAMES];
+  int     limit_then  [MAX_FRAMES];
   longint reported_at [MAX_FRAMES];
   longint cut_at      [MAX_FRAMES];
 
@@ -1138,15 +1162,23 @@ module lane_tb
   int     charge_queue [$];
   longint takes_due [$];
 
-  int     model_open = -1;
   longint last_write_cycle = -10;
   int     last_write_row = -1;
   bit     fill_due = 1'b0;
   int     fill_head;
   int     fill_words;
+
   longint limit_changed = 0;
+  longint limit_changed_before = 0;
   int     limit_last = HEADER_MAX;
+  int     limit_previous = HEADER_MAX;
   longint last_quiet = 0;
+
+  // Each lane's queue of frames whose walk is still to report, as the
+  // dispatcher counts it, for its test of a lone queued frame's report
+  int     queue_model [2] = '{0, 0};
+  bit     queue_reported [2] = '{0, 0};
+  bit     quiet_previous = 1'b1;
 
   logic [1:0] model_valid_q = 2'b00;
   logic [1:0] model_ready_q = 2'b00;
@@ -1155,6 +1187,8 @@ module lane_tb
   bit     walk_seen    [RING];
   int     dispatch_seen [RING];
   bit     pause_seen   [RING];
+  bit     lone_seen    [RING];
+  logic [1:0] lone_drop_seen [RING];
 
   // Table writes asked for, each a head and its new header length
   typedef struct {
@@ -1223,13 +1257,18 @@ module lane_tb
   endtask
 
   always @(posedge core_clk) begin
-    automatic longint x = core_cycle;
-    automatic bit     quiet = core_rst || flush_now;
-    automatic int     shown = 0;
+    automatic longint     x = core_cycle;
+    automatic bit         quiet = core_rst || flush_now;
+    automatic int         shown = 0;
+    automatic logic [1:0] shown_lanes = 2'b00;
+    automatic bit         lone = 1'b0;
+    automatic logic [1:0] lone_drop = 2'b00;
 
     state_at[ring(x)] = model_state;
     if (header_limit != 10'(limit_last)) begin
+      limit_changed_before = limit_changed;
       limit_changed = x;
+      limit_previous = limit_last;
       limit_last = int'(header_limit);
     end
     // Drop every frame that a flush or reset cuts
@@ -1239,63 +1278,86 @@ module lane_tb
       walking.delete();
       unsettled.delete();
       charge_queue.delete();
-      model_open = -1;
     end
 
-    // Close the open frame on its last beat, also one shown with a descriptor
-    if (!quiet && pay_valid != 2'b00 && pay_last && model_open >= 0)
-      last_beat_at[model_open] = x;
-
     // Look up the head of each frame dispatched in the last cycle
+    // A written limit is priced five cycles after it shows, so a frame
+    // dispatched sooner keeps the limit before it.
     for (int l = 0; l < 2; l++)
       if (desc_valid[l] && !(model_valid_q[l] && !model_ready_q[l])) begin
         automatic int id = int'(desc[l].counter);
         automatic int head = int'(desc[l].head);
         shown++;
+        shown_lanes[l] = 1'b1;
         if (!quiet && id < frame_total) begin
-          seen_at[id]     = x;
-          lookup_of[id]   = model_words[head] >= 0 && !(last_write_cycle == x - 1 && last_write_row == head / 4)
-                            ? model_words[head] : -1;
-          limit_of[id]    = int'(header_limit);
-          fill_of[id]     = on_at(x - 1);
-          last_beat_at[id]    = -1;
-          reported_at[id] = -1;
-          cut_at[id]      = -1;
-          cached_of[id]   = 1'b0;
+          seen_at[id]       = x;
+          lane_of[id]       = l;
+          lookup_of[id]     = last_write_cycle == x - 1 && last_write_row == head / ROW_ENTRIES ? -1 : model_words[head];
+          limit_then[id]    = x - limit_changed >= 6 ? int'(header_limit)
+                              : limit_changed - limit_changed_before >= 6 ? limit_previous : -1;
+          limit_of[id]      = limit_then[id] >= 0 ? limit_then[id] : int'(header_limit);
+          fill_of[id]       = on_at(x - 1);
+          reported_at[id]   = -1;
+          cut_at[id]        = -1;
+          cached_of[id]     = 1'b0;
           charge_of_frame[id] = 0;
-          sure_of[id]     = x - limit_changed > 8 && x - last_quiet > 4;
-          model_open      = id;
+          sure_of[id]       = x - limit_changed > 8 && x - last_quiet > 4;
           walking.push_back(id);
           unsettled.push_back(id);
         end
       end
 
+    // Count each lane's queue as the dispatcher does, and find the walks
+    // reported while a lane holds exactly one frame
+    for (int l = 0; l < 2; l++) begin
+      queue_model[l] = quiet_previous ? 0 : queue_model[l] + int'(shown_lanes[l]) - int'(queue_reported[l]);
+      queue_reported[l] = walk_valid[l] && queue_model[l] != 0 && !flush_now;
+      if (walk_valid[l] && queue_model[l] == 1) begin
+        lone = 1'b1;
+        lone_drop[l] = walk_dropped[l];
+      end
+    end
+    quiet_previous = quiet;
+
     // Settle each charge three samples after its descriptor showed
+    // A hit lowers the charge only with the cache on from the lookup to the
+    // fall, no dispatch in the two cycles after the frame's own, no report
+    // of a lone queued frame in the fall's cycle or the one before, the
+    // frame's EOF not yet taken and no drop reported for it.
     while (unsettled.size() != 0 && seen_at[unsettled[0]] <= x - 3) begin
       automatic int     id = unsettled.pop_front();
       automatic longint s = seen_at[id];
+      automatic longint d = s - 1;
+      automatic bit     eof_taken = eof_entry[id] == 1
+                                    || (eof_entry[id] == 2 && second_taken_at[id] <= d + 1)
+                                    || (eof_entry[id] == 3 && third_taken_at[id] <= d + 1 && second_taken_at[id] <= d);
+      automatic bit     open = on_at(s - 1) && on_at(s) && on_at(s + 1) && on_at(s + 2)
+                               && dispatch_seen[ring(s + 1)] == 0 && dispatch_seen[ring(s + 2)] == 0
+                               && !lone_seen[ring(s + 1)] && !lone_seen[ring(s + 2)]
+                               && !lone_drop_seen[ring(s)][lane_of[id]] && !eof_taken;
+      automatic bit     limit_known = limit_then[id] >= 0;
       automatic int     full = charge_of(limit_of[id]);
-      automatic bit     hit = lookup_of[id] >= 0 && lookup_of[id] + 1 < full && on_at(s - 1) && on_at(s) && on_at(s + 1)
-                              && !(last_beat_at[id] >= 0 && last_beat_at[id] <= s + 2);
-      automatic bit     sure = sure_of[id] && dispatch_seen[ring(s + 1)] == 0;
+      automatic bit     hit = open && lookup_of[id] >= 0 && lookup_of[id] + 1 < full;
       frames_settled++;
-      if (sure) begin
-        charge_of_frame[id] = hit ? lookup_of[id] + 1 : full;
-        cached_of[id] = hit;
-        if (hit) frames_cached++;
-        charge_queue.push_back(id);
-      end
+      if (open && lookup_of[id] >= 0 && !limit_known)
+        fail($sformatf("frame %0d dispatched between two limit writes 6 or fewer cycles apart with its head cached, which the model cannot price",
+                       id));
+      cached_of[id] = hit;
+      if (hit) frames_cached++;
+      if (limit_known) charge_of_frame[id] = hit ? lookup_of[id] + 1 : full;
+      if (limit_known && sure_of[id]) charge_queue.push_back(id);
     end
 
     // Fill the entry of a walk reported in the last cycle
     if (fill_due && on_at(x)) begin
       model_words[fill_head] = fill_words;
       last_write_cycle = x;
-      last_write_row = fill_head / 4;
+      last_write_row = fill_head / ROW_ENTRIES;
     end
     fill_due = 1'b0;
 
     // Take each walk report, lane 0 first for the fill
+    // A frame charged from the cache fills nothing.
     for (int l = 0; l < 2; l++)
       if (walk_valid[l] && !quiet) begin
         automatic int id = walk_ids[l];
@@ -1306,7 +1368,7 @@ module lane_tb
               walking.delete(i);
               break;
             end
-          if (!walk_dropped[l] && fill_of[id] && on_at(x) && !fill_due) begin
+          if (!walk_dropped[l] && fill_of[id] && on_at(x) && !cached_of[id] && !fill_due) begin
             fill_due   = 1'b1;
             fill_head  = frames[id].head;
             fill_words = header_words(int'(walk_length[l]));
@@ -1324,13 +1386,13 @@ module lane_tb
       end
 
     // Check each take two samples late, once every charge before it settled.
-    // A frame charged from the cache counts from two cycles after its
-    // dispatch until the cycle of its report.
+    // A frame charged from the cache counts from the cycle after its fall,
+    // three cycles after its dispatch, until the cycle of its report.
     while (takes_due.size() != 0 && takes_due[0] <= x - 2) begin
       automatic longint c = takes_due.pop_front();
       takes_checked++;
       for (int id = frame_total - 1; id >= 0 && id >= frame_total - 2000; id--)
-        if (cached_of[id] && seen_at[id] + 1 <= c - 1 && !(reported_at[id] >= 0 && reported_at[id] <= c - 1)
+        if (cached_of[id] && seen_at[id] + 2 <= c - 1 && !(reported_at[id] >= 0 && reported_at[id] <= c - 1)
             && !(cut_at[id] >= 0 && cut_at[id] <= c - 1)) begin
           fail($sformatf("table write taken in cycle %0d while frame %0d, charged from the cache, had not reported its walk",
                          c, id));
@@ -1461,6 +1523,8 @@ module lane_tb
     walk_seen[ring(x)]     = walk_valid != 2'b00;
     dispatch_seen[ring(x)] = shown;
     pause_seen[ring(x)]    = egress_paused;
+    lone_seen[ring(x)]     = lone;
+    lone_drop_seen[ring(x)] = lone_drop;
     model_valid_q = desc_valid;
     model_ready_q = desc_ready;
   end
@@ -1705,6 +1769,8 @@ module lane_tb
              raises_effective, recall_requests, recall_repeats, waiting_peak);
     $display("  closest so far: horizon %0d thirds above the bound (core cycle %0d), a grant at %0d of %0d thirds",
              bound_margin, bound_closest, need_peak, BUDGET_THIRDS);
+    $display("  cache so far: %0d frames charged from it, %0d charges seen at the horizon (%0d cached), %0d walks and %0d takes checked",
+             frames_cached, charges_checked, charges_cached, walks_checked, takes_checked);
     scenario_errors = 0;
   endtask
 
