@@ -48,12 +48,20 @@ The start of T_u - 11 words follows D7, where the receiver and the ingress FIFO 
 
 ## Header length cache and table writes
 
-The bench keeps its own copy of the cache at the dispatcher's register timing. A frame's entry is read in the cycle of its dispatch, one cycle before its descriptor shows, and a hit lowers the charge to ceil(H_c / 8) + 1 only where the cached words are below those of the limit, the cache was on in that cycle and the two after, and the frame is still open two cycles after its dispatch. A walk reported without a drop fills its entry a cycle later if the cache is on in both cycles and the frame was dispatched with the cache on, with lane 0 first when both lanes report together. A lookup of the row being filled misses. A finished write stops every walk still to report from filling. The cache is swept for 1,024 cycles after a core reset and after every write and comes on only with no write asked for or in flight, and it stops its lookups from the cycle after a request.
+The bench keeps its own copy of the cache at the dispatcher's register timing. A frame's entry is read in the cycle of its dispatch (d), one cycle before its descriptor shows, and a hit lowers the charge to ceil(H_c / 8) + 1 in cycle d + 3. The bench takes a hit only where all of the following hold:
+
+- the cached words are below those of the limit priced at d, which is the written limit from 5 cycles after it shows on the port,
+- the cache is on from d to d + 3 and no entry of the same row is filled in d,
+- no other frame is dispatched in d + 1 or d + 2,
+- no walk is reported in d + 2 or d + 3 in a lane whose queue holds exactly one frame, and no such report with a drop in the frame's own lane in d + 1,
+- the frame's EOF entry is not taken by d + 2. The bench records when the frame's second and third entries leave the ingress FIFO, and each is taken in the cycle after it arrives in the dispatcher's slots or after the entry before it, whichever is later.
+
+The bench counts each lane's queue as the dispatcher does, from the descriptors shown and the walks reported, and clears it at every flush and reset. A walk reported without a drop fills its entry a cycle later if the cache is on in both cycles, the frame was dispatched with the cache on and was not charged from it, with lane 0 first when both lanes report together. A lookup of the row of eight entries being filled misses. A finished write stops every walk still to report from filling. The cache is swept for 512 cycles after a core reset and after every write and comes on only with no write asked for or in flight, and it stops its lookups from the cycle after a request. Where a frame's head is cached and its dispatch falls between two limit writes 6 or fewer cycles apart, the bench cannot tell its charge and fails.
 
 | Check | Rule |
 |---|---|
 | charge | Where a dispatch is the only change in its cycle, the horizon seven samples after the descriptor shows is max(h - fall, 3 x (T_u - 11)) + 3 x the modelled charge, h being the horizon of the sample before. Dispatches within 8 cycles of a limit write or 4 of a flush or reset are left out. |
-| take | No write is taken in a cycle while a frame charged from the cache two or more cycles earlier has not reported its walk by the cycle before. |
+| take | No write is taken in a cycle while a frame whose charge the cache lowered in an earlier cycle has not reported its walk by the cycle before. |
 | walk | No frame walks a header whose ceil(H / 8) + 1 exceeds the charge modelled for it, while H is within the limit of its dispatch. |
 | wait | A write is taken within h / 5 + 12 cycles of egress moving, h being the largest horizon in the 12 cycles after the request. Every frame charged from the cache is dispatched before the lookups stop and is in the horizon by then, and its walk is reported before egress can send it. |
 | reset | A write cut by a core reset is taken in the first cycle after the reset. |
@@ -92,6 +100,65 @@ Each fault was planted in a scratch copy of the dispatcher at 620df21 and run on
 | C5 cache on while `write_busy` | 1 | 1 | charge (`reached the horizon at 15 thirds, 24 modelled`), only in the 64-byte write scenario through its long writes |
 
 C2, C3 and C5 leave the RTL's cache holding a length that the model does not, and C4 charges frames from it while the model has stopped looking, so only the charge check sees them. That check needs a dispatch with no other change in its cycle, and it saw 1,136 to 2,674 of the 4,000 dispatches of the 64-byte write scenario. C5 fails only while a long write is still in flight when the sweep before it ends, which the slow writes of the 64-byte scenario arrange.
+
+### Runs at 20ee656
+
+Since 620df21 the dispatcher reads the cache through a registered block RAM output and lowers the charge three cycles after dispatch instead of two, in the stage that forms `change_fourth` and `charge_fourth`. It decides the fall from registers, so it skips a hit after another dispatch within two cycles, after a report of a lone queued frame (`lone_report`) in the fall's cycle or the one before, and for a frame whose EOF was taken (`eof_seen`). The sweep takes 512 cycles over rows of eight entries, and a frame charged from the cache fills nothing. The bench of 16edca1 still modelled the old cache, so overlay seed 1 failed 9 of 20 scenarios on the charge check, for example
+
+```
+  ERROR at core cycle 5515: frame 46 on head 261 reached the horizon at 102 thirds, 171 modelled (not cached, limit 444)
+```
+
+where the RTL had ended its 512-cycle sweep and the model was still in its 1,024-cycle one. Label seed 1 also failed 9. The bench now models the cache as described above, and every run passes.
+
+| Run | Before (16edca1 bench) | After | Writes (64-byte scenario) | Longest wait | Charged from the cache | Charges at the horizon | Walks checked |
+|---|---|---|---|---|---|---|---|
+| label, seed 1 | 11 of 20 | 20 of 20 | 24 | 38 cycles | 1,600 | 1,148 | 3,679 |
+| label, seed 2 | not run | 20 of 20 | 26 | 45 cycles | 1,741 | 1,425 | 3,900 |
+| label, seed 3 | not run | 20 of 20 | 21 | 40 cycles | 1,916 | 1,704 | 3,647 |
+| overlay, seed 1 | 11 of 20 | 20 of 20 | 34 | 61 cycles | 1,883 | 2,571 | 3,666 |
+| overlay, seed 2 | not run | 20 of 20 | 41 | 97 cycles | 1,743 | 2,622 | 3,652 |
+| overlay, seed 3 | not run | 20 of 20 | 33 | 116 cycles | 2,079 | 2,664 | 3,629 |
+
+As before, the figures after the results are those of the 64-byte write scenario. Each run also made 8 or 9 (label) and 26 to 28 (overlay) writes over many heads, took all 3 writes of the reset scenario in the first cycle after their reset, and left 23 or 24 walks to be reported after a write and its sweep. Over the whole run the charge check saw 3,702 to 4,281 (label) and 8,015 to 8,435 (overlay) dispatches, 44 to 64 percent of them charged from the cache, and the take check saw 59 to 96 writes. Overlay seed 3 had 3 writes wait more than 90 cycles (1 µs) with egress moving, overlay seed 2 one.
+
+Label seed 2 now passes the reset scenario. The merger opens a frame only once the transmitter takes its SOF (3a549fb), so the crossing hold after the reset no longer turns an offered SOF into an ABORT outside a frame.
+
+Label seed 3 came to exactly 0 thirds above the bound in the egress pause scenario (core cycle 219,965). It passes, but the margin there is gone, and the previous closest was 9 thirds.
+
+### Planted faults at 20ee656
+
+The five cache faults were planted again in scratch copies of the dispatcher at 20ee656 and run on seed 1 in both variants. None is committed. C4 turns on the lookup, the hit and the fall in `CACHE_DRAIN`. The table gives the scenarios failed of 20.
+
+| Fault | Label | Overlay | Caught by |
+|---|---|---|---|
+| C1 `table_open` ignores `cached_count` | 3 | 3 | take (`table write taken in cycle 308479 while frame 9315, charged from the cache, had not reported its walk`), walk (`walked 47 bytes (charge 7 words) above its charge of 4 words from the cache`), and the reset scenario, one of whose writes was not taken in the first cycle after its reset |
+| C2 `record_fill` not cleared at `table_written` | 1 | 1 | charge (`reached the horizon at 15 thirds, 24 modelled`), and bound in the overlay variant, only in the scenario of walks reported after a sweep |
+| C3 sweep skipped, cache on right after a write | 4 | 4 | charge (`reached the horizon at 21 thirds, 24 modelled`) |
+| C4 lookups kept on while a write waits | 3 | 3 | charge (`reached the horizon at 27 thirds, 90 modelled`) |
+| C5 cache on while `write_busy` | 1 | 1 | charge (`reached the horizon at 12 thirds, 24 modelled`), only in the 64-byte write scenario |
+
+### Terms of the bench's cache model
+
+Each term of the model was taken out of a scratch copy of the bench in turn, and the copy was run on overlay seed 1 against the RTL of 20ee656. None is committed.
+
+| Change to the model | Scenarios failed of 20 | First error |
+|---|---|---|
+| sweep of 1,024 cycles | 5 | `frame 46 on head 261 reached the horizon at 102 thirds, 171 modelled (not cached, limit 444)` |
+| rows of four entries | 1 | `frame 7066 on head 2050 reached the horizon at 90 thirds, 21 modelled (cached 6 words, limit 228)` |
+| lone queued frame's report ignored | 6 | `frame 307 on head 438 reached the horizon at 171 thirds, 168 modelled (cached 55 words, limit 444)` |
+| EOF taken early ignored | 1 | `frame 154 on head 384 reached the horizon at 171 thirds, 147 modelled (cached 48 words, limit 444)` |
+| frames charged from the cache fill it | 6 | `frame 623 on head 18 reached the horizon at 12 thirds, 171 modelled (not cached, limit 444)` |
+| dispatch in d + 2 ignored | 0 | |
+| cache on at d + 3 not needed | 0 | |
+| written limit priced a cycle earlier or later | 0 each | |
+| drop reported in d + 1 ignored | 0 | |
+
+A dispatch in d + 1 or d + 2 needs the frame dispatched in d to have ended, which needs its EOF entry taken by d + 1, so the EOF term already covers it. The other three terms that no run shows depend on a table request arriving in d + 2, on a limit write within 6 cycles of a dispatch whose head is cached with words between the two charges, and on a walk reported a cycle after its dispatch. The scenarios do not arrange the first two, and the third does not occur (below).
+
+With the limit before a write treated as unknown in a scratch copy, the bench's own failure for a charge it cannot tell was seen in 2 scenarios (`frame 2381 dispatched between two limit writes 6 or fewer cycles apart with its head cached, which the model cannot price`). The committed bench never reached it on seeds 1 to 3.
+
+CI's `make unit` passed every unit at the bench's commit, the lane bench with 20 of 20 (overlay, seed 1).
 
 ## Results at 5e427ee
 
@@ -207,7 +274,9 @@ The overlay dispatcher and merger together take 2,936 LUT4s and 237 carry cells 
 - The bench's table maps a head straight to its header, so every write changes one chain. A write to an entry that several chains pass through, and a walk that reads entries on both sides of a change, are not modelled.
 - The wait of a write is checked against the horizon only with egress taking a word in every word time. The specification's figure of under a microsecond is not checked, because it is exceeded (above).
 - The dispatcher's `table_open` is high while the dispatcher itself is in reset. The sequencer takes nothing in reset, so the bench never takes a write then, and this is not checked.
-- The RTL fills the cache only from frames dispatched while it was on, and loses a lane 1 fill that meets a lane 0 report. The specification says every walk without a drop fills its entry. Both only cost hits and the bench models them as the RTL does.
+- The RTL fills the cache only from frames dispatched while it was on, and loses a lane 1 fill that meets a lane 0 report. The specification says that the walk of every frame not charged from the cache fills its entry unless it ends in a drop. Both only cost hits and the bench models them as the RTL does.
+- The RTL skips a hit after a dispatch in either of the next two cycles, a report of a lone queued frame and a frame whose EOF was taken early, so a frame can be charged at H_lim although its head is cached. The specification's D9 lowers the charge wherever the cache holds the head, and two cycles after dispatch where the RTL takes three. The bench follows the RTL, so it does not show how often a hit is skipped.
+- The RTL does not skip a hit for a frame whose own walk is reported, without a drop, in the cycle after its dispatch. Such a frame would count as charged from the cache after its report and would hold every table write until a flush or reset. No walk in the bench or in the design reports that soon (the stand-in takes at least 8 cycles), so this is not exercised, nor is the bench's term for a drop reported then.
 - Ingress flow control is honoured only by pausing the source a few cycles after it rises, and only in some scenarios. The assert and release points are not checked against the specification's derivation.
 
 ## At the merged RTL
