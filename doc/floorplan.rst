@@ -79,8 +79,8 @@ Block RAMs
 ----------
 
 The device has four block RAM rows of 52 sites, at y 22, 46, 70 and 82.
-Both variants use 116 blocks at commit 18c1eb7 (96 PDPW16KD in the table
-and 20 DP16KD), every one fixed to a site by the floorplan.
+Both variants use 118 blocks at commit 6dbf219 (96 PDPW16KD in the table
+and 22 DP16KD), every one fixed to a site by the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -104,13 +104,13 @@ and 20 DP16KD), every one fixed to a site by the floorplan.
    * - Ingress FIFO
      - 3
      - 82
-     - 4 to 20
-     - x 4 to 8
+     - 14 to 20
+     - x 15 to 19
    * - Dispatcher, header length cache
      - 2
      - 82
-     - 10 to 38
-     - x 10 to 13
+     - 24 to 38
+     - x 24 and 26
    * - Lane 0 output FIFO
      - 4
      - 22
@@ -140,7 +140,8 @@ and 20 DP16KD), every one fixed to a site by the floorplan.
 Each owner takes the free sites of its span in name order, so the sites
 are the same in both variants. The outer-row sites above were read from
 the placement dumps of both variants' runs with the floorplan of commit
-942bb47 (seed 1). The table's word order is that of commit 18c1eb7,
+942bb47 (seed 1), and those of the ingress FIFO and the length cache
+from the runs of commit 6dbf219 (``make pnr``, seed 1). The table's word order is that of commit 18c1eb7,
 whose floorplan no full run has used yet, so its sites were worked out
 from the rule and the device's site list, which nextpnr gives through its
 Python API.

@@ -1335,8 +1335,8 @@ module dispatcher
   // Cache the header length of each chain head
 
   // A frame is charged ceil(H_lim / 8) + 1 at dispatch. Its head's cached
-  // length, read at dispatch, lowers that charge two cycles later. Every
-  // reported walk fills its head's entry. Before a table write the lookups
+  // length, read at dispatch, lowers that charge three cycles later. A walk
+  // not charged from the cache fills its head's entry. Before a write the lookups
   // stop and the write waits until each frame charged from the cache has
   // reported its walk. After the write every entry is cleared, and no walk
   // in flight at the write fills its entry.

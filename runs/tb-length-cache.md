@@ -9,9 +9,13 @@ testbench of ea0c9fa, Verilator 5.046, `MAX_DEPTH` 6 unless stated.
 ## Checks and scenarios
 
 Every scenario follows the charge of each dispatched frame per lane. The
-charge is taken at dispatch from the dispatcher's `charge` and replaced two
-cycles later by `start_charge_second`, which carries the cached charge when
-`cache_apply` is asserted. Each walk report (`walk_valid`, `walk_length`)
+charge is taken at dispatch from the dispatcher's `charge`, and three
+cycles later it becomes `cache_charge` when `cache_apply` is asserted and
+`charge_third` otherwise. At 620df21, where the runs below were made, the
+cache's fall came two cycles after dispatch and the check read
+`start_charge_second`; the check was moved to the present timing at
+commit c3431f9's successor, and the release run gives its figures at the
+final RTL. Each walk report (`walk_valid`, `walk_length`)
 is then judged against its frame. A walk within the limit that the frame
 was priced at fails the run if `ceil(H / 8) + 1` exceeds the frame's
 charge. Walks over that limit are counted apart, and a charge that cannot
