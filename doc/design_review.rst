@@ -698,7 +698,7 @@ Scenarios written from the failing cases found rows 7.1 to 7.4, and
 each failed on the RTL before its fix. The admission that mends them
 was then reviewed by working cases through the specification alone
 (rows 7.5 to 7.9), and rows 7.10 to 7.12 came from the runs of the new
-RTL.
+RTL. Rows 7.13 to 7.15 came from the header length cache and its tests.
 
 .. list-table::
    :header-rows: 1
@@ -745,12 +745,18 @@ RTL.
      - medium
      - The admission horizon (specification, D8 to D10) bounds the busy
        time of egress from the frames' own starts, so words owed by
-       frames that arrived long ago no longer count T_u again. It raises
-       the figure to 91.02 % (10.50 Mpps). The rest is lost because each
-       frame stays charged at the limit until the header assembler
-       reports its walk length, about 15 core cycles after dispatch.
-     - ``rate_table_mixed``
-     - open (README, known issue 2)
+       frames that arrived long ago no longer count T_u again, which
+       gave 90.42 %. The rest was lost because each frame stayed charged
+       at the limit until the header assembler reported its walk length,
+       about 15 core cycles after dispatch. A header length cache per
+       chain head now charges the frame at its own header from three
+       core cycles after dispatch, before the charge reaches the horizon
+       (D9). At H_lim = H_max the credits outstanding, priced at the
+       limit, still fall short of the credit loop (D11).
+     - ``rate_table_mixed``, ``rate_table_many``, ``rate_table_max``
+     - improved, not met: at 0feab46 ``rate_table_mixed`` 99.80 % and
+       ``rate_table_many`` 99.71 %, ``rate_table_max`` 71.08 % (README,
+       known issue 2)
    * - 7.4
      - A core reset that began as a lane wrote a counter update raised
        ``COUNTER_LOST`` by 257 where one update was lost, because the
@@ -845,4 +851,39 @@ RTL.
      - ``make ooc`` (dispatcher alone, 121.91 and 125.49 MHz on seeds 1
        and 2)
      - met
+   * - 7.13
+     - A table write under traffic can lengthen the chain of a frame
+       already charged from the length cache before its walk reads it,
+       and a walk that straddles the write can fill the cache with a
+       header of neither table.
+     - high
+     - Lookups stop when a write is asked for, the write waits until
+       every frame charged from the cache has reported its walk, done
+       takes the fill right from every walk in flight, and the cache is
+       swept before it comes on again. Modelled in Murphi before the
+       RTL (Protocol models, Header length cache).
+     - ``make model`` (length_cache), ``table_write_traffic``, lane unit
+       bench
+     - passes in both variants on seeds 1 to 3 at 0feab46, model
+       and lane unit bench pass
+   * - 7.14
+     - A table write waits for the walks of the frames charged from the
+       cache. While the MAC ASIC holds ``eg_fc`` with the lanes full,
+       ``TABLE_COMMIT`` reads busy until egress moves again, and every
+       write starts a sweep of 5.7 µs in which frames are charged at the
+       limit, so a host that writes the table often keeps the rate of
+       small headers near that of the limit.
+     - low
+     - None. The specification (D9) states both.
+     - ``table_write_traffic`` (longest wait reported)
+     - open (README, known issue 2)
+   * - 7.15
+     - The merger counted a frame as open from its start. A start
+       offered while egress was stopped that met a crossing hold before
+       its SOF left was closed with ABORT outside any frame.
+     - medium
+     - The frame is open once the transmitter takes its SOF.
+     - lane unit bench, reset scenario, label seed 2
+     - the lane unit bench passes 20 of 20 on seeds 1 to 3 in both
+       variants at 20ee656
 

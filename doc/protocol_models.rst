@@ -943,3 +943,18 @@ admission 1         6,516        7,012          0 s    words ahead over the boun
 admission 2         6,952        7,231          0 s    words ahead over the bound
 admission 3         340          340            0 s    count below words counted
 ==================  ===========  =============  =====  ==========================
+
+The header length cache model was added later and run in the release run
+at commit 0feab46 (``make release``, model stage, the design run on
+every core):
+
+==================  ===========  =============  =====  ==========================
+Run                 States       Rules fired    Time   Result
+==================  ===========  =============  =====  ==========================
+length_cache 0      7,882,704    45,820,120     10 s   no error, covers hit
+length_cache 1      138,682      608,493        0 s    frame walks over its charge
+length_cache 2      173,913      739,699        0 s    entry differs from table
+length_cache 3      89,361       362,123        0 s    entry differs from table
+length_cache 4      140,408      610,901        0 s    frame walks over its charge
+length_cache 5      24,235       95,983         0 s    entry differs from table
+==================  ===========  =============  =====  ==========================

@@ -25,7 +25,7 @@ The documents in `doc/` are the user guide:
 | Clock and reset plan (`doc/clocks.rst`) | clocks, PLL settings, resets and their release order, crossings |
 | Floorplan (`doc/floorplan.rst`) | shell regions, block RAM sites, how the shell is held in both variants |
 | Design review (`doc/design_review.rst`) | every finding with its fix and the test or run that covers it |
-| Protocol models (`doc/protocol_models.rst`) | Murphi models of dispatch and merge and of the counter pipeline |
+| Protocol models (`doc/protocol_models.rst`) | Murphi models of dispatch and merge, the counter pipeline, the credit ledger and the header length cache |
 
 ## Layout
 
@@ -62,7 +62,7 @@ four stages at a time (about 8 minutes on 15 cores). Outside CI:
 | `make pnr` | place and route both variants on seeds 1 to 4, shell in its regions, packing a bitstream from each run that meets timing, then check that both variants hold the same shell in the same regions |
 | `make crossings` | check every clock domain crossing of each routed run in `build/pnr` against the specification's crossings table |
 | `make budgets` | check the routed figures of every external interface against the engine interface document's timing budgets |
-| `make rates` | long top-level rate runs of both variants (64-byte bursts at the largest header, S = 1,600 and 9,216, a mix, a slow sender, and with `HEADER_LIMIT` set to the loaded table's largest header: the smallest header at S = 64, a mix of headers and, in the overlay variant, one 74-byte layer at S = 64 and six 38-byte layers at S = 500; and with a one-layer chain linked beside a larger one: 64-byte packets on the one-layer chain in both variants and, in the overlay variant, the same beside the largest chain at the reset limit and a mix of the two chains) |
+| `make rates` | long top-level rate runs of both variants (64-byte bursts at the largest header, S = 1,600 and 9,216, a mix, a slow sender, and with `HEADER_LIMIT` set to the loaded table's largest header: the smallest header at S = 64, a mix of headers and, in the overlay variant, one 74-byte layer at S = 64 and six 38-byte layers at S = 500; and with a one-layer chain linked beside a larger one: 64-byte packets on the one-layer chain in both variants, the same spread over 300 one-layer heads in both variants and, in the overlay variant, the same beside the largest chain at the reset limit and a mix of the two chains) |
 | `make coverage` | line coverage of the RTL from every unit and top-level testbench, per file, against 90 percent |
 | `make smoke` | the synthesized netlist of each variant against the reference model in Verilator |
 | `make fourstate` | a four-state run of each variant in Icarus Verilog, failing on any unknown control output after reset |
@@ -77,37 +77,37 @@ be kept between runs.
 ## Status
 
 The figures below come from `make release` run from a clean clone at commit
-f4fb2c2 (`runs/release-1.0.md`, section Release run at f4fb2c2), after
-the admission horizon, the header limit that takes effect at once, the
-counter loss fix and the timing work on the shell units and the chain
-table. CI (`bash .ci/run` on a clean clone with an empty HOME) passed at
-f4fb2c2 in 488 s. The commits after f4fb2c2 change only documents and
-run records. Each run record in `runs/` names its own commit, seed and
+0feab46 (`runs/release-1.0.md`, section Release run at 0feab46), after
+the header length cache that charges each frame at its own chain's
+header, the merger's open-frame fix and the timing work round them.
+CI (`bash .ci/run` on a clean clone with an empty HOME) passed at
+CI_COMMIT in CI_SECONDS s. The commits after 0feab46 change only a
+comment in the dispatcher (same lines), documents and run records. Each run record in `runs/` names its own commit, seed and
 command.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Both variants from one source, `VARIANT` and `MAX_DEPTH` parameters | met, `MAX_DEPTH` 7 builds and runs | `make synth`, lint, `burst` and `stages` at depth 7 |
-| Egress frames equal to the reference model, byte for byte, both variants | met in all 225 scenario runs (75 on each of testbench seeds 1 to 3); 222 pass every check, the 2 `burst_stall` runs on seed 2 found no SOF to judge their FIFO check by and label `reset_core_updates` on seed 3 never met its timing | `make scenarios`, known issues 7 and 9 |
+| Egress frames equal to the reference model, byte for byte, both variants | met in all 231 scenario runs (77 on each of testbench seeds 1 to 3); 228 pass every check, the 2 `burst_stall` runs on seed 2 found no SOF to judge their FIFO check by and label `reset_core_updates` on seed 3 never met its timing | `make scenarios`, known issues 7 and 9 |
 | Reference model checked by an independent packet library | met, 3,120 frames dissected with scapy | `runs/model-independent.md` |
-| Latency under 2 µs at any load, less the time `eg_fc` is high | met in every release run (worst 1,708.5 ns); bound derived from the admission horizon, argued, not model-checked; frames started on invented credits and `eg_fc` hold trains lie outside it | specification D8 to D10, known issues 3 and 4 |
-| Full 7.2 Gb/s ingress up to egress capacity | met in 21 of 23 rate runs: 64-byte packets at the largest header 99.98 % of egress in both variants, every header-limit run 99.98 % of egress or 100 % of ingress (overlay H = 38 at S = 64: 11.54 Mpps), a mix of a 38-byte and a 228-byte chain 99.98 %, ingress 100 % at S = 1,600 and 9,216; missed with 64-byte packets on a 38-byte chain while a larger chain is linked: 90.42 % of egress at a limit of 228, 54.60 % at 444 | `make rates`, known issue 2 |
+| Latency under 2 µs at any load, less the time `eg_fc` is high | met in every release run (worst 1,708.2 ns); bound derived from the admission horizon, argued, not model-checked; frames started on invented credits and `eg_fc` hold trains lie outside it | specification D8 to D10, known issues 3 and 4 |
+| Full 7.2 Gb/s ingress up to egress capacity | met in 24 of 25 rate runs: 64-byte packets at the largest header 99.98 % of egress in both variants, every header-limit run 99.98 % of egress or 100 % of ingress (overlay H = 38 at S = 64: 11.54 Mpps), 64-byte packets on a 38-byte chain while a 228-byte chain is linked at a limit of 228 99.80 % (11.52 Mpps) and spread over 300 such heads 99.71 %, a mix of the two chains 99.98 %, ingress 100 % at S = 1,600 and 9,216; missed with the 444-byte chain linked at a limit of 444: 71.08 % of egress | `make rates`, `runs/length-cache.md`, known issue 2 |
 | Unloaded latency within the specification's T_u | met on seeds 1 to 3 in all four builds (at most 643.4, 674.3, 670.0 and 694.3 ns against 666.7, 713.3, 686.7 and 733.3 ns) | specification D7, `make scenarios` |
 | Resets meeting traffic: every lost frame and counter update counted once, none doubled or sent late, idle credits kept | met in both variants on seeds 1 to 3 (`reset_core_sweep`, `reset_core_third`, `reset_core_idle`, `reset_core_stalled`, `reset_egress_paused`, `reset_core_updates`, each failing on the RTL before its fix), except that `reset_core_updates` found no hit on label seed 3 | `runs/resets-traffic.md`, `runs/counter-lost.md` |
 | A header limit written under traffic or after a core reset takes effect, traffic keeps moving | met in both variants on seeds 1 to 3 (`header_limit_raise`: in effect before the host's read 1.54 µs after the write; `header_limit_reset_fc`: first frame 0.63 µs after the release under a 20-on, 20-off `eg_fc` pattern), each failing on the RTL before the fix | `runs/admission-horizon.md` |
 | Retrain within 100 µs without a reload | met | `clock_loss` and `retrain` on seeds 1 to 3 |
-| Protocol models of dispatch and merge, the counter pipeline and the credit ledger | met, `make model` passes 27 runs; the credit ledger and admission models describe the owed-word count that the horizon replaced | `runs/model-dispatch.md`, `runs/model-credit.md`, known issue 3 |
+| Protocol models of dispatch and merge, the counter pipeline, the credit ledger and the header length cache | met, `make model` passes 33 runs, the length cache modelled before its RTL; the credit ledger and admission models describe the owed-word count that the horizon replaced | `runs/model-dispatch.md`, `runs/model-credit.md`, known issue 3 |
 | Crossing library proved | met, every proof decided without a bound (41 runs), the eight planted crossing faults caught | `make formal`, `runs/formal-crossings.md`, `runs/async-resets.md` |
 | Every asynchronous set and reset driven by a register | met in both netlists, checked in CI | `make resets`, `runs/async-resets.md` |
-| Both variants placed and routed at full size with real I/O, shell in the same regions | met, all eight runs routed at f4fb2c2; the shell netlist is identical and every held shell cell lies in its region | `make pnr`, `runs/release-1.0.md` |
-| Every clock closed at full size, both variants, on the committed seed and one other | not met: the label variant meets every clock on seeds 1 and 3, the overlay variant on seed 1 only | `runs/release-1.0.md`, known issue 1 |
+| Both variants placed and routed at full size with real I/O, shell in the same regions | met, all eight runs routed at 0feab46; the shell netlist is identical and every held shell cell lies in its region | `make pnr`, `runs/release-1.0.md` |
+| Every clock closed at full size, both variants, on the committed seed and one other | not met: the label variant meets every clock on seed 3 only, the overlay variant on no seed (at f4fb2c2 label seeds 1 and 3 and overlay seed 1 met) | `runs/release-1.0.md`, known issue 1 |
 | Every crossing bounded in the routed delays | met in all eight runs | `make crossings` |
 | Timing budget of every external interface | met in all eight runs, with the assumed figures marked | `doc/interface.rst`, `make budgets` |
-| Each unit alone a third faster than its clock | met for the dispatcher (123.84 and 126.15 MHz on seeds 1 and 2 at 78a3b7f), the chain core, the merger, both assemblers, the shifter, both link units, the credit driver and the SRAM controller; missed by the egress read path (about 186 MHz against 200) | `runs/admission-horizon.md`, `runs/clock-closure.md`, known issue 5 |
-| Line coverage of the RTL at least 90 % | met, 98.1 % of 3,118 lines | `make coverage` |
+| Each unit alone a third faster than its clock | met for the dispatcher (120.80 and 124.19 MHz on seeds 1 and 2 at 20ee656), the chain core, the merger, both assemblers, the shifter, both link units, the credit driver and the SRAM controller; missed by the egress read path (about 186 MHz against 200) | `runs/length-cache.md`, `runs/clock-closure.md`, known issue 5 |
+| Line coverage of the RTL at least 90 % | met, 98.1 % of 3,217 lines | `make coverage` |
 | Smoke test of the synthesized netlist | met, 48 of 48 frames in both variants | `make smoke`, `runs/netlist-smoke.md` |
 | Four-state run, no unknown control output after reset | met, 7 of 7 in both variants | `make fourstate` |
-| Bitstreams packed from routed runs that meet timing | label seeds 1 and 3, overlay seed 1; both variants pack in CI | `make pnr` |
+| Bitstreams packed from routed runs that meet timing | label seed 3; both variants pack in CI | `make pnr` |
 | Hand-off documents | written: pin and bank plan, clock and reset plan, floorplan | `doc/` |
 | Planted faults caught | 4 of 4 live faults in CI, 3 more listed as equivalent with their reasons | `tests/cases/mutants.csv`, `make mutants` |
 
@@ -116,34 +116,43 @@ command.
 Each item gives its best figure and its cause. Items 1, 2 and 5 are
 targets that are not met.
 
-1. **The overlay variant meets every clock on the committed seed only.**
-   At f4fb2c2 (`make release`, seeds 1 to 4) the label variant meets
-   every clock on seeds 1 and 3 and the overlay variant on seed 1, with
-   no hold violation in any run. The overlay variant misses on seeds 2
-   to 4, the core clock at 76.93 to 85.88 MHz, in the chain table's
-   syndrome registers and write strobes (-1.89 to -0.53 ns), the chain
-   core and the overlay assembler, where the bank selects take 5 to 7 ns
-   of route through the congestion beside the table's block RAM rows
-   (`runs/clock-closure.md`), and also ingress on seed 2 (148.88 MHz)
-   and SRAM on seed 3 (132.45 MHz). The label misses on seeds 2 and 4 are in
-   the dispatcher's queue flags (-0.58 and -0.44 ns), the transmitter's
-   CRC fold and the reset of the new entry-count crossing's source side.
-   The figures sit within a few tenths of a nanosecond of their targets,
-   and the runs before f4fb2c2 varied by as much from one small change
-   to the next.
-2. **Small headers run below the limiting link while a much larger
-   chain is linked.** With a 38-byte and a 228-byte chain linked,
-   `HEADER_LIMIT` at 228 and 64-byte frames on the 38-byte chain
-   (`rate_table_mixed`, sender reacting in 14 words), egress is busy
-   90.42 % of word times (10.43 Mpps against 11.54); with the 444-byte
-   chain linked and the limit at 444 (`rate_table_max`), 54.60 %
-   (6.30 Mpps). Each frame stays charged at the limit from its dispatch
-   until the header assembler reports its walk length, about 15 core
-   cycles later, and each credit is priced at the limit, so fewer credits
-   fit the latency budget than the credit loop needs (specification,
-   D11). A random mix of both chains at S = 64 to 200 runs at 99.98 %,
-   and every other rate run meets its target, among them 64-byte packets
-   at the largest header in both variants.
+1. **Neither variant meets every clock on the committed seed and one
+   other.** At 0feab46 (`make release`, seeds 1 to 4) the label variant
+   meets every clock on seed 3 only and the overlay variant on no seed,
+   with no hold violation in any run. Core misses by 0.22 to 1.52 ns in
+   the label variant and 1.09 to 2.72 ns in the overlay variant; five of
+   the seven are the chain table's bank selects into its syndrome
+   registers and write strobes beside the middle block RAM rows, where a
+   select copy took 6.25 ns of route over three tiles (label seed 1), the
+   congestion that kept the overlay variant from closing before
+   (`runs/clock-closure.md`). Label seed 2 misses in the dispatcher's
+   repack (-0.57 ns), label seed 1 egress in the transmitter's CRC fold
+   (-0.13 ns) and overlay seed 4 egress in the transmitter (-0.67 ns).
+   At f4fb2c2 the label variant met on seeds 1 and 3 and the overlay
+   variant on seed 1; the length cache's logic and block RAMs, placed
+   over five rounds (`runs/length-cache.md`), moved the layout, and the
+   figures move by about a nanosecond from one small change to the next.
+2. **Small headers under a larger linked chain at a limit far above
+   them.** Each frame is charged at its chain head's cached header from
+   three core cycles after dispatch (specification, D9), so with a
+   38-byte and a 228-byte chain linked and `HEADER_LIMIT` at 228,
+   64-byte frames on the 38-byte chain keep egress busy 99.80 % of word
+   times (`rate_table_mixed`), and 99.71 % spread over 300 heads
+   (`rate_table_many`). With the 444-byte chain linked and the limit at
+   444 (`rate_table_max`) the figure is 71.08 % (8.20 Mpps): the credits
+   outstanding are priced at the limit, because the sender may spend each
+   of them on any chain, and only three fit the latency budget where the
+   credit loop needs five (D11). After a core reset and after every table
+   write the cache is swept for 5.7 µs, in which frames are charged at
+   the limit, so a host that writes the table often keeps the rate of
+   small headers near the figure without the cache. A table write waits
+   until every frame charged from the cache has reported its walk (at
+   most 28 core cycles in `table_write_traffic`, up to 116 cycles in the
+   lane unit bench, about the horizon's 2 µs bound in principle), and
+   while the MAC ASIC holds `eg_fc` with the lanes full it waits until
+   egress moves again. A frame whose EOF is taken within three cycles of
+   its dispatch, or that meets a walk report of a lone queued frame
+   then, keeps the limit's charge.
 3. **The 2 µs bound rests on an argued step.** The admission horizon
    (specification, D8 to D10) is argued, not model-checked. The Murphi
    models check the owed-word count that the horizon replaced. The bound
@@ -151,7 +160,7 @@ targets that are not met.
    that the sender holds no credit that the engine does not count:
    `credit_invented` showed a frame at 2,044.9 ns just before the frame
    dropped as uncharged at 39d9b49, and passes on seeds 1 to 3 at
-   f4fb2c2 (design review row 7.9).
+   f4fb2c2 and 0feab46 (design review row 7.9).
 4. **Latency cases outside the bound.** A train of `eg_fc` holds of 28
    words with 3-word gaps never becomes a withdraw, so a sender holding
    credits keeps sending a long frame while egress drains 3 words in 31,
@@ -211,9 +220,21 @@ targets that are not met.
    fall 4 to 17 ns after a reference clock edge and a `CONTROL` reset
    always starts on one, so its coverage check fails. In one label
    `reset_core_sweep` trial an egress SOF left 51 ns after a core reset
-   began, which no check judges. The lane unit bench checks only a lower
-   bound of the horizon, and a start 3 words low is caught on one seed of
-   the planted runs. The dispatcher sends payload beats on a registered
-   room flag without the payload FIFO's ready, and the reference model's
-   register map has no `HEADER_LIMIT`. The floorplan leaves 195 shell
-   cells free because synthesis names them after other units' nets.
+   began, which no check judges. The lane unit bench checks the horizon
+   exactly only at a dispatch that is the only change in its cycle and
+   otherwise a lower bound, a start 3 words low is caught on one seed of
+   the planted runs, four terms of its cache model are never exercised,
+   and two planted cache faults are caught by one scenario each
+   (`runs/lane-unit.md`). `table_write_traffic` catches a write that
+   does not wait for the cached frames only because its commits are
+   released just after a SOF on the deepest chain, and nothing checks
+   that this aim still holds. The cache's fall is not skipped for a walk
+   reported the cycle after its own dispatch, which would leave that
+   frame counted as walking and hold every table write until a flush;
+   no walk is shorter than 8 core cycles, so this is argued, not tested.
+   The dispatcher's `table_open` reads high during its own reset, and
+   only the write sequencer's ready, low in reset, keeps a write out.
+   The dispatcher sends payload beats on a registered room flag without
+   the payload FIFO's ready, and the reference model's register map has
+   no `HEADER_LIMIT`. The floorplan leaves 307 shell cells free because
+   synthesis names them after other units' nets.

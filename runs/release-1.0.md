@@ -365,3 +365,73 @@ cycle of an update write (0 of 70 trials), so its coverage check failed;
 its count checks passed. The placement pictures `runs/placement-label.png`
 (label seed 1) and `runs/placement-overlay.png` (overlay seed 1) are of
 this run.
+
+## Release run at 0feab46
+
+After the header length cache (`runs/length-cache.md`), the merger's
+open-frame fix, the registered steps of the ingress frame-start and
+entry counts and the block RAM rules for the cache and the ingress FIFO,
+`make release` was run from a clean clone (`PNR_TIMEOUT=3600`). The
+commits after 0feab46 change only a comment in the dispatcher (same
+lines), documents and run records.
+
+| Stage | Result | Seconds |
+|---|---|---|
+| synth | pass, shell netlists identical (18,377 cells) | 90 |
+| pnr | fail: label meets every clock on seed 3 only, overlay on no seed | 579 |
+| crossings | pass, 8 of 8 runs, 0 problems | 75 |
+| budgets | pass, 0 of 8 runs failed | 28 |
+| rates | fail, overlay `rate_table_max` 71.08 % of egress against 99 %; 24 other runs pass | 309 |
+| coverage | pass, 98.1 % of 3,217 lines | 632 |
+| smoke | pass, 48 of 48 frames in both variants | 612 |
+| fourstate | pass, 7 of 7 in both variants | 121 |
+| model | pass, 33 of 33 | 301 |
+| formal | pass, 41 runs, 0 problems | 892 |
+| scenarios | fail, 228 of 231 runs pass: `burst_stall` of both variants on seed 2, label `reset_core_updates` on seed 3 | 506 |
+
+Routed figures, in MHz:
+
+| Run | Core (90) | Egress (150) | Ingress (150) | SRAM (133.33) |
+|---|---|---|---|---|
+| label seed 1 | 79.20 | 147.19 | **158.81** | **155.59** |
+| label seed 2 | 85.66 | **158.15** | **152.14** | **143.80** |
+| label seed 3 | **90.58** | **157.75** | **159.11** | **146.54** |
+| label seed 4 | 88.25 | **155.40** | **154.32** | **134.14** |
+| overlay seed 1 | 82.00 | **159.72** | **151.93** | **155.28** |
+| overlay seed 2 | 81.34 | **164.50** | **172.68** | **160.95** |
+| overlay seed 3 | 81.02 | **160.31** | **160.95** | **149.48** |
+| overlay seed 4 | 72.32 | 136.28 | **161.03** | **161.00** |
+
+No run has a hold violation, and every held shell cell lies in its
+region (307 cells left free). A bitstream was packed from label seed 3.
+The worst paths of the clocks that miss:
+
+```
+label-seed1   core    -1.52 ns into u_core.u_chain.table_banks.word_check_TRELLIS_FF_Q_24.DI
+label-seed1   egress  -0.13 ns into u_shell.u_link_tx.fold_crc_TRELLIS_FF_Q_15.DI
+label-seed2   core    -0.57 ns into u_core.u_dispatcher.buffer_TRELLIS_FF_Q_79.DI
+label-seed4   core    -0.22 ns into u_core.u_chain.table_banks.bank[0].word[0].slice[0].block.CEA
+overlay-seed1 core    -1.09 ns into u_core.u_chain.table_banks.word_check_TRELLIS_FF_Q_8.DI
+overlay-seed2 core    -1.18 ns into u_core.u_chain.table_banks.word_check_TRELLIS_FF_Q_31.DI
+overlay-seed3 core    -1.24 ns into u_core.u_chain.table_banks.feed_enable_TRELLIS_FF_Q.M
+overlay-seed4 core    -2.72 ns into u_core.u_chain.word_data_TRELLIS_FF_Q_21.DI
+overlay-seed4 egress  -0.67 ns into u_shell.u_link_tx.term_crc_TRELLIS_FF_Q_28.DI
+```
+
+Five of the seven core misses are the chain table's bank selects into
+its syndrome registers and write strobes beside the middle block RAM
+rows, where a select copy took 6.25 ns of route over three tiles on
+label seed 1, the congestion of README known issue 1 that now reaches
+the label variant too. At f4fb2c2 the label variant met every clock on
+seeds 1 and 3 and the overlay variant on seed 1, so the timing sign-off
+went back in this change.
+
+Every frame of every scenario met 2 µs less `eg_fc` time (worst
+1,708.2 ns). Unloaded latency at depth 6 and 7 was at most 643.4, 674.3,
+670.0 and 694.3 ns against T_u of 666.7, 713.3, 686.7 and 733.3 ns, as
+before. `table_write_traffic` passed on seeds 1 to 3 in both variants,
+every commit done with at most 28 core cycles (0.31 µs) of hold, and
+1,877 to 2,329 of its 3,216 frames charged from the cache. The three
+failing scenario runs are those of f4fb2c2, for the same reasons. The
+placement picture `runs/placement-label.png` is of label seed 3 of this
+run, and `runs/placement-overlay.png` of overlay seed 1.
