@@ -81,7 +81,7 @@ The figures below come from `make release` run from a clean clone at commit
 the header length cache that charges each frame at its own chain's
 header, the merger's open-frame fix and the timing work round them.
 CI (`bash .ci/run` on a clean clone with an empty HOME) passed at
-CI_COMMIT in CI_SECONDS s. The commits after 0feab46 change only a
+a00c828 in 381 s. The commits after 0feab46 change only a
 comment in the dispatcher (same lines), documents and run records. Each run record in `runs/` names its own commit, seed and
 command.
 
