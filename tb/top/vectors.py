@@ -864,9 +864,10 @@ def rate_table_many(variant, max_depth, seed, heads_count=300, rounds=8):
         rng.shuffle(order)
         for index, head in enumerate(order):
             build.frame(head, 64, counter=build.sets[index % 4])
+    # Count the cache's block RAM rows that hold more than one head, eight entries a row
     rows = {}
     for head in heads:
-        rows[head >> 2] = rows.get(head >> 2, 0) + 1
+        rows[head >> 3] = rows.get(head >> 3, 0) + 1
     plan["header_limit"] = table_header_limit(build)
     plan["measure_from"] = heads_count
     plan["shared_rows"] = sum(1 for number in rows.values() if number > 1)
