@@ -673,21 +673,31 @@ module dispatcher
 
   // Grant and spend credits
 
-  // A credit is granted while the horizon, or T_u where that is longer,
-  // plus the charge of every credit outstanding stays within the latency
-  // budget. The credits are priced at the charge in effect, so a new header
-  // limit reprices them at once. A frame moves from the credits to the
-  // horizon at dispatch, and it is priced as a credit until its charge has
-  // reached the horizon. A grant reaches the room flag three cycles after
-  // it, and grants stay five cycles apart.
+  // A credit is granted while the horizon plus the charge of every credit
+  // outstanding and the payload waiting in the ingress FIFO stays within the
+  // latency budget, and while T_u plus the charges alone stays within the
+  // budget with the payload not yet counted, because the payload of frames
+  // that arrive after their credit pays for itself. The credits are priced
+  // at the charge in effect, so a new header limit reprices them at once. A
+  // frame moves from the credits to the horizon at dispatch, and it is
+  // priced as a credit until its charge has reached the horizon, from its
+  // fourth cycle at its cached header where the cache has it. A grant
+  // reaches the room flag three cycles after it, and grants stay five
+  // cycles apart.
   localparam int WAIT_CYCLES     = 5;
+  localparam int UNCOUNTED_WORDS = 22;
   localparam int BUDGET_THIRDS   = 3 * BUDGET_WORDS;
-  localparam int UNLOADED_THIRDS = 3 * UNLOADED_WORDS;
+  localparam int FREE_THIRDS     = 3 * (BUDGET_WORDS + UNCOUNTED_WORDS - UNLOADED_WORDS);
 
   logic [GRANT_BITS-1:0] grant_count;
   logic [3:0]            outstanding;
   logic [3:0]            outstanding_next;
   logic [3:0]            priced;
+  logic                  cached_fourth;
+  logic                  cached_fifth;
+  logic [7:0]            cut_fourth;
+  logic [7:0]            cut_fifth;
+  logic [10:0]           cached_thirds;
   logic                  grant_room;
   logic                  credits_fit;
   logic [2:0]            grant_wait;
@@ -700,7 +710,7 @@ module dispatcher
   logic                  writeoff_apply;
   logic [3:0]            writeoff_count;
   logic [3:0]            writeoff_free;
-  logic [10:0]           credit_thirds;
+  logic [11:0]           credit_thirds;
   logic                  start_second;
   logic                  start_third;
   logic                  start_fourth;
@@ -839,7 +849,6 @@ module dispatcher
     outstanding_next = free_all || credits_left < 0 ? 4'd0 : credits_left[3:0];
   end
 
-  assign priced     = outstanding + 4'(start_second) + 4'(start_third) + 4'(start_fourth) + 4'(start_fifth);
   assign grant_next = grant_clear ? '0 : grant_count + GRANT_BITS'(grant);
 
   // Hold the grant count while the clear is asserted, so that the count
@@ -852,8 +861,8 @@ module dispatcher
   always_ff @(posedge clk)
     limit_hold <= !rst && header_limit != limit_in_effect;
 
-  // Charge the entries waiting in the ingress FIFO, 12 bytes each, at five
-  // thirds of a word. An entry leaves the count only once its payload has
+  // Charge the entries waiting in the ingress FIFO, 12 bytes each, at nine
+  // halves of a third of a word, rounded up. An entry leaves the count only once its payload has
   // had the time to reach the horizon, the repacking and the horizon's
   // pipeline. The count of entries written takes no reset, so its first
   // sample after a crossing reset sets the count of entries read.
@@ -883,7 +892,8 @@ module dispatcher
       entries_read <= entries_read + 10'd1;
 
     waiting_thirds <= entries_stale ? 12'd0
-                      : entries_waiting > 10'd512 ? 12'd2560 : {entries_waiting, 2'b00} + 12'(entries_waiting);
+                      : entries_waiting > 10'd512 ? 12'd2304
+                      : 12'(({entries_waiting, 3'b000} + 13'(entries_waiting) + 13'd1) >> 1);
   end
 
   // Keep the room left for the horizon a cycle ahead, so that the room flag
@@ -895,9 +905,9 @@ module dispatcher
 
   always_ff @(posedge clk) begin
     grant_count   <= grant_next;
-    credit_thirds <= priced > 4'(CREDITS_MAX + 1) ? 11'h7ff : credit_table[priced];
+    credit_thirds <= priced > 4'(CREDITS_MAX + 1) ? 12'hfff : 12'(credit_table[priced]) + 12'(cached_thirds);
     grant_room    <= $signed({2'd0, horizon}) <= 20'(room_left);
-    credits_fit   <= room_left >= 14'(UNLOADED_THIRDS);
+    credits_fit   <= credit_thirds <= 12'(FREE_THIRDS);
     if (rst) begin
       spend_dispatch <= 1'b0;
       spend_drop     <= 1'b0;
@@ -922,7 +932,8 @@ module dispatcher
   // egress no later than T_u after its SOF reached the pins, which was at
   // least PIN_WORDS word times before its dispatch, and egress then sends
   // a word in every word time. A dispatch therefore raises the horizon to
-  // at least that start and adds the frame's charge. The horizon falls by
+  // at least that start, less the time since the dispatch that the raise
+  // has taken to get here, and adds the frame's charge. The horizon falls by
   // five thirds a core cycle, and stands still while eg_fc is asserted,
   // because that time is not counted in the latency.
   //
@@ -931,8 +942,20 @@ module dispatcher
   // what the frames behind it still owe, so the horizon may not fall below
   // the bound of those frames alone: their latest start plus their charges
   // since the corrected frame ended, taken from a running sum.
-  localparam int PIN_WORDS      = 11;
+  localparam int PIN_WORDS      = 14;
   localparam int START_THIRDS   = 3 * (UNLOADED_WORDS - PIN_WORDS);
+  localparam int ENTRY_THIRDS   = 20;
+
+  // Bound the walk's depth by its header in words, and take four core
+  // cycles off the start for each entry short of MAX_DEPTH. An overlay
+  // layer is 38 bytes at least, a label layer 4 bytes over 14 of Ethernet.
+  function automatic logic [7:0] depth_cut(input int words);
+    int depth;
+    depth = VARIANT == VARIANT_LABEL ? (8 * words - 14) / 4 : (8 * words) / 38;
+    if (depth < 1) depth = 1;
+    if (depth > MAX_DEPTH) depth = MAX_DEPTH;
+    return 8'(ENTRY_THIRDS * (MAX_DEPTH - depth));
+  endfunction
 
   // Frames dispatched to each lane whose walk length is not yet reported.
   // Only the frame being received can be open, so a lane's head is open
@@ -997,6 +1020,7 @@ module dispatcher
   logic [11:0]           head_kept;
   logic                  fill_kept;
   logic                  cache_apply;
+  logic                  cache_known;
   logic [7:0]            cache_charge;
   logic signed [7:0]     cache_lower_q;
   logic signed [7:0]     cache_fall;
@@ -1046,6 +1070,7 @@ module dispatcher
   logic [18:0]           floor_thirds;
   logic [18:0]           start_thirds;
   logic [8:0]            start_left;
+  logic [8:0]            start_left_next;
   logic                  paused;
   logic [2:0]            tick;
 
@@ -1120,6 +1145,27 @@ module dispatcher
     fill_kept        <= cache_state == CACHE_ON;
   end
 
+  // Count the latest start down by the time not excluded
+  always_comb
+    if (start_first)
+      start_left_next = 9'(START_THIRDS);
+    else if (!paused)
+      start_left_next = start_left > 9'd5 ? start_left - 9'd5 : 9'd0;
+    else
+      start_left_next = start_left;
+
+  logic [8:0] start_cut;
+
+  assign start_cut = start_left_next > 9'(cut_fifth) ? start_left_next - 9'(cut_fifth) : 9'd0;
+
+  // Price a frame charged from the cache at its cached header while it
+  // is still priced as a credit
+  assign priced        = outstanding + 4'(start_second) + 4'(start_third && !cache_apply)
+                         + 4'(start_fourth && !cached_fourth) + 4'(start_fifth && !cached_fifth);
+  assign cached_thirds = (cache_apply ? 11'({cache_charge, 1'b0}) + 11'(cache_charge) : 11'd0)
+                         + (cached_fourth ? 11'({charge_fourth, 1'b0}) + 11'(charge_fourth) : 11'd0)
+                         + (cached_fifth ? 11'(start_add_fifth) : 11'd0);
+
   // Take no time off while the MAC ASIC holds egress
   always_ff @(posedge clk) begin
     paused <= egress_paused;
@@ -1153,6 +1199,10 @@ module dispatcher
       behind_fifth     <= '0;
       start_add_fifth  <= '0;
       start_fifth      <= 1'b0;
+      cached_fourth    <= 1'b0;
+      cached_fifth     <= 1'b0;
+      cut_fourth       <= '0;
+      cut_fifth        <= '0;
       change_thirds    <= '0;
       floor_thirds     <= '0;
       start_thirds     <= '0;
@@ -1217,12 +1267,16 @@ module dispatcher
                           ? behind_fourth[1] : lower_fourth_any[0] ? behind_fourth[0] : 16'd0;
       start_add_fifth  <= start_fourth ? 9'({charge_fourth, 1'b0}) + 9'(charge_fourth) : 9'd0;
       start_fifth      <= start_fourth;
+      cached_fourth    <= cache_apply;
+      cached_fifth     <= cached_fourth;
+      cut_fourth       <= cache_apply ? depth_cut(int'(cache_words_q)) : 8'd0;
+      cut_fifth        <= cut_fourth;
 
       // Find the floors in thirds
       change_thirds <= change_fifth;
       floor_thirds  <= (lower_fifth_any ? 19'({behind_fifth, 1'b0}) + 19'(behind_fifth) + 19'(start_left) : 19'd0)
                        + 19'(start_add_fifth);
-      start_thirds  <= start_fifth ? 19'(START_THIRDS) + 19'(start_add_fifth) : 19'd0;
+      start_thirds  <= start_fifth ? 19'(start_cut) + 19'(start_add_fifth) : 19'd0;
 
       // Take the higher floor, and the level below which the horizon,
       // stepped, would fall under it
@@ -1236,10 +1290,7 @@ module dispatcher
       change_last <= change_thirds;
 
       // Restart the latest start at each dispatch
-      if (start_first)
-        start_left <= 9'(START_THIRDS);
-      else if (!paused)
-        start_left <= start_left > 9'd5 ? start_left - 9'd5 : 9'd0;
+      start_left <= start_left_next;
 
       // Step the horizon, or lift it to the floor. The compare and the
       // sum run side by side. The horizon cannot outgrow its 18 bits,
@@ -1314,6 +1365,8 @@ module dispatcher
         current_step_offset <= 16'sd15 - 16'({cache_charge, 3'b000});
         record_cached[current_lane][queue_tail[current_lane] - 1'b1] <= 1'b1;
       end
+      if (cache_known)
+        record_fill[current_lane][queue_tail[current_lane] - 1'b1] <= 1'b0;
 
       // Let no walk that a table write may have overtaken fill the cache
       if (table_written)
@@ -1336,7 +1389,7 @@ module dispatcher
 
   // A frame is charged ceil(H_lim / 8) + 1 at dispatch. Its head's cached
   // length, read at dispatch, lowers that charge three cycles later. A walk
-  // not charged from the cache fills its head's entry. Before a write the lookups
+  // whose lookup found no entry fills its head's entry. Before a write the lookups
   // stop and the write waits until each frame charged from the cache has
   // reported its walk. After the write every entry is cleared, and no walk
   // in flight at the write fills its entry.
@@ -1361,6 +1414,7 @@ module dispatcher
   logic         lookup_ok_second;
   logic [7:0]   cache_entry;
   logic         cache_hit_q;
+  logic         cache_valid_q;
 
   assign table_open = cache_state != CACHE_ON && cached_count == 5'd0;
 
@@ -1462,6 +1516,7 @@ module dispatcher
   // Take a hit only below the charge of the frame dispatched with it, and
   // keep the fall from that charge
   always_ff @(posedge clk) begin
+    cache_valid_q <= lookup_ok_second && cache_entry_q[7] && cache_state == CACHE_ON;
     cache_hit_q   <= lookup_ok_second && cache_entry_q[7] && cache_state == CACHE_ON
                      && cache_entry_q[6:0] < charge_bound;
     cache_lower_q <= $signed({1'b0, cache_entry_q[6:0]}) - $signed({1'b0, charge_bound});
@@ -1469,29 +1524,32 @@ module dispatcher
   end
 
   // Charge the frame dispatched three cycles before at its cached header,
-  // while it is still the open frame and nothing else changes its charge.
-  // The fall meets the start's charge on its way to the horizon, which
-  // never holds the frame at H_lim. The running sum takes the fall two
-  // cycles after the start's charge, which only raises a floor meanwhile.
-  // The terms come from registers, most of them a cycle ahead, so the fall
-  // stays off the walk report and end decisions: a frame with its EOF taken
-  // cannot end in this cycle without it, and a walk of one frame queued in
-  // either lane reported in this cycle skips the fall.
-  logic lone_report;
+  // while it is still the open frame. The fall meets the start's charge on
+  // its way to the horizon, which never holds the frame at H_lim. The
+  // running sum takes the fall two cycles after the start's charge, which
+  // only raises a floor meanwhile. The terms come from registers, most of
+  // them a cycle ahead, so the fall stays off the end decision: a frame with
+  // its EOF taken cannot end in this cycle without it. A frame of S_MIN or
+  // more takes its EOF from its sixth entry on, and no walk reports within
+  // three cycles of its dispatch, so neither its end nor its own walk meets
+  // the fall.
   logic cache_armed;
   logic signed [7:0] cache_fall_q;
 
-  assign lone_report = (walk_valid[0] && queue_one[0]) || (walk_valid[1] && queue_one[1]);
-
   always_ff @(posedge clk) begin
     cache_armed  <= start_second && !start_first && current_active && !current_dropped && !eof_seen
-                    && !lone_report && !flush_now;
+                    && !flush_now;
     cache_fall_q <= cache_fall;
   end
 
   assign cache_charge = {1'b0, cache_words_q} + 8'd1;
   assign cache_apply  = cache_armed && cache_hit_q && !start_first && cache_state == CACHE_ON
-                        && !eof_seen && !lone_report && !flush_now;
+                        && !eof_seen && !flush_now;
+
+  // Fill no entry from a frame whose head the lookup found valid. The entry
+  // already holds that walk's header, and a fill of the row would turn the
+  // lookups beside it into misses, which fill again.
+  assign cache_known = cache_armed && cache_valid_q && !start_first;
   assign cache_fall   = cache_apply ? cache_lower_q : 8'sd0;
   assign start_step   = start_second ? $signed({2'b00, charge_second}) : 9'(cache_fall_q);
 

@@ -484,6 +484,7 @@ module tb_top #(
   int    started_slot [3];
   int    frames_dispatched = 0, cache_charged = 0, cached_walking = 0;
   int    walks_checked = 0, walks_over_charge = 0, walks_over_limit = 0, charge_strays = 0;
+  int    walks_early = 0;
   string charge_first_miss = "";
 
   always @(posedge core_clock) begin
@@ -519,6 +520,9 @@ module tb_top #(
 
           slot   = charge_head[lane] % CHARGE_SLOTS;
           length = int'(dut.u_core.u_dispatcher.walk_length[lane]);
+          // Flag a walk reported by the third cycle after its dispatch, which the cache's fall must never meet
+          for (int age = 0; age < 3; age++)
+            if (started_lane[age] == lane && started_slot[age] == charge_head[lane]) walks_early++;
           charge_head[lane]++;
           if (charge_cached[lane][slot]) cached_walking--;
           if (dut.u_core.u_dispatcher.walk_dropped[lane]) continue;
@@ -561,11 +565,56 @@ module tb_top #(
     end
   end
 
+  // Time each dispatch from its frame's SOF at the pins. The horizon takes
+  // a frame's start to be at least PIN_WORDS word times before its
+  // dispatch. Frames are paired with their SOFs by head and length in order,
+  // skipping the frames that never reach dispatch.
+  localparam real PIN_WORDS = 14.0;
+
+  realtime pin_sof_time [$];
+  int      pin_sof_head [$];
+  int      pin_sof_length [$];
+  int      pin_timed = 0, pin_short = 0, pin_unpaired = 0;
+  real     pin_least = 1.0e9;
+
+  always @(sender.sof_sent) begin
+    pin_sof_time.push_back(sender.sof_time[sender.sof_index]);
+    pin_sof_head.push_back(frame_head[sender.sof_index]);
+    pin_sof_length.push_back(frame_length[sender.sof_index]);
+  end
+
+  always @(posedge core_clock)
+    if (!dut.u_core.u_dispatcher.rst && dut.u_core.u_dispatcher.dispatch) begin
+      while (pin_sof_head.size() > 0
+             && (pin_sof_head[0] != int'(dut.u_core.u_dispatcher.entry_desc.head)
+                 || pin_sof_length[0] != int'(dut.u_core.u_dispatcher.entry_desc.length))) begin
+        void'(pin_sof_time.pop_front());
+        void'(pin_sof_head.pop_front());
+        void'(pin_sof_length.pop_front());
+      end
+      if (pin_sof_head.size() == 0) begin
+        pin_unpaired++;
+      end else begin
+        real lag;
+
+        lag = ($realtime - pin_sof_time.pop_front()) / WORD_NS;
+        void'(pin_sof_head.pop_front());
+        void'(pin_sof_length.pop_front());
+        pin_timed++;
+        if (lag < pin_least) pin_least = lag;
+        if (lag < PIN_WORDS) pin_short++;
+      end
+    end
+
   task automatic check_charges();
-    check(walks_checked > 0 && walks_over_charge == 0 && charge_strays == 0,
-          "no frame walks a header above its charge within its limit",
-          $sformatf("%0d walks judged, %0d over their charge, %0d over their limit, %0d charges not tracked%s",
-                    walks_checked, walks_over_charge, walks_over_limit, charge_strays,
+    check(pin_short == 0 && (pin_timed > 0 || frames_dispatched == 0),
+          $sformatf("every frame is dispatched at least %0.0f word times after its SOF at the pins", PIN_WORDS),
+          $sformatf("%0d dispatches timed, %0d sooner, %0d not paired with a SOF, least %0.2f words",
+                    pin_timed, pin_short, pin_unpaired, pin_least));
+    check(walks_checked > 0 && walks_over_charge == 0 && charge_strays == 0 && walks_early == 0,
+          "no frame walks a header above its charge within its limit, and none reports before its charge is final",
+          $sformatf("%0d walks judged, %0d over their charge, %0d over their limit, %0d charges not tracked, %0d reported within three cycles of dispatch%s",
+                    walks_checked, walks_over_charge, walks_over_limit, charge_strays, walks_early,
                     charge_first_miss == "" ? "" : {", first: ", charge_first_miss}));
     note($sformatf("length cache: %0d of %0d dispatched frames charged from the cache",
                    cache_charged, frames_dispatched));
