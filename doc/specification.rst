@@ -400,6 +400,13 @@ A testbench must measure the unloaded latency at or below T_u in every
 build it runs. A lower measured figure leaves the limits below safe, and
 a higher one voids them.
 
+A walk of d entries ends 4 x (MAX_DEPTH - d) core cycles before one of
+MAX_DEPTH entries, and every stage after it takes the same time, so a
+frame whose walk has d entries is ready T_u - 20 x (MAX_DEPTH - d) / 3
+words after its SOF (70 words for one overlay layer at depth 6). A
+testbench must measure the unloaded latency of a one-layer frame at or
+below that figure too.
+
 **D8. Which latency bound holds.** Egress sends frames in the order of
 their SOFs. Let t_Y be the time at which the SOF of frame Y reaches the
 ingress pins. Every frame is ready at egress no later than t_Y + T_u,
@@ -425,18 +432,27 @@ in egress word times on the first term above for the frames it has
 dispatched, measured from now. It holds the horizon in thirds of a word
 time, because a core cycle is 5/3 word times.
 
-* At dispatch a frame raises the horizon to at least T_u - 11, because
-  its SOF reached the pins at least 11 word times before (D7, the
-  gearing, decode and FIFO stages), and then adds the frame's charge
-  ``Q = ceil(H_lim / 8) + 1``, where H_lim is the header limit in
-  effect.
+* At dispatch a frame raises the horizon to at least T_u - 14, less the
+  four core cycles that the raise takes to reach the horizon, because
+  its SOF reached the pins at least 14 word times before. The receiver's
+  gearing, alignment and decode and the ingress FIFO take at least 15.5
+  words, and a testbench must flag every frame dispatched sooner than 14
+  word times after its SOF at the pins. The frame then adds its charge
+  ``Q = ceil(H_lim / 8) + 1``, where H_lim is the header limit in effect.
 * Where the header length cache holds the frame's chain head with a
   length H_c below H_lim, the frame's charge falls to
   ``ceil(H_c / 8) + 1`` three core cycles after dispatch, before the
   charge reaches the horizon, and from then on the frame is trued up
   and corrected against H_c rounded up to whole words in place of H_lim.
-  A frame that has taken its EOF by then, or meets a walk report or a
-  flush in those cycles, keeps its charge at H_lim.
+  Its raise then takes the depth that a header of ``ceil(H_c / 8)``
+  words can have, at most ``floor(8 x ceil(H_c / 8) / 38)`` layers in
+  the overlay variant and ``floor((8 x ceil(H_c / 8) - 14) / 4)`` in the
+  label variant (Header sizes), and is lowered by 20/3 words for each
+  layer short of MAX_DEPTH (D7). A frame that has taken its EOF by then,
+  or meets a flush, keeps its charge at H_lim and the raise of
+  MAX_DEPTH. A frame of S_MIN or more takes its EOF from its sixth
+  ingress FIFO entry on, and no walk reports within three core cycles
+  of its dispatch, which a testbench must check.
 * Payload is added in whole words as it is written into the lane
   payload FIFO. At its end the frame is trued up to
   ``ceil((H + S) / 8)`` if its walk has ended, or to
@@ -445,7 +461,7 @@ time, because a core cycle is 5/3 word times.
 * A walk that ends after its frame has ended corrects the frame's charge
   to ``ceil((H + S) / 8)``. A rise is added. A fall also lowers what the
   frames behind it owe, so the horizon may fall only down to the bound
-  of those frames alone: the latest dispatch's T_u - 11, less the time
+  of those frames alone: the latest dispatch's T_u - 14, less the time
   since that dispatch on the horizon's own clock, plus every word
   charged since the corrected frame ended.
 * The horizon falls by one word in every word time, and stands still
@@ -462,8 +478,8 @@ loop, and a dispatched frame stays priced as a credit until then (D10).
 The header length cache holds one entry for each of the 4,096 head
 pointers, the header length that a walk from that head reported.
 A frame reads its head's entry at dispatch, and the walk of a frame
-that was not charged from the cache fills its head's entry unless it
-ends in a drop. A fill that meets a fill from the other lane in the same
+whose lookup found no entry fills its head's entry unless it ends in a
+drop. A fill that meets a fill from the other lane in the same
 cycle is left out, and a lookup of the row being written counts as a
 miss, which costs a hit only. The cache is cleared after a core
 reset and after every table write, which takes 512 core cycles
@@ -501,18 +517,21 @@ core reset returns H_lim to H_max and withdraws every credit. The
 written limit is sent to the core again after the reset and, being
 lower, is in effect at once.
 
-**D10. Admission.** A credit is granted while
+**D10. Admission.** A credit is granted while both
 
-    max(horizon, T_u) + n x Q + 1.5 x e <= B,  B = 300 - 22 - 3 = 275
+    horizon + P + 1.5 x e <= B,  B = 300 - 22 - 3 = 275
+    T_u + P <= B + 22 = 297
 
-in egress words, and while fewer than C_max = 8 credits are outstanding.
-n is the number of credits outstanding, and e the number of ingress FIFO
-entries of 12 bytes (1.5 words) written whose payload has not yet had
-the time to reach the horizon. The core learns of the entries written
-through a gray count, and takes an entry off e 12 core cycles after it
-reads it. The check is
-made through registers, three core cycles late, and grants are at least
-5 core cycles apart.
+hold, in egress words, and while fewer than C_max = 8 credits are
+outstanding. P is the price of the credits outstanding, Q for each of
+them, where a frame dispatched but not yet in the horizon still counts
+as a credit, priced at its cached charge from the cycle of the cache's
+fall (D9). e is the number of ingress FIFO entries of 12 bytes (1.5
+words) written whose payload has not yet had the time to reach the
+horizon. The core learns of the entries written through a gray count,
+and takes an entry off e 12 core cycles after it reads it. The first
+check is made through registers, three core cycles late, the second two
+cycles late, and grants are at least 5 core cycles apart.
 
 When X's credit is granted at time t_g, the frames ahead of X are of
 three kinds. Frames already dispatched have terms in the bound of D8 of
@@ -523,10 +542,13 @@ most H_lim, so their headers are at most n x Q words, and the payload
 waiting in the FIFO is the 1.5 x e words. Payload that arrives after t_g
 takes at least 4/3 of a word time per egress word, so it is at most
 three quarters of the time from t_g to X's SOF and never lengthens a
-term, which that time shortens by as much. A frame Y that arrives after
-t_g, or waits in the FIFO, has a term of at most T_u plus the headers
-behind it, because its payload and that of the frames behind it arrive
-after t_Y. The 22 words are payload that has reached the pins and is
+term, which that time shortens by as much. The first check bounds these
+terms. A frame Y that arrives after t_g, waits in the FIFO, or has been
+dispatched without its charge reaching the horizon yet, has a term of
+at most T_u plus the headers behind it, because the payload of every
+frame behind Y arrives after t_Y and egress sends it faster than it
+arrives. The second check bounds these terms, which need neither e nor
+the 22 words. The 22 words are payload that has reached the pins and is
 counted neither in e nor in the horizon: about 23 ingress words (17.3
 egress words) from the pins through the receiver (73 ns measured, D7),
 the FIFO write, the count's registered step and crossing and the
@@ -556,9 +578,9 @@ overlay    6          103    444    57              4
 overlay    7          110    518    66              3
 =========  =========  =====  =====  ==============  =====================
 
-An idle engine holds ``min(8, floor((275 - T_u) / Q) + 1)`` credits,
-which is 8 in the overlay variant for every H_lim up to 184 bytes at
-depth 6 and up to 176 bytes at depth 7.
+An idle engine holds ``min(8, floor((297 - T_u) / Q) + 1)`` credits,
+which is 8 in the overlay variant for every H_lim up to 208 bytes at
+depth 6 and up to 200 bytes at depth 7.
 
 Because every frame is charged before it can arrive, the sender's
 reaction time does not enter the bound. A frame whose SOF arrives while
@@ -602,42 +624,46 @@ itself (2), 8 word times. The sender's reaction time ρ runs from the end
 of a pulse at the engine's pin to the SOF of the frame it allows at the
 engine's pin, for a sender with a frame waiting and no frame under way.
 ρ = 20 words (133 ns) is an assumed figure of the sender. The frame's
-SOF then reaches dispatch about 14 words later (D7), and the credit is
-priced until its charge reaches the horizon and the room check has seen
-it, 9 core cycles (15 words) after the dispatch. A credit therefore
-takes up its place for about ``R = 8 + ρ + 14 + 15 = 57`` words with
-ρ = 20.
+SOF then reaches dispatch about 17 words later (15.5 at the least, D9),
+and the credit stays priced at Q until the length cache's charge
+replaces it three core cycles after the dispatch and the second check
+of D10 has seen that, 5 core cycles (8 words) after the dispatch. A
+credit therefore takes up its place at Q for about
+``R = 8 + ρ + 17 + 8 = 53`` words with ρ = 20.
 
 Back-to-back frames of E egress words each keep egress busy if the
-credits that may be out at once cover that loop. In the steady state
-the horizon just after a dispatch is at least T_u - 11 + E, so at most
-``n = floor((275 - max(T_u, T_u - 11 + E)) / Q) + 1`` credits are out,
-and egress stays busy only if ``n x E >= R``. The horizon holds a
-dispatched frame at its own header through the length cache (D9). A
-frame whose head misses in the cache and whose walk ends after its end
-is held at its charge at H_lim until the walk ends, so while the cache
-is cleared the horizon is higher and fewer credits are out. The table
-gives the condition, and the rate runs give the figures.
+credits that may be out at once at Q cover that loop. The second check
+of D10 lets ``n = min(8, floor((297 - T_u) / Q) + 1)`` of them be out,
+and egress stays busy only if ``n x E >= R``. The first check is not the
+limit for frames charged from the cache. With egress the limiting link
+the horizon settles where that check grants one credit for each frame
+that egress sends. A frame whose head misses in the cache is priced at
+Q until its charge reaches the horizon and is held there at H_lim until
+its walk ends, so while the cache is cleared after a table write fewer
+credits are out. The table gives the condition at ρ = 20, and the rate
+runs give the figures.
 
 =========  =========  =====  ==  ====================  =================
 Variant    MAX_DEPTH  H_lim  Q   S = 64, smallest H    S = 64 at H_lim
 =========  =========  =====  ==  ====================  =================
-label      6          50     8   8 x 11 >= 57, met     8 x 15, met
+label      6          50     8   8 x 11 >= 53, met     8 x 15, met
 label      7          54     8   8 x 11, met           8 x 15, met
-overlay    6          444    57  3 x 13 = 39, short    3 x 64, met
-overlay    6          228    30  6 x 13, met           5 x 37, met
+overlay    6          444    57  4 x 13 = 52, short    4 x 64, met
+overlay    6          228    30  7 x 13, met           7 x 37, met
 overlay    6          38     6   8 x 13, met           8 x 13, met
-overlay    7          518    66  3 x 13, short         2 x 73, met
-overlay    7          266    35  5 x 13, met           4 x 42, met
+overlay    7          518    66  3 x 13 = 39, short    3 x 73, met
+overlay    7          266    35  6 x 13, met           6 x 42, met
 overlay    7          38     6   8 x 13, met           8 x 13, met
 =========  =========  =====  ==  ====================  =================
 
 The smallest header is 22 bytes in the label variant (E = 11) and 38
 bytes in the overlay variant (E = 13). At H_lim = H_max the overlay
-variant falls short for frames whose header is far below the limit
-(39 words against 57 at both depths). The shortfall lies in the credits
-outstanding, which are priced at H_lim because the sender may spend
-each of them on any chain.
+variant falls short for frames whose header is far below the limit.
+At depth 6 four credits cover 52 words, which meets the loop for a
+sender that reacts within 19 words, and at depth 7 three cover 39. The
+shortfall lies in the credits outstanding, which are priced at H_lim
+because the sender may spend each of them on any chain, and four
+frames of 518 bytes of header on them would exceed the second check.
 Latency is not affected. A slower sender costs egress use only, never
 latency.
 
@@ -666,11 +692,12 @@ A smaller limit only lowers Q, so both results hold for every limit.
   and egress is busy wherever D11 says met. With H_lim = 228 and frames
   at H = 38 that is 11.54 Mpps (150 / 13), whatever larger chains the
   table links within the limit, once the length cache holds the frames'
-  chain heads (D9).
+  chain heads (D9). At H_lim = 444 the same holds for a sender that
+  reacts within 19 words (D11).
 * Long frames at H = 444. S = 1,600 takes 268 ingress words and 256
   egress words, and S = 9,216 takes 1,538 and 1,208, so both are
   ingress-bound. Egress sends a long frame as it arrives, so the horizon
-  stays near T_u - 11 plus what egress has not yet sent, and the next
+  stays near T_u - 14 plus what egress has not yet sent, and the next
   credit is granted while the frame is still arriving. Ingress runs at
   the full 7.2 Gb/s wherever egress is not the limit.
 

@@ -98,8 +98,8 @@ def credit_charge(variant, max_depth):
 
 
 def latency_budget(variant, max_depth):
-    """Words of credit charges that may stand on T_u, 2 us less 22 uncounted and 3 spare."""
-    return LATENCY_WORDS - UNLOADED_WORDS[(variant_number(variant), check_max_depth(max_depth))] - 25
+    """Words of credit charges that may stand on T_u, 2 us less 3 spare."""
+    return LATENCY_WORDS - UNLOADED_WORDS[(variant_number(variant), check_max_depth(max_depth))] - 3
 
 
 def idle_credits(variant, max_depth):

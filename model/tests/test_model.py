@@ -191,8 +191,8 @@ def test_sender_faults_set_the_credit_registers():
 
 
 @pytest.mark.parametrize("variant, max_depth, charge, budget, idle", [
-    ("label", 6, 8, 175, 8), ("label", 7, 8, 168, 8),
-    ("overlay", 6, 57, 172, 4), ("overlay", 7, 66, 165, 3)])
+    ("label", 6, 8, 197, 8), ("label", 7, 8, 190, 8),
+    ("overlay", 6, 57, 194, 4), ("overlay", 7, 66, 187, 3)])
 def test_credit_figures(variant, max_depth, charge, budget, idle):
     assert credit_charge(variant, max_depth) == charge
     assert latency_budget(variant, max_depth) == budget

@@ -653,7 +653,8 @@ module tb_top #(
   localparam int CHARGE   = VARIANT == 0 ? 8 : (MAX_DEPTH > 6 ? 66 : 57);
   localparam int UNLOADED = VARIANT == 0 ? (MAX_DEPTH > 6 ? 107 : 100) : (MAX_DEPTH > 6 ? 110 : 103);
   localparam int BUDGET   = 275;
-  localparam int IDLE_CREDITS = (BUDGET - UNLOADED) / CHARGE + 1 < 8 ? (BUDGET - UNLOADED) / CHARGE + 1 : 8;
+  localparam int FREE     = BUDGET + 22 - UNLOADED;
+  localparam int IDLE_CREDITS = FREE / CHARGE + 1 < 8 ? FREE / CHARGE + 1 : 8;
   localparam real UNLOADED_NS = VARIANT == 0 ? (MAX_DEPTH > 6 ? 713.3 : 666.7)
                                              : (MAX_DEPTH > 6 ? 733.3 : 686.7);
 
@@ -2081,11 +2082,11 @@ module tb_top #(
 
     settle_credits();
     charge   = (limit + 7) / 8 + 1;
-    expected = (BUDGET - UNLOADED) / charge + 1 < 8 ? (BUDGET - UNLOADED) / charge + 1 : 8;
+    expected = FREE / charge + 1 < 8 ? FREE / charge + 1 : 8;
     check(int'(limit_now) == limit, {name, ": limit in effect in the dispatcher"},
           $sformatf("%0d, %0d expected", limit_now, limit));
     check(sender.credits == expected, {name, ": idle credits at the limit in effect"},
-          $sformatf("sender holds %0d, min(8, floor((%0d - %0d) / %0d) + 1) = %0d", sender.credits, BUDGET,
+          $sformatf("sender holds %0d, min(8, floor((%0d - %0d) / %0d) + 1) = %0d", sender.credits, BUDGET + 22,
                     UNLOADED, charge, expected));
   endtask
 
@@ -2769,7 +2770,7 @@ module tb_top #(
       #1000;
       read_drops(drops_before);
       check(sender.credits == IDLE_CREDITS, "idle credits before the first trial",
-            $sformatf("sender holds %0d, min(8, floor((%0d - %0d) / %0d) + 1) = %0d", sender.credits, BUDGET,
+            $sformatf("sender holds %0d, min(8, floor((%0d - %0d) / %0d) + 1) = %0d", sender.credits, BUDGET + 22,
                       UNLOADED, CHARGE, IDLE_CREDITS));
     end
     reg_write(EVENTS, 32'h0000_000F);
