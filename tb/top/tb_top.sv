@@ -3341,6 +3341,60 @@ module tb_top #(
     release_frames(frame_total);
   endtask
 
+  // Clock case pinned by a plusarg or the plan
+  // A plusarg of the same name wins over the plan. The plan holds whole
+  // numbers: ppm for the offsets and the swing, ns for the drift period and
+  // ps for the reference phase.
+  real ref_phase_ns = -1.0;
+
+  function automatic bit clock_setting(input string wanted, output real value);
+    int    handle, number;
+    bit    found;
+    string name, text;
+
+    if ($value$plusargs({wanted, "=%s"}, text)) begin
+      value = text.atoreal();
+      return 1'b1;
+    end
+    found  = 1'b0;
+    handle = open_file("plan.txt");
+    while ($fscanf(handle, "%s %d", name, number) == 2)
+      if (name == wanted) begin
+        value = real'(number);
+        found = 1'b1;
+      end
+    $fclose(handle);
+    return found;
+  endfunction
+
+  // Drop a clock case from a scenario named NAME.CASE
+  function automatic string scenario_base(input string name);
+    for (int index = 0; index < name.len(); index++)
+      if (name[index] == ".") return name.substr(0, index - 1);
+    return name;
+  endfunction
+
+  task automatic pin_clocks();
+    real value;
+
+    if (clock_setting("ref_ppm", value)) ref_ppm = value;
+    if (clock_setting("ingress_ppm", value)) sender.ppm_center = value;
+    if (clock_setting("ingress_swing", value)) sender.ppm_swing = value;
+    if (clock_setting("drift_period", value)) sender.drift_period = value;
+
+    // Place the reference edges at a fixed phase after the first ingress edge
+    // The sender starts its clock at a random time within the first 10 ns,
+    // before the reference's first edge at 20 ns. Moving the reference edge
+    // after that one stretches a single high phase before the PLLs lock, and
+    // the PLL outputs then keep the phase that the reference had at lock.
+    if (clock_setting("ref_phase", value)) begin
+      @(posedge ing_clk);
+      ref_phase_ns = value / 1000.0;
+      ref_edge     = $realtime + ref_phase_ns;
+      note($sformatf("reference edges pinned %0.3f ns after the first ingress edge", ref_phase_ns));
+    end
+  endtask
+
   // Scenario selection
   realtime limit_ns = 20.0e6;
 
@@ -3351,6 +3405,7 @@ module tb_top #(
     $timeformat(-6, 2, " us", 11);
     if (!$value$plusargs("vectors=%s", vectors)) $fatal(1, "+vectors=DIR is required");
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "smoke";
+    scenario = scenario_base(scenario);
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("limit_us=%s", text)) limit_ns = text.atoreal() * 1000.0;
     void'($urandom(seed));
@@ -3365,6 +3420,7 @@ module tb_top #(
     sender.drift_period = 30000.0 + $urandom_range(40000);
     sender.hold_percent = 3;
     receiver.stall_percent = 20;
+    pin_clocks();
     note($sformatf("reference %0.0f ppm, ingress %0.0f ppm swinging %0.0f ppm", ref_ppm,
                    sender.ppm_center, sender.ppm_swing));
 

@@ -878,6 +878,25 @@ def rate_table_many(variant, max_depth, seed, heads_count=300, rounds=8):
     return build.scenario
 
 
+# Clock cases, run as NAME.CASE
+# A case is the reference offset, the ingress offset and its swing in ppm, the ingress drift
+# period in ns and the reference phase after the first ingress edge in ps. These cases hold
+# their phase for a whole run. The PLLs keep the reference period of their lock, about 9 us in,
+# where the reference's own drift adds 2 ppm, so the ingress clock is set 2 ppm above the
+# reference. The phases are spread over the 40 ns reference period.
+CLOCK_CASES = {
+    "clock1": (0, 2, 0, 60000, 11000),
+    "clock2": (0, 2, 0, 60000, 15000),
+    "clock3": (0, 2, 0, 60000, 23000),
+    "clock4": (0, 2, 0, 60000, 36000),
+}
+
+
+def pin_clocks(case):
+    names = ("ref_ppm", "ingress_ppm", "ingress_swing", "drift_period", "ref_phase")
+    plan.update(zip(names, case))
+
+
 def stages(variant, max_depth, seed):
     """Frames of the largest header, the first of them timed stage by stage."""
     build = Builder("stages", variant, max_depth, seed, hold_chance=0, gap_chance=0)
@@ -967,13 +986,21 @@ def main(argv=None):
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
 
+    # Split off a clock case, NAME.CASE, which only the scenarios here take
+    base, _, clock_case = args.scenario.partition(".")
+    if clock_case and (base not in EXTRA or clock_case not in CLOCK_CASES):
+        print(f"vectors: no clock case {clock_case} for {base}", file=sys.stderr)
+        return 1
+
     # Generate the model's files, registering our scenarios first
     common = ["--seed", str(args.seed), "--variant", args.variant,
               "--max-depth", str(args.max_depth), "--scenario", args.scenario, "--out", args.out]
     captured = {}
-    if args.scenario in EXTRA:
+    if base in EXTRA:
         def keep(variant, max_depth, seed):
-            captured["scenario"] = EXTRA[args.scenario](variant, max_depth, seed)
+            captured["scenario"] = EXTRA[base](variant, max_depth, seed)
+            if clock_case:
+                pin_clocks(CLOCK_CASES[clock_case])
             return captured["scenario"]
         scenarios.SCENARIOS[args.scenario] = keep
         status = gen_vectors.main(common)
