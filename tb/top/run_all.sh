@@ -20,6 +20,10 @@ scenarios="$scenarios table_write_traffic"
 # Resets that meet traffic
 scenarios="$scenarios reset_core_sweep reset_core_third reset_core_idle reset_core_stalled reset_egress_paused reset_core_updates"
 
+# Small headers under a larger linked chain, at one pinned clock case
+overlay_only="table_rate_phase table_rate_max"
+scenarios="$scenarios $overlay_only"
+
 # Build each variant once before the runs fan out
 for variant in label overlay; do
   echo "run_all: building $variant"
@@ -34,6 +38,7 @@ for variant in label overlay; do
     depth=6
     [ "$entry" != "$scenario" ] && depth=${entry#*@}
     [ "$variant" = overlay ] && [ "$scenario" = cw ] && continue
+    case " $overlay_only " in *" $scenario "*) [ $variant = overlay ] || continue ;; esac
     [ "$entry" = ci ] && continue
     while [ "$(jobs -r | wc -l)" -ge "$jobs" ]; do sleep 2; done
     echo "run_all: $variant $scenario, MAX_DEPTH $depth"

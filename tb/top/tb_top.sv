@@ -3383,16 +3383,109 @@ module tb_top #(
     if (clock_setting("drift_period", value)) sender.drift_period = value;
 
     // Place the reference edges at a fixed phase after the first ingress edge
-    // The sender starts its clock at a random time within the first 10 ns,
-    // before the reference's first edge at 20 ns. Moving the reference edge
-    // after that one stretches a single high phase before the PLLs lock, and
-    // the PLL outputs then keep the phase that the reference had at lock.
+    // The sender starts its clock within the first 10 ns, before the
+    // reference's first edge at 20 ns, so moving the edges after that one
+    // stretches a single high phase before the PLLs lock. The PLL outputs
+    // keep the phase that the reference had at lock.
     if (clock_setting("ref_phase", value)) begin
       @(posedge ing_clk);
       ref_phase_ns = value / 1000.0;
       ref_edge     = $realtime + ref_phase_ns;
       note($sformatf("reference edges pinned %0.3f ns after the first ingress edge", ref_phase_ns));
     end
+  endtask
+
+  // Small headers under a larger linked chain
+  // The plan can ask for the fastest sender, which reads ing_fc without a
+  // synchronizer and sends SOF in the word after a credit pulse ends.
+  task automatic run_table_rate();
+    if (plan_value("sender_fastest") == 1) begin
+      sender.direct         = 1'b1;
+      sender.reaction       = 0;
+      sender.reaction_worst = 0.0;
+      sender.reaction_count = 0;
+      note("table_rate: sender reads ing_fc without a synchronizer and sends SOF as a credit pulse ends");
+    end
+    note($sformatf("table_rate: reference %0.0f ppm, ingress %0.0f ppm swinging %0.0f ppm over %0.1f us, reference phase %s",
+                   ref_ppm, sender.ppm_center, sender.ppm_swing, sender.drift_period / 1000.0,
+                   ref_phase_ns < 0.0 ? "drawn" : $sformatf("%0.3f ns", ref_phase_ns)));
+    run_header_rate();
+    if (sender.direct)
+      note($sformatf("table_rate: sender reaction at the pins %0.1f words at worst over %0d frames begun on a fresh credit",
+                     sender.reaction_worst, sender.reaction_count));
+    sender.direct = 1'b0;
+  endtask
+
+  // Use of one link from the SOF of frame first to the SOF of frame last
+  function automatic real window_use(input int first, input int last, input bit egress);
+    longint  words;
+    realtime spacing;
+
+    words = 0;
+    for (int index = first; index < last; index++)
+      words += egress ? (receiver.frame_length[index] + 7) / 8 : (frame_length[index] + 13) / 6;
+    if (egress)
+      spacing = receiver.frame_sof[last] - receiver.frame_sof[first]
+                - (receiver.frame_fc[last] - receiver.frame_fc[first]);
+    else
+      spacing = sender.sof_time[last] - sender.sof_time[first];
+    return 100.0 * words * WORD_NS / spacing;
+  endfunction
+
+  // Judge the worst window of the plan's length on the limiting link
+  // A run averages its figure over every frame, which hides a slow stretch
+  // of a few hundred frames after the release, so every window of
+  // window_frames frames from window_from to window_to is judged alone.
+  task automatic rate_window_checks();
+    int     span, from, to, worst_first, windows;
+    longint ingress_words, egress_words;
+    bit     egress, usable;
+    real    use_percent, worst, target;
+    string  link;
+
+    span = plan_value("window_frames");
+    from = plan_value("window_from") >= 0 ? plan_value("window_from")
+         : plan_value("measure_from") > 4 ? plan_value("measure_from") : 4;
+    to   = plan_value("window_to") >= 0 ? plan_value("window_to") : phase_a - 5;
+    usable = span > 0 && from + span <= to && to < receiver.frame_count
+             && receiver.frame_count == sender.frames_begun;
+    check(usable, "SOFs of every rate window received, one egress frame for each frame begun",
+          $sformatf("frames %0d to %0d in windows of %0d, %0d begun, %0d received", from, to, span,
+                    sender.frames_begun, receiver.frame_count));
+    if (!usable) return;
+
+    // Pick the limiting link of the judged frames
+    ingress_words = 0;
+    egress_words  = 0;
+    for (int index = from; index < to; index++) begin
+      ingress_words += (frame_length[index] + 13) / 6;
+      egress_words  += (receiver.frame_length[index] + 7) / 8;
+    end
+    egress = egress_words >= ingress_words;
+    link   = egress ? "egress" : "ingress";
+    target = !egress && plan_value("ingress_full") == 1 ? 99.99 : 99.0;
+
+    // Slide the window one frame at a time
+    worst       = 200.0;
+    worst_first = from;
+    windows     = 0;
+    for (int first = from; first + span <= to; first++) begin
+      use_percent = window_use(first, first + span, egress);
+      windows++;
+      if (use_percent < worst) begin
+        worst       = use_percent;
+        worst_first = first;
+      end
+    end
+    note($sformatf("rate window: %0d windows of %0d frames on %s from frame %0d to %0d, %0.2f percent over all of them",
+                   windows, span, link, from, to, window_use(from, to, egress)));
+    check(worst >= target,
+          $sformatf("%s SOFs spaced by their frames in %0.2f percent of word times in every window", link,
+                    target),
+          $sformatf("worst frames %0d to %0d, %0.2f percent, %0.2f Mpps", worst_first,
+                    worst_first + span, worst,
+                    1000.0 * span / (egress ? receiver.frame_sof[worst_first + span] - receiver.frame_sof[worst_first]
+                                            : sender.sof_time[worst_first + span] - sender.sof_time[worst_first])));
   endtask
 
   // Scenario selection
@@ -3466,12 +3559,17 @@ module tb_top #(
       "stages":       run_stages();
       "scrub_race":   run_scrub_race();
       "table_write_traffic": run_table_write_traffic();
+
+      // Small headers under a larger linked chain
+      "table_rate_phase", "table_rate_max": run_table_rate();
+
       default:        release_frames(frame_total);
     endcase
 
     finish_checks();
     if (scenario == "scrub_race") scrub_race_checks();
     if (scenario == "table_write_traffic") table_write_checks();
+    if (plan_value("window_frames") > 0) rate_window_checks();
     if ($value$plusargs("dump=%s", text)) dump_frames(text);
     reg_read(EVENTS, value);
     note($sformatf("EVENTS %h, host_irq_n %b", value, host_irq_n));

@@ -892,9 +892,57 @@ CLOCK_CASES = {
 }
 
 
+# Windows judged in a rate run at a clock case, frames 37 to 262 in the short runs
+WINDOW_FROM = 37
+WINDOW_FRAMES = 225
+
+# Clock case of the short runs, whose phase slides about two word times before frame 37
+SLIDING_CASE = (-92, 42, 40, 60000, 30000)
+
+
 def pin_clocks(case):
     names = ("ref_ppm", "ingress_ppm", "ingress_swing", "drift_period", "ref_phase")
     plan.update(zip(names, case))
+
+
+def table_rate(name, small_layer, large_layers, limit_kept, count=2000, fastest=False):
+    """Back-to-back S = 64 on a one-layer chain while a larger chain is linked.
+
+    The limit is the table's largest header, or the reset value when limit_kept is set. The
+    sender reacts in about 14 words at the pins, as in rate_table_mixed, or sends its SOF in the
+    word after the pulse when fastest is set. A run of 300 frames has the sender react in 16
+    words, judges the SOFs of frames 37 to 262 and pins the sliding clock case.
+    """
+
+    def maker(variant, max_depth, seed):
+        build = Builder(name, variant, max_depth, seed, hold_chance=0, gap_chance=0)
+        small = build.chain(layers=[small_layer(build)])
+        build.chain(layers=large_layers(build))
+        for index in range(count):
+            build.frame(small, 64, counter=build.sets[index % 4])
+        plan["header_limit"] = table_header_limit(build)
+        if limit_kept:
+            if plan["header_limit"] != max_header_length(build.scenario.variant, max_depth):
+                raise ValueError(f"{name}: the linked chain is not the build's largest header")
+            plan["limit_kept"] = 1
+        if fastest:
+            plan["sender_fastest"] = 1
+        else:
+            plan["sender_reaction"] = 16 if count == 300 else 14
+        if count == 300:
+            plan["measure_from"] = WINDOW_FROM
+            plan["window_from"] = WINDOW_FROM
+            plan["window_frames"] = WINDOW_FRAMES
+            plan["window_to"] = WINDOW_FROM + WINDOW_FRAMES
+            pin_clocks(SLIDING_CASE)
+        rate_tail(build, [small])
+        return build.scenario
+
+    return maker
+
+
+def largest_chain_layers(build):
+    return random_layers(build.scenario.variant, build.scenario.max_depth, build.rng, largest=True)
 
 
 def stages(variant, max_depth, seed):
@@ -963,6 +1011,12 @@ EXTRA = {
                                            mixed=True),
     "rate_table_many": rate_table_many,
     "table_write_traffic": table_write_traffic,
+
+    # Small headers under a larger linked chain
+    "table_rate_phase": table_rate("table_rate_phase", smallest_layer, deep_small_layers,
+                                   limit_kept=False, count=300),
+    "table_rate_max": table_rate("table_rate_max", smallest_layer, largest_chain_layers,
+                                 limit_kept=True, count=300),
 }
 
 
@@ -1001,6 +1055,8 @@ def main(argv=None):
             captured["scenario"] = EXTRA[base](variant, max_depth, seed)
             if clock_case:
                 pin_clocks(CLOCK_CASES[clock_case])
+                plan.setdefault("window_frames", WINDOW_FRAMES)
+                plan.setdefault("window_from", max(plan.get("measure_from", 0), WINDOW_FROM))
             return captured["scenario"]
         scenarios.SCENARIOS[args.scenario] = keep
         status = gen_vectors.main(common)
