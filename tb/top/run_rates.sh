@@ -13,6 +13,14 @@ scenarios="$scenarios rate_table_mixed rate_table_many"
 overlay_only="rate_header_74 rate_header_deep"
 # One-layer frames beside the largest chain, and a mix of two linked chains
 overlay_only="$overlay_only rate_table_max rate_table_mixed_traffic"
+# The largest chain's run with a 74-byte layer and with the fastest sender
+overlay_only="$overlay_only rate_table_max_74 rate_table_max_fast"
+
+# Table runs at clock cases that each hold one phase, named NAME.CASE
+for case in clock1 clock2 clock3 clock4; do
+  for run in rate_table_mixed rate_table_many; do scenarios="$scenarios $run.$case"; done
+  for run in rate_table_max rate_table_max_74 rate_table_max_fast; do overlay_only="$overlay_only $run.$case"; done
+done
 mkdir -p "$build"
 
 for variant in label overlay; do
@@ -39,7 +47,7 @@ for scenario in $scenarios $overlay_only; do
     case " $overlay_only " in *" $scenario "*) [ $variant = overlay ] || continue ;; esac
     log=$build/$variant-$scenario.log
     echo "== $variant $scenario"
-    grep -E "length cache:|burst: egress use|ingress at full rate|rate_mix: ingress use|rate_header: [0-9]+ frames need|rate_header: egress (use|SOFs)|rate_header: sender|sender at the pins|latency under 2 us|FAIL:" "$log" | sed 's/^/   /'
+    grep -E "reference edges pinned|table_rate:|rate window:|every window|length cache:|burst: egress use|ingress at full rate|rate_mix: ingress use|rate_header: [0-9]+ frames need|rate_header: egress (use|SOFs)|rate_header: sender|sender at the pins|latency under 2 us|FAIL:" "$log" | sed 's/^/   /'
     line=$(grep -E "^run.sh: " "$log" | tail -1)
     [ -n "$line" ] || line="run.sh: no result in $log"
     echo "   $line"

@@ -3561,7 +3561,8 @@ module tb_top #(
       "table_write_traffic": run_table_write_traffic();
 
       // Small headers under a larger linked chain
-      "table_rate_phase", "table_rate_max": run_table_rate();
+      "table_rate_phase", "table_rate_max", "rate_table_max_74",
+        "rate_table_max_fast": run_table_rate();
 
       default:        release_frames(frame_total);
     endcase

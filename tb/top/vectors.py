@@ -883,13 +883,15 @@ def rate_table_many(variant, max_depth, seed, heads_count=300, rounds=8):
 # period in ns and the reference phase after the first ingress edge in ps. These cases hold
 # their phase for a whole run. The PLLs keep the reference period of their lock, about 9 us in,
 # where the reference's own drift adds 2 ppm, so the ingress clock is set 2 ppm above the
-# reference. The phases are spread over the 40 ns reference period.
+# reference. The phases are spread over the 40 ns reference period. A plan that sets the
+# sender's reaction gets CASE_REACTION words at a clock case.
 CLOCK_CASES = {
-    "clock1": (0, 2, 0, 60000, 11000),
-    "clock2": (0, 2, 0, 60000, 15000),
-    "clock3": (0, 2, 0, 60000, 23000),
+    "clock1": (0, 2, 0, 60000, 2000),
+    "clock2": (0, 2, 0, 60000, 10000),
+    "clock3": (0, 2, 0, 60000, 24000),
     "clock4": (0, 2, 0, 60000, 36000),
 }
+CASE_REACTION = 16
 
 
 # Windows judged in a rate run at a clock case, frames 37 to 262 in the short runs
@@ -1017,6 +1019,10 @@ EXTRA = {
                                    limit_kept=False, count=300),
     "table_rate_max": table_rate("table_rate_max", smallest_layer, largest_chain_layers,
                                  limit_kept=True, count=300),
+    "rate_table_max_74": table_rate("rate_table_max_74", largest_layer, largest_chain_layers,
+                                    limit_kept=True),
+    "rate_table_max_fast": table_rate("rate_table_max_fast", smallest_layer, largest_chain_layers,
+                                      limit_kept=True, fastest=True),
 }
 
 
@@ -1055,6 +1061,8 @@ def main(argv=None):
             captured["scenario"] = EXTRA[base](variant, max_depth, seed)
             if clock_case:
                 pin_clocks(CLOCK_CASES[clock_case])
+                if "sender_reaction" in plan:
+                    plan["sender_reaction"] = CASE_REACTION
                 plan.setdefault("window_frames", WINDOW_FRAMES)
                 plan.setdefault("window_from", max(plan.get("measure_from", 0), WINDOW_FROM))
             return captured["scenario"]
