@@ -878,6 +878,75 @@ def rate_table_many(variant, max_depth, seed, heads_count=300, rounds=8):
     return build.scenario
 
 
+# Clock cases, run as NAME.CASE
+# A case is the reference offset, the ingress offset and its swing in ppm, the ingress drift
+# period in ns and the reference phase after the first ingress edge in ps. These cases hold
+# their phase for a whole run. The PLLs keep the reference period of their lock, about 9 us in,
+# where the reference's own drift adds 2 ppm, so the ingress clock is set 2 ppm above the
+# reference. The phases are spread over the 40 ns reference period. A plan that sets the
+# sender's reaction gets CASE_REACTION words at a clock case.
+CLOCK_CASES = {
+    "clock1": (0, 2, 0, 60000, 2000),
+    "clock2": (0, 2, 0, 60000, 10000),
+    "clock3": (0, 2, 0, 60000, 24000),
+    "clock4": (0, 2, 0, 60000, 36000),
+}
+CASE_REACTION = 16
+
+
+# Windows judged in a rate run at a clock case, frames 37 to 262 in the short runs
+WINDOW_FROM = 37
+WINDOW_FRAMES = 225
+
+# Clock case of the short runs, whose phase slides about two word times before frame 37
+SLIDING_CASE = (-92, 42, 40, 60000, 30000)
+
+
+def pin_clocks(case):
+    names = ("ref_ppm", "ingress_ppm", "ingress_swing", "drift_period", "ref_phase")
+    plan.update(zip(names, case))
+
+
+def table_rate(name, small_layer, large_layers, limit_kept, count=2000, fastest=False):
+    """Back-to-back S = 64 on a one-layer chain while a larger chain is linked.
+
+    The limit is the table's largest header, or the reset value when limit_kept is set. The
+    sender reacts in about 14 words at the pins, as in rate_table_mixed, or sends its SOF in the
+    word after the pulse when fastest is set. A run of 300 frames has the sender react in 16
+    words, judges the SOFs of frames 37 to 262 and pins the sliding clock case.
+    """
+
+    def maker(variant, max_depth, seed):
+        build = Builder(name, variant, max_depth, seed, hold_chance=0, gap_chance=0)
+        small = build.chain(layers=[small_layer(build)])
+        build.chain(layers=large_layers(build))
+        for index in range(count):
+            build.frame(small, 64, counter=build.sets[index % 4])
+        plan["header_limit"] = table_header_limit(build)
+        if limit_kept:
+            if plan["header_limit"] != max_header_length(build.scenario.variant, max_depth):
+                raise ValueError(f"{name}: the linked chain is not the build's largest header")
+            plan["limit_kept"] = 1
+        if fastest:
+            plan["sender_fastest"] = 1
+        else:
+            plan["sender_reaction"] = 16 if count == 300 else 14
+        if count == 300:
+            plan["measure_from"] = WINDOW_FROM
+            plan["window_from"] = WINDOW_FROM
+            plan["window_frames"] = WINDOW_FRAMES
+            plan["window_to"] = WINDOW_FROM + WINDOW_FRAMES
+            pin_clocks(SLIDING_CASE)
+        rate_tail(build, [small])
+        return build.scenario
+
+    return maker
+
+
+def largest_chain_layers(build):
+    return random_layers(build.scenario.variant, build.scenario.max_depth, build.rng, largest=True)
+
+
 def stages(variant, max_depth, seed):
     """Frames of the largest header, the first of them timed stage by stage."""
     build = Builder("stages", variant, max_depth, seed, hold_chance=0, gap_chance=0)
@@ -944,6 +1013,16 @@ EXTRA = {
                                            mixed=True),
     "rate_table_many": rate_table_many,
     "table_write_traffic": table_write_traffic,
+
+    # Small headers under a larger linked chain
+    "table_rate_phase": table_rate("table_rate_phase", smallest_layer, deep_small_layers,
+                                   limit_kept=False, count=300),
+    "table_rate_max": table_rate("table_rate_max", smallest_layer, largest_chain_layers,
+                                 limit_kept=True, count=300),
+    "rate_table_max_74": table_rate("rate_table_max_74", largest_layer, largest_chain_layers,
+                                    limit_kept=True),
+    "rate_table_max_fast": table_rate("rate_table_max_fast", smallest_layer, largest_chain_layers,
+                                      limit_kept=True, fastest=True),
 }
 
 
@@ -967,13 +1046,25 @@ def main(argv=None):
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
 
+    # Split off a clock case, NAME.CASE, which only the scenarios here take
+    base, _, clock_case = args.scenario.partition(".")
+    if clock_case and (base not in EXTRA or clock_case not in CLOCK_CASES):
+        print(f"vectors: no clock case {clock_case} for {base}", file=sys.stderr)
+        return 1
+
     # Generate the model's files, registering our scenarios first
     common = ["--seed", str(args.seed), "--variant", args.variant,
               "--max-depth", str(args.max_depth), "--scenario", args.scenario, "--out", args.out]
     captured = {}
-    if args.scenario in EXTRA:
+    if base in EXTRA:
         def keep(variant, max_depth, seed):
-            captured["scenario"] = EXTRA[args.scenario](variant, max_depth, seed)
+            captured["scenario"] = EXTRA[base](variant, max_depth, seed)
+            if clock_case:
+                pin_clocks(CLOCK_CASES[clock_case])
+                if "sender_reaction" in plan:
+                    plan["sender_reaction"] = CASE_REACTION
+                plan.setdefault("window_frames", WINDOW_FRAMES)
+                plan.setdefault("window_from", max(plan.get("measure_from", 0), WINDOW_FROM))
             return captured["scenario"]
         scenarios.SCENARIOS[args.scenario] = keep
         status = gen_vectors.main(common)
