@@ -1063,8 +1063,11 @@ def main(argv=None):
                 pin_clocks(CLOCK_CASES[clock_case])
                 if "sender_reaction" in plan:
                     plan["sender_reaction"] = CASE_REACTION
-                plan.setdefault("window_frames", WINDOW_FRAMES)
-                plan.setdefault("window_from", max(plan.get("measure_from", 0), WINDOW_FROM))
+
+                # Judge every window of a header rate run
+                if "header_limit" in plan:
+                    plan.setdefault("window_frames", WINDOW_FRAMES)
+                    plan.setdefault("window_from", max(plan.get("measure_from", 0), WINDOW_FROM))
             return captured["scenario"]
         scenarios.SCENARIOS[args.scenario] = keep
         status = gen_vectors.main(common)
