@@ -1805,6 +1805,12 @@ module tb_top #(
   // lower charge, so that the ledger is checked at the build's charge.
   // The plan can give the sender's reaction at the pins, keep the reset
   // value of HEADER_LIMIT, or ask for ingress in every word time.
+  // Time of the last table write taken by the dispatcher
+  realtime table_written_at = 0.0;
+
+  always @(posedge core_clock)
+    if (dut.u_core.u_dispatcher.table_written) table_written_at = $realtime;
+
   task automatic run_header_rate();
     longint      ingress_total, egress_total, spaced_words;
     longint      egress_before, data_before, words_before;
@@ -1863,6 +1869,14 @@ module tb_top #(
     if (plan_value("shared_rows") >= 0)
       note($sformatf("rate_header: %0d length cache rows hold two or more of the heads",
                      plan_value("shared_rows")));
+
+    // Start the traffic once the length cache has been cleared after the table load
+    // For 512 core cycles after every table write frames are charged at the
+    // limit (specification, D9), a transient of its own, which the rate of a
+    // table already in place leaves out.
+    wait (dut.u_core.u_dispatcher.cache_state == 2'd1);
+    note($sformatf("rate_header: length cache on %0.2f us after the last table write, traffic starts",
+                   ($realtime - table_written_at) / 1000.0));
     release_frames(phase_a);
     wait (receiver.frame_count >= first_measured);
     start         = $realtime;
