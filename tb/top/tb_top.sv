@@ -2489,8 +2489,8 @@ module tb_top #(
   task automatic run_stages();
     string   names [0:STAGES-1];
     real     estimate [0:STAGES-1];
-    real     measured, total;
-    int      over;
+    real     measured, total, deep_walk, deep_rest;
+    int      over, one_layer;
     string   suffix;
 
     names = '{"ingress gearing, alignment and frame decode", "ingress FIFO and its synchronizer",
@@ -2529,8 +2529,74 @@ module tb_top #(
     note($sformatf("stages: %0.1f ns measured, %0.1f ns estimated, %0d stages over their estimate",
                    stage_time[STAGES] - stage_time[0], total, over));
     check(stage_time[STAGES] - stage_time[0] <= UNLOADED_NS, "unloaded latency at or below T_u",
-          $sformatf("%0.1f ns against %0.1f ns", stage_time[STAGES] - stage_time[0], UNLOADED_NS));
+          $sformatf("%0.1f ns (%0.2f words) against %0.1f ns (%0d words)", stage_time[STAGES] - stage_time[0],
+                    (stage_time[STAGES] - stage_time[0]) / WORD_NS, UNLOADED_NS, UNLOADED));
+    deep_walk = stage_time[4] - stage_time[3];
+    deep_rest = stage_time[STAGES] - stage_time[4];
+
+    // Time the one-layer frame alone, then again once its head is cached
+    one_layer = plan_value("one_layer");
+    if (one_layer > 0) release_frames(one_layer);
+    stages_one_layer(one_layer, 1'b0, deep_walk, deep_rest);
+    stages_one_layer(one_layer + 1, 1'b1, deep_walk, deep_rest);
     release_frames(frame_total);
+  endtask
+
+  // One-layer frame sent alone into an idle engine
+  // Its walk ends 4 x (MAX_DEPTH - 1) core cycles before a full one, so it
+  // is judged against T_u less 20/3 words for each layer short of MAX_DEPTH.
+  task automatic stages_one_layer(input int index, input bit cached, input real deep_walk,
+                                  input real deep_rest);
+    real   limit, latency, held;
+    int    charged;
+    bit    idle, out;
+    string name, state, charge;
+
+    if (cached) name = "one-layer frame charged from the length cache";
+    else name = "one-layer frame, first on its head";
+    limit = real'(UNLOADED) - 20.0 * (MAX_DEPTH - 1) / 3.0;
+    if (index <= 0 || index >= frame_total) begin
+      check(1'b0, {name, ": unloaded latency at or below T_u - 20 x (MAX_DEPTH - 1) / 3 words"},
+            $sformatf("no such frame in the vectors (frame %0d of %0d)", index, frame_total));
+      return;
+    end
+
+    // Wait for an idle engine
+    drain(100000.0, idle);
+    if (idle) settle_credits();
+    if (idle) wait_horizon(20000.0, idle);
+    state = idle ? "into an idle engine" : "while the engine is still busy";
+    note($sformatf("stages: frame %0d, %s, sent %s", index, name, state));
+
+    // Send it alone and wait for its SOF at egress
+    charged = cache_charged;
+    for (int stage = 0; stage <= STAGES; stage++) stage_time[stage] = -1.0;
+    stage_armed = 1'b1;
+    release_frames(index + 1);
+    for (int waited = 0; waited < 20000 && receiver.frame_count <= index; waited += 10) #10;
+    stage_armed = 1'b0;
+    out = sender.frames_begun > index && receiver.frame_count > index;
+
+    // Report the walk and the stages after it beside the full-depth frame
+    held    = out ? receiver.frame_fc[index] - fc_at_sof[index] : 0.0;
+    latency = out ? receiver.frame_sof[index] - sender.sof_time[index] - held : -1.0;
+    if (out && stage_time[3] > 0.0 && stage_time[4] > 0.0)
+      note($sformatf("stages: frame %0d walk %0.1f ns, %0.1f ns after it, against %0.1f and %0.1f ns at depth %0d",
+                     index, stage_time[4] - stage_time[3], receiver.frame_sof[index] - stage_time[4],
+                     deep_walk, deep_rest, MAX_DEPTH));
+    state = out ? "out" : "not out within 20 us";
+    charge = cache_charged > charged ? "from the length cache" : "at the limit";
+    note($sformatf("stages: frame %0d %s, charged %s, eg_fc held %0.1f ns", index, state, charge, held));
+
+    if (!idle) state = "engine not idle before the frame";
+    else if (!out) state = "frame not out within 20 us";
+    else state = $sformatf("%0.1f ns (%0.2f words) against %0.1f ns (%0.2f words)", latency, latency / WORD_NS,
+                           limit * WORD_NS, limit);
+    check(idle && out && latency <= limit * WORD_NS,
+          {name, ": unloaded latency at or below T_u - 20 x (MAX_DEPTH - 1) / 3 words"}, state);
+    if (cached)
+      check(out && cache_charged - charged == 1, "second frame on the one-layer head charged from the length cache",
+            $sformatf("%0d dispatch of 1 charged from the cache", cache_charged - charged));
   endtask
 
   // Scrubber writes and host commits to the raced row

@@ -879,11 +879,18 @@ def rate_table_many(variant, max_depth, seed, heads_count=300, rounds=8):
 
 
 def stages(variant, max_depth, seed):
-    """Frames of the largest header, the first of them timed stage by stage."""
+    """Frames of the largest header, the first of them timed stage by stage, then two frames
+    on a chain of one entry, the second of them charged from the length cache."""
     build = Builder("stages", variant, max_depth, seed, hold_chance=0, gap_chance=0)
     head = build.chain(max_depth, largest=True)
     for length in (64, 64, 200):
         build.frame(head, length)
+
+    # Send the one-layer head twice, the first walk filling its cache entry
+    plan["one_layer"] = len(build.scenario.frames)
+    single = build.chain(layers=[largest_layer(build)])
+    for _ in range(2):
+        build.frame(single, 64)
     return build.scenario
 
 
