@@ -676,11 +676,11 @@ shows full and the reader empty while either side is in reset.
 Ingress admission. The dispatcher in the core domain keeps the
 admission horizon of the frames it has dispatched, the number of
 credits outstanding and the number of ingress FIFO entries waiting. It
-grants a credit while the horizon, or T_u where that is longer, plus the
-charge Q of every credit outstanding and the words waiting in the FIFO
-stays within the latency budget, and fewer than 8 credits are
-outstanding, and steps a gray grant count that crosses into the ingress
-domain. The specification derives the horizon, Q and the budget (D9 and
+grants a credit while the horizon plus the charge Q of every credit
+outstanding and the words waiting in the FIFO stays within the latency
+budget, T_u plus those charges alone stays within the budget with the
+payload not yet counted, and fewer than 8 credits are outstanding, and
+steps a gray grant count that crosses into the ingress domain. The specification derives the horizon, Q and the budget (D9 and
 D10). Q follows the header limit in effect, which is H_max until you
 write a smaller one to ``HEADER_LIMIT``. The credit
 driver in the ingress domain sends one pulse on ``ing_fc`` for each step

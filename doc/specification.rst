@@ -403,7 +403,7 @@ a higher one voids them.
 A walk of d entries ends 4 x (MAX_DEPTH - d) core cycles before one of
 MAX_DEPTH entries, and every stage after it takes the same time, so a
 frame whose walk has d entries is ready T_u - 20 x (MAX_DEPTH - d) / 3
-words after its SOF (70 words for one overlay layer at depth 6). A
+words after its SOF (69.7 words for one overlay layer at depth 6). A
 testbench must measure the unloaded latency of a one-layer frame at or
 below that figure too.
 
@@ -432,8 +432,8 @@ in egress word times on the first term above for the frames it has
 dispatched, measured from now. It holds the horizon in thirds of a word
 time, because a core cycle is 5/3 word times.
 
-* At dispatch a frame raises the horizon to at least T_u - 14, less the
-  four core cycles that the raise takes to reach the horizon, because
+* At dispatch a frame raises the horizon to at least T_u - 14, less four
+  of the eight core cycles that the raise takes to reach the horizon, because
   its SOF reached the pins at least 14 word times before. The receiver's
   gearing, alignment and decode and the ingress FIFO take at least 15.5
   words, and a testbench must flag every frame dispatched sooner than 14
@@ -656,7 +656,7 @@ overlay    7          266    35  6 x 13, met           6 x 42, met
 overlay    7          38     6   8 x 13, met           8 x 13, met
 =========  =========  =====  ==  ====================  =================
 
-The smallest header is 22 bytes in the label variant (E = 11) and 38
+The smallest header is 18 bytes in the label variant (E = 11) and 38
 bytes in the overlay variant (E = 13). At H_lim = H_max the overlay
 variant falls short for frames whose header is far below the limit.
 At depth 6 four credits cover 52 words, which meets the loop for a
