@@ -24,6 +24,9 @@ const
   -- 5 a frame dropped at the dispatcher spends its credit twice
   -- 6 a write-off frees the charges but keeps the credits outstanding
   -- 7 pulses never resume after a link loss, egress reset or withdraw
+  -- 8 grants waiting at a damage withdraw stay waiting and are pulsed later
+  -- 9 grants waiting at a damage withdraw are dropped, not written off
+  -- 10 a damage withdraw marks the credits withdrawn only once it is sent
   VARIANT : 0;
 
 type
@@ -78,6 +81,7 @@ var
   unused          : credit_t;
   need_conclusive : boolean;
   withdrawn       : boolean;
+  damage_pending  : boolean;
   writeoff_count  : credit_t;
   writeoff_flag   : boolean;
 
@@ -103,6 +107,7 @@ var
   events          : 0..EVENTS;
   stale_starts    : 0..EVENTS*(CREDITS_MAX+INVENTIONS);
   uncharged       : 0..EVENTS*(CREDITS_MAX+INVENTIONS)+INVENTIONS;
+  priced_before   : credit_t;
 
 -- Queue helpers
 
@@ -294,7 +299,9 @@ begin
 
   -- the driver and the ingress FIFO restart with the ingress domain
   waiting := 0;
+  priced_before := 0;
   unused := 0;
+  damage_pending := false;
   writeoff_count := 0;
   writeoff_flag := false;
   undefine fifo;
@@ -339,6 +346,7 @@ begin
   unused := 0;
   need_conclusive := true;
   withdrawn := true;
+  damage_pending := false;
   writeoff_count := 0;
   writeoff_flag := false;
   undefine fifo;
@@ -356,6 +364,7 @@ begin
   events := 0;
   stale_starts := 0;
   uncharged := 0;
+  priced_before := 0;
 end;
 
 -- Sender
@@ -423,10 +432,11 @@ end;
 -- Keep room on the wire for the withdraws still to come, because a real
 -- pair never holds more than a few events in flight
 rule "driver sends a pulse"
-  !link_down & waiting > 0 & !need_conclusive & writeoff_count = 0 &
+  !link_down & waiting > 0 & !need_conclusive & !damage_pending & writeoff_count = 0 &
   wire_count + EVENTS - events < WIRE_DEPTH
 ==>
 begin
+  assert priced_before = 0 "grant priced before a damage pulsed after its withdraw";
   link_age();
   wire_push(PULSE);
   waiting := waiting - 1;
@@ -466,6 +476,8 @@ rule "receiver decodes IDLE_EMPTY"
 ==>
 begin
   if link[0].fresh | VARIANT = 1 then
+    assert !(damage_pending & unused > 0 & !withdrawn)
+      "credits of a damage withdraw written off as lost";
     if unused > 0 then
       writeoff_flag := withdrawn | (writeoff_count > 0 & writeoff_flag);
       writeoff_count := writeoff_count + unused;
@@ -678,6 +690,45 @@ rule "pause becomes a withdraw"
 ==>
 begin
   events := events + 1;
+  withdraw_start(false);
+end;
+
+-- A frame word that reached the pins while eg_fc was high arrived in
+-- excluded time, so no credit priced before it may start a frame. The
+-- driver moves its waiting grants into the unused credits at once, for the
+-- next conclusive IDLE_EMPTY to write off, and sends the withdraw later,
+-- once the pin is free for it. Variant 7 leaves this rule out, so that its
+-- search of every state stays within the time limit.
+rule "frame word during eg_fc"
+  VARIANT != 7 &
+  events < EVENTS & !link_down & link_count > 0 & link[0].kind = LINK_FRAME &
+  (unused > 0 | waiting > 0)
+==>
+begin
+  events := events + 1;
+  priced_before := waiting;
+  damage_pending := true;
+  if VARIANT = 9 then
+    waiting := 0;
+  elsif VARIANT != 8 then
+    unused := unused + waiting;
+    waiting := 0;
+  end;
+  if VARIANT != 10 then
+    withdrawn := true;
+  end;
+
+  -- keep the count of the grants still waiting that were priced before
+  if priced_before > waiting then
+    priced_before := waiting;
+  end;
+end;
+
+rule "damage becomes a withdraw"
+  damage_pending
+==>
+begin
+  damage_pending := false;
   withdraw_start(false);
 end;
 

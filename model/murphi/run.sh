@@ -139,6 +139,9 @@ check credit 4 'invariant "credit counts agree" failed'
 check credit 5 'invariant "credit counts agree" failed'
 check credit 6 'invariant "owed count covers the words to send and the idle charges" failed'
 check credit 7 'liveness property "sender holds a counted credit" violated'
+check credit 8 'grant priced before a damage pulsed after its withdraw'
+check credit 9 'invariant "credit counts agree" failed'
+check credit 10 'credits of a damage withdraw written off as lost'
 
 # Admission limit, cycle by cycle
 check admission 0 ""
