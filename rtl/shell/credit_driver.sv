@@ -10,9 +10,10 @@ module credit_driver #(
   input  logic [GRANT_BITS:0] grant_count,
   input  logic                clear,
 
-  // hold sources, already in this domain
+  // hold sources, already in this domain, and a frame word that met eg_fc
   input  logic                withdraw_request,
   input  logic                pause_request,
+  input  logic                damage_request,
 
   // receiver reports
   input  logic                sof_spent,
@@ -53,7 +54,7 @@ module credit_driver #(
   logic       past_gap_kept, past_pause_kept, past_withdraw_start_kept, past_withdraw_kept, pulse_second_kept;
   logic       past_gap, past_pause, past_withdraw_start, past_withdraw, pulse_second;
   logic       run_request, run_start, pulse_start, pulse_end, run_keep, pulse_first;
-  logic       need_conclusive, writeoff_pending, grants_waiting;
+  logic       need_conclusive, writeoff_pending, grants_waiting, damage_hold;
   logic [GRANT_BITS-1:0] pulses;
 
   assign level_turned        = level != level_last;
@@ -63,10 +64,10 @@ module credit_driver #(
   assign past_withdraw       = past_withdraw_kept && !level_turned;
   assign pulse_second        = pulse_second_kept && !level_turned;
 
-  assign run_request = pause_request || withdraw_request || clearing;
+  assign run_request = pause_request || withdraw_request || clearing || damage_hold;
   assign run_start   = !level && past_gap && run_request;
   assign pulse_start = !level && past_gap && !run_request && grants_waiting && !need_conclusive
-                       && !writeoff_pending;
+                       && !writeoff_pending && !damage_request;
   assign pulse_end   = level && !is_run && pulse_second;
 
   // Hold a run for the pause minimum, and once it reaches the withdraw
@@ -86,7 +87,7 @@ module credit_driver #(
     end else if (run_start) begin
       level  <= 1'b1;
       is_run <= 1'b1;
-      forced <= withdraw_request || clearing;
+      forced <= withdraw_request || clearing || damage_hold;
     end else if (pulse_start) begin
       level  <= 1'b1;
       is_run <= 1'b0;
@@ -94,7 +95,7 @@ module credit_driver #(
     end else if (level && (is_run ? !run_keep : pulse_end)) begin
       level <= 1'b0;
     end else if (level) begin
-      forced <= forced || withdraw_request || clearing;
+      forced <= forced || withdraw_request || clearing || damage_hold;
     end
 
   // Count from the first word of each level, which counts as word 1
@@ -153,7 +154,7 @@ module credit_driver #(
       withdrawn      <= 1'b1;
       quiet          <= 1'b0;
     end else begin
-      quiet <= !(level && !is_run) && !pulse_start && !withdraw_building
+      quiet <= !(level && !is_run) && !pulse_start && !withdraw_building && !damage_request && !damage_hold
                && since_pulse >= 6'(QUIET_WORDS - 1) && since_withdraw >= 6'(QUIET_WORDS - 1);
 
       if (level && !is_run)
@@ -166,7 +167,7 @@ module credit_driver #(
       else if (since_withdraw < 6'(QUIET_WORDS))
         since_withdraw <= since_withdraw + 6'd1;
 
-      if (withdraw_building)
+      if (withdraw_building || damage_hold)
         withdrawn <= 1'b1;
       else if (conclusive)
         withdrawn <= 1'b0;
@@ -176,7 +177,7 @@ module credit_driver #(
   // A pulse is counted in its first word on the pin rather than at its
   // start. Until then no grant can start another pulse, and the credit is
   // offered to the receiver from that word as before.
-  logic [3:0] unused, unused_kept, writeoff_sum;
+  logic [3:0] unused, unused_kept, unused_added, writeoff_sum;
   logic       writeoff_kept;
 
   // Keep a copy of the backlog for the event output
@@ -187,7 +188,12 @@ module credit_driver #(
   (* replica *) logic [3:0] lost_backlog;
   (* replica *) logic [3:0] lost_copy;
 
+  // Move every grant not yet pulsed into unused at a frame word that met
+  // eg_fc. Its price was checked before that payload arrived, so it must
+  // never be pulsed, and the next conclusive report writes it off with the
+  // unspent credits. A pulse in its first word is among the grants moved.
   assign unused_kept      = quiet_report ? 4'd0 : unused;
+  assign unused_added     = damage_request ? 4'(grant_count[GRANT_BITS-1:0] - pulses) : 4'(pulse_first);
   assign credit_available = unused != 4'd0 || pulse_first;
 
   // Add a new write-off to one not yet taken ahead of the take, which comes
@@ -211,13 +217,15 @@ module credit_driver #(
       writeoff_count    <= '0;
       writeoff_withdraw <= 1'b0;
     end else begin
-      if (pulse_first)
+      if (damage_request)
+        pulses <= grant_count[GRANT_BITS-1:0];
+      else if (pulse_first)
         pulses <= pulses + 1'b1;
 
       // A SOF and a pulse never fall on the conclusive word
-      unused <= unused_kept + 4'(pulse_first) - 4'(sof_spent && credit_available);
+      unused <= unused_kept + unused_added - 4'(sof_spent && credit_available);
 
-      if (withdraw_building)
+      if (withdraw_building || damage_hold)
         need_conclusive <= 1'b1;
       else if (quiet_report)
         need_conclusive <= 1'b0;
@@ -230,6 +238,25 @@ module credit_driver #(
         writeoff_withdraw <= withdrawn || (writeoff_kept && writeoff_withdraw);
       end
     end
+
+  // Withdraw on a frame word that met eg_fc while the sender may hold a credit
+  // Payload that arrives while eg_fc is high arrives in excluded time, so no
+  // credit priced before it may start a frame. A pulse on the pin counts in
+  // grants_waiting in its first word and in unused from its second. The hold
+  // stays until a forced run is on the pin, because a pulse and its gap may
+  // come first. With the request it also keeps the next report from being
+  // conclusive until withdrawn is set, so that no moved grant counts as lost.
+  logic credits_out;
+
+  assign credits_out = unused != 4'd0 || grants_waiting;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      damage_hold <= 1'b0;
+    else if (damage_request && credits_out)
+      damage_hold <= 1'b1;
+    else if (level && is_run && forced)
+      damage_hold <= 1'b0;
 
   // Count lost credits one a cycle, so that the event counter steps by one
   logic [3:0] backlog_next;

@@ -140,7 +140,7 @@ module encap_shell
   logic [3:0]  rx_bytes;
   logic [2:0]  rx_cause;
   logic        event_crc, event_mismatch, event_lock_loss, event_overflow, event_uncharged;
-  logic        credit_available, sof_spent, empty_outside;
+  logic        credit_available, sof_spent, empty_outside, rx_frame_word;
   logic        writeoff_valid, writeoff_withdraw, writeoff_taken;
   logic [3:0]  writeoff_count;
   logic [4:0]  rx_discarded;
@@ -158,7 +158,7 @@ module encap_shell
     .out_sof(rx_sof), .out_eof(rx_eof), .out_error(rx_error), .out_cause(rx_cause),
     .out_writeoff(rx_writeoff),
     .write_held(ingress_wr_held), .egress_held(rx_egress_held), .discarded(rx_discarded),
-    .credit_available, .sof_spent, .empty_outside,
+    .credit_available, .sof_spent, .empty_outside, .frame_word(rx_frame_word),
     .writeoff_valid, .writeoff_count, .writeoff_withdraw, .writeoff_taken,
     .locked(rx_locked), .event_crc, .event_mismatch, .event_lock_loss, .event_uncharged, .event_overflow
   );
@@ -288,26 +288,46 @@ module encap_shell
     if (rst_ingress) rx_egress_held <= 1'b1;
     else             rx_egress_held <= egress_reset_ingress || egress_held_ingress;
 
+  // Stretch eg_fc over the receiver's depth
+  // A frame word reaches the receiver's frame state stage 6 to 7 words after
+  // it starts at the pins, and eg_fc_ingress trails the pin by 1 to 3 words.
+  // The flag is kept for 9 words after eg_fc_ingress falls, the receiver's 7
+  // plus the synchronizer's spread of 2, so every frame word that met eg_fc
+  // at the pin is flagged. A longer stretch only flags a few more words.
+  localparam int EG_FC_STRETCH = 9;
+
+  logic [3:0] eg_fc_left;
+
+  always_ff @(posedge clk_ingress or posedge rst_ingress)
+    if (rst_ingress)
+      eg_fc_left <= 4'(EG_FC_STRETCH);
+    else if (eg_fc_ingress)
+      eg_fc_left <= 4'(EG_FC_STRETCH);
+    else if (eg_fc_left != 4'd0)
+      eg_fc_left <= eg_fc_left - 4'd1;
+
   // Credit driver and its pin register
   logic lost_event, ing_fc_pin;
 
   // Register the driver's requests, which gather sources from across the shell
-  logic withdraw_request, pause_request;
+  logic withdraw_request, pause_request, damage_request;
 
   always_ff @(posedge clk_ingress or posedge rst_ingress)
     if (rst_ingress) begin
       withdraw_request <= 1'b1;
       pause_request    <= 1'b1;
+      damage_request   <= 1'b0;
     end else begin
       withdraw_request <= !rx_locked || core_reset_ingress || egress_reset_ingress || egress_held_ingress
                           || recall_ingress;
       pause_request    <= ingress_full_ingress || eg_fc_ingress;
+      damage_request   <= rx_frame_word && (eg_fc_ingress || eg_fc_left != 4'd0);
     end
 
   credit_driver #(.GRANT_BITS(4)) u_credit_driver (
     .clk(clk_ingress), .rst(rst_ingress),
     .grant_count(grant_ingress), .clear(ingress_wr_held),
-    .withdraw_request, .pause_request,
+    .withdraw_request, .pause_request, .damage_request,
     .sof_spent, .empty_outside, .credit_available,
     .writeoff_valid, .writeoff_count, .writeoff_withdraw, .writeoff_taken,
     .lost_event, .ing_fc(ing_fc_pin)

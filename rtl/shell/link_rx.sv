@@ -28,6 +28,7 @@ module link_rx
   input  logic                credit_available,
   output logic                sof_spent,
   output logic                empty_outside,
+  output logic                frame_word,
   input  logic                writeoff_valid,
   input  logic [3:0]          writeoff_count,
   input  logic                writeoff_withdraw,
@@ -210,6 +211,7 @@ module link_rx
       event_uncharged <= 1'b0;
       sof_spent       <= 1'b0;
       empty_outside   <= 1'b0;
+      frame_word      <= 1'b0;
       b_valid         <= 1'b0;
       b_sof           <= 1'b0;
       b_eof           <= 1'b0;
@@ -217,6 +219,7 @@ module link_rx
       b_mark          <= 1'b0;
       b_bytes         <= '0;
     end else begin
+      frame_word      <= locked && (code_sof || code_carry || code_abort);
       front_clear     <= !charged_open;
       event_lock_loss <= 1'b0;
       event_uncharged <= 1'b0;
