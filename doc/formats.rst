@@ -139,9 +139,12 @@ Ingress flow control
   From the 36th high sample the sender clears its credits. The engine
   withdraws every credit while the receiver is out of lock or the
   ingress, core or egress domain is in reset, whenever a pause lasts
-  32 words or more, and when it recalls credits at a raise of
-  ``HEADER_LIMIT``. It pauses while the ingress FIFO is above its
-  threshold and while ``eg_fc`` is high.
+  32 words or more, when it recalls credits at a raise of
+  ``HEADER_LIMIT``, and when a frame word other than HOLD reaches its
+  pins while ``eg_fc`` is high and a credit that it has granted is still
+  unspent. Frame words that reach the pins within 6 words before
+  ``eg_fc`` rises or after it falls can count as well. It pauses while
+  the ingress FIFO is above its threshold and while ``eg_fc`` is high.
 
   Outside a frame the sender sends IDLE while it holds at least one
   credit and IDLE_EMPTY while it holds none. IDLE or IDLE_EMPTY inside a
