@@ -2355,6 +2355,145 @@ module tb_top #(
     check(holds == 3, "eg_fc held inside three 9,216-byte frames", $sformatf("%0d holds", holds));
   endtask
 
+  // eg_fc hold train over a long frame
+  // Each hold is shorter than the 32 words that make a pause a withdraw, so
+  // the sender keeps the credits it held before the train. The ingress words
+  // that reach the pins while eg_fc is high arrive in excluded time.
+  bit      train_on = 1'b0;
+  int      train_holds = 0, train_runs = 0, train_pulses = 0;
+  int      train_run_shortest = 0, train_run_longest = 0;
+  longint  train_words_held = 0, train_words_at_rise = 0;
+  realtime train_ing_rise = 0.0;
+
+  always @(posedge eg_fc)
+    if (train_on) begin
+      train_holds++;
+      train_words_at_rise = sender.data_words;
+    end
+
+  always @(negedge eg_fc)
+    if (train_on) train_words_held += sender.data_words - train_words_at_rise;
+
+  always @(posedge ing_fc) train_ing_rise = $realtime;
+
+  always @(negedge ing_fc)
+    if (train_on) begin
+      int words;
+
+      words = int'(($realtime - train_ing_rise) / WORD_NS);
+      if (words <= 3) begin
+        train_pulses++;
+      end else begin
+        if (train_runs == 0 || words < train_run_shortest) train_run_shortest = words;
+        if (words > train_run_longest) train_run_longest = words;
+        train_runs++;
+      end
+    end
+
+  task automatic run_eg_fc_train();
+    logic [31:0] value;
+    bit          ok;
+    int          phase, frame_b, over, withdraws_before, stops_before, held_at_release;
+    realtime     start, stop, released, first_sof, last_out;
+    real         latency, worst;
+    string       figures;
+
+    receiver.stall_percent = 0;
+    sender.hold_percent    = 0;
+    phase   = plan_value("phase_a");
+    frame_b = plan_value("train_frame");
+
+    // Set the sender's restart after a pause, from the end of the run at the pins
+    // The sender's synchronizer and sampling phase add two words to its own delay.
+    if (plan_value("sender_restart") > 0) begin
+      sender.start_delay = plan_value("sender_restart") - 2;
+      note($sformatf("eg_fc_train: sender set to restart %0d words after a pause ends at the pins",
+                     plan_value("sender_restart")));
+    end
+
+    // Start from an idle engine at the reset limit, the sender holding its idle credits
+    reg_read(HEADER_LIMIT, value);
+    check(!value[31] && int'(value[9:0]) == HEADER_MAX && int'(value[25:16]) == HEADER_MAX,
+          "eg_fc_train: HEADER_LIMIT at its reset value",
+          $sformatf("reads %h, %0d expected in 9:0 and 25:16", value, HEADER_MAX));
+    settle_credits();
+    check(sender.credits == IDLE_CREDITS && sender.credits > frame_b,
+          "eg_fc_train: sender holds the credits of an idle engine",
+          $sformatf("holds %0d, %0d expected", sender.credits, IDLE_CREDITS));
+
+    // Send A and the frames behind it on the credits held
+    held_at_release  = sender.credits;
+    withdraws_before = sender.withdraws;
+    stops_before     = sender.stop_runs;
+    release_frames(phase);
+    wait (sender.frames_begun >= 1);
+    wait_until(sender.sof_time[0] + plan_value("train_delay_ns"));
+
+    // Run the train until shortly after B's SOF, or for its longest time
+    train_on = 1'b1;
+    receiver.pattern_low  = plan_value("train_low");
+    receiver.pattern_high = plan_value("train_high");
+    wait (eg_fc);
+    start = $realtime;
+    while (!(sender.frames_begun > frame_b && $realtime >= sender.sof_time[frame_b] + plan_value("train_after_ns"))
+           && $realtime - start < plan_value("train_longest_ns")) #5;
+    receiver.pattern_high = 0;
+    wait (!eg_fc);
+    #1;
+    stop     = eg_fc_fall;
+    train_on = 1'b0;
+    note($sformatf("eg_fc_train: %0d holds of %0d words with %0d-word gaps over %0.2f us, from %0.2f us after A's SOF",
+                   train_holds, plan_value("train_high"), plan_value("train_low"), (stop - start) / 1000.0,
+                   (start - sender.sof_time[0]) / 1000.0));
+    if (sender.frames_begun > frame_b)
+      note($sformatf("eg_fc_train: B's SOF %0.2f us after the train began, %0.2f us before it ended, %0d frames begun by then",
+                     (sender.sof_time[frame_b] - start) / 1000.0, (stop - sender.sof_time[frame_b]) / 1000.0,
+                     sender.frames_begun));
+    else
+      note("eg_fc_train: B not yet begun when the train ended");
+    note($sformatf("eg_fc_train: ing_fc during the train: %0d runs of %0d to %0d words, %0d credit pulses, %0d withdraws read by the sender",
+                   train_runs, train_run_shortest, train_run_longest, train_pulses, sender.withdraws - withdraws_before));
+    note($sformatf("eg_fc_train: %0d ingress frame words reached the pins while eg_fc was high, sender held %0d credits at A's release and %0d at the end",
+                   train_words_held, held_at_release, sender.credits));
+    note($sformatf("eg_fc_train: sender reaction %0.1f words at worst over %0d frames begun on a fresh credit",
+                   sender.reaction_worst, sender.reaction_count));
+    check(sender.stop_worst <= 24 && sender.stop_runs > stops_before && sender.restart_worst <= 24.0,
+          "eg_fc_train: sender stop distance and restart within 24 words",
+          $sformatf("stop %0d words at worst over %0d runs, restart %0.1f words at worst over %0d",
+                    sender.stop_worst, sender.stop_runs - stops_before, sender.restart_worst,
+                    sender.restart_count));
+
+    // Judge every frame sent before and under the train
+    drain(100000.0, ok);
+    worst   = 0.0;
+    over    = 0;
+    figures = "";
+    for (int index = 0; index < phase; index++) begin
+      if (index >= receiver.frame_count) begin
+        over++;
+        figures = {figures, index ? ", " : "", $sformatf("%c not out", 8'd65 + 8'(index))};
+        continue;
+      end
+      latency = receiver.frame_sof[index] - sender.sof_time[index]
+                - (receiver.frame_fc[index] - fc_at_sof[index]);
+      if (latency > worst) worst = latency;
+      if (latency >= LATENCY_LIMIT_NS) over++;
+      figures = {figures, index ? ", " : "", $sformatf("%c %0.1f ns", 8'd65 + 8'(index), latency)};
+    end
+    check(ok && over == 0, "eg_fc_train: frames sent before and under the train under 2 us less eg_fc time",
+          $sformatf("%s, worst %0.1f ns, %0d over", figures, worst, over));
+
+    // Send the rest on new credits
+    released = $realtime;
+    release_frames(frame_total);
+    while (receiver.frame_count < expected_total && $realtime - released < 50000.0) #100;
+    first_sof = sender.frames_begun > phase ? sender.sof_time[phase] - released : -1.0;
+    last_out  = receiver.frame_count >= expected_total ? receiver.frame_sof[expected_total - 1] - released : -1.0;
+    check(last_out >= 0.0, "eg_fc_train: engine admits frames again after the train",
+          $sformatf("%0d of %0d out within 50 us of the release, first SOF %0.2f us and last egress SOF %0.2f us after it",
+                    receiver.frame_count - phase, expected_total - phase, first_sof / 1000.0, last_out / 1000.0));
+  endtask
+
   // Egress reset with egress stopped in mid-frame and both lanes loaded
   task automatic run_reset_egress_loaded();
     logic [31:0] value;
@@ -3389,6 +3528,7 @@ module tb_top #(
       "credit_invented": run_credit_invented();
       "credit_withdraw": run_credit_withdraw();
       "stall_long":   run_stall_long();
+      "eg_fc_train":  run_eg_fc_train();
       "reset_egress_loaded": run_reset_egress_loaded();
       "reset_core_sweep": run_reset_core_sweep();
       "reset_core_third": run_reset_core_third();

@@ -469,6 +469,40 @@ def stall_long(variant, max_depth, seed):
     return build.scenario
 
 
+def eg_fc_train(variant, max_depth, seed):
+    """A 9,216-byte frame on a one-layer chain with three short frames behind it, the first of
+    them on the largest chain, then frames sent once the eg_fc train is over.
+
+    The testbench holds eg_fc 28 egress words high and 3 low from 0.8 us after the first SOF
+    until 1 us after the second, for at most 49 us. The sender restarts 2 words after each
+    pause ends at the pins. One that takes 8 words or more never restarts inside the 3-word
+    gaps, so the long frame stays stopped through the train.
+    """
+    build = Builder("eg_fc_train", variant, max_depth, seed, hold_chance=0, gap_chance=0)
+    rng = build.rng
+    small = build.chain(1)
+    largest = build.chain(max_depth, largest=True)
+    build.frame(small, 9216, counter=build.sets[0])
+    build.frame(largest, 100, counter=build.sets[1])
+    for index in range(2):
+        build.frame(rng.choice((small, largest)), rng.randrange(64, 265),
+                    counter=build.sets[2 + index])
+    plan["phase_a"] = len(build.scenario.frames)
+
+    # Frames on new credits after the train
+    for index in range(12):
+        build.frame(rng.choice((small, largest)), rng.randrange(64, 265),
+                    counter=build.sets[index % 4])
+    plan["sender_restart"] = 2
+    plan["train_frame"] = 1
+    plan["train_high"] = 28
+    plan["train_low"] = 3
+    plan["train_delay_ns"] = 800
+    plan["train_after_ns"] = 1000
+    plan["train_longest_ns"] = 49000
+    return build.scenario
+
+
 def reset_egress_loaded(variant, max_depth, seed):
     build = Builder("reset_egress_loaded", variant, max_depth, seed)
     rng = build.rng
@@ -907,6 +941,7 @@ EXTRA = {
     "credit_invented": credit_invented,
     "credit_withdraw": credit_withdraw,
     "stall_long": stall_long,
+    "eg_fc_train": eg_fc_train,
     "reset_egress_loaded": reset_egress_loaded,
     "reset_core_sweep": reset_trials("reset_core_sweep", 17, [(64, 201)], every_depth),
     "reset_core_third": reset_trials("reset_core_third", 7, [64, 64, 64], small_chains),
