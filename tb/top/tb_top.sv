@@ -2490,8 +2490,10 @@ module tb_top #(
     first_sof = sender.frames_begun > phase ? sender.sof_time[phase] - released : -1.0;
     last_out  = receiver.frame_count >= expected_total ? receiver.frame_sof[expected_total - 1] - released : -1.0;
     check(last_out >= 0.0, "eg_fc_train: engine admits frames again after the train",
-          $sformatf("%0d of %0d out within 50 us of the release, first SOF %0.2f us and last egress SOF %0.2f us after it",
-                    receiver.frame_count - phase, expected_total - phase, first_sof / 1000.0, last_out / 1000.0));
+          $sformatf("%0d of %0d out within 50 us of the release, first SOF %s, last egress SOF %s",
+                    receiver.frame_count - phase, expected_total - phase,
+                    first_sof < 0.0 ? "none" : $sformatf("%0.2f us after it", first_sof / 1000.0),
+                    last_out < 0.0 ? "not reached" : $sformatf("%0.2f us after it", last_out / 1000.0)));
   endtask
 
   // Egress reset with egress stopped in mid-frame and both lanes loaded
