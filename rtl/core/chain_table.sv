@@ -83,6 +83,7 @@ module chain_table (
   // Write registers, one copy a word
   (* replica *) logic [WORDS-1:0][8:0]       write_row;
   (* replica *) logic [WORDS-1:0][BANKS-1:0] write_enable;
+  (* replica *) logic [8:0]                  strobe_row;
   logic                                      attempt;
   logic                                      write_start;
   logic                                      write_hit;
@@ -102,6 +103,7 @@ module chain_table (
   always_ff @(posedge clk) begin
     attempt <= write_start;
     write_row[0] <= write_pointer[8:0];
+    strobe_row <= write_pointer[8:0];
     for (int b = 0; b < BANKS; b++)
       write_enable[0][b] <= write_start && write_pointer[11:9] == 3'(b);
     for (int w = 1; w < WORDS; w++) begin
@@ -129,14 +131,23 @@ module chain_table (
                      && sequencer_row == write_pointer[8:0];
   assign write_taken = attempt && !write_hit;
 
+  // Compare the pointer word's row on its own copy of the write row
+  // The write row drives the address pins of the pointer word and the copies
+  // of both block rows, so the compare takes a copy that can sit by the
+  // pointer word's blocks.
   always_comb begin
     for (int b = 0; b < BANKS; b++)
-      write_strobe[0][b] = write_enable[0][b] && !(row_enable[0][b] && loop_row == write_row[0]);
+      write_strobe[0][b] = write_enable[0][b] && !(row_enable[0][b] && loop_row == strobe_row);
     for (int w = 1; w < WORDS; w++)
       write_strobe[w] = write_enable[w] & ~(row_enable[w] & {BANKS{row_match[w]}});
   end
 
-  // Blocks, 512 x 36 with the output register
+  // Blocks, 512 x 36 without the output register
+  // The merge below takes the block outputs straight from the read latch and
+  // is registered in the fabric instead. The latch comes out 4.1 ns after the
+  // clock against 0.7 ns from the output register, which the two merge LUTs
+  // absorb, and the bank select no longer has to cross the congested block
+  // rows in the same cycle as the syndrome tree.
   logic [BANKS-1:0][WORDS-1:0][71:0] block_data;
 
   for (genvar b = 0; b < BANKS; b++) begin : bank
@@ -155,7 +166,7 @@ module chain_table (
         PDPW16KD #(
           .DATA_WIDTH_W (36),
           .DATA_WIDTH_R (36),
-          .REGMODE      ("OUTREG"),
+          .REGMODE      ("NOREG"),
           .RESETMODE    ("SYNC"),
           .CSDECODE_W   ("0b000"),
           .CSDECODE_R   ("0b000"),
@@ -188,17 +199,12 @@ module chain_table (
     end
   end
 
-  // Bank selects, the read enables two cycles on to meet the output registers
-  logic [WORDS-1:0][BANKS-1:0] select_early;
-
-  always_ff @(posedge clk)
-    select_early <= row_enable;
-
-  // Select the bank of every word from the output registers
-  // A block that was not read keeps its last word, so each bank is gated by
-  // its own select rather than zeroed by the block's reset. Each half word
-  // gets its own copy of the selects, so a select sits beside the 36 merge
-  // LUTs of its slice instead of driving all 72 across the row.
+  // Select the bank of every word as it leaves the blocks
+  // The selects are the read enables a cycle on. A block that was not read
+  // keeps its last word, so each bank is gated by its own select rather than
+  // zeroed by the block's reset. Each half word gets its own copy of the
+  // selects, so a select sits beside the 36 merge LUTs of its slice instead
+  // of driving all 72 across the row.
   wire [WORDS-1:0][71:0] selected;
 
   for (genvar w = 0; w < WORDS; w++) begin : g_merge
@@ -206,9 +212,10 @@ module chain_table (
       (* replica *) logic [BANKS-1:0] select;
       logic [BANKS-1:0][35:0] bank_half;
       logic [35:0] half;
+      logic [35:0] merged;
 
       always_ff @(posedge clk)
-        select <= select_early[w];
+        select <= row_enable[w];
 
       for (genvar b = 0; b < BANKS; b++) begin : g_bank
         assign bank_half[b] = block_data[b][w][36*h +: 36];
@@ -220,7 +227,10 @@ module chain_table (
           half |= bank_half[b] & {36{select[b]}};
       end
 
-      assign selected[w][36*h +: 36] = half;
+      always_ff @(posedge clk)
+        merged <= half;
+
+      assign selected[w][36*h +: 36] = merged;
     end
   end
 
