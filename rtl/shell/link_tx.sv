@@ -25,6 +25,17 @@ module link_tx
   localparam int WORD_BYTES = PAIRS / 2;
   localparam int WORD_BITS  = 4 * PAIRS;
   localparam int BYTE_BITS  = $clog2(WORD_BYTES + 1);
+  localparam int PAD_BYTES  = WORD_BYTES + 4;
+  localparam int PAD_BITS   = $clog2(PAD_BYTES + 1);
+
+  // Run a CRC register on over zero bytes, for a reset value
+  function automatic logic [31:0] zero_run(input logic [31:0] crc, input int bytes);
+    for (int step = 0; step < 8 * bytes; step++)
+      crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+    return crc;
+  endfunction
+
+  localparam logic [31:0] PADDED_RESET = zero_run('1, 4);
 
   // Synchronize flow control from the pin
   logic [1:0] fc_sync;
@@ -143,25 +154,35 @@ module link_tx
   // folded from the register value before it over the next three stages.
   // The fold stages take their own copy of the frame CRC, because the loop
   // register drove both trees and sat over 3 ns of route from the fold.
-  logic [31:0] frame_step, four_step;
+  // A third register holds the fold copy already run on over four zero
+  // bytes, so a short last word of four or more bytes is folded in one LUT
+  // level rather than behind the zero-byte tree.
+  logic [31:0] frame_step, padded_step, padded_term;
   (* replica *) logic [31:0] frame_crc;
   (* replica *) logic [31:0] fold_frame_crc;
+  logic [31:0] fold_padded_crc;
 
   crc32 #(.BYTES(WORD_BYTES)) full_state (
     .crc_in (term_sof ? 32'h0 : frame_crc), .data ('0),
     .count (BYTE_BITS'(WORD_BYTES)), .crc_out (frame_step)
   );
-  crc32 #(.BYTES(4)) four_state (
-    .crc_in (fold_frame_crc), .data ('0), .count (3'd4), .crc_out (four_step)
+  crc32 #(.BYTES(PAD_BYTES)) padded_state (
+    .crc_in (term_sof ? 32'h0 : fold_frame_crc), .data ('0),
+    .count (PAD_BITS'(PAD_BYTES)), .crc_out (padded_step)
+  );
+  crc32 #(.BYTES(4)) padded_data (
+    .crc_in (term_crc), .data ('0), .count (3'd4), .crc_out (padded_term)
   );
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      frame_crc      <= '1;
-      fold_frame_crc <= '1;
+      frame_crc       <= '1;
+      fold_frame_crc  <= '1;
+      fold_padded_crc <= PADDED_RESET;
     end else if (advance && term_valid && !term_abort) begin
-      frame_crc      <= frame_step ^ term_crc;
-      fold_frame_crc <= frame_step ^ term_crc;
+      frame_crc       <= frame_step ^ term_crc;
+      fold_frame_crc  <= frame_step ^ term_crc;
+      fold_padded_crc <= padded_step ^ padded_term;
     end
 
   // Fold four bytes of a short last word
@@ -202,7 +223,7 @@ module link_tx
       fold_one     <= term_one;
       fold_two_crc <= two_term;
       fold_one_crc <= one_term;
-      fold_crc     <= term_four ? four_step ^ term_four_crc : fold_frame_crc;
+      fold_crc     <= term_four ? fold_padded_crc ^ term_four_crc : fold_frame_crc;
     end
 
   // Fold two more bytes, or take the frame CRC after a full last word
