@@ -396,8 +396,13 @@ module chain_core #(
   assign sequencer_busy = fetching || word_valid || write_valid;
   assign wr_ready = !sequencer_busy && !rst;
   assign host_take = wr_valid && wr_ready;
+
+  // Take the scrubber's entry without the host hit term
+  // A write is only taken while write_valid holds the sequencer busy, so
+  // host_hit is never high when this can be, and leaving it out keeps the
+  // table's write decision off the fetch registers.
   assign scrub_take = !sequencer_busy && !wr_valid && scrub_state == SCRUB_PENDING
-                      && !scrub_stale && !host_hit;
+                      && !scrub_stale;
 
   // Start an entry and fetch its words
   always_ff @(posedge clk) begin

@@ -549,6 +549,12 @@ module chain_tb;
     strobe_before = dut.table_banks.write_strobe[0];
   end
 
+  // A write must only be taken while the sequencer is busy with it, because
+  // the scrubber's take leaves out the host hit on that ground
+  always @(posedge clk)
+    if (dut.write_taken && !dut.sequencer_busy)
+      check(1'b0, "write taken while the sequencer is not busy");
+
   task automatic idle(input int cycles);
     repeat (cycles) @(posedge clk);
   endtask
