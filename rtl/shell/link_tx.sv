@@ -111,7 +111,8 @@ module link_tx
   crc32 #(.BYTES(4)) four_data (
     .crc_in ('0), .data (taken_data[0 +: 32]), .count (3'd4), .crc_out (four_term)
   );
-  logic                 term_valid, term_sof, term_eof, term_abort;
+  logic                 term_valid, term_eof, term_abort;
+  (* replica *) logic   term_sof;
   logic                 term_full, term_four, term_two, term_one;
   logic [WORD_BITS-1:0] term_data;
   logic [3:0]           term_bytes;
@@ -162,12 +163,21 @@ module link_tx
   (* replica *) logic [31:0] fold_frame_crc;
   logic [31:0] fold_padded_crc;
 
+  // Give the padded tree its own copy of the start flag
+  // The flag gates every frame CRC bit of both trees, which is over 200
+  // loads on one register.
+  (* replica *) logic padded_sof;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)          padded_sof <= 1'b0;
+    else if (advance) padded_sof <= taken_sof;
+
   crc32 #(.BYTES(WORD_BYTES)) full_state (
     .crc_in (term_sof ? 32'h0 : frame_crc), .data ('0),
     .count (BYTE_BITS'(WORD_BYTES)), .crc_out (frame_step)
   );
   crc32 #(.BYTES(PAD_BYTES)) padded_state (
-    .crc_in (term_sof ? 32'h0 : fold_frame_crc), .data ('0),
+    .crc_in (padded_sof ? 32'h0 : fold_frame_crc), .data ('0),
     .count (PAD_BITS'(PAD_BYTES)), .crc_out (padded_step)
   );
   crc32 #(.BYTES(4)) padded_data (
