@@ -54,7 +54,15 @@ two-flop synchronizers of the ``ing_fc`` hold sources (``u_core_reset_sync``,
 file. Left free, a first stage sat by its source on the far side of the
 die, and the ingress reset reached its reset input through 6.6 to 7.4 ns
 of route. The level itself may take three ingress cycles (Encapsulation
-engine specification, section Clock domain crossings). The other shell
+engine specification, section Clock domain crossings). The ingress side
+of each count that leaves the ingress domain (the gray count registers and
+the source side of the reset handshake of ``u_ingress_sofs_sync``,
+``u_ingress_entries_sync``, ``u_credits_lost_sync`` and
+``u_uncharged_sync``) is held in the ingress strip by clock, name and
+source file. Left free, the frame start count's side sat by the
+dispatcher, and the ingress reset reached the synchronous term of its
+handshake through 5.6 to 6.6 ns of route. The gray bits may skew by up
+to an ingress period on their way out (same section). The other shell
 cells (the register file, the host bridge, the crossing FIFOs between the
 strips and the core, the clock and reset sequencer and the reset copies)
 are placed freely.

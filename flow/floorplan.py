@@ -40,6 +40,11 @@ EGRESS_CLOCK = "clk_egress"
 HOLD_SYNCS = re.compile(r"u_shell\.(u_core_reset_sync|u_egress_reset_sync|u_egress_held_sync|u_eg_fc_sync|u_limit_hold_sync)\.stages")
 HOLD_SYNC_SOURCE = "rtl/lib/sync_bit.sv"
 
+# Ingress side of the counts that leave the ingress domain
+INGRESS_CLOCK = "clk_ingress"
+INGRESS_COUNTS = re.compile(r"u_shell\.u_\w+_sync\.(source_reset\.|count_gray)")
+INGRESS_COUNT_SOURCES = ("rtl/lib/count_sync.sv", "rtl/lib/crossing_reset.sv")
+
 TABLE_BLOCK = re.compile(r"(?:.*\.)?table_banks\.bank\[(\d+)\]\.word\[(\d+)\]\.slice\[(\d+)\]\.block$")
 
 # Words of each middle row from left to right, the pointer word just right
@@ -241,3 +246,22 @@ if SCOPE != "table":
         if synchronizers == 0:
             raise RuntimeError("no ing_fc hold source synchronizers for the ingress region")
         print(f"floorplan: {synchronizers} ing_fc hold source synchronizer registers held in the ingress region")
+
+        # Hold the ingress side of each count crossing out of the ingress domain
+        # Left free, the frame start count's side sat by the dispatcher, and the
+        # ingress reset reached the synchronous term of its reset handshake
+        # through 5.6 to 6.6 ns of route. The gray bits may take up to an
+        # ingress period of skew on their way to the core.
+        count_sources = 0
+        for name, cell in ctx.cells:
+            if cell.type != "TRELLIS_FF" or "src" not in cell.attrs or "CLK" not in cell.ports:
+                continue
+            clock = cell.ports["CLK"].net
+            if clock is None or INGRESS_CLOCK not in clock.name or not INGRESS_COUNTS.match(cell_path(name)):
+                continue
+            if any(source in str(cell.attrs["src"]) for source in INGRESS_COUNT_SOURCES):
+                ctx.constrainCellToRegion(name, "shell_ingress")
+                count_sources += 1
+        if count_sources == 0:
+            raise RuntimeError("no ingress side count crossing registers for the ingress region")
+        print(f"floorplan: {count_sources} ingress side count crossing registers held in the ingress region")
