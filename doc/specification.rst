@@ -600,12 +600,23 @@ through a two-flop synchronizer into the ingress domain, and a hold of
 32 words or more becomes a withdraw. ``ing_fc`` starts a pause within 10
 ingress words of ``eg_fc`` rising at the engine's pin. After ``eg_fc``
 rises at most about 30 ingress words (23 egress words) of the frame
-under way still arrive. After it falls, egress resumes within 8 word
-times (D14) while the paused sender resumes only after the pause path
-and its own 24-word restart, and a new frame needs a conclusive
-IDLE_EMPTY and a new credit first, so egress sends the backlog down by
-at least as much before new payload arrives. The ``burst_stall``
-scenario checks every frame's latency across such a hold.
+under way still arrive.
+
+Payload that arrives while ``eg_fc`` is high arrives in excluded time,
+so it breaks the assumption of D10 that payload after a grant pays for
+itself, for every credit granted before it. A frame word that reaches
+the pins while ``eg_fc`` is high therefore withdraws every credit
+whenever the sender may still hold one, however short the hold, and
+the grants that the credit driver has not yet sent as pulses are
+written off with the sender's (data formats document, Ingress flow
+control). The next frame then needs a conclusive IDLE_EMPTY and a new
+credit, priced against a horizon that holds the payload that arrived.
+A pause with no frame word arriving stays a pause. After ``eg_fc``
+falls, egress resumes within 8 word times (D14) while the sender resumes
+only after the pause path and its own restart, so egress sends the
+backlog down before new payload arrives. The ``burst_stall`` scenario
+checks every frame's latency across a long hold, and ``eg_fc_train``
+across a train of holds of 28 words with 3-word gaps.
 
 Egress reset. A reset of the egress domain is not excluded time. Frames
 sent on credits granted before it are dropped by the dispatcher
