@@ -403,10 +403,12 @@ begin
 end;
 
 -- A frame begun while the withdraw of a reset is still unread may be lost
--- with the reset or dropped as uncharged after it
+-- with the reset or dropped as uncharged after it. Variant 7 sends frames of
+-- one payload word only, because its liveness failure is reported only after
+-- a search of every state, and the full search takes over five minutes.
 ruleset header : header_t; payload : payload_t do
   rule "sender begins a frame"
-    held > 0 & link_count < LINK_DEPTH
+    held > 0 & link_count < LINK_DEPTH & (VARIANT != 7 | payload = 1)
   ==>
   begin
     held := held - 1;
@@ -697,10 +699,8 @@ end;
 -- excluded time, so no credit priced before it may start a frame. The
 -- driver moves its waiting grants into the unused credits at once, for the
 -- next conclusive IDLE_EMPTY to write off, and sends the withdraw later,
--- once the pin is free for it. Variant 7 leaves this rule out, so that its
--- search of every state stays within the time limit.
+-- once the pin is free for it.
 rule "frame word during eg_fc"
-  VARIANT != 7 &
   events < EVENTS & !link_down & link_count > 0 & link[0].kind = LINK_FRAME &
   (unused > 0 | waiting > 0)
 ==>
