@@ -699,6 +699,9 @@ each failed on the RTL before its fix. The admission that mends them
 was then reviewed by working cases through the specification alone
 (rows 7.5 to 7.9), and rows 7.10 to 7.12 came from the runs of the new
 RTL. Rows 7.13 to 7.15 came from the header length cache and its tests.
+Rows 7.16 to 7.20 came from a review of the split admission check, the
+14-word start and the depth cut, working cases through the
+specification and the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -799,10 +802,14 @@ RTL. Rows 7.13 to 7.15 came from the header length cache and its tests.
        from before can wait 2.23 µs after the train ends. The former
        count had the same gap.
      - high
-     - None in this change. Counting the ``eg_fc`` time since the last
-       conclusive IDLE_EMPTY and withdrawing at 32 words would close it.
-     - none
-     - open (README, known issue 4)
+     - A frame word that reaches the pins while ``eg_fc`` is high
+       withdraws every credit whenever the sender may hold one, and the
+       grants not yet sent as pulses are written off (D10, Egress flow
+       control). Modelled in the credit ledger model first.
+     - ``eg_fc_train`` (both variants, the label variant at depth 7),
+       credit driver bench, ``make model``
+     - fixed; ``eg_fc_train`` failed before (B at 6.2 µs with a sender
+       that restarts in 2 words) and passes on seeds 1 to 3
    * - 7.8
      - Text: the 12 words were called ingress words, the floor's time
        was not said to stand still with the horizon, and a limit written
@@ -886,4 +893,47 @@ RTL. Rows 7.13 to 7.15 came from the header length cache and its tests.
      - lane unit bench, reset scenario, label seed 2
      - the lane unit bench passes 20 of 20 on seeds 1 to 3 in both
        variants at 20ee656
+   * - 7.16
+     - ``eg_fc`` held for one word in every five, each hold falling
+       between two core clock edges, is never seen by the core's
+       two-flop synchronizer, so the horizon falls while egress stands
+       still. With 64-byte frames on the largest chain 262 of 400 frames
+       exceeded 2 µs less ``eg_fc`` time (worst 7,968 ns), the same at
+       d11e06f.
+     - high
+     - None in this change. Counting the word times the transmitter
+       stops in the egress domain and crossing that count to the core,
+       so that the horizon stands still by it, would close it.
+     - review scenario only, not in the testbench
+     - open (README, known issue 4)
+   * - 7.17
+     - D7 asked for a one-layer frame's unloaded latency within
+       T_u - 20 x (MAX_DEPTH - 1) / 3 words, which no check measured,
+       though the depth cut rests on it.
+     - medium
+     - ``stages`` times a one-layer frame alone and again once cached.
+     - ``stages``, ``stages@7``, both variants
+     - passes on seeds 1 to 3, least margin 17.9 ns (overlay, depth 6)
+   * - 7.18
+     - D9 said the raise is lowered by the four cycles it takes to reach
+       the horizon, where it takes eight and four are taken off.
+     - low
+     - D9 says four of the eight.
+     - none, text
+     - fixed
+   * - 7.19
+     - The data formats document's Ingress admission still gave the
+       single check, and D11 the smallest label header as 22 bytes where
+       Header sizes gives 18.
+     - low
+     - Both restated.
+     - none, text
+     - fixed
+   * - 7.20
+     - The README's known issues still gave three credits at the
+       largest header, the lone-report rule and the 11-word start.
+     - low
+     - Brought to the release run.
+     - none, text
+     - fixed
 
