@@ -706,8 +706,25 @@ Variant     Wrong rule                      Counterexample                   Tes
             link loss, egress reset or      keeps waiting for a conclusive   ``reset_ingress``, which already
             withdraw                        IDLE_EMPTY, so grants pile up    check that frames flow after
                                             unpulsed and the sender never    the withdraw
-                                            holds a credit again (43 steps)
+                                            holds a credit again (searched   
+                                            with one-word frames, 106 steps)
+8           grants not yet pulsed at a      a frame word during ``eg_fc``    ``eg_fc_train``, credit driver
+            frame word during ``eg_fc``     with a grant waiting, which is   bench
+            stay waiting and are pulsed     pulsed after the withdraw
+            after the withdraw              (10 steps)
+9           those grants are dropped        the dispatcher still counts the  credit driver bench
+            without a write-off             dropped grant (4 steps)
+10          those grants are written off    the write-off counts as lost     credit driver bench
+            as lost credits                 credits (10 steps)
 ==========  ==============================  ===============================  ================================
+
+A frame word that reaches the pins while ``eg_fc`` is high, with a
+credit unspent, is the rule "frame word during eg_fc": it moves the
+grants not yet pulsed into the unused credits and marks them withdrawn,
+and the rule "damage becomes a withdraw" sends the withdraw later, with
+conclusive IDLE_EMPTY words allowed in between. With these rules in,
+the planted liveness fault (variant 7) ran past five minutes, so it
+searches with one-word frames only.
 
 Admission limit
 ---------------
@@ -943,6 +960,12 @@ admission 1         6,516        7,012          0 s    words ahead over the boun
 admission 2         6,952        7,231          0 s    words ahead over the bound
 admission 3         340          340            0 s    count below words counted
 ==================  ===========  =============  =====  ==========================
+
+The credit ledger with the rules for a frame word during ``eg_fc`` was
+run at commit 5f4f2f9 (``MODEL_THREADS=3 make model``, 36 of 36 pass in
+10 min 42 s): credit 0 6,684,355 states in 187 s, no error; credit 7
+447,597 states in 36 s with one-word frames; credits 8, 9 and 10 fail as
+planted in 10, 4 and 10 steps.
 
 The header length cache model was added later and run in the release run
 at commit 0feab46 (``make release``, model stage, the design run on
