@@ -706,8 +706,9 @@ Variant     Wrong rule                      Counterexample                   Tes
             link loss, egress reset or      keeps waiting for a conclusive   ``reset_ingress``, which already
             withdraw                        IDLE_EMPTY, so grants pile up    check that frames flow after
                                             unpulsed and the sender never    the withdraw
-                                            holds a credit again (searched   
-                                            with one-word frames, 106 steps)
+                                            holds a credit again (searched
+                                            with one-word frames, 106
+                                            steps)
 8           grants not yet pulsed at a      a frame word during ``eg_fc``    ``eg_fc_train``, credit driver
             frame word during ``eg_fc``     with a grant waiting, which is   bench
             stay waiting and are pulsed     pulsed after the withdraw
