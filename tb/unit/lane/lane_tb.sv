@@ -15,6 +15,7 @@ module lane_tb
   localparam int UNLOADED_WORDS = VARIANT == VARIANT_LABEL ? (MAX_DEPTH > 6 ? 107 : 100)
                                                            : (MAX_DEPTH > 6 ? 110 : 103);
   localparam int BUDGET_WORDS   = 275;
+  localparam int UNCOUNTED_WORDS = 22;
   localparam int CREDITS_MAX    = 8;
 
   // Drive clocks and resets
@@ -728,23 +729,42 @@ module lane_tb
   // A change reaches the horizon eight cycles after it happens, which is
   // seven after it shows on a port and eight for a walk length, an input.
   // Each cycle's values are kept in a ring for the checks that look back.
-  // Take a frame as ready T_u - 11 words after its dispatch, because the
-  // receiver and the FIFO crossing take at least 73.3 ns from the pins.
-  // At T_u - 8 the check fails during egress pauses.
-  localparam int PIN_WORDS     = 11;
+  // A dispatch raises the horizon to T_u - 14 words less the countdown of
+  // the latest start in the cycle that the raise is worked out, four cycles
+  // after the dispatch. That countdown stops a cycle after egress_paused
+  // rises, four cycles before the horizon's own clock, so the frame's ready
+  // time is taken from the raise when it reaches the horizon.
+  localparam int PIN_WORDS     = 14;
   localparam int START_THIRDS  = 3 * (UNLOADED_WORDS - PIN_WORDS);
+  localparam int ENTRY_THIRDS  = 20;
   localparam int BUDGET_THIRDS = 3 * BUDGET_WORDS;
+  localparam int FREE_THIRDS   = 3 * (BUDGET_WORDS + UNCOUNTED_WORDS - UNLOADED_WORDS);
   localparam int PORT_LAG      = 7;
   localparam int ENTRY_CYCLES  = 12;
   localparam int RING          = 32;
+  localparam int RECENT_MAX    = 8;
 
   function automatic int charge_of(input int limit);
     return (limit + 7) / 8 + 1;
   endfunction
 
   function automatic int idle_credits(input int limit);
-    automatic int count = (BUDGET_WORDS - UNLOADED_WORDS) / charge_of(limit) + 1;
+    automatic int count = (BUDGET_WORDS + UNCOUNTED_WORDS - UNLOADED_WORDS) / charge_of(limit) + 1;
     return count < CREDITS_MAX ? count : CREDITS_MAX;
+  endfunction
+
+  // Cut of a cached frame's start, 20 thirds for each layer short of
+  // MAX_DEPTH that a header of this many words cannot hold
+  function automatic int depth_cut(input int words);
+    automatic int depth = VARIANT == VARIANT_LABEL ? (8 * words - 14) / 4 : 8 * words / 38;
+    if (depth < 1) depth = 1;
+    if (depth > MAX_DEPTH) depth = MAX_DEPTH;
+    return ENTRY_THIRDS * (MAX_DEPTH - depth);
+  endfunction
+
+  // Waiting ingress FIFO entries at 9/2 thirds each, rounded up
+  function automatic int waiting_thirds(input int entries);
+    return entries > 512 ? 2304 : (9 * entries + 1) / 2;
   endfunction
 
   // Frames dispatched and not yet sent
@@ -752,7 +772,7 @@ module lane_tb
   // egress words it can take. Walk drops are left out.
   typedef struct {
     int     id;
-    longint ready;
+    longint seen;
     int     header;
     int     limit;
     int     beats;
@@ -766,6 +786,24 @@ module lane_tb
   function automatic int least_words(input bound_t frame);
     return frame.words >= 0 ? frame.words : (frame.header + 16 * frame.beats) / 8;
   endfunction
+
+  // Per frame: its cached charge and start cut once the fall is settled,
+  // its raise and its ready time on the horizon's clock
+  int     cached_price [MAX_FRAMES];
+  int     cut_of       [MAX_FRAMES];
+  int     raise_of     [MAX_FRAMES];
+  longint ready_of     [MAX_FRAMES];
+
+  // Frames shown in each cycle, and the terms of the bound for those whose
+  // ready time was not yet known
+  int     shown_count_at [RING];
+  int     shown_id_at    [RING][2];
+  int     start_next_at  [RING];
+  longint known_bound_at [RING];
+  bit     known_on_at    [RING];
+  int     recent_count_at  [RING];
+  int     recent_id_at     [RING][RECENT_MAX];
+  longint recent_behind_at [RING][RECENT_MAX];
 
   longint live = 0;
   int     credits_out = 0;
@@ -810,6 +848,7 @@ module lane_tb
   longint bound_margin = 1 << 30;
   longint bound_closest = 0;
   int     need_peak = 0;
+  int     late_peak = 0;
   int     still_checks = 0;
   int     pause_checks = 0;
   int     grants_checked = 0;
@@ -831,6 +870,17 @@ module lane_tb
     return 1'b0;
   endfunction
 
+  // Price the frames shown in a past cycle while they still count as
+  // credits, at the cached charge where the cache lowered it
+  function automatic int shown_thirds(input longint cycle, input int charge, input bit fallen);
+    automatic int total = 0;
+    for (int n = 0; n < shown_count_at[ring(cycle)]; n++) begin
+      automatic int id = shown_id_at[ring(cycle)][n];
+      total += fallen && id >= 0 && cached_price[id] > 0 ? 3 * cached_price[id] : 3 * charge;
+    end
+    return total;
+  endfunction
+
   always @(posedge core_clk) begin
     automatic longint k = core_cycle;
     automatic int     step = grant_clear ? 0 : int'(4'(grant_next - grant_seen));
@@ -841,6 +891,8 @@ module lane_tb
     automatic int     waiting;
     automatic longint bound = 0;
     automatic bit     bound_on = 1'b0;
+    automatic int     recent = 0;
+    automatic int     start_next;
     automatic bit     warm = k > 2 * RING;
 
     // Count the entries waiting
@@ -864,11 +916,19 @@ module lane_tb
     // Count the credits outstanding after this cycle
     // A frame sent without a credit spends none and is priced only while
     // the dispatcher prices it, because the receiver drops such a frame.
+    shown_count_at[ring(k)] = 0;
     for (int l = 0; l < 2; l++)
       if (desc_valid[l] && !(desc_valid_q[l] && !desc_ready_q[l])) begin
+        automatic int id = int'(desc[l].counter);
+        shown_id_at[ring(k)][dispatched] = id < MAX_FRAMES ? id : -1;
+        if (id < MAX_FRAMES) begin
+          cached_price[id] = 0;
+          cut_of[id]       = 0;
+        end
         dispatched++;
         changed = 1'b1;
       end
+    shown_count_at[ring(k)] = dispatched;
     spends = dispatched + int'(dispatch_drop_valid && dispatch_drop_cause != DROP_FLUSH) + int'(held_drop_seen);
     begin
       automatic int freed = writeoff_seen < credits_out ? writeoff_seen : credits_out;
@@ -881,6 +941,29 @@ module lane_tb
     // Count live time
     // The horizon's own clock stops five cycles after egress_paused rises
     if (warm) live = live_at[ring(k - 1)] + (paused_at[ring(k - 5)] ? 0 : 5);
+
+    // Count the latest start down as the dispatcher does, restarting it a
+    // cycle after each dispatch and stopping it a cycle after egress_paused
+    // rises
+    begin
+      automatic int left = reset_at[ring(k - 1)] ? 0 : start_next_at[ring(k - 1)];
+      start_next = dispatched != 0 && !reset_at[ring(k - 1)] ? START_THIRDS
+                   : !paused_at[ring(k - 1)] ? (left > 5 ? left - 5 : 0) : left;
+    end
+
+    // Work out each raise from the start four cycles after the dispatch,
+    // less the cut of a frame charged from the cache, and its ready time
+    // once it reaches the horizon
+    if (warm) begin
+      for (int n = 0; n < shown_count_at[ring(k - 4)]; n++) begin
+        automatic int id = shown_id_at[ring(k - 4)][n];
+        if (id >= 0) raise_of[id] = start_next > cut_of[id] ? start_next - cut_of[id] : 0;
+      end
+      for (int n = 0; n < shown_count_at[ring(k - PORT_LAG)]; n++) begin
+        automatic int id = shown_id_at[ring(k - PORT_LAG)][n];
+        if (id >= 0) ready_of[id] = live + raise_of[id];
+      end
+    end
 
     // Follow the frames dispatched
     // A last beat shown with a descriptor belongs to the frame before it.
@@ -918,7 +1001,7 @@ module lane_tb
           open_id = int'(desc[l].counter);
           if (open_id < frame_total) frames[open_id].lane = l;
           if (open_id < frame_total && frames[open_id].kind != KIND_WALK)
-            bound_frames.push_back('{id: open_id, ready: live_at[ring(k - 1)] + START_THIRDS,
+            bound_frames.push_back('{id: open_id, seen: k,
                                      header: head_header[frames[open_id].head] < int'(limit_in_effect)
                                              ? head_header[frames[open_id].head] : int'(limit_in_effect),
                                      limit: int'(limit_in_effect), beats: 0, words: -1, errored: 1'b0});
@@ -927,21 +1010,43 @@ module lane_tb
         if (frame_left[bound_frames[i].id]) bound_frames.delete(i);
     end
 
-    // Find the bound of the frames dispatched
+    // Find the bound of the frames dispatched. A frame shown in the last
+    // seven cycles has no ready time yet, so its words behind are kept and
+    // its term is taken at the compare.
     begin
       automatic longint behind = 0;
       for (int i = bound_frames.size() - 1; i >= 0; i--) begin
         automatic int owed = least_words(bound_frames[i]) - sent_words[bound_frames[i].id];
         behind += 3 * (owed > 0 ? owed : 0);
-        if (!bound_on || bound_frames[i].ready + behind > bound) bound = bound_frames[i].ready + behind;
-        bound_on = 1'b1;
+        if (bound_frames[i].seen <= k - PORT_LAG) begin
+          if (!bound_on || ready_of[bound_frames[i].id] + behind > bound)
+            bound = ready_of[bound_frames[i].id] + behind;
+          bound_on = 1'b1;
+        end else if (recent < RECENT_MAX) begin
+          recent_id_at[ring(k)][recent]     = bound_frames[i].id;
+          recent_behind_at[ring(k)][recent] = behind;
+          recent++;
+        end else
+          fail($sformatf("more than %0d frames shown in %0d cycles", RECENT_MAX, PORT_LAG));
       end
     end
+    recent_count_at[ring(k)] = recent;
 
     if (warm && !core_rst && !any_in(reset_at, k, 1, PORT_LAG + 2)) begin
+      automatic bit     then_on = bound_on_at[ring(k - PORT_LAG)];
+      automatic longint then_bound = bound_at[ring(k - PORT_LAG)];
+
+      // Add the terms of the frames whose ready time was not known then
+      for (int n = 0; n < recent_count_at[ring(k - PORT_LAG)]; n++) begin
+        automatic longint term = ready_of[recent_id_at[ring(k - PORT_LAG)][n]]
+                                 + recent_behind_at[ring(k - PORT_LAG)][n];
+        if (!then_on || term > then_bound) then_bound = term;
+        then_on = 1'b1;
+      end
+
       // Compare with the bound as the ports showed it seven cycles back
-      if (bound_on_at[ring(k - PORT_LAG)]) begin
-        automatic longint least = bound_at[ring(k - PORT_LAG)] - live;
+      if (then_on) begin
+        automatic longint least = then_bound - live;
         bound_checks++;
         if (longint'(horizon) - least < bound_margin) begin
           bound_margin  = longint'(horizon) - least;
@@ -975,25 +1080,39 @@ module lane_tb
       end
     end
 
-    // Check each grant against the room three cycles before
+    // Check each grant against both checks, the first with the prices of
+    // three cycles before, the second of two
     // The count kept for a cycle is the one in force in the next. A frame
     // stays priced from its dispatch until its charge reaches the horizon,
-    // which is four cycles of descriptors on the port.
+    // which is four cycles of descriptors on the port, and from the cycle
+    // of the cache's fall, the second of those, at its cached charge.
     if (warm) begin
       automatic int priced = outstanding_at[ring(k - 4)] + dispatched_at[ring(k - 7)] + dispatched_at[ring(k - 6)]
                              + dispatched_at[ring(k - 5)] + dispatched_at[ring(k - 4)];
+      automatic int price = 3 * charge_at[ring(k - 3)] * (outstanding_at[ring(k - 4)] + dispatched_at[ring(k - 4)])
+                            + shown_thirds(k - 5, charge_at[ring(k - 3)], 1'b1)
+                            + shown_thirds(k - 6, charge_at[ring(k - 3)], 1'b1)
+                            + shown_thirds(k - 7, charge_at[ring(k - 3)], 1'b1);
+      automatic int price_late = 3 * charge_at[ring(k - 2)] * (outstanding_at[ring(k - 3)] + dispatched_at[ring(k - 3)])
+                                 + shown_thirds(k - 4, charge_at[ring(k - 2)], 1'b1)
+                                 + shown_thirds(k - 5, charge_at[ring(k - 2)], 1'b1)
+                                 + shown_thirds(k - 6, charge_at[ring(k - 2)], 1'b1);
       automatic int seen = horizon_at[ring(k - 1)];
-      automatic int need = (seen > 3 * UNLOADED_WORDS ? seen : 3 * UNLOADED_WORDS)
-                           + 3 * charge_at[ring(k - 3)] * priced + 5 * waiting_at[ring(k - 3)];
+      automatic int need = seen + price + waiting_thirds(waiting_at[ring(k - 3)]);
       automatic bit room = !core_rst && !grant_clear && !ingress_held && !any_in(pending_at, k, 1, 3)
                            && outstanding_at[ring(k - 1)] < CREDITS_MAX
-                           && need + 3 <= BUDGET_THIRDS && !any_in(reset_at, k, 1, PORT_LAG + 2);
+                           && need + 3 <= BUDGET_THIRDS && price_late <= FREE_THIRDS
+                           && !any_in(reset_at, k, 1, PORT_LAG + 2);
       if (step != 0) begin
         grants_checked++;
         if (need > need_peak) need_peak = need;
+        if (3 * UNLOADED_WORDS + price_late > late_peak) late_peak = 3 * UNLOADED_WORDS + price_late;
         if (need > BUDGET_THIRDS)
-          fail($sformatf("grant with max(horizon, T_u) + n x Q + 1.5 x e at %0d thirds, above %0d (horizon %0d, n %0d, Q %0d, e %0d)",
-                         need, BUDGET_THIRDS, seen, priced, charge_at[ring(k - 3)], waiting_at[ring(k - 3)]));
+          fail($sformatf("grant with horizon + P + 1.5 x e at %0d thirds, above %0d (horizon %0d, n %0d, P %0d, e %0d)",
+                         need, BUDGET_THIRDS, seen, priced, price, waiting_at[ring(k - 3)]));
+        if (price_late > FREE_THIRDS)
+          fail($sformatf("grant with T_u + P at %0d thirds, above %0d (P %0d two cycles before)",
+                         3 * UNLOADED_WORDS + price_late, 3 * (BUDGET_WORDS + UNCOUNTED_WORDS), price_late));
         if (outstanding_at[ring(k - 1)] >= CREDITS_MAX)
           fail($sformatf("grant with %0d credits outstanding", outstanding_at[ring(k - 1)]));
         if (pending_at[ring(k - 1)])
@@ -1006,7 +1125,8 @@ module lane_tb
       // Check that room is used
       room_run = step != 0 || !room ? 0 : room_run + 1;
       if (room_run == 12)
-        fail($sformatf("no grant for 12 cycles with room (%0d of %0d thirds, n %0d, e %0d)", need, BUDGET_THIRDS,
+        fail($sformatf("no grant for 12 cycles with room (%0d of %0d thirds, T_u + P at %0d of %0d, n %0d, e %0d)",
+                       need, BUDGET_THIRDS, 3 * UNLOADED_WORDS + price_late, 3 * (BUDGET_WORDS + UNCOUNTED_WORDS),
                        priced, waiting_at[ring(k - 3)]));
     end
 
@@ -1096,6 +1216,7 @@ module lane_tb
 
     // Keep this cycle's values
     horizon_at[ring(k)]     = int'(horizon);
+    start_next_at[ring(k)]  = start_next;
     outstanding_at[ring(k)] = credits_out;
     dispatched_at[ring(k)]  = dispatched;
     waiting_at[ring(k)]     = waiting;
@@ -1175,7 +1296,8 @@ module lane_tb
   longint last_quiet = 0;
 
   // Each lane's queue of frames whose walk is still to report, as the
-  // dispatcher counts it, for its test of a lone queued frame's report
+  // dispatcher counts it, to find a frame's own drop reported in the cycle
+  // after its dispatch
   int     queue_model [2] = '{0, 0};
   bit     queue_reported [2] = '{0, 0};
   bit     quiet_previous = 1'b1;
@@ -1187,7 +1309,6 @@ module lane_tb
   bit     walk_seen    [RING];
   int     dispatch_seen [RING];
   bit     pause_seen   [RING];
-  bit     lone_seen    [RING];
   logic [1:0] lone_drop_seen [RING];
 
   // Table writes asked for, each a head and its new header length
@@ -1261,7 +1382,6 @@ module lane_tb
     automatic bit         quiet = core_rst || flush_now;
     automatic int         shown = 0;
     automatic logic [1:0] shown_lanes = 2'b00;
-    automatic bit         lone = 1'b0;
     automatic logic [1:0] lone_drop = 2'b00;
 
     state_at[ring(x)] = model_state;
@@ -1296,7 +1416,7 @@ module lane_tb
           limit_then[id]    = x - limit_changed >= 6 ? int'(header_limit)
                               : limit_changed - limit_changed_before >= 6 ? limit_previous : -1;
           limit_of[id]      = limit_then[id] >= 0 ? limit_then[id] : int'(header_limit);
-          fill_of[id]       = on_at(x - 1);
+          fill_of[id]       = on_at(x - 1) && lookup_of[id] < 0;
           reported_at[id]   = -1;
           cut_at[id]        = -1;
           cached_of[id]     = 1'b0;
@@ -1312,18 +1432,15 @@ module lane_tb
     for (int l = 0; l < 2; l++) begin
       queue_model[l] = quiet_previous ? 0 : queue_model[l] + int'(shown_lanes[l]) - int'(queue_reported[l]);
       queue_reported[l] = walk_valid[l] && queue_model[l] != 0 && !flush_now;
-      if (walk_valid[l] && queue_model[l] == 1) begin
-        lone = 1'b1;
-        lone_drop[l] = walk_dropped[l];
-      end
+      if (walk_valid[l] && queue_model[l] == 1) lone_drop[l] = walk_dropped[l];
     end
     quiet_previous = quiet;
 
     // Settle each charge three samples after its descriptor showed
     // A hit lowers the charge only with the cache on from the lookup to the
-    // fall, no dispatch in the two cycles after the frame's own, no report
-    // of a lone queued frame in the fall's cycle or the one before, the
-    // frame's EOF not yet taken and no drop reported for it.
+    // fall, no dispatch in the two cycles after the frame's own, the frame's
+    // EOF not yet taken and no drop reported for it. A walk report of
+    // another frame does not stop the fall.
     while (unsettled.size() != 0 && seen_at[unsettled[0]] <= x - 3) begin
       automatic int     id = unsettled.pop_front();
       automatic longint s = seen_at[id];
@@ -1333,7 +1450,6 @@ module lane_tb
                                     || (eof_entry[id] == 3 && third_taken_at[id] <= d + 1 && second_taken_at[id] <= d);
       automatic bit     open = on_at(s - 1) && on_at(s) && on_at(s + 1) && on_at(s + 2)
                                && dispatch_seen[ring(s + 1)] == 0 && dispatch_seen[ring(s + 2)] == 0
-                               && !lone_seen[ring(s + 1)] && !lone_seen[ring(s + 2)]
                                && !lone_drop_seen[ring(s)][lane_of[id]] && !eof_taken;
       automatic bit     limit_known = limit_then[id] >= 0;
       automatic int     full = charge_of(limit_of[id]);
@@ -1343,7 +1459,11 @@ module lane_tb
         fail($sformatf("frame %0d dispatched between two limit writes 6 or fewer cycles apart with its head cached, which the model cannot price",
                        id));
       cached_of[id] = hit;
-      if (hit) frames_cached++;
+      if (hit) begin
+        frames_cached++;
+        cached_price[id] = lookup_of[id] + 1;
+        cut_of[id]       = depth_cut(lookup_of[id]);
+      end
       if (limit_known) charge_of_frame[id] = hit ? lookup_of[id] + 1 : full;
       if (limit_known && sure_of[id]) charge_queue.push_back(id);
     end
@@ -1357,7 +1477,8 @@ module lane_tb
     fill_due = 1'b0;
 
     // Take each walk report, lane 0 first for the fill
-    // A frame charged from the cache fills nothing.
+    // Only a frame whose lookup missed fills, never one charged from the
+    // cache.
     for (int l = 0; l < 2; l++)
       if (walk_valid[l] && !quiet) begin
         automatic int id = walk_ids[l];
@@ -1411,8 +1532,8 @@ module lane_tb
         automatic int fall = pause_seen[ring(x - 5)] ? 0 : 5;
         automatic bit steady = pause_seen[ring(x - 4)] == pause_seen[ring(x - 5)]
                                && pause_seen[ring(x - 5)] == pause_seen[ring(x - 6)];
-        automatic int base = previous - fall > START_THIRDS ? previous - fall : START_THIRDS;
-        automatic int other = previous - (5 - fall) > START_THIRDS ? previous - (5 - fall) : START_THIRDS;
+        automatic int base = previous - fall > raise_of[id] ? previous - fall : raise_of[id];
+        automatic int other = previous - (5 - fall) > raise_of[id] ? previous - (5 - fall) : raise_of[id];
         charges_checked++;
         if (cached_of[id]) charges_cached++;
         if (int'(horizon) != base + 3 * charge_of_frame[id]
@@ -1523,7 +1644,6 @@ module lane_tb
     walk_seen[ring(x)]     = walk_valid != 2'b00;
     dispatch_seen[ring(x)] = shown;
     pause_seen[ring(x)]    = egress_paused;
-    lone_seen[ring(x)]     = lone;
     lone_drop_seen[ring(x)] = lone_drop;
     model_valid_q = desc_valid;
     model_ready_q = desc_ready;
@@ -1656,12 +1776,14 @@ module lane_tb
   endtask
 
   // Let the grants settle, then an idle engine must hold
-  // min(8, floor((275 - T_u) / Q) + 1) credits at the limit in effect
+  // min(8, floor((297 - T_u) / Q) + 1) credits at the limit in effect.
+  // The first check leaves the second to decide once the horizon is
+  // within T_u - 22 words.
   task automatic idle_credits_held(input string what);
     automatic int quiet = 0;
     automatic int waited = 0;
     automatic logic [3:0] grants_before;
-    while (int'(horizon) > 3 * UNLOADED_WORDS && waited < 2000) begin
+    while (int'(horizon) > 3 * (UNLOADED_WORDS - UNCOUNTED_WORDS) && waited < 2000) begin
       @(posedge core_clk);
       waited++;
     end
@@ -1767,8 +1889,8 @@ module lane_tb
     $display("  checks so far: %0d horizon bounds, %0d steps with nothing new, %0d paused cycles, %0d grants, %0d lowerings, %0d raises written and %0d in effect, %0d recall requests (%0d repeats), %0d entries waiting at most",
              bound_checks, still_checks, pause_checks, grants_checked, lowerings_checked, raises_checked,
              raises_effective, recall_requests, recall_repeats, waiting_peak);
-    $display("  closest so far: horizon %0d thirds above the bound (core cycle %0d), a grant at %0d of %0d thirds",
-             bound_margin, bound_closest, need_peak, BUDGET_THIRDS);
+    $display("  closest so far: horizon %0d thirds above the bound (core cycle %0d), a grant at %0d of %0d thirds, T_u + P at %0d of %0d",
+             bound_margin, bound_closest, need_peak, BUDGET_THIRDS, late_peak, 3 * (BUDGET_WORDS + UNCOUNTED_WORDS));
     $display("  cache so far: %0d frames charged from it, %0d charges seen at the horizon (%0d cached), %0d walks and %0d takes checked",
              frames_cached, charges_checked, charges_cached, walks_checked, takes_checked);
     scenario_errors = 0;
