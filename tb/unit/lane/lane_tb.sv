@@ -1391,12 +1391,14 @@ module lane_tb
       limit_previous = limit_last;
       limit_last = int'(header_limit);
     end
-    // Drop every frame that a flush or reset cuts
+    // Drop every frame that a flush or reset cuts. A frame whose fall came
+    // in the cycle before still settles, because it keeps that charge.
     if (quiet) begin
       last_quiet = x;
       foreach (walking[i]) cut_at[walking[i]] = x;
       walking.delete();
-      unsettled.delete();
+      for (int i = unsettled.size() - 1; i >= 0; i--)
+        if (seen_at[unsettled[i]] > x - 3) unsettled.delete(i);
       charge_queue.delete();
     end
 
