@@ -62,7 +62,7 @@ four stages at a time (about 8 minutes on 15 cores). Outside CI:
 | `make pnr` | place and route both variants on seeds 1 to 4, shell in its regions, packing a bitstream from each run that meets timing, then check that both variants hold the same shell in the same regions |
 | `make crossings` | check every clock domain crossing of each routed run in `build/pnr` against the specification's crossings table |
 | `make budgets` | check the routed figures of every external interface against the engine interface document's timing budgets |
-| `make rates` | long top-level rate runs of both variants (64-byte bursts at the largest header, S = 1,600 and 9,216, a mix, a slow sender, and with `HEADER_LIMIT` set to the loaded table's largest header: the smallest header at S = 64, a mix of headers and, in the overlay variant, one 74-byte layer at S = 64 and six 38-byte layers at S = 500; and with a one-layer chain linked beside a larger one: 64-byte packets on the one-layer chain in both variants, the same spread over 300 one-layer heads in both variants and, in the overlay variant, the same beside the largest chain at the reset limit and a mix of the two chains) |
+| `make rates` | long top-level rate runs of both variants (64-byte bursts at the largest header, S = 1,600 and 9,216, a mix, a slow sender, and with `HEADER_LIMIT` set to the loaded table's largest header: the smallest header at S = 64, a mix of headers and, in the overlay variant, one 74-byte layer at S = 64 and six 38-byte layers at S = 500; and with a one-layer chain linked beside a larger one: 64-byte packets on the one-layer chain in both variants, the same spread over 300 one-layer heads in both variants and, in the overlay variant, the same beside the largest chain at the reset limit and a mix of the two chains; and the table runs at four pinned clock cases, with every window of 225 frames judged) |
 | `make coverage` | line coverage of the RTL from every unit and top-level testbench, per file, against 90 percent |
 | `make smoke` | the synthesized netlist of each variant against the reference model in Verilator |
 | `make fourstate` | a four-state run of each variant in Icarus Verilog, failing on any unknown control output after reset |
@@ -76,102 +76,120 @@ be kept between runs.
 
 ## Status
 
-The figures below come from `make release` run from a clean clone at commit
-0feab46 (`runs/release-1.0.md`, section Release run at 0feab46), after
-the header length cache that charges each frame at its own chain's
-header, the merger's open-frame fix and the timing work round them.
-CI (`bash .ci/run` on a clean clone with an empty HOME) passed at
-a00c828 in 381 s. The commits after 0feab46 change only a
-comment in the dispatcher (same lines), documents and run records. Each run record in `runs/` names its own commit, seed and
-command.
+The figures below come from `make release` run from a clean clone at
+commit 2103538 (`runs/release-1.0.md`, section Release run at 2103538),
+after the split admission check that fits four credits at the largest
+header, the withdraw on payload that arrives during an `eg_fc` hold,
+and timing work in the chain table and the transmitter. The commits
+after 2103538 change the lane unit bench's model of the admission (no
+RTL), documents, run records and the placement pictures. CI (`bash
+.ci/run` on a clean clone with an empty HOME) passed at 505b038 in
+1,794 s, on a machine running the release beside it. Each run record in
+`runs/` names its own commit, seed and command.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Both variants from one source, `VARIANT` and `MAX_DEPTH` parameters | met, `MAX_DEPTH` 7 builds and runs | `make synth`, lint, `burst` and `stages` at depth 7 |
-| Egress frames equal to the reference model, byte for byte, both variants | met in all 231 scenario runs (77 on each of testbench seeds 1 to 3); 228 pass every check, the 2 `burst_stall` runs on seed 2 found no SOF to judge their FIFO check by and label `reset_core_updates` on seed 3 never met its timing | `make scenarios`, known issues 7 and 9 |
+| Egress frames equal to the reference model, byte for byte, both variants | met in all 249 scenario runs (83 on each of testbench seeds 1 to 3); 243 pass every check: overlay `credit_invented` misses the latency check on seeds 1 to 3, the 2 `burst_stall` runs on seed 2 found no SOF to judge their FIFO check by, and label `reset_core_updates` on seed 3 never met its timing | `make scenarios`, known issues 3 and 9 |
 | Reference model checked by an independent packet library | met, 3,120 frames dissected with scapy | `runs/model-independent.md` |
-| Latency under 2 µs at any load, less the time `eg_fc` is high | met in every release run (worst 1,708.2 ns); bound derived from the admission horizon, argued, not model-checked; frames started on invented credits and `eg_fc` hold trains lie outside it | specification D8 to D10, known issues 3 and 4 |
-| Full 7.2 Gb/s ingress up to egress capacity | met in 24 of 25 rate runs: 64-byte packets at the largest header 99.98 % of egress in both variants, every header-limit run 99.98 % of egress or 100 % of ingress (overlay H = 38 at S = 64: 11.54 Mpps), 64-byte packets on a 38-byte chain while a 228-byte chain is linked at a limit of 228 99.80 % (11.52 Mpps) and spread over 300 such heads 99.71 %, a mix of the two chains 99.98 %, ingress 100 % at S = 1,600 and 9,216; missed with the 444-byte chain linked at a limit of 444: 71.08 % of egress | `make rates`, `runs/length-cache.md`, known issue 2 |
-| Unloaded latency within the specification's T_u | met on seeds 1 to 3 in all four builds (at most 643.4, 674.3, 670.0 and 694.3 ns against 666.7, 713.3, 686.7 and 733.3 ns) | specification D7, `make scenarios` |
+| Latency under 2 µs at any load, less the time `eg_fc` is high | not met in two cases: overlay `credit_invented` (one frame begun just before the frames on invented credits, 2,030.3 to 2,049.5 ns, within the allowance of D10) and `eg_fc` holds shorter than a core cycle (design review row 7.16, no scenario); every other scenario run under 2 µs (worst 1,995.8 ns), `eg_fc_train` at most 1,387.2 ns; bound derived from the admission horizon, argued, not model-checked | specification D8 to D10, known issues 3 and 4 |
+| Full 7.2 Gb/s ingress up to egress capacity | met in all 70 rate runs: 64-byte packets at the largest header 99.98 % of egress in both variants, every header-limit run 99.98 % of egress or 100 % of ingress, 64-byte packets on a 38-byte chain beside a 228-byte chain at a limit of 228 99.97 to 99.98 % (11.54 Mpps) and spread over 300 heads 99.90 to 99.98 %, beside the 444-byte chain at the reset limit 99.69 to 99.71 % over the run and at least 99.95 % in every window of 225 frames at four clock cases, the same with one 74-byte layer and with the fastest sender 99.89 to 99.96 %, ingress 100 % at S = 1,600 and 9,216; the overlay variant at depth 7 and a sender slower than 19 words at the largest header are short (D11) | `make rates`, `runs/admission-444.md`, `runs/tb-table-rates.md`, known issue 2 |
+| Unloaded latency within the specification's T_u | met on seeds 1 to 3 in all four builds (at most 627.7, 666.8, 654.3 and 693.4 ns against 666.7, 713.3, 686.7 and 733.3 ns), and a one-layer frame at least 17.9 ns under T_u - 20 x (MAX_DEPTH - 1) / 3 words | specification D7, `make scenarios` |
 | Resets meeting traffic: every lost frame and counter update counted once, none doubled or sent late, idle credits kept | met in both variants on seeds 1 to 3 (`reset_core_sweep`, `reset_core_third`, `reset_core_idle`, `reset_core_stalled`, `reset_egress_paused`, `reset_core_updates`, each failing on the RTL before its fix), except that `reset_core_updates` found no hit on label seed 3 | `runs/resets-traffic.md`, `runs/counter-lost.md` |
 | A header limit written under traffic or after a core reset takes effect, traffic keeps moving | met in both variants on seeds 1 to 3 (`header_limit_raise`: in effect before the host's read 1.54 µs after the write; `header_limit_reset_fc`: first frame 0.63 µs after the release under a 20-on, 20-off `eg_fc` pattern), each failing on the RTL before the fix | `runs/admission-horizon.md` |
 | Retrain within 100 µs without a reload | met | `clock_loss` and `retrain` on seeds 1 to 3 |
 | Protocol models of dispatch and merge, the counter pipeline, the credit ledger and the header length cache | met, `make model` passes 33 runs, the length cache modelled before its RTL; the credit ledger and admission models describe the owed-word count that the horizon replaced | `runs/model-dispatch.md`, `runs/model-credit.md`, known issue 3 |
 | Crossing library proved | met, every proof decided without a bound (41 runs), the eight planted crossing faults caught | `make formal`, `runs/formal-crossings.md`, `runs/async-resets.md` |
 | Every asynchronous set and reset driven by a register | met in both netlists, checked in CI | `make resets`, `runs/async-resets.md` |
-| Both variants placed and routed at full size with real I/O, shell in the same regions | met, all eight runs routed at 0feab46; the shell netlist is identical and every held shell cell lies in its region | `make pnr`, `runs/release-1.0.md` |
-| Every clock closed at full size, both variants, on the committed seed and one other | not met: the label variant meets every clock on seed 3 only, the overlay variant on no seed (at f4fb2c2 label seeds 1 and 3 and overlay seed 1 met) | `runs/release-1.0.md`, known issue 1 |
+| Both variants placed and routed at full size with real I/O, shell in the same regions | met, all eight runs routed at 2103538; the shell netlist is identical (18,613 cells) and every held shell cell lies in its region | `make pnr`, `runs/release-1.0.md` |
+| Every clock closed at full size, both variants, on the committed seed and one other | not met: no run meets every clock at 2103538 (label core 80.89 to 85.78 MHz, overlay core 78.95 to 88.95 MHz) | `runs/release-1.0.md`, known issue 1 |
 | Every crossing bounded in the routed delays | met in all eight runs | `make crossings` |
 | Timing budget of every external interface | met in all eight runs, with the assumed figures marked | `doc/interface.rst`, `make budgets` |
-| Each unit alone a third faster than its clock | met for the dispatcher (120.80 and 124.19 MHz on seeds 1 and 2 at 20ee656), the chain core, the merger, both assemblers, the shifter, both link units, the credit driver and the SRAM controller; missed by the egress read path (about 186 MHz against 200) | `runs/length-cache.md`, `runs/clock-closure.md`, known issue 5 |
-| Line coverage of the RTL at least 90 % | met, 98.1 % of 3,217 lines | `make coverage` |
+| Each unit alone a third faster than its clock | met for the chain core, the merger, both assemblers, the shifter, both link units, the credit driver (243.13 MHz after the withdraw change) and the SRAM controller; the dispatcher was not timed alone after the admission change (120.80 and 124.19 MHz at 20ee656); missed by the egress read path (about 186 MHz against 200) | `runs/egfc-withdraw.md`, `runs/clock-closure.md`, known issue 5 |
+| Line coverage of the RTL at least 90 % | met, 97.8 % of 3,273 lines at 2103538; the stage failed because the lane unit bench, whose model was brought to the new admission after 2103538, failed there | `make coverage` |
 | Smoke test of the synthesized netlist | met, 48 of 48 frames in both variants | `make smoke`, `runs/netlist-smoke.md` |
 | Four-state run, no unknown control output after reset | met, 7 of 7 in both variants | `make fourstate` |
-| Bitstreams packed from routed runs that meet timing | label seed 3; both variants pack in CI | `make pnr` |
+| Bitstreams packed from routed runs that meet timing | none at 2103538, since no run meets timing; both variants pack in CI | `make pnr` |
 | Hand-off documents | written: pin and bank plan, clock and reset plan, floorplan | `doc/` |
 | Planted faults caught | 4 of 4 live faults in CI, 3 more listed as equivalent with their reasons | `tests/cases/mutants.csv`, `make mutants` |
 
 ## Known issues
 
-Each item gives its best figure and its cause. Items 1, 2 and 5 are
+Each item gives its best figure and its cause. Items 1, 2, 3, 4 and 5 are
 targets that are not met.
 
 1. **Neither variant meets every clock on the committed seed and one
-   other.** At 0feab46 (`make release`, seeds 1 to 4) the label variant
-   meets every clock on seed 3 only and the overlay variant on no seed,
-   with no hold violation in any run. Core misses by 0.22 to 1.52 ns in
-   the label variant and 1.09 to 2.72 ns in the overlay variant; five of
-   the seven are the chain table's bank selects into its syndrome
-   registers and write strobes beside the middle block RAM rows, where a
-   select copy took 6.25 ns of route over three tiles (label seed 1), the
-   congestion that kept the overlay variant from closing before
-   (`runs/clock-closure.md`). Label seed 2 misses in the dispatcher's
-   repack (-0.57 ns), label seed 1 egress in the transmitter's CRC fold
-   (-0.13 ns) and overlay seed 4 egress in the transmitter (-0.67 ns).
-   At f4fb2c2 the label variant met on seeds 1 and 3 and the overlay
-   variant on seed 1; the length cache's logic and block RAMs, placed
-   over five rounds (`runs/length-cache.md`), moved the layout, and the
-   figures move by about a nanosecond from one small change to the next.
-2. **Small headers under a larger linked chain at a limit far above
-   them.** Each frame is charged at its chain head's cached header from
-   three core cycles after dispatch (specification, D9), so with a
-   38-byte and a 228-byte chain linked and `HEADER_LIMIT` at 228,
-   64-byte frames on the 38-byte chain keep egress busy 99.80 % of word
-   times (`rate_table_mixed`), and 99.71 % spread over 300 heads
-   (`rate_table_many`). With the 444-byte chain linked and the limit at
-   444 (`rate_table_max`) the figure is 71.08 % (8.20 Mpps): the credits
-   outstanding are priced at the limit, because the sender may spend each
-   of them on any chain, and only three fit the latency budget where the
-   credit loop needs five (D11). After a core reset and after every table
-   write the cache is swept for 5.7 µs, in which frames are charged at
-   the limit, so a host that writes the table often keeps the rate of
-   small headers near the figure without the cache. A table write waits
-   until every frame charged from the cache has reported its walk (at
-   most 28 core cycles in `table_write_traffic`, up to 116 cycles in the
-   lane unit bench, about the horizon's 2 µs bound in principle), and
-   while the MAC ASIC holds `eg_fc` with the lanes full it waits until
-   egress moves again. A frame whose EOF is taken within three cycles of
-   its dispatch, or that meets a walk report of a lone queued frame
-   then, keeps the limit's charge.
-3. **The 2 µs bound rests on an argued step.** The admission horizon
-   (specification, D8 to D10) is argued, not model-checked. The Murphi
-   models check the owed-word count that the horizon replaced. The bound
-   assumes that a frame's own pipeline stays within T_u under load, and
-   that the sender holds no credit that the engine does not count:
-   `credit_invented` showed a frame at 2,044.9 ns just before the frame
-   dropped as uncharged at 39d9b49, and passes on seeds 1 to 3 at
-   f4fb2c2 and 0feab46 (design review row 7.9).
-4. **Latency cases outside the bound.** A train of `eg_fc` holds of 28
-   words with 3-word gaps never becomes a withdraw, so a sender holding
-   credits keeps sending a long frame while egress drains 3 words in 31,
-   and a frame sent on a credit held from before can wait about 2.2 µs
-   after the train (design review row 7.7, worked by hand, no test). A
-   frame whose walked header is longer than the limit in effect is sent
-   and flagged in `EVENTS` bit 4, but the frames behind it are then not
-   bounded. A raise of `HEADER_LIMIT` holds the sender's open frame for
-   a full withdraw every 2.8 µs until every credit granted at the lower
-   limit is spent or written off, and while the MAC ASIC holds `eg_fc`
-   it waits until `eg_fc` falls.
+   other.** At 2103538 (`make release`, seeds 1 to 4) no run meets every
+   clock, with no hold violation in any run. The label variant misses
+   the core clock by 0.55 to 1.25 ns (85.78, 80.89, 84.57 and 81.18 MHz)
+   and the overlay variant by 0.13 to 1.55 ns (88.95, 81.50, 78.95 and
+   85.16 MHz). The new credit price of the admission (the table lookup
+   of the credits outstanding, the cached frames' price and their sum
+   into `credit_thirds`) is the worst core path on label seeds 2 and 3
+   (-1.25 and -0.71 ns) and misses on label seed 1 and overlay seeds 2
+   and 4 too. The rest are the
+   chain table's write sequencer into the scrubber's pointer enable
+   (-0.55 ns label seed 1, -1.16 ns overlay seed 2), the table's bank
+   merge and feed registers, the dispatcher's repack (label seed 4,
+   -1.21 ns), and the overlay assembler's header funnel (overlay seeds 1
+   and 3). Egress misses on label seed 3 (-0.31 ns, transmitter) and
+   overlay seed 4 (-0.86 ns, a lane FIFO's read reset), SRAM on overlay
+   seed 4. Before this change the label variant met every clock on seed
+   3 only. The timing work in the chain table and transmitter that landed
+   with it met the label core clock on seeds 1 and 4 in its own runs,
+   without the admission and withdraw changes, and its later commits on
+   the table's write path were not part of this change
+   (`runs/release-1.0.md`).
+2. **Small headers under a larger linked chain.** Each frame is charged
+   at its chain head's cached header from three core cycles after
+   dispatch, and priced at it from then as a credit, and the admission
+   fits four credits at the largest header (specification, D9 to D11).
+   64-byte frames on a 38-byte chain keep egress busy 99.69 to 99.98 %
+   of word times beside a 228- or 444-byte chain (`make rates`). Four
+   credits cover 52 words, which meets the credit loop for a sender that
+   reacts within 19 words, so at the specification's assumed 20 words
+   the largest header falls about one word short (D11, not run); at
+   `MAX_DEPTH` 7 and the largest header (518 bytes) three credits fit,
+   39 words against 53 (not run). After a core reset and after every
+   table write the cache is cleared for 5.7 µs, in which frames are
+   charged at the limit; the rate runs start their traffic once the cache
+   is on after the table load, and a run that did not showed 98.76 % in
+   its first window. A table write waits until every frame charged from
+   the cache has reported its walk (at most 29 core cycles in
+   `table_write_traffic`), and while the MAC ASIC holds `eg_fc` with the
+   lanes full it waits until egress moves again.
+3. **The 2 µs bound rests on an argued step.** The admission horizon and
+   its two checks (specification, D8 to D10) are argued, not
+   model-checked. The Murphi models check the owed-word count that the
+   horizon replaced. The bound assumes that a frame's own pipeline stays
+   within T_u, or within T_u less 20/3 words for each layer its cached
+   header cannot hold, under load, and that the sender holds no credit
+   that the engine does not count. With four credits out at the largest
+   header, `credit_invented` (overlay) has one frame 2,030.3 to
+   2,049.5 ns on seeds 1 to 3, the frame just before the two begun on
+   invented credits, within the Q words for each invented credit that
+   D10 allows; the check stays in and fails. Every other scenario ran
+   within 1,995.8 ns, close to the bound, which the admission
+   spends.
+4. **Latency cases outside the bound.** `eg_fc` held for one word in
+   every five, each hold falling between two core clock edges, is never
+   seen by the core's synchronizer, so the horizon falls while egress
+   stands still: a review run had 262 of 400 frames over 2 µs less
+   `eg_fc` time (worst 7,968 ns), the same before this change (design
+   review row 7.16, no scenario in the testbench). A frame word near the
+   end of a short `eg_fc` hold is found about 8 words later, after the
+   pause may have ended, so a sender whose frame ended inside the hold
+   can begin a frame on a credit it already held in those few words
+   before the withdraw. A frame whose walked header is longer than the
+   limit in effect is sent and flagged in `EVENTS` bit 4, but the frames
+   behind it are then not bounded. A raise of `HEADER_LIMIT` holds the
+   sender's open frame for a full withdraw every 2.8 µs until every
+   credit granted at the lower limit is spent or written off, and while
+   the MAC ASIC holds `eg_fc` it waits until `eg_fc` falls. Every hold
+   that takes frame words while a credit is out costs a full
+   withdraw, so under the 20-on, 20-off pattern of
+   `header_limit_reset_fc` the credit path grows from 11.5 to about 359
+   words on average (rates under `eg_fc` patterns are not run).
 5. **Units that miss their out-of-context aim:** the egress read path
    (186 to 188 MHz against 200, limited by a block RAM's clock-to-output
    into the landing register, `runs/fifo-read-address.md`).
@@ -189,8 +207,12 @@ targets that are not met.
    counted as flushed only when egress is next found quiet, so under
    unbroken traffic their count comes late.
 8. **Checks that rest on assumptions.** The horizon takes a frame's SOF
-   to have reached the pins at least 11 word times before its dispatch,
-   the sum of the stage minimums of the specification's D7. The QSPI
+   to have reached the pins at least 14 word times before its dispatch;
+   every scenario checks it, and the least over the release's scenarios
+   was 15.27 words. The withdraw on a frame word during `eg_fc` flags
+   words that met `eg_fc` within 9 words after it falls, the receiver's
+   depth of 6.25 to 7.00 words measured in the link bench plus the
+   synchronizer's spread. The QSPI
    read path meets its budget by 0.15 ns on an assumed 0.5 ns
    clock-to-output of the I/O registers. The link skew figures are zero
    by construction, because nextpnr gives every pair the same wire
@@ -228,13 +250,21 @@ targets that are not met.
    (`runs/lane-unit.md`). `table_write_traffic` catches a write that
    does not wait for the cached frames only because its commits are
    released just after a SOF on the deepest chain, and nothing checks
-   that this aim still holds. The cache's fall is not skipped for a walk
-   reported the cycle after its own dispatch, which would leave that
-   frame counted as walking and hold every table write until a flush;
-   no walk is shorter than 8 core cycles, so this is argued, not tested.
+   that this aim still holds. The testbench flags any
+   walk reported within three cycles of its dispatch, which the
+   cache's fall relies on. A frame whose lookup found its entry still
+   fills it when its fall was not armed (another dispatch within two
+   cycles, or its EOF taken early), which the specification leaves out;
+   the fill rewrites the value the entry holds. Grants moved into the
+   unused credits at a withdraw on a frame word during `eg_fc` keep the
+   receiver's credit available until they are written off, so a frame
+   begun on an invented credit meanwhile is charged rather than dropped
+   as uncharged. The lane unit bench's model passes 20 of 20 on seeds 1
+   to 3 but does not catch a cached frame priced one cycle late
+   (`runs/lane-unit-admission.md`).
    The dispatcher's `table_open` reads high during its own reset, and
    only the write sequencer's ready, low in reset, keeps a write out.
    The dispatcher sends payload beats on a registered room flag without
    the payload FIFO's ready, and the reference model's register map has
-   no `HEADER_LIMIT`. The floorplan leaves 307 shell cells free because
+   no `HEADER_LIMIT`. The floorplan leaves 207 shell cells free because
    synthesis names them after other units' nets.

@@ -435,3 +435,84 @@ every commit done with at most 28 core cycles (0.31 µs) of hold, and
 failing scenario runs are those of f4fb2c2, for the same reasons. The
 placement picture `runs/placement-label.png` is of label seed 3 of this
 run, and `runs/placement-overlay.png` of overlay seed 1.
+
+## Release run at 2103538
+
+`PNR_TIMEOUT=3600 JOBS=5 make release` from a clean clone at 2103538,
+after the split admission check, the withdraw on a frame word during an
+`eg_fc` hold, and the timing work in the chain table and transmitter,
+on a machine that also ran a CI emulation and other work beside it.
+
+| Stage | Result | Seconds |
+|---|---|---|
+| synth | pass, shell netlists identical (18,613 cells) | 283 |
+| pnr | fail: no run meets every clock | 3,362 |
+| crossings | pass, 8 of 8 runs | 140 |
+| budgets | pass, 0 of 8 runs failed | 69 |
+| rates | pass, 70 of 70 runs | 2,434 |
+| coverage | fail, 97.8 % of 3,273 lines, but the lane unit bench failed in it (label) | 1,759 |
+| smoke | SMOKE | |
+| fourstate | FOURSTATE | |
+| model | MODEL | |
+| formal | pass, 41 runs, 0 problems | 1,942 |
+| scenarios | fail, 243 of 249 runs pass: overlay `credit_invented` on seeds 1 to 3, `burst_stall` of both variants on seed 2, label `reset_core_updates` on seed 3 | 1,984 |
+
+Routed figures from `flow/sta.py`, in MHz:
+
+| Run | Core (90) | Egress (150) | Ingress (150) | SRAM (133.33) |
+|---|---|---|---|---|
+| label seed 1 | 85.78 | **153.14** | **164.61** | **133.98** |
+| label seed 2 | 80.89 | **163.45** | **159.41** | **145.37** |
+| label seed 3 | 84.57 | 143.25 | **176.09** | **157.60** |
+| label seed 4 | 81.18 | **158.91** | **168.61** | **135.67** |
+| overlay seed 1 | 88.95 | **151.29** | **167.25** | **151.65** |
+| overlay seed 2 | 81.50 | **157.51** | **171.70** | **161.55** |
+| overlay seed 3 | 78.95 | **155.26** | **168.63** | **165.65** |
+| overlay seed 4 | 85.16 | 132.82 | **177.68** | 129.67 |
+
+No run has a hold violation, every held shell cell lies in its region
+(207 cells left free), and no bitstream was packed. The worst paths:
+
+```
+label-seed1   core    -0.55 ns into u_core.u_chain.scrub_pointer_TRELLIS_FF_Q_11.CE
+label-seed1   core    -0.32 ns into u_core.u_dispatcher.credit_thirds_TRELLIS_FF_Q_11.DI
+label-seed2   core    -1.25 ns into u_core.u_dispatcher.credit_thirds_TRELLIS_FF_Q_11.DI
+label-seed3   core    -0.71 ns into u_core.u_dispatcher.credit_thirds_TRELLIS_FF_Q_10.DI
+label-seed3   egress  -0.31 ns into u_shell.u_link_tx.term_four_LUT4_D_Z_LUT4_Z_3_A_TRELLIS_FF_Q.DI
+label-seed4   core    -1.21 ns into u_core.u_dispatcher.buffer_TRELLIS_FF_Q_198.DI
+overlay-seed1 core    -0.13 ns into u_core.g_lane[1].u_asm.hdr_data_TRELLIS_FF_Q_100.DI
+overlay-seed2 core    -1.16 ns into u_core.u_chain.scrub_pointer_TRELLIS_FF_Q_2.CE
+overlay-seed3 core    -1.55 ns into u_core.g_lane[1].u_asm.overlay.datapath.residue_TRELLIS_FF_Q_23.DI
+overlay-seed4 core    -0.63 ns into u_core.u_chain.table_banks.feed_row_TRELLIS_FF_Q.M
+overlay-seed4 egress  -0.86 ns into u_shell.g_lane_fifo[1].u_lane_fifo.read_reset.held_TRELLIS_FF_Q.DI
+```
+
+The admission's new credit price feeds a table lookup of the credits
+outstanding, the cached frames' price and their sum into one register
+(`credit_thirds`); it is the worst core path on label seeds 2 and 3 and
+misses on label seed 1 and overlay seeds 2 and 4 too. Splitting it over a register costs a cycle of the
+credit loop (specification, D11), which was not tried in this run. The
+chain table's write sequencer into the scrubber's pointer enable is the
+other repeated miss; the timing work's later commits on that path were
+not part of this change. The timing work's own rounds, on the tree
+before the admission and withdraw changes, met the label core clock on
+seeds 1 and 4 but missed ingress or egress on each, so the sign-off
+stays open. Before this change the label variant met every clock on
+seed 3 only.
+
+Every rate run passes (`runs/admission-444.md`). Every scenario run
+but `credit_invented` met 2 µs less `eg_fc` time (worst 1,995.8 ns, in
+`header_limit_change` overlay seed 2); `credit_invented` had one frame at
+2,030.3 to 2,049.5 ns on seeds 1 to 3 (README known issue 3).
+`eg_fc_train` passed on seeds 1 to 3 in both variants (worst 1,387.2 ns).
+Unloaded latency at depth 6 and 7 was at most 627.7, 666.8, 654.3 and
+693.4 ns against T_u of 666.7, 713.3, 686.7 and 733.3 ns, and a one-layer
+frame at least 17.9 ns under its depth's figure. Every frame was
+dispatched at least 15.27 words after its SOF at the pins.
+`table_write_traffic` passed on seeds 1 to 3, every commit held at most
+29 core cycles. The lane unit bench failed in the coverage stage because
+its model still held the old admission; its model was brought to the
+specification after this run (`runs/lane-unit-admission.md`), and CI
+passed at 505b038. The placement pictures `runs/placement-label.png`
+and `runs/placement-overlay.png` are of label seed 1 and overlay seed 1
+of this run.
