@@ -949,21 +949,13 @@ module dispatcher
   // Bound the walk's depth by its header in words, and take four core
   // cycles off the start for each entry short of MAX_DEPTH. An overlay
   // layer is 38 bytes at least, a label layer 4 bytes over 14 of Ethernet.
-  // The cut is a table of the 128 header lengths in words, fixed at
-  // elaboration, so that no divider or multiplier is built.
-  function automatic logic [127:0][7:0] depth_cuts();
-    logic [127:0][7:0] cuts;
-    for (int words = 0; words < 128; words++) begin
-      int depth;
-      depth = VARIANT == VARIANT_LABEL ? (8 * words - 14) / 4 : (8 * words) / 38;
-      if (depth < 1) depth = 1;
-      if (depth > MAX_DEPTH) depth = MAX_DEPTH;
-      cuts[words] = 8'(ENTRY_THIRDS * (MAX_DEPTH - depth));
-    end
-    return cuts;
+  function automatic logic [7:0] depth_cut(input int words);
+    int depth;
+    depth = VARIANT == VARIANT_LABEL ? (8 * words - 14) / 4 : (8 * words) / 38;
+    if (depth < 1) depth = 1;
+    if (depth > MAX_DEPTH) depth = MAX_DEPTH;
+    return 8'(ENTRY_THIRDS * (MAX_DEPTH - depth));
   endfunction
-
-  localparam logic [127:0][7:0] DEPTH_CUT = depth_cuts();
 
   // Frames dispatched to each lane whose walk length is not yet reported.
   // Only the frame being received can be open, so a lane's head is open
@@ -1162,6 +1154,16 @@ module dispatcher
     else
       start_left_next = start_left;
 
+  // Look the cut up from the cached words, each entry a constant of its
+  // own, so that no divider or multiplier is built
+  logic [7:0] cut_cached;
+
+  always_comb begin
+    cut_cached = 8'd0;
+    for (int words = 0; words < 128; words++)
+      if (cache_words_q == 7'(words)) cut_cached = depth_cut(words);
+  end
+
   logic [8:0] start_cut;
 
   assign start_cut = start_left_next > 9'(cut_fifth) ? start_left_next - 9'(cut_fifth) : 9'd0;
@@ -1277,7 +1279,7 @@ module dispatcher
       start_fifth      <= start_fourth;
       cached_fourth    <= cache_apply;
       cached_fifth     <= cached_fourth;
-      cut_fourth       <= cache_apply ? DEPTH_CUT[cache_words_q] : 8'd0;
+      cut_fourth       <= cache_apply ? cut_cached : 8'd0;
       cut_fifth        <= cut_fourth;
 
       // Find the floors in thirds
