@@ -81,8 +81,10 @@ commit 2103538 (`runs/release-1.0.md`, section Release run at 2103538),
 after the split admission check that fits four credits at the largest
 header, the withdraw on payload that arrives during an `eg_fc` hold,
 and timing work in the chain table and the transmitter. The commits
-after 2103538 change the lane unit bench's model of the admission (no
-RTL), documents, run records and the placement pictures. CI (`bash
+after 2103538 change the lane unit bench's model of the admission,
+the form of the dispatcher's depth-cut lookup so that Icarus elaborates
+it (038c52e, the same table, not placed and routed again), documents,
+run records and the placement pictures. CI (`bash
 .ci/run` on a clean clone with an empty HOME) passed at 505b038 in
 1,794 s, on a machine running the release beside it. Each run record in
 `runs/` names its own commit, seed and command.
@@ -98,7 +100,7 @@ RTL), documents, run records and the placement pictures. CI (`bash
 | Resets meeting traffic: every lost frame and counter update counted once, none doubled or sent late, idle credits kept | met in both variants on seeds 1 to 3 (`reset_core_sweep`, `reset_core_third`, `reset_core_idle`, `reset_core_stalled`, `reset_egress_paused`, `reset_core_updates`, each failing on the RTL before its fix), except that `reset_core_updates` found no hit on label seed 3 | `runs/resets-traffic.md`, `runs/counter-lost.md` |
 | A header limit written under traffic or after a core reset takes effect, traffic keeps moving | met in both variants on seeds 1 to 3 (`header_limit_raise`: in effect before the host's read 1.54 µs after the write; `header_limit_reset_fc`: first frame 0.63 µs after the release under a 20-on, 20-off `eg_fc` pattern), each failing on the RTL before the fix | `runs/admission-horizon.md` |
 | Retrain within 100 µs without a reload | met | `clock_loss` and `retrain` on seeds 1 to 3 |
-| Protocol models of dispatch and merge, the counter pipeline, the credit ledger and the header length cache | met, `make model` passes 33 runs, the length cache modelled before its RTL; the credit ledger and admission models describe the owed-word count that the horizon replaced | `runs/model-dispatch.md`, `runs/model-credit.md`, known issue 3 |
+| Protocol models of dispatch and merge, the counter pipeline, the credit ledger and the header length cache | met, `make model` passes 36 runs at 2103538, the withdraw on a frame word during `eg_fc` modelled before its RTL, the length cache modelled before its RTL; the credit ledger and admission models describe the owed-word count that the horizon replaced | `runs/model-dispatch.md`, `runs/model-credit.md`, known issue 3 |
 | Crossing library proved | met, every proof decided without a bound (41 runs), the eight planted crossing faults caught | `make formal`, `runs/formal-crossings.md`, `runs/async-resets.md` |
 | Every asynchronous set and reset driven by a register | met in both netlists, checked in CI | `make resets`, `runs/async-resets.md` |
 | Both variants placed and routed at full size with real I/O, shell in the same regions | met, all eight runs routed at 2103538; the shell netlist is identical (18,613 cells) and every held shell cell lies in its region | `make pnr`, `runs/release-1.0.md` |
@@ -107,8 +109,8 @@ RTL), documents, run records and the placement pictures. CI (`bash
 | Timing budget of every external interface | met in all eight runs, with the assumed figures marked | `doc/interface.rst`, `make budgets` |
 | Each unit alone a third faster than its clock | met for the chain core, the merger, both assemblers, the shifter, both link units, the credit driver (243.13 MHz after the withdraw change) and the SRAM controller; the dispatcher was not timed alone after the admission change (120.80 and 124.19 MHz at 20ee656); missed by the egress read path (about 186 MHz against 200) | `runs/egfc-withdraw.md`, `runs/clock-closure.md`, known issue 5 |
 | Line coverage of the RTL at least 90 % | met, 97.8 % of 3,273 lines at 2103538; the stage failed because the lane unit bench, whose model was brought to the new admission after 2103538, failed there | `make coverage` |
-| Smoke test of the synthesized netlist | met, 48 of 48 frames in both variants | `make smoke`, `runs/netlist-smoke.md` |
-| Four-state run, no unknown control output after reset | met, 7 of 7 in both variants | `make fourstate` |
+| Smoke test of the synthesized netlist | met, 48 of 48 frames in both variants at 2103538 | `make smoke`, `runs/netlist-smoke.md` |
+| Four-state run, no unknown control output after reset | met, 7 of 7 in both variants at 038c52e; at 2103538 the run did not elaborate (a packed array parameter, since replaced) | `make fourstate`, `runs/release-1.0.md` |
 | Bitstreams packed from routed runs that meet timing | none at 2103538, since no run meets timing; both variants pack in CI | `make pnr` |
 | Hand-off documents | written: pin and bank plan, clock and reset plan, floorplan | `doc/` |
 | Planted faults caught | 4 of 4 live faults in CI, 3 more listed as equivalent with their reasons | `tests/cases/mutants.csv`, `make mutants` |

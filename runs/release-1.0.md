@@ -451,9 +451,9 @@ on a machine that also ran a CI emulation and other work beside it.
 | budgets | pass, 0 of 8 runs failed | 69 |
 | rates | pass, 70 of 70 runs | 2,434 |
 | coverage | fail, 97.8 % of 3,273 lines, but the lane unit bench failed in it (label) | 1,759 |
-| smoke | SMOKE | |
-| fourstate | FOURSTATE | |
-| model | MODEL | |
+| smoke | pass, 48 of 48 frames in both variants | 1,483 |
+| fourstate | fail, Icarus 13 refuses the packed array parameter of the dispatcher's depth cut | 2 |
+| model | pass, 36 of 36 | 508 |
 | formal | pass, 41 runs, 0 problems | 1,942 |
 | scenarios | fail, 243 of 249 runs pass: overlay `credit_invented` on seeds 1 to 3, `burst_stall` of both variants on seed 2, label `reset_core_updates` on seed 3 | 1,984 |
 
@@ -499,6 +499,13 @@ before the admission and withdraw changes, met the label core clock on
 seeds 1 and 4 but missed ingress or egress on each, so the sign-off
 stays open. Before this change the label variant met every clock on
 seed 3 only.
+
+The four-state run failed to elaborate, because Icarus 13 has no packed
+array parameters. The depth cut is now looked up through a loop of
+constant entries (038c52e), and `make fourstate`-equivalent runs
+(`tb/top/run_icarus.sh`, both variants) then passed 7 of 7 each; the
+overlay netlist has 26,422 LUT4 against 26,423 and no multiplier. Place
+and route was not run again on that form.
 
 Every rate run passes (`runs/admission-444.md`). Every scenario run
 but `credit_invented` met 2 µs less `eg_fc` time (worst 1,995.8 ns, in
