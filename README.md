@@ -85,8 +85,8 @@ after 2103538 change the lane unit bench's model of the admission,
 the form of the dispatcher's depth-cut lookup so that Icarus elaborates
 it (038c52e, the same table, not placed and routed again), documents,
 run records and the placement pictures. CI (`bash
-.ci/run` on a clean clone with an empty HOME) passed at 505b038 in
-1,794 s, on a machine running the release beside it. Each run record in
+.ci/run` on a clean clone with an empty HOME) passed at e9b141d in
+880 s. Each run record in
 `runs/` names its own commit, seed and command.
 
 | Requirement | State | Evidence |
