@@ -872,11 +872,11 @@ module lane_tb
 
   // Price the frames shown in a past cycle while they still count as
   // credits, at the cached charge where the cache lowered it
-  function automatic int shown_thirds(input longint cycle, input int charge, input bit fallen);
+  function automatic int shown_thirds(input longint cycle, input int charge);
     automatic int total = 0;
     for (int n = 0; n < shown_count_at[ring(cycle)]; n++) begin
       automatic int id = shown_id_at[ring(cycle)][n];
-      total += fallen && id >= 0 && cached_price[id] > 0 ? 3 * cached_price[id] : 3 * charge;
+      total += id >= 0 && cached_price[id] > 0 ? 3 * cached_price[id] : 3 * charge;
     end
     return total;
   endfunction
@@ -1090,13 +1090,13 @@ module lane_tb
       automatic int priced = outstanding_at[ring(k - 4)] + dispatched_at[ring(k - 7)] + dispatched_at[ring(k - 6)]
                              + dispatched_at[ring(k - 5)] + dispatched_at[ring(k - 4)];
       automatic int price = 3 * charge_at[ring(k - 3)] * (outstanding_at[ring(k - 4)] + dispatched_at[ring(k - 4)])
-                            + shown_thirds(k - 5, charge_at[ring(k - 3)], 1'b1)
-                            + shown_thirds(k - 6, charge_at[ring(k - 3)], 1'b1)
-                            + shown_thirds(k - 7, charge_at[ring(k - 3)], 1'b1);
+                            + shown_thirds(k - 5, charge_at[ring(k - 3)])
+                            + shown_thirds(k - 6, charge_at[ring(k - 3)])
+                            + shown_thirds(k - 7, charge_at[ring(k - 3)]);
       automatic int price_late = 3 * charge_at[ring(k - 2)] * (outstanding_at[ring(k - 3)] + dispatched_at[ring(k - 3)])
-                                 + shown_thirds(k - 4, charge_at[ring(k - 2)], 1'b1)
-                                 + shown_thirds(k - 5, charge_at[ring(k - 2)], 1'b1)
-                                 + shown_thirds(k - 6, charge_at[ring(k - 2)], 1'b1);
+                                 + shown_thirds(k - 4, charge_at[ring(k - 2)])
+                                 + shown_thirds(k - 5, charge_at[ring(k - 2)])
+                                 + shown_thirds(k - 6, charge_at[ring(k - 2)]);
       automatic int seen = horizon_at[ring(k - 1)];
       automatic int need = seen + price + waiting_thirds(waiting_at[ring(k - 3)]);
       automatic bit room = !core_rst && !grant_clear && !ingress_held && !any_in(pending_at, k, 1, 3)
