@@ -387,7 +387,8 @@ module chain_core #(
   logic         host_take;
   logic         fetching;
   logic [2:0]   fetch_stage;
-  logic         word_valid;
+  (* replica *) logic word_valid;
+  (* replica *) logic word_shift;
   logic         word_last;
   logic [63:0]  word_data;
   logic [71:0]  word_flip;
@@ -409,6 +410,7 @@ module chain_core #(
     if (rst) begin
       fetching <= 1'b0;
       word_valid <= 1'b0;
+      word_shift <= 1'b0;
       write_valid <= 1'b0;
       write_held <= 1'b0;
       wr_done <= 1'b0;
@@ -419,6 +421,7 @@ module chain_core #(
         write_valid <= 1'b0;
 
       word_valid <= fetching;
+      word_shift <= fetching;
       word_last <= fetch_stage == 3'd0;
       if (fetching) begin
         fetch_stage <= fetch_stage - 3'd1;
@@ -497,8 +500,11 @@ module chain_core #(
   end
 
   // Shift the coded word into the chain
+  // The shift takes its own copy of the word flag, because its 576 enables
+  // span both block RAM rows and pulled the sequencer's copy away from the
+  // busy decision.
   always_ff @(posedge clk)
-    if (word_valid) begin
+    if (word_shift) begin
       write_coded[72*CHAIN[2:0] +: 72] <= secded::encode(word_data) ^ word_flip;
       for (int stage = 1; stage < 8; stage++)
         write_coded[72*CHAIN[3*stage +: 3] +: 72] <= write_coded[72*CHAIN[3*(stage - 1) +: 3] +: 72];
