@@ -423,11 +423,8 @@ module chain_core #(
       word_valid <= fetching;
       word_shift <= fetching;
       word_last <= fetch_stage == 3'd0;
-      if (fetching) begin
-        fetch_stage <= fetch_stage - 3'd1;
-        if (fetch_stage == 3'd0)
-          fetching <= 1'b0;
-      end
+      if (fetching && fetch_stage == 3'd0)
+        fetching <= 1'b0;
       if (word_valid && word_last)
         write_valid <= 1'b1;
 
