@@ -430,45 +430,44 @@ module chain_core #(
 
       if (host_take || scrub_take) begin
         fetching <= 1'b1;
-        write_pointer <= host_take ? wr_pointer : scrub_pointer;
+        write_host <= host_take;
       end
+
+      // Load the pointer whenever the sequencer is idle
+      // Only a take starts a write, and it finds the sequencer idle, so the
+      // pointer needs no enable from the late take decision.
+      if (!sequencer_busy)
+        write_pointer <= wr_valid ? wr_pointer : scrub_pointer;
     end
   end
 
-  // Step the fetch stage and take the source
+  // Count the fetch stage down, resting at 7 between entries
+  // Eight steps bring the stage round to 7 again as the fetch ends, so the
+  // stage never waits on a take.
   logic [2:0] stage_next;
-  logic       host_next;
 
   always_comb begin
     stage_next = fetch_stage;
-    host_next = write_host;
-    if (!rst) begin
-      if (fetching)
-        stage_next = fetch_stage - 3'd1;
-      if (host_take || scrub_take) begin
-        stage_next = 3'd7;
-        host_next = host_take;
-      end
-    end
+    if (rst)
+      stage_next = 3'd7;
+    else if (fetching)
+      stage_next = fetch_stage - 3'd1;
   end
-
-  always_ff @(posedge clk) begin
-    fetch_stage <= stage_next;
-    write_host <= host_next;
-  end
-
-  // Flag the word to fetch, one flag a word and source
-  // Each flag is the decode of the stage and source registers above, loaded
-  // from their next values, and drives only the 64 gates of its word, so no
-  // select reaches all 1,024 data bits of the host's staged entry and the
-  // scrubber's copy, wherever they are placed.
-  logic [1:0][7:0] pick;
 
   always_ff @(posedge clk)
-    for (int w = 0; w < 8; w++) begin
-      pick[1][w] <= host_next && CHAIN[3*stage_next +: 3] == 3'(w);
-      pick[0][w] <= !host_next && CHAIN[3*stage_next +: 3] == 3'(w);
-    end
+    fetch_stage <= stage_next;
+
+  // Flag the word to fetch, one copy a source
+  // Each copy decodes the stage's next value and drives only the 64 gates
+  // of its word in its own source, so no select reaches all 1,024 data bits
+  // of the host's staged entry and the scrubber's copy, wherever they are
+  // placed. The source is chosen after the merge.
+  (* replica *) logic [1:0][7:0] pick;
+
+  always_ff @(posedge clk)
+    for (int source = 0; source < 2; source++)
+      for (int w = 0; w < 8; w++)
+        pick[source][w] <= CHAIN[3*stage_next +: 3] == 3'(w);
 
   // Copy the host's injection bits into the core
   // They are held with the entry until done and are stable two core cycles
@@ -481,16 +480,20 @@ module chain_core #(
   // Bit 0 enables the injection, bits 3:1 name the word, bits 10:4 and
   // 18:12 the two bits, the second enabled by bit 11. A bit number of 72
   // or more names no bit and flips nothing.
-  logic [63:0] fetched;
+  logic [63:0] host_word;
+  logic [63:0] scrub_word;
 
   always_comb begin
-    fetched = '0;
-    for (int w = 0; w < 8; w++)
-      fetched |= (wr_data[64*w +: 64] & {64{pick[1][w]}}) | (scrub_data[64*w +: 64] & {64{pick[0][w]}});
+    host_word = '0;
+    scrub_word = '0;
+    for (int w = 0; w < 8; w++) begin
+      host_word |= wr_data[64*w +: 64] & {64{pick[1][w]}};
+      scrub_word |= scrub_data[64*w +: 64] & {64{pick[0][w]}};
+    end
   end
 
   always_ff @(posedge clk) begin
-    word_data <= fetched;
+    word_data <= write_host ? host_word : scrub_word;
     for (int position = 0; position < 72; position++)
       word_flip[position] <= write_host && inject[0] && inject[3:1] == CHAIN[3*fetch_stage +: 3]
                              && (inject[10:4] == 7'(position) || (inject[11] && inject[18:12] == 7'(position)));
