@@ -138,8 +138,15 @@ module prefetch #(
       if (start) begin
         seq[slot] <= !seq[slot];
         depth[slot] <= encap_pkg::pointer_valid(pending_desc.head) ? 3'd1 : 3'd0;
-        walk_desc[slot] <= pending_desc;
       end
+
+      // Follow the pending descriptor in every idle slot
+      // A walk starts only in an idle slot, so its descriptor is the one
+      // loaded at its start, and the wide descriptor registers need no
+      // enable from the late start decision.
+      for (int s = 0; s < 2; s++)
+        if (!active[s])
+          walk_desc[s] <= pending_desc;
 
       // Count the next read
       if (loop_continue)
