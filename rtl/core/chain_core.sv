@@ -457,18 +457,6 @@ module chain_core #(
   always_ff @(posedge clk)
     fetch_stage <= stage_next;
 
-  // Flag the word to fetch, one copy a source
-  // Each copy decodes the stage's next value and drives only the 64 gates
-  // of its word in its own source, so no select reaches all 1,024 data bits
-  // of the host's staged entry and the scrubber's copy, wherever they are
-  // placed. The source is chosen after the merge.
-  (* replica *) logic [1:0][7:0] pick;
-
-  always_ff @(posedge clk)
-    for (int source = 0; source < 2; source++)
-      for (int w = 0; w < 8; w++)
-        pick[source][w] <= CHAIN[3*stage_next +: 3] == 3'(w);
-
   // Copy the host's injection bits into the core
   // They are held with the entry until done and are stable two core cycles
   // before the write request is seen, so this copy is settled before the
@@ -480,20 +468,9 @@ module chain_core #(
   // Bit 0 enables the injection, bits 3:1 name the word, bits 10:4 and
   // 18:12 the two bits, the second enabled by bit 11. A bit number of 72
   // or more names no bit and flips nothing.
-  logic [63:0] host_word;
-  logic [63:0] scrub_word;
-
-  always_comb begin
-    host_word = '0;
-    scrub_word = '0;
-    for (int w = 0; w < 8; w++) begin
-      host_word |= wr_data[64*w +: 64] & {64{pick[1][w]}};
-      scrub_word |= scrub_data[64*w +: 64] & {64{pick[0][w]}};
-    end
-  end
-
   always_ff @(posedge clk) begin
-    word_data <= write_host ? host_word : scrub_word;
+    word_data <= write_host ? wr_data[64*CHAIN[3*fetch_stage +: 3] +: 64]
+                            : scrub_data[64*CHAIN[3*fetch_stage +: 3] +: 64];
     for (int position = 0; position < 72; position++)
       word_flip[position] <= write_host && inject[0] && inject[3:1] == CHAIN[3*fetch_stage +: 3]
                              && (inject[10:4] == 7'(position) || (inject[11] && inject[18:12] == 7'(position)));
