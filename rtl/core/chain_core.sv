@@ -387,7 +387,8 @@ module chain_core #(
   logic         host_take;
   logic         fetching;
   logic [2:0]   fetch_stage;
-  logic         word_valid;
+  (* replica *) logic word_valid;
+  (* replica *) logic word_shift;
   logic         word_last;
   logic [63:0]  word_data;
   logic [71:0]  word_flip;
@@ -409,6 +410,7 @@ module chain_core #(
     if (rst) begin
       fetching <= 1'b0;
       word_valid <= 1'b0;
+      word_shift <= 1'b0;
       write_valid <= 1'b0;
       write_held <= 1'b0;
       wr_done <= 1'b0;
@@ -419,23 +421,41 @@ module chain_core #(
         write_valid <= 1'b0;
 
       word_valid <= fetching;
+      word_shift <= fetching;
       word_last <= fetch_stage == 3'd0;
-      if (fetching) begin
-        fetch_stage <= fetch_stage - 3'd1;
-        if (fetch_stage == 3'd0)
-          fetching <= 1'b0;
-      end
+      if (fetching && fetch_stage == 3'd0)
+        fetching <= 1'b0;
       if (word_valid && word_last)
         write_valid <= 1'b1;
 
       if (host_take || scrub_take) begin
         fetching <= 1'b1;
-        fetch_stage <= 3'd7;
         write_host <= host_take;
-        write_pointer <= host_take ? wr_pointer : scrub_pointer;
       end
+
+      // Load the pointer whenever the sequencer is idle
+      // Only a take starts a write, and it finds the sequencer idle, so the
+      // pointer needs no enable from the late take decision.
+      if (!sequencer_busy)
+        write_pointer <= wr_valid ? wr_pointer : scrub_pointer;
     end
   end
+
+  // Count the fetch stage down, resting at 7 between entries
+  // Eight steps bring the stage round to 7 again as the fetch ends, so the
+  // stage never waits on a take.
+  logic [2:0] stage_next;
+
+  always_comb begin
+    stage_next = fetch_stage;
+    if (rst)
+      stage_next = 3'd7;
+    else if (fetching)
+      stage_next = fetch_stage - 3'd1;
+  end
+
+  always_ff @(posedge clk)
+    fetch_stage <= stage_next;
 
   // Copy the host's injection bits into the core
   // They are held with the entry until done and are stable two core cycles
@@ -457,8 +477,11 @@ module chain_core #(
   end
 
   // Shift the coded word into the chain
+  // The shift takes its own copy of the word flag, because its 576 enables
+  // span both block RAM rows and pulled the sequencer's copy away from the
+  // busy decision.
   always_ff @(posedge clk)
-    if (word_valid) begin
+    if (word_shift) begin
       write_coded[72*CHAIN[2:0] +: 72] <= secded::encode(word_data) ^ word_flip;
       for (int stage = 1; stage < 8; stage++)
         write_coded[72*CHAIN[3*stage +: 3] +: 72] <= write_coded[72*CHAIN[3*(stage - 1) +: 3] +: 72];
