@@ -692,12 +692,9 @@ module dispatcher
   logic [GRANT_BITS-1:0] grant_count;
   logic [3:0]            outstanding;
   logic [3:0]            outstanding_next;
-  logic [3:0]            priced;
   logic                  cached_fourth;
-  logic                  cached_fifth;
   logic [7:0]            cut_fourth;
   logic [7:0]            cut_fifth;
-  logic [10:0]           cached_thirds;
   logic                  grant_room;
   logic                  credits_fit;
   logic [2:0]            grant_wait;
@@ -905,7 +902,6 @@ module dispatcher
 
   always_ff @(posedge clk) begin
     grant_count   <= grant_next;
-    credit_thirds <= priced > 4'(CREDITS_MAX + 1) ? 12'hfff : 12'(credit_table[priced]) + 12'(cached_thirds);
     grant_room    <= $signed({2'd0, horizon}) <= 20'(room_left);
     credits_fit   <= credit_thirds <= 12'(FREE_THIRDS);
     if (rst) begin
@@ -1026,6 +1022,7 @@ module dispatcher
   logic signed [7:0]     cache_fall;
   logic signed [8:0]     start_step;
   logic [6:0]            cache_words_q;
+  logic [7:0]            cache_entry_q;
 
   // First stage: the changes as they happen
   logic signed [17:0]    stage_words;
@@ -1169,12 +1166,52 @@ module dispatcher
   assign start_cut = start_left_next > 9'(cut_fifth) ? start_left_next - 9'(cut_fifth) : 9'd0;
 
   // Price a frame charged from the cache at its cached header while it
-  // is still priced as a credit
-  assign priced        = outstanding + 4'(start_second) + 4'(start_third && !cache_apply)
-                         + 4'(start_fourth && !cached_fourth) + 4'(start_fifth && !cached_fifth);
-  assign cached_thirds = (cache_apply ? 11'({cache_charge, 1'b0}) + 11'(cache_charge) : 11'd0)
-                         + (cached_fourth ? 11'({charge_fourth, 1'b0}) + 11'(charge_fourth) : 11'd0)
-                         + (cached_fifth ? 11'(start_add_fifth) : 11'd0);
+  // is still priced as a credit. The credits are priced at
+  //
+  //   credit_table[priced] + cached_thirds, where
+  //   priced        = outstanding + start_second + (start_third && !cache_apply)
+  //                   + (start_fourth && !cached_fourth) + (start_fifth && !cached_fifth)
+  //   cached_thirds = 3 cache_charge if cache_apply, + 3 charge_fourth if cached_fourth,
+  //                   + start_add_fifth if cached_fifth
+  //
+  // with cached_fifth the cached_fourth of the cycle before
+  //
+  // and all credits at once above CREDITS_MAX + 1 priced. The cache
+  // decision of the cycle comes late, so the sum is formed for each of its
+  // outcomes and picked last, and the terms of the fourth and fifth cycles
+  // are added up a cycle ahead from the third and fourth. The top-level
+  // testbench checks the register against the sum above in every cycle.
+  logic [1:0]  priced_later;
+  logic [10:0] cached_later;
+  logic [10:0] cached_now;
+  logic [3:0]  priced_base;
+  logic [3:0]  priced_third;
+  logic [11:0] thirds_base;
+  logic [11:0] thirds_third;
+  logic [11:0] thirds_cached;
+
+  always_ff @(posedge clk) begin
+    logic [10:0] later_next;
+    later_next = rst ? 11'd0
+                 : (cache_apply ? 11'({cache_charge[6:0], 1'b0}) + 11'(cache_charge[6:0]) : 11'd0)
+                   + (cached_fourth && start_fourth ? 11'({charge_fourth, 1'b0}) + 11'(charge_fourth) : 11'd0);
+    priced_later <= rst ? 2'd0
+                    : 2'(start_first) + 2'(start_third && !cache_apply) + 2'(start_fourth && !cached_fourth);
+    cached_later <= later_next;
+    cached_now   <= later_next + 11'({1'b0, cache_entry_q[6:0], 1'b0}) + 11'(cache_entry_q[6:0]) + 11'd3;
+  end
+
+  assign priced_base   = outstanding + 4'(priced_later);
+  assign priced_third  = priced_base + 4'd1;
+  assign thirds_base   = priced_base > 4'(CREDITS_MAX + 1) ? 12'hfff
+                         : 12'(credit_table[priced_base]) + 12'(cached_later);
+  assign thirds_third  = priced_third > 4'(CREDITS_MAX + 1) ? 12'hfff
+                         : 12'(credit_table[priced_third]) + 12'(cached_later);
+  assign thirds_cached = priced_base > 4'(CREDITS_MAX + 1) ? 12'hfff
+                         : 12'(credit_table[priced_base]) + 12'(cached_now);
+
+  always_ff @(posedge clk)
+    credit_thirds <= cache_apply ? thirds_cached : start_third ? thirds_third : thirds_base;
 
   // Take no time off while the MAC ASIC holds egress
   always_ff @(posedge clk) begin
@@ -1210,7 +1247,6 @@ module dispatcher
       start_add_fifth  <= '0;
       start_fifth      <= 1'b0;
       cached_fourth    <= 1'b0;
-      cached_fifth     <= 1'b0;
       cut_fourth       <= '0;
       cut_fifth        <= '0;
       change_thirds    <= '0;
@@ -1278,7 +1314,6 @@ module dispatcher
       start_add_fifth  <= start_fourth ? 9'({charge_fourth, 1'b0}) + 9'(charge_fourth) : 9'd0;
       start_fifth      <= start_fourth;
       cached_fourth    <= cache_apply;
-      cached_fifth     <= cached_fourth;
       cut_fourth       <= cache_apply ? cut_cached : 8'd0;
       cut_fifth        <= cut_fourth;
 
@@ -1510,7 +1545,6 @@ module dispatcher
   // Look up the head of the entry at the read slot in every cycle, and
   // register the entry picked from the block RAM's row. A read of the row
   // being written returns no defined data, so it counts as a miss.
-  logic [7:0] cache_entry_q;
   logic [6:0] charge_bound;
 
   assign cache_entry = cache_word[8*lookup_byte_q +: 8];

@@ -606,7 +606,45 @@ module tb_top #(
       end
     end
 
+  // The credit price register against its sum written out in one piece:
+  // the charge table at the count priced as credits, plus the cached
+  // charges, all at once above CREDITS_MAX + 1 credits. The dispatcher
+  // forms the sum for each outcome of its cache decision and picks last.
+  int price_checked = 0, price_misses = 0;
+  int price_expected = -1;
+  string price_first_miss = "";
+
+  bit cached_fifth = 1'b0;
+
+  always @(posedge core_clock) begin
+    int priced, cached;
+
+    if (price_expected >= 0) begin
+      price_checked++;
+      if (int'(dut.u_core.u_dispatcher.credit_thirds) != price_expected) begin
+        price_misses++;
+        if (price_first_miss == "")
+          price_first_miss = $sformatf("%0d thirds at %t where the sum gives %0d",
+                                       dut.u_core.u_dispatcher.credit_thirds, $realtime, price_expected);
+      end
+    end
+    priced = (int'(dut.u_core.u_dispatcher.outstanding) + int'(dut.u_core.u_dispatcher.start_second)
+              + int'(dut.u_core.u_dispatcher.start_third && !dut.u_core.u_dispatcher.cache_apply)
+              + int'(dut.u_core.u_dispatcher.start_fourth && !dut.u_core.u_dispatcher.cached_fourth)
+              + int'(dut.u_core.u_dispatcher.start_fifth && !cached_fifth)) % 16;
+    cached = (dut.u_core.u_dispatcher.cache_apply ? 3 * int'(dut.u_core.u_dispatcher.cache_charge) : 0)
+             + (dut.u_core.u_dispatcher.cached_fourth ? 3 * int'(dut.u_core.u_dispatcher.charge_fourth) : 0)
+             + (cached_fifth ? int'(dut.u_core.u_dispatcher.start_add_fifth) : 0);
+    // CREDITS_MAX is 8
+    price_expected = priced > 9 ? 4095 : int'(dut.u_core.u_dispatcher.credit_table[priced]) + cached;
+    cached_fifth   = !dut.u_core.u_dispatcher.rst && dut.u_core.u_dispatcher.cached_fourth;
+  end
+
   task automatic check_charges();
+    check(price_checked > 0 && price_misses == 0,
+          "the credit price register holds the charge table at the credits priced plus the cached charges",
+          $sformatf("%0d cycles checked, %0d differ%s", price_checked, price_misses,
+                    price_first_miss == "" ? "" : {", first: ", price_first_miss}));
     check(pin_short == 0 && (pin_timed > 0 || frames_dispatched == 0),
           $sformatf("every frame is dispatched at least %0.0f word times after its SOF at the pins", PIN_WORDS),
           $sformatf("%0d dispatches timed, %0d sooner, %0d not paired with a SOF, least %0.2f words",
