@@ -465,8 +465,13 @@ time, because a core cycle is 5/3 word times.
   since that dispatch on the horizon's own clock, plus every word
   charged since the corrected frame ended.
 * The horizon falls by one word in every word time, and stands still
-  while ``eg_fc`` is asserted (through a two-flop synchronizer into the
-  core), because that time is not counted in the latency. Frames that a
+  for the time ``eg_fc`` is asserted, because that time is not counted
+  in the latency. The transmitter counts the word times it stops on
+  ``eg_fc``, and the count crosses into the core as a gray count. Each
+  stop owes three thirds of a word, and the horizon stands still for a
+  core cycle (five thirds) whenever at least three thirds are owed, so
+  the time excluded follows the stops to within two thirds of a word,
+  however short each hold is. Frames that a
   flush or a drop discards keep their words in the horizon, which
   runs out with time. With no frame in the engine the horizon reaches
   zero, and a core reset sets it to zero.
@@ -992,10 +997,10 @@ design.
      - core, egress
      - gray FIFO
      - as above
-   * - Egress hold into the core (``eg_fc``, for the admission horizon)
-     - pin, core
-     - two-flop level
-     - 3 core cycles
+   * - Egress hold into the core (word times stopped on ``eg_fc``, for the admission horizon)
+     - egress, core
+     - gray count
+     - skew under one egress period
    * - Frames sent and frames fenced (flush count)
      - egress, core
      - gray count

@@ -591,7 +591,7 @@ RULES = [
     ("ing_fc hold sources", "level", "D", r"@", each(r"(u_core_reset_sync|u_egress_reset_sync|u_egress_held_sync|u_eg_fc_sync|u_recall_sync)\.", "stages")),
     ("Clock-loss detector", "level", "D", flop("u_clocks.monitor.count"), flop("u_clocks.monitor.sample")),
     ("eg_fc", "level", "D", r"^eg_fc\$tr_io@", flop("u_link_tx.fc_sync")),
-    ("Egress hold into the core", "level", "D", r"^eg_fc\$tr_io@", each(r"u_eg_fc_core_sync\.", "stages")),
+    ("Egress hold into the core", "pointer", "D", inside(r"u_stops_sync", "count_sync"), each(r"u_stops_sync\.", "gray_meta")),
 ]
 
 # Roles whose every synchronizer input must come from exactly one register

@@ -930,8 +930,9 @@ module dispatcher
   // a word in every word time. A dispatch therefore raises the horizon to
   // at least that start, less the time since the dispatch that the raise
   // has taken to get here, and adds the frame's charge. The horizon falls by
-  // five thirds a core cycle, and stands still while eg_fc is asserted,
-  // because that time is not counted in the latency.
+  // five thirds a core cycle, and stands still in the cycles that the shell
+  // pauses it for the word times eg_fc stopped egress, because that time is
+  // not counted in the latency.
   //
   // The open frame is the newest, so each change to its charge is added
   // as it is. A correction that lowers an ended frame's charge also lowers

@@ -361,7 +361,7 @@ module encap_shell
     .dst_clk(clk_ref), .dst_rst(rst_ref), .dst_count(uncharged_ref)
   );
 
-  logic sent_word;
+  logic sent_word, egress_stopped;
 
   // Frames sent whole at the pins and good frames discarded at a fence, for
   // the flush count. Neither count is reset, and the constant top bit reads
@@ -504,7 +504,7 @@ module encap_shell
     .clk(clk_egress), .rst(rst_egress),
     .in_valid(tx_valid), .in_ready(tx_ready), .in_data(tx_data), .in_bytes(tx_bytes),
     .in_sof(tx_sof), .in_eof(tx_eof), .in_abort(tx_abort),
-    .fc_in, .nibble(egress_nibble), .sent_word
+    .fc_in, .nibble(egress_nibble), .sent_word, .stopped(egress_stopped)
   );
 
   // Close an open frame with ABORT ahead of a soft egress reset, then send IDLE
@@ -554,11 +554,55 @@ module encap_shell
 
   sync_bit u_egress_quiet_sync (.clk(clk_core), .rst(rst_core), .d(egress_quiet), .q(egress_quiet_sync));
 
-  // Tell the core while the MAC ASIC holds egress, so that the admission
-  // horizon stands still for that time
-  sync_bit #(.RESET_VALUE(1'b1)) u_eg_fc_core_sync (
-    .clk(clk_core), .rst(rst_core), .d(fc_in), .q(egress_paused_core)
+  // Count the word times the transmitter stops on eg_fc
+  logic [7:0] stops_egress;
+  logic [8:0] stops_core;
+
+  initial stops_egress = '0;
+
+  always_ff @(posedge clk_egress)
+    if (egress_stopped) stops_egress <= stops_egress + 8'd1;
+
+  count_sync #(.WIDTH(9)) u_stops_sync (
+    .src_clk(clk_egress), .src_rst(rst_egress), .src_count({1'b1, stops_egress}),
+    .dst_clk(clk_core), .dst_rst(rst_count_read), .dst_count(stops_core)
   );
+
+  // Pause the admission horizon for a core cycle whenever a word time or
+  // more is owed. A hold of one word falls between two core edges as often
+  // as not, so the stops are counted in the egress domain rather than
+  // sampled. The owed time is kept in thirds of a word, five to a core
+  // cycle, and the pause repays it to within two thirds.
+  logic [7:0]         stops_seen;
+  logic               stops_fresh;
+  logic signed [15:0] stops_owed;
+  logic signed [15:0] owed_next;
+
+  always_comb begin
+    owed_next = stops_owed;
+    if (stops_fresh)
+      owed_next = stops_owed + 16'({stops_core[7:0] - stops_seen, 1'b0}) + 16'(stops_core[7:0] - stops_seen);
+    if (owed_next > 16'sd30000)
+      owed_next = 16'sd30000;
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      stops_seen         <= '0;
+      stops_fresh        <= 1'b0;
+      stops_owed         <= '0;
+      egress_paused_core <= 1'b1;
+    end else begin
+      stops_seen  <= stops_core[7:0];
+      stops_fresh <= stops_core[8];
+      if (!stops_core[8]) begin
+        stops_owed         <= '0;
+        egress_paused_core <= 1'b1;
+      end else begin
+        stops_owed         <= owed_next >= 16'sd3 ? owed_next - 16'sd5 : owed_next;
+        egress_paused_core <= owed_next >= 16'sd3;
+      end
+    end
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) egress_quiet_core <= 1'b0;

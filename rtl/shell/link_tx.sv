@@ -19,7 +19,8 @@ module link_tx
   input  logic                 fc_in,
 
   output logic [PAIRS:0][3:0]  nibble,
-  output logic                 sent_word
+  output logic                 sent_word,
+  output logic                 stopped
 );
 
   localparam int WORD_BYTES = PAIRS / 2;
@@ -46,6 +47,7 @@ module link_tx
     else     fc_sync <= {fc_sync[0], fc_in};
 
   assign stop = fc_sync[1];
+  assign stopped = stop;
 
   // Take each word into an input register
   // Every stage behind this one moves on one enable (advance), so a stop
