@@ -16,8 +16,8 @@ module prefetch #(
   // Loop slot, owned by this lane when phase[0] equals LANE
   input  logic [1:0]                phase,
   input  logic                      hold_starts,
-  input  logic                      result_walk,
-  input  logic                      result_seq,
+  input  logic                      result_walk_next,
+  input  logic                      result_seq_next,
   input  logic                      loop_continue,
   output logic                      loop_live,
   output logic                      loop_room,
@@ -61,11 +61,10 @@ module prefetch #(
   logic [2:0]           finish_cause;
   logic [2:0]           finish_depth;
 
-  logic                 in_phase;
+  logic                 live_ahead;
   logic                 slot;
   logic                 finished;
 
-  assign in_phase = phase[0] == LANE;
   assign slot = phase[1];
 
   // Loop slot view
@@ -76,7 +75,7 @@ module prefetch #(
 
   assign start = start_ready && slot_free[slot] && !hold_starts && !flush && !rst;
   assign start_head = pending_desc.head;
-  assign loop_live = in_phase && active[slot] && result_walk && result_seq == seq[slot] && !flush;
+  assign loop_live = live_ahead && !flush;
   assign loop_room = depth[slot] < 3'(MAX_DEPTH);
   assign loop_depth = depth[slot];
   assign walk_seq = start ? !seq[slot] : seq[slot];
@@ -114,6 +113,20 @@ module prefetch #(
   always_ff @(posedge clk)
     start_ready <= !rst && !flush && phase_next[0] == LANE && pending_next
                    && next_slot_next == phase_next[1] && !active_next[phase_next[1]];
+
+  // Decide the slot's liveness a cycle ahead in the same way, so that only
+  // the flush lies between the register and the table's read row
+  logic [1:0] seq_next;
+
+  always_comb begin
+    seq_next = seq;
+    if (start)
+      seq_next[slot] = !seq[slot];
+  end
+
+  always_ff @(posedge clk)
+    live_ahead <= !rst && !flush && phase_next[0] == LANE && active_next[phase_next[1]] && result_walk_next
+                  && result_seq_next == seq_next[phase_next[1]];
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin

@@ -66,7 +66,7 @@ module chain_tb;
   for (genvar l = 0; l < 2; l++) begin : start_check
     logic direct;
 
-    assign direct = dut.lane[l].engine.in_phase && dut.lane[l].engine.pending
+    assign direct = dut.phase[0] == 1'(l) && dut.lane[l].engine.pending
                     && dut.lane[l].engine.next_slot == dut.lane[l].engine.slot
                     && !dut.lane[l].engine.active[dut.lane[l].engine.slot]
                     && dut.lane[l].engine.slot_free[dut.lane[l].engine.slot]
@@ -76,6 +76,19 @@ module chain_tb;
     always @(posedge clk)
       if (dut.lane[l].engine.start !== direct)
         check(1'b0, $sformatf("lane %0d start %b, direct form %b", l, dut.lane[l].engine.start, direct));
+  end
+
+  // Check each engine's loop liveness, decided a cycle ahead, against its direct form
+  for (genvar l = 0; l < 2; l++) begin : live_check
+    logic direct;
+
+    assign direct = dut.phase[0] == 1'(l) && dut.lane[l].engine.active[dut.lane[l].engine.slot]
+                    && dut.tag[3].walk && dut.tag[3].seq == dut.lane[l].engine.seq[dut.lane[l].engine.slot]
+                    && !dut.lane[l].engine.flush;
+
+    always @(posedge clk)
+      if (dut.lane[l].engine.loop_live !== direct)
+        check(1'b0, $sformatf("lane %0d loop_live %b, direct form %b", l, dut.lane[l].engine.loop_live, direct));
   end
 
   // Reference SECDED, check bits as the XOR of the positions of set data bits
