@@ -576,12 +576,15 @@ module encap_shell
   logic [7:0]         stops_seen;
   logic               stops_fresh;
   logic signed [15:0] stops_owed;
+  logic [7:0]         stops_new;
   logic signed [15:0] owed_next;
+
+  assign stops_new = stops_core[7:0] - stops_seen;
 
   always_comb begin
     owed_next = stops_owed;
     if (stops_fresh)
-      owed_next = stops_owed + 16'({stops_core[7:0] - stops_seen, 1'b0}) + 16'(stops_core[7:0] - stops_seen);
+      owed_next = stops_owed + $signed({7'd0, stops_new, 1'b0}) + $signed({8'd0, stops_new});
     if (owed_next > 16'sd30000)
       owed_next = 16'sd30000;
   end
