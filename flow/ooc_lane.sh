@@ -30,6 +30,10 @@ if [ $# -gt 0 ]; then
       [ "${run%% *}" = "$unit" ] && chosen+=("$run")
     done
   done
+  if [ ${#chosen[@]} -eq 0 ]; then
+    echo "ooc_lane: no unit named $*" >&2
+    exit 1
+  fi
   runs=("${chosen[@]}")
 fi
 
