@@ -1175,15 +1175,17 @@ module dispatcher
   //   cached_thirds = 3 cache_charge if cache_apply, + 3 charge_fourth if cached_fourth,
   //                   + start_add_fifth if cached_fifth
   //
-  // with cached_fifth the cached_fourth of the cycle before
-  //
-  // and all credits at once above CREDITS_MAX + 1 priced. The cache
+  // with cached_fifth the cached_fourth of the cycle before, and all
+  // credits at once above CREDITS_MAX + 1 priced. The cache
   // decision of the cycle comes late, so the sum is formed for each of its
   // outcomes and picked last, and the terms of the fourth and fifth cycles
   // are added up a cycle ahead from the third and fourth. The top-level
   // testbench checks the register against the sum above in every cycle.
   logic [1:0]  priced_later;
   logic [10:0] cached_later;
+  logic [9:0]  charge_tripled;
+  logic [8:0]  fourth_tripled;
+  logic [8:0]  fourth_tripled_kept;
   logic [10:0] cached_now;
   logic [3:0]  priced_base;
   logic [3:0]  priced_third;
@@ -1191,17 +1193,25 @@ module dispatcher
   logic [11:0] thirds_third;
   logic [11:0] thirds_cached;
 
+  // Triple the cached charge as it is looked up, in full and in the seven
+  // bits that charge_fourth keeps
   always_ff @(posedge clk) begin
-    logic [10:0] later_next;
-    later_next = rst ? 11'd0
-                 : (cache_apply ? 11'({cache_charge[6:0], 1'b0}) + 11'(cache_charge[6:0]) : 11'd0)
-                   + (cached_fourth && start_fourth ? 11'({charge_fourth, 1'b0}) + 11'(charge_fourth) : 11'd0);
-    priced_later <= rst ? 2'd0
-                    : 2'(start_first) + 2'(start_third && !cache_apply) + 2'(start_fourth && !cached_fourth);
-    cached_later <= later_next;
-    cached_now   <= later_next + 11'({1'b0, cache_entry_q[6:0], 1'b0}) + 11'(cache_entry_q[6:0]) + 11'd3;
+    logic [7:0] charge_next;
+    charge_next         = {1'b0, cache_entry_q[6:0]} + 8'd1;
+    charge_tripled      <= {1'b0, charge_next, 1'b0} + {2'b00, charge_next};
+    fourth_tripled      <= {1'b0, charge_next[6:0], 1'b0} + {2'b00, charge_next[6:0]};
+    fourth_tripled_kept <= fourth_tripled;
   end
 
+  always_ff @(posedge clk) begin
+    priced_later <= rst ? 2'd0
+                    : 2'(start_first) + 2'(start_third && !cache_apply) + 2'(start_fourth && !cached_fourth);
+    cached_later <= rst ? 11'd0
+                    : (cache_apply ? 11'(fourth_tripled) : 11'd0)
+                      + (cached_fourth && start_fourth ? 11'(fourth_tripled_kept) : 11'd0);
+  end
+
+  assign cached_now    = cached_later + 11'(charge_tripled);
   assign priced_base   = outstanding + 4'(priced_later);
   assign priced_third  = priced_base + 4'd1;
   assign thirds_base   = priced_base > 4'(CREDITS_MAX + 1) ? 12'hfff
@@ -1211,8 +1221,12 @@ module dispatcher
   assign thirds_cached = priced_base > 4'(CREDITS_MAX + 1) ? 12'hfff
                          : 12'(credit_table[priced_base]) + 12'(cached_now);
 
+  // Pick with gates rather than a multiplexer, which synthesis would move
+  // in front of one shared adder, and the late cache decision with it
   always_ff @(posedge clk)
-    credit_thirds <= cache_apply ? thirds_cached : start_third ? thirds_third : thirds_base;
+    credit_thirds <= ({12{cache_apply}} & thirds_cached)
+                     | ({12{!cache_apply && start_third}} & thirds_third)
+                     | ({12{!cache_apply && !start_third}} & thirds_base);
 
   // Take no time off while the MAC ASIC holds egress
   always_ff @(posedge clk) begin
