@@ -572,38 +572,52 @@ module encap_shell
   // more is owed. A hold of one word falls between two core edges as often
   // as not, so the stops are counted in the egress domain rather than
   // sampled. The owed time is kept in thirds of a word, five to a core
-  // cycle, and the pause repays it to within two thirds.
+  // cycle, and the pause repays it to within two thirds. Each new count
+  // is tripled a cycle ahead, with and without the repayment, so that the
+  // owed register steps through one adder. It stops growing at 1,024
+  // thirds, far beyond any hold of the two clocks' tolerance.
   logic [7:0]         stops_seen;
   logic               stops_fresh;
-  logic signed [15:0] stops_owed;
-  logic [7:0]         stops_new;
-  logic signed [15:0] owed_next;
+  logic [9:0]         stops_thirds;
+  logic signed [11:0] stops_repaid;
+  logic signed [11:0] stops_owed;
+  logic               owing;
+  logic               owed_full;
+  logic signed [11:0] owed_step;
 
-  assign stops_new = stops_core[7:0] - stops_seen;
+  assign owing     = stops_owed >= 12'sd3;
+  assign owed_full = !stops_owed[11] && stops_owed[10];
 
-  always_comb begin
-    owed_next = stops_owed;
-    if (stops_fresh)
-      owed_next = stops_owed + $signed({7'd0, stops_new, 1'b0}) + $signed({8'd0, stops_new});
-    if (owed_next > 16'sd30000)
-      owed_next = 16'sd30000;
-  end
+  always_comb
+    case ({owing, owed_full})
+      2'b00:   owed_step = $signed({2'b00, stops_thirds});
+      2'b01:   owed_step = 12'sd0;
+      2'b10:   owed_step = stops_repaid;
+      default: owed_step = -12'sd5;
+    endcase
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       stops_seen         <= '0;
       stops_fresh        <= 1'b0;
+      stops_thirds       <= '0;
+      stops_repaid       <= -12'sd5;
       stops_owed         <= '0;
       egress_paused_core <= 1'b1;
     end else begin
-      stops_seen  <= stops_core[7:0];
-      stops_fresh <= stops_core[8];
+      logic [7:0] stops_new;
+
+      stops_new    = stops_fresh && stops_core[8] ? stops_core[7:0] - stops_seen : 8'd0;
+      stops_seen   <= stops_core[7:0];
+      stops_fresh  <= stops_core[8];
+      stops_thirds <= {1'b0, stops_new, 1'b0} + {2'b00, stops_new};
+      stops_repaid <= $signed({2'b00, {1'b0, stops_new, 1'b0} + {2'b00, stops_new}}) - 12'sd5;
       if (!stops_core[8]) begin
         stops_owed         <= '0;
         egress_paused_core <= 1'b1;
       end else begin
-        stops_owed         <= owed_next >= 16'sd3 ? owed_next - 16'sd5 : owed_next;
-        egress_paused_core <= owed_next >= 16'sd3;
+        stops_owed         <= stops_owed + owed_step;
+        egress_paused_core <= owing;
       end
     end
 
