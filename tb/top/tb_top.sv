@@ -2598,6 +2598,128 @@ module tb_top #(
                     last_out < 0.0 ? "not reached" : $sformatf("%0.2f us after it", last_out / 1000.0)));
   endtask
 
+  // One-word eg_fc holds against the core clock
+  // Both clocks come from the reference, 3 core cycles to 5 words, so in the
+  // device holds a multiple of five words apart keep their phase to the core
+  // edges. The clock models drift by a few picoseconds a cycle from rounding,
+  // so a hold that would lose its phase waits for the next word.
+  int      short_every = 0;
+  bit      short_on_edge = 1'b0;
+  bit      short_open = 1'b0;
+  bit      short_seen = 1'b0;
+  int      short_words = 0;
+  int      short_holds = 0, short_unseen = 0, short_late = 0;
+  realtime short_core_edge = 0.0, short_core_period = CORE_NS;
+  realtime short_word_edge = 0.0, short_word_period = WORD_NS;
+
+  always @(posedge core_clock) begin
+    if ($realtime - short_core_edge < 2.0 * CORE_NS) short_core_period = $realtime - short_core_edge;
+    short_core_edge = $realtime;
+    if (short_open) short_seen = 1'b1;
+  end
+
+  // Drive eg_fc 0.5 ns after an egress edge, so link_tx takes each hold on one edge
+  always @(posedge dut.u_shell.clk_egress)
+    if (short_every > 0 || short_open) begin
+      realtime next_core;
+      bit      placed;
+
+      if ($realtime - short_word_edge < 2.0 * WORD_NS) short_word_period = $realtime - short_word_edge;
+      short_word_edge = $realtime;
+      #0.5;
+
+      // End the hold after one word
+      if (short_open) begin
+        receiver.fc_closed = receiver.fc_closed + ($realtime - receiver.fc_rise);
+        receiver.eg_fc     = 1'b0;
+        short_open         = 1'b0;
+        if (!short_seen) short_unseen++;
+      end
+
+      // Start the next one where it keeps its phase
+      next_core = short_core_edge + short_core_period;
+      if (short_on_edge)
+        placed = next_core > $realtime + 0.5 && next_core < $realtime + short_word_period - 0.5;
+      else
+        placed = next_core > $realtime + short_word_period + 0.5 && $realtime - short_core_edge > 0.5;
+      short_words++;
+      if (short_every > 0 && short_words >= short_every) begin
+        if (!placed) begin
+          short_late++;
+        end else begin
+          short_words            = 0;
+          short_seen             = 1'b0;
+          short_open             = 1'b1;
+          receiver.eg_fc         = 1'b1;
+          receiver.fc_rise       = $realtime;
+          receiver.words_in_stop = 0;
+          short_holds++;
+        end
+      end
+    end
+
+  // Send frames first to last - 1 under the holds
+  task automatic eg_fc_short_part(input int first, input int last, input bit on_edge);
+    int      holds, unseen, late;
+    longint  words;
+    realtime start, held;
+    real     use_percent;
+    string   place;
+
+    place  = on_edge ? "over a core edge" : "between core edges";
+    holds  = short_holds;
+    unseen = short_unseen;
+    late   = short_late;
+    words  = receiver.data_words;
+    held   = receiver.fc_total();
+    start  = $realtime;
+    note($sformatf("eg_fc_short: frames %0d to %0d, eg_fc high one word in every %0d or more, %s",
+                   first, last - 1, plan_value("hold_every"), place));
+    short_on_edge = on_edge;
+    short_words   = 0;
+    short_every   = plan_value("hold_every");
+    release_frames(last);
+    while (receiver.frame_count < last && $realtime - start < 1.0e6) #100;
+    short_every = 0;
+    wait (!short_open);
+
+    holds  = short_holds - holds;
+    unseen = short_unseen - unseen;
+    late   = short_late - late;
+    held   = receiver.fc_total() - held;
+    use_percent = 100.0 * (receiver.data_words - words) * WORD_NS / ($realtime - start - held);
+    note($sformatf("eg_fc_short: %0d holds over %0.2f us, eg_fc high %0.2f us in all, %0d frames out, egress use %0.1f percent outside the holds",
+                   holds, ($realtime - start) / 1000.0, held / 1000.0, receiver.frame_count - first,
+                   use_percent));
+    check(holds > 0 && unseen == (on_edge ? 0 : holds), {"eg_fc_short: holds placed ", place},
+          $sformatf("%0d of %0d holds met no core edge, %0d waited a word to keep their phase",
+                    unseen, holds, late));
+    check_frame_latency(first, last, {"eg_fc_short, holds ", place});
+  endtask
+
+  // One-word eg_fc holds at the admission bound
+  // A hold that falls between two core edges stops egress for a word that no
+  // core edge samples. The second part places every hold over a core edge,
+  // which tells the phase apart from the holds themselves.
+  task automatic run_eg_fc_short();
+    int phase;
+    bit ok;
+
+    receiver.stall_percent = 0;
+    sender.hold_percent    = 0;
+    phase = plan_value("phase_a");
+    settle_credits();
+
+    eg_fc_short_part(0, phase, 1'b0);
+
+    // Let egress run dry before the second part
+    drain(100000.0, ok);
+    check(ok, "eg_fc_short: first part drained",
+          $sformatf("%0d of %0d frames out", receiver.frame_count, phase));
+    settle_credits();
+    eg_fc_short_part(phase, frame_total, 1'b1);
+  endtask
+
   // Egress reset with egress stopped in mid-frame and both lanes loaded
   task automatic run_reset_egress_loaded();
     logic [31:0] value;
@@ -3848,6 +3970,7 @@ module tb_top #(
       "credit_withdraw": run_credit_withdraw();
       "stall_long":   run_stall_long();
       "eg_fc_train":  run_eg_fc_train();
+      "eg_fc_short":  run_eg_fc_short();
       "reset_egress_loaded": run_reset_egress_loaded();
       "reset_core_sweep": run_reset_core_sweep();
       "reset_core_third": run_reset_core_third();
