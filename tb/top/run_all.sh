@@ -20,6 +20,9 @@ scenarios="$scenarios table_write_traffic"
 # eg_fc hold trains over a long frame, at both depths in both variants
 scenarios="$scenarios eg_fc_train eg_fc_train@7"
 
+# One-word eg_fc holds at the admission bound
+scenarios="$scenarios eg_fc_short"
+
 # Resets that meet traffic
 scenarios="$scenarios reset_core_sweep reset_core_third reset_core_idle reset_core_stalled reset_egress_paused reset_core_updates"
 
