@@ -901,11 +901,14 @@ specification and the testbench.
        exceeded 2 µs less ``eg_fc`` time (worst 7,968 ns), the same at
        d11e06f.
      - high
-     - None in this change. Counting the word times the transmitter
-       stops in the egress domain and crossing that count to the core,
-       so that the horizon stands still by it, would close it.
-     - review scenario only, not in the testbench
-     - open (README, known issue 4)
+     - The transmitter counts the word times it stops on ``eg_fc``, the
+       count crosses into the core as a gray count, and the horizon
+       stands still a core cycle for every five thirds of a word owed
+       (D9).
+     - ``eg_fc_short`` (one-word holds between core edges, one in 30
+       words, at the admission bound)
+     - closed: overlay 344 to 363 of 400 frames over before, none after
+       (worst 1,693.3 ns) on seeds 1 to 3, at 19ef15b
    * - 7.17
      - D7 asked for a one-layer frame's unloaded latency within
        T_u - 20 x (MAX_DEPTH - 1) / 3 words, which no check measured,

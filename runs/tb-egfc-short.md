@@ -69,7 +69,11 @@ and the standing one. No frame of the second part went over 2 µs.
 [  408.27 us] PASS: eg_fc_short, holds over a core edge: latency under 2 us, frames 400 to 599, 600 out, worst 1677.7 ns (frame 403), 0 over
 ```
 
-The figures after a fix of the RTL are not yet run.
+After the horizon took the transmitter's stop count (19ef15b, the
+same testbench), every overlay run at depth 6 passes 31 checks, with
+the first part at worst 1,670.8, 1,693.3 and 1,655.4 ns on seeds 1 to 3
+and egress use 99.6 percent outside the holds. The label runs give the
+same figures as before.
 
 ## Cause
 
@@ -132,8 +136,9 @@ the first part fails on the current RTL as shown above.
 
 ## Not run and weak points
 
-Nothing ran on RTL with a fix. Of the other scenarios only `ci` was run,
-on seed 1 in both variants at depth 6, and both pass with 33 checks.
+Of the other scenarios only `ci` was run with the testbench of
+b364925, on seed 1 in both variants at depth 6, and both pass with 33
+checks.
 `make scenarios` was not run, and nothing ran in coverage, on the netlist
 or in Icarus.
 
