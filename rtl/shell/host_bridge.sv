@@ -142,21 +142,38 @@ module host_bridge #(
   initial core_counts = '0;
   initial increment_q = '0;
 
+  // Register the event ports first, the drop ports come from across the core
+  // Events are dropped while the core is in reset, because some of their
+  // sources are cleared only at the first clock edge of the reset.
+  logic [DROP_PORTS-1:0]      drop_valid_q;
+  logic [DROP_PORTS-1:0][2:0] drop_cause_q;
+  logic                       corrected_q, uncorrectable_q, scrub_q;
+
+  initial drop_valid_q    = '0;
+  initial corrected_q     = 1'b0;
+  initial uncorrectable_q = 1'b0;
+  initial scrub_q         = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    drop_valid_q    <= rst_core ? '0 : drop_valid;
+    drop_cause_q    <= drop_cause;
+    corrected_q     <= !rst_core && ecc_corrected;
+    uncorrectable_q <= !rst_core && ecc_uncorrectable;
+    scrub_q         <= !rst_core && scrub_corrected;
+  end
+
   always_comb begin
     increment = '0;
     for (int port = 0; port < DROP_PORTS; port++)
-      if (drop_valid[port] && drop_cause[port] != 3'd0)
-        increment[drop_cause[port]] = increment[drop_cause[port]] + 2'd1;
-    increment[COUNT_UNCORRECTABLE] = {1'b0, ecc_uncorrectable};
-    increment[COUNT_ECC_CORRECTED] = {1'b0, ecc_corrected};
-    increment[COUNT_SCRUB]         = {1'b0, scrub_corrected};
+      if (drop_valid_q[port] && drop_cause_q[port] != 3'd0)
+        increment[drop_cause_q[port]] = increment[drop_cause_q[port]] + 2'd1;
+    increment[COUNT_UNCORRECTABLE] = {1'b0, uncorrectable_q};
+    increment[COUNT_ECC_CORRECTED] = {1'b0, corrected_q};
+    increment[COUNT_SCRUB]         = {1'b0, scrub_q};
   end
 
-  // Register the increments first, the drop ports come from across the core
-  // Increments are dropped while the core is in reset, because some of
-  // their sources are cleared only at the first clock edge of the reset.
   always_ff @(posedge clk_core)
-    increment_q <= rst_core ? '0 : increment;
+    increment_q <= increment;
 
   always_ff @(posedge clk_core)
     for (int index = 0; index < 10; index++)
