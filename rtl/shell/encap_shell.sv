@@ -309,6 +309,32 @@ module encap_shell
   // Credit driver and its pin register
   logic lost_event, ing_fc_pin;
 
+  // Give the sender its restart time after every run
+  // A sender may resume up to 24 words after a pause ends, so eg_fc holds
+  // closer together than that would keep it stopped. eg_fc starts a pause
+  // only once ing_fc has been low RESTART_WORDS words since the last run,
+  // and extends a run from its third word, which no credit pulse reaches.
+  // A frame word that meets eg_fc in that time still withdraws every credit.
+  localparam int RESTART_WORDS = 32;
+
+  logic [1:0] high_words;
+  logic [5:0] restart_left;
+  logic       in_run;
+
+  assign in_run = ing_fc_pin && high_words == 2'd2;
+
+  always_ff @(posedge clk_ingress or posedge rst_ingress)
+    if (rst_ingress) begin
+      high_words   <= '0;
+      restart_left <= 6'(RESTART_WORDS);
+    end else begin
+      high_words <= !ing_fc_pin ? 2'd0 : high_words == 2'd2 ? 2'd2 : high_words + 2'd1;
+      if (in_run)
+        restart_left <= 6'(RESTART_WORDS);
+      else if (restart_left != 6'd0)
+        restart_left <= restart_left - 6'd1;
+    end
+
   // Register the driver's requests, which gather sources from across the shell
   logic withdraw_request, pause_request, damage_request;
 
@@ -320,7 +346,7 @@ module encap_shell
     end else begin
       withdraw_request <= !rx_locked || core_reset_ingress || egress_reset_ingress || egress_held_ingress
                           || recall_ingress;
-      pause_request    <= ingress_full_ingress || eg_fc_ingress;
+      pause_request    <= ingress_full_ingress || (eg_fc_ingress && (restart_left == 6'd0 || in_run));
       damage_request   <= rx_frame_word && (eg_fc_ingress || eg_fc_left != 4'd0);
     end
 
