@@ -79,13 +79,17 @@ the whole run, both parts and the drains included.
 |---|---|---|---|---|---|---|
 | overlay, 5 words | 2 of 400 in 1 ms | 152,329 words | 400 in 213.9 µs | 99.7 % | 355, 13,425.5 ns | 15,151 words |
 | overlay, 10 words | 8 of 400 in 1 ms | 152,224 words | 400 in 200.2 µs | 94.7 % | 0, 1,327.7 ns | 23,089 words |
+| overlay, 20 words | 5 of 400 in 1 ms | | 400 in 183.2 µs | 98.0 % | 167, 4,794.6 ns | 18,341 words |
 | overlay, 30 words | 400 in 177.3 µs | 2,436 words | 400 in 177.3 µs | 99.6 % | 362, 7,154.0 ns | 2,403 words |
 | label, 5 words | 2 of 400 in 1 ms | 302,353 words | 400 in 171.7 µs | 29.1 % | 0, 561.0 ns | 17,927 words |
 | label, 10 words | 14 of 400 in 1 ms | 301,709 words | 400 in 176.2 µs | 25.2 % | 0, 616.2 ns | 18,151 words |
+| label, 20 words | | | 400 in 160.5 µs | 26.2 % | 0, 648.9 ns | 16,411 words |
 | label, 30 words | 400 in 159.1 µs | 21,265 words | 400 in 159.0 µs | 26.0 % | 0, 677.2 ns | 16,270 words |
 
-Before the fix the label variant stopped in the second part too (2 and 26
-of 200 frames in 1 ms at 5 and 10 words). The overlay run at 5 words
+The 20-word figures before the fix are those of the earlier record of
+`eg_fc_short`, which did not run the label variant at that cadence.
+Before the fix the label variant stopped in the second part too (2 and
+26 of 200 frames in 1 ms at 5 and 10 words). The overlay run at 5 words
 after the fix:
 
 ```
@@ -93,10 +97,10 @@ after the fix:
 [  485.17 us] PASS: ing_fc runs at the pin, 1163 credits, 765 pauses, 288 withdraws, 0 wrong
 ```
 
-The overlay runs at 5 and 30 words still fail their latency checks. That
+The overlay runs at 5, 20 and 30 words still fail their latency checks. That
 is the known issue of holds that fall between two core clock edges, which
-the horizon never sees (design review, row 7.16). It now shows at 5 words
-as well, because the traffic flows there. At 5 and 10 words one more
+the horizon never sees (design review, row 7.16). It now shows at 5 and 20
+words as well, because the traffic flows there. At 5 and 10 words one more
 check fails in both variants: "ingress FIFO entries not yet charged at
 SOF outside eg_fc" judged 0 SOFs, because with holds that close every SOF
 falls near one. Before the fix it judged the frames that drained after
@@ -105,12 +109,17 @@ the 1 ms time-out, with no holds.
 | Scenario, seed 1 | Overlay before | Overlay after | Label before | Label after |
 |---|---|---|---|---|
 | `eg_fc_short` (30 words) | 29 passed, 2 failed | 29 passed, 2 failed | 31 passed | 31 passed |
+| `eg_fc_short` (20 words) | not run | 29 passed, 2 failed | not run | 31 passed |
 | `eg_fc_short` (10 words) | 29 passed, 2 failed | 30 passed, 1 failed | 29 passed, 2 failed | 30 passed, 1 failed |
 | `eg_fc_short` (5 words) | 29 passed, 2 failed | 28 passed, 3 failed | 29 passed, 2 failed | 30 passed, 1 failed |
 | `eg_fc_train` | 31 passed | 31 passed | 31 passed | 31 passed |
 | `credit_withdraw` | 29 passed | 29 passed | 29 passed | 29 passed |
 | `credit_lost` | 30 passed | 30 passed | 30 passed | 30 passed |
 | `ci` | 33 passed | 33 passed | 33 passed | 33 passed |
+
+Every scenario run after the fix was repeated at 7d34f5c, whose RTL
+differs from that of the first runs in a comment only, with the same
+figures. The 20-word runs were made there only.
 
 In `eg_fc_train` the frames under the train kept their latencies (worst
 1,324.3 ns in the overlay variant, 1,344.3 ns in the label variant), and
