@@ -145,6 +145,10 @@ Ingress flow control
   unspent. Frame words that reach the pins within 6 words before
   ``eg_fc`` rises or after it falls can count as well. It pauses while
   the ingress FIFO is above its threshold and while ``eg_fc`` is high.
+  A pause for ``eg_fc`` starts only once ``ing_fc`` has been low for 32
+  words since the last run of three words or more, so that a sender
+  always gets its 24 words to resume, and it extends a run already on
+  the pin from that run's third word.
 
   Outside a frame the sender sends IDLE while it holds at least one
   credit and IDLE_EMPTY while it holds none. IDLE or IDLE_EMPTY inside a

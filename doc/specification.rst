@@ -603,8 +603,13 @@ would delay later frames after ``eg_fc`` falls, when no time is
 excluded. ``eg_fc`` therefore also asserts the pause on ``ing_fc``,
 through a two-flop synchronizer into the ingress domain, and a hold of
 32 words or more becomes a withdraw. ``ing_fc`` starts a pause within 10
-ingress words of ``eg_fc`` rising at the engine's pin. After ``eg_fc``
-rises at most about 30 ingress words (23 egress words) of the frame
+ingress words of ``eg_fc`` rising at the engine's pin, or, within 32
+words of the end of the last run of three words or more, once those 32
+words are over. The sender may take up to 24 words to resume after a
+run, so without that time holds of a word every few words would keep it
+stopped for as long as they last. A frame word that meets ``eg_fc``
+still withdraws every credit at once (below). After ``eg_fc`` starts a
+pause at most about 30 ingress words (23 egress words) of the frame
 under way still arrive.
 
 Payload that arrives while ``eg_fc`` is high arrives in excluded time,
