@@ -21,7 +21,7 @@ scenarios="$scenarios table_write_traffic"
 scenarios="$scenarios eg_fc_train eg_fc_train@7"
 
 # One-word eg_fc holds at the admission bound
-scenarios="$scenarios eg_fc_short eg_fc_short@7"
+scenarios="$scenarios eg_fc_short eg_fc_short@7 eg_fc_dense"
 
 # Resets that meet traffic
 scenarios="$scenarios reset_core_sweep reset_core_third reset_core_idle reset_core_stalled reset_egress_paused reset_core_updates"

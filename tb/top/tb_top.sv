@@ -2673,8 +2673,8 @@ module tb_top #(
     words  = receiver.data_words;
     held   = receiver.fc_total();
     start  = $realtime;
-    note($sformatf("eg_fc_short: frames %0d to %0d, eg_fc high one word in every %0d or more, %s",
-                   first, last - 1, plan_value("hold_every"), place));
+    note($sformatf("%s: frames %0d to %0d, eg_fc high one word in every %0d or more, %s",
+                   scenario, first, last - 1, plan_value("hold_every"), place));
     short_on_edge = on_edge;
     short_words   = 0;
     short_every   = plan_value("hold_every");
@@ -2688,13 +2688,13 @@ module tb_top #(
     late   = short_late - late;
     held   = receiver.fc_total() - held;
     use_percent = 100.0 * (receiver.data_words - words) * WORD_NS / ($realtime - start - held);
-    note($sformatf("eg_fc_short: %0d holds over %0.2f us, eg_fc high %0.2f us in all, %0d frames out, egress use %0.1f percent outside the holds",
-                   holds, ($realtime - start) / 1000.0, held / 1000.0, receiver.frame_count - first,
+    note($sformatf("%s: %0d holds over %0.2f us, eg_fc high %0.2f us in all, %0d frames out, egress use %0.1f percent outside the holds",
+                   scenario, holds, ($realtime - start) / 1000.0, held / 1000.0, receiver.frame_count - first,
                    use_percent));
-    check(holds > 0 && unseen == (on_edge ? 0 : holds), {"eg_fc_short: holds placed ", place},
+    check(holds > 0 && unseen == (on_edge ? 0 : holds), {scenario, ": holds placed ", place},
           $sformatf("%0d of %0d holds met no core edge, %0d waited a word to keep their phase",
                     unseen, holds, late));
-    check_frame_latency(first, last, {"eg_fc_short, holds ", place});
+    check_frame_latency(first, last, {scenario, ", holds ", place});
   endtask
 
   // One-word eg_fc holds at the admission bound
@@ -2714,7 +2714,7 @@ module tb_top #(
 
     // Let egress run dry before the second part
     drain(100000.0, ok);
-    check(ok, "eg_fc_short: first part drained",
+    check(ok, {scenario, ": first part drained"},
           $sformatf("%0d of %0d frames out", receiver.frame_count, phase));
     settle_credits();
     eg_fc_short_part(phase, frame_total, 1'b1);
@@ -3971,6 +3971,7 @@ module tb_top #(
       "stall_long":   run_stall_long();
       "eg_fc_train":  run_eg_fc_train();
       "eg_fc_short":  run_eg_fc_short();
+      "eg_fc_dense":  run_eg_fc_short();
       "reset_egress_loaded": run_reset_egress_loaded();
       "reset_core_sweep": run_reset_core_sweep();
       "reset_core_third": run_reset_core_third();

@@ -516,6 +516,14 @@ def eg_fc_short(variant, max_depth, seed):
     return scenario
 
 
+def eg_fc_dense(variant, max_depth, seed):
+    """eg_fc_short with one hold in every 20 words, closer than a sender's restart after a pause."""
+    scenario = rate_fixed("eg_fc_dense", 64, 600)(variant, max_depth, seed)
+    plan["phase_a"] = 400
+    plan["hold_every"] = 20
+    return scenario
+
+
 def reset_egress_loaded(variant, max_depth, seed):
     build = Builder("reset_egress_loaded", variant, max_depth, seed)
     rng = build.rng
@@ -1032,6 +1040,7 @@ EXTRA = {
     "stall_long": stall_long,
     "eg_fc_train": eg_fc_train,
     "eg_fc_short": eg_fc_short,
+    "eg_fc_dense": eg_fc_dense,
     "reset_egress_loaded": reset_egress_loaded,
     "reset_core_sweep": reset_trials("reset_core_sweep", 17, [(64, 201)], every_depth),
     "reset_core_third": reset_trials("reset_core_third", 7, [64, 64, 64], small_chains),
