@@ -134,13 +134,13 @@ run of the credit model with 6,684,355 states in 144 s.
 ## Not run and weak points
 
 The committed `eg_fc_short` holds every 30 words, where the stop does not
-show, so no committed scenario fails on the RTL before the fix. A plan
-value of 10 words would, but then the FIFO charge check above judges no
-SOF. Only seed 1 and depth 6 were run. Place and route, coverage, the netlist smoke test and the four-state run were not
+show. The scenario `eg_fc_dense` (12ce746) runs the same traffic with one
+hold in every 20 words, where the FIFO charge check still judges SOFs;
+its figures before and after the fix are in the section below. Only seed
+1 and depth 6 were run above. Place and route, coverage, the netlist smoke test and the four-state run were not
 run, and the new counter on the ingress clock was not timed. The
 specification (D10, Egress flow control) and the data formats document
-(Ingress flow control) still say that `ing_fc` starts a pause within 10
-words of `eg_fc` rising, which now holds only outside the 32 words after
-a run. Inside them, a sender that was not stopped can begin frames on
+(Ingress flow control) state the restart time (3cf1eee). Inside the 32
+words, a sender that was not stopped can begin frames on
 held credits under a hold until the withdraw of the first such frame word
 reaches it, by estimate about 15 words later. That was not measured.
