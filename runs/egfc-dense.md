@@ -144,3 +144,19 @@ specification (D10, Egress flow control) and the data formats document
 words, a sender that was not stopped can begin frames on
 held credits under a hold until the withdraw of the first such frame word
 reaches it, by estimate about 15 words later. That was not measured.
+
+## eg_fc_dense
+
+`bash tb/top/run.sh --variant V --scenario eg_fc_dense --seed 1`, one
+hold in every 20 words, depth 6. "Before" is a copy of 3ae2015 with the
+restart time taken out of `rtl/shell/encap_shell.sv`.
+
+| Variant | Before: first part | Before | After: first part | After: egress use | After |
+|---|---|---|---|---|---|
+| overlay | 5 of 400 in 1 ms | 29 passed, 2 failed | 400 in 189.4 µs, worst under 2 µs | 94.8 % | 31 passed |
+| label | 17 of 400 in 1 ms | 29 passed, 2 failed | 400 in 160.5 µs | 26.2 % | 31 passed |
+
+Both runs after the fix also carry the horizon's stop count (README,
+status), so the overlay frames stay under 2 µs less `eg_fc` time. The
+label variant still carries only about a quarter of egress under these
+holds, because most holds meet a frame word and withdraw its credits.
