@@ -153,8 +153,8 @@ restart time taken out of `rtl/shell/encap_shell.sv`.
 
 | Variant | Before: first part | Before | After: first part | After: egress use | After |
 |---|---|---|---|---|---|
-| overlay | 5 of 400 in 1 ms | 29 passed, 2 failed | 400 in 189.4 µs, worst under 2 µs | 94.8 % | 31 passed |
-| label | 17 of 400 in 1 ms | 29 passed, 2 failed | 400 in 160.5 µs | 26.2 % | 31 passed |
+| overlay | 5 of 400 in 1 ms | 29 passed, 2 failed | 400 in 189.4 µs, worst 1,605.7 ns | 94.8 % | 31 passed |
+| label | 17 of 400 in 1 ms | 29 passed, 2 failed | 400 in 160.5 µs, worst 648.9 ns | 26.2 % | 31 passed |
 
 Both runs after the fix also carry the horizon's stop count (README,
 status), so the overlay frames stay under 2 µs less `eg_fc` time. The
