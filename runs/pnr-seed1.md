@@ -227,3 +227,79 @@ the full CRC was tried (`abc pdr` and `abc bmc3`) and stopped after
 30 minutes without a result. The top-level scenarios other than `ci` and `stages`, `make
 rates`, `make coverage`, `make smoke`, `make fourstate`, `make formal`
 and place and route at `MAX_DEPTH` 7 were not run.
+
+## With the split admission check
+
+The rounds above ran on the tree before the split admission check and
+the withdraw on a frame word during `eg_fc`. That change added the
+credit price register `credit_thirds`, the worst core path of label
+seeds 2 and 3 at 2103538 (-1.25 and -0.71 ns, Release 1.0 runs,
+section Release run at 2103538). The commits above were merged with it
+and the rounds below were placed and routed in the same way, all eight
+runs side by side.
+
+**Credit price.** The price summed the charge table at the credits
+priced, with the cache decision of the cycle among its index terms, and
+the cached charges, and the cache decision took the shell's flush. It
+is now formed for each outcome of the decision and picked last, with
+the fourth- and fifth-cycle terms summed a cycle ahead (33c4919), the
+cached charge tripled as it is looked up, and the pick made with gates
+so that synthesis cannot share one adder behind the late decision
+(f473090). The top-level testbench checks the register against the sum
+written out in one piece in every cycle. Out of context the dispatcher
+reaches 115.18 MHz (label) and 120.44 MHz (overlay) against 120
+(`flow/ooc_lane.sh`, seed 1), from 110.31 and 115.63 MHz before
+f473090.
+
+**Loop liveness.** Label seed 1 of round A missed by 1.11 ns from the
+phase counter through a prefetch engine's sequence compare into the
+table's read row, with 4.9 ns of route on the liveness net. Each engine
+now decides its slot's liveness a cycle ahead from the next values of
+its terms (0701c51); the chain unit bench checks it against the direct
+form.
+
+**Stop count.** The horizon's pause from the transmitter's stop count
+(`runs/egfc-stops.md`) was first summed in one core cycle and was the
+worst path of every run of round B (-2.80 to -4.10 ns); it now steps
+through one adder (df4a852).
+
+**Event ports.** The shifters' drop ports reached the host bridge's
+event decode from across the core (label seed 3 of round C, -0.15 ns);
+they are now registered first (b0dde7f).
+
+| Round | Commit | Change |
+|---|---|---|
+| A | 33c4919 | timing rounds merged, credit price split |
+| B | ac6de8a | stop count (first form), loop liveness |
+| C | df4a852 | stop count through one adder, price picked by gates |
+
+Core, egress, ingress and SRAM in MHz:
+
+| Round | Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| A | label | 81.81, 163.72, 156.84, 148.88 | **90.24, 154.42, 158.08, 150.83** | **93.85, 160.59, 153.63, 160.85** | **94.84, 164.04, 170.91, 145.35** |
+| A | overlay | 91.60, 148.85, 161.29, 144.84 | **92.72, 157.21, 162.71, 146.05** | **90.68, 162.13, 190.88, 161.00** | 94.72, 138.54, 181.46, 164.93 |
+| B | label | 67.47, 160.18, 171.12, 143.99 | 66.02, 161.11, 177.97, 138.70 | 67.94, 164.58, 163.99, 162.71 | 65.74, 164.42, 174.16, 144.78 |
+| B | overlay | 71.89, 144.86, 164.58, 140.85 | 69.27, 154.73, 145.07, 139.00 | 68.32, 166.33, 161.52, 136.30 | 70.36, 165.76, 165.45, 137.53 |
+| C | label | **96.03, 168.21, 174.95, 158.65** | 84.52, 153.28, 161.42, 136.26 | 88.79, 147.91, 181.23, 144.36 | 89.49, 163.75, 170.27, 149.34 |
+| C | overlay | 84.08, 169.41, 180.90, 145.99 | 87.17, 145.39, 169.09, 150.42 | 74.51, 149.16, 169.75, 149.59 | 87.45, 151.40, 161.71, 137.32 |
+
+The worst failing paths of rounds A and C:
+
+```
+A label-seed1   core   -1.11 ns into u_core.u_chain.table_banks.feed_enable_TRELLIS_FF_Q_2.M
+A overlay-seed1 egress -0.05 ns into u_shell.u_link_tx.term_four_LUT4_D_Z_LUT4_Z_29_A_TRELLIS_FF_Q.DI
+A overlay-seed4 egress -0.55 ns into u_shell.u_link_tx.term_four_LUT4_D_Z_LUT4_Z_23_A_TRELLIS_FF_Q.DI
+C label-seed2   core   -0.72 ns into u_core.u_dispatcher.padded_bytes_TRELLIS_FF_Q.DI
+C label-seed3   core   -0.15 ns into u_shell.u_host_bridge.increment_q_TRELLIS_FF_Q_16.DI
+C label-seed3   egress -0.09 ns into u_shell.u_link_tx.term_crc_TRELLIS_FF_Q_30.DI
+C label-seed4   core   -0.06 ns into u_core.u_dispatcher.count_TRELLIS_FF_Q_5_DI_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_LSR.LSR
+C overlay-seed1 core   -0.78 ns into u_core.u_chain.word_data_TRELLIS_FF_Q_21.DI
+C overlay-seed3 core   -2.31 ns into u_core.u_chain.scrub_pointer_TRELLIS_FF_Q_10.CE
+C overlay-seed4 core   -0.32 ns into u_core.u_dispatcher.record_sum[0]_TRELLIS_FF_Q_58.CE
+```
+
+Two more rounds, one with the event ports registered and one with the
+restart time of `runs/egfc-dense.md` as well, were stopped during
+placement, so that the release run could use the machine; the release
+run places and routes the same netlist as the second of them.
