@@ -107,25 +107,17 @@ module merger (
   assign lane_fire  = lane_valid & ~spare_valid;
   assign lane_load  = lane_take | ~head_valid;
 
-  logic [1:0] head_valid_next, spare_valid_next, head_slot_next;
-
-  always_comb
+  always_ff @(posedge clk)
     for (int l = 0; l < 2; l++)
       if (rst || lane_held[l]) begin
-        head_valid_next[l]  = 1'b0;
-        spare_valid_next[l] = 1'b0;
-        head_slot_next[l]   = 1'b0;
+        head_valid[l]  <= 1'b0;
+        spare_valid[l] <= 1'b0;
+        head_slot[l]   <= 1'b0;
       end else begin
-        head_valid_next[l]  = !lane_load[l] || spare_valid[l] || lane_fire[l];
-        spare_valid_next[l] = (spare_valid[l] || lane_fire[l]) && !lane_load[l];
-        head_slot_next[l]   = head_slot[l] ^ lane_take[l];
+        head_valid[l]  <= !lane_load[l] || spare_valid[l] || lane_fire[l];
+        spare_valid[l] <= (spare_valid[l] || lane_fire[l]) && !lane_load[l];
+        head_slot[l]   <= head_slot[l] ^ lane_take[l];
       end
-
-  always_ff @(posedge clk) begin
-    head_valid  <= head_valid_next;
-    spare_valid <= spare_valid_next;
-    head_slot   <= head_slot_next;
-  end
 
   for (genvar l = 0; l < 2; l++) begin : g_head
     logic [7:0]   flags, head, spare;
@@ -145,19 +137,9 @@ module merger (
     always_ff @(posedge clk)
       if (!spare_valid[l]) spare <= flags;
 
-    // Keep each slot's load enable in a register of its own, taken from
-    // the next head state, because the enable drives all 134 bits of the
-    // slot and a decode in front of that net missed the egress clock
-    logic slot0_open, slot1_open;
-
     always_ff @(posedge clk) begin
-      slot0_open <= head_slot_next[l] ? !spare_valid_next[l] : !head_valid_next[l];
-      slot1_open <= head_slot_next[l] ? !head_valid_next[l] : !spare_valid_next[l];
-    end
-
-    always_ff @(posedge clk) begin
-      if (slot0_open) slot0 <= word;
-      if (slot1_open) slot1 <= word;
+      if (head_slot[l] ? !spare_valid[l] : !head_valid[l]) slot0 <= word;
+      if (head_slot[l] ? !head_valid[l] : !spare_valid[l]) slot1 <= word;
     end
 
     assign chosen = head_slot[l] ? slot1 : slot0;
