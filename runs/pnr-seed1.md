@@ -302,4 +302,20 @@ C overlay-seed4 core   -0.32 ns into u_core.u_dispatcher.record_sum[0]_TRELLIS_F
 Two more rounds, one with the event ports registered and one with the
 restart time of `runs/egfc-dense.md` as well, were stopped during
 placement, so that the release run could use the machine; the release
-run places and routes the same netlist as the second of them.
+run at 3ae2015 placed and routed the same netlist as the second of them
+(Release 1.0 runs, section Release run at 3ae2015).
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| release 3ae2015, label | 89.18, 158.68, 173.07, 150.38 | 89.51, 136.28, 157.46, 153.49 | 85.90, 153.07, 174.55, 135.80 | 91.37, 149.54, 184.71, 152.25 |
+| release 3ae2015, overlay | 87.21, 156.62, 169.69, 147.15 | 86.51, 150.69, 173.16, 152.70 | **93.40, 154.73, 170.18, 147.58** | 85.54, 168.78, 169.09, 138.93 |
+| D 960fd3f, label | 95.79, 148.70, 167.34, 127.16 | 88.43, 154.46, 175.07, 151.49 | 88.32, 154.30, 161.47, 148.48 | 83.53, 134.99, 154.20, 149.72 |
+
+Round D registered the merger's slot enables, the worst egress path of
+label seed 2 of the release (-0.67 ns). It met no seed either, and was
+taken back (eed1138). Across rounds A to D and the release, each label
+seed met every clock in some round and missed in another, by 0.02 to
+1.1 ns, at paths that move from one netlist to the next: the repack's
+byte count, the record and chain table enables, the scrubber's pointer
+enable, the merger and the transmitter CRC. No round met seed 1 and
+another seed together.
