@@ -567,6 +567,12 @@ module lane_tb
       words_pending  = 0;
       words_taken    = 0;
       words_sent     = 0;
+      // Lose every frame whose last word the reset clears from the transmitter
+      foreach (word_frames[i])
+        if (word_frames[i] >= 0 && word_frames[i] % 2 == 1 && word_frames[i] / 2 < MAX_FRAMES) begin
+          frames[word_frames[i] / 2].seen     = SEEN_ABORT;
+          frames[word_frames[i] / 2].may_lose = 1'b1;
+        end
       frame_ends.delete();
       word_frames.delete();
       if (sink_open) begin
