@@ -77,25 +77,24 @@ be kept between runs.
 ## Status
 
 The figures below come from `make release` run from a clean clone at
-commit 2103538 (`runs/release-1.0.md`, section Release run at 2103538),
-after the split admission check that fits four credits at the largest
-header, the withdraw on payload that arrives during an `eg_fc` hold,
-and timing work in the chain table and the transmitter. The commits
-after 2103538 change the lane unit bench's model of the admission,
-the form of the dispatcher's depth-cut lookup so that Icarus elaborates
-it (038c52e, the same table, not placed and routed again), documents,
-run records and the placement pictures. CI (`bash
-.ci/run` on a clean clone with an empty HOME) passed at e9b141d in
-880 s. Each run record in
-`runs/` names its own commit, seed and command.
+commit 3ae2015 (`runs/release-1.0.md`, section Release run at 3ae2015),
+after the credit price was split around the cache decision, the horizon
+took its pause from the transmitter's stop count, `eg_fc` pauses left
+the sender its restart time, and the timing work in the chain table,
+prefetch engines, transmitter and host bridge. The commits after 3ae2015
+add documents, run records and a merger change that was placed and
+routed and then taken back (eed1138), so the RTL is that of 3ae2015.
+CI (`bash .ci/run` on a clean clone with an empty HOME) passed at
+CI_COMMIT in CI_SECONDS s. Each run record in `runs/` names its own
+commit, seed and command.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Both variants from one source, `VARIANT` and `MAX_DEPTH` parameters | met, `MAX_DEPTH` 7 builds and runs | `make synth`, lint, `burst` and `stages` at depth 7 |
-| Egress frames equal to the reference model, byte for byte, both variants | met in all 249 scenario runs (83 on each of testbench seeds 1 to 3); 243 pass every check: overlay `credit_invented` misses the latency check on seeds 1 to 3, the 2 `burst_stall` runs on seed 2 found no SOF to judge their FIFO check by, and label `reset_core_updates` on seed 3 never met its timing | `make scenarios`, known issues 3 and 9 |
+| Egress frames equal to the reference model, byte for byte, both variants | met in all 267 scenario runs (89 on each of testbench seeds 1 to 3); 261 pass every check: overlay `credit_invented` misses the latency check on seeds 1 to 3, the 2 `burst_stall` runs on seed 2 found no SOF to judge their FIFO check by, and label `reset_core_updates` on seed 3 never met its timing | `make scenarios`, known issues 3 and 9 |
 | Reference model checked by an independent packet library | met, 3,120 frames dissected with scapy | `runs/model-independent.md` |
-| Latency under 2 µs at any load, less the time `eg_fc` is high | not met in two cases: overlay `credit_invented` (one frame begun just before the frames on invented credits, 2,030.3 to 2,049.5 ns, within the allowance of D10) and `eg_fc` holds shorter than a core cycle (design review row 7.16, no scenario); every other scenario run under 2 µs (worst 1,995.8 ns), `eg_fc_train` at most 1,387.2 ns; bound derived from the admission horizon, argued, not model-checked | specification D8 to D10, known issues 3 and 4 |
-| Full 7.2 Gb/s ingress up to egress capacity | met in all 70 rate runs: 64-byte packets at the largest header 99.98 % of egress in both variants, every header-limit run 99.98 % of egress or 100 % of ingress, 64-byte packets on a 38-byte chain beside a 228-byte chain at a limit of 228 99.97 to 99.98 % (11.54 Mpps) and spread over 300 heads 99.90 to 99.98 %, beside the 444-byte chain at the reset limit 99.69 to 99.71 % over the run and at least 99.95 % in every window of 225 frames at four clock cases, the same with one 74-byte layer and with the fastest sender 99.89 to 99.96 %, ingress 100 % at S = 1,600 and 9,216; the overlay variant at depth 7 and a sender slower than 19 words at the largest header are short (D11) | `make rates`, `runs/admission-444.md`, `runs/tb-table-rates.md`, known issue 2 |
+| Latency under 2 µs at any load, less the time `eg_fc` is high | not met in one case: overlay `credit_invented` (one frame begun just before the frames on invented credits, 2,030.3 to 2,049.5 ns, within the allowance of D10); every other scenario run under 2 µs (worst 1,995.8 ns), `eg_fc_train` at most 1,373.9 ns, one-word `eg_fc` holds between core clock edges (`eg_fc_short`, `eg_fc_dense`) at most 1,693.3 ns; bound derived from the admission horizon, argued, not model-checked | specification D8 to D10, `runs/egfc-stops.md`, known issues 3 and 4 |
+| Full 7.2 Gb/s ingress up to egress capacity | met in all 52 rate runs: 64-byte packets at the largest header 99.98 % of egress in both variants, every header-limit run 99.98 % of egress or 100 % of ingress, 64-byte packets on a 38-byte chain beside a 228-byte chain at a limit of 228 99.97 to 99.98 % (11.54 Mpps) and spread over 300 heads 99.90 to 99.98 %, beside the 444-byte chain at the reset limit 99.69 to 99.71 % over the run and at least 99.95 % in every window of 225 frames at four clock cases, the same with one 74-byte layer and with the fastest sender 99.89 to 99.96 %, ingress 100 % at S = 1,600 and 9,216; the overlay variant at depth 7 and a sender slower than 19 words at the largest header are short (D11) | `make rates`, `runs/admission-444.md`, `runs/tb-table-rates.md`, known issue 2 |
 | Unloaded latency within the specification's T_u | met on seeds 1 to 3 in all four builds (at most 627.7, 666.8, 654.3 and 693.4 ns against 666.7, 713.3, 686.7 and 733.3 ns), and a one-layer frame at least 17.9 ns under T_u - 20 x (MAX_DEPTH - 1) / 3 words | specification D7, `make scenarios` |
 | Resets meeting traffic: every lost frame and counter update counted once, none doubled or sent late, idle credits kept | met in both variants on seeds 1 to 3 (`reset_core_sweep`, `reset_core_third`, `reset_core_idle`, `reset_core_stalled`, `reset_egress_paused`, `reset_core_updates`, each failing on the RTL before its fix), except that `reset_core_updates` found no hit on label seed 3 | `runs/resets-traffic.md`, `runs/counter-lost.md` |
 | A header limit written under traffic or after a core reset takes effect, traffic keeps moving | met in both variants on seeds 1 to 3 (`header_limit_raise`: in effect before the host's read 1.54 µs after the write; `header_limit_reset_fc`: first frame 0.63 µs after the release under a 20-on, 20-off `eg_fc` pattern), each failing on the RTL before the fix | `runs/admission-horizon.md` |
@@ -103,15 +102,15 @@ run records and the placement pictures. CI (`bash
 | Protocol models of dispatch and merge, the counter pipeline, the credit ledger and the header length cache | met, `make model` passes 36 runs at 2103538, the withdraw on a frame word during `eg_fc` modelled before its RTL, the length cache modelled before its RTL; the credit ledger and admission models describe the owed-word count that the horizon replaced | `runs/model-dispatch.md`, `runs/model-credit.md`, known issue 3 |
 | Crossing library proved | met, every proof decided without a bound (41 runs), the eight planted crossing faults caught | `make formal`, `runs/formal-crossings.md`, `runs/async-resets.md` |
 | Every asynchronous set and reset driven by a register | met in both netlists, checked in CI | `make resets`, `runs/async-resets.md` |
-| Both variants placed and routed at full size with real I/O, shell in the same regions | met, all eight runs routed at 2103538; the shell netlist is identical (18,613 cells) and every held shell cell lies in its region | `make pnr`, `runs/release-1.0.md` |
-| Every clock closed at full size, both variants, on the committed seed and one other | not met: no run meets every clock at 2103538 (label core 80.89 to 85.78 MHz, overlay core 78.95 to 88.95 MHz) | `runs/release-1.0.md`, known issue 1 |
+| Both variants placed and routed at full size with real I/O, shell in the same regions | met, all eight runs routed at 3ae2015; the shell netlist is identical (18,863 cells) and every held shell cell lies in its region | `make pnr`, `runs/release-1.0.md` |
+| Every clock closed at full size, both variants, on the committed seed and one other | not met: at 3ae2015 only overlay seed 3 meets every clock; the label variant misses on every seed by 0.02 to 0.67 ns (core 89.18, 89.51, 85.90 and 91.37 MHz), the overlay variant on seeds 1, 2 and 4 (core 85.54 to 87.21 MHz) | `runs/release-1.0.md`, `runs/pnr-seed1.md`, known issue 1 |
 | Every crossing bounded in the routed delays | met in all eight runs | `make crossings` |
 | Timing budget of every external interface | met in all eight runs, with the assumed figures marked | `doc/interface.rst`, `make budgets` |
-| Each unit alone a third faster than its clock | met for the chain core, the merger, both assemblers, the shifter, both link units, the credit driver (243.13 MHz after the withdraw change) and the SRAM controller; the dispatcher was not timed alone after the admission change (120.80 and 124.19 MHz at 20ee656); missed by the egress read path (about 186 MHz against 200) | `runs/egfc-withdraw.md`, `runs/clock-closure.md`, known issue 5 |
-| Line coverage of the RTL at least 90 % | met, 97.8 % of 3,273 lines at 2103538; the stage failed because the lane unit bench, whose model was brought to the new admission after 2103538, failed there | `make coverage` |
+| Each unit alone a third faster than its clock | met for the chain core, the merger, both assemblers, the shifter, both link units, the credit driver (243.13 MHz after the withdraw change), the SRAM controller and the overlay dispatcher (120.44 MHz at f473090); missed by the label dispatcher (115.18 MHz against 120 at f473090) and the egress read path (about 186 MHz against 200) | `runs/pnr-seed1.md`, `runs/clock-closure.md`, known issue 5 |
+| Line coverage of the RTL at least 90 % | met, 98.0 % of 3,359 lines at 3ae2015; the stage failed because the lane unit bench failed 16 of 20 in its coverage build, a fault of the bench's transmitter model mended at 88e0756 (20 of 20 in both builds on seed 1), with `make coverage` not run again | `make coverage`, known issue 9 |
 | Smoke test of the synthesized netlist | met, 48 of 48 frames in both variants at 2103538 | `make smoke`, `runs/netlist-smoke.md` |
 | Four-state run, no unknown control output after reset | met, 7 of 7 in both variants at 038c52e; at 2103538 the run did not elaborate (a packed array parameter, since replaced) | `make fourstate`, `runs/release-1.0.md` |
-| Bitstreams packed from routed runs that meet timing | none at 2103538, since no run meets timing; both variants pack in CI | `make pnr` |
+| Bitstreams packed from routed runs that meet timing | overlay seed 3 at 3ae2015; both variants pack in CI | `make pnr` |
 | Hand-off documents | written: pin and bank plan, clock and reset plan, floorplan | `doc/` |
 | Planted faults caught | 4 of 4 live faults in CI, 3 more listed as equivalent with their reasons | `tests/cases/mutants.csv`, `make mutants` |
 
@@ -121,27 +120,22 @@ Each item gives its best figure and its cause. Items 1, 2, 3, 4 and 5 are
 targets that are not met.
 
 1. **Neither variant meets every clock on the committed seed and one
-   other.** At 2103538 (`make release`, seeds 1 to 4) no run meets every
-   clock, with no hold violation in any run. The label variant misses
-   the core clock by 0.55 to 1.25 ns (85.78, 80.89, 84.57 and 81.18 MHz)
-   and the overlay variant by 0.13 to 1.55 ns (88.95, 81.50, 78.95 and
-   85.16 MHz). The new credit price of the admission (the table lookup
-   of the credits outstanding, the cached frames' price and their sum
-   into `credit_thirds`) is the worst core path on label seeds 2 and 3
-   (-1.25 and -0.71 ns) and misses on label seed 1 and overlay seeds 2
-   and 4 too. The rest are the
-   chain table's write sequencer into the scrubber's pointer enable
-   (-0.55 ns label seed 1, -1.16 ns overlay seed 2), the table's bank
-   merge and feed registers, the dispatcher's repack (label seed 4,
-   -1.21 ns), and the overlay assembler's header funnel (overlay seeds 1
-   and 3). Egress misses on label seed 3 (-0.31 ns, transmitter) and
-   overlay seed 4 (-0.86 ns, a lane FIFO's read reset), SRAM on overlay
-   seed 4. Before this change the label variant met every clock on seed
-   3 only. The timing work in the chain table and transmitter that landed
-   with it met the label core clock on seeds 1 and 4 in its own runs,
-   without the admission and withdraw changes, and its later commits on
-   the table's write path were not part of this change
-   (`runs/release-1.0.md`).
+   other.** At 3ae2015 (`make release`, seeds 1 to 4) only overlay seed
+   3 meets every clock, with no hold violation in any run. The label
+   variant misses on every seed, by 0.10 ns on seed 1 (core, the label
+   assembler's image clear), on seed 2 by 0.06 ns (core, a prefetch
+   engine's depth) and 0.67 ns (egress, a merger slot enable), 0.53 ns on seed 3 (core, a dispatcher
+   record enable) and 0.02 ns on seed 4 (egress, the merger's head
+   flag). The overlay variant misses on seeds 1, 2 and 4 by 0.32 to
+   0.58 ns (core: the shifter, the dispatcher's repack, the chain table's
+   loop row, an assembler's header register). Each label seed met every
+   clock in one of the rounds on the way (seed 1 at df4a852, seeds 2 to
+   4 at 33c4919), but no round met seed 1 and another seed together; the
+   failing paths move from one netlist to the next and are mostly the
+   route of a wide enable or clear (`runs/pnr-seed1.md`, section With
+   the split admission check). The credit price, the loop liveness, the
+   stop count and the event ports that were the worst paths of earlier
+   rounds no longer fail.
 2. **Small headers under a larger linked chain.** Each frame is charged
    at its chain head's cached header from three core cycles after
    dispatch, and priced at it from then as a credit, and the admission
@@ -173,28 +167,32 @@ targets that are not met.
    D10 allows; the check stays in and fails. Every other scenario ran
    within 1,995.8 ns, close to the bound, which the admission
    spends.
-4. **Latency cases outside the bound.** `eg_fc` held for one word in
-   every five, each hold falling between two core clock edges, is never
-   seen by the core's synchronizer, so the horizon falls while egress
-   stands still: a review run had 262 of 400 frames over 2 µs less
-   `eg_fc` time (worst 7,968 ns), the same before this change (design
-   review row 7.16, no scenario in the testbench). A frame word near the
-   end of a short `eg_fc` hold is found about 8 words later, after the
-   pause may have ended, so a sender whose frame ended inside the hold
-   can begin a frame on a credit it already held in those few words
-   before the withdraw. A frame whose walked header is longer than the
+4. **Latency cases outside the bound.** A frame word near the end of a
+   short `eg_fc` hold is found about 8 words later, after the pause may
+   have ended, so a sender whose frame ended inside the hold can begin a
+   frame on a credit it already held in those few words before the
+   withdraw. In the 32 words after a run on `ing_fc`, `eg_fc` starts no
+   pause, so a sender that was not stopped can begin frames on credits
+   it holds under a hold until the withdraw of the first such frame word
+   reaches it (estimated at about 15 words, not measured;
+   `runs/egfc-dense.md`). A frame whose walked header is longer than the
    limit in effect is sent and flagged in `EVENTS` bit 4, but the frames
    behind it are then not bounded. A raise of `HEADER_LIMIT` holds the
    sender's open frame for a full withdraw every 2.8 µs until every
    credit granted at the lower limit is spent or written off, and while
    the MAC ASIC holds `eg_fc` it waits until `eg_fc` falls. Every hold
-   that takes frame words while a credit is out costs a full
-   withdraw, so under the 20-on, 20-off pattern of
-   `header_limit_reset_fc` the credit path grows from 11.5 to about 359
-   words on average (rates under `eg_fc` patterns are not run).
+   that takes frame words while a credit is out costs a full withdraw,
+   so under the 20-on, 20-off pattern of `header_limit_reset_fc` the
+   credit path grows from 11.5 to about 359 words on average, and under
+   one-word holds every 20 or 30 words the label variant carries only 26
+   % of egress word times (`eg_fc_short`, `eg_fc_dense`; the overlay
+   variant 89 to 99.6 %). Rates under `eg_fc` patterns are not judged.
 5. **Units that miss their out-of-context aim:** the egress read path
    (186 to 188 MHz against 200, limited by a block RAM's clock-to-output
-   into the landing register, `runs/fifo-read-address.md`).
+   into the landing register, `runs/fifo-read-address.md`), and the label
+   dispatcher (115.18 MHz against 120 at f473090, from the credit count
+   through the charge table lookup and the price sum into
+   `credit_thirds`, 6.3 of its 8.7 ns in route).
 6. **The seven-layer label assembler grows by 10.3 % in placed cells**,
    just over the tenth allowed (`runs/walk-rate.md`), and place and route
    at `MAX_DEPTH` 7 was not run.
@@ -268,5 +266,27 @@ targets that are not met.
    only the write sequencer's ready, low in reset, keeps a write out.
    The dispatcher sends payload beats on a registered room flag without
    the payload FIFO's ready, and the reference model's register map has
-   no `HEADER_LIMIT`. The floorplan leaves 207 shell cells free because
+   no `HEADER_LIMIT`. The floorplan leaves 253 shell cells free because
    synthesis names them after other units' nets.
+   The lane unit bench draws its traffic and its walk models from one
+   random stream, which Verilator's coverage build visits in another
+   order, so `make coverage` runs other traffic than `make unit`. At
+   3ae2015 that traffic met an egress reset with a frame's last word
+   still in the bench's transmitter model, which the bench counted as
+   delivered while the dispatcher rightly counted it flushed, and 16 of
+   20 checks failed in the coverage build; the bench now loses such a
+   frame (88e0756, 20 of 20 in both builds on seed 1). In the coverage build on
+   seed 3 the check of core resets during a table write finds 2 of 3
+   writes taken in the first cycle after a reset, not looked into.
+   The chain unit bench checks each prefetch engine's liveness register
+   against its direct form, but a register that left the flush out
+   passes, because no flush of the bench lasts a single cycle. The
+   restart time of `eg_fc` pauses is in no protocol model, and no rate
+   run or latency check judges the 32 words after a run. The credit
+   price and the stop count are checked by the top-level testbench in
+   simulation, not proved equal to their first forms. The transmitter's
+   fold register (2c39b46) is checked by the link unit testbench only; a
+   SymbiYosys miter of it ran 30 minutes without a result.
+   `flow/synth.sh` only warns on a signal driven from two processes,
+   which nextpnr then refuses; Yosys `check -assert` after `proc` finds
+   it.

@@ -523,3 +523,80 @@ specification after this run (`runs/lane-unit-admission.md`), and CI
 passed at 505b038. The placement pictures `runs/placement-label.png`
 and `runs/placement-overlay.png` are of label seed 1 and overlay seed 1
 of this run.
+
+## Release run at 3ae2015
+
+`PNR_TIMEOUT=5400 JOBS=5 make release` from a clean clone at 3ae2015,
+after the credit price split around the cache decision, the horizon's
+pause from the transmitter's stop count, the restart time that `eg_fc`
+pauses leave the sender, and the timing work on the chain table,
+prefetch engines, transmitter and host bridge. The machine ran a few
+other simulations and, for its first 25 minutes, four more
+place-and-route runs beside it.
+
+| Stage | Result | Seconds |
+|---|---|---|
+| synth | pass, shell netlists identical (18,863 cells) | 218 |
+| pnr | fail: overlay seed 3 meets every clock, no other run does | 1,495 |
+| crossings | pass, 8 of 8 runs | 201 |
+| budgets | pass, 0 of 8 runs failed | 90 |
+| rates | pass, 52 of 52 runs | 907 |
+| coverage | fail, 98.0 % of 3,359 lines, but the lane unit bench failed 16 of 20 in its coverage build | 1,859 |
+| smoke | SMOKE_RESULT | SMOKE_SECONDS |
+| fourstate | FOURSTATE_RESULT | FOURSTATE_SECONDS |
+| model | MODEL_RESULT | MODEL_SECONDS |
+| formal | pass, 41 runs, 0 problems | 2,177 |
+| scenarios | fail, 261 of 267 runs pass: overlay `credit_invented` on seeds 1 to 3, `burst_stall` of both variants on seed 2, label `reset_core_updates` on seed 3 | 1,422 |
+
+Routed figures from `flow/sta.py`, in MHz:
+
+| Run | Core (90) | Egress (150) | Ingress (150) | SRAM (133.33) |
+|---|---|---|---|---|
+| label seed 1 | 89.18 | **158.68** | **173.07** | **150.38** |
+| label seed 2 | 89.51 | 136.28 | **157.46** | **153.49** |
+| label seed 3 | 85.90 | **153.07** | **174.55** | **135.80** |
+| label seed 4 | **91.37** | 149.54 | **184.71** | **152.25** |
+| overlay seed 1 | 87.21 | **156.62** | **169.69** | **147.15** |
+| overlay seed 2 | 86.51 | **150.69** | **173.16** | **152.70** |
+| overlay seed 3 | **93.40** | **154.73** | **170.18** | **147.58** |
+| overlay seed 4 | 85.54 | **168.78** | **169.09** | **138.93** |
+
+No run has a hold violation, every held shell cell lies in its region
+(253 cells left free), and a bitstream was packed from overlay seed 3.
+The worst paths:
+
+```
+label-seed1   core   -0.10 ns into u_core.g_lane[0].u_asm.label.datapath.image_TRELLIS_FF_Q_120.LSR
+label-seed2   core   -0.06 ns into u_core.u_chain.lane[0].engine.depth_TRELLIS_FF_Q.DI
+label-seed2   egress -0.67 ns into u_shell.u_merger.g_head[0].slot1_TRELLIS_FF_Q_121.CE
+label-seed3   core   -0.53 ns into u_core.u_dispatcher.record_sum[0]_TRELLIS_FF_Q_124.CE
+label-seed4   egress -0.02 ns into u_shell.u_merger.head_valid_TRELLIS_FF_Q_1.DI
+overlay-seed1 core   -0.35 ns into u_core.g_lane[0].u_shift.out_data_TRELLIS_FF_Q_116.DI
+overlay-seed2 core   -0.45 ns into u_core.u_chain.table_banks.loop_row_TRELLIS_FF_Q_6.M
+overlay-seed4 core   -0.58 ns into u_core.g_lane[1].u_asm.hdr_data_TRELLIS_FF_Q_102.DI
+```
+
+The rounds before this run, and one after it on the merger's slot
+enable, are in `runs/pnr-seed1.md` (section With the split admission
+check). The crossing check took the new stop count as a pointer crossing
+of the row "Egress hold into the core" (skew 0.25 to 0.39 ns against
+6.67 ns), and failed with 4 problems on overlay seed 3 when its table
+row was put back to the former two-flop level from the pin.
+
+Every rate run passes, with the table runs at every clock case and every
+window of 225 frames at 99.27 % or more of egress word times. Every
+scenario run but `credit_invented` met 2 µs less `eg_fc` time (worst
+1,995.8 ns, `header_limit_change` overlay seed 2); `credit_invented` had
+one frame at 2,030.3 to 2,049.5 ns on seeds 1 to 3. `eg_fc_train` at
+most 1,373.9 ns, `eg_fc_short` at most 1,693.3 ns (overlay) and 739.6 ns
+(label) at depths 6 and 7, `eg_fc_dense` at most 1,610.9 ns, with egress
+busy 88.8 to 99.6 % of its free word times in the overlay variant and
+about 26 % in the label variant. Unloaded latency at depth 6 and 7 was
+at most 627.7, 666.8, 654.3 and 693.4 ns against T_u of 666.7, 713.3,
+686.7 and 733.3 ns, a one-layer frame at least 17.9 ns under its depth's
+figure, and every frame was dispatched at least 15.27 words after its
+SOF at the pins. The lane unit bench passes 20 of 20 in its plain build
+on this commit and fails 16 of 20 in its coverage build, one drop event
+too many from its egress reset scenario on (README, known issues). The
+release record of 2103538 above counted 70 rate runs; its log holds 52,
+as this one does.
