@@ -58,7 +58,7 @@ four stages at a time (about 8 minutes on 15 cores). Outside CI:
 
 | Command | Does |
 |---|---|
-| `make release` | every full-size stage below, in three chains side by side (place and route with its checks, the simulations, the proofs and scenarios), with each stage's result and time; about 35 minutes on 15 cores |
+| `make release` | every full-size stage below, in three chains side by side (place and route with its checks, the simulations, the proofs and scenarios), with each stage's result and time; 100 minutes on 15 cores at 3ae2015, with other runs beside it |
 | `make pnr` | place and route both variants on seeds 1 to 4, shell in its regions, packing a bitstream from each run that meets timing, then check that both variants hold the same shell in the same regions |
 | `make crossings` | check every clock domain crossing of each routed run in `build/pnr` against the specification's crossings table |
 | `make budgets` | check the routed figures of every external interface against the engine interface document's timing budgets |
@@ -82,10 +82,12 @@ after the credit price was split around the cache decision, the horizon
 took its pause from the transmitter's stop count, `eg_fc` pauses left
 the sender its restart time, and the timing work in the chain table,
 prefetch engines, transmitter and host bridge. The commits after 3ae2015
-add documents, run records and a merger change that was placed and
-routed and then taken back (eed1138), so the RTL is that of 3ae2015.
+add documents, run records, a fix of the lane unit bench (88e0756) and a
+merger change that was placed and routed and then taken back (eed1138),
+so the RTL is that of 3ae2015.
 CI (`bash .ci/run` on a clean clone with an empty HOME) passed at
-CI_COMMIT in CI_SECONDS s. Each run record in `runs/` names its own
+2d4acca in 990 s, and only documents, run records and placement
+pictures changed after it. Each run record in `runs/` names its own
 commit, seed and command.
 
 | Requirement | State | Evidence |
@@ -99,7 +101,7 @@ commit, seed and command.
 | Resets meeting traffic: every lost frame and counter update counted once, none doubled or sent late, idle credits kept | met in both variants on seeds 1 to 3 (`reset_core_sweep`, `reset_core_third`, `reset_core_idle`, `reset_core_stalled`, `reset_egress_paused`, `reset_core_updates`, each failing on the RTL before its fix), except that `reset_core_updates` found no hit on label seed 3 | `runs/resets-traffic.md`, `runs/counter-lost.md` |
 | A header limit written under traffic or after a core reset takes effect, traffic keeps moving | met in both variants on seeds 1 to 3 (`header_limit_raise`: in effect before the host's read 1.54 µs after the write; `header_limit_reset_fc`: first frame 0.63 µs after the release under a 20-on, 20-off `eg_fc` pattern), each failing on the RTL before the fix | `runs/admission-horizon.md` |
 | Retrain within 100 µs without a reload | met | `clock_loss` and `retrain` on seeds 1 to 3 |
-| Protocol models of dispatch and merge, the counter pipeline, the credit ledger and the header length cache | met, `make model` passes 36 runs at 2103538, the withdraw on a frame word during `eg_fc` modelled before its RTL, the length cache modelled before its RTL; the credit ledger and admission models describe the owed-word count that the horizon replaced | `runs/model-dispatch.md`, `runs/model-credit.md`, known issue 3 |
+| Protocol models of dispatch and merge, the counter pipeline, the credit ledger and the header length cache | met, `make model` passes 36 runs at 3ae2015, the withdraw on a frame word during `eg_fc` modelled before its RTL, the length cache modelled before its RTL; the credit ledger and admission models describe the owed-word count that the horizon replaced, and the restart time of `eg_fc` pauses is not modelled | `runs/model-dispatch.md`, `runs/model-credit.md`, known issue 3 |
 | Crossing library proved | met, every proof decided without a bound (41 runs), the eight planted crossing faults caught | `make formal`, `runs/formal-crossings.md`, `runs/async-resets.md` |
 | Every asynchronous set and reset driven by a register | met in both netlists, checked in CI | `make resets`, `runs/async-resets.md` |
 | Both variants placed and routed at full size with real I/O, shell in the same regions | met, all eight runs routed at 3ae2015; the shell netlist is identical (18,863 cells) and every held shell cell lies in its region | `make pnr`, `runs/release-1.0.md` |
@@ -108,8 +110,8 @@ commit, seed and command.
 | Timing budget of every external interface | met in all eight runs, with the assumed figures marked | `doc/interface.rst`, `make budgets` |
 | Each unit alone a third faster than its clock | met for the chain core, the merger, both assemblers, the shifter, both link units, the credit driver (243.13 MHz after the withdraw change), the SRAM controller and the overlay dispatcher (120.44 MHz at f473090); missed by the label dispatcher (115.18 MHz against 120 at f473090) and the egress read path (about 186 MHz against 200) | `runs/pnr-seed1.md`, `runs/clock-closure.md`, known issue 5 |
 | Line coverage of the RTL at least 90 % | met, 98.0 % of 3,359 lines at 3ae2015; the stage failed because the lane unit bench failed 16 of 20 in its coverage build, a fault of the bench's transmitter model mended at 88e0756 (20 of 20 in both builds on seed 1), with `make coverage` not run again | `make coverage`, known issue 9 |
-| Smoke test of the synthesized netlist | met, 48 of 48 frames in both variants at 2103538 | `make smoke`, `runs/netlist-smoke.md` |
-| Four-state run, no unknown control output after reset | met, 7 of 7 in both variants at 038c52e; at 2103538 the run did not elaborate (a packed array parameter, since replaced) | `make fourstate`, `runs/release-1.0.md` |
+| Smoke test of the synthesized netlist | met, 48 of 48 frames in both variants at 3ae2015 | `make smoke`, `runs/netlist-smoke.md` |
+| Four-state run, no unknown control output after reset | met, 7 of 7 in both variants at 3ae2015 | `make fourstate` |
 | Bitstreams packed from routed runs that meet timing | overlay seed 3 at 3ae2015; both variants pack in CI | `make pnr` |
 | Hand-off documents | written: pin and bank plan, clock and reset plan, floorplan | `doc/` |
 | Planted faults caught | 4 of 4 live faults in CI, 3 more listed as equivalent with their reasons | `tests/cases/mutants.csv`, `make mutants` |

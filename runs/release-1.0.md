@@ -526,7 +526,8 @@ of this run.
 
 ## Release run at 3ae2015
 
-`PNR_TIMEOUT=5400 JOBS=5 make release` from a clean clone at 3ae2015,
+`PNR_TIMEOUT=5400 JOBS=5 make release` from a clean clone at 3ae2015, in
+6,020 s,
 after the credit price split around the cache decision, the horizon's
 pause from the transmitter's stop count, the restart time that `eg_fc`
 pauses leave the sender, and the timing work on the chain table,
@@ -542,9 +543,9 @@ place-and-route runs beside it.
 | budgets | pass, 0 of 8 runs failed | 90 |
 | rates | pass, 52 of 52 runs | 907 |
 | coverage | fail, 98.0 % of 3,359 lines, but the lane unit bench failed 16 of 20 in its coverage build | 1,859 |
-| smoke | SMOKE_RESULT | SMOKE_SECONDS |
-| fourstate | FOURSTATE_RESULT | FOURSTATE_SECONDS |
-| model | MODEL_RESULT | MODEL_SECONDS |
+| smoke | pass, 48 of 48 frames in both variants | 1,529 |
+| fourstate | pass, 7 of 7 in both variants | 774 |
+| model | pass, 36 of 36 runs | 546 |
 | formal | pass, 41 runs, 0 problems | 2,177 |
 | scenarios | fail, 261 of 267 runs pass: overlay `credit_invented` on seeds 1 to 3, `burst_stall` of both variants on seed 2, label `reset_core_updates` on seed 3 | 1,422 |
 
@@ -600,3 +601,6 @@ on this commit and fails 16 of 20 in its coverage build, one drop event
 too many from its egress reset scenario on (README, known issues). The
 release record of 2103538 above counted 70 rate runs; its log holds 52,
 as this one does.
+The placement pictures `runs/placement-label.png` and
+`runs/placement-overlay.png` are of label seed 1 and overlay seed 3 of
+this run.
