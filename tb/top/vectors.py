@@ -503,25 +503,18 @@ def eg_fc_train(variant, max_depth, seed):
     return build.scenario
 
 
-def eg_fc_short(variant, max_depth, seed):
+def eg_fc_holds(name, every):
     """Back-to-back S = 64 on the largest chains, 400 frames under one-word eg_fc holds between
-    core clock edges and then 200 under holds over a core edge, one hold in every 30 words.
-
-    Holds much closer together pause ing_fc so often that the engine stays well short of its
-    admission bound.
+    core clock edges and then 200 under holds over a core edge, one hold in every `every` words.
     """
-    scenario = rate_fixed("eg_fc_short", 64, 600)(variant, max_depth, seed)
-    plan["phase_a"] = 400
-    plan["hold_every"] = 30
-    return scenario
 
+    def maker(variant, max_depth, seed):
+        scenario = rate_fixed(name, 64, 600)(variant, max_depth, seed)
+        plan["phase_a"] = 400
+        plan["hold_every"] = every
+        return scenario
 
-def eg_fc_dense(variant, max_depth, seed):
-    """eg_fc_short with one hold in every 20 words, closer than a sender's restart after a pause."""
-    scenario = rate_fixed("eg_fc_dense", 64, 600)(variant, max_depth, seed)
-    plan["phase_a"] = 400
-    plan["hold_every"] = 20
-    return scenario
+    return maker
 
 
 def reset_egress_loaded(variant, max_depth, seed):
@@ -1039,8 +1032,8 @@ EXTRA = {
     "credit_withdraw": credit_withdraw,
     "stall_long": stall_long,
     "eg_fc_train": eg_fc_train,
-    "eg_fc_short": eg_fc_short,
-    "eg_fc_dense": eg_fc_dense,
+    "eg_fc_short": eg_fc_holds("eg_fc_short", 30),
+    "eg_fc_dense": eg_fc_holds("eg_fc_dense", 20),
     "reset_egress_loaded": reset_egress_loaded,
     "reset_core_sweep": reset_trials("reset_core_sweep", 17, [(64, 201)], every_depth),
     "reset_core_third": reset_trials("reset_core_third", 7, [64, 64, 64], small_chains),
