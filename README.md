@@ -86,8 +86,10 @@ add documents, run records, a fix of the lane unit bench (88e0756) and a
 merger change that was placed and routed and then taken back (eed1138),
 so the RTL is that of 3ae2015.
 CI (`bash .ci/run` on a clean clone with an empty HOME) passed at
-2d4acca in 990 s, and only documents, run records and placement
-pictures changed after it. Each run record in `runs/` names its own
+2d4acca in 990 s and at 4083b53 in 656 s. After 2d4acca only documents,
+run records, placement pictures and the vector maker of the
+`eg_fc_short` and `eg_fc_dense` scenarios (4083b53, the same vectors)
+changed, and after 4083b53 only this README. Each run record in `runs/` names its own
 commit, seed and command.
 
 | Requirement | State | Evidence |
