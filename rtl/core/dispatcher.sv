@@ -684,10 +684,18 @@ module dispatcher
   // fourth cycle at its cached header where the cache has it. A grant
   // reaches the room flag three cycles after it, and grants stay five
   // cycles apart.
+  //
+  // Both checks keep a reserve for payload that reaches the pins while
+  // eg_fc is high after a grant, which the shell lets grow to DEFICIT_WORDS
+  // before it withdraws, and which the sender's stop distance then lengthens.
+  // The free check keeps less, the most that still lets four credits out at
+  // the overlay variant's largest header.
   localparam int WAIT_CYCLES     = 5;
   localparam int UNCOUNTED_WORDS = 22;
-  localparam int BUDGET_THIRDS   = 3 * BUDGET_WORDS;
-  localparam int FREE_THIRDS     = 3 * (BUDGET_WORDS + UNCOUNTED_WORDS - UNLOADED_WORDS);
+  localparam int ROOM_RESERVE    = 34;
+  localparam int FREE_RESERVE    = 23;
+  localparam int BUDGET_THIRDS   = 3 * (BUDGET_WORDS - ROOM_RESERVE);
+  localparam int FREE_THIRDS     = 3 * (BUDGET_WORDS + UNCOUNTED_WORDS - FREE_RESERVE - UNLOADED_WORDS);
 
   logic [GRANT_BITS-1:0] grant_count;
   logic [3:0]            outstanding;
@@ -903,7 +911,6 @@ module dispatcher
   always_ff @(posedge clk) begin
     grant_count   <= grant_next;
     grant_room    <= $signed({2'd0, horizon}) <= 20'(room_left);
-    credits_fit   <= credit_thirds <= 12'(FREE_THIRDS);
     if (rst) begin
       spend_dispatch <= 1'b0;
       spend_drop     <= 1'b0;
@@ -1172,20 +1179,34 @@ module dispatcher
   //   credit_table[priced] + cached_thirds, where
   //   priced        = outstanding + start_second + (start_third && !cache_apply)
   //                   + (start_fourth && !cached_fourth) + (start_fifth && !cached_fifth)
+  //                   + (start_sixth && !cached_sixth) + (start_seventh && !cached_seventh)
   //   cached_thirds = 3 cache_charge if cache_apply, + 3 charge_fourth if cached_fourth,
-  //                   + start_add_fifth if cached_fifth
+  //                   + start_add_fifth if cached_fifth, + the same in each later cycle
   //
   // with cached_fifth the cached_fourth of the cycle before, and all
-  // credits at once above CREDITS_MAX + 1 priced. The cache
+  // credits at once above CREDITS_MAX + 1 priced. The free flag is taken
+  // from the same sums as the register, so that a cached charge frees room
+  // a cycle sooner, and a frame therefore stays priced up to its seventh
+  // cycle, the last before its raise reaches the room flag. Neither check
+  // then drops the frame while the other still lacks it. The cache
   // decision of the cycle comes late, so the sum is formed for each of its
   // outcomes and picked last, and the terms of the fourth and fifth cycles
   // are added up a cycle ahead from the third and fourth. The top-level
   // testbench checks the register against the sum above in every cycle.
-  logic [1:0]  priced_later;
+  logic [2:0]  priced_later;
   logic [10:0] cached_later;
   logic [9:0]  charge_tripled;
   logic [8:0]  fourth_tripled;
   logic [8:0]  fourth_tripled_kept;
+  logic [8:0]  fifth_tripled_kept;
+  logic [8:0]  sixth_tripled_kept;
+  logic        cached_fifth;
+  logic        cached_sixth;
+  logic        start_sixth;
+  logic signed [12:0] room_later;
+  logic        fit_base;
+  logic        fit_third;
+  logic        fit_cached;
   logic [10:0] cached_now;
   logic [3:0]  priced_base;
   logic [3:0]  priced_third;
@@ -1201,14 +1222,29 @@ module dispatcher
     charge_tripled      <= {1'b0, charge_next, 1'b0} + {2'b00, charge_next};
     fourth_tripled      <= {1'b0, charge_next[6:0], 1'b0} + {2'b00, charge_next[6:0]};
     fourth_tripled_kept <= fourth_tripled;
+    fifth_tripled_kept  <= fourth_tripled_kept;
+    sixth_tripled_kept  <= fifth_tripled_kept;
   end
 
+  // Keep the room that the cached terms leave under the free figure beside
+  // their sum, formed for each outcome of the cache decision
   always_ff @(posedge clk) begin
-    priced_later <= rst ? 2'd0
-                    : 2'(start_first) + 2'(start_third && !cache_apply) + 2'(start_fourth && !cached_fourth);
-    cached_later <= rst ? 11'd0
-                    : (cache_apply ? 11'(fourth_tripled) : 11'd0)
-                      + (cached_fourth && start_fourth ? 11'(fourth_tripled_kept) : 11'd0);
+    logic [10:0] cached_rest;
+    logic [3:0]  priced_rest;
+
+    priced_rest  = 4'(start_first) + 4'(start_fourth && !cached_fourth) + 4'(start_fifth && !cached_fifth)
+                   + 4'(start_sixth && !cached_sixth);
+    cached_rest  = (cached_fourth && start_fourth ? 11'(fourth_tripled_kept) : 11'd0)
+                   + (cached_fifth && start_fifth ? 11'(fifth_tripled_kept) : 11'd0)
+                   + (cached_sixth && start_sixth ? 11'(sixth_tripled_kept) : 11'd0);
+    cached_fifth <= !rst && cached_fourth;
+    cached_sixth <= !rst && cached_fifth;
+    start_sixth  <= !rst && start_fifth;
+    priced_later <= rst ? 3'd0 : 3'(priced_rest + 4'(start_third && !cache_apply));
+    cached_later <= rst ? 11'd0 : cached_rest + (cache_apply ? 11'(fourth_tripled) : 11'd0);
+    room_later   <= rst ? 13'sd0
+                    : cache_apply ? 13'(FREE_THIRDS) - 13'(cached_rest) - 13'(fourth_tripled)
+                    : 13'(FREE_THIRDS) - 13'(cached_rest);
   end
 
   assign cached_now    = cached_later + 11'(charge_tripled);
@@ -1221,12 +1257,22 @@ module dispatcher
   assign thirds_cached = priced_base > 4'(CREDITS_MAX + 1) ? 12'hfff
                          : 12'(credit_table[priced_base]) + 12'(cached_now);
 
+  assign fit_base   = priced_base <= 4'(CREDITS_MAX + 1)
+                      && $signed({2'b00, credit_table[priced_base]}) <= room_later;
+  assign fit_third  = priced_third <= 4'(CREDITS_MAX + 1)
+                      && $signed({2'b00, credit_table[priced_third]}) <= room_later;
+  assign fit_cached = priced_base <= 4'(CREDITS_MAX + 1)
+                      && $signed({2'b00, credit_table[priced_base]}) + $signed({3'b000, charge_tripled}) <= room_later;
+
   // Pick with gates rather than a multiplexer, which synthesis would move
   // in front of one shared adder, and the late cache decision with it
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     credit_thirds <= ({12{cache_apply}} & thirds_cached)
                      | ({12{!cache_apply && start_third}} & thirds_third)
                      | ({12{!cache_apply && !start_third}} & thirds_base);
+    credits_fit   <= (cache_apply && fit_cached) || (!cache_apply && start_third && fit_third)
+                     || (!cache_apply && !start_third && fit_base);
+  end
 
   // Take no time off while the MAC ASIC holds egress
   always_ff @(posedge clk) begin

@@ -288,23 +288,42 @@ module encap_shell
     if (rst_ingress) rx_egress_held <= 1'b1;
     else             rx_egress_held <= egress_reset_ingress || egress_held_ingress;
 
-  // Stretch eg_fc over the receiver's depth
-  // A frame word reaches the receiver's frame state stage 6 to 7 words after
-  // it starts at the pins, and eg_fc_ingress trails the pin by 1 to 3 words.
-  // The flag is kept for 9 words after eg_fc_ingress falls, the receiver's 7
-  // plus the synchronizer's spread of 2, so every frame word that met eg_fc
-  // at the pin is flagged. A longer stretch only flags a few more words.
-  localparam int EG_FC_STRETCH = 9;
+  // Keep the deficit of payload that met eg_fc
+  // Payload that reaches the pins while eg_fc is high arrives in time that
+  // is not counted in the latency, so it delays the frames on credits
+  // granted before it. The deficit counts it in quarter egress words (three
+  // for each frame word) and pays it back at four a word time that eg_fc
+  // is low, less the words that arrive then, which is what egress sends
+  // meanwhile. It never falls below zero, so it bounds what every credit
+  // out has lost since its grant. A frame word reaches the receiver's frame
+  // state stage 6 to 7 words after the pins, and eg_fc_ingress trails the
+  // pin by 1 to 3 words, so a word counts as met if eg_fc_ingress was high
+  // 3 to 6 words before, which takes every overlap of the two.
+  localparam int DEFICIT_WORDS = 4;
 
-  logic [3:0] eg_fc_left;
+  logic [5:0] eg_fc_seen;
+  logic       met_fc;
+  logic [7:0] deficit;
+  logic [8:0] deficit_next;
+
+  assign met_fc = eg_fc_seen[5:2] != 4'd0;
+
+  always_comb
+    if (met_fc)
+      deficit_next = {1'b0, deficit} + (rx_frame_word ? 9'd3 : 9'd0);
+    else if (rx_frame_word)
+      deficit_next = deficit > 8'd1 ? {1'b0, deficit} - 9'd1 : 9'd0;
+    else
+      deficit_next = deficit > 8'd4 ? {1'b0, deficit} - 9'd4 : 9'd0;
 
   always_ff @(posedge clk_ingress or posedge rst_ingress)
-    if (rst_ingress)
-      eg_fc_left <= 4'(EG_FC_STRETCH);
-    else if (eg_fc_ingress)
-      eg_fc_left <= 4'(EG_FC_STRETCH);
-    else if (eg_fc_left != 4'd0)
-      eg_fc_left <= eg_fc_left - 4'd1;
+    if (rst_ingress) begin
+      eg_fc_seen <= '0;
+      deficit    <= '0;
+    end else begin
+      eg_fc_seen <= {eg_fc_seen[4:0], eg_fc_ingress};
+      deficit    <= deficit_next[8] ? 8'hff : deficit_next[7:0];
+    end
 
   // Credit driver and its pin register
   logic lost_event, ing_fc_pin;
@@ -314,7 +333,7 @@ module encap_shell
   // closer together than that would keep it stopped. eg_fc starts a pause
   // only once ing_fc has been low RESTART_WORDS words since the last run,
   // and extends a run from its third word, which no credit pulse reaches.
-  // A frame word that meets eg_fc in that time still withdraws every credit.
+  // Payload that meets eg_fc in that time still counts in the deficit.
   localparam int RESTART_WORDS = 32;
 
   logic [1:0] high_words;
@@ -347,7 +366,7 @@ module encap_shell
       withdraw_request <= !rx_locked || core_reset_ingress || egress_reset_ingress || egress_held_ingress
                           || recall_ingress;
       pause_request    <= ingress_full_ingress || (eg_fc_ingress && (restart_left == 6'd0 || in_run));
-      damage_request   <= rx_frame_word && (eg_fc_ingress || eg_fc_left != 4'd0);
+      damage_request   <= deficit_next >= 9'(4 * DEFICIT_WORDS);
     end
 
   credit_driver #(.GRANT_BITS(4)) u_credit_driver (

@@ -615,11 +615,18 @@ module tb_top #(
   string price_first_miss = "";
 
   bit cached_fifth = 1'b0;
+  bit cached_sixth = 1'b0, cached_seventh = 1'b0;
+  bit start_sixth = 1'b0, start_seventh = 1'b0;
+  int add_sixth = 0, add_seventh = 0;
+  int fit_checked = 0, fit_misses = 0;
 
   always @(posedge core_clock) begin
     int priced, cached;
 
     if (price_expected >= 0) begin
+      fit_checked++;
+      if (dut.u_core.u_dispatcher.credits_fit != (int'(dut.u_core.u_dispatcher.credit_thirds) <= 3 * FREE))
+        fit_misses++;
       price_checked++;
       if (int'(dut.u_core.u_dispatcher.credit_thirds) != price_expected) begin
         price_misses++;
@@ -631,12 +638,20 @@ module tb_top #(
     priced = (int'(dut.u_core.u_dispatcher.outstanding) + int'(dut.u_core.u_dispatcher.start_second)
               + int'(dut.u_core.u_dispatcher.start_third && !dut.u_core.u_dispatcher.cache_apply)
               + int'(dut.u_core.u_dispatcher.start_fourth && !dut.u_core.u_dispatcher.cached_fourth)
-              + int'(dut.u_core.u_dispatcher.start_fifth && !cached_fifth)) % 16;
+              + int'(dut.u_core.u_dispatcher.start_fifth && !cached_fifth)
+              + int'(start_sixth && !cached_sixth) + int'(start_seventh && !cached_seventh)) % 16;
     cached = (dut.u_core.u_dispatcher.cache_apply ? 3 * int'(dut.u_core.u_dispatcher.cache_charge) : 0)
              + (dut.u_core.u_dispatcher.cached_fourth ? 3 * int'(dut.u_core.u_dispatcher.charge_fourth) : 0)
-             + (cached_fifth ? int'(dut.u_core.u_dispatcher.start_add_fifth) : 0);
+             + (cached_fifth ? int'(dut.u_core.u_dispatcher.start_add_fifth) : 0)
+             + (cached_sixth ? add_sixth : 0) + (cached_seventh ? add_seventh : 0);
     // CREDITS_MAX is 8
     price_expected = priced > 9 ? 4095 : int'(dut.u_core.u_dispatcher.credit_table[priced]) + cached;
+    cached_seventh = !dut.u_core.u_dispatcher.rst && cached_sixth;
+    start_seventh  = !dut.u_core.u_dispatcher.rst && start_sixth;
+    add_seventh    = add_sixth;
+    cached_sixth   = !dut.u_core.u_dispatcher.rst && cached_fifth;
+    start_sixth    = !dut.u_core.u_dispatcher.rst && dut.u_core.u_dispatcher.start_fifth;
+    add_sixth      = int'(dut.u_core.u_dispatcher.start_add_fifth);
     cached_fifth   = !dut.u_core.u_dispatcher.rst && dut.u_core.u_dispatcher.cached_fourth;
   end
 
@@ -645,6 +660,9 @@ module tb_top #(
           "the credit price register holds the charge table at the credits priced plus the cached charges",
           $sformatf("%0d cycles checked, %0d differ%s", price_checked, price_misses,
                     price_first_miss == "" ? "" : {", first: ", price_first_miss}));
+    check(fit_checked > 0 && fit_misses == 0,
+          "the free flag is set exactly when the credit price register is within the free figure",
+          $sformatf("%0d cycles checked, %0d differ", fit_checked, fit_misses));
     check(pin_short == 0 && (pin_timed > 0 || frames_dispatched == 0),
           $sformatf("every frame is dispatched at least %0.0f word times after its SOF at the pins", PIN_WORDS),
           $sformatf("%0d dispatches timed, %0d sooner, %0d not paired with a SOF, least %0.2f words",
@@ -691,7 +709,7 @@ module tb_top #(
   localparam int CHARGE   = VARIANT == 0 ? 8 : (MAX_DEPTH > 6 ? 66 : 57);
   localparam int UNLOADED = VARIANT == 0 ? (MAX_DEPTH > 6 ? 107 : 100) : (MAX_DEPTH > 6 ? 110 : 103);
   localparam int BUDGET   = 275;
-  localparam int FREE     = BUDGET + 22 - UNLOADED;
+  localparam int FREE     = BUDGET + 22 - 23 - UNLOADED;
   localparam int IDLE_CREDITS = FREE / CHARGE + 1 < 8 ? FREE / CHARGE + 1 : 8;
   localparam real UNLOADED_NS = VARIANT == 0 ? (MAX_DEPTH > 6 ? 713.3 : 666.7)
                                              : (MAX_DEPTH > 6 ? 733.3 : 686.7);
