@@ -684,18 +684,10 @@ module dispatcher
   // fourth cycle at its cached header where the cache has it. A grant
   // reaches the room flag three cycles after it, and grants stay five
   // cycles apart.
-  //
-  // Both checks keep a reserve for payload that reaches the pins while
-  // eg_fc is high after a grant, which the shell lets grow to DEFICIT_WORDS
-  // before it withdraws, and which the sender's stop distance then lengthens.
-  // The free check keeps less, the most that still lets four credits out at
-  // the overlay variant's largest header.
   localparam int WAIT_CYCLES     = 5;
   localparam int UNCOUNTED_WORDS = 22;
-  localparam int ROOM_RESERVE    = 34;
-  localparam int FREE_RESERVE    = 23;
-  localparam int BUDGET_THIRDS   = 3 * (BUDGET_WORDS - ROOM_RESERVE);
-  localparam int FREE_THIRDS     = 3 * (BUDGET_WORDS + UNCOUNTED_WORDS - FREE_RESERVE - UNLOADED_WORDS);
+  localparam int BUDGET_THIRDS   = 3 * BUDGET_WORDS;
+  localparam int FREE_THIRDS     = 3 * (BUDGET_WORDS + UNCOUNTED_WORDS - UNLOADED_WORDS);
 
   logic [GRANT_BITS-1:0] grant_count;
   logic [3:0]            outstanding;

@@ -10,7 +10,7 @@ module credit_driver #(
   input  logic [GRANT_BITS:0] grant_count,
   input  logic                clear,
 
-  // hold sources, already in this domain, and a frame word that met eg_fc
+  // hold sources, already in this domain, and the deficit at its limit
   input  logic                withdraw_request,
   input  logic                pause_request,
   input  logic                damage_request,
@@ -188,8 +188,8 @@ module credit_driver #(
   (* replica *) logic [3:0] lost_backlog;
   (* replica *) logic [3:0] lost_copy;
 
-  // Move every grant not yet pulsed into unused at a frame word that met
-  // eg_fc. Its price was checked before that payload arrived, so it must
+  // Move every grant not yet pulsed into unused while the deficit stands at
+  // its limit. Its price was checked before that payload arrived, so it must
   // never be pulsed, and the next conclusive report writes it off with the
   // unspent credits. A pulse in its first word is among the grants moved.
   assign unused_kept      = quiet_report ? 4'd0 : unused;
@@ -239,13 +239,16 @@ module credit_driver #(
       end
     end
 
-  // Withdraw on a frame word that met eg_fc while the sender may hold a credit
-  // Payload that arrives while eg_fc is high arrives in excluded time, so no
-  // credit priced before it may start a frame. A pulse on the pin counts in
-  // grants_waiting in its first word and in unused from its second. The hold
-  // stays until a forced run is on the pin, because a pulse and its gap may
-  // come first. With the request it also keeps the next report from being
-  // conclusive until withdrawn is set, so that no moved grant counts as lost.
+  // Withdraw once while the deficit of payload that met eg_fc stands at its
+  // limit and the sender may hold a credit
+  // That payload arrived in excluded time, so the credits priced before it
+  // may no longer start frames. A pulse on the pin counts in grants_waiting
+  // in its first word and in unused from its second. The hold stays until a
+  // forced run is on the pin, because a pulse and its gap may come first.
+  // With the request it also keeps the next report from being conclusive
+  // until withdrawn is set, so that no moved grant counts as lost. Once
+  // withdrawn, no pulse goes out before a conclusive report, so the request
+  // standing on needs no second withdraw.
   logic credits_out;
 
   assign credits_out = unused != 4'd0 || grants_waiting;
@@ -253,7 +256,7 @@ module credit_driver #(
   always_ff @(posedge clk or posedge rst)
     if (rst)
       damage_hold <= 1'b0;
-    else if (damage_request && credits_out)
+    else if (damage_request && credits_out && !withdrawn)
       damage_hold <= 1'b1;
     else if (level && is_run && forced)
       damage_hold <= 1'b0;

@@ -709,7 +709,7 @@ module tb_top #(
   localparam int CHARGE   = VARIANT == 0 ? 8 : (MAX_DEPTH > 6 ? 66 : 57);
   localparam int UNLOADED = VARIANT == 0 ? (MAX_DEPTH > 6 ? 107 : 100) : (MAX_DEPTH > 6 ? 110 : 103);
   localparam int BUDGET   = 275;
-  localparam int FREE     = BUDGET + 22 - 23 - UNLOADED;
+  localparam int FREE     = BUDGET + 22 - UNLOADED;
   localparam int IDLE_CREDITS = FREE / CHARGE + 1 < 8 ? FREE / CHARGE + 1 : 8;
   localparam real UNLOADED_NS = VARIANT == 0 ? (MAX_DEPTH > 6 ? 713.3 : 666.7)
                                              : (MAX_DEPTH > 6 ? 733.3 : 686.7);
