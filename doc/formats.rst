@@ -140,10 +140,12 @@ Ingress flow control
   withdraws every credit while the receiver is out of lock or the
   ingress, core or egress domain is in reset, whenever a pause lasts
   32 words or more, when it recalls credits at a raise of
-  ``HEADER_LIMIT``, and when a frame word other than HOLD reaches its
-  pins while ``eg_fc`` is high and a credit that it has granted is still
-  unspent. Frame words that reach the pins within 6 words before
-  ``eg_fc`` rises or after it falls can count as well. It pauses while
+  ``HEADER_LIMIT``, and once when the frame words other than HOLD that
+  reached its pins while ``eg_fc`` was high have built up a deficit of 4
+  egress words (specification, D10) while a credit that it has granted
+  is still unspent. Frame words that reach the pins within 3 words
+  before ``eg_fc`` rises or after it falls can count as well. While that
+  deficit stands it sends no credit pulse. It pauses while
   the ingress FIFO is above its threshold and while ``eg_fc`` is high.
   A pause for ``eg_fc`` starts only once ``ing_fc`` has been low for 32
   words since the last run of three words or more, so that a sender

@@ -534,9 +534,18 @@ as a credit, priced at its cached charge from the cycle of the cache's
 fall (D9). e is the number of ingress FIFO entries of 12 bytes (1.5
 words) written whose payload has not yet had the time to reach the
 horizon. The core learns of the entries written through a gray count,
-and takes an entry off e 12 core cycles after it reads it. The first
-check is made through registers, three core cycles late, the second two
-cycles late, and grants are at least 5 core cycles apart.
+and takes an entry off e 12 core cycles after it reads it.
+
+Each check takes P from a register. The price register follows a grant,
+a spend, a cached charge or a new limit one core cycle after it, and the
+second check's flag is formed from the same sums, so a grant sees a
+price change in the second check one cycle after it and in the first
+check three cycles after it. The first check takes the horizon a cycle
+after it changes. A dispatched frame stays in P until the seventh core
+cycle after its dispatch and its raise reaches the first check in the
+ninth, so every check counts each frame in every cycle, and the first
+check counts it twice for two cycles. Grants are at least 5 core cycles
+apart, the time a grant takes to reach both checks.
 
 When X's credit is granted at time t_g, the frames ahead of X are of
 three kinds. Frames already dispatched have terms in the bound of D8 of
@@ -607,24 +616,43 @@ ingress words of ``eg_fc`` rising at the engine's pin, or, within 32
 words of the end of the last run of three words or more, once those 32
 words are over. The sender may take up to 24 words to resume after a
 run, so without that time holds of a word every few words would keep it
-stopped for as long as they last. A frame word that meets ``eg_fc``
-still withdraws every credit at once (below). After ``eg_fc`` starts a
-pause at most about 30 ingress words (23 egress words) of the frame
-under way still arrive.
+stopped for as long as they last. After ``eg_fc`` starts a pause at
+most about 30 ingress words (23 egress words) of the frame under way
+still arrive.
 
 Payload that arrives while ``eg_fc`` is high arrives in excluded time,
 so it breaks the assumption of D10 that payload after a grant pays for
-itself, for every credit granted before it. A frame word that reaches
-the pins while ``eg_fc`` is high therefore withdraws every credit
-whenever the sender may still hold one, however short the hold, and
-the grants that the credit driver has not yet sent as pulses are
-written off with the sender's (data formats document, Ingress flow
-control). The next frame then needs a conclusive IDLE_EMPTY and a new
-credit, priced against a horizon that holds the payload that arrived.
-A pause with no frame word arriving stays a pause. After ``eg_fc``
-falls, egress resumes within 8 word times (D14) while the sender resumes
-only after the pause path and its own restart, so egress sends the
-backlog down before new payload arrives. The ``burst_stall`` scenario
+itself. Each egress word of it delays the frames on credits granted
+before it by a word time, while payload that arrives in counted time
+takes 4/3 of a word time per word and so gains a quarter of a word. The
+shell therefore keeps a deficit in quarter words. Every ingress frame
+word that met ``eg_fc`` adds three, and every ingress word time that
+met none takes off four, less three for a frame word. The deficit never
+falls below zero, so it is at least what any credit outstanding has
+lost since its grant. A frame word counts as met when ``eg_fc`` was
+high at the pin within the spread of the receiver's pipeline and the
+synchronizer, so up to 3 words more than the hold count, and none of
+them pays back.
+
+While the deficit is 4 words or more, the credit driver sends no credit
+pulse and writes off the grants that it has not yet sent as pulses, and
+if the sender may still hold a credit it withdraws every credit once
+(data formats document, Ingress flow control). The next frame then needs
+a conclusive IDLE_EMPTY and a new credit, priced against a horizon that
+holds the payload that arrived. A one-word hold every 20 words adds at
+most 3.75 words, which the words between the holds pay back, so such
+holds cost no withdraw. After ``eg_fc`` falls, egress resumes within 8
+word times (D14) while the sender resumes only after the pause path and
+its own restart, so egress sends the backlog down before new payload
+arrives.
+
+The deficit limit does not cover what arrives between the word that
+reaches it and the sender's stop. That is at most 39 ingress words,
+the receiver's 7, the request and a credit pulse in progress 8, and the
+sender's stop distance of 24, so a credit granted at the limit of either
+check can lose up to 4 + 29.25 words if all of it arrives while
+``eg_fc`` is high. Neither check keeps room for that, because the room
+would cost the fourth credit at the overlay variant's H_max (D11). The ``burst_stall`` scenario
 checks every frame's latency across a long hold, and ``eg_fc_train``
 across a train of holds of 28 words with 3-word gaps.
 
