@@ -707,7 +707,6 @@ module dispatcher
   logic                  writeoff_apply;
   logic [3:0]            writeoff_count;
   logic [3:0]            writeoff_free;
-  logic [11:0]           credit_thirds;
   logic                  start_second;
   logic                  start_third;
   logic                  start_fourth;
@@ -894,11 +893,8 @@ module dispatcher
   end
 
   // Keep the room left for the horizon a cycle ahead, so that the room flag
-  // is one compare
+  // is one compare. It is formed from the price sums below.
   logic signed [13:0] room_left;
-
-  always_ff @(posedge clk)
-    room_left <= 14'(BUDGET_THIRDS) - 14'(credit_thirds) - 14'(waiting_thirds);
 
   always_ff @(posedge clk) begin
     grant_count   <= grant_next;
@@ -1186,8 +1182,6 @@ module dispatcher
   // are added up a cycle ahead from the third and fourth. The top-level
   // testbench checks the register against the sum above in every cycle.
   logic [2:0]  priced_later;
-  logic [10:0] cached_later;
-  logic [9:0]  charge_tripled;
   logic [8:0]  fourth_tripled;
   logic [8:0]  fourth_tripled_kept;
   logic [8:0]  fifth_tripled_kept;
@@ -1195,24 +1189,26 @@ module dispatcher
   logic        cached_fifth;
   logic        cached_sixth;
   logic        start_sixth;
-  logic signed [12:0] room_later;
+  logic signed [12:0] free_later;
+  logic signed [13:0] budget_later;
+  logic signed [13:0] budget_cached;
+  logic signed [13:0] budget_waiting;
+  logic signed [13:0] budget_waiting_cached;
+  logic signed [13:0] room_base;
+  logic signed [13:0] room_third;
+  logic signed [13:0] room_cached;
   logic        fit_base;
   logic        fit_third;
   logic        fit_cached;
-  logic [10:0] cached_now;
   logic [3:0]  priced_base;
   logic [3:0]  priced_third;
-  logic [11:0] thirds_base;
-  logic [11:0] thirds_third;
-  logic [11:0] thirds_cached;
 
   // Triple the cached charge as it is looked up, in full and in the seven
   // bits that charge_fourth keeps
   always_ff @(posedge clk) begin
-    logic [7:0] charge_next;
-    charge_next         = {1'b0, cache_entry_q[6:0]} + 8'd1;
-    charge_tripled      <= {1'b0, charge_next, 1'b0} + {2'b00, charge_next};
-    fourth_tripled      <= {1'b0, charge_next[6:0], 1'b0} + {2'b00, charge_next[6:0]};
+    logic [6:0] charge_next;
+    charge_next         = cache_entry_q[6:0] + 7'd1;
+    fourth_tripled      <= {1'b0, charge_next, 1'b0} + {2'b00, charge_next};
     fourth_tripled_kept <= fourth_tripled;
     fifth_tripled_kept  <= fourth_tripled_kept;
     sixth_tripled_kept  <= fifth_tripled_kept;
@@ -1220,48 +1216,70 @@ module dispatcher
 
   // Keep the room that the cached terms leave under the free figure beside
   // their sum, formed for each outcome of the cache decision
-  always_ff @(posedge clk) begin
-    logic [10:0] cached_rest;
-    logic [3:0]  priced_rest;
+  logic [10:0] cached_rest;
+  logic [3:0]  priced_rest;
+  logic signed [13:0] budget_next;
+  logic signed [12:0] free_next;
+  logic signed [12:0] free_cached;
 
-    priced_rest  = 4'(start_first) + 4'(start_fourth && !cached_fourth) + 4'(start_fifth && !cached_fifth)
-                   + 4'(start_sixth && !cached_sixth);
-    cached_rest  = (cached_fourth && start_fourth ? 11'(fourth_tripled_kept) : 11'd0)
-                   + (cached_fifth && start_fifth ? 11'(fifth_tripled_kept) : 11'd0)
-                   + (cached_sixth && start_sixth ? 11'(sixth_tripled_kept) : 11'd0);
+  assign priced_rest = 4'(start_first) + 4'(start_fourth && !cached_fourth) + 4'(start_fifth && !cached_fifth)
+                       + 4'(start_sixth && !cached_sixth);
+  assign cached_rest = (cached_fourth && start_fourth ? 11'(fourth_tripled_kept) : 11'd0)
+                       + (cached_fifth && start_fifth ? 11'(fifth_tripled_kept) : 11'd0)
+                       + (cached_sixth && start_sixth ? 11'(sixth_tripled_kept) : 11'd0);
+  assign free_next   = cache_apply ? 13'(FREE_THIRDS) - 13'(cached_rest) - 13'(fourth_tripled)
+                       : 13'(FREE_THIRDS) - 13'(cached_rest);
+  assign budget_next = cache_apply ? 14'(BUDGET_THIRDS) - 14'(cached_rest) - 14'(fourth_tripled)
+                       : 14'(BUDGET_THIRDS) - 14'(cached_rest);
+
+  always_ff @(posedge clk) begin
     cached_fifth <= !rst && cached_fourth;
     cached_sixth <= !rst && cached_fifth;
     start_sixth  <= !rst && start_fifth;
     priced_later <= rst ? 3'd0 : 3'(priced_rest + 4'(start_third && !cache_apply));
-    cached_later <= rst ? 11'd0 : cached_rest + (cache_apply ? 11'(fourth_tripled) : 11'd0);
-    room_later   <= rst ? 13'sd0
-                    : cache_apply ? 13'(FREE_THIRDS) - 13'(cached_rest) - 13'(fourth_tripled)
-                    : 13'(FREE_THIRDS) - 13'(cached_rest);
+    free_later   <= free_next;
+    budget_later <= budget_next;
   end
 
-  assign cached_now    = cached_later + 11'(charge_tripled);
+  // Take the tripled cached charge off the budget as it is looked up, for
+  // the cycle in which the cache decision may use it
+  always_ff @(posedge clk) begin
+    logic [7:0] charge_next;
+    logic [9:0] tripled_next;
+
+    charge_next   = {1'b0, cache_entry_q[6:0]} + 8'd1;
+    tripled_next  = {1'b0, charge_next, 1'b0} + {2'b00, charge_next};
+    budget_cached <= budget_next - 14'(tripled_next);
+    free_cached   <= free_next - 13'(tripled_next);
+  end
+
   assign priced_base   = outstanding + 4'(priced_later);
   assign priced_third  = priced_base + 4'd1;
-  assign thirds_base   = priced_base > 4'(CREDITS_MAX + 1) ? 12'hfff
-                         : 12'(credit_table[priced_base]) + 12'(cached_later);
-  assign thirds_third  = priced_third > 4'(CREDITS_MAX + 1) ? 12'hfff
-                         : 12'(credit_table[priced_third]) + 12'(cached_later);
-  assign thirds_cached = priced_base > 4'(CREDITS_MAX + 1) ? 12'hfff
-                         : 12'(credit_table[priced_base]) + 12'(cached_now);
 
   assign fit_base   = priced_base <= 4'(CREDITS_MAX + 1)
-                      && $signed({2'b00, credit_table[priced_base]}) <= room_later;
+                      && $signed({2'b00, credit_table[priced_base]}) <= free_later;
   assign fit_third  = priced_third <= 4'(CREDITS_MAX + 1)
-                      && $signed({2'b00, credit_table[priced_third]}) <= room_later;
+                      && $signed({2'b00, credit_table[priced_third]}) <= free_later;
   assign fit_cached = priced_base <= 4'(CREDITS_MAX + 1)
-                      && $signed({2'b00, credit_table[priced_base]}) + $signed({3'b000, charge_tripled}) <= room_later;
+                      && $signed({2'b00, credit_table[priced_base]}) <= free_cached;
+
+  // Form the room left for the horizon from the same sums, so that the room
+  // flag meets a price change a cycle sooner
+  assign budget_waiting        = budget_later - $signed({2'b00, waiting_thirds});
+  assign budget_waiting_cached = budget_cached - $signed({2'b00, waiting_thirds});
+  assign room_base   = priced_base > 4'(CREDITS_MAX + 1) ? -14'sd4096
+                       : budget_waiting - $signed({3'b000, credit_table[priced_base]});
+  assign room_third  = priced_third > 4'(CREDITS_MAX + 1) ? -14'sd4096
+                       : budget_waiting - $signed({3'b000, credit_table[priced_third]});
+  assign room_cached = priced_base > 4'(CREDITS_MAX + 1) ? -14'sd4096
+                       : budget_waiting_cached - $signed({3'b000, credit_table[priced_base]});
 
   // Pick with gates rather than a multiplexer, which synthesis would move
   // in front of one shared adder, and the late cache decision with it
   always_ff @(posedge clk) begin
-    credit_thirds <= ({12{cache_apply}} & thirds_cached)
-                     | ({12{!cache_apply && start_third}} & thirds_third)
-                     | ({12{!cache_apply && !start_third}} & thirds_base);
+    room_left     <= ({14{cache_apply}} & room_cached)
+                     | ({14{!cache_apply && start_third}} & room_third)
+                     | ({14{!cache_apply && !start_third}} & room_base);
     credits_fit   <= (cache_apply && fit_cached) || (!cache_apply && start_third && fit_third)
                      || (!cache_apply && !start_third && fit_base);
   end

@@ -606,33 +606,33 @@ module tb_top #(
       end
     end
 
-  // The credit price register against its sum written out in one piece:
-  // the charge table at the count priced as credits, plus the cached
-  // charges, all at once above CREDITS_MAX + 1 credits. The dispatcher
-  // forms the sum for each outcome of its cache decision and picks last.
+  // The admission flags against the price written out in one piece: the
+  // charge table at the count priced as credits, plus the cached charges,
+  // all at once above CREDITS_MAX + 1 credits. The dispatcher forms both
+  // flags from sums for each outcome of its cache decision and picks last.
   int price_checked = 0, price_misses = 0;
-  int price_expected = -1;
+  int price_expected = -1, waiting_expected = 0;
+  bit price_saturated = 1'b0;
   string price_first_miss = "";
 
-  bit cached_fifth = 1'b0;
-  bit cached_sixth = 1'b0, cached_seventh = 1'b0;
+  bit cached_fifth = 1'b0, cached_sixth = 1'b0, cached_seventh = 1'b0;
   bit start_sixth = 1'b0, start_seventh = 1'b0;
   int add_sixth = 0, add_seventh = 0;
-  int fit_checked = 0, fit_misses = 0;
 
   always @(posedge core_clock) begin
-    int priced, cached;
+    int priced, cached, room;
+    bit fit;
 
-    if (price_expected >= 0) begin
-      fit_checked++;
-      if (dut.u_core.u_dispatcher.credits_fit != (int'(dut.u_core.u_dispatcher.credit_thirds) <= 3 * FREE))
-        fit_misses++;
+    if (price_expected >= 0 && !dut.u_core.u_dispatcher.rst) begin
       price_checked++;
-      if (int'(dut.u_core.u_dispatcher.credit_thirds) != price_expected) begin
+      fit  = !price_saturated && price_expected <= 3 * FREE;
+      room = price_saturated ? -4096 : 3 * BUDGET - price_expected - waiting_expected;
+      if (dut.u_core.u_dispatcher.credits_fit != fit || int'(dut.u_core.u_dispatcher.room_left) != room) begin
         price_misses++;
         if (price_first_miss == "")
-          price_first_miss = $sformatf("%0d thirds at %t where the sum gives %0d",
-                                       dut.u_core.u_dispatcher.credit_thirds, $realtime, price_expected);
+          price_first_miss = $sformatf("free flag %0d and room %0d at %t where the price %0d gives %0d and %0d",
+                                       dut.u_core.u_dispatcher.credits_fit, dut.u_core.u_dispatcher.room_left,
+                                       $realtime, price_expected, fit, room);
       end
     end
     priced = (int'(dut.u_core.u_dispatcher.outstanding) + int'(dut.u_core.u_dispatcher.start_second)
@@ -645,24 +645,24 @@ module tb_top #(
              + (cached_fifth ? int'(dut.u_core.u_dispatcher.start_add_fifth) : 0)
              + (cached_sixth ? add_sixth : 0) + (cached_seventh ? add_seventh : 0);
     // CREDITS_MAX is 8
-    price_expected = priced > 9 ? 4095 : int'(dut.u_core.u_dispatcher.credit_table[priced]) + cached;
-    cached_seventh = !dut.u_core.u_dispatcher.rst && cached_sixth;
-    start_seventh  = !dut.u_core.u_dispatcher.rst && start_sixth;
-    add_seventh    = add_sixth;
-    cached_sixth   = !dut.u_core.u_dispatcher.rst && cached_fifth;
-    start_sixth    = !dut.u_core.u_dispatcher.rst && dut.u_core.u_dispatcher.start_fifth;
-    add_sixth      = int'(dut.u_core.u_dispatcher.start_add_fifth);
-    cached_fifth   = !dut.u_core.u_dispatcher.rst && dut.u_core.u_dispatcher.cached_fourth;
+    price_saturated  = priced > 9;
+    price_expected   = dut.u_core.u_dispatcher.rst ? -1
+                       : price_saturated ? 4095 : int'(dut.u_core.u_dispatcher.credit_table[priced]) + cached;
+    waiting_expected = int'(dut.u_core.u_dispatcher.waiting_thirds);
+    cached_seventh   = !dut.u_core.u_dispatcher.rst && cached_sixth;
+    start_seventh    = !dut.u_core.u_dispatcher.rst && start_sixth;
+    add_seventh      = add_sixth;
+    cached_sixth     = !dut.u_core.u_dispatcher.rst && cached_fifth;
+    start_sixth      = !dut.u_core.u_dispatcher.rst && dut.u_core.u_dispatcher.start_fifth;
+    add_sixth        = int'(dut.u_core.u_dispatcher.start_add_fifth);
+    cached_fifth     = !dut.u_core.u_dispatcher.rst && dut.u_core.u_dispatcher.cached_fourth;
   end
 
   task automatic check_charges();
     check(price_checked > 0 && price_misses == 0,
-          "the credit price register holds the charge table at the credits priced plus the cached charges",
+          "both admission flags take the charge table at the credits priced plus the cached charges, a cycle on",
           $sformatf("%0d cycles checked, %0d differ%s", price_checked, price_misses,
                     price_first_miss == "" ? "" : {", first: ", price_first_miss}));
-    check(fit_checked > 0 && fit_misses == 0,
-          "the free flag is set exactly when the credit price register is within the free figure",
-          $sformatf("%0d cycles checked, %0d differ", fit_checked, fit_misses));
     check(pin_short == 0 && (pin_timed > 0 || frames_dispatched == 0),
           $sformatf("every frame is dispatched at least %0.0f word times after its SOF at the pins", PIN_WORDS),
           $sformatf("%0d dispatches timed, %0d sooner, %0d not paired with a SOF, least %0.2f words",
