@@ -673,31 +673,34 @@ itself (2), 8 word times. The sender's reaction time ρ runs from the end
 of a pulse at the engine's pin to the SOF of the frame it allows at the
 engine's pin, for a sender with a frame waiting and no frame under way.
 ρ = 20 words (133 ns) is an assumed figure of the sender. The frame's
-SOF then reaches dispatch about 17 words later (15.5 at the least, D9),
-and the credit stays priced at Q until the length cache's charge
-replaces it three core cycles after the dispatch and the second check
-of D10 has seen that, 5 core cycles (8 words) after the dispatch. A
-credit therefore takes up its place at Q for about
-``R = 8 + ρ + 17 + 8 = 53`` words with ρ = 20.
+SOF then reaches dispatch 15.5 to 17 words later (D9), and the credit
+stays priced at Q until the length cache's charge replaces it three
+core cycles after the dispatch. The second check of D10 sees that a
+cycle later and the first check two cycles later, 5 core cycles (8.3
+words) after the dispatch. A credit therefore takes up its place at Q
+for about ``R = 8 + ρ + 17 + 8.3 = 53.3`` words with ρ = 20, or 51.8
+words where the SOF reaches dispatch soonest.
 
 Back-to-back frames of E egress words each keep egress busy if the
 credits that may be out at once at Q cover that loop. The second check
 of D10 lets ``n = min(8, floor((297 - T_u) / Q) + 1)`` of them be out,
-and egress stays busy only if ``n x E >= R``. The first check is not the
-limit for frames charged from the cache. With egress the limiting link
-the horizon settles where that check grants one credit for each frame
-that egress sends. A frame whose head misses in the cache is priced at
-Q until its charge reaches the horizon and is held there at H_lim until
-its walk ends, so while the cache is cleared after a table write fewer
-credits are out. The table gives the condition at ρ = 20, and the rate
-runs give the figures.
+and egress stays busy only if ``n x E >= R``. With Q far above the
+frames' own charges, the first check then holds the last of the n
+credits until the cached charge of the oldest frame has reached it, so
+both checks close the same loop. With egress the limiting link and
+headers near H_lim, the horizon settles where the first check grants
+one credit for each frame that egress sends. A frame whose head misses
+in the cache is priced at Q until its charge reaches the horizon and is
+held there at H_lim until its walk ends, so while the cache is cleared
+after a table write fewer credits are out. The table gives the condition
+at ρ = 20, and the rate runs give the figures.
 
 =========  =========  =====  ==  ====================  =================
 Variant    MAX_DEPTH  H_lim  Q   S = 64, smallest H    S = 64 at H_lim
 =========  =========  =====  ==  ====================  =================
 label      6          50     8   8 x 11 >= 53, met     8 x 15, met
 label      7          54     8   8 x 11, met           8 x 15, met
-overlay    6          444    57  4 x 13 = 52, short    4 x 64, met
+overlay    6          444    57  4 x 13 = 52, met      4 x 64, met
 overlay    6          228    30  7 x 13, met           7 x 37, met
 overlay    6          38     6   8 x 13, met           8 x 13, met
 overlay    7          518    66  3 x 13 = 39, short    3 x 73, met
@@ -706,15 +709,17 @@ overlay    7          38     6   8 x 13, met           8 x 13, met
 =========  =========  =====  ==  ====================  =================
 
 The smallest header is 18 bytes in the label variant (E = 11) and 38
-bytes in the overlay variant (E = 13). At H_lim = H_max the overlay
-variant falls short for frames whose header is far below the limit.
-At depth 6 four credits cover 52 words, which meets the loop for a
-sender that reacts within 19 words, and at depth 7 three cover 39. The
-shortfall lies in the credits outstanding, which are priced at H_lim
-because the sender may spend each of them on any chain, and four
-frames of 518 bytes of header on them would exceed the second check.
-Latency is not affected. A slower sender costs egress use only, never
-latency.
+bytes in the overlay variant (E = 13). At H_lim = H_max and depth 6 four
+credits cover 52 words, which the loop fits at ρ = 20 with little to
+spare. The ``table_rate_react20`` runs keep egress busy at ρ = 20 on
+all four clock cases, and a sender at 22 words leaves egress idle about
+one word time in 40. At depth 7 the overlay variant falls short for
+frames whose header is far below the limit, because three credits cover
+39 words. The shortfall lies in the credits outstanding, which are
+priced at H_lim because the sender may spend each of them on any chain,
+and four frames of 518 bytes of header on them would exceed the second
+check. Latency is not affected. A slower sender costs egress use only,
+never latency.
 
 C_max = 8 credits cover the whole credit loop at the smallest frame of
 the label variant, 57 words or 6 frames of 11 words. The sender's credit
@@ -742,7 +747,7 @@ A smaller limit only lowers Q, so both results hold for every limit.
   at H = 38 that is 11.54 Mpps (150 / 13), whatever larger chains the
   table links within the limit, once the length cache holds the frames'
   chain heads (D9). At H_lim = 444 the same holds for a sender that
-  reacts within 19 words (D11).
+  reacts within the assumed 20 words (D11).
 * Long frames at H = 444. S = 1,600 takes 268 ingress words and 256
   egress words, and S = 9,216 takes 1,538 and 1,208, so both are
   ingress-bound. Egress sends a long frame as it arrives, so the horizon
