@@ -536,15 +536,16 @@ words) written whose payload has not yet had the time to reach the
 horizon. The core learns of the entries written through a gray count,
 and takes an entry off e 12 core cycles after it reads it.
 
-Each check takes P from a register. The price register follows a grant,
-a spend, a cached charge or a new limit one core cycle after it, and the
-second check's flag is formed from the same sums, so a grant sees a
-price change in the second check one cycle after it and in the first
-check three cycles after it. The first check takes the horizon a cycle
-after it changes. A dispatched frame stays in P until the seventh core
-cycle after its dispatch and its raise reaches the first check in the
-ninth, so every check counts each frame in every cycle, and the first
-check counts it twice for two cycles. Grants are at least 5 core cycles
+Both checks are formed from the sums that make up P in the cycle of a
+grant, a spend, a cached charge or a new limit. The second check is
+registered from them, so the next grant decision sees the change. The
+first check registers the room that the sums leave and compares it with
+the horizon in a second register, so it sees a change of P two cycles
+after it and a change of the horizon one cycle after it. A dispatched
+frame stays in P up to the seventh core cycle after its dispatch, and
+its raise reaches the horizon in the eighth, so each check counts the
+frame at every grant decision, and the first check counts it twice at
+the decision of the ninth cycle. Grants are at least 5 core cycles
 apart, the time a grant takes to reach both checks.
 
 When X's credit is granted at time t_g, the frames ahead of X are of
