@@ -1172,15 +1172,15 @@ module dispatcher
   //                   + start_add_fifth if cached_fifth, + the same in each later cycle
   //
   // with cached_fifth the cached_fourth of the cycle before, and all
-  // credits at once above CREDITS_MAX + 1 priced. The free flag is taken
-  // from the same sums as the register, so that a cached charge frees room
-  // a cycle sooner, and a frame therefore stays priced up to its seventh
-  // cycle, the last before its raise reaches the room flag. Neither check
-  // then drops the frame while the other still lacks it. The cache
-  // decision of the cycle comes late, so the sum is formed for each of its
-  // outcomes and picked last, and the terms of the fourth and fifth cycles
-  // are added up a cycle ahead from the third and fourth. The top-level
-  // testbench checks the register against the sum above in every cycle.
+  // credits at once above CREDITS_MAX + 1 priced. The free flag and the
+  // room are taken straight from these sums, so that a cached charge frees
+  // room a cycle sooner. A frame therefore stays priced up to its seventh
+  // cycle, so that neither check drops it while the other still lacks it.
+  // The cache decision of the cycle comes late, so each sum is formed for
+  // each of its outcomes and picked last, and the terms of the later cycles
+  // are taken off the free figure and the budget a cycle ahead. The
+  // top-level testbench checks both flags against the sum above in every
+  // cycle.
   logic [2:0]  priced_later;
   logic [8:0]  fourth_tripled;
   logic [8:0]  fourth_tripled_kept;
@@ -1214,8 +1214,8 @@ module dispatcher
     sixth_tripled_kept  <= fifth_tripled_kept;
   end
 
-  // Keep the room that the cached terms leave under the free figure beside
-  // their sum, formed for each outcome of the cache decision
+  // Keep what the cached terms leave of the free figure and the budget,
+  // formed for each outcome of the cache decision
   logic [10:0] cached_rest;
   logic [3:0]  priced_rest;
   logic signed [13:0] budget_next;
