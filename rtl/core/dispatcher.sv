@@ -1183,15 +1183,13 @@ module dispatcher
   // cycle.
   logic [2:0]  priced_later;
   logic [8:0]  fourth_tripled;
-  logic [8:0]  fourth_tripled_kept;
-  logic [8:0]  fifth_tripled_kept;
-  logic [8:0]  sixth_tripled_kept;
   logic        cached_fifth;
   logic        cached_sixth;
   logic        start_sixth;
-  logic signed [12:0] free_later;
   logic signed [13:0] budget_later;
+  logic signed [12:0] free_later;
   logic signed [13:0] budget_cached;
+  logic signed [12:0] free_cached;
   logic signed [13:0] budget_waiting;
   logic signed [13:0] budget_waiting_cached;
   logic signed [13:0] room_base;
@@ -1203,54 +1201,41 @@ module dispatcher
   logic [3:0]  priced_base;
   logic [3:0]  priced_third;
 
-  // Triple the cached charge as it is looked up, in full and in the seven
-  // bits that charge_fourth keeps
+  // Take the cached charge off the budget and the free figure as it is
+  // looked up, tripled, in full for the cycle in which the cache decision
+  // may use it and in the seven bits that charge_fourth keeps for the
+  // cycles after
   always_ff @(posedge clk) begin
-    logic [6:0] charge_next;
-    charge_next         = cache_entry_q[6:0] + 7'd1;
-    fourth_tripled      <= {1'b0, charge_next, 1'b0} + {2'b00, charge_next};
-    fourth_tripled_kept <= fourth_tripled;
-    fifth_tripled_kept  <= fourth_tripled_kept;
-    sixth_tripled_kept  <= fifth_tripled_kept;
+    logic [6:0] charge_kept_bits;
+    logic [7:0] charge_full;
+    logic [9:0] tripled_full;
+
+    charge_kept_bits = cache_entry_q[6:0] + 7'd1;
+    charge_full      = {1'b0, cache_entry_q[6:0]} + 8'd1;
+    tripled_full     = {1'b0, charge_full, 1'b0} + {2'b00, charge_full};
+    fourth_tripled   <= {1'b0, charge_kept_bits, 1'b0} + {2'b00, charge_kept_bits};
+    budget_cached    <= 14'(BUDGET_THIRDS) - 14'(tripled_full);
+    free_cached      <= 13'(FREE_THIRDS) - 13'(tripled_full);
   end
 
-  // Keep what the cached terms leave of the free figure and the budget,
-  // formed for each outcome of the cache decision
-  logic [10:0] cached_rest;
-  logic [3:0]  priced_rest;
-  logic signed [13:0] budget_next;
-  logic signed [12:0] free_next;
-  logic signed [12:0] free_cached;
-
-  assign priced_rest = 4'(start_first) + 4'(start_fourth && !cached_fourth) + 4'(start_fifth && !cached_fifth)
-                       + 4'(start_sixth && !cached_sixth);
-  assign cached_rest = (cached_fourth && start_fourth ? 11'(fourth_tripled_kept) : 11'd0)
-                       + (cached_fifth && start_fifth ? 11'(fifth_tripled_kept) : 11'd0)
-                       + (cached_sixth && start_sixth ? 11'(sixth_tripled_kept) : 11'd0);
-  assign free_next   = cache_apply ? 13'(FREE_THIRDS) - 13'(cached_rest) - 13'(fourth_tripled)
-                       : 13'(FREE_THIRDS) - 13'(cached_rest);
-  assign budget_next = cache_apply ? 14'(BUDGET_THIRDS) - 14'(cached_rest) - 14'(fourth_tripled)
-                       : 14'(BUDGET_THIRDS) - 14'(cached_rest);
-
+  // Keep what a frame priced at its cached charge leaves of the budget and
+  // the free figure from its fourth cycle to its seventh. Frames are
+  // dispatched at least six cycles apart, so at most one frame is in those
+  // cycles, and none while the cache decides for the next.
   always_ff @(posedge clk) begin
     cached_fifth <= !rst && cached_fourth;
     cached_sixth <= !rst && cached_fifth;
     start_sixth  <= !rst && start_fifth;
-    priced_later <= rst ? 3'd0 : 3'(priced_rest + 4'(start_third && !cache_apply));
-    free_later   <= free_next;
-    budget_later <= budget_next;
-  end
-
-  // Take the tripled cached charge off the budget as it is looked up, for
-  // the cycle in which the cache decision may use it
-  always_ff @(posedge clk) begin
-    logic [7:0] charge_next;
-    logic [9:0] tripled_next;
-
-    charge_next   = {1'b0, cache_entry_q[6:0]} + 8'd1;
-    tripled_next  = {1'b0, charge_next, 1'b0} + {2'b00, charge_next};
-    budget_cached <= budget_next - 14'(tripled_next);
-    free_cached   <= free_next - 13'(tripled_next);
+    priced_later <= rst ? 3'd0
+                    : 3'(start_first) + 3'(start_third && !cache_apply) + 3'(start_fourth && !cached_fourth)
+                      + 3'(start_fifth && !cached_fifth) + 3'(start_sixth && !cached_sixth);
+    if (rst || !(cache_apply || cached_fourth || cached_fifth || cached_sixth)) begin
+      budget_later <= 14'(BUDGET_THIRDS);
+      free_later   <= 13'(FREE_THIRDS);
+    end else if (cache_apply) begin
+      budget_later <= 14'(BUDGET_THIRDS) - 14'(fourth_tripled);
+      free_later   <= 13'(FREE_THIRDS) - 13'(fourth_tripled);
+    end
   end
 
   assign priced_base   = outstanding + 4'(priced_later);
@@ -1263,8 +1248,8 @@ module dispatcher
   assign fit_cached = priced_base <= 4'(CREDITS_MAX + 1)
                       && $signed({2'b00, credit_table[priced_base]}) <= free_cached;
 
-  // Form the room left for the horizon from the same sums, so that the room
-  // flag meets a price change a cycle sooner
+  // Form the room left for the horizon from the same figures, so that the
+  // room flag meets a price change a cycle sooner
   assign budget_waiting        = budget_later - $signed({2'b00, waiting_thirds});
   assign budget_waiting_cached = budget_cached - $signed({2'b00, waiting_thirds});
   assign room_base   = priced_base > 4'(CREDITS_MAX + 1) ? -14'sd4096
