@@ -1182,82 +1182,109 @@ module dispatcher
   // top-level testbench checks both flags against the sum above in every
   // cycle.
   logic [2:0]  priced_later;
+  logic [2:0]  priced_later_next;
   logic [8:0]  fourth_tripled;
   logic        cached_fifth;
   logic        cached_sixth;
   logic        start_sixth;
   logic signed [13:0] budget_later;
+  logic signed [13:0] budget_later_next;
   logic signed [12:0] free_later;
-  logic signed [13:0] budget_cached;
-  logic signed [12:0] free_cached;
-  logic signed [13:0] budget_waiting;
-  logic signed [13:0] budget_waiting_cached;
+  logic signed [12:0] free_later_next;
+  logic signed [13:0] budget_base;
+  logic signed [13:0] budget_third;
+  logic signed [13:0] budget_cache;
+  logic signed [12:0] free_base;
+  logic signed [12:0] free_third;
+  logic signed [12:0] free_cache;
+  logic [10:0] later_table;
+  logic [10:0] later_table_third;
+  logic [10:0] outstanding_table;
+  logic        priced_over;
+  logic        third_over;
   logic signed [13:0] room_base;
   logic signed [13:0] room_third;
   logic signed [13:0] room_cached;
   logic        fit_base;
   logic        fit_third;
   logic        fit_cached;
-  logic [3:0]  priced_base;
-  logic [3:0]  priced_third;
 
-  // Take the cached charge off the budget and the free figure as it is
-  // looked up, tripled, in full for the cycle in which the cache decision
-  // may use it and in the seven bits that charge_fourth keeps for the
-  // cycles after
+  // Triple the cached charge as it is looked up, in the seven bits that
+  // charge_fourth keeps
   always_ff @(posedge clk) begin
     logic [6:0] charge_kept_bits;
-    logic [7:0] charge_full;
-    logic [9:0] tripled_full;
 
     charge_kept_bits = cache_entry_q[6:0] + 7'd1;
-    charge_full      = {1'b0, cache_entry_q[6:0]} + 8'd1;
-    tripled_full     = {1'b0, charge_full, 1'b0} + {2'b00, charge_full};
     fourth_tripled   <= {1'b0, charge_kept_bits, 1'b0} + {2'b00, charge_kept_bits};
-    budget_cached    <= 14'(BUDGET_THIRDS) - 14'(tripled_full);
-    free_cached      <= 13'(FREE_THIRDS) - 13'(tripled_full);
   end
 
   // Keep what a frame priced at its cached charge leaves of the budget and
   // the free figure from its fourth cycle to its seventh. Frames are
   // dispatched at least six cycles apart, so at most one frame is in those
   // cycles, and none while the cache decides for the next.
+  always_comb begin
+    priced_later_next = 3'(start_first) + 3'(start_third && !cache_apply) + 3'(start_fourth && !cached_fourth)
+                        + 3'(start_fifth && !cached_fifth) + 3'(start_sixth && !cached_sixth);
+    budget_later_next = budget_later;
+    free_later_next   = free_later;
+    if (cache_apply) begin
+      budget_later_next = 14'(BUDGET_THIRDS) - 14'(fourth_tripled);
+      free_later_next   = 13'(FREE_THIRDS) - 13'(fourth_tripled);
+    end else if (!(cached_fourth || cached_fifth || cached_sixth)) begin
+      budget_later_next = 14'(BUDGET_THIRDS);
+      free_later_next   = 13'(FREE_THIRDS);
+    end
+  end
+
+  // The charge table is linear in the count, so the frames in the price
+  // pipeline are taken off the figures a cycle ahead, from the table of
+  // the next cycle, and only the credits outstanding are looked up late
+  always_comb begin
+    later_table       = limit_apply ? times_requested[4'(priced_later_next)] : credit_table[4'(priced_later_next)];
+    later_table_third = limit_apply ? times_requested[4'(priced_later_next) + 4'd1]
+                                    : credit_table[4'(priced_later_next) + 4'd1];
+  end
+
   always_ff @(posedge clk) begin
     cached_fifth <= !rst && cached_fourth;
     cached_sixth <= !rst && cached_fifth;
     start_sixth  <= !rst && start_fifth;
-    priced_later <= rst ? 3'd0
-                    : 3'(start_first) + 3'(start_third && !cache_apply) + 3'(start_fourth && !cached_fourth)
-                      + 3'(start_fifth && !cached_fifth) + 3'(start_sixth && !cached_sixth);
-    if (rst || !(cache_apply || cached_fourth || cached_fifth || cached_sixth)) begin
-      budget_later <= 14'(BUDGET_THIRDS);
-      free_later   <= 13'(FREE_THIRDS);
-    end else if (cache_apply) begin
-      budget_later <= 14'(BUDGET_THIRDS) - 14'(fourth_tripled);
-      free_later   <= 13'(FREE_THIRDS) - 13'(fourth_tripled);
-    end
+    priced_later <= rst ? 3'd0 : priced_later_next;
+    budget_later <= rst ? 14'(BUDGET_THIRDS) : budget_later_next;
+    free_later   <= rst ? 13'(FREE_THIRDS) : free_later_next;
+    budget_base  <= budget_later_next - $signed({3'b000, later_table});
+    budget_third <= budget_later_next - $signed({3'b000, later_table_third});
+    free_base    <= free_later_next - $signed({2'b00, later_table});
+    free_third   <= free_later_next - $signed({2'b00, later_table_third});
   end
 
-  assign priced_base   = outstanding + 4'(priced_later);
-  assign priced_third  = priced_base + 4'd1;
+  // Take the charge that the cache may give in the next cycle, tripled in
+  // full, off the figures as it is looked up. No other frame is then in its
+  // fourth to seventh cycle.
+  always_ff @(posedge clk) begin
+    logic [9:0] entry_tripled;
 
-  assign fit_base   = priced_base <= 4'(CREDITS_MAX + 1)
-                      && $signed({2'b00, credit_table[priced_base]}) <= free_later;
-  assign fit_third  = priced_third <= 4'(CREDITS_MAX + 1)
-                      && $signed({2'b00, credit_table[priced_third]}) <= free_later;
-  assign fit_cached = priced_base <= 4'(CREDITS_MAX + 1)
-                      && $signed({2'b00, credit_table[priced_base]}) <= free_cached;
+    entry_tripled = {2'b00, cache_entry_q[6:0], 1'b0} + {3'b000, cache_entry_q[6:0]};
+    budget_cache <= (14'(BUDGET_THIRDS - 3) - $signed({3'b000, later_table})) - $signed({4'b0000, entry_tripled});
+    free_cache   <= (13'(FREE_THIRDS - 3) - $signed({2'b00, later_table})) - $signed({3'b000, entry_tripled});
+  end
+
+  assign outstanding_table = credit_table[outstanding];
+  assign priced_over       = 5'(outstanding) + 5'(priced_later) > 5'(CREDITS_MAX + 1);
+  assign third_over        = 5'(outstanding) + 5'(priced_later) > 5'(CREDITS_MAX);
+
+  assign fit_base   = !priced_over && $signed({2'b00, outstanding_table}) <= free_base;
+  assign fit_third  = !third_over && $signed({2'b00, outstanding_table}) <= free_third;
+  assign fit_cached = !priced_over && $signed({2'b00, outstanding_table}) <= free_cache;
 
   // Form the room left for the horizon from the same figures, so that the
   // room flag meets a price change a cycle sooner
-  assign budget_waiting        = budget_later - $signed({2'b00, waiting_thirds});
-  assign budget_waiting_cached = budget_cached - $signed({2'b00, waiting_thirds});
-  assign room_base   = priced_base > 4'(CREDITS_MAX + 1) ? -14'sd4096
-                       : budget_waiting - $signed({3'b000, credit_table[priced_base]});
-  assign room_third  = priced_third > 4'(CREDITS_MAX + 1) ? -14'sd4096
-                       : budget_waiting - $signed({3'b000, credit_table[priced_third]});
-  assign room_cached = priced_base > 4'(CREDITS_MAX + 1) ? -14'sd4096
-                       : budget_waiting_cached - $signed({3'b000, credit_table[priced_base]});
+  assign room_base   = priced_over ? -14'sd4096
+                       : budget_base - $signed({2'b00, waiting_thirds}) - $signed({3'b000, outstanding_table});
+  assign room_third  = third_over ? -14'sd4096
+                       : budget_third - $signed({2'b00, waiting_thirds}) - $signed({3'b000, outstanding_table});
+  assign room_cached = priced_over ? -14'sd4096
+                       : budget_cache - $signed({2'b00, waiting_thirds}) - $signed({3'b000, outstanding_table});
 
   // Pick with gates rather than a multiplexer, which synthesis would move
   // in front of one shared adder, and the late cache decision with it
