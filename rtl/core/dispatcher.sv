@@ -854,8 +854,13 @@ module dispatcher
     else     grant_clear <= ingress_held;
 
   // Hold the grants for the few cycles in which a new limit is worked out
-  always_ff @(posedge clk)
-    limit_hold <= !rst && header_limit != limit_in_effect;
+  // and priced
+  logic limit_applied;
+
+  always_ff @(posedge clk) begin
+    limit_applied <= !rst && limit_apply;
+    limit_hold    <= !rst && (header_limit != limit_in_effect || limit_applied);
+  end
 
   // Charge the entries waiting in the ingress FIFO, 12 bytes each, at nine
   // halves of a third of a word, rounded up. An entry leaves the count only once its payload has
@@ -1237,12 +1242,13 @@ module dispatcher
   end
 
   // The charge table is linear in the count, so the frames in the price
-  // pipeline are taken off the figures a cycle ahead, from the table of
-  // the next cycle, and only the credits outstanding are looked up late
+  // pipeline are taken off the figures a cycle ahead, and only the credits
+  // outstanding are looked up late. The figures of the cycle after a new
+  // limit is priced still hold the old table, so no credit is granted on
+  // the flags formed from them.
   always_comb begin
-    later_table       = limit_apply ? times_requested[4'(priced_later_next)] : credit_table[4'(priced_later_next)];
-    later_table_third = limit_apply ? times_requested[4'(priced_later_next) + 4'd1]
-                                    : credit_table[4'(priced_later_next) + 4'd1];
+    later_table       = credit_table[4'(priced_later_next)];
+    later_table_third = credit_table[4'(priced_later_next) + 4'd1];
   end
 
   always_ff @(posedge clk) begin

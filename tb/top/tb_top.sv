@@ -612,6 +612,8 @@ module tb_top #(
   // flags from sums for each outcome of its cache decision and picks last.
   int price_checked = 0, price_misses = 0;
   int price_expected = -1, waiting_expected = 0;
+  int stale_cycles = 0, stale_grants = 0;
+  bit stale_flags = 1'b0;
   bit price_saturated = 1'b0;
   string price_first_miss = "";
 
@@ -646,7 +648,13 @@ module tb_top #(
              + (cached_sixth ? add_sixth : 0) + (cached_seventh ? add_seventh : 0);
     // CREDITS_MAX is 8
     price_saturated  = priced > 9;
-    price_expected   = dut.u_core.u_dispatcher.rst ? -1
+    // The flags formed in the cycle after a new limit is priced take the
+    // old table for the frames in the price pipeline, and no grant may
+    // follow them
+    if (stale_flags && dut.u_core.u_dispatcher.grant) stale_grants++;
+    stale_flags      = dut.u_core.u_dispatcher.limit_applied;
+    if (stale_flags) stale_cycles++;
+    price_expected   = dut.u_core.u_dispatcher.rst || stale_flags ? -1
                        : price_saturated ? 4095 : int'(dut.u_core.u_dispatcher.credit_table[priced]) + cached;
     waiting_expected = int'(dut.u_core.u_dispatcher.waiting_thirds);
     cached_seventh   = !dut.u_core.u_dispatcher.rst && cached_sixth;
@@ -663,6 +671,8 @@ module tb_top #(
           "both admission flags take the charge table at the credits priced plus the cached charges, a cycle on",
           $sformatf("%0d cycles checked, %0d differ%s", price_checked, price_misses,
                     price_first_miss == "" ? "" : {", first: ", price_first_miss}));
+    check(stale_grants == 0, "no credit granted on the flags formed in the cycle after a new limit is priced",
+          $sformatf("%0d such cycles, %0d grants", stale_cycles, stale_grants));
     check(pin_short == 0 && (pin_timed > 0 || frames_dispatched == 0),
           $sformatf("every frame is dispatched at least %0.0f word times after its SOF at the pins", PIN_WORDS),
           $sformatf("%0d dispatches timed, %0d sooner, %0d not paired with a SOF, least %0.2f words",
