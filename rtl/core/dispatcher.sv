@@ -1187,23 +1187,18 @@ module dispatcher
   // top-level testbench checks both flags against the sum above in every
   // cycle.
   logic [2:0]  priced_later;
-  logic [2:0]  priced_later_next;
   logic [8:0]  fourth_tripled;
   logic        cached_fifth;
   logic        cached_sixth;
   logic        start_sixth;
   logic signed [13:0] budget_later;
-  logic signed [13:0] budget_later_next;
   logic signed [12:0] free_later;
-  logic signed [12:0] free_later_next;
   logic signed [13:0] budget_base;
   logic signed [13:0] budget_third;
   logic signed [13:0] budget_cache;
   logic signed [12:0] free_base;
   logic signed [12:0] free_third;
   logic signed [12:0] free_cache;
-  logic [10:0] later_table;
-  logic [10:0] later_table_third;
   logic [10:0] outstanding_table;
   logic        priced_over;
   logic        third_over;
@@ -1227,52 +1222,73 @@ module dispatcher
   // the free figure from its fourth cycle to its seventh. Frames are
   // dispatched at least six cycles apart, so at most one frame is in those
   // cycles, and none while the cache decides for the next.
-  always_comb begin
-    priced_later_next = 3'(start_first) + 3'(start_third && !cache_apply) + 3'(start_fourth && !cached_fourth)
-                        + 3'(start_fifth && !cached_fifth) + 3'(start_sixth && !cached_sixth);
-    budget_later_next = budget_later;
-    free_later_next   = free_later;
-    if (cache_apply) begin
-      budget_later_next = 14'(BUDGET_THIRDS) - 14'(fourth_tripled);
-      free_later_next   = 13'(FREE_THIRDS) - 13'(fourth_tripled);
-    end else if (!(cached_fourth || cached_fifth || cached_sixth)) begin
-      budget_later_next = 14'(BUDGET_THIRDS);
-      free_later_next   = 13'(FREE_THIRDS);
-    end
-  end
-
+  //
   // The charge table is linear in the count, so the frames in the price
   // pipeline are taken off the figures a cycle ahead, and only the credits
-  // outstanding are looked up late. The figures of the cycle after a new
-  // limit is priced still hold the old table, so no credit is granted on
-  // the flags formed from them.
+  // outstanding are looked up late. Each figure is formed for both
+  // outcomes of the cache decision and picked last. The figures of the
+  // cycle after a new limit is priced still hold the old table, so no
+  // credit is granted on the flags formed from them.
+  logic [2:0]         priced_kept;
+  logic [2:0]         priced_cached;
+  logic               cached_live;
+  logic signed [13:0] budget_kept;
+  logic signed [12:0] free_kept;
+  logic signed [13:0] budget_fall;
+  logic signed [12:0] free_fall;
+  logic [10:0]        table_kept;
+  logic [10:0]        table_kept_third;
+  logic [10:0]        table_cached;
+  logic [10:0]        table_cached_third;
+
   always_comb begin
-    later_table       = credit_table[4'(priced_later_next)];
-    later_table_third = credit_table[4'(priced_later_next) + 4'd1];
+    priced_cached = 3'(start_first) + 3'(start_fourth && !cached_fourth) + 3'(start_fifth && !cached_fifth)
+                    + 3'(start_sixth && !cached_sixth);
+    priced_kept   = priced_cached + 3'(start_third);
+    cached_live   = cached_fourth || cached_fifth || cached_sixth;
+    budget_kept   = cached_live ? budget_later : 14'(BUDGET_THIRDS);
+    free_kept     = cached_live ? free_later : 13'(FREE_THIRDS);
+    budget_fall   = 14'(BUDGET_THIRDS) - 14'(fourth_tripled);
+    free_fall     = 13'(FREE_THIRDS) - 13'(fourth_tripled);
+    table_kept         = credit_table[4'(priced_kept)];
+    table_kept_third   = credit_table[4'(priced_kept) + 4'd1];
+    table_cached       = credit_table[4'(priced_cached)];
+    table_cached_third = credit_table[4'(priced_cached) + 4'd1];
   end
 
   always_ff @(posedge clk) begin
     cached_fifth <= !rst && cached_fourth;
     cached_sixth <= !rst && cached_fifth;
     start_sixth  <= !rst && start_fifth;
-    priced_later <= rst ? 3'd0 : priced_later_next;
-    budget_later <= rst ? 14'(BUDGET_THIRDS) : budget_later_next;
-    free_later   <= rst ? 13'(FREE_THIRDS) : free_later_next;
-    budget_base  <= budget_later_next - $signed({3'b000, later_table});
-    budget_third <= budget_later_next - $signed({3'b000, later_table_third});
-    free_base    <= free_later_next - $signed({2'b00, later_table});
-    free_third   <= free_later_next - $signed({2'b00, later_table_third});
+    if (rst) begin
+      priced_later <= 3'd0;
+      budget_later <= 14'(BUDGET_THIRDS);
+      free_later   <= 13'(FREE_THIRDS);
+    end else begin
+      priced_later <= cache_apply ? priced_cached : priced_kept;
+      budget_later <= cache_apply ? budget_fall : budget_kept;
+      free_later   <= cache_apply ? free_fall : free_kept;
+    end
+    budget_base  <= cache_apply ? budget_fall - $signed({3'b000, table_cached})
+                                : budget_kept - $signed({3'b000, table_kept});
+    budget_third <= cache_apply ? budget_fall - $signed({3'b000, table_cached_third})
+                                : budget_kept - $signed({3'b000, table_kept_third});
+    free_base    <= cache_apply ? free_fall - $signed({2'b00, table_cached})
+                                : free_kept - $signed({2'b00, table_kept});
+    free_third   <= cache_apply ? free_fall - $signed({2'b00, table_cached_third})
+                                : free_kept - $signed({2'b00, table_kept_third});
   end
 
   // Take the charge that the cache may give in the next cycle, tripled in
   // full, off the figures as it is looked up. No other frame is then in its
-  // fourth to seventh cycle.
+  // fourth to seventh cycle, and the frame is in its second, so no cache
+  // decision falls in this cycle.
   always_ff @(posedge clk) begin
     logic [9:0] entry_tripled;
 
     entry_tripled = {2'b00, cache_entry_q[6:0], 1'b0} + {3'b000, cache_entry_q[6:0]};
-    budget_cache <= (14'(BUDGET_THIRDS - 3) - $signed({3'b000, later_table})) - $signed({4'b0000, entry_tripled});
-    free_cache   <= (13'(FREE_THIRDS - 3) - $signed({2'b00, later_table})) - $signed({3'b000, entry_tripled});
+    budget_cache <= (14'(BUDGET_THIRDS - 3) - $signed({3'b000, table_kept})) - $signed({4'b0000, entry_tripled});
+    free_cache   <= (13'(FREE_THIRDS - 3) - $signed({2'b00, table_kept})) - $signed({3'b000, entry_tripled});
   end
 
   assign outstanding_table = credit_table[outstanding];
