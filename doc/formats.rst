@@ -695,8 +695,9 @@ write a smaller one to ``HEADER_LIMIT``. The credit
 driver in the ingress domain sends one pulse on ``ing_fc`` for each step
 of the grant count, and keeps its own count of unused credits: pulses
 sent, less SOFs received, less credits written off. Grants not yet sent
-as pulses when a frame word arrives during ``eg_fc`` are moved into the
-unused count and written off with it.
+as pulses while the deficit of payload that met ``eg_fc`` stands at its
+limit (specification, D10) are moved into the unused count and written
+off with it.
 
 The driver counts a credit as unused from the first word of its pulse,
 and an IDLE_EMPTY decoded while a pulse is high is never conclusive.

@@ -709,8 +709,8 @@ Variant     Wrong rule                      Counterexample                   Tes
                                             holds a credit again (searched
                                             with one-word frames, 106
                                             steps)
-8           grants not yet pulsed at a      a frame word during ``eg_fc``    ``eg_fc_train``, credit driver
-            frame word during ``eg_fc``     with a grant waiting, which is   bench
+8           grants not yet pulsed at a      a deficit at its limit with a    ``eg_fc_train``, credit driver
+            deficit at its limit            grant waiting, which is          bench
             stay waiting and are pulsed     pulsed after the withdraw
             after the withdraw              (10 steps)
 9           those grants are dropped        the dispatcher still counts the  credit driver bench
@@ -719,11 +719,14 @@ Variant     Wrong rule                      Counterexample                   Tes
             as lost credits                 credits (10 steps)
 ==========  ==============================  ===============================  ================================
 
-A frame word that reaches the pins while ``eg_fc`` is high, with a
-credit unspent, is the rule "frame word during eg_fc": it moves the
-grants not yet pulsed into the unused credits and marks them withdrawn,
-and the rule "damage becomes a withdraw" sends the withdraw later, with
-conclusive IDLE_EMPTY words allowed in between. With these rules in,
+A deficit of payload that met ``eg_fc`` standing at its limit, with a
+credit unspent, is the rule "deficit of payload that met eg_fc at its
+limit": it moves the grants not yet pulsed into the unused credits and
+marks them withdrawn, and the rule "damage becomes a withdraw" sends the
+withdraw later, with conclusive IDLE_EMPTY words allowed in between.
+The rule fires at any frame word, because the model has no time, and
+while the credits are already withdrawn it moves the grants and asks for
+no second withdraw, as the driver does. With these rules in,
 the planted liveness fault (variant 7) ran past five minutes, so it
 searches with one-word frames only.
 

@@ -695,19 +695,23 @@ begin
   withdraw_start(false);
 end;
 
--- A frame word that reached the pins while eg_fc was high arrived in
--- excluded time, so no credit priced before it may start a frame. The
--- driver moves its waiting grants into the unused credits at once, for the
--- next conclusive IDLE_EMPTY to write off, and sends the withdraw later,
--- once the pin is free for it.
-rule "frame word during eg_fc"
+-- Payload that reached the pins while eg_fc was high arrived in excluded
+-- time, and once its deficit stands at the limit no credit priced before
+-- it may start a frame. The driver moves its waiting grants into the
+-- unused credits at once, for the next conclusive IDLE_EMPTY to write off,
+-- and sends the withdraw later, once the pin is free for it. While the
+-- credits are already withdrawn it moves the grants and sends no second
+-- withdraw.
+rule "deficit of payload that met eg_fc at its limit"
   events < EVENTS & !link_down & link_count > 0 & link[0].kind = LINK_FRAME &
   (unused > 0 | waiting > 0)
 ==>
 begin
   events := events + 1;
   priced_before := waiting;
-  damage_pending := true;
+  if !withdrawn then
+    damage_pending := true;
+  end;
   if VARIANT = 9 then
     waiting := 0;
   elsif VARIANT != 8 then
