@@ -965,11 +965,10 @@ admission 2         6,952        7,231          0 s    words ahead over the boun
 admission 3         340          340            0 s    count below words counted
 ==================  ===========  =============  =====  ==========================
 
-The credit ledger with the rules for a frame word during ``eg_fc`` was
-run at commit 5f4f2f9 (``MODEL_THREADS=3 make model``, 36 of 36 pass in
-10 min 42 s): credit 0 6,684,355 states in 187 s, no error; credit 7
-447,597 states in 36 s with one-word frames; credits 8, 9 and 10 fail as
-planted in 10, 4 and 10 steps.
+The credit ledger with the rule for a deficit at its limit was run at
+commit 517d95e (``make model``, 36 of 36 pass): credit 0 6,683,783 states in
+104 s, no error; credit 7 447,123 states in 17 s with one-word frames;
+credits 8, 9 and 10 fail as planted in 8, 4 and 10 steps.
 
 The header length cache model was added later and run in the release run
 at commit 0feab46 (``make release``, model stage, the design run on
