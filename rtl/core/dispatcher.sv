@@ -1203,6 +1203,8 @@ module dispatcher
   logic        priced_over;
   logic        third_over;
   logic signed [13:0] room_base;
+  logic signed [13:0] room_fourth;
+  logic        fit_fourth;
   logic signed [13:0] room_third;
   logic signed [13:0] room_cached;
   logic        fit_base;
@@ -1219,76 +1221,76 @@ module dispatcher
   end
 
   // Keep what a frame priced at its cached charge leaves of the budget and
-  // the free figure from its fourth cycle to its seventh. Frames are
-  // dispatched at least six cycles apart, so at most one frame is in those
-  // cycles, and none while the cache decides for the next.
+  // the free figure from its fourth cycle to its seventh. The cache prices
+  // no frame while another is in those cycles (cache_single), so at most
+  // one is.
   //
   // The charge table is linear in the count, so the frames in the price
   // pipeline are taken off the figures a cycle ahead, and only the credits
-  // outstanding are looked up late. Each figure is formed for both
-  // outcomes of the cache decision and picked last. The figures of the
-  // cycle after a new limit is priced still hold the old table, so no
-  // credit is granted on the flags formed from them.
+  // outstanding are looked up late. The late cache decision stays off the
+  // wide figures: each is formed as if the cache decides nothing, and the
+  // base figures once more for a frame that the cache has just priced,
+  // picked by cached_fourth in the next cycle. The figures of the cycle
+  // after a new limit is priced still hold the old table, so no credit is
+  // granted on the flags formed from them.
   logic [2:0]         priced_kept;
   logic [2:0]         priced_cached;
-  logic               cached_live;
   logic signed [13:0] budget_kept;
   logic signed [12:0] free_kept;
   logic signed [13:0] budget_fall;
   logic signed [12:0] free_fall;
+  logic signed [13:0] budget_fall_kept;
+  logic signed [12:0] free_fall_kept;
+  logic signed [13:0] budget_fourth;
+  logic signed [12:0] free_fourth;
   logic [10:0]        table_kept;
   logic [10:0]        table_kept_third;
   logic [10:0]        table_cached;
-  logic [10:0]        table_cached_third;
 
   always_comb begin
     priced_cached = 3'(start_first) + 3'(start_fourth && !cached_fourth) + 3'(start_fifth && !cached_fifth)
                     + 3'(start_sixth && !cached_sixth);
     priced_kept   = priced_cached + 3'(start_third);
-    cached_live   = cached_fourth || cached_fifth || cached_sixth;
-    budget_kept   = cached_live ? budget_later : 14'(BUDGET_THIRDS);
-    free_kept     = cached_live ? free_later : 13'(FREE_THIRDS);
+    budget_kept   = cached_fourth ? budget_fall_kept : cached_fifth || cached_sixth ? budget_later
+                    : 14'(BUDGET_THIRDS);
+    free_kept     = cached_fourth ? free_fall_kept : cached_fifth || cached_sixth ? free_later
+                    : 13'(FREE_THIRDS);
     budget_fall   = 14'(BUDGET_THIRDS) - 14'(fourth_tripled);
     free_fall     = 13'(FREE_THIRDS) - 13'(fourth_tripled);
-    table_kept         = credit_table[4'(priced_kept)];
-    table_kept_third   = credit_table[4'(priced_kept) + 4'd1];
-    table_cached       = credit_table[4'(priced_cached)];
-    table_cached_third = credit_table[4'(priced_cached) + 4'd1];
+    table_kept       = credit_table[4'(priced_kept)];
+    table_kept_third = credit_table[4'(priced_kept) + 4'd1];
+    table_cached     = credit_table[4'(priced_cached)];
   end
 
   always_ff @(posedge clk) begin
-    cached_fifth <= !rst && cached_fourth;
-    cached_sixth <= !rst && cached_fifth;
-    start_sixth  <= !rst && start_fifth;
-    if (rst) begin
-      priced_later <= 3'd0;
-      budget_later <= 14'(BUDGET_THIRDS);
-      free_later   <= 13'(FREE_THIRDS);
-    end else begin
-      priced_later <= cache_apply ? priced_cached : priced_kept;
-      budget_later <= cache_apply ? budget_fall : budget_kept;
-      free_later   <= cache_apply ? free_fall : free_kept;
+    cached_fifth     <= !rst && cached_fourth;
+    cached_sixth     <= !rst && cached_fifth;
+    start_sixth      <= !rst && start_fifth;
+    priced_later     <= rst ? 3'd0 : cache_apply ? priced_cached : priced_kept;
+    budget_fall_kept <= budget_fall;
+    free_fall_kept   <= free_fall;
+    if (cached_fourth) begin
+      budget_later <= budget_fall_kept;
+      free_later   <= free_fall_kept;
     end
-    budget_base  <= cache_apply ? budget_fall - $signed({3'b000, table_cached})
-                                : budget_kept - $signed({3'b000, table_kept});
-    budget_third <= cache_apply ? budget_fall - $signed({3'b000, table_cached_third})
-                                : budget_kept - $signed({3'b000, table_kept_third});
-    free_base    <= cache_apply ? free_fall - $signed({2'b00, table_cached})
-                                : free_kept - $signed({2'b00, table_kept});
-    free_third   <= cache_apply ? free_fall - $signed({2'b00, table_cached_third})
-                                : free_kept - $signed({2'b00, table_kept_third});
+    budget_base   <= budget_kept - $signed({3'b000, table_kept});
+    budget_third  <= budget_kept - $signed({3'b000, table_kept_third});
+    budget_fourth <= budget_fall - $signed({3'b000, table_cached});
+    free_base     <= free_kept - $signed({2'b00, table_kept});
+    free_third    <= free_kept - $signed({2'b00, table_kept_third});
+    free_fourth   <= free_fall - $signed({2'b00, table_cached});
   end
 
   // Take the charge that the cache may give in the next cycle, tripled in
-  // full, off the figures as it is looked up. No other frame is then in its
-  // fourth to seventh cycle, and the frame is in its second, so no cache
-  // decision falls in this cycle.
+  // full, off the figures as it is looked up. No other cached frame is then
+  // in its fourth to seventh cycle, and the frame is in its second, so no
+  // cache decision falls in this cycle.
   always_ff @(posedge clk) begin
     logic [9:0] entry_tripled;
 
     entry_tripled = {2'b00, cache_entry_q[6:0], 1'b0} + {3'b000, cache_entry_q[6:0]};
-    budget_cache <= (14'(BUDGET_THIRDS - 3) - $signed({3'b000, table_kept})) - $signed({4'b0000, entry_tripled});
-    free_cache   <= (13'(FREE_THIRDS - 3) - $signed({2'b00, table_kept})) - $signed({3'b000, entry_tripled});
+    budget_cache <= (14'(BUDGET_THIRDS - 3) - $signed({4'b0000, entry_tripled})) - $signed({3'b000, table_kept});
+    free_cache   <= (13'(FREE_THIRDS - 3) - $signed({3'b000, entry_tripled})) - $signed({2'b00, table_kept});
   end
 
   assign outstanding_table = credit_table[outstanding];
@@ -1296,6 +1298,7 @@ module dispatcher
   assign third_over        = 5'(outstanding) + 5'(priced_later) > 5'(CREDITS_MAX);
 
   assign fit_base   = !priced_over && $signed({2'b00, outstanding_table}) <= free_base;
+  assign fit_fourth = !priced_over && $signed({2'b00, outstanding_table}) <= free_fourth;
   assign fit_third  = !third_over && $signed({2'b00, outstanding_table}) <= free_third;
   assign fit_cached = !priced_over && $signed({2'b00, outstanding_table}) <= free_cache;
 
@@ -1303,6 +1306,8 @@ module dispatcher
   // room flag meets a price change a cycle sooner
   assign room_base   = priced_over ? -14'sd4096
                        : budget_base - $signed({2'b00, waiting_thirds}) - $signed({3'b000, outstanding_table});
+  assign room_fourth = priced_over ? -14'sd4096
+                       : budget_fourth - $signed({2'b00, waiting_thirds}) - $signed({3'b000, outstanding_table});
   assign room_third  = third_over ? -14'sd4096
                        : budget_third - $signed({2'b00, waiting_thirds}) - $signed({3'b000, outstanding_table});
   assign room_cached = priced_over ? -14'sd4096
@@ -1313,9 +1318,11 @@ module dispatcher
   always_ff @(posedge clk) begin
     room_left     <= ({14{cache_apply}} & room_cached)
                      | ({14{!cache_apply && start_third}} & room_third)
-                     | ({14{!cache_apply && !start_third}} & room_base);
+                     | ({14{cached_fourth}} & room_fourth)
+                     | ({14{!cache_apply && !start_third && !cached_fourth}} & room_base);
     credits_fit   <= (cache_apply && fit_cached) || (!cache_apply && start_third && fit_third)
-                     || (!cache_apply && !start_third && fit_base);
+                     || (cached_fourth && fit_fourth)
+                     || (!cache_apply && !start_third && !cached_fourth && fit_base);
   end
 
   // Take no time off while the MAC ASIC holds egress
@@ -1683,6 +1690,7 @@ module dispatcher
   // three cycles of its dispatch, so neither its end nor its own walk meets
   // the fall.
   logic cache_armed;
+  logic cache_single;
   logic signed [7:0] cache_fall_q;
 
   always_ff @(posedge clk) begin
@@ -1693,7 +1701,14 @@ module dispatcher
 
   assign cache_charge = {1'b0, cache_words_q} + 8'd1;
   assign cache_apply  = cache_armed && cache_hit_q && !start_first && cache_state == CACHE_ON
-                        && !eof_seen && !flush_now;
+                        && !eof_seen && !flush_now && cache_single;
+
+  // Price a frame from the cache only while no other frame priced from it
+  // is in its fourth to seventh cycle. Frames of S_MIN or more are
+  // dispatched six cycles apart, but one whose EOF comes early can be
+  // followed sooner, and the admission figures keep one cached frame.
+  always_ff @(posedge clk)
+    cache_single <= !(cache_apply || cached_fourth || cached_fifth || cached_sixth);
 
   // Fill no entry from a frame whose head the lookup found valid. The entry
   // already holds that walk's header, and a fill of the row would turn the
