@@ -901,6 +901,13 @@ module dispatcher
   // is one compare. It is formed from the price sums below.
   logic signed [13:0] room_left;
 
+  // Keep the count outstanding one-hot beside it, so that the charge table
+  // is read with gates
+  logic [CREDITS_MAX:0] outstanding_hot;
+
+  always_ff @(posedge clk)
+    outstanding_hot <= rst ? (CREDITS_MAX+1)'(1) : (CREDITS_MAX+1)'(1) << outstanding_next;
+
   always_ff @(posedge clk) begin
     grant_count   <= grant_next;
     grant_room    <= $signed({2'd0, horizon}) <= 20'(room_left);
@@ -1293,7 +1300,12 @@ module dispatcher
     free_cache   <= (13'(FREE_THIRDS - 3) - $signed({3'b000, entry_tripled})) - $signed({2'b00, table_kept});
   end
 
-  assign outstanding_table = credit_table[outstanding];
+  always_comb begin
+    outstanding_table = '0;
+    for (int k = 0; k <= CREDITS_MAX; k++)
+      outstanding_table = outstanding_table | ({11{outstanding_hot[k]}} & credit_table[k]);
+  end
+
   assign priced_over       = 5'(outstanding) + 5'(priced_later) > 5'(CREDITS_MAX + 1);
   assign third_over        = 5'(outstanding) + 5'(priced_later) > 5'(CREDITS_MAX);
 
