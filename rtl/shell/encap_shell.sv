@@ -366,7 +366,7 @@ module encap_shell
       withdraw_request <= !rx_locked || core_reset_ingress || egress_reset_ingress || egress_held_ingress
                           || recall_ingress;
       pause_request    <= ingress_full_ingress || (eg_fc_ingress && (restart_left == 6'd0 || in_run));
-      damage_request   <= deficit_next >= 9'(4 * DEFICIT_WORDS);
+      damage_request   <= deficit >= 8'(4 * DEFICIT_WORDS);
     end
 
   credit_driver #(.GRANT_BITS(4)) u_credit_driver (
