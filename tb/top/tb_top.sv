@@ -2509,18 +2509,18 @@ module tb_top #(
     // The sender's synchronizer and sampling phase add two words to its own delay.
     if (plan_value("sender_restart") > 0) begin
       sender.start_delay = plan_value("sender_restart") - 2;
-      note($sformatf("eg_fc_train: sender set to restart %0d words after a pause ends at the pins",
-                     plan_value("sender_restart")));
+      note($sformatf("%s: sender set to restart %0d words after a pause ends at the pins",
+                     scenario, plan_value("sender_restart")));
     end
 
     // Start from an idle engine at the reset limit, the sender holding its idle credits
     reg_read(HEADER_LIMIT, value);
     check(!value[31] && int'(value[9:0]) == HEADER_MAX && int'(value[25:16]) == HEADER_MAX,
-          "eg_fc_train: HEADER_LIMIT at its reset value",
+          {scenario, ": HEADER_LIMIT at its reset value"},
           $sformatf("reads %h, %0d expected in 9:0 and 25:16", value, HEADER_MAX));
     settle_credits();
     check(sender.credits == IDLE_CREDITS && sender.credits > frame_b,
-          "eg_fc_train: sender holds the credits of an idle engine",
+          {scenario, ": sender holds the credits of an idle engine"},
           $sformatf("holds %0d, %0d expected", sender.credits, IDLE_CREDITS));
 
     // Send A and the frames behind it on the credits held
@@ -2544,23 +2544,28 @@ module tb_top #(
     #1;
     stop     = eg_fc_fall;
     train_on = 1'b0;
-    note($sformatf("eg_fc_train: %0d holds of %0d words with %0d-word gaps over %0.2f us, from %0.2f us after A's SOF",
-                   train_holds, plan_value("train_high"), plan_value("train_low"), (stop - start) / 1000.0,
+    note($sformatf("%s: %0d holds of %0d words with %0d-word gaps over %0.2f us, from %0.2f us after A's SOF",
+                   scenario, train_holds, plan_value("train_high"), plan_value("train_low"), (stop - start) / 1000.0,
                    (start - sender.sof_time[0]) / 1000.0));
     if (sender.frames_begun > frame_b)
-      note($sformatf("eg_fc_train: B's SOF %0.2f us after the train began, %0.2f us before it ended, %0d frames begun by then",
-                     (sender.sof_time[frame_b] - start) / 1000.0, (stop - sender.sof_time[frame_b]) / 1000.0,
+      note($sformatf("%s: B's SOF %0.2f us after the train began, %0.2f us before it ended, %0d frames begun by then",
+                     scenario, (sender.sof_time[frame_b] - start) / 1000.0, (stop - sender.sof_time[frame_b]) / 1000.0,
                      sender.frames_begun));
     else
-      note("eg_fc_train: B not yet begun when the train ended");
-    note($sformatf("eg_fc_train: ing_fc during the train: %0d runs of %0d to %0d words, %0d credit pulses, %0d withdraws read by the sender",
-                   train_runs, train_run_shortest, train_run_longest, train_pulses, sender.withdraws - withdraws_before));
-    note($sformatf("eg_fc_train: %0d ingress frame words reached the pins while eg_fc was high, sender held %0d credits at A's release and %0d at the end",
-                   train_words_held, held_at_release, sender.credits));
-    note($sformatf("eg_fc_train: sender reaction %0.1f words at worst over %0d frames begun on a fresh credit",
-                   sender.reaction_worst, sender.reaction_count));
+      note({scenario, ": B not yet begun when the train ended"});
+    if (plan_value("train_covers_b") == 1)
+      check(sender.frames_begun > frame_b && sender.sof_time[frame_b] < stop, {scenario, ": B begun under the train"},
+            sender.frames_begun > frame_b ? $sformatf("B's SOF %0.2f us after the train began, which ran %0.2f us",
+                                                      (sender.sof_time[frame_b] - start) / 1000.0, (stop - start) / 1000.0)
+                                          : $sformatf("B not begun, the train ran %0.2f us", (stop - start) / 1000.0));
+    note($sformatf("%s: ing_fc during the train: %0d runs of %0d to %0d words, %0d credit pulses, %0d withdraws read by the sender",
+                   scenario, train_runs, train_run_shortest, train_run_longest, train_pulses, sender.withdraws - withdraws_before));
+    note($sformatf("%s: %0d ingress frame words reached the pins while eg_fc was high, sender held %0d credits at A's release and %0d at the end",
+                   scenario, train_words_held, held_at_release, sender.credits));
+    note($sformatf("%s: sender reaction %0.1f words at worst over %0d frames begun on a fresh credit",
+                   scenario, sender.reaction_worst, sender.reaction_count));
     check(sender.stop_worst <= 24 && sender.stop_runs > stops_before && sender.restart_worst <= 24.0,
-          "eg_fc_train: sender stop distance and restart within 24 words",
+          {scenario, ": sender stop distance and restart within 24 words"},
           $sformatf("stop %0d words at worst over %0d runs, restart %0.1f words at worst over %0d",
                     sender.stop_worst, sender.stop_runs - stops_before, sender.restart_worst,
                     sender.restart_count));
@@ -2582,7 +2587,7 @@ module tb_top #(
       if (latency >= LATENCY_LIMIT_NS) over++;
       figures = {figures, index ? ", " : "", $sformatf("%c %0.1f ns", 8'd65 + 8'(index), latency)};
     end
-    check(ok && over == 0, "eg_fc_train: frames sent before and under the train under 2 us less eg_fc time",
+    check(ok && over == 0, {scenario, ": frames sent before and under the train under 2 us less eg_fc time"},
           $sformatf("%s, worst %0.1f ns, %0d over", figures, worst, over));
 
     // Send the rest on new credits
@@ -2591,7 +2596,7 @@ module tb_top #(
     while (receiver.frame_count < expected_total && $realtime - released < 50000.0) #100;
     first_sof = sender.frames_begun > phase ? sender.sof_time[phase] - released : -1.0;
     last_out  = receiver.frame_count >= expected_total ? receiver.frame_sof[expected_total - 1] - released : -1.0;
-    check(last_out >= 0.0, "eg_fc_train: engine admits frames again after the train",
+    check(last_out >= 0.0, {scenario, ": engine admits frames again after the train"},
           $sformatf("%0d of %0d out within 50 us of the release, first SOF %s, last egress SOF %s",
                     receiver.frame_count - phase, expected_total - phase,
                     first_sof < 0.0 ? "none" : $sformatf("%0.2f us after it", first_sof / 1000.0),
@@ -3923,7 +3928,7 @@ module tb_top #(
   realtime limit_ns = 20.0e6;
 
   initial begin
-    string  text;
+    string  text, family;
     logic [31:0] value;
 
     $timeformat(-6, 2, " us", 11);
@@ -3950,7 +3955,9 @@ module tb_top #(
 
     bring_up();
 
-    case (scenario)
+    // Run every eg_fc_gap_START_END as eg_fc_gap
+    family = scenario.len() > 9 && scenario.substr(0, 9) == "eg_fc_gap_" ? "eg_fc_gap" : scenario;
+    case (family)
       "ci":           run_soft_reset(0);
       "reset_core":   run_soft_reset(0);
       "reset_egress": run_soft_reset(1);
@@ -3997,6 +4004,9 @@ module tb_top #(
       // Small headers under a larger linked chain
       "table_rate_phase", "table_rate_max", "rate_table_max_74",
         "rate_table_max_fast": run_table_rate();
+
+      // Admission faults at the largest header and under eg_fc
+      "eg_fc_gap":    run_eg_fc_train();
 
       default:        release_frames(frame_total);
     endcase

@@ -44,6 +44,7 @@ stage_new.txt, stage_old.txt
 import argparse
 import dataclasses
 import os
+import re
 import subprocess
 import sys
 
@@ -469,16 +470,28 @@ def stall_long(variant, max_depth, seed):
     return build.scenario
 
 
-def eg_fc_train(variant, max_depth, seed):
+def eg_fc_train(name, delay_ns=800, after_ns=1000, longest_ns=49000, covers_b=False):
     """A 9,216-byte frame on a one-layer chain with three short frames behind it, the first of
     them on the largest chain, then frames sent once the eg_fc train is over.
 
-    The testbench holds eg_fc 28 egress words high and 3 low from 0.8 us after the first SOF
-    until 1 us after the second, for at most 49 us. The sender restarts 2 words after each
-    pause ends at the pins. One that takes 8 words or more never restarts inside the 3-word
-    gaps, so the long frame stays stopped through the train.
+    The testbench holds eg_fc 28 egress words high and 3 low from delay_ns after the first SOF
+    until after_ns after the second, for at most longest_ns. A delay of None is drawn, 0 to 2 us
+    for the start and 0 to 1 us for the end. The sender restarts 2 words after each pause ends at
+    the pins. One that takes 8 words or more never restarts inside the 3-word gaps, so the long
+    frame stays stopped through the train.
     """
-    build = Builder("eg_fc_train", variant, max_depth, seed, hold_chance=0, gap_chance=0)
+
+    def maker(variant, max_depth, seed):
+        scenario = eg_fc_train_frames(name, variant, max_depth, seed, delay_ns, after_ns, longest_ns)
+        if covers_b:
+            plan["train_covers_b"] = 1
+        return scenario
+
+    return maker
+
+
+def eg_fc_train_frames(name, variant, max_depth, seed, delay_ns, after_ns, longest_ns):
+    build = Builder(name, variant, max_depth, seed, hold_chance=0, gap_chance=0)
     rng = build.rng
     small = build.chain(1)
     largest = build.chain(max_depth, largest=True)
@@ -497,10 +510,25 @@ def eg_fc_train(variant, max_depth, seed):
     plan["train_frame"] = 1
     plan["train_high"] = 28
     plan["train_low"] = 3
-    plan["train_delay_ns"] = 800
-    plan["train_after_ns"] = 1000
-    plan["train_longest_ns"] = 49000
+    plan["train_delay_ns"] = rng.randrange(2001) if delay_ns is None else delay_ns
+    plan["train_after_ns"] = rng.randrange(1001) if after_ns is None else after_ns
+    plan["train_longest_ns"] = longest_ns
     return build.scenario
+
+
+def eg_fc_gap(name):
+    """The eg_fc train of eg_fc_train, held until after B has begun.
+
+    eg_fc_gap draws both delays from the seed, and eg_fc_gap_START_END pins them in ns. The
+    train is cut at 150 us only so that a stuck run ends, and the testbench checks that B
+    began under it.
+    """
+    match = re.fullmatch(r"eg_fc_gap(?:_(\d+)_(\d+))?", name)
+    if not match:
+        return None
+    if match.group(1) is None:
+        return eg_fc_train(name, None, None, 150000, covers_b=True)
+    return eg_fc_train(name, int(match.group(1)), int(match.group(2)), 150000, covers_b=True)
 
 
 def eg_fc_holds(name, every):
@@ -1031,7 +1059,7 @@ EXTRA = {
     "credit_invented": credit_invented,
     "credit_withdraw": credit_withdraw,
     "stall_long": stall_long,
-    "eg_fc_train": eg_fc_train,
+    "eg_fc_train": eg_fc_train("eg_fc_train"),
     "eg_fc_short": eg_fc_holds("eg_fc_short", 30),
     "eg_fc_dense": eg_fc_holds("eg_fc_dense", 20),
     "reset_egress_loaded": reset_egress_loaded,
@@ -1081,7 +1109,15 @@ EXTRA = {
                                     limit_kept=True),
     "rate_table_max_fast": table_rate("rate_table_max_fast", smallest_layer, largest_chain_layers,
                                       limit_kept=True, fastest=True),
+
+    # Admission faults under eg_fc
+    "eg_fc_gap": eg_fc_gap("eg_fc_gap"),
 }
+
+
+def extra_maker(name):
+    """Maker of a scenario here, also of those whose name carries figures."""
+    return EXTRA.get(name) or eg_fc_gap(name)
 
 
 def frame_lines(frames, prefix):
@@ -1106,7 +1142,8 @@ def main(argv=None):
 
     # Split off a clock case, NAME.CASE, which only the scenarios here take
     base, _, clock_case = args.scenario.partition(".")
-    if clock_case and (base not in EXTRA or clock_case not in CLOCK_CASES):
+    maker = extra_maker(base)
+    if clock_case and (maker is None or clock_case not in CLOCK_CASES):
         print(f"vectors: no clock case {clock_case} for {base}", file=sys.stderr)
         return 1
 
@@ -1114,9 +1151,9 @@ def main(argv=None):
     common = ["--seed", str(args.seed), "--variant", args.variant,
               "--max-depth", str(args.max_depth), "--scenario", args.scenario, "--out", args.out]
     captured = {}
-    if base in EXTRA:
+    if maker is not None:
         def keep(variant, max_depth, seed):
-            captured["scenario"] = EXTRA[base](variant, max_depth, seed)
+            captured["scenario"] = maker(variant, max_depth, seed)
             if clock_case:
                 pin_clocks(CLOCK_CASES[clock_case])
                 if "sender_reaction" in plan:
