@@ -1892,7 +1892,8 @@ module tb_top #(
   // largest header, and the tail frames spend the credits granted at the
   // lower charge, so that the ledger is checked at the build's charge.
   // The plan can give the sender's reaction at the pins, keep the reset
-  // value of HEADER_LIMIT, or ask for ingress in every word time.
+  // value of HEADER_LIMIT, ask for ingress in every word time, or start
+  // from the credits of an idle engine.
   // Time of the last table write taken by the dispatcher
   realtime table_written_at = 0.0;
 
@@ -1965,6 +1966,15 @@ module tb_top #(
     wait (dut.u_core.u_dispatcher.cache_state == 2'd1);
     note($sformatf("rate_header: length cache on %0.2f us after the last table write, traffic starts",
                    ($realtime - table_written_at) / 1000.0));
+
+    // Check that the sender holds the credits of an idle engine
+    if (plan_value("credits_idle") == 1) begin
+      settle_credits();
+      check(sender.credits == IDLE_CREDITS, "sender holds the credits of an idle engine before the first frame",
+            $sformatf("holds %0d, min(8, floor((%0d - %0d) / %0d) + 1) = %0d", sender.credits, BUDGET + 22,
+                      UNLOADED, CHARGE, IDLE_CREDITS));
+    end
+
     release_frames(phase_a);
     wait (receiver.frame_count >= first_measured);
     start         = $realtime;
@@ -3845,11 +3855,71 @@ module tb_top #(
     note($sformatf("table_rate: reference %0.0f ppm, ingress %0.0f ppm swinging %0.0f ppm over %0.1f us, reference phase %s",
                    ref_ppm, sender.ppm_center, sender.ppm_swing, sender.drift_period / 1000.0,
                    ref_phase_ns < 0.0 ? "drawn" : $sformatf("%0.3f ns", ref_phase_ns)));
-    run_header_rate();
+    if (plan_value("burst_frames") > 0) run_credit_bursts();
+    else run_header_rate();
     if (sender.direct)
       note($sformatf("table_rate: sender reaction at the pins %0.1f words at worst over %0d frames begun on a fresh credit",
                      sender.reaction_worst, sender.reaction_count));
     sender.direct = 1'b0;
+  endtask
+
+  // Bursts of burst_frames frames, each sent into an idle engine on the
+  // credits that the sender holds, HEADER_LIMIT at its reset value
+  task automatic run_credit_bursts();
+    logic [31:0] value;
+    bit          ok;
+    int          size, bursts, wrong_start, place, worst_index;
+    real         latency, worst;
+    real         place_worst [$];
+    string       places;
+
+    receiver.stall_percent = 0;
+    sender.hold_percent    = 0;
+    size = plan_value("burst_frames");
+    reg_read(HEADER_LIMIT, value);
+    check(!value[31] && int'(value[9:0]) == HEADER_MAX && int'(value[25:16]) == HEADER_MAX,
+          "HEADER_LIMIT left at its reset value, the largest header of the table",
+          $sformatf("reads %h, %0d expected in 9:0 and 25:16", value, HEADER_MAX));
+    wait (dut.u_core.u_dispatcher.cache_state == 2'd1);
+
+    // Send each burst once the last has left and the credits are back
+    bursts     = 0;
+    wrong_start = 0;
+    for (int first = 0; first < phase_a; first += size) begin
+      drain(100000.0, ok);
+      settle_credits();
+      if (sender.credits != IDLE_CREDITS) begin
+        wrong_start++;
+        note($sformatf("%s: sender holds %0d credits before frame %0d, %0d expected", scenario,
+                       sender.credits, first, IDLE_CREDITS));
+      end
+      release_frames(first + size < phase_a ? first + size : phase_a);
+      bursts++;
+    end
+    drain(100000.0, ok);
+    check(ok && wrong_start == 0, "every burst begun on the credits of an idle engine",
+          $sformatf("%0d bursts of %0d frames, %0d begun holding other than %0d credits, %0d of %0d frames out",
+                    bursts, size, wrong_start, IDLE_CREDITS, receiver.frame_count, phase_a));
+
+    // Report the worst latency at each place in a burst
+    for (place = 0; place < size; place++) place_worst.push_back(0.0);
+    worst       = 0.0;
+    worst_index = -1;
+    for (int index = 0; index < phase_a && index < receiver.frame_count; index++) begin
+      latency = receiver.frame_sof[index] - sender.sof_time[index]
+                - (receiver.frame_fc[index] - fc_at_sof[index]);
+      if (latency > place_worst[index % size]) place_worst[index % size] = latency;
+      if (latency > worst) begin
+        worst       = latency;
+        worst_index = index;
+      end
+    end
+    places = "";
+    for (place = 0; place < size; place++)
+      places = {places, place ? ", " : "", $sformatf("%0.1f", place_worst[place])};
+    note($sformatf("%s: worst latency by place in the burst, ns: %s", scenario, places));
+    note($sformatf("%s: worst %0.1f ns, ingress frame %0d, place %0d of its burst", scenario, worst,
+                   worst_index, worst_index % size + 1));
   endtask
 
   // Use of one link from the SOF of frame first to the SOF of frame last
@@ -4006,6 +4076,7 @@ module tb_top #(
         "rate_table_max_fast": run_table_rate();
 
       // Admission faults at the largest header and under eg_fc
+      "credit_largest", "credit_largest_fast", "table_rate_react20": run_table_rate();
       "eg_fc_gap":    run_eg_fc_train();
 
       default:        release_frames(frame_total);

@@ -969,6 +969,9 @@ CLOCK_CASES = {
 }
 CASE_REACTION = 16
 
+# Scenarios whose sender reaction is theirs at every clock case
+REACTION_KEPT = set()
+
 
 # Windows judged in a rate run at a clock case, frames 37 to 262 in the short runs
 WINDOW_FROM = 37
@@ -983,14 +986,30 @@ def pin_clocks(case):
     plan.update(zip(names, case))
 
 
-def table_rate(name, small_layer, large_layers, limit_kept, count=2000, fastest=False):
+def window_plan():
+    plan["measure_from"] = WINDOW_FROM
+    plan["window_from"] = WINDOW_FROM
+    plan["window_frames"] = WINDOW_FRAMES
+    plan["window_to"] = WINDOW_FROM + WINDOW_FRAMES
+
+
+def keep_limit(build, name):
+    if table_header_limit(build) != max_header_length(build.scenario.variant, build.scenario.max_depth):
+        raise ValueError(f"{name}: the linked chain is not the build's largest header")
+    plan["limit_kept"] = 1
+
+
+def table_rate(name, small_layer, large_layers, limit_kept, count=2000, fastest=False, reaction=None):
     """Back-to-back S = 64 on a one-layer chain while a larger chain is linked.
 
     The limit is the table's largest header, or the reset value when limit_kept is set. The
     sender reacts in about 14 words at the pins, as in rate_table_mixed, or sends its SOF in the
     word after the pulse when fastest is set. A run of 300 frames has the sender react in 16
-    words, judges the SOFs of frames 37 to 262 and pins the sliding clock case.
+    words, judges the SOFs of frames 37 to 262 and pins the sliding clock case. A reaction
+    given here is kept at every clock case.
     """
+    if reaction is not None:
+        REACTION_KEPT.add(name)
 
     def maker(variant, max_depth, seed):
         build = Builder(name, variant, max_depth, seed, hold_chance=0, gap_chance=0)
@@ -1000,20 +1019,47 @@ def table_rate(name, small_layer, large_layers, limit_kept, count=2000, fastest=
             build.frame(small, 64, counter=build.sets[index % 4])
         plan["header_limit"] = table_header_limit(build)
         if limit_kept:
-            if plan["header_limit"] != max_header_length(build.scenario.variant, max_depth):
-                raise ValueError(f"{name}: the linked chain is not the build's largest header")
-            plan["limit_kept"] = 1
+            keep_limit(build, name)
         if fastest:
             plan["sender_fastest"] = 1
+        elif reaction is not None:
+            plan["sender_reaction"] = reaction
         else:
             plan["sender_reaction"] = 16 if count == 300 else 14
         if count == 300:
-            plan["measure_from"] = WINDOW_FROM
-            plan["window_from"] = WINDOW_FROM
-            plan["window_frames"] = WINDOW_FRAMES
-            plan["window_to"] = WINDOW_FROM + WINDOW_FRAMES
+            window_plan()
             pin_clocks(SLIDING_CASE)
         rate_tail(build, [small])
+        return build.scenario
+
+    return maker
+
+
+def credit_largest(name, fastest=False, burst=0, count=300):
+    """Back-to-back S = 64 on one chain of the build's largest header, HEADER_LIMIT at its reset
+    value, from an idle engine whose credits the sender holds.
+
+    The sender reacts in about 16 words at the pins, and the SOFs of frames 37 to 262 are judged
+    as in table_rate. With fastest set the sender sends its SOF in the word after each pulse,
+    and the frames go in bursts of burst frames, each begun on the credits of an idle engine.
+    """
+
+    def maker(variant, max_depth, seed):
+        build = Builder(name, variant, max_depth, seed, hold_chance=0, gap_chance=0)
+        head = build.chain(layers=largest_chain_layers(build))
+        for index in range(count):
+            build.frame(head, 64, counter=build.sets[index % 4])
+        keep_limit(build, name)
+        plan["credits_idle"] = 1
+        if fastest:
+            plan["sender_fastest"] = 1
+        else:
+            plan["sender_reaction"] = 16
+        if burst:
+            plan["burst_frames"] = burst
+        else:
+            plan["header_limit"] = table_header_limit(build)
+            window_plan()
         return build.scenario
 
     return maker
@@ -1110,8 +1156,12 @@ EXTRA = {
     "rate_table_max_fast": table_rate("rate_table_max_fast", smallest_layer, largest_chain_layers,
                                       limit_kept=True, fastest=True),
 
-    # Admission faults under eg_fc
+    # Admission faults at the largest header and under eg_fc
+    "credit_largest": credit_largest("credit_largest"),
+    "credit_largest_fast": credit_largest("credit_largest_fast", fastest=True, burst=12),
     "eg_fc_gap": eg_fc_gap("eg_fc_gap"),
+    "table_rate_react20": table_rate("table_rate_react20", smallest_layer, largest_chain_layers,
+                                     limit_kept=True, count=300, reaction=19),
 }
 
 
@@ -1156,7 +1206,7 @@ def main(argv=None):
             captured["scenario"] = maker(variant, max_depth, seed)
             if clock_case:
                 pin_clocks(CLOCK_CASES[clock_case])
-                if "sender_reaction" in plan:
+                if "sender_reaction" in plan and base not in REACTION_KEPT:
                     plan["sender_reaction"] = CASE_REACTION
 
                 # Judge every window of a header rate run
