@@ -1892,8 +1892,9 @@ module tb_top #(
   // largest header, and the tail frames spend the credits granted at the
   // lower charge, so that the ledger is checked at the build's charge.
   // The plan can give the sender's reaction at the pins, keep the reset
-  // value of HEADER_LIMIT, ask for ingress in every word time, or start
-  // from the credits of an idle engine.
+  // value of HEADER_LIMIT, ask for ingress in every word time, start from
+  // the credits of an idle engine, or hold eg_fc for one word in every
+  // hold_every words while the measured frames are sent.
   // Time of the last table write taken by the dispatcher
   realtime table_written_at = 0.0;
 
@@ -1906,7 +1907,8 @@ module tb_top #(
     longint      egress_mark, data_mark, words_mark;
     realtime     start, stop, mark, held, spacing;
     real         egress_use, ingress_use, latency, worst, ingress_target;
-    int          frames_before, scanned, reaction, last_sof, first_measured;
+    int          frames_before, scanned, reaction, last_sof, first_measured, hold_every;
+    real         egress_span;
     bit          egress_limits, ingress_limits, ok, kept;
     string       limiting;
     logic [31:0] value;
@@ -1937,6 +1939,8 @@ module tb_top #(
     end
 
     // Find the limiting link of the measured frames
+    // Under eg_fc holds of one word in every hold_every, each egress word
+    // takes hold_every / (hold_every - 1) word times.
     ingress_total = 0;
     egress_total  = 0;
     for (int entry = 0; entry < expected_total; entry++)
@@ -1944,13 +1948,18 @@ module tb_top #(
         ingress_total += (frame_length[exp_index[entry]] + 13) / 6;
         egress_total  += (exp_length[entry] + 7) / 8;
       end
-    egress_limits  = egress_total >= ingress_total;
-    ingress_limits = ingress_total >= egress_total;
+    hold_every  = plan_value("hold_every") > 1 ? plan_value("hold_every") : 0;
+    egress_span = hold_every > 0 ? real'(egress_total) * hold_every / (hold_every - 1) : real'(egress_total);
+    egress_limits  = egress_span >= real'(ingress_total);
+    ingress_limits = real'(ingress_total) >= egress_span;
     limiting = egress_limits && ingress_limits ? "both links limit"
              : egress_limits ? "egress limits" : "ingress limits";
     note($sformatf("rate_header: %0d frames need %0d ingress and %0d egress words, %s, at most %0.2f Mpps",
                    phase_a, ingress_total, egress_total, limiting,
-                   150.0 * phase_a / (egress_limits ? egress_total : ingress_total)));
+                   150.0 * phase_a / (egress_limits ? egress_span : real'(ingress_total))));
+    if (hold_every > 0)
+      note($sformatf("rate_header: eg_fc held one word in every %0d, egress takes %0.2f word times for a frame's %0.2f words",
+                     hold_every, egress_span / phase_a, real'(egress_total) / phase_a));
 
     // Measure from the fourth frame out, or from the plan's first measured frame, to the end of
     // the limiting link's traffic
@@ -1975,6 +1984,8 @@ module tb_top #(
                       UNLOADED, CHARGE, IDLE_CREDITS));
     end
 
+    // Hold eg_fc while the measured frames are sent
+    if (hold_every > 0) start_holds(hold_every);
     release_frames(phase_a);
     wait (receiver.frame_count >= first_measured);
     start         = $realtime;
@@ -2016,6 +2027,7 @@ module tb_top #(
     egress_use  = 100.0 * (receiver.data_words - egress_before) * WORD_NS
                   / ((stop - start) - (receiver.fc_total() - held));
     ingress_use = 100.0 * (sender.data_words - data_before) / (sender.word_number - words_before);
+    if (hold_every > 0) stop_holds();
     note($sformatf("rate_header: egress use %0.2f percent, ingress use %0.2f percent over %0.2f us, %0.2f Mpps out, worst latency %0.1f ns",
                    egress_use, ingress_use, (stop - start) / 1000.0,
                    1000.0 * (receiver.frame_count - frames_before) / (stop - start), worst));
@@ -2620,6 +2632,7 @@ module tb_top #(
   // so a hold that would lose its phase waits for the next word.
   int      short_every = 0;
   bit      short_on_edge = 1'b0;
+  bit      short_anywhere = 1'b0;
   bit      short_open = 1'b0;
   bit      short_seen = 1'b0;
   int      short_words = 0;
@@ -2653,7 +2666,9 @@ module tb_top #(
 
       // Start the next one where it keeps its phase
       next_core = short_core_edge + short_core_period;
-      if (short_on_edge)
+      if (short_anywhere)
+        placed = 1'b1;
+      else if (short_on_edge)
         placed = next_core > $realtime + 0.5 && next_core < $realtime + short_word_period - 0.5;
       else
         placed = next_core > $realtime + short_word_period + 0.5 && $realtime - short_core_edge > 0.5;
@@ -2710,6 +2725,36 @@ module tb_top #(
           $sformatf("%0d of %0d holds met no core edge, %0d waited a word to keep their phase",
                     unseen, holds, late));
     check_frame_latency(first, last, {scenario, ", holds ", place});
+  endtask
+
+  // One-word holds in a rate run, one in every `every` words at any phase
+  // The first comes at a random word of its period. Holds a multiple of
+  // five words apart keep the phase of the first to the core clock.
+  int      rate_holds_before, rate_unseen_before;
+  realtime rate_held_before, rate_holds_start;
+
+  task automatic start_holds(input int every);
+    rate_holds_before  = short_holds;
+    rate_unseen_before = short_unseen;
+    rate_held_before   = receiver.fc_total();
+    rate_holds_start   = $realtime;
+    short_anywhere     = 1'b1;
+    short_words        = $urandom_range(every - 1);
+    short_every        = every;
+  endtask
+
+  task automatic stop_holds();
+    int holds;
+
+    short_every = 0;
+    wait (!short_open);
+    short_anywhere = 1'b0;
+    holds = short_holds - rate_holds_before;
+    note($sformatf("%s: %0d holds of one word over %0.2f us, eg_fc high %0.2f us in all, %0d of the holds met no core edge",
+                   scenario, holds, ($realtime - rate_holds_start) / 1000.0,
+                   (receiver.fc_total() - rate_held_before) / 1000.0, short_unseen - rate_unseen_before));
+    check(holds > 0, {scenario, ": eg_fc holds made while the measured frames were sent"},
+          $sformatf("%0d holds, one in every %0d words", holds, plan_value("hold_every")));
   endtask
 
   // One-word eg_fc holds at the admission bound
@@ -3923,18 +3968,22 @@ module tb_top #(
   endtask
 
   // Use of one link from the SOF of frame first to the SOF of frame last
-  function automatic real window_use(input int first, input int last, input bit egress);
+  // Under eg_fc holds of one word in every `every`, ingress is judged on the
+  // egress SOFs less the time eg_fc is high, and its words are cut by the
+  // same share of time, so that both sides leave that time out.
+  function automatic real window_use(input int first, input int last, input bit egress, input int every = 0);
     longint  words;
     realtime spacing;
 
     words = 0;
     for (int index = first; index < last; index++)
       words += egress ? (receiver.frame_length[index] + 7) / 8 : (frame_length[index] + 13) / 6;
-    if (egress)
+    if (egress || every > 0)
       spacing = receiver.frame_sof[last] - receiver.frame_sof[first]
                 - (receiver.frame_fc[last] - receiver.frame_fc[first]);
     else
       spacing = sender.sof_time[last] - sender.sof_time[first];
+    if (!egress && every > 0) return 100.0 * words * (every - 1) / every * WORD_NS / spacing;
     return 100.0 * words * WORD_NS / spacing;
   endfunction
 
@@ -3943,11 +3992,11 @@ module tb_top #(
   // of a few hundred frames after the release, so every window of
   // window_frames frames from window_from to window_to is judged alone.
   task automatic rate_window_checks();
-    int     span, from, to, worst_first, windows;
+    int     span, from, to, worst_first, windows, every;
     longint ingress_words, egress_words;
     bit     egress, usable;
     real    use_percent, worst, target;
-    string  link;
+    string  link, spaced;
 
     span = plan_value("window_frames");
     from = plan_value("window_from") >= 0 ? plan_value("window_from")
@@ -3961,14 +4010,18 @@ module tb_top #(
     if (!usable) return;
 
     // Pick the limiting link of the judged frames
+    // Under holds each egress word takes every / (every - 1) word times.
     ingress_words = 0;
     egress_words  = 0;
     for (int index = from; index < to; index++) begin
       ingress_words += (frame_length[index] + 13) / 6;
       egress_words  += (receiver.frame_length[index] + 7) / 8;
     end
-    egress = egress_words >= ingress_words;
-    link   = egress ? "egress" : "ingress";
+    every  = plan_value("hold_every") > 1 ? plan_value("hold_every") : 0;
+    egress = every > 0 ? egress_words * every >= ingress_words * (every - 1) : egress_words >= ingress_words;
+    link   = egress ? "egress" : every > 0 ? "ingress words at the egress SOFs" : "ingress";
+    spaced = egress ? "egress SOFs spaced by their frames"
+           : every > 0 ? "egress SOFs spaced by the ingress words of their frames" : "ingress SOFs spaced by their frames";
     target = !egress && plan_value("ingress_full") == 1 ? 99.99 : 99.0;
 
     // Slide the window one frame at a time
@@ -3976,7 +4029,7 @@ module tb_top #(
     worst_first = from;
     windows     = 0;
     for (int first = from; first + span <= to; first++) begin
-      use_percent = window_use(first, first + span, egress);
+      use_percent = window_use(first, first + span, egress, every);
       windows++;
       if (use_percent < worst) begin
         worst       = use_percent;
@@ -3984,14 +4037,12 @@ module tb_top #(
       end
     end
     note($sformatf("rate window: %0d windows of %0d frames on %s from frame %0d to %0d, %0.2f percent over all of them",
-                   windows, span, link, from, to, window_use(from, to, egress)));
-    check(worst >= target,
-          $sformatf("%s SOFs spaced by their frames in %0.2f percent of word times in every window", link,
-                    target),
+                   windows, span, link, from, to, window_use(from, to, egress, every)));
+    check(worst >= target, $sformatf("%s in %0.2f percent of word times in every window", spaced, target),
           $sformatf("worst frames %0d to %0d, %0.2f percent, %0.2f Mpps", worst_first,
                     worst_first + span, worst,
-                    1000.0 * span / (egress ? receiver.frame_sof[worst_first + span] - receiver.frame_sof[worst_first]
-                                            : sender.sof_time[worst_first + span] - sender.sof_time[worst_first])));
+                    1000.0 * span / (egress || every > 0 ? receiver.frame_sof[worst_first + span] - receiver.frame_sof[worst_first]
+                                                         : sender.sof_time[worst_first + span] - sender.sof_time[worst_first])));
   endtask
 
   // Scenario selection
@@ -4077,6 +4128,7 @@ module tb_top #(
 
       // Admission faults at the largest header and under eg_fc
       "credit_largest", "credit_largest_fast", "table_rate_react20": run_table_rate();
+      "eg_fc_rate20", "eg_fc_rate30": run_header_rate();
       "eg_fc_gap":    run_eg_fc_train();
 
       default:        release_frames(frame_total);

@@ -1065,6 +1065,25 @@ def credit_largest(name, fastest=False, burst=0, count=300):
     return maker
 
 
+def eg_fc_rate(name, every, count=300):
+    """Back-to-back S = 64 on the smallest one-layer chains, HEADER_LIMIT written to their
+    header, while the MAC ASIC holds eg_fc for one egress word in every `every` words.
+
+    The holds start at a random word of the first period. The sender reacts in about 16 words
+    at the pins, and the SOFs of frames 37 to 262 are judged.
+    """
+
+    def maker(variant, max_depth, seed):
+        scenario = rate_header(name, lambda build: [smallest_layer(build)], 64, count)(
+            variant, max_depth, seed)
+        plan["sender_reaction"] = 16
+        plan["hold_every"] = every
+        window_plan()
+        return scenario
+
+    return maker
+
+
 def largest_chain_layers(build):
     return random_layers(build.scenario.variant, build.scenario.max_depth, build.rng, largest=True)
 
@@ -1160,6 +1179,8 @@ EXTRA = {
     "credit_largest": credit_largest("credit_largest"),
     "credit_largest_fast": credit_largest("credit_largest_fast", fastest=True, burst=12),
     "eg_fc_gap": eg_fc_gap("eg_fc_gap"),
+    "eg_fc_rate20": eg_fc_rate("eg_fc_rate20", 20),
+    "eg_fc_rate30": eg_fc_rate("eg_fc_rate30", 30),
     "table_rate_react20": table_rate("table_rate_react20", smallest_layer, largest_chain_layers,
                                      limit_kept=True, count=300, reaction=19),
 }
