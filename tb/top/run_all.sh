@@ -28,7 +28,22 @@ scenarios="$scenarios reset_core_sweep reset_core_third reset_core_idle reset_co
 
 # Small headers under a larger linked chain, at one pinned clock case
 overlay_only="table_rate_phase table_rate_max"
-scenarios="$scenarios $overlay_only"
+
+# Admission at the largest header from an idle engine, at every clock case
+for case in clock1 clock2 clock3 clock4; do
+  overlay_only="$overlay_only credit_largest.$case credit_largest_fast.$case table_rate_react20.$case"
+done
+
+# eg_fc trains that end after B has begun, at pinned delays and clock cases and at drawn ones
+overlay_only="$overlay_only eg_fc_gap_2400_500.clock1 eg_fc_gap_2400_500.clock2 eg_fc_gap_2550_500.clock2"
+overlay_only="$overlay_only eg_fc_gap_2550_500.clock4 eg_fc_gap eg_fc_gap.clock2"
+label_only="eg_fc_gap_2400_500.clock3@7 eg_fc_gap_2450_500.clock3@7 eg_fc_gap_2500_500.clock3@7"
+label_only="$label_only eg_fc_gap_2550_500.clock2@7 eg_fc_gap@7 eg_fc_gap.clock2@7"
+
+# One-word eg_fc holds under back-to-back frames on the smallest chain, each variant at its build depth
+overlay_only="$overlay_only eg_fc_rate20 eg_fc_rate30"
+label_only="$label_only eg_fc_rate20@7 eg_fc_rate30@7"
+scenarios="$scenarios $overlay_only $label_only"
 
 # Build each variant once before the runs fan out
 for variant in label overlay; do
@@ -44,7 +59,8 @@ for variant in label overlay; do
     depth=6
     [ "$entry" != "$scenario" ] && depth=${entry#*@}
     [ "$variant" = overlay ] && [ "$scenario" = cw ] && continue
-    case " $overlay_only " in *" $scenario "*) [ $variant = overlay ] || continue ;; esac
+    case " $overlay_only " in *" $entry "*) [ $variant = overlay ] || continue ;; esac
+    case " $label_only " in *" $entry "*) [ $variant = label ] || continue ;; esac
     [ "$entry" = ci ] && continue
     while [ "$(jobs -r | wc -l)" -ge "$jobs" ]; do sleep 2; done
     echo "run_all: $variant $scenario, MAX_DEPTH $depth"
