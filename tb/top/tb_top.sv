@@ -1920,7 +1920,9 @@ module tb_top #(
   // largest header, and the tail frames spend the credits granted at the
   // lower charge, so that the ledger is checked at the build's charge.
   // The plan can give the sender's reaction at the pins, keep the reset
-  // value of HEADER_LIMIT, or ask for ingress in every word time.
+  // value of HEADER_LIMIT, ask for ingress in every word time, start from
+  // the credits of an idle engine, or hold eg_fc for one word in every
+  // hold_every words while the measured frames are sent.
   // Time of the last table write taken by the dispatcher
   realtime table_written_at = 0.0;
 
@@ -1933,7 +1935,8 @@ module tb_top #(
     longint      egress_mark, data_mark, words_mark;
     realtime     start, stop, mark, held, spacing;
     real         egress_use, ingress_use, latency, worst, ingress_target;
-    int          frames_before, scanned, reaction, last_sof, first_measured;
+    int          frames_before, scanned, reaction, last_sof, first_measured, hold_every;
+    real         egress_span;
     bit          egress_limits, ingress_limits, ok, kept;
     string       limiting;
     logic [31:0] value;
@@ -1964,6 +1967,8 @@ module tb_top #(
     end
 
     // Find the limiting link of the measured frames
+    // Under eg_fc holds of one word in every hold_every, each egress word
+    // takes hold_every / (hold_every - 1) word times.
     ingress_total = 0;
     egress_total  = 0;
     for (int entry = 0; entry < expected_total; entry++)
@@ -1971,13 +1976,18 @@ module tb_top #(
         ingress_total += (frame_length[exp_index[entry]] + 13) / 6;
         egress_total  += (exp_length[entry] + 7) / 8;
       end
-    egress_limits  = egress_total >= ingress_total;
-    ingress_limits = ingress_total >= egress_total;
+    hold_every  = plan_value("hold_every") > 1 ? plan_value("hold_every") : 0;
+    egress_span = hold_every > 0 ? real'(egress_total) * hold_every / (hold_every - 1) : real'(egress_total);
+    egress_limits  = egress_span >= real'(ingress_total);
+    ingress_limits = real'(ingress_total) >= egress_span;
     limiting = egress_limits && ingress_limits ? "both links limit"
              : egress_limits ? "egress limits" : "ingress limits";
     note($sformatf("rate_header: %0d frames need %0d ingress and %0d egress words, %s, at most %0.2f Mpps",
                    phase_a, ingress_total, egress_total, limiting,
-                   150.0 * phase_a / (egress_limits ? egress_total : ingress_total)));
+                   150.0 * phase_a / (egress_limits ? egress_span : real'(ingress_total))));
+    if (hold_every > 0)
+      note($sformatf("rate_header: eg_fc held one word in every %0d, egress takes %0.2f word times for a frame's %0.2f words",
+                     hold_every, egress_span / phase_a, real'(egress_total) / phase_a));
 
     // Measure from the fourth frame out, or from the plan's first measured frame, to the end of
     // the limiting link's traffic
@@ -1993,6 +2003,17 @@ module tb_top #(
     wait (dut.u_core.u_dispatcher.cache_state == 2'd1);
     note($sformatf("rate_header: length cache on %0.2f us after the last table write, traffic starts",
                    ($realtime - table_written_at) / 1000.0));
+
+    // Check that the sender holds the credits of an idle engine
+    if (plan_value("credits_idle") == 1) begin
+      settle_credits();
+      check(sender.credits == IDLE_CREDITS, "sender holds the credits of an idle engine before the first frame",
+            $sformatf("holds %0d, min(8, floor((%0d - %0d) / %0d) + 1) = %0d", sender.credits, BUDGET + 22,
+                      UNLOADED, CHARGE, IDLE_CREDITS));
+    end
+
+    // Hold eg_fc while the measured frames are sent
+    if (hold_every > 0) start_holds(hold_every);
     release_frames(phase_a);
     wait (receiver.frame_count >= first_measured);
     start         = $realtime;
@@ -2034,6 +2055,7 @@ module tb_top #(
     egress_use  = 100.0 * (receiver.data_words - egress_before) * WORD_NS
                   / ((stop - start) - (receiver.fc_total() - held));
     ingress_use = 100.0 * (sender.data_words - data_before) / (sender.word_number - words_before);
+    if (hold_every > 0) stop_holds();
     note($sformatf("rate_header: egress use %0.2f percent, ingress use %0.2f percent over %0.2f us, %0.2f Mpps out, worst latency %0.1f ns",
                    egress_use, ingress_use, (stop - start) / 1000.0,
                    1000.0 * (receiver.frame_count - frames_before) / (stop - start), worst));
@@ -2537,18 +2559,18 @@ module tb_top #(
     // The sender's synchronizer and sampling phase add two words to its own delay.
     if (plan_value("sender_restart") > 0) begin
       sender.start_delay = plan_value("sender_restart") - 2;
-      note($sformatf("eg_fc_train: sender set to restart %0d words after a pause ends at the pins",
-                     plan_value("sender_restart")));
+      note($sformatf("%s: sender set to restart %0d words after a pause ends at the pins",
+                     scenario, plan_value("sender_restart")));
     end
 
     // Start from an idle engine at the reset limit, the sender holding its idle credits
     reg_read(HEADER_LIMIT, value);
     check(!value[31] && int'(value[9:0]) == HEADER_MAX && int'(value[25:16]) == HEADER_MAX,
-          "eg_fc_train: HEADER_LIMIT at its reset value",
+          {scenario, ": HEADER_LIMIT at its reset value"},
           $sformatf("reads %h, %0d expected in 9:0 and 25:16", value, HEADER_MAX));
     settle_credits();
     check(sender.credits == IDLE_CREDITS && sender.credits > frame_b,
-          "eg_fc_train: sender holds the credits of an idle engine",
+          {scenario, ": sender holds the credits of an idle engine"},
           $sformatf("holds %0d, %0d expected", sender.credits, IDLE_CREDITS));
 
     // Send A and the frames behind it on the credits held
@@ -2572,23 +2594,28 @@ module tb_top #(
     #1;
     stop     = eg_fc_fall;
     train_on = 1'b0;
-    note($sformatf("eg_fc_train: %0d holds of %0d words with %0d-word gaps over %0.2f us, from %0.2f us after A's SOF",
-                   train_holds, plan_value("train_high"), plan_value("train_low"), (stop - start) / 1000.0,
+    note($sformatf("%s: %0d holds of %0d words with %0d-word gaps over %0.2f us, from %0.2f us after A's SOF",
+                   scenario, train_holds, plan_value("train_high"), plan_value("train_low"), (stop - start) / 1000.0,
                    (start - sender.sof_time[0]) / 1000.0));
     if (sender.frames_begun > frame_b)
-      note($sformatf("eg_fc_train: B's SOF %0.2f us after the train began, %0.2f us before it ended, %0d frames begun by then",
-                     (sender.sof_time[frame_b] - start) / 1000.0, (stop - sender.sof_time[frame_b]) / 1000.0,
+      note($sformatf("%s: B's SOF %0.2f us after the train began, %0.2f us before it ended, %0d frames begun by then",
+                     scenario, (sender.sof_time[frame_b] - start) / 1000.0, (stop - sender.sof_time[frame_b]) / 1000.0,
                      sender.frames_begun));
     else
-      note("eg_fc_train: B not yet begun when the train ended");
-    note($sformatf("eg_fc_train: ing_fc during the train: %0d runs of %0d to %0d words, %0d credit pulses, %0d withdraws read by the sender",
-                   train_runs, train_run_shortest, train_run_longest, train_pulses, sender.withdraws - withdraws_before));
-    note($sformatf("eg_fc_train: %0d ingress frame words reached the pins while eg_fc was high, sender held %0d credits at A's release and %0d at the end",
-                   train_words_held, held_at_release, sender.credits));
-    note($sformatf("eg_fc_train: sender reaction %0.1f words at worst over %0d frames begun on a fresh credit",
-                   sender.reaction_worst, sender.reaction_count));
+      note({scenario, ": B not yet begun when the train ended"});
+    if (plan_value("train_covers_b") == 1)
+      check(sender.frames_begun > frame_b && sender.sof_time[frame_b] < stop, {scenario, ": B begun under the train"},
+            sender.frames_begun > frame_b ? $sformatf("B's SOF %0.2f us after the train began, which ran %0.2f us",
+                                                      (sender.sof_time[frame_b] - start) / 1000.0, (stop - start) / 1000.0)
+                                          : $sformatf("B not begun, the train ran %0.2f us", (stop - start) / 1000.0));
+    note($sformatf("%s: ing_fc during the train: %0d runs of %0d to %0d words, %0d credit pulses, %0d withdraws read by the sender",
+                   scenario, train_runs, train_run_shortest, train_run_longest, train_pulses, sender.withdraws - withdraws_before));
+    note($sformatf("%s: %0d ingress frame words reached the pins while eg_fc was high, sender held %0d credits at A's release and %0d at the end",
+                   scenario, train_words_held, held_at_release, sender.credits));
+    note($sformatf("%s: sender reaction %0.1f words at worst over %0d frames begun on a fresh credit",
+                   scenario, sender.reaction_worst, sender.reaction_count));
     check(sender.stop_worst <= 24 && sender.stop_runs > stops_before && sender.restart_worst <= 24.0,
-          "eg_fc_train: sender stop distance and restart within 24 words",
+          {scenario, ": sender stop distance and restart within 24 words"},
           $sformatf("stop %0d words at worst over %0d runs, restart %0.1f words at worst over %0d",
                     sender.stop_worst, sender.stop_runs - stops_before, sender.restart_worst,
                     sender.restart_count));
@@ -2610,7 +2637,7 @@ module tb_top #(
       if (latency >= LATENCY_LIMIT_NS) over++;
       figures = {figures, index ? ", " : "", $sformatf("%c %0.1f ns", 8'd65 + 8'(index), latency)};
     end
-    check(ok && over == 0, "eg_fc_train: frames sent before and under the train under 2 us less eg_fc time",
+    check(ok && over == 0, {scenario, ": frames sent before and under the train under 2 us less eg_fc time"},
           $sformatf("%s, worst %0.1f ns, %0d over", figures, worst, over));
 
     // Send the rest on new credits
@@ -2619,7 +2646,7 @@ module tb_top #(
     while (receiver.frame_count < expected_total && $realtime - released < 50000.0) #100;
     first_sof = sender.frames_begun > phase ? sender.sof_time[phase] - released : -1.0;
     last_out  = receiver.frame_count >= expected_total ? receiver.frame_sof[expected_total - 1] - released : -1.0;
-    check(last_out >= 0.0, "eg_fc_train: engine admits frames again after the train",
+    check(last_out >= 0.0, {scenario, ": engine admits frames again after the train"},
           $sformatf("%0d of %0d out within 50 us of the release, first SOF %s, last egress SOF %s",
                     receiver.frame_count - phase, expected_total - phase,
                     first_sof < 0.0 ? "none" : $sformatf("%0.2f us after it", first_sof / 1000.0),
@@ -2633,6 +2660,7 @@ module tb_top #(
   // so a hold that would lose its phase waits for the next word.
   int      short_every = 0;
   bit      short_on_edge = 1'b0;
+  bit      short_anywhere = 1'b0;
   bit      short_open = 1'b0;
   bit      short_seen = 1'b0;
   int      short_words = 0;
@@ -2666,7 +2694,9 @@ module tb_top #(
 
       // Start the next one where it keeps its phase
       next_core = short_core_edge + short_core_period;
-      if (short_on_edge)
+      if (short_anywhere)
+        placed = 1'b1;
+      else if (short_on_edge)
         placed = next_core > $realtime + 0.5 && next_core < $realtime + short_word_period - 0.5;
       else
         placed = next_core > $realtime + short_word_period + 0.5 && $realtime - short_core_edge > 0.5;
@@ -2723,6 +2753,36 @@ module tb_top #(
           $sformatf("%0d of %0d holds met no core edge, %0d waited a word to keep their phase",
                     unseen, holds, late));
     check_frame_latency(first, last, {scenario, ", holds ", place});
+  endtask
+
+  // One-word holds in a rate run, one in every `every` words at any phase
+  // The first comes at a random word of its period. Holds a multiple of
+  // five words apart keep the phase of the first to the core clock.
+  int      rate_holds_before, rate_unseen_before;
+  realtime rate_held_before, rate_holds_start;
+
+  task automatic start_holds(input int every);
+    rate_holds_before  = short_holds;
+    rate_unseen_before = short_unseen;
+    rate_held_before   = receiver.fc_total();
+    rate_holds_start   = $realtime;
+    short_anywhere     = 1'b1;
+    short_words        = $urandom_range(every - 1);
+    short_every        = every;
+  endtask
+
+  task automatic stop_holds();
+    int holds;
+
+    short_every = 0;
+    wait (!short_open);
+    short_anywhere = 1'b0;
+    holds = short_holds - rate_holds_before;
+    note($sformatf("%s: %0d holds of one word over %0.2f us, eg_fc high %0.2f us in all, %0d of the holds met no core edge",
+                   scenario, holds, ($realtime - rate_holds_start) / 1000.0,
+                   (receiver.fc_total() - rate_held_before) / 1000.0, short_unseen - rate_unseen_before));
+    check(holds > 0, {scenario, ": eg_fc holds made while the measured frames were sent"},
+          $sformatf("%0d holds, one in every %0d words", holds, plan_value("hold_every")));
   endtask
 
   // One-word eg_fc holds at the admission bound
@@ -3868,26 +3928,90 @@ module tb_top #(
     note($sformatf("table_rate: reference %0.0f ppm, ingress %0.0f ppm swinging %0.0f ppm over %0.1f us, reference phase %s",
                    ref_ppm, sender.ppm_center, sender.ppm_swing, sender.drift_period / 1000.0,
                    ref_phase_ns < 0.0 ? "drawn" : $sformatf("%0.3f ns", ref_phase_ns)));
-    run_header_rate();
+    if (plan_value("burst_frames") > 0) run_credit_bursts();
+    else run_header_rate();
     if (sender.direct)
       note($sformatf("table_rate: sender reaction at the pins %0.1f words at worst over %0d frames begun on a fresh credit",
                      sender.reaction_worst, sender.reaction_count));
     sender.direct = 1'b0;
   endtask
 
+  // Bursts of burst_frames frames, each sent into an idle engine on the
+  // credits that the sender holds, HEADER_LIMIT at its reset value
+  task automatic run_credit_bursts();
+    logic [31:0] value;
+    bit          ok;
+    int          size, bursts, wrong_start, place, worst_index;
+    real         latency, worst;
+    real         place_worst [$];
+    string       places;
+
+    receiver.stall_percent = 0;
+    sender.hold_percent    = 0;
+    size = plan_value("burst_frames");
+    reg_read(HEADER_LIMIT, value);
+    check(!value[31] && int'(value[9:0]) == HEADER_MAX && int'(value[25:16]) == HEADER_MAX,
+          "HEADER_LIMIT left at its reset value, the largest header of the table",
+          $sformatf("reads %h, %0d expected in 9:0 and 25:16", value, HEADER_MAX));
+    wait (dut.u_core.u_dispatcher.cache_state == 2'd1);
+
+    // Send each burst once the last has left and the credits are back
+    bursts     = 0;
+    wrong_start = 0;
+    for (int first = 0; first < phase_a; first += size) begin
+      drain(100000.0, ok);
+      settle_credits();
+      if (sender.credits != IDLE_CREDITS) begin
+        wrong_start++;
+        note($sformatf("%s: sender holds %0d credits before frame %0d, %0d expected", scenario,
+                       sender.credits, first, IDLE_CREDITS));
+      end
+      release_frames(first + size < phase_a ? first + size : phase_a);
+      bursts++;
+    end
+    drain(100000.0, ok);
+    check(ok && wrong_start == 0, "every burst begun on the credits of an idle engine",
+          $sformatf("%0d bursts of %0d frames, %0d begun holding other than %0d credits, %0d of %0d frames out",
+                    bursts, size, wrong_start, IDLE_CREDITS, receiver.frame_count, phase_a));
+
+    // Report the worst latency at each place in a burst
+    for (place = 0; place < size; place++) place_worst.push_back(0.0);
+    worst       = 0.0;
+    worst_index = -1;
+    for (int index = 0; index < phase_a && index < receiver.frame_count; index++) begin
+      latency = receiver.frame_sof[index] - sender.sof_time[index]
+                - (receiver.frame_fc[index] - fc_at_sof[index]);
+      if (latency > place_worst[index % size]) place_worst[index % size] = latency;
+      if (latency > worst) begin
+        worst       = latency;
+        worst_index = index;
+      end
+    end
+    places = "";
+    for (place = 0; place < size; place++)
+      places = {places, place ? ", " : "", $sformatf("%0.1f", place_worst[place])};
+    note($sformatf("%s: worst latency by place in the burst, ns: %s", scenario, places));
+    note($sformatf("%s: worst %0.1f ns, ingress frame %0d, place %0d of its burst", scenario, worst,
+                   worst_index, worst_index % size + 1));
+  endtask
+
   // Use of one link from the SOF of frame first to the SOF of frame last
-  function automatic real window_use(input int first, input int last, input bit egress);
+  // Under eg_fc holds of one word in every `every`, ingress is judged on the
+  // egress SOFs less the time eg_fc is high, and its words are cut by the
+  // same share of time, so that both sides leave that time out.
+  function automatic real window_use(input int first, input int last, input bit egress, input int every = 0);
     longint  words;
     realtime spacing;
 
     words = 0;
     for (int index = first; index < last; index++)
       words += egress ? (receiver.frame_length[index] + 7) / 8 : (frame_length[index] + 13) / 6;
-    if (egress)
+    if (egress || every > 0)
       spacing = receiver.frame_sof[last] - receiver.frame_sof[first]
                 - (receiver.frame_fc[last] - receiver.frame_fc[first]);
     else
       spacing = sender.sof_time[last] - sender.sof_time[first];
+    if (!egress && every > 0) return 100.0 * words * (every - 1) / every * WORD_NS / spacing;
     return 100.0 * words * WORD_NS / spacing;
   endfunction
 
@@ -3896,11 +4020,11 @@ module tb_top #(
   // of a few hundred frames after the release, so every window of
   // window_frames frames from window_from to window_to is judged alone.
   task automatic rate_window_checks();
-    int     span, from, to, worst_first, windows;
+    int     span, from, to, worst_first, windows, every;
     longint ingress_words, egress_words;
     bit     egress, usable;
     real    use_percent, worst, target;
-    string  link;
+    string  link, spaced;
 
     span = plan_value("window_frames");
     from = plan_value("window_from") >= 0 ? plan_value("window_from")
@@ -3914,14 +4038,18 @@ module tb_top #(
     if (!usable) return;
 
     // Pick the limiting link of the judged frames
+    // Under holds each egress word takes every / (every - 1) word times.
     ingress_words = 0;
     egress_words  = 0;
     for (int index = from; index < to; index++) begin
       ingress_words += (frame_length[index] + 13) / 6;
       egress_words  += (receiver.frame_length[index] + 7) / 8;
     end
-    egress = egress_words >= ingress_words;
-    link   = egress ? "egress" : "ingress";
+    every  = plan_value("hold_every") > 1 ? plan_value("hold_every") : 0;
+    egress = every > 0 ? egress_words * every >= ingress_words * (every - 1) : egress_words >= ingress_words;
+    link   = egress ? "egress" : every > 0 ? "ingress words at the egress SOFs" : "ingress";
+    spaced = egress ? "egress SOFs spaced by their frames"
+           : every > 0 ? "egress SOFs spaced by the ingress words of their frames" : "ingress SOFs spaced by their frames";
     target = !egress && plan_value("ingress_full") == 1 ? 99.99 : 99.0;
 
     // Slide the window one frame at a time
@@ -3929,7 +4057,7 @@ module tb_top #(
     worst_first = from;
     windows     = 0;
     for (int first = from; first + span <= to; first++) begin
-      use_percent = window_use(first, first + span, egress);
+      use_percent = window_use(first, first + span, egress, every);
       windows++;
       if (use_percent < worst) begin
         worst       = use_percent;
@@ -3937,21 +4065,19 @@ module tb_top #(
       end
     end
     note($sformatf("rate window: %0d windows of %0d frames on %s from frame %0d to %0d, %0.2f percent over all of them",
-                   windows, span, link, from, to, window_use(from, to, egress)));
-    check(worst >= target,
-          $sformatf("%s SOFs spaced by their frames in %0.2f percent of word times in every window", link,
-                    target),
+                   windows, span, link, from, to, window_use(from, to, egress, every)));
+    check(worst >= target, $sformatf("%s in %0.2f percent of word times in every window", spaced, target),
           $sformatf("worst frames %0d to %0d, %0.2f percent, %0.2f Mpps", worst_first,
                     worst_first + span, worst,
-                    1000.0 * span / (egress ? receiver.frame_sof[worst_first + span] - receiver.frame_sof[worst_first]
-                                            : sender.sof_time[worst_first + span] - sender.sof_time[worst_first])));
+                    1000.0 * span / (egress || every > 0 ? receiver.frame_sof[worst_first + span] - receiver.frame_sof[worst_first]
+                                                         : sender.sof_time[worst_first + span] - sender.sof_time[worst_first])));
   endtask
 
   // Scenario selection
   realtime limit_ns = 20.0e6;
 
   initial begin
-    string  text;
+    string  text, family;
     logic [31:0] value;
 
     $timeformat(-6, 2, " us", 11);
@@ -3978,7 +4104,9 @@ module tb_top #(
 
     bring_up();
 
-    case (scenario)
+    // Run every eg_fc_gap_START_END as eg_fc_gap
+    family = scenario.len() > 9 && scenario.substr(0, 9) == "eg_fc_gap_" ? "eg_fc_gap" : scenario;
+    case (family)
       "ci":           run_soft_reset(0);
       "reset_core":   run_soft_reset(0);
       "reset_egress": run_soft_reset(1);
@@ -4025,6 +4153,11 @@ module tb_top #(
       // Small headers under a larger linked chain
       "table_rate_phase", "table_rate_max", "rate_table_max_74",
         "rate_table_max_fast": run_table_rate();
+
+      // Admission faults at the largest header and under eg_fc
+      "credit_largest", "credit_largest_fast", "table_rate_react20": run_table_rate();
+      "eg_fc_rate20", "eg_fc_rate30": run_header_rate();
+      "eg_fc_gap":    run_eg_fc_train();
 
       default:        release_frames(frame_total);
     endcase

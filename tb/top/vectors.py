@@ -44,6 +44,7 @@ stage_new.txt, stage_old.txt
 import argparse
 import dataclasses
 import os
+import re
 import subprocess
 import sys
 
@@ -469,16 +470,28 @@ def stall_long(variant, max_depth, seed):
     return build.scenario
 
 
-def eg_fc_train(variant, max_depth, seed):
+def eg_fc_train(name, delay_ns=800, after_ns=1000, longest_ns=49000, covers_b=False):
     """A 9,216-byte frame on a one-layer chain with three short frames behind it, the first of
     them on the largest chain, then frames sent once the eg_fc train is over.
 
-    The testbench holds eg_fc 28 egress words high and 3 low from 0.8 us after the first SOF
-    until 1 us after the second, for at most 49 us. The sender restarts 2 words after each
-    pause ends at the pins. One that takes 8 words or more never restarts inside the 3-word
-    gaps, so the long frame stays stopped through the train.
+    The testbench holds eg_fc 28 egress words high and 3 low from delay_ns after the first SOF
+    until after_ns after the second, for at most longest_ns. A delay of None is drawn, 0 to 2 us
+    for the start and 0 to 1 us for the end. The sender restarts 2 words after each pause ends at
+    the pins. One that takes 8 words or more never restarts inside the 3-word gaps, so the long
+    frame stays stopped through the train.
     """
-    build = Builder("eg_fc_train", variant, max_depth, seed, hold_chance=0, gap_chance=0)
+
+    def maker(variant, max_depth, seed):
+        scenario = eg_fc_train_frames(name, variant, max_depth, seed, delay_ns, after_ns, longest_ns)
+        if covers_b:
+            plan["train_covers_b"] = 1
+        return scenario
+
+    return maker
+
+
+def eg_fc_train_frames(name, variant, max_depth, seed, delay_ns, after_ns, longest_ns):
+    build = Builder(name, variant, max_depth, seed, hold_chance=0, gap_chance=0)
     rng = build.rng
     small = build.chain(1)
     largest = build.chain(max_depth, largest=True)
@@ -497,10 +510,25 @@ def eg_fc_train(variant, max_depth, seed):
     plan["train_frame"] = 1
     plan["train_high"] = 28
     plan["train_low"] = 3
-    plan["train_delay_ns"] = 800
-    plan["train_after_ns"] = 1000
-    plan["train_longest_ns"] = 49000
+    plan["train_delay_ns"] = rng.randrange(2001) if delay_ns is None else delay_ns
+    plan["train_after_ns"] = rng.randrange(1001) if after_ns is None else after_ns
+    plan["train_longest_ns"] = longest_ns
     return build.scenario
+
+
+def eg_fc_gap(name):
+    """The eg_fc train of eg_fc_train, held until after B has begun.
+
+    eg_fc_gap draws both delays from the seed, and eg_fc_gap_START_END pins them in ns. The
+    train is cut at 150 us only so that a stuck run ends, and the testbench checks that B
+    began under it.
+    """
+    match = re.fullmatch(r"eg_fc_gap(?:_(\d+)_(\d+))?", name)
+    if not match:
+        return None
+    if match.group(1) is None:
+        return eg_fc_train(name, None, None, 150000, covers_b=True)
+    return eg_fc_train(name, int(match.group(1)), int(match.group(2)), 150000, covers_b=True)
 
 
 def eg_fc_holds(name, every):
@@ -941,6 +969,9 @@ CLOCK_CASES = {
 }
 CASE_REACTION = 16
 
+# Scenarios whose sender reaction is theirs at every clock case
+REACTION_KEPT = set()
+
 
 # Windows judged in a rate run at a clock case, frames 37 to 262 in the short runs
 WINDOW_FROM = 37
@@ -955,14 +986,30 @@ def pin_clocks(case):
     plan.update(zip(names, case))
 
 
-def table_rate(name, small_layer, large_layers, limit_kept, count=2000, fastest=False):
+def window_plan():
+    plan["measure_from"] = WINDOW_FROM
+    plan["window_from"] = WINDOW_FROM
+    plan["window_frames"] = WINDOW_FRAMES
+    plan["window_to"] = WINDOW_FROM + WINDOW_FRAMES
+
+
+def keep_limit(build, name):
+    if table_header_limit(build) != max_header_length(build.scenario.variant, build.scenario.max_depth):
+        raise ValueError(f"{name}: the linked chain is not the build's largest header")
+    plan["limit_kept"] = 1
+
+
+def table_rate(name, small_layer, large_layers, limit_kept, count=2000, fastest=False, reaction=None):
     """Back-to-back S = 64 on a one-layer chain while a larger chain is linked.
 
     The limit is the table's largest header, or the reset value when limit_kept is set. The
     sender reacts in about 14 words at the pins, as in rate_table_mixed, or sends its SOF in the
     word after the pulse when fastest is set. A run of 300 frames has the sender react in 16
-    words, judges the SOFs of frames 37 to 262 and pins the sliding clock case.
+    words, judges the SOFs of frames 37 to 262 and pins the sliding clock case. A reaction
+    given here is kept at every clock case.
     """
+    if reaction is not None:
+        REACTION_KEPT.add(name)
 
     def maker(variant, max_depth, seed):
         build = Builder(name, variant, max_depth, seed, hold_chance=0, gap_chance=0)
@@ -972,21 +1019,67 @@ def table_rate(name, small_layer, large_layers, limit_kept, count=2000, fastest=
             build.frame(small, 64, counter=build.sets[index % 4])
         plan["header_limit"] = table_header_limit(build)
         if limit_kept:
-            if plan["header_limit"] != max_header_length(build.scenario.variant, max_depth):
-                raise ValueError(f"{name}: the linked chain is not the build's largest header")
-            plan["limit_kept"] = 1
+            keep_limit(build, name)
         if fastest:
             plan["sender_fastest"] = 1
+        elif reaction is not None:
+            plan["sender_reaction"] = reaction
         else:
             plan["sender_reaction"] = 16 if count == 300 else 14
         if count == 300:
-            plan["measure_from"] = WINDOW_FROM
-            plan["window_from"] = WINDOW_FROM
-            plan["window_frames"] = WINDOW_FRAMES
-            plan["window_to"] = WINDOW_FROM + WINDOW_FRAMES
+            window_plan()
             pin_clocks(SLIDING_CASE)
         rate_tail(build, [small])
         return build.scenario
+
+    return maker
+
+
+def credit_largest(name, fastest=False, burst=0, count=300):
+    """Back-to-back S = 64 on one chain of the build's largest header, HEADER_LIMIT at its reset
+    value, from an idle engine whose credits the sender holds.
+
+    The sender reacts in about 16 words at the pins, and the SOFs of frames 37 to 262 are judged
+    as in table_rate. With fastest set the sender sends its SOF in the word after each pulse,
+    and the frames go in bursts of burst frames, each begun on the credits of an idle engine.
+    """
+
+    def maker(variant, max_depth, seed):
+        build = Builder(name, variant, max_depth, seed, hold_chance=0, gap_chance=0)
+        head = build.chain(layers=largest_chain_layers(build))
+        for index in range(count):
+            build.frame(head, 64, counter=build.sets[index % 4])
+        keep_limit(build, name)
+        plan["credits_idle"] = 1
+        if fastest:
+            plan["sender_fastest"] = 1
+        else:
+            plan["sender_reaction"] = 16
+        if burst:
+            plan["burst_frames"] = burst
+        else:
+            plan["header_limit"] = table_header_limit(build)
+            window_plan()
+        return build.scenario
+
+    return maker
+
+
+def eg_fc_rate(name, every, count=300):
+    """Back-to-back S = 64 on the smallest one-layer chains, HEADER_LIMIT written to their
+    header, while the MAC ASIC holds eg_fc for one egress word in every `every` words.
+
+    The holds start at a random word of the first period. The sender reacts in about 16 words
+    at the pins, and the SOFs of frames 37 to 262 are judged.
+    """
+
+    def maker(variant, max_depth, seed):
+        scenario = rate_header(name, lambda build: [smallest_layer(build)], 64, count)(
+            variant, max_depth, seed)
+        plan["sender_reaction"] = 16
+        plan["hold_every"] = every
+        window_plan()
+        return scenario
 
     return maker
 
@@ -1031,7 +1124,7 @@ EXTRA = {
     "credit_invented": credit_invented,
     "credit_withdraw": credit_withdraw,
     "stall_long": stall_long,
-    "eg_fc_train": eg_fc_train,
+    "eg_fc_train": eg_fc_train("eg_fc_train"),
     "eg_fc_short": eg_fc_holds("eg_fc_short", 30),
     "eg_fc_dense": eg_fc_holds("eg_fc_dense", 20),
     "reset_egress_loaded": reset_egress_loaded,
@@ -1081,7 +1174,21 @@ EXTRA = {
                                     limit_kept=True),
     "rate_table_max_fast": table_rate("rate_table_max_fast", smallest_layer, largest_chain_layers,
                                       limit_kept=True, fastest=True),
+
+    # Admission faults at the largest header and under eg_fc
+    "credit_largest": credit_largest("credit_largest"),
+    "credit_largest_fast": credit_largest("credit_largest_fast", fastest=True, burst=12),
+    "eg_fc_gap": eg_fc_gap("eg_fc_gap"),
+    "eg_fc_rate20": eg_fc_rate("eg_fc_rate20", 20),
+    "eg_fc_rate30": eg_fc_rate("eg_fc_rate30", 30),
+    "table_rate_react20": table_rate("table_rate_react20", smallest_layer, largest_chain_layers,
+                                     limit_kept=True, count=300, reaction=19),
 }
+
+
+def extra_maker(name):
+    """Maker of a scenario here, also of those whose name carries figures."""
+    return EXTRA.get(name) or eg_fc_gap(name)
 
 
 def frame_lines(frames, prefix):
@@ -1106,7 +1213,8 @@ def main(argv=None):
 
     # Split off a clock case, NAME.CASE, which only the scenarios here take
     base, _, clock_case = args.scenario.partition(".")
-    if clock_case and (base not in EXTRA or clock_case not in CLOCK_CASES):
+    maker = extra_maker(base)
+    if clock_case and (maker is None or clock_case not in CLOCK_CASES):
         print(f"vectors: no clock case {clock_case} for {base}", file=sys.stderr)
         return 1
 
@@ -1114,12 +1222,12 @@ def main(argv=None):
     common = ["--seed", str(args.seed), "--variant", args.variant,
               "--max-depth", str(args.max_depth), "--scenario", args.scenario, "--out", args.out]
     captured = {}
-    if base in EXTRA:
+    if maker is not None:
         def keep(variant, max_depth, seed):
-            captured["scenario"] = EXTRA[base](variant, max_depth, seed)
+            captured["scenario"] = maker(variant, max_depth, seed)
             if clock_case:
                 pin_clocks(CLOCK_CASES[clock_case])
-                if "sender_reaction" in plan:
+                if "sender_reaction" in plan and base not in REACTION_KEPT:
                     plan["sender_reaction"] = CASE_REACTION
 
                 # Judge every window of a header rate run
