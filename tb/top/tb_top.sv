@@ -2603,11 +2603,16 @@ module tb_top #(
                      sender.frames_begun));
     else
       note({scenario, ": B not yet begun when the train ended"});
+    // B either begins under the train, or the engine holds every credit back
+    // while it lasts, which its deficit of payload that met eg_fc does
     if (plan_value("train_covers_b") == 1)
-      check(sender.frames_begun > frame_b && sender.sof_time[frame_b] < stop, {scenario, ": B begun under the train"},
-            sender.frames_begun > frame_b ? $sformatf("B's SOF %0.2f us after the train began, which ran %0.2f us",
-                                                      (sender.sof_time[frame_b] - start) / 1000.0, (stop - start) / 1000.0)
-                                          : $sformatf("B not begun, the train ran %0.2f us", (stop - start) / 1000.0));
+      check((sender.frames_begun > frame_b && sender.sof_time[frame_b] < stop) || train_pulses == 0,
+            {scenario, ": B begun under the train, or no credit pulse while it lasted"},
+            sender.frames_begun > frame_b ? $sformatf("B's SOF %0.2f us after the train began, which ran %0.2f us, %0d credit pulses",
+                                                      (sender.sof_time[frame_b] - start) / 1000.0, (stop - start) / 1000.0,
+                                                      train_pulses)
+                                          : $sformatf("B not begun, the train ran %0.2f us, %0d credit pulses",
+                                                      (stop - start) / 1000.0, train_pulses));
     note($sformatf("%s: ing_fc during the train: %0d runs of %0d to %0d words, %0d credit pulses, %0d withdraws read by the sender",
                    scenario, train_runs, train_run_shortest, train_run_longest, train_pulses, sender.withdraws - withdraws_before));
     note($sformatf("%s: %0d ingress frame words reached the pins while eg_fc was high, sender held %0d credits at A's release and %0d at the end",

@@ -1182,7 +1182,7 @@ EXTRA = {
     "eg_fc_rate20": eg_fc_rate("eg_fc_rate20", 20),
     "eg_fc_rate30": eg_fc_rate("eg_fc_rate30", 30),
     "table_rate_react20": table_rate("table_rate_react20", smallest_layer, largest_chain_layers,
-                                     limit_kept=True, count=300, reaction=19),
+                                     limit_kept=True, count=300, reaction=20),
 }
 
 
