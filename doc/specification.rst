@@ -648,14 +648,20 @@ its own restart, so egress sends the backlog down before new payload
 arrives.
 
 The deficit limit does not cover what arrives between the word that
-reaches it and the sender's stop. That is at most 39 ingress words,
-the receiver's 7, the request and a credit pulse in progress 8, and the
-sender's stop distance of 24, so a credit granted at the limit of either
-check can lose up to 4 + 29.25 words if all of it arrives while
-``eg_fc`` is high. Neither check keeps room for that, because the room
-would cost the fourth credit at the overlay variant's H_max (D11). The ``burst_stall`` scenario
-checks every frame's latency across a long hold, and ``eg_fc_train``
-across a train of holds of 28 words with 3-word gaps.
+reaches it and the sender's stop. That is at most 40 ingress words,
+the receiver's 7, the deficit and the request 2, a credit pulse in
+progress and the pin register 7, and the sender's stop distance of 24,
+so a credit granted at the limit of either check can lose up to 4 + 30
+words if all of it arrives while ``eg_fc`` is high. Neither check keeps
+room for that, because the room would cost the fourth credit at the
+overlay variant's H_max (D11).
+
+The ``burst_stall`` scenario checks every frame's latency across a long
+hold, ``eg_fc_train`` across a train of holds of 28 words with 3-word
+gaps, ``eg_fc_gap`` across the same train held until the frame behind
+the long one has begun or the engine has held every credit back for
+150 µs, and ``eg_fc_rate20`` and ``eg_fc_rate30`` the rate under a
+one-word hold every 20 or 30 words.
 
 Egress reset. A reset of the egress domain is not excluded time. Frames
 sent on credits granted before it are dropped by the dispatcher
