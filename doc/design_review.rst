@@ -701,7 +701,10 @@ was then reviewed by working cases through the specification alone
 RTL. Rows 7.13 to 7.15 came from the header length cache and its tests.
 Rows 7.16 to 7.20 came from a review of the split admission check, the
 14-word start and the depth cut, working cases through the
-specification and the testbench.
+specification and the testbench. Rows 7.21 to 7.24 came from scenarios
+written from failing cases of the split check and of the withdraw on a
+frame word during ``eg_fc``, and each scenario failed on the RTL before
+its fix. Rows 7.25 and 7.26 came from working the fixes through.
 
 .. list-table::
    :header-rows: 1
@@ -939,4 +942,72 @@ specification and the testbench.
      - Brought to the release run.
      - none, text
      - fixed
-
+   * - 7.21
+     - A dispatched frame left the credit price a core cycle before its
+       raise reached the room check, so for one cycle neither check
+       counted it. From an idle engine at H_max the fifth credit was
+       granted, and with 64-byte frames on the 444-byte chain the fifth
+       frame took 2,010.2 to 2,012.1 ns (16-word sender), and the fifth
+       of every burst 2,057.0 to 2,058.8 ns (SOF right after each pulse).
+     - high
+     - A frame stays priced up to its seventh cycle, and both checks are
+       formed from the price sums in the cycle of each change, so each
+       check counts the frame at every grant decision (D10).
+     - ``credit_largest`` and ``credit_largest_fast`` at clock cases 1 to
+       4 (overlay)
+     - CLOSED_7_21
+   * - 7.22
+     - A train of 28-word ``eg_fc`` holds with 3-word gaps over a
+       9,216-byte frame: a credit granted in a gap as the long frame
+       ended let the next frame begin at once, and the long frame's last
+       words and that SOF met the next hold. The frame took 2,004.5 to
+       2,022.4 ns less ``eg_fc`` time (overlay), 2,003.1 to 2,023.9 ns
+       (label at depth 7).
+     - high
+     - The shell keeps a deficit of payload that met ``eg_fc``, paid back
+       by the word times that met none. While it is 4 words or more no
+       credit pulse goes out and the grants not yet pulsed are written
+       off, and the credits out are withdrawn once (D10).
+     - ``eg_fc_gap`` at pinned and drawn delays (overlay, label at depth 7)
+     - CLOSED_7_22
+   * - 7.23
+     - The withdraw on every frame word during ``eg_fc`` cost a full
+       withdraw for each one-word hold: 64-byte frames on the smallest
+       chain ran at 22.8 to 28.4 % of the limiting link (overlay) and
+       20.0 to 25.3 % (label at depth 7) under one hold in 20 or 30 words.
+     - high
+     - The deficit of row 7.22. One hold in 20 words adds at most 3.75
+       words, which the words between the holds pay back.
+     - ``eg_fc_rate20``, ``eg_fc_rate30`` (overlay, label at depth 7)
+     - CLOSED_7_23
+   * - 7.24
+     - With the credits outstanding priced at H_max, four credits did
+       not cover the credit loop of a sender at the assumed 20 words:
+       64-byte frames on a 38-byte chain beside the 444-byte chain ran at
+       97.51 % of egress on three clock cases of four.
+     - medium
+     - The room check sees a cached charge two cycles after it, one
+       sooner than before, since both checks are formed from the price
+       sums (D10, D11).
+     - ``table_rate_react20`` at clock cases 1 to 4 (overlay)
+     - CLOSED_7_24
+   * - 7.25
+     - The deficit limit acts only after payload has met ``eg_fc``, and
+       up to 40 ingress words more arrive before the sender stops, so a
+       credit granted at the limit of a check can lose up to 34 words if
+       all of them arrive while ``eg_fc`` is high.
+     - medium
+     - None. Room for it in the checks would cost the fourth credit at
+       the overlay variant's H_max and with it the rate of row 7.24. D10
+       states it.
+     - none, argued
+     - open (README, known issue 4)
+   * - 7.26
+     - The admission figures keep the cached charge of one frame in its
+       fourth to seventh cycle, but a frame whose EOF comes early can be
+       followed by the next frame in fewer than six cycles.
+     - low
+     - The cache prices no frame while another cached frame is in those
+       cycles, so it stays at Q.
+     - both flags against the price sum in every cycle of every scenario
+     - fixed
