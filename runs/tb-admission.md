@@ -13,7 +13,7 @@ and the eg_fc_gap runs with drawn delays pass (below).
 | `credit_largest_fast.clockN` | the same frames in 25 bursts of 12, each sent once the engine is idle and the sender holds its 4 credits again, SOF in the word after each pulse | every frame under 2 µs |
 | `eg_fc_gap`, `eg_fc_gap_START_END` | the `eg_fc_train` frames (A of S = 9,216 on one layer, B of S = 100 on the largest chain, C and D of S = 64 to 264), `eg_fc` 28 words high and 3 low from START ns after A's SOF until END ns after B's SOF, then low | A to D under 2 µs, and B begun under the train |
 | `eg_fc_rate20`, `eg_fc_rate30` | 300 frames of S = 64 on the smallest one-layer chain, `HEADER_LIMIT` written to its header (38 overlay, 18 label), sender at 16 words, `eg_fc` high for one egress word in every 20 or 30 from a random word | the limiting link over frames 37 to 262 and over the run against 99 %, every frame under 2 µs |
-| `table_rate_react20.clockN` | `table_rate_max` (300 frames of S = 64 on a 38-byte chain with the 444-byte chain linked, limit at its reset value) with the sender at 19 words | egress SOF spacing of frames 37 to 262 against 99 % (11.54 Mpps) |
+| `table_rate_react20.clockN` | `table_rate_max` (300 frames of S = 64 on a 38-byte chain with the 444-byte chain linked, limit at its reset value) with the sender at 20 words (19 in the runs below, 20 from 0c33e75) | egress SOF spacing of frames 37 to 262 against 99 % (11.54 Mpps) |
 
 A name may carry a clock case (`.clock1` to `.clock4`), and the overlay
 variant runs at depth 6, the label variant at depth 7. The eg_fc_gap
@@ -37,7 +37,7 @@ in the label variant ingress (11.58 and 11.38 against 12).
 | sender holds the credits of an idle engine before the first frame | the sender's count equals the idle credits of D10 once `ing_fc` has been low for 2 µs |
 | every burst begun on the credits of an idle engine | the same before each burst, and every burst drained |
 | HEADER_LIMIT left at its reset value (bursts) | bit 31 clear and both fields at H_max |
-| eg_fc_gap: B begun under the train | B's SOF came before the train ended |
+| eg_fc_gap: B begun under the train (from 0c33e75: or no credit pulse while it lasted) | B's SOF came before the train ended, or the engine sent no credit pulse during it |
 | eg_fc holds made while the measured frames were sent | at least one hold |
 | egress SOFs spaced by the ingress words of their frames | the ingress window above at 99 % or more |
 
@@ -65,6 +65,7 @@ same at the three seeds.
 | label `eg_fc_rate20`, depth 7 | ingress 22.49, 22.42, 19.97 %, over the run 22.35, 22.76, 19.98 % | 30 passed, 2 failed |
 | label `eg_fc_rate30`, depth 7 | 23.96, 22.75, 25.31 %, over the run 24.13, 23.31, 25.23 % | 30 passed, 2 failed |
 | `table_rate_react20.clock1` to `.clock4` | 99.07, 99.10, 99.10, 99.03 %, reaction 19.0 words at the pins | 30 passed |
+| the same at 20 words (0c33e75's testbench, seed 1) | 97.48, 97.48, 97.51, 97.51 %, reaction 20.0 words at the pins | 28 passed, 2 failed |
 
 In the eg_fc_rate runs every frame stays under 2 µs (worst 484.0 ns),
 and the two failures are the rate over the run and the window. The holds
