@@ -193,7 +193,6 @@ module chain_core #(
   logic           head_read;
   logic           continuing;
   logic           scrub_issue;
-  logic           scrub_advance;
   logic [11:0]    scrub_pointer;
   scrub_state_t   scrub_state;
 
@@ -211,7 +210,7 @@ module chain_core #(
 
   // A slot whose lane issues no read goes to the scrubber
   assign scrub_issue = scrub_enable && scrub_state == SCRUB_IDLE && !live && !starting
-                       && !write_held && !scrub_advance && !rst;
+                       && !write_held && !rst;
 
   // Decode the bank enables from each source apart
   // A bank below 6 is a valid pointer, so the continue term needs no
@@ -329,7 +328,6 @@ module chain_core #(
       scrub_pointer <= '0;
       scrub_stale <= 1'b0;
       scrub_corrected <= 1'b0;
-      scrub_advance <= 1'b0;
     end else begin
       scrub_corrected <= 1'b0;
       if (host_hit)
@@ -358,11 +356,8 @@ module chain_core #(
           end
       endcase
 
-      // Step to the next entry a cycle after this one is settled, which
-      // keeps the table's write decision off the pointer's enable. No read
-      // is issued in that cycle, so none takes the old pointer.
-      scrub_advance <= scrub_step;
-      if (scrub_advance) begin
+      // Step to the next entry once this one is settled
+      if (scrub_step) begin
         if (scrub_pointer[8:0] != 9'(encap_pkg::BANK_ROWS - 1)) begin
           scrub_pointer[8:0] <= scrub_pointer[8:0] + 9'd1;
         end else begin
