@@ -803,6 +803,8 @@ module lane_tb
   // Frames shown in each cycle, and the terms of the bound for those whose
   // ready time was not yet known
   int     shown_count_at [RING];
+  int     step_at        [RING];
+  bit     grant_state_at [RING];
   int     shown_id_at    [RING][2];
   int     start_next_at  [RING];
   longint known_bound_at [RING];
@@ -1087,53 +1089,61 @@ module lane_tb
     end
 
     // Check each grant against both checks, the first with the prices of
-    // three cycles before, the second of two
+    // two cycles before, the second of one
     // The count kept for a cycle is the one in force in the next. A frame
-    // stays priced from its dispatch until its charge reaches the horizon,
-    // which is four cycles of descriptors on the port, and from the cycle
-    // of the cache's fall, the second of those, at its cached charge.
+    // stays priced from its dispatch until its charge has reached the
+    // horizon, which is six cycles of descriptors on the port, and from the
+    // cycle of the cache's fall, the second of those, at its cached charge.
+    // Each grant is judged a cycle late, once the fall of the frame shown
+    // three cycles before it is settled.
     if (warm) begin
-      automatic int priced = outstanding_at[ring(k - 4)] + dispatched_at[ring(k - 7)] + dispatched_at[ring(k - 6)]
-                             + dispatched_at[ring(k - 5)] + dispatched_at[ring(k - 4)];
-      automatic int price = 3 * charge_at[ring(k - 3)] * (outstanding_at[ring(k - 4)] + dispatched_at[ring(k - 4)])
-                            + shown_thirds(k - 5, charge_at[ring(k - 3)])
-                            + shown_thirds(k - 6, charge_at[ring(k - 3)])
-                            + shown_thirds(k - 7, charge_at[ring(k - 3)]);
-      automatic int price_late = 3 * charge_at[ring(k - 2)] * (outstanding_at[ring(k - 3)] + dispatched_at[ring(k - 3)])
-                                 + shown_thirds(k - 4, charge_at[ring(k - 2)])
-                                 + shown_thirds(k - 5, charge_at[ring(k - 2)])
-                                 + shown_thirds(k - 6, charge_at[ring(k - 2)]);
-      automatic int seen = horizon_at[ring(k - 1)];
-      automatic int need = seen + price + waiting_thirds(waiting_at[ring(k - 3)]);
-      automatic bit room = !core_rst && !grant_clear && !ingress_held && !any_in(pending_at, k, 1, 3)
-                           && outstanding_at[ring(k - 1)] < CREDITS_MAX
+      automatic longint g = k - 1;
+      automatic int priced = outstanding_at[ring(g - 3)] + dispatched_at[ring(g - 8)] + dispatched_at[ring(g - 7)]
+                             + dispatched_at[ring(g - 6)] + dispatched_at[ring(g - 5)] + dispatched_at[ring(g - 4)]
+                             + dispatched_at[ring(g - 3)];
+      automatic int price = 3 * charge_at[ring(g - 2)] * (outstanding_at[ring(g - 3)] + dispatched_at[ring(g - 3)])
+                            + shown_thirds(g - 4, charge_at[ring(g - 2)])
+                            + shown_thirds(g - 5, charge_at[ring(g - 2)])
+                            + shown_thirds(g - 6, charge_at[ring(g - 2)])
+                            + shown_thirds(g - 7, charge_at[ring(g - 2)])
+                            + shown_thirds(g - 8, charge_at[ring(g - 2)]);
+      automatic int price_late = 3 * charge_at[ring(g - 1)] * (outstanding_at[ring(g - 2)] + dispatched_at[ring(g - 2)])
+                                 + shown_thirds(g - 3, charge_at[ring(g - 1)])
+                                 + shown_thirds(g - 4, charge_at[ring(g - 1)])
+                                 + shown_thirds(g - 5, charge_at[ring(g - 1)])
+                                 + shown_thirds(g - 6, charge_at[ring(g - 1)])
+                                 + shown_thirds(g - 7, charge_at[ring(g - 1)]);
+      automatic int seen = horizon_at[ring(g - 1)];
+      automatic int need = seen + price + waiting_thirds(waiting_at[ring(g - 3)]);
+      automatic bit room = !grant_state_at[ring(g)] && !any_in(pending_at, g, 1, 3)
+                           && outstanding_at[ring(g - 1)] < CREDITS_MAX
                            && need + 3 <= BUDGET_THIRDS && price_late <= FREE_THIRDS
-                           && !any_in(reset_at, k, 1, PORT_LAG + 2);
-      if (step != 0) begin
+                           && !any_in(reset_at, g, 1, PORT_LAG + 2);
+      if (step_at[ring(g)] != 0) begin
         grants_checked++;
         if (need > need_peak) need_peak = need;
         if (3 * UNLOADED_WORDS + price_late > late_peak) late_peak = 3 * UNLOADED_WORDS + price_late;
         if (need > BUDGET_THIRDS)
           fail($sformatf("grant with horizon + P + 1.5 x e at %0d thirds, above %0d (horizon %0d, n %0d, P %0d, e %0d)",
-                         need, BUDGET_THIRDS, seen, priced, price, waiting_at[ring(k - 3)]));
+                         need, BUDGET_THIRDS, seen, priced, price, waiting_at[ring(g - 3)]));
         if (price_late > FREE_THIRDS)
-          fail($sformatf("grant with T_u + P at %0d thirds, above %0d (P %0d two cycles before)",
+          fail($sformatf("grant with T_u + P at %0d thirds, above %0d (P %0d a cycle before)",
                          3 * UNLOADED_WORDS + price_late, 3 * (BUDGET_WORDS + UNCOUNTED_WORDS), price_late));
-        if (outstanding_at[ring(k - 1)] >= CREDITS_MAX)
-          fail($sformatf("grant with %0d credits outstanding", outstanding_at[ring(k - 1)]));
-        if (pending_at[ring(k - 1)])
+        if (outstanding_at[ring(g - 1)] >= CREDITS_MAX)
+          fail($sformatf("grant with %0d credits outstanding", outstanding_at[ring(g - 1)]));
+        if (pending_at[ring(g - 1)])
           fail("grant while a new header limit waits");
-        if (k - last_grant < 5)
-          fail($sformatf("grants %0d cycles apart", k - last_grant));
-        last_grant = k;
+        if (g - last_grant < 5)
+          fail($sformatf("grants %0d cycles apart", g - last_grant));
+        last_grant = g;
       end
 
       // Check that room is used
-      room_run = step != 0 || !room ? 0 : room_run + 1;
+      room_run = step_at[ring(g)] != 0 || !room ? 0 : room_run + 1;
       if (room_run == 12)
         fail($sformatf("no grant for 12 cycles with room (%0d of %0d thirds, T_u + P at %0d of %0d, n %0d, e %0d)",
                        need, BUDGET_THIRDS, 3 * UNLOADED_WORDS + price_late, 3 * (BUDGET_WORDS + UNCOUNTED_WORDS),
-                       priced, waiting_at[ring(k - 3)]));
+                       priced, waiting_at[ring(g - 3)]));
     end
 
     // Check limit changes and recalls
@@ -1222,6 +1232,8 @@ module lane_tb
 
     // Keep this cycle's values
     horizon_at[ring(k)]     = int'(horizon);
+    step_at[ring(k)]        = step;
+    grant_state_at[ring(k)] = core_rst || grant_clear || ingress_held;
     start_next_at[ring(k)]  = start_next;
     outstanding_at[ring(k)] = credits_out;
     dispatched_at[ring(k)]  = dispatched;
