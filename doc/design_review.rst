@@ -812,7 +812,9 @@ its fix. Rows 7.25 and 7.26 came from working the fixes through.
      - ``eg_fc_train`` (both variants, the label variant at depth 7),
        credit driver bench, ``make model``
      - fixed; ``eg_fc_train`` failed before (B at 6.2 µs with a sender
-       that restarts in 2 words) and passes on seeds 1 to 3
+       that restarts in 2 words) and passes on seeds 1 to 3. The
+       withdraw on every such frame word gave way to the deficit of row
+       7.22, with which ``eg_fc_train`` passes on seeds 1 to 3 at 4c51312
    * - 7.8
      - Text: the 12 words were called ingress words, the floor's time
        was not said to stand still with the horizon, and a limit written
@@ -955,7 +957,7 @@ its fix. Rows 7.25 and 7.26 came from working the fixes through.
        check counts the frame at every grant decision (D10).
      - ``credit_largest`` and ``credit_largest_fast`` at clock cases 1 to
        4 (overlay)
-     - CLOSED_7_21
+     - closed: failed at 4b96be7, passes on seeds 1 to 3 at 4c51312 (worst 1,710.9 ns)
    * - 7.22
      - A train of 28-word ``eg_fc`` holds with 3-word gaps over a
        9,216-byte frame: a credit granted in a gap as the long frame
@@ -969,7 +971,7 @@ its fix. Rows 7.25 and 7.26 came from working the fixes through.
        credit pulse goes out and the grants not yet pulsed are written
        off, and the credits out are withdrawn once (D10).
      - ``eg_fc_gap`` at pinned and drawn delays (overlay, label at depth 7)
-     - CLOSED_7_22
+     - closed: failed at 4b96be7, the 36 runs on seeds 1 to 3 pass at 4c51312 (B at most 692.7 ns, no credit pulse while the train lasts)
    * - 7.23
      - The withdraw on every frame word during ``eg_fc`` cost a full
        withdraw for each one-word hold: 64-byte frames on the smallest
@@ -979,7 +981,7 @@ its fix. Rows 7.25 and 7.26 came from working the fixes through.
      - The deficit of row 7.22. One hold in 20 words adds at most 3.75
        words, which the words between the holds pay back.
      - ``eg_fc_rate20``, ``eg_fc_rate30`` (overlay, label at depth 7)
-     - CLOSED_7_23
+     - closed: failed at 4b96be7, passes on seeds 1 to 3 at 4c51312 (99.98 to 100.10 % in every window)
    * - 7.24
      - With the credits outstanding priced at H_max, four credits did
        not cover the credit loop of a sender at the assumed 20 words:
@@ -990,7 +992,7 @@ its fix. Rows 7.25 and 7.26 came from working the fixes through.
        sooner than before, since both checks are formed from the price
        sums (D10, D11).
      - ``table_rate_react20`` at clock cases 1 to 4 (overlay)
-     - CLOSED_7_24
+     - closed: failed at 4b96be7 (97.48 to 97.51 %), passes on seeds 1 to 3 at 4c51312 (99.98 %)
    * - 7.25
      - The deficit limit acts only after payload has met ``eg_fc``, and
        up to 40 ingress words more arrive before the sender stops, so a

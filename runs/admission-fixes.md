@@ -105,15 +105,23 @@ in ns and other clocks that failed. A dash is a run that was stopped.
 | 8f16978 | -1.16 | -0.90, ingress | -1.45 | -0.84 | -0.51, egress | -0.99 | -1.01 | -1.40 |
 | cd9f080 | -1.82 | -2.10 | -1.13, ingress | -0.64 | -1.53 | -1.10 | -0.46 | -2.87 |
 | bf579eb | met, ingress -0.10 | met | met | -2.21 | -1.02 | -1.41 | -1.55 | -0.68 |
-| f88d821 | -0.20, SRAM -0.30 | met | met | -0.96 | - | - | - | - |
+| f88d821 (release at 4c51312) | -0.20, SRAM -0.30 | met | met | -0.96 | -0.52 | met, SRAM -0.27 | -0.65 | -0.18 |
+| 044f61b | -1.40 | met | -0.86, egress | -0.56, egress, ingress | - | - | - | - |
+| 4f46d1f | -1.36, egress | ingress -0.03 | -2.42 | egress -0.24 | -1.06, egress, SRAM | -0.32 | -1.68 | -1.58 |
 
 The ingress miss of bf579eb's seed 1 was the deficit's limit taken
 through its adders, which f88d821 takes from its register. At f88d821
 label seed 1 misses on the dispatcher's lowering correction (the queue
 head's record offset read across to the lane's walk length) and on the
 counter SRAM controller's merge decision, both paths that the admission
-work did not touch. The release run at 4c51312 gives the four seeds of
-both variants for this RTL (`runs/release-1.0.md`).
+work did not touch; the release run at 4c51312 repeats the label runs
+exactly and gives the overlay runs (`runs/release-1.0.md`). 044f61b kept
+each lane's head record in registers, which took the first of those
+paths away, and 4f46d1f stepped the scrubber's pointer a cycle after its
+entry settles, whose enable had missed by up to 1.57 ns in five of the
+runs above. Both met fewer seeds (label seed 1 missed by 1.40 and
+1.36 ns, on the scrubber's pointer and elsewhere) and were taken back at
+8a902c8.
 
 ## Not checked
 
