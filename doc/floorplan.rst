@@ -220,6 +220,6 @@ Placement pictures
 
 ``flow/pnr.sh`` draws each run's placement with ``flow/placement_png.py``
 from the placement dump that nextpnr writes before routing. The pictures
-of the release runs, label seed 1 and overlay seed 3 of ``make release``
-at commit 3ae2015, are ``runs/placement-label.png`` and
+of the release runs, seed 1 of each variant in ``make release`` at
+commit 4c51312, are ``runs/placement-label.png`` and
 ``runs/placement-overlay.png``.
