@@ -450,9 +450,9 @@ time, because a core cycle is 5/3 word times.
   label variant (Header sizes), and is lowered by 20/3 words for each
   layer short of MAX_DEPTH (D7). A frame that has taken its EOF by then,
   or meets a flush, keeps its charge at H_lim and the raise of
-  MAX_DEPTH, and so does a frame dispatched while another frame charged
-  from the cache is still in its fourth to seventh core cycle after
-  dispatch, which only a frame whose EOF came early lets happen. A frame of S_MIN or more takes its EOF from its sixth
+  MAX_DEPTH, and so does a frame whose fall would come while another
+  frame charged from the cache is in its fourth to seventh core cycle
+  after dispatch, which only a frame whose EOF came early lets happen. A frame of S_MIN or more takes its EOF from its sixth
   ingress FIFO entry on, and no walk reports within three core cycles
   of its dispatch, which a testbench must check.
 * Payload is added in whole words as it is written into the lane
