@@ -58,7 +58,7 @@ four stages at a time (about 8 minutes on 15 cores). Outside CI:
 
 | Command | Does |
 |---|---|
-| `make release` | every full-size stage below, in three chains side by side (place and route with its checks, the simulations, the proofs and scenarios), with each stage's result and time; 100 minutes on 15 cores at 3ae2015, with other runs beside it |
+| `make release` | every full-size stage below, in three chains side by side (place and route with its checks, the simulations, the proofs and scenarios), with each stage's result and time; 53 minutes on 15 cores at 4c51312, with other runs beside it |
 | `make pnr` | place and route both variants on seeds 1 to 4, shell in its regions, packing a bitstream from each run that meets timing, then check that both variants hold the same shell in the same regions |
 | `make crossings` | check every clock domain crossing of each routed run in `build/pnr` against the specification's crossings table |
 | `make budgets` | check the routed figures of every external interface against the engine interface document's timing budgets |
@@ -77,126 +77,123 @@ be kept between runs.
 ## Status
 
 The figures below come from `make release` run from a clean clone at
-commit 3ae2015 (`runs/release-1.0.md`, section Release run at 3ae2015),
-after the credit price was split around the cache decision, the horizon
-took its pause from the transmitter's stop count, `eg_fc` pauses left
-the sender its restart time, and the timing work in the chain table,
-prefetch engines, transmitter and host bridge. The commits after 3ae2015
-add documents, run records, a fix of the lane unit bench (88e0756) and a
-merger change that was placed and routed and then taken back (eed1138),
-so the RTL is that of 3ae2015.
+commit 4c51312 (`runs/release-1.0.md`, section Release run at 4c51312),
+after the admission took both checks from the price sums, kept each
+frame priced to its seventh cycle, gave way to a deficit of payload that
+met `eg_fc` in place of the withdraw on every such frame word, and moved
+the cached charge's room a cycle sooner (`runs/admission-fixes.md`).
+After 4c51312 the lane unit bench was brought to the new check cycles
+(it failed 16 of 20 in the release's coverage build and in CI at
+4c51312, and passes 20 of 20 on seeds 1 to 3 after),
+two RTL changes were placed and routed and taken back (8a902c8), and
+run records and this README changed, so the RTL is that of 4c51312.
 CI (`bash .ci/run` on a clean clone with an empty HOME) passed at
-2d4acca in 990 s and at 4083b53 in 656 s. After 2d4acca only documents,
-run records, placement pictures and the vector maker of the
-`eg_fc_short` and `eg_fc_dense` scenarios (4083b53, the same vectors)
-changed, and after 4083b53 only this README. Each run record in `runs/` names its own
-commit, seed and command.
+ff298a7 in 459 s; after it only documents, run records and the
+placement pictures changed.
+Each run record in `runs/` names its own commit, seed and command.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Both variants from one source, `VARIANT` and `MAX_DEPTH` parameters | met, `MAX_DEPTH` 7 builds and runs | `make synth`, lint, `burst` and `stages` at depth 7 |
-| Egress frames equal to the reference model, byte for byte, both variants | met in all 267 scenario runs (89 on each of testbench seeds 1 to 3); 261 pass every check: overlay `credit_invented` misses the latency check on seeds 1 to 3, the 2 `burst_stall` runs on seed 2 found no SOF to judge their FIFO check by, and label `reset_core_updates` on seed 3 never met its timing | `make scenarios`, known issues 3 and 9 |
+| Egress frames equal to the reference model, byte for byte, both variants | met in all 351 scenario runs (117 on each of testbench seeds 1 to 3); 348 pass every check: the 2 `burst_stall` runs on seed 2 found no SOF to judge their FIFO check by, and label `reset_core_updates` on seed 3 never met its timing | `make scenarios`, known issue 9 |
 | Reference model checked by an independent packet library | met, 3,120 frames dissected with scapy | `runs/model-independent.md` |
-| Latency under 2 µs at any load, less the time `eg_fc` is high | not met in one case: overlay `credit_invented` (one frame begun just before the frames on invented credits, 2,030.3 to 2,049.5 ns, within the allowance of D10); every other scenario run under 2 µs (worst 1,995.8 ns), `eg_fc_train` at most 1,373.9 ns, one-word `eg_fc` holds between core clock edges (`eg_fc_short`, `eg_fc_dense`) at most 1,693.3 ns; bound derived from the admission horizon, argued, not model-checked | specification D8 to D10, `runs/egfc-stops.md`, known issues 3 and 4 |
-| Full 7.2 Gb/s ingress up to egress capacity | met in all 52 rate runs: 64-byte packets at the largest header 99.98 % of egress in both variants, every header-limit run 99.98 % of egress or 100 % of ingress, 64-byte packets on a 38-byte chain beside a 228-byte chain at a limit of 228 99.97 to 99.98 % (11.54 Mpps) and spread over 300 heads 99.90 to 99.98 %, beside the 444-byte chain at the reset limit 99.69 to 99.71 % over the run and at least 99.95 % in every window of 225 frames at four clock cases, the same with one 74-byte layer and with the fastest sender 99.89 to 99.96 %, ingress 100 % at S = 1,600 and 9,216; the overlay variant at depth 7 and a sender slower than 19 words at the largest header are short (D11) | `make rates`, `runs/admission-444.md`, `runs/tb-table-rates.md`, known issue 2 |
+| Latency under 2 µs at any load, less the time `eg_fc` is high | met in every scenario run (worst 1,786.1 ns, label `credit_invented`), including the fifth credit from an idle engine at the largest header (`credit_largest`, `credit_largest_fast`: at most 1,710.9 ns at four clock cases on seeds 1 to 3, 2,010.2 to 2,058.8 ns before), `eg_fc` trains over a long frame (`eg_fc_gap`, 36 runs: B at most 692.7 ns, 2,002.3 to 2,008.2 ns before in the overlay variant) and one-word holds every 20 or 30 words; bound derived from the admission horizon, argued, not model-checked, and a credit granted at a check's limit can lose up to 34 words to payload that meets `eg_fc` before the sender stops | specification D8 to D10, `runs/admission-fixes.md`, known issues 3 and 4 |
+| Full 7.2 Gb/s ingress up to egress capacity | met in all 52 rate runs (64-byte packets at the largest header 99.98 % of egress in both variants, every header-limit run 99.98 % of egress or 100 % of ingress, 64-byte packets on a 38-byte chain beside a 228-byte chain 99.90 to 99.98 %, beside the 444-byte chain at the reset limit 99.68 to 99.71 % over the run and at least 99.98 % in every window of 225 frames at four clock cases, ingress 100 % at S = 1,600 and 9,216), and in the scenario runs at the assumed 20-word sender beside the 444-byte chain (`table_rate_react20`, 99.98 % at four clock cases, 97.48 to 97.51 % before) and under one-word `eg_fc` holds every 20 or 30 words (`eg_fc_rate20`, `eg_fc_rate30` on seeds 1 to 3: 99.98 to 100.10 % of the limiting link in every window, 20 to 28 % before); the overlay variant at depth 7 and the largest header is short (D11) | `make rates`, `make scenarios`, `runs/admission-fixes.md`, known issue 2 |
 | Unloaded latency within the specification's T_u | met on seeds 1 to 3 in all four builds (at most 627.7, 666.8, 654.3 and 693.4 ns against 666.7, 713.3, 686.7 and 733.3 ns), and a one-layer frame at least 17.9 ns under T_u - 20 x (MAX_DEPTH - 1) / 3 words | specification D7, `make scenarios` |
 | Resets meeting traffic: every lost frame and counter update counted once, none doubled or sent late, idle credits kept | met in both variants on seeds 1 to 3 (`reset_core_sweep`, `reset_core_third`, `reset_core_idle`, `reset_core_stalled`, `reset_egress_paused`, `reset_core_updates`, each failing on the RTL before its fix), except that `reset_core_updates` found no hit on label seed 3 | `runs/resets-traffic.md`, `runs/counter-lost.md` |
 | A header limit written under traffic or after a core reset takes effect, traffic keeps moving | met in both variants on seeds 1 to 3 (`header_limit_raise`: in effect before the host's read 1.54 µs after the write; `header_limit_reset_fc`: first frame 0.63 µs after the release under a 20-on, 20-off `eg_fc` pattern), each failing on the RTL before the fix | `runs/admission-horizon.md` |
 | Retrain within 100 µs without a reload | met | `clock_loss` and `retrain` on seeds 1 to 3 |
-| Protocol models of dispatch and merge, the counter pipeline, the credit ledger and the header length cache | met, `make model` passes 36 runs at 3ae2015, the withdraw on a frame word during `eg_fc` modelled before its RTL, the length cache modelled before its RTL; the credit ledger and admission models describe the owed-word count that the horizon replaced, and the restart time of `eg_fc` pauses is not modelled | `runs/model-dispatch.md`, `runs/model-credit.md`, known issue 3 |
+| Protocol models of dispatch and merge, the counter pipeline, the credit ledger and the header length cache | met, `make model` passes 36 runs at 4c51312, the credit ledger firing its damage rule on the deficit of payload that met `eg_fc`, the length cache modelled before its RTL; the credit ledger and admission models describe the owed-word count that the horizon replaced, and the restart time of `eg_fc` pauses is not modelled | `runs/model-dispatch.md`, `runs/model-credit.md`, `doc/protocol_models.rst`, known issue 3 |
 | Crossing library proved | met, every proof decided without a bound (41 runs), the eight planted crossing faults caught | `make formal`, `runs/formal-crossings.md`, `runs/async-resets.md` |
 | Every asynchronous set and reset driven by a register | met in both netlists, checked in CI | `make resets`, `runs/async-resets.md` |
-| Both variants placed and routed at full size with real I/O, shell in the same regions | met, all eight runs routed at 3ae2015; the shell netlist is identical (18,863 cells) and every held shell cell lies in its region | `make pnr`, `runs/release-1.0.md` |
-| Every clock closed at full size, both variants, on the committed seed and one other | not met: at 3ae2015 only overlay seed 3 meets every clock; the label variant misses on every seed by 0.02 to 0.67 ns (core 89.18, 89.51, 85.90 and 91.37 MHz), the overlay variant on seeds 1, 2 and 4 (core 85.54 to 87.21 MHz) | `runs/release-1.0.md`, `runs/pnr-seed1.md`, known issue 1 |
+| Both variants placed and routed at full size with real I/O, shell in the same regions | met, all eight runs routed at 4c51312; the shell netlist is identical (18,843 cells) and every held shell cell lies in its region | `make pnr`, `runs/release-1.0.md` |
+| Every clock closed at full size, both variants, on the committed seed and one other | not met: at 4c51312 the label variant meets every clock on seeds 2 and 3 (core 96.39 and 93.42 MHz) but misses on the committed seed 1 by 0.20 ns (core 88.39 MHz, a dispatcher correction path) and 0.30 ns (counter SRAM 128.24 MHz), and on seed 4 (core 82.81 MHz); the overlay variant misses on every seed (core 84.99 to 88.57 MHz on seeds 1, 3 and 4, counter SRAM 128.77 MHz on seed 2); no hold violation in any run | `runs/release-1.0.md`, `runs/admission-fixes.md`, known issue 1 |
 | Every crossing bounded in the routed delays | met in all eight runs | `make crossings` |
 | Timing budget of every external interface | met in all eight runs, with the assumed figures marked | `doc/interface.rst`, `make budgets` |
-| Each unit alone a third faster than its clock | met for the chain core, the merger, both assemblers, the shifter, both link units, the credit driver (243.13 MHz after the withdraw change), the SRAM controller and the overlay dispatcher (120.44 MHz at f473090); missed by the label dispatcher (115.18 MHz against 120 at f473090) and the egress read path (about 186 MHz against 200) | `runs/pnr-seed1.md`, `runs/clock-closure.md`, known issue 5 |
-| Line coverage of the RTL at least 90 % | met, 98.0 % of 3,359 lines at 3ae2015; the stage failed because the lane unit bench failed 16 of 20 in its coverage build, a fault of the bench's transmitter model mended at 88e0756 (20 of 20 in both builds on seed 1), with `make coverage` not run again | `make coverage`, known issue 9 |
-| Smoke test of the synthesized netlist | met, 48 of 48 frames in both variants at 3ae2015 | `make smoke`, `runs/netlist-smoke.md` |
-| Four-state run, no unknown control output after reset | met, 7 of 7 in both variants at 3ae2015 | `make fourstate` |
-| Bitstreams packed from routed runs that meet timing | overlay seed 3 at 3ae2015; both variants pack in CI | `make pnr` |
+| Each unit alone a third faster than its clock | met for the chain core, the merger, both assemblers, the shifter, both link units, the credit driver (235.29 MHz at 8f16978, whose credit driver is that of 4c51312), and the SRAM controller; missed by the dispatcher (label 115.85 and overlay 114.22 MHz against 120 at 3c51847, whose dispatcher is that of 4c51312) and the egress read path (about 186 MHz against 200) | `runs/admission-fixes.md`, `runs/clock-closure.md`, known issue 5 |
+| Line coverage of the RTL at least 90 % | met, 98.0 % of 3,401 lines (`make coverage` from a clean clone at ff298a7, every testbench run passing); the release's own coverage stage at 4c51312 gave the same 98.0 % but failed on the lane unit bench, since brought to the new check cycles | `make coverage`, known issue 9 |
+| Smoke test of the synthesized netlist | met, 48 of 48 frames in both variants at 4c51312 | `make smoke`, `runs/netlist-smoke.md` |
+| Four-state run, no unknown control output after reset | met, 7 of 7 in both variants at 4c51312 | `make fourstate` |
+| Bitstreams packed from routed runs that meet timing | label seeds 2 and 3 at 4c51312; both variants pack in CI | `make pnr` |
 | Hand-off documents | written: pin and bank plan, clock and reset plan, floorplan | `doc/` |
 | Planted faults caught | 4 of 4 live faults in CI, 3 more listed as equivalent with their reasons | `tests/cases/mutants.csv`, `make mutants` |
 
 ## Known issues
 
-Each item gives its best figure and its cause. Items 1, 2, 3, 4 and 5 are
-targets that are not met.
+Each item gives its best figure and its cause. Items 1, 2, 4 and 5 are
+targets that are not met, and item 3 is a limit of the evidence.
 
 1. **Neither variant meets every clock on the committed seed and one
-   other.** At 3ae2015 (`make release`, seeds 1 to 4) only overlay seed
-   3 meets every clock, with no hold violation in any run. The label
-   variant misses on every seed, by 0.10 ns on seed 1 (core, the label
-   assembler's image clear), on seed 2 by 0.06 ns (core, a prefetch
-   engine's depth) and 0.67 ns (egress, a merger slot enable), 0.53 ns on seed 3 (core, a dispatcher
-   record enable) and 0.02 ns on seed 4 (egress, the merger's head
-   flag). The overlay variant misses on seeds 1, 2 and 4 by 0.32 to
-   0.58 ns (core: the shifter, the dispatcher's repack, the chain table's
-   loop row, an assembler's header register). Each label seed met every
-   clock in one of the rounds on the way (seed 1 at df4a852, seeds 2 to
-   4 at 33c4919), but no round met seed 1 and another seed together; the
-   failing paths move from one netlist to the next and are mostly the
-   route of a wide enable or clear (`runs/pnr-seed1.md`, section With
-   the split admission check). The credit price, the loop liveness, the
-   stop count and the event ports that were the worst paths of earlier
-   rounds no longer fail.
+   other.** At 4c51312 (`make release`, seeds 1 to 4) the label variant
+   meets every clock on seeds 2 and 3 but misses on the committed seed 1
+   by 0.20 ns in the core (the dispatcher's lowering correction, its
+   queue head's record offset read across to a lane's walk length) and
+   0.30 ns in the counter SRAM domain (the controller's merge decision),
+   and on seed 4 by 0.96 ns. The overlay variant misses on every seed
+   (core 84.99 to 88.57 MHz on seeds 1, 3 and 4; counter SRAM 128.77 MHz
+   on seed 2, whose core meets). No run has a hold violation. The rounds
+   of this change (`runs/admission-fixes.md`) met label seeds 2 and 3 at
+   bf579eb and at f88d821 (the RTL of 4c51312), seed 1 missing only by
+   0.10 ns on an ingress path at bf579eb; the fix of that path moved seed
+   1's miss elsewhere, and two changes aimed at the paths that failed
+   most often (the head records in registers, the scrubber's pointer
+   step) met fewer seeds and were taken back at 8a902c8. The failing
+   paths move from one netlist to the next and are mostly long routes
+   across the core (`runs/pnr-seed1.md`).
 2. **Small headers under a larger linked chain.** Each frame is charged
    at its chain head's cached header from three core cycles after
    dispatch, and priced at it from then as a credit, and the admission
    fits four credits at the largest header (specification, D9 to D11).
-   64-byte frames on a 38-byte chain keep egress busy 99.69 to 99.98 %
-   of word times beside a 228- or 444-byte chain (`make rates`). Four
-   credits cover 52 words, which meets the credit loop for a sender that
-   reacts within 19 words, so at the specification's assumed 20 words
-   the largest header falls about one word short (D11, not run); at
-   `MAX_DEPTH` 7 and the largest header (518 bytes) three credits fit,
-   39 words against 53 (not run). After a core reset and after every
-   table write the cache is cleared for 5.7 µs, in which frames are
-   charged at the limit; the rate runs start their traffic once the cache
-   is on after the table load, and a run that did not showed 98.76 % in
-   its first window. A table write waits until every frame charged from
-   the cache has reported its walk (at most 29 core cycles in
-   `table_write_traffic`), and while the MAC ASIC holds `eg_fc` with the
-   lanes full it waits until egress moves again.
+   At depth 6 four credits cover 52 words, which meets the credit loop
+   of a sender at the assumed 20 words with little to spare
+   (`table_rate_react20` 99.98 % of egress at four clock cases); a sender
+   at 22 words got 97.51 % in a probe at 8f16978, whose check cycles are
+   those of 4c51312. At `MAX_DEPTH` 7 and the largest header (518
+   bytes) three credits fit, 39 words against about 53 (not run). After
+   a core reset and after every table write the cache is cleared for
+   5.7 µs, in which frames are charged at the limit; the rate runs start
+   their traffic once the cache is on after the table load, and a run
+   that did not showed 98.76 % in its first window. A table write waits
+   until every frame charged from the cache has reported its walk (at
+   most 29 core cycles in `table_write_traffic`), and while the MAC ASIC
+   holds `eg_fc` with the lanes full it waits until egress moves again.
 3. **The 2 µs bound rests on an argued step.** The admission horizon and
    its two checks (specification, D8 to D10) are argued, not
    model-checked. The Murphi models check the owed-word count that the
    horizon replaced. The bound assumes that a frame's own pipeline stays
    within T_u, or within T_u less 20/3 words for each layer its cached
    header cannot hold, under load, and that the sender holds no credit
-   that the engine does not count. With four credits out at the largest
-   header, `credit_invented` (overlay) has one frame 2,030.3 to
-   2,049.5 ns on seeds 1 to 3, the frame just before the two begun on
-   invented credits, within the Q words for each invented credit that
-   D10 allows; the check stays in and fails. Every other scenario ran
-   within 1,995.8 ns, close to the bound, which the admission
-   spends.
-4. **Latency cases outside the bound.** A frame word near the end of a
-   short `eg_fc` hold is found about 8 words later, after the pause may
-   have ended, so a sender whose frame ended inside the hold can begin a
-   frame on a credit it already held in those few words before the
-   withdraw. In the 32 words after a run on `ing_fc`, `eg_fc` starts no
-   pause, so a sender that was not stopped can begin frames on credits
-   it holds under a hold until the withdraw of the first such frame word
-   reaches it (estimated at about 15 words, not measured;
-   `runs/egfc-dense.md`). A frame whose walked header is longer than the
-   limit in effect is sent and flagged in `EVENTS` bit 4, but the frames
-   behind it are then not bounded. A raise of `HEADER_LIMIT` holds the
-   sender's open frame for a full withdraw every 2.8 µs until every
-   credit granted at the lower limit is spent or written off, and while
-   the MAC ASIC holds `eg_fc` it waits until `eg_fc` falls. Every hold
-   that takes frame words while a credit is out costs a full withdraw,
-   so under the 20-on, 20-off pattern of `header_limit_reset_fc` the
-   credit path grows from 11.5 to about 359 words on average, and under
-   one-word holds every 20 or 30 words the label variant carries only 26
-   % of egress word times (`eg_fc_short`, `eg_fc_dense`; the overlay
-   variant 89 to 99.6 %). Rates under `eg_fc` patterns are not judged.
+   that the engine does not count. Credits invented by a bit error can
+   let the frames before the drop exceed the bound by up to Q words each
+   (D10); `credit_invented` stayed within 1,786.1 ns on seeds 1 to 3 at
+   4c51312, where the release at 3ae2015 had overlay frames at 2,030.3 to
+   2,049.5 ns. The worst frame of all scenario runs was 1,786.1 ns.
+4. **Latency cases outside the bound, and `eg_fc` trains.** Payload that
+   reaches the pins while `eg_fc` is high is counted in a deficit, and
+   the credits out are withdrawn once it reaches 4 words, but up to 40
+   more ingress words can arrive before the sender stops. A credit
+   granted at the limit of either check can therefore lose up to 34 words
+   if all of them arrive while `eg_fc` is high; neither check keeps room
+   for that, because the room would cost the fourth credit at the
+   overlay variant's largest header (specification, D10; argued, no
+   scenario reaches it; design review row 7.25). Every word within 3
+   words of a hold counts as met and none of them pays back, so under a
+   train of holds whose gaps are 3 words or shorter the deficit never
+   falls and no credit is granted until the train ends (`eg_fc_gap`: no
+   credit pulse in 150 µs while egress ran 3 words in 31). A frame whose
+   walked header is longer than the limit in effect is sent and flagged
+   in `EVENTS` bit 4, but the frames behind it are then not bounded. A
+   raise of `HEADER_LIMIT` holds the sender's open frame for a full
+   withdraw every 2.8 µs until every credit granted at the lower limit
+   is spent or written off, and while the MAC ASIC holds `eg_fc` it
+   waits until `eg_fc` falls.
 5. **Units that miss their out-of-context aim:** the egress read path
    (186 to 188 MHz against 200, limited by a block RAM's clock-to-output
-   into the landing register, `runs/fifo-read-address.md`), and the label
-   dispatcher (115.18 MHz against 120 at f473090, from the credit count
-   through the charge table lookup and the price sum into
-   `credit_thirds`, 6.3 of its 8.7 ns in route).
+   into the landing register, `runs/fifo-read-address.md`), and the
+   dispatcher (label 115.85 MHz, from its flush count into a record
+   clear, and overlay 114.22 MHz, from the credits outstanding through
+   the charge table into the room register, against 120 at 3c51847,
+   whose dispatcher is that of 4c51312).
 6. **The seven-layer label assembler grows by 10.3 % in placed cells**,
    just over the tenth allowed (`runs/walk-rate.md`), and place and route
    at `MAX_DEPTH` 7 was not run.
@@ -213,10 +210,10 @@ targets that are not met.
 8. **Checks that rest on assumptions.** The horizon takes a frame's SOF
    to have reached the pins at least 14 word times before its dispatch;
    every scenario checks it, and the least over the release's scenarios
-   was 15.27 words. The withdraw on a frame word during `eg_fc` flags
-   words that met `eg_fc` within 9 words after it falls, the receiver's
-   depth of 6.25 to 7.00 words measured in the link bench plus the
-   synchronizer's spread. The QSPI
+   was 15.27 words. The deficit of payload that met `eg_fc` counts a
+   frame word as met if `eg_fc` was high within 3 words of it at the pin,
+   from the receiver's depth of 6.25 to 7.00 words measured in the link
+   bench and the synchronizer's spread of 1 to 3 words. The QSPI
    read path meets its budget by 0.15 ns on an assumed 0.5 ns
    clock-to-output of the I/O registers. The link skew figures are zero
    by construction, because nextpnr gives every pair the same wire
@@ -260,7 +257,7 @@ targets that are not met.
    fills it when its fall was not armed (another dispatch within two
    cycles, or its EOF taken early), which the specification leaves out;
    the fill rewrites the value the entry holds. Grants moved into the
-   unused credits at a withdraw on a frame word during `eg_fc` keep the
+   unused credits while the deficit stands at its limit keep the
    receiver's credit available until they are written off, so a frame
    begun on an invented credit meanwhile is charged rather than dropped
    as uncharged. The lane unit bench's model passes 20 of 20 on seeds 1
@@ -272,7 +269,10 @@ targets that are not met.
    the payload FIFO's ready, and the reference model's register map has
    no `HEADER_LIMIT`. The floorplan leaves 253 shell cells free because
    synthesis names them after other units' nets.
-   The lane unit bench draws its traffic and its walk models from one
+   The lane unit bench judges each grant a cycle after it, once the
+   cache's fall of the frame shown three cycles before is settled, and
+   catches a frame dropped from the price a cycle early (15 of 20 failed
+   with it planted). The lane unit bench draws its traffic and its walk models from one
    random stream, which Verilator's coverage build visits in another
    order, so `make coverage` runs other traffic than `make unit`. At
    3ae2015 that traffic met an egress reset with a frame's last word
@@ -286,9 +286,10 @@ targets that are not met.
    against its direct form, but a register that left the flush out
    passes, because no flush of the bench lasts a single cycle. The
    restart time of `eg_fc` pauses is in no protocol model, and no rate
-   run or latency check judges the 32 words after a run. The credit
-   price and the stop count are checked by the top-level testbench in
-   simulation, not proved equal to their first forms. The transmitter's
+   run or latency check judges the 32 words after a run. Both
+   admission flags, the head records kept in registers and the stop count
+   are checked by the top-level testbench in simulation, not proved equal
+   to their first forms. The transmitter's
    fold register (2c39b46) is checked by the link unit testbench only; a
    SymbiYosys miter of it ran 30 minutes without a result.
    `flow/synth.sh` only warns on a signal driven from two processes,

@@ -604,3 +604,69 @@ as this one does.
 The placement pictures `runs/placement-label.png` and
 `runs/placement-overlay.png` are of label seed 1 and overlay seed 3 of
 this run.
+
+## Release run at 4c51312
+
+`PNR_TIMEOUT=5400 JOBS=5 make release` from a clean clone at 4c51312, in
+about 3,160 s, after the admission fixes of `runs/admission-fixes.md`:
+both checks formed from the price sums, each frame priced to its seventh
+cycle, the deficit of payload that met `eg_fc` in place of the withdraw
+on every such frame word, and the new scenarios in the scenario stage.
+The machine ran CI, simulations and up to eight place-and-route runs
+beside it for most of its time.
+
+| Stage | Result | Seconds |
+|---|---|---|
+| synth | pass, shell netlists identical (18,843 cells) | 118 |
+| pnr | fail: label seeds 2 and 3 meet every clock, no other run does | 749 |
+| crossings | pass, 8 of 8 runs | 96 |
+| budgets | pass, 0 of 8 runs failed | 38 |
+| rates | pass, 52 of 52 runs | 648 |
+| coverage | fail, 98.0 % of 3,401 lines, but the lane unit bench failed 16 of 20, its check of each grant still at the former check cycles | 972 |
+| smoke | pass, 48 of 48 frames in both variants | 874 |
+| fourstate | pass, 7 of 7 in both variants | 284 |
+| model | pass, 36 of 36 runs | 259 |
+| formal | pass, 41 runs, 0 problems | 941 |
+| scenarios | fail, 348 of 351 runs pass: `burst_stall` of both variants on seed 2, label `reset_core_updates` on seed 3 | 1,161 |
+
+Routed figures from `flow/sta.py`, in MHz:
+
+| Run | Core (90) | Egress (150) | Ingress (150) | SRAM (133.33) |
+|---|---|---|---|---|
+| label seed 1 | 88.39 | **164.04** | **168.29** | 128.24 |
+| label seed 2 | **96.39** | **162.52** | **172.62** | **152.14** |
+| label seed 3 | **93.42** | **151.98** | **181.03** | **144.91** |
+| label seed 4 | 82.81 | **157.65** | **168.78** | **152.72** |
+| overlay seed 1 | 85.99 | **167.50** | **180.96** | **158.73** |
+| overlay seed 2 | **91.74** | **164.34** | **162.02** | 128.77 |
+| overlay seed 3 | 84.99 | **156.45** | **165.29** | **140.73** |
+| overlay seed 4 | 88.57 | **155.74** | **169.95** | **143.27** |
+
+No run has a hold violation, every held shell cell lies in its region
+(208 cells left free), and bitstreams were packed from label seeds 2 and
+3. The worst paths of the runs that miss:
+
+```
+label-seed1   core -0.20 ns into u_core.u_dispatcher.stage_queue[0]_TRELLIS_FF_Q_29.M
+label-seed1   sram -0.30 ns into u_shell.u_counters.u_ctrl.head_in_write_TRELLIS_FF_Q.DI
+label-seed4   core -0.96 ns into u_core.u_dispatcher.credit_table[2]_TRELLIS_FF_Q_2.CE
+overlay-seed1 core -0.52 ns into u_core.u_dispatcher.room_left_TRELLIS_FF_Q_9.DI
+overlay-seed2 sram -0.27 ns into u_shell.u_counters.u_ctrl.head_in_write_TRELLIS_FF_Q.DI
+overlay-seed3 core -0.65 ns into u_core.u_dispatcher.change_fourth_TRELLIS_FF_Q_18.DI
+overlay-seed4 core -0.18 ns into u_core.u_chain.scrub_pointer_TRELLIS_FF_Q_2.CE
+```
+
+The label runs give exactly the figures of the round at f88d821, whose
+RTL this is. Every rate run passes, with every window of 225 frames of
+the table runs at 99.98 % or more. Every scenario run met 2 µs less
+`eg_fc` time (worst 1,786.1 ns, label `credit_invented` seed 1), and
+`credit_invented` passes on all three seeds in both variants. The new
+scenarios pass on seeds 1 to 3: `credit_largest` and
+`credit_largest_fast` at most 1,710.9 ns, the 36 `eg_fc_gap` runs with B
+at most 692.7 ns and no credit pulse while the train lasted,
+`eg_fc_rate20` and `eg_fc_rate30` at 99.98 to 100.10 % of the limiting
+link in every window, and `table_rate_react20` at 99.98 % of egress.
+Unloaded latency at depths 6 and 7 stayed within T_u. The three failing
+scenario runs are the ones listed before this change (README, known
+issue 9). The lane unit bench was brought to the new check cycles at
+251c592, and `make coverage` from a clean clone at ff298a7 passed, 98.0 % of 3,401 lines with no testbench run failing.
