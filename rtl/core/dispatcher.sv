@@ -1098,21 +1098,8 @@ module dispatcher
     for (int l = 0; l < 2; l++) begin
       report[l]      = walk_valid[l] && queue_any[l] && !flush_now;
       head_ended[l]  = !(current_active && current_lane == 1'(l) && queue_one[l]);
-    end
-
-  // Keep each lane's head record in registers, loaded with the head's next
-  // place and with a record written there, so that the correction does not
-  // read the record array across to the lane
-  always_ff @(posedge clk)
-    for (int l = 0; l < 2; l++) begin
-      logic [QUEUE_BITS-1:0] next_head;
-      logic                  written;
-
-      next_head = rst || flush_now ? '0 : queue_head[l] + QUEUE_BITS'(report[l]);
-      written   = !rst && !flush_now && final_ready && !current_known && !report_open && current_lane == 1'(l)
-                  && queue_tail[l] - 1'b1 == next_head;
-      head_words[l]  <= written ? words_max : record_words[l][next_head];
-      head_offset[l] <= written ? offset_final : record_offset[l][next_head];
+      head_words[l]  = record_words[l][queue_head[l]];
+      head_offset[l] = record_offset[l][queue_head[l]];
     end
 
   // Correct a frame that has ended. The words at walk length L less those

@@ -151,12 +151,6 @@ module sram_ctrl #(
   // Pipeline state, one job reading and one writing
   slot_t                slot;
   logic                 frame_end;
-
-  // Keep a copy of the frame end for the head's set compares
-  // The frame end also enables the wide write-stage registers, and shared
-  // with them it sat far from the head. The copy carries the replica
-  // attribute so that synthesis keeps it apart.
-  (* replica *) logic   frame_end_head;
   logic                 read_valid, write_valid;
   logic [1:0]           read_kind;
   logic [17:0]          read_set, write_set;
@@ -193,7 +187,7 @@ module sram_ctrl #(
     end
 
     assign waiting_in_read[index]  = start_last ? &slice_head[index] : &slice_read[index];
-    assign waiting_in_write[index] = frame_end_head || frame_end_last ? &slice_read[index] : &slice_write[index];
+    assign waiting_in_write[index] = frame_end || frame_end_last ? &slice_read[index] : &slice_write[index];
   end
 
   assign waiting_pick = 3'b001 << picked_source;
@@ -202,7 +196,7 @@ module sram_ctrl #(
     if (head_load) begin
       head_in_read  <= |(waiting_pick & waiting_in_read);
       head_in_write <= |(waiting_pick & waiting_in_write);
-    end else if (frame_end_head) begin
+    end else if (frame_end) begin
       head_in_write <= head_in_read;
     end
   end
@@ -268,16 +262,14 @@ module sram_ctrl #(
   // has reached the write stage is written whole even when a reset arrives,
   // within one frame. A reset only drops the head and the reading job.
   initial begin
-    slot           = '0;
-    frame_end      = 1'b0;
-    frame_end_head = 1'b0;
+    slot        = '0;
+    frame_end   = 1'b0;
     write_valid = 1'b0;
   end
 
   always_ff @(posedge clk) begin
     slot      <= frame_end ? '0 : slot + 1'b1;
-    frame_end      <= slot == slot_t'(FRAME - 2);
-    frame_end_head <= slot == slot_t'(FRAME - 2);
+    frame_end <= slot == slot_t'(FRAME - 2);
     if (frame_end) write_valid <= read_valid;
   end
 

@@ -666,29 +666,11 @@ module tb_top #(
     cached_fifth     = !dut.u_core.u_dispatcher.rst && dut.u_core.u_dispatcher.cached_fourth;
   end
 
-  // The head records that the dispatcher keeps in registers against its
-  // record arrays, at every report of an ended frame
-  int head_checked = 0, head_misses = 0;
-
-  always @(posedge core_clock)
-    if (!dut.u_core.u_dispatcher.rst)
-      for (int l = 0; l < 2; l++)
-        if (dut.u_core.u_dispatcher.report[l] && dut.u_core.u_dispatcher.head_ended[l]) begin
-          head_checked++;
-          if (dut.u_core.u_dispatcher.head_words[l]
-                != dut.u_core.u_dispatcher.record_words[l][dut.u_core.u_dispatcher.queue_head[l]]
-              || dut.u_core.u_dispatcher.head_offset[l]
-                != dut.u_core.u_dispatcher.record_offset[l][dut.u_core.u_dispatcher.queue_head[l]])
-            head_misses++;
-        end
-
   task automatic check_charges();
     check(price_checked > 0 && price_misses == 0,
           "both admission flags take the charge table at the credits priced plus the cached charges, a cycle on",
           $sformatf("%0d cycles checked, %0d differ%s", price_checked, price_misses,
                     price_first_miss == "" ? "" : {", first: ", price_first_miss}));
-    check(head_misses == 0, "the head records kept in registers match the record arrays at every report",
-          $sformatf("%0d reports of ended frames checked, %0d differ", head_checked, head_misses));
     check(stale_grants == 0, "no credit granted on the flags formed in the cycle after a new limit is priced",
           $sformatf("%0d such cycles, %0d grants", stale_cycles, stale_grants));
     check(pin_short == 0 && (pin_timed > 0 || frames_dispatched == 0),
