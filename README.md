@@ -85,8 +85,9 @@ the cached charge's room a cycle sooner (`runs/admission-fixes.md`).
 After 4c51312 the lane unit bench was brought to the new check cycles
 (it failed 16 of 20 in the release's coverage build and in CI at
 4c51312, and passes 20 of 20 on seeds 1 to 3 after),
-two RTL changes were placed and routed and taken back (8a902c8), and
-run records and this README changed, so the RTL is that of 4c51312.
+three RTL changes were placed and routed and taken back (8a902c8,
+e63121d), and run records and this README changed, so the RTL is that of
+4c51312.
 CI (`bash .ci/run` on a clean clone with an empty HOME) passed at
 ff298a7 in 459 s; after it only documents, run records and the
 placement pictures changed.
@@ -135,9 +136,10 @@ targets that are not met, and item 3 is a limit of the evidence.
    of this change (`runs/admission-fixes.md`) met label seeds 2 and 3 at
    bf579eb and at f88d821 (the RTL of 4c51312), seed 1 missing only by
    0.10 ns on an ingress path at bf579eb; the fix of that path moved seed
-   1's miss elsewhere, and two changes aimed at the paths that failed
+   1's miss elsewhere, and three changes aimed at the paths that failed
    most often (the head records in registers, the scrubber's pointer
-   step) met fewer seeds and were taken back at 8a902c8. The failing
+   step, a replica of the SRAM controller's frame end) met fewer seeds
+   and were taken back at 8a902c8 and e63121d. The failing
    paths move from one netlist to the next and are mostly long routes
    across the core (`runs/pnr-seed1.md`).
 2. **Small headers under a larger linked chain.** Each frame is charged

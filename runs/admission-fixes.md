@@ -108,6 +108,7 @@ in ns and other clocks that failed. A dash is a run that was stopped.
 | f88d821 (release at 4c51312) | -0.20, SRAM -0.30 | met | met | -0.96 | -0.52 | met, SRAM -0.27 | -0.65 | -0.18 |
 | 044f61b | -1.40 | met | -0.86, egress | -0.56, egress, ingress | - | - | - | - |
 | 4f46d1f | -1.36, egress | ingress -0.03 | -2.42 | egress -0.24 | -1.06, egress, SRAM | -0.32 | -1.68 | -1.58 |
+| 26fb637 | -0.13 | -0.57, SRAM -0.16 | -1.46 | -0.76 | -0.51 | -0.13, egress | -0.67 | egress -0.42 |
 
 The ingress miss of bf579eb's seed 1 was the deficit's limit taken
 through its adders, which f88d821 takes from its register. At f88d821
@@ -121,7 +122,11 @@ paths away, and 4f46d1f stepped the scrubber's pointer a cycle after its
 entry settles, whose enable had missed by up to 1.57 ns in five of the
 runs above. Both met fewer seeds (label seed 1 missed by 1.40 and
 1.36 ns, on the scrubber's pointer and elsewhere) and were taken back at
-8a902c8.
+8a902c8. 26fb637 took the head records again with a replica of the
+counter SRAM controller's frame end, whose route from the write stage's
+wide enables made the SRAM miss of seed 1 at f88d821. No label seed met
+every clock with it (seed 1 -0.13 ns, on the repack's padded byte count),
+and it was taken back at e63121d.
 
 ## Not checked
 
