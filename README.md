@@ -89,8 +89,8 @@ three RTL changes were placed and routed and taken back (8a902c8,
 e63121d), and run records and this README changed, so the RTL is that of
 4c51312.
 CI (`bash .ci/run` on a clean clone with an empty HOME) passed at
-ff298a7 in 459 s; after it only documents, run records and the
-placement pictures changed.
+ff298a7 in 459 s and at dd33326 in 453 s; the tree of ff298a7 differs from the
+present one only in documents, run records and the placement pictures.
 Each run record in `runs/` names its own commit, seed and command.
 
 | Requirement | State | Evidence |
