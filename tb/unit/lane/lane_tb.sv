@@ -889,6 +889,17 @@ module lane_tb
     return total;
   endfunction
 
+  // Price the credits as a check sees them lag cycles before a grant at
+  // cycle g: the count outstanding and the newest frame at the charge of
+  // that cycle, and the five frames shown before it at their own prices
+  function automatic int price_seen(input longint g, input int lag);
+    automatic int charge = charge_at[ring(g - lag)];
+    automatic int total  = 3 * charge * (outstanding_at[ring(g - lag - 1)] + dispatched_at[ring(g - lag - 1)]);
+    for (int back = lag + 2; back <= lag + 6; back++)
+      total += shown_thirds(g - back, charge);
+    return total;
+  endfunction
+
   always @(posedge core_clk) begin
     automatic longint k = core_cycle;
     automatic int     step = grant_clear ? 0 : int'(4'(grant_next - grant_seen));
@@ -1101,18 +1112,8 @@ module lane_tb
       automatic int priced = outstanding_at[ring(g - 3)] + dispatched_at[ring(g - 8)] + dispatched_at[ring(g - 7)]
                              + dispatched_at[ring(g - 6)] + dispatched_at[ring(g - 5)] + dispatched_at[ring(g - 4)]
                              + dispatched_at[ring(g - 3)];
-      automatic int price = 3 * charge_at[ring(g - 2)] * (outstanding_at[ring(g - 3)] + dispatched_at[ring(g - 3)])
-                            + shown_thirds(g - 4, charge_at[ring(g - 2)])
-                            + shown_thirds(g - 5, charge_at[ring(g - 2)])
-                            + shown_thirds(g - 6, charge_at[ring(g - 2)])
-                            + shown_thirds(g - 7, charge_at[ring(g - 2)])
-                            + shown_thirds(g - 8, charge_at[ring(g - 2)]);
-      automatic int price_late = 3 * charge_at[ring(g - 1)] * (outstanding_at[ring(g - 2)] + dispatched_at[ring(g - 2)])
-                                 + shown_thirds(g - 3, charge_at[ring(g - 1)])
-                                 + shown_thirds(g - 4, charge_at[ring(g - 1)])
-                                 + shown_thirds(g - 5, charge_at[ring(g - 1)])
-                                 + shown_thirds(g - 6, charge_at[ring(g - 1)])
-                                 + shown_thirds(g - 7, charge_at[ring(g - 1)]);
+      automatic int price = price_seen(g, 2);
+      automatic int price_late = price_seen(g, 1);
       automatic int seen = horizon_at[ring(g - 1)];
       automatic int need = seen + price + waiting_thirds(waiting_at[ring(g - 3)]);
       automatic bit room = !grant_state_at[ring(g)] && !any_in(pending_at, g, 1, 3)
