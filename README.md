@@ -90,7 +90,9 @@ e63121d), and run records and this README changed, so the RTL is that of
 4c51312.
 CI (`bash .ci/run` on a clean clone with an empty HOME) passed at
 ff298a7 in 459 s and at dd33326 in 453 s; the tree of ff298a7 differs from the
-present one only in documents, run records and the placement pictures.
+present one only in documents, run records, the placement pictures and
+one function that now forms both price sums of the lane unit bench
+(36fc069, 20 of 20 at seed 1, not run through CI).
 Each run record in `runs/` names its own commit, seed and command.
 
 | Requirement | State | Evidence |
