@@ -32,11 +32,17 @@ model-test:
 unit:
 	bash flow/unit.sh $(BUILD)/unit
 
-# Top-level testbench, short run of each variant
+# Top-level testbench, short runs of each variant
+# The core reset of ci lands between frames, and reset_core_third lands
+# core resets across a frame start, where the receiver discards frames.
+TB_CI_SCENARIOS := ci reset_core_third
+
 tb: $(addprefix tb-,$(VARIANTS))
 
 $(addprefix tb-,$(VARIANTS)): tb-%:
-	bash tb/top/run.sh --variant $* --scenario ci --build $(BUILD)/tb/$*
+	status=0; for s in $(TB_CI_SCENARIOS); do \
+	  bash tb/top/run.sh --variant $* --scenario $$s --build $(BUILD)/tb/$* || status=1; \
+	done; exit $$status
 
 # Synthesis of both variants
 synth:

@@ -6,6 +6,9 @@ fault for each from the fixed operator list below, and appends them to
 the fault table. `run` plants each fault in a copy of the repository,
 runs the checks named for it, and fails unless every fault is caught.
 
+`add` appends one given fault: a line of a file, the text to change in
+it and the text to put in its place, with the operator that names it.
+
 A row stays in the table for good. It leaves only when its line no longer
 builds or its logic is deleted; a line that was moved or rewritten is
 found again by its closest match and the same fault follows it.
@@ -116,6 +119,40 @@ def draw(args):
     print(f"mutants: table now has {len(rows)} rows")
 
 
+def add(args):
+    rows = read_table()
+    operator = next((o for o in OPERATORS if o[0] == args.operator), None)
+    if operator is None:
+        print(f"mutants: no operator {args.operator}", file=sys.stderr)
+        return 1
+    with open(args.path) as handle:
+        lines = handle.readlines()
+    if not 1 <= args.line <= len(lines):
+        print(f"mutants: {args.path} has no line {args.line}", file=sys.stderr)
+        return 1
+    line = lines[args.line - 1].strip()
+    code = code_part(line)
+    if code.count(args.original) != 1:
+        print(f"mutants: {args.path}:{args.line} holds {args.original!r} {code.count(args.original)} times, not once",
+              file=sys.stderr)
+        return 1
+    if re.sub(operator[1], operator[2], args.original, count=1) != args.mutated:
+        print(f"mutants: operator {args.operator} does not turn {args.original!r} into {args.mutated!r}",
+              file=sys.stderr)
+        return 1
+    if any(r["path"] == args.path and r["line"] == line and r["original"] == args.original for r in rows):
+        print("mutants: the table already holds this fault", file=sys.stderr)
+        return 1
+    rows.append({
+        "id": f"M{len(rows) + 1:03d}", "path": args.path, "line": line,
+        "operator": args.operator, "original": args.original, "mutated": args.mutated,
+        "checks": checks_for(args.path), "status": "",
+    })
+    write_table(rows)
+    print(f"mutants: added {rows[-1]['id']}, table now has {len(rows)} rows")
+    return 0
+
+
 def locate(lines, anchor, pattern):
     stripped = [line.strip() for line in lines]
     if anchor in stripped:
@@ -135,7 +172,13 @@ def plant(row, root):
     if index is None:
         raise RuntimeError(f"{row['id']}: line not found in {row['path']}: {row['line']}")
     code = code_part(lines[index])
-    mutated_code, count = re.subn(operator[1], operator[2], code, count=1)
+
+    # Plant a drawn fault at the operator's first match, a given one at its own text
+    if re.fullmatch(operator[1], row["original"]):
+        mutated_code, count = re.subn(operator[1], operator[2], code, count=1)
+    else:
+        count = code.count(row["original"])
+        mutated_code = code.replace(row["original"], row["mutated"], 1)
     if count != 1:
         raise RuntimeError(f"{row['id']}: operator {row['operator']} does not apply to line {index + 1}")
     lines[index] = lines[index].replace(code, mutated_code, 1)
@@ -149,8 +192,7 @@ def run_check(check, root, build):
     if kind == "unit":
         command = ["bash", f"tb/unit/{name}/run.sh", os.path.join(build, name)]
     elif kind == "tb":
-        command = ["bash", "tb/top/run.sh", "--variant", name, "--scenario", "ci",
-                   "--build", os.path.join(build, f"tb-{name}")]
+        command = ["make", "--no-print-directory", f"tb-{name}", f"BUILD={build}"]
     elif kind == "pins":
         netlist = os.path.abspath("build/synth/label-6/encap.json")
         command = [sys.executable, "flow/check_pins.py", "--lpf", "constraints/encap.lpf",
@@ -221,6 +263,12 @@ def main():
     drawing.add_argument("--lpf", default="constraints/encap.lpf")
     drawing.add_argument("--rtl-count", type=int, default=2)
     drawing.add_argument("--lpf-count", type=int, default=1)
+    adding = sub.add_parser("add")
+    adding.add_argument("--path", required=True)
+    adding.add_argument("--line", type=int, required=True)
+    adding.add_argument("--operator", required=True)
+    adding.add_argument("--original", required=True)
+    adding.add_argument("--mutated", required=True)
     running = sub.add_parser("run")
     running.add_argument("--build", default="build/mutants")
     running.add_argument("--only", nargs="*", help="run only these fault ids")
@@ -228,6 +276,8 @@ def main():
     if args.command == "draw":
         draw(args)
         return 0
+    if args.command == "add":
+        return add(args)
     return run(args)
 
 
