@@ -89,13 +89,12 @@ After 4c51312 the lane unit bench was brought to the new check cycles
 (it failed 16 of 20 in the release's coverage build and in CI at
 4c51312, and passes 20 of 20 on seeds 1 to 3 after),
 three RTL changes were placed and routed and taken back (8a902c8,
-e63121d), and run records and this README changed, so the RTL is that of
-4c51312.
+e63121d), CI's testbench stage gained `reset_core_third` and the
+planted-fault table fault M008 (adfaf97, `runs/ci-discarded-frames.md`),
+and run records and this README changed, so the RTL is that of 4c51312.
 CI (`bash .ci/run` on a clean clone with an empty HOME) passed at
-ff298a7 in 459 s and at dd33326 in 453 s; the tree of ff298a7 differs from the
-present one only in documents, run records, the placement pictures and
-one function that now forms both price sums of the lane unit bench
-(36fc069, 20 of 20 at seed 1, not run through CI).
+adfaf97 in 669 s; after it only this README and the run record of
+adfaf97 changed.
 Each run record in `runs/` names its own commit, seed and command.
 
 | Requirement | State | Evidence |
@@ -122,7 +121,7 @@ Each run record in `runs/` names its own commit, seed and command.
 | Four-state run, no unknown control output after reset | met, 7 of 7 in both variants at 4c51312 | `make fourstate` |
 | Bitstreams packed from routed runs that meet timing | label seeds 2 and 3 at 4c51312; both variants pack in CI | `make pnr` |
 | Hand-off documents | written: pin and bank plan, clock and reset plan, floorplan | `doc/` |
-| Planted faults caught | 4 of 4 live faults in CI, 3 more listed as equivalent with their reasons | `tests/cases/mutants.csv`, `make mutants` |
+| Planted faults caught | 5 of 5 live faults in CI at adfaf97, 3 more listed as equivalent with their reasons | `tests/cases/mutants.csv`, `make mutants`, `runs/ci-discarded-frames.md` |
 
 ## Known issues
 
@@ -270,6 +269,11 @@ targets that are not met, and item 3 is a limit of the evidence.
    as uncharged. The lane unit bench's model passes 20 of 20 on seeds 1
    to 3 but does not catch a cached frame priced one cycle late
    (`runs/lane-unit-admission.md`).
+   The end-of-run check of `DROP_COUNT7` takes every frame that the
+   sender began and the ingress FIFO never took as lost on the link, so
+   by reasoning it would expect a frame that the receiver discards at a
+   write hold to go uncounted; only the trials of `reset_core_sweep` and
+   `reset_core_third` judge such frames (`runs/ci-discarded-frames.md`).
    The dispatcher's `table_open` reads high during its own reset, and
    only the write sequencer's ready, low in reset, keeps a write out.
    The dispatcher sends payload beats on a registered room flag without
