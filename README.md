@@ -57,7 +57,7 @@ hold of the ingress FIFO's write side), synthesizes both variants, packs
 them for the device, checks the pin plan, checks that every asynchronous
 set and reset in both netlists is driven by a register (`make resets`)
 and checks that each planted fault is caught, four stages at a time
-(about 8 minutes on 15 cores). Outside CI:
+(11 minutes on 15 cores at adfaf97). Outside CI:
 
 | Command | Does |
 |---|---|
@@ -90,7 +90,7 @@ After 4c51312 the lane unit bench was brought to the new check cycles
 4c51312, and passes 20 of 20 on seeds 1 to 3 after),
 three RTL changes were placed and routed and taken back (8a902c8,
 e63121d), CI's testbench stage gained `reset_core_third` and the
-planted-fault table fault M008 (adfaf97, `runs/ci-discarded-frames.md`),
+planted-fault table faults M008 and M009 (adfaf97, `runs/ci-discarded-frames.md`),
 and run records and this README changed, so the RTL is that of 4c51312.
 CI (`bash .ci/run` on a clean clone with an empty HOME) passed at
 adfaf97 in 669 s; after it only this README and the run record of

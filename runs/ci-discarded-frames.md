@@ -26,7 +26,10 @@ the same Verilator build. Each of its trials reads `DROP_COUNT1` to
 frame that did not leave egress whole to be counted once under
 `DROP_FLUSH`. The fault is fault M008 of the planted-fault table, added
 with `flow/mutants.py add`, and a planted testbench check now runs the
-`make tb-<variant>` target, so it meets the same scenarios as CI.
+`make tb-<variant>` target, so it meets the same scenarios as CI. The
+other term of the same sum, the frame starts written, passed `ci` alone
+too when subtracted, because the FIFO holds no frame at that reset, and
+is fault M009.
 
 ## Results
 
@@ -50,6 +53,7 @@ After the change, at adfaf97:
 |---|---|
 | `make tb` (both variants, `-j2`) | `ci` 34 of 34 and `reset_core_third` 63 of 63 in each variant, 4 min 7 s with both builds |
 | `flow/mutants.py run --only M008` | caught by `tb:label` (59 passed, 4 failed), 3 min 2 s |
+| `make tb` at 31090d3 with the frame starts written subtracted (M009) | `ci` 34 of 34, `reset_core_third` 57 passed, 6 failed, both variants |
 | `flow/mutants.py add` on bad input | exit 1 for a line that does not hold the text, a text held twice on the line, a text that the operator does not turn into the one given, a fault already in the table and an unknown operator |
 
 ## Not checked
