@@ -66,3 +66,7 @@ hold to go uncounted. In the `ci`, `reset_ingress` and `clock_loss`
 runs above it found no such frame, and the trials of
 `reset_core_sweep` and `reset_core_third` judge those frames on their
 own.
+
+CI (`bash .ci/run`, clean clone, empty HOME) passed at adfaf97 in 669 s
+with 5 of 5 live planted faults caught, and at be63443 in 885 s with 6
+of 6, M008 and M009 each caught by `tb:label`.
