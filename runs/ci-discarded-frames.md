@@ -24,7 +24,7 @@ always zero. The scenarios that land a core reset across a frame start
 the same Verilator build. Each of its trials reads `DROP_COUNT1` to
 `DROP_COUNT7` over QSPI before and after the reset and requires every
 frame that did not leave egress whole to be counted once under
-`DROP_FLUSH`. The fault is fault M008 of the planted-fault table, added
+`DROP_FLUSH`. The fault is M008 of the planted-fault table, added
 with `flow/mutants.py add`, and a planted testbench check now runs the
 `make tb-<variant>` target, so it meets the same scenarios as CI. The
 other term of the same sum, the frame starts written, passed `ci` alone
@@ -41,7 +41,7 @@ planted, `bash tb/top/run.sh --variant V --scenario S --seed N`:
 | `ci` | 1 | 34 passed, 0 failed, both variants | 34 passed, 0 failed, both variants |
 | `reset_ingress`, `clock_loss` | 1 | pass, both variants | pass, both variants |
 | `reset_core_sweep` | 1 | pass, both variants | 125 passed, 8 failed, both variants (trials 13 to 16) |
-| `reset_core_third` | 1 to 3 | 63 passed, 0 failed (seed 1, both variants) | 59 or 60 passed, 4 or 3 failed, both variants |
+| `reset_core_third` | 1 to 3 | 63 passed, 0 failed on seed 1, both variants (seeds 2 and 3 not run here, passed in the release run at 4c51312) | 59 or 60 passed, 4 or 3 failed, both variants |
 
 A failing trial, label, seed 1:
 
