@@ -82,6 +82,18 @@ def write_table(rows):
         writer.writerows(rows)
 
 
+def operator_named(name):
+    return next((o for o in OPERATORS if o[0] == name), None)
+
+
+def new_row(rows, path, line, name, original, mutated):
+    return {
+        "id": f"M{len(rows) + 1:03d}", "path": path, "line": line,
+        "operator": name, "original": original, "mutated": mutated,
+        "checks": checks_for(path), "status": "",
+    }
+
+
 def code_part(line):
     return line.split("//", 1)[0] if not line.lstrip().startswith("#") else ""
 
@@ -105,13 +117,9 @@ def draw(args):
         for path, line, name in candidates[:count * 4]:
             if added >= count or (path, line, name) in taken:
                 continue
-            operator = next(o for o in OPERATORS if o[0] == name)
+            operator = operator_named(name)
             match = re.search(operator[1], code_part(line))
-            rows.append({
-                "id": f"M{len(rows) + 1:03d}", "path": path, "line": line,
-                "operator": name, "original": match.group(0),
-                "mutated": operator[2], "checks": checks_for(path), "status": "",
-            })
+            rows.append(new_row(rows, path, line, name, match.group(0), operator[2]))
             taken.add((path, line, name))
             added += 1
         added = 0
@@ -121,7 +129,7 @@ def draw(args):
 
 def add(args):
     rows = read_table()
-    operator = next((o for o in OPERATORS if o[0] == args.operator), None)
+    operator = operator_named(args.operator)
     if operator is None:
         print(f"mutants: no operator {args.operator}", file=sys.stderr)
         return 1
@@ -143,11 +151,7 @@ def add(args):
     if any(r["path"] == args.path and r["line"] == line and r["original"] == args.original for r in rows):
         print("mutants: the table already holds this fault", file=sys.stderr)
         return 1
-    rows.append({
-        "id": f"M{len(rows) + 1:03d}", "path": args.path, "line": line,
-        "operator": args.operator, "original": args.original, "mutated": args.mutated,
-        "checks": checks_for(args.path), "status": "",
-    })
+    rows.append(new_row(rows, args.path, line, args.operator, args.original, args.mutated))
     write_table(rows)
     print(f"mutants: added {rows[-1]['id']}, table now has {len(rows)} rows")
     return 0
@@ -167,7 +171,7 @@ def plant(row, root):
     path = os.path.join(root, row["path"])
     with open(path) as handle:
         lines = handle.readlines()
-    operator = next(o for o in OPERATORS if o[0] == row["operator"])
+    operator = operator_named(row["operator"])
     index = locate(lines, row["line"], operator[1])
     if index is None:
         raise RuntimeError(f"{row['id']}: line not found in {row['path']}: {row['line']}")
