@@ -57,7 +57,7 @@ hold of the ingress FIFO's write side), synthesizes both variants, packs
 them for the device, checks the pin plan, checks that every asynchronous
 set and reset in both netlists is driven by a register (`make resets`)
 and checks that each planted fault is caught, four stages at a time
-(15 minutes on 15 cores at be63443). Outside CI:
+(14 minutes on 15 cores at b42765c). Outside CI:
 
 | Command | Does |
 |---|---|
@@ -93,7 +93,7 @@ e63121d), CI's testbench stage gained `reset_core_third` and the
 planted-fault table faults M008 and M009 (adfaf97, `runs/ci-discarded-frames.md`),
 and run records and this README changed, so the RTL is that of 4c51312.
 CI (`bash .ci/run` on a clean clone with an empty HOME) passed at
-be63443 in 885 s; after it only this README and
+b42765c in 860 s; after it only this README and
 `runs/ci-discarded-frames.md` changed.
 Each run record in `runs/` names its own commit, seed and command.
 
@@ -121,7 +121,7 @@ Each run record in `runs/` names its own commit, seed and command.
 | Four-state run, no unknown control output after reset | met, 7 of 7 in both variants at 4c51312 | `make fourstate` |
 | Bitstreams packed from routed runs that meet timing | label seeds 2 and 3 at 4c51312; both variants pack in CI | `make pnr` |
 | Hand-off documents | written: pin and bank plan, clock and reset plan, floorplan | `doc/` |
-| Planted faults caught | 6 of 6 live faults in CI at be63443, 3 more listed as equivalent with their reasons | `tests/cases/mutants.csv`, `make mutants`, `runs/ci-discarded-frames.md` |
+| Planted faults caught | 6 of 6 live faults in CI at b42765c, 3 more listed as equivalent with their reasons | `tests/cases/mutants.csv`, `make mutants`, `runs/ci-discarded-frames.md` |
 
 ## Known issues
 

@@ -69,4 +69,6 @@ own.
 
 CI (`bash .ci/run`, clean clone, empty HOME) passed at adfaf97 in 669 s
 with 5 of 5 live planted faults caught, and at be63443 in 885 s with 6
-of 6, M008 and M009 each caught by `tb:label`.
+of 6, M008 and M009 each caught by `tb:label`, and at b42765c, after the
+operator lookup and row builder of `flow/mutants.py` were made one
+function each, in 860 s with 6 of 6.
