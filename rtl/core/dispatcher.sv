@@ -368,10 +368,14 @@ module dispatcher
 
   assign entry_desc = entry_word;
 
-  // Pick the lane with the smaller payload backlog, alternating on a tie
-  // The backlogs are compared a cycle ahead, because they come from the lanes.
+  // Pick a lane with a walk slot free, else the lane with the smaller
+  // payload backlog, alternating on a tie
+  // A lane whose two walk slots hold frames ahead would make the next walk
+  // wait for one of them, past its T_u. The backlogs are compared a cycle
+  // ahead, because they come from the lanes.
   logic used_less;
   logic used_equal;
+  logic [1:0] queue_two;
 
   always_ff @(posedge clk) begin
     used_less  <= pay_used[1] < pay_used[0];
@@ -388,6 +392,8 @@ module dispatcher
       choice <= 1'b0;
     else if (eligible == 2'b10)
       choice <= 1'b1;
+    else if (queue_two[0] != queue_two[1])
+      choice <= queue_two[0];
     else if (!used_equal)
       choice <= used_less;
     else
@@ -938,8 +944,8 @@ module dispatcher
   // at least that start, less the time since the dispatch that the raise
   // has taken to get here, and adds the frame's charge. The horizon falls by
   // five thirds a core cycle, and stands still in the cycles that the shell
-  // pauses it for the word times eg_fc stopped egress, because that time is
-  // not counted in the latency.
+  // pauses it for the word times in which egress stopped on eg_fc, time not
+  // counted in the latency, or waited inside a frame for its next word.
   //
   // The open frame is the newest, so each change to its charge is added
   // as it is. A correction that lowers an ended frame's charge also lowers
@@ -1057,6 +1063,7 @@ module dispatcher
   logic [15:0]           sum_third [2];
   logic [6:0]            charge_third;
   logic [15:0]           running_sum;
+  logic [15:0]           sum_at_end;
 
   // Fourth stage: the words charged behind each lowered frame
   logic signed [19:0]    change_fourth;
@@ -1476,6 +1483,7 @@ module dispatcher
       charge_payload <= '0;
       queue_any  <= 2'b00;
       queue_one  <= 2'b00;
+      queue_two  <= 2'b00;
       queue_full <= 2'b00;
       for (int l = 0; l < 2; l++) begin
         queue_count[l] <= '0;
@@ -1502,7 +1510,7 @@ module dispatcher
         if (!current_known && !report_open) begin
           record_words[current_lane][queue_tail[current_lane] - 1'b1]  <= words_max;
           record_offset[current_lane][queue_tail[current_lane] - 1'b1] <= offset_final;
-          record_sum[current_lane][queue_tail[current_lane] - 1'b1]    <= running_sum;
+          record_sum[current_lane][queue_tail[current_lane] - 1'b1]    <= sum_at_end;
         end
       end
 
@@ -1549,6 +1557,7 @@ module dispatcher
         queue_count[l] <= queue_next[l];
         queue_any[l]   <= queue_next[l] != '0;
         queue_one[l]   <= queue_next[l] == (QUEUE_BITS+1)'(1);
+        queue_two[l]   <= queue_next[l] >= (QUEUE_BITS+1)'(2);
         queue_full[l]  <= queue_next[l] == (QUEUE_BITS+1)'(QUEUE_DEPTH);
       end
     end
@@ -1697,10 +1706,11 @@ module dispatcher
   // running sum takes the fall two cycles after the start's charge, which
   // only raises a floor meanwhile. The terms come from registers, most of
   // them a cycle ahead, so the fall stays off the end decision: a frame with
-  // its EOF taken cannot end in this cycle without it. A frame of S_MIN or
-  // more takes its EOF from its sixth entry on, and no walk reports within
-  // three cycles of its dispatch, so neither its end nor its own walk meets
-  // the fall.
+  // its EOF taken cannot end in this cycle without it. No walk reports
+  // within three cycles of its dispatch, so its own walk never meets the
+  // fall. A frame ended early by ABORT, a cut or a short EOF can end in the
+  // next cycle, before the running sum holds the fall, so its end record
+  // adds the fall itself.
   logic cache_armed;
   logic cache_single;
   logic signed [7:0] cache_fall_q;
@@ -1728,6 +1738,12 @@ module dispatcher
   assign cache_known = cache_armed && cache_valid_q && !start_first;
   assign cache_fall   = cache_apply ? cache_lower_q : 8'sd0;
   assign start_step   = start_second ? $signed({2'b00, charge_second}) : 9'(cache_fall_q);
+
+  // Take the step of this cycle into a frame's end record. A frame ended by
+  // ABORT, a framing cut or an early EOF can end in the cycle in which its
+  // cache fall steps the running sum, and a record above the sum would wrap
+  // the words behind it at the next correction.
+  assign sum_at_end = running_sum + 16'(start_step);
 
   // Count flushed frames
 
