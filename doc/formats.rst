@@ -141,16 +141,13 @@ Ingress flow control
   ingress, core or egress domain is in reset, whenever a pause lasts
   32 words or more, when it recalls credits at a raise of
   ``HEADER_LIMIT``, and once when the frame words other than HOLD that
-  reached its pins while ``eg_fc`` was high have built up a deficit of 4
-  egress words (specification, D10) while a credit that it has granted
-  is still unspent. Frame words that reach the pins within 3 words
-  before ``eg_fc`` rises or after it falls can count as well. While that
-  deficit stands it sends no credit pulse. It pauses while
-  the ingress FIFO is above its threshold and while ``eg_fc`` is high.
-  A pause for ``eg_fc`` starts only once ``ing_fc`` has been low for 32
-  words since the last run of three words or more, so that a sender
-  always gets its 24 words to resume, and it extends a run already on
-  the pin from that run's third word.
+  reached its pins, less the word times that ``eg_fc`` left free, have
+  built up a deficit of egress words (specification, D10) while a credit
+  that it has granted is still unspent. It acts on a deficit of 2 words
+  of its own count, which the spread of its pipelines keeps within 2
+  words of the deficit at the pins. While that deficit stands it sends
+  no credit pulse. It pauses while the ingress FIFO is above its
+  threshold, never for ``eg_fc`` itself.
 
   Outside a frame the sender sends IDLE while it holds at least one
   credit and IDLE_EMPTY while it holds none. IDLE or IDLE_EMPTY inside a

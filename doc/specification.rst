@@ -41,8 +41,10 @@ shell regions and the register map are the same in both variants.
 
 Data flows from the ingress shell on the left through two core lanes to
 the egress shell on the right. The dispatcher gives each whole frame to
-one lane, by least backlog, and writes the lane number into the order
-FIFO. Each lane has its own prefetch engine, header assembler and
+one lane and writes the lane number into the order FIFO. It takes a lane
+in which fewer than two frames wait for their walk to report, and
+between two such lanes, or two without, the lane with the smaller
+payload backlog. Each lane has its own prefetch engine, header assembler and
 insertion shifter. The merger takes whole packets from the lanes in
 dispatch order, so global order, and with it per-tunnel order, is kept
 without per-tunnel state.
@@ -297,7 +299,10 @@ every other slot of its lane and two walks run in each lane. A walk of
 depth d uses d slots, so a lane completes at most 45 / d M walks a
 second. The packet rate at depth d is the smaller of 12.5 Mpps (D1) and
 the egress rate of the smallest header of that depth at S = 64 (D2).
-Reads per lane assume the least-backlog split shares packets evenly.
+Reads per lane assume that the split shares packets evenly. The split
+sends no frame to a lane whose two walk slots hold frames while the
+other lane has a slot free, so no walk waits longer than the slot wait
+of D7 for that reason.
 
 =====  =========  ==========  ============  =========  ==========  ============
 Depth  Label H    Label Mpps  Label reads   Overlay H  Overlay     Overlay
@@ -465,15 +470,27 @@ time, because a core cycle is 5/3 word times.
   frames behind it owe, so the horizon may fall only down to the bound
   of those frames alone: the latest dispatch's T_u - 14, less the time
   since that dispatch on the horizon's own clock, plus every word
-  charged since the corrected frame ended.
+  charged since the corrected frame ended. The words since are counted
+  from a running sum that the frame records at its end. A frame that
+  ends early (ABORT, a framing cut or an EOF early against S) can end in
+  the cycle in which its cache fall steps the sum, and its record then
+  takes that step too, so the record never stands above a later sum.
 * The horizon falls by one word in every word time, and stands still
   for the time ``eg_fc`` is asserted, because that time is not counted
-  in the latency. The transmitter counts the word times it stops on
-  ``eg_fc``, and the count crosses into the core as a gray count. Each
-  stop owes three thirds of a word, and the horizon stands still for a
-  core cycle (five thirds) whenever at least three thirds are owed, so
-  the time excluded follows the stops to within two thirds of a word,
-  however short each hold is. Frames that a
+  in the latency. It also stands still in every word time in which the
+  transmitter sends HOLD inside a frame while egress runs, because the
+  frame's next word has not reached it. That happens while a frame is
+  sent cut-through faster than its payload arrives, and the frame and
+  every frame behind it then leave a word time later. Without it the
+  horizon would fall to zero under such a frame while words of it are
+  still on their way through the lane, and would stay that much low once
+  a hold let the frame's backlog build up. The
+  transmitter counts the word times it stops or waits, and the count
+  crosses into the core as a gray count. Each such word time owes three
+  thirds of a word, and the horizon stands still for a core cycle (five
+  thirds) whenever at least three thirds are owed, so the time taken off
+  follows the count to within two thirds of a word, however short each
+  hold is. Frames that a
   flush or a drop discards keep their words in the horizon, which
   runs out with time. With no frame in the engine the horizon reaches
   zero, and a core reset sets it to zero.
@@ -609,45 +626,39 @@ exceed the bound by up to Q words for each invented credit. Nothing in the admis
 it never holds back payload that a paused sender still owes, and it
 cannot deadlock.
 
-Egress flow control. While the MAC ASIC holds ``eg_fc`` the payload of a
-frame under way would otherwise pile up behind it, and that backlog
-would delay later frames after ``eg_fc`` falls, when no time is
-excluded. ``eg_fc`` therefore also asserts the pause on ``ing_fc``,
-through a two-flop synchronizer into the ingress domain, and a hold of
-32 words or more becomes a withdraw. ``ing_fc`` starts a pause within 10
-ingress words of ``eg_fc`` rising at the engine's pin, or, within 32
-words of the end of the last run of three words or more, once those 32
-words are over. The sender may take up to 24 words to resume after a
-run, so without that time holds of a word every few words would keep it
-stopped for as long as they last. After ``eg_fc`` starts a pause at
-most about 30 ingress words (23 egress words) of the frame under way
-still arrive.
+Egress flow control. The engine does not pause the sender for
+``eg_fc``. While the MAC ASIC holds egress, the payload of a frame under
+way keeps arriving, fills its lane payload FIFO and then the ingress
+FIFO, whose threshold pauses the sender (D15), so nothing is lost. A
+pause for each short hold would cost ingress time that egress does not
+need. With a one-word hold every 20 words, a sender that stops at once
+would lose about 3 words in every 40.
 
 Payload that arrives while ``eg_fc`` is high arrives in excluded time,
 so it breaks the assumption of D10 that payload after a grant pays for
 itself. Each egress word of it delays the frames on credits granted
-before it by a word time, while payload that arrives in counted time
-takes 4/3 of a word time per word and so gains a quarter of a word. The
-shell therefore keeps a deficit in quarter words. Every ingress frame
-word that met ``eg_fc`` adds three, and every ingress word time that
-met none takes off four, less three for a frame word. The deficit never
-falls below zero, so it is at least what any credit outstanding has
-lost since its grant. A frame word counts as met when ``eg_fc`` was
-high at the pin within the spread of the receiver's pipeline and the
-synchronizer, so up to 3 words more than the hold count, and none of
-them pays back.
+before it by a word time, while each word time that ``eg_fc`` leaves
+free lets egress send a word of what is ahead of them. The shell
+therefore keeps a deficit in quarter words. Every ingress frame word
+adds three, and every ingress word time in which ``eg_fc`` was low takes
+off four. The deficit never falls below zero, so it is at least what any
+credit outstanding has lost since its grant. A frame word and the
+``eg_fc`` sample set against it can lie up to 2 words apart at the pins,
+because of the spread of the receiver's pipeline and the synchronizer.
+That moves the count by at most 2 words either way, whatever the pattern
+of ``eg_fc``, so the shell acts once its count reaches 2 words, and a
+deficit of 4 words is always acted on.
 
-While the deficit is 4 words or more, the credit driver sends no credit
+While the count stands at that limit, the credit driver sends no credit
 pulse and writes off the grants that it has not yet sent as pulses, and
 if the sender may still hold a credit it withdraws every credit once
 (data formats document, Ingress flow control). The next frame then needs
 a conclusive IDLE_EMPTY and a new credit, priced against a horizon that
-holds the payload that arrived. A one-word hold every 20 words adds at
-most 3.75 words, which the words between the holds pay back, so such
-holds cost no withdraw. After ``eg_fc`` falls, egress resumes within 8
-word times (D14) while the sender resumes only after the pause path and
-its own restart, so egress sends the backlog down before new payload
-arrives.
+holds the payload that arrived. Under a train of holds the free word
+times pay the deficit back as egress sends, so the engine admits frames
+again as egress frees room. A one-word hold every 20 words adds at most
+3 quarters, which the next word time pays back, so such holds cost no
+withdraw.
 
 The deficit limit does not cover what arrives between the word that
 reaches it and the sender's stop. That is at most 40 ingress words,
@@ -662,8 +673,10 @@ The ``burst_stall`` scenario checks every frame's latency across a long
 hold, ``eg_fc_train`` across a train of holds of 28 words with 3-word
 gaps, ``eg_fc_gap`` across the same train held until the frame behind
 the long one has begun or the engine has held every credit back for
-150 µs, and ``eg_fc_rate20`` and ``eg_fc_rate30`` the rate under a
-one-word hold every 20 or 30 words.
+150 µs, ``eg_fc_train_long`` the frames behind a long one and the egress
+use under such trains for 400 µs, and ``eg_fc_rate20``, ``eg_fc_rate30``,
+``eg_fc_stop20`` and ``eg_fc_stop30`` the rate under a one-word hold
+every 20 or 30 words, the last two with a sender that stops at once.
 
 Egress reset. A reset of the egress domain is not excluded time. Frames
 sent on credits granted before it are dropped by the dispatcher
@@ -820,10 +833,9 @@ fold (3), funnel (2) and all 33 header beats of a 518-byte header, 68
 cycles or 756 ns, during which 756 ns x 0.9 GB/s = 680 bytes (43 beats)
 arrive. Without ``eg_fc`` a lane holds at most that payload and the
 tail of the frame ahead of it, well under its 8 KB. When the MAC ASIC holds
-egress, ``eg_fc`` pauses the sender (D10), and if a frame under way
-still fills its lane payload FIFO, the dispatcher waits and the ingress
-FIFO threshold pauses the sender too (D15), so a 9,216-byte frame with
-every credit outstanding loses nothing. A 9,216-byte packet
+egress, a frame under way fills its lane payload FIFO, the dispatcher
+waits and the ingress FIFO threshold pauses the sender (D15), so a
+9,216-byte frame with every credit outstanding loses nothing. A 9,216-byte packet
 is otherwise never held whole, because it leaves cut-through as it
 arrives.
 

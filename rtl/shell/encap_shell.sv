@@ -291,68 +291,44 @@ module encap_shell
   // Keep the deficit of payload that met eg_fc
   // Payload that reaches the pins while eg_fc is high arrives in time that
   // is not counted in the latency, so it delays the frames on credits
-  // granted before it. The deficit counts it in quarter egress words (three
-  // for each frame word) and pays it back at four a word time that eg_fc
-  // is low, less the words that arrive then, which is what egress sends
-  // meanwhile. It never falls below zero, so it bounds what every credit
-  // out has lost since its grant. A frame word reaches the receiver's frame
-  // state stage 6 to 7 words after the pins, and eg_fc_ingress trails the
-  // pin by 1 to 3 words, so a word counts as met if eg_fc_ingress was high
-  // 3 to 6 words before, which takes every overlap of the two.
-  localparam int DEFICIT_WORDS = 4;
+  // granted before it. The deficit adds three quarter words for every
+  // frame word and takes off four for every word time that eg_fc leaves
+  // free, which is what egress sends meanwhile. It never falls below zero,
+  // so it bounds what every credit out has lost since its grant.
+  //
+  // A frame word reaches the receiver's frame state stage 6 to 7 words
+  // after the pins, and eg_fc_ingress trails the pin by 1 to 3 words, so
+  // the sample taken 5 words back lies within 2 words of the word's own
+  // time at the pins. Shifting the free word times by up to 2 words moves
+  // the deficit by up to 8 quarters, so the limit is taken that much lower.
+  localparam int DEFICIT_WORDS  = 4;
+  localparam int DEFICIT_SPREAD = 2;
 
-  logic [5:0] eg_fc_seen;
-  logic       met_fc;
+  logic [4:0] eg_fc_seen;
+  logic       word_free;
   logic [7:0] deficit;
   logic [8:0] deficit_next;
 
-  assign met_fc = eg_fc_seen[5:2] != 4'd0;
+  assign word_free = !eg_fc_seen[4];
 
-  always_comb
-    if (met_fc)
-      deficit_next = {1'b0, deficit} + (rx_frame_word ? 9'd3 : 9'd0);
-    else if (rx_frame_word)
-      deficit_next = deficit > 8'd1 ? {1'b0, deficit} - 9'd1 : 9'd0;
-    else
-      deficit_next = deficit > 8'd4 ? {1'b0, deficit} - 9'd4 : 9'd0;
+  always_comb begin
+    logic [9:0] sum;
+
+    sum = {2'b00, deficit} + (rx_frame_word ? 10'd3 : 10'd0);
+    deficit_next = !word_free ? sum[8:0] : sum > 10'd4 ? 9'(sum - 10'd4) : 9'd0;
+  end
 
   always_ff @(posedge clk_ingress or posedge rst_ingress)
     if (rst_ingress) begin
       eg_fc_seen <= '0;
       deficit    <= '0;
     end else begin
-      eg_fc_seen <= {eg_fc_seen[4:0], eg_fc_ingress};
+      eg_fc_seen <= {eg_fc_seen[3:0], eg_fc_ingress};
       deficit    <= deficit_next[8] ? 8'hff : deficit_next[7:0];
     end
 
   // Credit driver and its pin register
   logic lost_event, ing_fc_pin;
-
-  // Give the sender its restart time after every run
-  // A sender may resume up to 24 words after a pause ends, so eg_fc holds
-  // closer together than that would keep it stopped. eg_fc starts a pause
-  // only once ing_fc has been low RESTART_WORDS words since the last run,
-  // and extends a run from its third word, which no credit pulse reaches.
-  // Payload that meets eg_fc in that time still counts in the deficit.
-  localparam int RESTART_WORDS = 32;
-
-  logic [1:0] high_words;
-  logic [5:0] restart_left;
-  logic       in_run;
-
-  assign in_run = ing_fc_pin && high_words == 2'd2;
-
-  always_ff @(posedge clk_ingress or posedge rst_ingress)
-    if (rst_ingress) begin
-      high_words   <= '0;
-      restart_left <= 6'(RESTART_WORDS);
-    end else begin
-      high_words <= !ing_fc_pin ? 2'd0 : high_words == 2'd2 ? 2'd2 : high_words + 2'd1;
-      if (in_run)
-        restart_left <= 6'(RESTART_WORDS);
-      else if (restart_left != 6'd0)
-        restart_left <= restart_left - 6'd1;
-    end
 
   // Register the driver's requests, which gather sources from across the shell
   logic withdraw_request, pause_request, damage_request;
@@ -365,8 +341,8 @@ module encap_shell
     end else begin
       withdraw_request <= !rx_locked || core_reset_ingress || egress_reset_ingress || egress_held_ingress
                           || recall_ingress;
-      pause_request    <= ingress_full_ingress || (eg_fc_ingress && (restart_left == 6'd0 || in_run));
-      damage_request   <= deficit >= 8'(4 * DEFICIT_WORDS);
+      pause_request    <= ingress_full_ingress;
+      damage_request   <= deficit >= 8'(4 * (DEFICIT_WORDS - DEFICIT_SPREAD));
     end
 
   credit_driver #(.GRANT_BITS(4)) u_credit_driver (
@@ -599,14 +575,25 @@ module encap_shell
 
   sync_bit u_egress_quiet_sync (.clk(clk_core), .rst(rst_core), .d(egress_quiet), .q(egress_quiet_sync));
 
-  // Count the word times the transmitter stops on eg_fc
+  // Count the word times in which egress sends no word of what is ahead
+  // Besides the stops on eg_fc, a HOLD inside a frame while egress runs
+  // means that the frame's next word has not reached the transmitter. That
+  // frame and every frame behind it then leave a word time later, so the
+  // horizon stands still for it too.
   logic [7:0] stops_egress;
   logic [8:0] stops_core;
+  logic       stopped_sent;
 
-  initial stops_egress = '0;
+  initial begin
+    stops_egress = '0;
+    stopped_sent = 1'b0;
+  end
 
   always_ff @(posedge clk_egress)
-    if (egress_stopped) stops_egress <= stops_egress + 8'd1;
+    stopped_sent <= egress_stopped;
+
+  always_ff @(posedge clk_egress)
+    if (stopped_sent || egress_nibble[16] == CODE_HOLD) stops_egress <= stops_egress + 8'd1;
 
   count_sync #(.WIDTH(9)) u_stops_sync (
     .src_clk(clk_egress), .src_rst(rst_egress), .src_count({1'b1, stops_egress}),
