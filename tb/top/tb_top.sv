@@ -1955,6 +1955,26 @@ module tb_top #(
                      reaction));
     end
 
+    // Set the sender's stop distance, from the rise of a pause to its last word at the pins
+    // The synchronizer, the sampling phase and the four samples that make a
+    // pause add four words to its own delay.
+    begin
+      int stop_distance;
+
+      stop_distance = plan_value("sender_stop");
+      if (stop_distance >= 4) begin
+        sender.stop_delay = stop_distance - 4;
+        sender.stop_worst = 0;
+        sender.stop_runs  = 0;
+        if (plan_value("sender_restart") >= 2) sender.start_delay = plan_value("sender_restart") - 2;
+        note($sformatf("rate_header: sender set to stop %0d words after a pause rises at the pins, and to resume %0d words after it ends",
+                       stop_distance, sender.start_delay + 2));
+      end else if (plan_value("hold_every") > 1) begin
+        note($sformatf("rate_header: sender keeps its stop distance of %0d words after a pause rises at the pins, and resumes %0d words after it ends",
+                       sender.stop_delay + 4, sender.start_delay + 2));
+      end
+    end
+
     // Set the limit, or check that the reset value is the table's largest header
     kept = plan_value("limit_kept") == 1;
     if (kept) begin
@@ -2090,6 +2110,19 @@ module tb_top #(
     // Restore the sender and the build's limit once the measured frames have left
     drain(200000.0, ok);
     sender.reaction = sender.REACTION;
+
+    // Report the stop distance that the sender showed, then restore it
+    if (plan_value("hold_every") > 1)
+      note($sformatf("rate_header: sender stop distance at the pins %0d words at worst over %0d pauses, %0d of them stopping a frame",
+                     sender.stop_worst, sender.stop_runs, sender.stops_in_frame));
+    if (plan_value("sender_stop") >= 4) begin
+      check(sender.stop_runs > 0 && sender.stop_worst <= plan_value("sender_stop"),
+            "sender stops within its set distance",
+            $sformatf("%0d words at worst over %0d pauses, set to %0d", sender.stop_worst, sender.stop_runs,
+                      plan_value("sender_stop")));
+      sender.stop_delay  = sender.STOP_DELAY;
+      sender.start_delay = sender.START_DELAY;
+    end
     if (!kept) set_header_limit(32'(HEADER_MAX), "HEADER_LIMIT back to the build's largest header");
     release_frames(frame_total);
   endtask
@@ -4078,6 +4111,268 @@ module tb_top #(
                                                          : sender.sof_time[worst_first + span] - sender.sof_time[worst_first])));
   endtask
 
+  // Long eg_fc trains of drawn holds and gaps
+  // The testbench drives eg_fc in word times, as the receiver's pattern does,
+  // and keeps the receiver's count of held time. Each fall records the egress
+  // data words and the held time so far, so that egress use is taken from one
+  // fall to another, where the stop and the resume of the egress path cancel.
+  bit      long_train_on = 1'b0;
+  bit      long_train_busy = 1'b0;
+  int      long_high_least = 28, long_high_most = 28;
+  int      long_low_least = 3, long_low_most = 3;
+  int      long_holds = 0;
+  realtime long_fall_time [$];
+  longint  long_fall_words [$];
+  realtime long_fall_held [$];
+
+  initial forever begin
+    wait (long_train_on);
+    long_train_busy = 1'b1;
+    forever begin
+      receiver.eg_fc         = 1'b1;
+      receiver.fc_rise       = $realtime;
+      receiver.words_in_stop = 0;
+      long_holds++;
+      #($urandom_range(long_high_most, long_high_least) * WORD_NS);
+      receiver.fc_closed = receiver.fc_closed + ($realtime - receiver.fc_rise);
+      receiver.eg_fc     = 1'b0;
+      long_fall_time.push_back($realtime);
+      long_fall_words.push_back(receiver.data_words);
+      long_fall_held.push_back(receiver.fc_closed);
+      if (!long_train_on) break;
+      #($urandom_range(long_low_most, long_low_least) * WORD_NS);
+    end
+    long_train_busy = 1'b0;
+  end
+
+  // Start a train at once, its records and the ing_fc run counts cleared
+  task automatic long_train_start(output realtime start);
+    long_fall_time.delete();
+    long_fall_words.delete();
+    long_fall_held.delete();
+    long_holds         = 0;
+    train_holds        = 0;
+    train_runs         = 0;
+    train_pulses       = 0;
+    train_run_shortest = 0;
+    train_run_longest  = 0;
+    train_words_held   = 0;
+    train_on      = 1'b1;
+    long_train_on = 1'b1;
+    wait (eg_fc);
+    start = $realtime;
+  endtask
+
+  // End a train at the first fall after the request, so that it ends with a hold
+  task automatic long_train_stop(output realtime stop);
+    long_train_on = 1'b0;
+    wait (!long_train_busy);
+    train_on = 1'b0;
+    stop = long_fall_time[$];
+  endtask
+
+  // Egress data words in the word times that eg_fc left free, from the first
+  // fall at or after `from` to the last fall at or before `to`
+  function automatic real long_train_use(input realtime from, input realtime to, output real free,
+                                         output longint words);
+    int first, last;
+
+    first = -1;
+    last  = -1;
+    for (int index = 0; index < long_fall_time.size(); index++) begin
+      if (first < 0 && long_fall_time[index] >= from) first = index;
+      if (long_fall_time[index] <= to) last = index;
+    end
+    free  = 0.0;
+    words = 0;
+    if (first < 0 || last <= first) return -1.0;
+    free  = (long_fall_time[last] - long_fall_time[first] - (long_fall_held[last] - long_fall_held[first])) / WORD_NS;
+    words = long_fall_words[last] - long_fall_words[first];
+    return 100.0 * words / free;
+  endfunction
+
+  // Latency of frames first to last - 1, less the time eg_fc was high
+  function automatic int long_train_over(input int first, input int last, output real worst);
+    real latency;
+    int  over;
+
+    worst = 0.0;
+    over  = 0;
+    for (int index = first; index < last; index++) begin
+      if (index >= receiver.frame_count || index >= sender.frames_begun) begin
+        over++;
+        continue;
+      end
+      latency = receiver.frame_sof[index] - sender.sof_time[index]
+                - (receiver.frame_fc[index] - fc_at_sof[index]);
+      if (latency > worst) worst = latency;
+      if (latency >= LATENCY_LIMIT_NS) over++;
+    end
+    return over;
+  endfunction
+
+  // A 9,216-byte frame A under a long eg_fc train, first with three short
+  // frames behind it and then with a stream of them
+  task automatic run_eg_fc_train_long();
+    logic [31:0] value;
+    bit          ok;
+    int          frame_b, second, stream_end, longest, over, left;
+    realtime     start, stop, mark, from, to, a_out;
+    longint      words, mark_words, words_a;
+    realtime     mark_held;
+    int          begun, out;
+    real         worst, use_percent, free, use_a, free_a;
+    string       figures, window;
+
+    receiver.stall_percent = 0;
+    sender.hold_percent    = 0;
+    frame_b         = plan_value("train_frame");
+    second          = plan_value("phase_a");
+    stream_end      = plan_value("phase_b");
+    longest         = plan_value("train_longest_ns");
+    long_high_least = plan_value("train_high_least");
+    long_high_most  = plan_value("train_high_most");
+    long_low_least  = plan_value("train_low_least");
+    long_low_most   = plan_value("train_low_most");
+    note($sformatf("%s: eg_fc held %0d to %0d words and left low %0d to %0d words, over and over, for %0.0f us",
+                   scenario, long_high_least, long_high_most, long_low_least, long_low_most, longest / 1000.0));
+    note($sformatf("%s: sender reacts %0d words after a credit pulse, stops %0d words after a pause rises and resumes %0d words after it ends, at the pins",
+                   scenario, sender.reaction + 2, sender.stop_delay + 4, sender.start_delay + 2));
+
+    // Start from an idle engine at the reset limit, the sender holding its idle credits
+    reg_read(HEADER_LIMIT, value);
+    check(!value[31] && int'(value[9:0]) == HEADER_MAX && int'(value[25:16]) == HEADER_MAX,
+          {scenario, ": HEADER_LIMIT at its reset value"},
+          $sformatf("reads %h, %0d expected in 9:0 and 25:16", value, HEADER_MAX));
+    settle_credits();
+    check(sender.credits == IDLE_CREDITS, {scenario, ": sender holds the credits of an idle engine"},
+          $sformatf("holds %0d, %0d expected", sender.credits, IDLE_CREDITS));
+
+    // Send A with three frames behind it, and start the train after A's SOF
+    release_frames(second);
+    wait (sender.frames_begun >= 1);
+    wait_until(sender.sof_time[0] + plan_value("train_delay_ns"));
+    long_train_start(start);
+    note($sformatf("%s: first train from %0.3f us after A's SOF", scenario, (start - sender.sof_time[0]) / 1000.0));
+
+    // Run it until the frames behind A have left, or for its whole length
+    mark = start;
+    while (receiver.frame_count < second && $realtime - start < longest) begin
+      #100;
+      if ($realtime - mark >= 20000.0) begin
+        mark = $realtime;
+        note($sformatf("%s: %0.0f us into the train, %0d of %0d frames begun, %0d out, %0d credit pulses",
+                       scenario, (mark - start) / 1000.0, sender.frames_begun, second, receiver.frame_count,
+                       train_pulses));
+      end
+    end
+    long_train_stop(stop);
+    check(sender.stop_worst <= 24 && sender.stop_runs > 0, {scenario, ": sender stop distance within 24 words"},
+          $sformatf("%0d words at worst over %0d runs, restart %0.1f words at worst over %0d, reaction %0.1f words at worst over %0d frames",
+                    sender.stop_worst, sender.stop_runs, sender.restart_worst, sender.restart_count,
+                    sender.reaction_worst, sender.reaction_count));
+    note($sformatf("%s: %0d holds over %0.2f us, %0d credit pulses and %0d other ing_fc runs of %0d to %0d words",
+                   scenario, long_holds, (stop - start) / 1000.0, train_pulses, train_runs, train_run_shortest,
+                   train_run_longest));
+
+    // Report A's last word and egress use while A was sent
+    a_out  = receiver.frame_count > 0 ? receiver.frame_end[0] : stop;
+    use_a  = long_train_use(start, a_out, free_a, words_a);
+    note($sformatf("%s: A's last word %s, egress sent %0d words in %0.0f free word times while A was sent, %0.2f percent",
+                   scenario, receiver.frame_count > 0 ? $sformatf("%0.2f us into the train", (a_out - start) / 1000.0)
+                                                      : "not out",
+                   words_a, free_a, use_a));
+
+    // Judge the frames behind A, begun and out under the train
+    left    = 0;
+    figures = "";
+    for (int index = frame_b; index < second; index++) begin
+      if (index < receiver.frame_count && receiver.frame_end[index] <= stop) left++;
+      figures = {figures, index > frame_b ? ", " : "", $sformatf("%c ", 8'd65 + 8'(index))};
+      if (index >= sender.frames_begun || sender.sof_time[index] > stop)
+        figures = {figures, "not begun"};
+      else if (index >= receiver.frame_count || receiver.frame_end[index] > stop)
+        figures = {figures, $sformatf("begun %0.2f us in, not out", (sender.sof_time[index] - start) / 1000.0)};
+      else
+        figures = {figures, $sformatf("begun %0.2f us in, out %0.2f us in", (sender.sof_time[index] - start) / 1000.0,
+                                      (receiver.frame_end[index] - start) / 1000.0)};
+    end
+    check(left == second - frame_b, {scenario, ": B and the frames behind it begin and leave under the train"},
+          $sformatf("%s, train %0.2f us", figures, (stop - start) / 1000.0));
+
+    // Judge every frame of the first part, once drained
+    drain(100000.0, ok);
+    over = long_train_over(0, second, worst);
+    check(ok && over == 0, {scenario, ": frames of the first train under 2 us less eg_fc time"},
+          $sformatf("%0d frames, worst %0.1f ns, %0d over or not out", second, worst, over));
+
+    // Send A and the stream once the credits are back
+    settle_credits();
+    check(sender.credits == IDLE_CREDITS, {scenario, ": sender holds the credits of an idle engine again"},
+          $sformatf("holds %0d, %0d expected", sender.credits, IDLE_CREDITS));
+    release_frames(stream_end);
+    wait (sender.frames_begun > second);
+    wait_until(sender.sof_time[second] + plan_value("train_second_delay_ns"));
+    long_train_start(start);
+    note($sformatf("%s: second train from %0.3f us after A's SOF, %0d frames behind A", scenario,
+                   (start - sender.sof_time[second]) / 1000.0, stream_end - second - 1));
+
+    // Run it until the stream has left, or for its whole length
+    mark       = start;
+    mark_words = receiver.data_words;
+    mark_held  = receiver.fc_total();
+    while (receiver.frame_count < stream_end && $realtime - start < longest) begin
+      #100;
+      if ($realtime - mark >= 20000.0) begin
+        note($sformatf("%s: %0.0f us into the train, %0d of %0d frames begun, %0d out, egress in %0.2f percent of the free word times of the last 20 us",
+                       scenario, ($realtime - start) / 1000.0, sender.frames_begun - second, stream_end - second,
+                       receiver.frame_count - second,
+                       100.0 * (receiver.data_words - mark_words) * WORD_NS
+                       / ($realtime - mark - (receiver.fc_total() - mark_held))));
+        mark       = $realtime;
+        mark_words = receiver.data_words;
+        mark_held  = receiver.fc_total();
+      end
+    end
+    long_train_stop(stop);
+    note($sformatf("%s: %0d holds over %0.2f us, %0d credit pulses and %0d other ing_fc runs of %0d to %0d words",
+                   scenario, long_holds, (stop - start) / 1000.0, train_pulses, train_runs,
+                   train_run_shortest, train_run_longest));
+
+    // Take egress use from the first frame behind A begun, or from A's last
+    // word if that comes first, to the end of the stream or of the train.
+    // Frames wait at the sender or in the engine all that time.
+    a_out  = receiver.frame_count > second ? receiver.frame_end[second] : stop;
+    from   = sender.frames_begun > second + 1 && sender.sof_time[second + 1] < a_out ? sender.sof_time[second + 1] : a_out;
+    window = sender.frames_begun > second + 1 && sender.sof_time[second + 1] < a_out ? "the first frame behind A begun"
+                                                                                    : "A's last word";
+    to     = receiver.frame_count >= stream_end && receiver.frame_end[stream_end - 1] < stop
+             ? receiver.frame_end[stream_end - 1] : stop;
+    use_a  = long_train_use(start, a_out, free_a, words_a);
+    note($sformatf("%s: A's last word %0.2f us into the train, egress sent %0d words in %0.0f free word times while A was sent, %0.2f percent",
+                   scenario, (a_out - start) / 1000.0, words_a, free_a, use_a));
+    use_percent = long_train_use(from, to, free, words);
+    begun = 0;
+    out   = 0;
+    for (int index = second + 1; index < stream_end; index++) begin
+      if (index < sender.frames_begun && sender.sof_time[index] <= to) begun++;
+      if (index < receiver.frame_count && receiver.frame_end[index] <= to) out++;
+    end
+    check(use_percent >= 99.0,
+          {scenario, ": egress sends in 99 percent of the word times that eg_fc leaves free while frames wait"},
+          $sformatf("%0.2f percent, %0d words in %0.0f free word times from %s %0.2f us into the train to %0.2f us, %0d frames behind A begun and %0d out by then",
+                    use_percent, words, free, window, (from - start) / 1000.0, (to - start) / 1000.0, begun, out));
+
+    // Judge every frame begun under the second train, once drained
+    drain(400000.0, ok);
+    begun = second;
+    while (begun < sender.frames_begun && sender.sof_time[begun] < stop) begun++;
+    over = long_train_over(second, begun, worst);
+    check(ok && begun > second && over == 0, {scenario, ": frames of the second train under 2 us less eg_fc time"},
+          $sformatf("%0d frames begun under the train, worst %0.1f ns, %0d over or not out", begun - second,
+                    worst, over));
+  endtask
+
   // Scenario selection
   realtime limit_ns = 20.0e6;
 
@@ -4163,6 +4458,10 @@ module tb_top #(
       "credit_largest", "credit_largest_fast", "table_rate_react20": run_table_rate();
       "eg_fc_rate20", "eg_fc_rate30": run_header_rate();
       "eg_fc_gap":    run_eg_fc_train();
+
+      // One-word holds against a sender that stops at once, and long eg_fc trains
+      "eg_fc_stop20", "eg_fc_stop30": run_header_rate();
+      "eg_fc_train_long", "eg_fc_train_drawn": run_eg_fc_train_long();
 
       default:        release_frames(frame_total);
     endcase

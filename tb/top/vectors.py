@@ -1186,6 +1186,82 @@ EXTRA = {
 }
 
 
+
+def eg_fc_stop(name, every):
+    """eg_fc_rate with a sender that stops 4 words after a pause rises at the pins and resumes
+    2 words after it ends.
+
+    A sender with the documented stop distance of 24 words sends through the short pauses that
+    the holds bring, so only one that stops at once feels them. It still reacts in about 16 words.
+    """
+    rate = eg_fc_rate(name, every)
+
+    def maker(variant, max_depth, seed):
+        scenario = rate(variant, max_depth, seed)
+        plan["sender_stop"] = 4
+        plan["sender_restart"] = 2
+        return scenario
+
+    return maker
+
+
+TRAIN_LONG_NS = 400000
+TRAIN_PERIOD_NS = 31 * 1000 // 150
+
+
+def eg_fc_train_long(name, high=(28, 28), low=(3, 3), stream=300):
+    """Frame A of 9,216 bytes on a one-layer chain with three short frames behind it, the first
+    of them (B) on the largest chain, under an eg_fc train of 400 us from 0.8 us after A's SOF.
+    A second A follows with a stream of short frames on the largest and smaller chains.
+
+    Each hold of the train lasts `high` words and each gap `low` words, drawn for every period
+    between the two figures given. Each part draws its train's start within one period of
+    28 + 3 words after 0.8 us. The sender keeps its documented reaction, stop distance and
+    restart, and starts from the credits of an idle engine at the reset limit.
+    """
+
+    def maker(variant, max_depth, seed):
+        build = Builder(name, variant, max_depth, seed, hold_chance=0, gap_chance=0)
+        rng = build.rng
+        small = build.chain(1)
+        largest = build.chain(max_depth, largest=True)
+        smaller = [build.chain(depth) for depth in range(1, min(max_depth, 3) + 1)]
+        keep_limit(build, name)
+
+        # Part one: A, then B on the largest chain and two more
+        build.frame(small, 9216, counter=build.sets[0])
+        build.frame(largest, rng.randrange(64, 265), counter=build.sets[1])
+        for index in range(2):
+            build.frame(rng.choice((small, largest)), rng.randrange(64, 265),
+                        counter=build.sets[2 + index])
+        plan["phase_a"] = len(build.scenario.frames)
+
+        # Part two: A again, then the stream, half of it on the largest chain
+        build.frame(small, 9216, counter=build.sets[0])
+        for index in range(stream):
+            head = largest if rng.random() < 0.5 else rng.choice(smaller)
+            build.frame(head, rng.randrange(64, 265), counter=build.sets[index % 8])
+        plan["phase_b"] = len(build.scenario.frames)
+
+        plan["train_frame"] = 1
+        plan["train_high_least"], plan["train_high_most"] = high
+        plan["train_low_least"], plan["train_low_most"] = low
+        plan["train_delay_ns"] = 800 + rng.randrange(TRAIN_PERIOD_NS)
+        plan["train_second_delay_ns"] = 800 + rng.randrange(TRAIN_PERIOD_NS)
+        plan["train_longest_ns"] = TRAIN_LONG_NS
+        return build.scenario
+
+    return maker
+
+
+# One-word holds against a sender that stops at once, and long eg_fc trains
+EXTRA.update({
+    "eg_fc_stop20": eg_fc_stop("eg_fc_stop20", 20),
+    "eg_fc_stop30": eg_fc_stop("eg_fc_stop30", 30),
+    "eg_fc_train_long": eg_fc_train_long("eg_fc_train_long"),
+    "eg_fc_train_drawn": eg_fc_train_long("eg_fc_train_drawn", high=(20, 40), low=(4, 10)),
+})
+
 def extra_maker(name):
     """Maker of a scenario here, also of those whose name carries figures."""
     return EXTRA.get(name) or eg_fc_gap(name)
