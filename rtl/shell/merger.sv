@@ -203,12 +203,13 @@ module merger (
   // away. It gates only the takes and the last step of each flag.
   // A lane's take never waits for the other lane's head, except in a
   // fence, where lane 1 waits a cycle when both heads end a good frame so
-  // the fence count steps by one.
+  // the fence count steps by one. A dropped frame of one lane is skipped
+  // while the other lane sends, so that it costs egress no word time.
   always_comb
     for (int l = 0; l < 2; l++) begin
       lane_send[l]  = sending[l] && !order_flush && lane_beat[l];
       lane_start[l] = waiting && order_for[l] && lane_next[l];
-      lane_skip[l]  = waiting && order_for[l] && lane_drop[l];
+      lane_skip[l]  = (waiting || sending[1 - l]) && order_for[l] && lane_drop[l];
       lane_fence[l] = fencing && !lane_done[l] && (l == 0 || lane_good != 2'b11);
       lane_offer[l]  = lane_send[l] || lane_start[l];
       lane_finish[l] = (lane_send[l] && (phase || head_short[l])) || (lane_start[l] && (phase || head_short[l]));
