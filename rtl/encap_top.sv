@@ -73,7 +73,7 @@ module encap_top
   logic                  ecc_corrected, ecc_uncorrectable, scrub_corrected;
   logic [7:0]            id_variant, id_depth;
   logic [9:0]            header_max, header_limit, limit_in_effect;
-  logic                  header_over, recall;
+  logic                  header_over, recall, room_held;
 
   // Pins with both directions
   logic [35:0] sram_dq_out, sram_dq_release, sram_dq_in;
@@ -105,7 +105,8 @@ module encap_top
     .scrub_enable_core,
     .cnt_valid, .cnt_set, .cnt_in_bytes, .cnt_out_bytes,
     .drop_valid, .drop_cause, .ecc_corrected, .ecc_uncorrectable, .scrub_corrected,
-    .id_variant, .id_depth, .header_max, .header_limit, .limit_in_effect, .header_over, .recall
+    .id_variant, .id_depth, .header_max, .header_limit, .limit_in_effect, .header_over, .recall,
+    .room_held
   );
 
   // Core
@@ -118,7 +119,7 @@ module encap_top
     .ingress_held(ingress_held_core), .ingress_sofs(ingress_sofs_core), .ingress_entries(ingress_entries_core),
     .frames_sent(frames_sent_core), .frames_fenced(frames_fenced_core),
     .egress_quiet(egress_quiet_core), .egress_paused(egress_paused_core), .grant_next, .grant_clear, .horizon,
-    .header_limit, .limit_in_effect, .header_over, .recall,
+    .header_limit, .limit_in_effect, .header_over, .recall, .room_held,
     .order_valid, .order_ready, .order_data, .egress_held(egress_held_core),
     .lane_valid, .lane_ready, .lane_kind, .lane_data, .lane_bytes, .lane_sof, .lane_eof, .lane_error,
     .table_valid, .table_ready, .table_pointer, .table_data, .table_inject, .table_done,

@@ -39,6 +39,7 @@ module dispatcher
   output logic [9:0]                 limit_in_effect,
   output logic                       header_over,
   output logic                       recall,
+  output logic                       room_held,
 
   // table writes, let through once no frame charged from the length cache walks
   input  logic                       table_request,
@@ -852,6 +853,13 @@ module dispatcher
   end
 
   assign grant_next = grant_clear ? '0 : grant_count + GRANT_BITS'(grant);
+
+  // Tell the shell while the first check holds for the credits out
+  // Every credit outstanding then meets its bound with all payload that has
+  // reached the pins, as a credit granted now would, so the shell starts
+  // its deficit of payload that met eg_fc again from zero.
+  always_ff @(posedge clk)
+    room_held <= !rst && grant_room && !limit_hold && !ingress_held;
 
   // Hold the grant count while the clear is asserted, so that the count
   // crossing is held before the count restarts

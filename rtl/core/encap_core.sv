@@ -41,6 +41,7 @@ module encap_core
   output logic [9:0]             limit_in_effect,
   output logic                   header_over,
   output logic                   recall,
+  output logic                   room_held,
 
   // order FIFO, write side
   output logic                   order_valid,
@@ -118,7 +119,7 @@ module encap_core
     .clk, .rst(rst_dispatch),
     .in_valid, .in_ready, .in_data, .in_bytes, .in_sof, .in_eof, .in_error, .in_cause, .in_writeoff,
     .ingress_held, .egress_held(egress_held[2]), .ingress_sofs, .ingress_entries, .egress_quiet, .egress_paused,
-    .grant_next, .grant_clear, .horizon, .header_limit, .limit_in_effect, .header_over, .recall,
+    .grant_next, .grant_clear, .horizon, .header_limit, .limit_in_effect, .header_over, .recall, .room_held,
     .table_request(table_valid), .table_written(table_done), .table_open,
     .desc_valid, .desc_ready, .desc,
     .pay_valid, .pay_room, .pay_data, .pay_bytes, .pay_last, .pay_error, .pay_cause, .pay_used,

@@ -88,7 +88,8 @@ module encap_shell
   input  logic [9:0]        header_max,
   input  logic [9:0]        limit_in_effect,
   input  logic              header_over,
-  input  logic              recall
+  input  logic              recall,
+  input  logic              room_held
 );
 
   localparam int INGRESS_THRESHOLD = 480;
@@ -306,6 +307,7 @@ module encap_shell
 
   logic [4:0] eg_fc_seen;
   logic       word_free;
+  logic       room_ingress;
   logic [7:0] deficit;
   logic [8:0] deficit_next;
 
@@ -318,13 +320,19 @@ module encap_shell
     deficit_next = !word_free ? sum[8:0] : sum > 10'd4 ? 9'(sum - 10'd4) : 9'd0;
   end
 
+  // Start the deficit again while the core's first check holds
+  // The flag reaches this register at most 5 words after the check, and a
+  // frame word reaches it at least 6 words after the pins, so every word
+  // cleared had reached the pins before the check that covers it.
+  sync_bit u_room_sync (.clk(clk_ingress), .rst(rst_ingress), .d(room_held), .q(room_ingress));
+
   always_ff @(posedge clk_ingress or posedge rst_ingress)
     if (rst_ingress) begin
       eg_fc_seen <= '0;
       deficit    <= '0;
     end else begin
       eg_fc_seen <= {eg_fc_seen[3:0], eg_fc_ingress};
-      deficit    <= deficit_next[8] ? 8'hff : deficit_next[7:0];
+      deficit    <= room_ingress ? 8'd0 : deficit_next[8] ? 8'hff : deficit_next[7:0];
     end
 
   // Credit driver and its pin register
