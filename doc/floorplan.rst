@@ -48,10 +48,10 @@ register file and the host bridge are left free, because held by bank 7
 their 512-bit table staging registers crowd the routing where it meets
 the table in row 46. The count region keeps the gray registers of the
 egress to core counts beside the merger, where their counters are. The
-two-flop synchronizers of the ``ing_fc`` hold sources (``u_core_reset_sync``,
-``u_egress_reset_sync``, ``u_egress_held_sync``, ``u_eg_fc_sync`` and
-``u_limit_hold_sync``) are held in the ingress strip by name and source
-file. Left free, a first stage sat by its source on the far side of the
+two-flop synchronizers of the ``ing_fc`` hold sources and of the first
+admission check's flag (``u_core_reset_sync``, ``u_egress_reset_sync``,
+``u_egress_held_sync``, ``u_eg_fc_sync``, ``u_recall_sync`` and
+``u_room_sync``) are held in the ingress strip by name and source file. Left free, a first stage sat by its source on the far side of the
 die, and the ingress reset reached its reset input through 6.6 to 7.4 ns
 of route. The level itself may take three ingress cycles (Encapsulation
 engine specification, section Clock domain crossings). The ingress side

@@ -649,14 +649,23 @@ That moves the count by at most 2 words either way, whatever the pattern
 of ``eg_fc``, so the shell acts once its count reaches 2 words, and a
 deficit of 4 words is always acted on.
 
-While the count stands at that limit, the credit driver sends no credit
+While the first check of D10 holds, every credit outstanding meets its
+bound with all the payload that has reached the pins, as a credit
+granted then would, so the deficit is held at zero. The dispatcher
+registers the check's flag and sends it to the shell through a two-flop
+synchronizer, at most 5 words after the check, and a frame word reaches
+the deficit at least 6 words after the pins, so every word that the
+restart leaves out had reached the pins before the check that covers it.
+
+While the count stands at its limit, the credit driver sends no credit
 pulse and writes off the grants that it has not yet sent as pulses, and
 if the sender may still hold a credit it withdraws every credit once
 (data formats document, Ingress flow control). The next frame then needs
 a conclusive IDLE_EMPTY and a new credit, priced against a horizon that
 holds the payload that arrived. Under a train of holds the free word
-times pay the deficit back as egress sends, so the engine admits frames
-again as egress frees room. A one-word hold every 20 words adds at most
+times pay the deficit back as egress sends, and it starts again whenever
+egress has freed room for another credit, so the engine admits frames
+as egress frees room. A one-word hold every 20 words adds at most
 3 quarters, which the next word time pays back, so such holds cost no
 withdraw.
 
@@ -674,7 +683,8 @@ hold, ``eg_fc_train`` across a train of holds of 28 words with 3-word
 gaps, ``eg_fc_gap`` across the same train held until the frame behind
 the long one has begun or the engine has held every credit back for
 150 µs, ``eg_fc_train_long`` the frames behind a long one and the egress
-use under such trains for 400 µs, and ``eg_fc_rate20``, ``eg_fc_rate30``,
+use under such trains for 400 µs, ``eg_fc_train_drawn`` the same under
+drawn holds of 20 to 40 words with gaps of 4 to 10, and ``eg_fc_rate20``, ``eg_fc_rate30``,
 ``eg_fc_stop20`` and ``eg_fc_stop30`` the rate under a one-word hold
 every 20 or 30 words, the last two with a sender that stops at once.
 
@@ -1156,6 +1166,10 @@ design.
      - core, egress, pin to ingress
      - two-flop level
      - 3 ingress cycles, then the credit driver's pin register (set by the ingress reset)
+   * - First admission check held (restarts the deficit of payload that met ``eg_fc``)
+     - core to ingress
+     - two-flop level
+     - 3 ingress cycles after the core's register, one core cycle after the check
    * - Clock-loss detector
      - ingress, reference
      - two-flop of a free-running counter bit

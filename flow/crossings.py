@@ -589,6 +589,7 @@ RULES = [
     ("Ingress event counts", "pointer", "D", inside(r"u_(credits_lost|uncharged)_sync", "count_sync"), each(r"u_(credits_lost|uncharged)_sync\.", "gray_meta")),
     ("Egress quiet", "level", "D", r"@", each(r"u_egress_quiet_sync\.", "stages")),
     ("ing_fc hold sources", "level", "D", r"@", each(r"(u_core_reset_sync|u_egress_reset_sync|u_egress_held_sync|u_eg_fc_sync|u_recall_sync)\.", "stages")),
+    ("First admission check held", "level", "D", r"@", each(r"u_room_sync\.", "stages")),
     ("Clock-loss detector", "level", "D", flop("u_clocks.monitor.count"), flop("u_clocks.monitor.sample")),
     ("eg_fc", "level", "D", r"^eg_fc\$tr_io@", flop("u_link_tx.fc_sync")),
     ("Egress hold into the core", "pointer", "D", inside(r"u_stops_sync", "count_sync"), each(r"u_stops_sync\.", "gray_meta")),

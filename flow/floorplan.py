@@ -36,8 +36,8 @@ COUNT_REGION = (104, 36, 124, 68)
 COUNT_SOURCE = "rtl/lib/count_sync.sv"
 EGRESS_CLOCK = "clk_egress"
 
-# Synchronizers of the ing_fc hold sources, into the ingress domain
-HOLD_SYNCS = re.compile(r"u_shell\.(u_core_reset_sync|u_egress_reset_sync|u_egress_held_sync|u_eg_fc_sync|u_limit_hold_sync)\.stages")
+# Synchronizers of the ing_fc hold sources and the room flag, into the ingress domain
+HOLD_SYNCS = re.compile(r"u_shell\.(u_core_reset_sync|u_egress_reset_sync|u_egress_held_sync|u_eg_fc_sync|u_recall_sync|u_room_sync)\.stages")
 HOLD_SYNC_SOURCE = "rtl/lib/sync_bit.sv"
 
 # Ingress side of the counts that leave the ingress domain
