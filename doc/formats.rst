@@ -145,7 +145,8 @@ Ingress flow control
   built up a deficit of egress words (specification, D10) while a credit
   that it has granted is still unspent. It acts on a deficit of 2 words
   of its own count, which the spread of its pipelines keeps within 2
-  words of the deficit at the pins. While that deficit stands it sends
+  words of the deficit at the pins, and starts the count again from zero
+  whenever its admission has room for another credit. While that deficit stands it sends
   no credit pulse. It pauses while the ingress FIFO is above its
   threshold, never for ``eg_fc`` itself.
 
