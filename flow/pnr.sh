@@ -47,6 +47,13 @@ python3 flow/placement_png.py "$out/placement.csv" "$out/placement.png"
 if [ -s "$out/routed.sdf" ]; then
   python3 flow/sta.py "$out/routed.sdf" "$out/nextpnr.log" > "$out/sta.txt"
   grep "^Clock" "$out/sta.txt" | sed 's/^/pnr: /'
+
+  # Check hold from the same SDF, which nextpnr does not report
+  if ! python3 flow/hold.py "$out/routed.sdf" "$out/nextpnr.log" > "$out/hold.txt" 2>&1; then
+    echo "pnr: hold check failed"
+    [ "$status" -ne 0 ] || status=1
+  fi
+  grep -E "^Hold|ERROR" "$out/hold.txt" | sed 's/^/pnr: /'
 fi
 
 # Pack the bitstream only from a run that meets timing

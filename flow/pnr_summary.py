@@ -2,8 +2,9 @@
 """Place-and-route summary
 
 Reads nextpnr's log of each run folder and prints the achieved frequency
-of every clock against its target, the hold violations and the device
-utilization. Exits non-zero if any run failed or any figure is missing.
+of every clock against its target, the hold result that flow/hold.py
+wrote beside it, and the device utilization. Exits non-zero if any run
+failed or any figure is missing.
 """
 
 import os
@@ -11,7 +12,7 @@ import re
 import sys
 
 CLOCK = re.compile(r"Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
-HOLD = re.compile(r"(\d+) Hold/min time violations")
+HOLD = re.compile(r"^Hold (\S+): (\d+) checks, (\d+) failing, worst (-?[0-9.]+) ns", re.M)
 USAGE = re.compile(r"Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|EHXPLLL|DCC|TRELLIS_IO|TRELLIS_RAMW|CLKDIVF|ECLKSYNCB):\s+(\d+)/\s*(\d+)")
 
 
@@ -27,7 +28,15 @@ def summarize(folder):
         clocks[name] = (float(achieved), float(target), verdict)
     if not clocks:
         problems.append(f"{folder}: no clock report")
-    holds = HOLD.findall(text)
+    holds = None
+    hold_file = os.path.join(folder, "hold.txt")
+    if os.path.exists(hold_file):
+        hold_text = open(hold_file).read()
+        holds = [(name, int(checks), int(failing), float(worst))
+                 for name, checks, failing, worst in HOLD.findall(hold_text)]
+        if "ERROR" in hold_text or "Traceback" in hold_text or not holds:
+            problems.append(f"{folder}: hold check did not finish, see hold.txt")
+            holds = None
     routed = "Routing complete" in text or "Critical path report for clock" in text
     if not routed:
         problems.append(f"{folder}: not routed, the clock figures are placement estimates")
@@ -40,7 +49,9 @@ def summarize(folder):
         problems.append(f"{folder}: stopped at the time limit before routing finished")
     elif status != "0":
         problems.append(f"{folder}: nextpnr exit {status}")
-    return {"clocks": clocks, "hold": int(holds[-1]) if holds else 0,
+    if routed and holds is None and not any("hold" in problem for problem in problems):
+        problems.append(f"{folder}: no hold result")
+    return {"clocks": clocks, "hold": holds,
             "routed": routed, "usage": usage, "status": status}, problems
 
 
@@ -57,9 +68,12 @@ def main():
         for name, (achieved, target, verdict) in sorted(result["clocks"].items()):
             print(f"  clock {name:40s} {achieved:8.2f} MHz target {target:7.2f} {verdict}")
             failed |= verdict != "PASS"
-        if result["routed"]:
-            print(f"  hold violations: {result['hold']}")
-            failed |= result["hold"] > 0
+        if result["routed"] and result["hold"] is not None:
+            for name, checks, failing, worst in result["hold"]:
+                print(f"  hold  {name:40s} {checks:6d} checks, {failing} failing, worst {worst:.3f} ns")
+                failed |= failing > 0
+        elif result["routed"]:
+            print("  hold: no result")
         else:
             print("  hold: not analysed, the run did not route")
         for kind, (used, total) in sorted(result["usage"].items()):
