@@ -150,7 +150,7 @@ module sram_ctrl #(
 
   // Pipeline state, one job reading and one writing
   slot_t                slot;
-  logic                 frame_end;
+  (* replica *) logic   frame_end;
   logic                 read_valid, write_valid;
   logic [1:0]           read_kind;
   logic [17:0]          read_set, write_set;
@@ -170,33 +170,80 @@ module sram_ctrl #(
 
   logic [2:0][17:0]       waiting_set;
   logic [2:0][SLICES-1:0] slice_read, slice_write, slice_head;
-  logic [2:0]             waiting_in_read, waiting_in_write;
+  logic                   waiting_in_read, waiting_in_write;
   logic [2:0]             waiting_pick;
-  logic                   start_last, frame_end_last;
+  logic                   start_last;
   logic                   head_in_read, head_in_write;
 
   assign waiting_set = {host_set, staged_data[1][47:30], staged_data[0][47:30]};
+
+  // Turn the write slices to the read set across a frame end
+  // A frame end in the cycle of use or the one before falls in slots 7 and
+  // 0, so the choice is registered from the slot a cycle ahead, and the
+  // frame end, which drives some 200 loads, stays off the head flags.
+  logic        write_turned;
+  logic [17:0] write_compare_set;
+
+  initial write_turned = 1'b0;
+
+  always_ff @(posedge clk)
+    write_turned <= slot == slot_t'(FRAME - 3) || slot == slot_t'(FRAME - 2);
+
+  assign write_compare_set = write_turned ? read_set : write_set;
 
   for (genvar index = 0; index < 3; index++) begin : g_compare
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
       always_ff @(posedge clk) begin
         slice_read[index][slice]  <= waiting_set[index][2*slice +: 2] == read_set[2*slice +: 2];
-        slice_write[index][slice] <= waiting_set[index][2*slice +: 2] == write_set[2*slice +: 2];
+        slice_write[index][slice] <= waiting_set[index][2*slice +: 2] == write_compare_set[2*slice +: 2];
         slice_head[index][slice]  <= waiting_set[index][2*slice +: 2] == head_set[2*slice +: 2];
       end
     end
-
-    assign waiting_in_read[index]  = start_last ? &slice_head[index] : &slice_read[index];
-    assign waiting_in_write[index] = frame_end || frame_end_last ? &slice_read[index] : &slice_write[index];
   end
 
-  assign waiting_pick = 3'b001 << picked_source;
+  // Keep the pick one-hot beside the source
+  always_ff @(posedge clk or posedge rst)
+    if (rst) waiting_pick <= 3'b001;
+    else     waiting_pick <= 3'b001 << source;
+
+  // Join the picked request's slices in kept LUTs
+  // Left whole, synthesis chained the nine slices, the pick and the load
+  // seven LUTs deep in front of the head flags.
+  localparam int GROUPS = SLICES / 3;
+
+  (* keep *) logic [2:0][GROUPS-1:0] group_read, group_write, group_head;
+  (* keep *) logic [2:0]             picked_read, picked_write, picked_head;
+
+  for (genvar index = 0; index < 3; index++) begin : g_pick
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      assign group_read[index][group]  = waiting_pick[index] && &slice_read[index][3*group +: 3];
+      assign group_write[index][group] = waiting_pick[index] && &slice_write[index][3*group +: 3];
+      assign group_head[index][group]  = waiting_pick[index] && &slice_head[index][3*group +: 3];
+    end
+
+    assign picked_read[index]  = &group_read[index];
+    assign picked_write[index] = &group_write[index];
+    assign picked_head[index]  = &group_head[index];
+  end
+
+  assign waiting_in_read  = start_last ? |picked_head : |picked_read;
+  assign waiting_in_write = |picked_write;
+
+  // Copy the frame end for the head flags
+  // Both flops carry the replica attribute, so that synthesis keeps the
+  // copy apart.
+  (* replica *) logic head_frame_end;
+
+  initial head_frame_end = 1'b0;
+
+  always_ff @(posedge clk)
+    head_frame_end <= slot == slot_t'(FRAME - 2);
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_in_read  <= |(waiting_pick & waiting_in_read);
-      head_in_write <= |(waiting_pick & waiting_in_write);
-    end else if (frame_end) begin
+      head_in_read  <= waiting_in_read;
+      head_in_write <= waiting_in_write;
+    end else if (head_frame_end) begin
       head_in_write <= head_in_read;
     end
   end
@@ -214,10 +261,8 @@ module sram_ctrl #(
                        (head_update || !(write_valid && head_in_write));
   assign head_taken  = merge_read || merge_write || start;
 
-  always_ff @(posedge clk) begin
-    start_last     <= start;
-    frame_end_last <= frame_end;
-  end
+  always_ff @(posedge clk)
+    start_last <= start;
 
   // Amount that an update adds to each word
   logic [2:0][MERGE_BITS-1:0] amount;
