@@ -751,7 +751,6 @@ module dispatcher
 
   // Work out the figures of a requested limit over four cycles
   assign limit_load  = header_limit != limit_requested;
-  assign limit_apply = limit_age == 2'd3 && !limit_load && limit_requested != limit_priced;
   assign limit_raise = limit_requested > limit_in_effect;
 
   always_ff @(posedge clk)
@@ -770,6 +769,14 @@ module dispatcher
         times_requested[k] <= times(charge_thirds_requested, k);
       limit_age <= limit_load ? 2'd0 : limit_age == 2'd3 ? 2'd3 : limit_age + 2'd1;
     end
+
+  // Decide the pricing a cycle ahead
+  // The figures are final a cycle after the age reaches two, so the decision
+  // is registered then and the wide load below waits on no compare. Only a
+  // value replaced in exactly that cycle differs, being priced before its
+  // replacement, and the host bridge sends no two values that close.
+  always_ff @(posedge clk)
+    limit_apply <= !rst && limit_age == 2'd2 && !limit_load && limit_requested != limit_priced;
 
   // Price frames and credits at a new limit once its figures are worked
   // out. A frame keeps the figures of its dispatch, so the limit need not
