@@ -726,9 +726,11 @@ gives the outcome, or says that the order is free.
      - The event wins and the bit stays set.
    * - ``HEADER_LIMIT`` written while an earlier value is pending
      - Bits 9:0 read the new value at once. The core works towards the
-       last value that reaches it, at most 0.4 µs after the write. A value
-       replaced within the five core cycles in which the core prices it
-       never takes effect. A lower value that was priced is in effect at
+       last value that reaches it, at most 0.4 µs after the write. The
+       register file sends a value only once the core has taken the one
+       before, more than five core cycles apart, so the core prices every
+       value that reaches it, and a value that the host replaces before it
+       is sent never takes effect. A lower value that was priced is in effect at
        once, and a raise once the credits granted before it are spent or
        written off. Bit 31 reads 1 until the last value written is in
        effect.
