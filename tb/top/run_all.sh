@@ -59,6 +59,10 @@ for case in clock1 clock2 clock3 clock4; do
 done
 overlay_only="$overlay_only $train_cases"
 for entry in $train_cases; do label_only="$label_only $entry@7"; done
+
+# Frames that end early at the length cache's fall, and walks behind dropped walks, the label variant at both depths
+scenarios="$scenarios end_cache_fall end_early_bursts walk_slots"
+label_only="$label_only end_cache_fall@7 end_early_bursts@7 walk_slots@7"
 scenarios="$scenarios $overlay_only $label_only"
 
 # Build each variant once before the runs fan out

@@ -684,6 +684,7 @@ module tb_top #(
                     charge_first_miss == "" ? "" : {", first: ", charge_first_miss}));
     note($sformatf("length cache: %0d of %0d dispatched frames charged from the cache",
                    cache_charged, frames_dispatched));
+    check_horizon_range();
   endtask
 
   // Table writes from the host, from the request to the write taken
@@ -4380,6 +4381,553 @@ module tb_top #(
                     worst, over));
   endtask
 
+  // Horizon and words-behind range
+  // At every grant the first check holds the horizon to B less the price.
+  // After the last grant at most C_max frames on its credits and the open
+  // frame add words, a 9,216-byte frame at H_max each, a dispatch lifts the
+  // horizon by at most T_u - 14, and each of the 16 frames that the lane
+  // queues hold can still correct upwards by one header. The words behind a
+  // lowered frame are still owed to egress, so they fit the same bound. A
+  // wrap of a 16-bit figure lands tens of thousands of words above it.
+  localparam int FRAME_WORDS_MAX   = (HEADER_MAX + 9216 + 7) / 8;
+  localparam int HORIZON_WORDS_MAX = BUDGET + UNLOADED - 14 + 9 * FRAME_WORDS_MAX + 16 * ((HEADER_MAX + 7) / 8);
+
+  int    range_cycles = 0, range_faults = 0;
+  int    horizon_peak = 0, behind_peak = 0, trial_horizon_peak = 0;
+  string range_first = "";
+
+  always @(posedge core_clock)
+    if (!dut.u_core.u_dispatcher.rst) begin
+      int horizon, behind;
+
+      horizon = int'(dut.u_core.horizon);
+      behind  = 0;
+      for (int lane = 0; lane < 2; lane++)
+        if (dut.u_core.u_dispatcher.lower_fourth_any[lane]
+            && int'(dut.u_core.u_dispatcher.behind_fourth[lane]) > behind)
+          behind = int'(dut.u_core.u_dispatcher.behind_fourth[lane]);
+      if (dut.u_core.u_dispatcher.lower_fifth_any && int'(dut.u_core.u_dispatcher.behind_fifth) > behind)
+        behind = int'(dut.u_core.u_dispatcher.behind_fifth);
+      range_cycles++;
+      if (horizon > horizon_peak) horizon_peak = horizon;
+      if (horizon > trial_horizon_peak) trial_horizon_peak = horizon;
+      if (behind > behind_peak) behind_peak = behind;
+      if (horizon > 3 * HORIZON_WORDS_MAX || behind > HORIZON_WORDS_MAX) begin
+        range_faults++;
+        if (range_first == "")
+          range_first = $sformatf("horizon %0d thirds, %0d words behind a lowered frame, at %t", horizon,
+                                  behind, $realtime);
+      end
+    end
+
+  task automatic check_horizon_range();
+    check(range_cycles > 0 && range_faults == 0,
+          $sformatf("horizon within %0d words, and the words behind a lowered frame too, in every core cycle",
+                    HORIZON_WORDS_MAX),
+          $sformatf("%0d cycles, %0d over, peaks %0d thirds and %0d words%s", range_cycles, range_faults,
+                    horizon_peak, behind_peak, range_first == "" ? "" : {", first: ", range_first}));
+  endtask
+
+  // Egress words from each frame's ready time, specification D8
+  // Every frame ahead of X reached the ingress pins before X, so all of them
+  // are ready by t_X + T_u, and from then until X's SOF egress must send a
+  // data word in every word time, less the word times that eg_fc holds
+  // between X's two SOFs. The receiver takes a word 5.8 ns after the word
+  // starts, so its word and bit counts are sampled just before that point.
+  localparam real READY_NS = UNLOADED * WORD_NS;
+
+  longint ready_data [0:MAX_FRAMES-1];
+  longint ready_bits [0:MAX_FRAMES-1];
+  longint start_data [0:MAX_FRAMES-1];
+  longint start_bits [0:MAX_FRAMES-1];
+  int     ready_next = 0;
+  int     ready_traced [$];
+
+  initial forever begin
+    wait (ready_next < sender.frames_begun);
+    wait_until(sender.sof_time[ready_next] + READY_NS + 5.79);
+    ready_data[ready_next] = receiver.data_words;
+    ready_bits[ready_next] = receiver.bit_count;
+    ready_next++;
+  end
+
+  bit egress_open = 1'b0;
+
+  always @(eg_clk) begin
+    #0.9;
+    if (receiver.in_frame && !egress_open) begin
+      start_data[receiver.frame_count] = receiver.data_words - 1;
+      start_bits[receiver.frame_count] = receiver.bit_count;
+    end
+    egress_open = receiver.in_frame;
+  end
+
+  function automatic bit ready_judged(input string name);
+    return name == "walk_slots" || name == "rate_mix";
+  endfunction
+
+  // Judge every frame that left whole and that no reset or link loss touched
+  task automatic check_ready();
+    int  rx_of [0:MAX_FRAMES-1];
+    int  judged, windows, over, worst, worst_index;
+    real late_worst;
+
+    judged      = 0;
+    windows     = 0;
+    over        = 0;
+    worst       = 0;
+    worst_index = -1;
+    late_worst  = 0.0;
+    for (int index = 0; index < frame_total; index++) rx_of[index] = -1;
+    for (int rx = 0; rx < receiver.frame_count; rx++) begin
+      int  index, slots, gaps, allowed;
+      real held, late;
+
+      if (matched_entry[rx] < 0) continue;
+      index = matched_index[rx];
+      rx_of[index] = rx;
+      if (uncertain[index] || cut[index] || index >= ready_next) continue;
+      judged++;
+      if (start_bits[rx] <= ready_bits[index]) continue;
+      windows++;
+      slots   = int'((start_bits[rx] - ready_bits[index] - 1) / 4);
+      gaps    = slots - int'(start_data[rx] - ready_data[index]);
+      held    = receiver.frame_fc[rx] - fc_at_sof[index];
+      allowed = held > 0.0 ? int'($ceil(held / WORD_NS)) : 0;
+      late    = receiver.frame_sof[rx] - sender.sof_time[index] - held - READY_NS;
+      if (gaps > allowed) begin
+        over++;
+        if (late > late_worst) late_worst = late;
+        if (over <= 5)
+          note($sformatf("ingress frame %0d: egress idle %0d of %0d word times from t + T_u to its SOF, %0d held by eg_fc, SOF %0.1f ns after T_u",
+                         index, gaps, slots, allowed, late));
+      end
+      if (gaps - allowed > worst) begin
+        worst       = gaps - allowed;
+        worst_index = index;
+      end
+    end
+
+    // Report the traced frames one by one
+    foreach (ready_traced[trace]) begin
+      int index, rx;
+
+      index = ready_traced[trace];
+      rx    = rx_of[index];
+      if (rx < 0 || index >= ready_next) begin
+        note($sformatf("ready trace %0d: ingress frame %0d did not leave whole", trace, index));
+        continue;
+      end
+      note($sformatf("ready trace %0d: ingress frame %0d, SOF %0.1f ns from t + T_u, egress idle %0d word times from t + T_u to its SOF",
+                     trace, index, receiver.frame_sof[rx] - sender.sof_time[index] - READY_NS
+                     - (receiver.frame_fc[rx] - fc_at_sof[index]),
+                     start_bits[rx] <= ready_bits[index] ? 0
+                     : int'((start_bits[rx] - ready_bits[index] - 1) / 4) - int'(start_data[rx] - ready_data[index])));
+    end
+    check(judged > 0 && over == 0,
+          $sformatf("egress sends a word in every word time from t + T_u (%0.1f ns) to each frame's SOF", READY_NS),
+          $sformatf("%0d frames judged, %0d not out by T_u, %0d with idle word times, worst %0d (ingress frame %0d), SOF up to %0.1f ns after T_u",
+                    judged, windows, over, worst, worst_index, late_worst));
+  endtask
+
+  // Early frame ends, a burst from an idle engine each
+  realtime core_edge_at = 0.0;
+  realtime sof_phase [0:MAX_FRAMES-1];
+  int      core_cycles = 0, last_dispatch_cycle = 0;
+  int      end_lags [$];
+
+  always @(posedge core_clock) begin
+    core_edge_at = $realtime;
+    core_cycles++;
+    if (!dut.u_core.u_dispatcher.rst && dut.u_core.u_dispatcher.final_ready)
+      end_lags.push_back(core_cycles - last_dispatch_cycle);
+    if (!dut.u_core.u_dispatcher.rst && dut.u_core.u_dispatcher.dispatch) last_dispatch_cycle = core_cycles;
+  end
+
+  always @(sender.sof_sent) sof_phase[sender.sof_index] = sender.sof_time[sender.sof_index] - core_edge_at;
+
+  task automatic wait_idle_credits(input real limit_ns, output bit ok);
+    realtime start;
+
+    start = $realtime;
+    while (sender.credits != IDLE_CREDITS && $realtime - start < limit_ns) #10;
+    ok = sender.credits == IDLE_CREDITS;
+  endtask
+
+  // Release frames so that the next SOF takes one of the five phases that
+  // ingress word starts have against the core clock, ranked from the
+  // earliest, so that five repeats of one input meet every phase
+  realtime word_edge_at = 0.0;
+
+  always @(ing_clk) begin
+    #0.01;
+    if (sender.bit_index == 1) word_edge_at = $realtime - 0.01;
+  end
+
+  task automatic release_at_phase(input int last, input int rank);
+    realtime starts [5];
+    real     phases [5];
+    int      pick, below;
+
+    #0.1;
+    for (int start = 0; start < 5; start++) begin
+      starts[start] = word_edge_at + (start + 2) * WORD_NS;
+      phases[start] = starts[start] - core_edge_at
+                      - CORE_NS * $floor((starts[start] - core_edge_at) / CORE_NS);
+    end
+    pick = 0;
+    for (int start = 0; start < 5; start++) begin
+      below = 0;
+      for (int other = 0; other < 5; other++)
+        if (phases[other] < phases[start]) below++;
+      if (below == rank % 5) pick = start;
+    end
+    wait_until(starts[pick] - 1.0);
+    release_frames(last);
+  endtask
+
+  // Stream position of a word of an ingress frame, its SOF being word 1
+  // The early-end scenarios send no HOLD, so a frame's words are consecutive.
+  function automatic int stream_word(input int frame, input int word);
+    int found;
+
+    found = -1;
+    for (int position = 0; position < sender.stream_words; position++)
+      if (sender.stream[position][51:48] == 4'h2) begin
+        found++;
+        if (found == frame) return position + word - 1;
+      end
+    return -1;
+  endfunction
+
+  // Time from a moment to the first credit pulse after it and to the idle credits
+  // A sender that holds its idle credits again needs no more pulses, so the
+  // wait for a pulse ends 3.5 us after the moment.
+  task automatic time_credits(input realtime from, input real limit_ns, output real pulse, output real idle);
+    pulse = -1.0;
+    idle  = -1.0;
+    while ($realtime - from < limit_ns) begin
+      if (pulse < 0.0 && sender.last_pulse_end > from) pulse = sender.last_pulse_end - from;
+      if (idle < 0.0 && sender.credits == IDLE_CREDITS) idle = $realtime - from;
+      if (idle >= 0.0 && (pulse >= 0.0 || $realtime - from > 3500.0)) break;
+      #10;
+    end
+  endtask
+
+  // Fill the length cache with one frame on each chain
+  task automatic early_start();
+    bit ok;
+
+    for (int entry = 0; entry < expected_total; entry++) entry_of[exp_index[entry]] = entry;
+    receiver.stall_percent = 0;
+    sender.hold_percent    = 0;
+    wait (dut.u_core.u_dispatcher.cache_state == 2'd1);
+    release_frames(phase_a);
+    drain(100000.0, ok);
+    check(ok, "frames that fill the length cache drained", $sformatf("%0d frames", phase_a));
+  endtask
+
+  // A three-frame burst whose last frame ends in the cycle of its cache fall
+  // Each repeat begins at another phase of the core clock, and a frame sent
+  // 3 us after the burst must get its credit back too, because a correction
+  // that lifts the horizon can come after the burst's credits are regranted.
+  // The framing-loss repeats turn the frame code of one word of the second
+  // frame invalid and send one frame after the loss.
+  task automatic run_end_cache_fall();
+    int      repeats, first, position, cached_before, rx_from;
+    real     pulse, idle, received, phase, planned;
+    realtime ends, loss;
+    bit      ok;
+
+    sender.reaction = plan_value("sender_reaction") - 2;
+    note($sformatf("end_cache_fall: chain of %0d bytes, sender reacts %0d words after a credit pulse ends at the pins",
+                   plan_value("cached_header"), plan_value("sender_reaction")));
+    early_start();
+
+    repeats = plan_value("pinned_repeats");
+    for (int repeat_number = 0; repeat_number < repeats; repeat_number++) begin
+      first = phase_a + 4 * repeat_number;
+      settle_credits();
+      wait_idle_credits(800000.0, ok);
+      check(ok, $sformatf("end_cache_fall repeat %0d: begun on the credits of an idle engine", repeat_number),
+            $sformatf("sender holds %0d, %0d expected", sender.credits, IDLE_CREDITS));
+      cached_before      = cache_charged;
+      trial_horizon_peak = 0;
+      end_lags.delete();
+      release_at_phase(first + 3, repeat_number);
+      wait (sender.frames_sent >= first + 3);
+      ends = sender.eof_time[first + 2];
+      time_credits(ends, 800000.0, pulse, idle);
+      note($sformatf("end_cache_fall repeat %0d: SOFs %0.1f and %0.1f ns before the third, ABORT %0.1f ns after it, third SOF %0.2f ns after a core edge, its end taken %0d core cycles after its dispatch; %0d frames charged from the cache",
+                     repeat_number, sender.sof_time[first + 2] - sender.sof_time[first],
+                     sender.sof_time[first + 2] - sender.sof_time[first + 1],
+                     ends - sender.sof_time[first + 2], sof_phase[first + 2],
+                     end_lags.size() > 2 ? end_lags[2] : -1, cache_charged - cached_before));
+      check(cache_charged > cached_before,
+            $sformatf("end_cache_fall repeat %0d: the burst is charged from the length cache", repeat_number),
+            $sformatf("%0d frames", cache_charged - cached_before));
+      check(pulse >= 0.0 && pulse <= 3000.0,
+            $sformatf("end_cache_fall repeat %0d: credit pulse within 3 us of the aborted frame's end", repeat_number),
+            pulse < 0.0 ? "none in 800 us" : $sformatf("%0.2f us", pulse / 1000.0));
+      check(idle >= 0.0 && idle <= 5000.0,
+            $sformatf("end_cache_fall repeat %0d: idle credits within 5 us of the aborted frame's end", repeat_number),
+            idle < 0.0 ? "not in 800 us" : $sformatf("%0.2f us", idle / 1000.0));
+
+      // Send one more frame and time its credit
+      wait_until(ends + 3000.0);
+      release_frames(first + 4);
+      while (sender.frames_sent < first + 4 && $realtime - ends < 800000.0) #50;
+      time_credits(sender.eof_time[first + 3], 800000.0, pulse, idle);
+      note($sformatf("end_cache_fall repeat %0d: frame after the burst, idle credits %s after its end; horizon peak %0d thirds",
+                     repeat_number, idle < 0.0 ? "not in 800 us" : $sformatf("%0.2f us", idle / 1000.0),
+                     trial_horizon_peak));
+      check(idle >= 0.0 && idle <= 5000.0,
+            $sformatf("end_cache_fall repeat %0d: idle credits within 5 us of the end of the frame after the burst", repeat_number),
+            idle < 0.0 ? "not in 800 us" : $sformatf("%0.2f us", idle / 1000.0));
+      drain(100000.0, ok);
+    end
+
+    repeats = plan_value("loss_repeats");
+    for (int repeat_number = 0; repeat_number < repeats; repeat_number++) begin
+      first = phase_b + 4 * repeat_number;
+      settle_credits();
+      wait_idle_credits(800000.0, ok);
+      check(ok, $sformatf("end_cache_fall loss %0d: begun on the credits of an idle engine", repeat_number),
+            $sformatf("sender holds %0d, %0d expected", sender.credits, IDLE_CREDITS));
+      position = stream_word(first + 1, plan_value("loss_word"));
+      sender.stream[position][51:48] = 4'h7;
+      trial_horizon_peak = 0;
+      end_lags.delete();
+      rx_from = receiver.frame_count;
+      quiet   = 1'b0;
+      release_at_phase(first + 3, repeat_number);
+      wait (sender.position > position);
+      loss    = $realtime;
+      phase   = loss - core_edge_at;
+      planned = sender.sof_time[first + 1] + frame_words(first + 1) * WORD_NS - loss;
+      for (int index = first; index < first + 3; index++) uncertain[index] = 1'b1;
+      cut[first + 1] = 1'b1;
+      release_frames(first + 4);
+
+      // Wait for the frame sent after the loss to leave egress
+      received = -1.0;
+      while (received < 0.0 && $realtime - loss < 800000.0) begin
+        #100;
+        for (int rx = rx_from; rx < receiver.frame_count; rx++)
+          if (received < 0.0 && same_frame(rx, 1'b0, entry_of[first + 3])) received = receiver.frame_end[rx] - loss;
+      end
+      time_credits(loss, 800000.0, pulse, idle);
+      note($sformatf("end_cache_fall loss %0d: invalid frame code %0.1f ns before the third SOF was due, %0.2f ns after a core edge, the cut taken %0d core cycles after the second frame's dispatch; third SOF %0.1f ns after the loss; first credit pulse %s, idle credits %s after the loss; horizon peak %0d thirds",
+                     repeat_number, planned, phase, end_lags.size() > 1 ? end_lags[1] : -1,
+                     sender.frames_begun > first + 2 ? sender.sof_time[first + 2] - loss : -1.0,
+                     pulse < 0.0 ? "none" : $sformatf("%0.2f us", pulse / 1000.0),
+                     idle < 0.0 ? "none" : $sformatf("%0.2f us", idle / 1000.0), trial_horizon_peak));
+      check(received >= 0.0 && received <= RETRAIN_LIMIT_NS,
+            $sformatf("end_cache_fall loss %0d: a frame sent after the loss leaves egress within 100 us of it", repeat_number),
+            received < 0.0 ? "not in 800 us" : $sformatf("its end %0.2f us after the loss", received / 1000.0));
+      check(idle >= 0.0 && idle <= RETRAIN_LIMIT_NS,
+            $sformatf("end_cache_fall loss %0d: idle credits within 100 us of the loss", repeat_number),
+            idle < 0.0 ? "not in 800 us" : $sformatf("%0.2f us", idle / 1000.0));
+      drain(100000.0, ok);
+      settle_credits();
+      quiet = 1'b1;
+    end
+    release_frames(frame_total);
+  endtask
+
+  // Bursts of three or four frames, one of them ended early
+  // A burst that ends in a framing loss is timed from the loss, because the
+  // sender's credits are withdrawn and its last frames wait for new ones.
+  // One frame follows each burst 3 us after its credits are back, and its
+  // credit is timed too.
+  task automatic run_end_early_bursts();
+    int          bursts, first, count, early, kind, word, position, sofs_before, rx_before;
+    int          hits, range_hits, slow_starts, lag_seen [0:31];
+    int          kind_hits [1:3];
+    int          kind_trials [1:3];
+    real         pulse, idle, limit, probe_idle;
+    realtime     reference;
+    logic [31:0] counts_start [1:7];
+    logic [31:0] counts_end [1:7];
+    string       kinds [1:3];
+    bit          ok;
+
+    kinds       = '{"ABORT", "early EOF", "framing loss"};
+    bursts      = plan_value("trials");
+    hits        = 0;
+    range_hits  = 0;
+    slow_starts = 0;
+    for (int kind_number = 1; kind_number <= 3; kind_number++) begin
+      kind_hits[kind_number]   = 0;
+      kind_trials[kind_number] = 0;
+    end
+    for (int lag = 0; lag < 32; lag++) lag_seen[lag] = 0;
+    early_start();
+
+    for (int trial = 0; trial < bursts; trial++) begin
+      int    whole [0:4];
+      int    partial [0:4];
+      int    good, stray, doubled, entered, link_lost, expect6, expect7, other, lag, faults_before;
+      string fates, ended;
+
+      first = plan_value($sformatf("burst_first_%0d", trial));
+      count = plan_value($sformatf("burst_count_%0d", trial));
+      early = plan_value($sformatf("burst_early_%0d", trial));
+      kind  = plan_value($sformatf("burst_kind_%0d", trial));
+      word  = plan_value($sformatf("burst_word_%0d", trial));
+      kind_trials[kind]++;
+
+      // Start from an idle engine
+      settle_credits();
+      wait_idle_credits(800000.0, ok);
+      if (!ok) begin
+        slow_starts++;
+        note($sformatf("end_early_bursts trial %0d: sender holds %0d credits after 800 us, %0d expected",
+                       trial, sender.credits, IDLE_CREDITS));
+      end
+      read_drops(counts_start);
+      sofs_before        = ingress_sof_count;
+      rx_before          = receiver.frame_count;
+      faults_before      = range_faults;
+      trial_horizon_peak = 0;
+      end_lags.delete();
+
+      // Send the burst, turning one frame code invalid for a framing loss
+      if (kind == 3) begin
+        position = stream_word(early, word);
+        sender.stream[position][51:48] = 4'h7;
+        quiet = 1'b0;
+      end
+      reference = $realtime;
+      release_at_phase(first + count, trial % 5);
+      if (kind == 3) begin
+        wait (sender.position > position);
+        reference = $realtime;
+        for (int index = first; index < first + count; index++) uncertain[index] = 1'b1;
+        cut[early] = 1'b1;
+      end
+      while (sender.frames_sent < first + count && $realtime - reference < 800000.0) #50;
+      if (kind != 3) reference = sender.eof_time[first + count - 1];
+      limit = kind == 3 ? RETRAIN_LIMIT_NS : 5000.0;
+      if (kind == 3) ended = "loss";
+      else ended = "burst's end";
+      time_credits(reference, 800000.0, pulse, idle);
+
+      // Send the frame after the burst and time its credit
+      #3000;
+      release_frames(first + count + 1);
+      while (sender.frames_sent < first + count + 1 && $realtime - reference < 1600000.0) #50;
+      time_credits(sender.eof_time[first + count], 800000.0, pulse, probe_idle);
+      drain(60000.0, ok);
+      settle_credits();
+      #1000;
+      read_drops(counts_end);
+      quiet = 1'b1;
+
+      // Match each egress frame of the trial to its ingress frame
+      for (int place = 0; place <= count; place++) begin
+        whole[place]   = 0;
+        partial[place] = 0;
+      end
+      stray = 0;
+      for (int rx = rx_before; rx < receiver.frame_count; rx++) begin
+        int found;
+
+        found = -1;
+        for (int index = first; index <= first + count && found < 0; index++)
+          if (same_frame(rx, 1'b0, entry_of[index])) begin
+            found = index;
+            whole[index - first]++;
+          end else if (prefix_of(rx, entry_of[index])) begin
+            found = index;
+            partial[index - first]++;
+          end
+        if (found < 0) stray++;
+      end
+      good    = 0;
+      doubled = 0;
+      fates   = "";
+      for (int index = first; index <= first + count; index++) begin
+        if (whole[index - first] + partial[index - first] > 1) doubled++;
+        if (whole[index - first] == 1 && exp_status[entry_of[index]] == 0) good++;
+        fates = {fates, $sformatf(" %0d as expected %0d cut", whole[index - first], partial[index - first])};
+      end
+
+      // Every frame that reached the ingress FIFO and did not leave whole counts once
+      entered   = ingress_sof_count - sofs_before;
+      link_lost = sender.frames_begun - first - entered;
+      expect6   = kind == 2 ? 1 : 0;
+      expect7   = count + 1 - good - link_lost - expect6;
+      other     = 0;
+      for (int cause = 1; cause <= 5; cause++) other += int'(counts_end[cause] - counts_start[cause]);
+      lag = early - first < end_lags.size() ? end_lags[early - first] : -1;
+      if (lag >= 0 && lag < 32) lag_seen[lag]++;
+      if (idle < 0.0 || idle > limit || probe_idle < 0.0 || probe_idle > 5000.0) begin
+        hits++;
+        kind_hits[kind]++;
+      end
+      if (range_faults > faults_before) range_hits++;
+      note($sformatf("end_early_bursts trial %0d: frames %0d to %0d and %0d after, frame %0d ended by %s at word %0d, %0.1f ns after its SOF, its end taken %0d core cycles after its dispatch;%s; DROP_COUNT6 +%0d, DROP_COUNT7 +%0d, DROP_COUNT1 to 5 +%0d, %0d lost on the link; idle credits %s after the %s and %s after the frame after it; horizon peak %0d thirds",
+                     trial, first, first + count - 1, first + count, early, kinds[kind], word,
+                     kind == 3 ? reference - sender.sof_time[early] : sender.eof_time[early] - sender.sof_time[early],
+                     lag, fates, counts_end[6] - counts_start[6], counts_end[7] - counts_start[7], other, link_lost,
+                     idle < 0.0 ? "none" : $sformatf("%0.2f us", idle / 1000.0), ended,
+                     probe_idle < 0.0 ? "none" : $sformatf("%0.2f us", probe_idle / 1000.0), trial_horizon_peak));
+      check(doubled == 0 && stray == 0 && whole[count] == 1
+            && (kind == 3 || (good == count && whole[early - first] == 1)),
+            $sformatf("end_early_bursts trial %0d: every frame leaves once as the model has it", trial),
+            $sformatf("%0d left more than once, %0d egress frames of no trial frame, %0d of %0d left whole",
+                      doubled, stray, good, count + 1));
+      check(link_lost >= 0 && (kind == 3 || link_lost == 0) && int'(counts_end[6] - counts_start[6]) == expect6
+            && int'(counts_end[7] - counts_start[7]) == expect7 && other == 0,
+            $sformatf("end_early_bursts trial %0d: each frame that did not leave whole counted once, under its cause", trial),
+            $sformatf("DROP_COUNT6 +%0d of %0d, DROP_COUNT7 +%0d of %0d, DROP_COUNT1 to 5 +%0d, %0d of %0d frames lost on the link",
+                      counts_end[6] - counts_start[6], expect6, counts_end[7] - counts_start[7], expect7, other,
+                      link_lost, count + 1));
+      check(idle >= 0.0 && idle <= limit && probe_idle >= 0.0 && probe_idle <= 5000.0,
+            $sformatf("end_early_bursts trial %0d: idle credits within %0.0f us of the %s and within 5 us of the frame after it",
+                      trial, limit / 1000.0, ended),
+            $sformatf("%s and %s", idle < 0.0 ? "not in 800 us" : $sformatf("%0.2f us", idle / 1000.0),
+                      probe_idle < 0.0 ? "not in 800 us" : $sformatf("%0.2f us", probe_idle / 1000.0)));
+    end
+
+    // Report where the early ends fell and how many trials stopped the credits
+    begin
+      string spread;
+
+      spread = "";
+      for (int lag = 0; lag < 32; lag++)
+        if (lag_seen[lag] > 0) spread = {spread, $sformatf(" %0d:%0d", lag, lag_seen[lag])};
+      note($sformatf("end_early_bursts: early ends taken this many core cycles after their dispatch (cycles:trials)%s", spread));
+    end
+    note($sformatf("end_early_bursts: %0d of %0d trials late to idle credits (ABORT %0d of %0d, early EOF %0d of %0d, framing loss %0d of %0d), %0d with the horizon out of range, %0d begun without idle credits after 800 us",
+                   hits, bursts, kind_hits[1], kind_trials[1], kind_hits[2], kind_trials[2], kind_hits[3],
+                   kind_trials[3], range_hits, slow_starts));
+    release_frames(frame_total);
+  endtask
+
+  // Walks behind two dropped walks, a trial from an idle engine each
+  task automatic run_walk_slots();
+    int bursts, last;
+    bit ok;
+
+    receiver.stall_percent = 0;
+    sender.hold_percent    = 0;
+    bursts = plan_value("trials");
+    note($sformatf("walk_slots: largest chain %0d bytes, T_u %0d words", plan_value("walk_header"), UNLOADED));
+    for (int trial = 0; trial < bursts; trial++) begin
+      last = plan_value($sformatf("walk_last_%0d", trial));
+      ready_traced.push_back(plan_value($sformatf("walk_x_%0d", trial)));
+      settle_credits();
+      wait_idle_credits(800000.0, ok);
+      if (!ok) note($sformatf("walk_slots trial %0d: sender holds %0d credits after 800 us, %0d expected", trial,
+                              sender.credits, IDLE_CREDITS));
+      release_frames(last);
+      drain(100000.0, ok);
+      if (!ok) note($sformatf("walk_slots trial %0d: not drained in 100 us", trial));
+    end
+  endtask
+
   // Scenario selection
   realtime limit_ns = 20.0e6;
 
@@ -4470,10 +5018,16 @@ module tb_top #(
       "eg_fc_stop20", "eg_fc_stop30": run_header_rate();
       "eg_fc_train_long", "eg_fc_train_drawn": run_eg_fc_train_long();
 
+      // Frame ends at the length cache's fall, and walks behind dropped walks
+      "end_cache_fall":   run_end_cache_fall();
+      "end_early_bursts": run_end_early_bursts();
+      "walk_slots":       run_walk_slots();
+
       default:        release_frames(frame_total);
     endcase
 
     finish_checks();
+    if (ready_judged(scenario)) check_ready();
     if (scenario == "scrub_race") scrub_race_checks();
     if (scenario == "table_write_traffic") table_write_checks();
     if (plan_value("window_frames") > 0) rate_window_checks();

@@ -58,7 +58,7 @@ from encap.const import DROP_NONE, VARIANT_LABEL, idle_credits  # noqa: E402
 from encap.entries import make_pointer, pointer_valid  # noqa: E402
 from encap.headers import header_length, max_header_length  # noqa: E402
 from encap.host import OP_WRITE, TABLE_COMMIT, entry_writes  # noqa: E402
-from encap.link import FLAG_LENGTH, FLAG_POINTER, ingress_word_count  # noqa: E402
+from encap.link import FLAG_DEPTH, FLAG_LENGTH, FLAG_POINTER, ingress_word_count  # noqa: E402
 from encap.model import Engine, SenderFaults  # noqa: E402
 from encap.scenarios import Builder  # noqa: E402
 from encap.table import (TableImage, flip_mask, random_label_entry, random_layers,  # noqa: E402
@@ -1104,6 +1104,132 @@ def stages(variant, max_depth, seed):
     return build.scenario
 
 
+# Frames that end early against the header length cache's fall
+PINNED_REPEATS = 5
+LOSS_REPEATS = 5
+EARLY_ABORT, EARLY_EOF, EARLY_LOSS = 1, 2, 3
+
+
+def cached_three_layers(build):
+    """Three entries, 74, 74 and 46 bytes (194) in the overlay variant."""
+    if build.scenario.variant == VARIANT_LABEL:
+        return [random_label_entry(build.rng) for _ in range(3)]
+    return [largest_layer(build), largest_layer(build),
+            random_overlay_layer(build.rng, ipv6=False, gre=True, keyed=True, tagged=True)]
+
+
+def end_cache_fall(variant, max_depth, seed):
+    """S = 175, 163 and 200 back to back on a three-entry chain whose head the length cache holds.
+
+    The third frame ends with ABORT in place of its seventh word, and the burst is sent
+    PINNED_REPEATS times, each followed by one frame of S = 64 sent 3 us after the ABORT. Then
+    S = 175, 187 and 200 follow LOSS_REPEATS times, the testbench turning the frame code of the
+    second frame's seventh word invalid, 27 word times (180 ns) before the third SOF, each group
+    with one frame sent after the loss.
+    """
+    build = Builder("end_cache_fall", variant, max_depth, seed, hold_chance=0, gap_chance=0)
+    head = build.chain(layers=cached_three_layers(build))
+    build.frame(head, 64, counter=build.sets[0])
+    plan["phase_a"] = len(build.scenario.frames)
+    for _ in range(PINNED_REPEATS):
+        build.frame(head, 175, counter=build.sets[1], gap=0)
+        build.frame(head, 163, counter=build.sets[2], gap=0)
+        build.frame(head, 200, counter=build.sets[3], gap=0, abort_words=6)
+        build.frame(head, 64, counter=build.sets[0], gap=0)
+    plan["phase_b"] = len(build.scenario.frames)
+
+    # Frames that the loss may cut count into a set of their own
+    loose = build.rng.randrange(1 << 18)
+    plan["loose_set"] = loose
+    for _ in range(LOSS_REPEATS):
+        for length in (175, 187, 200):
+            build.frame(head, length, counter=loose, gap=0)
+        build.frame(head, 64, counter=build.sets[5], gap=0)
+    plan["pinned_repeats"] = PINNED_REPEATS
+    plan["loss_repeats"] = LOSS_REPEATS
+    plan["loss_word"] = 7
+    plan["cached_header"] = walked_header(build, head)
+    plan["sender_reaction"] = 16
+    return build.scenario
+
+
+def end_early_bursts(variant, max_depth, seed, trials=160):
+    """Bursts of three or four frames of S = 64 to 200 on chains of one to six entries whose heads
+    the length cache holds, one frame of each ended early.
+
+    Each trial draws the early end: ABORT in place of the frame's 3rd to 15th word, an EOF early
+    against S in that word, or the frame code of that word turned invalid by the testbench. It
+    falls on the burst's last frame in half the trials, because no frame then follows it before
+    its walk ends, and on any frame in the others. The frames of a burst are 0 to 4 IDLE words
+    apart, and one frame of S = 64 follows each burst once the credits are back. One frame on
+    each chain goes first to fill the cache.
+    """
+    build = Builder("end_early_bursts", variant, max_depth, seed, hold_chance=0, gap_chance=0)
+    rng = build.rng
+    heads = [build.chain(depth) for depth in range(1, min(max_depth, 6) + 1)]
+    for index, head in enumerate(heads):
+        build.frame(head, 64, counter=build.sets[index % 4])
+    plan["phase_a"] = len(build.scenario.frames)
+    loose = rng.randrange(1 << 18)
+    plan["loose_set"] = loose
+    for trial in range(trials):
+        count = rng.choice((3, 4))
+        early = count - 1 if rng.random() < 0.5 else rng.randrange(count)
+        kind = rng.choice((EARLY_ABORT, EARLY_EOF, EARLY_LOSS))
+
+        # Frames of a burst that a loss may cut count into a set of their own
+        counter = loose if kind == EARLY_LOSS else build.sets[trial % 4]
+        plan[f"burst_first_{trial}"] = len(build.scenario.frames)
+        plan[f"burst_count_{trial}"] = count
+        plan[f"burst_early_{trial}"] = len(build.scenario.frames) + early
+        plan[f"burst_kind_{trial}"] = kind
+        for place in range(count):
+            head = rng.choice(heads)
+            length = rng.randrange(64, 201)
+            gap = rng.randrange(5) if place else 0
+            if place != early:
+                build.frame(head, length, counter=counter, gap=gap)
+                continue
+
+            # Pick the word that the early end takes, before the frame's last one
+            word = rng.randrange(3, min(15, ingress_word_count(length) - 1) + 1)
+            plan[f"burst_word_{trial}"] = word
+            if kind == EARLY_ABORT:
+                build.frame(head, length, counter=counter, gap=gap, abort_words=word - 1)
+            elif kind == EARLY_EOF:
+                kept = 6 * (word - 1) + rng.randrange(1, 7)
+                build.frame(head, length, counter=counter, gap=gap,
+                            eof_delta=kept - (length + 8))
+            else:
+                build.frame(head, length, counter=counter, gap=gap)
+        build.frame(rng.choice(heads), 64, counter=build.sets[trial % 4])
+    plan["trials"] = trials
+    return build.scenario
+
+
+# Walks that wait for a walk slot behind dropped walks
+def walk_slots(variant, max_depth, seed, trials=24):
+    """Frame A of S = 300 to 900 on the build's largest chain, two frames of S = 64 to 100 on a
+    six-entry chain whose last entry points back to its first, frame X of S = 64 on the largest
+    chain, then 3 to 7 frames of S = 64 on it, a trial from an idle engine each."""
+    build = Builder("walk_slots", variant, max_depth, seed, hold_chance=0, gap_chance=0)
+    rng = build.rng
+    largest = build.chain(layers=largest_chain_layers(build))
+    looping = build.chain(layers=random_layers(build.scenario.variant, 6, rng), end="open")
+    for trial in range(trials):
+        build.frame(largest, rng.randrange(300, 901), counter=build.sets[0])
+        for _ in range(2):
+            build.frame(looping, rng.randrange(64, 101), counter=build.sets[1], flags=FLAG_DEPTH)
+        plan[f"walk_x_{trial}"] = len(build.scenario.frames)
+        build.frame(largest, 64, counter=build.sets[2])
+        for _ in range(rng.randrange(3, 8)):
+            build.frame(largest, 64, counter=build.sets[3])
+        plan[f"walk_last_{trial}"] = len(build.scenario.frames)
+    plan["trials"] = trials
+    plan["walk_header"] = walked_header(build, largest)
+    return build.scenario
+
+
 EXTRA = {
     "ci": ci,
     "errors_descriptor": errors_descriptor,
@@ -1183,6 +1309,11 @@ EXTRA = {
     "eg_fc_rate30": eg_fc_rate("eg_fc_rate30", 30),
     "table_rate_react20": table_rate("table_rate_react20", smallest_layer, largest_chain_layers,
                                      limit_kept=True, count=300, reaction=20),
+
+    # Frame ends at the length cache's fall, and walks behind dropped walks
+    "end_cache_fall": end_cache_fall,
+    "end_early_bursts": end_early_bursts,
+    "walk_slots": walk_slots,
 }
 
 
