@@ -4624,7 +4624,8 @@ module tb_top #(
     wait (dut.u_core.u_dispatcher.cache_state == 2'd1);
     release_frames(phase_a);
     drain(100000.0, ok);
-    check(ok, "frames that fill the length cache drained", $sformatf("%0d frames", phase_a));
+    check(ok && receiver.frame_count >= phase_a, "frames that fill the length cache left egress",
+          $sformatf("%0d of %0d frames", receiver.frame_count, phase_a));
   endtask
 
   // A three-frame burst whose last frame ends in the cycle of its cache fall
@@ -4853,7 +4854,7 @@ module tb_top #(
         fates = {fates, $sformatf(" %0d as expected %0d cut", whole[index - first], partial[index - first])};
       end
 
-      // Every frame that reached the ingress FIFO and did not leave whole counts once
+      // Count once every frame that reached the ingress FIFO and did not leave whole
       entered   = ingress_sof_count - sofs_before;
       link_lost = sender.frames_begun - first - entered;
       expect6   = kind == 2 ? 1 : 0;
