@@ -20,6 +20,7 @@ module chain_core #(
   output logic [1:0][2:0]               done_cause,
   output logic [1:0][2:0]               done_depth,
   output encap_pkg::descriptor_t [1:0]  done_desc,
+  output logic [1:0][1:0]               walk_busy,
   input  logic [1:0]                    flush,
 
   // Table write
@@ -155,7 +156,8 @@ module chain_core #(
       .done_slot     (done_slot[l]),
       .done_cause    (done_cause[l]),
       .done_depth    (done_depth[l]),
-      .done_desc     (done_desc[l])
+      .done_desc     (done_desc[l]),
+      .walk_busy     (walk_busy[l])
     );
 
     assign result_live[l] = entry_live && entry_lane == 1'(l);

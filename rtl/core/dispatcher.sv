@@ -66,6 +66,7 @@ module dispatcher
   input  logic [1:0][9:0]            walk_length,
   input  logic [1:0]                 walk_dropped,
   input  logic [1:0]                 marker_pending,
+  input  logic [1:0][1:0]            walk_open,
 
   // frame ends in the lanes and on egress, for the flush count
   input  logic [1:0]                 lane_counted,
@@ -369,14 +370,14 @@ module dispatcher
 
   assign entry_desc = entry_word;
 
-  // Pick a lane with a walk slot free, else the lane with the smaller
-  // payload backlog, alternating on a tie
-  // A lane whose two walk slots hold frames ahead would make the next walk
-  // wait for one of them, past its T_u. The backlogs are compared a cycle
-  // ahead, because they come from the lanes.
+  // Pick the lane with more walk slots open, else the lane with the
+  // smaller payload backlog, alternating on a tie
+  // A lane whose walk slots are taken would make the next walk wait for one
+  // of them, past its T_u. The slot counts come from the lanes' registers
+  // and are compared as they are, so that a slot freed in the cycle before
+  // a dispatch is seen. The backlogs are compared a cycle ahead.
   logic used_less;
   logic used_equal;
-  logic [1:0] queue_two;
 
   always_ff @(posedge clk) begin
     used_less  <= pay_used[1] < pay_used[0];
@@ -393,8 +394,8 @@ module dispatcher
       choice <= 1'b0;
     else if (eligible == 2'b10)
       choice <= 1'b1;
-    else if (queue_two[0] != queue_two[1])
-      choice <= queue_two[0];
+    else if (walk_open[0] != walk_open[1])
+      choice <= walk_open[1] > walk_open[0];
     else if (!used_equal)
       choice <= used_less;
     else
@@ -1498,7 +1499,6 @@ module dispatcher
       charge_payload <= '0;
       queue_any  <= 2'b00;
       queue_one  <= 2'b00;
-      queue_two  <= 2'b00;
       queue_full <= 2'b00;
       for (int l = 0; l < 2; l++) begin
         queue_count[l] <= '0;
@@ -1572,7 +1572,6 @@ module dispatcher
         queue_count[l] <= queue_next[l];
         queue_any[l]   <= queue_next[l] != '0;
         queue_one[l]   <= queue_next[l] == (QUEUE_BITS+1)'(1);
-        queue_two[l]   <= queue_next[l] >= (QUEUE_BITS+1)'(2);
         queue_full[l]  <= queue_next[l] == (QUEUE_BITS+1)'(QUEUE_DEPTH);
       end
     end

@@ -42,7 +42,8 @@ module prefetch #(
   output logic                      done_slot,
   output logic [2:0]                done_cause,
   output logic [2:0]                done_depth,
-  output encap_pkg::descriptor_t    done_desc
+  output encap_pkg::descriptor_t    done_desc,
+  output logic [1:0]                walk_busy
 );
 
 
@@ -81,6 +82,7 @@ module prefetch #(
   assign walk_seq = start ? !seq[slot] : seq[slot];
 
   assign desc_ready = !pending && !flush && !rst;
+  assign walk_busy  = active;
 
   // A walk ends on its last entry, a drop, or any lost word in the entry
   assign finished = result_end || (result_read && result_lost);

@@ -145,7 +145,7 @@ module lane_tb
     .header_over, .recall, .table_request, .table_written, .table_open,
     .desc_valid, .desc_ready, .desc,
     .pay_valid, .pay_room, .pay_data, .pay_bytes, .pay_last, .pay_error, .pay_cause, .pay_used,
-    .walk_valid, .walk_length, .walk_dropped, .marker_pending,
+    .walk_valid, .walk_length, .walk_dropped, .marker_pending, .walk_open({2'd2, 2'd2}),
     .lane_counted(cnt_valid), .lane_dropped(lane_drop_valid), .frames_sent(frames_sent_core),
     .frames_fenced(frames_fenced_core),
     .order_valid(order_wr_valid), .order_ready(order_wr_ready), .order_data(order_wr_data),
@@ -1973,7 +1973,8 @@ module lane_tb
     honor_fc = 1'b0;
     first_new = frame_total;
     egress_stop <= 1'b1;
-    add_frames(30, 90, 0);
+    // Use one size, so that both lanes load whatever the seed
+    for (int i = 0; i < 30; i++) add_frame(1500, 40);
     send_all();
     core_wait(3000);
     $display("  %0d frames entered, payload FIFOs hold %0d and %0d beats", next_send - first_new,
