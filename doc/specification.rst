@@ -41,10 +41,9 @@ shell regions and the register map are the same in both variants.
 
 Data flows from the ingress shell on the left through two core lanes to
 the egress shell on the right. The dispatcher gives each whole frame to
-one lane and writes the lane number into the order FIFO. It takes a lane
-in which fewer than two frames wait for their walk to report, and
-between two such lanes, or two without, the lane with the smaller
-payload backlog. Each lane has its own prefetch engine, header assembler and
+one lane and writes the lane number into the order FIFO. It takes the
+lane with more walk slots open, then the lane with the smaller payload
+backlog. Each lane has its own prefetch engine, header assembler and
 insertion shifter. The merger takes whole packets from the lanes in
 dispatch order, so global order, and with it per-tunnel order, is kept
 without per-tunnel state.
@@ -299,10 +298,15 @@ every other slot of its lane and two walks run in each lane. A walk of
 depth d uses d slots, so a lane completes at most 45 / d M walks a
 second. The packet rate at depth d is the smaller of 12.5 Mpps (D1) and
 the egress rate of the smallest header of that depth at S = 64 (D2).
-Reads per lane assume that the split shares packets evenly. The split
-sends no frame to a lane whose two walk slots hold frames while the
-other lane has a slot free, so no walk waits longer than the slot wait
-of D7 for that reason.
+Reads per lane assume that the split shares packets evenly. A slot is
+open while no walk runs in it and its header buffer is free, and a
+descriptor waiting in the lane's prefetch engine takes one. The split
+compares the slots as the engines show them in the cycle before the
+dispatch, so a frame goes to a lane with a slot open whenever such a
+lane can take it. When every slot is walking, as behind two dropped walks
+of the largest depth at the full ingress rate in the label variant, a
+frame waits for the first slot of its lane to end, which can take it
+past T_u.
 
 =====  =========  ==========  ============  =========  ==========  ============
 Depth  Label H    Label Mpps  Label reads   Overlay H  Overlay     Overlay
