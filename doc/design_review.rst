@@ -488,8 +488,9 @@ last column.
        frames by 2.25 to 7.8 µs after ``eg_fc`` falls, when no time is
        excluded.
      - high
-     - ``eg_fc`` also asserts the pause, and a hold of 32 words becomes a
-       withdraw (specification, D10, egress flow control).
+     - The deficit of payload that met ``eg_fc`` withdraws the credits
+       out once it reaches its limit (specification, D10, egress flow
+       control). ``eg_fc`` asserted the pause until row 7.29.
      - ``burst_stall`` with every frame's latency checked
      - passes in both variants
    * - 5.7
@@ -704,7 +705,11 @@ Rows 7.16 to 7.20 came from a review of the split admission check, the
 specification and the testbench. Rows 7.21 to 7.24 came from scenarios
 written from failing cases of the split check and of the withdraw on a
 frame word during ``eg_fc``, and each scenario failed on the RTL before
-its fix. Rows 7.25 and 7.26 came from working the fixes through.
+its fix. Rows 7.25 and 7.26 came from working the fixes through. Rows
+7.27 to 7.31 came from scenarios written from failing cases of frame
+ends, ``eg_fc`` trains and holds and the lane split, and each scenario
+failed on the RTL before its fix. Rows 7.32 and 7.33 came from tracing
+runs of those fixes.
 
 .. list-table::
    :header-rows: 1
@@ -967,7 +972,7 @@ its fix. Rows 7.25 and 7.26 came from working the fixes through.
        (label at depth 7).
      - high
      - The shell keeps a deficit of payload that met ``eg_fc``, paid back
-       by the word times that met none. While it is 4 words or more no
+       by the free word times (row 7.28). While it stands at its limit no
        credit pulse goes out and the grants not yet pulsed are written
        off, and the credits out are withdrawn once (D10).
      - ``eg_fc_gap`` at pinned and drawn delays (overlay, label at depth 7)
@@ -1012,4 +1017,83 @@ its fix. Rows 7.25 and 7.26 came from working the fixes through.
      - The cache prices no frame while another cached frame is in those
        cycles, so it stays at Q.
      - both flags against the price sum in every cycle of every scenario
+     - fixed
+   * - 7.27
+     - A frame ended by the sender's ABORT, a framing cut or an early EOF
+       in the cycle in which its cache fall steps the running sum took a
+       record above the sum. A later lowering correction wrapped the
+       words behind it, and the floor held the horizon up for 437 µs, so
+       no credit went out (overlay, a three-entry cached chain, ABORT at
+       the seventh word).
+     - high
+     - The end record takes the step of its cycle (D9). Every scenario
+       checks the horizon and the words behind a lowered frame against
+       their largest legal value in every cycle.
+     - ``end_cache_fall``, ``end_early_bursts`` (both variants, the label
+       variant at both depths)
+     - fixed; failed at a46db59 in the overlay variant (idle credits 433.9
+       to 437.3 µs late)
+   * - 7.28
+     - Under a train of 28-word ``eg_fc`` holds with 3-word gaps every
+       word counted as met, the deficit was never paid back, and no credit
+       went out while the train lasted.
+     - high
+     - The deficit takes four quarters off for every free word time,
+       set against the ``eg_fc`` sample within 2 words, and acts at 2
+       words of its count (D10).
+     - ``eg_fc_train_long`` at drawn clocks and clock cases 1 to 4 (overlay,
+       label at depth 7)
+     - fixed; failed at a46db59 (egress idle in every free word time after
+       the long frame)
+   * - 7.29
+     - Each one-word ``eg_fc`` hold started a pause that a sender stopping
+       at once obeyed, which held the label variant at 93.3 % (one hold
+       in 20) and 96.0 % (one in 30) of the ingress link.
+     - high
+     - ``eg_fc`` no longer pauses the sender. The ingress FIFO threshold
+       pauses it when a hold fills the lanes (D10, D15).
+     - ``eg_fc_stop20``, ``eg_fc_stop30`` at drawn clocks and clock cases 1 to
+       4 (overlay, label at depth 7)
+     - fixed; failed at a46db59 in the label variant
+   * - 7.30
+     - Under drawn trains of 20 to 40-word holds the engine waited, after
+       each withdraw, until egress had paid the whole deficit back, and
+       held about one frame at a time: 94.5 % of the free word times in
+       the label variant.
+     - medium
+     - The deficit starts again from zero while the first check of D10
+       holds, which the dispatcher sends to the shell through a two-flop
+       synchronizer (D10).
+     - ``eg_fc_train_drawn`` (overlay, label at depth 7)
+     - fixed in the label variant; the overlay variant passed before
+   * - 7.31
+     - The lane split compared payload backlogs alone, so two frames
+       dropped for a walk error took both walk slots of one lane and the
+       next frame followed them there: egress idle 10 to 24 word times
+       after its T_u (overlay).
+     - medium
+     - The split takes the lane with more walk slots open, from the
+       prefetch engines (D5).
+     - ``walk_slots`` (both variants, the label variant at both depths),
+       ``rate_mix`` with the same check
+     - fixed in the overlay variant; the label variant still misses when
+       every slot is walking (README, known issues)
+   * - 7.32
+     - The horizon fell in word times in which egress sent HOLD inside a
+       frame sent cut-through, so it stood about 23 words below what was
+       left to send, and a frame granted at the budget under a train left
+       at 2,012.1 ns less ``eg_fc`` time.
+     - high
+     - The transmitter counts those word times with its ``eg_fc`` stops,
+       and the horizon stands still for them (D9).
+     - ``eg_fc_gap_2550_500.clock4`` on testbench seed 2 (overlay)
+     - fixed
+   * - 7.33
+     - The merger skipped a dropped frame's order entry only between
+       frames, one word time each, so two dropped frames ahead cost egress
+       two word times after the next frame was ready.
+     - low
+     - The merger also skips a dropped frame of one lane while the other
+       lane sends.
+     - ``walk_slots`` (overlay)
      - fixed
