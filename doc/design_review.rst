@@ -983,8 +983,8 @@ runs of those fixes.
        chain ran at 22.8 to 28.4 % of the limiting link (overlay) and
        20.0 to 25.3 % (label at depth 7) under one hold in 20 or 30 words.
      - high
-     - The deficit of row 7.22. One hold in 20 words adds at most 3.75
-       words, which the words between the holds pay back.
+     - The deficit of row 7.22. One hold in 20 words adds at most 3
+       quarter words, which the next free word time pays back.
      - ``eg_fc_rate20``, ``eg_fc_rate30`` (overlay, label at depth 7)
      - closed: failed at 4b96be7, passes on seeds 1 to 3 at 4c51312 (99.98 to 100.10 % in every window)
    * - 7.24
