@@ -57,11 +57,12 @@ hold of the ingress FIFO's write side), synthesizes both variants, packs
 them for the device, checks the pin plan, checks that every asynchronous
 set and reset in both netlists is driven by a register (`make resets`)
 and checks that each planted fault is caught, four stages at a time
-(14 minutes on 15 cores at b42765c). Outside CI:
+(14 minutes on 15 cores at b42765c, 31 minutes at 4e6792d with a
+release run beside it). Outside CI:
 
 | Command | Does |
 |---|---|
-| `make release` | every full-size stage below, in three chains side by side (place and route with its checks, the simulations, the proofs and scenarios), with each stage's result and time; 53 minutes on 15 cores at 4c51312, with other runs beside it |
+| `make release` | every full-size stage below, in three chains side by side (place and route with its checks, the simulations, the proofs and scenarios), with each stage's result and time; 78 minutes on 15 cores at 4e6792d, with other runs beside it |
 | `make pnr` | place and route both variants on seeds 1 to 4, shell in its regions, packing a bitstream from each run that meets timing, then check that both variants hold the same shell in the same regions |
 | `make crossings` | check every clock domain crossing of each routed run in `build/pnr` against the specification's crossings table |
 | `make budgets` | check the routed figures of every external interface against the engine interface document's timing budgets |
@@ -80,81 +81,83 @@ be kept between runs.
 ## Status
 
 The figures below come from `make release` run from a clean clone at
-commit 4c51312 (`runs/release-1.0.md`, section Release run at 4c51312),
-after the admission took both checks from the price sums, kept each
-frame priced to its seventh cycle, gave way to a deficit of payload that
-met `eg_fc` in place of the withdraw on every such frame word, and moved
-the cached charge's room a cycle sooner (`runs/admission-fixes.md`).
-After 4c51312 the lane unit bench was brought to the new check cycles
-(it failed 16 of 20 in the release's coverage build and in CI at
-4c51312, and passes 20 of 20 on seeds 1 to 3 after),
-three RTL changes were placed and routed and taken back (8a902c8,
-e63121d), CI's testbench stage gained `reset_core_third` and the
-planted-fault table faults M008 and M009 (adfaf97, `runs/ci-discarded-frames.md`),
-and run records and this README changed, so the RTL is that of 4c51312.
-CI (`bash .ci/run` on a clean clone with an empty HOME) passed at
-b42765c in 860 s; after it only this README and
-`runs/ci-discarded-frames.md` changed.
+commit 4e6792d (`runs/release-1.0.md`, section Release run at 4e6792d),
+after the mends of `runs/admission-ends-trains.md`: a frame's end record
+takes the cache fall of its own cycle, the deficit of payload that met
+`eg_fc` is paid back in every free word time and starts again while the
+first admission check holds, `eg_fc` no longer pauses the sender, the
+horizon stands still while egress waits inside a frame, the lane split
+takes the lane with more walk slots open and the merger skips a dropped
+frame while the other lane sends. The SRAM controller's head flags and
+the pricing of a new header limit were changed for timing in the same
+netlist. Label seeds 5 to 8 were routed from the release's own netlist
+beside it. After 4e6792d only documents, run records and the placement
+pictures changed. CI (`bash .ci/run` on a clean clone with an empty HOME)
+passed at 4e6792d in 1,864 s with the release running beside it.
 Each run record in `runs/` names its own commit, seed and command.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Both variants from one source, `VARIANT` and `MAX_DEPTH` parameters | met, `MAX_DEPTH` 7 builds and runs | `make synth`, lint, `burst` and `stages` at depth 7 |
-| Egress frames equal to the reference model, byte for byte, both variants | met in all 351 scenario runs (117 on each of testbench seeds 1 to 3); 348 pass every check: the 2 `burst_stall` runs on seed 2 found no SOF to judge their FIFO check by, and label `reset_core_updates` on seed 3 never met its timing | `make scenarios`, known issue 9 |
+| Egress frames equal to the reference model, byte for byte, both variants | met in all 498 scenario runs (166 on each of testbench seeds 1 to 3); 486 pass every check: `walk_slots` fails its check of D8 in the label variant on every seed at both depths and in the overlay variant on seed 2 (known issue 10), `burst_stall` of both variants on seed 2 and `stall_long` of both variants on seed 3 found no SOF to judge their FIFO check by, and label `reset_core_updates` on seed 3 never met its timing | `make scenarios`, known issues 9 and 10 |
 | Reference model checked by an independent packet library | met, 3,120 frames dissected with scapy | `runs/model-independent.md` |
-| Latency under 2 µs at any load, less the time `eg_fc` is high | met in every scenario run (worst 1,786.1 ns, label `credit_invented`), including the fifth credit from an idle engine at the largest header (`credit_largest`, `credit_largest_fast`: at most 1,710.9 ns at four clock cases on seeds 1 to 3, 2,010.2 to 2,058.8 ns before), `eg_fc` trains over a long frame (`eg_fc_gap`, 36 runs: B at most 692.7 ns, 2,002.3 to 2,008.2 ns before in the overlay variant) and one-word holds every 20 or 30 words; bound derived from the admission horizon, argued, not model-checked, and a credit granted at a check's limit can lose up to 34 words to payload that meets `eg_fc` before the sender stops | specification D8 to D10, `runs/admission-fixes.md`, known issues 3 and 4 |
-| Full 7.2 Gb/s ingress up to egress capacity | met in all 52 rate runs (64-byte packets at the largest header 99.98 % of egress in both variants, every header-limit run 99.98 % of egress or 100 % of ingress, 64-byte packets on a 38-byte chain beside a 228-byte chain 99.90 to 99.98 %, beside the 444-byte chain at the reset limit 99.68 to 99.71 % over the run and at least 99.98 % in every window of 225 frames at four clock cases, ingress 100 % at S = 1,600 and 9,216), and in the scenario runs at the assumed 20-word sender beside the 444-byte chain (`table_rate_react20`, 99.98 % at four clock cases, 97.48 to 97.51 % before) and under one-word `eg_fc` holds every 20 or 30 words (`eg_fc_rate20`, `eg_fc_rate30` on seeds 1 to 3: 99.98 to 100.10 % of the limiting link in every window, 20 to 28 % before); the overlay variant at depth 7 and the largest header is short (D11) | `make rates`, `make scenarios`, `runs/admission-fixes.md`, known issue 2 |
+| Latency under 2 µs at any load, less the time `eg_fc` is high | met in every scenario run (worst 1,996.6 ns, overlay `eg_fc_train_long` on seed 1), including the fifth credit from an idle engine at the largest header (`credit_largest`, `credit_largest_fast`: at most 1,712.1 ns at four clock cases on seeds 1 to 3), `eg_fc` trains over a long frame (`eg_fc_gap`: B at most 1,652.8 ns; `eg_fc_train_long`, `eg_fc_train_drawn`: every frame of both trains), one-word holds every 20 or 30 words, and frames ended early in the cycle of their cache fall (`end_cache_fall`, `end_early_bursts`: idle credits back within 5 µs, 433.9 to 437.3 µs at a46db59); bound derived from the admission horizon, argued, not model-checked, and a credit granted at a check's limit can lose up to 34 words to payload that meets `eg_fc` before the sender stops, which the train scenarios now come within a word of | specification D8 to D10, `runs/admission-ends-trains.md`, known issues 3 and 4 |
+| Full 7.2 Gb/s ingress up to egress capacity | met in all 52 rate runs (64-byte packets at the largest header 99.98 % of egress in both variants, every header-limit run 99.98 % of egress or 100 % of ingress, 64-byte packets on a 38-byte chain beside a 228-byte chain 99.96 to 99.98 %, beside the 444-byte chain at the reset limit 99.59 to 99.63 % over the run and 99.57 to 99.81 % in the worst window of 225 frames at four clock cases, ingress 100 % at S = 1,600 and 9,216), and in the scenario runs at the assumed 20-word sender beside the 444-byte chain (`table_rate_react20`, 99.61 to 99.98 % in the worst window at four clock cases), under one-word `eg_fc` holds every 20 or 30 words (`eg_fc_rate20`, `eg_fc_rate30`, and `eg_fc_stop20`, `eg_fc_stop30` with a sender that stops at once: 99.94 to 100.06 % of the limiting link in every window, 93.3 to 96.1 % in the label variant at a46db59) and under trains of holds (`eg_fc_train_long`, `eg_fc_train_drawn`: egress in 99.95 to 100.00 % of the word times that `eg_fc` leaves free, none at a46db59); the overlay variant at depth 7 and the largest header is short (D11) | `make rates`, `make scenarios`, `runs/admission-ends-trains.md`, known issue 2 |
 | Unloaded latency within the specification's T_u | met on seeds 1 to 3 in all four builds (at most 627.7, 666.8, 654.3 and 693.4 ns against 666.7, 713.3, 686.7 and 733.3 ns), and a one-layer frame at least 17.9 ns under T_u - 20 x (MAX_DEPTH - 1) / 3 words | specification D7, `make scenarios` |
 | Resets meeting traffic: every lost frame and counter update counted once, none doubled or sent late, idle credits kept | met in both variants on seeds 1 to 3 (`reset_core_sweep`, `reset_core_third`, `reset_core_idle`, `reset_core_stalled`, `reset_egress_paused`, `reset_core_updates`, each failing on the RTL before its fix), except that `reset_core_updates` found no hit on label seed 3 | `runs/resets-traffic.md`, `runs/counter-lost.md` |
 | A header limit written under traffic or after a core reset takes effect, traffic keeps moving | met in both variants on seeds 1 to 3 (`header_limit_raise`: in effect before the host's read 1.54 µs after the write; `header_limit_reset_fc`: first frame 0.63 µs after the release under a 20-on, 20-off `eg_fc` pattern), each failing on the RTL before the fix | `runs/admission-horizon.md` |
 | Retrain within 100 µs without a reload | met | `clock_loss` and `retrain` on seeds 1 to 3 |
-| Protocol models of dispatch and merge, the counter pipeline, the credit ledger and the header length cache | met, `make model` passes 36 runs at 4c51312, the credit ledger firing its damage rule on the deficit of payload that met `eg_fc`, the length cache modelled before its RTL; the credit ledger and admission models describe the owed-word count that the horizon replaced, and the restart time of `eg_fc` pauses is not modelled | `runs/model-dispatch.md`, `runs/model-credit.md`, `doc/protocol_models.rst`, known issue 3 |
-| Crossing library proved | met, every proof decided without a bound (41 runs), the eight planted crossing faults caught | `make formal`, `runs/formal-crossings.md`, `runs/async-resets.md` |
+| Protocol models of dispatch and merge, the counter pipeline, the credit ledger and the header length cache | met, `make model` passes 36 runs at 4e6792d, the credit ledger firing its damage rule on the deficit of payload that met `eg_fc`, the length cache modelled before its RTL; the credit ledger and admission models describe the owed-word count that the horizon replaced, and the deficit's restart while the first admission check holds is not modelled | `runs/model-dispatch.md`, `runs/model-credit.md`, `doc/protocol_models.rst`, known issue 3 |
+| Crossing library proved | met, every proof decided without a bound (41 runs at 4e6792d), the eight planted crossing faults caught | `make formal`, `runs/formal-crossings.md`, `runs/async-resets.md` |
 | Every asynchronous set and reset driven by a register | met in both netlists, checked in CI | `make resets`, `runs/async-resets.md` |
-| Both variants placed and routed at full size with real I/O, shell in the same regions | met, all eight runs routed at 4c51312; the shell netlist is identical (18,843 cells) and every held shell cell lies in its region | `make pnr`, `runs/release-1.0.md` |
-| Every clock closed at full size, both variants, on the committed seed and one other | not met: at 4c51312 the label variant meets every clock on seeds 2 and 3 (core 96.39 and 93.42 MHz) but misses on the committed seed 1 by 0.20 ns (core 88.39 MHz, a dispatcher correction path) and 0.30 ns (counter SRAM 128.24 MHz), and on seed 4 (core 82.81 MHz); the overlay variant misses on every seed (core 84.99 to 88.57 MHz on seeds 1, 3 and 4, counter SRAM 128.77 MHz on seed 2); no hold violation in any run | `runs/release-1.0.md`, `runs/admission-fixes.md`, known issue 1 |
-| Every crossing bounded in the routed delays | met in all eight runs | `make crossings` |
-| Timing budget of every external interface | met in all eight runs, with the assumed figures marked | `doc/interface.rst`, `make budgets` |
-| Each unit alone a third faster than its clock | met for the chain core, the merger, both assemblers, the shifter, both link units, the credit driver (235.29 MHz at 8f16978, whose credit driver is that of 4c51312), and the SRAM controller; missed by the dispatcher (label 115.85 and overlay 114.22 MHz against 120 at 3c51847, whose dispatcher is that of 4c51312) and the egress read path (about 186 MHz against 200) | `runs/admission-fixes.md`, `runs/clock-closure.md`, known issue 5 |
-| Line coverage of the RTL at least 90 % | met, 98.0 % of 3,401 lines (`make coverage` from a clean clone at ff298a7, every testbench run passing); the release's own coverage stage at 4c51312 gave the same 98.0 % but failed on the lane unit bench, since brought to the new check cycles | `make coverage`, known issue 9 |
-| Smoke test of the synthesized netlist | met, 48 of 48 frames in both variants at 4c51312 | `make smoke`, `runs/netlist-smoke.md` |
-| Four-state run, no unknown control output after reset | met, 7 of 7 in both variants at 4c51312 | `make fourstate` |
-| Bitstreams packed from routed runs that meet timing | label seeds 2 and 3 at 4c51312; both variants pack in CI | `make pnr` |
+| Both variants placed and routed at full size with real I/O, shell in the same regions | met, all eight runs routed at 4e6792d; the shell netlist is identical (18,846 cells) and every held shell cell lies in its region | `make pnr`, `runs/release-1.0.md` |
+| Every clock closed at full size, both variants, on the committed seed and one other | not met: at 4e6792d the label variant meets every clock on seed 5 alone of seeds 1 to 8 (core 93.18 MHz); the committed seed 1 misses by 0.04 ns (core 89.67 MHz, the scrubber's pointer enable) and seeds 2 to 4 and 6 to 8 by 0.08 to 1.44 ns; the counter SRAM clock is met on every label seed (143.37 to 155.28 MHz); the overlay variant misses on every seed (core 77.29 to 85.93 MHz); hold, checked from the routed SDF for the first time, is met in all twelve runs (worst +0.317 ns) | `runs/release-1.0.md`, known issue 1 |
+| Every crossing bounded in the routed delays | met in all eight runs at 4e6792d, the first admission check's flag into the ingress domain among them | `make crossings` |
+| Timing budget of every external interface | met in all eight runs at 4e6792d, with the assumed figures marked | `doc/interface.rst`, `make budgets` |
+| Each unit alone a third faster than its clock | met for the chain core, the merger (264.90 MHz at 6bdfa04), both assemblers, the shifter, both link units, the credit driver (235.29 MHz at 8f16978, whose credit driver is that of 4e6792d), and the SRAM controller (187.20 to 198.14 MHz on seeds 1 to 3 at 3d257b1, whose controller is that of 4e6792d); missed by the dispatcher (label 112.76 and overlay 107.02 MHz against 120 at 4e6792d) and the egress read path (188.57 MHz against 200 at 6bdfa04) | `runs/admission-ends-trains.md`, `runs/clock-closure.md`, known issue 5 |
+| Line coverage of the RTL at least 90 % | met, 98.0 % of 3,408 lines in the release's coverage stage at 4e6792d, every testbench run passing | `make coverage` |
+| Smoke test of the synthesized netlist | met, 48 of 48 frames in both variants at 4e6792d | `make smoke`, `runs/netlist-smoke.md` |
+| Four-state run, no unknown control output after reset | met, 7 of 7 in both variants at 4e6792d | `make fourstate` |
+| Bitstreams packed from routed runs that meet timing | label seed 5 at 4e6792d, routed beside the release; both variants pack in CI | `flow/pnr.sh`, `runs/release-1.0.md` |
 | Hand-off documents | written: pin and bank plan, clock and reset plan, floorplan | `doc/` |
-| Planted faults caught | 6 of 6 live faults in CI at b42765c, 3 more listed as equivalent with their reasons | `tests/cases/mutants.csv`, `make mutants`, `runs/ci-discarded-frames.md` |
+| Planted faults caught | 6 of 6 live faults in CI at 4e6792d, 3 more listed as equivalent with their reasons | `tests/cases/mutants.csv`, `make mutants`, `runs/ci-discarded-frames.md` |
 
 ## Known issues
 
-Each item gives its best figure and its cause. Items 1, 2, 4 and 5 are
-targets that are not met, and item 3 is a limit of the evidence.
+Each item gives its best figure and its cause. Items 1, 2, 4, 5 and 10
+are targets that are not met, and item 3 is a limit of the evidence.
 
 1. **Neither variant meets every clock on the committed seed and one
-   other.** At 4c51312 (`make release`, seeds 1 to 4) the label variant
-   meets every clock on seeds 2 and 3 but misses on the committed seed 1
-   by 0.20 ns in the core (the dispatcher's lowering correction, its
-   queue head's record offset read across to a lane's walk length) and
-   0.30 ns in the counter SRAM domain (the controller's merge decision),
-   and on seed 4 by 0.96 ns. The overlay variant misses on every seed
-   (core 84.99 to 88.57 MHz on seeds 1, 3 and 4; counter SRAM 128.77 MHz
-   on seed 2, whose core meets). No run has a hold violation. The rounds
-   of this change (`runs/admission-fixes.md`) met label seeds 2 and 3 at
-   bf579eb and at f88d821 (the RTL of 4c51312), seed 1 missing only by
-   0.10 ns on an ingress path at bf579eb; the fix of that path moved seed
-   1's miss elsewhere, and three changes aimed at the paths that failed
-   most often (the head records in registers, the scrubber's pointer
-   step, a replica of the SRAM controller's frame end) met fewer seeds
-   and were taken back at 8a902c8 and e63121d. The failing
-   paths move from one netlist to the next and are mostly long routes
-   across the core (`runs/pnr-seed1.md`).
+   other.** At 4e6792d (`make release`, seeds 1 to 4, and label seeds 5
+   to 8 routed from the same netlist) the label variant meets every
+   clock on seed 5 alone (core 93.18 MHz). The committed seed 1 misses
+   the core clock by 0.04 ns (89.67 MHz) on the scrubber's pointer enable,
+   behind the table write's collision compare; seeds 2 and 3 miss by 1.03
+   and 1.12 ns on the dispatcher's lowering correction (`stage_queue`),
+   seed 4 by 1.44 ns on the scrubber, and seeds 6 to 8 by 0.61 and 0.24
+   ns in the core and 0.08 ns in egress. The counter SRAM clock, missed
+   on two seeds before, is met on all eight label seeds. The overlay
+   variant misses the core clock on every seed (77.29 to 85.93 MHz) and
+   the ingress clock on seed 2 (146.97 MHz). Hold is met in every run.
+   Three well-founded attempts on the paths that failed most often have
+   missed: the rounds of `runs/admission-fixes.md` and their three
+   targeted changes, taken back at 8a902c8 and e63121d; the SRAM
+   controller's head flags and the registered pricing of a new limit
+   (3d257b1, 5eef5f6), which removed both of their paths from every
+   label run but left label seeds 1 to 4 failing elsewhere in a routing
+   of those two changes alone; and this release. The failing paths move
+   from one netlist to the next and are mostly long routes across the
+   core (`runs/pnr-seed1.md`, `runs/admission-ends-trains.md`).
 2. **Small headers under a larger linked chain.** Each frame is charged
    at its chain head's cached header from three core cycles after
    dispatch, and priced at it from then as a credit, and the admission
    fits four credits at the largest header (specification, D9 to D11).
    At depth 6 four credits cover 52 words, which meets the credit loop
    of a sender at the assumed 20 words with little to spare
-   (`table_rate_react20` 99.98 % of egress at four clock cases); a sender
-   at 22 words got 97.51 % in a probe at 8f16978, whose check cycles are
-   those of 4c51312. At `MAX_DEPTH` 7 and the largest header (518
+   (`table_rate_react20` 99.61 to 99.98 % of egress in the worst window
+   at four clock cases at 4e6792d, 99.98 % at 4c51312); a sender at 22
+   words got 97.51 % in a probe at 8f16978, whose check cycles are those
+   of 4e6792d. At `MAX_DEPTH` 7 and the largest header (518
    bytes) three credits fit, 39 words against about 53 (not run). After
    a core reset and after every table write the cache is cleared for
    5.7 µs, in which frames are charged at the limit; the rate runs start
@@ -171,22 +174,25 @@ targets that are not met, and item 3 is a limit of the evidence.
    header cannot hold, under load, and that the sender holds no credit
    that the engine does not count. Credits invented by a bit error can
    let the frames before the drop exceed the bound by up to Q words each
-   (D10); `credit_invented` stayed within 1,786.1 ns on seeds 1 to 3 at
-   4c51312, where the release at 3ae2015 had overlay frames at 2,030.3 to
-   2,049.5 ns. The worst frame of all scenario runs was 1,786.1 ns.
+   (D10); `credit_invented` stayed within 1,772.7 ns on seeds 1 to 3 at
+   4e6792d, where the release at 3ae2015 had overlay frames at 2,030.3 to
+   2,049.5 ns. The worst frame of all scenario runs was 1,996.6 ns
+   (overlay `eg_fc_train_long`, known issue 4).
 4. **Latency cases outside the bound, and `eg_fc` trains.** Payload that
    reaches the pins while `eg_fc` is high is counted in a deficit, and
-   the credits out are withdrawn once it reaches 4 words, but up to 40
+   the credits out are withdrawn once it reaches its limit, but up to 40
    more ingress words can arrive before the sender stops. A credit
    granted at the limit of either check can therefore lose up to 34 words
    if all of them arrive while `eg_fc` is high; neither check keeps room
    for that, because the room would cost the fourth credit at the
-   overlay variant's largest header (specification, D10; argued, no
-   scenario reaches it; design review row 7.25). Every word within 3
-   words of a hold counts as met and none of them pays back, so under a
-   train of holds whose gaps are 3 words or shorter the deficit never
-   falls and no credit is granted until the train ends (`eg_fc_gap`: no
-   credit pulse in 150 µs while egress ran 3 words in 31). A frame whose
+   overlay variant's largest header (specification, D10; argued; design
+   review row 7.25). Under trains of holds the engine now admits frames
+   as egress frees room and runs at the first check's limit, where that
+   loss can be met: the worst frame of the train scenarios left at
+   1,996.6 ns less `eg_fc` time, half a word under the limit (overlay
+   `eg_fc_train_long`, seed 1, `runs/admission-ends-trains.md`).
+   The deficit's restart while the first check holds is argued, not
+   model-checked. A frame whose
    walked header is longer than the limit in effect is sent and flagged
    in `EVENTS` bit 4, but the frames behind it are then not bounded. A
    raise of `HEADER_LIMIT` holds the sender's open frame for a full
@@ -194,12 +200,12 @@ targets that are not met, and item 3 is a limit of the evidence.
    is spent or written off, and while the MAC ASIC holds `eg_fc` it
    waits until `eg_fc` falls.
 5. **Units that miss their out-of-context aim:** the egress read path
-   (186 to 188 MHz against 200, limited by a block RAM's clock-to-output
-   into the landing register, `runs/fifo-read-address.md`), and the
-   dispatcher (label 115.85 MHz, from its flush count into a record
-   clear, and overlay 114.22 MHz, from the credits outstanding through
-   the charge table into the room register, against 120 at 3c51847,
-   whose dispatcher is that of 4c51312).
+   (188.57 MHz against 200 at 6bdfa04, limited by a block RAM's
+   clock-to-output into the landing register, `runs/fifo-read-address.md`),
+   and the dispatcher (label 112.76 MHz, from its read slot into the
+   repack buffer, and overlay 107.02 MHz, from the lane's room flag
+   through the frame end and the dispatch into the queue flags, against
+   120 at 4e6792d, seed 1).
 6. **The seven-layer label assembler grows by 10.3 % in placed cells**,
    just over the tenth allowed (`runs/walk-rate.md`), and place and route
    at `MAX_DEPTH` 7 was not run.
@@ -216,10 +222,14 @@ targets that are not met, and item 3 is a limit of the evidence.
 8. **Checks that rest on assumptions.** The horizon takes a frame's SOF
    to have reached the pins at least 14 word times before its dispatch;
    every scenario checks it, and the least over the release's scenarios
-   was 15.27 words. The deficit of payload that met `eg_fc` counts a
-   frame word as met if `eg_fc` was high within 3 words of it at the pin,
-   from the receiver's depth of 6.25 to 7.00 words measured in the link
-   bench and the synchronizer's spread of 1 to 3 words. The QSPI
+   was 15.27 words. The deficit of payload that met `eg_fc` sets each
+   frame word against the `eg_fc` sample taken 5 words before, within 2
+   words of the word's own time at the pins, from the receiver's depth of
+   6.25 to 7.00 words measured in the link bench and the synchronizer's
+   spread of 1 to 3 words, and acts at 2 words of its count for that
+   reason. The hold check (`flow/hold.py`) reads the routed SDF, which
+   gives every clock net zero delay, so clock skew is not in its
+   figures. The QSPI
    read path meets its budget by 0.15 ns on an assumed 0.5 ns
    clock-to-output of the I/O registers. The link skew figures are zero
    by construction, because nextpnr gives every pair the same wire
@@ -241,9 +251,11 @@ targets that are not met, and item 3 is a limit of the evidence.
    test), and the merger's `busy` output tied low (caught by no
    testbench). A credit invented by a bit error may persist unspent while
    the sender always holds a credit. The `burst_stall` runs of both
-   variants on testbench seed 2 fail their check of ingress FIFO entries
-   not yet charged because every SOF fell inside an `eg_fc`, flush or
-   reset window, so the check had nothing to judge. Label
+   variants on testbench seed 2 and the `stall_long` runs of both
+   variants on seed 3 fail their check of ingress FIFO entries not yet
+   charged because every SOF fell inside an `eg_fc`, flush or reset
+   window, so the check had nothing to judge; `stall_long` on seed 3
+   passed it while `eg_fc` still paused the sender. Label
    `reset_core_updates` on seed 3 never lands a core reset within a core
    cycle of an update write (0 of 70 trials), because there the writes
    fall 4 to 17 ns after a reference clock edge and a `CONTROL` reset
@@ -290,14 +302,16 @@ targets that are not met, and item 3 is a limit of the evidence.
    still in the bench's transmitter model, which the bench counted as
    delivered while the dispatcher rightly counted it flushed, and 16 of
    20 checks failed in the coverage build; the bench now loses such a
-   frame (88e0756, 20 of 20 in both builds on seed 1). In the coverage build on
-   seed 3 the check of core resets during a table write finds 2 of 3
-   writes taken in the first cycle after a reset, not looked into.
+   frame (88e0756, 20 of 20 in both builds on seed 1). On seed 3 (overlay,
+   at 4e6792d, and in the coverage build before) the check of core resets
+   during a table write finds 2 of 3 writes taken in the first cycle
+   after a reset, a miss of the bench's own aim, not looked into.
    The chain unit bench checks each prefetch engine's liveness register
    against its direct form, but a register that left the flush out
-   passes, because no flush of the bench lasts a single cycle. The
-   restart time of `eg_fc` pauses is in no protocol model, and no rate
-   run or latency check judges the 32 words after a run. Both
+   passes, because no flush of the bench lasts a single cycle. The lane
+   unit bench ties the dispatcher's walk slot counts to two open slots in
+   each lane, so its split is by payload backlog alone and the split by
+   walk slots is judged only at the top level. Both
    admission flags, the head records kept in registers and the stop count
    are checked by the top-level testbench in simulation, not proved equal
    to their first forms. The transmitter's
@@ -306,3 +320,15 @@ targets that are not met, and item 3 is a limit of the evidence.
    `flow/synth.sh` only warns on a signal driven from two processes,
    which nextpnr then refuses; Yosys `check -assert` after `proc` finds
    it.
+10. **Frames behind dropped walks at the full ingress rate.** The lane
+    split takes the lane with more walk slots open, but behind two frames
+    dropped for a walk error at the largest depth all four slots walk
+    when the next 64-byte frames arrive at the full ingress rate, and a
+    frame waits for a slot of its lane to end, past its T_u, while egress
+    idles (specification, D5 and D8). `walk_slots` at 4e6792d in the
+    label variant: 6 to 19 frames with idle word times at depth 6, worst
+    13, and 38 to 41 at depth 7, worst 20, on seeds 1 to 3, against 68 and
+    87 on seed 1 at a46db59. The overlay variant meets D8 in `walk_slots`
+    on seeds 1 and 3 and in `rate_mix`, and on seed 2 one frame of 173
+    waits one word time (12.3 ns after its T_u), against every X frame at
+    10 to 24 word times at a46db59 (`runs/admission-ends-trains.md`).

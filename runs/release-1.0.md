@@ -670,3 +670,87 @@ Unloaded latency at depths 6 and 7 stayed within T_u. The three failing
 scenario runs are the ones listed before this change (README, known
 issue 9). The lane unit bench was brought to the new check cycles at
 251c592, and `make coverage` from a clean clone at ff298a7 passed, 98.0 % of 3,401 lines with no testbench run failing.
+
+## Release run at 4e6792d
+
+`PNR_TIMEOUT=5400 JOBS=5 make release` from a clean clone at 4e6792d, in
+about 4,700 s, after the mends of `runs/admission-ends-trains.md` and the
+SRAM controller and limit pricing changes. CI ran beside it for its first
+half hour, and label seeds 5 to 8 were routed from its netlist
+(`bash flow/pnr.sh build/synth/label-6/encap.json OUT SEED`) beside its
+simulations.
+
+| Stage | Result | Seconds |
+|---|---|---|
+| synth | pass, shell netlists identical (18,846 cells) | 144 |
+| pnr | fail: no run meets every clock | 1,016 |
+| crossings | pass, 8 of 8 runs | 109 |
+| budgets | pass, 0 of 8 runs failed | 50 |
+| rates | pass, 52 of 52 runs | 1,272 |
+| coverage | pass, 98.0 % of 3,408 lines, no testbench run failing | 1,680 |
+| smoke | pass, 48 of 48 frames in both variants | 967 |
+| fourstate | pass, 7 of 7 in both variants | 318 |
+| model | pass, 36 of 36 runs | 323 |
+| formal | pass, 41 runs, 0 problems | 1,258 |
+| scenarios | fail, 486 of 498 runs pass every check | 2,633 |
+
+Routed figures from `flow/sta.py`, in MHz, and the worst hold slack of
+each run from `flow/hold.py`, the first runs whose hold was checked:
+
+| Run | Core (90) | Egress (150) | Ingress (150) | SRAM (133.33) | Hold |
+|---|---|---|---|---|---|
+| label seed 1 | 89.67 | **151.98** | **163.53** | **148.46** | +0.317 ns |
+| label seed 2 | 82.37 | **154.11** | **166.22** | **143.37** | +0.317 ns |
+| label seed 3 | 81.76 | **160.23** | **168.07** | **155.28** | +0.317 ns |
+| label seed 4 | 79.65 | **162.63** | **156.08** | **149.01** | +0.317 ns |
+| label seed 5 | **93.18** | **156.47** | **171.14** | **150.97** | +0.317 ns |
+| label seed 6 | 85.35 | **163.96** | **172.21** | **156.54** | +0.317 ns |
+| label seed 7 | 88.13 | **151.65** | 149.50 | **143.45** | +0.317 ns |
+| label seed 8 | **93.07** | 148.30 | **158.45** | **140.43** | +0.317 ns |
+| overlay seed 1 | 77.29 | **168.15** | **162.89** | **152.21** | +0.359 ns |
+| overlay seed 2 | 85.93 | **156.52** | 146.97 | **150.76** | +0.332 ns |
+| overlay seed 3 | 83.94 | **159.11** | **170.13** | **147.04** | +0.359 ns |
+| overlay seed 4 | 84.88 | **158.03** | **168.86** | **158.23** | +0.317 ns |
+
+Bold is a met clock. The reference and QSPI clocks are met in every run.
+Only label seed 5 meets every clock, and `flow/pnr.sh` packed its
+bitstream. Every held shell cell lies in its region (9,930 cells) in the
+eight release runs. The worst core paths:
+
+```
+label-seed1   core -0.04 ns into u_core.u_chain.scrub_pointer_TRELLIS_FF_Q_10.CE
+label-seed2   core -1.03 ns into u_core.u_dispatcher.stage_queue[0]_TRELLIS_FF_Q_31.M
+label-seed3   core -1.12 ns into u_core.u_dispatcher.stage_queue[0]_TRELLIS_FF_Q_30.M
+label-seed4   core -1.44 ns into u_core.u_chain.scrub_pointer_TRELLIS_FF_Q_2.CE
+overlay-seed1 core -1.83 ns into u_core.u_chain.scrub_state_TRELLIS_FF_Q.DI
+overlay-seed2 core -0.53 ns into u_shell.u_host_bridge.increment_q_TRELLIS_FF_Q_10.DI
+overlay-seed3 core -0.80 ns into u_core.u_dispatcher.slot_TRELLIS_FF_Q_20.M
+overlay-seed4 core -0.67 ns into u_core.u_chain.table_banks.bank[1].word[1].slice[1].block.DIB3
+```
+
+The label seed 1 path runs from the write pointer through the table's
+write collision compare (`write_taken`) and the scrubber's host hit into
+its pointer's enable, with 3.96 ns of route at its start.
+
+Every rate run passes. The 64-byte frames on a one-layer chain beside the
+444-byte chain at the reset limit ran at 99.59 to 99.63 % of egress over
+the run and 99.57 to 99.81 % in their worst window, where 4c51312 had
+99.98 %. Every scenario run met 2 µs less `eg_fc` time, the worst at
+1,996.6 ns (overlay `eg_fc_train_long`, seed 1), and unloaded latency at
+depths 6 and 7 stayed within T_u (at most 627.7, 666.8, 654.3 and 693.4
+ns). The new scenarios pass on seeds 1 to 3, except `walk_slots`:
+`end_cache_fall` 69 of 69 and `end_early_bursts` 509 of 509 in every
+build, `eg_fc_stop20` and `eg_fc_stop30` at 99.94 to 100.06 % of the
+limiting link in every window, and the 60 train runs with egress in
+99.95 to 100.00 % of the free word times. The twelve failing runs:
+
+| Runs | Check | Cause |
+|---|---|---|
+| label `walk_slots`, seeds 1 to 3, depths 6 and 7 | D8, 6 to 41 frames with idle word times | every walk slot taken (README, known issue 10) |
+| overlay `walk_slots`, seed 2 | D8, 1 frame idle one word time | not traced |
+| `burst_stall`, both variants, seed 2 | FIFO entries not charged at SOF | no SOF outside the windows it leaves out, as at 4c51312 |
+| `stall_long`, both variants, seed 3 | the same | the same, new since `eg_fc` no longer pauses the sender |
+| label `reset_core_updates`, seed 3 | a reset within a core cycle of an update write | never met, as at 4c51312 |
+
+The placement pictures `runs/placement-label.png` and
+`runs/placement-overlay.png` are of label seed 5 and overlay seed 2.
