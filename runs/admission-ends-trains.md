@@ -133,7 +133,7 @@ From the release run at 4e6792d, testbench seeds 1 to 3:
 
 nextpnr-ecp5 reports no hold figure, and the summary read the missing
 figure as zero violations, so no earlier run had its hold checked.
-`flow/hold.py` checks hold from the routed SDF (d9527ed). On the label
+`flow/hold.py` checks hold from the routed SDF (68b1c0c). On the label
 run of a46db59, seed 1, it finds 0 of 96,662 checks failing, worst
 +0.317 ns, and with one requirement raised to 0.9 ns it fails (1 check,
 -0.310 ns). The SDF gives clock nets zero delay, so skew is not in it.
