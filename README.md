@@ -57,8 +57,9 @@ hold of the ingress FIFO's write side), synthesizes both variants, packs
 them for the device, checks the pin plan, checks that every asynchronous
 set and reset in both netlists is driven by a register (`make resets`)
 and checks that each planted fault is caught, four stages at a time
-(14 minutes on 15 cores at b42765c, 31 minutes at 4e6792d with a
-release run beside it). Outside CI:
+(21 minutes on 15 cores at cea0a5b, above the twenty minutes aimed at,
+against 14 at b42765c, since the top-level testbench that each of its
+builds compiles has grown). Outside CI:
 
 | Command | Does |
 |---|---|
@@ -93,7 +94,8 @@ the pricing of a new header limit were changed for timing in the same
 netlist. Label seeds 5 to 8 were routed from the release's own netlist
 beside it. After 4e6792d only documents, run records and the placement
 pictures changed. CI (`bash .ci/run` on a clean clone with an empty HOME)
-passed at 4e6792d in 1,864 s with the release running beside it.
+passed at 4e6792d in 1,864 s with the release running beside it, and at
+cea0a5b in 1,252 s alone.
 Each run record in `runs/` names its own commit, seed and command.
 
 | Requirement | State | Evidence |
