@@ -13,50 +13,18 @@ figures.
 import argparse
 import collections
 import os
-import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import sta  # noqa: E402
 
-TRIPLE = re.compile(r"\((-?[0-9.]+):(-?[0-9.]+):(-?[0-9.]+)\)")
-CHECK = re.compile(r"\(SETUPHOLD \((posedge|negedge) (\S+)\) \((posedge|negedge) (\S+)\) (\(\S+\)) (\(\S+\))\)")
-
 
 def bounds(text):
     """Smallest min and largest max of the triples in text, in ns"""
-    values = TRIPLE.findall(text)
+    values = sta.TRIPLE.findall(text)
     if not values:
         raise ValueError(f"no delay triple in: {text.strip()}")
     return min(float(value[0]) for value in values) / 1000.0, max(float(value[2]) for value in values) / 1000.0
-
-
-def read_sdf(path):
-    """Returns interconnect arcs, cell arcs and hold checks"""
-    wires = []
-    arcs = []
-    checks = []
-    instance = None
-    with open(path) as handle:
-        for line in handle:
-            stripped = line.strip()
-            if stripped.startswith("(INSTANCE"):
-                instance = sta.unescape(stripped[len("(INSTANCE"):-1].strip())
-            elif stripped.startswith("(INTERCONNECT"):
-                parts = stripped.split()
-                wires.append((sta.split_pin(parts[1]), sta.split_pin(parts[2]), bounds(stripped)))
-            elif stripped.startswith("(IOPATH"):
-                parts = stripped.split()
-                arcs.append(((instance, parts[1]), (instance, parts[2]), bounds(stripped)))
-            elif stripped.startswith("(SETUPHOLD"):
-                match = CHECK.match(stripped)
-                if match is None:
-                    raise ValueError(f"{path}: unparsed check: {stripped}")
-                hold = float(TRIPLE.match(match[6])[3]) / 1000.0
-                checks.append(((instance, match[2]), (instance, match[4]), match[3], hold))
-    if not wires or not arcs or not checks:
-        raise ValueError(f"{path}: no interconnect delays, cell delays or checks")
-    return wires, arcs, checks
 
 
 def main():
@@ -66,7 +34,9 @@ def main():
     args = parser.parse_args()
 
     print(f"hold: reading {args.sdf}", flush=True)
-    wires, arcs, checks = read_sdf(args.sdf)
+    wires, arcs, checks = sta.read_sdf(args.sdf, delay=bounds, hold=True)
+    if not checks:
+        raise ValueError(f"{args.sdf}: no hold checks")
     targets = sta.read_targets(args.log)
 
     # Find each clock pin's clock and arrival

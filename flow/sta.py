@@ -35,8 +35,12 @@ def split_pin(text):
     return instance, pin
 
 
-def read_sdf(path):
-    """Returns interconnect arcs, cell arcs and setup checks"""
+def read_sdf(path, delay=largest, hold=False):
+    """Returns interconnect arcs, cell arcs and setup checks
+
+    Each arc's delay is what delay makes of its text, and with hold the
+    checks give the hold requirement in place of the setup one.
+    """
     wires = []
     arcs = []
     checks = []
@@ -49,16 +53,16 @@ def read_sdf(path):
             elif stripped.startswith("(INTERCONNECT"):
                 parts = stripped.split()
                 source, sink = split_pin(parts[1]), split_pin(parts[2])
-                wires.append((source, sink, largest(stripped)))
+                wires.append((source, sink, delay(stripped)))
             elif stripped.startswith("(IOPATH"):
                 parts = stripped.split()
-                arcs.append(((instance, parts[1]), (instance, parts[2]), largest(stripped)))
+                arcs.append(((instance, parts[1]), (instance, parts[2]), delay(stripped)))
             elif stripped.startswith("(SETUPHOLD"):
-                match = re.match(r"\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \((posedge|negedge) (\S+)\) (\S+)", stripped)
-                if match is None:
+                match = re.match(r"\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \((posedge|negedge) (\S+)\) (\S+)(?: (\S+))?", stripped)
+                if match is None or (hold and match[5] is None):
                     raise ValueError(f"{path}: unparsed check: {stripped}")
-                setup = float(TRIPLE.match(match[4])[3]) / 1000.0
-                checks.append(((instance, match[1]), (instance, match[3]), match[2], setup))
+                limit = float(TRIPLE.match(match[5] if hold else match[4])[3]) / 1000.0
+                checks.append(((instance, match[1]), (instance, match[3]), match[2], limit))
     if not wires or not arcs:
         raise ValueError(f"{path}: no interconnect or cell delays")
     return wires, arcs, checks
