@@ -44,21 +44,15 @@ label_only="$label_only eg_fc_gap_2550_500.clock2@7 eg_fc_gap@7 eg_fc_gap.clock2
 overlay_only="$overlay_only eg_fc_rate20 eg_fc_rate30"
 label_only="$label_only eg_fc_rate20@7 eg_fc_rate30@7"
 
-# One-word eg_fc holds against a sender that stops at once, at drawn clocks and at every clock case
-stop_cases="eg_fc_stop20 eg_fc_stop30"
-for case in clock1 clock2 clock3 clock4; do
-  stop_cases="$stop_cases eg_fc_stop20.$case eg_fc_stop30.$case"
+# One-word eg_fc holds against a sender that stops at once, and long eg_fc
+# trains over a long frame and a stream behind it, at drawn clocks and at
+# every clock case, the label variant at depth 7
+for run in eg_fc_stop20 eg_fc_stop30 eg_fc_train_long eg_fc_train_drawn; do
+  for entry in $run $run.clock1 $run.clock2 $run.clock3 $run.clock4; do
+    overlay_only="$overlay_only $entry"
+    label_only="$label_only $entry@7"
+  done
 done
-overlay_only="$overlay_only $stop_cases"
-for entry in $stop_cases; do label_only="$label_only $entry@7"; done
-
-# Long eg_fc trains over a long frame and a stream behind it, at drawn clocks and at every clock case
-train_cases="eg_fc_train_long eg_fc_train_drawn"
-for case in clock1 clock2 clock3 clock4; do
-  train_cases="$train_cases eg_fc_train_long.$case eg_fc_train_drawn.$case"
-done
-overlay_only="$overlay_only $train_cases"
-for entry in $train_cases; do label_only="$label_only $entry@7"; done
 
 # Frames that end early at the length cache's fall, and walks behind dropped walks, the label variant at both depths
 scenarios="$scenarios end_cache_fall end_early_bursts walk_slots"
