@@ -4634,6 +4634,16 @@ module tb_top #(
   // that lifts the horizon can come after the burst's credits are regranted.
   // The framing-loss repeats turn the frame code of one word of the second
   // frame invalid and send one frame after the loss.
+  // Wait for the credits of an idle engine before a repeat
+  task automatic begin_idle(input string name);
+    bit ok;
+
+    settle_credits();
+    wait_idle_credits(800000.0, ok);
+    check(ok, {name, ": begun on the credits of an idle engine"},
+          $sformatf("sender holds %0d, %0d expected", sender.credits, IDLE_CREDITS));
+  endtask
+
   task automatic run_end_cache_fall();
     int      repeats, first, position, cached_before, rx_from;
     real     pulse, idle, received, phase, planned;
@@ -4648,10 +4658,7 @@ module tb_top #(
     repeats = plan_value("pinned_repeats");
     for (int repeat_number = 0; repeat_number < repeats; repeat_number++) begin
       first = phase_a + 4 * repeat_number;
-      settle_credits();
-      wait_idle_credits(800000.0, ok);
-      check(ok, $sformatf("end_cache_fall repeat %0d: begun on the credits of an idle engine", repeat_number),
-            $sformatf("sender holds %0d, %0d expected", sender.credits, IDLE_CREDITS));
+      begin_idle($sformatf("end_cache_fall repeat %0d", repeat_number));
       cached_before      = cache_charged;
       trial_horizon_peak = 0;
       end_lags.delete();
@@ -4691,10 +4698,7 @@ module tb_top #(
     repeats = plan_value("loss_repeats");
     for (int repeat_number = 0; repeat_number < repeats; repeat_number++) begin
       first = phase_b + 4 * repeat_number;
-      settle_credits();
-      wait_idle_credits(800000.0, ok);
-      check(ok, $sformatf("end_cache_fall loss %0d: begun on the credits of an idle engine", repeat_number),
-            $sformatf("sender holds %0d, %0d expected", sender.credits, IDLE_CREDITS));
+      begin_idle($sformatf("end_cache_fall loss %0d", repeat_number));
       position = stream_word(first + 1, plan_value("loss_word"));
       sender.stream[position][51:48] = 4'h7;
       trial_horizon_peak = 0;
