@@ -57,9 +57,9 @@ hold of the ingress FIFO's write side), synthesizes both variants, packs
 them for the device, checks the pin plan, checks that every asynchronous
 set and reset in both netlists is driven by a register (`make resets`)
 and checks that each planted fault is caught, four stages at a time
-(21 minutes on 15 cores at cea0a5b, above the twenty minutes aimed at,
-against 14 at b42765c, since the top-level testbench that each of its
-builds compiles has grown). Outside CI:
+(19 to 21 minutes on 15 cores at cea0a5b and 1d5695b, against 14 at
+b42765c, since the top-level testbench that each of its builds compiles
+has grown). Outside CI:
 
 | Command | Does |
 |---|---|
@@ -93,9 +93,11 @@ frame while the other lane sends. The SRAM controller's head flags and
 the pricing of a new header limit were changed for timing in the same
 netlist. Label seeds 5 to 8 were routed from the release's own netlist
 beside it. After 4e6792d only documents, run records and the placement
-pictures changed. CI (`bash .ci/run` on a clean clone with an empty HOME)
-passed at 4e6792d in 1,864 s with the release running beside it, and at
-cea0a5b in 1,252 s alone.
+pictures changed, the hold check took the setup report's SDF reader
+(both print the same reports on the release's runs), and two pieces of
+the testbench scripts were folded into one each. CI (`bash .ci/run` on a
+clean clone with an empty HOME) passed at 4e6792d in 1,864 s with the
+release running beside it, and at 1d5695b in 1,156 s alone.
 Each run record in `runs/` names its own commit, seed and command.
 
 | Requirement | State | Evidence |
