@@ -311,7 +311,8 @@ module header_asm
   // hdr_ready reaches only these two beat registers and not the datapath's
   // load enables. The spare fills only when a beat waits, and it keeps one
   // beat a cycle flowing.
-  assign beat_take = beat_valid && granted != 3'd0 && !spare_valid;
+  assign beat_take = beat_valid && !spare_valid
+                     && (granted != 3'd0 || (info_valid_q && info_ready && info_cause_q == DROP_NONE));
 
   always_ff @(posedge clk) begin
     if (clear) begin

@@ -217,7 +217,8 @@ module insert_shift
   // that the merger can close an open frame during a long link loss
   assign marker_step = marker_pending && !egress_held && (flush || state == IDLE) && beat_room;
 
-  assign take_info     = !flush && state == IDLE && !marker_pending && info_valid;
+  assign take_info     = !flush && !marker_pending && info_valid
+                         && (state == IDLE || end_step || (drop_step && fifo_last));
   assign header_direct = !flush && state == HEADER && hdr_valid && beat_room
                          && (!hdr_last || hdr_bytes == 5'd16);
   assign header_carry  = !flush && state == HEADER && hdr_valid && hdr_last && hdr_bytes != 5'd16;
@@ -319,22 +320,6 @@ module insert_shift
         reported          <= 1'b1;
       end
 
-      // Start a packet
-      if (take_info) begin
-        reported      <= 1'b0;
-        header_length <= info_length;
-        packet_set    <= info_fields.counter;
-        packet_length <= info_fields.length;
-        packet_cause  <= info_cause;
-        first         <= 1'b1;
-        carry         <= '0;
-        carry_bytes   <= '0;
-        if (info_cause == DROP_NONE)
-          state <= HEADER;
-        else
-          state <= DROP_MARK;
-      end
-
       // Send header beats, keeping a partial last beat for the payload
       if (header_direct) begin
         first     <= 1'b0;
@@ -385,6 +370,24 @@ module insert_shift
 
       if (drop_step && fifo_last)
         state <= IDLE;
+
+      // Start the next packet, in the cycle in which the last one ends
+      // The start comes after the steps above, so that it overrides their
+      // state and carry.
+      if (take_info) begin
+        reported      <= 1'b0;
+        header_length <= info_length;
+        packet_set    <= info_fields.counter;
+        packet_length <= info_fields.length;
+        packet_cause  <= info_cause;
+        first         <= 1'b1;
+        carry         <= '0;
+        carry_bytes   <= '0;
+        if (info_cause == DROP_NONE)
+          state <= HEADER;
+        else
+          state <= DROP_MARK;
+      end
 
       if (marker_step) begin
         marker_pending <= 1'b0;
