@@ -20,7 +20,7 @@ module chain_core #(
   output logic [1:0][2:0]               done_cause,
   output logic [1:0][2:0]               done_depth,
   output encap_pkg::descriptor_t [1:0]  done_desc,
-  output logic [1:0][1:0]               walk_busy,
+  output logic [1:0][2:0]               walk_wait,
   input  logic [1:0]                    flush,
 
   // Table write
@@ -157,7 +157,7 @@ module chain_core #(
       .done_cause    (done_cause[l]),
       .done_depth    (done_depth[l]),
       .done_desc     (done_desc[l]),
-      .walk_busy     (walk_busy[l])
+      .walk_wait     (walk_wait[l])
     );
 
     assign result_live[l] = entry_live && entry_lane == 1'(l);
@@ -228,7 +228,7 @@ module chain_core #(
                        || (scrub_issue && scrub_pointer[11:9] == 3'(b));
   end
 
-  assign read_row = live ? next_pointer[8:0] : starting ? head[8:0] : scrub_pointer[8:0];
+  assign read_row = live && room ? next_pointer[8:0] : starting ? head[8:0] : scrub_pointer[8:0];
 
   // Tag every slot through the table pipeline
   always_ff @(posedge clk) begin

@@ -66,7 +66,7 @@ module dispatcher
   input  logic [1:0][9:0]            walk_length,
   input  logic [1:0]                 walk_dropped,
   input  logic [1:0]                 marker_pending,
-  input  logic [1:0][1:0]            walk_open,
+  input  logic [1:0][2:0]            walk_wait,
 
   // frame ends in the lanes and on egress, for the flush count
   input  logic [1:0]                 lane_counted,
@@ -394,8 +394,8 @@ module dispatcher
       choice <= 1'b0;
     else if (eligible == 2'b10)
       choice <= 1'b1;
-    else if (walk_open[0] != walk_open[1])
-      choice <= walk_open[1] > walk_open[0];
+    else if (walk_wait[0] != walk_wait[1])
+      choice <= walk_wait[1] < walk_wait[0];
     else if (!used_equal)
       choice <= used_less;
     else

@@ -111,7 +111,7 @@ module encap_core
   logic [1:0]            flush;
   logic                  flush_now, flush_marker;
   logic                  table_open, chain_ready;
-  logic [1:0][1:0]       walk_open;
+  logic [1:0][2:0]       walk_wait;
 
   dispatcher #(
     .VARIANT(VARIANT), .MAX_DEPTH(MAX_DEPTH), .UNLOADED_WORDS(UNLOADED_WORDS),
@@ -124,7 +124,7 @@ module encap_core
     .table_request(table_valid), .table_written(table_done), .table_open,
     .desc_valid, .desc_ready, .desc,
     .pay_valid, .pay_room, .pay_data, .pay_bytes, .pay_last, .pay_error, .pay_cause, .pay_used,
-    .walk_valid, .walk_length, .walk_dropped, .marker_pending, .walk_open,
+    .walk_valid, .walk_length, .walk_dropped, .marker_pending, .walk_wait,
     .lane_counted(cnt_valid), .lane_dropped(drop_valid[1:0]), .frames_sent, .frames_fenced,
     .order_valid, .order_ready, .order_data,
     .flush, .flush_now, .flush_marker,
@@ -132,7 +132,7 @@ module encap_core
   );
 
   // Chain table and prefetch engines
-  logic [1:0][1:0]       slot_free, walk_busy;
+  logic [1:0][1:0]       slot_free;
   logic [1:0]            entry_valid, entry_slot, done_valid, done_slot;
   logic [1:0][2:0]       entry_index, done_cause, done_depth;
   logic [1:0][511:0]     entry_data;
@@ -142,23 +142,12 @@ module encap_core
     .clk, .rst(rst_chain),
     .desc_valid, .desc_ready, .desc, .slot_free,
     .entry_valid, .entry_slot, .entry_index, .entry_data,
-    .done_valid, .done_slot, .done_cause, .done_depth, .done_desc, .walk_busy,
+    .done_valid, .done_slot, .done_cause, .done_depth, .done_desc, .walk_wait,
     .flush,
     .wr_valid(table_valid && table_open), .wr_ready(chain_ready), .wr_pointer(table_pointer),
     .wr_data(table_data), .wr_inject(table_inject), .wr_done(table_done),
     .scrub_enable, .ecc_corrected, .ecc_uncorrectable, .scrub_corrected
   );
-
-  // Count each lane's walk slots that a new descriptor could start in
-  // A slot is open while no walk runs in it and its header buffer is free,
-  // and a descriptor waiting in the prefetch engine takes one of them.
-  for (genvar lane = 0; lane < 2; lane++) begin : g_walk_open
-    logic [1:0] idle, count;
-
-    assign idle  = ~walk_busy[lane] & slot_free[lane];
-    assign count = 2'(idle[0]) + 2'(idle[1]);
-    assign walk_open[lane] = desc_ready[lane] ? count : count != 2'd0 ? count - 2'd1 : 2'd0;
-  end
 
   // Hold table writes until the dispatcher lets them through
   assign table_ready = chain_ready && table_open;

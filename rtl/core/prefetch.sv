@@ -43,7 +43,7 @@ module prefetch #(
   output logic [2:0]                done_cause,
   output logic [2:0]                done_depth,
   output encap_pkg::descriptor_t    done_desc,
-  output logic [1:0]                walk_busy
+  output logic [2:0]                walk_wait
 );
 
 
@@ -63,6 +63,9 @@ module prefetch #(
   logic [2:0]           finish_depth;
 
   logic                 live_ahead;
+  logic                 closing;
+  logic [1:0]           restarted;
+  encap_pkg::descriptor_t [1:0]    closing_desc;
   logic                 slot;
   logic                 finished;
 
@@ -82,7 +85,6 @@ module prefetch #(
   assign walk_seq = start ? !seq[slot] : seq[slot];
 
   assign desc_ready = !pending && !flush && !rst;
-  assign walk_busy  = active;
 
   // A walk ends on its last entry, a drop, or any lost word in the entry
   assign finished = result_end || (result_read && result_lost);
@@ -90,6 +92,14 @@ module prefetch #(
   // Next state of the walk registers
   // The registers below load it, and the start decision for the next cycle
   // is taken from it, so both follow one description.
+  logic [1:0] seq_next;
+
+  always_comb begin
+    seq_next = seq;
+    if (start)
+      seq_next[slot] = !seq[slot];
+  end
+
   logic [1:0] phase_next;
   logic       pending_next;
   logic       next_slot_next;
@@ -108,33 +118,36 @@ module prefetch #(
       next_slot_next = !next_slot;
       active_next[slot] = 1'b1;
     end
-    if (result_live && active[result_slot] && finished)
+    if (result_live && active[result_slot] && finished && !restarted[result_slot])
       active_next[result_slot] = 1'b0;
   end
 
-  always_ff @(posedge clk)
+  // Let a walk start in the loop cycle of a full-depth walk's last entry
+  // That cycle issues no read of its own, so the slot is reused four cycles
+  // sooner than after the walk's result.
+  logic live_next;
+
+  assign live_next = !rst && !flush && phase_next[0] == LANE && active_next[phase_next[1]]
+                     && result_walk_next && result_seq_next == seq_next[phase_next[1]];
+
+  always_ff @(posedge clk) begin
     start_ready <= !rst && !flush && phase_next[0] == LANE && pending_next
-                   && next_slot_next == phase_next[1] && !active_next[phase_next[1]];
+                   && next_slot_next == phase_next[1]
+                   && (!active_next[phase_next[1]] || (live_next && depth[phase_next[1]] == 3'(MAX_DEPTH)));
+    closing <= live_next && depth[phase_next[1]] == 3'(MAX_DEPTH);
+  end
 
   // Decide the slot's liveness a cycle ahead in the same way, so that only
   // the flush lies between the register and the table's read row
-  logic [1:0] seq_next;
-
-  always_comb begin
-    seq_next = seq;
-    if (start)
-      seq_next[slot] = !seq[slot];
-  end
-
   always_ff @(posedge clk)
-    live_ahead <= !rst && !flush && phase_next[0] == LANE && active_next[phase_next[1]] && result_walk_next
-                  && result_seq_next == seq_next[phase_next[1]];
+    live_ahead <= live_next;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       pending <= 1'b0;
       next_slot <= 1'b0;
       active <= '0;
+      restarted <= '0;
       if (rst)
         seq <= '0;
       entry_pulse <= 1'b0;
@@ -150,6 +163,11 @@ module prefetch #(
         pending_desc <= desc;
 
       // Start a walk in the phase slot
+      if (start && active[slot])
+        restarted[slot] <= 1'b1;
+      if (result_live && active[result_slot] && finished && restarted[result_slot])
+        restarted[result_slot] <= 1'b0;
+
       if (start) begin
         seq[slot] <= !seq[slot];
         depth[slot] <= encap_pkg::pointer_valid(pending_desc.head) ? 3'd1 : 3'd0;
@@ -160,8 +178,10 @@ module prefetch #(
       // loaded at its start, and the wide descriptor registers need no
       // enable from the late start decision.
       for (int s = 0; s < 2; s++)
-        if (!active[s])
+        if (!active[s] || (closing && slot == 1'(s)))
           walk_desc[s] <= pending_desc;
+      if (closing)
+        closing_desc[slot] <= walk_desc[slot];
 
       // Count the next read
       if (loop_continue)
@@ -191,10 +211,29 @@ module prefetch #(
         done_slot <= finish_slot;
         done_cause <= finish_cause;
         done_depth <= finish_depth;
-        done_desc <= walk_desc[finish_slot];
+        done_desc <= finish_depth == 3'(MAX_DEPTH) ? closing_desc[finish_slot] : walk_desc[finish_slot];
       end
     end
   end
+
+  // Estimate the loop cycles before a new descriptor can start
+  // A walk has at most MAX_DEPTH less its depth entries left, and a slot
+  // whose next header buffer is held counts as the longest wait. A
+  // descriptor already waiting takes the next slot, so a new one waits for
+  // both.
+  logic [1:0][2:0] slot_wait;
+
+  always_comb
+    for (int s = 0; s < 2; s++)
+      slot_wait[s] = !slot_free[s] ? 3'd7 : !active[s] ? 3'd0 : 3'(MAX_DEPTH) - depth[s];
+
+  always_ff @(posedge clk)
+    if (rst || flush)
+      walk_wait <= 3'd0;
+    else if (!pending)
+      walk_wait <= slot_wait[next_slot];
+    else
+      walk_wait <= slot_wait[0] > slot_wait[1] ? slot_wait[0] : slot_wait[1];
 
   // Nothing leaves while the lane flushes
   assign entry_valid = entry_pulse && !flush;

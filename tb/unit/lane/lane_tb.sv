@@ -145,7 +145,7 @@ module lane_tb
     .header_over, .recall, .table_request, .table_written, .table_open,
     .desc_valid, .desc_ready, .desc,
     .pay_valid, .pay_room, .pay_data, .pay_bytes, .pay_last, .pay_error, .pay_cause, .pay_used,
-    .walk_valid, .walk_length, .walk_dropped, .marker_pending, .walk_open({2'd2, 2'd2}),
+    .walk_valid, .walk_length, .walk_dropped, .marker_pending, .walk_wait({3'd0, 3'd0}),
     .lane_counted(cnt_valid), .lane_dropped(lane_drop_valid), .frames_sent(frames_sent_core),
     .frames_fenced(frames_fenced_core),
     .order_valid(order_wr_valid), .order_ready(order_wr_ready), .order_data(order_wr_data),

@@ -34,7 +34,7 @@ module walk_tb;
   logic [1:0][2:0]        done_cause;
   logic [1:0][2:0]        done_depth;
   descriptor_t [1:0]      done_desc;
-  logic [1:0][1:0]        walk_busy;
+  logic [1:0][2:0]        walk_wait;
   logic [1:0]             flush = '0;
   logic                   wr_valid = 1'b0;
   logic                   wr_ready;
