@@ -1337,6 +1337,7 @@ module lane_tb
     int change_least;
     int change_spread;
     int done_spread;
+    int done_least;
   } table_write_t;
 
   table_write_t write_queue [$];
@@ -1372,9 +1373,11 @@ module lane_tb
   // Write a table entry through the gate, as the host bridge and write
   // sequencer do
   task automatic table_write(input int head, input int header, input int change_least = 2,
-                             input int change_spread = 10, input int done_spread = 3);
+                             input int change_spread = 10, input int done_spread = 3,
+                             input int done_least = 1);
     write_queue.push_back('{head: head, header: header, change_least: change_least,
-                            change_spread: change_spread, done_spread: done_spread});
+                            change_spread: change_spread, done_spread: done_spread,
+                            done_least: done_least});
   endtask
 
   task automatic writes_settle(input string what);
@@ -1613,7 +1616,7 @@ module lane_tb
         end
         2: if (x >= writer_due) begin
           change_entry(write_queue[0].head, write_queue[0].header);
-          writer_due = x + 1 + $urandom_range(0, write_queue[0].done_spread);
+          writer_due = x + write_queue[0].done_least + $urandom_range(0, write_queue[0].done_spread);
           writer_phase = 3;
         end
         3: if (x >= writer_due) begin
@@ -2486,7 +2489,9 @@ module lane_tb
       // In flight before its entry changes, then after
       for (int step = 0; step < 2; step++) begin
         core_wait(1500);
-        table_write(base + 2 + step, head_header[base + 2 + step] > 40 ? 24 : 44, step == 0 ? 60 : 2, 0, 80);
+        // Keep the write in flight past the reset five cycles on, before
+        // its entry changes and after it
+        table_write(base + 2 + step, head_header[base + 2 + step] > 40 ? 24 : 44, step == 0 ? 60 : 2, 0, 80, 10);
         wait (writer_phase == 2 + step);
         core_wait(5);
         $display("  core reset at cycle %0d with a write in flight %0s its entry changes", core_cycle,
