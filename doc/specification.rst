@@ -42,8 +42,8 @@ shell regions and the register map are the same in both variants.
 Data flows from the ingress shell on the left through two core lanes to
 the egress shell on the right. The dispatcher gives each whole frame to
 one lane and writes the lane number into the order FIFO. It takes the
-lane with more walk slots open, then the lane with the smaller payload
-backlog. Each lane has its own prefetch engine, header assembler and
+lane in which the frame's walk can start sooner, then the lane with the
+smaller payload backlog. Each lane has its own prefetch engine, header assembler and
 insertion shifter. The merger takes whole packets from the lanes in
 dispatch order, so global order, and with it per-tunnel order, is kept
 without per-tunnel state.
@@ -294,19 +294,19 @@ which is 9.6 Gb/s for both lanes together.
 **D5. Chain reads per lane.** The six banks give one read slot a core
 cycle, to lane 0 on even cycles and lane 1 on odd ones, so each lane has
 45 M slots a second. The dependent loop is 4 cycles, so one walk uses
-every other slot of its lane and two walks run in each lane. A walk of
-depth d uses d slots, so a lane completes at most 45 / d M walks a
-second. The packet rate at depth d is the smaller of 12.5 Mpps (D1) and
-the egress rate of the smallest header of that depth at S = 64 (D2).
-Reads per lane assume that the split shares packets evenly. A slot is
-open while no walk runs in it and its header buffer is free, and a
-descriptor waiting in the lane's prefetch engine takes one. The split
-compares the slots as the engines show them in the cycle before the
-dispatch, so a frame goes to a lane with a slot open whenever such a
-lane can take it. When every slot is walking, as behind two dropped walks
-of the largest depth at the full ingress rate in the label variant, a
-frame waits for the first slot of its lane to end, which can take it
-past T_u.
+every other slot of its lane and two walks run in each lane, walk k of a
+lane in slot k mod 2. A walk of d entries holds its slot for d + 1 loop
+cycles, the last of which checks the last entry's pointer word and reads
+nothing. A walk that reaches MAX_DEPTH gives that last loop cycle to the
+next walk of its slot, whose head is read in it, when the slot's next
+header buffer is free. The label variant has a second buffer in each slot
+for this, so there a walk of MAX_DEPTH entries holds its slot for
+MAX_DEPTH loop cycles, and no walk holds one longer. A lane of the label
+variant then completes at most 45 / MAX_DEPTH M walks a second at the
+largest depth, and 45 / (d + 1) M below it. The packet rate at depth d is
+the smaller of 12.5 Mpps (D1) and the egress rate of the smallest header
+of that depth at S = 64 (D2). Reads per lane assume that the split shares
+packets evenly.
 
 =====  =========  ==========  ============  =========  ==========  ============
 Depth  Label H    Label Mpps  Label reads   Overlay H  Overlay     Overlay
@@ -326,6 +326,16 @@ The worst case is the label variant at depth 7, 37.5 M reads a second
 per lane against 45 M (83 percent). Both lanes together complete
 2 x 45 / 7 = 12.9 M walks a second at depth 7, above the 10.71 Mpps that
 egress allows there.
+
+The split sends a frame to the lane in which its walk can start sooner.
+Each prefetch engine shows, from its registers, the loop cycles before a
+new descriptor could start there: none for a slot with no walk and its
+next header buffer free, MAX_DEPTH less the entries read so far for a slot
+that walks, and the longest wait, 7, for a slot whose next header buffer
+is held. A descriptor already waiting in the engine takes the next slot,
+so a new one waits for both. The split compares the two lanes' figures
+as they stood two cycles before the dispatch, and takes the lane with the
+smaller payload backlog when they are equal.
 
 **D6. Counter SRAM.** Each packet reads and writes three 36-bit words, 6
 accesses. At 12.5 Mpps that is 75 M accesses a second. The SRAM runs at
