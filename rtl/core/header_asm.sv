@@ -282,37 +282,26 @@ module header_asm
     end
   end
 
-  // Count packets whose info has gone but whose header has not
-  // A header beat may leave only after its packet's info has been taken,
-  // and the info of the next packet may go while earlier beats still wait.
+  // Show a packet's header beats from the cycle after its info
+  // The shifter then finds the first beat waiting when it takes the info in
+  // the cycle of the last packet's end. It takes beats only after the info.
   logic         beat_valid;
   logic [127:0] beat_data;
   logic [4:0]   beat_bytes;
   logic         beat_last;
   logic         beat_take;
-  logic [2:0]   granted;
   logic         hdr_valid_q;
   logic         spare_valid;
   logic [127:0] spare_data;
   logic [4:0]   spare_bytes;
   logic         spare_last;
 
-  always_ff @(posedge clk) begin
-    if (clear)
-      granted <= 3'd0;
-    else
-      granted <= granted
-                 + 3'(info_valid_q && info_ready && info_cause_q == DROP_NONE)
-                 - 3'(beat_take && beat_last);
-  end
-
   // Register the header beats with one spare
   // The datapath is told there is room from the spare flag alone, so that
   // hdr_ready reaches only these two beat registers and not the datapath's
   // load enables. The spare fills only when a beat waits, and it keeps one
   // beat a cycle flowing.
-  assign beat_take = beat_valid && !spare_valid
-                     && (granted != 3'd0 || (info_valid_q && info_ready && info_cause_q == DROP_NONE));
+  assign beat_take = beat_valid && !spare_valid;
 
   always_ff @(posedge clk) begin
     if (clear) begin
