@@ -5,7 +5,7 @@
 module chain_tb;
   import encap_pkg::descriptor_t;
 
-  localparam int MAX_DEPTH = 6;
+  parameter int MAX_DEPTH = 6;
   localparam int ENTRIES = 3072;
   localparam int CLEAN = 0;
   localparam int FIXED = 1;
@@ -64,12 +64,16 @@ module chain_tb;
   endtask
 
   // Check each engine's start, decided a cycle ahead, against its direct form
+  // A slot also starts in the loop cycle that checks the last entry of a
+  // walk of MAX_DEPTH entries.
   for (genvar l = 0; l < 2; l++) begin : start_check
     logic direct;
 
     assign direct = dut.phase[0] == 1'(l) && dut.lane[l].engine.pending
                     && dut.lane[l].engine.next_slot == dut.lane[l].engine.slot
-                    && !dut.lane[l].engine.active[dut.lane[l].engine.slot]
+                    && (!dut.lane[l].engine.active[dut.lane[l].engine.slot]
+                        || (live_check[l].direct
+                            && dut.lane[l].engine.depth[dut.lane[l].engine.slot] == 3'(MAX_DEPTH)))
                     && dut.lane[l].engine.slot_free[dut.lane[l].engine.slot]
                     && !dut.lane[l].engine.hold_starts && !dut.lane[l].engine.flush
                     && !dut.lane[l].engine.rst;
@@ -332,10 +336,15 @@ module chain_tb;
   int cool_cycles = 1;
   int cool_spread = 0;
 
+  // The slot reuse scenario drives slot_free itself, high except in the
+  // cycles it blocks
+  bit free_forced = 1'b0;
+  bit free_block [2][2];
+
   always_comb
     for (int l = 0; l < 2; l++)
       for (int s = 0; s < 2; s++)
-        slot_free[l][s] = !slot_busy[l][s] && slot_cooldown[l][s] == 0;
+        slot_free[l][s] = free_forced ? !free_block[l][s] : !slot_busy[l][s] && slot_cooldown[l][s] == 0;
 
   // Walks in descriptor order, walk k of a lane in slot k mod 2
   typedef struct {
@@ -500,6 +509,290 @@ module chain_tb;
       scrub_events++;
   end
 
+  // Walk timing at the ports
+  // A walk decides its end DONE_LATENCY cycles before its done, and its
+  // head read falls 4 cycles an entry before that decision, or one loop
+  // cycle for a head that reads nothing. Each entry leaves ENTRY_LATENCY
+  // cycles after its read. The engine state below is rebuilt from these
+  // port events alone and reads no register of the engine.
+  localparam int DONE_LATENCY = 4;
+  localparam int ENTRY_LATENCY = 7;
+  localparam int RING = 1024;
+
+  typedef struct {
+    longint      taken;
+    longint      start;
+    longint      decide;
+    int          depth;
+    int          entries;
+    bit          extra_read;
+    bit          known;
+    logic [11:0] head;
+    logic [11:0] next;
+    longint      first_entry;
+  } record_t;
+
+  record_t records [2][$];
+  int      record_base [2];
+  longint  pending_cycles [2][$];
+  bit [1:0] free_ring [2][RING];
+  bit      flush_ring [2][RING];
+  bit      rst_ring [RING];
+  logic [2:0] wait_ring [2][RING];
+
+  // Start spacing is checked exactly only in the slot reuse scenario
+  bit      exact_starts = 1'b0;
+  logic [71:0] code_word;
+  int      wait_checked = 0;
+  int      wait_skipped = 0;
+  int      wait_failed = 0;
+  int      reuse_seen [2];
+  int      reuse_blocked [2];
+  int      spacing_checked = 0;
+
+  function automatic int record_of(input int lane, input int slot);
+    for (int r = 0; r < records[lane].size(); r++)
+      if (!records[lane][r].known && (record_base[lane] + r) % 2 == slot)
+        return r;
+    return -1;
+  endfunction
+
+  // Reads issued before the given cycle by one walk
+  function automatic int reads_before(input record_t walk, input longint at);
+    int count = 0;
+    if (walk.depth >= 1 && walk.start < at)
+      count = 1;
+    for (int i = 1; i < walk.depth; i++)
+      if (walk.start + 4 * i < at)
+        count++;
+    if (walk.extra_read && walk.decide < at)
+      count++;
+    return count;
+  endfunction
+
+  // Expected walk_wait in the cycle after the given one
+  function automatic int expected_wait(input int lane, input longint at);
+    int slot_wait [2];
+    bit pending = 1'b0;
+    int started = 0;
+    if (rst_ring[at % RING] || flush_ring[lane][at % RING])
+      return 0;
+    for (int s = 0; s < 2; s++) begin
+      bit active = 1'b0;
+      int depth = 0;
+      longint latest = -1;
+      for (int r = 0; r < records[lane].size(); r++) begin
+        if ((record_base[lane] + r) % 2 != s || records[lane][r].taken >= at)
+          continue;
+        if (records[lane][r].start + 1 <= at && at <= records[lane][r].decide + 2)
+          active = 1'b1;
+        if (records[lane][r].start < at && records[lane][r].start > latest) begin
+          latest = records[lane][r].start;
+          depth = reads_before(records[lane][r], at);
+        end
+      end
+      slot_wait[s] = !free_ring[lane][at % RING][s] ? 7 : !active ? 0 : MAX_DEPTH - depth;
+    end
+    for (int r = 0; r < records[lane].size(); r++) begin
+      if (records[lane][r].taken >= at)
+        continue;
+      if (records[lane][r].taken + 1 <= at && at <= records[lane][r].start)
+        pending = 1'b1;
+      if (records[lane][r].start < at)
+        started++;
+    end
+    started += record_base[lane];
+    if (!pending)
+      return slot_wait[started % 2];
+    return slot_wait[0] > slot_wait[1] ? slot_wait[0] : slot_wait[1];
+  endfunction
+
+  // A cycle can be judged once every walk taken before it has ended
+  function automatic bit judgeable(input int lane, input longint at);
+    foreach (records[lane][r])
+      if (records[lane][r].taken < at && !records[lane][r].known)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic judge_waits(input int lane, input bit cut);
+    while (pending_cycles[lane].size() > 0) begin
+      longint at;
+      int expected;
+      at = pending_cycles[lane][0];
+      if (at >= cycle)
+        break;
+      if (!judgeable(lane, at)) begin
+        if (!cut)
+          break;
+        wait_skipped++;
+      end else begin
+        expected = expected_wait(lane, at);
+        wait_checked++;
+        if (int'(wait_ring[lane][(at + 1) % RING]) != expected) begin
+          wait_failed++;
+          if (wait_failed <= 20)
+            $display("[%0d] FAIL lane %0d walk_wait %0d in cycle %0d, model %0d", cycle, lane,
+                     wait_ring[lane][(at + 1) % RING], at + 1, expected);
+        end
+      end
+      void'(pending_cycles[lane].pop_front());
+    end
+  endtask
+
+  // Drop the walks that can no longer bear on an unjudged cycle
+  task automatic trim_records(input int lane);
+    longint oldest;
+    oldest = pending_cycles[lane].size() > 0 ? pending_cycles[lane][0] : cycle;
+    while (records[lane].size() > 2 && records[lane][0].known && records[lane][1].known
+           && records[lane][2].known && records[lane][0].decide + 8 < oldest
+           && records[lane][1].decide + 8 < oldest) begin
+      void'(records[lane].pop_front());
+      record_base[lane]++;
+    end
+  endtask
+
+  // Check one walk's start against the walk before it in its slot
+  task automatic check_start(input int lane, input int index);
+    record_t walk;
+    record_t previous;
+    longint earliest;
+    longint expected;
+    walk = records[lane][index];
+    check(free_ring[lane][walk.start % RING][(record_base[lane] + index) % 2],
+          $sformatf("lane %0d walk of %03x started in cycle %0d without slot_free", lane, walk.head, walk.start));
+    check(walk.start > walk.taken, $sformatf("lane %0d walk of %03x started in cycle %0d, taken in %0d", lane,
+                                             walk.head, walk.start, walk.taken));
+    if (walk.first_entry >= 0)
+      check(walk.first_entry == walk.start + ENTRY_LATENCY,
+            $sformatf("lane %0d walk of %03x head entry in cycle %0d, head read in %0d", lane, walk.head,
+                      walk.first_entry, walk.start));
+    if (record_base[lane] + index < 2)
+      return;
+    check(index >= 2, $sformatf("lane %0d walk of %03x lost the walk before it in the model", lane, walk.head));
+    if (index < 2)
+      return;
+    previous = records[lane][index - 2];
+    if (!previous.known)
+      return;
+    spacing_checked++;
+
+    // Only a walk of MAX_DEPTH entries gives up its closing loop cycle
+    earliest = previous.depth == MAX_DEPTH ? previous.decide : previous.decide + 4;
+    check(walk.start >= earliest,
+          $sformatf("lane %0d walk of %03x read its head %0d cycles after the last walk of its slot, which read %0d entries",
+                    lane, walk.head, walk.start - previous.start, previous.depth));
+    if (previous.depth == MAX_DEPTH && walk.start == previous.decide)
+      reuse_seen[lane]++;
+    if (previous.depth == MAX_DEPTH && !free_ring[lane][previous.decide % RING][(record_base[lane] + index) % 2])
+      reuse_blocked[lane]++;
+    if (!exact_starts)
+      return;
+
+    // Find the first loop cycle in which the slot is free and the descriptor waits
+    expected = earliest;
+    while (expected < walk.start + 4 && (expected <= walk.taken
+           || !free_ring[lane][expected % RING][(record_base[lane] + index) % 2]))
+      expected += 4;
+    check(walk.start == expected,
+          $sformatf("lane %0d walk of %03x read its head %0d cycles after the last walk of its slot (%0d entries), expected %0d",
+                    lane, walk.head, walk.start - previous.start, previous.depth,
+                    expected - previous.start));
+  endtask
+
+  // Pull slot_free low in the closing loop cycle of chosen full-depth walks,
+  // predicted from the head entry
+  bit     block_closing = 1'b0;
+  longint block_at [2][2][$];
+
+  always @(posedge clk)
+    for (int l = 0; l < 2; l++)
+      if (block_closing && !flush[l] && entry_valid[l] && entry_index[l] == 3'd0
+          && open_walks[l][entry_slot[l]].size() > 0
+          && open_walks[l][entry_slot[l]][0].expect_depth == MAX_DEPTH && $urandom_range(0, 1) == 0)
+        block_at[l][entry_slot[l]].push_back(cycle - ENTRY_LATENCY + 4 * MAX_DEPTH);
+
+  always @(negedge clk)
+    for (int l = 0; l < 2; l++)
+      for (int s = 0; s < 2; s++) begin
+        while (block_at[l][s].size() > 0 && block_at[l][s][0] < cycle)
+          void'(block_at[l][s].pop_front());
+        free_block[l][s] = block_at[l][s].size() > 0 && block_at[l][s][0] == cycle;
+      end
+
+  always @(posedge clk) begin
+    rst_ring[cycle % RING] = rst;
+    for (int l = 0; l < 2; l++) begin
+      free_ring[l][cycle % RING] = slot_free[l];
+      flush_ring[l][cycle % RING] = flush[l];
+      wait_ring[l][cycle % RING] = walk_wait[l];
+
+      // Follow the descriptors, entries and ends
+      if (!flush[l] && !rst) begin
+        if (desc_valid[l] && desc_ready[l]) begin
+          record_t walk;
+          walk.taken = cycle;
+          walk.start = 0;
+          walk.decide = 0;
+          walk.depth = 0;
+          walk.entries = 0;
+          walk.extra_read = 1'b0;
+          walk.known = 1'b0;
+          walk.head = desc[l].head;
+          walk.next = desc[l].head;
+          walk.first_entry = -1;
+          records[l].push_back(walk);
+        end
+        if (entry_valid[l]) begin
+          int r;
+          r = record_of(l, int'(entry_slot[l]));
+          if (r < 0) begin
+            check(1'b0, $sformatf("lane %0d slot %0d entry without a walk in the model", l, entry_slot[l]));
+          end else begin
+            if (records[l][r].entries == 0)
+              records[l][r].first_entry = cycle;
+            records[l][r].entries++;
+            records[l][r].next = entry_data[l][11:0];
+          end
+        end
+        if (done_valid[l]) begin
+          int r;
+          r = record_of(l, int'(done_slot[l]));
+          if (r < 0) begin
+            check(1'b0, $sformatf("lane %0d slot %0d done without a walk in the model", l, done_slot[l]));
+          end else begin
+            records[l][r].depth = int'(done_depth[l]);
+            records[l][r].decide = cycle - DONE_LATENCY;
+            records[l][r].start = records[l][r].decide - 4 * (done_depth[l] > 0 ? int'(done_depth[l]) : 1);
+            records[l][r].known = 1'b1;
+
+            // Count the read that a lost data word's sound pointer word has
+            // already sent on, because the engine counts it until the end
+            if (done_cause[l] == 3'd1 && int'(done_depth[l]) < MAX_DEPTH) begin
+              logic [575:0] entry_code;
+              logic [63:0] word;
+              entry_code = current_code(int'(records[l][r].next));
+              code_word = entry_code[71:0];
+              if (model::decode(code_word, word) != LOST && !word[12] && valid_pointer(word[11:0]))
+                records[l][r].extra_read = 1'b1;
+            end
+            check_start(l, r);
+          end
+        end
+      end
+
+      // Judge the cycles whose walks are all known
+      if (!rst)
+        pending_cycles[l].push_back(cycle);
+      judge_waits(l, flush[l]);
+      if (flush[l]) begin
+        records[l] = {};
+        record_base[l] = 0;
+      end
+      trim_records(l);
+    end
+  end
+
   // A bank must never write the row it latches for a read in the same cycle,
   // because the block RAM returns an undefined word then. The model returns
   // X, which a two-state simulator may turn into a valid old word.
@@ -513,7 +806,7 @@ module chain_tb;
   always @(posedge clk) begin
     logic [11:0] pointer;
     logic        reading;
-    pointer = dut.live ? dut.next_pointer : dut.starting ? dut.head : dut.scrub_pointer;
+    pointer = dut.live && dut.room ? dut.next_pointer : dut.starting ? dut.head : dut.scrub_pointer;
     reading = dut.continuing || dut.head_read || dut.scrub_issue;
     if (dut.read_enable != (reading ? 6'(1 << pointer[11:9]) : 6'd0)
         || (reading && dut.read_row != pointer[8:0]))
@@ -822,9 +1115,64 @@ module chain_tb;
                entries_seen[0] + entries_seen[1] - entries_before, cycle - start_cycle,
                real'(entries_seen[0] + entries_seen[1] - entries_before) / real'(cycle - start_cycle));
       check(real'(entries_seen[0] + entries_seen[1] - entries_before) / real'(cycle - start_cycle) > 0.70,
-            "full rate: fewer than 0.70 reads a cycle at depth 6");
+            $sformatf("full rate: fewer than 0.70 reads a cycle at depth %0d", MAX_DEPTH));
     end
     phase_end("full rate", failures_before);
+
+    // Back-to-back walks on free slots, then with some closing loop cycles held
+    phase_start("slot reuse");
+    failures_before = failed;
+    begin
+      logic [11:0] pool [$];
+      int reuse_before [2];
+      int blocked_before [2];
+      int spacing_before;
+
+      // Build full-depth chains, a looping row and two shorter chains
+      for (int i = 0; i < 4; i++) begin
+        build_chain(MAX_DEPTH, 1'b1, 12'h000, head, rows);
+        pool.push_back(head);
+        pool.push_back(head);
+      end
+      build_chain(1, 1'b0, 12'h000, head, rows);
+      host_write(head, make_entry(head, 1'b0));
+      pool.push_back(head);
+      pool.push_back(head);
+      build_chain(MAX_DEPTH - 1, 1'b1, 12'h000, head, rows);
+      pool.push_back(head);
+      build_chain(2, 1'b0, 12'hD00, head, rows);
+      pool.push_back(head);
+      writes_settle();
+      idle(8);
+
+      free_forced = 1'b1;
+      exact_starts = 1'b1;
+      for (int round = 0; round < 2; round++) begin
+        reuse_before = reuse_seen;
+        blocked_before = reuse_blocked;
+        spacing_before = spacing_checked;
+        block_closing = round == 1;
+        for (int i = 0; i < 80; i++)
+          for (int l = 0; l < 2; l++)
+            send(l, pool[$urandom_range(0, pool.size() - 1)]);
+        drain("slot reuse");
+        $display("[%0d] slot reuse, %0s: %0d starts checked, slots reused %0d and %0d, closing cycles held %0d and %0d",
+                 cycle, round == 0 ? "slots free" : "closing cycles held", spacing_checked - spacing_before,
+                 reuse_seen[0] - reuse_before[0], reuse_seen[1] - reuse_before[1],
+                 reuse_blocked[0] - blocked_before[0], reuse_blocked[1] - blocked_before[1]);
+        check(spacing_checked - spacing_before >= 150, "slot reuse: fewer than 150 starts checked");
+        for (int l = 0; l < 2; l++) begin
+          check(reuse_seen[l] - reuse_before[l] >= 20, $sformatf("slot reuse: lane %0d reused fewer than 20 slots", l));
+          if (round == 1)
+            check(reuse_blocked[l] - blocked_before[l] >= 10,
+                  $sformatf("slot reuse: lane %0d held fewer than 10 closing cycles", l));
+        end
+      end
+      block_closing = 1'b0;
+      exact_starts = 1'b0;
+      free_forced = 1'b0;
+    end
+    phase_end("slot reuse", failures_before);
 
     // Mixed chains with random assembler delays
     phase_start("mixed");
@@ -994,6 +1342,12 @@ module chain_tb;
     idle(20);
     $display("chain_tb: %0d walks, causes none %0d ecc %0d pointer %0d depth %0d", walks_done,
              cause_count[0], cause_count[1], cause_count[2], cause_count[3]);
+    judge_waits(0, 1'b0);
+    judge_waits(1, 1'b0);
+    $display("chain_tb: walk_wait judged in %0d cycles, %0d left unjudged at flushes, %0d differ from the model",
+             wait_checked, wait_skipped, wait_failed);
+    check(wait_failed == 0, $sformatf("walk_wait differs from the model in %0d cycles", wait_failed));
+    check(wait_checked > 100000, "walk_wait judged in fewer than 100000 cycles");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "chain_tb failed");

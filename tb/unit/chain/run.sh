@@ -30,34 +30,43 @@ verilator --lint-only -Wall --timescale 1ns/1ps "$root/tb/unit/chain/lint.vlt" "
 echo "chain unit: yosys read"
 yosys -q -p "read_slang -v $cells ${sources[*]} --top chain_core" -p "hierarchy -check -top chain_core"
 
-# Collect line coverage on request
-coverage_build=()
-coverage_run=()
-if [ "${COVERAGE:-0}" = 1 ]; then
-  coverage_dir=${COVERAGE_DIR:-$root/build/coverage/dat}
-  mkdir -p "$coverage_dir"
-  coverage_file=$coverage_dir/chain-$seed.dat
-  rm -f "$coverage_file"
-  echo "$coverage_file" >> "$coverage_dir/manifest"
-  coverage_build=(--coverage-line -CFLAGS -DVL_USER_STOP "$root/tb/coverage_stop.cpp")
-  coverage_run=("+verilator+coverage+file+$coverage_file")
-  echo "chain unit: line coverage into $coverage_file"
-fi
+# Build and run the testbench at each depth
+status=0
+for depth in ${DEPTHS:-6 7}; do
+  # Collect line coverage on request
+  coverage_build=()
+  coverage_run=()
+  if [ "${COVERAGE:-0}" = 1 ]; then
+    coverage_dir=${COVERAGE_DIR:-$root/build/coverage/dat}
+    mkdir -p "$coverage_dir"
+    coverage_file=$coverage_dir/chain-$depth-$seed.dat
+    rm -f "$coverage_file"
+    echo "$coverage_file" >> "$coverage_dir/manifest"
+    coverage_build=(--coverage-line -CFLAGS -DVL_USER_STOP "$root/tb/coverage_stop.cpp")
+    coverage_run=("+verilator+coverage+file+$coverage_file")
+    echo "chain unit: line coverage into $coverage_file"
+  fi
 
-# Build and run the testbench
-echo "chain unit: verilator build in $build/chain_tb"
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --output-split 20000 "${coverage_build[@]}" \
-  --top-module chain_tb -Mdir "$build/chain_tb" -o chain_tb \
-  "${sources[@]}" "$model" "$root/tb/unit/chain/chain_tb.sv" > "$build/chain_tb_build.log" 2>&1 \
-  || { tail -40 "$build/chain_tb_build.log"; echo "chain unit: build failed" >&2; exit 1; }
+  out=$build/chain_tb-$depth
+  log=$build/chain_tb-$depth.log
+  echo "chain unit: verilator build in $out, MAX_DEPTH $depth"
+  if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --output-split 20000 "${coverage_build[@]}" \
+      -GMAX_DEPTH="$depth" --top-module chain_tb -Mdir "$out" -o chain_tb \
+      "${sources[@]}" "$model" "$root/tb/unit/chain/chain_tb.sv" > "$out.build.log" 2>&1; then
+    tail -40 "$out.build.log"
+    echo "chain unit: build at MAX_DEPTH $depth failed" >&2
+    status=1
+    continue
+  fi
 
-echo "chain unit: simulation, seed $seed"
-"$build/chain_tb/chain_tb" +seed="$seed" "${coverage_run[@]}" | tee "$build/chain_tb.log"
-status=${PIPESTATUS[0]}
+  echo "chain unit: simulation, MAX_DEPTH $depth, seed $seed"
+  rm -f "$log"
+  "$out/chain_tb" +seed="$seed" "${coverage_run[@]}" | tee "$log" || true
 
-# A run without its summary line counts as a failure
-if ! grep -Eq '^[0-9]+ passed, 0 failed$' "$build/chain_tb.log"; then
-  echo "chain unit: FAIL" >&2
-  exit 1
-fi
-exit "$status"
+  # A run without its summary line counts as a failure
+  if ! grep -Eq '^[0-9]+ passed, 0 failed$' "$log"; then
+    echo "chain unit: MAX_DEPTH $depth FAIL" >&2
+    status=1
+  fi
+done
+exit $status
