@@ -1348,6 +1348,9 @@ module chain_tb;
              wait_checked, wait_skipped, wait_failed);
     check(wait_failed == 0, $sformatf("walk_wait differs from the model in %0d cycles", wait_failed));
     check(wait_checked > 100000, "walk_wait judged in fewer than 100000 cycles");
+    check(wait_skipped < 1000, $sformatf("walk_wait left unjudged in %0d cycles at flushes", wait_skipped));
+    check(pending_cycles[0].size() <= 1 && pending_cycles[1].size() <= 1,
+          $sformatf("walk_wait never judged in %0d cycles", pending_cycles[0].size() + pending_cycles[1].size()));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "chain_tb failed");

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Walk rate of the chain core with both header assemblers
+# Walk rate of the chain core with both header assemblers, and the packet
+# gaps of the insertion shifters behind them
 #
 # Usage: tb/unit/walk/run.sh [build folder] [walk.py options]
 
@@ -21,6 +22,8 @@ sources=(
   "$rtl/core/asm_label.sv"
   "$rtl/core/asm_overlay.sv"
   "$rtl/core/header_asm.sv"
+  "$rtl/lib/sync_fifo.sv"
+  "$rtl/core/insert_shift.sv"
   "$root/sim/ecp5/PDPW16KD.sv"
 )
 

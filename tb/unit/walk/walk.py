@@ -20,6 +20,8 @@ SMALLEST = {
 }
 CHAINS = 64
 LABEL_DEPTH_6_LIMIT = 15.6
+GAP_PACKETS = 150
+GAP_LENGTHS = (64, 700)
 
 
 def coverage_arguments(name):
@@ -103,12 +105,12 @@ def write_run(folder, table, lanes):
             out.writelines(f"{walk.desc:016x}\n" for walk in walks)
 
 
-def make_walks(variant, rng, chains, packets):
+def make_walks(variant, rng, chains, packets, lengths=None):
     walks = []
     used = set()
     while len(walks) < packets:
         head, entries = rng.choice(chains)
-        desc = golden.random_descriptor(rng)
+        desc = golden.random_descriptor(rng, rng.randint(*lengths) if lengths else None)
         desc = (desc & ~(0xFFF << 52)) | (head << 52)
         if desc in used:
             continue
@@ -191,6 +193,110 @@ def steady_rate(cycles):
     return (cycles[high] - cycles[low]) / (high - low)
 
 
+def check_gaps(path, lanes, tally, label):
+    """Check each packet's beats on the shifter output and count the idle
+    cycles between packets. A boundary is judged where the next packet's
+    info and first header beat were ready by the cycle in which the last
+    beat ahead was sent."""
+    infos = [[], []]
+    beats = [[], []]
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        tally.bad(f"{label}: no log ({error})")
+        return
+    for line in lines:
+        fields = line.split()
+        if fields and fields[0] == "I":
+            infos[int(fields[1])].append((int(fields[6]), int(fields[7]), int(fields[4])))
+        elif fields and fields[0] == "O":
+            beats[int(fields[1])].append(tuple(int(field) for field in fields[2:8]))
+
+    for lane in range(2):
+        # Gather the packets from their beats
+        packets = []
+        current = None
+        for cycle, kind, sof, eof, count, error in beats[lane]:
+            if kind != 0 or error:
+                tally.bad(f"{label}: lane {lane} beat of kind {kind}, error {error} in cycle {cycle}")
+                continue
+            if sof:
+                if current is not None:
+                    tally.bad(f"{label}: lane {lane} packet {len(packets)} starts again in cycle {cycle}")
+                current = [cycle, None, 0, 0]
+            if current is None:
+                tally.bad(f"{label}: lane {lane} beat outside a packet in cycle {cycle}")
+                continue
+            current[2] += 1
+            current[3] += count
+            if eof:
+                current[1] = cycle
+                packets.append(current)
+                current = None
+        if len(packets) != len(lanes[lane]) or len(infos[lane]) != len(lanes[lane]):
+            tally.bad(f"{label}: lane {lane} sent {len(packets)} packets and took {len(infos[lane])} infos "
+                      f"for {len(lanes[lane])} descriptors")
+
+        # Check the beat count of every packet and the gap ahead of it
+        judged = 0
+        late = 0
+        late_idle = 0
+        for index in range(min(len(packets), len(infos[lane]), len(lanes[lane]))):
+            first, last, count, size = packets[index]
+            offered, ready, length = infos[lane][index]
+            total = length + ((lanes[lane][index].desc >> 38) & 0x3FFF) - 4
+            if (count, size) == (math.ceil(total / 16), total):
+                tally.good()
+            else:
+                tally.bad(f"{label}: lane {lane} packet {index} sent {size} bytes in {count} beats, "
+                          f"expected {total} in {math.ceil(total / 16)}")
+            if index == 0:
+                continue
+            idle = first - packets[index - 1][1] - 1
+            if 0 <= ready <= packets[index - 1][1] - 1 and offered <= packets[index - 1][1] - 1:
+                judged += 1
+                if idle == 0:
+                    tally.good()
+                else:
+                    tally.bad(f"{label}: lane {lane} packet {index} follows the last beat ahead after "
+                              f"{idle} idle cycles, its info offered in cycle {offered}, its header ready in {ready}")
+            else:
+                late += 1
+                late_idle += idle
+        print(f"{label}: lane {lane} {judged} packet gaps judged, {late} packets with their info or header "
+              f"late ({late_idle} idle cycles)", flush=True)
+        if judged >= len(lanes[lane]) // 2:
+            tally.good()
+        else:
+            tally.bad(f"{label}: lane {lane} only {judged} gaps judged of {len(lanes[lane]) - 1}")
+
+
+def run_gap(sim, folder, variant, rng, max_depth, tally, label):
+    """Run mixed depths through the shifters and check the packet gaps."""
+    depths = [rng.randint(1, max_depth) for _ in range(CHAINS)]
+    table, chains = build_chains(variant, rng, depths, None)
+    lanes = [make_walks(variant, rng, chains, GAP_PACKETS, GAP_LENGTHS) for _ in range(2)]
+    write_run(folder, table, lanes)
+    log = os.path.join(folder, "walk.log")
+    if os.path.exists(log):
+        os.remove(log)
+    try:
+        result = subprocess.run([sim, f"+dir={folder}", f"+entries={len(table)}", f"+packets={GAP_PACKETS}",
+                                 f"+limit={2000 + GAP_PACKETS * 200}", "+shift"]
+                                + coverage_arguments(f"walk-{os.path.basename(folder)}"),
+                                capture_output=True, text=True, timeout=900)
+    except subprocess.TimeoutExpired:
+        tally.bad(f"{label}: simulator timed out")
+        return
+    if result.returncode != 0:
+        tally.bad(f"{label}: simulator exit {result.returncode}: {result.stderr.strip()[:200]}")
+        return
+    before = tally.failed
+    check_log(log, variant, lanes, tally, label)
+    check_gaps(log, lanes, tally, label)
+    print(f"{label}: {2 * GAP_PACKETS} packets through the shifters, {tally.failed - before} failures", flush=True)
+
+
 def run_one(sim, folder, variant, rng, depths, fixed, packets, tally, label):
     table, chains = build_chains(variant, rng, depths, fixed)
     lanes = [make_walks(variant, rng, chains, packets) for _ in range(2)]
@@ -267,6 +373,10 @@ def main():
         depths = [rng.randint(1, max_depth) for _ in range(CHAINS)]
         run_one(sim, os.path.join(args.build, f"{name}-mixed"), variant, rng, depths, None, args.packets,
                 tally, f"{name} mixed")
+
+        # Check the packet gaps behind the assemblers
+        rng = random.Random(f"{args.seed}-{name}-gap")
+        run_gap(sim, os.path.join(args.build, f"{name}-gap"), variant, rng, max_depth, tally, f"{name} gap")
 
     # Print the rate table
     print()
