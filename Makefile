@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 BUILD ?= build
 VARIANTS := label overlay
-SEEDS ?= 1 2 3 4
+SEEDS ?= 5 6 7 8
 PYTHON ?= python3
 
 .PHONY: test lint model-test unit tb $(addprefix tb-,$(VARIANTS)) synth pack pins resets mutants pnr crossings budgets rates scenarios model ooc coverage fourstate smoke formal release clean

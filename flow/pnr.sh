@@ -4,7 +4,7 @@ set -euo pipefail
 
 netlist=${1:?usage: pnr.sh netlist.json out_dir [seed] [pack-only]}
 out=${2:?out_dir}
-seed=${3:-1}
+seed=${3:-5}
 mode=${4:-full}
 mkdir -p "$out"
 

@@ -3,7 +3,7 @@
 set -uo pipefail
 
 out=${1:-build/pnr}
-seeds=${2:-1 2 3 4}
+seeds=${2:-5 6 7 8}
 mkdir -p "$out"
 
 # Start every variant and seed side by side, nextpnr uses one core each

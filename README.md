@@ -64,7 +64,7 @@ has grown). Outside CI:
 | Command | Does |
 |---|---|
 | `make release` | every full-size stage below, in three chains side by side (place and route with its checks, the simulations, the proofs and scenarios), with each stage's result and time; 78 minutes on 15 cores at 4e6792d, with other runs beside it |
-| `make pnr` | place and route both variants on seeds 1 to 4, shell in its regions, packing a bitstream from each run that meets timing, then check that both variants hold the same shell in the same regions |
+| `make pnr` | place and route both variants on seeds 5 to 8, seed 5 the committed one, shell in its regions, packing a bitstream from each run that meets timing, then check that both variants hold the same shell in the same regions |
 | `make crossings` | check every clock domain crossing of each routed run in `build/pnr` against the specification's crossings table |
 | `make budgets` | check the routed figures of every external interface against the engine interface document's timing budgets |
 | `make rates` | long top-level rate runs of both variants (64-byte bursts at the largest header, S = 1,600 and 9,216, a mix, a slow sender, and with `HEADER_LIMIT` set to the loaded table's largest header: the smallest header at S = 64, a mix of headers and, in the overlay variant, one 74-byte layer at S = 64 and six 38-byte layers at S = 500; and with a one-layer chain linked beside a larger one: 64-byte packets on the one-layer chain in both variants, the same spread over 300 one-layer heads in both variants and, in the overlay variant, the same beside the largest chain at the reset limit and a mix of the two chains; and the table runs at four pinned clock cases, with every window of 225 frames judged) |
