@@ -220,6 +220,6 @@ Placement pictures
 
 ``flow/pnr.sh`` draws each run's placement with ``flow/placement_png.py``
 from the placement dump that nextpnr writes before routing. The pictures
-of the release runs, seed 1 of each variant in ``make release`` at
-commit 4c51312, are ``runs/placement-label.png`` and
-``runs/placement-overlay.png``.
+of the release runs in ``make release`` at commit 9c5fde8, label seed 5,
+the committed seed, and overlay seed 7, its best core clock, are
+``runs/placement-label.png`` and ``runs/placement-overlay.png``.

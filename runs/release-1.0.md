@@ -754,3 +754,85 @@ limiting link in every window, and the 60 train runs with egress in
 
 The placement pictures `runs/placement-label.png` and
 `runs/placement-overlay.png` are of label seed 5 and overlay seed 2.
+
+## Release run at 9c5fde8
+
+`PNR_TIMEOUT=5400 JOBS=5 make release` from a clean clone at 9c5fde8, in
+about 4,130 s, after the walk slot and lane mends of
+`runs/walk-slot-reuse.md` and the label core clock rounds of
+`runs/label-timing.md`. Its `make pnr` routes seeds 5 to 8, seed 5 the
+committed seed. CI ran beside it for its first 20 minutes. Label seeds 1
+to 4 of the same RTL (3c4e366) were routed with `bash flow/pnr.sh
+<netlist> <folder> <seed>` before it; seeds 5 to 8 of that run gave the
+same figures as the release to the hundredth, so the netlist is the same.
+
+| Stage | Result | Seconds |
+|---|---|---|
+| synth | pass, shell netlists identical (18,846 cells) | 145 |
+| pnr | fail: the overlay variant meets no seed | 944 |
+| crossings | pass, 8 of 8 runs | 98 |
+| budgets | pass, 0 of 8 runs failed | 39 |
+| rates | pass, 52 of 52 runs | 1,017 |
+| coverage | pass, 98.0 % of 3,462 lines, no testbench run failing | 1,313 |
+| smoke | pass, 48 of 48 frames in both variants | 1,009 |
+| fourstate | pass, 7 of 7 in both variants | 332 |
+| model | pass, 36 of 36 runs | 310 |
+| formal | pass, 41 runs, 0 problems | 1,099 |
+| scenarios | fail, 493 of 498 runs pass every check | 2,299 |
+
+Routed figures from `flow/sta.py`, in MHz, and the worst hold slack of
+each run from `flow/hold.py`:
+
+| Run | Core (90) | Egress (150) | Ingress (150) | SRAM (133.33) | Hold |
+|---|---|---|---|---|---|
+| label seed 1 | **95.34** | 143.49 | **160.59** | **154.37** | +0.317 ns |
+| label seed 2 | 86.84 | **165.56** | **169.72** | **156.10** | +0.317 ns |
+| label seed 3 | **93.15** | **155.11** | **150.94** | **139.68** | +0.317 ns |
+| label seed 4 | 87.39 | **165.26** | **180.21** | **139.43** | +0.317 ns |
+| label seed 5 | **93.82** | **162.81** | **151.79** | **158.33** | +0.317 ns |
+| label seed 6 | 80.65 | **158.78** | **168.44** | **149.95** | +0.317 ns |
+| label seed 7 | 86.44 | **151.08** | **174.22** | **138.77** | +0.332 ns |
+| label seed 8 | **92.57** | **155.69** | **160.51** | **150.47** | +0.359 ns |
+| overlay seed 5 | 78.16 | 141.78 | **165.70** | **145.86** | +0.317 ns |
+| overlay seed 6 | 75.34 | **167.45** | 145.84 | **148.15** | +0.317 ns |
+| overlay seed 7 | 85.27 | **168.18** | **158.91** | **153.40** | +0.317 ns |
+| overlay seed 8 | 84.07 | 144.03 | **173.37** | **158.45** | +0.317 ns |
+
+Bold is a met clock; seeds 1 to 4 are the runs before the release. The
+reference and QSPI clocks are met in every run, and hold is met in every
+run. The label variant meets every clock on the committed seed 5 and on
+seed 8 of the release, and on seed 3 of the runs before it, and
+`flow/pnr.sh` packed the bitstreams of seeds 5 and 8. Every held shell
+cell lies in its region (9,930 cells) in the eight release runs. The
+worst core paths of the failing label runs:
+
+```
+label-seed6   core -1.29 ns into u_core.u_dispatcher.free_base_TRELLIS_FF_Q_11.M
+label-seed7   core -0.10 ns into u_core.u_dispatcher.padded_bytes_TRELLIS_FF_Q_1.DI
+overlay-seed5 core -1.68 ns into u_core.g_lane[0].u_shift.state_TRELLIS_FF_Q_4.DI
+overlay-seed6 core -2.16 ns into u_core.u_chain.word_data_TRELLIS_FF_Q_42.DI
+```
+
+Label seed 1 misses egress by 0.30 ns from the lane FIFO's read hold
+(`read_reset.held`) through 3.98 ns of route into the merger's take.
+
+Every rate run passes: 64-byte packets at the largest header 99.98 % of
+egress in both variants, every header-limit run 99.98 % of egress or
+100.00 % of ingress, 64-byte packets beside the 444-byte chain at the
+reset limit 99.56 to 99.62 % over the run and 99.50 to 99.91 % in the
+worst window at four clock cases, and ingress 100.00 % at S = 1,600 and
+9,216. `rate_mix` meets D8 in both variants. The worst frame of all
+scenario runs left at 1,996.6 ns (overlay `eg_fc_train_long`, seed 1),
+as at 4e6792d, and unloaded latency stayed within T_u (at most 627.7,
+666.8, 654.3 and 693.4 ns, the same as at 4e6792d). `walk_slots` passes
+on seeds 1 to 3 in every build it runs in. The five failing runs are
+those of 4e6792d less `walk_slots`:
+
+| Runs | Check | Cause |
+|---|---|---|
+| `burst_stall`, both variants, seed 2 | FIFO entries not charged at SOF | no SOF outside the windows it leaves out |
+| `stall_long`, both variants, seed 3 | the same | the same |
+| label `reset_core_updates`, seed 3 | a reset within a core cycle of an update write | never met, 0 of 70 trials |
+
+The placement pictures `runs/placement-label.png` (label seed 5) and
+`runs/placement-overlay.png` (overlay seed 7) are of this run.
