@@ -304,16 +304,29 @@ module chain_core #(
   logic           scrub_stale;
   logic [511:0]   scrub_data;
   logic           host_hit;
+  logic           host_match;
+  logic           scrub_written;
   logic           sequencer_busy;
   logic           scrub_take;
   logic           scrub_keep;
   logic           scrub_step;
 
-  assign host_hit = write_taken && write_host && write_pointer == scrub_pointer;
+  // See each taken write a cycle late
+  // The take comes from the table's collision compare, which reached the
+  // pointer's enable through the scrubber. The scrubber acts on a host
+  // write to its entry and on its own write-back one cycle later instead.
+  // The sequencer keeps the pointer in that cycle, so the compare of the
+  // two pointers is registered beside the take.
+  always_ff @(posedge clk) begin
+    host_match    <= write_pointer == scrub_pointer;
+    scrub_written <= !rst && write_taken && !write_host;
+  end
+
+  assign host_hit = wr_done && host_match;
   assign scrub_keep = scrub_fixed && !scrub_lost && !scrub_stale && !host_hit;
   assign scrub_step = (scrub_state == SCRUB_READ && scrub_result && !scrub_keep)
                       || (scrub_state == SCRUB_PENDING && (scrub_stale || host_hit))
-                      || (scrub_state == SCRUB_WRITE && write_taken);
+                      || (scrub_state == SCRUB_WRITE && scrub_written);
 
   // Register the decoded entry a cycle before the scrubber acts on it
   always_ff @(posedge clk) begin
@@ -339,7 +352,7 @@ module chain_core #(
         SCRUB_IDLE:
           if (scrub_issue) begin
             scrub_state <= SCRUB_READ;
-            scrub_stale <= host_hit;
+            scrub_stale <= 1'b0;
           end
         SCRUB_READ:
           if (scrub_result && scrub_keep)
@@ -352,7 +365,7 @@ module chain_core #(
           else if (scrub_take)
             scrub_state <= SCRUB_WRITE;
         SCRUB_WRITE:
-          if (write_taken) begin
+          if (scrub_written) begin
             scrub_state <= SCRUB_IDLE;
             scrub_corrected <= 1'b1;
           end
@@ -400,12 +413,9 @@ module chain_core #(
   assign wr_ready = !sequencer_busy && !rst;
   assign host_take = wr_valid && wr_ready;
 
-  // Take the scrubber's entry without the host hit term
-  // A write is only taken while write_valid holds the sequencer busy, so
-  // host_hit is never high when this can be, and leaving it out keeps the
-  // table's write decision off the fetch registers.
+  // Take the scrubber's entry unless a host write to it was just taken
   assign scrub_take = !sequencer_busy && !wr_valid && scrub_state == SCRUB_PENDING
-                      && !scrub_stale;
+                      && !scrub_stale && !host_hit;
 
   // Start an entry and fetch its words
   always_ff @(posedge clk) begin
