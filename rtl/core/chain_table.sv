@@ -84,6 +84,8 @@ module chain_table (
   (* replica *) logic [WORDS-1:0][8:0]       write_row;
   (* replica *) logic [WORDS-1:0][BANKS-1:0] write_enable;
   (* replica *) logic [8:0]                  strobe_row;
+  (* replica *) logic [8:0]                  hit_row;
+  (* replica *) logic [BANKS-1:0]            hit_enable;
   logic                                      attempt;
   logic                                      write_start;
   logic                                      write_hit;
@@ -100,16 +102,22 @@ module chain_table (
   // because the sequencer fetches no new word before then.
   assign write_start = write_valid && !attempt && !rst;
 
+  // The pointer holds from the sequencer's take until the write is taken,
+  // at least ten cycles before the first attempt, so every row copy is
+  // loaded from the pointer itself. Fed from the pointer word's copy, the
+  // copies of the other words drew it away from its blocks.
   always_ff @(posedge clk) begin
     attempt <= write_start;
-    write_row[0] <= write_pointer[8:0];
+    for (int w = 0; w < WORDS; w++)
+      write_row[w] <= write_pointer[8:0];
     strobe_row <= write_pointer[8:0];
-    for (int b = 0; b < BANKS; b++)
+    hit_row <= write_pointer[8:0];
+    for (int b = 0; b < BANKS; b++) begin
       write_enable[0][b] <= write_start && write_pointer[11:9] == 3'(b);
-    for (int w = 1; w < WORDS; w++) begin
-      write_row[w] <= write_row[0];
-      write_enable[w] <= write_enable[0];
+      hit_enable[b] <= write_start && write_pointer[11:9] == 3'(b);
     end
+    for (int w = 1; w < WORDS; w++)
+      write_enable[w] <= write_enable[0];
   end
 
   // Compare the rows of words 1 to 7 a cycle ahead
@@ -121,14 +129,14 @@ module chain_table (
 
   always_ff @(posedge clk)
     for (int w = 1; w < WORDS; w++)
-      row_match[w] <= feed_row == write_row[0];
+      row_match[w] <= feed_row == write_row[w];
 
   // Take the attempt unless its row is read now
-  // The copy beside the sequencer decides as the pointer word's blocks do.
-  // A write to bank 6 or 7 enables no bank but is still taken, so that the
-  // sequencer never waits on it.
-  assign write_hit = attempt && |(sequencer_enable & BANKS'(1 << write_pointer[11:9]))
-                     && sequencer_row == write_pointer[8:0];
+  // The copy beside the sequencer decides as the pointer word's blocks do,
+  // from its own copies of the write row and bank. A write to bank 6 or 7
+  // enables no bank but is still taken, so that the sequencer never waits
+  // on it.
+  assign write_hit = |(sequencer_enable & hit_enable) && sequencer_row == hit_row;
   assign write_taken = attempt && !write_hit;
 
   // Compare the pointer word's row on its own copy of the write row
