@@ -1360,6 +1360,16 @@ module dispatcher
                      || (!cache_apply && !start_third && !cached_fourth && fit_base);
   end
 
+  // Sum the fourth stage's change with and without the cache fall
+  // The cache decision takes the shell's flush and came through the fall
+  // into the carry chain, so both sums are formed and the decision picks
+  // with gates, as for the room.
+  logic signed [19:0] fourth_kept;
+  logic signed [19:0] fourth_fallen;
+
+  assign fourth_kept   = change_third + 20'(lower_third);
+  assign fourth_fallen = change_third + 20'(lower_third) + {{12{cache_lower_q[7]}}, cache_lower_q};
+
   // Take no time off while the MAC ASIC holds egress
   always_ff @(posedge clk) begin
     paused <= egress_paused;
@@ -1444,7 +1454,7 @@ module dispatcher
 
       // Take the words charged behind each lowered frame. The running sum
       // now holds every change up to the cycle of the lowering.
-      change_fourth <= change_third + 20'(lower_third) + {{12{cache_fall[7]}}, cache_fall};
+      change_fourth <= ({20{cache_apply}} & fourth_fallen) | ({20{!cache_apply}} & fourth_kept);
       for (int l = 0; l < 2; l++) begin
         lower_fourth_any[l] <= lower_third_any[l];
         behind_fourth[l]    <= running_sum - sum_third[l];
