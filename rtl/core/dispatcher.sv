@@ -1059,7 +1059,11 @@ module dispatcher
   logic [15:0]           stage_first;
   logic [15:0]           stage_header;
   logic [15:0]           stage_payload;
-  logic signed [17:0]    stage_queue [2];
+  logic [1:0]            stage_ended;
+  logic [1:0]            stage_dropped;
+  logic [9:0]            stage_length [2];
+  logic signed [11:0]    stage_offset [2];
+  logic [15:0]           stage_back   [2];
   logic [15:0]           stage_sum   [2];
   logic                  start_first;
   logic [6:0]            start_charge;
@@ -1128,12 +1132,25 @@ module dispatcher
   // Correct a frame that has ended. The words at walk length L less those
   // at the header limit come to (L + offset) / 8, rounded down, so one
   // short sum replaces two frame sums.
+  // The walk length comes from the lane and the head record from the
+  // queue head, so both are registered as they are and summed in the
+  // next cycle. Summed at once, the record select crossed to the lane and
+  // back ahead of the carry chain.
+  always_ff @(posedge clk)
+    for (int l = 0; l < 2; l++) begin
+      stage_length[l] <= walk_length[l];
+      stage_offset[l] <= head_offset[l];
+      stage_back[l]   <= head_words[l];
+    end
+
   always_comb
     for (int l = 0; l < 2; l++) begin
-      offset_sum[l]  = $signed({3'd0, walk_length[l]}) + 13'(head_offset[l]);
+      offset_sum[l]  = $signed({3'd0, stage_length[l]}) + 13'(stage_offset[l]);
       delta_queue[l] = '0;
-      if (report[l] && head_ended[l])
-        delta_queue[l] = walk_dropped[l] ? -$signed({2'd0, head_words[l]}) : 18'(offset_sum[l] >>> 3);
+      if (stage_ended[l])
+        delta_queue[l] = 18'(offset_sum[l] >>> 3);
+      else if (stage_dropped[l])
+        delta_queue[l] = -$signed({2'd0, stage_back[l]});
     end
 
   // Charge the frame being received
@@ -1382,8 +1399,8 @@ module dispatcher
       stage_first      <= '0;
       stage_header     <= '0;
       stage_payload    <= '0;
-      stage_queue[0]   <= '0;
-      stage_queue[1]   <= '0;
+      stage_ended      <= 2'b00;
+      stage_dropped    <= 2'b00;
       start_first      <= 1'b0;
       open_second      <= '0;
       raise_second     <= '0;
@@ -1420,8 +1437,10 @@ module dispatcher
       stage_first    <= delta_first;
       stage_header   <= uncharge ? charge_header : 16'd0;
       stage_payload  <= uncharge ? charge_payload : 16'd0;
-      stage_queue[0] <= delta_queue[0];
-      stage_queue[1] <= delta_queue[1];
+      for (int l = 0; l < 2; l++) begin
+        stage_ended[l]   <= report[l] && head_ended[l] && !walk_dropped[l];
+        stage_dropped[l] <= report[l] && head_ended[l] && walk_dropped[l];
+      end
       for (int l = 0; l < 2; l++)
         stage_sum[l] <= record_sum[l][queue_head[l]];
       start_first    <= dispatch;
@@ -1429,10 +1448,11 @@ module dispatcher
 
       // Sort the changes into the open frame's, raising and lowering ones
       open_second  <= 20'(stage_words) + 20'(stage_first) - 20'(stage_header) - 20'(stage_payload);
-      raise_second <= (stage_queue[0] > 0 ? 18'(stage_queue[0]) : 18'd0)
-                      + (stage_queue[1] > 0 ? 18'(stage_queue[1]) : 18'd0);
+      // Sort by the sign bit alone, a zero change goes either way
+      raise_second <= (delta_queue[0][17] ? 18'd0 : 18'(delta_queue[0]))
+                      + (delta_queue[1][17] ? 18'd0 : 18'(delta_queue[1]));
       for (int l = 0; l < 2; l++) begin
-        lower_second[l] <= stage_queue[l] < 0 ? stage_queue[l] : 18'sd0;
+        lower_second[l] <= delta_queue[l][17] ? delta_queue[l] : 18'sd0;
         sum_second[l]   <= stage_sum[l];
       end
       start_second  <= start_first;
