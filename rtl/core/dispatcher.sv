@@ -1549,10 +1549,14 @@ module dispatcher
           charge_payload <= charge_payload + 16'd2;
       end
 
+      // Write the end record even when the walk reports in this cycle.
+      // The report then takes the frame off its queue as the open frame, so
+      // the record is never read, and leaving the report out keeps the
+      // lane's walk flag off the records' enables.
       if (final_ready) begin
         current_active <= 1'b0;
         charge_payload <= '0;
-        if (!current_known && !report_open) begin
+        if (!current_known) begin
           record_words[current_lane][queue_tail[current_lane] - 1'b1]  <= words_max;
           record_offset[current_lane][queue_tail[current_lane] - 1'b1] <= offset_final;
           record_sum[current_lane][queue_tail[current_lane] - 1'b1]    <= sum_at_end;
