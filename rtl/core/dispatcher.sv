@@ -437,15 +437,22 @@ module dispatcher
   // A beat is offered for one cycle only, and only while the lane's
   // registered room flag is up, so the lane never has to refuse it.
   logic [1:0] pay_room_q;
-  logic       room_kept;
+
+  // Give the repack buffer its own copies of the room flag, one a quarter
+  // Its 512 selects on the flag of the beat decisions made a net across
+  // the dispatcher that every one of those decisions waited on.
+  (* replica *) logic       room_kept;
+  (* replica *) logic [3:0] room_buffer;
 
   always_ff @(posedge clk)
     if (rst) begin
-      pay_room_q <= 2'b00;
-      room_kept  <= 1'b0;
+      pay_room_q  <= 2'b00;
+      room_kept   <= 1'b0;
+      room_buffer <= 4'b0000;
     end else begin
-      pay_room_q <= pay_room;
-      room_kept  <= pay_room[lane];
+      pay_room_q  <= pay_room;
+      room_kept   <= pay_room[lane];
+      room_buffer <= {4{pay_room[lane]}};
     end
 
   assign out_free   = pay_room_q[lane];
@@ -487,9 +494,16 @@ module dispatcher
   assign place_at = count;
   assign placed   = 384'(aligned) << (8 * place_at);
 
+  // Find a full beat again for each buffer quarter
+  logic [3:0] full_buffer;
+
+  always_comb
+    for (int quarter = 0; quarter < 4; quarter++)
+      full_buffer[quarter] = state == PASS && room_buffer[quarter] && !count_beat;
+
   always_comb
     for (int b = 0; b < 32; b++)
-      keep[b] = full_ready ? count > 6'(b + 16) : count > 6'(b);
+      keep[b] = full_buffer[b / 8] ? count > 6'(b + 16) : count > 6'(b);
 
   always_comb
     for (int b = 0; b < 16; b++)
@@ -667,17 +681,20 @@ module dispatcher
 
   // Fill the repack buffer. Outside a frame it loads every entry, which
   // counts only if the entry dispatches, so the load waits for no decision.
-  assign kept    = full_ready ? buffer >> 128 : buffer;
-  assign arrived = full_ready ? placed[383:128] : placed[255:0];
+  always_comb
+    for (int b = 0; b < 32; b++) begin
+      kept[8*b +: 8]    = full_buffer[b / 8] ? 8'(buffer >> (128 + 8*b)) : buffer[8*b +: 8];
+      arrived[8*b +: 8] = full_buffer[b / 8] ? placed[128 + 8*b +: 8] : placed[8*b +: 8];
+    end
 
   always_ff @(posedge clk)
-    if (state == WAIT_SOF || final_ready)
-      buffer <= 256'(aligned);
-    else if (more_ready)
-      for (int b = 0; b < 32; b++)
+    for (int b = 0; b < 32; b++)
+      if (state == WAIT_SOF || final_ready)
+        buffer[8*b +: 8] <= 8'(256'(aligned) >> (8*b));
+      else if (more_ready)
         buffer[8*b +: 8] <= keep[b] ? kept[8*b +: 8] : arrived[8*b +: 8];
-    else if (full_ready)
-      buffer <= kept;
+      else if (full_buffer[b / 8])
+        buffer[8*b +: 8] <= kept[8*b +: 8];
 
   // Grant and spend credits
 
