@@ -63,7 +63,7 @@ module chain_core #(
   logic [encap_pkg::BANKS-1:0] read_enable;
   logic [8:0]     read_row;
   logic           write_valid;
-  logic           write_host;
+  (* replica *) logic write_host;
   logic [11:0]    write_pointer;
   logic [575:0]   write_coded;
   logic           write_taken;
@@ -403,7 +403,9 @@ module chain_core #(
   logic         fetching;
   logic [2:0]   fetch_stage;
   (* replica *) logic word_valid;
-  (* replica *) logic word_shift;
+  (* replica *) logic [7:0] word_shift;
+  (* replica *) logic data_host;
+  (* replica *) logic flip_host;
   logic         word_last;
   logic [63:0]  word_data;
   logic [71:0]  word_flip;
@@ -422,7 +424,7 @@ module chain_core #(
     if (rst) begin
       fetching <= 1'b0;
       word_valid <= 1'b0;
-      word_shift <= 1'b0;
+      word_shift <= '0;
       write_valid <= 1'b0;
       write_held <= 1'b0;
       wr_done <= 1'b0;
@@ -433,7 +435,7 @@ module chain_core #(
         write_valid <= 1'b0;
 
       word_valid <= fetching;
-      word_shift <= fetching;
+      word_shift <= {8{fetching}};
       word_last <= fetch_stage == 3'd0;
       if (fetching && fetch_stage == 3'd0)
         fetching <= 1'b0;
@@ -443,6 +445,8 @@ module chain_core #(
       if (host_take || scrub_take) begin
         fetching <= 1'b1;
         write_host <= host_take;
+        data_host <= host_take;
+        flip_host <= host_take;
       end
 
       // Load the pointer whenever the sequencer is idle
@@ -479,24 +483,28 @@ module chain_core #(
   // Select the fetched word and decode its flips
   // Bit 0 enables the injection, bits 3:1 name the word, bits 10:4 and
   // 18:12 the two bits, the second enabled by bit 11. A bit number of 72
-  // or more names no bit and flips nothing.
+  // or more names no bit and flips nothing. The word select and the flips
+  // take copies of the source flag of their own, because the flag's loads
+  // spread from the host's staging bits to the encoder.
   always_ff @(posedge clk) begin
-    word_data <= write_host ? wr_data[64*CHAIN[3*fetch_stage +: 3] +: 64]
-                            : scrub_data[64*CHAIN[3*fetch_stage +: 3] +: 64];
+    word_data <= data_host ? wr_data[64*CHAIN[3*fetch_stage +: 3] +: 64]
+                           : scrub_data[64*CHAIN[3*fetch_stage +: 3] +: 64];
     for (int position = 0; position < 72; position++)
-      word_flip[position] <= write_host && inject[0] && inject[3:1] == CHAIN[3*fetch_stage +: 3]
+      word_flip[position] <= flip_host && inject[0] && inject[3:1] == CHAIN[3*fetch_stage +: 3]
                              && (inject[10:4] == 7'(position) || (inject[11] && inject[18:12] == 7'(position)));
   end
 
   // Shift the coded word into the chain
-  // The shift takes its own copy of the word flag, because its 576 enables
-  // span both block RAM rows and pulled the sequencer's copy away from the
-  // busy decision.
-  always_ff @(posedge clk)
-    if (word_shift) begin
+  // The shift takes copies of the word flag of its own, one a stage,
+  // because its 576 enables span both block RAM rows. One copy for all of
+  // them pulled the sequencer's copy away from the busy decision, and a
+  // shift copy alone still reached the far stages through 11 ns of route.
+  always_ff @(posedge clk) begin
+    if (word_shift[0])
       write_coded[72*CHAIN[2:0] +: 72] <= secded::encode(word_data) ^ word_flip;
-      for (int stage = 1; stage < 8; stage++)
+    for (int stage = 1; stage < 8; stage++)
+      if (word_shift[stage])
         write_coded[72*CHAIN[3*stage +: 3] +: 72] <= write_coded[72*CHAIN[3*(stage - 1) +: 3] +: 72];
-    end
+  end
 
 endmodule
