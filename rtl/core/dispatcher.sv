@@ -1566,18 +1566,9 @@ module dispatcher
           charge_payload <= charge_payload + 16'd2;
       end
 
-      // Write the end record even when the walk reports in this cycle.
-      // The report then takes the frame off its queue as the open frame, so
-      // the record is never read, and leaving the report out keeps the
-      // lane's walk flag off the records' enables.
       if (final_ready) begin
         current_active <= 1'b0;
         charge_payload <= '0;
-        if (!current_known) begin
-          record_words[current_lane][queue_tail[current_lane] - 1'b1]  <= words_max;
-          record_offset[current_lane][queue_tail[current_lane] - 1'b1] <= offset_final;
-          record_sum[current_lane][queue_tail[current_lane] - 1'b1]    <= sum_at_end;
-        end
       end
 
       if (dispatch) begin
@@ -1627,6 +1618,20 @@ module dispatcher
       end
     end
   end
+
+  // Write the end record of a frame whose walk has not reported
+  // The record is written even when the walk reports in the same cycle or
+  // a flush or reset empties the queues in it. The report then takes the
+  // frame off its queue as the open frame, and after a flush every slot is
+  // written at its own frame's end before it is read, so such a record is
+  // never read. Leaving those terms out keeps the lane's walk flag, the
+  // flush and the reset off the records' enables.
+  always_ff @(posedge clk)
+    if (final_ready && !current_known) begin
+      record_words[current_lane][queue_tail[current_lane] - 1'b1]  <= words_max;
+      record_offset[current_lane][queue_tail[current_lane] - 1'b1] <= offset_final;
+      record_sum[current_lane][queue_tail[current_lane] - 1'b1]    <= sum_at_end;
+    end
 
   // Cache the header length of each chain head
 
