@@ -687,12 +687,21 @@ module dispatcher
       arrived[8*b +: 8] = full_buffer[b / 8] ? placed[128 + 8*b +: 8] : placed[8*b +: 8];
     end
 
+  // Merge the entry into the bytes held before the take is known
+  // The merge is a kept net, so that synthesis cannot fold the late take
+  // into the byte shifter, which put six LUTs behind it.
+  (* keep *) logic [255:0] merged;
+
+  always_comb
+    for (int b = 0; b < 32; b++)
+      merged[8*b +: 8] = keep[b] ? kept[8*b +: 8] : arrived[8*b +: 8];
+
   always_ff @(posedge clk)
     for (int b = 0; b < 32; b++)
       if (state == WAIT_SOF || final_ready)
         buffer[8*b +: 8] <= 8'(256'(aligned) >> (8*b));
       else if (more_ready)
-        buffer[8*b +: 8] <= keep[b] ? kept[8*b +: 8] : arrived[8*b +: 8];
+        buffer[8*b +: 8] <= merged[8*b +: 8];
       else if (full_buffer[b / 8])
         buffer[8*b +: 8] <= kept[8*b +: 8];
 
