@@ -346,7 +346,7 @@ module dispatcher
   logic         start_ready;
   logic         accept_ready;
   logic [5:0]   place_at;
-  logic [383:0] placed;
+  (* keep *) logic [383:0] placed;
   logic         remaining_fits;
   logic [13:0]  expected_after;
   logic         expected_match;
@@ -491,6 +491,9 @@ module dispatcher
   // registers only and the emitted beat removed after it. Every byte from
   // the count up is replaced, so bytes past the take, which only ever land
   // past the frame's end, need no clearing until the final beat.
+  // The placed bytes are kept nets, because synthesis otherwise took the
+  // full beat's select ahead of the byte shifter, six LUTs before the
+  // buffer.
   assign place_at = count;
   assign placed   = 384'(aligned) << (8 * place_at);
 
