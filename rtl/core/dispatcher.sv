@@ -521,6 +521,17 @@ module dispatcher
   assign accept      = accept_more || dispatch;
   assign accept_ready = more_ready || start_ready;
 
+  // Take the end fields from an EOF entry that the frame or the next one
+  // would take, before the take is decided
+  // The fields keep the values until the entry is taken, because nothing
+  // they are formed from moves before then, and an entry that is never
+  // taken belongs to no frame whose end is still to be sent. The load is a
+  // kept net, so that the room, the fence and the lane choice stay off it.
+  (* keep *) logic eof_load;
+
+  assign eof_load = entry_valid && entry.eof
+                    && ((continuing && !entry.sof) || ((state == WAIT_SOF || final_ready) && entry.start));
+
   assign consume = accept || drop_runt || drop_length || drop_held || stray
                    || (state == DISCARD && entry_valid);
 
@@ -585,13 +596,14 @@ module dispatcher
         padded_bad  <= padded_bad_after;
         taken_zero  <= taken_zero_after;
         expected    <= expected_after;
-        if (entry.eof) begin
-          padded_bytes <= padded_after;
-          frame_error <= entry.error || mismatch;
-          frame_cause <= entry.error ? entry.cause : DROP_MISMATCH;
-        end
       end else if (full_ready) begin
         count <= count - 6'd16;
+      end
+
+      if (eof_load) begin
+        padded_bytes <= padded_after;
+        frame_error  <= entry.error || mismatch;
+        frame_cause  <= entry.error ? entry.cause : DROP_MISMATCH;
       end
 
       if (state == PASS && entry_valid && entry.sof && !eof_seen && !flush_now) begin
