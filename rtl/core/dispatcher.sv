@@ -1153,14 +1153,28 @@ module dispatcher
   logic signed [21:0]    change_last;
 
   // Keep flags for an empty, a single and a full queue beside each count
+  // Each flag is formed on kept nets with and without a dispatch to the
+  // lane, and the dispatch picks last. Formed from the sum, the flags took
+  // the dispatch through the adder and two compares.
   logic [1:0] queue_any;
   logic [1:0] queue_one;
+  logic [1:0] queue_added;
+  logic [QUEUE_BITS:0] queue_stay [2];
   logic [QUEUE_BITS:0] queue_next [2];
+  (* keep *) logic [1:0] any_stay, any_grow, one_stay, one_grow, full_stay, full_grow;
 
   always_comb
-    for (int l = 0; l < 2; l++)
-      queue_next[l] = queue_count[l] + (QUEUE_BITS+1)'(dispatch && choice == 1'(l))
-                      - (QUEUE_BITS+1)'(report[l]);
+    for (int l = 0; l < 2; l++) begin
+      queue_added[l] = dispatch && choice == 1'(l);
+      queue_stay[l]  = queue_count[l] - (QUEUE_BITS+1)'(report[l]);
+      queue_next[l]  = queue_stay[l] + (QUEUE_BITS+1)'(queue_added[l]);
+      any_stay[l]    = queue_stay[l] != '0;
+      any_grow[l]    = queue_stay[l] + 1'b1 != '0;
+      one_stay[l]    = queue_stay[l] == (QUEUE_BITS+1)'(1);
+      one_grow[l]    = queue_stay[l] == '0;
+      full_stay[l]   = queue_stay[l] == (QUEUE_BITS+1)'(QUEUE_DEPTH);
+      full_grow[l]   = queue_stay[l] == (QUEUE_BITS+1)'(QUEUE_DEPTH - 1);
+    end
 
   always_comb
     for (int l = 0; l < 2; l++) begin
@@ -1636,9 +1650,9 @@ module dispatcher
         if (report[l])
           queue_head[l] <= queue_head[l] + 1'b1;
         queue_count[l] <= queue_next[l];
-        queue_any[l]   <= queue_next[l] != '0;
-        queue_one[l]   <= queue_next[l] == (QUEUE_BITS+1)'(1);
-        queue_full[l]  <= queue_next[l] == (QUEUE_BITS+1)'(QUEUE_DEPTH);
+        queue_any[l]   <= queue_added[l] ? any_grow[l] : any_stay[l];
+        queue_one[l]   <= queue_added[l] ? one_grow[l] : one_stay[l];
+        queue_full[l]  <= queue_added[l] ? full_grow[l] : full_stay[l];
       end
     end
   end
