@@ -461,15 +461,7 @@ module dispatcher
   // compare would take a carry chain. A full beat takes the room of the
   // lane as it was a cycle earlier, which is the same flag, because a
   // frame's first cycle never has a full beat to send.
-  // The final beat's flag is a register beside the count, loaded with the
-  // table entry of each next count as kept nets and picked as the count
-  // is. It stands for UP_TO_16[count], which had put two LUTs and their
-  // routes on both halves of the dispatch loop.
-  (* keep *) logic beat_after;
-  (* keep *) logic beat_less;
-
-  assign beat_after = UP_TO_16[count_after];
-  assign beat_less  = UP_TO_16[6'(count - 6'd16)];
+  assign count_beat   = UP_TO_16[count];
   assign final_ready  = state == PASS && out_free && eof_seen && count_beat;
   assign full_ready   = state == PASS && room_kept && !count_beat;
   assign emit_full    = full_ready && !flush_now;
@@ -568,7 +560,6 @@ module dispatcher
       lane         <= 1'b0;
       last_lane    <= 1'b1;
       count        <= '0;
-      count_beat   <= 1'b1;
       eof_seen     <= 1'b0;
       pay_pending  <= 1'b0;
       pay_lane     <= 1'b0;
@@ -590,10 +581,9 @@ module dispatcher
 
       // End the frame, the next one may start in the same cycle
       if (emit_final) begin
-        state      <= WAIT_SOF;
-        count      <= '0;
-        count_beat <= 1'b1;
-        eof_seen   <= 1'b0;
+        state    <= WAIT_SOF;
+        count    <= '0;
+        eof_seen <= 1'b0;
       end
 
       // Count the bytes held and emit beats. The frame's sums start again
@@ -601,15 +591,13 @@ module dispatcher
       // they load without the flush as well.
       if (accept_ready) begin
         count       <= count_after;
-        count_beat  <= beat_after;
         remaining   <= remaining_now - 14'(take);
         padded_good <= padded_good_after;
         padded_bad  <= padded_bad_after;
         taken_zero  <= taken_zero_after;
         expected    <= expected_after;
       end else if (full_ready) begin
-        count      <= count - 6'd16;
-        count_beat <= beat_less;
+        count <= count - 6'd16;
       end
 
       if (eof_load) begin
@@ -664,7 +652,6 @@ module dispatcher
       // still arrives and is discarded.
       if (flush_now) begin
         count        <= '0;
-        count_beat   <= 1'b1;
         pay_pending  <= 1'b0;
         desc_pending <= 2'b00;
         if (egress_held)
