@@ -297,7 +297,9 @@ cycle, to lane 0 on even cycles and lane 1 on odd ones, so each lane has
 every other slot of its lane and two walks run in each lane, walk k of a
 lane in slot k mod 2. A walk of d entries holds its slot for d + 1 loop
 cycles, the last of which checks the last entry's pointer word and reads
-nothing. A walk that reaches MAX_DEPTH gives that last loop cycle to the
+nothing. A walk whose head pointer is invalid reads nothing and holds its
+slot for two loop cycles, and a walk ended by an uncorrectable data word
+has already issued one more read, whose result is discarded. A walk that reaches MAX_DEPTH gives that last loop cycle to the
 next walk of its slot, whose head is read in it, when the slot's next
 header buffer is free. The label variant has a second buffer in each slot
 for this, so there a walk of MAX_DEPTH entries holds its slot for
