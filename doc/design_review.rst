@@ -1076,8 +1076,7 @@ runs of those fixes.
        prefetch engines (D5).
      - ``walk_slots`` (both variants, the label variant at both depths),
        ``rate_mix`` with the same check
-     - fixed in the overlay variant; the label variant still misses when
-       every slot is walking (README, known issues)
+     - fixed with rows 7.34 to 7.36
    * - 7.32
      - The horizon fell in word times in which egress sent HOLD inside a
        frame sent cut-through, so it stood about 23 words below what was
@@ -1096,4 +1095,40 @@ runs of those fixes.
      - The merger also skips a dropped frame of one lane while the other
        lane sends.
      - ``walk_slots`` (overlay)
+     - fixed
+   * - 7.34
+     - A walk that reached MAX_DEPTH held its walk slot for a loop cycle
+       after its last read, so the four slots took a walk every 8 core
+       cycles at depth 7 against 64-byte frames every 7.2. Behind two
+       walks dropped at MAX_DEPTH every slot walked and frames waited past
+       their T_u (label, 41 frames with idle egress at depth 7).
+     - medium
+     - The next walk of the slot reads its head in that loop cycle when
+       the slot's second header buffer is free (D5).
+     - ``walk_slots`` (label, both depths), the walk rate bench (14.00
+       core cycles a packet at depth 7, 16.00 before), the chain unit
+       bench
+     - fixed
+   * - 7.35
+     - With every slot walking the split fell back to the payload
+       backlog, and could queue a frame behind a walk just begun while
+       the other lane's walk was at its last entry (label, 8 frames with
+       idle egress at depth 7, worst 12 word times).
+     - medium
+     - Each prefetch engine shows the loop cycles before a new walk could
+       start, and the split takes the lane with the shorter wait (D5).
+     - ``walk_slots``, ``rate_mix`` (both variants)
+     - fixed
+   * - 7.36
+     - A lane left two or three idle core cycles between packets, against
+       the no-gap figure of D3, so for back-to-back small frames a lane
+       was slower than egress and a frame behind another of its lane was
+       ready after its T_u (label, 11 frames with idle egress at depth 7,
+       up to 3 word times).
+     - medium
+     - The shifter takes the next packet's info in the cycle of the last
+       beat, and the assembler shows the first header beat from the cycle
+       after the info (data formats, Assembler to insertion shifter).
+     - ``walk_slots`` (label, both depths), the header assembler and lane
+       unit benches
      - fixed

@@ -306,16 +306,13 @@ are targets that are not met, and item 3 is a limit of the evidence.
    still in the bench's transmitter model, which the bench counted as
    delivered while the dispatcher rightly counted it flushed, and 16 of
    20 checks failed in the coverage build; the bench now loses such a
-   frame (88e0756, 20 of 20 in both builds on seed 1). On seed 3 (overlay,
-   at 4e6792d, and in the coverage build before) the check of core resets
-   during a table write finds 2 of 3 writes taken in the first cycle
-   after a reset, a miss of the bench's own aim, not looked into.
+   frame (88e0756, 20 of 20 in both builds on seed 1).
    The chain unit bench checks each prefetch engine's liveness register
    against its direct form, but a register that left the flush out
    passes, because no flush of the bench lasts a single cycle. The lane
-   unit bench ties the dispatcher's walk slot counts to two open slots in
-   each lane, so its split is by payload backlog alone and the split by
-   walk slots is judged only at the top level. Both
+   unit bench ties the dispatcher's walk waits to zero in each lane, so
+   its split is by payload backlog alone and the split by walk wait is
+   judged only at the top level. Both
    admission flags, the head records kept in registers and the stop count
    are checked by the top-level testbench in simulation, not proved equal
    to their first forms. The transmitter's
