@@ -364,9 +364,10 @@ Assembler to insertion shifter (core clock). One ``info`` per packet in
 descriptor order, then for a packet that is not dropped its header beats.
 The assembler can show a packet's first header beat from the cycle after
 its info is shown, before the info is taken. The shifter takes a packet's
-beats only after its info, and takes the next packet's info in the cycle
-in which it sends the last beat of the one ahead, so packets leave a lane
-with no idle cycle between them (specification, D3).
+beats only after its info. It takes the next packet's info into a holding
+register while it sends the one ahead and starts it in the cycle after the
+last beat, so packets leave a lane with no idle cycle between them
+(specification, D3).
 
 ==============  =====  =======================================================
 Signal          Bits   Meaning

@@ -283,8 +283,8 @@ module header_asm
   end
 
   // Show a packet's header beats from the cycle after its info
-  // The shifter then finds the first beat waiting when it takes the info in
-  // the cycle of the last packet's end. It takes beats only after the info.
+  // The shifter takes beats only after the info, and finds the first beat
+  // waiting when it starts the packet in the cycle of the last one's end.
   logic         beat_valid;
   logic [127:0] beat_data;
   logic [4:0]   beat_bytes;

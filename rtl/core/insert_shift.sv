@@ -168,6 +168,14 @@ module insert_shift
 
   logic         out_free;
   logic         take_info;
+  logic         start_info;
+  logic         start_next;
+  logic         start_packet;
+  logic         next_held;
+  logic [9:0]   next_length;
+  logic [2:0]   next_cause;
+  logic [17:0]  next_set;
+  logic [13:0]  next_packet_length;
   logic         header_direct;
   logic         header_carry;
   logic         payload_step;
@@ -217,8 +225,14 @@ module insert_shift
   // that the merger can close an open frame during a long link loss
   assign marker_step = marker_pending && !egress_held && (flush || state == IDLE) && beat_room;
 
-  assign take_info     = !flush && !marker_pending && info_valid
-                         && (state == IDLE || end_step || (drop_step && fifo_last));
+  // Take the next packet's info into a holding register while a packet
+  // is sent, so that it starts in the cycle of the last one's end and the
+  // end decision reaches no assembler register
+  assign take_info     = !flush && !marker_pending && info_valid && !next_held;
+  assign start_info    = take_info && state == IDLE;
+  assign start_next    = !flush && next_held
+                         && ((state == IDLE && !marker_pending) || end_step || (drop_step && fifo_last));
+  assign start_packet  = start_info || start_next;
   assign header_direct = !flush && state == HEADER && hdr_valid && beat_room
                          && (!hdr_last || hdr_bytes == 5'd16);
   assign header_carry  = !flush && state == HEADER && hdr_valid && hdr_last && hdr_bytes != 5'd16;
@@ -289,6 +303,7 @@ module insert_shift
   always_ff @(posedge clk)
     if (rst) begin
       state             <= IDLE;
+      next_held         <= 1'b0;
       carry             <= '0;
       carry_bytes       <= '0;
       first             <= 1'b0;
@@ -371,19 +386,34 @@ module insert_shift
       if (drop_step && fifo_last)
         state <= IDLE;
 
-      // Start the next packet, in the cycle in which the last one ends
+      // Hold the info taken while a packet is sent
+      if (take_info) begin
+        reported <= 1'b0;
+        if (!start_info)
+          next_held <= 1'b1;
+      end
+      if (start_next)
+        next_held <= 1'b0;
+
+      if (take_info) begin
+        next_length        <= info_length;
+        next_cause         <= info_cause;
+        next_set           <= info_fields.counter;
+        next_packet_length <= info_fields.length;
+      end
+
+      // Start a packet, in the cycle in which the last one ends
       // The start comes after the steps above, so that it overrides their
       // state and carry.
-      if (take_info) begin
-        reported      <= 1'b0;
-        header_length <= info_length;
-        packet_set    <= info_fields.counter;
-        packet_length <= info_fields.length;
-        packet_cause  <= info_cause;
+      if (start_packet) begin
+        header_length <= start_info ? info_length : next_length;
+        packet_set    <= start_info ? info_fields.counter : next_set;
+        packet_length <= start_info ? info_fields.length : next_packet_length;
+        packet_cause  <= start_info ? info_cause : next_cause;
         first         <= 1'b1;
         carry         <= '0;
         carry_bytes   <= '0;
-        if (info_cause == DROP_NONE)
+        if ((start_info ? info_cause : next_cause) == DROP_NONE)
           state <= HEADER;
         else
           state <= DROP_MARK;
@@ -398,6 +428,7 @@ module insert_shift
       // ends a packet stays, because the packet has already been counted.
       if (flush) begin
         state       <= IDLE;
+        next_held   <= 1'b0;
         carry_bytes <= '0;
         reported    <= 1'b0;
         if (out_open)
