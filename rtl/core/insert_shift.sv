@@ -172,10 +172,12 @@ module insert_shift
   logic         start_next;
   logic         start_packet;
   logic         next_held;
-  logic [9:0]   next_length;
-  logic [2:0]   next_cause;
-  logic [17:0]  next_set;
-  logic [13:0]  next_packet_length;
+  logic         current;
+  logic [1:0][9:0]  held_header;
+  logic [1:0][17:0] held_set;
+  logic [1:0][13:0] held_length;
+  logic [1:0][2:0]  held_cause;
+  logic [2:0]   start_cause;
   logic         header_direct;
   logic         header_carry;
   logic         payload_step;
@@ -233,6 +235,14 @@ module insert_shift
   assign start_next    = !flush && next_held
                          && ((state == IDLE && !marker_pending) || end_step || (drop_step && fifo_last));
   assign start_packet  = start_info || start_next;
+  assign start_cause   = start_info ? info_cause : held_cause[!current];
+
+  // Keep the fields of the packet being sent and of the next one in turn,
+  // so that a start only flips the index
+  assign header_length = held_header[current];
+  assign packet_set    = held_set[current];
+  assign packet_length = held_length[current];
+  assign packet_cause  = held_cause[current];
   assign header_direct = !flush && state == HEADER && hdr_valid && beat_room
                          && (!hdr_last || hdr_bytes == 5'd16);
   assign header_carry  = !flush && state == HEADER && hdr_valid && hdr_last && hdr_bytes != 5'd16;
@@ -304,6 +314,7 @@ module insert_shift
     if (rst) begin
       state             <= IDLE;
       next_held         <= 1'b0;
+      current           <= 1'b0;
       carry             <= '0;
       carry_bytes       <= '0;
       first             <= 1'b0;
@@ -396,24 +407,21 @@ module insert_shift
         next_held <= 1'b0;
 
       if (take_info) begin
-        next_length        <= info_length;
-        next_cause         <= info_cause;
-        next_set           <= info_fields.counter;
-        next_packet_length <= info_fields.length;
+        held_header[!current] <= info_length;
+        held_set[!current]    <= info_fields.counter;
+        held_length[!current] <= info_fields.length;
+        held_cause[!current]  <= info_cause;
       end
 
       // Start a packet, in the cycle in which the last one ends
       // The start comes after the steps above, so that it overrides their
       // state and carry.
       if (start_packet) begin
-        header_length <= start_info ? info_length : next_length;
-        packet_set    <= start_info ? info_fields.counter : next_set;
-        packet_length <= start_info ? info_fields.length : next_packet_length;
-        packet_cause  <= start_info ? info_cause : next_cause;
-        first         <= 1'b1;
-        carry         <= '0;
-        carry_bytes   <= '0;
-        if ((start_info ? info_cause : next_cause) == DROP_NONE)
+        current     <= !current;
+        first       <= 1'b1;
+        carry       <= '0;
+        carry_bytes <= '0;
+        if (start_cause == DROP_NONE)
           state <= HEADER;
         else
           state <= DROP_MARK;
