@@ -162,6 +162,7 @@ int main(int argc, char **argv) {
   long done_cycle[2] = {-1, -1};
   long turnaround_min = 1L << 40, turnaround_max = 0, turnaround_sum = 0, turnaround_count = 0;
   long first_beat = -1, last_beat = -1, packets_out = 0, beats_out = 0;
+  long headers_taken = 0, headers_done = 0;
   long max_cycles = static_cast<long>(options["max_cycles"]);
   long cycle = 0;
 
@@ -190,6 +191,7 @@ int main(int argc, char **argv) {
         mid_packet = false;
         info_waiting = hdr_waiting = false;
         flush_cycles = 0;
+        headers_taken = headers_done = 0;
       }
     }
     bool clearing = clear_left > 0;
@@ -276,8 +278,10 @@ int main(int argc, char **argv) {
       }
     }
 
+    // Drive the shifter side
+    // A beat is taken only in a cycle after its packet's info was taken.
     dut->info_ready = chance(options["info_ready"]);
-    dut->hdr_ready = chance(options["hdr_ready"]);
+    dut->hdr_ready = chance(options["hdr_ready"]) && headers_taken > headers_done;
     dut->eval();
 
     // Check the outputs of this cycle
@@ -327,6 +331,7 @@ int main(int argc, char **argv) {
       if (dut->info_valid && dut->info_ready) {
         std::fprintf(log, "I %ld %d %d %016llx\n", cycle, dut->info_cause, dut->info_length,
                      static_cast<unsigned long long>(dut->info_desc));
+        if (dut->info_cause == 0) headers_taken++;
       }
       if (dut->hdr_valid && dut->hdr_ready) {
         std::fprintf(log, "B %ld %s %d %d\n", cycle, hex128(dut->hdr_data).c_str(), dut->hdr_bytes, dut->hdr_last);
@@ -334,7 +339,10 @@ int main(int argc, char **argv) {
         last_beat = cycle;
         beats_out++;
         mid_packet = !dut->hdr_last;
-        if (dut->hdr_last) packets_out++;
+        if (dut->hdr_last) {
+          packets_out++;
+          headers_done++;
+        }
       }
     }
 
