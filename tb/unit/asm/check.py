@@ -22,9 +22,20 @@ SCENARIOS = [
     ("stream", 2000, 0.0, {"in_order": 1}),
     ("paced-1", 1000, 0.0, {"in_order": 1, "loop": 4}),
     ("paced-max", 1000, 0.0, {"in_order": 1, "loop": 4}),
+    ("stream-shifter", 2000, 0.0, {"in_order": 1, "shifter": 1}),
+    ("paced-1-shifter", 1000, 0.0, {"in_order": 1, "loop": 4, "shifter": 1}),
+    ("paced-max-shifter", 1000, 0.0, {"in_order": 1, "loop": 4, "shifter": 1}),
+    ("random-shifter", 3000, 0.15, {"info_ready": 0.7, "hdr_ready": 0.6, "entry_rate": 0.7, "done_rate": 0.7,
+                                    "start_rate": 0.5, "shifter": 1}),
 ]
 
 VARIANT_NAMES = {golden.LABEL: "label", golden.OVERLAY: "overlay"}
+
+# Least delay in cycles from an info's first cycle to its packet's first
+# beat, as measured here with nothing ahead. A header is built only once its
+# info is loaded, so an info taken with the last beat ahead is judged for a
+# gap only if it was shown at least this long before the next cycle.
+BEAT_LAG = {golden.LABEL: 2, golden.OVERLAY: 4}
 
 
 def coverage_arguments(name):
@@ -93,6 +104,7 @@ def check_log(path, walks, variant, tally, label):
     epoch = collections.deque()
     pending = collections.deque()
     stats = {}
+    takes = []
     checked = flushed = 0
     ended = False
     try:
@@ -171,6 +183,10 @@ def check_log(path, walks, variant, tally, label):
                     else:
                         tally.good()
                     checked += 1
+            elif kind == "N":
+                if len(fields) != 5:
+                    raise ValueError("expected four fields")
+                takes.append(tuple(int(field) for field in fields[1:]))
             elif kind == "E":
                 tally.bad(f"{label}: testbench: {' '.join(fields[2:])} (cycle {fields[1]})")
             elif kind == "S":
@@ -194,7 +210,41 @@ def check_log(path, walks, variant, tally, label):
         tally.bad(f"{label}: {started} of {len(walks)} walks started")
     stats["checked"] = [str(checked)]
     stats["flushed"] = [str(flushed)]
+    stats["takes"] = takes
     return stats
+
+
+def judge_order(stats, tally, label):
+    """Fail on any beat shown before its packet's info was shown."""
+    try:
+        count, first = (int(field) for field in stats["early_beats"])
+    except (KeyError, ValueError):
+        tally.bad(f"{label}: no count of beats shown before their info")
+        return
+    if count:
+        tally.bad(f"{label}: a beat was shown before its packet's info at cycle {first} "
+                  f"and in {count - 1} more cycles")
+    else:
+        tally.good()
+
+
+def judge_gaps(stats, variant, tally, label):
+    """Fail on a gap after an info taken with the last beat of the packet ahead."""
+    judged = [take for take in stats["takes"] if take[0] + 1 - take[1] >= BEAT_LAG[variant]]
+    late = [take for take in stats["takes"] if take[0] + 1 - take[1] < BEAT_LAG[variant]]
+    gaps = [take for take in judged if not take[3]]
+    late_gaps = [take for take in late if not take[3]]
+    if not judged:
+        tally.bad(f"{label}: no info taken at a packet end to judge for a gap")
+    elif gaps:
+        tally.bad(f"{label}: {len(gaps)} of {len(judged)} infos taken at a packet end left a gap, "
+                  f"first at cycle {gaps[0][0] + 1}")
+    else:
+        tally.good()
+    walk_ends = [take[0] - take[2] for take in late_gaps if take[2] >= 0]
+    print(f"{label}: {len(judged)} infos taken at a packet end judged, {len(gaps)} gaps; {len(late)} shown "
+          f"too late to judge, {len(late_gaps)} gaps"
+          + (f", walk ended {min(walk_ends)} to {max(walk_ends)} cycles before" if walk_ends else ""), flush=True)
 
 
 def run_reset_x(build, rtl, tally):
@@ -236,7 +286,7 @@ def run_config(build, variant, depth, seed, tally, only):
         if scenario == "directed":
             walks = golden.directed_walks(variant, depth, rng)
         elif scenario.startswith("paced"):
-            fixed = 1 if scenario == "paced-1" else depth
+            fixed = 1 if scenario.startswith("paced-1") else depth
             walks = [golden.random_walk(variant, depth, rng, 0.0, fixed) for _ in range(count)]
         else:
             walks = [golden.random_walk(variant, depth, rng, drop_rate) for _ in range(count)]
@@ -262,18 +312,22 @@ def run_config(build, variant, depth, seed, tally, only):
             tally.bad(f"{label}: {bubbles} cycles without a beat inside a header")
         else:
             tally.good()
+        judge_order(stats, tally, label)
+        if options.get("shifter"):
+            judge_gaps(stats, variant, tally, label)
         packets = int(stats.get("packets", ["0"])[0])
         span = int(stats.get("beat_span", ["0"])[0])
         per_packet = span / packets if packets else 0.0
         beats = int(stats.get("beats", ["0"])[0])
         occupancy = beats / span if span else 0.0
         turnaround = " ".join(stats.get("turnaround", ["-"]))
+        lag = " to ".join(stats.get("first_beat_lag", ["-"]))
         if scenario == "flush":
             print(f"{label}: {stats.get('starts_after_clear', ['-'])[0]} walks started in the first cycle "
                   f"after a flush or reset", flush=True)
         print(f"{label}: {len(walks)} walks, {stats['checked'][0]} checked, {stats['flushed'][0]} flushed, "
               f"{packets} headers, {per_packet:.2f} cycles a header, {occupancy:.3f} beats a cycle, "
-              f"turnaround {turnaround}, "
+              f"turnaround {turnaround}, first beat {lag} cycles after its info, "
               f"{tally.failed - before} failures, {time.time() - start:.1f} s", flush=True)
         rows.append((label, per_packet, turnaround))
     return rows

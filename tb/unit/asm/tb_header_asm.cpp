@@ -46,7 +46,7 @@ static std::map<std::string, double> parse_options(int argc, char **argv, std::s
   std::map<std::string, double> options = {
       {"seed", 1},      {"info_ready", 1.0}, {"hdr_ready", 1.0}, {"entry_rate", 1.0},
       {"done_rate", 1.0}, {"start_rate", 1.0}, {"flush_rate", 0.0}, {"reset_rate", 0.0},
-      {"in_order", 0},  {"loop", 0},        {"max_cycles", 2e6},
+      {"in_order", 0},  {"loop", 0},        {"shifter", 0},     {"max_cycles", 2e6},
   };
   for (int i = 1; i < argc; i++) {
     std::string arg = argv[i];
@@ -162,7 +162,15 @@ int main(int argc, char **argv) {
   long done_cycle[2] = {-1, -1};
   long turnaround_min = 1L << 40, turnaround_max = 0, turnaround_sum = 0, turnaround_count = 0;
   long first_beat = -1, last_beat = -1, packets_out = 0, beats_out = 0;
-  long headers_taken = 0, headers_done = 0;
+  std::vector<long> walk_done_cycle(walks.size(), -1);
+  long infos_taken = 0, headers_taken = 0, headers_shown = 0, headers_done = 0;
+  long info_shown_cycle = -1;
+  std::vector<long> header_shown_cycle;
+  bool first_beat_seen = false;
+  long lag_min = 1L << 40, lag_max = -1;
+  long early_beats = 0, early_first = -1;
+  bool gap_pending = false;
+  long gap_take = -1, gap_shown = -1, gap_done = -1;
   long max_cycles = static_cast<long>(options["max_cycles"]);
   long cycle = 0;
 
@@ -191,7 +199,10 @@ int main(int argc, char **argv) {
         mid_packet = false;
         info_waiting = hdr_waiting = false;
         flush_cycles = 0;
-        headers_taken = headers_done = 0;
+        infos_taken = headers_taken = headers_shown = headers_done = 0;
+        header_shown_cycle.clear();
+        first_beat_seen = false;
+        gap_pending = false;
       }
     }
     bool clearing = clear_left > 0;
@@ -275,13 +286,21 @@ int main(int argc, char **argv) {
         dut->done_desc = walk.desc;
         slots[s].active = false;
         done_cycle[s] = cycle;
+        walk_done_cycle[slots[s].walk] = cycle;
       }
     }
 
     // Drive the shifter side
-    // A beat is taken only in a cycle after its packet's info was taken.
-    dut->info_ready = chance(options["info_ready"]);
-    dut->hdr_ready = chance(options["hdr_ready"]) && headers_taken > headers_done;
+    // A beat is taken only in a cycle after its packet's info was taken. With
+    // shifter set, the next info is taken only with the open packet's last
+    // beat or while none is open. The valids come from registers, so the
+    // readies can be worked out from them before the edge.
+    bool info_draw = chance(options["info_ready"]);
+    bool hdr_draw = chance(options["hdr_ready"]);
+    bool packet_open = headers_taken > headers_done;
+    dut->hdr_ready = hdr_draw && packet_open;
+    bool ending = dut->hdr_valid && dut->hdr_ready && dut->hdr_last;
+    dut->info_ready = info_draw && (options["shifter"] == 0 || !packet_open || ending);
     dut->eval();
 
     // Check the outputs of this cycle
@@ -308,6 +327,26 @@ int main(int argc, char **argv) {
       }
       if (mid_packet && !dut->hdr_valid) bubbles++;
 
+      // Check each shown beat follows its info
+      if (dut->hdr_valid && headers_shown <= headers_done) {
+        if (early_first < 0) early_first = cycle;
+        early_beats++;
+      }
+
+      // Note each first beat's delay from its info
+      if (dut->hdr_valid && !first_beat_seen && headers_shown > headers_done) {
+        long lag = cycle - header_shown_cycle[headers_done];
+        lag_min = std::min(lag_min, lag);
+        lag_max = std::max(lag_max, lag);
+        first_beat_seen = true;
+      }
+
+      // Log the beat after a take at a packet end
+      if (gap_pending) {
+        std::fprintf(log, "N %ld %ld %ld %d\n", gap_take, gap_shown, gap_done, dut->hdr_valid ? 1 : 0);
+        gap_pending = false;
+      }
+
       for (int s = 0; s < 2; s++) {
         if (done_cycle[s] >= 0 && done_cycle[s] < cycle && (free_now >> s & 1)) {
           long turnaround = cycle - done_cycle[s];
@@ -319,18 +358,24 @@ int main(int argc, char **argv) {
         }
       }
 
-      info_waiting = dut->info_valid && !dut->info_ready;
-      info_seen_desc = dut->info_desc;
-      info_seen_length = dut->info_length;
-      info_seen_cause = dut->info_cause;
-      hdr_waiting = dut->hdr_valid && !dut->hdr_ready;
-      hdr_seen = hex128(dut->hdr_data);
-      hdr_seen_bytes = dut->hdr_bytes;
-      hdr_seen_last = dut->hdr_last;
-
+      // Count infos and headers in order
+      bool info_new = dut->info_valid && !info_waiting;
+      if (info_new) info_shown_cycle = cycle;
+      if (info_new && dut->info_cause == 0) {
+        headers_shown++;
+        header_shown_cycle.push_back(cycle);
+      }
       if (dut->info_valid && dut->info_ready) {
         std::fprintf(log, "I %ld %d %d %016llx\n", cycle, dut->info_cause, dut->info_length,
                      static_cast<unsigned long long>(dut->info_desc));
+        if (dut->info_cause == 0 && ending && headers_taken == headers_done + 1) {
+          gap_pending = true;
+          gap_take = cycle;
+          gap_shown = info_shown_cycle;
+          long walk = static_cast<long>(epoch_start) + infos_taken;
+          gap_done = walk < static_cast<long>(walks.size()) ? walk_done_cycle[walk] : -1;
+        }
+        infos_taken++;
         if (dut->info_cause == 0) headers_taken++;
       }
       if (dut->hdr_valid && dut->hdr_ready) {
@@ -342,8 +387,18 @@ int main(int argc, char **argv) {
         if (dut->hdr_last) {
           packets_out++;
           headers_done++;
+          first_beat_seen = false;
         }
       }
+
+      info_waiting = dut->info_valid && !dut->info_ready;
+      info_seen_desc = dut->info_desc;
+      info_seen_length = dut->info_length;
+      info_seen_cause = dut->info_cause;
+      hdr_waiting = dut->hdr_valid && !dut->hdr_ready;
+      hdr_seen = hex128(dut->hdr_data);
+      hdr_seen_bytes = dut->hdr_bytes;
+      hdr_seen_last = dut->hdr_last;
     }
 
     // Clock edge
@@ -372,6 +427,8 @@ int main(int argc, char **argv) {
     std::fprintf(log, "S turnaround %ld %ld %.2f\n", turnaround_min, turnaround_max,
                  static_cast<double>(turnaround_sum) / turnaround_count);
   std::fprintf(log, "S starts_after_clear %ld\n", starts_after_clear);
+  std::fprintf(log, "S early_beats %ld %ld\n", early_beats, early_first);
+  if (lag_max >= 0) std::fprintf(log, "S first_beat_lag %ld %ld\n", lag_min, lag_max);
   std::fprintf(log, "S errors %ld\n", errors);
   std::fprintf(log, "S end\n");
   std::fclose(log);
