@@ -138,8 +138,8 @@ every run but round 2 seed 1, +0.359 ns).
 | 8 | 93.07, 148.30, 158.45, 140.43 | 85.30, 148.57, 133.07, 149.03 | not run | 89.09, 154.63, 172.03, 140.06 |
 
 Round 0 is the release run at 4e6792d with label seeds 5 to 8 routed
-from its netlist. At f866b69 the label variant meets every clock on the
-committed seed 1 and on seeds 4, 5 and 7, and a bitstream was packed from
+from its netlist. At f866b69 the label variant meets every clock on
+seed 1, then the committed seed, and on seeds 4, 5 and 7, and a bitstream was packed from
 each of those runs. `flow/crossings.py` and `flow/budgets.py` pass on
 seeds 1 and 4 (0 problems, 0 of 2 runs failed). The worst failing paths
 of the other round 3 runs:
@@ -265,16 +265,16 @@ round and missed in another, and the core figure of one netlist still
 spreads over up to 18 MHz across the seeds (round 1), so a round is one
 sample of that spread.
 
-The dispatcher alone still misses its aim of 120 MHz at the committed
-RTL, in both variants, on the dispatch loop. Its overlay figure at
+The dispatcher alone still misses its aim of 120 MHz at f866b69, in
+both variants, on the dispatch loop. Its overlay figure at
 f866b69 is 3.85 MHz below the release figure on the same seed, and only
 seed 1 was run. The change that met the aim in the label variant
 (7a7c9bc) was taken back for the shell misses of its full-size runs.
 
-The lane unit testbench fails one check on overlay seed 3, and
-`walk_slots` fails its D8 check in the label variant, both as they do at
-76a0db4 and 4e6792d with identical logs (README, known issue 10 for
-`walk_slots`). No new check was written, so none had to be seen to fail.
+At f866b69 the lane unit testbench fails one check on overlay seed 3,
+and `walk_slots` fails its D8 check in the label variant, both as they do
+at 76a0db4 and 4e6792d with identical logs. Both are mended in the
+release at 9c5fde8 (`runs/walk-slot-reuse.md`). No new check was written, so none had to be seen to fail.
 
 That a record written in a cycle of its frame's report, a flush or a
 reset is never read, and that the end fields loaded ahead of the take
@@ -286,3 +286,8 @@ Not run: `make rates`, `make coverage`, `make smoke`, `make fourstate`,
 2 and 3, the overlay variant at depth 7, `table_rate_react20` at clock
 cases 2 to 4, the label seeds 5 to 8 of round 2, and the overlay
 variant of rounds 1 and 2.
+
+These rounds were routed without the walk slot and lane mends of
+`runs/walk-slot-reuse.md`. The netlist with both (3c4e366) met every
+clock on label seeds 3, 5 and 8 of seeds 1 to 8; its figures are in the
+release run at 9c5fde8 (`runs/release-1.0.md`).
