@@ -47,6 +47,16 @@ MHz against 120). The assembler now shows a packet's beats from the
 cycle after its info is shown, and the shifter takes them only after the
 info (07a851b, 162.39 and 132.64 MHz alone, seed 1).
 
+Taking the info in the cycle of the last beat also put the shifter's
+payload end sum in front of the assembler's info and buffer registers:
+label core 77.86, 84.24 and 67.78 MHz on seeds 1 to 3 at 3f17952, against
+89.67, 82.37 and 81.76 at 4e6792d. The shifter now takes the next info
+into a holding register while it sends the packet ahead, from registers
+only, and starts it from there in the cycle of the end (5492eef). It
+keeps the fields of the packet being sent and of the next one in two
+sets and flips an index at a start (009eb9a, shifter alone 136.52 MHz
+against 130.34 before, seed 1).
+
 ## Figures
 
 | Run, `walk_slots`, seed 1 | depth 6 | depth 7 |
@@ -65,6 +75,11 @@ changed. The walk rate bench measures a label lane at 2 x MAX_DEPTH core
 cycles a packet at the largest depth (12.00 at depth 6 and 14.00 at depth
 7, 14.00 and 16.00 before) and the same figures as before at every other
 depth. The new unit checks are described in `runs/slot-reuse-checks.md`.
+
+In the release run at 9c5fde8 `walk_slots` passes on testbench seeds 1
+to 3 in all three builds, `rate_mix` meets D8 in both variants, and all
+498 scenario runs but the five of README known issue 9 pass
+(`runs/release-1.0.md`).
 
 The lane unit bench's check of three table writes taken in the first
 cycle after a core reset missed its aim on overlay seed 1 once the lane
