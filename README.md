@@ -91,8 +91,10 @@ clock rounds of `runs/label-timing.md` are in the same netlist. The
 committed place-and-route seed is 5, and `make pnr` routes seeds 5 to 8;
 label seeds 1 to 4 of the same netlist were routed before the release.
 CI (`bash .ci/run` on a clean clone with an empty HOME) passed at 9c5fde8
-in 1,199 s with the release running beside it. After 9c5fde8 only
-documents, run records and the placement pictures changed.
+in 1,199 s with the release running beside it, and at e255771 in 1,140 s
+alone. After 9c5fde8 only documents, run records and the placement
+pictures changed, and a merge brought in the history of the commits that
+the run records cite without changing the tree.
 Each run record in `runs/` names its own commit, seed and command.
 
 | Requirement | State | Evidence |
