@@ -271,25 +271,34 @@ def check_gaps(path, lanes, tally, label):
             tally.bad(f"{label}: lane {lane} only {judged} gaps judged of {len(lanes[lane]) - 1}")
 
 
-def run_gap(sim, folder, variant, rng, max_depth, tally, label):
-    """Run mixed depths through the shifters and check the packet gaps."""
-    depths = [rng.randint(1, max_depth) for _ in range(CHAINS)]
-    table, chains = build_chains(variant, rng, depths, None)
-    lanes = [make_walks(variant, rng, chains, GAP_PACKETS, GAP_LENGTHS) for _ in range(2)]
+def simulate(sim, folder, table, lanes, packets, tally, label, extra=()):
+    """Write the run's inputs, run the simulator and return its log, or
+    None after tallying a time-out or a failed exit."""
     write_run(folder, table, lanes)
     log = os.path.join(folder, "walk.log")
     if os.path.exists(log):
         os.remove(log)
     try:
-        result = subprocess.run([sim, f"+dir={folder}", f"+entries={len(table)}", f"+packets={GAP_PACKETS}",
-                                 f"+limit={2000 + GAP_PACKETS * 200}", "+shift"]
+        result = subprocess.run([sim, f"+dir={folder}", f"+entries={len(table)}", f"+packets={packets}",
+                                 f"+limit={2000 + packets * 200}", *extra]
                                 + coverage_arguments(f"walk-{os.path.basename(folder)}"),
                                 capture_output=True, text=True, timeout=900)
     except subprocess.TimeoutExpired:
         tally.bad(f"{label}: simulator timed out")
-        return
+        return None
     if result.returncode != 0:
         tally.bad(f"{label}: simulator exit {result.returncode}: {result.stderr.strip()[:200]}")
+        return None
+    return log
+
+
+def run_gap(sim, folder, variant, rng, max_depth, tally, label):
+    """Run mixed depths through the shifters and check the packet gaps."""
+    depths = [rng.randint(1, max_depth) for _ in range(CHAINS)]
+    table, chains = build_chains(variant, rng, depths, None)
+    lanes = [make_walks(variant, rng, chains, GAP_PACKETS, GAP_LENGTHS) for _ in range(2)]
+    log = simulate(sim, folder, table, lanes, GAP_PACKETS, tally, label, ["+shift"])
+    if log is None:
         return
     before = tally.failed
     check_log(log, variant, lanes, tally, label)
@@ -300,20 +309,8 @@ def run_gap(sim, folder, variant, rng, max_depth, tally, label):
 def run_one(sim, folder, variant, rng, depths, fixed, packets, tally, label):
     table, chains = build_chains(variant, rng, depths, fixed)
     lanes = [make_walks(variant, rng, chains, packets) for _ in range(2)]
-    write_run(folder, table, lanes)
-    log = os.path.join(folder, "walk.log")
-    if os.path.exists(log):
-        os.remove(log)
-    limit = 2000 + packets * 200
-    try:
-        result = subprocess.run([sim, f"+dir={folder}", f"+entries={len(table)}", f"+packets={packets}",
-                                 f"+limit={limit}"] + coverage_arguments(f"walk-{os.path.basename(folder)}"),
-                                capture_output=True, text=True, timeout=900)
-    except subprocess.TimeoutExpired:
-        tally.bad(f"{label}: simulator timed out")
-        return None
-    if result.returncode != 0:
-        tally.bad(f"{label}: simulator exit {result.returncode}: {result.stderr.strip()[:200]}")
+    log = simulate(sim, folder, table, lanes, packets, tally, label)
+    if log is None:
         return None
     before = tally.failed
     infos = check_log(log, variant, lanes, tally, label)
